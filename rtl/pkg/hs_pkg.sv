@@ -1,0 +1,47 @@
+// Shared sizes and types of holt-seg
+package hs_pkg;
+
+  localparam int NUM_PORTS     = 8;
+  localparam int NUM_DESTS     = 32;
+  localparam int NUM_CLASSES   = 4;
+  localparam int NUM_CONTEXTS  = NUM_DESTS * NUM_CLASSES;
+  localparam int NUM_CELLS     = 2048;
+  localparam int NUM_VLANS     = 4096;
+
+  localparam int CELL_BYTES    = 64;
+  localparam int HEADER_BYTES  = 4;
+  localparam int SUBHDR_BYTES  = 2;
+  localparam int MAX_SEGMENT   = CELL_BYTES - HEADER_BYTES - SUBHDR_BYTES;
+
+  localparam int MIN_FRAME     = 64;
+  localparam int MAX_UNTAGGED  = 1518;
+  localparam int MAX_TAGGED    = 1522;
+
+  localparam int TS_BITS       = 16;
+  localparam int TICK_CYCLES   = 8;
+
+  localparam logic [5:0]  TX_MARKER  = 6'b110100;
+  localparam logic [1:0]  SLOT_IDLE  = 2'd0;
+  localparam logic [1:0]  SLOT_CELL  = 2'd1;
+  localparam logic [1:0]  SLOT_TRAIN = 2'd2;
+  localparam logic [11:0] FC_SYNC    = 12'hE4B;
+
+  typedef enum logic [2:0] {
+    RX_GOOD     = 3'd0,
+    RX_FCS_ERR  = 3'd1,
+    RX_RUNT     = 3'd2,
+    RX_OVERSIZE = 3'd3,
+    RX_CODE_ERR = 3'd4
+  } rx_status_e;
+
+  typedef struct packed {
+    rx_status_e           status;
+    logic [10:0]          length;
+    logic                 tagged;
+    logic [11:0]          vid;
+    logic [2:0]           pcp;
+    logic [7:0]           lost;
+    logic [TS_BITS-1:0]   ts;
+  } rx_desc_t;
+
+endpackage
