@@ -1,0 +1,89 @@
+# holt-seg build, test and implementation flow
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD   ?= build
+TOP     := holt_seg_top
+PYTHON  ?= python3
+
+PACKAGE_SRC := rtl/pkg/hs_pkg.sv
+RTL         := $(PACKAGE_SRC) $(filter-out $(PACKAGE_SRC),$(sort $(wildcard rtl/*/*.sv)))
+PRIMITIVES  := sim/primitives/ecp5_models.v
+LPF         := constraints/holt_seg.lpf
+
+DEVICE      := --85k --package CABGA756 --speed 8
+SEED        ?= 1
+SEEDS       ?= 1 2 3 4
+PLACER      ?= static
+
+# Stages are keyed by the content of their inputs, so a fresh checkout reuses
+# a cached result whose sources did not change.
+content_key = $(shell cat $(1) | sha256sum | cut -c1-16)
+SYNTH_KEY   := $(call content_key,$(RTL) flow/synth.tcl)
+SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
+NETLIST     := $(SYNTH_DIR)/$(TOP).json
+PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
+
+.PHONY: all test lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+
+all: test
+
+# CI set
+test: lint model-test tb-ci pack
+
+lint:
+	verilator --lint-only -Wall --timing --top-module $(TOP) $(RTL) $(PRIMITIVES)
+
+model-test:
+	PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit -v
+
+tb-ci:
+	$(PYTHON) tb/run.py --ci
+
+# Synthesis and packing
+synth: $(NETLIST)
+
+$(NETLIST):
+	mkdir -p $(SYNTH_DIR)
+	TOP=$(TOP) OUT_DIR=$(SYNTH_DIR) SOURCES="$(RTL)" yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/check_synth.py $(SYNTH_DIR)
+
+pack: $(NETLIST)
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log
+	$(PYTHON) flow/check_pack.py $(BUILD)/pack/nextpnr.log
+
+# Place and route on one seed, then on the four release seeds side by side
+pnr: $(NETLIST)
+	flow/pnr.sh $(NETLIST) $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED) $(SEED) $(PLACER)
+
+seeds: $(NETLIST)
+	for seed in $(SEEDS); do \
+	  flow/pnr.sh $(NETLIST) $(BUILD)/pnr/$(PNR_KEY)/seed$$seed $$seed $(PLACER) & \
+	done; wait
+	$(PYTHON) flow/timing_summary.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/$(PNR_KEY)/seed$(s)) \
+	  | tee $(BUILD)/pnr/$(PNR_KEY)/summary.txt
+
+# Full-size run from committed files: synthesis, four seeds, reports, picture
+full: seeds
+	$(PYTHON) flow/cdc_check.py doc/clocks.rst $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json
+	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/routed.json \
+	  $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placement.png
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/routed.config \
+	  $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/$(TOP).bit
+
+# Units alone, out of context
+OOC_UNITS := hs_packer hs_buffer hs_tx_link hs_fc_rx hs_classifier hs_rx_port hs_host
+ooc:
+	for unit in $(OOC_UNITS); do flow/ooc.sh $$unit $(BUILD)/ooc/$$unit & done; wait
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi all
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/tb

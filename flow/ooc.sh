@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Synthesise and place one unit alone, out of context, at the targets of flow/ooc_targets.txt
+set -u
+unit=$1
+out=$2
+mkdir -p "$out"
+targets=$(awk -v unit="$unit" '$1 == unit { $1 = ""; print }' flow/ooc_targets.txt)
+if [ -z "$targets" ]; then
+  echo "no out-of-context target for $unit" >&2
+  exit 1
+fi
+
+: > "$out/clocks.py"
+for target in $targets; do
+  echo "ctx.addClock(\"${target%=*}\", ${target#*=})" >> "$out/clocks.py"
+done
+
+sources="rtl/pkg/hs_pkg.sv $(ls rtl/*/*.sv | grep -v rtl/pkg/hs_pkg.sv)"
+TOP=$unit OUT_DIR=$out SOURCES="$sources" yosys -q -l "$out/yosys.log" -c flow/synth.tcl || exit 1
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --json "$out/$unit.json" --pre-pack "$out/clocks.py" --placer static --seed 1 \
+  --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
+echo $? > "$out/status"
+python3 flow/timing_summary.py --ooc "$out"

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Per-clock timing of nextpnr runs, from each run's report.json and log."""
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+
+def clock_name(net):
+    return re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
+
+
+def read_run(folder):
+    folder = pathlib.Path(folder)
+    status_file = folder / "status"
+    report_file = folder / "report.json"
+    log_file = folder / "nextpnr.log"
+    for needed in (status_file, log_file):
+        if not needed.exists():
+            raise SystemExit(f"missing {needed}")
+    status = int(status_file.read_text().strip())
+    log = log_file.read_text(errors="replace")
+    hold_failures = len(re.findall(r"Hold/min time violation for", log))
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+    clocks = {}
+    if report_file.exists():
+        report = json.loads(report_file.read_text())
+        if "fmax" not in report:
+            raise SystemExit(f"{report_file} has no fmax section")
+        for net, entry in report["fmax"].items():
+            clocks[clock_name(net)] = (entry["achieved"], entry["constraint"])
+    return status, clocks, hold_failures, errors
+
+
+def run_met(status, clocks, hold_failures):
+    return (status == 0 and clocks and hold_failures == 0
+            and all(achieved >= constraint for achieved, constraint in clocks.values()))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--committed", help="seed that must meet timing")
+    parser.add_argument("--ooc", action="store_true", help="one out-of-context run")
+    args = parser.parse_args()
+
+    results = {}
+    for folder in args.runs:
+        results[folder] = read_run(folder)
+
+    names = sorted({name for _, clocks, _, _ in results.values() for name in clocks})
+    print("| clock | target MHz | " + " | ".join(pathlib.Path(f).name for f in results) + " |")
+    print("|---|---|" + "---|" * len(results))
+    for name in names:
+        target = next(clocks[name][1] for _, clocks, _, _ in results.values() if name in clocks)
+        cells = []
+        for _, clocks, _, _ in results.values():
+            achieved = clocks.get(name, (None, None))[0]
+            cells.append("-" if achieved is None else
+                         f"{achieved:.1f}" + ("" if achieved >= target else " FAIL"))
+        print(f"| {name} | {target:.1f} | " + " | ".join(cells) + " |")
+    print("| hold violations | | " + " | ".join(str(h) for _, _, h, _ in results.values()) + " |")
+    print("| nextpnr exit | | " + " | ".join(str(s) for s, _, _, _ in results.values()) + " |")
+
+    for folder, (status, clocks, hold_failures, errors) in results.items():
+        for line in errors[:5]:
+            print(f"{pathlib.Path(folder).name}: {line}")
+
+    met = {folder: run_met(*results[folder][:3]) for folder in results}
+    if args.ooc:
+        return 0 if all(met.values()) else 1
+    committed = [f for f in results if pathlib.Path(f).name == f"seed{args.committed}"]
+    others = [f for f in results if f not in committed]
+    ok = bool(committed) and met[committed[0]] and any(met[f] for f in others)
+    print("timing sign-off:", "met" if ok else "NOT met",
+          f"(committed seed {'met' if committed and met[committed[0]] else 'not met'}, "
+          f"{sum(met[f] for f in others)} of {len(others)} other seeds met)")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

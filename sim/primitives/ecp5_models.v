@@ -1,0 +1,183 @@
+// Behavioural models of the ECP5 primitives used by holt_seg_top, for simulation only
+`timescale 1ps/1fs
+
+// PLL: measures CLKI and regenerates CLKOP and CLKOS from the divider settings.
+// Phase is not modelled; LOCK rises after 64 reference periods.
+module EHXPLLL #(
+  parameter integer CLKI_DIV = 1,
+  parameter integer CLKFB_DIV = 1,
+  parameter integer CLKOP_DIV = 8,
+  parameter integer CLKOS_DIV = 8,
+  parameter integer CLKOS2_DIV = 8,
+  parameter integer CLKOS3_DIV = 8,
+  parameter CLKOP_ENABLE = "ENABLED",
+  parameter CLKOS_ENABLE = "DISABLED",
+  parameter CLKOS2_ENABLE = "DISABLED",
+  parameter CLKOS3_ENABLE = "DISABLED",
+  parameter integer CLKOP_CPHASE = 0,
+  parameter integer CLKOS_CPHASE = 0,
+  parameter integer CLKOS2_CPHASE = 0,
+  parameter integer CLKOS3_CPHASE = 0,
+  parameter integer CLKOP_FPHASE = 0,
+  parameter integer CLKOS_FPHASE = 0,
+  parameter integer CLKOS2_FPHASE = 0,
+  parameter integer CLKOS3_FPHASE = 0,
+  parameter FEEDBK_PATH = "CLKOP",
+  parameter CLKOP_TRIM_POL = "RISING",
+  parameter integer CLKOP_TRIM_DELAY = 0,
+  parameter CLKOS_TRIM_POL = "RISING",
+  parameter integer CLKOS_TRIM_DELAY = 0,
+  parameter OUTDIVIDER_MUXA = "DIVA",
+  parameter OUTDIVIDER_MUXB = "DIVB",
+  parameter OUTDIVIDER_MUXC = "DIVC",
+  parameter OUTDIVIDER_MUXD = "DIVD",
+  parameter PLL_LOCK_MODE = 0,
+  parameter PLL_LOCK_DELAY = 200,
+  parameter STDBY_ENABLE = "DISABLED",
+  parameter REFIN_RESET = "DISABLED",
+  parameter SYNC_ENABLE = "DISABLED",
+  parameter INT_LOCK_STICKY = "ENABLED",
+  parameter DPHASE_SOURCE = "DISABLED",
+  parameter PLLRST_ENA = "DISABLED",
+  parameter INTFB_WAKE = "DISABLED"
+) (
+  input CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
+  input STDBY, PLLWAKESYNC, RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
+  output reg CLKOP, output reg CLKOS, output reg CLKOS2, output reg CLKOS3,
+  output reg LOCK, output INTLOCK, output REFCLK, output CLKINTFB
+);
+  realtime last_edge;
+  realtime ref_period;
+  integer  ref_edges;
+  real     vco_period;
+
+  assign INTLOCK = LOCK;
+  assign REFCLK = CLKI;
+  assign CLKINTFB = 1'b0;
+
+  initial begin
+    CLKOP = 1'b0; CLKOS = 1'b0; CLKOS2 = 1'b0; CLKOS3 = 1'b0;
+    LOCK = 1'b0; ref_edges = 0; last_edge = 0; ref_period = 0;
+  end
+
+  always @(posedge CLKI) begin
+    if (ref_edges > 0)
+      ref_period = $realtime - last_edge;
+    last_edge = $realtime;
+    ref_edges = ref_edges + 1;
+    if (ref_edges == 64 && !RST)
+      LOCK <= 1'b1;
+  end
+
+  always @(posedge RST) begin
+    LOCK <= 1'b0;
+    ref_edges = 0;
+  end
+
+  // VCO = reference * CLKFB_DIV * CLKOP_DIV / CLKI_DIV with feedback from CLKOP
+  always begin
+    wait (ref_edges >= 2);
+    vco_period = ref_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    #(vco_period * CLKOP_DIV / 2.0) CLKOP = ~CLKOP;
+  end
+
+  always begin
+    wait (ref_edges >= 2);
+    vco_period = ref_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    #(vco_period * CLKOS_DIV / 2.0) CLKOS = (CLKOS_ENABLE == "ENABLED") ? ~CLKOS : 1'b0;
+  end
+
+  always begin
+    wait (ref_edges >= 2);
+    vco_period = ref_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    #(vco_period * CLKOS2_DIV / 2.0) CLKOS2 = (CLKOS2_ENABLE == "ENABLED") ? ~CLKOS2 : 1'b0;
+  end
+
+  always begin
+    wait (ref_edges >= 2);
+    vco_period = ref_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    #(vco_period * CLKOS3_DIV / 2.0) CLKOS3 = (CLKOS3_ENABLE == "ENABLED") ? ~CLKOS3 : 1'b0;
+  end
+endmodule
+
+module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
+  assign ECLKO = ECLKI & ~STOP;
+endmodule
+
+module ECLKBRIDGECS (input CLK0, input CLK1, input SEL, output ECSOUT);
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+endmodule
+
+module CLKDIVF #(parameter GSR = "DISABLED", parameter DIV = "2.0") (
+  input CLKI, input RST, input ALIGNWD, output reg CDIVX
+);
+  initial CDIVX = 1'b0;
+
+  always @(posedge CLKI or posedge RST)
+    if (RST)
+      CDIVX <= 1'b0;
+    else
+      CDIVX <= ~CDIVX;
+endmodule
+
+// The model has no delay, because the clock insertion delay it compensates is zero here
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
+  input A, output Z
+);
+  assign Z = A;
+endmodule
+
+// Q0 is the rising-edge sample and Q1 the falling-edge sample after it, both
+// presented at the next rising edge
+module IDDRX1F #(parameter GSR = "ENABLED") (
+  input D, input SCLK, input RST, output reg Q0, output reg Q1
+);
+  reg rise_sample;
+  reg fall_sample;
+
+  always @(negedge SCLK)
+    fall_sample <= D;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin
+      rise_sample <= 1'b0;
+      Q0 <= 1'b0;
+      Q1 <= 1'b0;
+    end else begin
+      Q0 <= rise_sample;
+      Q1 <= fall_sample;
+      rise_sample <= D;
+    end
+endmodule
+
+// Takes D0..D3 at a rising SCLK edge and sends them within that SCLK period,
+// D0 first, each bit for a quarter period. The bit timing comes from the
+// measured SCLK period rather than ECLK, to stay free of zero-delay races
+// between ECLK and the SCLK that CLKDIVF derives from it.
+module ODDRX2F #(parameter GSR = "ENABLED") (
+  input SCLK, input ECLK, input RST, input D0, input D1, input D2, input D3,
+  output reg Q
+);
+  reg [3:0] captured;
+  realtime  last_edge;
+  realtime  period;
+
+  initial begin
+    Q = 1'b0;
+    last_edge = 0;
+    period = 0;
+  end
+
+  always @(posedge SCLK) begin
+    if (last_edge > 0)
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+    captured = RST ? 4'd0 : {D3, D2, D1, D0};
+    if (period > 0) begin
+      Q = captured[0];
+      #(period / 4.0) Q = captured[1];
+      #(period / 4.0) Q = captured[2];
+      #(period / 4.0) Q = captured[3];
+    end
+  end
+endmodule
