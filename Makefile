@@ -68,7 +68,7 @@ seeds: $(NETLIST)
 
 # Full-size run from committed files: synthesis, four seeds, reports, picture
 full: seeds
-	$(PYTHON) flow/cdc_check.py doc/clocks.rst $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json
+	$(PYTHON) flow/cdc_check.py flow/cdc_bounds.txt $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json
 	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/routed.json \
 	  $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placement.png
 
