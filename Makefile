@@ -25,12 +25,15 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: all test lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
 # CI set
-test: lint model-test tb-ci pack
+test: lint constraints model-test tb-ci pack
+
+constraints:
+	$(PYTHON) flow/check_constraints.py $(LPF)
 
 lint:
 	verilator --lint-only -Wall --timing --top-module $(TOP) $(RTL) $(PRIMITIVES)
