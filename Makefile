@@ -25,7 +25,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -90,3 +90,7 @@ model:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/tb
+
+# Planted faults, each of which CI must catch
+mutants:
+	$(PYTHON) flow/mutants.py run

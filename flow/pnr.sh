@@ -11,6 +11,6 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/holt_seg.lpf \
   --seed "$seed" --placer "$placer" \
   --report "$out/report.json" --detailed-timing-report \
-  --write "$out/routed.json" --textcfg "$out/routed.config" \
+  --write "$out/routed.json" --textcfg "$out/routed.config" --sdf "$out/routed.sdf" \
   --log "$out/nextpnr.log" > /dev/null 2>&1
 echo $? > "$out/status"

@@ -22,11 +22,13 @@ module holt_seg_top (
 
   localparam int NUM_LANES = 18;
 
-  // DELAYG taps on the RGMII data pins, 25 ps each (top banks, bottom bank).
-  // The bottom ports reach the global network through fabric routing, so their
-  // data needs more delay to stay centred on the later clock.
-  localparam int RGMII_DELAY_TOP    = 0;
-  localparam int RGMII_DELAY_BOTTOM = 40;
+  // RGMII capture. The top ports' PHYs delay RXC internally, so the data taps
+  // only make up for the clock insertion. The bottom ports' PHYs send an
+  // edge-aligned RXC and the fabric-routed clock itself supplies most of the
+  // shift. Taps of 25 ps each, checked by flow/rgmii_budget.py against the
+  // routed delays of the committed seed.
+  localparam logic [7:0] RGMII_PHY_DELAY = 8'b00001111;
+  localparam int RGMII_DELAY_TAPS [8] = '{50, 50, 50, 78, 25, 26, 43, 55};
 
   logic core_clk;
   logic host_clk;
@@ -51,14 +53,13 @@ module holt_seg_top (
   logic [8*5-1:0] rx_fall;
 
   for (genvar port = 0; port < 8; port++) begin : rgmii
-    localparam int DELAY = (port < 4) ? RGMII_DELAY_TOP : RGMII_DELAY_BOTTOM;
     logic [4:0] pins;
     logic [4:0] delayed;
 
     assign pins = {rgmii_rx_ctl[port], rgmii_rxd[4*port +: 4]};
 
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : capture
-      DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (DELAY)) delay (
+      DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RGMII_DELAY_TAPS[port])) delay (
         .A (pins[bit_index]),
         .Z (delayed[bit_index])
       );
