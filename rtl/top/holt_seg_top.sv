@@ -74,13 +74,22 @@ module holt_seg_top (
     end
   end
 
-  // Flow-control capture
+  // Flow-control capture. The far end centres fc_rx_clk in the data eye, and
+  // the taps make up for the clock's insertion through the global network.
+  localparam int FC_DELAY_TAPS = 50;
+
   logic [1:0] fc_rise;
   logic [1:0] fc_fall;
+  logic [1:0] fc_delayed;
 
   for (genvar lane = 0; lane < 2; lane++) begin : fc_lane
+    DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (FC_DELAY_TAPS)) delay (
+      .A (fc_rx_d[lane]),
+      .Z (fc_delayed[lane])
+    );
+
     IDDRX1F ddr_in (
-      .D    (fc_rx_d[lane]),
+      .D    (fc_delayed[lane]),
       .SCLK (fc_rx_clk),
       .RST  (1'b0),
       .Q0   (fc_rise[lane]),

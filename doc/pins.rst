@@ -1,0 +1,127 @@
+Pins, banks and interface budgets
+=================================
+
+The board fixes the sides: PHYs on the top and bottom at 2.5 V, the fabric
+connector on the right and the host on the left. We place every group so that
+its clock reaches its capture or gearing cells through dedicated routing
+wherever the package allows it. The per-pin table is generated from
+``constraints/holt_seg.lpf`` and is in :doc:`interface`, and
+``flow/check_constraints.py`` checks the file against the plan below in CI.
+
+Banks
+-----
+
+.. table:: Bank use
+
+   ====  ======  =====  ==========================================================
+   Bank  Side    VCCIO  Use
+   ====  ======  =====  ==========================================================
+   0     top     2.5 V  RGMII ports 0 and 1, RXC on PCLKT0_0 and PCLKT0_1
+   1     top     2.5 V  RGMII ports 2 and 3, RXC on PCLKT1_0 and PCLKT1_1
+   2     right   2.5 V  data lanes 0 to 7 (LVDS outputs), flow-control lanes and
+                        clock (LVDS inputs, clock on PCLKT2_0)
+   3     right   2.5 V  frame lane, forwarded clock, data lanes 8 to 15, 25 MHz
+                        reference on LRC_GPLL0T_IN
+   4     bottom  2.5 V  RGMII ports 4 to 7, all 24 pins of the bank
+   6     left    none   unused
+   7     left    3.3 V  QSPI, board reset, interrupt (3.3 V host assumed)
+   8     bottom  --     configuration
+   ====  ======  =====  ==========================================================
+
+Banks 2 and 3 together have 28 A/B pairs that can drive true LVDS, and the
+18 transmit lanes take the pairs of rows 23 to 44 in bank 2 and 47 to 74 in
+bank 3, with the frame lane and the forwarded clock in the middle. The
+flow-control inputs use C/D pairs of bank 2, so no output pair is spent on
+them. One 300 MHz edge clock serves both banks: PLL A's CLKOP goes through
+ECLKBRIDGECS and the bridge's ECLKSYNCB to the edge clock of banks 2 and 3,
+and a single CLKDIVF makes ``tx_clk`` from it, so every ODDRX2F sees the same
+edge clock and the same divided clock.
+
+Bank 4 has no clock-capable pin. RXC of ports 4 to 7 reaches a DCC through
+fabric routing, which adds 1.5 to 2.4 ns that depends on placement.
+
+RGMII receive
+-------------
+
+At 125 MHz double data rate a bit lasts 4 ns. We use two PHY settings. The
+top ports' PHYs delay RXC by 2 ns internally (RGMII-ID), so RXC arrives in the
+middle of the data eye and the data taps only have to make up for our own
+clock insertion. The bottom ports' PHYs send RXC edge-aligned with the data,
+and the fabric route of RXC supplies most of the shift. DELAYG on each data
+pin trims the rest in steps of 25 ps.
+
+``flow/rgmii_budget.py`` takes each port's pin-to-DCC delay from the routed
+SDF of a run, adds the global network insertion, and computes setup and hold
+slack at the IDDRX1F for the committed taps (``RGMII_DELAY_TAPS`` in
+``holt_seg_top``), after taking off a spread of 15 % of the routed clock
+delay for process, voltage and temperature and the board skew. nextpnr times
+a single corner, so this spread is our allowance for the others. The figures
+it uses are these, and every one marked assumed comes from a data sheet or a
+board estimate rather than from a report of ours:
+
+.. literalinclude:: ../flow/io_budget.txt
+
+For example, port 6 on the IO-ring trial run had 2.07 ns from pin to DCC.
+Its RXC edge reaches the IDDRX1F 3.07 ns after the pin edge, and the data is
+stable from 0.5 to 3.5 ns after it. With 43 taps (1.08 ns) the data window at
+the cell is 1.58 to 4.58 ns, which leaves about 0.84 ns of setup and of hold after the
+cell's own 0.3 ns and the 0.36 ns spread. With no taps the hold slack was
+-0.23 ns, and the script failed as it should. The results of the committed
+run are in the run records.
+
+Fabric transmit
+---------------
+
+A lane carries 600 Mb/s, so the unit interval is 1.667 ns. The far end
+deskews every lane on the training pattern and then samples in the middle of
+each lane's own eye, so only the eye of each lane matters, not the skew
+between lanes.
+
+.. table:: Transmit eye, per lane
+
+   =========================================  ========  ========
+   Term                                       ns        Source
+   =========================================  ========  ========
+   unit interval                              1.667
+   ODDRX2F output skew and duty-cycle error   0.20      assumed
+   PLL A output jitter, peak to peak          0.10      assumed
+   board and connector                        0.05      assumed
+   eye left at the far end                    1.32
+   eye the far end needs                      0.60      assumed
+   margin                                     0.72
+   =========================================  ========  ========
+
+The gearing cells take ``tx_clk`` from CLKDIVF at their SCLK input, and the
+logic that feeds them runs on the same net, so the 150 MHz register-to-gearing
+path is timed by nextpnr as an ordinary ``tx_clk`` path.
+
+Flow-control receive
+--------------------
+
+The far end sends a 150 MHz clock centred in the eye of two data lanes at
+300 Mb/s each (3.33 ns unit interval). ``fc_rx_clk`` enters on PCLKT2_0, so
+its insertion is the dedicated pin-to-DCC path (0.25 ns on the trial run) and
+the global network (1.0 ns, assumed). DELAYG delays both data lanes by
+50 taps (1.25 ns) to match.
+
+.. table:: Flow-control capture
+
+   =========================================  ========  ========
+   Term                                       ns        Source
+   =========================================  ========  ========
+   half unit interval either side of centre   1.667
+   far-end clock-to-data skew                 0.30      assumed
+   tap error against the insertion            0.10      assumed
+   IDDRX1F setup or hold                      0.30      assumed
+   board skew                                 0.05      assumed
+   margin on each side                        0.92
+   =========================================  ========  ========
+
+Reference clock and host
+------------------------
+
+The 25 MHz reference is on LRC_GPLL0T_IN, the dedicated input of the PLL in
+the lower right corner. One PLL takes it from there directly and the other
+through the global network, as nextpnr places them. The QSPI port is sampled by
+``host_clk`` and its timing budget, which sets the 8 MHz limit on
+``qspi_sck``, is in :doc:`interface`.
