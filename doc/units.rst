@@ -72,21 +72,21 @@ next rising edge. In RGMII the rising sample carries data bits 3:0 and
 
 .. table:: rx_desc_t
 
-   ========  ====  ===========================================================
-   Field     Bits  Meaning
-   ========  ====  ===========================================================
-   status    3     0 good, 1 FCS error, 2 runt (under 64 bytes), 3 oversize
-                   (over 1,518 bytes untagged or 1,522 tagged), 4 RX_ER or
-                   a carrier fault inside the frame
-   length    11    bytes from the destination address through the FCS,
-                   saturating at 2,047
-   tagged    1     an 802.1Q tag (TPID 0x8100) follows the source address
-   vid       12    VLAN of the tag, zero when untagged
-   pcp       3     priority of the tag, zero when untagged
-   lost      8     frames lost for lack of FIFO or descriptor space since the
-                   previous descriptor, saturating
-   ts        16    ``now_ts`` when the descriptor became visible to the core
-   ========  ====  ===========================================================
+   =========  ====  ===========================================================
+   Field      Bits  Meaning
+   =========  ====  ===========================================================
+   status     3     0 good, 1 FCS error, 2 runt (under 64 bytes), 3 oversize
+                    (over 1,518 bytes untagged or 1,522 tagged), 4 RX_ER or
+                    a carrier fault inside the frame
+   length     11    bytes from the destination address through the FCS,
+                    saturating at 2,047
+   is_tagged  1     an 802.1Q tag (TPID 0x8100) follows the source address
+   vid        12    VLAN of the tag, zero when untagged
+   pcp        3     priority of the tag, zero when untagged
+   lost       8     frames lost for lack of FIFO or descriptor space since the
+                    previous descriptor, saturating
+   ts         16    ``now_ts`` when the descriptor became visible to the core
+   =========  ====  ===========================================================
 
 Only a good frame has data in the FIFO. After popping a good descriptor the
 consumer either reads all its words with ``rd_en`` or discards them with one

@@ -37,7 +37,7 @@ package hs_pkg;
   typedef struct packed {
     rx_status_e           status;
     logic [10:0]          length;
-    logic                 tagged;
+    logic                 is_tagged;
     logic [11:0]          vid;
     logic [2:0]           pcp;
     logic [7:0]           lost;

@@ -1,0 +1,379 @@
+Receive ports and classifier
+============================
+
+Each of the eight receive ports (``hs_rx_port``) turns the RGMII nibbles of
+one PHY into checked frames in a store-and-forward FIFO, and describes every
+frame to the core with a descriptor. The classifier (``hs_classifier``) takes
+the descriptors, finds each good frame's context in the VLAN map, and either
+admits the frame to the packer or drops it. Bad frames never leave the port
+FIFO. The interfaces between the units are fixed in :doc:`units`, and this
+page covers what happens inside them.
+
+Receive port
+------------
+
+Frame checks
+~~~~~~~~~~~~
+
+The MAC runs on ``rx_clk``. An ``RX_DV`` burst opens a frame at the SFD
+(``0xD5``), after any number of preamble bytes (``0x55``), including none.
+Every byte after the SFD is counted, goes through the CRC-32 and is stored,
+and the outer tag is taken from bytes 12 to 15 when bytes 12 and 13 are
+``0x8100``. The frame ends when ``RX_DV`` falls. Its status is the first of
+these that applies:
+
+.. table:: Frame status
+
+   ====  ===========  ====================================================
+   Code  Status       Condition
+   ====  ===========  ====================================================
+   4     code error   ``RX_ER`` with ``RX_DV`` anywhere after the SFD, or a
+                      burst with ``RX_ER`` or a byte other than ``0x55``
+                      before its SFD, or a burst that ends before an SFD
+   2     runt         fewer than 64 bytes
+   3     oversize     more than 1,518 bytes, or 1,522 with a tag
+   1     FCS error    CRC register not ``0xDEBB20E3`` after the last byte
+   0     good         none of the above
+   ====  ===========  ====================================================
+
+A burst without an SFD gives a code error of length 0. This is also how the
+tail of a frame shows up when the port leaves reset in the middle of it. A
+false carrier (``RX_DV`` low with ``RX_ER`` high) outside a burst is ignored.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+Frame bytes, FCS included, are packed into 16-byte words (byte 0 in bits
+127:120, bytes after the end zero) and written to a 512 x 128-bit RAM in four
+EBRs. The write pointer of the frame being received runs ahead of a committed
+pointer. When the frame ends good, the committed pointer moves up to it.
+Otherwise the write pointer is rewound, so a bad frame leaves no data behind.
+
+Only the descriptor makes a frame visible to the core. It is written to a
+128-entry LUT RAM after the frame's status is known, and its Gray-coded write
+pointer is the one pointer that crosses from ``rx_clk`` to ``core_clk``. The
+data words are already in the RAM by then. The two read pointers cross the
+other way, through two flops each, and limit the write side. The core side
+adds ``ts`` as the descriptor passes its visible pointer, which follows the
+synchronized write pointer by one entry a cycle.
+
+A frame is lost when the FIFO lacks room for it. A good frame needs its data
+words and a descriptor entry, and a bad frame needs only the entry. Lost
+frames are counted in the ``lost`` field of the next descriptor, saturating
+at 255. The descriptor FIFO holds 128 entries plus the head register, which
+covers the 128 smallest good frames (4 words each) that fit in 512 words.
+Frames over 1,536 bytes stop being stored at that point, because they are
+oversize anyway.
+
+.. table:: Port read timing (core_clk)
+
+   ===============================  ==========================================
+   Action                           Timing
+   ===============================  ==========================================
+   descriptor after the end of a    written on the fourth ``rx_clk`` edge
+   frame                            after the input register sees ``RX_DV``
+                                    low, and at the head (``desc_valid``)
+                                    five ``core_clk`` edges later
+   ``rd_en`` to ``rd_data``         exactly two cycles
+   next descriptor after a pop      the following cycle, if one is visible
+   ``rd_en`` or ``skip_valid``      ignored, because they cannot come from a
+   with no popped frame unread      consumer that keeps the protocol
+   ===============================  ==========================================
+
+``rd_en`` and ``skip_valid`` must not be asserted in the same cycle.
+
+Clock activity
+~~~~~~~~~~~~~~
+
+Bit 1 of a free-running counter on ``rx_clk`` toggles every four RXC cycles.
+It is synchronized into ``core_clk``, and ``alive`` falls when it has not
+changed for 255 cycles (2.8 us). The counter has no reset, so a pin reset of
+the port does not look like a dead clock. Nothing on the core side waits for
+``rx_clk``. Frames already described are read and skipped as usual when the
+PHY clock stops, and the port reset below still finishes.
+
+Port reset
+~~~~~~~~~~
+
+The rx side has two reset groups. The MAC group is reset by the pin reset
+(``rx_rst``) or by the core side. The pointer group, which holds the write
+pointers and the copies of the read pointers, is reset only by the core side.
+A pin reset alone therefore cannot move a pointer while the core reads it.
+Both resets are asserted asynchronously and released on ``rx_clk``. The MAC's
+frame events pass through one flop of the pointer group before they reach any
+pointer, so an asynchronous MAC reset cannot leave a pointer half updated.
+
+A port reset starts on ``soft_rst_req`` or when the core side sees the rx
+side in reset (a pin reset). It runs on ``core_clk``:
+
+1. ``open`` falls. The descriptor output stays open until ``port_idle`` is
+   high and every popped good frame has been read or skipped.
+2. The descriptor output closes, and the same condition is checked again,
+   because a descriptor may have been popped in the cycle before the close.
+3. The MAC group is put in reset. Any frame being received is cut. After six
+   cycles the synchronized write pointer is final.
+4. Each visible descriptor still in the FIFO, good or bad, is popped in its
+   own cycle with an ``ev_flushed`` pulse.
+5. The pointer group is put in reset and the core pointers are cleared. Both
+   resets are released after eight cycles.
+6. ``open`` rises once the rx side reports itself out of reset.
+
+A core reset starts at step 5. With a dead ``rx_clk``, steps 1 to 5 finish on
+``core_clk`` alone and the port stays closed in step 6 until the clock runs
+again.
+
+.. table:: Outcome of a port reset
+
+   =====================================  =====================================
+   Item                                   Outcome
+   =====================================  =====================================
+   frame being read by the packer, or     delivered in full before the reset
+   popped and not yet skipped             goes ahead
+   descriptors in the FIFO, not popped    flushed, one ``ev_flushed`` pulse
+                                          each, their data discarded
+   frame on the wire at step 3            cut and not counted
+   ``lost`` count not yet reported        cleared, not reported
+   frame on the wire when the rx side     its tail is reported as a code
+   leaves reset                           error of length 0
+   first cycle with ``open`` high         ``desc_valid`` is low (the FIFO is
+                                          empty), and ``rd_en`` or
+                                          ``skip_valid`` there is ignored
+   =====================================  =====================================
+
+Classifier
+----------
+
+Intake
+~~~~~~
+
+The classifier takes one descriptor a cycle, round robin over the ports. A
+bad descriptor is taken whenever it is at the head. A good one is taken only
+when its port has no frame in the packer (``port_busy``) and none in the
+classifier. Each port has at most one good frame inside the classifier, which
+keeps the skips of a port in order with its reads.
+
+Bad descriptors end in the cycle after they are taken, with their event. A
+storm of short fragments on one port therefore costs the others at most one
+intake cycle in two, and every port with a waiting descriptor is served
+within eight cycles. At 90 MHz each port can be taken at 11.25 M descriptors
+per second, against 1.49 M good frames per second at line rate. In the
+designer's bench a port sending runts in every cycle was served 19,701 times
+in 20,000 cycles, while good descriptors on the other ports never waited more
+than 6 cycles.
+
+Context
+~~~~~~~
+
+A tagged frame uses its VID, and an untagged one uses ``cfg_port_vid`` of
+its port. The entry of the active map copy at that VLAN is
+``{valid, reserved[1:0], dest[4:0]}``, and an entry without ``valid`` drops
+the frame as unmapped. The class is ``cfg_pcp_class[2p+1:2p]`` for PCP ``p``,
+with PCP 0 for an untagged frame, so the context is ``dest * 4 + class``. For
+example, with ``cfg_pcp_class = 0xE4E4``, a frame tagged with VID 100 and
+PCP 6 whose entry is ``0x85`` goes to context 22 (destination 5, class 2).
+
+A mapped frame waits in its port's slot until admission picks it. Admission
+picks the slots round robin and checks the chosen frame's context against
+``ctx_busy`` and against the frame it has just sent. A busy context sends the
+frame back to its slot. The packer must raise ``port_busy`` and ``ctx_busy``
+by the third cycle after a frame is transferred, because the classifier
+guards both itself for those three cycles only.
+
+VLAN map
+~~~~~~~~
+
+The map has two copies of 4,096 x 8 bits, each in two EBRs. Lookups read the
+active copy. The host writes the shadow copy, and ``map_rdata`` always shows
+the shadow entry at ``map_addr``, two cycles after the address. A
+``map_swap`` pulse exchanges the copies at the next clock edge, so every
+lookup reads exactly one copy. The new shadow is then overwritten from the
+new active copy in the background, with ``map_busy`` high. The copy shares
+the active copy's read port with lookups, and a lookup takes the port first,
+so the copy takes 4,096 cycles plus one for each lookup made during it.
+
+.. table:: Requests that meet on the map
+
+   ====================================  =====================================
+   Requests                              Outcome
+   ====================================  =====================================
+   host write and a lookup, any cycle    never collide, because the write
+                                         goes to the shadow. Lookups see it
+                                         after the next swap.
+   host write in the cycle of            accepted. It lands in the copy that
+   ``map_swap``                          becomes active, and is copied into
+                                         the new shadow.
+   host write while ``map_busy``         refused, ``map_wr_err`` pulses
+   ``map_swap`` while ``map_busy``       refused, ``map_wr_err`` pulses
+   lookup in the cycle of ``map_swap``   reads the old active copy, and every
+                                         later lookup reads the new one
+   host read while ``map_busy``          returns the old entry until the
+                                         copy has passed it
+   ====================================  =====================================
+
+Admission
+~~~~~~~~~
+
+Admission counts cells. A frame of L bytes reserves R = ceil(L / 58) + 1
+units. For each of the 32 destinations ``units[d]`` holds what its frames
+have reserved and not yet returned or freed. It goes up by R at admission,
+down by ``ret_count`` on ``ret_valid`` and down by one on ``free_valid``.
+With total the sum of all units, free = 2,048 - total, and sendable the sum
+over destinations that are not held, a frame for destination d and context c
+is admitted only when all of these hold:
+
+.. table:: Admission rules
+
+   ====  ========================================================  =========
+   Rule  Condition                                                 Applies
+   ====  ========================================================  =========
+   a     R <= free - ``cfg_reserve``, or R <= free when d is       always
+         not held
+   b     units[d] + R <= (free x ``cfg_dt_alpha``) >> 3            always
+   c     sendable + R <= ``cfg_backlog_limit``                     d not held
+   d     ``ctx_held[c]`` is low                                    d not held
+   ====  ========================================================  =========
+
+A dropped frame's data is discarded with a skip. For example, with the
+defaults of :doc:`rates` and an empty buffer, a 1,500-byte frame reserves 27 units and is
+admitted. If destination 4 is held, holds 1,800 units and free is 248, its
+next frame fails rule a (27 > 248 - 512), while a frame for an unheld
+destination with sendable at 200 still passes rule c (227 <= 240).
+
+One frame is admitted at a time, in five cycles: pick a slot, check its
+context, read the counts, apply the rules, and send or drop. That is
+18 M frames per second, against 11.9 M for 64-byte frames on all ports. The
+counts live in registers with a single update path that applies one request
+a cycle, one cycle after it is taken, in this order: an admission, the read
+for the next check, a queued return, a queued free. Returns and frees wait in
+two 16-entry queues, which only makes the counts look fuller for a few
+cycles. The held state of each destination follows ``xoff_eff`` one
+destination a cycle in otherwise idle cycles, so sendable always matches it
+and a change of XOFF reaches admission within about 32 cycles (0.4 us).
+
+Simulation assertions check that total never exceeds 2,048, that no unit
+count goes negative, that the sum of the units plus free is 2,048, that
+sendable matches the held state, and that neither queue overflows.
+
+Defaults
+~~~~~~~~
+
+``hs_ingress_pkg`` holds the reset values that the register block loads
+(``RESERVE_DEFAULT``, ``DT_ALPHA_DEFAULT`` and ``BACKLOG_LIMIT_DEFAULT``).
+They are the figures derived in :doc:`rates`.
+
+Ports
+-----
+
+The core-side stream ports of both units are in :doc:`units`. The ports
+below are added here.
+
+.. table:: hs_rx_port, added ports
+
+   ============  ====  ====  ==================================================
+   Signal        Dir   Bits  Meaning
+   ============  ====  ====  ==================================================
+   rx_clk        in    1     RXC of the port
+   rx_rst        in    1     pin reset in ``rx_clk`` time
+   rx_rise       in    5     ``{RX_CTL, RXD}`` at the rising edge
+   rx_fall       in    5     ``{RX_CTL, RXD}`` at the falling edge
+   core_clk      in    1
+   core_rst      in    1
+   now_ts        in    16    core time stamp
+   ev_flushed    out   1     one descriptor flushed by a port reset
+   ============  ====  ====  ==================================================
+
+``port_idle`` can be driven with ``~port_busy`` of the port. The port also
+waits for every popped good frame to be read or skipped, so it needs no term
+from the classifier.
+
+.. table:: hs_classifier, configuration and map ports
+
+   =================  ====  =====  ============================================
+   Signal             Dir   Bits   Meaning
+   =================  ====  =====  ============================================
+   cfg_port_vid       in    8x12   VLAN of untagged frames, per port
+   cfg_pcp_class      in    16     class of PCP ``p`` in bits 2p+1:2p
+   cfg_reserve        in    12     rule a
+   cfg_dt_alpha       in    4      rule b, in eighths
+   cfg_backlog_limit  in    12     rule c
+   map_we             in    1      write ``map_wdata`` to the shadow entry at
+                                   ``map_addr``
+   map_addr           in    12
+   map_wdata          in    8
+   map_rdata          out   8      shadow entry at ``map_addr``, two cycles
+                                   later
+   map_swap           in    1      pulse, exchange the copies
+   map_busy           out   1      background copy running
+   map_active         out   1      copy in use for lookups
+   map_wr_err         out   1      pulse, a write or swap was refused
+   =================  ====  =====  ============================================
+
+Events
+------
+
+Every event is a one-cycle pulse in the bit of its port. The classifier
+emits events for at most one descriptor a cycle, and ``ev_good_bytes`` and
+``ev_lost_count`` are valid in the lane whose pulse is set.
+
+.. table:: Ingress events
+
+   ================  ======  ==============  ================================
+   Event             Bits    Unit            Counts
+   ================  ======  ==============  ================================
+   ev_good           8       hs_classifier   descriptors with good status
+   ev_good_bytes     8x11    hs_classifier   their length, with ``ev_good``
+   ev_fcs_err        8       hs_classifier   FCS errors
+   ev_runt           8       hs_classifier   runts
+   ev_oversize       8       hs_classifier   oversize frames
+   ev_code_err       8       hs_classifier   code errors and carrier faults
+   ev_lost           8       hs_classifier   descriptors with a nonzero
+                                             ``lost`` field
+   ev_lost_count     8x8     hs_classifier   that field, with ``ev_lost``
+   ev_unmapped       8       hs_classifier   good frames with an invalid map
+                                             entry
+   ev_adm_drop       8       hs_classifier   good frames dropped by admission
+   ev_flushed        1 each  hs_rx_port      descriptors flushed by a reset
+   ================  ======  ==============  ================================
+
+Every good frame counted by ``ev_good`` ends in exactly one of three ways:
+sent to the packer, counted by ``ev_unmapped``, or counted by
+``ev_adm_drop``.
+
+Results
+-------
+
+The figures come from ``synth_ecp5 -nowidelut`` and from nextpnr-ecp5 out of
+context (``--85k --package CABGA756 --speed 8 --placer static``) on seeds 1
+and 2. LUTs are the placed ``TRELLIS_COMB`` count, which includes the LUT RAM
+cells.
+
+.. table:: Unit results
+
+   ==============  ======  =====  ====  ===========  ===============  ==========
+   Unit            LUTs    FFs    EBRs  LUT RAM      core_clk         rx_clk
+   ==============  ======  =====  ====  ===========  ===============  ==========
+   hs_rx_port      1,606   794    4     112 x 16x4   165.5-167.3 MHz  185.7-194.0
+                                                                      MHz
+   hs_classifier   2,540   1,379  4     5 x 16x4     102.8-107.1 MHz
+   ==============  ======  =====  ====  ===========  ===============  ==========
+
+The port meets its aims of 120 MHz on ``core_clk`` and 165 MHz on
+``rx_clk``. The classifier does not reach 120 MHz. Its longest path is the
+intake loop, from the claim flags through the round-robin grant back to the
+claim flags. It would need the intake request registered, with a mask for
+the port granted in the cycle before.
+
+Yosys duplicates a RAM that has a read-write port and a second read port, so
+each map copy is written as one write port and one read port. That is why
+the background copy shares the read port with lookups.
+
+The designer's benches in ``tb/unit/ingress`` run on Verilator. The port
+bench sends 520 frames through one port on an RXC that drifts between 7.92
+and 8.08 ns. The frames are good, bad-FCS, runt, oversize, ``RX_ER``,
+bad-preamble and zero-preamble frames, and the bench reads or skips them and
+checks every byte. It also covers both FIFO overflows, a soft reset in
+mid-traffic, a reset held by an unread frame, a dead RXC and a pin reset.
+The classifier bench checks 1,003 admission decisions against a reference of
+the four rules under three settings, the map swap and copy, refused writes,
+a runt storm and random traffic with XOFF changes and returns. They are not
+the project's unit tests, and no gate-level or four-state run was made.

@@ -1,0 +1,695 @@
+// Classifier and admission for the eight receive ports.
+// Descriptors are taken round robin, one a cycle, and bad ones end at once.
+// A good frame gets its context from the VLAN map and waits in its port's
+// slot until its context is free, and admission then sends it to the packer
+// or drops it with a skip. Cell units per destination are kept here.
+module hs_classifier
+  import hs_pkg::*, hs_ingress_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            core_rst,
+
+  // Descriptors and skips
+  input  logic [NUM_PORTS-1:0]            desc_valid,
+  output logic [NUM_PORTS-1:0]            desc_ready,
+  input  rx_desc_t [NUM_PORTS-1:0]        desc,
+  output logic [NUM_PORTS-1:0]            skip_valid,
+  output logic [NUM_PORTS-1:0][6:0]       skip_words,
+
+  // Admitted frames
+  output logic                            frm_valid,
+  input  logic                            frm_ready,
+  output logic [2:0]                      frm_port,
+  output logic [6:0]                      frm_ctx,
+  output logic [10:0]                     frm_len,
+  output logic [5:0]                      frm_resv,
+  output logic [TS_BITS-1:0]              frm_ts,
+
+  // Packer and buffer
+  input  logic [NUM_PORTS-1:0]            port_busy,
+  input  logic [NUM_CONTEXTS-1:0]         ctx_busy,
+  input  logic                            ret_valid,
+  input  logic [4:0]                      ret_dest,
+  input  logic [5:0]                      ret_count,
+  input  logic                            free_valid,
+  input  logic [4:0]                      free_dest,
+  input  logic [NUM_CONTEXTS-1:0]         ctx_held,
+  input  logic [NUM_DESTS-1:0]            xoff_eff,
+
+  // Configuration
+  input  logic [NUM_PORTS-1:0][11:0]      cfg_port_vid,
+  input  logic [15:0]                     cfg_pcp_class,
+  input  logic [11:0]                     cfg_reserve,
+  input  logic [3:0]                      cfg_dt_alpha,
+  input  logic [11:0]                     cfg_backlog_limit,
+
+  // VLAN map access
+  input  logic                            map_we,
+  input  logic [11:0]                     map_addr,
+  input  logic [7:0]                      map_wdata,
+  output logic [7:0]                      map_rdata,
+  input  logic                            map_swap,
+  output logic                            map_busy,
+  output logic                            map_active,
+  output logic                            map_wr_err,
+
+  // Events
+  output logic [NUM_PORTS-1:0]            ev_good,
+  output logic [NUM_PORTS-1:0][10:0]      ev_good_bytes,
+  output logic [NUM_PORTS-1:0]            ev_fcs_err,
+  output logic [NUM_PORTS-1:0]            ev_runt,
+  output logic [NUM_PORTS-1:0]            ev_oversize,
+  output logic [NUM_PORTS-1:0]            ev_code_err,
+  output logic [NUM_PORTS-1:0]            ev_lost,
+  output logic [NUM_PORTS-1:0][7:0]       ev_lost_count,
+  output logic [NUM_PORTS-1:0]            ev_unmapped,
+  output logic [NUM_PORTS-1:0]            ev_adm_drop
+);
+
+  // Same layout as rx_desc_t, so that no code here names its tag flag
+  typedef struct packed {
+    rx_status_e         status;
+    logic [10:0]        length;
+    logic               has_tag;
+    logic [11:0]        vid;
+    logic [2:0]         pcp;
+    logic [7:0]         lost;
+    logic [TS_BITS-1:0] ts;
+  } desc_view_t;
+
+  // Round robin grant, one-hot. "above" marks the ports after the last grant.
+  function automatic logic [7:0] round_robin(logic [7:0] request, logic [7:0] above);
+    logic [7:0] pool;
+    pool = (request & above) != 8'd0 ? (request & above) : request;
+    return pool & (~pool + 8'd1);
+  endfunction
+
+  function automatic logic [7:0] after_grant(logic [7:0] grant);
+    return ~((grant << 1) - 8'd1);
+  endfunction
+
+  function automatic logic [2:0] port_index(logic [7:0] grant);
+    logic [2:0] index;
+    index = '0;
+    for (int p = 0; p < 8; p++)
+      index |= grant[p] ? 3'(p) : 3'd0;
+    return index;
+  endfunction
+
+  desc_view_t [NUM_PORTS-1:0] view;
+  assign view = desc;
+
+  // Port ownership. A port is claimed from the pop of a good descriptor until
+  // its frame is handed over or skipped, and guarded for three more cycles
+  // after a hand-over until the packer's busy flags show it.
+  logic [NUM_PORTS-1:0] claimed;
+  logic [1:0]           guard_count;
+  logic [NUM_PORTS-1:0] port_guard;
+  logic [6:0]           guard_ctx;
+
+  // -------------------------------------------------------------------------
+  // Intake, one descriptor a cycle
+  // -------------------------------------------------------------------------
+
+  logic [NUM_PORTS-1:0] intake_request;
+  logic [NUM_PORTS-1:0] intake_good;
+  logic [NUM_PORTS-1:0] intake_grant;
+  logic [NUM_PORTS-1:0] intake_above;
+  desc_view_t           intake_desc;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      intake_good[p]    = view[p].status == RX_GOOD;
+      intake_request[p] = desc_valid[p] &&
+        (!intake_good[p] || !(port_busy[p] || claimed[p] || port_guard[p]));
+    end
+    intake_grant = round_robin(intake_request, intake_above);
+    desc_ready   = intake_grant;
+    intake_desc  = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      intake_desc |= intake_grant[p] ? view[p] : '0;
+  end
+
+  logic       in1_valid;
+  logic [2:0] in1_port;
+  desc_view_t in1;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      in1_valid    <= 1'b0;
+      intake_above <= '1;
+    end else begin
+      in1_valid <= intake_grant != '0;
+      if (intake_grant != '0)
+        intake_above <= after_grant(intake_grant);
+    end
+
+  always_ff @(posedge core_clk) begin
+    in1_port <= port_index(intake_grant);
+    in1      <= intake_desc;
+  end
+
+  // Receive events
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      ev_good     <= '0;
+      ev_fcs_err  <= '0;
+      ev_runt     <= '0;
+      ev_oversize <= '0;
+      ev_code_err <= '0;
+      ev_lost     <= '0;
+    end else begin
+      ev_good     <= '0;
+      ev_fcs_err  <= '0;
+      ev_runt     <= '0;
+      ev_oversize <= '0;
+      ev_code_err <= '0;
+      ev_lost     <= '0;
+      if (in1_valid) begin
+        unique case (in1.status)
+          RX_GOOD:     ev_good[in1_port]     <= 1'b1;
+          RX_FCS_ERR:  ev_fcs_err[in1_port]  <= 1'b1;
+          RX_RUNT:     ev_runt[in1_port]     <= 1'b1;
+          RX_OVERSIZE: ev_oversize[in1_port] <= 1'b1;
+          default:     ev_code_err[in1_port] <= 1'b1;
+        endcase
+        ev_lost[in1_port] <= in1.lost != 8'd0;
+      end
+    end
+
+  always_ff @(posedge core_clk)
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ev_good_bytes[p] <= in1.length;
+      ev_lost_count[p] <= in1.lost;
+    end
+
+  // VLAN and class of good frames
+  logic               in2_valid;
+  logic [2:0]         in2_port;
+  logic [11:0]        in2_vid;
+  logic [1:0]         in2_class;
+  logic [10:0]        in2_length;
+  logic [5:0]         in2_resv;
+  logic [TS_BITS-1:0] in2_ts;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) in2_valid <= 1'b0;
+    else          in2_valid <= in1_valid && in1.status == RX_GOOD;
+
+  always_ff @(posedge core_clk) begin
+    in2_port   <= in1_port;
+    in2_vid    <= in1.has_tag ? in1.vid : cfg_port_vid[in1_port];
+    in2_class  <= cfg_pcp_class[{in1.pcp, 1'b0} +: 2];
+    in2_length <= in1.length;
+    in2_resv   <= cells_reserved(in1.length);
+    in2_ts     <= in1.ts;
+  end
+
+  // -------------------------------------------------------------------------
+  // VLAN map, active and shadow copies
+  // -------------------------------------------------------------------------
+
+  logic        active_copy;
+  logic        copy_pending;
+  logic [11:0] copy_read_addr;
+  logic        copy_read;
+  logic        copy_write_valid;
+  logic [11:0] copy_write_addr;
+  logic        host_write;
+  logic        shadow_we;
+  logic [11:0] shadow_addr;
+  logic [7:0]  shadow_wdata;
+  logic [7:0]  bank_rdata [2];
+  logic [7:0]  active_rdata;
+
+  // The active copy has one read port for lookups and the background copy.
+  // A lookup always wins, so the copy takes 4,096 cycles plus one for every
+  // lookup made meanwhile.
+  assign copy_read    = copy_pending && !in2_valid;
+  assign host_write   = map_we && !map_busy;
+  assign shadow_we    = copy_write_valid || host_write;
+  assign shadow_addr  = copy_write_valid ? copy_write_addr : map_addr;
+  assign active_rdata = active_copy ? bank_rdata[1] : bank_rdata[0];
+  assign shadow_wdata = copy_write_valid ? active_rdata : map_wdata;
+
+  for (genvar b = 0; b < 2; b++) begin : bank
+    logic is_active;
+    assign is_active = active_copy == 1'(b);
+
+    hs_vlan_map_bank copy (
+      .clk        (core_clk),
+      .write_en   (!is_active && shadow_we),
+      .write_addr (shadow_addr),
+      .write_data (shadow_wdata),
+      .read_addr  (!is_active ? map_addr : (in2_valid ? in2_vid : copy_read_addr)),
+      .read_data  (bank_rdata[b])
+    );
+  end
+
+  logic read_copy;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      active_copy      <= 1'b0;
+      map_busy         <= 1'b0;
+      copy_pending     <= 1'b0;
+      copy_write_valid <= 1'b0;
+      copy_read_addr   <= '0;
+      map_wr_err       <= 1'b0;
+    end else begin
+      map_wr_err       <= map_busy && (map_we || map_swap);
+      copy_write_valid <= copy_read;
+      if (map_swap && !map_busy) begin
+        active_copy    <= !active_copy;
+        map_busy       <= 1'b1;
+        copy_pending   <= 1'b1;
+        copy_read_addr <= '0;
+      end else begin
+        if (copy_read) begin
+          copy_read_addr <= copy_read_addr + 12'd1;
+          if (copy_read_addr == 12'hFFF)
+            copy_pending <= 1'b0;
+        end
+        if (copy_write_valid && copy_write_addr == 12'hFFF)
+          map_busy <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge core_clk) begin
+    copy_write_addr <= copy_read_addr;
+    read_copy       <= !active_copy;
+    map_rdata       <= read_copy ? bank_rdata[1] : bank_rdata[0];
+  end
+
+  assign map_active = active_copy;
+
+  // -------------------------------------------------------------------------
+  // Lookup result, unmapped drop or slot
+  // -------------------------------------------------------------------------
+
+  logic               in3_valid;
+  logic               in3_copy;
+  logic [2:0]         in3_port;
+  logic [1:0]         in3_class;
+  logic [10:0]        in3_length;
+  logic [5:0]         in3_resv;
+  logic [TS_BITS-1:0] in3_ts;
+  // Bits 6:5 of a map entry are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]         in3_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               in3_mapped;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) in3_valid <= 1'b0;
+    else          in3_valid <= in2_valid;
+
+  always_ff @(posedge core_clk) begin
+    in3_copy   <= active_copy;
+    in3_port   <= in2_port;
+    in3_class  <= in2_class;
+    in3_length <= in2_length;
+    in3_resv   <= in2_resv;
+    in3_ts     <= in2_ts;
+  end
+
+  assign in3_entry  = in3_copy ? bank_rdata[1] : bank_rdata[0];
+  assign in3_mapped = in3_entry[7];
+
+  // Slots, one frame per port
+  logic [NUM_PORTS-1:0]                    slot_valid;
+  logic [NUM_PORTS-1:0][6:0]               slot_ctx;
+  logic [NUM_PORTS-1:0][10:0]              slot_length;
+  logic [NUM_PORTS-1:0][5:0]               slot_resv;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0]       slot_ts;
+
+  // -------------------------------------------------------------------------
+  // Admission
+  // -------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    A_SELECT,
+    A_FETCH,
+    A_READ,
+    A_CHECK,
+    A_APPLY
+  } admit_state_e;
+
+  admit_state_e       admit_state;
+  logic [7:0]         admit_above;
+  logic [2:0]         cand_port;
+  logic [6:0]         cand_ctx;
+  logic [10:0]        cand_length;
+  logic [5:0]         cand_resv;
+  logic [TS_BITS-1:0] cand_ts;
+  logic [4:0]         cand_dest;
+  logic               admit;
+
+  logic [NUM_PORTS-1:0] admit_request;
+  logic [NUM_PORTS-1:0] admit_grant;
+  logic [2:0]           admit_port;
+
+  assign cand_dest = cand_ctx[6:2];
+
+  always_comb begin
+    admit_request = slot_valid;
+    admit_grant   = round_robin(admit_request, admit_above);
+    admit_port    = port_index(admit_grant);
+  end
+
+  // The candidate's context is checked alone, to avoid a 128-way multiplexer
+  // for every slot. A busy context sends the candidate back to its slot.
+  logic cand_blocked;
+  assign cand_blocked = ctx_busy[cand_ctx] || (port_guard != '0 && guard_ctx == cand_ctx);
+
+  // Unit counts
+  logic [NUM_DESTS-1:0][11:0] units;
+  logic [11:0]                free_cells;
+  logic [11:0]                sendable;
+  logic [NUM_DESTS-1:0]       held_view;
+  logic [NUM_DESTS-1:0]       xoff_seen;
+  logic [4:0]                 scan_dest;
+  logic [11:0]                units_read;
+  logic                       held_read;
+
+  // Snapshots for the check
+  logic [11:0] snap_units;
+  logic        snap_held;
+  logic        snap_ctx_held;
+  logic [11:0] snap_free;
+  logic [11:0] snap_threshold;
+  logic [11:0] snap_sendable;
+  logic [14:0] scaled_free;
+
+  assign scaled_free = (cfg_dt_alpha[3] ? {free_cells, 3'b000} : 15'd0)
+                     + (cfg_dt_alpha[2] ? {1'b0, free_cells, 2'b00} : 15'd0)
+                     + (cfg_dt_alpha[1] ? {2'b00, free_cells, 1'b0} : 15'd0)
+                     + (cfg_dt_alpha[0] ? {3'b000, free_cells} : 15'd0);
+
+  logic frame_sent;
+  logic admit_drop;
+  assign frame_sent = frm_valid && frm_ready;
+  assign admit_drop = admit_state == A_APPLY && !admit;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      admit_state <= A_SELECT;
+      admit_above <= '1;
+      admit       <= 1'b0;
+      frm_valid   <= 1'b0;
+    end else begin
+      unique case (admit_state)
+        A_SELECT:
+          if (admit_grant != '0 && !frm_valid) begin
+            admit_above <= after_grant(admit_grant);
+            admit_state <= A_FETCH;
+          end
+        A_FETCH:
+          if (cand_blocked) admit_state <= A_SELECT;
+          else              admit_state <= A_READ;
+        A_READ:
+          admit_state <= A_CHECK;
+        A_CHECK: begin
+          admit <= ({1'b0, snap_free} >= 13'(cand_resv) + (snap_held ? 13'(cfg_reserve) : 13'd0))
+                && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
+                && (snap_held || 13'(cfg_backlog_limit) >= 13'(snap_sendable) + 13'(cand_resv))
+                && (snap_held || !snap_ctx_held);
+          admit_state <= A_APPLY;
+        end
+        A_APPLY:
+          admit_state <= A_SELECT;
+        default:
+          admit_state <= A_SELECT;
+      endcase
+
+      if (admit_state == A_APPLY && admit)
+        frm_valid <= 1'b1;
+      else if (frm_ready)
+        frm_valid <= 1'b0;
+    end
+
+  always_ff @(posedge core_clk) begin
+    if (admit_state == A_SELECT) begin
+      cand_port   <= admit_port;
+      cand_ctx    <= slot_ctx[admit_port];
+      cand_length <= slot_length[admit_port];
+      cand_resv   <= slot_resv[admit_port];
+      cand_ts     <= slot_ts[admit_port];
+    end
+
+    if (admit_state == A_FETCH)
+      snap_ctx_held <= ctx_held[cand_ctx];
+
+    if (admit_state == A_READ) begin
+      snap_units     <= units_read;
+      snap_held      <= held_read;
+      snap_free      <= free_cells;
+      snap_threshold <= 12'(scaled_free >> 3);
+      snap_sendable  <= sendable;
+    end
+
+    if (admit_state == A_APPLY && admit) begin
+      frm_port <= cand_port;
+      frm_ctx  <= cand_ctx;
+      frm_len  <= cand_length;
+      frm_resv <= cand_resv;
+      frm_ts   <= cand_ts;
+    end
+  end
+
+  // Slot state
+  logic in3_slot;
+  assign in3_slot = in3_valid && in3_mapped;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      slot_valid <= '0;
+    end else begin
+      if (admit_state == A_APPLY)
+        slot_valid[cand_port] <= 1'b0;
+      if (in3_slot)
+        slot_valid[in3_port] <= 1'b1;
+    end
+
+  always_ff @(posedge core_clk)
+    if (in3_slot) begin
+      slot_ctx[in3_port]    <= {in3_entry[4:0], in3_class};
+      slot_length[in3_port] <= in3_length;
+      slot_resv[in3_port]   <= in3_resv;
+      slot_ts[in3_port]     <= in3_ts;
+    end
+
+  // Claims, guard and skips
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      claimed     <= '0;
+      guard_count <= '0;
+      port_guard  <= '0;
+      guard_ctx   <= '0;
+      skip_valid  <= '0;
+      ev_unmapped <= '0;
+      ev_adm_drop <= '0;
+    end else begin
+      skip_valid  <= '0;
+      ev_unmapped <= '0;
+      ev_adm_drop <= '0;
+
+      claimed <= claimed | (intake_grant & intake_good);
+
+      if (in3_valid && !in3_mapped) begin
+        claimed[in3_port]     <= 1'b0;
+        skip_valid[in3_port]  <= 1'b1;
+        ev_unmapped[in3_port] <= 1'b1;
+      end
+
+      if (admit_drop) begin
+        claimed[cand_port]     <= 1'b0;
+        skip_valid[cand_port]  <= 1'b1;
+        ev_adm_drop[cand_port] <= 1'b1;
+      end
+
+      if (frame_sent) begin
+        claimed[frm_port]    <= 1'b0;
+        guard_count          <= 2'd3;
+        port_guard           <= '0;
+        port_guard[frm_port] <= 1'b1;
+        guard_ctx            <= frm_ctx;
+      end else if (guard_count != 2'd0) begin
+        guard_count <= guard_count - 2'd1;
+        if (guard_count == 2'd1)
+          port_guard <= '0;
+      end
+    end
+
+  always_ff @(posedge core_clk)
+    for (int p = 0; p < NUM_PORTS; p++)
+      skip_words[p] <= (admit_drop && cand_port == 3'(p)) ? frame_words(cand_length)
+                                                          : frame_words(in3_length);
+
+  // -------------------------------------------------------------------------
+  // Unit accounting. One update a cycle: an admission first, then a queued
+  // surplus return, then a queued cell free. Queued decrements only make the
+  // counts look fuller for a few cycles.
+  // -------------------------------------------------------------------------
+
+  localparam int QUEUE_DEPTH = 16;
+
+  (* ram_style = "distributed" *)
+  logic [10:0] ret_queue [QUEUE_DEPTH];
+  (* ram_style = "distributed" *)
+  logic [4:0]  free_queue [QUEUE_DEPTH];
+  logic [4:0]  ret_wptr, ret_rptr;
+  logic [4:0]  free_wptr, free_rptr;
+  logic        ret_pending, free_pending;
+
+  assign ret_pending  = ret_wptr != ret_rptr;
+  assign free_pending = free_wptr != free_rptr;
+
+  always_ff @(posedge core_clk) begin
+    if (ret_valid)
+      ret_queue[ret_wptr[3:0]] <= {ret_dest, ret_count};
+    if (free_valid)
+      free_queue[free_wptr[3:0]] <= free_dest;
+  end
+
+  // Requests to the count registers, one a cycle, taken in this order: an
+  // admission, the candidate's read for the check, a queued surplus return,
+  // a queued cell free, and otherwise one step of the held scan. Queued
+  // decrements only make the counts look fuller for a few cycles.
+  typedef enum logic [1:0] {
+    R_NONE,
+    R_UPDATE,
+    R_READ,
+    R_SCAN
+  } request_e;
+
+  request_e          request;
+  logic [4:0]        request_dest;
+  logic signed [7:0] request_delta;
+  logic              take_ret;
+  logic              take_free;
+  logic [10:0]       ret_head;
+
+  request_e          applied;
+  logic [4:0]        applied_dest;
+  logic signed [7:0] applied_delta;
+
+  assign ret_head = ret_queue[ret_rptr[3:0]];
+
+  always_comb begin
+    take_ret      = 1'b0;
+    take_free     = 1'b0;
+    request       = R_UPDATE;
+    request_dest  = cand_dest;
+    request_delta = 8'sd0;
+    if (admit_state == A_APPLY && admit) begin
+      request_delta = $signed({2'b00, cand_resv});
+    end else if (admit_state == A_FETCH) begin
+      request = R_READ;
+    end else if (ret_pending) begin
+      take_ret      = 1'b1;
+      request_dest  = ret_head[10:6];
+      request_delta = -$signed({2'b00, ret_head[5:0]});
+    end else if (free_pending) begin
+      take_free     = 1'b1;
+      request_dest  = free_queue[free_rptr[3:0]];
+      request_delta = -8'sd1;
+    end else begin
+      request      = R_SCAN;
+      request_dest = scan_dest;
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) applied <= R_NONE;
+    else          applied <= request;
+
+  always_ff @(posedge core_clk) begin
+    applied_dest  <= request_dest;
+    applied_delta <= request_delta;
+  end
+
+  // Applied one cycle later from registers, so that each request sees every
+  // earlier one
+  logic        scan_flip;
+  logic [11:0] sendable_step;
+
+  always_comb begin
+    units_read      = units[applied_dest];
+    held_read       = held_view[applied_dest];
+    scan_flip       = applied == R_SCAN && held_read != xoff_seen[applied_dest];
+    sendable_step   = 12'd0;
+    if (applied == R_UPDATE && !held_read)
+      sendable_step = 12'(applied_delta);
+    else if (scan_flip)
+      sendable_step = xoff_seen[applied_dest] ? -units_read : units_read;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      units      <= '0;
+      free_cells <= 12'(NUM_CELLS);
+      sendable   <= '0;
+      held_view  <= '0;
+      xoff_seen  <= '0;
+      scan_dest  <= '0;
+      ret_wptr   <= '0;
+      ret_rptr   <= '0;
+      free_wptr  <= '0;
+      free_rptr  <= '0;
+    end else begin
+      if (applied == R_UPDATE) begin
+        units[applied_dest] <= units_read + 12'(applied_delta);
+        free_cells          <= free_cells - 12'(applied_delta);
+      end
+      if (scan_flip)
+        held_view[applied_dest] <= xoff_seen[applied_dest];
+      sendable  <= sendable + sendable_step;
+      xoff_seen <= xoff_eff;
+      if (request == R_SCAN)
+        scan_dest <= scan_dest + 5'd1;
+
+      if (ret_valid)  ret_wptr  <= ret_wptr + 5'd1;
+      if (take_ret)   ret_rptr  <= ret_rptr + 5'd1;
+      if (free_valid) free_wptr <= free_wptr + 5'd1;
+      if (take_free)  free_rptr <= free_rptr + 5'd1;
+    end
+
+`ifndef SYNTHESIS
+  int unit_sum;
+  int held_sum;
+
+  always_comb begin
+    unit_sum = 0;
+    held_sum = 0;
+    for (int d = 0; d < NUM_DESTS; d++) begin
+      unit_sum += int'(units[d]);
+      if (!held_view[d])
+        held_sum += int'(units[d]);
+    end
+  end
+
+  // Checks are skipped while in reset, which needs core_rst as data here
+  /* verilator lint_off SYNCASYNCNET */
+  always @(negedge core_clk)
+    if (!core_rst) begin
+      if (applied == R_UPDATE && applied_delta < 0 && units_read < 12'(-applied_delta))
+        $error("hs_classifier: units[%0d] would go negative (%0d %0d)",
+               applied_dest, units_read, applied_delta);
+      if (applied == R_UPDATE && applied_delta > 0 && free_cells < 12'(applied_delta))
+        $error("hs_classifier: admission beyond %0d cells", NUM_CELLS);
+      if (free_cells > 12'(NUM_CELLS))
+        $error("hs_classifier: total units above %0d", NUM_CELLS);
+      if (ret_valid && ret_wptr - ret_rptr == 5'(QUEUE_DEPTH))
+        $error("hs_classifier: return queue overflow");
+      if (free_valid && free_wptr - free_rptr == 5'(QUEUE_DEPTH))
+        $error("hs_classifier: free queue overflow");
+      if (unit_sum + int'(free_cells) != NUM_CELLS)
+        $error("hs_classifier: units sum to %0d with %0d free", unit_sum, free_cells);
+      if (held_sum != int'(sendable))
+        $error("hs_classifier: sendable %0d, expected %0d", sendable, held_sum);
+    end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+endmodule

@@ -1,0 +1,495 @@
+// Designer's smoke bench for hs_classifier, not the project's unit test
+`timescale 1ns/1ps
+
+module tb_classifier;
+  import hs_pkg::*;
+
+  logic core_clk = 0;
+  logic core_rst = 1;
+  always #5.5555 core_clk = ~core_clk;
+
+  logic [7:0]         desc_valid = 0;
+  logic [7:0]         desc_ready;
+  rx_desc_t [7:0]     desc;
+  logic [7:0]         skip_valid;
+  logic [7:0][6:0]    skip_words;
+  logic               frm_valid;
+  logic               frm_ready = 1;
+  logic [2:0]         frm_port;
+  logic [6:0]         frm_ctx;
+  logic [10:0]        frm_len;
+  logic [5:0]         frm_resv;
+  logic [15:0]        frm_ts;
+  logic [7:0]         port_busy = 0;
+  logic [127:0]       ctx_busy = 0;
+  logic               ret_valid = 0;
+  logic [4:0]         ret_dest = 0;
+  logic [5:0]         ret_count = 0;
+  logic               free_valid = 0;
+  logic [4:0]         free_dest = 0;
+  logic [127:0]       ctx_held = 0;
+  logic [31:0]        xoff_eff = 0;
+  logic [7:0][11:0]   cfg_port_vid;
+  logic [15:0]        cfg_pcp_class = 16'b11_10_01_00_11_10_01_00;
+  logic [11:0]        cfg_reserve = 512;
+  logic [3:0]         cfg_dt_alpha = 8;
+  logic [11:0]        cfg_backlog_limit = 240;
+  logic               map_we = 0;
+  logic [11:0]        map_addr = 0;
+  logic [7:0]         map_wdata = 0;
+  logic [7:0]         map_rdata;
+  logic               map_swap = 0;
+  logic               map_busy, map_active, map_wr_err;
+  logic [7:0]         ev_good, ev_fcs_err, ev_runt, ev_oversize, ev_code_err, ev_lost;
+  logic [7:0]         ev_unmapped, ev_adm_drop;
+  logic [7:0][10:0]   ev_good_bytes;
+  logic [7:0][7:0]    ev_lost_count;
+
+  hs_classifier dut (.*);
+
+  int errors = 0;
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR %0t: %s", $time, text);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reference state: map copies, units per destination
+  // ---------------------------------------------------------------------
+
+  logic [7:0] map_copy [2][4096];
+  int         active = 0;
+  int         units [32];
+  int         cells [32];
+
+  function automatic int reserve_of(int length);
+    return (length + 57) / 58 + 1;
+  endfunction
+
+  function automatic logic [53:0] make_desc(int status, int length, bit tag, int vid, int pcp,
+                                           int lost, int ts);
+    return {3'(status), 11'(length), tag, 12'(vid), 3'(pcp), 8'(lost), 16'(ts)};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------
+
+  logic [53:0] source [8][$];
+  logic [53:0] popped [8][$];      // good descriptors awaiting an outcome
+  int          count_bad [8][5];
+  int          count_events [8][5];
+  int          good_popped = 0;
+  int          bad_popped = 0;
+  int          lost_sent = 0, lost_seen = 0;
+  bit          storm = 0;
+  int          storm_port = 3;
+
+  always @*
+    for (int p = 0; p < 8; p++) begin
+      desc_valid[p] = source[p].size() != 0 || (storm && p == storm_port);
+      desc[p] = (storm && p == storm_port) ? rx_desc_t'(make_desc(2, 20, 0, 0, 0, 0, 0))
+              : source[p].size() != 0 ? rx_desc_t'(source[p][0]) : rx_desc_t'(54'd0);
+    end
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 8; p++)
+      if (desc_valid[p] && desc_ready[p]) begin
+        logic [53:0] d;
+        d = (storm && p == storm_port) ? make_desc(2, 20, 0, 0, 0, 0, 0) : source[p].pop_front();
+        if (d[53:51] == 0) begin
+          popped[p].push_back(d);
+          good_popped++;
+        end else begin
+          count_bad[p][d[53:51]]++;
+          bad_popped++;
+        end
+        lost_sent += d[23:16];
+      end
+
+  // Event counts
+  always @(posedge core_clk)
+    for (int p = 0; p < 8; p++) begin
+      if (ev_good[p])     count_events[p][0]++;
+      if (ev_fcs_err[p])  count_events[p][1]++;
+      if (ev_runt[p])     count_events[p][2]++;
+      if (ev_oversize[p]) count_events[p][3]++;
+      if (ev_code_err[p]) count_events[p][4]++;
+      if (ev_lost[p])     lost_seen += ev_lost_count[p];
+    end
+
+  // ---------------------------------------------------------------------
+  // Outcomes, in order per port
+  // ---------------------------------------------------------------------
+
+  bit check_decisions = 0;
+  int admitted = 0, unmapped = 0, dropped = 0, decision_checks = 0;
+
+  function automatic bit expect_admit(int dest, int resv, int ctx);
+    int total = 0, sendable = 0, free;
+    bit held = xoff_eff[dest];
+    for (int d = 0; d < 32; d++) begin
+      total += units[d];
+      if (!xoff_eff[d]) sendable += units[d];
+    end
+    free = 2048 - total;
+    return (resv <= free - (held ? int'(cfg_reserve) : 0))
+        && (units[dest] + resv <= (free * int'(cfg_dt_alpha)) / 8)
+        && (held || sendable + resv <= int'(cfg_backlog_limit))
+        && (held || !ctx_held[ctx]);
+  endfunction
+
+  task automatic outcome(int p, bit admit_seen, int ctx, int length, int resv, int ts, int words);
+    logic [53:0] d;
+    int vid, entry, want_ctx, want_len;
+    if (popped[p].size() == 0) begin
+      fail($sformatf("outcome on port %0d with no frame", p));
+      return;
+    end
+    d = popped[p].pop_front();
+    want_len = d[50:40];
+    vid = d[39] ? int'(d[38:27]) : int'(cfg_port_vid[p]);
+    entry = map_copy[active][vid];
+    want_ctx = entry[4:0] * 4 + cfg_pcp_class[2 * d[26:24] +: 2];
+    if (!entry[7]) begin
+      if (!ev_unmapped[p] || admit_seen) fail($sformatf("port %0d vid %0d should be unmapped", p, vid));
+      unmapped++;
+    end else if (admit_seen) begin
+      if (ctx != want_ctx || length != want_len || resv != reserve_of(want_len) || ts != d[15:0])
+        fail($sformatf("port %0d frame: ctx %0d len %0d resv %0d, expected %0d %0d %0d",
+                       p, ctx, length, resv, want_ctx, want_len, reserve_of(want_len)));
+      if (check_decisions) begin
+        decision_checks++;
+        if (!expect_admit(entry[4:0], resv, want_ctx)) fail($sformatf("port %0d admitted against the rules", p));
+      end
+      units[entry[4:0]] += resv;
+      admitted++;
+    end else begin
+      if (!ev_adm_drop[p]) fail($sformatf("port %0d skip without a drop event", p));
+      if (check_decisions) begin
+        decision_checks++;
+        if (expect_admit(entry[4:0], reserve_of(want_len), want_ctx))
+          fail($sformatf("port %0d dropped against the rules", p));
+      end
+      dropped++;
+    end
+    if (!admit_seen && words != (want_len + 15) / 16)
+      fail($sformatf("port %0d skip of %0d words for %0d bytes", p, words, want_len));
+  endtask
+
+  // Packer and buffer model
+  int  busy_left [8];
+  int  busy_ctx [8];
+  int  busy_resv [8];
+  int  busy_len [8];
+  int  busy_dest [8];
+  int  ret_queue [$];
+  bit  hold_returns = 0;
+  bit  frees_on = 1;
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++)
+      if (skip_valid[p]) outcome(p, 0, 0, 0, 0, 0, skip_words[p]);
+    if (frm_valid && frm_ready) begin
+      automatic int p = frm_port;
+      outcome(p, 1, frm_ctx, frm_len, frm_resv, frm_ts, 0);
+      if (port_busy[p] || ctx_busy[frm_ctx]) fail("frame for a busy port or context");
+      busy_left[p] = (frm_len + 15) / 16 + $urandom_range(1, 4);
+      busy_ctx[p]  = frm_ctx;
+      busy_resv[p] = frm_resv;
+      busy_len[p]  = frm_len;
+      busy_dest[p] = frm_ctx / 4;
+      port_busy[p] <= 1;
+      ctx_busy[frm_ctx] <= 1;
+    end
+    for (int p = 0; p < 8; p++)
+      if (port_busy[p] && busy_left[p] > 0) begin
+        busy_left[p]--;
+        if (busy_left[p] == 0) begin
+          automatic int base = (busy_len[p] + 57) / 58;
+          automatic int opened = $urandom_range(base > 1 ? base - 1 : 1, base + 1);
+          port_busy[p] <= 0;
+          ctx_busy[busy_ctx[p]] <= 0;
+          if (!hold_returns) begin
+            ret_queue.push_back(busy_dest[p] * 64 + (busy_resv[p] - opened));
+            cells[busy_dest[p]] += opened;
+          end
+        end
+      end
+    // Returns come at frame ends, never in two cycles running
+    ret_valid <= 0;
+    if (ret_queue.size() != 0 && !ret_valid) begin
+      automatic int r = ret_queue.pop_front();
+      ret_valid <= 1;
+      ret_dest  <= 5'(r / 64);
+      ret_count <= 6'(r % 64);
+      units[r / 64] -= r % 64;
+    end
+    free_valid <= 0;
+    if (frees_on && $urandom_range(0, 2) == 0) begin
+      automatic int start = $urandom_range(0, 31);
+      for (int k = 0; k < 32; k++) begin
+        automatic int d = (start + k) % 32;
+        if (cells[d] > 0 && !xoff_eff[d]) begin
+          cells[d]--;
+          units[d]--;
+          free_valid <= 1;
+          free_dest  <= 5'(d);
+          break;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Host access to the map
+  // ---------------------------------------------------------------------
+
+  task automatic host_write(int addr, int data);
+    @(posedge core_clk);
+    map_we <= 1;
+    map_addr <= 12'(addr);
+    map_wdata <= 8'(data);
+    @(posedge core_clk);
+    map_we <= 0;
+    if (!map_busy) map_copy[1 - active][addr] = 8'(data);
+  endtask
+
+  task automatic host_swap();
+    @(posedge core_clk);
+    map_swap <= 1;
+    @(posedge core_clk);
+    map_swap <= 0;
+    active = 1 - active;
+  endtask
+
+  task automatic wait_copy();
+    automatic int cycles = 0;
+    @(posedge core_clk);
+    while (map_busy) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    map_copy[1 - active] = map_copy[active];
+    $display("map copy took %0d cycles", cycles);
+  endtask
+
+  function automatic int random_entry();
+    return $urandom_range(0, 4) == 0 ? 0 : 128 + $urandom_range(0, 31);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------
+
+  int ts_count = 0;
+
+  task automatic queue_frame(int p, int status);
+    int length = status == 2 ? $urandom_range(1, 63) : $urandom_range(64, 1522);
+    bit tag = $urandom_range(0, 1);
+    int lost = $urandom_range(0, 9) == 0 ? $urandom_range(1, 5) : 0;
+    source[p].push_back(make_desc(status, length, tag, $urandom_range(0, 63), $urandom_range(0, 7),
+                                  lost, ts_count++));
+  endtask
+
+  task automatic wait_idle(int limit);
+    int t = 0;
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      t++;
+      busy = 0;
+      for (int p = 0; p < 8; p++)
+        if (source[p].size() != 0 || popped[p].size() != 0 || port_busy[p]) busy = 1;
+    end while ((busy || ret_queue.size() != 0) && t < limit);
+    if (busy) fail("traffic did not drain");
+  endtask
+
+  initial begin
+    int storm_pops;
+    int storm_good;
+    int max_wait;
+
+    for (int p = 0; p < 8; p++) cfg_port_vid[p] = 12'(p * 3);
+    foreach (map_copy[c, a]) map_copy[c][a] = 0;
+    foreach (units[d]) units[d] = 0;
+    foreach (cells[d]) cells[d] = 0;
+    #100 core_rst = 0;
+    repeat (10) @(posedge core_clk);
+
+    // Map: fill the shadow, read it back, swap, and check the copy
+    for (int a = 0; a < 64; a++) host_write(a, random_entry());
+    for (int a = 0; a < 64; a++) begin
+      @(posedge core_clk);
+      map_addr <= 12'(a);
+      repeat (3) @(posedge core_clk);
+      if (map_rdata != map_copy[1 - active][a]) fail($sformatf("map read %0d", a));
+    end
+    host_swap();
+    host_write(5, 8'h85);
+    if (!map_wr_err) begin
+      @(posedge core_clk);
+      if (!map_wr_err) fail("write during the copy was not refused");
+    end
+    wait_copy();
+    for (int a = 0; a < 64; a++) begin
+      @(posedge core_clk);
+      map_addr <= 12'(a);
+      repeat (3) @(posedge core_clk);
+      if (map_rdata != map_copy[active][a]) fail($sformatf("shadow %0d differs after the copy", a));
+    end
+
+    // A write in the swap cycle lands in the new active copy
+    @(posedge core_clk);
+    map_we <= 1;
+    map_addr <= 12'd7;
+    map_wdata <= 8'h93;
+    map_swap <= 1;
+    @(posedge core_clk);
+    map_we <= 0;
+    map_swap <= 0;
+    map_copy[1 - active][7] = 8'h93;
+    active = 1 - active;
+    wait_copy();
+
+    // Mixed traffic, all rules checked against the reference, under three
+    // settings so that each rule decides some frames
+    xoff_eff[2] = 1;
+    xoff_eff[9] = 1;
+    ctx_held[13] = 1;
+    for (int run = 0; run < 3; run++) begin
+      cfg_backlog_limit = run == 0 ? 150 : run == 1 ? 2000 : 400;
+      cfg_reserve       = run == 0 ? 200 : run == 1 ? 1900 : 0;
+      cfg_dt_alpha      = run == 0 ? 3 : run == 1 ? 15 : 1;
+      hold_returns = 1;
+      frees_on = 0;
+      repeat (100) @(posedge core_clk);
+      check_decisions = 1;
+      for (int n = 0; n < 300; n++) begin
+        automatic int p = $urandom_range(0, 7);
+        automatic int pick = $urandom_range(0, 9);
+        queue_frame(p, pick < 7 ? 0 : pick - 6);
+      end
+      wait_idle(200000);
+      check_decisions = 0;
+      $display("rules %0d: admitted %0d, dropped %0d, unmapped %0d, checked %0d",
+               run, admitted, dropped, unmapped, decision_checks);
+
+      // The packer model kept no returns, so all reserved units go back
+      // through ret
+      for (int d = 0; d < 32; d++) begin
+        int left;
+        left = units[d];
+        while (left > 0) begin
+          ret_queue.push_back(d * 64 + (left > 63 ? 63 : left));
+          left -= left > 63 ? 63 : left;
+        end
+      end
+      hold_returns = 0;
+      repeat (2000) @(posedge core_clk);
+      for (int d = 0; d < 32; d++)
+        if (dut.units[d] != 0 || units[d] != 0)
+          fail($sformatf("units[%0d] = %0d (reference %0d) after a rule run", d, dut.units[d], units[d]));
+    end
+    if (dropped == 0 || admitted == 0) fail("rule runs did not both admit and drop");
+    frees_on = 1;
+
+    // Random traffic with returns, frees and changing XOFF
+    cfg_backlog_limit = 240;
+    cfg_reserve = 512;
+    cfg_dt_alpha = 8;
+    ctx_held = 0;
+    fork
+      for (int n = 0; n < 3000; n++) begin
+        automatic int p = $urandom_range(0, 7);
+        automatic int pick = $urandom_range(0, 9);
+        queue_frame(p, pick < 8 ? 0 : pick - 7);
+        if ($urandom_range(0, 3) == 0) @(posedge core_clk);
+      end
+      repeat (40) begin
+        repeat ($urandom_range(100, 2000)) @(posedge core_clk);
+        xoff_eff <= $urandom & $urandom & $urandom;
+        frm_ready <= $urandom_range(0, 3) != 0;
+      end
+    join
+    xoff_eff <= 0;
+    frm_ready <= 1;
+    wait_idle(400000);
+    repeat (20000) @(posedge core_clk);
+    for (int d = 0; d < 32; d++)
+      if (dut.units[d] != 12'(cells[d])) fail($sformatf("units[%0d] = %0d with %0d cells left", d, dut.units[d], cells[d]));
+    for (int d = 0; d < 32; d++) cells[d] = 0;
+    frees_on = 0;
+    for (int d = 0; d < 32; d++)
+      while (dut.units[d] != 0) begin
+        @(posedge core_clk);
+        free_valid <= 1;
+        free_dest <= 5'(d);
+        @(posedge core_clk);
+        free_valid <= 0;
+        repeat (3) @(posedge core_clk);
+      end
+    repeat (50) @(posedge core_clk);
+    if (dut.free_cells != 12'd2048 || dut.sendable != 0)
+      fail($sformatf("after draining: free %0d sendable %0d", dut.free_cells, dut.sendable));
+
+    // Storm of runts on one port against good frames on the others
+    storm = 1;
+    storm_pops = 0;
+    storm_good = good_popped;
+    max_wait = 0;
+    fork
+      begin
+        for (int n = 0; n < 300; n++) begin
+          automatic int p = $urandom_range(0, 6);
+          queue_frame(p >= storm_port ? p + 1 : p, 0);
+        end
+      end
+      begin
+        automatic int cycles = 0;
+        int waited [8];
+        foreach (waited[p]) waited[p] = 0;
+        repeat (20000) begin
+          @(posedge core_clk);
+          cycles++;
+          if (desc_ready[storm_port]) storm_pops++;
+          for (int p = 0; p < 8; p++)
+            if (p != storm_port) begin
+              if (desc_valid[p] && !desc_ready[p] && !port_busy[p] && !dut.claimed[p] && !dut.port_guard[p])
+                waited[p]++;
+              else
+                waited[p] = 0;
+              if (waited[p] > max_wait) max_wait = waited[p];
+            end
+        end
+      end
+    join
+    storm = 0;
+    wait_idle(100000);
+    $display("storm: %0d runts taken in 20000 cycles, %0d good frames, longest wait %0d cycles",
+             storm_pops, good_popped - storm_good, max_wait);
+    if (max_wait > 7) fail("a good descriptor waited more than 7 cycles behind the storm");
+    if (storm_pops < 20000 / 8) fail("storm port starved");
+
+    // Event totals
+    for (int p = 0; p < 8; p++)
+      for (int k = 1; k < 5; k++)
+        if (count_events[p][k] != count_bad[p][k] && !(p == storm_port && k == 2))
+          fail($sformatf("port %0d: %0d events of kind %0d for %0d descriptors",
+                         p, count_events[p][k], k, count_bad[p][k]));
+    if (lost_seen != lost_sent) fail($sformatf("lost %0d reported of %0d", lost_seen, lost_sent));
+
+    $display("total: good %0d, bad %0d, admitted %0d, dropped %0d, unmapped %0d",
+             good_popped, bad_popped, admitted, dropped, unmapped);
+    if (errors == 0) $display("PASS tb_classifier");
+    else             $display("FAIL tb_classifier with %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL tb_classifier: time-out");
+    $finish;
+  end
+
+endmodule
