@@ -7,8 +7,9 @@ BUILD   ?= build
 TOP     := holt_seg_top
 PYTHON  ?= python3
 
-PACKAGE_SRC := rtl/pkg/hs_pkg.sv
-RTL         := $(PACKAGE_SRC) $(filter-out $(PACKAGE_SRC),$(sort $(wildcard rtl/*/*.sv)))
+# Packages first, the shared one ahead of the units' own
+PACKAGES    := rtl/pkg/hs_pkg.sv $(filter-out rtl/pkg/hs_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+RTL         := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 PRIMITIVES  := sim/primitives/ecp5_models.v
 LPF         := constraints/holt_seg.lpf
 
@@ -36,7 +37,7 @@ constraints:
 	$(PYTHON) flow/check_constraints.py $(LPF)
 
 lint:
-	verilator --lint-only -Wall --timing --top-module $(TOP) $(RTL) $(PRIMITIVES)
+	verilator --lint-only -Wall --timing --top-module $(TOP) flow/lint.vlt $(RTL) $(PRIMITIVES)
 
 model-test:
 	PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit -v

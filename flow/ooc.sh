@@ -15,7 +15,7 @@ for target in $targets; do
   echo "ctx.addClock(\"${target%=*}\", ${target#*=})" >> "$out/clocks.py"
 done
 
-sources="rtl/pkg/hs_pkg.sv $(ls rtl/*/*.sv | grep -v rtl/pkg/hs_pkg.sv)"
+sources="rtl/pkg/hs_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v rtl/pkg/hs_pkg.sv) $(ls rtl/*/*.sv | grep -v _pkg.sv)"
 TOP=$unit OUT_DIR=$out SOURCES="$sources" yosys -q -l "$out/yosys.log" -c flow/synth.tcl || exit 1
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \

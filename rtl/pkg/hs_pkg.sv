@@ -6,12 +6,6 @@ package hs_pkg;
   localparam int NUM_CLASSES   = 4;
   localparam int NUM_CONTEXTS  = NUM_DESTS * NUM_CLASSES;
   localparam int NUM_CELLS     = 2048;
-  localparam int NUM_VLANS     = 4096;
-
-  localparam int CELL_BYTES    = 64;
-  localparam int HEADER_BYTES  = 4;
-  localparam int SUBHDR_BYTES  = 2;
-  localparam int MAX_SEGMENT   = CELL_BYTES - HEADER_BYTES - SUBHDR_BYTES;
 
   localparam int MIN_FRAME     = 64;
   localparam int MAX_UNTAGGED  = 1518;
@@ -19,12 +13,6 @@ package hs_pkg;
 
   localparam int TS_BITS       = 16;
   localparam int TICK_CYCLES   = 8;
-
-  localparam logic [5:0]  TX_MARKER  = 6'b110100;
-  localparam logic [1:0]  SLOT_IDLE  = 2'd0;
-  localparam logic [1:0]  SLOT_CELL  = 2'd1;
-  localparam logic [1:0]  SLOT_TRAIN = 2'd2;
-  localparam logic [11:0] FC_SYNC    = 12'hE4B;
 
   typedef enum logic [2:0] {
     RX_GOOD     = 3'd0,

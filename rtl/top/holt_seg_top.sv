@@ -27,7 +27,10 @@ module holt_seg_top (
   // edge-aligned RXC and the fabric-routed clock itself supplies most of the
   // shift. Taps of 25 ps each, checked by flow/rgmii_budget.py against the
   // routed delays of the committed seed.
+  /* verilator lint_off UNUSEDPARAM */
+  // Read by the budget script only
   localparam logic [7:0] RGMII_PHY_DELAY = 8'b00001111;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int RGMII_DELAY_TAPS [8] = '{50, 50, 50, 78, 25, 26, 43, 55};
 
   logic core_clk;

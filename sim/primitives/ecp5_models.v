@@ -60,18 +60,18 @@ module EHXPLLL #(
     LOCK = 1'b0; ref_edges = 0; last_edge = 0; ref_period = 0;
   end
 
-  always @(posedge CLKI) begin
-    if (ref_edges > 0)
-      ref_period = $realtime - last_edge;
-    last_edge = $realtime;
-    ref_edges = ref_edges + 1;
-    if (ref_edges == 64 && !RST)
-      LOCK <= 1'b1;
-  end
-
-  always @(posedge RST) begin
-    LOCK <= 1'b0;
-    ref_edges = 0;
+  always @(posedge CLKI or posedge RST) begin
+    if (RST) begin
+      LOCK <= 1'b0;
+      ref_edges = 0;
+    end else begin
+      if (ref_edges > 0)
+        ref_period = $realtime - last_edge;
+      last_edge = $realtime;
+      ref_edges = ref_edges + 1;
+      if (ref_edges == 64)
+        LOCK <= 1'b1;
+    end
   end
 
   // VCO = reference * CLKFB_DIV * CLKOP_DIV / CLKI_DIV with feedback from CLKOP

@@ -1,0 +1,16 @@
+`verilator_config
+// Lint waivers for the whole design
+
+// The behavioural primitive models are simulation code with delays
+lint_off -file "*sim/primitives/*"
+
+// Only the primitive models carry a timescale; the RTL has no delays
+lint_off -rule TIMESCALEMOD
+
+// Unused PLL outputs stay open
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/hs_clocks.sv"
+lint_off -rule ZERODLY -file "*sim/primitives/*"
+
+// Resets assert asynchronously and release synchronously, so control flops
+// may also sample them as ordinary inputs
+lint_off -rule SYNCASYNCNET
