@@ -1,0 +1,430 @@
+Fabric transmit link and flow-control receiver
+==============================================
+
+Two units sit between the cell buffer and the fabric. ``hs_tx_link`` takes
+cells from the buffer in ``core_clk``, moves them into ``tx_clk`` and sends
+them as slots on 16 data lanes, a frame lane and a clock lane, as fixed in
+:doc:`formats`. ``hs_fc_rx`` receives the flow-control words on ``fc_clk``,
+finds and keeps word lock, watches ``fc_clk`` itself, and hands the link state
+and the XOFF vector to the transmit side and the core. The transmit side sends
+cells only while ``link_up_tx`` from the receiver is high.
+
+Transmit link
+-------------
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+The FIFO holds four cells of four 128-bit words in LUT RAM, written in
+``core_clk`` and read asynchronously in ``tx_clk``. Next to each cell we keep
+its CRC-24 and the ``cq_bad`` flag in a four-entry LUT RAM. The CRC is folded
+in word by word as the buffer writes the cell, so it is complete when the last
+word arrives, and a bad cell has it stored already inverted. The slot
+sequencer never computes a CRC.
+
+Only whole cells cross. The write side counts committed cells and the read
+side counts cells sent, both as 3-bit Gray counts through two flops. A slot can
+start a cell only when the write count shows a committed cell that has not
+been sent, so a half-written cell never goes out. The read count moves on in
+the last cycle of the cell's slot, after its last word has been read.
+
+``cq_ready`` is high while the port is open and the cell slot being filled is
+free. The buffer can therefore write one cell every four ``core_clk`` cycles
+(44 ns), faster than the link takes them (53.3 ns).
+
+Slots and lanes
+~~~~~~~~~~~~~~~
+
+The sequencer counts eight ``tx_clk`` cycles per slot. In the last cycle of a
+slot it decides the next one:
+
+.. table:: Slot decision at each boundary
+
+   =====================================  ===========  ========================
+   Condition                              Next state   Next slot
+   =====================================  ===========  ========================
+   ``link_up_tx`` low or force train set  TRAIN        training
+   otherwise, a whole cell is waiting     RUN          cell
+   otherwise                              RUN          idle
+   =====================================  ===========  ========================
+
+The frame word of the next slot is loaded in the same cycle and shifted out
+four bits a cycle. During a cell slot, cycle ``k`` reads word ``k/2`` of the
+cell and sends its upper half in even cycles and its lower half in odd ones.
+The lane flops are loaded one cycle after the sequencer, so the first cycle of
+a slot appears on ``lane_d0`` to ``lane_d3`` one cycle after the decision. The
+clock lane is a constant ``0101`` and keeps running through a reset.
+
+The fixed CRCs of idle and training slots (``0x35749C`` and ``0xBB1334``) are
+computed from the slot contents by a package function at elaboration, so
+they cannot drift from the pattern.
+
+Flow-control receiver
+---------------------
+
+Word lock
+~~~~~~~~~
+
+Every ``fc_clk`` cycle the four IDDRX1F outputs are shifted into a 64-bit
+window in the order of :doc:`formats` (lane 0 rising, lane 0 falling, lane 1
+rising, lane 1 falling). One cycle later the sync field and the CRC-16 of the
+window are compared, and one cycle after that a ``word_good`` flag is ready
+for that window position. The lock machine uses it as follows:
+
+.. table:: Word lock states
+
+   =======  ==============================================  =================
+   State    Leaves on                                       To
+   =======  ==============================================  =================
+   HUNT     a good window at any position                   CHECK, 1 good
+   CHECK    a bad word at the phase                         HUNT
+   CHECK    the fourth good word in a row at the phase      LOCKED
+   LOCKED   the third bad word in a row at the phase        HUNT
+   =======  ==============================================  =================
+
+A 4-bit phase counter marks the word boundary 16 cycles after the last one.
+``far_lock`` and ``xoff`` are taken from every good word at the tracked phase
+and from nothing else. The good-word counter counts those words. The bad-word
+counter counts bad words at the locked phase only, because a bad word while
+checking just restarts the hunt.
+
+Clock monitor
+~~~~~~~~~~~~~
+
+A 7-bit Gray counter runs on ``fc_clk`` and no reset reaches it, so it keeps
+counting while the rest of the domain is held. In ``tx_clk`` it passes two
+synchronizer flops and is converted to binary. Every 32 ``tx_clk`` cycles
+(213.3 ns) we take the difference to the previous sample. A window with 28 to
+36 edges is good, which accepts ``fc_clk`` from 131.3 to 168.8 MHz. One bad
+window declares the clock lost and counts a clock loss. Two good windows in a
+row declare it good again, and the first window after a tx reset is only used
+as a starting sample.
+
+While the clock is lost the monitor holds the fc domain in reset. The reset
+asserts asynchronously, so it takes effect with ``fc_clk`` stopped, and it is
+released on the second ``fc_clk`` edge after the clock is good again. Word
+lock, far lock and the XOFF vector are therefore cleared on every loss, and
+relink starts from a fresh hunt.
+
+Status into tx_clk and core_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word lock and far lock cross into ``tx_clk`` as levels through two flops.
+``link_up_tx`` is their AND with the monitor's clock-good flag, registered.
+Word events cross as one toggle with three flags (good word, bad word, lock
+lost). The toggle takes three flops and the flags two, so the flags have
+settled when the toggle edge is seen. A reset of the fc domain clears the
+flags together with the toggle, so the edge it may cause counts nothing.
+
+The XOFF vector and a locked flag (word lock and far lock) reach ``core_clk``
+as a 33-bit snapshot. The fc side loads a new snapshot whenever the previous
+one has been acknowledged, so snapshots follow one another about every 70 ns.
+In ``core_clk`` we raise ``link_up`` only when the latest snapshot is locked,
+``link_up_tx`` (through two flops) is high, and the snapshot is less than 32
+``core_clk`` cycles (356 ns) old. A stopped ``fc_clk`` ends the snapshots, so
+the core drops ``link_up`` even before the monitor has decided.
+
+Bring-up and relink
+-------------------
+
+After any reset, and after every loss, the link goes through the same steps:
+
+#. The monitor sees two good windows, which takes 427 to 640 ns.
+#. The fc domain leaves reset and hunts. Four good words at one phase take at
+   least 427 ns.
+#. The far end has been receiving our training slots all along. Once a good
+   word carries ``far_lock``, ``link_up_tx`` rises.
+#. At the next slot boundary the transmit side enters RUN and the core sees
+   ``link_up`` a few cycles later.
+
+A loss of word lock or of far lock skips the first step. In the designer's
+bench relink took 1.02 to 1.16 us after ``fc_clk`` returned and about 250 ns
+after a word lock loss, since good words were still arriving.
+
+Stop budget
+-----------
+
+The requirement is that no new cell starts later than 1 us after ``fc_clk``
+stops or word lock is lost. We count from the event to the last cell start at
+the pins. The figures use 6.67 ns for one ``tx_clk`` or ``fc_clk`` cycle, and
+the ODDRX2F latency is an assumed two ``tx_clk`` cycles.
+
+.. table:: fc_clk stops, or runs outside 131 to 169 MHz
+
+   ============================================================  ==========
+   Step                                                          Time
+   ============================================================  ==========
+   A whole window after the fault, at most two windows           426.7 ns
+   Sampling lag (Gray flop, two synchronizers, binary flop)      26.7 ns
+   Window difference and judgement, two cycles                   13.3 ns
+   ``link_up_tx`` register                                       6.7 ns
+   Last cell decided before that, first cycle on the lane flops  6.7 ns
+   ODDRX2F to the pins (assumed)                                 13.3 ns
+   Total                                                         493.4 ns
+   ============================================================  ==========
+
+For a clock that simply stops the first line is shorter, because the window
+in progress can only stay good if it had already counted 28 edges (186.7 ns)
+when the clock stopped. That case totals 306.7 ns.
+
+.. table:: Word lock lost, from the end of the third bad word at the pins
+
+   ============================================================  ==========
+   Step                                                          Time
+   ============================================================  ==========
+   IDDRX1F, window, check, flag and lock state, five cycles      33.3 ns
+   Two synchronizer flops and the ``link_up_tx`` register        20.0 ns
+   Metastability allowance, one cycle                            6.7 ns
+   Last cell decided before that, first cycle on the lane flops  6.7 ns
+   ODDRX2F to the pins (assumed)                                 13.3 ns
+   Total                                                         80.0 ns
+   ============================================================  ==========
+
+Counted from the start of the first bad word, three words (320 ns) come on
+top, which gives 400 ns. Both cases leave more than 500 ns of the 1 us budget.
+The bench measured the time from the event to the last cell start on the lane
+flops. Over twelve clock stops at random phases (six each under Icarus and
+Verilator) it was 39 to 202 ns, for a clock switched to 100 MHz 100 and
+226 ns, and after three bad words 47 ns.
+
+XOFF skid
+---------
+
+The skid bound is the most cells that can start for a destination after the
+end of its XOFF word at the pins. It has three delays:
+
+.. table:: XOFF path
+
+   ==================================================  ==========
+   Step                                                Time
+   ==================================================  ==========
+   Pins to ``xoff`` in ``fc_clk`` (five cycles)        33.3 ns
+   Snapshot to ``core_clk``, worst case                86.7 ns
+   Scheduler to the last cell committed (assumed)      133.3 ns
+   Total, T                                            253.3 ns
+   ==================================================  ==========
+
+The first line covers the IDDRX1F, the window, the check, the flag and the
+update of ``xoff``. The second assumes a snapshot was loaded just before the
+new XOFF landed, so it has to be taken (three ``core_clk`` cycles) and
+acknowledged (three ``fc_clk`` cycles) before the next one carries the new
+value (three ``core_clk`` cycles). The third is the time from ``xoff`` in
+``core_clk`` to the last cell the scheduler can still commit to the transmit
+FIFO under the old value. We assume 12 ``core_clk`` cycles until the
+scheduler's own page gives the figure.
+
+At the moment the word ends, the transmit FIFO can hold four cells for the
+destination, and all of them will start later. During T the scheduler can add
+one cell for every cell slot that frees, and a slot frees at most once every
+53.3 ns. The bound is therefore
+
+   N = 4 + ceil(T / 53.3 ns) = 4 + ceil(4.75) = 9 cells.
+
+Each further 53.3 ns of scheduler delay adds one cell. The bench measured at
+most 100 ns from the end of a word at the pins to ``xoff`` in ``core_clk``,
+within the 120 ns of the first two lines.
+
+Cells left in the FIFO when the link goes down stay there and are sent after
+relink. They were chosen under the XOFF state before the loss and are part of
+the four cells above.
+
+Resets
+------
+
+Each unit has a reset per clock domain (``core_rst``, ``tx_rst``, ``fc_rst``)
+from ``holt_seg_top``. A lost ``fc_clk`` acts as a fourth reset of the fc
+domain.
+
+The tx reset is special. After the first release a ``tx_rst`` seen in
+``tx_clk`` (two flops) waits for the last cycle of the current slot, and no
+cell starts at that boundary. The reset is applied one cycle later, when the
+lane flops have sent the slot's last cycle, so a cell on the wire is always
+complete. Until the first release after configuration ``tx_rst`` acts at
+once, without a clock.
+
+The crossing FIFO is emptied on both sides through a request and acknowledge
+handshake. The core side raises the request when it is reset and when it sees
+``tx_rst`` or a tx side that has been reset. It closes ``cq_ready`` at once.
+The tx side answers at its next slot boundary, where it drops every cell that
+has not started. Only then does the core side zero its own count, and two
+cycles later it drops the request, so the zeroed count reaches ``tx_clk``
+before the request falls. The port reopens when the acknowledge has fallen
+too. A core reset alone thus never lets a stale cell out, which was the
+failing case of finding R6 in :doc:`design_review` (write count 0, read
+count 12).
+
+.. table:: Outcome of each reset
+
+   ========  ===================  ==================  ==================  ==================
+   Aspect    tx_rst               core_rst            fc_rst              fc_clk lost
+   ========  ===================  ==================  ==================  ==================
+   Flushed   FIFO cells not yet   FIFO cells not yet  word lock, far      as fc_rst
+             started, link state  started, the cell   lock, XOFF (all
+             (TRAIN), LINK_CTRL,  being written,      held)
+             all counters, the    core snapshot
+             monitor              (``link_up`` low,
+                                  ``xoff`` all ones)
+   Counted   nothing, counters    nothing             RUN to TRAIN in     a clock loss, RUN
+             restart from zero                        LINK_DOWN_EVENTS    to TRAIN
+   Reopens   register port at     ``cq_ready`` after  link after four     link after two good
+             the internal         the handshake       good words and      windows, four good
+             release,                                 far lock            words and far lock
+             ``cq_ready`` after
+             the handshake
+   First     reset values         ``cq_ready`` and    tx block served,    tx block served,
+   cycle     (LINK_STATUS 0,      ``link_up`` low     status bits 0       status bits 0
+   after     counters 0)
+   ========  ===================  ==================  ==================  ==================
+
+Notes on the table:
+
+* A tx reset also resets the tx part of ``hs_fc_rx``. The monitor restarts
+  with the clock lost, so the fc domain is reset too and the link relinks from
+  a fresh hunt.
+* A cell that the core side was writing when a tx reset closed the port is
+  finished by the buffer after the port reopens. Its remaining words are taken
+  and dropped, so the next cell starts at word 0.
+* No register access is taken while a tx reset waits for its boundary or is
+  applied. A request that is pending then is served after the release, with
+  reset values.
+* Dropped cells are not counted by the link. The bench measured ``cq_ready``
+  back 89 ns after a core reset and 174 ns after a tx reset, and the first
+  register read served 49 ns after ``tx_rst`` fell.
+
+Registers
+---------
+
+The transmit block is reached through the ``tx_clk`` register port. Offsets
+are word addresses inside the block. Reads of unused offsets return zero and
+writes to them, or to read-only registers, are ignored. ``reg_ack`` is high
+in the third cycle after the edge that first sees ``reg_req``. A new access
+is taken only after ``reg_req`` has been seen low since the last
+acknowledge.
+
+.. table:: Transmit block registers
+
+   ======  ================  =====  =====  ======  ===========================================
+   Offset  Name              Bits   Reset  Access  Meaning
+   ======  ================  =====  =====  ======  ===========================================
+   0x000   LINK_CTRL         0      0      rw      force train, holds the link in TRAIN
+   0x001   LINK_STATUS       0      0      ro      state is RUN
+   \       \                 1      0      ro      ``link_up_tx``
+   \       \                 2      0      ro      ``fc_clk`` good
+   \       \                 3      0      ro      word lock
+   \       \                 4      0      ro      far lock
+   0x010   CELL_SLOTS        63:0   0      ro      cell slots sent
+   0x012   IDLE_SLOTS        63:0   0      ro      idle slots sent
+   0x014   TRAINING_SLOTS    63:0   0      ro      training slots sent
+   0x016   LINK_DOWN_EVENTS  63:0   0      ro      changes from RUN to TRAIN
+   0x018   BAD_CRC_CELLS     63:0   0      ro      cells sent with an inverted CRC
+   0x01A   FC_GOOD_WORDS     63:0   0      ro      good flow-control words at the tracked
+                                                   phase
+   0x01C   FC_BAD_WORDS      63:0   0      ro      bad flow-control words at the locked phase
+   0x01E   WORD_LOCK_LOSSES  63:0   0      ro      losses of word lock by bad words
+   0x020   FC_CLOCK_LOSSES   63:0   0      ro      losses of ``fc_clk`` by the monitor
+   ======  ================  =====  =====  ======  ===========================================
+
+Each counter is a low word at its offset and a high word at the next. Reading
+a low word captures the high word of the same counter in the same cycle, and
+the next read of any high word returns that capture. A slot is counted in its
+last cycle, and every count reaches the register one cycle after its event.
+Only a tx reset clears the counters.
+
+Ports
+-----
+
+The ports of :doc:`units` are kept. The table lists the ones that page leaves
+to this unit.
+
+.. table:: Additional ports
+
+   ====================  =====  ==============  ======================================
+   Signal                Dir    Clock           Meaning
+   ====================  =====  ==============  ======================================
+   core_rst, tx_rst      in     own domain      both units
+   fc_rst                in     fc_clk          ``hs_fc_rx``
+   fc_clk_good           out    tx_clk          ``hs_fc_rx`` to ``hs_tx_link``
+   fc_word_lock          out    tx_clk          as above
+   fc_far_lock           out    tx_clk          as above
+   ev_fc_good_word       out    tx_clk          pulse, as above
+   ev_fc_bad_word        out    tx_clk          pulse, as above
+   ev_fc_lock_loss       out    tx_clk          pulse, as above
+   ev_fc_clock_loss      out    tx_clk          pulse, as above
+   ====================  =====  ==============  ======================================
+
+The clock-loss reset of the fc domain is applied inside ``hs_fc_rx``. A
+top-level ``fc_rst`` that also follows the lost clock does no harm, because
+the monitor's Gray counter takes no reset at all and starts from its
+configuration value.
+
+Clock crossings
+---------------
+
+.. table:: Crossings of the two units
+
+   ===========================  ==============================  ===================
+   Crossing                     Method                          Receiving side
+   ===========================  ==============================  ===================
+   core_clk to tx_clk, cells    LUT RAM, committed cell count   two flops and a
+                                as 3-bit Gray                   binary flop
+   tx_clk to core_clk           cells sent, 3-bit Gray          two flops
+   core_clk to tx_clk           FIFO flush request, level       two flops and one
+                                                                more flop
+   tx_clk to core_clk           acknowledge, tx reset seen,     two flops
+                                ``tx_rst`` itself, levels
+   fc_clk to tx_clk             7-bit Gray edge count           two flops
+   fc_clk to tx_clk             word lock, far lock, levels     two flops
+   fc_clk to tx_clk             word event toggle and flags     three and two flops
+   tx_clk to fc_clk             clock lost, asynchronous reset  two-flop release
+   fc_clk to core_clk           33-bit snapshot under a toggle  two flops on the
+                                                                toggle
+   core_clk to fc_clk           snapshot acknowledge toggle     two flops
+   tx_clk to core_clk           ``link_up_tx``, level           two flops
+   ===========================  ==============================  ===================
+
+Implementation
+--------------
+
+Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static``, with ``tx_clk`` and ``fc_clk`` constrained
+to 200 MHz and ``core_clk`` to 120 MHz.
+
+.. table:: Out-of-context results, seeds 1 and 2 (MHz)
+
+   ==========  =====  =====  ===  =======  ===  ============  ============  ============
+   Unit        LUT4   CCU2C  FF   DPR16X4  EBR  core_clk      tx_clk        fc_clk
+   ==========  =====  =====  ===  =======  ===  ============  ============  ============
+   hs_tx_link  1,485  288    930  39       0    191.5, 197.6  247.5, 222.9
+   hs_fc_rx    187    18     289  0        0    333.2, 318.5  269.6, 244.0  261.6, 262.6
+   ==========  =====  =====  ===  =======  ===  ============  ============  ============
+
+Both units meet the 200 MHz aim on both seeds and stay far below their LUT
+estimates (3,200 and 2,300). The cell FIFO and its CRC store take 39 LUT RAM
+cells instead of the four EBRs of the estimate. The cross-domain paths, which
+nextpnr reports but does not constrain, are at most 1.9 ns.
+
+The CRC logic is written as one masked XOR per output bit. The loop form that
+states the CRC bit by bit synthesized as a ripple of 128 stages and reached
+only 30 MHz in ``core_clk``, because the tools do not rebalance it.
+
+Designer's bench
+----------------
+
+``tb/unit/link/run.sh`` runs a smoke bench of both units under Icarus, and
+``run.sh verilator`` runs it under Verilator. It is the designer's own check,
+and the unit's official tests are kept with the testbench. The bench drives random cells with stalls and occasional
+``cq_bad``, deserializes the lanes, checks every slot's marker and CRC, the
+training and idle contents and the clock lane, and requires every cell back
+in order. A flow-control generator feeds ``hs_fc_rx`` with XOFF changes, bad
+words, clock stops and a 100 MHz clock, and the far-end lock follows our
+training slots. It also resets the core and tx domains in mid-traffic,
+accesses the ports in the first cycle after each reset, uses force train and
+reads every counter. Cells that were queued when a reset hit may be dropped
+and nothing else. With ``+plant_fault`` the bench flips one lane bit and must
+fail, which it does.
+
+The bench passes under Icarus 13 and Verilator 5.046. It also fails on any
+unknown control output after the power-up resets. It does not model the
+ODDRX2F or IDDRX1F cells, and it does not run a clock stop of 1 ms or the 3 s
+of a reseat. It was not run on the synthesized netlist.

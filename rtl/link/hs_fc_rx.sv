@@ -1,0 +1,314 @@
+// Flow-control receiver
+//
+// The fc_clk domain shifts in four bits a cycle, checks sync and CRC-16 on
+// every 64-bit window, and tracks the word phase through hunt, check and lock.
+// A monitor on tx_clk counts fc_clk cycles per 32-cycle window and holds the
+// fc_clk domain in reset while the clock is lost, so no lock or XOFF state
+// outlives a clock loss. Status and word events reach tx_clk through
+// synchronizers, and the XOFF vector reaches core_clk as a word snapshot
+// under a toggle handshake.
+module hs_fc_rx
+  import hs_link_pkg::FC_SYNC, hs_link_pkg::crc16_header_xor;
+(
+  input  logic        fc_clk,
+  input  logic        fc_rst,
+  input  logic [1:0]  fc_rise,
+  input  logic [1:0]  fc_fall,
+
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+  output logic        link_up_tx,
+  output logic        fc_clk_good,
+  output logic        fc_word_lock,
+  output logic        fc_far_lock,
+  output logic        ev_fc_good_word,
+  output logic        ev_fc_bad_word,
+  output logic        ev_fc_lock_loss,
+  output logic        ev_fc_clock_loss,
+
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        link_up,
+  output logic [31:0] xoff
+);
+
+  localparam int WINDOW_MIN  = 28;
+  localparam int WINDOW_MAX  = 36;
+  localparam int STALE_LIMIT = 32;
+
+  // ------------------------------------------------------- fc_clk domain reset
+
+  logic [1:0] fc_reset_chain;
+  logic       fc_reset;
+
+  // Asserted at once by a lost clock, released on fc_clk once it runs again
+  wire fc_reset_async = fc_rst | ~fc_clk_good;
+
+  always_ff @(posedge fc_clk or posedge fc_reset_async)
+    if (fc_reset_async) fc_reset_chain <= 2'b11;
+    else                fc_reset_chain <= {fc_reset_chain[0], 1'b0};
+
+  assign fc_reset = fc_reset_chain[1];
+
+  // ------------------------------------------------------------ edge counter
+
+  // No reset reaches this counter, because the monitor must see the clock
+  // come back while the rest of the domain is held in reset. Only its
+  // differences are used, so the configuration value is enough to start it.
+  /* verilator lint_off PROCASSINIT */
+  logic [6:0] edge_count = '0;
+  logic [6:0] edge_gray  = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge fc_clk) begin
+    edge_count <= edge_count + 7'd1;
+    edge_gray  <= (edge_count + 7'd1) ^ ((edge_count + 7'd1) >> 1);
+  end
+
+  // ----------------------------------------------------------- word checking
+
+  logic [63:0] window;
+  logic [15:0] crc_calc, crc_seen;
+  logic        sync_ok, word_good;
+  logic [32:0] fields_check, fields_good;
+
+  always_ff @(posedge fc_clk or posedge fc_reset)
+    if (fc_reset) begin
+      window       <= '0;
+      crc_calc     <= '0;
+      crc_seen     <= '0;
+      sync_ok      <= 1'b0;
+      fields_check <= '0;
+      word_good    <= 1'b0;
+      fields_good  <= '0;
+    end else begin
+      window       <= {window[59:0], fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]};
+
+      crc_calc     <= crc16_header_xor(window[63:16]);
+      crc_seen     <= window[15:0];
+      sync_ok      <= (window[63:52] == FC_SYNC);
+      fields_check <= {window[51], window[47:16]};
+
+      word_good    <= sync_ok & (crc_calc == crc_seen);
+      fields_good  <= fields_check;
+    end
+
+  // -------------------------------------------------------------- word lock
+
+  typedef enum logic [1:0] {
+    HUNT,
+    CHECK,
+    LOCKED
+  } lock_state_e;
+
+  lock_state_e lock_state;
+  logic [3:0]  phase;
+  logic [1:0]  run_count;
+  logic        far_lock;
+  logic [31:0] xoff_fc;
+  logic        event_toggle, event_good, event_bad, event_loss;
+
+  wire boundary = (phase == 4'd0);
+
+  always_ff @(posedge fc_clk or posedge fc_reset)
+    if (fc_reset) begin
+      lock_state   <= HUNT;
+      phase        <= '0;
+      run_count    <= '0;
+      far_lock     <= 1'b0;
+      xoff_fc      <= '1;
+      event_toggle <= 1'b0;
+      event_good   <= 1'b0;
+      event_bad    <= 1'b0;
+      event_loss   <= 1'b0;
+    end else begin
+      phase <= phase + 4'd1;
+
+      // Good words at the tracked phase and bad words at the locked phase
+      if (word_good ? (lock_state == HUNT || boundary) : (lock_state == LOCKED && boundary)) begin
+        event_toggle <= ~event_toggle;
+        event_good   <= word_good;
+        event_bad    <= ~word_good;
+        event_loss   <= 1'b0;
+      end
+
+      if (word_good && (lock_state == HUNT || boundary))
+        {far_lock, xoff_fc} <= fields_good;
+
+      case (lock_state)
+        HUNT:
+          if (word_good) begin
+            lock_state <= CHECK;
+            phase      <= 4'd1;
+            run_count  <= 2'd1;
+          end
+        CHECK:
+          if (boundary) begin
+            if (!word_good) begin
+              lock_state <= HUNT;
+            end else if (run_count == 2'd3) begin
+              lock_state <= LOCKED;
+              run_count  <= 2'd0;
+            end else begin
+              run_count  <= run_count + 2'd1;
+            end
+          end
+        default:
+          if (boundary) begin
+            if (word_good) begin
+              run_count <= 2'd0;
+            end else if (run_count == 2'd2) begin
+              lock_state <= HUNT;
+              event_loss <= 1'b1;
+            end else begin
+              run_count <= run_count + 2'd1;
+            end
+          end
+      endcase
+    end
+
+  wire word_lock = (lock_state == LOCKED);
+
+  // ---------------------------------------------------- fc_clk monitor (tx)
+
+  logic [6:0] edge_gray_tx, edge_now, edge_last;
+  logic [4:0] window_cycle;
+  logic       window_primed, good_streak;
+
+  hs_link_sync #(.WIDTH(7)) sync_edge_gray (
+    .clk(tx_clk), .d(edge_gray), .q(edge_gray_tx));
+
+  function automatic logic [6:0] from_gray(input logic [6:0] value);
+    logic [6:0] result;
+    result[6] = value[6];
+    for (int i = 5; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [6:0] window_edges;
+  logic       window_judge;
+
+  wire window_good = (window_edges >= 7'(WINDOW_MIN)) && (window_edges <= 7'(WINDOW_MAX));
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      edge_now         <= '0;
+      edge_last        <= '0;
+      window_edges     <= '0;
+      window_judge     <= 1'b0;
+      window_cycle     <= '0;
+      window_primed    <= 1'b0;
+      good_streak      <= 1'b0;
+      fc_clk_good      <= 1'b0;
+      ev_fc_clock_loss <= 1'b0;
+    end else begin
+      edge_now         <= from_gray(edge_gray_tx);
+      window_cycle     <= window_cycle + 5'd1;
+      ev_fc_clock_loss <= 1'b0;
+
+      window_judge     <= (window_cycle == 5'd31);
+
+      if (window_cycle == 5'd31) begin
+        edge_last    <= edge_now;
+        window_edges <= edge_now - edge_last;
+      end
+
+      if (window_judge) begin
+        window_primed <= 1'b1;
+        if (!window_primed || !window_good) begin
+          good_streak      <= 1'b0;
+          fc_clk_good      <= 1'b0;
+          ev_fc_clock_loss <= fc_clk_good;
+        end else if (!fc_clk_good) begin
+          good_streak <= 1'b1;
+          fc_clk_good <= good_streak;
+        end
+      end
+    end
+
+  // ---------------------------------------------------- status and events (tx)
+
+  logic       word_lock_tx, far_lock_tx;
+  logic       toggle_tx, toggle_seen;
+  logic [2:0] event_tx;
+
+  hs_link_sync #(.WIDTH(2)) sync_status (
+    .clk(tx_clk), .d({word_lock, far_lock}), .q({word_lock_tx, far_lock_tx}));
+
+  // The toggle takes one stage more than the flags, so the flags have settled
+  // when the toggle edge is seen.
+  hs_link_sync #(.STAGES(3)) sync_toggle (
+    .clk(tx_clk), .d(event_toggle), .q(toggle_tx));
+
+  hs_link_sync #(.WIDTH(3)) sync_event (
+    .clk(tx_clk), .d({event_good, event_bad, event_loss}), .q(event_tx));
+
+  wire event_new = (toggle_tx != toggle_seen) & fc_clk_good;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      toggle_seen     <= 1'b0;
+      fc_word_lock    <= 1'b0;
+      fc_far_lock     <= 1'b0;
+      link_up_tx      <= 1'b0;
+      ev_fc_good_word <= 1'b0;
+      ev_fc_bad_word  <= 1'b0;
+      ev_fc_lock_loss <= 1'b0;
+    end else begin
+      toggle_seen     <= toggle_tx;
+      fc_word_lock    <= word_lock_tx;
+      fc_far_lock     <= far_lock_tx;
+      link_up_tx      <= fc_clk_good & word_lock_tx & far_lock_tx;
+      ev_fc_good_word <= event_new & event_tx[2];
+      ev_fc_bad_word  <= event_new & event_tx[1];
+      ev_fc_lock_loss <= event_new & event_tx[0];
+    end
+
+  // ------------------------------------------------------- snapshot to core
+
+  logic        snap_req, snap_ack_fc, snap_up;
+  logic [31:0] snap_xoff;
+
+  always_ff @(posedge fc_clk or posedge fc_reset)
+    if (fc_reset) begin
+      snap_req  <= 1'b0;
+      snap_up   <= 1'b0;
+      snap_xoff <= '1;
+    end else if (snap_req == snap_ack_fc) begin
+      snap_req  <= ~snap_req;
+      snap_up   <= word_lock & far_lock;
+      snap_xoff <= xoff_fc;
+    end
+
+  logic       snap_req_core, snap_ack, snap_up_core, link_up_tx_core;
+  logic [5:0] snap_age;
+
+  hs_link_sync sync_snap_req (
+    .clk(core_clk), .d(snap_req), .q(snap_req_core));
+
+  hs_link_sync sync_snap_ack (
+    .clk(fc_clk), .d(snap_ack), .q(snap_ack_fc));
+
+  hs_link_sync sync_link_up (
+    .clk(core_clk), .d(link_up_tx), .q(link_up_tx_core));
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      snap_ack     <= 1'b0;
+      snap_up_core <= 1'b0;
+      snap_age     <= 6'(STALE_LIMIT);
+      xoff         <= '1;
+      link_up      <= 1'b0;
+    end else begin
+      if (snap_req_core != snap_ack) begin
+        snap_ack     <= snap_req_core;
+        snap_up_core <= snap_up;
+        xoff         <= snap_xoff;
+        snap_age     <= '0;
+      end else if (snap_age != 6'(STALE_LIMIT)) begin
+        snap_age <= snap_age + 6'd1;
+      end
+      link_up <= snap_up_core & link_up_tx_core & (snap_age != 6'(STALE_LIMIT));
+    end
+
+endmodule
