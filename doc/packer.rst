@@ -1,0 +1,427 @@
+Packing engine
+==============
+
+``hs_packer`` turns admitted frames into 64-byte cells by the packing rule of
+:doc:`formats`. It reads 16-byte beats from the port FIFOs, one per core
+cycle in total, and sends every beat and every close request of the flush
+scanner down one five-stage pipeline. The pipeline keeps each context's open
+cell in a small state memory, shifts the beat to the fill offset, inserts
+sub-headers and writes the bytes into one of the context's two cell slots.
+A full or closed slot is handed to the drain, which reads it in two cycles
+and writes it to ``hs_buffer``.
+
+Everything runs on ``core_clk`` and is reset by ``core_rst``. While
+``core_rst`` is asserted ``frm_ready``, ``rd_en``, ``cw_valid`` and every event
+output stay low. A reset drops the open cells, the queued cells and the frames
+in progress. It returns no reservation, so it must be applied together with
+the classifier and the buffer.
+
+Ports
+-----
+
+.. table:: hs_packer ports beside those of :doc:`units`
+
+   ==================  ====  =====  =============================================
+   Signal              Dir   Bits   Meaning
+   ==================  ====  =====  =============================================
+   core_clk            in    1
+   core_rst            in    1      active high, asserted asynchronously
+   rd_en               out   8      pop one word from port ``p`` (bit ``p``)
+   rd_data             in    8x128  word of port ``p`` in ``rd_data[p]``, valid
+                                    two cycles after ``rd_en[p]``
+   now_ts              in    16
+   xoff_eff            in    32     destination ``d`` held when bit ``d`` is set
+   sendable_cells      in    12
+   idle_close_req      in    1      pulse
+   cfg_budget          in    9      ticks from ``frm_ts`` to a frame's deadline
+   cfg_close_margin    in    9      ticks, see the flush scanner below
+   ev_close_full       out   1      a cell closed because it was full
+   ev_close_deadline   out   1      a deadline close closed a cell
+   ev_close_idle       out   1      an idle close closed a cell
+   ev_drain_stall      out   1      a beat waited a cycle for a slot
+   ==================  ====  =====  =============================================
+
+The ``frm_*``, ``port_busy``, ``ctx_busy``, ``ret_*``, ``cw_*``,
+``idle_close_req`` and ``sendable_cells`` signals are as in :doc:`units`.
+Event outputs are one-cycle pulses.
+
+Frames and beats
+----------------
+
+An admitted frame is stored in a table with one entry per port, which holds
+its context, the bytes still to read, its first-beat flag, its reservation and
+its deadline ``frm_ts + cfg_budget`` (16-bit wrapping ticks). ``frm_ready`` is
+high when the entry of ``frm_port`` is free and ``frm_ctx`` has no frame in
+the packer. ``port_busy[p]`` is the entry's valid bit and drops as the last
+beat of the frame is issued. ``ctx_busy[c]`` is set when a frame of context
+``c`` is admitted and cleared one cycle after its last beat is issued, so the
+next frame of the context can be admitted while the last beat is still in the
+pipeline. Its beats enter the pipeline after that beat.
+
+The issue stage picks one port a cycle, round robin over the ports with a
+frame in the table, and sets ``rd_en[p]`` from a register. The beat's
+description (port, context, bytes remaining ``r`` including this beat, first
+flag, deadline, reservation) goes into the beat queue at once, and the word is
+written into the data queue two cycles after ``rd_en``. Both queues are
+16 deep, and at most 15 beats are issued and not yet popped from the data
+queue. The beat carries ``b = min(16, r)`` bytes and is the last one of its
+frame when ``r <= 16``. A frame length of at least one byte is assumed.
+
+Pipeline
+--------
+
+Every op is either a beat or a close of one context. Ops move through the
+stages in order, one stage a cycle, and never overtake each other.
+
+.. table:: Pipeline stages (an op selected in cycle ``t - 1`` is in P1 in cycle ``t``)
+
+   =====  ===========  =======================================  ==========================================
+   Stage  Name         Reads                                    Writes
+   =====  ===========  =======================================  ==========================================
+   SEL    select       head of beat queue, close request,       P1 register, pops the beat queue or
+                       drain queue count                        accepts the close
+   P1     read         state memory at ``ctx``, P3 result,      P2 register (state copy, same-as-ahead
+                       P2 context, slot flags of ``ctx``        bit, slot flags, precomputed beat terms)
+   P2     update       P2 register, P3 result (bypass)          P3 register (new state, closed cell)
+   P3     commit       P3 register, head of data queue          state memory, scanner copy, drain queue,
+                                                                slot flag of a closed cell, frame cell
+                                                                count, ``ret_*``, events
+   P4     place        P4 register                              P5 register (eight column words with
+                                                                byte enables and row addresses)
+   P5     write        P5 register                              slot memory
+   =====  ===========  =======================================  ==========================================
+
+The state memory and the scanner copy are LUT RAM with a combinational read
+and a write at the end of the cycle. The data queue is popped by a beat in P3,
+which is always at least one cycle after its word arrived.
+
+Context state
+-------------
+
+.. table:: State of one context (24 bits, 128 entries)
+
+   =========  ====  ==========================================================
+   Field      Bits  Meaning
+   =========  ====  ==========================================================
+   fill       6     bytes of the open cell written, header included, or 0 when
+                    the context has no open cell
+   slot       1     slot that holds the open cell, or that the next cell will
+                    use when ``fill`` is 0
+   in_frame   1     a frame of the context has passed its first beat but not
+                    its last
+   deadline   16    deadline of the open cell
+   =========  ====  ==========================================================
+
+Between frames ``fill`` is 0 or from 6 to 61. Inside a segment it can reach
+63. Each slot has a flag, ``full``, held in flops for all 256 slots. P3 sets
+it when the slot's cell is closed, and the drain clears it when it starts to
+read the cell.
+
+Update rule
+~~~~~~~~~~~
+
+P2 applies the packing rule to one beat at a time. With ``f`` the fill,
+``first`` and ``last`` the beat's flags and ``b`` its byte count:
+
+.. table:: Beat update in P2
+
+   ============  ===========================================================
+   Term          Value
+   ============  ===========================================================
+   base          ``6`` when ``f = 0``, else ``f + 2`` on a first beat, else
+                 ``f``. Byte 0 of the beat goes to position ``base``.
+   q             ``base + b``
+   overflow      ``f != 0`` and ``q > 64``. The beat fills the open cell
+                 (cell A) and the rest, ``q - 64`` bytes, starts a new cell
+                 (cell B) in the other slot.
+   close         ``f != 0`` and (``q >= 64``, or ``last`` and ``q >= 62``)
+   new fill      ``q - 58`` on overflow, else 0 on close, else ``q``
+   new slot      ``slot`` inverted on close
+   new in_frame  ``not last``
+   opens a cell  ``f = 0`` or overflow
+   ============  ===========================================================
+
+A beat into a context without an open cell (``f = 0``) opens it with ``q`` at
+most 22, so it can neither close nor overflow. The deadline of the open cell
+becomes the frame's deadline when the beat opens a cell. On a first beat into
+an open cell it becomes the earlier of the two, compared as a signed 16-bit
+difference. A closed cell takes the deadline it had after that merge.
+
+Segments start only at the start of a beat (a first beat, or ``f = 0``) and at
+the start of cell B. The sub-header of cell A goes to positions ``base - 2``
+and ``base - 1`` with length ``min(r, 64 - base)``, ``first`` from the beat and
+``last`` set when ``r <= 64 - base``. The sub-header of cell B goes to positions
+4 and 5 with length ``min(r - k, 58)`` and ``last`` set when ``r - k <= 58``,
+where ``k = 64 - base`` is the number of bytes that went into cell A.
+
+For example, a 115-byte frame into an empty context gives beats with
+``r`` = 115, 99, 83, 67, 51, 35, 19, 3. The first opens cell A at ``base = 6``
+with sub-header ``first``, length 58. The fourth beat reaches ``q = 70``, so
+its first 10 bytes end cell A (``ev_close_full``) and its last 6 bytes start
+cell B with sub-header ``last``, length 57 and fill 12. The last beat gives
+``q = 63`` with ``last`` set, which closes cell B with one pad byte.
+
+Bypass
+~~~~~~
+
+The state of an op is written to the state memory at the end of P3, so the
+two ops behind it would read a stale entry. Two bypasses cover them:
+
+* In P1 the memory output is replaced by the P3 result when P3 holds an op of
+  the same context. The memory write of that op lands at the end of the same
+  cycle.
+* In P1 the op also records whether the op in P2 has its context. In P2 that
+  op is then in P3, and the P2 logic takes its result instead of the copy
+  taken in P1.
+
+P2 evaluates the rule twice, once on the P3 result and once on the copy from
+P1, and picks one result at the end. The loop that must close in one cycle
+is therefore the P3 register, the update and that final select. Ops three or
+more stages ahead have already written the memory when P1 reads it.
+Back-to-back beats of one context run at one beat a cycle.
+
+Close
+-----
+
+A close op for context ``c`` closes the open cell when ``fill != 0`` and
+``in_frame`` is clear. It sets ``fill`` to 0, inverts ``slot`` and hands the
+cell to the drain with its fill. Otherwise it changes nothing and counts
+nothing. A close op writes no slot memory. The drain zeroes every byte of a
+cell from its fill to byte 63 and puts the header in bytes 0 to 3, which
+gives the zero pad sub-header for three or more free bytes and the one or two
+bare pad bytes otherwise.
+
+The drain applies the same two steps to every cell, so the slot memory never
+holds the header, and stale bytes from the slot's previous cell are never
+sent.
+
+Stalls
+------
+
+These are the only places where an op waits:
+
+.. table:: Stalls
+
+   ============================  =============================================
+   Where                         Condition
+   ============================  =============================================
+   issue                         15 beats issued and not yet popped from the
+                                 data queue. No ``rd_en`` is set.
+   SEL                           the drain queue holds more than 10 cells.
+                                 A bubble goes to P1.
+   P2 (slot stall)               a beat that opens a cell needs a slot whose
+                                 ``full`` flag is set. P2, P1 and SEL hold,
+                                 P3 gets a bubble and ``ev_drain_stall``
+                                 pulses.
+   ============================  =============================================
+
+A beat needs slot ``slot`` when ``f = 0`` and slot ``not slot`` on overflow.
+P2 checks the flags that P1 copied for the op's context, with a release by
+the drain and a close in P3 in that same cycle already applied. While P2 holds, it copies the
+flags again every cycle, keeps the state it selected, and drops its
+same-as-ahead bit because P3 now holds a bubble. The flag set by the op
+directly ahead is missed by the P1 copy. That op closed a slot that the next
+op of its context never needs, because after a close the next cell goes into
+the other slot, and a cell opened by an overflow holds at most 21 bytes and
+cannot overflow on the next beat.
+
+The beat queue takes words that are already in flight when the pipeline
+holds, so the ports never see the stall except through a late ``rd_en``.
+
+SEL takes a pending close when no beat is waiting or when the op it selected
+last was a beat, so closes get at least every other cycle under full load.
+
+Slot hand-off to the drain
+--------------------------
+
+The drain takes the closed cells in order from a 16-entry queue. It starts a
+cell only when its output queue (8 halves) has room for both halves, so half 1
+is always read in the cycle after half 0. A cell closed by the op in P2 in
+cycle ``t`` goes through these steps when the drain is idle:
+
+.. table:: Hand-off of one slot
+
+   =========  ===============================================================
+   Cycle      Event
+   =========  ===============================================================
+   t          P2 closes the cell
+   t+1        P3 pushes the drain queue entry (context, slot, fill, deadline)
+              and sets ``full``
+   t+2        the drain pops the entry, registers the half 0 row address and
+              clears ``full``
+   t+3        slot memory reads half 0. P5 writes the last bytes of the cell,
+              which lie in half 1. The drain registers the half 1 address.
+              A P2 op may take the slot.
+   t+4        slot memory reads half 1
+   t+6        the earliest write of a new cell into the slot, in half 0
+   =========  ===============================================================
+
+The slot is therefore free three cycles after the beat that filled it passed
+P2. Releasing it before the reads is safe because the first write of a new
+cell lands three cycles after that cell passes P2 and always falls in half 0
+(positions 4 to 21), and the writes that reach half 1 come one cycle later
+still. The last bytes of a closing beat always lie in half 1, because
+``q >= 62`` and the beat spans at most 18 positions, so they start at 44 or
+above. Every older op of the slot has written by ``t+2``.
+
+The drain presents ``cw_*`` from its output queue, and ``cw_valid`` rises
+four cycles after the drain pops the entry at the earliest. It needs 2 cycles a cell, 45 M cells/s, against the
+link's 18.75 M cells/s, so a backlog in the drain queue comes only from
+``cw_ready`` held low. When the drain queue holds more than 10 cells SEL
+stops, which bounds it at 16 with the ops in flight.
+
+One context fed by eight ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight ports sending 1,522-byte frames at line rate to one context deliver
+``8 x 10^9 / (8 x 1,542)`` = 648,600 frames/s, each of 96 beats, so the context
+needs 62.3 M beats/s of the 90 M. The frames come one at a time, and the
+beats of a frame arrive back to back. A full cell in the middle of a frame
+takes 58 bytes, which is 3.625 beats, so inside a frame a cell closes every
+3 or 4 cycles (17.0 M cells/s on average, one every 5.3 cycles).
+
+Cell ``k`` goes into slot ``s``, cell ``k + 1`` into the other slot, and
+cell ``k + 2`` into ``s`` again. Cell ``k + 2`` is opened by the beat that
+closes cell ``k + 1`` (by overflow) or by a later beat, so slot ``s`` is
+needed again one close interval after it was filled. Two closes of one
+context inside a frame are at least 3 cycles apart, since a cell opened by a
+beat holds at most 21 bytes and needs 41 more, which takes three beats. The
+slot is free for a P2 op 3 cycles after the close, so with two slots the
+context never waits for the drain while the drain is idle. A third slot per
+context is not needed.
+
+A close op that closes a cell opened by the last beat of a frame in the cycle
+before can make the next frame's first beat wait one cycle. That case is rare
+and costs one cycle.
+
+Flush scanner
+-------------
+
+The scanner keeps its own copy of each context's open flag (``fill != 0`` and
+``in_frame`` clear) and cell deadline, written by P3 together with the state
+memory. It sweeps the 128 contexts one per cycle. Context ``c`` is due when
+
+``(deadline_c - now_ts)`` as a signed 16-bit value
+``<= cfg_close_margin + ((sendable_cells x 5) >> 3)``
+
+and the scanner then raises a deadline close for ``c`` and pauses until SEL
+takes it. The second term is the link time of the sendable cells in ticks,
+since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick.
+
+During each sweep the scanner also notes the open context with the earliest
+deadline whose destination is not held in ``xoff_eff``. On
+``idle_close_req`` it raises an idle close for that context, if the last
+complete sweep found one and its destination is still not held, and then
+forgets it. So at most one idle close is made per sweep (about 1.4 us). A
+request that finds no candidate, or an idle close still waiting, is dropped.
+A deadline close goes ahead of an idle close.
+
+The copy is written in P3, and a close reaches P2 a few cycles after its sweep
+step read the copy. A close that finds the cell already gone does nothing.
+
+Reservations
+------------
+
+P3 counts the cells each frame opens, per port. At the last beat of a frame
+it sends ``ret_valid`` with ``ret_dest = ctx[6:2]`` and
+``ret_count = frm_resv`` less that count. A frame that starts in an open cell
+does not count that cell.
+
+Slot memory
+-----------
+
+The slot memory holds 256 slots (context times 2 plus slot) of 64 bytes in
+eight columns. Column ``i`` is one EBR in its 512 x 36 mode (DP16KD), used as
+32 bits with four byte enables, and holds words ``i`` and ``i + 8`` of every slot
+(bytes ``4i`` to ``4i + 3`` and ``32 + 4i`` to ``32 + 4i + 3``) at rows
+``slot_id x 2`` and ``slot_id x 2 + 1``. Each column has its own write
+address, so the half 0 row of one slot and the half 1 row of another are
+written in the same cycle. The drain reads one row in all eight columns,
+32 bytes a cycle.
+
+A beat writes at most one word per column. Without overflow its bytes span at
+most 18 positions, five words. With overflow, cell A takes positions 47 to 63
+at most (words 11 to 15) and cell B positions 4 to 21 at most (words 1 to 5),
+so no column gets two words. Half 0 is written in slot ``not slot`` on
+overflow and in slot ``slot`` otherwise, half 1 always in slot ``slot``.
+
+Two row banks of 256 x 256 bits would need 16 EBRs, because a PDPW16KD port
+is at most 36 bits wide and each bank would use eight of them at half depth.
+The column layout holds the same 16 KB in 8 EBRs.
+
+Checks in the RTL
+-----------------
+
+Simulation builds (``SYNTHESIS`` undefined) report three hazards with
+``$error``:
+
+* a slot is written after the write of its closing op and before the drain
+  has read its half 1,
+* the drain reads half 1 of a slot that no op has closed,
+* the drain reads a row of a column in the cycle in which P5 writes it.
+
+Resources and timing
+--------------------
+
+``hs_packer`` alone was synthesized with ``synth_ecp5 -nowidelut`` and placed
+and routed with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static --freq 90``.
+
+.. table:: Out-of-context results
+
+   ===========================  ==============================================
+   Figure                       Value
+   ===========================  ==============================================
+   LUT4                         6,241
+   CCU2C (carry pairs)          300
+   TRELLIS_DPR16X4 (LUT RAM)    213
+   TRELLIS_FF                   2,212
+   DP16KD                       8
+   TRELLIS_COMB after packing   8,479
+   Fmax, seeds 1, 2, 3, 4       125.2, 127.9, 122.8, 125.6 MHz
+   ===========================  ==============================================
+
+The project's out-of-context flow (``flow/ooc.sh``, target 120 MHz) gives
+125.2 MHz with no hold violation.
+
+The slowest path runs from ``p3_base`` through the sub-header length of
+cell B in P3, and the P2 update loop is not the limit.
+
+Verification status
+-------------------
+
+The designer's smoke bench (``tb/unit/packer/tb_packer.sv``, Verilator
+``--binary --timing``) compares every cell with a packing-rule model of its
+own and checks the cell deadlines, the close events and, per destination,
+that the reservations equal the returned surplus plus the cells sent. It
+passes with these phases:
+
+.. table:: Smoke bench phases
+
+   =======================================  ======================================
+   Phase                                    Result
+   =======================================  ======================================
+   example of :doc:`formats`, context 9     6 cells, every sub-header as listed
+   edge lengths (114, 115, 65, 113, 1 to    144 cells match the model
+   1,522 bytes) into three contexts
+   600 random frames, 6 contexts, random    3,031 cells match, 120 deadline and 9
+   ``cw_ready``, idle closes and XOFF       idle closes
+   48 frames of 1,522 bytes, one context,   0.98 beats a cycle, no slot stall
+   all eight ports
+   ``cw_ready`` low for 400 cycles during   390 slot-stall cycles, cells match
+   16 long frames into one context
+   =======================================  ======================================
+
+The bench was seen to fail on three planted faults in copies of the RTL: the
+pad-close test one byte short (cell mismatch), the last bit of the cell B
+sub-header (cell mismatch), and the slot stall removed (caught by the first
+RTL check above).
+
+A four-state Icarus run (``tb/unit/packer/tb_packer_xcheck.sv``) holds
+``idle_close_req`` high with a zero budget and no frames for 400 cycles after
+reset and finds no unknown control output. It fails when the reset of
+``frame_active`` is removed.
+
+The Murphi model of this pipeline, the project's unit tests and a simulation
+of the synthesized netlist have not been run on this version. The smoke bench
+does not run on Icarus, because it uses queues that Icarus does not support.

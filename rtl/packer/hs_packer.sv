@@ -1,0 +1,633 @@
+// Packing engine
+// Beats of admitted frames are read from the port FIFOs round robin, one a cycle, and share
+// one pipeline with the flush scanner's closes. P1 reads the context state, P2 applies the
+// packing rule with a bypass from P3, P3 writes the state back, and P4 and P5 place the bytes
+// in one of the context's two cell slots. The drain reads each closed slot out to hs_buffer.
+module hs_packer
+  import hs_pkg::*;
+(
+  input  logic                               core_clk,
+  input  logic                               core_rst,
+
+  // admitted frames
+  input  logic                               frm_valid,
+  output logic                               frm_ready,
+  input  logic [2:0]                         frm_port,
+  input  logic [6:0]                         frm_ctx,
+  input  logic [10:0]                        frm_len,
+  input  logic [5:0]                         frm_resv,
+  input  logic [TS_BITS-1:0]                 frm_ts,
+
+  output logic [NUM_PORTS-1:0]               port_busy,
+  output logic [NUM_CONTEXTS-1:0]            ctx_busy,
+  output logic                               ret_valid,
+  output logic [4:0]                         ret_dest,
+  output logic [5:0]                         ret_count,
+
+  // port FIFOs
+  output logic [NUM_PORTS-1:0]               rd_en,
+  input  logic [NUM_PORTS-1:0][127:0]        rd_data,
+
+  // cell writes
+  output logic                               cw_valid,
+  input  logic                               cw_ready,
+  output logic [6:0]                         cw_ctx,
+  output logic                               cw_half,
+  output logic [255:0]                       cw_data,
+  output logic [TS_BITS-1:0]                 cw_deadline,
+
+  input  logic                               idle_close_req,
+  input  logic [11:0]                        sendable_cells,
+  input  logic [NUM_DESTS-1:0]               xoff_eff,
+  input  logic [TS_BITS-1:0]                 now_ts,
+
+  input  logic [8:0]                         cfg_budget,
+  input  logic [8:0]                         cfg_close_margin,
+
+  output logic                               ev_close_full,
+  output logic                               ev_close_deadline,
+  output logic                               ev_close_idle,
+  output logic                               ev_drain_stall
+);
+
+  localparam int QUEUE_DEPTH = 16;
+
+  typedef struct packed {
+    logic [5:0]          fill;
+    logic                slot;
+    logic                in_frame;
+    logic [TS_BITS-1:0]  deadline;
+  } ctx_state_t;
+
+  typedef struct packed {
+    logic [2:0]          port;
+    logic [6:0]          ctx;
+    logic [10:0]         left;
+    logic                first;
+    logic [TS_BITS-1:0]  deadline;
+    logic [5:0]          resv;
+  } beat_t;
+
+  logic stall;
+  logic advance;
+
+  assign advance = !stall;
+
+  // Frame table
+  logic [NUM_PORTS-1:0] frame_active;
+  logic [NUM_PORTS-1:0] frame_first;
+  logic [6:0]           frame_ctx      [NUM_PORTS];
+  logic [10:0]          frame_left     [NUM_PORTS];
+  logic [TS_BITS-1:0]   frame_deadline [NUM_PORTS];
+  logic [5:0]           frame_resv     [NUM_PORTS];
+  logic                 admit;
+
+  assign frm_ready = !core_rst && !frame_active[frm_port] && !ctx_busy[frm_ctx];
+  assign admit     = frm_valid && frm_ready;
+  assign port_busy = frame_active;
+
+  // Issue arbiter
+  logic [4:0] beats_out;
+  logic       queue_open;
+  logic [7:0] rr_mask;
+  logic [7:0] frame_last;
+  logic [7:0] eligible_high;
+  logic       issue;
+  logic [2:0] issue_port;
+  logic       issue_last;
+  logic       release_valid;
+  logic [6:0] release_ctx;
+
+  function automatic logic [2:0] lowest_set(logic [7:0] bits);
+    lowest_set = 3'd0;
+    for (int k = 7; k >= 0; k--)
+      if (bits[k])
+        lowest_set = 3'(k);
+  endfunction
+
+  assign eligible_high = frame_active & rr_mask;
+  assign issue         = frame_active != 0 && queue_open;
+  assign issue_port    = eligible_high != 0 ? lowest_set(eligible_high) : lowest_set(frame_active);
+  assign issue_last    = frame_last[issue_port];
+
+  // ctx_busy is released a cycle after the last beat issues, to keep the context lookup
+  // out of the arbiter path
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      frame_active  <= '0;
+      ctx_busy      <= '0;
+      rr_mask       <= '1;
+      rd_en         <= '0;
+      release_valid <= 1'b0;
+    end else begin
+      rd_en         <= issue ? NUM_PORTS'(1) << issue_port : '0;
+      release_valid <= issue && issue_last;
+      if (release_valid)
+        ctx_busy[release_ctx] <= 1'b0;
+      if (issue) begin
+        rr_mask <= 8'hFE << issue_port;
+        if (issue_last)
+          frame_active[issue_port] <= 1'b0;
+      end
+      if (admit) begin
+        frame_active[frm_port] <= 1'b1;
+        ctx_busy[frm_ctx]      <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge core_clk)
+    release_ctx <= frame_ctx[issue_port];
+
+  // Each port counts down its own frame, so no subtractor sits behind the arbiter
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_frame
+    always_ff @(posedge core_clk)
+      if (admit && frm_port == 3'(p)) begin
+        frame_left[p]  <= frm_len;
+        frame_last[p]  <= frm_len <= 11'd16;
+        frame_first[p] <= 1'b1;
+      end else if (issue && issue_port == 3'(p)) begin
+        frame_left[p]  <= frame_left[p] - 11'd16;
+        frame_last[p]  <= frame_left[p] <= 11'd32;
+        frame_first[p] <= 1'b0;
+      end
+  end
+
+  always_ff @(posedge core_clk)
+    if (admit) begin
+      frame_ctx[frm_port]      <= frm_ctx;
+      frame_deadline[frm_port] <= frm_ts + TS_BITS'(cfg_budget);
+      frame_resv[frm_port]     <= frm_resv;
+    end
+
+  // Beat queue and data queue
+  beat_t          beat_mem [QUEUE_DEPTH];
+  logic [127:0]   data_mem [QUEUE_DEPTH];
+  logic [3:0]     beat_wr;
+  logic [3:0]     beat_rd;
+  logic [4:0]     beat_count;
+  logic [3:0]     data_wr;
+  logic [3:0]     data_rd;
+  logic [2:0]     arrive_valid;
+  logic [2:0]     arrive_port [3];
+  logic           beat_pop;
+  logic           data_pop;
+
+  always_ff @(posedge core_clk) begin
+    if (issue)
+      beat_mem[beat_wr] <= {issue_port, frame_ctx[issue_port], frame_left[issue_port],
+                            frame_first[issue_port], frame_deadline[issue_port],
+                            frame_resv[issue_port]};
+    if (arrive_valid[2])
+      data_mem[data_wr] <= rd_data[arrive_port[2]];
+    arrive_port[0] <= issue_port;
+    arrive_port[1] <= arrive_port[0];
+    arrive_port[2] <= arrive_port[1];
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      beat_wr      <= '0;
+      beat_rd      <= '0;
+      beat_count   <= '0;
+      data_wr      <= '0;
+      data_rd      <= '0;
+      beats_out    <= '0;
+      queue_open   <= 1'b0;
+      arrive_valid <= '0;
+    end else begin
+      beat_wr      <= beat_wr + 4'(issue);
+      beat_rd      <= beat_rd + 4'(beat_pop);
+      beat_count   <= beat_count + 5'(issue) - 5'(beat_pop);
+      data_wr      <= data_wr + 4'(arrive_valid[2]);
+      data_rd      <= data_rd + 4'(data_pop);
+      beats_out    <= beats_out + 5'(issue) - 5'(data_pop);
+      queue_open   <= beats_out + 5'(issue) - 5'(data_pop) < 5'(QUEUE_DEPTH - 1);
+      arrive_valid <= {arrive_valid[1:0], issue};
+    end
+
+  // Select
+  logic       scan_valid;
+  logic       scan_idle;
+  logic [6:0] scan_ctx;
+  logic       scan_take;
+  logic       queue_room;
+  logic       last_was_beat;
+  logic       select_close;
+  logic       select_beat;
+  beat_t      beat_head;
+
+  assign beat_head    = beat_mem[beat_rd];
+  assign select_close = queue_room && scan_valid && (beat_count == 0 || last_was_beat);
+  assign select_beat  = queue_room && beat_count != 0 && !select_close;
+  assign beat_pop     = advance && select_beat;
+  assign scan_take    = advance && select_close;
+
+  // P1: read
+  logic               p1_valid;
+  logic               p1_close;
+  logic               p1_idle;
+  beat_t              p1_beat;
+  logic [4:0]         p1_bytes;
+  logic               p1_last;
+  logic [4:0]         p1_span;
+  ctx_state_t         p1_state;
+  logic               p1_same;
+  logic [1:0]         p1_full;
+
+  // LUT RAM, because an EBR output would sit inside the P2 update loop
+  (* ram_style = "distributed" *)
+  ctx_state_t         state_mem [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0] state_written;
+  logic [2*NUM_CONTEXTS-1:0] slot_full;
+  logic               drain_clear_valid;
+  logic [7:0]         drain_clear_slot_id;
+
+  logic               p2_valid;
+  logic [6:0]         p2_ctx;
+  logic               p3_valid;
+  logic [6:0]         p3_ctx;
+  ctx_state_t         p3_state;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      p1_valid      <= 1'b0;
+      last_was_beat <= 1'b0;
+    end else if (advance) begin
+      p1_valid <= select_beat || select_close;
+      if (select_beat)
+        last_was_beat <= 1'b1;
+      else if (select_close)
+        last_was_beat <= 1'b0;
+    end
+
+  always_ff @(posedge core_clk)
+    if (advance) begin
+      p1_close <= select_close;
+      p1_idle  <= scan_idle;
+      p1_beat  <= beat_head;
+      if (select_close)
+        p1_beat.ctx <= scan_ctx;
+    end
+
+  always_comb begin
+    p1_last  = p1_beat.left <= 11'd16;
+    p1_bytes = p1_last ? p1_beat.left[4:0] : 5'd16;
+    p1_span  = p1_bytes + (p1_beat.first ? 5'd2 : 5'd0);
+
+    if (p3_valid && p3_ctx == p1_beat.ctx)
+      p1_state = p3_state;
+    else if (state_written[p1_beat.ctx])
+      p1_state = state_mem[p1_beat.ctx];
+    else
+      p1_state = '0;
+
+    p1_same = p2_valid && p2_ctx == p1_beat.ctx;
+    p1_full = full_copy(p1_beat.ctx);
+  end
+
+  // P2: update
+  logic               p2_close;
+  logic               p2_idle;
+  logic [2:0]         p2_port;
+  logic [10:0]        p2_left;
+  logic               p2_first;
+  logic               p2_last;
+  logic [4:0]         p2_bytes;
+  logic [5:0]         p2_span;
+  logic [5:0]         p2_span_wrap;
+  logic [5:0]         p2_open_fill;
+  logic [5:0]         p2_limit;
+  logic [5:0]         p2_limit_last;
+  logic [TS_BITS-1:0] p2_deadline;
+  logic [5:0]         p2_resv;
+  ctx_state_t         p2_state;
+  logic               p2_same;
+  logic [1:0]         p2_full;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      p2_valid <= 1'b0;
+    else if (advance)
+      p2_valid <= p1_valid;
+
+  ctx_state_t current;
+
+  assign current = p2_same ? p3_state : p2_state;
+
+  always_ff @(posedge core_clk)
+    if (advance) begin
+      p2_close      <= p1_close;
+      p2_idle       <= p1_idle;
+      p2_ctx        <= p1_beat.ctx;
+      p2_port       <= p1_beat.port;
+      p2_left       <= p1_beat.left;
+      p2_first      <= p1_beat.first;
+      p2_last       <= p1_last;
+      p2_bytes      <= p1_bytes;
+      p2_span       <= 6'(p1_span);
+      p2_span_wrap  <= 6'(p1_span) - 6'd58;
+      p2_open_fill  <= 6'd6 + 6'(p1_bytes);
+      p2_limit      <= 6'(7'd64 - 7'(p1_span));
+      p2_limit_last <= 6'(7'd62 - 7'(p1_span));
+      p2_deadline   <= p1_beat.deadline;
+      p2_resv       <= p1_beat.resv;
+      p2_state      <= p1_state;
+      p2_same       <= p1_same;
+      p2_full       <= p1_full;
+    end else begin
+      // Held op: keep the state it selected, since P3 now holds a bubble
+      p2_state <= current;
+      p2_same  <= 1'b0;
+      p2_full  <= full_copy(p2_ctx);
+    end
+
+  function automatic logic waits_for_slot(logic [5:0] fill, logic slot, logic [5:0] limit,
+                                          logic [1:0] full);
+    if (fill == 6'd0)
+      return full[slot];
+    return fill > limit && full[!slot];
+  endfunction
+
+  // Both bypass candidates are evaluated in full and chosen at the end, which keeps the
+  // same-context select off the head of the update loop.
+  assign stall = p2_valid && !p2_close &&
+                 (p2_same ? waits_for_slot(p3_state.fill, p3_state.slot, p2_limit, p2_full)
+                          : waits_for_slot(p2_state.fill, p2_state.slot, p2_limit, p2_full));
+
+  ctx_state_t         next_ahead;
+  ctx_state_t         next_held;
+  logic [1:0]         closes_pair;
+  logic [1:0]         overflow_pair;
+  logic [1:0]         opens_pair;
+  logic [1:0][6:0]    closed_fill_pair;
+  logic [1:0][15:0]   closed_deadline_pair;
+  logic [1:0][5:0]    base_pair;
+
+  hs_packer_update u_update_ahead (
+    .fill            (p3_state.fill),
+    .slot            (p3_state.slot),
+    .in_frame        (p3_state.in_frame),
+    .deadline        (p3_state.deadline),
+    .close           (p2_close),
+    .first           (p2_first),
+    .last            (p2_last),
+    .frame_deadline  (p2_deadline),
+    .span            (p2_span),
+    .span_wrap       (p2_span_wrap),
+    .open_fill       (p2_open_fill),
+    .limit           (p2_limit),
+    .limit_last      (p2_limit_last),
+    .next_fill       (next_ahead.fill),
+    .next_slot       (next_ahead.slot),
+    .next_in_frame   (next_ahead.in_frame),
+    .next_deadline   (next_ahead.deadline),
+    .closes          (closes_pair[1]),
+    .overflow        (overflow_pair[1]),
+    .opens           (opens_pair[1]),
+    .closed_fill     (closed_fill_pair[1]),
+    .closed_deadline (closed_deadline_pair[1]),
+    .base            (base_pair[1])
+  );
+
+  hs_packer_update u_update_held (
+    .fill            (p2_state.fill),
+    .slot            (p2_state.slot),
+    .in_frame        (p2_state.in_frame),
+    .deadline        (p2_state.deadline),
+    .close           (p2_close),
+    .first           (p2_first),
+    .last            (p2_last),
+    .frame_deadline  (p2_deadline),
+    .span            (p2_span),
+    .span_wrap       (p2_span_wrap),
+    .open_fill       (p2_open_fill),
+    .limit           (p2_limit),
+    .limit_last      (p2_limit_last),
+    .next_fill       (next_held.fill),
+    .next_slot       (next_held.slot),
+    .next_in_frame   (next_held.in_frame),
+    .next_deadline   (next_held.deadline),
+    .closes          (closes_pair[0]),
+    .overflow        (overflow_pair[0]),
+    .opens           (opens_pair[0]),
+    .closed_fill     (closed_fill_pair[0]),
+    .closed_deadline (closed_deadline_pair[0]),
+    .base            (base_pair[0])
+  );
+
+  ctx_state_t next;
+  logic       closes;
+
+  assign next   = p2_same ? next_ahead : next_held;
+  assign closes = closes_pair[p2_same];
+
+  // P3: commit
+  logic               p3_close;
+  logic               p3_idle;
+  logic [2:0]         p3_port;
+  logic [10:0]        p3_left;
+  logic               p3_first;
+  logic               p3_last;
+  logic [4:0]         p3_bytes;
+  logic [5:0]         p3_resv;
+  logic               p3_closes;
+  logic               p3_slot;
+  logic [6:0]         p3_closed_fill;
+  logic [TS_BITS-1:0] p3_closed_deadline;
+  logic               p3_opens;
+  logic               p3_overflow;
+  logic               p3_segment;
+  logic [5:0]         p3_base;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      p3_valid <= 1'b0;
+    else
+      p3_valid <= p2_valid && advance;
+
+  always_ff @(posedge core_clk) begin
+    p3_close           <= p2_close;
+    p3_idle            <= p2_idle;
+    p3_ctx             <= p2_ctx;
+    p3_port            <= p2_port;
+    p3_left            <= p2_left;
+    p3_first           <= p2_first;
+    p3_last            <= p2_last;
+    p3_bytes           <= p2_bytes;
+    p3_resv            <= p2_resv;
+    p3_state           <= next;
+    p3_closes          <= closes;
+    p3_slot            <= current.slot;
+    p3_closed_fill     <= closed_fill_pair[p2_same];
+    p3_closed_deadline <= closed_deadline_pair[p2_same];
+    p3_opens           <= opens_pair[p2_same];
+    p3_overflow        <= overflow_pair[p2_same];
+    p3_segment         <= current.fill == 6'd0 || p2_first;
+    p3_base            <= base_pair[p2_same];
+  end
+
+  // Flags of one context as they will be after this cycle: the drain release and the P3
+  // close of this cycle are applied at once.
+  function automatic logic [1:0] full_copy(logic [6:0] ctx);
+    full_copy = slot_full[2*ctx +: 2];
+    if (drain_clear_valid && drain_clear_slot_id[7:1] == ctx)
+      full_copy[drain_clear_slot_id[0]] = 1'b0;
+    if (p3_valid && p3_closes && p3_ctx == ctx)
+      full_copy[p3_slot] = 1'b1;
+  endfunction
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      slot_full <= '0;
+    else begin
+      if (drain_clear_valid)
+        slot_full[drain_clear_slot_id] <= 1'b0;
+      if (p3_valid && p3_closes)
+        slot_full[{p3_ctx, p3_slot}] <= 1'b1;
+    end
+
+  logic p3_beat;
+
+  assign p3_beat  = p3_valid && !p3_close;
+  assign data_pop = p3_beat;
+
+  always_ff @(posedge core_clk)
+    if (p3_valid)
+      state_mem[p3_ctx] <= p3_state;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      state_written <= '0;
+    else if (p3_valid)
+      state_written[p3_ctx] <= 1'b1;
+
+  // Cells opened per frame and the reservation surplus
+  logic [5:0] frame_cells [NUM_PORTS];
+  logic [5:0] cells_so_far;
+
+  assign cells_so_far = (p3_first ? 6'd0 : frame_cells[p3_port]) + 6'(p3_opens);
+
+  always_ff @(posedge core_clk)
+    if (p3_beat)
+      frame_cells[p3_port] <= cells_so_far;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      ret_valid         <= 1'b0;
+      ev_close_full     <= 1'b0;
+      ev_close_deadline <= 1'b0;
+      ev_close_idle     <= 1'b0;
+      ev_drain_stall    <= 1'b0;
+    end else begin
+      ret_valid         <= p3_beat && p3_last;
+      ev_close_full     <= p3_beat && p3_closes;
+      ev_close_deadline <= p3_valid && p3_close && p3_closes && !p3_idle;
+      ev_close_idle     <= p3_valid && p3_close && p3_closes && p3_idle;
+      ev_drain_stall    <= stall;
+    end
+
+  always_ff @(posedge core_clk) begin
+    ret_dest  <= p3_ctx[6:2];
+    ret_count <= p3_resv - cells_so_far;
+  end
+
+  // Flush scanner
+  hs_packer_scan u_scan (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .copy_we          (p3_valid),
+    .copy_ctx         (p3_ctx),
+    .copy_open        (p3_state.fill != 6'd0 && !p3_state.in_frame),
+    .copy_deadline    (p3_state.deadline),
+    .now_ts           (now_ts),
+    .sendable_cells   (sendable_cells),
+    .cfg_close_margin (cfg_close_margin),
+    .xoff_eff         (xoff_eff),
+    .idle_close_req   (idle_close_req),
+    .close_valid      (scan_valid),
+    .close_idle       (scan_idle),
+    .close_ctx        (scan_ctx),
+    .close_take       (scan_take)
+  );
+
+  // P4 and P5: placement
+  logic [7:0]       col_we;
+  logic [7:0][3:0]  col_be;
+  logic [7:0][8:0]  col_addr;
+  logic [7:0][31:0] col_data;
+  logic             col_seal;
+  logic [7:0]       col_seal_id;
+
+  hs_packer_place u_place (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .in_valid    (p3_beat),
+    .in_ctx      (p3_ctx),
+    .in_slot     (p3_slot),
+    .in_overflow (p3_overflow),
+    .in_segment  (p3_segment),
+    .in_first    (p3_first),
+    .in_port     (p3_port),
+    .in_base     (p3_base),
+    .in_bytes    (p3_bytes),
+    .in_left     (p3_left),
+    .in_data     (data_mem[data_rd]),
+    .in_seal     (p3_valid && p3_closes),
+    .in_seal_id  ({p3_ctx, p3_slot}),
+    .col_we      (col_we),
+    .col_be      (col_be),
+    .col_addr    (col_addr),
+    .col_data    (col_data),
+    .col_seal    (col_seal),
+    .col_seal_id (col_seal_id)
+  );
+
+  // Drain
+  hs_packer_drain u_drain (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .push_valid    (p3_valid && p3_closes),
+    .push_ctx      (p3_ctx),
+    .push_slot     (p3_slot),
+    .push_fill     (p3_closed_fill),
+    .push_deadline (p3_closed_deadline),
+    .queue_room    (queue_room),
+    .col_we        (col_we),
+    .col_be        (col_be),
+    .col_addr      (col_addr),
+    .col_data      (col_data),
+    .clear_valid   (drain_clear_valid),
+    .clear_slot_id (drain_clear_slot_id),
+    .cw_valid      (cw_valid),
+    .cw_ready      (cw_ready),
+    .cw_ctx        (cw_ctx),
+    .cw_half       (cw_half),
+    .cw_data       (cw_data),
+    .cw_deadline   (cw_deadline)
+  );
+
+`ifndef SYNTHESIS
+  // A slot is sealed from the write of its closing op until the drain reads its half 1.
+  logic [2*NUM_CONTEXTS-1:0] sealed;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      sealed <= '0;
+    else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [7:0] slot_id;
+        slot_id = 8'(col_addr[c] >> 1);
+        if (col_we[c] && sealed[slot_id])
+          $error("packer writes slot %0d while it is full or draining", slot_id);
+      end
+      if (u_drain.read_go && u_drain.read_addr[0]) begin
+        if (!sealed[u_drain.read_addr[8:1]])
+          $error("packer drains slot %0d before it was closed", u_drain.read_addr[8:1]);
+        sealed[u_drain.read_addr[8:1]] <= 1'b0;
+      end
+      if (col_seal)
+        sealed[col_seal_id] <= 1'b1;
+    end
+`endif
+
+endmodule

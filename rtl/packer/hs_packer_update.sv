@@ -1,0 +1,77 @@
+// Packing rule applied to one context state by one op (P2)
+module hs_packer_update (
+  // context state
+  input  logic [5:0]   fill,
+  input  logic         slot,
+  input  logic         in_frame,
+  input  logic [15:0]  deadline,
+
+  // op, with the sums that do not depend on the state taken in P1
+  input  logic         close,
+  input  logic         first,
+  input  logic         last,
+  input  logic [15:0]  frame_deadline,
+  input  logic [5:0]   span,
+  input  logic [5:0]   span_wrap,
+  input  logic [5:0]   open_fill,
+  input  logic [5:0]   limit,
+  input  logic [5:0]   limit_last,
+
+  output logic [5:0]   next_fill,
+  output logic         next_slot,
+  output logic         next_in_frame,
+  output logic [15:0]  next_deadline,
+  output logic         closes,
+  output logic         overflow,
+  output logic         opens,
+  output logic [6:0]   closed_fill,
+  output logic [15:0]  closed_deadline,
+  output logic [5:0]   base
+);
+
+  logic        empty;
+  logic [5:0]  end_position;
+  logic        reaches_end;
+  logic        reaches_pad;
+  logic [15:0] merged_deadline;
+
+  assign empty        = fill == 6'd0;
+  assign end_position = fill + span;
+  assign reaches_end  = fill >= limit;
+  assign reaches_pad  = fill >= limit_last;
+  assign base         = empty ? 6'd6 : fill + (first ? 6'd2 : 6'd0);
+
+  assign merged_deadline = first && $signed(frame_deadline - deadline) < 0 ? frame_deadline
+                                                                            : deadline;
+
+  always_comb begin
+    if (close) begin
+      closes          = !empty && !in_frame;
+      overflow        = 1'b0;
+      opens           = 1'b0;
+      closed_fill     = {1'b0, fill};
+      closed_deadline = deadline;
+      next_fill       = closes ? 6'd0 : fill;
+      next_in_frame   = in_frame;
+      next_deadline   = deadline;
+    end else begin
+      overflow        = !empty && fill > limit;
+      closes          = !empty && (reaches_end || (last && reaches_pad));
+      opens           = empty || overflow;
+      closed_fill     = reaches_end ? 7'd64 : {1'b0, end_position};
+      closed_deadline = merged_deadline;
+      if (empty)
+        next_fill = open_fill;
+      else if (overflow)
+        next_fill = fill + span_wrap;
+      else if (closes)
+        next_fill = 6'd0;
+      else
+        next_fill = end_position;
+      next_in_frame = !last;
+      next_deadline = opens ? frame_deadline : merged_deadline;
+    end
+    next_slot = slot ^ closes;
+  end
+
+endmodule

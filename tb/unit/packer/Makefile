@@ -1,0 +1,41 @@
+# Designer's smoke bench and unit checks for the packing engine
+ROOT  := ../../..
+BUILD ?= $(ROOT)/build/packer
+RTL   := $(ROOT)/rtl/pkg/hs_pkg.sv $(sort $(wildcard $(ROOT)/rtl/packer/*.sv))
+
+.PHONY: all lint icarus xcheck sim synth timing clean
+all: lint icarus xcheck sim
+
+$(BUILD):
+	mkdir -p $@
+
+# Unused package parameters are waived here only, since the unit is linted alone
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(RTL) --top-module hs_packer
+
+icarus: | $(BUILD)
+	iverilog -g2012 -o $(BUILD)/hs_packer.vvp $(RTL)
+
+xcheck: | $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_packer_xcheck.vvp $(RTL) tb_packer_xcheck.sv
+	vvp -n $(BUILD)/tb_packer_xcheck.vvp | tee $(BUILD)/tb_packer_xcheck.txt
+	grep -q "^PASS" $(BUILD)/tb_packer_xcheck.txt
+
+# The bench uses queues that Icarus does not support, so it runs on Verilator
+sim: | $(BUILD)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer \
+	  -Mdir $(BUILD)/tb_obj -o tb_packer $(RTL) tb_packer.sv
+	$(BUILD)/tb_obj/tb_packer | tee $(BUILD)/tb_packer.txt
+	grep -q "^PASS" $(BUILD)/tb_packer.txt
+
+synth: | $(BUILD)
+	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top hs_packer; \
+	  synth_ecp5 -nowidelut -top hs_packer -json $(BUILD)/hs_packer.json; tee -o $(BUILD)/utilisation.txt stat"
+
+timing: synth
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 90 \
+	  --seed 1 --json $(BUILD)/hs_packer.json --log $(BUILD)/nextpnr.log
+	grep "Max frequency" $(BUILD)/nextpnr.log | tail -1
+
+clean:
+	rm -rf $(BUILD)/tb_obj $(BUILD)/hs_packer.vvp $(BUILD)/tb_packer_xcheck.vvp

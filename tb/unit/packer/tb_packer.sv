@@ -1,0 +1,476 @@
+// Designer's smoke bench for hs_packer, run on Verilator. Every cell is compared with a
+// packing-rule model kept in this file.
+`timescale 1ns / 1ps
+
+module tb_packer;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = !clk;
+
+  // DUT
+  logic               frm_valid = 1'b0;
+  logic               frm_ready;
+  logic [2:0]         frm_port;
+  logic [6:0]         frm_ctx;
+  logic [10:0]        frm_len;
+  logic [5:0]         frm_resv;
+  logic [15:0]        frm_ts;
+  logic [7:0]         port_busy;
+  logic [127:0]       ctx_busy;
+  logic               ret_valid;
+  logic [4:0]         ret_dest;
+  logic [5:0]         ret_count;
+  logic [7:0]         rd_en;
+  logic [7:0][127:0]  rd_data;
+  logic               cw_valid;
+  logic               cw_ready = 1'b1;
+  logic [6:0]         cw_ctx;
+  logic               cw_half;
+  logic [255:0]       cw_data;
+  logic [15:0]        cw_deadline;
+  logic               idle_close_req = 1'b0;
+  logic [11:0]        sendable_cells = '0;
+  logic [31:0]        xoff_eff = '0;
+  logic [15:0]        now_ts = '0;
+  logic [8:0]         cfg_budget = 9'd511;
+  logic [8:0]         cfg_close_margin = '0;
+  logic               ev_close_full;
+  logic               ev_close_deadline;
+  logic               ev_close_idle;
+  logic               ev_drain_stall;
+
+  hs_packer dut (
+    .core_clk (clk), .core_rst (rst),
+    .frm_valid, .frm_ready, .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
+    .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count,
+    .rd_en, .rd_data,
+    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
+    .idle_close_req, .sendable_cells, .xoff_eff, .now_ts,
+    .cfg_budget, .cfg_close_margin,
+    .ev_close_full, .ev_close_deadline, .ev_close_idle, .ev_drain_stall
+  );
+
+  int errors = 0;
+  int cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Time stamp: one tick every eight cycles
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle % 8 == 7)
+      now_ts <= now_ts + 16'd1;
+  end
+
+  // Frames
+  int frame_len[$];
+  int frame_port[$];
+  int frame_ctx[$];
+  int frame_deadline[$];
+  int frame_resv_sum[32];
+
+  function automatic logic [7:0] frame_byte(int id, int k);
+    return 8'((id * 37) ^ (k * 11) ^ (k >> 4) ^ 8'h5A);
+  endfunction
+
+  function automatic int ceil_div(int a, int b);
+    return (a + b - 1) / b;
+  endfunction
+
+  int pending_by_port[8][$];
+  int ctx_next_seq[128];
+  int ctx_added[128];
+  int frame_seq[$];
+
+  function automatic void add_frame(int port, int ctx, int len);
+    frame_len.push_back(len);
+    frame_port.push_back(port);
+    frame_ctx.push_back(ctx);
+    frame_deadline.push_back(0);
+    frame_seq.push_back(ctx_added[ctx]);
+    ctx_added[ctx]++;
+    pending_by_port[port].push_back(frame_len.size() - 1);
+  endfunction
+
+  function automatic int frames_waiting();
+    int total = 0;
+    for (int p = 0; p < 8; p++)
+      total += pending_by_port[p].size();
+    return total;
+  endfunction
+
+  // Port FIFOs: rd_data follows rd_en by two cycles
+  logic [127:0] fifo_words[8][$];
+  logic [7:0][127:0] stage1;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      rd_data[p] <= stage1[p];
+      if (rd_en[p]) begin
+        if (fifo_words[p].size() == 0) begin
+          fail($sformatf("rd_en on empty port %0d", p));
+          stage1[p] <= '0;
+        end else
+          stage1[p] <= fifo_words[p].pop_front();
+      end else
+        stage1[p] <= {16{8'hEE}};
+    end
+  end
+
+  // Packing-rule model, one per context
+  int     model_frames[128][$];
+  int     model_offset[128];
+  logic   model_open[128];
+  logic [7:0] model_cell[128][64];
+  int     model_fill[128];
+  logic [15:0] model_deadline[128];
+  int     cells_seen = 0;
+  int     cells_by_dest[32];
+
+  function automatic logic earlier(logic [15:0] a, logic [15:0] b);
+    return $signed(a - b) < 0;
+  endfunction
+
+  // Packs one segment into the open cell. Returns 1 when the frame ended with the cell open.
+  function automatic logic model_segment(int ctx);
+    int id = model_frames[ctx][0];
+    int left = frame_len[id] - model_offset[ctx];
+    int n = left < 62 - model_fill[ctx] ? left : 62 - model_fill[ctx];
+    logic first = model_offset[ctx] == 0;
+    logic last = n == left;
+    logic [15:0] sub = {first, last, 3'(frame_port[id]), 5'd0, 6'(n)};
+    model_cell[ctx][model_fill[ctx]]     = sub[15:8];
+    model_cell[ctx][model_fill[ctx] + 1] = sub[7:0];
+    for (int k = 0; k < n; k++)
+      model_cell[ctx][model_fill[ctx] + 2 + k] = frame_byte(id, model_offset[ctx] + k);
+    model_fill[ctx] += 2 + n;
+    model_offset[ctx] += n;
+    if (earlier(16'(frame_deadline[id]), model_deadline[ctx]))
+      model_deadline[ctx] = 16'(frame_deadline[id]);
+    if (last) begin
+      void'(model_frames[ctx].pop_front());
+      model_offset[ctx] = 0;
+    end
+    return last;
+  endfunction
+
+  function automatic void check_cell(int ctx, logic [7:0] dut_cell[64], logic [15:0] deadline);
+    logic ended;
+    int guard = 0;
+    forever begin
+      guard++;
+      if (guard > 200) begin
+        fail($sformatf("model runaway on context %0d", ctx));
+        return;
+      end
+      if (!model_open[ctx]) begin
+        if (model_frames[ctx].size() == 0) begin
+          fail($sformatf("context %0d sent a cell with no frame data left", ctx));
+          return;
+        end
+        model_open[ctx] = 1'b1;
+        model_fill[ctx] = 4;
+        model_deadline[ctx] = 16'(frame_deadline[model_frames[ctx][0]]);
+        for (int k = 0; k < 64; k++)
+          model_cell[ctx][k] = 8'd0;
+        model_cell[ctx][0] = {7'(ctx), 1'b0};
+      end
+      if (model_frames[ctx].size() == 0) begin
+        fail($sformatf("context %0d cell does not match the open model cell", ctx));
+        return;
+      end
+      ended = model_segment(ctx);
+      if (64 - model_fill[ctx] < 3 || ended) begin
+        logic same = 1'b1;
+        for (int k = 0; k < 64; k++)
+          if (dut_cell[k] !== (k < model_fill[ctx] ? model_cell[ctx][k] : 8'd0))
+            same = 1'b0;
+        if (64 - model_fill[ctx] < 3 && !same) begin
+          string dump = "";
+          for (int k = 0; k < 64; k++)
+            dump = {dump, $sformatf("%02x/%02x ", dut_cell[k], k < model_fill[ctx] ? model_cell[ctx][k] : 8'd0)};
+          fail($sformatf("context %0d full cell differs (dut/model): %s", ctx, dump));
+          model_open[ctx] = 1'b0;
+          return;
+        end
+        if (same) begin
+          if (deadline !== model_deadline[ctx])
+            fail($sformatf("context %0d cell deadline %0d, model %0d", ctx, deadline,
+                           model_deadline[ctx]));
+          model_open[ctx] = 1'b0;
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // Cell collection
+  logic [7:0] half0[32];
+  logic       have_half0 = 1'b0;
+  logic [6:0] half0_ctx;
+  logic [7:0] cell_bytes[64];
+  logic [7:0] doc_cells[$][64];
+  logic       capture_doc = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && cw_valid && cw_ready) begin
+      if (!cw_half) begin
+        if (have_half0)
+          fail("half 0 without half 1");
+        for (int k = 0; k < 32; k++)
+          half0[k] = cw_data[255 - 8*k -: 8];
+        half0_ctx = cw_ctx;
+        have_half0 = 1'b1;
+      end else begin
+        if (!have_half0 || half0_ctx != cw_ctx)
+          fail("half 1 without its half 0");
+        for (int k = 0; k < 32; k++) begin
+          cell_bytes[k]      = half0[k];
+          cell_bytes[32 + k] = cw_data[255 - 8*k -: 8];
+        end
+        have_half0 = 1'b0;
+        cells_seen++;
+        cells_by_dest[cw_ctx[6:2]]++;
+        if (capture_doc && cw_ctx == 7'd9)
+          doc_cells.push_back(cell_bytes);
+        check_cell(int'(cw_ctx), cell_bytes, cw_deadline);
+      end
+    end
+  end
+
+  // Returns and events
+  int ret_sum[32];
+  int ev_full = 0;
+  int ev_deadline = 0;
+  int ev_idle = 0;
+  int ev_stall = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (ret_valid)
+        ret_sum[ret_dest] += int'(ret_count);
+      ev_full     += int'(ev_close_full);
+      ev_deadline += int'(ev_close_deadline);
+      ev_idle     += int'(ev_close_idle);
+      ev_stall    += int'(ev_drain_stall);
+    end
+
+  // Classifier: round robin over port heads, in list order within a context
+  int   rr = 0;
+  int   admitted = 0;
+  logic accepted = 1'b0;
+
+  always @(posedge clk)
+    if (!rst && frm_valid && frm_ready) begin
+      int id;
+      int words;
+      logic [127:0] word;
+      id    = pending_by_port[frm_port].pop_front();
+      words = ceil_div(frame_len[id], 16);
+      accepted = 1'b1;
+      frame_deadline[id] = int'(16'(frm_ts + 16'(cfg_budget)));
+      for (int w = 0; w < words; w++) begin
+        word = '0;
+        for (int k = 0; k < 16; k++)
+          if (16*w + k < frame_len[id])
+            word[127 - 8*k -: 8] = frame_byte(id, 16*w + k);
+        fifo_words[frm_port].push_back(word);
+      end
+      model_frames[frm_ctx].push_back(id);
+      ctx_next_seq[frm_ctx]++;
+      frame_resv_sum[frm_ctx[6:2]] += int'(frm_resv);
+      admitted++;
+    end
+
+  always @(negedge clk) begin
+    if (!rst && (!frm_valid || accepted)) begin
+      frm_valid = 1'b0;
+      accepted  = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        int p;
+        int id;
+        p = (rr + k) % 8;
+        if (!frm_valid && pending_by_port[p].size() != 0) begin
+          id = pending_by_port[p][0];
+          if (!port_busy[p] && !ctx_busy[frame_ctx[id]] &&
+              frame_seq[id] == ctx_next_seq[frame_ctx[id]]) begin
+            frm_valid = 1'b1;
+            frm_port  = 3'(p);
+            frm_ctx   = 7'(frame_ctx[id]);
+            frm_len   = 11'(frame_len[id]);
+            frm_resv  = 6'(ceil_div(frame_len[id], 58) + 1);
+            frm_ts    = now_ts;
+            rr        = (p + 1) % 8;
+          end
+        end
+      end
+    end
+  end
+
+  // Random stimulus of the mixed phase
+  logic random_ready = 1'b0;
+  logic random_idle  = 1'b0;
+  logic hold_ready   = 1'b0;
+
+  always @(negedge clk) begin
+    cw_ready = hold_ready ? 1'b0 : random_ready ? ($urandom_range(9) < 7) : 1'b1;
+    if (random_idle) begin
+      idle_close_req = $urandom_range(39) == 0;
+      sendable_cells = 12'($urandom_range(40));
+      if ($urandom_range(63) == 0)
+        xoff_eff = $urandom;
+    end
+  end
+
+  task automatic wait_quiet(int limit);
+    int start = cycle;
+    while ((frames_waiting() != 0 || frm_valid || port_busy != 0) && cycle - start < limit)
+      @(posedge clk);
+    repeat (60) @(posedge clk);
+  endtask
+
+  function automatic int open_cells();
+    int total = 0;
+    for (int c = 0; c < 128; c++)
+      total += (model_open[c] || model_frames[c].size() != 0) ? 1 : 0;
+    return total;
+  endfunction
+
+  function automatic void check_doc_cell(int index, int position, logic [15:0] value);
+    if (index >= doc_cells.size())
+      fail($sformatf("example cell %0d missing", index));
+    else if ({doc_cells[index][position], doc_cells[index][position + 1]} !== value)
+      fail($sformatf("example cell %0d bytes %0d-%0d are %02x%02x, expected %04x", index, position,
+                     position + 1, doc_cells[index][position], doc_cells[index][position + 1], value));
+  endfunction
+
+  initial begin
+    int start;
+    int beats;
+
+    repeat (5) @(posedge clk);
+    @(negedge clk) rst = 1'b0;
+
+    // Example of the cell format page, context 9
+    capture_doc = 1'b1;
+    add_frame(5, 9, 100);
+    add_frame(0, 9, 64);
+    add_frame(3, 9, 64);
+    add_frame(1, 9, 65);
+    wait_quiet(2000);
+    for (int i = 0; i < 40 && doc_cells.size() < 6; i++) begin
+      @(negedge clk) idle_close_req = 1'b1;
+      @(negedge clk) idle_close_req = 1'b0;
+      repeat (20) @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    capture_doc = 1'b0;
+    if (doc_cells.size() != 6)
+      fail($sformatf("example gave %0d cells, expected 6", doc_cells.size()));
+    check_doc_cell(0, 4, 16'hA83A);
+    check_doc_cell(1, 4, 16'h682A);
+    check_doc_cell(1, 48, 16'h800E);
+    check_doc_cell(2, 4, 16'h4032);
+    check_doc_cell(2, 56, 16'h9806);
+    check_doc_cell(3, 4, 16'h583A);
+    check_doc_cell(4, 4, 16'h883A);
+    check_doc_cell(5, 4, 16'h4807);
+    check_doc_cell(5, 13, 16'h0000);
+    if (doc_cells.size() > 0 && {doc_cells[0][0], doc_cells[0][1]} !== 16'h1200)
+      fail("example header is not 0x12000000");
+    $display("example: %0d cells, errors %0d", doc_cells.size(), errors);
+
+    // Edge lengths into a few contexts, ports interleaved
+    begin
+      int lengths[17];
+      lengths = '{114, 115, 65, 113, 64, 116, 1522, 66, 17, 16, 1, 58, 59, 60, 61, 62, 120};
+      for (int i = 0; i < 17; i++) begin
+        add_frame(i % 8, 0, lengths[i]);
+        add_frame((i + 3) % 8, 127, lengths[(i + 5) % 17]);
+        add_frame((i + 5) % 8, 64, lengths[(i + 9) % 17]);
+      end
+    end
+    wait_quiet(20000);
+    cfg_close_margin = 9'd511;
+    repeat (600) @(posedge clk);
+    cfg_close_margin = 9'd0;
+    $display("edge lengths: cells %0d, errors %0d, open %0d", cells_seen, errors, open_cells());
+
+    // Mixed traffic with back-pressure, idle closes and deadline closes
+    cfg_budget       = 9'd24;
+    cfg_close_margin = 9'd4;
+    random_ready     = 1'b1;
+    random_idle      = 1'b1;
+    for (int i = 0; i < 600; i++) begin
+      int len;
+      len = $urandom_range(3) == 0 ? $urandom_range(1522, 64) : $urandom_range(130, 64);
+      add_frame($urandom_range(7), $urandom_range(5) * 21, len);
+    end
+    wait_quiet(400000);
+    random_ready     = 1'b0;
+    random_idle      = 1'b0;
+    idle_close_req   = 1'b0;
+    xoff_eff         = '0;
+    cfg_close_margin = 9'd511;
+    repeat (600) @(posedge clk);
+    $display("mixed: cells %0d, errors %0d, open %0d, closes full %0d deadline %0d idle %0d",
+             cells_seen, errors, open_cells(), ev_full, ev_deadline, ev_idle);
+
+    // One context fed by all eight ports with 1,522-byte frames
+    cfg_budget       = 9'd511;
+    cfg_close_margin = 9'd0;
+    repeat (20) @(posedge clk);
+    ev_stall = 0;
+    for (int i = 0; i < 48; i++)
+      add_frame(i % 8, 77, 1522);
+    start = cycle;
+    beats = 48 * ceil_div(1522, 16);
+    wait_quiet(100000);
+    $display("one context: %0d beats in %0d cycles (%0.3f a cycle), %0d stall cycles",
+             beats, cycle - start - 60, real'(beats) / real'(cycle - start - 60), ev_stall);
+    if (ev_stall != 0)
+      fail("one context fed by eight ports stalled on a slot");
+
+    // The buffer holds cw_ready low while one context fills its slots
+    ev_stall = 0;
+    for (int i = 0; i < 16; i++)
+      add_frame(i % 8, 33, 1522);
+    repeat (300) @(posedge clk);
+    hold_ready = 1'b1;
+    repeat (400) @(posedge clk);
+    hold_ready = 1'b0;
+    wait_quiet(100000);
+    $display("back-pressure: %0d stall cycles, errors %0d", ev_stall, errors);
+    if (ev_stall == 0)
+      fail("back-pressure never stalled the pipeline");
+
+    // Flush and totals
+    cfg_close_margin = 9'd511;
+    repeat (600) @(posedge clk);
+    if (open_cells() != 0)
+      fail($sformatf("%0d contexts still hold data", open_cells()));
+    if (ev_full + ev_deadline + ev_idle != cells_seen)
+      fail($sformatf("close events %0d, cells %0d", ev_full + ev_deadline + ev_idle, cells_seen));
+    for (int d = 0; d < 32; d++)
+      if (frame_resv_sum[d] != ret_sum[d] + cells_by_dest[d])
+        fail($sformatf("destination %0d: reserved %0d, returned %0d, cells %0d", d,
+                       frame_resv_sum[d], ret_sum[d], cells_by_dest[d]));
+
+    $display("frames %0d, cells %0d, errors %0d", admitted, cells_seen, errors);
+    if (errors != 0)
+      $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL: time-out");
+  end
+
+endmodule
