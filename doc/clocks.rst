@@ -1,0 +1,256 @@
+Clocks and resets
+=================
+
+holt-seg has thirteen clock domains. Two PLLs make the core, transmit and
+host clocks from the 25 MHz board reference, and the eight receive clocks and
+the flow-control clock come in from outside. All pairs of domains are treated
+as asynchronous, even those that share PLL A, so each crossing has a
+synchroniser and a routed-delay bound that a script checks against the nextpnr
+report.
+
+Clock domains
+-------------
+
+.. table:: Clock domains
+
+   ============  ==========  =============================================  ==========
+   Domain        Frequency   Source                                         Period
+   ============  ==========  =============================================  ==========
+   core_clk      90 MHz      PLL B (``core_pll``) CLKOP                     11.11 ns
+   tx_eclk       300 MHz     PLL A (``tx_pll``) CLKOP through ECLKBRIDGECS  3.33 ns
+                             and ECLKSYNCB
+   tx_clk        150 MHz     CLKDIVF /2 of ``tx_eclk``                      6.67 ns
+   host_clk      50 MHz      PLL A CLKOS                                    20.0 ns
+   fc_clk        150 MHz     forwarded by the far end on ``fc_rx_clk``,     6.67 ns
+                             +/-100 ppm
+   rx_clk[0..7]  125 MHz     RXC of each PHY, +/-100 ppm                    8.0 ns
+   ============  ==========  =============================================  ==========
+
+.. table:: PLL settings
+
+   ===  ========  =========  ======  =======  =================  ===============
+   PLL  CLKI_DIV  CLKFB_DIV  PFD     VCO      Output dividers    Outputs
+   ===  ========  =========  ======  =======  =================  ===============
+   A    1         12         25 MHz  600 MHz  CLKOP 2, CLKOS 12  300 MHz, 50 MHz
+   B    5         18         5 MHz   720 MHz  CLKOP 8            90 MHz
+   ===  ========  =========  ======  =======  =================  ===============
+
+Both PLLs feed back from CLKOP. No VCO in the 400 to 800 MHz range divides
+down to 90, 150 and 300 MHz together, which is why the core clock has its own
+PLL.
+
+The 18 transmit lanes span banks 2 and 3, so PLL A's CLKOP goes through
+ECLKBRIDGECS to the ECLKSYNCB that drives the edge clock of both banks, and a
+single CLKDIVF divides it by two. ``tx_clk`` is the CLKDIVF output itself. It
+clocks the SCLK input of all ODDRX2F cells and all of ``hs_tx_link``, so the
+gearing port receives the divided clock at its boundary and there is no
+crossing between the transmit logic and the gearing. The CLKDIVF is held in
+reset until PLL A is locked.
+
+The fabric link forwards a 300 MHz clock on lane 17 (pattern ``0101``
+through an ODDRX2F), so the far end needs no relation to our reference.
+``fc_clk`` enters on a PCLK pin pair in bank 2.
+
+Clock crossings
+---------------
+
+The routed delay of each path between two domains must stay under the bound
+in the table, which is one period of the faster of the two clocks (rounded
+down to 6.6 ns for 150 MHz). That keeps a Gray bus within one code step and a
+handshake-held bus stable for at least one cycle before it is used. nextpnr
+does not honour false paths, so these paths appear in its report as ordinary
+cross-domain paths. ``flow/cdc_check.py`` reads them from the routed report,
+compares each clock pair with ``flow/cdc_bounds.txt`` and fails on any path
+over its bound and on any clock pair that the table does not list. PLL lock inputs are
+asynchronous levels and are synchronised like row 20.
+
+.. table:: Clock crossings
+
+   ===  ========================  ==================================  ========================  ================
+   #    Crossing                  Method                              Synchroniser              Bound
+   ===  ========================  ==================================  ========================  ================
+   1    rx_clk[n] to core_clk,    dual-clock EBR, read only after     none, separate write and  none, no
+        frame data                the commit has crossed              read ports                fabric path
+   2    rx_clk[n] to core_clk,    Gray write pointers of the data     two flops in core_clk     8.0 ns
+        FIFO pointers             and descriptor FIFOs
+   3    rx_clk[n] to core_clk,    LUT RAM written on rx_clk, read     none, read two or more    8.0 ns
+        descriptors               after the pointer has crossed       core cycles after the
+                                                                      write
+   4    core_clk to rx_clk[n],    Gray read pointers                  two flops in rx_clk       8.0 ns
+        FIFO pointers
+   5    rx_clk[n] to core_clk,    divided RXC toggle, loss after 255  two flops in core_clk     8.0 ns
+        activity                  core cycles
+   6    core_clk and rx_clk[n],   request and acknowledge levels,     reset synchroniser in     8.0 ns
+        port reset                the request asserts the rx reset    rx_clk, two flops in
+                                                                      core_clk
+   7    core_clk to tx_clk,       LUT RAM, whole cells as 3-bit Gray  two flops in tx_clk       6.6 ns
+        cells                     counts, CRC stored with the cell
+   8    tx_clk to core_clk,       Gray read count                     two flops in core_clk     6.6 ns
+        cells
+   9    core_clk and tx_clk,      request and acknowledge levels      two flops each way        6.6 ns
+        FIFO reset
+   10   fc_clk to tx_clk, clock   Gray cycle counter sampled in       two flops in tx_clk       6.6 ns
+        monitor                   32-cycle windows
+   11   fc_clk to tx_clk, status  word lock and far lock as levels,   two flops in tx_clk       6.6 ns
+                                  word events as toggles
+   12   tx_clk to fc_clk, clock   the monitor asserts the fc reset    fc reset synchroniser     6.6 ns
+        loss
+   13   fc_clk to core_clk, XOFF  33-bit snapshot held under a        two flops on the toggle,  6.6 ns
+        and link_up               toggle, acknowledged by a toggle    word taken after it
+                                  back
+   14   core_clk to fc_clk,       toggle                              two flops in fc_clk       6.6 ns
+        snapshot acknowledge
+   15   host_clk to core_clk,     request level and a 45-bit bus      two flops on the request  11.1 ns
+        register access           held until the answer
+   16   core_clk to host_clk,     answer level and 32-bit read data   two flops on the answer   11.1 ns
+        register answer           held until the request drops
+   17   host_clk and tx_clk,      as 15 and 16                        as 15 and 16              6.6 ns
+        register access
+   18   host_clk to core, tx and  SOFT_RESET bits assert the domain   the domain reset          11.1 ns, 6.6 ns,
+        fc, soft resets           reset                               synchroniser              6.6 ns
+   19   host_clk to core_clk,     SOFT_RESET bits 3 to 10 as levels,  two flops in core_clk     11.1 ns
+        port resets               carried out by the port (row 6)
+   20   core and tx to host_clk,  RESET_STATUS, interrupt levels      two flops in host_clk     11.1 ns, 6.6 ns
+        status                    (ptr_fatal, map_busy, alive,
+                                  link_up_tx) and the ECC toggle
+   21   tx_clk to core_clk, link  ``link_up_tx`` as a level, part of  two flops in core_clk     6.6 ns
+        state                     ``link_up``
+   ===  ========================  ==================================  ========================  ================
+
+``tx_eclk`` and ``tx_clk`` meet only inside the ODDRX2F cells, whose gearing
+is phase-aligned by the CLKDIVF, so they are not a crossing. The LUT RAM read
+paths of rows 3 and 7 are asynchronous reads of a cell written by the other
+clock. The bound makes the data settle well before the two cycles the pointer
+needs to cross.
+
+Reset structure
+---------------
+
+Every domain has one reset synchroniser (``hs_reset_sync``). It asserts
+asynchronously and releases on the third edge of its clock. Control
+flops take the synchronised reset asynchronously and data flops take none.
+
+.. table:: Reset sources
+
+   ==============  =========================================================
+   Reset           Asserted by
+   ==============  =========================================================
+   host_rst        board reset, PLL A not locked, SOFT_RESET bit 31
+   core_rst        board reset, PLL B not locked, SOFT_RESET bit 0
+   core_cfg_rst    board reset, PLL B not locked
+   tx_rst          board reset, PLL A not locked, SOFT_RESET bit 1, taken
+                   at a slot boundary
+   fc_rst          board reset, SOFT_RESET bit 2, ``fc_clk`` lost, tx_rst
+   rx_rst[n]       board reset, SOFT_RESET bit 3+n carried out by the port's
+                   core side between frames
+   ==============  =========================================================
+
+``core_cfg_rst`` resets only the configuration registers and the counters of
+the core block, so that a core reset alone keeps the configuration. A reset of
+the transmit domain restarts the clock monitor, which then counts ``fc_clk``
+as lost, so the flow-control domain is reset too and the link relinks from a
+fresh hunt.
+
+Reset of one domain alone
+-------------------------
+
+A reset of one domain must not corrupt the crossings out of it. Both sides of
+each crossing FIFO are emptied through a request and acknowledge handshake,
+and the side that stays up keeps its port closed until the other side is
+released. No port accepts a transfer while the logic behind it is in reset.
+The tables below give the outcome of each domain's reset.
+
+.. table:: Reset of the core domain alone
+
+   ============  ==============================================================
+   Aspect        Outcome
+   ============  ==============================================================
+   Flushed       Open cells, queued cells (the free list is rebuilt), admission
+                 units, the frames in the port FIFOs and the core side of the
+                 transmit FIFO. Configuration and counters are kept, and the
+                 VLAN map keeps its contents with copy 0 active
+                 (:doc:`interface`).
+   Counted       Nothing. Discarded cells and frames, and frames that reach a
+                 port while the core is in reset, are not counted.
+   Reopens       The rx FIFOs when both sides have left the handshake. cw_ready
+                 after the free list is rebuilt (:doc:`buffer`). cq_valid with
+                 the first cell queued.
+   First access  Served. Configuration and counters read their kept values,
+                 MAP_CTRL.ACTIVE and BUFFER_STATUS read 0, XOFF_STATUS reads
+                 all ones until the first fresh snapshot.
+   ============  ==============================================================
+
+.. table:: Reset of the tx domain alone
+
+   ============  ==============================================================
+   Aspect        Outcome
+   ============  ==============================================================
+   Flushed       The transmit FIFO, the tx block and its counters, the link
+                 state (back to TRAIN). Cells in the buffer are kept.
+   Counted       Nothing. The tx counters restart from zero.
+   Reopens       cq_ready when the FIFO handshake ends. Cells go out after
+                 relink (training, four good words, far lock).
+   First access  Served with reset values, LINK_STATUS 0 and counters 0.
+   ============  ==============================================================
+
+.. table:: Reset of the fc domain alone
+
+   ============  ==============================================================
+   Aspect        Outcome
+   ============  ==============================================================
+   Flushed       Word lock, far lock and the XOFF snapshot. All destinations
+                 are held and the link trains.
+   Counted       A change from RUN to TRAIN in LINK_DOWN_EVENTS.
+   Reopens       The link comes up after four good words and a word with far
+                 lock.
+   First access  No register block in the domain. The tx block is served and
+                 its fc status bits read 0 until lock.
+   ============  ==============================================================
+
+.. table:: Reset of the rx[n] domain alone
+
+   ============  ==============================================================
+   Aspect        Outcome
+   ============  ==============================================================
+   Flushed       Frames in the port FIFO and the frame being received at the
+                 pins. Carried out only between frames (port_idle).
+   Counted       Flushed frames in FLUSHED of port n. A frame cut at the pins
+                 is not counted.
+   Reopens       open[n] when the rx side has left reset. A dead rx_clk keeps
+                 the port closed and nothing else waits on it.
+   First access  No register block in the domain. PORT_STATUS shows open[n] low
+                 until the port reopens.
+   ============  ==============================================================
+
+.. table:: Reset of the host domain alone
+
+   ============  ==============================================================
+   Aspect        Outcome
+   ============  ==============================================================
+   Flushed       Host block registers, the QSPI slave and the bridge. Soft
+                 resets held in SOFT_RESET are released.
+   Counted       Nothing.
+   Reopens       The slave takes the next frame that starts after the release.
+   First access  Reset values. INT_ENABLE is 0, so host_irq_n is released.
+   ============  ==============================================================
+
+Notes on these tables:
+
+* A core reset empties the buffer but not the far end, so cells that were
+  queued are lost to the destination. The transmit side finishes its current
+  slot and sends idle slots until the FIFO handshake ends, so no stale cell
+  goes out (the failing case of the review, where the core side's pointer went
+  to 0 while the read side was at 12).
+* A tx reset requested while ``tx_clk`` runs waits for the end of the current
+  slot, so no cell is cut on the wire. With PLL A unlocked there is no slot to
+  finish and the lanes stop.
+* An fc reset keeps the queued cells. The cells of held destinations wait in
+  tier 2 after relink.
+* A port reset waits until the packer has read the port's current frame, so a
+  context is never left locked with its reservation held. A port reset with a
+  dead ``rx_clk`` still completes on the core side.
+* In all cases an access that reaches a register port in the first cycle
+  after its domain's reset is released is served normally (:doc:`interface`).
+
+The unit pages give the detail: :doc:`ingress` for the ports and the
+classifier, :doc:`packer`, :doc:`buffer` and :doc:`link`.

@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading concrete cases through
+it and recomputing its budgets, and it was then fixed. Rows R1 to R8 are the
+faults of that review, which looked at ordinary operation, at limits and mode
+changes, and at budgets. Rows L1 to L4 were found later by reading the plan,
+and rows D1 to D3 came out of the derivations in :doc:`rates`. Each row names
+the test or run that covers it, by its name in :doc:`verification`.
+
+No top-level test has run yet, so all states are planned.
+
+.. table:: Review findings
+
+   ===  ==============================================  ========  ==================================  ======================  =======
+   #    Failing case                                    Severity  Fix, or reason for none             Covered by              State
+   ===  ==============================================  ========  ==================================  ======================  =======
+   R1   64- or 65-byte frames at line rate spread over  high      Cells close on a deadline, early    full_64_64ctx,          planned
+        64 or 128 contexts. A context sees a frame                into an idle slot. The envelope in  full_64_128ctx,
+        every 5.4 to 10.9 us, longer than any fixed               which line rate and the bound both  full_65_64ctx,
+        flush timeout that fits 15 us, so every tail              hold is derived in the rates page,  full_65_128ctx,
+        is flushed alone and each frame costs two                 and traffic outside it is dropped   full_117_128ctx
+        cells, 23.8 M cells/s against 18.75 M. The                by admission.
+        buffer fills in 0.4 ms, a fifth of good frames
+        are dropped and latency reaches 109 us.
+   R2   One 1,518-byte frame into one context, or all   medium    Drain at 32 bytes a cycle and a     full_1522_one_context,  planned
+        eight ports into one context. A cell fills                slot turnaround of at most four     slot assertion in
+        every 3.6 beats but the drain took 4 cycles a             cycles (packer page). A third slot  hs_packer, packer
+        cell, so a slot could be overwritten, and a               per context is the fallback.        Murphi model
+        turnaround of 7 to 8 cycles limits one context
+        to 895 to 979 MB/s against 987 MB/s.
+   R3   One destination held in XOFF for seconds while  high      Dynamic threshold per destination   xoff_hold,              planned
+        all 32 run at line rate. Its queue takes all              and a reserve that a held           xoff_beyond_fill
+        2,048 cells in about 4 ms, and the other 31               destination cannot claim, sized in
+        destinations then lose frames.                            the rates page.
+   R4   (A) With round robin over queues, eight         medium    Tier 1 earliest deadline first      r4_long_then_short,     planned
+        1,522-byte frames to one context, then 64-byte            over destinations not held, tier 2  r4_backlog_release
+        frames to others, delay the last long frame to            for cells queued under XOFF.
+        about 31 us. (B) With oldest first, a 213-cell
+        backlog released at XON goes ahead of fresh
+        frames, about 21 us.
+   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   planned
+        50-byte open cell waits, the flush closes that            whatever the fill, charge each      assertion in
+        cell, and the frame opens two cells against               open cell, return the surplus at    hs_classifier
+        one reservation, so the free list can                     the last beat.
+        underflow when the buffer is full.
+   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   planned
+        write pointer to 0 while the read side is at              reset through a handshake, the      reset_fc, reset_rx3,
+        12, so 20 stale words go out with a fresh CRC.            surviving side closed until         reset_host, reset_pin,
+        A port reset alone shows stale words as                   release, tx reset at a slot         first_cycle
+        frames. A tx reset cuts a cell on the wire.               boundary. Outcomes in the clocks
+                                                                  page.
+   R7   fc_clk stops at a reseat and returns 3 s        medium    Clock loss holds the fc domain in   fc_clk_stop,            planned
+        later. Word lock and XOFF were frozen with it,            reset, the monitor counts edges in  fc_clk_stop_1ms,
+        so the link leaves training at once on stale              a tx_clk window, relink needs       fc_clk_wrong, link
+        state. A clock far below 150 MHz could delay              fresh words and a fresh far lock.   Murphi model
+        the loss past 1 us.
+   R8   A 115-byte frame into an empty context leaves   medium    Fewer than three free bytes close   r8_frames, reference    planned
+        one free byte in its second cell, too few for             the cell as padding without a       model unit tests
+        a pad sub-header. A 114-byte frame leaves two,            sub-header, and no segment is
+        where a start sub-header with no data would be            empty.
+        read as padding.
+   L1   117-byte frames at line rate over 128           high      Backlog limit, admission rule (c).  full_117_128ctx         planned
+        contexts. Admission did not limit the link
+        backlog, so the queue grew past the 15 us
+        bound instead of dropping.
+   L2   Cells queued while their destination was held   medium    Guaranteed tier-2 share and         r4_backlog_release      planned
+        could starve after XON behind fresh traffic               admission rule (d).
+        and block new frames of their context.
+   L3   Two slots with a six-cycle turnaround carry     medium    Turnaround of at most four cycles   full_1522_one_context,  planned
+        one context at 870 MB/s, below 987 MB/s,                  and a stall instead of an           packer Murphi model
+        because half the reuse time is spent filling.             overwrite, shown in the packer
+                                                                  page. Three slots are the
+                                                                  fallback.
+   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               planned
+        packer waiting for the rest of the frame, with            reset only between frames
+        its context locked and its port slot held, and            (port_idle).
+        stalled the other ports.
+   D1   A tier-2 share of one cell in eight leaves      medium    Default cfg_tier2_share of 16,      xon_release_1518        planned
+        tier 1 16.41 M cells/s while a released                   which leaves tier 1 17.58 M
+        backlog drains, below the 17.04 M cells/s of              cells/s.
+        line-rate 1,518-byte frames, so fresh frames
+        of other destinations queue past the bound or
+        are dropped.
+   D2   A close margin that covers only the fixed       medium    Margin of 35 ticks built from all   sync_tails,             planned
+        pipeline (about 10 ticks). Eight ports end                its parts, in the rates page.       full_65_128ctx
+        64-byte frames in the same tick into fresh
+        contexts, and a tail crossing its threshold
+        just after the scanner passed it waits a whole
+        sweep (16 ticks) and then queues behind seven
+        tails that the threshold did not count, so its
+        last byte leaves up to 1.8 us after its
+        deadline.
+   D3   A frame held back by a busy context reaches     low       None yet. No closed bound, the      full_1522_one_context,  planned
+        admission after frames with later stamps and              latency of each frame is measured.  r4_long_then_short,
+        adds cells with an earlier deadline after                                                     full_mixed
+        them. Rule (c) bounds each such frame but not
+        their sum.
+   ===  ==============================================  ========  ==================================  ======================  =======
+
+The specification also settles some lesser points. The shadow copy of the
+VLAN map is brought up to date after a swap by a background copy
+(:doc:`interface`), a storm of short bad fragments cannot starve the
+classifier (:doc:`ingress`), 64-bit counters are read through a capture
+register, the capture margin of the bottom ports' fabric-routed RXC takes an
+allowance for process, voltage and temperature (:doc:`pins`), and the frame
+lane's 32 bits leave 24 for the cell CRC (:doc:`formats`).

@@ -1,0 +1,368 @@
+Rates and latency
+=================
+
+holt-seg takes up to 987 MB/s of frames from eight gigabit ports, packs them
+in the core at up to 1.44 GB/s and sends one 64-byte cell every 53.3 ns on the
+fabric link. The link is the narrowest stage, so what decides whether a
+traffic pattern fits is its cell count, and merging the frames of a context
+into shared cells is what makes short frames fit. A tick of ``now_ts`` is
+eight ``core_clk`` cycles (88.9 ns) and a link slot is 0.6 ticks.
+
+A frame of L bytes is counted from the first byte of its destination address
+through its FCS, which is what the cells carry. On the wire it also takes
+8 bytes of preamble and SFD and 12 bytes of gap, so a port at line rate
+delivers ``125 MB/s x L / (L + 20)`` and ``125 M / (L + 20)`` frames a
+second.
+
+Throughput
+----------
+
+.. table:: Capacity and worst demand of each unit and interface
+
+   ===============================  ==========================  ==============================
+   Stage                            Capacity                    Worst demand at line rate
+   ===============================  ==========================  ==============================
+   RGMII, one port                  125 MB/s                    987 MB/s for all eight, at
+                                                                1,522-byte frames
+   Port FIFO, write side            one word per 16 bytes at    7.8 M words/s (16k+1-byte
+                                    125 MB/s                    frames)
+   Port FIFO, read side             one 16-byte word a cycle,   62.3 M beats/s (1,521-byte
+                                    90 M words/s shared         frames)
+   Packer beats                     90 M beats/s, 1.44 GB/s     62.3 M beats/s, 69 %
+   Packer, one context              one cell per 4 cycles,      987 MB/s, 76 % (below)
+                                    1.305 GB/s
+   Drain, packer to buffer          2 cycles a cell,            23.8 M cells/s (64-byte frames
+                                    45 M cells/s                never merged)
+   Cell buffer write                32 bytes a cycle,           as the drain
+                                    45 M cells/s
+   Cell buffer read                 16 bytes a cycle,           18.75 M cells/s (the link)
+                                    22.5 M cells/s
+   Fabric link                      18.75 M cells/s,            17.0 M cells/s (1,518-byte
+                                    9.6 Gb/s                    frames merged), more outside
+                                                                the envelope below
+   Flow-control link                one word per 106.7 ns,      all 32 XOFF levels in every
+                                    9.375 M words/s             word
+   ===============================  ==========================  ==============================
+
+The beat demand of a port is ``ceil(L / 16)`` beats per ``L + 20`` byte times.
+It is largest just past a multiple of 16 bytes, and at 1,521 bytes it reaches
+96 beats per 1,541 byte times, so eight ports need 62.3 M beats/s. The
+65-byte frames of the requirements need five beats each, 58.8 M beats/s.
+
+The cell rate of a traffic pattern depends on merging. A frame that shares
+cells with the frames before and after it in its context costs its bytes
+plus two sub-header bytes per segment, with a few pad bytes where a cell ends
+with fewer than three free. A frame that merges with none costs
+``ceil(L / 58)`` whole cells.
+
+.. table:: Cell rates at line rate on all eight ports
+
+   ======  ===========  =============  ===============
+   L       Frames/s     Merged         Never merged
+   ======  ===========  =============  ===============
+   64      11.90 M      13.53 M, 72 %  23.81 M, 127 %
+   65      11.76 M      13.57 M, 72 %  23.53 M, 125 %
+   117     7.30 M       14.96 M, 80 %  21.90 M, 117 %
+   1,518   0.650 M      17.04 M, 91 %  17.56 M, 94 %
+   1,522   0.649 M      17.04 M, 91 %  17.51 M, 93 %
+   ======  ===========  =============  ===============
+
+The percentages are of the link's 18.75 M cells/s.
+
+The requirements' figures
+-------------------------
+
+We recomputed the rates that the requirements give. None contradicts ours, but
+two differ by definition, and one earlier estimate was wrong.
+
+.. table:: Requirements' figures recomputed
+
+   ===========================================  ===========================================
+   Figure                                       Arithmetic
+   ===========================================  ===========================================
+   Eight ports of 1,518-byte frames, about      ``8 x 125 MB/s x 1,518 / 1,538`` = 987.0 MB/s
+   985 MB/s                                     with the FCS, 984.4 MB/s without it. The
+                                                requirements count the frame without its FCS.
+                                                We carry the FCS and size for 987 MB/s, which
+                                                is above the external figure.
+   About 1.09 GB/s of cells, 8.7 Gb/s           650,195 frames/s x 26.2 cells x 64 bytes =
+                                                1.090 GB/s = 8.72 Gb/s (merged)
+   16 pairs at 600 Mb/s, 9.6 Gb/s               18.75 M slots/s x 64 bytes x 8 = 9.6 Gb/s
+   Packing core 90 MHz x 16 bytes, 1.44 GB/s    as stated
+   11.8 Mpps of 65-byte frames, five beats      ``8 x 125 M / 85`` = 11.76 Mpps, 58.8 M
+                                                beats/s
+   15 us                                        168.75 ticks
+   45,000 LUTs and 120 RAMs                     The unit estimates sum to both. A 16-byte
+                                                read side needs four PDPW16KD per port
+                                                (128 bits over 36-bit ports), so we
+                                                count 128 EBRs. Both are estimates, not
+                                                targets.
+   65-byte frames merged, 13.1 M cells/s        That estimate counted one sub-header per
+   (earlier estimate)                           frame. A 65-byte frame always has two
+                                                segments, so it is 13.57 M cells/s (72 %).
+   ===========================================  ===========================================
+
+One context at line rate
+------------------------
+
+Eight ports sending 1,522-byte frames to one context need 987 MB/s through
+it, a cell every 5.3 cycles on average. The classifier gives a context one
+frame at a time, and the beats of that frame arrive back to back, so while a
+frame streams a cell fills every 3.625 beats. The packer gives each context
+two slots and frees a slot at most four cycles after the beat that filled it
+(:doc:`packer`, slot hand-off), so the worst stream is one cell per four
+cycles, 14.5 bytes a cycle or 1.305 GB/s. The eight frames of one round take
+``8 x 1,522 / 14.5`` = 840 cycles (9.3 us) of the 12.3 us the ports need to
+deliver them, 76 %. Each port waits at most seven frames (8.2 us), in which it
+receives 1,025 bytes more, well inside its 8 KB FIFO.
+
+With a six-cycle turnaround the same stream would give 58 bytes per six
+cycles, 870 MB/s, less than the 987 MB/s needed. That is why the turnaround
+is four cycles and a beat that finds its slot still draining stalls instead
+of overwriting it. A third slot per context is the fallback.
+
+Traffic envelope
+----------------
+
+A partial cell stays open to merge with the next frame of its context until
+its deadline comes near. At an empty queue, and with the defaults below, it
+stays open for ``cfg_budget - cfg_close_margin`` = 130 ticks (11.6 us) after
+its first frame's time stamp. Frames of one length spread evenly over K
+contexts at line rate reach each context every ``K / F`` seconds, where F is
+the frame rate of all eight ports. They merge when ``K / F`` is under 11.6 us,
+so for ``K <= F x 11.6 us``.
+
+Frames that never merge overload the link only in the bands below. Outside
+these bands any spread works.
+
+.. table:: Overload bands and the widest spread that still merges
+
+   ===========  ============================  ==============
+   Length       Cells/s if never merged       Largest K
+   ===========  ============================  ==============
+   64 to 86     23.81 M to 18.87 M            128 to 109
+   117 to 139   21.90 M to 18.87 M            84 to 72
+   175 to 193   20.51 M to 18.78 M            59 to 54
+   233 to 246   19.76 M to 18.80 M            45 to 43
+   291 to 299   19.29 M to 18.81 M            37 to 36
+   349 to 353   18.97 M to 18.77 M            31 to 30
+   ===========  ============================  ==============
+
+Inside the envelope, line rate and the bound both hold. For example, 64- and
+65-byte frames merge over all 128 contexts, with 0.7 us (6 %) of hold time to
+spare (the next frame comes after 10.9 us). 117-byte frames over 128 contexts
+are outside. Each context sees a frame every 17.5 us, every frame costs three
+cells and the offer is 21.9 M cells/s. The queue then grows, the
+``sendable_cells`` term of the close threshold grows with it and shortens the
+hold, and admission rule (c) below starts dropping whole frames when the
+backlog limit is reached. The link runs full, about 14 % of the frames are
+dropped and counted as admission drops, and the admitted frames still meet the
+bound. Mixed traffic fits when its cell rate stays below the link, where a
+frame counts as merged only if its context's next frame comes within the hold
+time.
+
+While tier 2 holds a released backlog, tier 1 keeps 15/16 of the link
+(17.58 M cells/s with the default share). The bands then widen (for example
+64 to 93 and 117 to 150 bytes) and narrow bands appear up to 1,515 bytes.
+Such traffic is admitted at the reduced rate, and the excess is dropped,
+until the backlog has drained.
+
+Latency bound
+-------------
+
+The bound is 15 us from a frame's last byte at the RGMII pins to its last
+byte at the LVDS pins, for each frame whose destination is not held while it
+waits. We split it as follows.
+
+.. table:: Budget of the latency bound
+
+   =====================================================  =========  ==========
+   Part                                                   Ticks      Time
+   =====================================================  =========  ==========
+   Ingress, pins to descriptor visible with its stamp     3.4        0.30 us
+   (allowance, the port page gives about 0.1 us)
+   Deadline, ``cfg_budget`` after the stamp               165        14.67 us
+   Total                                                  168.4      14.97 us
+   =====================================================  =========  ==========
+
+The stamp is the tick in which the descriptor became visible, so the real time
+is up to one tick later and the deadline can only come early. The deadline is
+the time by which the frame's last byte must reach the LVDS pins. Two things
+keep a cell within it. A full cell is queued at once, and admission keeps the
+queue short enough (rule (c)). A partial cell is closed when
+
+``deadline - now_ts <= cfg_close_margin + (sendable_cells x 5) / 8``
+
+which leaves the link time of the cells queued ahead (0.6 ticks each, 5/8 in
+the threshold) plus a fixed margin for everything else.
+
+.. table:: Close margin
+
+   =====================================================  =========
+   Part                                                   Ticks
+   =====================================================  =========
+   Scanner lateness, one sweep of 128 contexts            16.0
+   Close op, drain queue (10 cells) and enqueue,          3.1
+   25 cycles
+   Tails of other ports that end in the same tick and     4.2
+   close after ours, seven cells
+   Scheduler decision and buffer read, 16 cycles          2.0
+   Cells already taken from the buffer (three in its      5.0
+   read side, four in the transmit FIFO), own slot,
+   output cells
+   Resolution of ``now_ts``                               1.0
+   Tier-2 share, 0.64 instead of 0.625 ticks per queued   3.6
+   cell, up to 240 cells
+   Total 34.9, rounded up for ``cfg_close_margin``        35
+   =====================================================  =========
+
+A full cell that joins the queue waits behind at most the units that
+admission allowed for destinations not held, ``cfg_backlog_limit`` = 240
+cells, plus the seven already taken from the buffer (three in its read side,
+four in the transmit FIFO). With tier 1 served at no less than 17.58 M cells/s
+that is ``247 x 56.9 ns`` = 14.05 us, and with 0.3 us of ingress and 0.2 us
+of read and serialiser the last byte leaves after 14.55 us.
+
+The bound rests on these conditions:
+
+* the destination is not held from the frame's arrival until its last cell
+  is sent,
+* the traffic is inside the envelope, or admission drops the excess,
+* ``cfg_tier2_share`` is at least 16, so that tier 1 keeps 17.58 M cells/s,
+* the defaults below (or values derived the same way) are set.
+
+A frame that reaches admission later than a frame with a later stamp (held
+back by a busy context) adds cells with an earlier deadline after the other
+was admitted. Each such frame passes rule (c) at its admission, and we
+have no closed bound for their sum. The full-rate runs measure it.
+
+The tightest case inside the envelope is 65-byte frames over 128 contexts.
+The next frame of a context comes after 10.9 us (122.4 ticks) and the hold is
+130 ticks less 0.625 per queued cell, so merging holds while at most 12
+cells are queued. At 72 % load the queue is normally a few cells.
+
+Admission
+---------
+
+Admission takes or drops a whole frame, counting in cells. For each
+destination d it keeps ``units[d]``, the cells reserved for its frames in
+flight, the open cells of its contexts and its cells in the buffer.
+``free = 2,048 - sum(units)`` and ``held`` is ``xoff_eff[d]``. A frame of L
+bytes needs ``R = ceil(L / 58) + 1`` units and is admitted only when all of
+these hold:
+
+(a) ``R <= free - (held ? cfg_reserve : 0)``
+(b) ``units[d] + R <= (free x cfg_dt_alpha) / 8``
+(c) if not held, ``sendable + R <= cfg_backlog_limit``, where ``sendable`` is
+    the sum of ``units`` over destinations that are not held
+(d) if not held and ``ctx_held`` is set for the frame's context (it still
+    holds cells queued while its destination was held), drop
+
+Any other outcome is an admission drop.
+
+Reservation
+~~~~~~~~~~~
+
+A frame opens at most ``ceil(L / 58)`` cells whatever fill it meets. Each cell
+it opens carries 58 of its bytes except the last, and bytes placed in an
+already open cell only lower the count. The open cell already holds a unit.
+The reservation must not depend on the fill seen at admission, because the
+fill can change before the frame's first beat. In the failing case of the
+review, a frame admitted with one cell against a 50-byte open cell waited
+behind another port. The flush closed the 50-byte cell meanwhile, and the
+frame then opened two cells against one reservation, so the free list could
+run dry. ``ceil(L / 58)`` covers that case, and the extra unit is a spare that
+the packer returns at the frame's last beat with the rest of the surplus. It
+costs at most eight units, one per port with a frame in flight.
+
+Defaults
+~~~~~~~~
+
+.. table:: Admission and scheduling defaults
+
+   =====================  =========  ========================================
+   Register               Default    Reason
+   =====================  =========  ========================================
+   ``cfg_budget``         165        15 us less 0.3 us of ingress
+   ``cfg_close_margin``   35         table above
+   ``cfg_backlog_limit``  240        ``(15 - 0.3 - 0.2) us / 56.9 ns`` = 254
+                                     cells, less the seven taken from the
+                                     buffer and a rounding margin
+   ``cfg_dt_alpha``       8          a single held destination can take half
+                                     of what the others leave
+   ``cfg_reserve``        512        room for one destination that is not
+                                     held to reach the backlog limit
+   ``cfg_tier2_share``    16         tier 1 keeps 93.75 % of the link
+   =====================  =========  ========================================
+
+The backlog limit must also admit the bursts inside the envelope. The
+largest is eight 1,522-byte frames finishing together, which puts 216 cells
+(11.5 us of link time) in front of the last tail. They hold ``8 x 28`` = 224
+units, about 232 with the open tails of their contexts. With 64-byte frames
+over 128 contexts there are up to 128 open cells, three units for each of
+eight frames in flight and a few queued cells, about 160.
+
+The reserve and the threshold were sized on three cases.
+
+*One destination held for seconds while the other 31 run at line rate.* The
+held destination fills at 1/32 of 17.0 M cells/s, 0.53 M cells/s. Rule (b)
+with alpha 8 stops it at ``units <= free``, about
+``(2,048 - 240) / 2`` = 904 cells, after 1.7 ms. It then drops its frames
+and the others keep at least 904 free cells.
+
+*Many destinations held.* Rule (a) stops the held ones together once free
+falls to 512. A destination that is not held can then grow while
+``u + R <= 512 - u`` (rule (b), the held cells no longer growing), so up to
+242 cells, just above the backlog limit. The others never lose a frame to the
+held ones.
+
+*Overload.* 117-byte frames over 128 contexts (above) keep at most 240 units
+for destinations that are not held, so the queue stays within 14.05 us and
+the excess is dropped.
+
+Rule (d) keeps the order within a context. A context whose destination was
+held and then released still has tier-2 cells, and a new frame would queue in
+tier 1 ahead of them. Its frames are dropped until its tier-2 cells have gone,
+which takes at most ``2,048 / 1.17 M`` = 1.75 ms with the guaranteed share and
+a full tier 1.
+
+Scheduler
+---------
+
+A queue is eligible when it is not empty, its destination is not held and
+the read side has room. Tier 1 holds the queues whose head is still under the
+latency contract and is served earliest deadline first, comparing deadlines
+by the sign of their 16-bit difference. Tier 2 holds the queues whose head
+was queued while its destination was held, sat through a hold, or was found
+late by the sweep. It is served by class (0 first) and then round robin over
+destinations. Tier 2 is served when tier 1 has nothing eligible, and in any
+case one cell in every ``cfg_tier2_share`` while both have eligible queues,
+so a released backlog can never starve. :doc:`buffer` gives the exact tier
+rules and the two failing cases of the review worked through them.
+
+Time stamps wrap after 65,536 ticks (5.83 ms), and a held cell can wait for
+seconds. A signed comparison is correct while the two stamps are less than
+2^15 ticks (2.91 ms) apart. Tier 2 never compares deadlines, so a hold of any
+length cannot produce a wrong comparison. Cells that stay queued across two
+boundaries of bit 13 of ``now_ts`` (0.73 ms apart) join tier 2, and a sweep
+marks a head as expired when ``now_ts - deadline``, as an unsigned 16-bit
+value, lies from 2^14 to 2^15 - 1 (1.46 to 2.91 ms late). The sweep visits
+every queue within 512 cycles (64 ticks). A tier-1 head is therefore never
+more than about 20,500 ticks late or ``cfg_budget`` early, well inside the
+range of an exact signed comparison. :doc:`buffer` gives the full argument.
+
+Open cells never live that long, because the deadline close takes them at
+their deadline whether or not their destination is held. The packer's close
+threshold reaches at most ``511 + 4,095 x 5 / 8`` = 3,070 ticks, also inside
+that range.
+
+Flow-control skid
+-----------------
+
+When a destination's XOFF word ends at the flow-control pins, cells that have
+already left the buffer still go. :doc:`link` derives how many can start on
+the wire after that point, along the path from the pins to the word check, the
+snapshot into ``core_clk``, the scheduler and the four-cell transmit FIFO.
+With the scheduler delay it assumes (12 ``core_clk`` cycles) the bound is
+nine cells, and each further 53.3 ns of scheduler delay adds one. The far end
+must have room for that many cells per destination.
