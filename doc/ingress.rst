@@ -172,6 +172,12 @@ with PCP 0 for an untagged frame, so the context is ``dest * 4 + class``. For
 example, with ``cfg_pcp_class = 0xE4E4``, a frame tagged with VID 100 and
 PCP 6 whose entry is ``0x85`` goes to context 22 (destination 5, class 2).
 
+The map entry is registered in the fabric before anything depends on it,
+because the EBR has no output register here and its clock-to-output delay
+alone is about 4.3 ns. A mapped frame is therefore in its slot, and an
+unmapped one is skipped with its ``ev_unmapped`` pulse, in the fifth cycle
+after its descriptor was taken.
+
 A mapped frame waits in its port's slot until admission picks it. Admission
 picks the slots round robin and checks the chosen frame's context against
 ``ctx_busy`` and against the frame it has just sent. A busy context sends the
@@ -239,10 +245,13 @@ admitted. If destination 4 is held, holds 1,800 units and free is 248, its
 next frame fails rule a (27 > 248 - 512), while a frame for an unheld
 destination with sendable at 200 still passes rule c (227 <= 240).
 
-One frame is admitted at a time, in five cycles: pick a slot, check its
-context, read the counts, apply the rules, and send or drop. That is
-18 M frames per second, against 11.9 M for 64-byte frames on all ports. The
-counts live in registers with a single update path that applies one request
+One frame is decided at a time, in five cycles: pick a slot, check its
+context, read the counts, apply the rules, and send or drop. A pick waits
+while an admitted frame is still offered to the packer, so with ``frm_ready``
+high an admitted frame takes six cycles and a dropped one five. That is
+15 M admitted frames per second, against 11.9 M for 64-byte frames on all
+ports. A frame whose context is busy costs two cycles before the next pick.
+The counts live in registers with a single update path that applies one request
 a cycle, one cycle after it is taken, in this order: an admission, the read
 for the next check, a queued return, a queued free. Returns and frees wait in
 two 16-entry queues, which only makes the counts look fuller for a few
@@ -344,8 +353,9 @@ Results
 
 The figures come from ``synth_ecp5 -nowidelut`` and from nextpnr-ecp5 out of
 context (``--85k --package CABGA756 --speed 8 --placer static``) on seeds 1
-and 2. LUTs are the placed ``TRELLIS_COMB`` count, which includes the LUT RAM
-cells.
+and 2. ``make timing`` in ``tb/unit/ingress`` repeats these runs and fails
+when either unit misses its aim. LUTs are the placed ``TRELLIS_COMB`` count,
+which includes the LUT RAM cells.
 
 .. table:: Unit results
 
@@ -354,14 +364,28 @@ cells.
    ==============  ======  =====  ====  ===========  ===============  ==========
    hs_rx_port      1,606   794    4     112 x 16x4   165.5-167.3 MHz  185.7-194.0
                                                                       MHz
-   hs_classifier   2,540   1,379  4     5 x 16x4     102.8-107.1 MHz
+   hs_classifier   2,507   1,451  4     5 x 16x4     138.6-142.0 MHz
    ==============  ======  =====  ====  ===========  ===============  ==========
 
-The port meets its aims of 120 MHz on ``core_clk`` and 165 MHz on
-``rx_clk``. The classifier does not reach 120 MHz. Its longest path is the
-intake loop, from the claim flags through the round-robin grant back to the
-claim flags. It would need the intake request registered, with a mask for
-the port granted in the cycle before.
+Both units meet their aims of 120 MHz on ``core_clk`` and 165 MHz on
+``rx_clk``. The classifier also reaches 136.8 and 137.3 MHz on seeds 3
+and 4.
+
+Three structures keep the classifier above its aim, and a change to the unit
+should keep them:
+
+* The map entry is registered before the claim, skip and slot logic use it.
+  Without that register the EBR's clock-to-output delay started a 9.4 ns
+  path into the claim flags.
+* Both round-robin arbiters are built from prefix ORs, and the slot fields
+  are picked with the one-hot grant. With an increment and a decrement on
+  carry chains, the intake loop from a claim flag through the grant to the
+  pointer took 9.9 ns, and the slot pick through an encoded index 8.9 ns.
+* The unit counts are addressed through a one-hot copy of the destination,
+  and sendable changes through one adder that adds or subtracts. A 32-way
+  index followed by a separate negation took 8.5 ns into sendable.
+
+The worst path left is the count update, 7.0 to 7.2 ns on seeds 1 and 2.
 
 Yosys duplicates a RAM that has a read-write port and a second read port, so
 each map copy is written as one write port and one read port. That is why
@@ -373,7 +397,13 @@ and 8.08 ns. The frames are good, bad-FCS, runt, oversize, ``RX_ER``,
 bad-preamble and zero-preamble frames, and the bench reads or skips them and
 checks every byte. It also covers both FIFO overflows, a soft reset in
 mid-traffic, a reset held by an unread frame, a dead RXC and a pin reset.
-The classifier bench checks 1,003 admission decisions against a reference of
+The classifier bench checks 484 admission decisions against a reference of
 the four rules under three settings, the map swap and copy, refused writes,
-a runt storm and random traffic with XOFF changes and returns. They are not
-the project's unit tests, and no gate-level or four-state run was made.
+a runt storm and random traffic with XOFF changes and returns. It requires
+one descriptor a cycle while every port offers a runt in every cycle, and
+at least 12 M admitted frames per second with 64-byte frames on all ports,
+where it measures 15.0 M. Its packer model raises the busy flags up to three
+cycles after a transfer, the latest that the guard covers, and fails any
+frame sent for a port or context still in flight. The bench passes with its
+default seed and with Verilator seeds 1 to 16. The benches are not the
+project's unit tests, and no gate-level or four-state run was made.

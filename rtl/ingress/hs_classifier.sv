@@ -66,26 +66,31 @@ module hs_classifier
   output logic [NUM_PORTS-1:0]            ev_adm_drop
 );
 
-  // Same layout as rx_desc_t, so that no code here names its tag flag
-  typedef struct packed {
-    rx_status_e         status;
-    logic [10:0]        length;
-    logic               has_tag;
-    logic [11:0]        vid;
-    logic [2:0]         pcp;
-    logic [7:0]         lost;
-    logic [TS_BITS-1:0] ts;
-  } desc_view_t;
-
-  // Round robin grant, one-hot. "above" marks the ports after the last grant.
-  function automatic logic [7:0] round_robin(logic [7:0] request, logic [7:0] above);
-    logic [7:0] pool;
-    pool = (request & above) != 8'd0 ? (request & above) : request;
-    return pool & (~pool + 8'd1);
+  // Round robin over eight requests, where "above" marks the ports after the
+  // last grant. It is built from prefix ORs rather than an increment, which
+  // keeps a carry chain out of the one-cycle intake loop.
+  function automatic logic [7:0] prefix_or(logic [7:0] value);
+    logic [7:0] result;
+    result[0] = value[0];
+    for (int p = 1; p < 8; p++)
+      result[p] = result[p-1] | value[p];
+    return result;
   endfunction
 
-  function automatic logic [7:0] after_grant(logic [7:0] grant);
-    return ~((grant << 1) - 8'd1);
+  function automatic logic [7:0] round_robin(logic [7:0] request, logic [7:0] above);
+    logic [7:0] masked;
+    masked = request & above;
+    if (masked != 8'd0)
+      return masked & ~(prefix_or(masked) << 1);
+    return request & ~(prefix_or(request) << 1);
+  endfunction
+
+  function automatic logic [7:0] next_above(logic [7:0] request, logic [7:0] above);
+    logic [7:0] masked;
+    masked = request & above;
+    if (masked != 8'd0)
+      return prefix_or(masked) << 1;
+    return prefix_or(request) << 1;
   endfunction
 
   function automatic logic [2:0] port_index(logic [7:0] grant);
@@ -95,9 +100,6 @@ module hs_classifier
       index |= grant[p] ? 3'(p) : 3'd0;
     return index;
   endfunction
-
-  desc_view_t [NUM_PORTS-1:0] view;
-  assign view = desc;
 
   // Port ownership. A port is claimed from the pop of a good descriptor until
   // its frame is handed over or skipped, and guarded for three more cycles
@@ -115,11 +117,11 @@ module hs_classifier
   logic [NUM_PORTS-1:0] intake_good;
   logic [NUM_PORTS-1:0] intake_grant;
   logic [NUM_PORTS-1:0] intake_above;
-  desc_view_t           intake_desc;
+  rx_desc_t             intake_desc;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      intake_good[p]    = view[p].status == RX_GOOD;
+      intake_good[p]    = desc[p].status == RX_GOOD;
       intake_request[p] = desc_valid[p] &&
         (!intake_good[p] || !(port_busy[p] || claimed[p] || port_guard[p]));
     end
@@ -127,12 +129,12 @@ module hs_classifier
     desc_ready   = intake_grant;
     intake_desc  = '0;
     for (int p = 0; p < NUM_PORTS; p++)
-      intake_desc |= intake_grant[p] ? view[p] : '0;
+      intake_desc |= intake_grant[p] ? desc[p] : '0;
   end
 
   logic       in1_valid;
   logic [2:0] in1_port;
-  desc_view_t in1;
+  rx_desc_t   in1;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -141,7 +143,7 @@ module hs_classifier
     end else begin
       in1_valid <= intake_grant != '0;
       if (intake_grant != '0)
-        intake_above <= after_grant(intake_grant);
+        intake_above <= next_above(intake_request, intake_above);
     end
 
   always_ff @(posedge core_clk) begin
@@ -198,7 +200,7 @@ module hs_classifier
 
   always_ff @(posedge core_clk) begin
     in2_port   <= in1_port;
-    in2_vid    <= in1.has_tag ? in1.vid : cfg_port_vid[in1_port];
+    in2_vid    <= in1.is_tagged ? in1.vid : cfg_port_vid[in1_port];
     in2_class  <= cfg_pcp_class[{in1.pcp, 1'b0} +: 2];
     in2_length <= in1.length;
     in2_resv   <= cells_reserved(in1.length);
@@ -294,11 +296,6 @@ module hs_classifier
   logic [10:0]        in3_length;
   logic [5:0]         in3_resv;
   logic [TS_BITS-1:0] in3_ts;
-  // Bits 6:5 of a map entry are reserved
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0]         in3_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic               in3_mapped;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) in3_valid <= 1'b0;
@@ -313,8 +310,34 @@ module hs_classifier
     in3_ts     <= in2_ts;
   end
 
-  assign in3_entry  = in3_copy ? bank_rdata[1] : bank_rdata[0];
-  assign in3_mapped = in3_entry[7];
+  // The EBR output has no register of its own and a clock-to-output time of
+  // about half the cycle, so the entry is registered before any decision.
+  logic               in4_valid;
+  logic [2:0]         in4_port;
+  logic [1:0]         in4_class;
+  logic [10:0]        in4_length;
+  logic [5:0]         in4_resv;
+  logic [TS_BITS-1:0] in4_ts;
+  // Bits 6:5 of a map entry are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]         in4_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               in4_mapped;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) in4_valid <= 1'b0;
+    else          in4_valid <= in3_valid;
+
+  always_ff @(posedge core_clk) begin
+    in4_entry  <= in3_copy ? bank_rdata[1] : bank_rdata[0];
+    in4_port   <= in3_port;
+    in4_class  <= in3_class;
+    in4_length <= in3_length;
+    in4_resv   <= in3_resv;
+    in4_ts     <= in3_ts;
+  end
+
+  assign in4_mapped = in4_entry[7];
 
   // Slots, one frame per port
   logic [NUM_PORTS-1:0]                    slot_valid;
@@ -351,10 +374,25 @@ module hs_classifier
 
   assign cand_dest = cand_ctx[6:2];
 
+  logic [6:0]         pick_ctx;
+  logic [10:0]        pick_length;
+  logic [5:0]         pick_resv;
+  logic [TS_BITS-1:0] pick_ts;
+
   always_comb begin
     admit_request = slot_valid;
     admit_grant   = round_robin(admit_request, admit_above);
     admit_port    = port_index(admit_grant);
+    pick_ctx      = '0;
+    pick_length   = '0;
+    pick_resv     = '0;
+    pick_ts       = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      pick_ctx    |= admit_grant[p] ? slot_ctx[p] : '0;
+      pick_length |= admit_grant[p] ? slot_length[p] : '0;
+      pick_resv   |= admit_grant[p] ? slot_resv[p] : '0;
+      pick_ts     |= admit_grant[p] ? slot_ts[p] : '0;
+    end
   end
 
   // The candidate's context is checked alone, to avoid a 128-way multiplexer
@@ -401,7 +439,7 @@ module hs_classifier
       unique case (admit_state)
         A_SELECT:
           if (admit_grant != '0 && !frm_valid) begin
-            admit_above <= after_grant(admit_grant);
+            admit_above <= next_above(admit_request, admit_above);
             admit_state <= A_FETCH;
           end
         A_FETCH:
@@ -431,10 +469,10 @@ module hs_classifier
   always_ff @(posedge core_clk) begin
     if (admit_state == A_SELECT) begin
       cand_port   <= admit_port;
-      cand_ctx    <= slot_ctx[admit_port];
-      cand_length <= slot_length[admit_port];
-      cand_resv   <= slot_resv[admit_port];
-      cand_ts     <= slot_ts[admit_port];
+      cand_ctx    <= pick_ctx;
+      cand_length <= pick_length;
+      cand_resv   <= pick_resv;
+      cand_ts     <= pick_ts;
     end
 
     if (admit_state == A_FETCH)
@@ -458,8 +496,8 @@ module hs_classifier
   end
 
   // Slot state
-  logic in3_slot;
-  assign in3_slot = in3_valid && in3_mapped;
+  logic in4_slot;
+  assign in4_slot = in4_valid && in4_mapped;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -467,16 +505,16 @@ module hs_classifier
     end else begin
       if (admit_state == A_APPLY)
         slot_valid[cand_port] <= 1'b0;
-      if (in3_slot)
-        slot_valid[in3_port] <= 1'b1;
+      if (in4_slot)
+        slot_valid[in4_port] <= 1'b1;
     end
 
   always_ff @(posedge core_clk)
-    if (in3_slot) begin
-      slot_ctx[in3_port]    <= {in3_entry[4:0], in3_class};
-      slot_length[in3_port] <= in3_length;
-      slot_resv[in3_port]   <= in3_resv;
-      slot_ts[in3_port]     <= in3_ts;
+    if (in4_slot) begin
+      slot_ctx[in4_port]    <= {in4_entry[4:0], in4_class};
+      slot_length[in4_port] <= in4_length;
+      slot_resv[in4_port]   <= in4_resv;
+      slot_ts[in4_port]     <= in4_ts;
     end
 
   // Claims, guard and skips
@@ -496,10 +534,10 @@ module hs_classifier
 
       claimed <= claimed | (intake_grant & intake_good);
 
-      if (in3_valid && !in3_mapped) begin
-        claimed[in3_port]     <= 1'b0;
-        skip_valid[in3_port]  <= 1'b1;
-        ev_unmapped[in3_port] <= 1'b1;
+      if (in4_valid && !in4_mapped) begin
+        claimed[in4_port]     <= 1'b0;
+        skip_valid[in4_port]  <= 1'b1;
+        ev_unmapped[in4_port] <= 1'b1;
       end
 
       if (admit_drop) begin
@@ -524,7 +562,7 @@ module hs_classifier
   always_ff @(posedge core_clk)
     for (int p = 0; p < NUM_PORTS; p++)
       skip_words[p] <= (admit_drop && cand_port == 3'(p)) ? frame_words(cand_length)
-                                                          : frame_words(in3_length);
+                                                          : frame_words(in4_length);
 
   // -------------------------------------------------------------------------
   // Unit accounting. One update a cycle: an admission first, then a queued
@@ -570,9 +608,10 @@ module hs_classifier
   logic              take_free;
   logic [10:0]       ret_head;
 
-  request_e          applied;
-  logic [4:0]        applied_dest;
-  logic signed [7:0] applied_delta;
+  request_e             applied;
+  logic [4:0]           applied_dest;
+  logic [NUM_DESTS-1:0] applied_select;
+  logic signed [7:0]    applied_delta;
 
   assign ret_head = ret_queue[ret_rptr[3:0]];
 
@@ -605,24 +644,35 @@ module hs_classifier
     else          applied <= request;
 
   always_ff @(posedge core_clk) begin
-    applied_dest  <= request_dest;
-    applied_delta <= request_delta;
+    applied_dest   <= request_dest;
+    applied_select <= NUM_DESTS'(1) << request_dest;
+    applied_delta  <= request_delta;
   end
 
   // Applied one cycle later from registers, so that each request sees every
-  // earlier one
+  // earlier one. The destination is also kept one-hot, which turns the
+  // 32-way reads into a shallow AND-OR tree.
+  logic        xoff_read;
   logic        scan_flip;
-  logic [11:0] sendable_step;
+  logic        sendable_change;
+  logic        sendable_subtract;
+  logic [11:0] sendable_operand;
 
   always_comb begin
-    units_read      = units[applied_dest];
-    held_read       = held_view[applied_dest];
-    scan_flip       = applied == R_SCAN && held_read != xoff_seen[applied_dest];
-    sendable_step   = 12'd0;
-    if (applied == R_UPDATE && !held_read)
-      sendable_step = 12'(applied_delta);
-    else if (scan_flip)
-      sendable_step = xoff_seen[applied_dest] ? -units_read : units_read;
+    units_read = '0;
+    held_read  = 1'b0;
+    xoff_read  = 1'b0;
+    for (int d = 0; d < NUM_DESTS; d++)
+      if (applied_select[d]) begin
+        units_read |= units[d];
+        held_read  |= held_view[d];
+        xoff_read  |= xoff_seen[d];
+      end
+
+    scan_flip         = applied == R_SCAN && held_read != xoff_read;
+    sendable_change   = (applied == R_UPDATE && !held_read) || scan_flip;
+    sendable_subtract = applied == R_SCAN && xoff_read;
+    sendable_operand  = applied == R_SCAN ? units_read : 12'(applied_delta);
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -639,12 +689,17 @@ module hs_classifier
       free_rptr  <= '0;
     end else begin
       if (applied == R_UPDATE) begin
-        units[applied_dest] <= units_read + 12'(applied_delta);
-        free_cells          <= free_cells - 12'(applied_delta);
+        for (int d = 0; d < NUM_DESTS; d++)
+          if (applied_select[d])
+            units[d] <= units_read + 12'(applied_delta);
+        free_cells <= free_cells - 12'(applied_delta);
       end
-      if (scan_flip)
-        held_view[applied_dest] <= xoff_seen[applied_dest];
-      sendable  <= sendable + sendable_step;
+      for (int d = 0; d < NUM_DESTS; d++)
+        if (scan_flip && applied_select[d])
+          held_view[d] <= xoff_read;
+      if (sendable_change)
+        sendable <= sendable + (sendable_subtract ? ~sendable_operand : sendable_operand)
+                  + 12'(sendable_subtract);
       xoff_seen <= xoff_eff;
       if (request == R_SCAN)
         scan_dest <= scan_dest + 5'd1;

@@ -38,8 +38,7 @@ module hs_rx_port
   localparam int DATA_DEPTH = 512;
   localparam int DESC_DEPTH = 128;
 
-  // Same layout as the front of rx_desc_t. Fields are reached through these
-  // types so that no code here names the tag flag of rx_desc_t.
+  // Descriptor RAM entry, rx_desc_t without the time stamp
   typedef struct packed {
     rx_status_e  status;
     logic [10:0] length;

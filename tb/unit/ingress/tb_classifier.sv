@@ -82,13 +82,14 @@ module tb_classifier;
   int          good_popped = 0;
   int          bad_popped = 0;
   int          lost_sent = 0, lost_seen = 0;
-  bit          storm = 0;
+  logic [7:0]  storm_ports = 0;
+  logic [7:0]  storm_seen = 0;
   int          storm_port = 3;
 
   always @*
     for (int p = 0; p < 8; p++) begin
-      desc_valid[p] = source[p].size() != 0 || (storm && p == storm_port);
-      desc[p] = (storm && p == storm_port) ? rx_desc_t'(make_desc(2, 20, 0, 0, 0, 0, 0))
+      desc_valid[p] = source[p].size() != 0 || storm_ports[p];
+      desc[p] = storm_ports[p] ? rx_desc_t'(make_desc(2, 20, 0, 0, 0, 0, 0))
               : source[p].size() != 0 ? rx_desc_t'(source[p][0]) : rx_desc_t'(54'd0);
     end
 
@@ -96,7 +97,7 @@ module tb_classifier;
     for (int p = 0; p < 8; p++)
       if (desc_valid[p] && desc_ready[p]) begin
         logic [53:0] d;
-        d = (storm && p == storm_port) ? make_desc(2, 20, 0, 0, 0, 0, 0) : source[p].pop_front();
+        d = storm_ports[p] ? make_desc(2, 20, 0, 0, 0, 0, 0) : source[p].pop_front();
         if (d[53:51] == 0) begin
           popped[p].push_back(d);
           good_popped++;
@@ -187,20 +188,41 @@ module tb_classifier;
   bit  hold_returns = 0;
   bit  frees_on = 1;
 
+  // The classifier guards a port and its context for three cycles after a
+  // transfer, so the model shows its busy flags up to three cycles late and
+  // tracks the frames in flight itself.
+  int  raise_in [8];
+  bit  port_taken [8];
+  bit  ctx_taken [128];
+
   always @(posedge core_clk) begin
     for (int p = 0; p < 8; p++)
       if (skip_valid[p]) outcome(p, 0, 0, 0, 0, 0, skip_words[p]);
+    for (int p = 0; p < 8; p++)
+      if (raise_in[p] > 0) begin
+        raise_in[p]--;
+        if (raise_in[p] == 0) begin
+          port_busy[p] <= 1;
+          ctx_busy[busy_ctx[p]] <= 1;
+        end
+      end
     if (frm_valid && frm_ready) begin
       automatic int p = frm_port;
       outcome(p, 1, frm_ctx, frm_len, frm_resv, frm_ts, 0);
       if (port_busy[p] || ctx_busy[frm_ctx]) fail("frame for a busy port or context");
+      if (port_taken[p] || ctx_taken[frm_ctx]) fail("frame for a port or context still in flight");
+      port_taken[p] = 1;
+      ctx_taken[frm_ctx] = 1;
       busy_left[p] = (frm_len + 15) / 16 + $urandom_range(1, 4);
       busy_ctx[p]  = frm_ctx;
       busy_resv[p] = frm_resv;
       busy_len[p]  = frm_len;
       busy_dest[p] = frm_ctx / 4;
-      port_busy[p] <= 1;
-      ctx_busy[frm_ctx] <= 1;
+      raise_in[p]  = $urandom_range(0, 3);
+      if (raise_in[p] == 0) begin
+        port_busy[p] <= 1;
+        ctx_busy[frm_ctx] <= 1;
+      end
     end
     for (int p = 0; p < 8; p++)
       if (port_busy[p] && busy_left[p] > 0) begin
@@ -210,6 +232,8 @@ module tb_classifier;
           automatic int opened = $urandom_range(base > 1 ? base - 1 : 1, base + 1);
           port_busy[p] <= 0;
           ctx_busy[busy_ctx[p]] <= 0;
+          port_taken[p] = 0;
+          ctx_taken[busy_ctx[p]] = 0;
           if (!hold_returns) begin
             ret_queue.push_back(busy_dest[p] * 64 + (busy_resv[p] - opened));
             cells[busy_dest[p]] += opened;
@@ -292,6 +316,10 @@ module tb_classifier;
                                   lost, ts_count++));
   endtask
 
+  task automatic queue_tagged(int p, int length, int vid);
+    source[p].push_back(make_desc(0, length, 1, vid, 0, 0, ts_count++));
+  endtask
+
   task automatic wait_idle(int limit);
     int t = 0;
     bit busy;
@@ -300,7 +328,7 @@ module tb_classifier;
       t++;
       busy = 0;
       for (int p = 0; p < 8; p++)
-        if (source[p].size() != 0 || popped[p].size() != 0 || port_busy[p]) busy = 1;
+        if (source[p].size() != 0 || popped[p].size() != 0 || port_taken[p]) busy = 1;
     end while ((busy || ret_queue.size() != 0) && t < limit);
     if (busy) fail("traffic did not drain");
   endtask
@@ -434,7 +462,8 @@ module tb_classifier;
       fail($sformatf("after draining: free %0d sendable %0d", dut.free_cells, dut.sendable));
 
     // Storm of runts on one port against good frames on the others
-    storm = 1;
+    storm_ports[storm_port] = 1;
+    storm_seen = storm_ports;
     storm_pops = 0;
     storm_good = good_popped;
     max_wait = 0;
@@ -464,17 +493,58 @@ module tb_classifier;
         end
       end
     join
-    storm = 0;
+    storm_ports = 0;
     wait_idle(100000);
     $display("storm: %0d runts taken in 20000 cycles, %0d good frames, longest wait %0d cycles",
              storm_pops, good_popped - storm_good, max_wait);
     if (max_wait > 7) fail("a good descriptor waited more than 7 cycles behind the storm");
     if (storm_pops < 20000 / 8) fail("storm port starved");
 
+    // Intake rate: a runt on every port in every cycle
+    begin
+      automatic int pops = 0;
+      storm_ports = '1;
+      storm_seen  = '1;
+      repeat (10) @(posedge core_clk);
+      repeat (2000) begin
+        @(posedge core_clk);
+        for (int p = 0; p < 8; p++)
+          if (desc_ready[p]) pops++;
+      end
+      storm_ports = 0;
+      $display("intake: %0d descriptors taken in 2000 cycles", pops);
+      if (pops != 2000) fail("intake took fewer than one descriptor a cycle");
+    end
+    wait_idle(100000);
+
+    // Admission rate: 64-byte frames on all ports, one destination per port
+    for (int p = 0; p < 8; p++) host_write(200 + p, 8'h80 | 8'(p * 4));
+    host_swap();
+    wait_copy();
+    cfg_backlog_limit = 4095;
+    cfg_reserve = 0;
+    cfg_dt_alpha = 15;
+    frees_on = 1;
+    for (int p = 0; p < 8; p++)
+      repeat (150) queue_tagged(p, 64, 200 + p);
+    begin
+      automatic int sent = 0;
+      automatic real rate;
+      repeat (300) @(posedge core_clk);
+      repeat (4000) begin
+        @(posedge core_clk);
+        if (frm_valid && frm_ready) sent++;
+      end
+      rate = real'(sent) * 90.0 / 4000.0;
+      $display("admission: %0d frames in 4000 cycles, %0.2f M frames/s at 90 MHz", sent, rate);
+      if (rate < 12.0) fail("admission below 12 M frames/s");
+    end
+    wait_idle(100000);
+
     // Event totals
     for (int p = 0; p < 8; p++)
       for (int k = 1; k < 5; k++)
-        if (count_events[p][k] != count_bad[p][k] && !(p == storm_port && k == 2))
+        if (count_events[p][k] != count_bad[p][k] && !(storm_seen[p] && k == 2))
           fail($sformatf("port %0d: %0d events of kind %0d for %0d descriptors",
                          p, count_events[p][k], k, count_bad[p][k]));
     if (lost_seen != lost_sent) fail($sformatf("lost %0d reported of %0d", lost_seen, lost_sent));
