@@ -7,6 +7,7 @@ an A/B pair; top-bank RGMII clocks on PCLKT pins; clock frequencies as
 specified. Pin data comes from the Trellis database's iodb.json."""
 import json
 import os
+import pathlib
 import re
 import sys
 
@@ -96,6 +97,15 @@ def main():
             errors.append(f"{port}: flow-control clock not on a PCLKT pin")
         if port == "ref_clk_25" and "GPLL" not in function:
             errors.append(f"{port}: reference not on a PLL input pin")
+
+    # The published pin table is the board's contract
+    table = pathlib.Path(__file__).resolve().parent.parent / "doc" / "pin_table.inc"
+    published = dict(re.findall(r"^   ([a-z_0-9]+(?:\[\d+\])?)\s+(?:in|out|inout)\s+([A-Z]+\d+)\s", table.read_text(), re.M))
+    if not published:
+        errors.append(f"{table}: no pin rows")
+    for port in expected:
+        if port in sites and published.get(port) != sites[port]:
+            errors.append(f"{port}: site {sites[port]}, published pin {published.get(port)}")
 
     for key, target in CLOCKS.items():
         if frequencies.get(key) != target:

@@ -91,7 +91,7 @@ OPERATORS = {
     "constraints": [move_site, swap_io_type, scale_frequency],
 }
 FILES = {
-    "rtl": ["rtl/ingress", "rtl/packer", "rtl/buffer", "rtl/link", "rtl/top"],
+    "rtl": ["rtl/ingress", "rtl/packer", "rtl/link"],
     "constraints": ["constraints/holt_seg.lpf"],
 }
 OPERATOR_BY_NAME = {op.__name__: op for ops in OPERATORS.values() for op in ops}
