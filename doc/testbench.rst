@@ -1,0 +1,304 @@
+Top-level testbench
+===================
+
+The testbench drives ``holt_seg_top`` at its pins, with the behavioural models
+of the Lattice primitives in place of the I/O cells and PLLs. Around it sit
+eight RGMII PHY models, a fabric receiver, a flow-control transmitter and a
+QSPI host, all in ``tb/``. Python in the same folder writes the stimulus for a
+scenario, and after the run a scoreboard reads the logs of the models and
+checks them against the reference model in ``model/hsmodel``. The simulator
+is Verilator (``--binary --timing``), and the same bench compiles under Icarus
+for a short four-state run.
+
+Structure
+---------
+
+.. table:: Bench modules
+
+   ===================  =========================================================
+   Module               Function
+   ===================  =========================================================
+   tb_top               Board clocks and reset, the models, the control script
+   tb_rgmii_phy (x8)    Sends the frames of ``port<n>.stim`` on its own drifting
+                        RXC and logs the time of each frame's last byte
+   tb_fabric_rx         Samples the fabric lanes, finds the slots, checks every
+                        CRC-24 and logs every cell
+   tb_fc_tx             Sends flow-control words with the XOFF vector and
+                        ``far_lock``, and can corrupt words, stop its clock or
+                        run at a wrong frequency
+   tb_qspi_host         Register reads and writes at 8 MHz, QSPI mode 0
+   tb_pieces            The models above checked against each other, without the
+                        design
+   tb_rgmii_decoder     RGMII decoder used only by tb_pieces
+   tb_qspi_check        The QSPI host model against the design's QSPI slave
+                        (``hs_host_qspi``) and a simple responder
+   ===================  =========================================================
+
+All bench files use ``timescale 1ps/1fs``, so clock offsets of a fraction of a
+ppm are kept exactly. The 25 MHz reference is exact. Each RGMII clock starts
+at its own offset within 95 ppm of 125 MHz and walks by a fixed step every
+few thousand cycles, turning back at 95 ppm. The flow-control clock is
+150 MHz with its own offset, and a scenario can move it far outside the
+tolerance to act as a wrong clock.
+
+The PHY model drives RXD and RX_CTL at the start of each half cycle and RXC
+2.0 ns later, which stands for the PHY's internal clock delay (an assumed
+setting). Every port uses this timing, including the bottom ports whose PHYs
+are edge-aligned on the board, because the DELAYG model and the clock routing
+in simulation have no delay. A frame is preceded by seven preamble bytes and the SFD, and frames
+are at least 12 byte times apart. RX_ER is shown by clearing RX_CTL on the
+falling edge of one byte in the middle of the frame. A stopped PHY holds its
+pins where they are, so its clock simply disappears.
+
+The fabric receiver samples every lane half a bit (833 ps) after each edge of
+``fab_tx_clk``. It hunts for a training slot whose frame-lane marker and
+CRC-24 are good and declares lock after 16 such slots in a row at one phase.
+Lock is reported to the flow-control model as ``far_lock``. Once locked it
+checks every slot, logs every cell and drops lock after four bad slots in a
+row or when the clock has been still for 200 ns.
+
+The flow-control model sends one word every 16 ``fc_clk`` cycles. Data is
+launched a quarter period ahead of each clock edge, so the design's IDDRX1F
+samples in the middle of the bit.
+
+The control script
+------------------
+
+``tb_top`` runs a plain list of operations from ``ctrl.txt``, one a line as
+four hex numbers (operation and three arguments). It is written by
+``tb/stimgen.py`` and is not meant to be edited. The sequence for every scenario is: board reset,
+host configuration (ID check, port VLANs, classes, settings, VLAN map and
+swap), wait for the fabric receiver to see a running link, start of traffic
+(``go``), the timed events of the scenario, drain, and reading of the
+counters. The run ends when all PHYs have finished (or were stopped) and no
+cell has appeared for the quiet time, or fails when the time limit passes
+first.
+
+Writing a scenario
+------------------
+
+A scenario is a JSON file in ``tests/cases/``. Times are in microseconds after
+``go``.
+
+.. table:: Scenario keys
+
+   ====================  ========================================================
+   Key                   Meaning
+   ====================  ========================================================
+   description           One line, printed by ``--list``
+   ci                    true for the CI set, otherwise a release run
+   seed                  Seed of frame contents, lengths and clock offsets
+   limit_us              Time from ``go`` by which traffic must have drained
+   quiet_us              Time without cells that ends the drain (default 30)
+   clocks                ``rx_ppm`` (eight offsets, default random),
+                         ``drift_ppm`` and ``drift_cycles`` (the walk step),
+                         ``fc_ppm``
+   vlans                 VLAN to destination, written into the map
+   port_vid, pcp_class   Port VLANs and the class of each PCP, default the
+                         register reset values
+   settings              Core settings by name (reserve, budget and so on)
+   ports                 Per port (``"0"`` to ``"7"``) or ``"all"``, a list of
+                         items as below
+   xoff                  ``at_us`` and ``vector``, a level held until the next
+   fc_stops              ``at_us`` and ``for_us``
+   fc_ppm                ``at_us`` and ``ppm``, a new fc_clk offset
+   fc_corrupt            ``at_us`` and ``count`` of words sent with a bad CRC
+   phy_stops             ``at_us`` and ``port``
+   resets                ``at_us``, ``domain`` (core, tx, fc, rx0 to rx7, pin)
+                         and ``hold_us`` (default 5, and 1 for pin)
+   no_admission_drops    true where every good frame must be delivered
+   drop_destinations     The only destinations whose frames may be dropped at
+                         admission
+   expect_bad_cells      Cells that may arrive with an inverted CRC (default 0)
+   final_reads           Registers read after the drain, each with ``address``,
+                         ``value`` and ``mask``
+   ====================  ========================================================
+
+A port item is either one frame, with ``length``, ``vid`` (absent for an
+untagged frame), ``pcp``, ``error`` (``fcs``, ``runt``, ``oversize`` or
+``rx_er``), ``gap`` in byte times and ``repeat``, or a generator with
+``count``, ``length`` (a range, or a list with ``"pick": true``), ``vids``,
+``pcps``, ``rate`` (share of line rate) and ``errors`` (share of each kind).
+With ``"sequence": true`` the generator walks every VLAN and PCP pair in turn
+instead of drawing them.
+For example, this sends 20 random frames on every port at half rate, with
+some FCS errors, to two VLANs::
+
+   "ports": {"all": [{"count": 20, "length": [64, 1522], "vids": [100, 101],
+                      "rate": 0.5, "errors": {"fcs": 0.1}}]}
+
+A soft reset writes the domain's SOFT_RESET bit, reads a register of the
+domain and expects IN_RESET, waits ``hold_us``, clears the bit and at once
+reads a register whose value is known. The QSPI frame timing puts that read
+about 2.5 us after the write that releases the reset, which is the earliest
+access the host can make. An access in the very first cycle after the release
+cannot be made from the pins. A board reset is followed by a full
+reconfiguration.
+
+Running
+-------
+
+``python3 tb/run.py <scenario>...`` builds the bench once into
+``build/tb/obj`` and runs each scenario in ``build/tb/<scenario>/``.
+``--ci`` runs every scenario marked for CI, ``--release`` every other
+top-level scenario and ``--list`` lists them. ``--jobs N`` runs N scenarios
+at a time, ``--coverage`` builds with line coverage into ``build/tb/obj_cov``
+and leaves a ``coverage.dat`` in each scenario folder, and ``--icarus`` runs
+under Icarus instead. Each scenario prints one line with
+PASS or FAIL and its figures, and the script exits non-zero when any
+scenario fails or a tool or file is missing. The file list of the build is
+kept in ``sources()`` in ``tb/run.py``.
+
+Three scenarios need no top level. ``bench_models`` runs ``tb_pieces``, in which
+the PHY model feeds the decoder, lanes made by ``hsmodel.link`` feed the
+fabric receiver, and the flow-control words are checked with
+``hsmodel.link.fc_word_check``. ``bench_qspi`` runs ``tb_qspi_check``, which
+writes and reads through the design's QSPI slave and expects the responder's
+data and an IN_RESET status for block 2. ``bench_scoreboard`` runs the
+scoreboard on a consistent set of logs made with the model and on a copy with
+one cell byte changed, and passes only if the first passes and the second
+fails.
+
+What is checked
+---------------
+
+The scoreboard fails the run on any of the following.
+
+.. table:: Checks
+
+   ==============================  ============================================
+   Check                           Rule
+   ==============================  ============================================
+   Bench finished                  ``DONE`` in ``bench.log``, no bench errors,
+                                   no ``$error`` or assertion message from the
+                                   design in the simulation log
+   Register accesses               Status OK and the expected data, IN_RESET
+                                   while a domain is held
+   Slots                           Every slot after lock has a good marker and
+                                   CRC. Bad slots are only tolerated around a
+                                   tx or board reset, inverted-CRC cells only
+                                   where the scenario expects them.
+   Cells                           Header type, reserved bits and sequence zero,
+                                   and ``hsmodel.cell.unpack_cell`` accepts
+                                   every cell
+   Frames                          Each good, mapped frame comes back byte-exact
+                                   (FCS included), in its own context, at most
+                                   once, and in order per port and context
+   Bad frames                      Never delivered, and counted in their port's
+                                   FCS, runt, oversize, code-error or unmapped
+                                   counter
+   Loss                            Every missing good frame is an admission drop
+                                   and the port's ADMISSION_DROPS counter equals
+                                   their number. LOST_NO_SPACE stays zero.
+   Cell stream                     Per context, the cells equal
+                                   ``hsmodel.packer.pack`` of the recovered
+                                   frame order and close points
+   Latency                         At most 15 us, except for frames whose
+                                   destination was held in that time
+   Link loss                       After an fc_clk stop or wrong frequency, no
+                                   cell starts 1 us or more after the event
+   Cell counts                     DEQUEUED and CELL_SLOTS equal the cells seen,
+                                   and the three close counters add up to
+                                   ENQUEUED (runs without resets)
+   Unknown values                  No X or Z on the fabric outputs,
+                                   ``host_irq_n`` or driven QSPI data after the
+                                   board reset (Icarus only)
+   ==============================  ============================================
+
+A close point is a cell with three or more free bytes after its last
+segment, because the packing rule only leaves that much room when a close
+event ended the cell. The frame events and close points of a context are fed
+to the model in the order they were seen, and the model's cells must match
+the received ones byte for byte.
+
+Around a reset some loss is allowed. A frame whose last byte reached the pins
+from 100 us before a core, tx or board reset until 2 us after it may be lost,
+and so may a frame of a reset receive port within 20 us of that reset. Such
+losses are reported as reset losses. The counters then only have to lie
+between the count of frames outside these windows and the count of all
+frames. After a truncating reset the model comparison of a context restarts
+at the first cell that opens with the start of a frame.
+
+Counters are read once at the end, low words only. No run counts past
+2\ :sup:`32` and every QSPI read costs 5 us of simulated time.
+
+Latency
+-------
+
+Latency is measured from the falling RXC edge that carries the last nibble of
+a frame at the PHY pins to the middle of the last bit of the slot that holds
+the frame's last segment at the fabric pins. The second point is up to seven
+cycles of the slot (47 ns) later than the frame's own last byte, so the
+figure errs on the safe side.
+
+A destination counts as held from the first flow-control word that sets its
+XOFF bit until 1 us after the word that clears it. Every destination counts
+as held while the link is down: from an fc_clk stop or a wrong frequency until
+30 us after the clock returns, for 5 us after a corrupted word, and from the
+start of a core, tx, fc or board reset until 30 us after it ends. A frame is
+exempt when this hold overlaps the 15 us after its last byte.
+
+Scenarios
+---------
+
+.. table:: CI scenarios
+
+   ==================  ============================================================
+   Name                Content
+   ==================  ============================================================
+   bench_models        Bench models against each other and ``hsmodel.link``
+   bench_qspi          QSPI host model against the design's QSPI slave
+   bench_scoreboard    Scoreboard against clean and planted logs
+   smoke               Eight ports, 64 to 1,522 bytes, every error kind, drifting
+                       clocks, one XOFF stall
+   smoke_short         The first frames of smoke, for the four-state run
+   r8_frames           113, 114, 115 and 65-byte frames into empty and partly
+                       filled contexts (R8)
+   reset_core          Core reset in mid-traffic (R6)
+   reset_tx            Transmit reset in mid-traffic (R6)
+   reset_fc            Flow-control reset in mid-traffic (R6)
+   reset_rx3           Reset of receive port 3 in mid-traffic (R6)
+   reset_pin           Board reset in mid-traffic
+   sync_tails          Eight ports end 64-byte frames together into 128 fresh
+                       contexts
+   xoff_hold           One destination held while the others run, no drop for
+                       the others
+   fc_clk_stop         fc_clk stopped for 20 us (R7)
+   fc_clk_wrong        fc_clk 30% slow for 20 us (R7)
+   dead_phy            Port 5 loses its clock, the others keep running, and
+                       PORT_STATUS and INT_STATUS show the dead port
+   ==================  ============================================================
+
+.. table:: Release scenarios, run outside CI
+
+   ======================  ========================================================
+   Name                    Content
+   ======================  ========================================================
+   full_1522_one_context   Eight ports of 1,522-byte frames into one context (R2)
+   full_64_64ctx           64-byte frames over 64 contexts at line rate (R1)
+   full_64_128ctx          64-byte frames over 128 contexts at line rate (R1)
+   full_65_64ctx           65-byte frames over 64 contexts at line rate (R1)
+   full_65_128ctx          65-byte frames over 128 contexts at line rate (R1)
+   full_117_128ctx         117-byte frames over 128 contexts, outside the
+                           envelope (R1)
+   xoff_beyond_fill        Destination 0 held for 5 ms, the others at line rate
+                           (R3)
+   r4_long_then_short      Eight 1,522-byte frames into one context, then 64-byte
+                           frames elsewhere (R4 case A)
+   r4_backlog_release      A held backlog released at XON among fresh frames
+                           (R4 case B)
+   fc_clk_stop_1ms         fc_clk stopped for 1 ms (R7)
+   xon_release_1518        Destination 0 held to its limit, then released among
+                           1,518-byte frames at line rate (D1)
+   full_mixed              Random lengths and contexts at line rate for 10 ms (D3)
+   ======================  ========================================================
+
+Limits
+------
+
+The check that no packer slot is written while it drains (R2) is an
+assertion inside ``hs_packer``, and the bench fails a run on its message. The
+bench does not check that the free count stays above the reservations (R5),
+which needs a probe inside the classifier and buffer.
+Verilator is a two-state simulator, so the unknown-value check only means
+something in the Icarus run.

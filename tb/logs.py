@@ -1,0 +1,96 @@
+"""Readers for the logs that the bench models write."""
+
+from collections import namedtuple
+from pathlib import Path
+
+SentFrame = namedtuple("SentFrame", "id first_ns last_ns")
+Slot = namedtuple("Slot", "start_ns end_ns crc_good data")
+
+
+class LogError(Exception):
+    pass
+
+
+def lines(path):
+    path = Path(path)
+    if not path.is_file():
+        raise LogError(f"{path.name} is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if fields:
+            yield number, fields
+
+
+def _ns(text):
+    return float(text) / 1000.0
+
+
+def read_phy(path):
+    log = dict(frames=[], stops=[], resumes=[], done_ns=None)
+    for number, fields in lines(path):
+        try:
+            if fields[0] == "F":
+                log["frames"].append(SentFrame(int(fields[1]), _ns(fields[2]), _ns(fields[3])))
+            elif fields[0] == "S":
+                log["stops"].append(_ns(fields[1]))
+            elif fields[0] == "R":
+                log["resumes"].append(_ns(fields[1]))
+            elif fields[0] == "D":
+                log["done_ns"] = _ns(fields[1])
+            else:
+                raise ValueError(fields[0])
+        except (ValueError, IndexError) as error:
+            raise LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    return log
+
+
+def read_fabric(path):
+    log = dict(cells=[], bad=[], locks=[], unlocks=[], counts=None)
+    for number, fields in lines(path):
+        try:
+            if fields[0] == "C":
+                data = bytes.fromhex(fields[4])
+                if len(data) != 64:
+                    raise ValueError("cell is not 64 bytes")
+                log["cells"].append(Slot(_ns(fields[1]), _ns(fields[2]), fields[3] == "1", data))
+            elif fields[0] == "B":
+                log["bad"].append((_ns(fields[1]), int(fields[2], 16)))
+            elif fields[0] == "L":
+                log["locks"].append(_ns(fields[1]))
+            elif fields[0] == "U":
+                log["unlocks"].append((_ns(fields[1]), fields[2]))
+            elif fields[0] == "N":
+                log["counts"] = dict(zip(("training", "idle", "cells", "bad", "inverted"),
+                                         map(int, fields[1:6])))
+            else:
+                raise ValueError(fields[0])
+        except (ValueError, IndexError) as error:
+            raise LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    if log["counts"] is None:
+        raise LogError(f"{Path(path).name} has no summary line, so the run did not end cleanly")
+    return log
+
+
+def read_fc(path):
+    log = dict(xoff=[], far_lock=[], corrupt=[], clock=[], ppm=[], words=None)
+    for number, fields in lines(path):
+        try:
+            if fields[0] == "X":
+                log["xoff"].append((_ns(fields[1]), int(fields[2], 16)))
+            elif fields[0] == "F":
+                log["far_lock"].append((_ns(fields[1]), fields[2] == "1"))
+            elif fields[0] == "E":
+                log["corrupt"].append(_ns(fields[1]))
+            elif fields[0] == "K":
+                log["clock"].append((_ns(fields[1]), fields[2] == "1"))
+            elif fields[0] == "P":
+                log["ppm"].append((_ns(fields[1]), int(fields[2]) / 1000.0))
+            elif fields[0] == "N":
+                log["words"] = int(fields[1])
+            else:
+                raise ValueError(fields[0])
+        except (ValueError, IndexError) as error:
+            raise LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    if log["words"] is None:
+        raise LogError(f"{Path(path).name} has no summary line, so the run did not end cleanly")
+    return log

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Build the testbench and run scenarios from tests/cases."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path[:0] = [str(ROOT / "tb"), str(ROOT / "model")]
+
+CASES = ROOT / "tests" / "cases"
+BUILD = ROOT / "build" / "tb"
+
+VERILATOR_FLAGS = ["--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-BLKSEQ",
+                   "-Wno-ZERODLY", "--x-assign", "unique", "--x-initial", "unique", "--timescale", "1ps/1fs",
+                   "-CFLAGS", "-O2"]
+PIECES = ["tb/tb_pieces.sv", "tb/tb_rgmii_phy.sv", "tb/tb_rgmii_decoder.sv",
+          "tb/tb_fabric_rx.sv", "tb/tb_fc_tx.sv"]
+
+
+class BenchError(Exception):
+    pass
+
+
+def sources():
+    """The one list of files the full bench is built from."""
+    package = ROOT / "rtl" / "pkg" / "hs_pkg.sv"
+    packages = sorted(path for path in (ROOT / "rtl").rglob("*_pkg.sv") if path != package)
+    rtl = sorted(path for path in (ROOT / "rtl").rglob("*.sv")
+                 if path != package and path not in packages)
+    files = [package] + packages + rtl + sorted((ROOT / "sim" / "primitives").glob("*.v")) + \
+        sorted((ROOT / "tb").glob("*.sv"))
+    return [str(path.relative_to(ROOT)) for path in files]
+
+
+def need_tool(name):
+    if shutil.which(name) is None:
+        raise BenchError(f"{name} is not installed")
+
+
+def run_tool(command, log, timeout=None):
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+    return result.returncode
+
+
+def build_verilator(top, files, directory, flags=()):
+    need_tool("verilator")
+    for name in files:
+        if not (ROOT / name).is_file():
+            raise BenchError(f"{name} is missing")
+    directory.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", *VERILATOR_FLAGS, *flags, "--top-module", top, "-Mdir",
+               str(directory), "-o", top, *files]
+    if run_tool(command, directory / "build.log") != 0:
+        raise BenchError(f"Verilator build of {top} failed, see {directory / 'build.log'}")
+    return directory / top
+
+
+def build_icarus(top, files, directory):
+    need_tool("iverilog")
+    directory.mkdir(parents=True, exist_ok=True)
+    output = directory / f"{top}.vvp"
+    command = ["iverilog", "-g2012", "-s", top, "-o", str(output), *files]
+    if run_tool(command, directory / "build.log") != 0:
+        raise BenchError(f"Icarus build of {top} failed, see {directory / 'build.log'}")
+    return output
+
+
+def simulate(binary, directory, icarus=False, timeout=1800, extra=()):
+    command = (["vvp", "-n", str(binary)] if icarus else [str(binary)]) + \
+        [f"+dir={directory}", *extra]
+    code = run_tool(command, directory / "sim.log", timeout)
+    if code is None:
+        raise BenchError(f"simulation timed out after {timeout} s")
+    if code != 0:
+        first = next(iter(design_errors(directory)), "")
+        raise BenchError(f"simulation exited with {code}, see {directory / 'sim.log'} {first}")
+
+
+def cases():
+    return {path.stem: path for path in sorted(CASES.glob("*.json"))}
+
+
+# One test each
+
+def run_pieces(name, directory, args):
+    import pieces
+    sent = pieces.generate(directory)
+    binary = build_verilator("tb_pieces", PIECES, BUILD / "obj_pieces")
+    simulate(binary, directory)
+    failures = pieces.check(directory, sent)
+    return failures, "models: PHY, decoder, fabric receiver, flow control"
+
+
+QSPI_CHECK = ["rtl/host/hs_host_sync.sv", "rtl/host/hs_host_qspi.sv", "tb/tb_qspi_host.sv",
+              "tb/tb_qspi_check.sv"]
+
+
+def run_qspi(name, directory, args):
+    import pieces
+    binary = build_verilator("tb_qspi_check", QSPI_CHECK, BUILD / "obj_qspi")
+    simulate(binary, directory)
+    return pieces.check_qspi(directory), "QSPI host model against hs_host_qspi"
+
+
+def run_scoreboard_check(name, directory, args):
+    import selfcheck
+    return selfcheck.run(directory)
+
+
+def build_top(args):
+    if args.icarus:
+        return build_icarus("tb_top", sources(), BUILD / "icarus")
+    if args.coverage:
+        return build_verilator("tb_top", sources(), BUILD / "obj_cov", ["--coverage-line"])
+    return build_verilator("tb_top", sources(), BUILD / "obj")
+
+
+def run_top(name, directory, args):
+    import scoreboard
+    import stimgen
+    scenario = stimgen.load(CASES / f"{name}.json")
+    stimgen.generate(scenario, directory)
+    extra = [f"+verilator+coverage+file+{directory / 'coverage.dat'}"] if args.coverage else []
+    simulate(args.binary, directory, icarus=args.icarus, timeout=args.timeout, extra=extra)
+    result = scoreboard.check(directory)
+    return design_errors(directory) + result.failures, result.summary()
+
+
+def design_errors(directory):
+    """Assertion and $error messages of the design in the simulation log."""
+    lines = (directory / "sim.log").read_text(errors="replace").splitlines()
+    return [f"simulation: {line.strip()}" for line in lines
+            if "%Error" in line or "ERROR" in line or "Assertion" in line][:20]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", help="scenario names from tests/cases")
+    parser.add_argument("--list", action="store_true", help="list the scenarios")
+    parser.add_argument("--ci", action="store_true", help="run every scenario marked for CI")
+    parser.add_argument("--release", action="store_true", help="run every full-rate scenario")
+    parser.add_argument("--icarus", action="store_true", help="run under Icarus instead")
+    parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--jobs", type=int, default=1, help="scenarios run in parallel")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds per simulation")
+    args = parser.parse_args()
+
+    available = cases()
+    if args.list:
+        for name, path in available.items():
+            scenario = json.loads(path.read_text())
+            tag = "ci" if scenario.get("ci") else "release"
+            print(f"{name:24} {tag:8} {scenario.get('description', '')}")
+        return 0
+
+    names = list(args.tests)
+    for name, path in available.items():
+        ci = bool(json.loads(path.read_text()).get("ci"))
+        if name not in names and ((args.ci and ci) or (args.release and not ci)):
+            names.append(name)
+    if not names:
+        parser.error("name at least one scenario, or use --ci, --release or --list")
+
+    # One build serves every top-level scenario
+    args.binary = None
+    kinds = {}
+    for name in names:
+        kinds[name] = json.loads(available[name].read_text()).get("bench", "top") \
+            if name in available else None
+    if "top" in kinds.values():
+        try:
+            args.binary = build_top(args)
+        except BenchError as error:
+            print(f"FAIL build                {error}")
+            return 1
+
+    def one(name):
+        started = time.time()
+        directory = BUILD / name
+        try:
+            if kinds[name] is None:
+                raise BenchError(f"no scenario {name} in tests/cases")
+            if kinds[name] == "top" and args.binary is None:
+                raise BenchError("the bench was not built")
+            runner = dict(pieces=run_pieces, qspi=run_qspi, scoreboard=run_scoreboard_check,
+                          top=run_top)[kinds[name]]
+            if directory.exists():
+                shutil.rmtree(directory)
+            directory.mkdir(parents=True)
+            failures, summary = runner(name, directory, args)
+        except Exception as error:
+            failures, summary = [f"{type(error).__name__}: {error}"], "did not run"
+        if failures:
+            (directory / "failures.txt").write_text("\n".join(failures) + "\n")
+        return name, failures, summary, time.time() - started
+
+    failed = 0
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, failures, summary, seconds in pool.map(one, names):
+            verdict = "FAIL" if failures else "PASS"
+            failed += bool(failures)
+            print(f"{verdict} {name:20} {summary} ({seconds:.0f} s)", flush=True)
+            for failure in failures[:20]:
+                print(f"     {failure}")
+            if len(failures) > 20:
+                print(f"     ... {len(failures) - 20} more, see {BUILD / name / 'failures.txt'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

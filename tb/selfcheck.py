@@ -1,0 +1,143 @@
+"""Scoreboard check on hand-made logs: a clean set must pass and a planted error must fail."""
+
+import json
+import shutil
+from pathlib import Path
+
+from hsmodel.cell import unpack_cell
+from hsmodel.packer import Packer
+
+import regmap
+import scoreboard
+import stimgen
+
+SCENARIO = dict(name="selfcheck", vlans={"100": 2, "200": 5}, no_admission_drops=True)
+
+# port, length, vid, pcp, error
+FRAMES = [(0, 64, 100, 0, None), (0, 113, 100, 0, None), (0, 114, 100, 0, None),
+          (3, 300, 200, 7, None), (0, 115, 100, 0, None), (0, 200, 100, 0, "fcs"),
+          (3, 64, 200, 7, None), (0, 65, 100, 0, None), (5, 90, None, 0, None),
+          (5, 40, 100, 0, "runt"), (0, 1522, 100, 0, None), (3, 150, 200, 6, "rx_er")]
+
+SLOT_NS = 53.333
+
+
+def write_logs(directory):
+    """Logs of a run in which the design did everything right."""
+    directory.mkdir(parents=True, exist_ok=True)
+    frames = []
+    serial = [0] * 8
+    for port, length, vid, pcp, error in FRAMES:
+        data, rx_error_at = stimgen.frame_bytes(port, serial[port], length, vid, pcp, error, 5)
+        frames.append(dict(port=port, id=serial[port], gap=12, error=error,
+                           rx_error_at=rx_error_at, data=data.hex()))
+        serial[port] += 1
+    (directory / "frames.json").write_text(json.dumps(frames))
+    (directory / "scenario.json").write_text(json.dumps(SCENARIO))
+    (directory / "marks.json").write_text(json.dumps({1: "configure", 2: "link up", 3: "drained"}))
+
+    # Each frame ends 2 us after the previous one, cells follow 1 us later
+    packer = Packer()
+    phy_lines = [[] for _ in range(8)]
+    cells = []
+    counts = {}
+    time_ns = 10_000.0
+    for number, frame in enumerate(frames):
+        if number % 4 == 3:
+            for ctx in range(128):
+                cells += [(time_ns + 1_000.0, cell) for cell in packer.close(ctx)]
+        port = frame["port"]
+        data = bytes.fromhex(frame["data"])
+        time_ns += 2_000.0
+        phy_lines[port].append(f"F {frame['id']} {(time_ns - 8 * len(data)) * 1000:.3f} {time_ns * 1000:.3f}")
+        status = "code" if frame["rx_error_at"] >= 0 else None
+        kind = SCENARIO["vlans"].get(str(frame_vid(data)))
+        if frame["error"] == "fcs":
+            status = "fcs_errors"
+        elif frame["error"] == "runt":
+            status = "runts"
+        elif status == "code":
+            status = "code_errors"
+        elif kind is None:
+            status = "unmapped_drops"
+        counts.setdefault((port, status or "delivered"), 0)
+        counts[(port, status or "delivered")] += 1
+        if status is None:
+            pcp = data[14] >> 5
+            ctx = kind * 4 + [3, 3, 2, 2, 1, 1, 0, 0][pcp]
+            cells += [(time_ns + 1_000.0, cell) for cell in packer.frame(ctx, port, data)]
+    for ctx in range(128):
+        cells += [(time_ns + 5_000.0, cell) for cell in packer.close(ctx)]
+
+    fabric = ["L 5000000.000"]
+    slot_start = 0.0
+    for ready, cell in cells:
+        slot_start = max(slot_start + SLOT_NS, ready)
+        fabric.append(f"C {slot_start * 1000:.3f} {(slot_start + 52.5) * 1000:.3f} 1 {cell.hex()}")
+    fabric.append(f"N 100 1000 {len(cells)} 0 0")
+    (directory / "fabric.log").write_text("\n".join(fabric) + "\n")
+    for port in range(8):
+        (directory / f"port{port}.log").write_text("\n".join(phy_lines[port] + ["D 1.0"]) + "\n")
+    (directory / "fc.log").write_text("P 0.000 0\nX 0.000 00000000\nF 0.000 0\nF 5000000.000 1\nN 1000\n")
+
+    # Counters as the design would report them
+    bench = ["P 1000000.000 1", "M 2000000.000 1", "M 9000000.000 2", "G 9000000.000"]
+    values = {}
+    for port in range(8):
+        delivered = counts.get((port, "delivered"), 0)
+        unmapped = counts.get((port, "unmapped_drops"), 0)
+        values[regmap.port_counter(port, "good_frames")] = delivered + unmapped
+        for name in ("fcs_errors", "runts", "oversize", "code_errors", "unmapped_drops"):
+            values[regmap.port_counter(port, name)] = counts.get((port, name), 0)
+    values[regmap.global_counter("dequeued")] = len(cells)
+    values[regmap.tx_counter("cell_slots")] = len(cells)
+    values[regmap.global_counter("enqueued")] = len(cells)
+    closed_early = sum(1 for _, cell in cells if 64 - used_bytes(cell) >= 3)
+    values[regmap.global_counter("closed_full")] = len(cells) - closed_early
+    values[regmap.global_counter("closed_idle")] = closed_early
+    bench.append(f"M {(time_ns + 40_000) * 1000:.3f} 3")
+    for _, address in regmap.counters():
+        bench.append(f"Q {address:04x} {values.get(address, 0):08x} a0")
+    bench.append(f"DONE {(time_ns + 50_000) * 1000:.3f} 0")
+    (directory / "bench.log").write_text("\n".join(bench) + "\n")
+
+
+def used_bytes(cell):
+    return 4 + sum(2 + len(segment.data) for segment in unpack_cell(cell))
+
+
+def frame_vid(data):
+    if data[12:14] == b"\x81\x00":
+        return int.from_bytes(data[14:16], "big") & 0xFFF
+    return 1
+
+
+def plant(directory):
+    """Flip one payload byte of the third cell."""
+    path = directory / "fabric.log"
+    lines = path.read_text().splitlines()
+    fields = lines[3].split()
+    data = bytearray.fromhex(fields[4])
+    data[30] ^= 0x01
+    fields[4] = data.hex()
+    lines[3] = " ".join(fields)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def run(directory):
+    directory = Path(directory)
+    clean = directory / "clean"
+    planted = directory / "planted"
+    write_logs(clean)
+    shutil.copytree(clean, planted)
+    plant(planted)
+
+    failures = []
+    first = scoreboard.check(clean)
+    if first.failures:
+        failures += [f"clean logs: {text}" for text in first.failures]
+    second = scoreboard.check(planted)
+    if not second.failures:
+        failures.append("the planted error was not caught")
+    caught = "; ".join(second.failures[:3])
+    return failures, f"clean: {first.summary()}; planted error caught: {caught}"

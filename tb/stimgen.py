@@ -1,0 +1,278 @@
+"""Turns a scenario into stimulus files, a control script and the list of sent frames."""
+
+import json
+import random
+from pathlib import Path
+
+from hsmodel.ethernet import MAX_TAGGED, MAX_UNTAGGED, MIN_FRAME, make_frame
+
+import regmap
+
+NUM_PORTS = 8
+MIN_GAP = 12
+DOMAINS = ("core", "tx", "fc", "pin") + tuple(f"rx{port}" for port in range(NUM_PORTS))
+
+# Control script operations, in the order tb_top decodes them
+OPS = ("end", "wait", "at", "write", "read", "go", "xoff", "fc_stop", "fc_start",
+       "fc_ppm", "fc_corrupt", "phy_stop", "phy_resume", "pin_reset", "poll",
+       "wait_link", "drain", "counter", "far_lock", "mark", "in_reset")
+OP = {name: code for code, name in enumerate(OPS)}
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def load(path):
+    try:
+        scenario = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise ScenarioError(f"{path}: {error}") from None
+    scenario.setdefault("name", Path(path).stem)
+    return scenario
+
+
+# Frames
+
+def frame_bytes(port, serial, length, vid, pcp, error, seed):
+    """One frame as it leaves the PHY, and the byte index of RX_ER or -1."""
+    dst = bytes([0x02, 0x48, 0x53, 0x00, port, serial & 0xFF])
+    src = bytes([0x02, 0x48, 0x53, 0x10 + port, (serial >> 8) & 0xFF, serial & 0xFF])
+    header = 18 if vid is not None else 14
+    frame_seed = seed * 1_000_003 + port * 65_537 + serial
+
+    if error == "runt" and length >= MIN_FRAME:
+        raise ScenarioError(f"a runt must be shorter than {MIN_FRAME} bytes, not {length}")
+    if error == "oversize" and length <= (MAX_TAGGED if vid is not None else MAX_UNTAGGED):
+        raise ScenarioError(f"an oversize frame of {length} bytes is not over the limit")
+    if length < header + 4:
+        raise ScenarioError(f"a frame of {length} bytes cannot hold its header")
+
+    data = bytearray(make_frame(dst, src, max(0, length - header - 4), vid, pcp,
+                                seed=frame_seed, total_len=length))
+    rx_error_at = -1
+    if error == "fcs":
+        data[-1] ^= 0x5A
+    elif error == "rx_er":
+        rx_error_at = length // 2
+    elif error not in (None, "runt", "oversize"):
+        raise ScenarioError(f"unknown error kind {error!r}")
+    return bytes(data), rx_error_at
+
+
+def gap_for_rate(length, rate):
+    if not 0 < rate <= 1:
+        raise ScenarioError(f"rate {rate} is not in (0, 1]")
+    return max(MIN_GAP, round((length + 8 + MIN_GAP) / rate - length - 8))
+
+
+def expand_item(item, rng):
+    """A port item is one frame (with an optional repeat) or a generator."""
+    if "count" in item:
+        lengths = item.get("length", [MIN_FRAME, MAX_TAGGED])
+        vids = item.get("vids", [None])
+        pcps = item.get("pcps", [0])
+        errors = item.get("errors", {})
+        rate = item.get("rate", 1.0)
+        for number in range(item["count"]):
+            if isinstance(lengths, list) and len(lengths) == 2 and not item.get("pick"):
+                length = rng.randint(lengths[0], lengths[1])
+            else:
+                length = rng.choice(lengths)
+
+            # A sequence walks every VLAN and PCP pair in turn
+            if item.get("sequence"):
+                vid = vids[(number // len(pcps)) % len(vids)]
+                pcp = pcps[number % len(pcps)]
+            else:
+                vid = rng.choice(vids)
+                pcp = rng.choice(pcps)
+            error = None
+            draw = rng.random()
+            for kind, share in errors.items():
+                if draw < share:
+                    error = kind
+                    break
+                draw -= share
+            if error == "runt":
+                length = rng.randint(24, MIN_FRAME - 1)
+            elif error == "oversize":
+                length = rng.randint((MAX_TAGGED if vid is not None else MAX_UNTAGGED) + 1, 1600)
+            elif vid is None and length > MAX_UNTAGGED:
+                length = MAX_UNTAGGED
+            yield dict(length=length, vid=vid, pcp=pcp, error=error,
+                       gap=gap_for_rate(length, rate))
+    else:
+        for _ in range(item.get("repeat", 1)):
+            yield dict(length=item["length"], vid=item.get("vid"), pcp=item.get("pcp", 0),
+                       error=item.get("error"), gap=max(MIN_GAP, item.get("gap", MIN_GAP)))
+
+
+def port_items(scenario, port):
+    ports = scenario.get("ports", {})
+    return ports.get("all", []) + ports.get(str(port), [])
+
+
+def build_frames(scenario):
+    seed = scenario.get("seed", 1)
+    frames = []
+    for port in range(NUM_PORTS):
+        rng = random.Random(seed * 100 + port)
+        serial = 0
+        for item in port_items(scenario, port):
+            for spec in expand_item(item, rng):
+                data, rx_error_at = frame_bytes(port, serial, spec["length"], spec["vid"],
+                                                spec["pcp"], spec["error"], seed)
+                frames.append(dict(port=port, id=serial, gap=spec["gap"], error=spec["error"],
+                                   rx_error_at=rx_error_at, data=data.hex()))
+                serial += 1
+    return frames
+
+
+# Clocks
+
+def port_clocks(scenario):
+    clocks = scenario.get("clocks", {})
+    rng = random.Random(scenario.get("seed", 1) * 7 + 3)
+    offsets = clocks.get("rx_ppm") or [rng.uniform(-90, 90) for _ in range(NUM_PORTS)]
+    step = clocks.get("drift_ppm", 0.5)
+    cycles = clocks.get("drift_cycles", 2500)
+    result = []
+    for port in range(NUM_PORTS):
+        if abs(offsets[port]) > 100:
+            raise ScenarioError(f"port {port} clock offset {offsets[port]} ppm is over 100")
+        direction = 1 if rng.random() < 0.5 else -1
+        result.append((round(offsets[port] * 1000), direction * round(step * 1000), cycles))
+    return result
+
+
+def write_port_stim(path, clock, frames):
+    with open(path, "w") as out:
+        out.write("%d %d %d\n" % clock)
+        for frame in frames:
+            data = bytes.fromhex(frame["data"])
+            out.write("%d %d %d %d\n" % (frame["id"], frame["gap"], len(data), frame["rx_error_at"]))
+            for start in range(0, len(data), 32):
+                out.write(" ".join("%02x" % byte for byte in data[start:start + 32]) + "\n")
+
+
+# Control script
+
+class Script:
+    def __init__(self):
+        self.lines = []
+        self.marks = {}
+
+    def add(self, op, a=0, b=0, c=0):
+        self.lines.append("%x %x %x %x" % (OP[op], a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
+
+    def mark(self, text):
+        number = len(self.marks) + 1
+        self.marks[number] = text
+        self.add("mark", number)
+
+    def write(self, path):
+        Path(path).write_text("\n".join(self.lines + ["0 0 0 0"]) + "\n")
+
+
+def timed_events(scenario):
+    """Scenario events as (time after go in ns, order, kind, detail)."""
+    events = []
+    for entry in scenario.get("xoff", []):
+        events.append((entry["at_us"] * 1000, 0, "xoff", int(str(entry["vector"]), 0)))
+    for entry in scenario.get("fc_stops", []):
+        events.append((entry["at_us"] * 1000, 1, "fc_stop", None))
+        events.append(((entry["at_us"] + entry["for_us"]) * 1000, 1, "fc_start", None))
+    for entry in scenario.get("fc_ppm", []):
+        events.append((entry["at_us"] * 1000, 2, "fc_ppm", round(entry["ppm"] * 1000)))
+    for entry in scenario.get("fc_corrupt", []):
+        events.append((entry["at_us"] * 1000, 3, "fc_corrupt", entry["count"]))
+    for entry in scenario.get("phy_stops", []):
+        events.append((entry["at_us"] * 1000, 4, "phy_stop", entry["port"]))
+    for entry in scenario.get("resets", []):
+        if entry["domain"] not in DOMAINS:
+            raise ScenarioError(f"unknown reset domain {entry['domain']!r}")
+        events.append((entry["at_us"] * 1000, 5, "reset", entry))
+    return sorted(events, key=lambda event: (event[0], event[1]))
+
+
+def soft_reset(script, scenario, entry):
+    domain = entry["domain"]
+    bit = 1 << regmap.DOMAIN_BITS[domain]
+    script.mark(f"reset {domain} start")
+    script.add("write", regmap.SOFT_RESET, bit)
+    probe = regmap.in_reset_probe(domain)
+    if probe is not None:
+        script.add("in_reset", probe)
+    script.add("wait", round(entry.get("hold_us", 5) * 1000))
+
+    # Release, then the earliest access the QSPI timing allows
+    script.add("write", regmap.SOFT_RESET, 0)
+    address, value = regmap.reset_probe(domain, scenario)
+    script.add("read", address, value, 0xFFFFFFFF)
+    script.add("poll", regmap.RESET_STATUS, bit, 0)
+    script.mark(f"reset {domain} end")
+
+
+def pin_reset(script, scenario, entry):
+    script.mark("reset pin start")
+    script.add("pin_reset", round(entry.get("hold_us", 1) * 1000))
+    regmap.setup(script, scenario)
+    script.add("wait_link", 300_000)
+    script.mark("reset pin end")
+
+
+def build_script(scenario):
+    script = Script()
+    limit_ns = round(scenario.get("limit_us", 1000) * 1000)
+    fc_ppm = scenario.get("clocks", {}).get("fc_ppm", 0)
+    if abs(fc_ppm) > 100:
+        raise ScenarioError(f"fc_clk offset {fc_ppm} ppm is over 100, use fc_ppm events for a wrong clock")
+
+    # Bring-up
+    script.add("fc_ppm", round(fc_ppm * 1000))
+    script.mark("configure")
+    regmap.setup(script, scenario)
+    script.add("wait_link", 300_000)
+    script.mark("link up")
+    script.add("go")
+
+    # Timed events after go
+    for at_ns, _, kind, detail in timed_events(scenario):
+        script.add("at", round(at_ns))
+        if kind in ("xoff", "fc_ppm", "fc_corrupt", "phy_stop"):
+            script.add(kind, detail)
+        elif kind in ("fc_stop", "fc_start"):
+            script.add(kind)
+        elif detail["domain"] == "pin":
+            pin_reset(script, scenario, detail)
+        else:
+            soft_reset(script, scenario, detail)
+
+    # Drain, then counters
+    script.add("drain", round(scenario.get("quiet_us", 30) * 1000), limit_ns)
+    script.mark("drained")
+    for entry in scenario.get("final_reads", []):
+        script.add("read", int(str(entry["address"]), 0), int(str(entry["value"]), 0),
+                   int(str(entry.get("mask", "0xFFFFFFFF")), 0))
+    for _, address in regmap.counters():
+        script.add("counter", address)
+    script.add("end")
+    return script
+
+
+def generate(scenario, directory):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    frames = build_frames(scenario)
+    clocks = port_clocks(scenario)
+    for port in range(NUM_PORTS):
+        write_port_stim(directory / f"port{port}.stim", clocks[port],
+                        [frame for frame in frames if frame["port"] == port])
+
+    script = build_script(scenario)
+    script.write(directory / "ctrl.txt")
+    (directory / "scenario.json").write_text(json.dumps(scenario, indent=1))
+    (directory / "frames.json").write_text(json.dumps(frames))
+    (directory / "marks.json").write_text(json.dumps(script.marks, indent=1))
+    return frames

@@ -1,0 +1,202 @@
+// Fabric receiver: slot alignment, CRC-24 check, training lock and cell log
+//
+// Every lane is sampled half a bit after each edge of the forwarded clock. The
+// slot phase is found from the frame-lane marker on a training slot with a good
+// CRC, and lock is declared after LOCK_SLOTS good training slots in a row at
+// that phase. Once locked every slot is checked, cells are written to
+// fabric.log and UNLOCK_SLOTS bad slots in a row (or a stopped clock) drop lock.
+`timescale 1ps/1fs
+
+module tb_fabric_rx #(
+  parameter int LOCK_SLOTS   = 16,
+  parameter int UNLOCK_SLOTS = 4
+) (
+  input  logic [15:0] fab_d,
+  input  logic        fab_frame,
+  input  logic        fab_clk,
+  output logic        locked
+);
+
+  // Read by tb_top to wait for the link and for the end of traffic
+  logic        running;
+  real         last_cell;
+
+  localparam real         BIT_TIME   = 1666.667;
+  localparam real         CLOCK_LOSS = 200000.0;
+  localparam logic [5:0]  MARKER     = 6'b110100;
+  localparam logic [63:0] TRAINING   = 64'hFF00FF00F00FCC33;
+
+  string       dir;
+  int          log_file;
+  logic [31:0] lane_bits [16];
+  logic [31:0] frame_bits;
+  real         sample_time [32];
+  longint      bit_count;
+  longint      next_slot;
+  int          good_run;
+  int          bad_run;
+  real         last_sample;
+
+  // Counts for the summary line
+  longint      training_slots;
+  longint      idle_slots;
+  longint      cell_slots;
+  longint      bad_slots;
+  longint      inverted_cells;
+
+  function automatic logic [23:0] crc24(input logic [511:0] data);
+    logic [23:0] crc;
+    crc = 24'hB704CE;
+    for (int i = 511; i >= 0; i--) begin
+      if (crc[23] ^ data[i])
+        crc = {crc[22:0], 1'b0} ^ 24'h864CFB;
+      else
+        crc = {crc[22:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  // Lane i carries W[k][4i+3:4i] in cycle k, most significant bit first
+  function automatic logic [511:0] slot_data();
+    logic [511:0] data;
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 16; i++)
+        for (int m = 0; m < 4; m++)
+          data[511 - 64 * k - 63 + 4 * i + m] = lane_bits[i][28 - 4 * k + m];
+    return data;
+  endfunction
+
+  function automatic logic [511:0] training_data();
+    logic [511:0] data;
+    for (int k = 0; k < 8; k++)
+      data[511 - 64 * k -: 64] = {8{TRAINING[63 - 8 * k -: 8]}};
+    return data;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("dir=%s", dir))
+      dir = ".";
+    log_file = $fopen($sformatf("%s/fabric.log", dir), "w");
+    locked = 1'b0;
+    running = 1'b0;
+    last_cell = 0.0;
+    bit_count = 0;
+    next_slot = -1;
+    good_run = 0;
+    bad_run = 0;
+    last_sample = 0.0;
+    frame_bits = '0;
+    foreach (lane_bits[i])
+      lane_bits[i] = '0;
+    training_slots = 0;
+    idle_slots = 0;
+    cell_slots = 0;
+    bad_slots = 0;
+    inverted_cells = 0;
+  end
+
+  task automatic lose_lock(input string reason);
+    locked = 1'b0;
+    running = 1'b0;
+    good_run = 0;
+    bad_run = 0;
+    next_slot = -1;
+    $fwrite(log_file, "U %0.3f %s\n", $realtime, reason);
+    $fflush(log_file);
+  endtask
+
+  // Check the 32 bits just received as one slot
+  task automatic check_slot();
+    logic [511:0] data;
+    logic [1:0]   slot_type;
+    logic [23:0]  crc;
+    logic         good;
+    logic         inverted;
+    real          start_time;
+
+    data = slot_data();
+    slot_type = frame_bits[25:24];
+    crc = crc24(data);
+    good = frame_bits[31:26] == MARKER && frame_bits[23:0] == crc && slot_type != 2'd3;
+    inverted = frame_bits[31:26] == MARKER && frame_bits[23:0] == ~crc && slot_type == 2'd1;
+    if (slot_type == 2'd0 && data != '0)
+      good = 1'b0;
+    if (slot_type == 2'd2 && data != training_data())
+      good = 1'b0;
+    start_time = sample_time[5'(bit_count + 1)] - BIT_TIME / 2.0;
+
+    if (!locked) begin
+      if (good && slot_type == 2'd2 && (good_run == 0 || bit_count == next_slot)) begin
+        good_run++;
+        next_slot = bit_count + 32;
+        if (good_run >= LOCK_SLOTS) begin
+          locked = 1'b1;
+          bad_run = 0;
+          $fwrite(log_file, "L %0.3f\n", $realtime);
+          $fflush(log_file);
+        end
+      end else if (bit_count == next_slot) begin
+        good_run = 0;
+        next_slot = -1;
+      end
+      return;
+    end
+
+    next_slot = bit_count + 32;
+    if (good) begin
+      bad_run = 0;
+      case (slot_type)
+        2'd0: begin
+          idle_slots++;
+          running = 1'b1;
+        end
+        2'd2: training_slots++;
+        default: begin
+          cell_slots++;
+          running = 1'b1;
+          last_cell = $realtime;
+          $fwrite(log_file, "C %0.3f %0.3f 1 %h\n", start_time, last_sample, data);
+        end
+      endcase
+    end else if (inverted) begin
+      bad_run = 0;
+      inverted_cells++;
+      last_cell = $realtime;
+      $fwrite(log_file, "C %0.3f %0.3f 0 %h\n", start_time, last_sample, data);
+    end else begin
+      bad_run++;
+      bad_slots++;
+      $fwrite(log_file, "B %0.3f %h %h\n", start_time, frame_bits, data);
+      if (bad_run >= UNLOCK_SLOTS)
+        lose_lock("slots");
+    end
+  endtask
+
+  // Sample in the middle of the bit
+  always @(fab_clk) begin
+    #(BIT_TIME / 2.0);
+    foreach (lane_bits[i])
+      lane_bits[i] = {lane_bits[i][30:0], fab_d[i]};
+    frame_bits = {frame_bits[30:0], fab_frame};
+    last_sample = $realtime;
+    sample_time[bit_count[4:0]] = last_sample;
+
+    // The last bit of a cycle is sent while the clock lane is high
+    if (bit_count == next_slot || (next_slot < 0 && fab_clk && frame_bits[31:26] == MARKER))
+      check_slot();
+    bit_count++;
+  end
+
+  always begin
+    #(CLOCK_LOSS);
+    if (locked && $realtime - last_sample > CLOCK_LOSS)
+      lose_lock("clock");
+  end
+
+  final begin
+    $fwrite(log_file, "N %0d %0d %0d %0d %0d\n", training_slots, idle_slots, cell_slots,
+            bad_slots, inverted_cells);
+    $fclose(log_file);
+  end
+
+endmodule

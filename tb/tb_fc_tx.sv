@@ -1,0 +1,109 @@
+// Flow-control transmitter of the far end
+`timescale 1ps/1fs
+
+module tb_fc_tx (
+  input  logic [31:0] xoff,
+  input  logic        far_lock,
+  input  logic        stop,
+  input  int          ppm_milli,
+  input  int          corrupt_total,
+  output logic        fc_clk,
+  output logic [1:0]  fc_d
+);
+
+  localparam real NOMINAL = 6666.667;
+
+  string       dir;
+  int          log_file;
+  real         period;
+  int          corrupted;
+  int          last_ppm;
+  logic [31:0] last_xoff;
+  logic        last_far_lock;
+  logic        first_word;
+  longint      words;
+
+  function automatic logic [15:0] crc16(input logic [47:0] data);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 47; i >= 0; i--) begin
+      if (crc[15] ^ data[i])
+        crc = {crc[14:0], 1'b0} ^ 16'h1021;
+      else
+        crc = {crc[14:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  // Data is launched a quarter period ahead of each clock edge, so both
+  // edges sample in the middle of the bit
+  task automatic send_cycle(input logic [3:0] bits);
+    fc_d = {bits[1], bits[3]};
+    #(period / 4.0) fc_clk = 1'b1;
+    #(period / 4.0) fc_d = {bits[0], bits[2]};
+    #(period / 4.0) fc_clk = 1'b0;
+    #(period / 4.0);
+  endtask
+
+  initial begin
+    logic [63:0] word;
+
+    if (!$value$plusargs("dir=%s", dir))
+      dir = ".";
+    log_file = $fopen($sformatf("%s/fc.log", dir), "w");
+    fc_clk = 1'b0;
+    fc_d = 2'b00;
+    corrupted = 0;
+    last_ppm = 0;
+    first_word = 1'b1;
+    words = 0;
+    period = NOMINAL;
+
+    forever begin
+      if (ppm_milli != last_ppm || first_word) begin
+        last_ppm = ppm_milli;
+        period = NOMINAL * (1.0 + ppm_milli * 1.0e-9);
+        $fwrite(log_file, "P %0.3f %0d\n", $realtime, ppm_milli);
+      end
+
+      word[63:52] = 12'hE4B;
+      word[51]    = far_lock;
+      word[50:48] = 3'b000;
+      word[47:16] = xoff;
+      word[15:0]  = crc16(word[63:16]);
+
+      if (first_word || xoff != last_xoff)
+        $fwrite(log_file, "X %0.3f %08h\n", $realtime, xoff);
+      if (first_word || far_lock != last_far_lock)
+        $fwrite(log_file, "F %0.3f %0d\n", $realtime, far_lock);
+      last_xoff = xoff;
+      last_far_lock = far_lock;
+      first_word = 1'b0;
+
+      if (corrupted < corrupt_total) begin
+        corrupted++;
+        word[0] = ~word[0];
+        $fwrite(log_file, "E %0.3f\n", $realtime);
+      end
+
+      // Lane 0 takes bits 63-4j and 62-4j, lane 1 bits 61-4j and 60-4j
+      for (int j = 0; j < 16; j++) begin
+        send_cycle(word[63 - 4 * j -: 4]);
+
+        if (stop) begin
+          $fwrite(log_file, "K %0.3f 0\n", $realtime);
+          $fflush(log_file);
+          wait (!stop);
+          $fwrite(log_file, "K %0.3f 1\n", $realtime);
+        end
+      end
+      words++;
+    end
+  end
+
+  final begin
+    $fwrite(log_file, "N %0d\n", words);
+    $fclose(log_file);
+  end
+
+endmodule
