@@ -22,11 +22,11 @@ def main():
     sdf_path, top_path, budget_path = sys.argv[1], sys.argv[2], sys.argv[3]
     budget = figures(budget_path)
     top = open(top_path).read()
-    taps_match = re.search(r"RGMII_DELAY_TAPS\s*\[8\]\s*=\s*'\{([^}]*)\}", top)
+    taps_match = re.search(r"RGMII_DELAY_TAPS\s*=\s*\{([^}]*)\}", top)
     modes_match = re.search(r"RGMII_PHY_DELAY\s*=\s*8'b([01]{8})", top)
     if not taps_match or not modes_match:
         sys.exit(f"{top_path}: RGMII_DELAY_TAPS or RGMII_PHY_DELAY not found")
-    taps = [int(t) for t in taps_match.group(1).split(",")]
+    taps = [int(t.split("'d")[1]) for t in taps_match.group(1).split(",")][::-1]
     phy_delay = [modes_match.group(1)[7 - port] == "1" for port in range(8)]
 
     insertion = {}

@@ -25,13 +25,13 @@ module holt_seg_top (
   // RGMII capture. The top ports' PHYs delay RXC internally, so the data taps
   // only make up for the clock insertion. The bottom ports' PHYs send an
   // edge-aligned RXC and the fabric-routed clock itself supplies most of the
-  // shift. Taps of 25 ps each, checked by flow/rgmii_budget.py against the
-  // routed delays of the committed seed.
+  // shift. Taps of 25 ps each, port 0 in the low bits, checked by
+  // flow/rgmii_budget.py against the routed delays of the committed seed.
   /* verilator lint_off UNUSEDPARAM */
   // Read by the budget script only
   localparam logic [7:0] RGMII_PHY_DELAY = 8'b00001111;
   /* verilator lint_on UNUSEDPARAM */
-  localparam int RGMII_DELAY_TAPS [8] = '{50, 50, 50, 78, 25, 26, 43, 55};
+  localparam logic [8*7-1:0] RGMII_DELAY_TAPS = {7'd55, 7'd43, 7'd26, 7'd25, 7'd78, 7'd50, 7'd50, 7'd50};
 
   logic core_clk;
   logic host_clk;
@@ -62,7 +62,7 @@ module holt_seg_top (
     assign pins = {rgmii_rx_ctl[port], rgmii_rxd[4*port +: 4]};
 
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : capture
-      DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RGMII_DELAY_TAPS[port])) delay (
+      DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RGMII_DELAY_TAPS[7*port +: 7])) delay (
         .A (pins[bit_index]),
         .Z (delayed[bit_index])
       );

@@ -151,33 +151,22 @@ module IDDRX1F #(parameter GSR = "ENABLED") (
 endmodule
 
 // Takes D0..D3 at a rising SCLK edge and sends them within that SCLK period,
-// D0 first, each bit for a quarter period. The bit timing comes from the
-// measured SCLK period rather than ECLK, to stay free of zero-delay races
-// between ECLK and the SCLK that CLKDIVF derives from it.
+// D0 first, each bit for half an ECLK period. SCLK is CLKDIVF's output and
+// rises with ECLK, so the later bits wait for the following ECLK edges rather
+// than sample ECLK's level, which would race with SCLK in zero-delay time.
 module ODDRX2F #(parameter GSR = "ENABLED") (
   input SCLK, input ECLK, input RST, input D0, input D1, input D2, input D3,
   output reg Q
 );
   reg [3:0] captured;
-  realtime  last_edge;
-  realtime  period;
 
-  initial begin
-    Q = 1'b0;
-    last_edge = 0;
-    period = 0;
-  end
+  initial Q = 1'b0;
 
   always @(posedge SCLK) begin
-    if (last_edge > 0)
-      period = $realtime - last_edge;
-    last_edge = $realtime;
     captured = RST ? 4'd0 : {D3, D2, D1, D0};
-    if (period > 0) begin
-      Q = captured[0];
-      #(period / 4.0) Q = captured[1];
-      #(period / 4.0) Q = captured[2];
-      #(period / 4.0) Q = captured[3];
-    end
+    Q = captured[0];
+    @(negedge ECLK) Q = captured[1];
+    @(posedge ECLK) Q = captured[2];
+    @(negedge ECLK) Q = captured[3];
   end
 endmodule
