@@ -1,0 +1,170 @@
+// 64-bit statistics counters kept in block RAM behind small accumulators.
+// Every event or byte count goes into its own accumulator at once, and a
+// four-stage read-modify-write pipeline sweeps the counters in turn, adding
+// what has accumulated into the RAM word. Event accumulators run free and
+// the RAM keeps the value last seen in its spare bits, while amount
+// accumulators are emptied when taken. A host read runs through the same
+// pipeline, so it returns the exact count up to the cycle it was taken.
+// A clear marks every word stale, and the next visit restarts the word from
+// zero, so the clear acts as a sweep.
+module hs_host_counters #(
+  parameter int NUM_EVENTS   = 71,
+  parameter int NUM_AMOUNTS  = 18,
+  parameter int AMOUNT_WIDTH = 11,
+  // A sweep takes about NUM cycles plus a few per host read, and it must
+  // stay below 2^EVENT_ACC cycles because an event accumulator may wrap only
+  // once between visits. AMOUNT_ACC holds the same time at 2,047 a cycle.
+  parameter int EVENT_ACC    = 8,
+  parameter int AMOUNT_ACC   = 19,
+  localparam int NUM         = NUM_EVENTS + NUM_AMOUNTS,
+  localparam int INDEX_BITS  = $clog2(NUM)
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+
+  input  logic [NUM_EVENTS-1:0]               events,
+  input  logic [NUM_AMOUNTS*AMOUNT_WIDTH-1:0] amounts,
+
+  input  logic                                read_start,
+  input  logic [INDEX_BITS-1:0]               read_index,
+  output logic                                read_done,
+  output logic [63:0]                         read_value,
+
+  input  logic                                clear,
+  output logic                                clear_busy
+);
+
+  // Accumulators
+  logic [NUM_EVENTS-1:0][EVENT_ACC-1:0]   event_acc;
+  logic [NUM_AMOUNTS-1:0][AMOUNT_ACC-1:0] amount_acc;
+
+  // Pipeline: a reads the RAM, b has its output, c adds, d writes
+  logic                  read_pending;
+  logic [INDEX_BITS-1:0] read_pending_index;
+  logic [INDEX_BITS-1:0] scan_index;
+
+  logic                  a_valid, b_valid, c_valid, d_valid;
+  logic                  a_host, b_host, c_host, d_host;
+  logic [INDEX_BITS-1:0] a_index, b_index, c_index, d_index;
+  logic                  b_stale, c_stale;
+  logic [AMOUNT_ACC-1:0] b_snapshot;
+  logic [63+EVENT_ACC:0] b_stored;
+  logic [63:0]           c_stored;
+  logic [AMOUNT_ACC-1:0] c_delta;
+  logic [EVENT_ACC-1:0]  c_seen, d_seen;
+  logic                  c_event;
+  logic [63:0]           d_sum;
+
+  logic [NUM-1:0]        stale;
+  logic [63+EVENT_ACC:0] ram [NUM];
+
+  // Next operation
+  logic                  next_host;
+  logic [INDEX_BITS-1:0] next_index;
+  logic                  next_blocked;
+
+  always_comb begin
+    next_host  = read_pending;
+    next_index = read_pending ? read_pending_index : scan_index;
+    next_blocked = (a_valid && a_index == next_index) ||
+                   (b_valid && b_index == next_index) ||
+                   (c_valid && c_index == next_index);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      scan_index   <= '0;
+      a_valid      <= 1'b0;
+      b_valid      <= 1'b0;
+      c_valid      <= 1'b0;
+      d_valid      <= 1'b0;
+      read_done    <= 1'b0;
+    end else begin
+      read_done <= d_valid && d_host;
+
+      if (read_start) read_pending <= 1'b1;
+      else if (next_host && !next_blocked && !clear) read_pending <= 1'b0;
+
+      if (!next_blocked && !next_host)
+        scan_index <= (scan_index == INDEX_BITS'(NUM - 1)) ? '0 : scan_index + 1'b1;
+
+      a_valid <= !next_blocked && !clear;
+      b_valid <= a_valid && !clear;
+      c_valid <= b_valid && !clear;
+      d_valid <= c_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) read_pending_index <= read_index;
+
+    a_index <= next_index;
+    a_host  <= next_host;
+    b_index <= a_index;
+    b_host  <= a_host;
+    c_index <= b_index;
+    c_host  <= b_host;
+    d_index <= c_index;
+    d_host  <= c_host;
+  end
+
+  // Snapshot and accumulate
+  logic [(1 << INDEX_BITS)-1:0][AMOUNT_ACC-1:0] all_acc;
+
+  always_comb begin
+    all_acc = '0;
+    for (int i = 0; i < NUM_EVENTS; i++) all_acc[i] = AMOUNT_ACC'(event_acc[i]);
+    for (int i = 0; i < NUM_AMOUNTS; i++) all_acc[NUM_EVENTS + i] = amount_acc[i];
+  end
+
+  always_ff @(posedge clk) begin
+    b_snapshot <= a_valid ? all_acc[a_index] : '0;
+    b_stale    <= stale[a_index];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      event_acc  <= '0;
+      amount_acc <= '0;
+      stale      <= '1;
+    end else begin
+      for (int i = 0; i < NUM_EVENTS; i++)
+        event_acc[i] <= event_acc[i] + EVENT_ACC'(events[i]);
+      for (int i = 0; i < NUM_AMOUNTS; i++) begin
+        if (clear || (a_valid && a_index == INDEX_BITS'(NUM_EVENTS + i)))
+          amount_acc[i] <= AMOUNT_ACC'(amounts[i*AMOUNT_WIDTH +: AMOUNT_WIDTH]);
+        else
+          amount_acc[i] <= amount_acc[i] + AMOUNT_ACC'(amounts[i*AMOUNT_WIDTH +: AMOUNT_WIDTH]);
+      end
+
+      if (clear) stale <= '1;
+      else if (d_valid) stale[d_index] <= 1'b0;
+    end
+  end
+
+  assign clear_busy = |stale;
+
+  // Counter RAM
+  always_ff @(posedge clk) begin
+    b_stored <= ram[a_index];
+    if (d_valid) ram[d_index] <= {d_seen, d_sum};
+  end
+
+  // Events since the last visit, modulo the accumulator width
+  logic [EVENT_ACC-1:0] b_event_delta;
+  assign b_event_delta = b_snapshot[EVENT_ACC-1:0] - b_stored[64 +: EVENT_ACC];
+
+  always_ff @(posedge clk) begin
+    c_event  <= b_index < INDEX_BITS'(NUM_EVENTS);
+    c_stored <= b_stored[63:0];
+    c_stale  <= b_stale;
+    c_seen   <= b_snapshot[EVENT_ACC-1:0];
+    c_delta  <= (b_index < INDEX_BITS'(NUM_EVENTS)) ? AMOUNT_ACC'(b_event_delta) : b_snapshot;
+
+    d_seen <= c_seen;
+    d_sum  <= (c_stale ? 64'd0 : c_stored) + ((c_stale && c_event) ? 64'd0 : 64'(c_delta));
+    if (d_valid && d_host) read_value <= d_sum;
+  end
+
+endmodule

@@ -1,0 +1,445 @@
+// Designer's smoke bench for hs_host, not the project's testbench. It drives
+// QSPI frames at the 8 MHz limit and checks the host block, the core block
+// through its bridge, counter reads racing events, the tx register port, and
+// the results of a core domain in reset, a stopped core clock and an address
+// outside every block.
+`timescale 1ns/1ps
+
+module tb_hs_host;
+
+  // 8 MHz with the shortest high time allowed, so host data changes only
+  // 50 ns after the rising edge that samples it
+  localparam real SCK_LOW  = 75.0;
+  localparam real SCK_HIGH = 50.0;
+
+  localparam logic [1:0] OK       = 2'd0;
+  localparam logic [1:0] TIMEOUT  = 2'd1;
+  localparam logic [1:0] IN_RESET = 2'd2;
+  localparam logic [1:0] REFUSED  = 2'd3;
+
+  // Clocks and resets
+  logic host_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic tx_clk   = 1'b0;
+  logic core_clock_run = 1'b1;
+
+  always #10.0 host_clk = ~host_clk;
+  always #5.556 if (core_clock_run) core_clk = ~core_clk;
+  always #3.333 tx_clk = ~tx_clk;
+
+  logic host_rst       = 1'b1;
+  logic core_rst       = 1'b1;
+  logic core_board_rst = 1'b1;
+  logic tx_rst         = 1'b1;
+
+  // QSPI pins
+  logic       qspi_sck  = 1'b0;
+  logic       qspi_cs_n = 1'b1;
+  logic       host_drive = 1'b0;
+  logic [3:0] host_io    = 4'h0;
+  logic [3:0] qspi_out;
+  logic [3:0] qspi_oe;
+  logic [3:0] qspi_bus;
+  logic       host_irq;
+
+  // The board pulls the lines up when nobody drives them
+  assign qspi_bus = host_drive ? host_io : (|qspi_oe ? qspi_out : 4'hF);
+
+  // Core side stimulus
+  logic [7:0]  ev_good       = '0;
+  logic [87:0] ev_good_bytes = '0;
+  logic [1:0]  ev_ecc_corrected = '0;
+  logic [7:0]  map_shadow [4096];
+  logic [7:0]  map_rdata;
+  logic        map_we;
+  logic [11:0] map_addr;
+  logic [7:0]  map_wdata;
+  logic        map_swap;
+  logic        map_busy = 1'b0;
+  logic        map_active = 1'b0;
+  logic [8:0]  cfg_budget;
+  logic [95:0] cfg_port_vid;
+  logic [1:0]  cfg_ecc_inject;
+  logic [10:0] soft_resets;
+
+  always_ff @(posedge core_clk) begin
+    if (map_we) map_shadow[map_addr] <= map_wdata;
+    map_rdata <= map_shadow[map_addr];
+    if (map_swap) map_active <= ~map_active;
+  end
+
+  // Tx register port model, answers after three cycles
+  logic        tx_reg_req;
+  logic        tx_reg_we;
+  logic [11:0] tx_reg_addr;
+  logic [31:0] tx_reg_wdata;
+  logic        tx_reg_ack = 1'b0;
+  logic [31:0] tx_reg_rdata = '0;
+  logic [31:0] tx_link_ctrl = '0;
+  int          tx_delay = 0;
+
+  always_ff @(posedge tx_clk) begin
+    tx_reg_ack <= 1'b0;
+    if (tx_reg_req && !tx_reg_ack) begin
+      tx_delay <= tx_delay + 1;
+      if (tx_delay == 2) begin
+        tx_delay   <= 0;
+        tx_reg_ack <= 1'b1;
+        if (tx_reg_we && tx_reg_addr == 12'h000) tx_link_ctrl <= tx_reg_wdata;
+        tx_reg_rdata <= (tx_reg_addr == 12'h000) ? tx_link_ctrl :
+                        (tx_reg_addr == 12'h001) ? 32'h0000_001F : 32'd0;
+      end
+    end
+  end
+
+  hs_host dut (
+    .host_clk           (host_clk),
+    .host_rst           (host_rst),
+    .core_clk           (core_clk),
+    .core_rst           (core_rst),
+    .core_board_rst     (core_board_rst),
+    .tx_clk             (tx_clk),
+    .tx_rst             (tx_rst),
+    .fc_rst             (1'b0),
+    .rx_rst             (8'd0),
+    .core_pll_lock      (1'b1),
+    .tx_pll_lock        (1'b1),
+    .qspi_sck           (qspi_sck),
+    .qspi_cs_n          (qspi_cs_n),
+    .qspi_in            (qspi_bus),
+    .qspi_out           (qspi_out),
+    .qspi_oe            (qspi_oe),
+    .host_irq           (host_irq),
+    .soft_rst_core      (soft_resets[0]),
+    .soft_rst_tx        (soft_resets[1]),
+    .soft_rst_fc        (soft_resets[2]),
+    .soft_rst_rx        (soft_resets[10:3]),
+    .tx_reg_req         (tx_reg_req),
+    .tx_reg_we          (tx_reg_we),
+    .tx_reg_addr        (tx_reg_addr),
+    .tx_reg_wdata       (tx_reg_wdata),
+    .tx_reg_ack         (tx_reg_ack),
+    .tx_reg_rdata       (tx_reg_rdata),
+    .link_up_tx         (1'b0),
+    .cfg_port_vid       (cfg_port_vid),
+    .cfg_pcp_class      (),
+    .cfg_reserve        (),
+    .cfg_dt_alpha       (),
+    .cfg_backlog_limit  (),
+    .cfg_budget         (cfg_budget),
+    .cfg_close_margin   (),
+    .cfg_tier2_share    (),
+    .cfg_ecc_inject     (cfg_ecc_inject),
+    .ecc_inject_done    (1'b0),
+    .map_we             (map_we),
+    .map_addr           (map_addr),
+    .map_wdata          (map_wdata),
+    .map_rdata          (map_rdata),
+    .map_swap           (map_swap),
+    .map_busy           (map_busy),
+    .map_wr_err         (1'b0),
+    .map_active         (map_active),
+    .ptr_fatal          (1'b0),
+    .port_alive         (8'hFF),
+    .port_open          (8'hFF),
+    .xoff_eff           (32'h0000_0005),
+    .ev_good            (ev_good),
+    .ev_good_bytes      (ev_good_bytes),
+    .ev_fcs_err         (8'd0),
+    .ev_runt            (8'd0),
+    .ev_oversize        (8'd0),
+    .ev_code_err        (8'd0),
+    .ev_lost            (8'd0),
+    .ev_lost_count      (64'd0),
+    .ev_unmapped        (8'd0),
+    .ev_adm_drop        (8'd0),
+    .ev_flushed         (8'd0),
+    .ev_close_full      (1'b0),
+    .ev_close_deadline  (1'b0),
+    .ev_close_idle      (1'b0),
+    .ev_drain_stall     (1'b0),
+    .ev_enqueue         (1'b0),
+    .ev_dequeue         (1'b0),
+    .ev_ecc_corrected   (ev_ecc_corrected),
+    .ev_ecc_uncorrected (2'b00),
+    .ev_ptr_parity      (1'b0)
+  );
+
+  // QSPI host model
+  task automatic sck_cycle();
+    #(SCK_LOW) qspi_sck = 1'b1;
+    #(SCK_HIGH) qspi_sck = 1'b0;
+  endtask
+
+  task automatic send_command(input logic [7:0] command);
+    qspi_cs_n  = 1'b0;
+    host_drive = 1'b1;
+    for (int i = 7; i >= 0; i--) begin
+      host_io = {3'b111, command[i]};
+      sck_cycle();
+    end
+  endtask
+
+  task automatic send_nibbles(input logic [31:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--) begin
+      host_io = value[4*i +: 4];
+      sck_cycle();
+    end
+  endtask
+
+  task automatic end_frame();
+    #(60) qspi_cs_n = 1'b1;
+    host_drive = 1'b0;
+    #(1000);
+  endtask
+
+  task automatic qspi_write(input logic [15:0] addr, input logic [31:0] data);
+    send_command(8'h32);
+    send_nibbles({16'd0, addr}, 4);
+    send_nibbles(data, 8);
+    end_frame();
+  endtask
+
+  task automatic qspi_read(input logic [15:0] addr, output logic [7:0] status,
+                           output logic [31:0] data);
+    logic [39:0] answer;
+    send_command(8'hEB);
+    send_nibbles({16'd0, addr}, 4);
+
+    sck_cycle();
+    host_drive = 1'b0;
+    repeat (9) sck_cycle();
+
+    for (int i = 0; i < 10; i++) begin
+      #(SCK_LOW);
+      answer = {answer[35:0], qspi_bus};
+      qspi_sck = 1'b1;
+      #(SCK_HIGH) qspi_sck = 1'b0;
+    end
+    status = answer[39:32];
+    data   = answer[31:0];
+    end_frame();
+  endtask
+
+  // Checks
+  int errors = 0;
+
+  task automatic expect_read(input string name, input logic [15:0] addr,
+                             input logic [1:0] result, input logic [31:0] value);
+    logic [7:0]  status;
+    logic [31:0] data;
+    qspi_read(addr, status, data);
+    if (status !== {4'hA, 2'b00, result} || data !== value) begin
+      $display("FAIL %s: read 0x%04h gave status 0x%02h data 0x%08h, expected 0x%02h 0x%08h",
+               name, addr, status, data, {4'hA, 2'b00, result}, value);
+      errors++;
+    end else begin
+      $display("ok   %s: read 0x%04h status 0x%02h data 0x%08h", name, addr, status, data);
+    end
+  endtask
+
+  task automatic expect_equal(input string name, input logic [31:0] got, input logic [31:0] value);
+    if (got !== value) begin
+      $display("FAIL %s: 0x%08h, expected 0x%08h", name, got, value);
+      errors++;
+    end else begin
+      $display("ok   %s: 0x%08h", name, got);
+    end
+  endtask
+
+  task automatic wait_clear_done();
+    logic [7:0]  status;
+    logic [31:0] data;
+    do qspi_read(16'h1050, status, data); while (status == 8'hA0 && data[1]);
+    expect_equal("clear sweep finished", {24'd0, status}, 32'h0000_00A0);
+  endtask
+
+  // Random good-frame events on every port, tallied per port
+  logic        storm = 1'b0;
+  int unsigned storm_tally [8];
+
+  initial for (int n = 0; n < 8; n++) storm_tally[n] = 0;
+
+  always @(posedge core_clk) begin
+    if (storm) begin
+      logic [7:0] pulses;
+      pulses = 8'($urandom);
+      ev_good <= pulses;
+      for (int n = 0; n < 8; n++) if (pulses[n]) storm_tally[n] = storm_tally[n] + 1;
+    end
+  end
+
+  task automatic count_good_frames(input int port, input int frames, input int bytes);
+    for (int i = 0; i < frames; i++) begin
+      @(posedge core_clk);
+      ev_good[port] <= 1'b1;
+      ev_good_bytes[11*port +: 11] <= 11'(bytes);
+      @(posedge core_clk);
+      ev_good[port] <= 1'b0;
+    end
+  endtask
+
+  initial begin
+    #(200);
+    host_rst = 1'b0;
+    core_board_rst = 1'b0;
+    core_rst = 1'b0;
+    tx_rst = 1'b0;
+    #(500);
+
+    // No unknown control output after reset (meaningful under Icarus)
+    if ($isunknown({qspi_oe, host_irq, soft_resets, tx_reg_req, map_we, map_swap,
+                    cfg_budget, cfg_port_vid, cfg_ecc_inject})) begin
+      $display("FAIL unknown control output after reset");
+      errors++;
+    end
+
+    // Host block
+    expect_read("identification", 16'h0000, OK, 32'h4853_0001);
+    qspi_write(16'h0001, 32'hDEAD_BEEF);
+    expect_read("scratch", 16'h0001, OK, 32'hDEAD_BEEF);
+
+    // Core block through the bridge
+    expect_read("budget at reset", 16'h1030, OK, 32'd164);
+    qspi_write(16'h1030, 32'h0000_00A4);
+    expect_read("budget written", 16'h1030, OK, 32'h0000_00A4);
+    qspi_write(16'h1030, 32'h0000_0123);
+    expect_read("budget read back", 16'h1030, OK, 32'h0000_0123);
+    expect_equal("cfg_budget port", 32'(cfg_budget), 32'h0000_0123);
+    expect_read("xoff status", 16'h1043, OK, 32'h0000_0005);
+
+    // VLAN map through MAP_ADDR and MAP_DATA
+    qspi_write(16'h1010, 32'h0000_0064);
+    qspi_write(16'h1011, 32'h0000_0083);
+    qspi_write(16'h1011, 32'h0000_0085);
+    expect_read("map address advanced", 16'h1010, OK, 32'h0000_0066);
+    qspi_write(16'h1010, 32'h0000_0064);
+    expect_read("map entry 100", 16'h1011, OK, 32'h0000_0083);
+    expect_read("map entry 101", 16'h1011, OK, 32'h0000_0085);
+
+    // Counters, low word captures the high word
+    count_good_frames(2, 7, 1518);
+    #(3000);
+    expect_read("good frames port 2", 16'h1140, OK, 32'd7);
+    expect_read("good frames port 2 high", 16'h1141, OK, 32'd0);
+    expect_read("good bytes port 2", 16'h1142, OK, 32'd7 * 1518);
+    @(posedge core_clk) ev_ecc_corrected <= 2'b11;
+    @(posedge core_clk) ev_ecc_corrected <= 2'b10;
+    @(posedge core_clk) ev_ecc_corrected <= 2'b00;
+    #(3000);
+    expect_read("ECC corrected words", 16'h120C, OK, 32'd3);
+    expect_read("ECC corrected seen", 16'h1041, OK, 32'h0000_0002);
+    qspi_write(16'h1050, 32'h0000_0001);
+    expect_read("good frames after clear", 16'h1140, OK, 32'd0);
+
+    // Reads racing events on every counter of the sweep, 64 bytes a frame
+    ev_good_bytes = {8{11'd64}};
+    for (int n = 0; n < 8; n++) storm_tally[n] = 0;
+    qspi_write(16'h1050, 32'h0000_0001);
+    wait_clear_done();
+
+    // A read meets the sweep on its own counter in about one read in 45, so
+    // enough reads are made to hit the pipeline hazard several times. The
+    // storm starts and stops on a falling edge, away from the edge that
+    // samples the pulses, so its last vector is neither lost nor repeated.
+    @(negedge core_clk) storm = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      int unsigned count_low;
+      int unsigned count_high;
+      logic [7:0]  status;
+      logic [31:0] data;
+      int          port;
+      int          scale;
+      port  = (i / 2) % 8;
+      scale = (i % 2 == 0) ? 1 : 64;
+      count_low = scale * storm_tally[port];
+      qspi_read(16'h1100 + 16'(32 * port + 2 * (i % 2)), status, data);
+      count_high = scale * storm_tally[port];
+      if (status != 8'hA0 || data < count_low || data > count_high) begin
+        $display("FAIL racing read port %0d counter %0d: status 0x%02h count %0d outside %0d to %0d",
+                 port, i % 2, status, data, count_low, count_high);
+        errors++;
+      end
+    end
+    @(negedge core_clk) storm = 1'b0;
+    @(negedge core_clk) ev_good = '0;
+    #(3000);
+    for (int n = 0; n < 8; n++) begin
+      expect_read($sformatf("good frames port %0d after storm", n), 16'h1100 + 16'(32 * n), OK,
+                  storm_tally[n]);
+      expect_read($sformatf("good bytes port %0d after storm", n), 16'h1102 + 16'(32 * n), OK,
+                  64 * storm_tally[n]);
+    end
+
+    // Tx block
+    qspi_write(16'h2000, 32'h0000_0001);
+    expect_read("tx link control", 16'h2000, OK, 32'h0000_0001);
+    expect_read("tx link status", 16'h2001, OK, 32'h0000_001F);
+
+    // Core domain in reset
+    core_rst = 1'b1;
+    #(200);
+    expect_read("core in reset", 16'h1030, IN_RESET, 32'd0);
+    expect_read("host block during core reset", 16'h0001, OK, 32'hDEAD_BEEF);
+    expect_read("last result in reset", 16'h0004, OK, 32'h0000_0202);
+    core_rst = 1'b0;
+    #(500);
+
+    // Reset released around the moment the request leaves, which is the
+    // twelfth rising edge. Each read must be served with the kept value or
+    // refused as IN_RESET, never time out.
+    for (int offset = -200; offset <= 100; offset += 10) begin
+      logic [7:0]  status;
+      logic [31:0] data;
+      core_rst = 1'b1;
+      #(300);
+      fork
+        qspi_read(16'h1030, status, data);
+        #(SCK_LOW + 11.0 * (SCK_LOW + SCK_HIGH) + real'(offset)) core_rst = 1'b0;
+      join
+      if (!(status == 8'hA0 && data == 32'h0000_0123) && !(status == 8'hA2 && data == 32'd0)) begin
+        $display("FAIL release %0d ns from the request: status 0x%02h data 0x%08h",
+                 offset, status, data);
+        errors++;
+      end else begin
+        $display("ok   release %0d ns from the request: status 0x%02h", offset, status);
+      end
+    end
+    expect_read("budget kept after core reset", 16'h1030, OK, 32'h0000_0123);
+
+    // Soft reset of the core domain from the host block
+    qspi_write(16'h0002, 32'h0000_0001);
+    expect_read("core held by soft reset", 16'h1030, IN_RESET, 32'd0);
+    qspi_write(16'h0002, 32'h0000_0000);
+    #(500);
+    expect_read("core released", 16'h1030, OK, 32'h0000_0123);
+
+    // Stopped core clock
+    core_clock_run = 1'b0;
+    #(100);
+    expect_read("core clock stopped", 16'h1030, TIMEOUT, 32'd0);
+    core_clock_run = 1'b1;
+    #(500);
+    expect_read("core clock back", 16'h1030, OK, 32'h0000_0123);
+
+    // Outside every block, and an unknown command
+    expect_read("outside every block", 16'h3000, REFUSED, 32'd0);
+    send_command(8'h55);
+    send_nibbles(32'h1234_5678, 8);
+    end_frame();
+    expect_read("bad command seen", 16'h0004, OK, 32'h0000_0F03);
+    qspi_write(16'h0004, 32'h0000_0F00);
+    expect_read("seen flags cleared", 16'h0004, OK, 32'h0000_0003);
+    expect_read("bridge error interrupt", 16'h0005, OK, 32'h0000_0010);
+
+    if (errors != 0) $fatal(1, "FAIL tb_hs_host: %0d errors", errors);
+    $display("PASS tb_hs_host");
+    $finish;
+  end
+
+  initial begin
+    #(2_000_000);
+    $fatal(1, "FAIL tb_hs_host: time-out");
+  end
+
+endmodule
