@@ -39,8 +39,11 @@ constraints:
 lint:
 	verilator --lint-only -Wall --timing --top-module $(TOP) flow/lint.vlt $(RTL) $(PRIMITIVES)
 
+# A run that finds no test fails
 model-test:
-	PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit -v
+	mkdir -p $(BUILD)
+	PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit -v 2>&1 | tee $(BUILD)/model-test.log
+	grep -q "^Ran [1-9]" $(BUILD)/model-test.log
 
 tb-ci:
 	$(PYTHON) tb/run.py --ci
