@@ -1,0 +1,657 @@
+// Cell buffer, queue manager and fabric scheduler.
+// Cells from the packer are written into free buffer cells and linked onto
+// one of 128 FIFO queues. Queue state changes through one read-modify-write
+// per cycle (enqueue, dequeue commit or sweep). The scheduler proposes a
+// queue, the read side checks it against the live state, reads the cell out
+// in four cycles and frees it.
+module hs_buffer (
+  input  logic          core_clk,
+  input  logic          core_rst,
+
+  input  logic          cw_valid,
+  output logic          cw_ready,
+  input  logic [6:0]    cw_ctx,
+  input  logic          cw_half,
+  input  logic [255:0]  cw_data,
+  input  logic [15:0]   cw_deadline,
+
+  output logic          cq_valid,
+  input  logic          cq_ready,
+  output logic [127:0]  cq_data,
+  output logic          cq_last,
+  output logic          cq_bad,
+
+  output logic          idle_close_req,
+  output logic [11:0]   sendable_cells,
+  output logic          free_valid,
+  output logic [4:0]    free_dest,
+  output logic [127:0]  ctx_held,
+
+  input  logic [31:0]   xoff_eff,
+  input  logic          link_up,
+  input  logic [15:0]   now_ts,
+
+  input  logic [1:0]    cfg_ecc_inject,
+  input  logic [7:0]    cfg_tier2_share,
+  output logic          ecc_inject_done,
+
+  output logic          ev_enqueue,
+  output logic          ev_dequeue,
+  output logic [1:0]    ev_ecc_corrected,
+  output logic [1:0]    ev_ecc_uncorrected,
+  output logic          ev_ptr_parity,
+  output logic          ptr_fatal
+);
+
+  localparam int NUM_CELLS  = 2048;
+  localparam int CELL_BITS  = $clog2(NUM_CELLS);
+  localparam int LIMIT_SENT = 3;
+
+  typedef struct packed {
+    logic [11:0] tail;
+    logic [11:0] count;
+    logic [11:0] tier2_count;
+    logic [11:0] mark;
+  } queue_entry_t;
+
+  typedef struct packed {
+    logic [15:0] deadline;
+    logic [11:0] next;
+  } link_entry_t;
+
+  function automatic logic [11:0] with_parity(input logic [10:0] cell_number);
+    return {^cell_number, cell_number};
+  endfunction
+
+  // Late by 2^14 to 2^15 ticks, with the difference taken as unsigned
+  function automatic logic late_window(input logic [15:0] now, input logic [15:0] deadline);
+    return 16'(now - deadline) >= 16'h4000 && 16'(now - deadline) < 16'h8000;
+  endfunction
+
+  // Flow-control snapshot
+  // Held is all ones in reset so that nothing looks sendable before the
+  // first real vector arrives.
+  logic [31:0] held;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      held <= '1;
+    else
+      held <= xoff_eff;
+
+  // Per-queue flags and head deadlines
+  logic [127:0]       nonempty;
+  logic [127:0]       single;
+  logic [127:0]       tier2;
+  logic [127:0]       expired;
+  logic [127:0]       epoch_seen;
+  logic [127:0][15:0] head_deadline;
+
+  assign ctx_held = tier2;
+
+  // Free list
+  logic                 init_busy;
+  logic [CELL_BITS:0]   init_count;
+  logic [CELL_BITS:0]   free_count;
+  logic [CELL_BITS-1:0] free_write;
+  logic [CELL_BITS-1:0] free_read;
+  logic                 alloc_valid;
+  logic [11:0]          alloc_entry;
+  logic                 alloc_take;
+  logic                 alloc_fetch;
+  logic                 release_valid;
+  logic [10:0]          release_cell;
+  logic                 free_push;
+
+  assign free_push   = init_busy || release_valid;
+  assign alloc_fetch = !init_busy && free_count != '0 && (!alloc_valid || alloc_take);
+
+  hs_sdp_ram #(.WIDTH(12), .DEPTH(NUM_CELLS)) free_ram (
+    .clk           (core_clk),
+    .write_enable  (free_push),
+    .write_address (free_write),
+    .write_data    (init_busy ? with_parity(init_count[10:0]) : with_parity(release_cell)),
+    .read_enable   (alloc_fetch),
+    .read_address  (free_read),
+    .read_data     (alloc_entry)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      init_busy   <= 1'b1;
+      init_count  <= '0;
+      free_count  <= '0;
+      free_write  <= '0;
+      free_read   <= '0;
+      alloc_valid <= 1'b0;
+    end else begin
+      if (init_busy) begin
+        init_count <= init_count + 1'b1;
+        if (init_count == (CELL_BITS+1)'(NUM_CELLS - 1))
+          init_busy <= 1'b0;
+      end
+      if (free_push)
+        free_write <= free_write + 1'b1;
+      if (alloc_fetch)
+        free_read <= free_read + 1'b1;
+      free_count  <= free_count + (CELL_BITS+1)'(free_push) - (CELL_BITS+1)'(alloc_fetch);
+      alloc_valid <= alloc_fetch || (alloc_valid && !alloc_take);
+    end
+
+  // Cell write
+  logic        write_accept;
+  logic [10:0] write_cell;
+  logic [10:0] current_cell;
+  logic        enq_pending;
+  logic        enq_grant;
+  logic [6:0]  enq_context;
+  logic [10:0] enq_cell;
+  logic [15:0] enq_deadline;
+  logic        inject_used;
+  logic        inject_now;
+  logic        alloc_parity_error;
+
+  assign cw_ready     = !init_busy && !ptr_fatal && (cw_half ? (!enq_pending || enq_grant) : alloc_valid);
+  assign write_accept = cw_valid && cw_ready;
+  assign alloc_take   = write_accept && !cw_half;
+  assign write_cell   = cw_half ? current_cell : alloc_entry[10:0];
+  assign inject_now   = write_accept && cfg_ecc_inject != 2'd0 && !inject_used;
+  assign alloc_parity_error = alloc_take && ^alloc_entry;
+
+  always_ff @(posedge core_clk)
+    if (alloc_take)
+      current_cell <= alloc_entry[10:0];
+
+  always_ff @(posedge core_clk)
+    if (write_accept && cw_half) begin
+      enq_context  <= cw_ctx;
+      enq_cell     <= current_cell;
+      enq_deadline <= cw_deadline;
+    end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      enq_pending     <= 1'b0;
+      inject_used     <= 1'b0;
+      ecc_inject_done <= 1'b0;
+    end else begin
+      if (write_accept && cw_half)
+        enq_pending <= 1'b1;
+      else if (enq_grant)
+        enq_pending <= 1'b0;
+      if (inject_now)
+        inject_used <= 1'b1;
+      else if (cfg_ecc_inject == 2'd0)
+        inject_used <= 1'b0;
+      ecc_inject_done <= inject_now;
+    end
+
+  // Read control
+  logic        decision_valid;
+  logic [6:0]  decision_context;
+  logic        take_ready;
+  logic        accept;
+  logic [2:0]  read_count;
+  logic [10:0] read_cell;
+  logic [11:0] read_head_entry;
+  logic [6:0]  read_context;
+  logic [1:0]  in_flight;
+  logic        commit_pending;
+  logic        cell_sent;
+  logic        head_parity_error;
+  (* ram_style = "distributed" *) logic [11:0] head_ram [128];
+
+  assign take_ready = !init_busy && !ptr_fatal && read_count <= 3'd1 && in_flight < 2'(LIMIT_SENT);
+  assign accept     = take_ready && decision_valid && nonempty[decision_context]
+                      && !held[decision_context[6:2]];
+  assign head_parity_error = read_count == 3'd4 && ^read_head_entry;
+
+  // Reset for the same reason as the queue entry register below
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      read_head_entry <= '0;
+    else if (accept)
+      read_head_entry <= head_ram[decision_context];
+
+  always_ff @(posedge core_clk)
+    if (accept)
+      read_context <= decision_context;
+
+  assign read_cell = read_head_entry[10:0];
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      read_count     <= '0;
+      in_flight      <= '0;
+      commit_pending <= 1'b0;
+      release_valid  <= 1'b0;
+    end else begin
+      if (accept)
+        read_count <= 3'd4;
+      else if (read_count != '0)
+        read_count <= read_count - 3'd1;
+      in_flight      <= in_flight + 2'(accept) - 2'(cell_sent);
+      commit_pending <= read_count == 3'd4;
+      release_valid  <= read_count == 3'd1;
+    end
+
+  always_ff @(posedge core_clk)
+    if (read_count == 3'd1) begin
+      release_cell <= read_cell;
+      free_dest    <= read_context[6:2];
+    end
+
+  assign free_valid = release_valid;
+
+  // Link memory
+  logic        link_write;
+  logic [10:0] link_write_address;
+  link_entry_t link_write_data;
+  link_entry_t link_read_data;
+  logic        link_forward;
+  link_entry_t link_forward_data;
+  link_entry_t commit_link;
+
+  hs_sdp_ram #(.WIDTH(28), .DEPTH(NUM_CELLS)) link_ram (
+    .clk           (core_clk),
+    .write_enable  (link_write),
+    .write_address (link_write_address),
+    .write_data    (link_write_data),
+    .read_enable   (read_count == 3'd4),
+    .read_address  (read_cell),
+    .read_data     (link_read_data)
+  );
+
+  // An enqueue behind the head being read can write the same link word
+  // between the read and the commit, and a read that meets a write on the
+  // other port is undefined. We keep the written value and use it instead.
+  always_ff @(posedge core_clk)
+    if (read_count == 3'd4) begin
+      link_forward      <= link_write && link_write_address == read_cell;
+      link_forward_data <= link_write_data;
+    end
+
+  always_ff @(posedge core_clk)
+    if (commit_pending) begin
+      if (link_write && link_write_address == read_cell)
+        commit_link <= link_write_data;
+      else if (link_forward)
+        commit_link <= link_forward_data;
+      else
+        commit_link <= link_read_data;
+    end
+
+  // Queue operations
+  // One operation a cycle is selected and its queue entry read, and the
+  // next cycle computes and writes it back. Priority is the dequeue commit,
+  // then the enqueue, then the sweep.
+  // Kept in LUT RAM on purpose: block RAM clock-to-out would sit in front
+  // of the whole compute stage.
+  (* ram_style = "distributed" *) queue_entry_t queue_ram [128];
+  (* ram_style = "distributed" *) logic [15:0]  deadline_ram [128];
+
+  logic         sel_commit;
+  logic         sel_enqueue;
+  logic         sel_sweep;
+  logic         sel_active;
+  logic [6:0]   sel_context;
+  logic         sweep_request;
+  logic [6:0]   sweep_context;
+  logic         sweep_held;
+  logic         sweep_epoch;
+  logic         sweep_late;
+
+  assign sel_commit  = commit_pending;
+  assign sel_enqueue = !sel_commit && enq_pending;
+  assign sel_sweep   = !sel_commit && !enq_pending && sweep_request;
+  assign sel_active  = sel_commit || sel_enqueue || sel_sweep;
+  assign enq_grant   = sel_enqueue;
+  assign sel_context = sel_commit ? read_context : (sel_enqueue ? enq_context : sweep_context);
+
+  logic         op_commit;
+  logic         op_enqueue;
+  logic         op_sweep;
+  logic         op_active;
+  logic [6:0]   op_context;
+  queue_entry_t op_entry;
+  logic         op_nonempty;
+  logic         op_tier2;
+  logic         op_expired;
+  logic         op_held;
+  logic         op_epoch;
+  logic         op_late;
+  logic [10:0]  op_cell;
+  logic [15:0]  op_deadline;
+
+  queue_entry_t new_entry;
+  logic         head_write;
+  logic [11:0]  head_write_data;
+  logic [15:0]  new_head_deadline;
+  logic         new_nonempty;
+  logic         new_single;
+  logic         new_expired;
+  logic         new_tier2;
+  logic         tail_parity_error;
+  logic         link_parity_error;
+
+  assign op_active = op_commit || op_enqueue || op_sweep;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      op_commit  <= 1'b0;
+      op_enqueue <= 1'b0;
+      op_sweep   <= 1'b0;
+    end else begin
+      op_commit  <= sel_commit;
+      op_enqueue <= sel_enqueue;
+      op_sweep   <= sel_sweep;
+    end
+
+  // Read, with a bypass from the operation being written. The entry
+  // register has an asynchronous reset only so that Yosys cannot fold it
+  // into the LUT RAM address, which would put the RAM read back in front of
+  // the compute stage.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      op_entry <= '0;
+    else if (op_active && op_context == sel_context)
+      op_entry <= new_entry;
+    else
+      op_entry <= queue_ram[sel_context];
+
+  always_ff @(posedge core_clk) begin
+    op_context  <= sel_context;
+    op_held     <= sel_sweep ? sweep_held : held[sel_context[6:2]];
+    op_epoch    <= sweep_epoch;
+    op_late     <= sweep_late;
+    op_cell     <= enq_cell;
+    op_deadline <= enq_deadline;
+    if (op_active && op_context == sel_context) begin
+      op_nonempty <= new_nonempty;
+      op_tier2    <= new_tier2;
+      op_expired  <= new_expired;
+    end else begin
+      op_nonempty <= nonempty[sel_context];
+      op_tier2    <= tier2[sel_context];
+      op_expired  <= expired[sel_context];
+    end
+  end
+
+  // Compute
+  always_comb begin
+    logic [11:0] count;
+    logic [11:0] tier2_count;
+    logic [11:0] mark;
+
+    count       = op_nonempty ? op_entry.count : '0;
+    tier2_count = op_nonempty ? op_entry.tier2_count : '0;
+    mark        = op_nonempty ? op_entry.mark : '0;
+
+    new_entry             = op_entry;
+    new_entry.count       = count;
+    new_entry.tier2_count = tier2_count;
+    new_entry.mark        = mark;
+    head_write            = 1'b0;
+    head_write_data       = commit_link.next;
+    new_head_deadline     = commit_link.deadline;
+    new_nonempty          = op_nonempty;
+    new_single            = 1'b0;
+    new_expired           = op_expired;
+    new_tier2             = op_tier2;
+    link_write            = 1'b0;
+    link_write_address    = op_entry.tail[10:0];
+    link_write_data.deadline = op_deadline;
+    link_write_data.next     = with_parity(op_cell);
+    tail_parity_error     = 1'b0;
+    link_parity_error     = 1'b0;
+
+    if (op_commit) begin
+      new_entry.count       = count - 12'd1;
+      new_entry.tier2_count = tier2_count - 12'(tier2_count != '0);
+      new_entry.mark        = mark - 12'(mark != '0);
+      new_nonempty          = count != 12'd1;
+      new_single            = count == 12'd2;
+      head_write            = new_nonempty;
+      new_expired           = 1'b0;
+      new_tier2             = new_nonempty && tier2_count[11:1] != '0;
+      link_parity_error     = new_nonempty && ^commit_link.next;
+    end else if (op_enqueue) begin
+      new_entry.tail  = with_parity(op_cell);
+      new_entry.count = count + 12'd1;
+      if (op_held)
+        new_entry.tier2_count = count + 12'd1;
+      new_nonempty      = 1'b1;
+      new_single        = count == '0;
+      head_write        = count == '0;
+      head_write_data   = with_parity(op_cell);
+      new_head_deadline = op_deadline;
+      link_write        = count != '0;
+      tail_parity_error = count != '0 && ^op_entry.tail;
+      new_expired       = count != '0 && op_expired;
+      new_tier2         = op_held || (count != '0 && op_tier2);
+    end else if (op_sweep) begin
+      // A held destination turns its whole queue into tier 2. At an epoch
+      // boundary the cells that were already queued at the previous one
+      // join tier 2 as well, so no cell older than two epochs is tier 1.
+      if (op_held)
+        new_entry.tier2_count = count;
+      if (op_epoch) begin
+        if (mark > new_entry.tier2_count)
+          new_entry.tier2_count = mark;
+        new_entry.mark = count;
+      end
+      // The flag is derived from the operands rather than from the new
+      // count, which keeps the comparator out of the flag fan-out.
+      new_expired = op_nonempty && (op_expired || op_late);
+      new_single  = count == 12'd1;
+      new_tier2   = op_nonempty && (tier2_count != '0 || (op_held && count != '0)
+                                    || (op_epoch && mark != '0) || new_expired);
+    end
+  end
+
+  // Write back
+  always_ff @(posedge core_clk)
+    if (op_active) begin
+      queue_ram[op_context] <= new_entry;
+      if (head_write) begin
+        head_ram[op_context]      <= head_write_data;
+        deadline_ram[op_context]  <= new_head_deadline;
+        head_deadline[op_context] <= new_head_deadline;
+      end
+    end
+
+  // Sweep
+  // The cursor visits one queue a cycle. A visit that needs a write posts a
+  // request for the operation slot and the cursor waits until it is taken,
+  // which happens within four cycles.
+  logic [6:0]   sweep_cursor;
+  logic         cursor_late;
+  logic         cursor_epoch;
+  logic         cursor_wants;
+  logic [127:0] needs_visit;
+  logic         late_pending;
+  logic [6:0]   late_context;
+  logic         late_touched;
+  logic         late_busy;
+
+  // Which queues need a write at their visit, one cycle old. A visit that
+  // acts on a flag a cycle stale is harmless: an empty queue is left as it
+  // is and a missed one is taken at the next round.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      needs_visit <= '0;
+    else
+      for (int i = 0; i < 128; i++)
+        needs_visit[i] <= nonempty[i] && (held[i / 4] || epoch_seen[i] != now_ts[13]);
+
+  assign cursor_late  = late_window(now_ts, deadline_ram[sweep_cursor]);
+  assign cursor_epoch = epoch_seen[sweep_cursor] != now_ts[13];
+  assign cursor_wants = needs_visit[sweep_cursor];
+
+  always_ff @(posedge core_clk)
+    if (!sweep_request) begin
+      sweep_context <= sweep_cursor;
+      sweep_held    <= held[sweep_cursor[6:2]];
+      sweep_epoch   <= cursor_epoch;
+      sweep_late    <= cursor_late;
+    end
+
+  // The late check is registered and written a cycle later. It is dropped
+  // if the queue was or is being touched by an operation in between, since
+  // its head may have changed.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      late_pending <= 1'b0;
+      late_touched <= 1'b0;
+    end else begin
+      late_pending <= !sweep_request && nonempty[sweep_cursor] && cursor_late;
+      late_touched <= (op_active && op_context == sweep_cursor)
+                      || (sel_active && sel_context == sweep_cursor);
+    end
+
+  always_ff @(posedge core_clk)
+    late_context <= sweep_cursor;
+
+  assign late_busy = late_touched
+                     || (op_active && op_context == late_context)
+                     || (sel_active && sel_context == late_context);
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      nonempty      <= '0;
+      single        <= '0;
+      tier2         <= '0;
+      expired       <= '0;
+      epoch_seen    <= '0;
+      sweep_cursor  <= '0;
+      sweep_request <= 1'b0;
+    end else begin
+      if (!sweep_request) begin
+        sweep_cursor             <= sweep_cursor + 7'd1;
+        epoch_seen[sweep_cursor] <= now_ts[13];
+        sweep_request            <= cursor_wants;
+      end else if (sel_sweep) begin
+        sweep_request <= 1'b0;
+      end
+
+      if (late_pending && !late_busy) begin
+        expired[late_context] <= 1'b1;
+        tier2[late_context]   <= 1'b1;
+      end
+
+      if (op_active) begin
+        nonempty[op_context] <= new_nonempty;
+        single[op_context]   <= new_single;
+        expired[op_context]  <= new_expired;
+        tier2[op_context]    <= new_tier2;
+      end
+    end
+
+  // Per-destination counts and the sendable total
+  logic [31:0][11:0] dest_count;
+  logic [7:0][13:0]  partial_sum;
+  logic [4:0]        op_dest;
+
+  assign op_dest = op_context[6:2];
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      dest_count <= '0;
+    else if (op_enqueue)
+      dest_count[op_dest] <= dest_count[op_dest] + 12'd1;
+    else if (op_commit)
+      dest_count[op_dest] <= dest_count[op_dest] - 12'd1;
+
+  // Summed over three register stages: groups of four, pairs of groups, total
+  logic [1:0][13:0] pair_sum;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      partial_sum    <= '0;
+      pair_sum       <= '0;
+      sendable_cells <= '0;
+    end else begin
+      for (int g = 0; g < 8; g++)
+        partial_sum[g] <= ((held[4*g]     ? 14'd0 : 14'(dest_count[4*g]))
+                         + (held[4*g + 1] ? 14'd0 : 14'(dest_count[4*g + 1])))
+                        + ((held[4*g + 2] ? 14'd0 : 14'(dest_count[4*g + 2]))
+                         + (held[4*g + 3] ? 14'd0 : 14'(dest_count[4*g + 3])));
+      for (int p = 0; p < 2; p++)
+        pair_sum[p] <= (partial_sum[4*p] + partial_sum[4*p + 1])
+                     + (partial_sum[4*p + 2] + partial_sum[4*p + 3]);
+      sendable_cells <= 12'(pair_sum[0] + pair_sum[1]);
+    end
+
+  // Scheduler
+  hs_buffer_sched sched (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .nonempty         (nonempty),
+    .single           (single),
+    .tier2            (tier2),
+    .head_deadline    (head_deadline),
+    .held             (held),
+    .share            (cfg_tier2_share),
+    .take_ready       (take_ready),
+    .accept           (accept),
+    .decision_valid   (decision_valid),
+    .decision_context (decision_context)
+  );
+
+  // Idle close, at most one request in eight cycles
+  logic [2:0] idle_gap;
+  logic       idle_now;
+
+  assign idle_now = link_up && !init_busy && !ptr_fatal && in_flight < 2'(LIMIT_SENT)
+                    && !decision_valid && idle_gap == '0;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      idle_gap       <= '0;
+      idle_close_req <= 1'b0;
+    end else begin
+      idle_close_req <= idle_now;
+      if (idle_now)
+        idle_gap <= 3'd7;
+      else if (idle_gap != '0)
+        idle_gap <= idle_gap - 3'd1;
+    end
+
+  // Cell store
+  hs_buffer_store store (
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .write_valid        (write_accept),
+    .write_cell         (write_cell),
+    .write_half         (cw_half),
+    .write_data         (cw_data),
+    .write_inject       (inject_now ? cfg_ecc_inject : 2'd0),
+    .read_valid         (read_count != '0),
+    .read_cell          (read_cell),
+    .read_pair          (2'(3'd4 - read_count)),
+    .cq_valid           (cq_valid),
+    .cq_ready           (cq_ready),
+    .cq_data            (cq_data),
+    .cq_last            (cq_last),
+    .cq_bad             (cq_bad),
+    .cell_sent          (cell_sent),
+    .ev_ecc_corrected   (ev_ecc_corrected),
+    .ev_ecc_uncorrected (ev_ecc_uncorrected)
+  );
+
+  // Events and the fatal pointer status
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      ev_enqueue    <= 1'b0;
+      ev_dequeue    <= 1'b0;
+      ev_ptr_parity <= 1'b0;
+      ptr_fatal     <= 1'b0;
+    end else begin
+      ev_enqueue    <= op_enqueue;
+      ev_dequeue    <= op_commit;
+      ev_ptr_parity <= alloc_parity_error || head_parity_error || tail_parity_error || link_parity_error;
+      if (alloc_parity_error || head_parity_error || tail_parity_error || link_parity_error)
+        ptr_fatal <= 1'b1;
+    end
+
+endmodule

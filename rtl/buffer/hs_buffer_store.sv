@@ -1,0 +1,201 @@
+// Cell store of hs_buffer: 16 ECC banks, read pipeline and the cell-out queue.
+// Word w of cell c sits in bank {c[0], w} at address c[10:1], so a 32-byte
+// half written by the packer lands on four banks and a 16-byte read on two.
+// A read goes through three register stages (bank output, bank multiplexer,
+// SECDED correction) into a 16-word queue that feeds cq_*.
+module hs_buffer_store
+  import hs_secded_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         write_valid,
+  input  logic [10:0]  write_cell,
+  input  logic         write_half,
+  input  logic [255:0] write_data,
+  input  logic [1:0]   write_inject,
+
+  input  logic         read_valid,
+  input  logic [10:0]  read_cell,
+  input  logic [1:0]   read_pair,
+
+  output logic         cq_valid,
+  input  logic         cq_ready,
+  output logic [127:0] cq_data,
+  output logic         cq_last,
+  output logic         cq_bad,
+  output logic         cell_sent,
+
+  output logic [1:0]   ev_ecc_corrected,
+  output logic [1:0]   ev_ecc_uncorrected
+);
+
+  localparam int BANKS = 16;
+
+  // Write stage
+  logic         w_valid;
+  logic [10:0]  w_cell;
+  logic         w_half;
+  logic [255:0] w_data;
+  logic [1:0]   w_inject;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      w_valid <= 1'b0;
+    else
+      w_valid <= write_valid;
+
+  always_ff @(posedge clk) begin
+    w_cell   <= write_cell;
+    w_half   <= write_half;
+    w_data   <= write_data;
+    w_inject <= write_valid ? write_inject : 2'd0;
+  end
+
+  // Encode the four words of the half
+  logic [3:0][71:0] w_word;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      w_word[i] = secded_encode(w_data[255 - 64*i -: 64]);
+    w_word[0][0] = w_word[0][0] ^ (w_inject != 2'd0);
+    w_word[0][1] = w_word[0][1] ^ (w_inject == 2'd2);
+  end
+
+  // Banks
+  logic [BANKS-1:0]       bank_read;
+  logic [BANKS-1:0]       bank_read_d;
+  logic [BANKS-1:0][71:0] bank_out;
+  logic [BANKS-1:0][71:0] bank_q;
+
+  for (genvar b = 0; b < BANKS; b++) begin : bank
+    localparam logic       CELL_BIT  = 1'(b >> 3);
+    localparam logic       HALF      = 1'(b >> 2);
+    localparam logic [1:0] WORD_LOW  = 2'(b);
+    localparam logic [1:0] PAIR      = 2'(b >> 1);
+
+    assign bank_read[b] = read_valid && read_cell[0] == CELL_BIT && read_pair == PAIR;
+
+    hs_sdp_ram #(.WIDTH(72), .DEPTH(1024)) ram (
+      .clk           (clk),
+      .write_enable  (w_valid && w_cell[0] == CELL_BIT && w_half == HALF),
+      .write_address (w_cell[10:1]),
+      .write_data    (w_word[WORD_LOW]),
+      .read_enable   (bank_read[b]),
+      .read_address  (read_cell[10:1]),
+      .read_data     (bank_out[b])
+    );
+
+    // Stage 1. Unread banks are cleared so that stage 2 is a plain OR.
+    always_ff @(posedge clk)
+      if (!bank_read_d[b])
+        bank_q[b] <= '0;
+      else
+        bank_q[b] <= bank_out[b];
+  end
+
+  // Read sideband, aligned with the block RAM output (r1), stage 1 (r2),
+  // stage 2 (r3) and stage 3 (r4)
+  logic       r1_valid, r2_valid, r3_valid, r4_valid;
+  logic [1:0] r1_pair,  r2_pair,  r3_pair;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+      r3_valid <= 1'b0;
+      r4_valid <= 1'b0;
+    end else begin
+      r1_valid <= read_valid;
+      r2_valid <= r1_valid;
+      r3_valid <= r2_valid;
+      r4_valid <= r3_valid;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bank_read_d <= '0;
+    else
+      bank_read_d <= bank_read;
+
+  always_ff @(posedge clk) begin
+    r1_pair <= read_pair;
+    r2_pair <= r1_pair;
+    r3_pair <= r2_pair;
+  end
+
+  // Stage 2, bank multiplexer
+  logic [1:0][71:0] r3_word;
+
+  always_ff @(posedge clk) begin
+    logic [1:0][71:0] merged;
+    merged = '0;
+    for (int b = 0; b < BANKS; b++)
+      merged[b % 2] = merged[b % 2] | bank_q[b];
+    r3_word <= merged;
+  end
+
+  // Stage 3, correction
+  secded_result_t even_result, odd_result;
+  logic           cell_bad;
+  logic           bad_so_far;
+
+  always_comb begin
+    even_result = secded_decode(r3_word[0]);
+    odd_result  = secded_decode(r3_word[1]);
+    bad_so_far  = (r3_pair != 2'd0 && cell_bad) || even_result.uncorrectable || odd_result.uncorrectable;
+  end
+
+  logic [127:0] r4_data;
+  logic [1:0]   r4_corrected;
+  logic [1:0]   r4_uncorrectable;
+  logic         r4_last;
+  logic         r4_bad;
+
+  always_ff @(posedge clk) begin
+    r4_data          <= {even_result.data, odd_result.data};
+    r4_corrected     <= {odd_result.corrected, even_result.corrected};
+    r4_uncorrectable <= {odd_result.uncorrectable, even_result.uncorrectable};
+    r4_last          <= r3_pair == 2'd3;
+    r4_bad           <= bad_so_far;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      cell_bad <= 1'b0;
+    else if (r3_valid)
+      cell_bad <= bad_so_far;
+
+  assign ev_ecc_corrected   = r4_corrected & {2{r4_valid}};
+  assign ev_ecc_uncorrected = r4_uncorrectable & {2{r4_valid}};
+
+  // Cell-out queue. The caller keeps at most three cells in flight, so it
+  // never overflows.
+  logic [129:0] out_queue [16];
+  logic [4:0]   out_write;
+  logic [4:0]   out_read;
+  logic [129:0] out_head;
+
+  always_ff @(posedge clk)
+    if (r4_valid)
+      out_queue[out_write[3:0]] <= {r4_last && r4_bad, r4_last, r4_data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_write <= '0;
+      out_read  <= '0;
+    end else begin
+      if (r4_valid)
+        out_write <= out_write + 5'd1;
+      if (cq_valid && cq_ready)
+        out_read <= out_read + 5'd1;
+    end
+
+  assign out_head  = out_queue[out_read[3:0]];
+  assign cq_valid  = out_write != out_read;
+  assign cq_data   = out_head[127:0];
+  assign cq_last   = out_head[128];
+  assign cq_bad    = out_head[129];
+  assign cell_sent = cq_valid && cq_ready && cq_last;
+
+endmodule

@@ -1,0 +1,46 @@
+# Designer's checks for hs_buffer: lint, smoke bench, out-of-context build
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/buffer
+RTL   := $(addprefix $(ROOT)/rtl/buffer/, hs_secded_pkg.sv hs_sdp_ram.sv hs_edf_level.sv \
+           hs_buffer_sched.sv hs_buffer_store.sv hs_buffer.sv)
+BENCH := $(ROOT)/tb/unit/buffer/hs_buffer_tb.sv
+
+.PHONY: all lint sim icarus synth pnr clean
+
+all: lint sim
+
+lint:
+	verilator --lint-only -Wall --top-module hs_buffer $(RTL)
+	iverilog -g2012 -o $(BUILD)/lint.vvp $(RTL)
+	yosys -q -p "read_slang $(RTL) --top hs_buffer"
+
+sim:
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing --timescale 1ns/1ps -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module hs_buffer_tb -Mdir $(BUILD)/sim/obj $(RTL) $(BENCH)
+	$(BUILD)/sim/obj/Vhs_buffer_tb | tee $(BUILD)/sim/sim.log
+	grep -q '^PASS' $(BUILD)/sim/sim.log
+
+# Under Icarus only the short four-state run: the full bench takes hours there
+icarus:
+	mkdir -p $(BUILD)/sim
+	iverilog -g2012 -o $(BUILD)/sim/tb.vvp $(RTL) $(BENCH)
+	vvp -n $(BUILD)/sim/tb.vvp +xcheck | tee $(BUILD)/sim/xcheck.log
+	grep -q '^PASS' $(BUILD)/sim/xcheck.log
+
+synth:
+	mkdir -p $(BUILD)/impl
+	yosys -l $(BUILD)/impl/yosys.log -p "read_slang $(RTL) --top hs_buffer; \
+	  synth_ecp5 -nowidelut -top hs_buffer -json $(BUILD)/impl/hs_buffer.json; stat" > /dev/null
+	grep -E '^ +[0-9]+ +(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF)$$' $(BUILD)/impl/yosys.log | tail -5
+
+pnr: synth
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	  --freq 90 --json $(BUILD)/impl/hs_buffer.json --report $(BUILD)/impl/report.json \
+	  --threads 8 2>&1 | tee $(BUILD)/impl/pnr.log | grep -E 'Max frequency|TRELLIS_COMB|DP16KD|TRELLIS_FF'
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/impl $(BUILD)/lint.vvp

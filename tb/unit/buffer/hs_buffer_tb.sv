@@ -1,0 +1,533 @@
+// Designer's smoke bench for hs_buffer (the unit's own tests live elsewhere)
+`timescale 1ns / 1ps
+
+module hs_buffer_tb;
+
+  logic          clk = 1'b0;
+  logic          rst = 1'b1;
+
+  logic          cw_valid = 1'b0;
+  logic          cw_ready;
+  logic [6:0]    cw_ctx = '0;
+  logic          cw_half = 1'b0;
+  logic [255:0]  cw_data = '0;
+  logic [15:0]   cw_deadline = '0;
+
+  logic          cq_valid;
+  logic          cq_ready = 1'b0;
+  logic [127:0]  cq_data;
+  logic          cq_last;
+  logic          cq_bad;
+
+  logic          idle_close_req;
+  logic [11:0]   sendable_cells;
+  logic          free_valid;
+  logic [4:0]    free_dest;
+  logic [127:0]  ctx_held;
+
+  logic [31:0]   xoff_eff = '0;
+  logic          link_up = 1'b1;
+  logic [15:0]   now_ts = 16'd900;
+
+  logic [1:0]    cfg_ecc_inject = 2'd0;
+  logic [7:0]    cfg_tier2_share = 8'd8;
+  logic          ecc_inject_done;
+
+  logic          ev_enqueue;
+  logic          ev_dequeue;
+  logic [1:0]    ev_ecc_corrected;
+  logic [1:0]    ev_ecc_uncorrected;
+  logic          ev_ptr_parity;
+  logic          ptr_fatal;
+
+  hs_buffer dut (
+    .core_clk (clk), .core_rst (rst),
+    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
+    .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
+    .idle_close_req, .sendable_cells, .free_valid, .free_dest, .ctx_held,
+    .xoff_eff, .link_up, .now_ts,
+    .cfg_ecc_inject, .cfg_tier2_share, .ecc_inject_done,
+    .ev_enqueue, .ev_dequeue, .ev_ecc_corrected, .ev_ecc_uncorrected,
+    .ev_ptr_parity, .ptr_fatal
+  );
+
+  always #5.555 clk = ~clk;
+
+  // The link side takes words whenever want_ready is set
+  logic want_ready = 1'b0;
+
+  always @(posedge clk)
+    cq_ready <= want_ready;
+
+  // Time base, one tick in eight cycles, or one a cycle when fast
+  logic fast_time = 1'b0;
+  int   tick_phase = 0;
+
+  always @(posedge clk)
+    if (fast_time) begin
+      now_ts <= now_ts + 16'd1;
+    end else begin
+      tick_phase <= (tick_phase + 1) % 8;
+      if (tick_phase == 7)
+        now_ts <= now_ts + 16'd1;
+    end
+
+  // Scoreboard
+  localparam int SEQS = 256;
+
+  int          errors = 0;
+  int          written  [128];
+  int          received [128];
+  logic [15:0] deadline_of [128*SEQS];
+  logic        bad_of      [128*SEQS];
+  logic        tier2_of    [128*SEQS];
+  int          corrected_words = 0;
+  int          uncorrectable_words = 0;
+  int          parity_events = 0;
+  int          cells_out = 0;
+  int          edf_check = 0;
+  int          edf_exempt = 0;
+  int          inversions = 0;
+  int          last_ctx = -1;
+  int          tier1_run = 0;
+  logic        tier2_seen = 1'b0;
+  int          longest_tier1_run = 0;
+  int          tier2_sent_while_tier1 = 0;
+  int          tier1_sent_while_both = 0;
+  int          idle_pulses = 0;
+  int          last_idle_cycle = -100;
+  int          min_idle_gap = 1000;
+  int          cycle = 0;
+  int          first_out_cycle = 0;
+  int          last_out_cycle = 0;
+
+  function automatic logic [63:0] word_value(input int ctx, input int seq, input int word);
+    logic [31:0] mix;
+    mix = 32'h9E3779B9 * 32'(ctx * 131 + seq * 7 + word + 1);
+    return {8'(ctx), 16'(seq), 8'(word), mix};
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ERROR %s", $time, message);
+  endtask
+
+  // Outputs are sampled on the falling edge, half a cycle before the
+  // rising edge that takes them.
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    if (ev_ecc_corrected[0]) corrected_words++;
+    if (ev_ecc_corrected[1]) corrected_words++;
+    if (ev_ecc_uncorrected[0]) uncorrectable_words++;
+    if (ev_ecc_uncorrected[1]) uncorrectable_words++;
+    if (ev_ptr_parity) parity_events++;
+    if (idle_close_req) begin
+      idle_pulses++;
+      if (cycle - last_idle_cycle < min_idle_gap)
+        min_idle_gap = cycle - last_idle_cycle;
+      last_idle_cycle = cycle;
+    end
+  end
+
+  // Cell write
+  task automatic write_cell(input int ctx, input logic [15:0] deadline, input logic tier2);
+    int seq;
+    seq = written[ctx];
+    deadline_of[ctx*SEQS + seq % SEQS] = deadline;
+    tier2_of[ctx*SEQS + seq % SEQS]    = tier2;
+    for (int half = 0; half < 2; half++) begin
+      @(negedge clk);
+      cw_valid    = 1'b1;
+      cw_ctx      = 7'(ctx);
+      cw_half     = 1'(half);
+      cw_deadline = deadline;
+      cw_data     = {word_value(ctx, seq, 4*half), word_value(ctx, seq, 4*half + 1),
+                     word_value(ctx, seq, 4*half + 2), word_value(ctx, seq, 4*half + 3)};
+      #1;
+      while (!cw_ready) begin
+        @(negedge clk);
+        #1;
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    cw_valid = 1'b0;
+    written[ctx] = seq + 1;
+  endtask
+
+  // Cell out
+  logic [511:0]      out_words;
+  int                out_count = 0;
+
+  always @(negedge clk)
+    if (!rst && cq_valid && cq_ready) begin
+      out_words[511 - 128*out_count -: 128] = cq_data;
+      if (out_count < 3 && cq_last)
+        fail("cq_last before word 3");
+      if (out_count == 3) begin
+        int          ctx, seq, index;
+        logic        mismatch;
+        logic [15:0] own_deadline;
+        if (!cq_last)
+          fail("cq_last missing on word 3");
+        ctx   = int'(out_words[511:504]);
+        seq   = int'(out_words[503:488]);
+        index = ctx*SEQS + seq % SEQS;
+        mismatch = 1'b0;
+        for (int w = 0; w < 8; w++)
+          if (out_words[511 - 64*w -: 64] != word_value(ctx, seq, w))
+            mismatch = 1'b1;
+        if (bad_of[index]) begin
+          if (!cq_bad)
+            fail($sformatf("cell %0d.%0d had a double error but cq_bad is low", ctx, seq));
+        end else begin
+          if (mismatch)
+            fail($sformatf("cell %0d.%0d content differs", ctx, seq));
+          if (cq_bad)
+            fail($sformatf("cell %0d.%0d marked bad", ctx, seq));
+        end
+        if (seq != received[ctx])
+          fail($sformatf("context %0d sent cell %0d, expected %0d", ctx, seq, received[ctx]));
+
+        // Earliest deadline first. Two exceptions come from the choice
+        // seeing the queues four cycles late: the previous context may send
+        // once more, and right after a queue empties the other classes of
+        // its destination may be skipped once.
+        own_deadline = deadline_of[index];
+        if (edf_check && edf_exempt == 0) begin
+          for (int c = 0; c < 128; c++)
+            if (c != ctx && received[c] < written[c] && !tier2_of[c*SEQS + received[c] % SEQS]
+                && 16'(deadline_of[c*SEQS + received[c] % SEQS] - own_deadline) >= 16'h8000
+                && last_ctx != ctx && c / 4 != last_ctx / 4) begin
+              inversions++;
+              fail($sformatf("context %0d (deadline %0d) sent ahead of context %0d (deadline %0d)",
+                             ctx, own_deadline, c, deadline_of[c*SEQS + received[c] % SEQS]));
+            end
+        end else if (edf_exempt > 0) begin
+          edf_exempt--;
+        end
+
+        // Tier share while both tiers have cells waiting
+        begin
+          logic tier1_waiting, tier2_waiting;
+          int   tier1_cells;
+          tier1_waiting = 1'b0;
+          tier2_waiting = 1'b0;
+          tier1_cells   = 0;
+          for (int c = 0; c < 128; c++)
+            if (received[c] < written[c] && !xoff_eff[c / 4]) begin
+              if (tier2_of[c*SEQS + received[c] % SEQS]) tier2_waiting = 1'b1;
+              else                                       tier1_waiting = 1'b1;
+              for (int q = received[c]; q < written[c]; q++)
+                if (!tier2_of[c*SEQS + q % SEQS])
+                  tier1_cells++;
+            end
+          // Between two tier-2 cells at least share - 2 tier-1 cells must go
+          // while tier 1 waits. The margin covers cells already in flight and
+          // a choice made on state four cycles old.
+          if (tier1_cells > 3 && tier2_of[index] && tier2_seen && tier1_run < int'(cfg_tier2_share) - 2)
+            fail($sformatf("tier-2 cell after only %0d tier-1 cells while %0d waited", tier1_run, tier1_cells));
+          if (tier1_waiting && tier2_waiting) begin
+            if (tier2_of[index]) begin
+              tier2_sent_while_tier1++;
+              tier1_run  = 0;
+              tier2_seen = 1'b1;
+            end else begin
+              tier1_sent_while_both++;
+              tier1_run++;
+              if (tier2_seen && tier1_run > longest_tier1_run)
+                longest_tier1_run = tier1_run;
+            end
+          end
+        end
+
+        if (first_out_cycle < 0)
+          first_out_cycle = cycle;
+        last_out_cycle = cycle;
+        last_ctx = ctx;
+        received[ctx]++;
+        cells_out++;
+        out_count = 0;
+      end else begin
+        out_count = out_count + 1;
+      end
+    end
+
+  // Helpers
+  task automatic run_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(input int limit);
+    int spent;
+    spent = 0;
+    want_ready = 1'b1;
+    while (spent < limit) begin
+      int pending;
+      pending = 0;
+      for (int c = 0; c < 128; c++)
+        if (!xoff_eff[c / 4])
+          pending += written[c] - received[c];
+      if (pending == 0)
+        break;
+      @(posedge clk);
+      spent++;
+    end
+    if (spent >= limit)
+      fail("cells still queued after the drain limit");
+  endtask
+
+  task automatic reset_core;
+    int init_cycles;
+    rst = 1'b1;
+    run_cycles(4);
+    rst = 1'b0;
+    for (int c = 0; c < 128; c++) begin
+      written[c]  = 0;
+      received[c] = 0;
+    end
+    out_count = 0;
+    last_ctx  = -1;
+    init_cycles = 0;
+    @(posedge clk);
+    while (!cw_ready) begin
+      @(posedge clk);
+      init_cycles++;
+    end
+    $display("free list ready %0d cycles after reset", init_cycles);
+    if (init_cycles < 2040 || init_cycles > 2060)
+      fail("free list initialisation time is off");
+  endtask
+
+  // Stimulus
+  initial begin
+    for (int i = 0; i < 128*SEQS; i++) begin
+      deadline_of[i] = '0;
+      bad_of[i]      = 1'b0;
+      tier2_of[i]    = 1'b0;
+    end
+    for (int c = 0; c < 128; c++) begin
+      written[c]  = 0;
+      received[c] = 0;
+    end
+
+    run_cycles(3);
+    if (cq_valid !== 1'b0 || cw_ready !== 1'b0)
+      fail("ports open during reset");
+
+    // Four-state run for Icarus: no unknown control output after reset
+    if ($test$plusargs("xcheck")) begin
+      @(negedge clk);
+      rst = 1'b0;
+      repeat (300) begin
+        @(negedge clk);
+        if ($isunknown({cw_ready, cq_valid, idle_close_req, sendable_cells, free_valid, ctx_held,
+                        ecc_inject_done, ev_enqueue, ev_dequeue, ev_ecc_corrected,
+                        ev_ecc_uncorrected, ev_ptr_parity, ptr_fatal}))
+          fail("unknown control output after reset");
+      end
+      $display("four-state check: %0d errors", errors);
+      if (errors == 0)
+        $display("PASS");
+      else
+        $display("FAIL");
+      $finish;
+    end
+
+    reset_core();
+
+    // 1. Earliest deadline first with a deep queue, cells held back first
+    $display("phase 1: deadline order");
+    want_ready = 1'b0;
+    for (int i = 0; i < 24; i++)
+      write_cell(7, 16'(1000 + 2*i), 1'b0);
+    for (int i = 0; i < 6; i++)
+      write_cell(9, 16'(1005 + 10*i), 1'b0);
+    write_cell(20, 16'd990, 1'b0);
+    for (int c = 40; c < 48; c++)
+      write_cell(c, 16'(1030 + c), 1'b0);
+    run_cycles(20);
+    if (sendable_cells != 12'(24 + 6 + 1 + 8 - 3))
+      fail($sformatf("sendable_cells %0d", sendable_cells));
+    edf_check  = 1;
+    edf_exempt = 3;
+    drain(2000);
+    edf_check = 0;
+    $display("phase 1: %0d cells out, %0d order violations", cells_out, inversions);
+
+    // 1b. Throughput with one cell in each of 64 queues
+    $display("phase 1b: rate over single-cell queues");
+    want_ready = 1'b0;
+    for (int c = 64; c < 128; c++)
+      write_cell(c, now_ts + 16'(169 + c % 7), 1'b0);
+    run_cycles(20);
+    first_out_cycle = -1;
+    drain(2000);
+    $display("phase 1b: %0d cells in %0d cycles after the first", 63, last_out_cycle - first_out_cycle);
+    if (last_out_cycle - first_out_cycle > 63 * 4 + 8)
+      fail("fewer than one cell in four cycles");
+
+    // 2. Held destination, demotion of cells already queued, release
+    $display("phase 2: hold and release");
+    want_ready = 1'b0;
+    for (int i = 0; i < 3; i++)
+      write_cell(40, now_ts + 16'd169, 1'b0);
+    run_cycles(20);
+    write_cell(12, 16'd1200, 1'b1);
+    write_cell(12, 16'd1201, 1'b1);
+    run_cycles(30);
+    if (ctx_held[12])
+      fail("queue 12 tier 2 before its hold");
+    xoff_eff[3] = 1'b1;
+    want_ready = 1'b1;
+    run_cycles(600);
+    if (!ctx_held[12])
+      fail("queue 12 not demoted to tier 2 under hold");
+    for (int i = 0; i < 30; i++)
+      write_cell(13, now_ts + 16'd169, 1'b1);
+    if (received[12] != 0 || received[13] != 0)
+      fail("cells sent to a held destination");
+    want_ready = 1'b0;
+    run_cycles(20);
+    for (int i = 0; i < 24; i++) begin
+      write_cell(16, now_ts + 16'd169, 1'b0);
+      write_cell(17, now_ts + 16'd170, 1'b0);
+    end
+    if (ctx_held[16] || ctx_held[17])
+      fail("fresh queues marked held");
+    run_cycles(10);
+    xoff_eff[3] = 1'b0;
+    tier1_run = 0;
+    tier2_seen = 1'b0;
+    longest_tier1_run = 0;
+    drain(4000);
+    $display("phase 2: while both tiers waited, %0d tier-1 and %0d tier-2 cells, longest tier-1 run %0d",
+             tier1_sent_while_both, tier2_sent_while_tier1, longest_tier1_run);
+    if (longest_tier1_run > int'(cfg_tier2_share) || tier2_sent_while_tier1 < tier1_sent_while_both / 9)
+      fail("tier-2 share not kept");
+    if (tier2_sent_while_tier1 > tier1_sent_while_both / 4 + 2)
+      fail("tier 2 took more than its share");
+    run_cycles(20);
+    if (ctx_held != '0)
+      fail("ctx_held not clear after the drain");
+
+    // 3. ECC injection
+    $display("phase 3: ECC");
+    want_ready = 1'b1;
+    corrected_words = 0;
+    uncorrectable_words = 0;
+    cfg_ecc_inject = 2'd1;
+    write_cell(30, now_ts + 16'd100, 1'b0);
+    run_cycles(2);
+    cfg_ecc_inject = 2'd0;
+    run_cycles(2);
+    write_cell(30, now_ts + 16'd100, 1'b0);
+    cfg_ecc_inject = 2'd2;
+    bad_of[30*SEQS + written[30]] = 1'b1;
+    write_cell(30, now_ts + 16'd100, 1'b0);
+    run_cycles(2);
+    cfg_ecc_inject = 2'd0;
+    write_cell(30, now_ts + 16'd100, 1'b0);
+    drain(500);
+    run_cycles(20);
+    if (corrected_words != 1 || uncorrectable_words != 1)
+      fail($sformatf("ECC counts %0d corrected, %0d uncorrectable", corrected_words, uncorrectable_words));
+
+    // 4. Link down, then idle close requests
+    $display("phase 4: link down and idle close");
+    link_up  = 1'b0;
+    xoff_eff = '1;
+    write_cell(50, now_ts + 16'd169, 1'b1);
+    idle_pulses = 0;
+    run_cycles(300);
+    if (idle_pulses != 0 || received[50] != 0)
+      fail("activity while the link is down");
+    link_up  = 1'b1;
+    xoff_eff = '0;
+    drain(300);
+    idle_pulses  = 0;
+    min_idle_gap = 1000;
+    run_cycles(200);
+    $display("phase 4: %0d idle close requests in 200 cycles, closest %0d apart", idle_pulses, min_idle_gap);
+    if (idle_pulses < 20 || min_idle_gap < 8)
+      fail("idle close request rate");
+
+    // 5. Long wait without service, through a timestamp wrap. The wait is
+    // chosen so that the wrapped deadlines look only 5,000 ticks late, and a
+    // cell judged on its deadline alone would jump ahead of fresh traffic.
+    $display("phase 5: aging through a wrap");
+    want_ready = 1'b0;
+    run_cycles(50);
+    for (int i = 0; i < 6; i++)
+      write_cell(24, now_ts + 16'd169, 1'b0);
+    fast_time = 1'b1;
+    run_cycles(20000);
+    if (!ctx_held[24])
+      fail("aged queue 24 still tier 1");
+    run_cycles(50536);
+    if (!ctx_held[24])
+      fail("aged queue 24 back in tier 1 after the wrap");
+    fast_time = 1'b0;
+    for (int i = 3; i < 6; i++)
+      tier2_of[24*SEQS + i] = 1'b1;
+    for (int i = 0; i < 30; i++)
+      write_cell(28, now_ts + 16'd169, 1'b0);
+    tier1_run = 0;
+    tier2_seen = 1'b0;
+    longest_tier1_run = 0;
+    drain(3000);
+    $display("phase 5: aged cells sent one in %0d while fresh ones waited", longest_tier1_run + 1);
+
+    // 6. Core reset in mid-traffic
+    $display("phase 6: reset in traffic");
+    want_ready = 1'b0;
+    for (int i = 0; i < 30; i++)
+      write_cell(i % 3 + 60, now_ts + 16'(169 + i), 1'b0);
+    want_ready = 1'b1;
+    run_cycles(37);
+    reset_core();
+    if (ptr_fatal || ctx_held != '0 || sendable_cells != '0 || cq_valid)
+      fail("state left after reset");
+    for (int i = 0; i < 20; i++)
+      write_cell(i % 5 + 60, now_ts + 16'(169 + i), 1'b0);
+    drain(1000);
+
+    // 7. Pointer parity error in the free list
+    $display("phase 7: pointer parity");
+    begin
+      int slot;
+      slot = int'(dut.free_read);
+      dut.free_ram.memory[slot % 2048] = dut.free_ram.memory[slot % 2048] ^ 12'h800;
+    end
+    parity_events = 0;
+    write_cell(33, now_ts + 16'd169, 1'b0);
+    @(negedge clk);
+    cw_valid = 1'b1;
+    cw_half  = 1'b0;
+    run_cycles(2);
+    @(negedge clk);
+    cw_half = 1'b1;
+    run_cycles(20);
+    if (parity_events != 1 || !ptr_fatal || cw_ready)
+      fail($sformatf("parity error: %0d events, fatal %0d", parity_events, ptr_fatal));
+    @(negedge clk);
+    cw_valid = 1'b0;
+    reset_core();
+    if (ptr_fatal)
+      fail("ptr_fatal survives a core reset");
+
+    $display("%0d cells checked, %0d errors", cells_out, errors);
+    if (errors == 0)
+      $display("PASS");
+    else
+      $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL time-out");
+    $finish;
+  end
+
+endmodule
