@@ -130,6 +130,18 @@ Every domain has one reset synchroniser (``hs_reset_sync``). It asserts
 asynchronously and releases on the third edge of its clock. Control
 flops take the synchronised reset asynchronously and data flops take none.
 
+The synchroniser's flops start set. A flop with an asynchronous set is
+loaded with one by the configuration anyway, so Yosys maps the start value at
+no cost and the RTL starts in the state the device starts in. The tx domain
+needs it in simulation. In the device the set input holds the chain as a
+level, but the RTL acts only on a rising edge of the reset or on a clock
+edge. At power-up the reset is already high, so it has no rising edge, and
+``tx_clk`` only starts when PLL A locks, which is also when the reset input
+falls. Without the start value ``tx_rst`` would go from unknown to low
+without ever being high. ``hs_tx_link`` would then skip its power-up reset,
+and its slot counter, slot type and lanes would stay unknown in the
+four-state run, so the link would never train.
+
 .. table:: Reset sources
 
    ==============  =========================================================

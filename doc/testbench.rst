@@ -144,9 +144,11 @@ Running
 top-level scenario and ``--list`` lists them. ``--jobs N`` runs N scenarios
 at a time, ``--coverage`` builds with line coverage into ``build/tb/obj_cov``
 and leaves a ``coverage.dat`` in each scenario folder, and ``--icarus`` runs
-under Icarus instead. Each scenario prints one line with
-PASS or FAIL and its figures, and the script exits non-zero when any
-scenario fails or a tool or file is missing. The file list of the build is
+under Icarus instead. ``--build DIR`` puts the builds and the scenario
+folders in ``DIR`` instead of ``build/tb``, so runs in one checkout stay
+apart. Each scenario prints one line with PASS or FAIL and its figures, and
+the script exits non-zero when any scenario fails or a tool or file is
+missing. The file list of the build is
 kept in ``sources()`` in ``tb/run.py``.
 
 Three scenarios need no top level. ``bench_models`` runs ``tb_pieces``, in which

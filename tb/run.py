@@ -145,6 +145,7 @@ def design_errors(directory):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", help="scenario names from tests/cases")
     parser.add_argument("--list", action="store_true", help="list the scenarios")
@@ -154,7 +155,10 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
     parser.add_argument("--jobs", type=int, default=1, help="scenarios run in parallel")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per simulation")
+    parser.add_argument("--build", default=str(BUILD), help="folder for the builds and the runs")
     args = parser.parse_args()
+
+    BUILD = Path(args.build).resolve()
 
     available = cases()
     if args.list:

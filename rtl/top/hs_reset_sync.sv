@@ -5,7 +5,12 @@ module hs_reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [2:0] stages;
+  // Start set, as the configuration leaves a flop with an asynchronous set.
+  // The power-up reset has no rising edge and tx_clk only starts as that reset
+  // falls, so without it the tx domain never sees a reset in simulation.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [2:0] stages = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge async_rst)
     if (async_rst)
