@@ -26,7 +26,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -46,7 +46,14 @@ model-test:
 	grep -q "^Ran [1-9]" $(BUILD)/model-test.log
 
 tb-ci:
-	$(PYTHON) tb/run.py --ci
+	$(PYTHON) tb/run.py --ci --jobs 8
+
+# Release checks on the RTL: full-rate runs and the short four-state run
+tb-release:
+	$(PYTHON) tb/run.py --release --jobs 8
+
+fourstate:
+	$(PYTHON) tb/run.py --icarus smoke_short --build $(BUILD)/tb-icarus
 
 # Synthesis and packing
 synth: $(NETLIST)
