@@ -1,0 +1,254 @@
+Protocol models
+===============
+
+Two Murphi models check the parts of the design whose ordering rules are easy
+to get wrong: the fabric link with its flow control, and the packing engine's
+context-state pipeline. Both are written for Rumur and live in
+``model/murphi``. ``make -C model/murphi`` generates, compiles and runs them,
+and fails if a model reports an error or does not finish within five minutes.
+They are not part of CI. ``make -C model/murphi mutants`` plants one fault per
+design choice and requires each run to fail with the matching message.
+
+Results
+-------
+
+Measured with Rumur v2025.02.02 on 15 threads, verifiers built with
+``cc -O2 -mcx16``.
+
+.. table:: Model runs
+
+   =========================  ==========  ==========  =======================
+   Run                        States      Time        Properties
+   =========================  ==========  ==========  =======================
+   link.m                     356,249     80 s        safety and liveness
+   packer.m, two frames       1,510,173   16 s        safety
+   packer.m, one frame        64,059      9 s         safety and liveness
+   =========================  ==========  ==========  =======================
+
+All three runs report no error. ``make all`` took 2 min 25 s in total and
+``make mutants`` 51 s. Most of the link time is Rumur's liveness pass.
+
+Link model
+----------
+
+The link model (``link.m``) advances one cell slot (53.3 ns) per rule firing.
+The environment picks, for every slot, whether the forward slot is corrupted,
+whether a flow-control word is corrupted, whether the far end changes XOFF,
+how many cells the scheduler offers and whether ``fc_clk`` stops, stops with a
+reseat of the far card, or starts again. Everything else is deterministic.
+
+It contains these parts, following :doc:`formats` and :doc:`link`:
+
+* the scheduler, which commits up to two cells a slot into a four-cell crossing
+  FIFO and acts on XOFF four slots late (about the 253 ns of the skid budget),
+* the transmit side, which picks TRAIN or RUN at each slot boundary from
+  ``link_up_tx`` and sends training, idle or cell slots,
+* the far end, which locks after two good training slots, loses lock after two
+  bad slots, and returns a word every second slot with its lock and XOFF,
+* the flow-control receiver, which locks after four good words in a row,
+  loses lock after three bad ones, and takes XOFF and far lock from good
+  words only,
+* the ``fc_clk`` monitor with four-slot windows, one bad window to declare the
+  clock lost and two good ones to take it back, holding the receiver in reset
+  while the clock is lost,
+* one slot of latency for ``link_up_tx``, ``link_up`` and the XOFF snapshot.
+
+One destination is modelled, because XOFF acts on each destination alone.
+The word phase search is folded into the good-word count, and the
+``LINK_CTRL`` force train, the tx and core resets and the CRC contents are
+left out. The slot in which ``fc_clk`` stops counts as a good one, since a
+late stop can leave 28 edges in the window, so every modelled stop lasts at
+least one further slot. A clock glitch shorter than a slot therefore appears
+only as bad words.
+
+.. table:: Link checks
+
+   ========================================  ==================================================
+   Check                                     Failing condition
+   ========================================  ==================================================
+   no cell to an unlocked far end            a cell reaches a far end that lost lock, unless it
+                                             was in flight or sent before any word reporting
+                                             the loss was received
+   relink after a clock loss                 TRAIN is left before four good words received after
+                                             the loss and a good word with ``far_lock``
+   stop within 1 us                          the transmitter is still in RUN 18 slots after the
+                                             clock stopped or the far end lost lock
+   XOFF skid                                 more than 9 cells start after the first good word
+                                             that carries a destination's XOFF
+   relink (liveness)                         some reachable state cannot reach RUN again
+   FIFO drains (liveness)                    some reachable state cannot empty the FIFO
+   ========================================  ==================================================
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver must be held in reset while the clock is lost. Without the hold
+the model leaves TRAIN as soon as the clock is back, on a word count and a far
+lock from before the stop, which is the R7 case of :doc:`design_review`.
+Without the far-lock term in ``link_up`` a far end that lost lock on corrupted
+slots receives cells while it still reports ``far_lock`` low.
+
+The model confirms the skid figure of :doc:`link`. With its own delays the
+largest skid found is 7 cells (a bound of 6 fails), below the 9 that the
+specification gives. Cells left in the FIFO across a relink stay inside that
+count, because the count starts at the first good XOFF word and a lost word
+lock stops new cells.
+
+The slowest stop found is 11 slots (587 ns). The far end loses lock, the next
+two words are corrupted, and ``fc_clk`` then stops before a good word
+arrives, so the loss is seen only through the monitor. A bound of 10 slots
+fails.
+
+A cell sent in the slot in which the far end loses lock, or while the report of
+that loss is on its way, is lost at the far end. The model accepts this
+because the design cannot avoid it, and the testbench should count such cells
+as lost only around a forced loss.
+
+Packer model
+------------
+
+The packer model (``packer.m``) advances one ``core_clk`` cycle per rule
+firing. It follows :doc:`packer` stage by stage: the frame table and
+round-robin issue, a two-entry beat queue, SEL with its close arbitration and
+drain-queue stop, P1 with the P3 bypass and the same-as-ahead bit, P2 with the
+update rule and the slot stall, P3 with the state write, the drain queue entry
+and the ``full`` flag, P4 and P5 with the slot memory writes, and a drain that
+pops an entry every second cycle, clears ``full`` and reads half 0 and half 1
+in the two cycles after. The environment admits frames, raises close requests
+for either context and decides whether the drain has room.
+
+Sizes are scaled so that the state space stays small. One unit stands for a
+byte position, and the scale keeps the three size facts that :doc:`packer`
+relies on: a beat into an empty context cannot close it, a cell opened by an
+overflow cannot overflow on either of the next two beats, and a cell opened by
+a beat needs three more beats to close.
+
+.. table:: Packer model sizes
+
+   ==========================  ==========  =========================
+   Item                        Model       Design
+   ==========================  ==========  =========================
+   Cell, header, sub-header    10, 1, 1    64, 4, 2 bytes
+   Beat                        2           16 bytes
+   Contexts, ports, slots      2, 2, 2     128, 8, 2 per context
+   Frame lengths               3, 12       1 to 1,522 bytes
+   Frames per run              2           unbounded
+   Beat queue                  2           16
+   Drain queue, SEL stop       5, >1       16, >10
+   ==========================  ==========  =========================
+
+A 12-unit frame fills two cells and overflows when it follows another
+12-unit frame, so two frames reach slot reuse, the overflow path and the slot
+stall. Three frames did not finish within five minutes. Rumur's liveness pass
+does not finish on the two-frame run either, so that run checks safety and a
+one-frame run checks liveness. The two-frame run asserts instead that work
+moves in every cycle in which the drain has room.
+
+The deadline, the flush scanner's sweep and copy, reservations, the data
+queue and ``rd_en`` timing are left out. Close requests arrive freely, which
+covers every order in which the scanner can raise them. Data is tracked as a
+count of frame bytes per slot half, with a small generation number to tell
+cells in one slot apart.
+
+.. table:: Packer checks
+
+   ========================================  ==================================================
+   Check                                     Failing condition
+   ========================================  ==================================================
+   ownership                                 a slot half is written after the drain read it, or
+                                             overwritten before the drain read it, or a slot is
+                                             closed while its ``full`` flag is set
+   one frame per context                     by construction, ``ctx_busy`` gates admission
+   data                                      a closed cell's fill differs from the packing rule
+                                             of :doc:`formats`, or the frame bytes the drain
+                                             reads differ from the rule's count for that cell
+   order                                     a context closes a cell that the rule has not
+                                             closed next
+   read and write collision                  the drain reads a slot half in the cycle P5 writes it
+   no stuck pipeline                         work is outstanding, the drain has room and nothing
+                                             moves
+   drain queue                               more entries than it holds
+   agreement when idle                       fill and ``in_frame`` differ from the rule once the
+                                             pipeline is empty
+   drains (liveness, one frame)              some reachable state cannot reach an empty pipeline
+                                             with no full slot
+   ========================================  ==================================================
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline as specified passes every check. Both the slot stall and the P3
+bypass are needed: without the stall a new cell overwrites a slot before the
+drain has read it, and without the bypass two ops of one context act on stale
+state and reuse a full slot. The model takes the P1 flag copy from the flops,
+so it misses a close by the op two stages ahead, while P2 applies the close of
+the op directly ahead in its own cycle. No check fails with that reading.
+
+The reference packing rule runs when SEL takes an op, on whole frames, and
+treats a close during a frame as doing nothing. The pipeline's results are
+compared with it in P3 and at the drain.
+
+Counterexamples as test cases
+-----------------------------
+
+Every counterexample that a design choice removes became a scenario in
+``tests/cases`` for the top-level testbench.
+
+.. table:: Scenarios from the models
+
+   ================================  ==============================================
+   File                              Counterexample
+   ================================  ==============================================
+   murphi_link_relink_stale.json     relink on stale lock after a reseat
+   murphi_link_far_lock_loss.json    cells to a far end that lost lock
+   murphi_link_xoff_skid.json        skid with a full FIFO, bad words and a relink
+   murphi_link_stop_combined.json    slowest stop, far loss then a clock stop
+   murphi_packer_slot_reuse.json     slot reuse that needs the slot stall
+   murphi_packer_bypass.json         back-to-back ops of one context and closes
+   ================================  ==============================================
+
+They use the scenario keys of :doc:`testbench` and add these:
+
+.. table:: Additional scenario keys
+
+   ================  ===============================================================
+   Key               Meaning
+   ================  ===============================================================
+   far_resets        ``at_us``. The fabric receiver model drops its lock and XOFF
+                     state and locks again only on training slots.
+   fabric_corrupt    ``at_us`` and ``slots``. The fabric receiver model sees that
+                     many slots in a row with a bad CRC and loses lock.
+   model             ``file``, ``constant`` (the design choice whose removal gives
+                     the counterexample) and ``checks``
+   ================  ===============================================================
+
+The checks are ``no_cell_to_unlocked_far_end``, ``relink_fresh_words`` (no cell
+slot before four good words and a ``far_lock`` word received after the clock
+returned), ``stop_within_us T`` (no cell starts later than ``T`` after the
+event), ``xoff_skid_cells N`` (at most ``N`` cells of a destination start after
+the end of its first good XOFF word), ``slot_not_written_before_drain_read``
+(the packer's own RTL check) and ``cells_match_model``. Times are scaled from
+model slots to microseconds at 53.3 ns a slot. The model's timing is coarser
+than the RTL, so a scenario sets the order of events and the testbench
+checks the bound.
+
+Planted faults
+--------------
+
+.. table:: make mutants
+
+   ==================  ===================================  ======================================
+   Run                 Change                               Expected failure
+   ==================  ===================================  ======================================
+   link_no_hold        ``HOLD_FC_RESET`` false              left TRAIN on state from before the
+                                                            clock loss
+   link_no_far_lock    ``NEED_FAR_LOCK`` false              cell reached a far end known to be
+                                                            unlocked
+   link_short_skid     ``SKID_CELLS`` 6                     more cells than the skid after XOFF
+   packer_no_stall     ``SLOT_STALL`` false                 an ownership check
+   packer_no_bypass    ``P3_BYPASS`` false                  an ownership or data check
+   ==================  ===================================  ======================================
+
+All five fail as expected. The verifier runs threads, so the first error
+reported can differ between runs, and the packer runs accept any message of
+the group.

@@ -1,0 +1,61 @@
+# Murphi models of the fabric link and the packing pipeline (make -C model/murphi)
+
+BUILD   ?= ../../build/murphi
+RUMUR   ?= rumur
+CC      ?= cc
+CFLAGS  ?= -O2 -mcx16
+TIMEOUT ?= 300
+
+# Each run is one model file with sed edits to its constants.
+# Rumur's liveness pass does not finish within the time limit on the two-frame
+# packer, so that run checks safety only and a one-frame run checks liveness.
+NO_LIVENESS = -e 's/^liveness/-- liveness/' -e 's/^  Idle();$$/  -- Idle();/'
+
+OWNERSHIP = slot (overwritten before the drain read it|closed while still full|written after the drain read it)
+DATA = differs from the packing rule|closed a cell the rule did not
+
+.PHONY: all link packer mutants clean
+
+all: link packer
+
+$(BUILD):
+	mkdir -p $@
+
+# one verifier run: name, model, sed edits
+define verify
+	sed $(3) $(2) > $(BUILD)/$(1).m
+	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+	grep -q 'No error found' $(BUILD)/$(1).log
+	grep -A2 'State Space Explored' $(BUILD)/$(1).log | tail -1
+endef
+
+# One planted fault: name, model, sed edits, expected messages. The verifier
+# runs threads, so the first error found can differ from run to run.
+define mutant
+	sed $(3) $(2) > $(BUILD)/$(1).m
+	! cmp -s $(2) $(BUILD)/$(1).m
+	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	! timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1
+	grep -Eq '$(4)' $(BUILD)/$(1).log
+	@echo "$(1): caught ($(4))"
+endef
+
+link: | $(BUILD)
+	$(call verify,link,link.m,-e '')
+
+packer: | $(BUILD)
+	$(call verify,packer,packer.m,$(NO_LIVENESS))
+	$(call verify,packer_live,packer.m,-e 's/^  FRAMES: .*/  FRAMES: 1;/')
+
+mutants: | $(BUILD)
+	$(call mutant,link_no_hold,link.m,-e 's/^  HOLD_FC_RESET: true;/  HOLD_FC_RESET: false;/',left TRAIN on state from before the clock loss)
+	$(call mutant,link_no_far_lock,link.m,-e 's/^  NEED_FAR_LOCK: true;/  NEED_FAR_LOCK: false;/',cell reached a far end known to be unlocked)
+	$(call mutant,link_short_skid,link.m,-e 's/^  SKID_CELLS: 9;/  SKID_CELLS: 6;/',more cells than the skid after XOFF)
+	$(call mutant,packer_no_stall,packer.m,$(NO_LIVENESS) -e 's/^  SLOT_STALL: true;/  SLOT_STALL: false;/',$(OWNERSHIP))
+	$(call mutant,packer_no_bypass,packer.m,$(NO_LIVENESS) -e 's/^  P3_BYPASS: true;/  P3_BYPASS: false;/',$(OWNERSHIP)|$(DATA))
+
+clean:
+	rm -rf $(BUILD)
