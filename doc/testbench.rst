@@ -57,9 +57,22 @@ Lock is reported to the flow-control model as ``far_lock``. Once locked it
 checks every slot, logs every cell and drops lock after four bad slots in a
 row or when the clock has been still for 200 ns.
 
+A scenario can also make the far end lose lock on purpose, by a far-end reset
+or by corrupting slots on their way into the receiver. The receiver then keeps
+its slot phase, because the design's slot timing has not changed, so it can
+still log what arrives: a cell that reaches the unlocked far end is logged as
+dropped, and every change between training and running slots is logged with
+the start time of the slot. It locks again only on 16 training slots. The same
+mode log is written during normal bring-up, from the first locked slot on. A
+corrupted slot is logged with its true contents, so the scoreboard knows which
+frames the far end lost.
+
 The flow-control model sends one word every 16 ``fc_clk`` cycles. Data is
 launched a quarter period ahead of each clock edge, so the design's IDDRX1F
-samples in the middle of the bit.
+samples in the middle of the bit. It logs every word with its start and end
+at the pins, whether it was sent good, and its ``far_lock`` and XOFF fields.
+A word interrupted by a clock stop ends when its last bit has been sent after
+the restart.
 
 The control script
 ------------------
@@ -78,7 +91,8 @@ Writing a scenario
 ------------------
 
 A scenario is a JSON file in ``tests/cases/``. Times are in microseconds after
-``go``.
+``go``. The bench rejects a scenario with a key, nested key or model check that
+it does not implement, and names the file and the key, before anything runs.
 
 .. table:: Scenario keys
 
@@ -104,6 +118,12 @@ A scenario is a JSON file in ``tests/cases/``. Times are in microseconds after
    fc_ppm                ``at_us`` and ``ppm``, a new fc_clk offset
    fc_corrupt            ``at_us`` and ``count`` of words sent with a bad CRC
    phy_stops             ``at_us`` and ``port``
+   far_resets            ``at_us``. The far end drops its lock and clears the
+                         XOFF vector it sends, which stays clear until the next
+                         ``xoff`` event.
+   fabric_corrupt        ``at_us`` and ``slots``. That many slots in a row reach
+                         the fabric receiver with a bad CRC, and it loses lock
+                         after the last one.
    resets                ``at_us``, ``domain`` (core, tx, fc, rx0 to rx7, pin)
                          and ``hold_us`` (default 5, and 1 for pin)
    no_admission_drops    true where every good frame must be delivered
@@ -112,6 +132,9 @@ A scenario is a JSON file in ``tests/cases/``. Times are in microseconds after
    expect_bad_cells      Cells that may arrive with an inverted CRC (default 0)
    final_reads           Registers read after the drain, each with ``address``,
                          ``value`` and ``mask``
+   model                 ``file`` and ``constant`` name the protocol model and the
+                         design choice behind the scenario, and ``checks`` lists
+                         the properties it must show (below)
    ====================  ========================================================
 
 A port item is either one frame, with ``length``, ``vid`` (absent for an
@@ -179,7 +202,9 @@ The scoreboard fails the run on any of the following.
    Slots                           Every slot after lock has a good marker and
                                    CRC. Bad slots are only tolerated around a
                                    tx or board reset, inverted-CRC cells only
-                                   where the scenario expects them.
+                                   where the scenario expects them. Every slot
+                                   that ``fabric_corrupt`` asks for is
+                                   corrupted.
    Cells                           Header type, reserved bits and sequence zero,
                                    and ``hsmodel.cell.unpack_cell`` accepts
                                    every cell
@@ -192,6 +217,12 @@ The scoreboard fails the run on any of the following.
    Loss                            Every missing good frame is an admission drop
                                    and the port's ADMISSION_DROPS counter equals
                                    their number. LOST_NO_SPACE stays zero.
+                                   Frames in cells that the far end dropped are
+                                   reported as lost at the far end instead.
+   Far end                         No cell reaches an unlocked far end later than
+                                   80 ns after the end of the first good word
+                                   that reports the loss, and none before the
+                                   first lock
    Cell stream                     Per context, the cells equal
                                    ``hsmodel.packer.pack`` of the recovered
                                    frame order and close points
@@ -240,6 +271,74 @@ as held while the link is down: from an fc_clk stop or a wrong frequency until
 start of a core, tx, fc or board reset until 30 us after it ends. A frame is
 exempt when this hold overlaps the 15 us after its last byte.
 
+Far-end losses
+~~~~~~~~~~~~~~
+
+A cell that is on the wire when the far end loses lock, or that starts while
+the word reporting the loss is on its way, is dropped by the far end and the
+design cannot avoid it. We allow such cells until 80 ns after the end of the
+first good word with ``far_lock`` clear, which is the budget of the link page
+for a lost word lock and covers the same path from the pins to the last cell
+start. While no good word has reported the loss (for example because
+``fc_clk`` stopped), every cell is allowed, and the stop is bounded by the
+link-loss check instead. The frames in dropped cells, and in cells that a
+scenario corrupted, are counted as lost at the far end. They are still
+compared with the packing model, because the design sent them. From a forced
+loss until 30 us after the far end locks again, every destination counts as
+held for the latency check.
+
+Model checks
+------------
+
+The ``checks`` of a scenario's ``model`` entry come from the protocol models.
+Each is measured from the logs, printed with its figure after the PASS or FAIL
+line, and fails the run when it does not hold or when the scenario never gave
+it anything to measure.
+
+.. table:: Model checks
+
+   ==================================  ==============================================
+   Check                               Measurement
+   ==================================  ==============================================
+   no_cell_to_unlocked_far_end         At least one forced far-end loss happens. The
+                                       cells that reach the unlocked far end are
+                                       counted and must meet the far-end rule above.
+   stop_within_us T                    For every far-end loss, fc_clk stop and wrong
+                                       fc_clk, the link must return to training, and
+                                       no cell may start ``T`` or more after the
+                                       event. The event is the far end's loss of
+                                       lock or the clock change at the fc pins.
+   relink_fresh_words                  After a clock return, training is left only
+                                       after the fourth fresh good word and a fresh
+                                       good word with ``far_lock`` set. A word is
+                                       fresh when it ends 400 ns or more after the
+                                       clock returns at the pins. After a far-end
+                                       loss, training is
+                                       left only after a good word with ``far_lock``
+                                       set that started after the far end locked
+                                       again.
+   xoff_skid_cells N                   For every destination that is held, at most
+                                       ``N`` of its cells start between the end of
+                                       the first good word that carries its XOFF
+                                       and the end of the first good word that
+                                       clears it. The destination must have started
+                                       a cell in the 2 us before, or the skid was
+                                       not exercised.
+   cells_match_model                   The cell stream check compared at least one
+                                       cell and at least one early close, and no
+                                       context differed.
+   slot_not_written_before_drain_read  Not measurable at the pins, so the run fails
+                                       with that reason (see Limits)
+   ==================================  ==============================================
+
+The 400 ns of ``relink_fresh_words`` is the earliest time at which the
+``fc_clk`` monitor can take the clock back: a first window that still counts
+28 edges (186.7 ns) and a whole second window (213.3 ns). A word that ends
+sooner can only be known to the receiver from before the loss.
+
+The mode log of the fabric receiver gives the training and relink times. A
+check that needs it fails when the receiver had no slot phase at the event.
+
 Scenarios
 ---------
 
@@ -269,6 +368,8 @@ Scenarios
    fc_clk_wrong        fc_clk 30% slow for 20 us (R7)
    dead_phy            Port 5 loses its clock, the others keep running, and
                        PORT_STATUS and INT_STATUS show the dead port
+   murphi_link_*       The four link counterexamples of the protocol models
+   murphi_packer_*     The two packer counterexamples of the protocol models
    ==================  ============================================================
 
 .. table:: Release scenarios, run outside CI
@@ -299,8 +400,11 @@ Limits
 ------
 
 The check that no packer slot is written while it drains (R2) is an
-assertion inside ``hs_packer``, and the bench fails a run on its message. The
-bench does not check that the free count stays above the reservations (R5),
+assertion inside ``hs_packer``, and the bench fails a run on its message.
+Slot ownership cannot be seen at the pins, so ``murphi_packer_slot_reuse``,
+which lists ``slot_not_written_before_drain_read``, always fails with that
+reason. It stays a listed miss until the bench has a probe of its own on the
+packer's slot writes and drain reads. The bench does not check that the free count stays above the reservations (R5),
 which needs a probe inside the classifier and buffer.
 Verilator is a two-state simulator, so the unknown-value check only means
 something in the Icarus run.

@@ -5,6 +5,8 @@ from pathlib import Path
 
 SentFrame = namedtuple("SentFrame", "id first_ns last_ns")
 Slot = namedtuple("Slot", "start_ns end_ns crc_good data")
+Dropped = namedtuple("Dropped", "start_ns end_ns crc_good reason data")
+Word = namedtuple("Word", "start_ns end_ns good far_lock xoff")
 
 
 class LogError(Exception):
@@ -45,7 +47,8 @@ def read_phy(path):
 
 
 def read_fabric(path):
-    log = dict(cells=[], bad=[], locks=[], unlocks=[], counts=None)
+    log = dict(cells=[], bad=[], locks=[], unlocks=[], counts=None, dropped=[], damaged=[],
+               modes=[], corrupt_requests=[])
     for number, fields in lines(path):
         try:
             if fields[0] == "C":
@@ -53,6 +56,20 @@ def read_fabric(path):
                 if len(data) != 64:
                     raise ValueError("cell is not 64 bytes")
                 log["cells"].append(Slot(_ns(fields[1]), _ns(fields[2]), fields[3] == "1", data))
+            elif fields[0] == "V":
+                data = bytes.fromhex(fields[5])
+                if len(data) != 64 or fields[4] not in ("unlocked", "corrupt"):
+                    raise ValueError("dropped cell")
+                log["dropped"].append(Dropped(_ns(fields[1]), _ns(fields[2]), fields[3] == "1",
+                                              fields[4], data))
+            elif fields[0] == "D":
+                log["damaged"].append((_ns(fields[1]), int(fields[2], 16)))
+            elif fields[0] == "S":
+                if fields[2] not in ("T", "R"):
+                    raise ValueError(fields[2])
+                log["modes"].append((_ns(fields[1]), fields[2] == "T"))
+            elif fields[0] == "R":
+                log["corrupt_requests"].append((_ns(fields[1]), int(fields[2])))
             elif fields[0] == "B":
                 log["bad"].append((_ns(fields[1]), int(fields[2], 16)))
             elif fields[0] == "L":
@@ -72,10 +89,13 @@ def read_fabric(path):
 
 
 def read_fc(path):
-    log = dict(xoff=[], far_lock=[], corrupt=[], clock=[], ppm=[], words=None)
+    log = dict(xoff=[], far_lock=[], corrupt=[], clock=[], ppm=[], words=None, sent=[])
     for number, fields in lines(path):
         try:
-            if fields[0] == "X":
+            if fields[0] == "W":
+                log["sent"].append(Word(_ns(fields[1]), _ns(fields[2]), fields[3] == "1",
+                                        fields[4] == "1", int(fields[5], 16)))
+            elif fields[0] == "X":
                 log["xoff"].append((_ns(fields[1]), int(fields[2], 16)))
             elif fields[0] == "F":
                 log["far_lock"].append((_ns(fields[1]), fields[2] == "1"))

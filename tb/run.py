@@ -195,6 +195,10 @@ def main():
         try:
             if kinds[name] is None:
                 raise BenchError(f"no scenario {name} in tests/cases")
+
+            # Unknown keys fail here, before anything runs
+            import stimgen
+            stimgen.load(available[name])
             if kinds[name] == "top" and args.binary is None:
                 raise BenchError("the bench was not built")
             runner = dict(pieces=run_pieces, qspi=run_qspi, scoreboard=run_scoreboard_check,

@@ -11,9 +11,20 @@ from hsmodel.packer import pack
 
 import logs
 import regmap
+import stimgen
 
 LATENCY_NS = 15_000.0
 STOP_TO_LAST_CELL_NS = 1_000.0
+
+# A cell may still reach an unlocked far end until this long after the end of
+# the first good word that reports the loss, the budget for a lost word lock
+REPORT_TO_LAST_CELL_NS = 80.0
+
+# The fc_clk monitor takes a returning clock back after two good windows, and
+# the first can be good with 28 edges in it, so no word that ends sooner
+# reaches a fresh receiver
+CLOCK_BACK_NS = 28 * 6.667 + 32 * 6.667
+FORCED_LOSSES = ("reset", "corrupt")
 DEFAULT_PCP_CLASS = [3, 3, 2, 2, 1, 1, 0, 0]
 
 # Allowances around disturbances, in ns
@@ -33,7 +44,7 @@ class Result:
     def __init__(self):
         self.failures = []
         self.figures = dict(frames=0, delivered=0, cells=0, drops=0, reset_losses=0,
-                            damaged=0, worst_latency_us=None)
+                            damaged=0, far_end_losses=0, worst_latency_us=None, model=[])
 
     def fail(self, text):
         self.failures.append(text)
@@ -49,9 +60,13 @@ class Result:
             text += f", {figures['cell_rate']:.2f} M cells/s"
         if figures["damaged"]:
             text += f", damaged by reset {figures['damaged']}"
+        if figures["far_end_losses"]:
+            text += f", lost at the far end {figures['far_end_losses']}"
         for what, last, relink in figures.get("link_loss", []):
             relink = "none" if relink is None else f"{relink / 1000:.2f} us"
             text += f"; {what}: last cell start +{last:.0f} ns, relink {relink}"
+        for line in figures["model"]:
+            text += f"; {line}"
         return text
 
 
@@ -162,6 +177,9 @@ class Run:
             everyone.append((wrong, float("inf")))
 
         everyone += [(time, time + CORRUPT_HOLD) for time in self.fc["corrupt"]]
+        for time in self.forced_losses():
+            relock = next((lock for lock in self.fabric["locks"] if lock > time), float("inf"))
+            everyone.append((time, relock + RELINK))
         everyone += [(start, end + RELINK) for domain, start, end in self.windows
                      if not domain.startswith("rx")]
         for dest in range(32):
@@ -209,8 +227,14 @@ class Run:
             if not overlaps(time, time, tolerated):
                 self.result.fail(f"bad slot at {time:.1f} ns (frame lane {frame_word:08x})")
         for time, reason in self.fabric["unlocks"]:
+            if reason in FORCED_LOSSES:
+                continue
             if not overlaps(time, time, tolerated) and time < (self.bench["done"] or float("inf")):
                 self.result.fail(f"fabric receiver lost lock at {time:.1f} ns ({reason})")
+        requested = sum(count for _, count in self.fabric["corrupt_requests"])
+        if requested != len(self.fabric["damaged"]):
+            self.result.fail(f"{requested} fabric slots were to be corrupted, "
+                             f"{len(self.fabric['damaged'])} were")
         allowed = self.scenario.get("expect_bad_cells", 0)
         bad = [slot for slot in self.fabric["cells"] if not slot.crc_good]
         if len(bad) != allowed:
@@ -226,10 +250,12 @@ class Run:
         passed = defaultdict(int)
         last_cell = {}
         delivered = []
-        cells = [slot for slot in self.fabric["cells"] if slot.crc_good]
+        cells = [(slot, False) for slot in self.fabric["cells"] if slot.crc_good]
+        cells += [(slot, True) for slot in self.fabric["dropped"] if slot.crc_good]
+        cells.sort(key=lambda entry: entry[0].start_ns)
         self.result.figures["cells"] = len(cells)
 
-        for slot in cells:
+        for slot, lost in cells:
             header = decode_header(slot.data)
             if header["type"] or header["reserved"] or header["seq"]:
                 self.result.fail(f"cell at {slot.start_ns:.1f} ns has header {slot.data[:4].hex()}")
@@ -258,7 +284,7 @@ class Run:
                             self.result.fail(f"context {ctx}: frame from port {pending[0]} cut "
                                              f"at {slot.start_ns:.1f} ns")
                         streams[ctx].append(("cut", slot.start_ns))
-                    pending = (segment.port, b"")
+                    pending = (segment.port, b"", lost)
                 elif pending is None or pending[0] != segment.port:
                     if not in_reset:
                         self.result.fail(f"context {ctx}: continuation from port {segment.port} "
@@ -266,10 +292,11 @@ class Run:
                     partial.pop(ctx, None)
                     streams[ctx].append(("cut", slot.start_ns))
                     continue
-                pending = (pending[0], pending[1] + segment.data)
+                pending = (pending[0], pending[1] + segment.data, pending[2] or lost)
                 if segment.last:
                     delivered.append(dict(ctx=ctx, port=pending[0], data=pending[1],
-                                          end_ns=slot.end_ns, in_reset=in_reset))
+                                          end_ns=slot.end_ns, in_reset=in_reset,
+                                          far_lost=pending[2]))
                     partial.pop(ctx, None)
                 else:
                     partial[ctx] = pending
@@ -285,6 +312,7 @@ class Run:
     def check_model(self, streams):
         """The cells of each context against the packing model, between cuts."""
         resets = [start for domain, start, _ in self.windows if domain in ("core", "tx", "pin")]
+        self.compared = dict(cells=0, closes=0, mismatches=0)
         for ctx, stream in streams.items():
             epochs = [[]]
             for entry in stream:
@@ -315,7 +343,10 @@ class Run:
                 observed = [entry[1] for entry in epoch]
                 if truncated:
                     observed = observed[:len(expected)]
+                self.compared["cells"] += len(observed)
+                self.compared["closes"] += sum(1 for event in events if event[0] == "close")
                 if observed != expected:
+                    self.compared["mismatches"] += 1
                     for index, (seen, model) in enumerate(zip(observed, expected)):
                         if seen != model:
                             break
@@ -359,8 +390,12 @@ class Run:
                 self.result.fail(f"port {frame['port']} frame {sent[index]['id']} out of order in "
                                  f"context {frame['ctx']}")
             position[key] = max(position[key], index)
+            if frame["far_lost"]:
+                sent[index]["far_lost"] = True
+                continue
             sent[index]["delivered"] = frame["end_ns"]
         self.result.figures["delivered"] = sum(1 for frame in sent if frame["delivered"] is not None)
+        self.result.figures["far_end_losses"] = sum(1 for frame in sent if frame.get("far_lost"))
 
     def check_latency(self, sent):
         held = self.held()
@@ -434,7 +469,8 @@ class Run:
                 self.result.fail(f"port {port} lost {lost} frames for lack of FIFO space")
 
             # Every good frame that is missing must be an admission drop or a reset loss
-            missing = [frame for frame in mine if frame["status"] == "good" and frame["delivered"] is None]
+            missing = [frame for frame in mine if frame["status"] == "good" and
+                       frame["delivered"] is None and not frame.get("far_lost")]
             value = compare(f"port{port}.admission_drops", regmap.port_counter(port, "admission_drops"),
                             missing)
             risky = [frame for frame in missing
@@ -486,7 +522,7 @@ class Run:
                 back = next((t for t, v in ppm[index + 1:] if abs(v) <= 1000), float("inf"))
                 events.append((time, back, f"fc_clk at {value:+.0f} ppm"))
 
-        starts = sorted(slot.start_ns for slot in self.fabric["cells"])
+        starts = self.cell_starts()
         self.result.figures["link_loss"] = []
         for time, back, what in events:
             during = [start for start in starts if time <= start < back]
@@ -496,6 +532,200 @@ class Run:
             self.result.figures["link_loss"].append((what, last, relink))
             if last >= STOP_TO_LAST_CELL_NS:
                 self.result.fail(f"{what} at {time:.0f} ns: a cell started {last:.0f} ns later")
+
+    # Far end and model checks
+
+    def forced_losses(self):
+        return [time for time, reason in self.fabric["unlocks"] if reason in FORCED_LOSSES]
+
+    def cell_starts(self, dest=None):
+        slots = self.fabric["cells"] + self.fabric["dropped"]
+        return sorted(slot.start_ns for slot in slots
+                      if dest is None or decode_header(slot.data)["dest"] == dest)
+
+    def loss_report(self, loss):
+        """End of the first good word that tells the design of a far-end loss."""
+        return next((word.end_ns for word in self.fc["sent"]
+                     if word.start_ns >= loss and word.good and not word.far_lock), None)
+
+    def mode_at(self, time):
+        """True for training, False for running, None when the receiver had no slot phase."""
+        mode = None
+        for start, train in self.fabric["modes"]:
+            if start > time:
+                break
+            mode = train
+        return mode
+
+    def training_from(self, time):
+        """Start of training at or after time, while the link was running at time."""
+        if self.mode_at(time):
+            return time
+        return next((start for start, train in self.fabric["modes"] if start >= time and train), None)
+
+    def relink_after(self, time):
+        train = self.training_from(time)
+        if train is None:
+            return None
+        return next((start for start, train_mode in self.fabric["modes"]
+                     if start > train and not train_mode), None)
+
+    def check_far_end(self):
+        """Cells that reached an unlocked far end must have left before the design could know."""
+        losses = self.forced_losses()
+        for slot in self.fabric["dropped"]:
+            if slot.reason != "unlocked":
+                continue
+            loss = max((time for time in losses if time <= slot.start_ns), default=None)
+            if loss is None:
+                self.result.fail(f"cell at {slot.start_ns:.1f} ns reached the far end before it "
+                                 f"had locked")
+                continue
+            report = self.loss_report(loss)
+            if report is not None and slot.start_ns > report + REPORT_TO_LAST_CELL_NS:
+                self.result.fail(f"cell at {slot.start_ns:.1f} ns reached the unlocked far end "
+                                 f"{slot.start_ns - report:.0f} ns after the word reporting the "
+                                 f"loss at {loss:.1f} ns ended")
+
+    def check_unlocked_far_end(self, _):
+        losses = self.forced_losses()
+        if not losses:
+            self.result.fail("no_cell_to_unlocked_far_end: the far end never lost lock")
+            return "far end never lost lock"
+        texts = []
+        for number, loss in enumerate(losses):
+            end = losses[number + 1] if number + 1 < len(losses) else float("inf")
+            cells = [slot.start_ns for slot in self.fabric["dropped"]
+                     if slot.reason == "unlocked" and loss <= slot.start_ns < end]
+            report = self.loss_report(loss)
+            report = "no report" if report is None else f"report +{report - loss:.0f} ns"
+            latest = f", latest +{max(cells) - loss:.0f} ns" if cells else ""
+            texts.append(f"{len(cells)} cells to the unlocked far end after the loss at "
+                         f"{loss / 1000:.2f} us ({report}{latest})")
+        return "; ".join(texts)
+
+    def check_stop(self, bound_us):
+        events = [(time, "far-end loss") for time in self.forced_losses()]
+        events += [(time, "fc_clk stop") for time, running in self.fc["clock"] if not running]
+        events += [(time, "wrong fc_clk") for time, ppm in self.fc["ppm"] if abs(ppm) > 1000]
+        if not events:
+            self.result.fail("stop_within_us: the scenario has no loss to stop on")
+            return "no loss"
+        texts = []
+        for time, what in sorted(events):
+            if self.mode_at(time) is None:
+                self.result.fail(f"stop_within_us: the link state at the {what} at {time:.0f} ns "
+                                 f"is not known, because the fabric receiver had no slot phase")
+                continue
+            train = self.training_from(time)
+            if train is None:
+                self.result.fail(f"stop_within_us: the link never returned to training after the "
+                                 f"{what} at {time:.0f} ns")
+                texts.append(f"{what}: no return to training")
+                continue
+            during = [start for start in self.cell_starts() if time <= start < train]
+            last = max(during) - time if during else 0.0
+            texts.append(f"{what}: last cell +{last:.0f} ns, training +{train - time:.0f} ns")
+            if last >= bound_us * 1000:
+                self.result.fail(f"stop_within_us {bound_us}: a cell started {last:.0f} ns after "
+                                 f"the {what} at {time:.0f} ns")
+        return "; ".join(texts)
+
+    def check_relink(self, _):
+        texts = []
+        restarts = [time for time, running in self.fc["clock"] if running]
+        for back in restarts:
+            fresh = [word for word in self.fc["sent"]
+                     if word.end_ns >= back + CLOCK_BACK_NS and word.good]
+            far = next((word.end_ns for word in fresh if word.far_lock), None)
+            needed = None
+            if len(fresh) >= 4 and far is not None:
+                needed = max(fresh[3].end_ns, far)
+            texts.append(self.relink_text("clock return", back, needed))
+        for loss in self.forced_losses():
+            relock = next((time for time in self.fabric["locks"] if time > loss), None)
+            needed = None if relock is None else next(
+                (word.end_ns for word in self.fc["sent"]
+                 if word.start_ns >= relock and word.good and word.far_lock), None)
+            texts.append(self.relink_text("far-end loss", loss, needed))
+        if not texts:
+            self.result.fail("relink_fresh_words: the scenario has no clock return or far-end loss")
+            return "nothing to relink"
+        return "; ".join(texts)
+
+    def relink_text(self, what, time, needed):
+        if self.mode_at(time) is None:
+            self.result.fail(f"relink_fresh_words: the link state at the {what} at {time:.0f} ns "
+                             f"is not known")
+            return f"{what}: not measured"
+        relink = self.relink_after(time)
+        if relink is None:
+            self.result.fail(f"relink_fresh_words: no relink after the {what} at {time:.0f} ns")
+            return f"{what}: no relink"
+        if needed is None or relink < needed:
+            self.result.fail(f"relink_fresh_words: training left at {relink:.0f} ns after the {what} "
+                             f"at {time:.0f} ns, before the fresh words and far lock")
+        needed = "never" if needed is None else f"+{(needed - time) / 1000:.2f} us"
+        return f"{what}: relink +{(relink - time) / 1000:.2f} us, fresh words and far lock {needed}"
+
+    def check_skid(self, bound):
+        changes = self.fc["xoff"]
+        texts = []
+        for dest in range(32):
+            for index, (time, vector) in enumerate(changes):
+                before = changes[index - 1][1] if index else 0
+                if not (vector >> dest & 1) or before >> dest & 1:
+                    continue
+                clear = next((later for later, value in changes[index + 1:] if not value >> dest & 1),
+                             float("inf"))
+                held = next((word.end_ns for word in self.fc["sent"]
+                             if word.start_ns >= time and word.good and word.xoff >> dest & 1), None)
+                if held is None:
+                    self.result.fail(f"xoff_skid_cells: no good word carried the XOFF of "
+                                     f"destination {dest} set at {time:.0f} ns")
+                    continue
+                release = next((word.end_ns for word in self.fc["sent"]
+                                if word.start_ns >= clear and word.good and
+                                not word.xoff >> dest & 1), float("inf"))
+                starts = self.cell_starts(dest)
+                if not any(held - 2_000.0 <= start < held for start in starts):
+                    self.result.fail(f"xoff_skid_cells: destination {dest} sent no cell in the 2 us "
+                                     f"before its XOFF at {held:.0f} ns, so the skid was not exercised")
+                skid = sum(1 for start in starts if held < start < release)
+                texts.append(f"destination {dest} skid {skid} cells (bound {bound})")
+                if skid > bound:
+                    self.result.fail(f"xoff_skid_cells {bound}: destination {dest} started {skid} "
+                                     f"cells after its XOFF word ended at {held:.0f} ns")
+        if not texts:
+            self.result.fail("xoff_skid_cells: the scenario sets no XOFF")
+            return "no XOFF"
+        return "; ".join(texts)
+
+    def check_cells_model(self, _):
+        compared = self.compared
+        if not compared["cells"]:
+            self.result.fail("cells_match_model: no cell was compared with the model")
+        if not compared["closes"]:
+            self.result.fail("cells_match_model: no cell was closed early, so no close met a frame")
+        return (f"{compared['cells']} cells compared with the model, {compared['closes']} early "
+                f"closes, {compared['mismatches']} contexts differ")
+
+    def check_slot_drain(self, _):
+        self.result.fail("slot_not_written_before_drain_read: cannot be measured at the pins, only "
+                         "by the packer's own check inside the design")
+        return "slot ownership not measurable at the pins"
+
+    def check_model_entries(self):
+        model = self.scenario.get("model")
+        if model is None:
+            return
+        checks = dict(no_cell_to_unlocked_far_end=self.check_unlocked_far_end,
+                      relink_fresh_words=self.check_relink, stop_within_us=self.check_stop,
+                      xoff_skid_cells=self.check_skid, cells_match_model=self.check_cells_model,
+                      slot_not_written_before_drain_read=self.check_slot_drain)
+        for text in model["checks"]:
+            name, argument = stimgen.parse_check(text)
+            self.result.figures["model"].append(f"{name}: {checks[name](argument)}")
 
     def measure_rate(self, sent):
         """Cells per second while the ports were sending, in millions."""
@@ -518,6 +748,8 @@ class Run:
         self.check_latency(sent)
         self.check_counters(sent)
         self.check_link_loss()
+        self.check_far_end()
+        self.check_model_entries()
         self.measure_rate(sent)
         return self.result
 
@@ -525,7 +757,7 @@ class Run:
 def check(directory):
     try:
         return Run(directory).check()
-    except (logs.LogError, OSError, ValueError, KeyError) as error:
+    except (logs.LogError, OSError, ValueError, KeyError, stimgen.ScenarioError) as error:
         result = Result()
         result.fail(f"{type(error).__name__}: {error}")
         return result

@@ -2,12 +2,14 @@
 
 import json
 import random
+import re
 from pathlib import Path
 
 from hsmodel.ethernet import MAX_TAGGED, MAX_UNTAGGED, MIN_FRAME, make_frame
 
 import regmap
 
+ROOT = Path(__file__).resolve().parent.parent
 NUM_PORTS = 8
 MIN_GAP = 12
 DOMAINS = ("core", "tx", "fc", "pin") + tuple(f"rx{port}" for port in range(NUM_PORTS))
@@ -15,7 +17,8 @@ DOMAINS = ("core", "tx", "fc", "pin") + tuple(f"rx{port}" for port in range(NUM_
 # Control script operations, in the order tb_top decodes them
 OPS = ("end", "wait", "at", "write", "read", "go", "xoff", "fc_stop", "fc_start",
        "fc_ppm", "fc_corrupt", "phy_stop", "phy_resume", "pin_reset", "poll",
-       "wait_link", "drain", "counter", "far_lock", "mark", "in_reset")
+       "wait_link", "drain", "counter", "far_lock", "mark", "in_reset", "far_reset",
+       "fabric_corrupt")
 OP = {name: code for code, name in enumerate(OPS)}
 
 
@@ -28,8 +31,116 @@ def load(path):
         scenario = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise ScenarioError(f"{path}: {error}") from None
+    problems = check_keys(scenario)
+    if problems:
+        raise ScenarioError(f"{path}: " + "; ".join(problems))
     scenario.setdefault("name", Path(path).stem)
     return scenario
+
+
+# Scenario keys
+
+EVENT_KEYS = dict(xoff={"at_us", "vector"}, fc_stops={"at_us", "for_us"}, fc_ppm={"at_us", "ppm"},
+                  fc_corrupt={"at_us", "count"}, phy_stops={"at_us", "port"},
+                  resets={"at_us", "domain", "hold_us"}, far_resets={"at_us"},
+                  fabric_corrupt={"at_us", "slots"},
+                  final_reads={"address", "value", "mask"})
+REQUIRED_EVENT_KEYS = dict(final_reads={"address", "value"}, resets={"at_us", "domain"})
+TOP_KEYS = {"name", "description", "ci", "bench", "seed", "limit_us", "quiet_us", "clocks",
+            "vlans", "port_vid", "pcp_class", "settings", "ports", "no_admission_drops",
+            "drop_destinations", "expect_bad_cells", "model"} | set(EVENT_KEYS)
+BENCHES = ("top", "pieces", "qspi", "scoreboard")
+CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
+FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
+GENERATOR_KEYS = {"count", "length", "pick", "vids", "pcps", "rate", "errors", "sequence"}
+ERROR_KINDS = {"fcs", "runt", "oversize", "rx_er"}
+MODEL_KEYS = {"file", "constant", "checks"}
+
+# Model checks and the type of their argument, None for a bare name
+MODEL_CHECKS = dict(no_cell_to_unlocked_far_end=None, relink_fresh_words=None,
+                    stop_within_us=float, xoff_skid_cells=int,
+                    slot_not_written_before_drain_read=None, cells_match_model=None)
+
+
+def unknown(where, given, known):
+    return [f"unknown key {where}{key!r}" for key in sorted(set(given) - set(known))]
+
+
+def parse_check(text):
+    """A model check as (name, argument); raises ScenarioError."""
+    words = str(text).split()
+    if not words or words[0] not in MODEL_CHECKS:
+        raise ScenarioError(f"unknown model check {text!r}")
+    kind = MODEL_CHECKS[words[0]]
+    if kind is None:
+        if len(words) != 1:
+            raise ScenarioError(f"model check {words[0]} takes no argument")
+        return words[0], None
+    try:
+        if len(words) != 2:
+            raise ValueError
+        return words[0], kind(words[1])
+    except ValueError:
+        raise ScenarioError(f"model check {words[0]} needs one {kind.__name__} argument") from None
+
+
+def check_keys(scenario):
+    """Every key the scenario uses that the bench does not implement."""
+    if not isinstance(scenario, dict):
+        return ["a scenario must be a JSON object"]
+    problems = unknown("", scenario, TOP_KEYS)
+    if scenario.get("bench", "top") not in BENCHES:
+        problems.append(f"unknown bench {scenario['bench']!r}")
+
+    for key, known in EVENT_KEYS.items():
+        entries = scenario.get(key, [])
+        if not isinstance(entries, list):
+            problems.append(f"{key} must be a list")
+            continue
+        for number, entry in enumerate(entries):
+            if not isinstance(entry, dict):
+                problems.append(f"{key}[{number}] must be an object")
+                continue
+            problems += unknown(f"{key}[{number}].", entry, known)
+            missing = REQUIRED_EVENT_KEYS.get(key, known - {"hold_us", "mask"}) - set(entry)
+            problems += [f"{key}[{number}] needs {name!r}" for name in sorted(missing)]
+
+    problems += unknown("clocks.", scenario.get("clocks", {}), CLOCK_KEYS)
+    problems += unknown("settings.", scenario.get("settings", {}), regmap.CORE_SETTINGS)
+
+    for port, items in scenario.get("ports", {}).items():
+        if port != "all" and port not in {str(number) for number in range(NUM_PORTS)}:
+            problems.append(f"unknown key ports.{port!r}")
+        for number, item in enumerate(items):
+            where = f"ports.{port}[{number}]."
+            if "count" in item:
+                problems += unknown(where, item, GENERATOR_KEYS)
+                problems += unknown(where + "errors.", item.get("errors", {}), ERROR_KINDS)
+            else:
+                problems += unknown(where, item, FRAME_KEYS)
+                if "length" not in item:
+                    problems.append(f"{where[:-1]} needs 'length'")
+
+    model = scenario.get("model")
+    if model is not None:
+        problems += unknown("model.", model, MODEL_KEYS)
+        missing = MODEL_KEYS - set(model)
+        problems += [f"model needs {name!r}" for name in sorted(missing)]
+        source = ROOT / str(model.get("file", ""))
+        if "file" in model and not source.is_file():
+            problems.append(f"model.file {model['file']!r} does not exist")
+        elif "constant" in model and \
+                re.search(rf"\b{re.escape(str(model['constant']))}\s*:", source.read_text()) is None:
+            problems.append(f"model.constant {model['constant']!r} is not a constant of {model['file']}")
+        checks = model.get("checks", [])
+        if not checks:
+            problems.append("model.checks is empty")
+        for text in checks:
+            try:
+                parse_check(text)
+            except ScenarioError as error:
+                problems.append(f"model.checks: {error}")
+    return problems
 
 
 # Frames
@@ -193,6 +304,12 @@ def timed_events(scenario):
         if entry["domain"] not in DOMAINS:
             raise ScenarioError(f"unknown reset domain {entry['domain']!r}")
         events.append((entry["at_us"] * 1000, 5, "reset", entry))
+    for entry in scenario.get("far_resets", []):
+        events.append((entry["at_us"] * 1000, 6, "far_reset", None))
+    for entry in scenario.get("fabric_corrupt", []):
+        if int(entry["slots"]) < 1:
+            raise ScenarioError(f"fabric_corrupt needs at least one slot, not {entry['slots']}")
+        events.append((entry["at_us"] * 1000, 7, "fabric_corrupt", int(entry["slots"])))
     return sorted(events, key=lambda event: (event[0], event[1]))
 
 
@@ -240,9 +357,9 @@ def build_script(scenario):
     # Timed events after go
     for at_ns, _, kind, detail in timed_events(scenario):
         script.add("at", round(at_ns))
-        if kind in ("xoff", "fc_ppm", "fc_corrupt", "phy_stop"):
+        if kind in ("xoff", "fc_ppm", "fc_corrupt", "phy_stop", "fabric_corrupt"):
             script.add(kind, detail)
-        elif kind in ("fc_stop", "fc_start"):
+        elif kind in ("fc_stop", "fc_start", "far_reset"):
             script.add(kind)
         elif detail["domain"] == "pin":
             pin_reset(script, scenario, detail)

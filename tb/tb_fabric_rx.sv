@@ -5,6 +5,9 @@
 // CRC, and lock is declared after LOCK_SLOTS good training slots in a row at
 // that phase. Once locked every slot is checked, cells are written to
 // fabric.log and UNLOCK_SLOTS bad slots in a row (or a stopped clock) drop lock.
+// A lock loss forced by the scenario (far_reset, corrupt) keeps the slot phase,
+// so cells that reach the unlocked far end and the return to training are
+// still seen and logged.
 `timescale 1ps/1fs
 
 module tb_fabric_rx #(
@@ -36,6 +39,9 @@ module tb_fabric_rx #(
   int          good_run;
   int          bad_run;
   real         last_sample;
+  int          corrupt_pending;
+  logic        mode_known;
+  logic        mode_train;
 
   // Counts for the summary line
   longint      training_slots;
@@ -85,6 +91,9 @@ module tb_fabric_rx #(
     good_run = 0;
     bad_run = 0;
     last_sample = 0.0;
+    corrupt_pending = 0;
+    mode_known = 1'b0;
+    mode_train = 1'b0;
     frame_bits = '0;
     foreach (lane_bits[i])
       lane_bits[i] = '0;
@@ -95,14 +104,40 @@ module tb_fabric_rx #(
     inverted_cells = 0;
   end
 
-  task automatic lose_lock(input string reason);
+  task automatic lose_lock(input string reason, input logic keep_phase);
     locked = 1'b0;
     running = 1'b0;
     good_run = 0;
     bad_run = 0;
-    next_slot = -1;
+    if (!keep_phase) begin
+      next_slot = -1;
+      mode_known = 1'b0;
+    end
     $fwrite(log_file, "U %0.3f %s\n", $realtime, reason);
     $fflush(log_file);
+  endtask
+
+  // Scenario events, called from tb_top
+  task automatic far_reset();
+    if (locked)
+      lose_lock("reset", 1'b1);
+    else begin
+      good_run = 0;
+      $fwrite(log_file, "U %0.3f reset\n", $realtime);
+    end
+  endtask
+
+  task automatic corrupt(input int slots);
+    corrupt_pending += slots;
+    $fwrite(log_file, "R %0.3f %0d\n", $realtime, slots);
+  endtask
+
+  // A change between training and running slots at the tracked phase
+  task automatic note_mode(input logic train, input real start_time);
+    if (!mode_known || train != mode_train)
+      $fwrite(log_file, "S %0.3f %s\n", start_time, train ? "T" : "R");
+    mode_known = 1'b1;
+    mode_train = train;
   endtask
 
   // Check the 32 bits just received as one slot
@@ -112,6 +147,8 @@ module tb_fabric_rx #(
     logic [23:0]  crc;
     logic         good;
     logic         inverted;
+    logic         aligned;
+    logic         planted;
     real          start_time;
 
     data = slot_data();
@@ -124,9 +161,25 @@ module tb_fabric_rx #(
     if (slot_type == 2'd2 && data != training_data())
       good = 1'b0;
     start_time = sample_time[5'(bit_count + 1)] - BIT_TIME / 2.0;
+    aligned = next_slot >= 0 && bit_count == next_slot;
+
+    // A damaged slot keeps its true contents in the log, so the frames it
+    // carried are known to be lost rather than missing
+    planted = 1'b0;
+    if (aligned && corrupt_pending > 0) begin
+      planted = 1'b1;
+      corrupt_pending--;
+      $fwrite(log_file, "D %0.3f %h\n", start_time, frame_bits);
+      if (slot_type == 2'd1 && (good || inverted))
+        $fwrite(log_file, "V %0.3f %0.3f %0d corrupt %h\n", start_time, last_sample, good, data);
+    end else if (aligned && (good || inverted))
+      note_mode(slot_type == 2'd2, start_time);
 
     if (!locked) begin
-      if (good && slot_type == 2'd2 && (good_run == 0 || bit_count == next_slot)) begin
+      if (planted) begin
+        good_run = 0;
+        next_slot = bit_count + 32;
+      end else if (good && slot_type == 2'd2 && (good_run == 0 || aligned)) begin
         good_run++;
         next_slot = bit_count + 32;
         if (good_run >= LOCK_SLOTS) begin
@@ -135,15 +188,28 @@ module tb_fabric_rx #(
           $fwrite(log_file, "L %0.3f\n", $realtime);
           $fflush(log_file);
         end
-      end else if (bit_count == next_slot) begin
+      end else if (aligned && (good || inverted)) begin
+        good_run = 0;
+        next_slot = bit_count + 32;
+        if (slot_type == 2'd1 || inverted) begin
+          last_cell = $realtime;
+          $fwrite(log_file, "V %0.3f %0.3f %0d unlocked %h\n", start_time, last_sample, good, data);
+        end
+      end else if (aligned) begin
         good_run = 0;
         next_slot = -1;
+        mode_known = 1'b0;
       end
       return;
     end
 
     next_slot = bit_count + 32;
-    if (good) begin
+    if (planted) begin
+      bad_run++;
+      bad_slots++;
+      if (corrupt_pending == 0 || bad_run >= UNLOCK_SLOTS)
+        lose_lock("corrupt", 1'b1);
+    end else if (good) begin
       bad_run = 0;
       case (slot_type)
         2'd0: begin
@@ -168,7 +234,7 @@ module tb_fabric_rx #(
       bad_slots++;
       $fwrite(log_file, "B %0.3f %h %h\n", start_time, frame_bits, data);
       if (bad_run >= UNLOCK_SLOTS)
-        lose_lock("slots");
+        lose_lock("slots", 1'b0);
     end
   endtask
 
@@ -190,7 +256,7 @@ module tb_fabric_rx #(
   always begin
     #(CLOCK_LOSS);
     if (locked && $realtime - last_sample > CLOCK_LOSS)
-      lose_lock("clock");
+      lose_lock("clock", 1'b0);
   end
 
   final begin

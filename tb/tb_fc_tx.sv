@@ -21,6 +21,8 @@ module tb_fc_tx (
   logic [31:0] last_xoff;
   logic        last_far_lock;
   logic        first_word;
+  logic        word_good;
+  real         word_start;
   longint      words;
 
   function automatic logic [15:0] crc16(input logic [47:0] data);
@@ -80,11 +82,14 @@ module tb_fc_tx (
       last_far_lock = far_lock;
       first_word = 1'b0;
 
+      word_good = 1'b1;
       if (corrupted < corrupt_total) begin
         corrupted++;
         word[0] = ~word[0];
+        word_good = 1'b0;
         $fwrite(log_file, "E %0.3f\n", $realtime);
       end
+      word_start = $realtime;
 
       // Lane 0 takes bits 63-4j and 62-4j, lane 1 bits 61-4j and 60-4j
       for (int j = 0; j < 16; j++) begin
@@ -98,6 +103,10 @@ module tb_fc_tx (
         end
       end
       words++;
+
+      // Every word with its span at the pins, for the relink and skid checks
+      $fwrite(log_file, "W %0.3f %0.3f %0d %0d %08h\n", word_start, $realtime, word_good,
+              word[51], word[47:16]);
     end
   end
 

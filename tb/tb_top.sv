@@ -158,6 +158,8 @@ module tb_top;
   localparam int OP_FAR_LOCK   = 18;
   localparam int OP_MARK       = 19;
   localparam int OP_IN_RESET   = 20;
+  localparam int OP_FAR_RESET   = 21;
+  localparam int OP_FAB_CORRUPT = 22;
 
   localparam logic [7:0] STATUS_OK       = 8'hA0;
   localparam logic [7:0] STATUS_IN_RESET = 8'hA2;
@@ -289,6 +291,13 @@ module tb_top;
         end
         OP_FAR_LOCK:   far_lock_mode = a[1:0];
         OP_MARK:       $fwrite(bench_log, "M %0.3f %0d\n", $realtime, a);
+
+        // A far-end reset also clears the XOFF state the far end reports
+        OP_FAR_RESET: begin
+          fabric.far_reset();
+          xoff = '0;
+        end
+        OP_FAB_CORRUPT: fabric.corrupt(a);
         default:       error($sformatf("unknown control operation %0d", op));
       endcase
     end
