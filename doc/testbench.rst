@@ -32,6 +32,8 @@ Structure
    tb_rgmii_decoder     RGMII decoder used only by tb_pieces
    tb_qspi_check        The QSPI host model against the design's QSPI slave
                         (``hs_host_qspi``) and a simple responder
+   tb_slot_monitor      Probe on the packer's slot memory, which logs every
+                        write into a slot that the drain has not read out yet
    ===================  =========================================================
 
 All bench files use ``timescale 1ps/1fs``, so clock offsets of a fraction of a
@@ -73,6 +75,47 @@ samples in the middle of the bit. It logs every word with its start and end
 at the pins, whether it was sent good, and its ``far_lock`` and XOFF fields.
 A word interrupted by a clock stop ends when its last bit has been sent after
 the restart.
+
+Slot probe
+----------
+
+``tb_slot_monitor`` is the one model that looks inside the design. ``tb_top``
+connects it by hierarchical references to ``dut.main.packer``, and it keeps
+its own state for each of the 256 cell slots (context times 2 plus slot),
+built from three kinds of events only:
+
+.. table:: Probe inputs
+
+   ====================  ======================================  ==========================
+   Event                 Signals                                 Stage
+   ====================  ======================================  ==========================
+   close                 ``u_drain.push_valid``, ``push_ctx``,   P3, taken as P5 two cycles
+                         ``push_slot``                           later
+   write                 ``col_we[c]``, ``col_addr[c]``          P5, one row per column
+   drain read            ``u_drain.read_go``, ``read_addr``      the slot memory read
+   ====================  ======================================  ==========================
+
+The packer's ``full`` flags and its own seal bits are not read, so a fault in
+them cannot hide from the probe. A slot goes from open to closed, to half 0
+read and to half 1 read, and the next write opens it again. We move the close
+from P3 to P5 because the closing beat writes its own last bytes in P5, two
+cycles after it hands the cell to the drain, and the place stages never
+stall. Within one cycle the writes are judged first, then the close, then the
+read, which is the order the hand-off table of the packing engine page gives
+for an idle drain (the close and the half 0 read fall in the same cycle).
+
+A write into a slot that is closed or has only half 0 read is a violation,
+including a write in the cycle of the half 1 read. A close of a slot that is
+still closed, or a read out of turn, is an order error. A core reset puts
+every slot back to open, as it does in the packer. The probe also counts the
+cycles in which ``ev_drain_stall`` was high, as a figure and not as state.
+
+A reuse is the first write into a slot after its half 1 read. It is quick
+when it comes at most 4 cycles after that read (the earliest possible is
+2). The probe writes ``slots.log`` with up to 20 violation and 20 order-error
+lines and a summary: closes, half 0 and half 1 reads, column writes, reuses,
+quick reuses, the shortest reuse gap, violations, order errors, core resets
+and slot-stall cycles.
 
 The control script
 ------------------
@@ -233,6 +276,9 @@ The scoreboard fails the run on any of the following.
    Cell counts                     DEQUEUED and CELL_SLOTS equal the cells seen,
                                    and the three close counters add up to
                                    ENQUEUED (runs without resets)
+   Slot probe                      ``slots.log`` ends with its summary, and the
+                                   probe saw no write into a closed slot and
+                                   no order error
    Unknown values                  No X or Z on the fabric outputs,
                                    ``host_irq_n`` or driven QSPI data after the
                                    board reset (Icarus only)
@@ -327,8 +373,11 @@ it anything to measure.
    cells_match_model                   The cell stream check compared at least one
                                        cell and at least one early close, and no
                                        context differed.
-   slot_not_written_before_drain_read  Not measurable at the pins, so the run fails
-                                       with that reason (see Limits)
+   slot_not_written_before_drain_read  The slot probe saw at least one close and one
+                                       drain read, as many half 1 reads as closes
+                                       (runs without resets), at least one quick
+                                       reuse, at least one slot-stall cycle and no
+                                       violation
    ==================================  ==============================================
 
 The 400 ns of ``relink_fresh_words`` is the earliest time at which the
@@ -399,12 +448,26 @@ Scenarios
 Limits
 ------
 
-The check that no packer slot is written while it drains (R2) is an
-assertion inside ``hs_packer``, and the bench fails a run on its message.
-Slot ownership cannot be seen at the pins, so ``murphi_packer_slot_reuse``,
-which lists ``slot_not_written_before_drain_read``, always fails with that
-reason. It stays a listed miss until the bench has a probe of its own on the
-packer's slot writes and drain reads. The bench does not check that the free count stays above the reservations (R5),
+The slot check needs a slot-stall cycle because quick reuse alone does not
+load the drain. Long frames into one context reuse a slot 2 cycles after its
+half 1 read even with the drain idle, and then a packer without the slot stall
+behaves exactly like a correct one. ``murphi_packer_slot_reuse`` shows this.
+Its long frames share the beats with the short ones round robin, the drain
+never falls behind and no beat waits for a slot, so the scenario fails on the
+stall term and is a listed miss. The stall is reached from the pins when many
+open cells close together, as at the XON of ``r4_backlog_release`` (20
+slot-stall cycles). ``reset_core`` shows 1,571 slot-stall cycles, which we have
+not traced. The likely cause is ``cw_ready`` held low while the cell buffer
+rebuilds its free list after the reset.
+
+We checked the probe on a copy of the packer with the slot stall removed. In
+``r4_backlog_release`` with the slot check added, the probe reports writes
+into slots 248 and 30 three cycles after their close, at the same times as the
+packer's own check, and the run fails. With the packer's own messages
+silenced, the probe alone still fails the run. In ``murphi_packer_slot_reuse``
+the same copy gives no violation.
+
+The bench does not check that the free count stays above the reservations (R5),
 which needs a probe inside the classifier and buffer.
 Verilator is a two-state simulator, so the unknown-value check only means
 something in the Icarus run.

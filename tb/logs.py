@@ -114,3 +114,33 @@ def read_fc(path):
     if log["words"] is None:
         raise LogError(f"{Path(path).name} has no summary line, so the run did not end cleanly")
     return log
+
+
+SLOT_COUNTS = ("closes", "half0_reads", "half1_reads", "writes", "reuses", "quick_reuses",
+               "reuse_cycles", "min_gap", "violations", "order_errors", "resets", "stalls")
+
+
+def read_slots(path):
+    log = dict(violations=[], order=[], resets=[], counts=None)
+    for number, fields in lines(path):
+        try:
+            if fields[0] == "W":
+                log["violations"].append(dict(ns=_ns(fields[1]), cycle=int(fields[2]),
+                                              slot=int(fields[3]), half=int(fields[4]),
+                                              state=fields[5], since_close=int(fields[6])))
+            elif fields[0] == "X":
+                log["order"].append(dict(ns=_ns(fields[1]), cycle=int(fields[2]),
+                                         slot=int(fields[3]), event=fields[4], state=fields[5]))
+            elif fields[0] == "R":
+                log["resets"].append(_ns(fields[1]))
+            elif fields[0] == "N":
+                if len(fields) != len(SLOT_COUNTS) + 1:
+                    raise ValueError("summary")
+                log["counts"] = dict(zip(SLOT_COUNTS, map(int, fields[1:])))
+            else:
+                raise ValueError(fields[0])
+        except (ValueError, IndexError) as error:
+            raise LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    if log["counts"] is None:
+        raise LogError(f"{Path(path).name} has no summary line, so the run did not end cleanly")
+    return log

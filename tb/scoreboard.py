@@ -109,6 +109,7 @@ class Run:
         self.fabric = logs.read_fabric(self.directory / "fabric.log")
         self.fc = logs.read_fc(self.directory / "fc.log")
         self.phy = [logs.read_phy(self.directory / f"port{port}.log") for port in range(8)]
+        self.slots = logs.read_slots(self.directory / "slots.log")
 
     # Disturbances
 
@@ -710,10 +711,44 @@ class Run:
         return (f"{compared['cells']} cells compared with the model, {compared['closes']} early "
                 f"closes, {compared['mismatches']} contexts differ")
 
+    def check_slot_probe(self):
+        """Slot writes and drain reads that the bench probe saw out of turn, in every run."""
+        counts = self.slots["counts"]
+        for entry in self.slots["violations"]:
+            self.result.fail(f"slot {entry['slot']} half {entry['half']} written in cycle "
+                             f"{entry['cycle']} ({entry['ns']:.1f} ns) while {entry['state']}, "
+                             f"{entry['since_close']} cycles after its close")
+        if counts["violations"] > len(self.slots["violations"]):
+            self.result.fail(f"{counts['violations']} column writes into closed slots in all")
+        for entry in self.slots["order"]:
+            self.result.fail(f"slot {entry['slot']}: {entry['event']} in cycle {entry['cycle']} "
+                             f"({entry['ns']:.1f} ns) while {entry['state']}")
+        if counts["order_errors"] > len(self.slots["order"]):
+            self.result.fail(f"{counts['order_errors']} slot closes and reads out of order in all")
+
     def check_slot_drain(self, _):
-        self.result.fail("slot_not_written_before_drain_read: cannot be measured at the pins, only "
-                         "by the packer's own check inside the design")
-        return "slot ownership not measurable at the pins"
+        counts = self.slots["counts"]
+        name = "slot_not_written_before_drain_read"
+        window = counts["reuse_cycles"]
+        if not counts["closes"] or not counts["half1_reads"]:
+            self.result.fail(f"{name}: the probe saw {counts['closes']} closes and "
+                             f"{counts['half1_reads']} drain reads, so nothing was measured")
+        if not self.windows and counts["closes"] != counts["half1_reads"]:
+            self.result.fail(f"{name}: {counts['closes']} slots closed but "
+                             f"{counts['half1_reads']} drained")
+        if not counts["quick_reuses"]:
+            shortest = "never" if counts["min_gap"] < 0 else f"{counts['min_gap']} cycles"
+            self.result.fail(f"{name}: no slot was written again within {window} cycles of its "
+                             f"drain (shortest {shortest}), so reuse under load was not seen")
+        if not counts["stalls"]:
+            self.result.fail(f"{name}: no beat ever waited for a slot, so the drain never held "
+                             f"a reuse back and a missing slot stall would pass unseen")
+        if counts["violations"]:
+            self.result.fail(f"{name}: {counts['violations']} writes into closed slots")
+        return (f"{counts['closes']} closes, {counts['half0_reads']} + {counts['half1_reads']} "
+                f"half reads, {counts['quick_reuses']} of {counts['reuses']} reuses within "
+                f"{window} cycles of the drain (shortest {counts['min_gap']}), "
+                f"{counts['stalls']} slot-stall cycles, {counts['violations']} violations")
 
     def check_model_entries(self):
         model = self.scenario.get("model")
@@ -749,6 +784,7 @@ class Run:
         self.check_counters(sent)
         self.check_link_loss()
         self.check_far_end()
+        self.check_slot_probe()
         self.check_model_entries()
         self.measure_rate(sent)
         return self.result

@@ -79,6 +79,9 @@ def write_logs(directory):
     for port in range(8):
         (directory / f"port{port}.log").write_text("\n".join(phy_lines[port] + ["D 1.0"]) + "\n")
     (directory / "fc.log").write_text("P 0.000 0\nX 0.000 00000000\nF 0.000 0\nF 5000000.000 1\nN 1000\n")
+    count = len(cells)
+    (directory / "slots.log").write_text(
+        f"R 0.000 0\nN {count} {count} {count} {4 * count} 0 0 4 -1 0 0 1 0\n")
 
     # Counters as the design would report them
     bench = ["P 1000000.000 1", "M 2000000.000 1", "M 9000000.000 2", "G 9000000.000"]
@@ -124,6 +127,16 @@ def plant(directory):
     path.write_text("\n".join(lines) + "\n")
 
 
+def plant_slot_write(directory):
+    """A write into a closed slot, as the slot probe reports it."""
+    path = directory / "slots.log"
+    lines = path.read_text().splitlines()
+    fields = lines[-1].split()
+    fields[9] = "1"
+    lines[-1:] = ["W 20000000.000 1800 6 0 closed 3", " ".join(fields)]
+    path.write_text("\n".join(lines) + "\n")
+
+
 def run(directory):
     directory = Path(directory)
     clean = directory / "clean"
@@ -140,4 +153,13 @@ def run(directory):
     if not second.failures:
         failures.append("the planted error was not caught")
     caught = "; ".join(second.failures[:3])
-    return failures, f"clean: {first.summary()}; planted error caught: {caught}"
+
+    slot_write = directory / "planted_slot"
+    shutil.copytree(clean, slot_write)
+    plant_slot_write(slot_write)
+    third = scoreboard.check(slot_write)
+    if not third.failures:
+        failures.append("the planted slot write was not caught")
+    caught_slot = "; ".join(third.failures[:3])
+    return failures, (f"clean: {first.summary()}; planted error caught: {caught}; "
+                      f"planted slot write caught: {caught_slot}")

@@ -100,6 +100,20 @@ module tb_top;
     .io   (qspi_io)
   );
 
+  // Packer slot probe
+  tb_slot_monitor slots (
+    .clk         (dut.main.packer.core_clk),
+    .rst         (dut.main.packer.core_rst),
+    .close_valid (dut.main.packer.u_drain.push_valid),
+    .close_ctx   (dut.main.packer.u_drain.push_ctx),
+    .close_slot  (dut.main.packer.u_drain.push_slot),
+    .col_we      (dut.main.packer.col_we),
+    .col_addr    (dut.main.packer.col_addr),
+    .read_valid  (dut.main.packer.u_drain.read_go),
+    .read_addr   (dut.main.packer.u_drain.read_addr),
+    .stall       (dut.main.packer.ev_drain_stall)
+  );
+
   // Bench log
   string dir;
   int    bench_log;
