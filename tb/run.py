@@ -213,16 +213,36 @@ def main():
             (directory / "failures.txt").write_text("\n".join(failures) + "\n")
         return name, failures, summary, time.time() - started
 
+    # A scenario listed as a known miss still runs and still fails; it is
+    # reported as MISS with its reason and does not fail the set. One that
+    # passes fails the set until it is taken off the list.
+    def known_miss(name):
+        if name not in available or not available[name].suffix == ".json":
+            return None
+        return json.loads(available[name].read_text()).get("known_miss")
+
     failed = 0
+    missed = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for name, failures, summary, seconds in pool.map(one, names):
-            verdict = "FAIL" if failures else "PASS"
-            failed += bool(failures)
+            reason = known_miss(name)
+            if reason and failures:
+                verdict = "MISS"
+                missed += 1
+                failures = [f"known miss: {reason}"] + failures
+            elif reason:
+                verdict = "FAIL"
+                failures = ["listed as a known miss but passed; take it off the list"]
+            else:
+                verdict = "FAIL" if failures else "PASS"
+            failed += verdict == "FAIL"
             print(f"{verdict} {name:20} {summary} ({seconds:.0f} s)", flush=True)
             for failure in failures[:20]:
                 print(f"     {failure}")
             if len(failures) > 20:
                 print(f"     ... {len(failures) - 20} more, see {BUILD / name / 'failures.txt'}")
+    if missed:
+        print(f"{missed} known misses, listed in the README")
     return 1 if failed else 0
 
 

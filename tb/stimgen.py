@@ -48,7 +48,7 @@ EVENT_KEYS = dict(xoff={"at_us", "vector"}, fc_stops={"at_us", "for_us"}, fc_ppm
 REQUIRED_EVENT_KEYS = dict(final_reads={"address", "value"}, resets={"at_us", "domain"})
 TOP_KEYS = {"name", "description", "ci", "bench", "seed", "limit_us", "quiet_us", "clocks",
             "vlans", "port_vid", "pcp_class", "settings", "ports", "no_admission_drops",
-            "drop_destinations", "expect_bad_cells", "model"} | set(EVENT_KEYS)
+            "drop_destinations", "expect_bad_cells", "model", "known_miss"} | set(EVENT_KEYS)
 BENCHES = ("top", "pieces", "qspi", "scoreboard")
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
