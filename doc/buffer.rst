@@ -20,15 +20,11 @@ The unit is built from these files in ``rtl/buffer``:
    hs_buffer_store      16 data banks, SECDED encode and decode, read
                         pipeline, cell-out queue
    hs_buffer_sched      eligibility, earliest-deadline tree, tier-2 round
-                        robin, share counter
-   hs_edf_level         one level of the deadline tree
+                        robin, share counter, proposal check
+   hs_edf_level         one registered level of the deadline tree
    hs_sdp_ram           block RAM template (write port A, read port B)
    hs_secded_pkg        Hsiao (72,64) code
    ===================  =====================================================
-
-The unit does not import ``hs_pkg``. That package declares a field named
-``tagged``, which is a SystemVerilog keyword, so none of the three tools
-parses it yet.
 
 Ports
 -----
@@ -130,12 +126,12 @@ Reads
 
 A cell is read as four 16-byte words in four consecutive cycles, so the
 store can deliver 22.5 M cells/s against the link's 18.75 M. Each read passes
-three register stages: the bank output (banks that were not read are loaded
+four register stages: the bank output (banks that were not read are loaded
 with zero), the bank multiplexer (a plain OR of the eight even or eight odd
-banks) and the SECDED correction. The corrected words enter a 16-word queue
-in LUT RAM that drives ``cq_*``. A cell that was taken for sending shows its
-first word on ``cq_data`` six cycles later and its last word three cycles
-after that when ``cq_ready`` stays high. At most three cells are in flight
+banks), the syndromes and the SECDED correction. The corrected words enter a
+16-word queue in LUT RAM that drives ``cq_*``. A cell that was taken for
+sending shows its first word on ``cq_data`` seven cycles later and its last
+word three cycles after that when ``cq_ready`` stays high. At most three cells are in flight
 between the choice and the last word leaving ``cq``.
 
 A corrected word raises its ``ev_ecc_corrected`` bit and goes out corrected.
@@ -190,6 +186,7 @@ the same read.
                               boundary and are still there
    nonempty        flip-flop  count is not zero
    single          flip-flop  count is one
+   double          flip-flop  count is two
    tier2           flip-flop  the head is tier 2 (``ctx_held``)
    expired         flip-flop  the head was found late by the sweep
    head deadline   both       deadline of the head cell
@@ -202,17 +199,19 @@ Queue operations
 ~~~~~~~~~~~~~~~~
 
 Queue state changes through one operation a cycle. An operation is chosen
-and its entry read in one cycle, and computed and written back in the next,
-with a bypass when two operations in a row hit the same queue. The dequeue
+and its entry read in one cycle, and computed and written back in the next
+(the flip-flop state one cycle later), with a bypass when an operation hits
+a queue that one of the two before it changed. The dequeue
 commit goes first, then the enqueue, then the sweep.
 
 * Enqueue. Runs once per cell, after half 1. If the queue was empty the cell
   becomes the head. Otherwise the link of the old tail is written with the new
   cell and its deadline. The cell becomes the tail and the count goes up.
-* Dequeue. The read side takes a queue proposed by the scheduler only if it
-  is still non-empty and its destination is not held in that cycle. It reads
-  the head's link in the first read cycle, and the commit in the next cycle
-  makes the next cell the head. An enqueue that links a cell behind the head
+* Dequeue. The read side takes a proposal of the scheduler only when the
+  check registered with it has passed (see the choice pipeline), so the
+  queue is non-empty and its destination is not held in the cycle of the
+  take. It reads the head's link in the first read cycle, and the commit in
+  the next cycle makes the next cell the head. An enqueue that links a cell behind the head
   while the link read is in flight is caught and its value used in place of
   the block RAM output, which is undefined for a read that meets a write.
 * Sweep. Described below with the tiers.
@@ -280,25 +279,89 @@ exactly while the queue holds a tier-2 cell.
 Choice pipeline
 ~~~~~~~~~~~~~~~
 
-The choice takes four register stages. The tier-1 tree has seven levels of
-comparators with a register after levels 2, 4 and 6, and the tier-2 path
-registers the eligible queues, then picks the class, then the destination.
-The final stage applies the share rule. A new proposal comes out every cycle,
-and the read side takes one at most every four cycles.
+A proposal is formed in eight register stages after the queue flags, one
+tree level each, so that no stage has more than one 16-bit comparison:
 
-The proposal is therefore based on queue state four cycles old. A proposal
-is checked against the live flags before it is used, so an empty or held
-queue is never dequeued. A queue whose last cell has just been taken is
-masked until its commit is visible, so that the next proposal does not name
-it and waste a slot. In the cycle of the take the mask acts on the level-2
-register of the tree, where one node holds the four classes of one
-destination, and for that one choice the other classes of the destination
-are skipped too. Tier 2 is masked from the following cycle only, so a stale
-tier-2 choice of a queue that just emptied costs one cycle. A deep queue is
-not masked, and it can be proposed once more on the deadline of the head it
-is losing. Apart from these two single-choice effects, the order is exactly
-earliest deadline first, and a cell is overtaken by at most one cell, which
-costs one slot (53.3 ns).
+.. table:: Choice pipeline
+
+   =====  ===============================================================
+   Stage  Work
+   =====  ===============================================================
+   1      eligible queues of each tier, with the drop mask below
+   2      tier-1 level 1, ordered by ``right_first`` without a comparator
+   3 - 7  tier-1 levels 2 to 6, drop at the inputs of levels 3 and 4
+   8      level 7, tier choice and share rule, proposal check
+   =====  ===============================================================
+
+Level 1 needs no comparator because the order of the two queues of a pair
+changes only when one of their heads changes. The buffer keeps one flag per
+pair (``right_first``, set when the odd queue's head deadline comes first)
+and recomputes it in the write-back of every new head, against the other
+head's deadline, which a second copy of the deadline memory supplies to the
+queue operation. The tier-2 path registers the class, the candidate set, the
+lowest candidate and its number, and its result is as old as the tier-1
+root. A new proposal comes out every cycle, and the read side takes one at
+most every four cycles.
+
+Proposal check
+~~~~~~~~~~~~~~
+
+The last stage also looks up the live flags of its three candidates (the two
+level-6 entries and the tier-2 choice) in parallel with the level-7
+comparison. It registers with the proposal whether the queue is non-empty
+and its destination not held, using ``xoff_eff`` a cycle before it becomes
+``held``, and whether the take will leave the queue empty. The read side
+takes a proposal only on that flag, so a queue is never taken empty or held,
+and the flag costs no logic on the take path. The flags are those of the
+cycle of the take with one exception. The commit of the previous take
+reaches the flags at the end of the fourth cycle after it, so for a proposal
+of that same queue the emptying test uses ``double`` in place of
+``single``.
+
+The flags, the head deadlines and ``right_first`` are written one cycle
+after the queue memory, from a register stage of their own. These nets reach
+every leaf of the tree, and the register keeps the compute logic of the
+queue operation off them. The lookup of the next queue operation forwards
+both the operation being computed and this stage.
+
+Stale proposals
+~~~~~~~~~~~~~~~
+
+A proposal rests on queue state about ten cycles old. When a take empties a
+queue, that queue is dropped for the take cycle and the four after it: it
+is kept off the leaves, any entry naming it is removed at the inputs of
+levels 3 and 4, and a tier-2 choice naming it is passed over. The next take
+can come four cycles later, and its proposal was formed from level-3 entries
+chosen before the take, so a removed entry takes its whole subtree with it.
+Together with the other cases this gives the following departures from
+earliest deadline first.
+
+.. table:: Departures from the specified order
+
+   ===========================================  ============================
+   Case                                         Effect
+   ===========================================  ============================
+   proposal taken four cycles after a take      the other seven queues of its
+   that emptied a queue                         group of eight (contexts
+                                                ``8k`` to ``8k+7``) are left
+                                                out
+   proposal taken five to seven cycles after    the other three queues of its
+   such a take                                  group of four are left out
+   only the dropped group holds tier-1 cells    the slot stays unused, and
+                                                tier 2 does not take it
+   take of a queue with two or more cells       the queue can be proposed
+                                                twice more on the deadline
+                                                of the head just sent
+   ===========================================  ============================
+
+Each departure sends one cell one slot (53.3 ns) ahead of a cell with an
+earlier deadline. The unused slot in the third case is why 64 single-cell
+queues drain in 257 cycles rather than 252. Tier 2 never gains a slot from a
+drop, because the tier choice takes "any tier-1 queue" from an OR of the
+leaves carried beside the tree, which nothing drops. From the cycle a cell
+is linked onto an empty queue, its first word reaches ``cq_data`` after 17
+cycles and its last after 20, six more than with the previous four-stage
+tree. The admission margin in :doc:`rates` counts this time.
 
 R4 worked examples
 ~~~~~~~~~~~~~~~~~~
@@ -392,13 +455,27 @@ window never sees.
 Status outputs
 --------------
 
-``sendable_cells`` is the sum of the cells queued for destinations whose
-``xoff_eff`` bit is low. It is a pipelined sum of 32 per-destination counts
-and follows a change three cycles later.
+``sendable_cells`` counts the tier-1 cells and ``tier2_cells`` the tier-2
+cells queued for destinations that are not held. The tier-2 cells of a queue
+are its ``tier2_count``, so an expired head without tier-2 cells is served in
+tier 2 but still counted in ``sendable_cells``. Every destination keeps both
+counts in registers, and every queue operation changes its destination's
+counts two cycles later by the difference it made to ``count`` and
+``tier2_count``.
+
+The totals are running sums rather than adder trees. A change of a
+destination that counts reaches them five cycles after its queue operation.
+A cursor visits one destination a cycle and adds or removes its counts when
+its ``held`` bit no longer matches, so the totals follow ``xoff_eff`` within
+36 cycles (0.4 us). For example, when destination 3 is released with 32
+tier-2 cells queued, ``tier2_cells`` grows by 32 at the cursor's next visit
+to destination 3, and ``sendable_cells`` does not change.
 
 ``idle_close_req`` is a one-cycle pulse when the link is up, fewer than three
-cells are in flight and no queue is eligible. After a pulse the next comes at
-least eight cycles later.
+cells are in flight and no queue of a destination that is not held holds a
+cell. The last condition is an OR of the queue flags two cycles old, taken
+beside the scheduler because its proposal trails a new cell by ten cycles.
+After a pulse the next comes at least eight cycles later.
 
 Events
 ------
@@ -431,50 +508,112 @@ the same reset.
 Results
 -------
 
-The unit is checked with ``make -C tb/unit/buffer lint sim pnr``.
-Place and route is out of context with ``nextpnr-ecp5 --85k --package
-CABGA756 --speed 8 --out-of-context --placer static --freq 90``.
+The unit is checked with ``make -C tb/unit/buffer lint sim icarus pnr``. The
+``pnr`` target runs ``flow/ooc.sh``, which places the unit out of context at
+the 120 MHz of ``flow/ooc_targets.txt`` with the static placer and seed 1.
 
-.. table:: Out-of-context build
+.. table:: Out-of-context build, before and after the timing work
 
-   ==========================  =======================================
-   Figure                      Value
-   ==========================  =======================================
-   LUT4 (Yosys)                8,548
-   CCU2C (Yosys)               1,215
-   TRELLIS_DPR16X4 (Yosys)     185
-   TRELLIS_FF                  6,970
-   TRELLIS_COMB (nextpnr)      12,726 of 83,640
-   DP16KD                      70 (64 data, 2 free list, 4 link)
-   core_clk after routing      91.7 MHz against 90 MHz
-   ==========================  =======================================
+   ==========================  ================  ================
+   Figure                      Before            After
+   ==========================  ================  ================
+   core_clk after routing      87.4 MHz          101.3 MHz
+   TRELLIS_COMB (nextpnr)      12,726            12,363
+   LUT4 (Yosys)                8,548             9,097
+   CCU2C (Yosys)               1,215             715
+   TRELLIS_DPR16X4 (Yosys)     185               241
+   TRELLIS_FF                  6,970             8,499
+   DP16KD                      70                70
+   ==========================  ================  ================
 
-The unit meets 90 MHz alone but not the 120 MHz we aim for, so it has no
-margin for the third that the full device takes back. The worst path left
-runs from the queue flags through the leaf eligibility and two levels of the
-deadline tree into the level-2 register (10.9 ns). The logic is also larger
-than the 8,000 LUTs estimated for the buffer and scheduler together, mostly
-because of the 127 comparators of the deadline tree. Hold time was not
-checked in this run.
+The "before" column is the committed unit run through the same flow (its
+earlier figure of 91.7 MHz was placed against a 90 MHz target). Its worst path ran from the queue flags through the leaf eligibility and two
+levels of the deadline tree into the level-2 register (11.4 ns). We changed
+these paths:
+
+.. table:: Paths changed
+
+   ===============================================  ==========================
+   Path                                             Change
+   ===============================================  ==========================
+   flags, eligibility and two tree levels           eligibility registered,
+                                                    one tree level a stage
+   queue operation into the flags of all 128        flag write stage
+   queues
+   level-1 comparators                              ``right_first``, computed
+                                                    once per new head
+   proposal check on the take path (128-way         registered with the
+   lookups of ``nonempty`` and ``held``)            proposal
+   SECDED syndrome and correction in one stage      two stages
+   priority select into the 128-way flag lookups    ``lookup_context``,
+                                                    registered a cycle ahead
+   per-destination counters and two adder trees     running sums with a
+   for ``sendable_cells``                           cursor, counts in LUT RAM
+   12-bit count compares in the enqueue write-back  the ``nonempty`` flag
+   ===============================================  ==========================
+
+The unit still misses 120 MHz alone, so the third that the full device takes
+back would leave it near 68 MHz against the 90 MHz core clock. The worst path
+left (9.9 ns) runs through one level-3 node of the deadline tree: the 16-bit
+comparison, the drop check on its inputs and the output multiplexer, with
+about 6 ns of the path in routing. A drop check fed only from registers
+shortens it, but the 64 single-cell queues then drain in 261 cycles, which
+the bench rejects. No hold violation was reported.
+
+The logic is 3% smaller than before. Level 1 lost its 64 comparators and the
+destination counts moved into LUT RAM, and the pipeline registers and the
+candidate lookups spend most of that again. The unit stays well above the
+8,000 LUTs estimated for the buffer and scheduler. Most of the difference is
+the 127 multiplexers of the deadline tree, 23 bits each, which any 128-way
+choice made every cycle needs.
+
+With this unit the top-level testbench passes its CI set (22 scenarios) and
+the release scenarios ``xoff_beyond_fill`` and ``xon_release_1518``. The
+last two fail with rule (c) of :doc:`rates` taken without ``tier2_cells``,
+because frames of other destinations are dropped at the release.
 
 The designer's smoke bench (``tb/unit/buffer``) runs in Verilator and checks
 the content and per-context order of every cell that leaves. Its phases are
-deadline order with a deep queue, the rate over single-cell queues, hold and
-release with the tier share, ECC
-injection of one and two bits, link down and idle close requests, aging
-through a timestamp wrap, reset in mid-traffic, and a corrupted free-list
-pointer. It is a designer's check and does not replace the unit testbench.
-Under Icarus the bench runs only its four-state mode (``make icarus``),
-which releases reset and checks that no control output is unknown for 300
-cycles. A full bench run under Icarus is too slow to be useful.
+deadline order with a deep queue and a pair whose odd queue comes first, the
+rate over single-cell queues, hold and release with the tier share and the
+two totals, ECC injection of one and two bits, link down and idle close
+requests, aging through a timestamp wrap, 1,500 cells of random traffic with
+random holds and link stalls, reset in mid-traffic, and a corrupted
+free-list pointer. In every cycle it also checks that a take names a
+non-empty queue whose destination is not held, that no commit finds an empty
+queue, and that ``lookup_context`` matches the operation it was registered
+for. After the random traffic it compares both totals with a direct sum over
+the queues. It is a designer's check and does not replace the unit
+testbench. Under Icarus the bench runs only its four-state mode (``make
+icarus``), which releases reset and checks that no control output is unknown
+for 300 cycles. A full bench run under Icarus is too slow to be useful.
 
-Each bench check was seen to fail on a copy of the RTL with one planted bug:
-the deadline comparison inverted, the share never due, the SECDED correction
+.. table:: Bench results
+
+   ==========================================  ===============================
+   Check                                       Result
+   ==========================================  ===============================
+   ``make lint`` (Verilator, Icarus, Yosys)    clean
+   ``make sim``                                PASS, 1,759 cells, no error
+   64 single-cell queues, ``cq_ready`` high    257 cycles for the 63 cells
+                                               after the first
+   ``make icarus``                             PASS
+   ==========================================  ===============================
+
+The original checks were each seen to fail, when the bench was written, on a
+copy of the RTL with one planted bug: the deadline comparison inverted, the share never due, the SECDED correction
 removed, the hold demotion removed, the epoch aging removed, the link forward
-removed, and (four-state mode) ``ptr_fatal`` left without reset.
+removed, and (four-state mode) ``ptr_fatal`` left without reset. The checks
+added with the new pipeline failed on these bugs: ``right_first`` inverted
+(cells sent ahead of an earlier pair member), the ``double`` lookup replaced
+by ``single`` (a queue taken while empty), the drop window never opened or one
+cycle short (a queue taken while empty and the single-queue rate missed), and queue changes
+added to the totals while their destination is held (both total checks).
+Taking the tier choice from the root's valid bit instead of the OR beside the
+tree gave a tier-2 cell after only four tier-1 cells before the level-3 drop
+was added. With the level-3 drop in place the bench no longer sees that bug.
 
 Not covered by the bench: the parity checks on the head, tail and link
 pointers (only the free-list check is exercised), the round-robin order
-inside one class of tier 2, and the unit inside the top-level testbench.
-With ``cq_ready`` held high, 64 queues of one cell each drained at exactly
-four cycles a cell (252 cycles for the 63 cells after the first).
+inside one class of tier 2, the two departures of a deep queue proposed on a
+stale deadline (the order check exempts the queue sent last), and hold time.

@@ -82,7 +82,7 @@ No top-level test has run yet, so all states are planned.
         line-rate 1,518-byte frames, so fresh frames
         of other destinations queue past the bound or
         are dropped.
-   D2   A close margin that covers only the fixed       medium    Margin of 35 ticks built from all   sync_tails,             planned
+   D2   A close margin that covers only the fixed       medium    Margin of 36 ticks built from all   sync_tails,             planned
         pipeline (about 10 ticks). Eight ports end                its parts, in the rates page.       full_65_128ctx
         64-byte frames in the same tick into fresh
         contexts, and a tail crossing its threshold

@@ -206,20 +206,26 @@ the threshold) plus a fixed margin for everything else.
    25 cycles
    Tails of other ports that end in the same tick and     4.2
    close after ours, seven cells
-   Scheduler decision and buffer read, 16 cycles          2.0
+   Scheduler decision and buffer read, 22 cycles          2.8
    Cells already taken from the buffer (three in its      5.0
    read side, four in the transmit FIFO), own slot,
    output cells
    Resolution of ``now_ts``                               1.0
    Tier-2 share, 0.64 instead of 0.625 ticks per queued   3.6
    cell, up to 240 cells
-   Total 34.9, rounded up for ``cfg_close_margin``        35
+   Total                                                  35.7
    =====================================================  =========
 
-A full cell that joins the queue waits behind at most the units that
+The default ``cfg_close_margin`` is 36, the total rounded up. It was 35 before
+the scheduler gained its longer pipeline (:doc:`buffer`). The full-rate runs of the envelope (the ``full_`` scenarios
+of the testbench) have not been repeated since.
+
+A full cell that joins the queue waits behind at most the tier-1 units that
 admission allowed for destinations not held, ``cfg_backlog_limit`` = 240
 cells, plus the seven already taken from the buffer (three in its read side,
-four in the transmit FIFO). With tier 1 served at no less than 17.58 M cells/s
+four in the transmit FIFO). Tier-2 cells are not among them, because they
+only take the guaranteed share, which the 56.9 ns per cell below already
+allows for. With tier 1 served at no less than 17.58 M cells/s
 that is ``247 x 56.9 ns`` = 14.05 us, and with 0.3 us of ingress and 0.2 us
 of read and serialiser the last byte leaves after 14.55 us.
 
@@ -253,12 +259,20 @@ these hold:
 
 (a) ``R <= free - (held ? cfg_reserve : 0)``
 (b) ``units[d] + R <= (free x cfg_dt_alpha) / 8``
-(c) if not held, ``sendable + R <= cfg_backlog_limit``, where ``sendable`` is
-    the sum of ``units`` over destinations that are not held
+(c) if not held, ``sendable - tier2_cells + R <= cfg_backlog_limit``, where
+    ``sendable`` is the sum of ``units`` over destinations that are not held
+    and ``tier2_cells`` is the buffer's count of their tier-2 cells
 (d) if not held and ``ctx_held`` is set for the frame's context (it still
     holds cells queued while its destination was held), drop
 
 Any other outcome is an admission drop.
+
+Rule (c) leaves tier-2 cells out because they never delay tier 1 beyond the
+guaranteed share. If they counted, a released backlog would enter
+``sendable`` in full at the XON. For example, a destination held until it
+reaches its limit of about 900 cells pushes ``sendable`` far above 240 at its
+release, and the fresh frames of every other destination would be dropped
+for the 0.8 ms the backlog takes to drain.
 
 Reservation
 ~~~~~~~~~~~
@@ -284,7 +298,7 @@ Defaults
    Register               Default    Reason
    =====================  =========  ========================================
    ``cfg_budget``         165        15 us less 0.3 us of ingress
-   ``cfg_close_margin``   35         table above
+   ``cfg_close_margin``   36         table above
    ``cfg_backlog_limit``  240        ``(15 - 0.3 - 0.2) us / 56.9 ns`` = 254
                                      cells, less the seven taken from the
                                      buffer and a rounding margin

@@ -162,7 +162,10 @@ half 0 first.
    idle_close_req    1     pulse: the scheduler has nothing it may send and
                            the transmit FIFO has room, so close the open cell
                            with the earliest deadline
-   sendable_cells    12    cells queued for destinations that are not held
+   sendable_cells    12    tier-1 cells queued for destinations that are not
+                           held
+   tier2_cells       12    tier-2 cells queued for destinations that are not
+                           held
    free_valid        1     a cell was sent and its buffer cell freed
    free_dest         5
    ctx_held          128   the context's queue holds cells queued while its

@@ -2,8 +2,8 @@
 // Cells from the packer are written into free buffer cells and linked onto
 // one of 128 FIFO queues. Queue state changes through one read-modify-write
 // per cycle (enqueue, dequeue commit or sweep). The scheduler proposes a
-// queue, the read side checks it against the live state, reads the cell out
-// in four cycles and frees it.
+// queue together with a check of its live state, and the read side takes it
+// on that check, reads the cell out in four cycles and frees it.
 module hs_buffer (
   input  logic          core_clk,
   input  logic          core_rst,
@@ -23,6 +23,7 @@ module hs_buffer (
 
   output logic          idle_close_req,
   output logic [11:0]   sendable_cells,
+  output logic [11:0]   tier2_cells,
   output logic          free_valid,
   output logic [4:0]    free_dest,
   output logic [127:0]  ctx_held,
@@ -82,6 +83,7 @@ module hs_buffer (
   // Per-queue flags and head deadlines
   logic [127:0]       nonempty;
   logic [127:0]       single;
+  logic [127:0]       double;
   logic [127:0]       tier2;
   logic [127:0]       expired;
   logic [127:0]       epoch_seen;
@@ -187,7 +189,6 @@ module hs_buffer (
     end
 
   // Read control
-  logic        decision_valid;
   logic [6:0]  decision_context;
   logic        take_ready;
   logic        accept;
@@ -202,8 +203,6 @@ module hs_buffer (
   (* ram_style = "distributed" *) logic [11:0] head_ram [128];
 
   assign take_ready = !init_busy && !ptr_fatal && read_count <= 3'd1 && in_flight < 2'(LIMIT_SENT);
-  assign accept     = take_ready && decision_valid && nonempty[decision_context]
-                      && !held[decision_context[6:2]];
   assign head_parity_error = read_count == 3'd4 && ^read_head_entry;
 
   // Reset for the same reason as the queue entry register below
@@ -289,6 +288,7 @@ module hs_buffer (
   // of the whole compute stage.
   (* ram_style = "distributed" *) queue_entry_t queue_ram [128];
   (* ram_style = "distributed" *) logic [15:0]  deadline_ram [128];
+  (* ram_style = "distributed" *) logic [15:0]  sibling_ram [128];
 
   logic         sel_commit;
   logic         sel_enqueue;
@@ -297,6 +297,7 @@ module hs_buffer (
   logic [6:0]   sel_context;
   logic         sweep_request;
   logic [6:0]   sweep_context;
+  logic [6:0]   sweep_cursor;
   logic         sweep_held;
   logic         sweep_epoch;
   logic         sweep_late;
@@ -307,6 +308,26 @@ module hs_buffer (
   assign sel_active  = sel_commit || sel_enqueue || sel_sweep;
   assign enq_grant   = sel_enqueue;
   assign sel_context = sel_commit ? read_context : (sel_enqueue ? enq_context : sweep_context);
+
+  // The same context, registered a cycle ahead from the next state of the
+  // three requests. The state lookups below index with it, which keeps the
+  // priority select out of the 128-way multiplexers.
+  logic [6:0] lookup_context;
+
+  always_ff @(posedge core_clk) begin
+    logic       enq_pending_next;
+    logic [6:0] enq_context_next;
+    logic [6:0] sweep_context_next;
+    enq_pending_next   = (write_accept && cw_half) || (enq_pending && !enq_grant);
+    enq_context_next   = write_accept && cw_half ? cw_ctx : enq_context;
+    sweep_context_next = sweep_request ? sweep_context : sweep_cursor;
+    if (read_count == 3'd4)
+      lookup_context <= read_context;
+    else if (enq_pending_next)
+      lookup_context <= enq_context_next;
+    else
+      lookup_context <= sweep_context_next;
+  end
 
   logic         op_commit;
   logic         op_enqueue;
@@ -329,9 +350,22 @@ module hs_buffer (
   logic [15:0]  new_head_deadline;
   logic         new_nonempty;
   logic         new_single;
+  logic         new_double;
   logic         new_expired;
   logic         new_tier2;
   logic         tail_parity_error;
+
+  // Flag write stage, see below
+  logic        w_active;
+  logic        w_head_write;
+  logic [6:0]  w_context;
+  logic        w_nonempty;
+  logic        w_single;
+  logic        w_double;
+  logic        w_tier2;
+  logic        w_expired;
+  logic [15:0] w_head_deadline;
+  logic        w_right_first;
   logic         link_parity_error;
 
   assign op_active = op_commit || op_enqueue || op_sweep;
@@ -354,26 +388,42 @@ module hs_buffer (
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst)
       op_entry <= '0;
-    else if (op_active && op_context == sel_context)
+    else if (op_active && op_context == lookup_context)
       op_entry <= new_entry;
     else
-      op_entry <= queue_ram[sel_context];
+      op_entry <= queue_ram[lookup_context];
+
+  // Head deadline of the other queue of the pair, for the level-1 order
+  logic [15:0] op_sibling_deadline;
+  logic [63:0] right_first;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      op_sibling_deadline <= '0;
+    else if (op_active && head_write && op_context == (lookup_context ^ 7'd1))
+      op_sibling_deadline <= new_head_deadline;
+    else
+      op_sibling_deadline <= sibling_ram[lookup_context ^ 7'd1];
 
   always_ff @(posedge core_clk) begin
     op_context  <= sel_context;
-    op_held     <= sel_sweep ? sweep_held : held[sel_context[6:2]];
+    op_held     <= sel_sweep ? sweep_held : held[lookup_context[6:2]];
     op_epoch    <= sweep_epoch;
     op_late     <= sweep_late;
     op_cell     <= enq_cell;
     op_deadline <= enq_deadline;
-    if (op_active && op_context == sel_context) begin
+    if (op_active && op_context == lookup_context) begin
       op_nonempty <= new_nonempty;
       op_tier2    <= new_tier2;
       op_expired  <= new_expired;
+    end else if (w_active && w_context == lookup_context) begin
+      op_nonempty <= w_nonempty;
+      op_tier2    <= w_tier2;
+      op_expired  <= w_expired;
     end else begin
-      op_nonempty <= nonempty[sel_context];
-      op_tier2    <= tier2[sel_context];
-      op_expired  <= expired[sel_context];
+      op_nonempty <= nonempty[lookup_context];
+      op_tier2    <= tier2[lookup_context];
+      op_expired  <= expired[lookup_context];
     end
   end
 
@@ -396,6 +446,7 @@ module hs_buffer (
     new_head_deadline     = commit_link.deadline;
     new_nonempty          = op_nonempty;
     new_single            = 1'b0;
+    new_double            = 1'b0;
     new_expired           = op_expired;
     new_tier2             = op_tier2;
     link_write            = 1'b0;
@@ -409,8 +460,9 @@ module hs_buffer (
       new_entry.count       = count - 12'd1;
       new_entry.tier2_count = tier2_count - 12'(tier2_count != '0);
       new_entry.mark        = mark - 12'(mark != '0);
-      new_nonempty          = count != 12'd1;
-      new_single            = count == 12'd2;
+      new_nonempty          = op_entry.count != 12'd1;
+      new_single            = op_entry.count == 12'd2;
+      new_double            = op_entry.count == 12'd3;
       head_write            = new_nonempty;
       new_expired           = 1'b0;
       new_tier2             = new_nonempty && tier2_count[11:1] != '0;
@@ -420,15 +472,18 @@ module hs_buffer (
       new_entry.count = count + 12'd1;
       if (op_held)
         new_entry.tier2_count = count + 12'd1;
+      // A queue is empty exactly when its nonempty flag is low, and the
+      // flag is much closer to these outputs than a 12-bit compare.
       new_nonempty      = 1'b1;
-      new_single        = count == '0;
-      head_write        = count == '0;
+      new_single        = !op_nonempty;
+      new_double        = op_nonempty && op_entry.count == 12'd1;
+      head_write        = !op_nonempty;
       head_write_data   = with_parity(op_cell);
       new_head_deadline = op_deadline;
-      link_write        = count != '0;
-      tail_parity_error = count != '0 && ^op_entry.tail;
-      new_expired       = count != '0 && op_expired;
-      new_tier2         = op_held || (count != '0 && op_tier2);
+      link_write        = op_nonempty;
+      tail_parity_error = op_nonempty && ^op_entry.tail;
+      new_expired       = op_nonempty && op_expired;
+      new_tier2         = op_held || (op_nonempty && op_tier2);
     end else if (op_sweep) begin
       // A held destination turns its whole queue into tier 2. At an epoch
       // boundary the cells that were already queued at the previous one
@@ -444,6 +499,7 @@ module hs_buffer (
       // count, which keeps the comparator out of the flag fan-out.
       new_expired = op_nonempty && (op_expired || op_late);
       new_single  = count == 12'd1;
+      new_double  = count == 12'd2;
       new_tier2   = op_nonempty && (tier2_count != '0 || (op_held && count != '0)
                                     || (op_epoch && mark != '0) || new_expired);
     end
@@ -456,15 +512,52 @@ module hs_buffer (
       if (head_write) begin
         head_ram[op_context]      <= head_write_data;
         deadline_ram[op_context]  <= new_head_deadline;
-        head_deadline[op_context] <= new_head_deadline;
+        sibling_ram[op_context]   <= new_head_deadline;
       end
     end
+
+  // Flag write stage
+  // The per-queue flags, head deadlines and pair order are written one
+  // cycle after the queue memory. Each of them fans out to every leaf of
+  // the scheduler, and a register here keeps the compute logic off those
+  // nets. The lookup above forwards this stage as well.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      w_active     <= 1'b0;
+      w_head_write <= 1'b0;
+    end else begin
+      w_active     <= op_active;
+      w_head_write <= op_active && head_write;
+    end
+
+  // Whether the odd queue of a pair has the earlier head changes only when
+  // one of the two heads changes, so it is compared here, once per new head,
+  // instead of in the tree on every cycle. Ties go to the even queue.
+  always_ff @(posedge core_clk) begin
+    w_context       <= op_context;
+    w_nonempty      <= new_nonempty;
+    w_single        <= new_single;
+    w_double        <= new_double;
+    w_tier2         <= new_tier2;
+    w_expired       <= new_expired;
+    w_head_deadline <= new_head_deadline;
+    w_right_first   <= op_context[0] ? 16'(new_head_deadline - op_sibling_deadline) >= 16'h8000
+                                     : 16'(op_sibling_deadline - new_head_deadline) >= 16'h8000;
+    if (w_head_write)
+      head_deadline[w_context] <= w_head_deadline;
+  end
+
+  // Level-1 order of the deadline tree
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      right_first <= '0;
+    else if (w_head_write)
+      right_first[w_context[6:1]] <= w_right_first;
 
   // Sweep
   // The cursor visits one queue a cycle. A visit that needs a write posts a
   // request for the operation slot and the cursor waits until it is taken,
   // which happens within four cycles.
-  logic [6:0]   sweep_cursor;
   logic         cursor_late;
   logic         cursor_epoch;
   logic         cursor_wants;
@@ -505,7 +598,8 @@ module hs_buffer (
       late_touched <= 1'b0;
     end else begin
       late_pending <= !sweep_request && nonempty[sweep_cursor] && cursor_late;
-      late_touched <= (op_active && op_context == sweep_cursor)
+      late_touched <= (w_active && w_context == sweep_cursor)
+                      || (op_active && op_context == sweep_cursor)
                       || (sel_active && sel_context == sweep_cursor);
     end
 
@@ -513,6 +607,7 @@ module hs_buffer (
     late_context <= sweep_cursor;
 
   assign late_busy = late_touched
+                     || (w_active && w_context == late_context)
                      || (op_active && op_context == late_context)
                      || (sel_active && sel_context == late_context);
 
@@ -520,6 +615,7 @@ module hs_buffer (
     if (core_rst) begin
       nonempty      <= '0;
       single        <= '0;
+      double        <= '0;
       tier2         <= '0;
       expired       <= '0;
       epoch_seen    <= '0;
@@ -539,48 +635,135 @@ module hs_buffer (
         tier2[late_context]   <= 1'b1;
       end
 
-      if (op_active) begin
-        nonempty[op_context] <= new_nonempty;
-        single[op_context]   <= new_single;
-        expired[op_context]  <= new_expired;
-        tier2[op_context]    <= new_tier2;
+      if (w_active) begin
+        nonempty[w_context] <= w_nonempty;
+        single[w_context]   <= w_single;
+        double[w_context]   <= w_double;
+        expired[w_context]  <= w_expired;
+        tier2[w_context]    <= w_tier2;
       end
     end
 
-  // Per-destination counts and the sendable total
-  logic [31:0][11:0] dest_count;
-  logic [7:0][13:0]  partial_sum;
-  logic [4:0]        op_dest;
-
-  assign op_dest = op_context[6:2];
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst)
-      dest_count <= '0;
-    else if (op_enqueue)
-      dest_count[op_dest] <= dest_count[op_dest] + 12'd1;
-    else if (op_commit)
-      dest_count[op_dest] <= dest_count[op_dest] - 12'd1;
-
-  // Summed over three register stages: groups of four, pairs of groups, total
-  logic [1:0][13:0] pair_sum;
+  // Per-destination counts
+  // Every queue update is turned into the change of its destination's
+  // tier-1 and tier-2 cell counts, one pipeline stage for the operands and
+  // one for the differences, and then added to the one destination it
+  // touched. The counts sit in LUT RAM, one copy for the update and one for
+  // the visits below, and are cleared while the free list fills.
+  (* ram_style = "distributed" *) logic [23:0] count_update_ram [32];
+  (* ram_style = "distributed" *) logic [23:0] count_visit_ram [32];
+  logic        count_write;
+  logic [4:0]  count_write_dest;
+  logic [23:0] count_write_data;
+  logic [23:0] count_update_read;
+  logic [23:0] count_visit_read;
+  logic              count_valid;
+  logic [4:0]        count_dest;
+  logic [11:0]       count_old_total;
+  logic [11:0]       count_old_tier2;
+  logic [11:0]       count_new_total;
+  logic [11:0]       count_new_tier2;
+  logic              delta_valid;
+  logic [4:0]        delta_dest;
+  logic [11:0]       delta_tier1;
+  logic [11:0]       delta_tier2;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      partial_sum    <= '0;
-      pair_sum       <= '0;
-      sendable_cells <= '0;
+      count_valid <= 1'b0;
+      delta_valid <= 1'b0;
     end else begin
-      for (int g = 0; g < 8; g++)
-        partial_sum[g] <= ((held[4*g]     ? 14'd0 : 14'(dest_count[4*g]))
-                         + (held[4*g + 1] ? 14'd0 : 14'(dest_count[4*g + 1])))
-                        + ((held[4*g + 2] ? 14'd0 : 14'(dest_count[4*g + 2]))
-                         + (held[4*g + 3] ? 14'd0 : 14'(dest_count[4*g + 3])));
-      for (int p = 0; p < 2; p++)
-        pair_sum[p] <= (partial_sum[4*p] + partial_sum[4*p + 1])
-                     + (partial_sum[4*p + 2] + partial_sum[4*p + 3]);
-      sendable_cells <= 12'(pair_sum[0] + pair_sum[1]);
+      count_valid <= op_active;
+      delta_valid <= count_valid;
     end
+
+  always_ff @(posedge core_clk) begin
+    count_dest      <= op_context[6:2];
+    count_old_total <= op_nonempty ? op_entry.count : 12'd0;
+    count_old_tier2 <= op_nonempty ? op_entry.tier2_count : 12'd0;
+    count_new_total <= new_nonempty ? new_entry.count : 12'd0;
+    count_new_tier2 <= new_nonempty ? new_entry.tier2_count : 12'd0;
+
+    delta_dest  <= count_dest;
+    delta_tier1 <= (count_new_total - count_new_tier2) - (count_old_total - count_old_tier2);
+    delta_tier2 <= count_new_tier2 - count_old_tier2;
+  end
+
+  // Totals over destinations not held
+  // Each total is the sum of two running sums. One takes the changes of the
+  // destinations that count, the other the whole counts of destinations
+  // whose held bit has flipped, found by a cursor that visits one
+  // destination a cycle. A visit takes effect on counted at once and reads
+  // the counts one cycle later, so a change either reaches the first sum or
+  // is inside the count that the second one adds or removes.
+  logic [31:0] counted;
+  logic [4:0]  total_cursor;
+  logic        visit_valid;
+  logic        visit_counted;
+  logic [4:0]  visit_dest;
+  logic [11:0] visit_tier1;
+  logic [11:0] visit_tier2;
+  logic [11:0] change_tier1;
+  logic [11:0] change_tier2;
+  logic [11:0] changes_tier1;
+  logic [11:0] changes_tier2;
+  logic [11:0] visits_tier1;
+  logic [11:0] visits_tier2;
+
+  assign count_update_read = count_update_ram[delta_dest];
+  assign count_visit_read  = count_visit_ram[visit_dest];
+  assign count_write       = init_busy || delta_valid;
+  assign count_write_dest  = init_busy ? init_count[4:0] : delta_dest;
+  assign count_write_data  = init_busy ? 24'd0
+                           : {count_update_read[23:12] + delta_tier1, count_update_read[11:0] + delta_tier2};
+
+  always_ff @(posedge core_clk)
+    if (count_write) begin
+      count_update_ram[count_write_dest] <= count_write_data;
+      count_visit_ram[count_write_dest]  <= count_write_data;
+    end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      counted        <= '0;
+      total_cursor   <= '0;
+      visit_valid    <= 1'b0;
+      visit_tier1    <= '0;
+      visit_tier2    <= '0;
+      change_tier1   <= '0;
+      change_tier2   <= '0;
+      changes_tier1  <= '0;
+      changes_tier2  <= '0;
+      visits_tier1   <= '0;
+      visits_tier2   <= '0;
+      sendable_cells <= '0;
+      tier2_cells    <= '0;
+    end else begin
+      change_tier1 <= delta_valid && counted[delta_dest] ? delta_tier1 : 12'd0;
+      change_tier2 <= delta_valid && counted[delta_dest] ? delta_tier2 : 12'd0;
+
+      total_cursor <= total_cursor + 5'd1;
+      visit_valid  <= !init_busy && counted[total_cursor] == held[total_cursor];
+      if (!init_busy && counted[total_cursor] == held[total_cursor])
+        counted[total_cursor] <= !held[total_cursor];
+
+      visit_tier1 <= !visit_valid ? 12'd0
+                   : visit_counted ? count_visit_read[23:12] : 12'(-count_visit_read[23:12]);
+      visit_tier2 <= !visit_valid ? 12'd0
+                   : visit_counted ? count_visit_read[11:0] : 12'(-count_visit_read[11:0]);
+
+      changes_tier1  <= changes_tier1 + change_tier1;
+      changes_tier2  <= changes_tier2 + change_tier2;
+      visits_tier1   <= visits_tier1 + visit_tier1;
+      visits_tier2   <= visits_tier2 + visit_tier2;
+      sendable_cells <= changes_tier1 + visits_tier1;
+      tier2_cells    <= changes_tier2 + visits_tier2;
+    end
+
+  always_ff @(posedge core_clk) begin
+    visit_dest    <= total_cursor;
+    visit_counted <= !held[total_cursor];
+  end
 
   // Scheduler
   hs_buffer_sched sched (
@@ -588,22 +771,43 @@ module hs_buffer (
     .rst              (core_rst),
     .nonempty         (nonempty),
     .single           (single),
+    .double           (double),
     .tier2            (tier2),
     .head_deadline    (head_deadline),
+    .right_first      (right_first),
     .held             (held),
+    .held_next        (xoff_eff),
     .share            (cfg_tier2_share),
     .take_ready       (take_ready),
     .accept           (accept),
-    .decision_valid   (decision_valid),
     .decision_context (decision_context)
   );
 
   // Idle close, at most one request in eight cycles
+  // Sendable queues are summed apart from the scheduler, whose proposal
+  // trails a new queue by ten cycles.
+  logic [7:0] sendable_group;
+  logic       any_sendable;
   logic [2:0] idle_gap;
   logic       idle_now;
 
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      sendable_group <= '0;
+      any_sendable   <= 1'b0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        logic any;
+        any = 1'b0;
+        for (int i = 0; i < 16; i++)
+          any = any | (nonempty[16*g + i] && !held[4*g + i / 4]);
+        sendable_group[g] <= any;
+      end
+      any_sendable <= |sendable_group;
+    end
+
   assign idle_now = link_up && !init_busy && !ptr_fatal && in_flight < 2'(LIMIT_SENT)
-                    && !decision_valid && idle_gap == '0;
+                    && !any_sendable && idle_gap == '0;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin

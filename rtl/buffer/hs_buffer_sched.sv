@@ -1,79 +1,127 @@
 // Fabric scheduler of hs_buffer.
-// Every cycle it proposes one context queue to send from. Tier 1 is the set
-// of eligible queues whose head is fresh, and the earliest head deadline wins
-// through a seven-level tree. Tier 2 holds the rest, served by class and then
-// round robin, ahead of tier 1 when tier 1 is empty or when its share is due.
+// Every cycle it proposes one context queue to send from. Tier 1 is the set of
+// eligible queues whose head is fresh, and the earliest head deadline wins
+// through a seven-level tree with a register after every level. Tier 2 holds
+// the rest, served by class and then round robin, ahead of tier 1 when tier 1
+// is empty or when its share is due. The proposal carries a flag, computed
+// from the live queue flags, that says whether the read side may take it.
 module hs_buffer_sched (
   input  logic                 clk,
   input  logic                 rst,
 
   input  logic [127:0]         nonempty,
   input  logic [127:0]         single,
+  input  logic [127:0]         double,
   input  logic [127:0]         tier2,
   input  logic [127:0][15:0]   head_deadline,
+  input  logic [63:0]          right_first,
   input  logic [31:0]          held,
+  input  logic [31:0]          held_next,
   input  logic [7:0]           share,
 
   input  logic                 take_ready,
-  input  logic                 accept,
 
-  output logic                 decision_valid,
+  output logic                 accept,
   output logic [6:0]           decision_context
 );
 
-  // Leaf masking
-  // A queue whose last cell was just taken stays visible in the nonempty
-  // flags until the dequeue has been written back, three cycles later. We
-  // mask it from the cycle it is taken, or the next choice would name an
-  // empty queue and cost a whole cell slot. In the cycle of the take itself
-  // the mask is applied at the level-2 register of the tree, where one node
-  // covers the four classes of one destination, to keep it off the leaves.
-  logic [127:0] mask_now;
-  logic [127:0] mask_next;
-  logic [127:0] mask_later;
-  logic [127:0] mask_last;
-  logic [127:0] eligible;
-  logic [127:0] eligible1;
-  logic [127:0] eligible2;
-  logic         take_single;
+  logic decision_valid;
+  logic decision_ok;
+  logic decision_single;
 
-  always_comb
-    for (int i = 0; i < 128; i++) begin
-      mask_now[i] = decision_context == 7'(i) && single[i];
-      eligible[i] = nonempty[i] && !held[i / 4] && !(mask_next[i] || mask_later[i] || mask_last[i]);
-    end
+  assign accept = take_ready && decision_valid && decision_ok;
 
-  assign eligible1   = eligible & ~tier2;
-  assign eligible2   = eligible & tier2;
-  assign take_single = take_ready && decision_valid;
+  // Last take of a single-cell queue
+  // The queue still reads as non-empty until its commit reaches the flags,
+  // five cycles after the take. For the take cycle and the four after it
+  // the queue is kept off the leaves and out of the tier-2 choice.
+  logic       take_single;
+  logic       recent_active;
+  logic [6:0] recent_context;
+  logic [1:0] recent_age;
+
+  assign take_single = accept && decision_single;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      mask_next  <= '0;
-      mask_later <= '0;
-      mask_last  <= '0;
+      recent_active <= 1'b0;
+      recent_age    <= '0;
+    end else if (take_single) begin
+      recent_active <= 1'b1;
+      recent_age    <= '0;
+    end else if (recent_active) begin
+      recent_age    <= recent_age + 2'd1;
+      recent_active <= recent_age != 2'd3;
+    end
+
+  always_ff @(posedge clk)
+    if (take_single)
+      recent_context <= decision_context;
+
+  // Last take of any queue
+  // Its commit reaches the flags at the end of the fourth cycle after the
+  // take, so until then they show the count before it. A proposal of that
+  // queue will leave it empty after its own take when it holds two cells.
+  logic       pending_active;
+  logic [6:0] pending_context;
+  logic [1:0] pending_age;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending_active <= 1'b0;
+      pending_age    <= '0;
+    end else if (accept) begin
+      pending_active <= 1'b1;
+      pending_age    <= '0;
+    end else if (pending_active) begin
+      pending_age    <= pending_age + 2'd1;
+      pending_active <= pending_age != 2'd3;
+    end
+
+  always_ff @(posedge clk)
+    if (accept)
+      pending_context <= decision_context;
+
+  logic [127:0] drop_mask;
+
+  assign drop_mask = (take_single ? 128'd1 << decision_context : 128'd0)
+                   | (recent_active ? 128'd1 << recent_context : 128'd0);
+
+  function automatic logic dropped(input logic [6:0] context_index, input logic now,
+                                   input logic [6:0] now_context, input logic active,
+                                   input logic [6:0] active_context);
+    return (now && context_index == now_context) || (active && context_index == active_context);
+  endfunction
+
+  // Leaf eligibility, registered
+  logic [127:0] leaf1;
+  logic [127:0] leaf2;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      leaf1 <= '0;
+      leaf2 <= '0;
     end else begin
-      mask_next  <= accept ? mask_now : '0;
-      mask_later <= mask_next;
-      mask_last  <= mask_later;
+      for (int i = 0; i < 128; i++) begin
+        logic open;
+        open = nonempty[i] && !held[i / 4] && !drop_mask[i];
+        leaf1[i] <= open && !tier2[i];
+        leaf2[i] <= open && tier2[i];
+      end
     end
 
   // Tier 1 tree
-  logic [127:0][6:0] leaf_context;
-
-  for (genvar i = 0; i < 128; i++) begin : leaf
-    assign leaf_context[i] = 7'(i);
-  end
-
   logic [63:0]       l1_valid;
   logic [63:0][15:0] l1_deadline;
   logic [63:0][6:0]  l1_context;
   logic [31:0]       l2_valid;
   logic [31:0][15:0] l2_deadline;
   logic [31:0][6:0]  l2_context;
+  logic [31:0]       l2_kept;
   logic [15:0]       l3_valid;
   logic [15:0][15:0] l3_deadline;
   logic [15:0][6:0]  l3_context;
+  logic [15:0]       l3_kept;
   logic [7:0]        l4_valid;
   logic [7:0][15:0]  l4_deadline;
   logic [7:0][6:0]   l4_context;
@@ -83,77 +131,92 @@ module hs_buffer_sched (
   logic [1:0]        l6_valid;
   logic [1:0][15:0]  l6_deadline;
   logic [1:0][6:0]   l6_context;
-  logic              l7_valid;
-  // The winning deadline itself is not needed past the root
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]       l7_deadline;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]        l7_context;
 
-  hs_edf_level #(.PAIRS(64), .REGISTERED(1'b0)) level1 (
-    .clk(clk), .rst(rst),
-    .in_valid(eligible1), .in_deadline(head_deadline), .in_context(leaf_context),
-    .out_valid(l1_valid), .out_deadline(l1_deadline), .out_context(l1_context));
+  // Level 1 takes its order from right_first and needs no comparator
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      l1_valid <= '0;
+    else
+      for (int i = 0; i < 64; i++)
+        l1_valid[i] <= leaf1[2*i] || leaf1[2*i + 1];
 
-  logic [31:0]       l2_comb_valid;
-  logic [31:0][15:0] l2_comb_deadline;
-  logic [31:0][6:0]  l2_comb_context;
+  always_ff @(posedge clk)
+    for (int i = 0; i < 64; i++) begin
+      logic take;
+      take = leaf1[2*i + 1] && (!leaf1[2*i] || right_first[i]);
+      l1_deadline[i] <= take ? head_deadline[2*i + 1] : head_deadline[2*i];
+      l1_context[i]  <= {6'(i), take};
+    end
 
-  hs_edf_level #(.PAIRS(32), .REGISTERED(1'b0)) level2 (
+  hs_edf_level #(.PAIRS(32)) level2 (
     .clk(clk), .rst(rst),
     .in_valid(l1_valid), .in_deadline(l1_deadline), .in_context(l1_context),
-    .out_valid(l2_comb_valid), .out_deadline(l2_comb_deadline), .out_context(l2_comb_context));
+    .out_valid(l2_valid), .out_deadline(l2_deadline), .out_context(l2_context));
 
-  for (genvar d = 0; d < 32; d++) begin : node_mask
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        l2_valid[d] <= 1'b0;
-      else
-        l2_valid[d] <= l2_comb_valid[d]
-                       && !(take_single && decision_context[6:2] == 5'(d)
-                            && l2_comb_context[d][1:0] == decision_context[1:0]
-                            && single[4*d + int'(l2_comb_context[d][1:0])]);
+  // Drop at levels 3 and 4
+  // The proposal that the next take can use is formed from the level-3
+  // entries of the take cycle, which were chosen before the take. An entry
+  // naming the queue just emptied is dropped at the inputs of levels 3 and
+  // 4 for five cycles. The first proposal after the take then lacks the
+  // other seven queues of its group of eight, and the next one only the
+  // other three of its group of four.
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      l2_kept[i] = l2_valid[i]
+                   && !dropped(l2_context[i], take_single, decision_context, recent_active, recent_context);
+    for (int i = 0; i < 16; i++)
+      l3_kept[i] = l3_valid[i]
+                   && !dropped(l3_context[i], take_single, decision_context, recent_active, recent_context);
   end
 
-  always_ff @(posedge clk) begin
-    l2_deadline <= l2_comb_deadline;
-    l2_context  <= l2_comb_context;
-  end
-
-  hs_edf_level #(.PAIRS(16), .REGISTERED(1'b0)) level3 (
+  hs_edf_level #(.PAIRS(16)) level3 (
     .clk(clk), .rst(rst),
-    .in_valid(l2_valid), .in_deadline(l2_deadline), .in_context(l2_context),
+    .in_valid(l2_kept), .in_deadline(l2_deadline), .in_context(l2_context),
     .out_valid(l3_valid), .out_deadline(l3_deadline), .out_context(l3_context));
 
-  hs_edf_level #(.PAIRS(8), .REGISTERED(1'b1)) level4 (
+
+  hs_edf_level #(.PAIRS(8)) level4 (
     .clk(clk), .rst(rst),
-    .in_valid(l3_valid), .in_deadline(l3_deadline), .in_context(l3_context),
+    .in_valid(l3_kept), .in_deadline(l3_deadline), .in_context(l3_context),
     .out_valid(l4_valid), .out_deadline(l4_deadline), .out_context(l4_context));
 
-  hs_edf_level #(.PAIRS(4), .REGISTERED(1'b0)) level5 (
+  hs_edf_level #(.PAIRS(4)) level5 (
     .clk(clk), .rst(rst),
     .in_valid(l4_valid), .in_deadline(l4_deadline), .in_context(l4_context),
     .out_valid(l5_valid), .out_deadline(l5_deadline), .out_context(l5_context));
 
-  hs_edf_level #(.PAIRS(2), .REGISTERED(1'b1)) level6 (
+  hs_edf_level #(.PAIRS(2)) level6 (
     .clk(clk), .rst(rst),
     .in_valid(l5_valid), .in_deadline(l5_deadline), .in_context(l5_context),
     .out_valid(l6_valid), .out_deadline(l6_deadline), .out_context(l6_context));
 
-  hs_edf_level #(.PAIRS(1), .REGISTERED(1'b0)) level7 (
-    .clk(clk), .rst(rst),
-    .in_valid(l6_valid), .in_deadline(l6_deadline), .in_context(l6_context),
-    .out_valid(l7_valid), .out_deadline(l7_deadline), .out_context(l7_context));
+  // Any tier-1 queue, summed beside the tree and never dropped, so that a
+  // dropped entry cannot hand its slot to tier 2.
+  logic [7:0] tier1_group;
+  logic [4:0] tier1_any;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tier1_group <= '0;
+      tier1_any   <= '0;
+    end else begin
+      for (int g = 0; g < 8; g++)
+        tier1_group[g] <= |leaf1[16*g +: 16];
+      tier1_any <= {tier1_any[3:0], |tier1_group};
+    end
 
   // Tier 2, by class and then round robin over destinations
-  logic [127:0]     t2_eligible;
+  logic [3:0][31:0] after_served;
   logic [31:0]      t2_members;
   logic [31:0]      t2_after;
-  logic [1:0]       t2_class;
-  logic             t2_any;
+  logic [31:0]      t2_candidates;
+  logic [31:0]      t2_lowest;
+  logic [1:0]       t2_class_1;
+  logic [1:0]       t2_class_2;
+  logic [1:0]       t2_class_3;
+  logic [3:0]       t2_stage_valid;
   logic             t2_valid;
   logic [6:0]       t2_context;
-  logic [3:0][31:0] after_served;
 
   function automatic logic [4:0] encode(input logic [31:0] one_hot);
     logic [4:0] index;
@@ -164,59 +227,104 @@ module hs_buffer_sched (
   endfunction
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      t2_eligible <= '0;
-      t2_any      <= 1'b0;
-      t2_valid    <= 1'b0;
-    end else begin
-      t2_eligible <= eligible2;
-      t2_any      <= |t2_eligible;
-      t2_valid    <= t2_any;
-    end
+    if (rst)
+      t2_stage_valid <= '0;
+    else
+      t2_stage_valid <= {t2_stage_valid[2:0], |leaf2};
 
   always_ff @(posedge clk) begin
     logic [127:0] by_class;
     logic [1:0]   pick;
     for (int d = 0; d < 32; d++)
       for (int k = 0; k < 4; k++)
-        by_class[32*k + d] = t2_eligible[4*d + k];
+        by_class[32*k + d] = leaf2[4*d + k];
     pick = 2'd3;
     for (int k = 3; k >= 0; k--)
       if (by_class[32*k +: 32] != '0)
         pick = 2'(k);
     t2_members <= by_class[32*pick +: 32];
     t2_after   <= by_class[32*pick +: 32] & after_served[pick];
-    t2_class   <= pick;
+    t2_class_1 <= pick;
   end
 
   // First member after the last one served, else the first of all. The
   // lowest set bit is isolated with x & -x so that it runs on the carry chain.
   always_ff @(posedge clk) begin
-    logic [31:0] candidates;
-    candidates = t2_after != '0 ? t2_after : t2_members;
-    t2_context <= {encode(candidates & (~candidates + 32'd1)), t2_class};
+    t2_candidates <= t2_after != '0 ? t2_after : t2_members;
+    t2_class_2    <= t2_class_1;
+    t2_lowest     <= t2_candidates & (~t2_candidates + 32'd1);
+    t2_class_3    <= t2_class_2;
+    t2_context    <= {encode(t2_lowest), t2_class_3};
   end
+
+  assign t2_valid = t2_stage_valid[3];
 
   // Decision
   // share_run counts tier-1 cells sent while tier 2 had an eligible queue.
   logic [7:0] share_run;
   logic       share_due;
+  logic       take_right;
+  logic       l7_valid;
+  logic [6:0] l7_context;
+  logic       t2_ok;
   logic       pick_tier2;
   logic       decision_tier2;
   logic       decision_t2_present;
 
+  assign take_right = l6_valid[1] && (!l6_valid[0] || 16'(l6_deadline[1] - l6_deadline[0]) >= 16'h8000);
+  assign l7_valid   = l6_valid[0] || l6_valid[1];
+  assign l7_context = take_right ? l6_context[1] : l6_context[0];
+
+  // A tier-2 proposal that names a queue just emptied is passed over, so
+  // tier 1 gets the slot instead of losing it.
+  assign t2_ok = t2_valid
+                 && !dropped(t2_context, take_single, decision_context, recent_active, recent_context);
+
   assign share_due  = {1'b0, share_run} + 9'd1 >= {1'b0, share};
-  assign pick_tier2 = t2_valid && (share_due || !l7_valid);
+  assign pick_tier2 = t2_ok && (share_due || !tier1_any[4]);
+
+  // Live flags of the three candidates
+  // They are looked up in parallel with the level-7 comparison and then
+  // selected. held_next is the flow-control vector one cycle before it lands
+  // in held, so the registered flags are those of the cycle of the take.
+  logic [2:0]      candidate_ok;
+  logic [2:0]      candidate_single;
+  logic [2:0][6:0] candidate_context;
+
+  assign candidate_context = {t2_context, l6_context[1], l6_context[0]};
+
+  always_comb
+    for (int k = 0; k < 3; k++) begin
+      logic [6:0] index;
+      index = candidate_context[k];
+      candidate_ok[k] = nonempty[index] && !held_next[index[6:2]];
+      if (pending_active && index == pending_context)
+        candidate_single[k] = double[index];
+      else
+        candidate_single[k] = single[index];
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       decision_valid      <= 1'b0;
+      decision_ok         <= 1'b0;
+      decision_single     <= 1'b0;
       decision_tier2      <= 1'b0;
       decision_t2_present <= 1'b0;
     end else begin
-      decision_valid      <= l7_valid || t2_valid;
+      decision_valid      <= pick_tier2 || l7_valid;
       decision_tier2      <= pick_tier2;
-      decision_t2_present <= t2_valid;
+      decision_t2_present <= t2_ok;
+      if (pick_tier2) begin
+        decision_ok     <= candidate_ok[2];
+        decision_single <= candidate_single[2];
+      end else if (take_right) begin
+        decision_ok     <= candidate_ok[1];
+        decision_single <= candidate_single[1];
+      end else begin
+        decision_ok     <= candidate_ok[0];
+        decision_single <= candidate_single[0];
+      end
     end
 
   always_ff @(posedge clk)

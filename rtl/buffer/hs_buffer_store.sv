@@ -1,8 +1,8 @@
 // Cell store of hs_buffer: 16 ECC banks, read pipeline and the cell-out queue.
 // Word w of cell c sits in bank {c[0], w} at address c[10:1], so a 32-byte
 // half written by the packer lands on four banks and a 16-byte read on two.
-// A read goes through three register stages (bank output, bank multiplexer,
-// SECDED correction) into a 16-word queue that feeds cq_*.
+// A read goes through four register stages (bank output, bank multiplexer,
+// syndrome, SECDED correction) into a 16-word queue that feeds cq_*.
 module hs_buffer_store
   import hs_secded_pkg::*;
 (
@@ -95,9 +95,9 @@ module hs_buffer_store
   end
 
   // Read sideband, aligned with the block RAM output (r1), stage 1 (r2),
-  // stage 2 (r3) and stage 3 (r4)
-  logic       r1_valid, r2_valid, r3_valid, r4_valid;
-  logic [1:0] r1_pair,  r2_pair,  r3_pair;
+  // stage 2 (r3), the syndrome (r4) and the correction (r5)
+  logic       r1_valid, r2_valid, r3_valid, r4_valid, r5_valid;
+  logic [1:0] r1_pair,  r2_pair,  r3_pair,  r4_pair;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -105,11 +105,13 @@ module hs_buffer_store
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
+      r5_valid <= 1'b0;
     end else begin
       r1_valid <= read_valid;
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
       r4_valid <= r3_valid;
+      r5_valid <= r4_valid;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -122,6 +124,7 @@ module hs_buffer_store
     r1_pair <= read_pair;
     r2_pair <= r1_pair;
     r3_pair <= r2_pair;
+    r4_pair <= r3_pair;
   end
 
   // Stage 2, bank multiplexer
@@ -135,39 +138,50 @@ module hs_buffer_store
     r3_word <= merged;
   end
 
-  // Stage 3, correction
+  // Stage 3, syndromes
+  logic [1:0][63:0] r4_word;
+  logic [1:0][7:0]  r4_syndrome;
+
+  always_ff @(posedge clk) begin
+    r4_word[0]     <= r3_word[0][63:0];
+    r4_word[1]     <= r3_word[1][63:0];
+    r4_syndrome[0] <= secded_syndrome(r3_word[0]);
+    r4_syndrome[1] <= secded_syndrome(r3_word[1]);
+  end
+
+  // Stage 4, correction
   secded_result_t even_result, odd_result;
   logic           cell_bad;
   logic           bad_so_far;
 
   always_comb begin
-    even_result = secded_decode(r3_word[0]);
-    odd_result  = secded_decode(r3_word[1]);
-    bad_so_far  = (r3_pair != 2'd0 && cell_bad) || even_result.uncorrectable || odd_result.uncorrectable;
+    even_result = secded_correct(r4_word[0], r4_syndrome[0]);
+    odd_result  = secded_correct(r4_word[1], r4_syndrome[1]);
+    bad_so_far  = (r4_pair != 2'd0 && cell_bad) || even_result.uncorrectable || odd_result.uncorrectable;
   end
 
-  logic [127:0] r4_data;
-  logic [1:0]   r4_corrected;
-  logic [1:0]   r4_uncorrectable;
-  logic         r4_last;
-  logic         r4_bad;
+  logic [127:0] r5_data;
+  logic [1:0]   r5_corrected;
+  logic [1:0]   r5_uncorrectable;
+  logic         r5_last;
+  logic         r5_bad;
 
   always_ff @(posedge clk) begin
-    r4_data          <= {even_result.data, odd_result.data};
-    r4_corrected     <= {odd_result.corrected, even_result.corrected};
-    r4_uncorrectable <= {odd_result.uncorrectable, even_result.uncorrectable};
-    r4_last          <= r3_pair == 2'd3;
-    r4_bad           <= bad_so_far;
+    r5_data          <= {even_result.data, odd_result.data};
+    r5_corrected     <= {odd_result.corrected, even_result.corrected};
+    r5_uncorrectable <= {odd_result.uncorrectable, even_result.uncorrectable};
+    r5_last          <= r4_pair == 2'd3;
+    r5_bad           <= bad_so_far;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       cell_bad <= 1'b0;
-    else if (r3_valid)
+    else if (r4_valid)
       cell_bad <= bad_so_far;
 
-  assign ev_ecc_corrected   = r4_corrected & {2{r4_valid}};
-  assign ev_ecc_uncorrected = r4_uncorrectable & {2{r4_valid}};
+  assign ev_ecc_corrected   = r5_corrected & {2{r5_valid}};
+  assign ev_ecc_uncorrected = r5_uncorrectable & {2{r5_valid}};
 
   // Cell-out queue. The caller keeps at most three cells in flight, so it
   // never overflows.
@@ -177,15 +191,15 @@ module hs_buffer_store
   logic [129:0] out_head;
 
   always_ff @(posedge clk)
-    if (r4_valid)
-      out_queue[out_write[3:0]] <= {r4_last && r4_bad, r4_last, r4_data};
+    if (r5_valid)
+      out_queue[out_write[3:0]] <= {r5_last && r5_bad, r5_last, r5_data};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       out_write <= '0;
       out_read  <= '0;
     end else begin
-      if (r4_valid)
+      if (r5_valid)
         out_write <= out_write + 5'd1;
       if (cq_valid && cq_ready)
         out_read <= out_read + 5'd1;

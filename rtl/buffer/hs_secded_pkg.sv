@@ -52,18 +52,20 @@ package hs_secded_pkg;
     return {secded_check(data), data};
   endfunction
 
-  function automatic secded_result_t secded_decode(input logic [71:0] word);
+  function automatic logic [7:0] secded_syndrome(input logic [71:0] word);
+    return word[71:64] ^ secded_check(word[63:0]);
+  endfunction
+
+  function automatic secded_result_t secded_correct(input logic [63:0] data, input logic [7:0] syndrome);
     secded_result_t result;
-    logic [7:0]  syndrome;
     logic [63:0] flip;
     logic        check_bit_only;
 
-    syndrome = word[71:64] ^ secded_check(word[63:0]);
     for (int i = 0; i < 64; i++)
       flip[i] = (syndrome == H_COLUMNS[8*i +: 8]);
     check_bit_only = (syndrome != 8'd0) && ((syndrome & (syndrome - 8'd1)) == 8'd0);
 
-    result.data          = word[63:0] ^ flip;
+    result.data          = data ^ flip;
     result.corrected     = (|flip) || check_bit_only;
     result.uncorrectable = (syndrome != 8'd0) && !(|flip) && !check_bit_only;
     return result;

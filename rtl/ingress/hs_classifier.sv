@@ -1,8 +1,9 @@
 // Classifier and admission for the eight receive ports.
 // Descriptors are taken round robin, one a cycle, and bad ones end at once.
 // A good frame gets its context from the VLAN map and waits in its port's
-// slot until its context is free, and admission then sends it to the packer
-// or drops it with a skip. Cell units per destination are kept here.
+// slot. Admission takes the oldest slot by time stamp once its context is
+// free, and sends it to the packer or drops it with a skip. Cell units per
+// destination are kept here.
 module hs_classifier
   import hs_pkg::*, hs_ingress_pkg::*;
 (
@@ -34,6 +35,7 @@ module hs_classifier
   input  logic                            free_valid,
   input  logic [4:0]                      free_dest,
   input  logic [NUM_CONTEXTS-1:0]         ctx_held,
+  input  logic [11:0]                     tier2_cells,
   input  logic [NUM_DESTS-1:0]            xoff_eff,
 
   // Configuration
@@ -359,7 +361,6 @@ module hs_classifier
   } admit_state_e;
 
   admit_state_e       admit_state;
-  logic [7:0]         admit_above;
   logic [2:0]         cand_port;
   logic [6:0]         cand_ctx;
   logic [10:0]        cand_length;
@@ -379,9 +380,43 @@ module hs_classifier
   logic [5:0]         pick_resv;
   logic [TS_BITS-1:0] pick_ts;
 
+  // Age order of the slots. Bit q of ahead in age[p] is set while slot q
+  // holds a frame stamped no later than slot p. Both bits of a pair are
+  // written when either slot is loaded. The oldest slot is picked even while
+  // its context is busy, because a younger frame taken ahead of it would
+  // share the packer with it and delay it further.
+  logic [NUM_PORTS-1:0] stamped_before;
+  logic [NUM_PORTS-1:0] oldest;
+
+  always_comb
+    for (int q = 0; q < NUM_PORTS; q++)
+      stamped_before[q] = $signed(slot_ts[q] - in4_ts) <= 0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : age
+    logic [NUM_PORTS-1:0] ahead;
+
+    for (genvar q = 0; q < NUM_PORTS; q++) begin : pair
+      if (q == p) begin : self
+        assign ahead[q] = 1'b0;
+      end else begin : other
+        logic first;
+
+        always_ff @(posedge core_clk)
+          if (in4_valid && in4_mapped && in4_port == 3'(p))
+            first <= stamped_before[q];
+          else if (in4_valid && in4_mapped && in4_port == 3'(q))
+            first <= !stamped_before[p];
+
+        assign ahead[q] = first;
+      end
+    end
+
+    assign oldest[p] = slot_valid[p] && (ahead & slot_valid) == '0;
+  end
+
   always_comb begin
-    admit_request = slot_valid;
-    admit_grant   = round_robin(admit_request, admit_above);
+    admit_request = oldest;
+    admit_grant   = admit_request & ~(prefix_or(admit_request) << 1);
     admit_port    = port_index(admit_grant);
     pick_ctx      = '0;
     pick_length   = '0;
@@ -410,6 +445,39 @@ module hs_classifier
   logic [11:0]                units_read;
   logic                       held_read;
 
+  // Time base, the same count as now_ts in hs_main: both start at core_rst
+  // and step every TICK_CYCLES cycles. It is kept here to avoid a port.
+  logic [$clog2(TICK_CYCLES)-1:0] tick_count;
+  logic [TS_BITS-1:0]             now_ts;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      tick_count <= '0;
+      now_ts     <= '0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      if (tick_count == $bits(tick_count)'(TICK_CYCLES - 1))
+        now_ts <= now_ts + 1'b1;
+    end
+
+  // Rule (c) charges a frame for the ticks it has already waited since its
+  // stamp, at 25/16 cells a tick, which is one cell per 56.9 ns (tier 1 at
+  // 17.58 M cells/s). A frame held back behind a busy context or a busy port
+  // then joins a shorter queue and still meets its deadline.
+  logic [TS_BITS-1:0] cand_age;
+  logic [12:0]        age_cells;
+  logic [13:0]        snap_extra;
+
+  assign cand_age = now_ts - cand_ts;
+
+  always_ff @(posedge core_clk) begin
+    if (admit_state == A_FETCH)
+      age_cells <= cand_age >= 16'd2048 ? 13'd4095
+                 : 13'(cand_age) + 13'(cand_age >> 1) + 13'(cand_age >> 4);
+    if (admit_state == A_READ)
+      snap_extra <= 14'(age_cells) + 14'(cand_resv);
+  end
+
   // Snapshots for the check
   logic [11:0] snap_units;
   logic        snap_held;
@@ -417,6 +485,7 @@ module hs_classifier
   logic [11:0] snap_free;
   logic [11:0] snap_threshold;
   logic [11:0] snap_sendable;
+  logic [12:0] snap_limit;
   logic [14:0] scaled_free;
 
   assign scaled_free = (cfg_dt_alpha[3] ? {free_cells, 3'b000} : 15'd0)
@@ -432,16 +501,13 @@ module hs_classifier
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       admit_state <= A_SELECT;
-      admit_above <= '1;
       admit       <= 1'b0;
       frm_valid   <= 1'b0;
     end else begin
       unique case (admit_state)
         A_SELECT:
-          if (admit_grant != '0 && !frm_valid) begin
-            admit_above <= next_above(admit_request, admit_above);
+          if (admit_grant != '0 && !frm_valid)
             admit_state <= A_FETCH;
-          end
         A_FETCH:
           if (cand_blocked) admit_state <= A_SELECT;
           else              admit_state <= A_READ;
@@ -450,7 +516,7 @@ module hs_classifier
         A_CHECK: begin
           admit <= ({1'b0, snap_free} >= 13'(cand_resv) + (snap_held ? 13'(cfg_reserve) : 13'd0))
                 && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
-                && (snap_held || 13'(cfg_backlog_limit) >= 13'(snap_sendable) + 13'(cand_resv))
+                && (snap_held || 14'(snap_limit) >= 14'(snap_sendable) + snap_extra)
                 && (snap_held || !snap_ctx_held);
           admit_state <= A_APPLY;
         end
@@ -484,6 +550,7 @@ module hs_classifier
       snap_free      <= free_cells;
       snap_threshold <= 12'(scaled_free >> 3);
       snap_sendable  <= sendable;
+      snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_cells);
     end
 
     if (admit_state == A_APPLY && admit) begin

@@ -174,6 +174,7 @@ module hs_main
   logic                    free_valid;
   logic [4:0]              free_dest;
   logic [NUM_CONTEXTS-1:0] ctx_held;
+  logic [11:0]             tier2_cells;
 
   logic [NUM_PORTS-1:0][11:0] cfg_port_vid;
   logic [15:0]                cfg_pcp_class;
@@ -229,6 +230,7 @@ module hs_main
     .free_valid        (free_valid),
     .free_dest         (free_dest),
     .ctx_held          (ctx_held),
+    .tier2_cells       (tier2_cells),
     .xoff_eff          (xoff_eff),
     .cfg_port_vid      (cfg_port_vid),
     .cfg_pcp_class     (cfg_pcp_class),
@@ -333,6 +335,7 @@ module hs_main
     .cq_bad             (cq_bad),
     .idle_close_req     (idle_close_req),
     .sendable_cells     (sendable_cells),
+    .tier2_cells        (tier2_cells),
     .free_valid         (free_valid),
     .free_dest          (free_dest),
     .ctx_held           (ctx_held),

@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/buffer
+BUILD := $(ROOT)/build/buffer2
 RTL   := $(addprefix $(ROOT)/rtl/buffer/, hs_secded_pkg.sv hs_sdp_ram.sv hs_edf_level.sv \
            hs_buffer_sched.sv hs_buffer_store.sv hs_buffer.sv)
 BENCH := $(ROOT)/tb/unit/buffer/hs_buffer_tb.sv
@@ -37,10 +37,10 @@ synth:
 	  synth_ecp5 -nowidelut -top hs_buffer -json $(BUILD)/impl/hs_buffer.json; stat" > /dev/null
 	grep -E '^ +[0-9]+ +(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF)$$' $(BUILD)/impl/yosys.log | tail -5
 
-pnr: synth
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --freq 90 --json $(BUILD)/impl/hs_buffer.json --report $(BUILD)/impl/report.json \
-	  --threads 8 2>&1 | tee $(BUILD)/impl/pnr.log | grep -E 'Max frequency|TRELLIS_COMB|DP16KD|TRELLIS_FF'
+# Out of context at the 120 MHz of flow/ooc_targets.txt, through the project's flow
+pnr:
+	cd $(ROOT) && flow/ooc.sh hs_buffer $(BUILD)/ooc
+	grep -E 'TRELLIS_COMB|DP16KD|TRELLIS_FF' $(BUILD)/ooc/nextpnr.log | tail -3
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/impl $(BUILD)/lint.vvp
+	rm -rf $(BUILD)/sim $(BUILD)/impl $(BUILD)/ooc $(BUILD)/lint.vvp

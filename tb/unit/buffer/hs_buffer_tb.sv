@@ -21,6 +21,7 @@ module hs_buffer_tb;
 
   logic          idle_close_req;
   logic [11:0]   sendable_cells;
+  logic [11:0]   tier2_cells;
   logic          free_valid;
   logic [4:0]    free_dest;
   logic [127:0]  ctx_held;
@@ -44,7 +45,7 @@ module hs_buffer_tb;
     .core_clk (clk), .core_rst (rst),
     .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
     .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
-    .idle_close_req, .sendable_cells, .free_valid, .free_dest, .ctx_held,
+    .idle_close_req, .sendable_cells, .tier2_cells, .free_valid, .free_dest, .ctx_held,
     .xoff_eff, .link_up, .now_ts,
     .cfg_ecc_inject, .cfg_tier2_share, .ecc_inject_done,
     .ev_enqueue, .ev_dequeue, .ev_ecc_corrected, .ev_ecc_uncorrected,
@@ -253,6 +254,23 @@ module hs_buffer_tb;
       end
     end
 
+  // A take must name a live queue, and a commit must find a cell
+  int empty_takes = 0;
+
+  always @(negedge clk)
+    if (!rst) begin
+      if (dut.accept && (!dut.nonempty[dut.decision_context] || dut.held[dut.decision_context[6:2]])) begin
+        empty_takes++;
+        fail($sformatf("queue %0d taken while empty or held", dut.decision_context));
+      end
+      if (dut.sel_active && dut.lookup_context != dut.sel_context)
+        fail($sformatf("lookup context %0d, operation on %0d", dut.lookup_context, dut.sel_context));
+      if (dut.op_commit && !dut.op_nonempty) begin
+        empty_takes++;
+        fail($sformatf("commit on empty queue %0d", dut.op_context));
+      end
+    end
+
   // Helpers
   task automatic run_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -346,8 +364,11 @@ module hs_buffer_tb;
     write_cell(20, 16'd990, 1'b0);
     for (int c = 40; c < 48; c++)
       write_cell(c, 16'(1030 + c), 1'b0);
+    write_cell(53, 16'd1003, 1'b0);
+    write_cell(52, 16'd1041, 1'b0);
+    write_cell(53, 16'd1043, 1'b0);
     run_cycles(20);
-    if (sendable_cells != 12'(24 + 6 + 1 + 8 - 3))
+    if (sendable_cells != 12'(24 + 6 + 1 + 8 + 3 - 3))
       fail($sformatf("sendable_cells %0d", sendable_cells));
     edf_check  = 1;
     edf_exempt = 3;
@@ -395,8 +416,13 @@ module hs_buffer_tb;
     end
     if (ctx_held[16] || ctx_held[17])
       fail("fresh queues marked held");
-    run_cycles(10);
+    run_cycles(40);
+    if (sendable_cells != 12'd45 || tier2_cells != 12'd0)
+      fail($sformatf("held: sendable_cells %0d, tier2_cells %0d", sendable_cells, tier2_cells));
     xoff_eff[3] = 1'b0;
+    run_cycles(40);
+    if (sendable_cells != 12'd45 || tier2_cells != 12'd32)
+      fail($sformatf("released: sendable_cells %0d, tier2_cells %0d", sendable_cells, tier2_cells));
     tier1_run = 0;
     tier2_seen = 1'b0;
     longest_tier1_run = 0;
@@ -477,6 +503,53 @@ module hs_buffer_tb;
     longest_tier1_run = 0;
     drain(3000);
     $display("phase 5: aged cells sent one in %0d while fresh ones waited", longest_tier1_run + 1);
+
+    // 5b. Random traffic with holds and link stalls. The scoreboard checks
+    // content and order and the monitor above checks every take.
+    $display("phase 5b: random traffic");
+    begin
+      int total;
+      total = 0;
+      for (int i = 0; i < 1500; i++) begin
+        int ctx;
+        ctx = $urandom % 128;
+        if (written[ctx] - received[ctx] < 200) begin
+          write_cell(ctx, now_ts + 16'(169 + $urandom % 40), 1'b0);
+          total++;
+        end
+        if ($urandom % 16 == 0)
+          want_ready = $urandom % 4 != 0;
+        if ($urandom % 40 == 0)
+          xoff_eff[$urandom % 32] = $urandom % 3 == 0;
+        if ($urandom % 8 == 0)
+          run_cycles($urandom % 12);
+      end
+      // Totals against a direct sum over the queues, with traffic stopped
+      want_ready = 1'b0;
+      run_cycles(60);
+      begin
+        int direct_tier1, direct_tier2;
+        direct_tier1 = 0;
+        direct_tier2 = 0;
+        for (int c = 0; c < 128; c++)
+          if (dut.nonempty[c] && !xoff_eff[c / 4]) begin
+            logic [47:0] entry;
+            entry = dut.queue_ram[c];
+            direct_tier1 += int'(entry[35:24]) - int'(entry[23:12]);
+            direct_tier2 += int'(entry[23:12]);
+          end
+        $display("phase 5b: totals %0d and %0d, direct sums %0d and %0d",
+                 sendable_cells, tier2_cells, direct_tier1, direct_tier2);
+        if (int'(sendable_cells) != direct_tier1 || int'(tier2_cells) != direct_tier2)
+          fail("sendable_cells or tier2_cells differ from the queues");
+      end
+      xoff_eff = '0;
+      drain(20000);
+      run_cycles(20);
+      if (ctx_held != '0 || sendable_cells != '0 || tier2_cells != '0)
+        fail("counts left after the random drain");
+      $display("phase 5b: %0d cells, %0d bad takes", total, empty_takes);
+    end
 
     // 6. Core reset in mid-traffic
     $display("phase 6: reset in traffic");

@@ -28,6 +28,7 @@ module tb_classifier;
   logic               free_valid = 0;
   logic [4:0]         free_dest = 0;
   logic [127:0]       ctx_held = 0;
+  logic [11:0]        tier2_cells = 0;
   logic [31:0]        xoff_eff = 0;
   logic [7:0][11:0]   cfg_port_vid;
   logic [15:0]        cfg_pcp_class = 16'b11_10_01_00_11_10_01_00;
