@@ -91,11 +91,14 @@ No top-level test has run yet, so all states are planned.
         tails that the threshold did not count, so its
         last byte leaves up to 1.8 us after its
         deadline.
-   D3   A frame held back by a busy context reaches     low       None yet. No closed bound, the      full_1522_one_context,  planned
-        admission after frames with later stamps and              latency of each frame is measured.  r4_long_then_short,
-        adds cells with an earlier deadline after                                                     full_mixed
-        them. Rule (c) bounds each such frame but not
-        their sum.
+   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short      failing
+        admission after frames with later stamps and              oldest stamp and waits while its
+        adds cells with an earlier deadline after                 context is busy. Rule (c) charges
+        them. Rule (c) bounds each such frame but not             25/16 cell for every tick the
+        their sum.                                                frame has waited. The scenario
+                                                                  still has 558 frames over 15 us
+                                                                  (worst 16.39 us) and 399
+                                                                  admission drops.
    ===  ==============================================  ========  ==================================  ======================  =======
 
 The specification also settles some lesser points. The shadow copy of the

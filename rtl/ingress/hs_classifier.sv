@@ -9,6 +9,7 @@ module hs_classifier
 (
   input  logic                            core_clk,
   input  logic                            core_rst,
+  input  logic [TS_BITS-1:0]              now_ts,
 
   // Descriptors and skips
   input  logic [NUM_PORTS-1:0]            desc_valid,
@@ -444,21 +445,6 @@ module hs_classifier
   logic [4:0]                 scan_dest;
   logic [11:0]                units_read;
   logic                       held_read;
-
-  // Time base, the same count as now_ts in hs_main: both start at core_rst
-  // and step every TICK_CYCLES cycles. It is kept here to avoid a port.
-  logic [$clog2(TICK_CYCLES)-1:0] tick_count;
-  logic [TS_BITS-1:0]             now_ts;
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      tick_count <= '0;
-      now_ts     <= '0;
-    end else begin
-      tick_count <= tick_count + 1'b1;
-      if (tick_count == $bits(tick_count)'(TICK_CYCLES - 1))
-        now_ts <= now_ts + 1'b1;
-    end
 
   // Rule (c) charges a frame for the ticks it has already waited since its
   // stamp, at 25/16 cells a tick, which is one cell per 56.9 ns (tier 1 at

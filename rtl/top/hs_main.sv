@@ -210,6 +210,7 @@ module hs_main
   hs_classifier classifier (
     .core_clk          (core_clk),
     .core_rst          (core_rst),
+    .now_ts            (now_ts),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc              (desc),

@@ -8,6 +8,20 @@ module tb_classifier;
   logic core_rst = 1;
   always #5.5555 core_clk = ~core_clk;
 
+  // Time base as in hs_main
+  logic [15:0] now_ts;
+  logic [2:0]  tick_count;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      tick_count <= '0;
+      now_ts     <= '0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      if (tick_count == 3'd7)
+        now_ts <= now_ts + 1'b1;
+    end
+
   logic [7:0]         desc_valid = 0;
   logic [7:0]         desc_ready;
   rx_desc_t [7:0]     desc;
@@ -101,6 +115,7 @@ module tb_classifier;
         d = storm_ports[p] ? make_desc(2, 20, 0, 0, 0, 0, 0) : source[p].pop_front();
         if (d[53:51] == 0) begin
           popped[p].push_back(d);
+          pop_cycle[p] = cycle;
           good_popped++;
         end else begin
           count_bad[p][d[53:51]]++;
@@ -127,7 +142,14 @@ module tb_classifier;
   bit check_decisions = 0;
   int admitted = 0, unmapped = 0, dropped = 0, decision_checks = 0;
 
-  function automatic bit expect_admit(int dest, int resv, int ctx);
+  // Rule (c) charges 25/16 cells for every tick a frame has waited since its
+  // stamp, taken as the sum of the three truncated shifts the classifier
+  // adds, and saturates from 2,048 ticks.
+  function automatic int age_cells(int age);
+    return age >= 2048 ? 4095 : age + age / 2 + age / 16;
+  endfunction
+
+  function automatic bit expect_admit(int dest, int resv, int ctx, int age);
     int total = 0, sendable = 0, free;
     bit held = xoff_eff[dest];
     for (int d = 0; d < 32; d++) begin
@@ -137,9 +159,48 @@ module tb_classifier;
     free = 2048 - total;
     return (resv <= free - (held ? int'(cfg_reserve) : 0))
         && (units[dest] + resv <= (free * int'(cfg_dt_alpha)) / 8)
-        && (held || sendable + resv <= int'(cfg_backlog_limit))
+        && (held || sendable - int'(tier2_cells) + resv + age_cells(age) <= int'(cfg_backlog_limit))
         && (held || !ctx_held[ctx]);
   endfunction
+
+  // The classifier reads now_ts a few cycles before the outcome shows, so the
+  // tick may have moved on since. A decision is checked against both ages,
+  // and one that only the earlier age explains counts as a tick edge.
+  int tick_edges = 0;
+
+  function automatic bit decision_matches(bit admit_seen, int dest, int resv, int ctx, int ts);
+    int age = int'(16'(now_ts - 16'(ts)));
+    bit now_rule = expect_admit(dest, resv, ctx, age);
+    bit last_rule = age > 0 ? expect_admit(dest, resv, ctx, age - 1) : now_rule;
+    if (now_rule == admit_seen) return 1;
+    if (last_rule == admit_seen) begin
+      tick_edges++;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Oldest first: no mapped frame stamped earlier may still be waiting when a
+  // frame reaches its decision. A frame reaches its slot five cycles after
+  // its pop and a decision takes five more, so frames popped in the last
+  // twelve cycles are left out.
+  longint     pop_cycle [8];
+  longint     cycle = 0;
+  int         order_checks = 0;
+
+  always @(posedge core_clk) cycle++;
+
+  task automatic check_order(int p, int ts);
+    for (int q = 0; q < 8; q++)
+      if (q != p && popped[q].size() != 0 && cycle - pop_cycle[q] > 12) begin
+        logic [53:0] other = popped[q][0];
+        int vid = other[39] ? int'(other[38:27]) : int'(cfg_port_vid[q]);
+        if (map_copy[active][vid][7] && $signed(16'(other[15:0] - 16'(ts))) < 0)
+          fail($sformatf("port %0d decided (stamp %0d) while port %0d waits with stamp %0d",
+                         p, ts, q, other[15:0]));
+      end
+    order_checks++;
+  endtask
 
   task automatic outcome(int p, bit admit_seen, int ctx, int length, int resv, int ts, int words);
     logic [53:0] d;
@@ -157,20 +218,23 @@ module tb_classifier;
       if (!ev_unmapped[p] || admit_seen) fail($sformatf("port %0d vid %0d should be unmapped", p, vid));
       unmapped++;
     end else if (admit_seen) begin
+      check_order(p, d[15:0]);
       if (ctx != want_ctx || length != want_len || resv != reserve_of(want_len) || ts != d[15:0])
         fail($sformatf("port %0d frame: ctx %0d len %0d resv %0d, expected %0d %0d %0d",
                        p, ctx, length, resv, want_ctx, want_len, reserve_of(want_len)));
       if (check_decisions) begin
         decision_checks++;
-        if (!expect_admit(entry[4:0], resv, want_ctx)) fail($sformatf("port %0d admitted against the rules", p));
+        if (!decision_matches(1, entry[4:0], resv, want_ctx, d[15:0]))
+          fail($sformatf("port %0d admitted against the rules", p));
       end
       units[entry[4:0]] += resv;
       admitted++;
     end else begin
       if (!ev_adm_drop[p]) fail($sformatf("port %0d skip without a drop event", p));
+      check_order(p, d[15:0]);
       if (check_decisions) begin
         decision_checks++;
-        if (expect_admit(entry[4:0], reserve_of(want_len), want_ctx))
+        if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0]))
           fail($sformatf("port %0d dropped against the rules", p));
       end
       dropped++;
@@ -307,18 +371,24 @@ module tb_classifier;
   // Traffic
   // ---------------------------------------------------------------------
 
-  int ts_count = 0;
+  // A descriptor is stamped up to stamp_spread ticks before it is queued, so
+  // slots hold frames of mixed age and some stamps tie.
+  int stamp_spread = 0;
+
+  function automatic int stamp();
+    return int'(16'(now_ts - 16'($urandom_range(0, stamp_spread))));
+  endfunction
 
   task automatic queue_frame(int p, int status);
     int length = status == 2 ? $urandom_range(1, 63) : $urandom_range(64, 1522);
     bit tag = $urandom_range(0, 1);
     int lost = $urandom_range(0, 9) == 0 ? $urandom_range(1, 5) : 0;
     source[p].push_back(make_desc(status, length, tag, $urandom_range(0, 63), $urandom_range(0, 7),
-                                  lost, ts_count++));
+                                  lost, stamp()));
   endtask
 
   task automatic queue_tagged(int p, int length, int vid);
-    source[p].push_back(make_desc(0, length, 1, vid, 0, 0, ts_count++));
+    source[p].push_back(make_desc(0, length, 1, vid, 0, 0, stamp()));
   endtask
 
   task automatic wait_idle(int limit);
@@ -386,10 +456,12 @@ module tb_classifier;
     xoff_eff[2] = 1;
     xoff_eff[9] = 1;
     ctx_held[13] = 1;
+    stamp_spread = 40;
     for (int run = 0; run < 3; run++) begin
       cfg_backlog_limit = run == 0 ? 150 : run == 1 ? 2000 : 400;
       cfg_reserve       = run == 0 ? 200 : run == 1 ? 1900 : 0;
       cfg_dt_alpha      = run == 0 ? 3 : run == 1 ? 15 : 1;
+      tier2_cells       = run == 0 ? 100 : run == 1 ? 0 : 250;
       hold_returns = 1;
       frees_on = 0;
       repeat (100) @(posedge core_clk);
@@ -401,8 +473,8 @@ module tb_classifier;
       end
       wait_idle(200000);
       check_decisions = 0;
-      $display("rules %0d: admitted %0d, dropped %0d, unmapped %0d, checked %0d",
-               run, admitted, dropped, unmapped, decision_checks);
+      $display("rules %0d: admitted %0d, dropped %0d, unmapped %0d, checked %0d, tick edges %0d",
+               run, admitted, dropped, unmapped, decision_checks, tick_edges);
 
       // The packer model kept no returns, so all reserved units go back
       // through ret
@@ -427,6 +499,8 @@ module tb_classifier;
     cfg_backlog_limit = 240;
     cfg_reserve = 512;
     cfg_dt_alpha = 8;
+    tier2_cells = 0;
+    stamp_spread = 0;
     ctx_held = 0;
     fork
       for (int n = 0; n < 3000; n++) begin
@@ -550,8 +624,8 @@ module tb_classifier;
                          p, count_events[p][k], k, count_bad[p][k]));
     if (lost_seen != lost_sent) fail($sformatf("lost %0d reported of %0d", lost_seen, lost_sent));
 
-    $display("total: good %0d, bad %0d, admitted %0d, dropped %0d, unmapped %0d",
-             good_popped, bad_popped, admitted, dropped, unmapped);
+    $display("total: good %0d, bad %0d, admitted %0d, dropped %0d, unmapped %0d, order checks %0d",
+             good_popped, bad_popped, admitted, dropped, unmapped, order_checks);
     if (errors == 0) $display("PASS tb_classifier");
     else             $display("FAIL tb_classifier with %0d errors", errors);
     $finish;
