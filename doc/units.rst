@@ -35,7 +35,8 @@ take the reset asynchronously. Data flops need none.
 
 The core timestamp ``now_ts`` is 16 bits and advances once every eight
 ``core_clk`` cycles (one tick is 88.9 ns, and the count wraps after 5.83 ms).
-A 15 us budget is 168.75 ticks. ``hs_main`` owns the counter.
+A 15 us budget is 168.75 ticks. ``hs_main`` owns the counter and gives it
+to the receive ports, the classifier, the packer and the buffer.
 
 Whole frames travel as 16-byte words with byte 0 in bits 127:120. A frame
 starts on a word boundary, and the bytes after its end in the last word are
