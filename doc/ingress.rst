@@ -57,13 +57,23 @@ other way, through two flops each, and limit the write side. The core side
 adds ``ts`` as the descriptor passes its visible pointer, which follows the
 synchronized write pointer by one entry a cycle.
 
+The core side reads the descriptor RAM into an output stage of two
+registers, the head (``desc``) and a spare behind it. An entry is read
+whenever the spare is empty, whatever ``desc_ready`` does. ``desc_ready``
+only chooses whether the head keeps its entry or takes the spare's or the one
+being read, so it never reaches the RAM pointers or an adder in the same
+cycle. This matters because ``desc_ready`` comes from the classifier's round
+robin over all eight ports and arrives late. The word count of a popped good
+frame is added to the owed words one cycle after the pop, and a read or skip
+in that cycle is already accepted.
+
 A frame is lost when the FIFO lacks room for it. A good frame needs its data
 words and a descriptor entry, and a bad frame needs only the entry. Lost
 frames are counted in the ``lost`` field of the next descriptor, saturating
-at 255. The descriptor FIFO holds 128 entries plus the head register, which
-covers the 128 smallest good frames (4 words each) that fit in 512 words.
-Frames over 1,536 bytes stop being stored at that point, because they are
-oversize anyway.
+at 255. The descriptor FIFO holds 128 entries plus the two output registers,
+which covers the 128 smallest good frames (4 words each) that fit in 512
+words. Frames over 1,536 bytes stop being stored at that point, because they
+are oversize anyway.
 
 .. table:: Port read timing (core_clk)
 
@@ -75,7 +85,9 @@ oversize anyway.
                                     low, and at the head (``desc_valid``)
                                     five ``core_clk`` edges later
    ``rd_en`` to ``rd_data``         exactly two cycles
-   next descriptor after a pop      the following cycle, if one is visible
+   next descriptor after a pop      the following cycle, if one is visible,
+                                    so ``desc_ready`` held high takes one
+                                    descriptor a cycle
    ``rd_en`` or ``skip_valid``      ignored, because they cannot come from a
    with no popped frame unread      consumer that keeps the protocol
    ===============================  ==========================================
@@ -179,11 +191,17 @@ unmapped one is skipped with its ``ev_unmapped`` pulse, in the fifth cycle
 after its descriptor was taken.
 
 A mapped frame waits in its port's slot until admission picks it. Admission
-picks the slots round robin and checks the chosen frame's context against
-``ctx_busy`` and against the frame it has just sent. A busy context sends the
-frame back to its slot. The packer must raise ``port_busy`` and ``ctx_busy``
-by the third cycle after a frame is transferred, because the classifier
-guards both itself for those three cycles only.
+always picks the slot with the oldest stamp and checks that frame's context
+against ``ctx_busy`` and against the frame it has just sent. A busy context
+sends the frame back to its slot, and the same slot is picked again, so
+younger frames wait behind it instead of going ahead. We do this because a
+younger frame admitted first would share the packer with the held one and
+delay it further. The order is kept in an 8 x 8 age matrix that is updated
+when a slot is loaded. Stamps are compared as wrapping 16-bit differences,
+and of two equal stamps the slot loaded first goes first. The packer must
+raise ``port_busy`` and ``ctx_busy`` by the third cycle after a frame is
+transferred, because the classifier guards both itself for those three
+cycles only.
 
 VLAN map
 ~~~~~~~~
@@ -225,32 +243,48 @@ have reserved and not yet returned or freed. It goes up by R at admission,
 down by ``ret_count`` on ``ret_valid`` and down by one on ``free_valid``.
 With total the sum of all units, free = 2,048 - total, and sendable the sum
 over destinations that are not held, a frame for destination d and context c
-is admitted only when all of these hold:
+that has waited ``age`` ticks since its stamp is admitted only when all of
+these hold:
 
 .. table:: Admission rules
 
-   ====  ========================================================  =========
-   Rule  Condition                                                 Applies
-   ====  ========================================================  =========
-   a     R <= free - ``cfg_reserve``, or R <= free when d is       always
-         not held
-   b     units[d] + R <= (free x ``cfg_dt_alpha``) >> 3            always
-   c     sendable + R <= ``cfg_backlog_limit``                     d not held
-   d     ``ctx_held[c]`` is low                                    d not held
-   ====  ========================================================  =========
+   ====  =============================================================  =========
+   Rule  Condition                                                      Applies
+   ====  =============================================================  =========
+   a     R <= free - ``cfg_reserve``, or R <= free when d is not held   always
+   b     units[d] + R <= (free x ``cfg_dt_alpha``) >> 3                 always
+   c     sendable - ``tier2_cells`` + R + A <= ``cfg_backlog_limit``    d not held
+   d     ``ctx_held[c]`` is low                                         d not held
+   ====  =============================================================  =========
+
+The age charge A in rule c is 25/16 cell for every tick the frame has waited,
+computed as ``age + (age >> 1) + (age >> 4)`` and held at 4,095 from 2,048
+ticks on. Tier 1 is served at no less than one cell per 56.9 ns, which is
+25/16 cells a tick, so a frame that has already used part of its budget is
+only admitted to a queue that is shorter by what tier 1 sends meanwhile.
+The age is taken from ``now_ts``, an input driven by the time base in
+``hs_main``, in the cycle of the context check. ``tier2_cells`` comes from
+``hs_buffer`` and counts the cells of unheld destinations that were queued
+while their destination was held. Those cells only take the tier-2 share,
+so they are left out of sendable to avoid dropping fresh frames for as long
+as a released backlog drains.
 
 A dropped frame's data is discarded with a skip. For example, with the
 defaults of :doc:`rates` and an empty buffer, a 1,500-byte frame reserves 27 units and is
 admitted. If destination 4 is held, holds 1,800 units and free is 248, its
-next frame fails rule a (27 > 248 - 512), while a frame for an unheld
-destination with sendable at 200 still passes rule c (227 <= 240).
+next frame fails rule a (27 > 248 - 512), while a fresh frame for an unheld
+destination with sendable at 200 still passes rule c (227 <= 240). If that
+frame has waited 10 ticks (0.9 us) behind a busy context, A is
+10 + 5 + 0 = 15 and it fails (242 > 240). With 30 tier-2 cells queued it
+passes again (212 <= 240).
 
 One frame is decided at a time, in five cycles: pick a slot, check its
 context, read the counts, apply the rules, and send or drop. A pick waits
 while an admitted frame is still offered to the packer, so with ``frm_ready``
 high an admitted frame takes six cycles and a dropped one five. That is
 15 M admitted frames per second, against 11.9 M for 64-byte frames on all
-ports. A frame whose context is busy costs two cycles before the next pick.
+ports. While the oldest frame's context is busy, admission picks it again
+every two cycles and decides no other frame.
 The counts live in registers with a single update path that applies one request
 a cycle, one cycle after it is taken, in this order: an admission, the read
 for the next check, a queued return, a queued free. Returns and frees wait in
@@ -362,14 +396,36 @@ which includes the LUT RAM cells.
    ==============  ======  =====  ====  ===========  ===============  ==========
    Unit            LUTs    FFs    EBRs  LUT RAM      core_clk         rx_clk
    ==============  ======  =====  ====  ===========  ===============  ==========
-   hs_rx_port      1,606   794    4     112 x 16x4   165.5-167.3 MHz  185.7-194.0
+   hs_rx_port      1,659   857    4     112 x 16x4   168.0-175.4 MHz  165.5-183.1
                                                                       MHz
-   hs_classifier   2,507   1,451  4     5 x 16x4     138.6-142.0 MHz
+   hs_classifier   2,865   1,539  4     5 x 16x4     134.9 MHz
    ==============  ======  =====  ====  ===========  ===============  ==========
 
 Both units meet their aims of 120 MHz on ``core_clk`` and 165 MHz on
-``rx_clk``. The classifier also reaches 136.8 and 137.3 MHz on seeds 3
-and 4.
+``rx_clk``. The classifier row is from seed 1 alone (``flow/ooc.sh``), taken
+after the age matrix was added, and seeds 2 to 4 were not repeated. The
+port's worst ``rx_clk`` path on seed 2 runs inside the MAC, from a data byte
+to the tag flags.
+
+A unit placed alone is not timed from or to registers outside it, so the
+handshake between the ports and the classifier only shows in a full build.
+There it starts at the head register of one port, passes the classifier's
+intake round robin and ends in another port. When the pop drove the port's
+owed-word adder and descriptor pointers directly, that path took 12.7 ns
+against the 11.1 ns period. With the output stage, ``desc_ready`` reaches
+only flop enables and data inputs in the port (59 of them), through at most
+four LUTs and no carry chain, where it used to pass nine LUT levels and five
+carry cells.
+
+This is not enough in a full build. We placed and routed the whole design
+with this port on seeds 1 and 2, and ``core_clk`` reached 65.3 and 76.0 MHz.
+The worst path on both seeds is still the handshake, now ending at the head
+register load of another port, and takes 15.3 and 13.2 ns. Most of it is the
+classifier's intake logic (about six LUT levels) and the routes between ports
+at the top and bottom of the die, 7.5 ns on seed 2. The port cannot remove
+that part while it keeps one descriptor a cycle, because a ready signal can
+only be registered on the consumer's side. A registered intake in the
+classifier would end the path there.
 
 Three structures keep the classifier above its aim, and a change to the unit
 should keep them:
@@ -385,25 +441,36 @@ should keep them:
   and sendable changes through one adder that adds or subtracts. A 32-way
   index followed by a separate negation took 8.5 ns into sendable.
 
-The worst path left is the count update, 7.0 to 7.2 ns on seeds 1 and 2.
+The worst path left runs from an age matrix flop through the slot pick into
+the candidate's context register, 7.41 ns on seed 1.
 
 Yosys duplicates a RAM that has a read-write port and a second read port, so
 each map copy is written as one write port and one read port. That is why
 the background copy shares the read port with lookups.
 
 The designer's benches in ``tb/unit/ingress`` run on Verilator. The port
-bench sends 520 frames through one port on an RXC that drifts between 7.92
+bench sends 534 frames through one port on an RXC that drifts between 7.92
 and 8.08 ns. The frames are good, bad-FCS, runt, oversize, ``RX_ER``,
 bad-preamble and zero-preamble frames, and the bench reads or skips them and
 checks every byte. It also covers both FIFO overflows, a soft reset in
 mid-traffic, a reset held by an unread frame, a dead RXC and a pin reset.
-The classifier bench checks 484 admission decisions against a reference of
-the four rules under three settings, the map swap and copy, refused writes,
+With ``desc_ready`` held high it requires twelve waiting descriptors in
+twelve cycles, and it reads a frame starting in the cycle after its pop.
+The classifier bench drives its own ``now_ts`` and stamps each descriptor
+up to 40 ticks back. It checks 464 admission decisions against a reference
+of the four rules, with the age charge and ``tier2_cells`` of 100, 0 and 250
+under three settings. A decision that the tick at the outcome does not
+explain is accepted when the tick before it does, which happened once. The
+bench also checks on all 3,759 decisions that no mapped frame with an older
+stamp was still waiting, and covers the map swap and copy, refused writes,
 a runt storm and random traffic with XOFF changes and returns. It requires
 one descriptor a cycle while every port offers a runt in every cycle, and
 at least 12 M admitted frames per second with 64-byte frames on all ports,
 where it measures 15.0 M. Its packer model raises the busy flags up to three
 cycles after a transfer, the latest that the guard covers, and fails any
 frame sent for a port or context still in flight. The bench passes with its
-default seed and with Verilator seeds 1 to 16. The benches are not the
+default seed, which is the only seed run since the age order was added. It
+fails on copies of the classifier without the age charge (34 errors),
+without ``tier2_cells`` (209) and with slots picked by port instead of age
+(5,046). The benches are not the
 project's unit tests, and no gate-level or four-state run was made.

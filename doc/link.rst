@@ -35,8 +35,11 @@ free. The buffer can therefore write one cell every four ``core_clk`` cycles
 Slots and lanes
 ~~~~~~~~~~~~~~~
 
-The sequencer counts eight ``tx_clk`` cycles per slot. In the last cycle of a
-slot it decides the next one:
+The sequencer counts eight ``tx_clk`` cycles per slot. In the second-last
+cycle of a slot (cycle 6) it loads the inputs of its decision into flops:
+``link_up_tx`` and the force-train bit, the pending tx reset, and from the
+FIFO whether a whole cell is waiting, with that cell's CRC and bad flag. In
+the last cycle these flops alone decide the next slot:
 
 .. table:: Slot decision at each boundary
 
@@ -49,11 +52,15 @@ slot it decides the next one:
    =====================================  ===========  ========================
 
 The frame word of the next slot is loaded in the same cycle and shifted out
-four bits a cycle. During a cell slot, cycle ``k`` reads word ``k/2`` of the
-cell and sends its upper half in even cycles and its lower half in odd ones.
-The lane flops are loaded one cycle after the sequencer, so the first cycle of
-a slot appears on ``lane_d0`` to ``lane_d3`` one cycle after the decision. The
-clock lane is a constant ``0101`` and keeps running through a reset.
+four bits a cycle. We decide one cycle early because the reset and FIFO flags
+can be placed far from the frame word in a full build, and there a path from
+them through the CRC selection into ``frame_shift`` took 7.6 ns against the
+6.67 ns period. An event in the last cycle of a slot is taken at the following
+boundary. During a cell slot, cycle ``k`` reads word ``k/2`` of the cell and
+sends its upper half in even cycles and its lower half in odd ones. The lane
+flops are loaded one cycle after the sequencer, so the first cycle of a slot
+appears on ``lane_d0`` to ``lane_d3`` one cycle after the decision. The clock
+lane is a constant ``0101`` and keeps running through a reset.
 
 The fixed CRCs of idle and training slots (``0x35749C`` and ``0xBB1334``) are
 computed from the slot contents by a package function at elaboration, so
@@ -158,14 +165,14 @@ the ODDRX2F latency is an assumed two ``tx_clk`` cycles.
    Sampling lag (Gray flop, two synchronizers, binary flop)      26.7 ns
    Window difference and judgement, two cycles                   13.3 ns
    ``link_up_tx`` register                                       6.7 ns
-   Last cell decided before that, first cycle on the lane flops  6.7 ns
+   Last cell decided a cycle before the boundary, to the lanes   13.3 ns
    ODDRX2F to the pins (assumed)                                 13.3 ns
-   Total                                                         493.4 ns
+   Total                                                         500.0 ns
    ============================================================  ==========
 
 For a clock that simply stops the first line is shorter, because the window
 in progress can only stay good if it had already counted 28 edges (186.7 ns)
-when the clock stopped. That case totals 306.7 ns.
+when the clock stopped. That case totals 313.3 ns.
 
 .. table:: Word lock lost, from the end of the third bad word at the pins
 
@@ -175,17 +182,17 @@ when the clock stopped. That case totals 306.7 ns.
    IDDRX1F, window, check, flag and lock state, five cycles      33.3 ns
    Two synchronizer flops and the ``link_up_tx`` register        20.0 ns
    Metastability allowance, one cycle                            6.7 ns
-   Last cell decided before that, first cycle on the lane flops  6.7 ns
+   Last cell decided a cycle before the boundary, to the lanes   13.3 ns
    ODDRX2F to the pins (assumed)                                 13.3 ns
-   Total                                                         80.0 ns
+   Total                                                         86.7 ns
    ============================================================  ==========
 
 Counted from the start of the first bad word, three words (320 ns) come on
-top, which gives 400 ns. Both cases leave more than 500 ns of the 1 us budget.
-The bench measured the time from the event to the last cell start on the lane
-flops. Over twelve clock stops at random phases (six each under Icarus and
-Verilator) it was 39 to 202 ns, for a clock switched to 100 MHz 100 and
-226 ns, and after three bad words 47 ns.
+top, which gives 406.7 ns. Both cases leave at least 500 ns of the 1 us
+budget. The bench measured the time from the event to the last cell start on
+the lane flops. Over twelve clock stops at random phases (six each under
+Icarus and Verilator) it was 101 to 283 ns, for a clock switched to 100 MHz
+293 and 333 ns, and after three bad words 40 ns.
 
 XOFF skid
 ---------
@@ -236,22 +243,23 @@ from ``holt_seg_top``. A lost ``fc_clk`` acts as a fourth reset of the fc
 domain.
 
 The tx reset is special. After the first release a ``tx_rst`` seen in
-``tx_clk`` (two flops) waits for the last cycle of the current slot, and no
-cell starts at that boundary. The reset is applied one cycle later, when the
-lane flops have sent the slot's last cycle, so a cell on the wire is always
-complete. Until the first release after configuration ``tx_rst`` acts at
-once, without a clock.
+``tx_clk`` (two flops) waits for the end of the current slot, and no cell
+starts at that boundary. A reset first seen in the last cycle of a slot misses
+that slot's decision and waits for the end of the next slot. The reset is
+applied one cycle later, when the lane flops have sent the slot's last cycle,
+so a cell on the wire is always complete. Until the first release after
+configuration ``tx_rst`` acts at once, without a clock.
 
 The crossing FIFO is emptied on both sides through a request and acknowledge
 handshake. The core side raises the request when it is reset and when it sees
 ``tx_rst`` or a tx side that has been reset. It closes ``cq_ready`` at once.
-The tx side answers at its next slot boundary, where it drops every cell that
-has not started. Only then does the core side zero its own count, and two
-cycles later it drops the request, so the zeroed count reaches ``tx_clk``
-before the request falls. The port reopens when the acknowledge has fallen
-too. A core reset alone thus never lets a stale cell out, which was the
-failing case of finding R6 in :doc:`design_review` (write count 0, read
-count 12).
+The tx side answers at the first slot boundary whose decision cycle saw the
+request, where it drops every cell that has not started. Only then does the
+core side zero its own count, and two cycles later it drops the request, so
+the zeroed count reaches ``tx_clk`` before the request falls. The port reopens
+when the acknowledge has fallen too. A core reset alone thus never lets a
+stale cell out, which was the failing case of finding R6 in
+:doc:`design_review` (write count 0, read count 12).
 
 .. table:: Outcome of each reset
 
@@ -288,8 +296,10 @@ Notes on the table:
   applied. A request that is pending then is served after the release, with
   reset values.
 * Dropped cells are not counted by the link. The bench measured ``cq_ready``
-  back 89 ns after a core reset and 174 ns after a tx reset, and the first
-  register read served 49 ns after ``tx_rst`` fell.
+  back 89 ns after a core reset and 241 ns after a tx reset, and the first
+  register read served 96 ns after ``tx_rst`` fell. That reset was first
+  seen in the last cycle of a slot, so it waited for the end of the next
+  slot.
 
 Registers
 ---------
@@ -395,7 +405,7 @@ to 200 MHz and ``core_clk`` to 120 MHz.
    ==========  =====  =====  ===  =======  ===  ============  ============  ============
    Unit        LUT4   CCU2C  FF   DPR16X4  EBR  core_clk      tx_clk        fc_clk
    ==========  =====  =====  ===  =======  ===  ============  ============  ============
-   hs_tx_link  1,485  288    930  39       0    191.5, 197.6  247.5, 222.9
+   hs_tx_link  1,484  288    960  39       0    190.7, 186.5  260.9, 248.9
    hs_fc_rx    187    18     289  0        0    333.2, 318.5  269.6, 244.0  261.6, 262.6
    ==========  =====  =====  ===  =======  ===  ============  ============  ============
 
@@ -403,6 +413,10 @@ Both units meet the 200 MHz aim on both seeds and stay far below their LUT
 estimates (3,200 and 2,300). The cell FIFO and its CRC store take 39 LUT RAM
 cells instead of the four EBRs of the estimate. The cross-domain paths, which
 nextpnr reports but does not constrain, are at most 1.9 ns.
+
+In a full build with this unit (seeds 1 and 2) ``tx_clk`` reached 169.0 and
+181.1 MHz against its 150 MHz constraint, and the worst ``tx_clk`` paths,
+5.9 and 5.5 ns, stay inside the slot sequencer.
 
 The CRC logic is written as one masked XOR per output bit. The loop form that
 states the CRC bit by bit synthesized as a ripple of 128 stages and reached
@@ -413,16 +427,19 @@ Designer's bench
 
 ``tb/unit/link/run.sh`` runs a smoke bench of both units under Icarus, and
 ``run.sh verilator`` runs it under Verilator. It is the designer's own check,
-and the unit's official tests are kept with the testbench. The bench drives random cells with stalls and occasional
-``cq_bad``, deserializes the lanes, checks every slot's marker and CRC, the
-training and idle contents and the clock lane, and requires every cell back
-in order. A flow-control generator feeds ``hs_fc_rx`` with XOFF changes, bad
-words, clock stops and a 100 MHz clock, and the far-end lock follows our
-training slots. It also resets the core and tx domains in mid-traffic,
-accesses the ports in the first cycle after each reset, uses force train and
-reads every counter. Cells that were queued when a reset hit may be dropped
-and nothing else. With ``+plant_fault`` the bench flips one lane bit and must
-fail, which it does.
+and the unit's official tests are kept with the testbench. The bench drives
+random cells with stalls and occasional ``cq_bad``, deserializes the lanes,
+checks every slot's marker and CRC, the training and idle contents and the
+clock lane, and requires every cell back in order. A flow-control generator
+feeds ``hs_fc_rx`` with XOFF changes, bad words, clock stops and a 100 MHz
+clock, and the far-end lock follows our training slots. It also resets the
+core and tx domains in mid-traffic, accesses the ports in the first cycle
+after each reset, uses force train and reads every counter. A sweep resets the
+transmit link alone once in every cycle of the slot while cells flow, with the
+receiver's tx reset held low so that the link is still up when the reset meets
+the slot decision, and the bench fails if a reset is applied in a cell slot.
+Cells that were queued when a reset hit may be dropped and nothing else. With
+``+plant_fault`` the bench flips one lane bit and must fail, which it does.
 
 The bench passes under Icarus 13 and Verilator 5.046. It also fails on any
 unknown control output after the power-up resets. It does not model the

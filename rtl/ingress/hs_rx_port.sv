@@ -324,17 +324,24 @@ module hs_rx_port
     if (visible_ptr != desc_wptr_core)
       ts_mem[visible_ptr[6:0]] <= now_ts;
 
-  // Head register and read pointers
+  // Descriptor output stage
   logic         head_valid;
+  logic         spare_valid;
   rx_desc_t     head;
+  rx_desc_t     spare;
+  rx_desc_t     fetched;
   logic [7:0]   desc_rptr;
   logic [9:0]   data_rptr;
   logic [9:0]   owed_words;
+  logic         popped_good;
+  logic [6:0]   popped_words;
 
   logic desc_open;
   logic pop;
   logic flush_pop;
-  logic head_load;
+  logic take;
+  logic fetch;
+  logic owed_any;
   logic read_ok;
   logic skip_ok;
 
@@ -343,21 +350,29 @@ module hs_rx_port
   assign desc       = head;
   assign pop        = desc_valid && desc_ready;
   assign flush_pop  = state == S_FLUSH && head_valid;
-  assign head_load  = (!head_valid || pop || flush_pop) && desc_rptr != visible_ptr;
+  assign take       = pop || flush_pop;
+
+  // The RAM is read into the output stage whenever the spare register is
+  // free, without looking at desc_ready. desc_ready comes from the
+  // classifier's round robin over all ports, so it may only steer the head
+  // and spare loads, never the pointers or the owed-word adder.
+  assign fetch = !spare_valid && desc_rptr != visible_ptr;
+
+  // A good frame's words are owed from the cycle after its pop
+  assign owed_any = owed_words != 10'd0 || popped_good;
 
   // A read or skip with nothing owed cannot come from a consumer that keeps
   // the protocol. It is ignored to keep the read pointer in step.
-  assign read_ok = rd_en && owed_words != 10'd0 && (desc_open || state == S_CLOSE);
-  assign skip_ok = skip_valid && owed_words != 10'd0 && (desc_open || state == S_CLOSE);
+  assign read_ok = rd_en && owed_any && (desc_open || state == S_CLOSE);
+  assign skip_ok = skip_valid && owed_any && (desc_open || state == S_CLOSE);
 
-  entry_t head_entry;
-  assign head_entry = desc_mem[desc_rptr[6:0]];
+  assign fetched = rx_desc_t'({desc_mem[desc_rptr[6:0]], ts_mem[desc_rptr[6:0]]});
 
   logic [9:0] owed_add;
   logic [9:0] owed_sub;
   logic [9:0] data_rptr_next;
 
-  assign owed_add = (pop && head.status == RX_GOOD) ? {3'b000, frame_words(head.length)} : 10'd0;
+  assign owed_add = popped_good ? {3'b000, popped_words} : 10'd0;
   assign owed_sub = skip_ok ? {3'b000, skip_words} : {9'd0, read_ok};
   assign data_rptr_next = data_rptr + owed_sub;
 
@@ -365,6 +380,8 @@ module hs_rx_port
     if (core_rst) begin
       visible_ptr <= '0;
       head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      popped_good <= 1'b0;
       desc_rptr   <= '0;
       desc_rgray  <= '0;
       data_rptr   <= '0;
@@ -373,6 +390,8 @@ module hs_rx_port
     end else if (state == S_CLEAR) begin
       visible_ptr <= '0;
       head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      popped_good <= 1'b0;
       desc_rptr   <= '0;
       desc_rgray  <= '0;
       data_rptr   <= '0;
@@ -382,22 +401,37 @@ module hs_rx_port
       if (visible_ptr != desc_wptr_core)
         visible_ptr <= visible_ptr + 8'd1;
 
-      if (head_load) begin
-        head_valid <= 1'b1;
+      if (fetch) begin
         desc_rptr  <= desc_rptr + 8'd1;
         desc_rgray <= 8'(to_gray({2'b00, desc_rptr + 8'd1}));
-      end else if (pop || flush_pop) begin
-        head_valid <= 1'b0;
       end
+
+      if (take)
+        head_valid <= spare_valid || fetch;
+      else if (fetch)
+        head_valid <= 1'b1;
+
+      if (take)
+        spare_valid <= 1'b0;
+      else if (fetch && head_valid)
+        spare_valid <= 1'b1;
+
+      popped_good <= pop && head.status == RX_GOOD;
 
       data_rptr  <= data_rptr_next;
       data_rgray <= to_gray(data_rptr_next);
       owed_words <= owed_words + owed_add - owed_sub;
     end
 
-  always_ff @(posedge core_clk)
-    if (head_load)
-      head <= rx_desc_t'({head_entry, ts_mem[desc_rptr[6:0]]});
+  always_ff @(posedge core_clk) begin
+    popped_words <= frame_words(head.length);
+
+    if (fetch)
+      spare <= fetched;
+
+    if (spare_valid ? take : fetch && (take || !head_valid))
+      head <= spare_valid ? spare : fetched;
+  end
 
   // Data read, two cycles from rd_en to rd_data
   logic [127:0] read_word;
@@ -411,7 +445,7 @@ module hs_rx_port
   logic reset_pending;
   logic consumer_idle;
 
-  assign consumer_idle = port_idle && owed_words == 10'd0;
+  assign consumer_idle = port_idle && !owed_any;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -458,7 +492,8 @@ module hs_rx_port
             state <= S_FLUSH;
         end
         S_FLUSH:
-          if (!head_valid && desc_rptr == visible_ptr && visible_ptr == desc_wptr_core) begin
+          if (!head_valid && !spare_valid && desc_rptr == visible_ptr &&
+              visible_ptr == desc_wptr_core) begin
             hold_pointers <= 1'b1;
             settle        <= '0;
             state         <= S_CLEAR;
@@ -476,10 +511,10 @@ module hs_rx_port
     if (state != S_CLEAR) begin
       if (rd_en && skip_valid)
         $error("hs_rx_port %0d: rd_en and skip_valid in the same cycle", PORT);
-      if ((rd_en || skip_valid) && owed_words == 10'd0 && open)
+      if ((rd_en || skip_valid) && !owed_any && open)
         $error("hs_rx_port %0d: read or skip with no frame popped", PORT);
-      if (skip_ok && {3'b000, skip_words} > owed_words)
-        $error("hs_rx_port %0d: skip of %0d words with %0d owed", PORT, skip_words, owed_words);
+      if (skip_ok && {3'b000, skip_words} > owed_words + owed_add)
+        $error("hs_rx_port %0d: skip of %0d words with %0d owed", PORT, skip_words, owed_words + owed_add);
     end
 `endif
 

@@ -20,6 +20,7 @@ module hs_tx_cell_fifo
 
   input  logic         tx_clk,
   input  logic         tx_rst,
+  input  logic         slot_decide,
   input  logic         slot_last,
   input  logic         slot_pop,
   input  logic [1:0]   read_word,
@@ -167,8 +168,24 @@ module hs_tx_cell_fifo
   wire [2:0] head_count = read_count + {2'd0, slot_pop};
 
   assign read_data = cell_mem[{read_count[1:0], read_word}];
-  assign start_ok  = ~flush_req_tx & ~flush_ack & ~tx_down & (write_count_tx != head_count);
-  assign {start_bad, start_crc} = crc_mem[head_count[1:0]];
+
+  // Slot decision inputs, taken one cycle before the boundary. The flush is
+  // judged in the same cycle as start_ok, so a request that arrives in the
+  // last cycle of a slot waits for the next boundary instead of zeroing the
+  // read count under a cell that has just been started.
+  logic flush_due;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      start_ok  <= 1'b0;
+      flush_due <= 1'b0;
+    end else if (slot_decide) begin
+      start_ok  <= ~flush_req_tx & ~flush_ack & ~tx_down & (write_count_tx != head_count);
+      flush_due <= flush_req_tx & ~flush_ack;
+    end
+
+  always_ff @(posedge tx_clk)
+    if (slot_decide) {start_bad, start_crc} <= crc_mem[head_count[1:0]];
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -176,13 +193,11 @@ module hs_tx_cell_fifo
       read_gray  <= '0;
       flush_ack  <= 1'b0;
       tx_down    <= 1'b1;
-    end else if (flush_req_tx && !flush_ack) begin
-      if (slot_last) begin
-        read_count <= '0;
-        read_gray  <= '0;
-        flush_ack  <= 1'b1;
-        tx_down    <= 1'b0;
-      end
+    end else if (slot_last && flush_due) begin
+      read_count <= '0;
+      read_gray  <= '0;
+      flush_ack  <= 1'b1;
+      tx_down    <= 1'b0;
     end else if (flush_ack && !flush_req_tx) begin
       flush_ack <= 1'b0;
     end else if (slot_last && slot_pop) begin

@@ -60,7 +60,9 @@ module hs_tx_link
   /* verilator lint_off SYNCASYNCNET */
   logic tx_hold;
   /* verilator lint_on SYNCASYNCNET */
+  logic slot_decide;
   logic slot_last;
+  logic next_no_cell;
 
   wire reset_power_up = tx_rst & ~configured;
 
@@ -80,8 +82,10 @@ module hs_tx_link
         reset_armed <= 1'b0;
         tx_hold     <= 1'b1;
       end else if (reset_seen || reset_pending) begin
-        reset_pending <= ~slot_last;
-        reset_armed   <= slot_last;
+        // Armed only at a boundary whose decision already saw the reset, so
+        // the slot it lands in was never chosen as a cell
+        reset_pending <= ~(slot_last & next_no_cell);
+        reset_armed   <= slot_last & next_no_cell;
       end
     end
 
@@ -112,6 +116,7 @@ module hs_tx_link
     .tx_rst_request (tx_rst),
     .tx_clk         (tx_clk),
     .tx_rst         (tx_hold),
+    .slot_decide    (slot_decide),
     .slot_last      (slot_last),
     .slot_pop       (slot_pop),
     .read_word      (cycle[2:1]),
@@ -130,14 +135,13 @@ module hs_tx_link
   logic [31:0] frame_shift;
   logic [23:0] next_crc;
 
-  assign slot_pop  = (slot_type == SLOT_CELL);
-  assign next_run  = link_up_tx & ~force_train;
+  assign slot_pop = (slot_type == SLOT_CELL);
 
   always_comb begin
     if (!next_run) begin
       next_type = SLOT_TRAIN;
       next_crc  = CRC_TRAIN_SLOT;
-    end else if (start_ok && !reset_no_cell) begin
+    end else if (start_ok && !next_no_cell) begin
       next_type = SLOT_CELL;
       next_crc  = start_crc;
     end else begin
@@ -146,17 +150,30 @@ module hs_tx_link
     end
   end
 
+  // The next slot is decided from flops loaded in the cycle before the
+  // boundary (slot_decide). The reset and FIFO flags come from far across the
+  // device in a full build and must not reach frame_shift in one cycle.
   always_ff @(posedge tx_clk or posedge tx_hold)
     if (tx_hold) begin
-      cycle       <= '0;
-      slot_last   <= 1'b0;
-      slot_type   <= SLOT_TRAIN;
-      slot_bad    <= 1'b0;
-      link_run    <= 1'b0;
-      frame_shift <= {TX_MARKER, SLOT_TRAIN, CRC_TRAIN_SLOT};
+      cycle        <= '0;
+      slot_decide  <= 1'b0;
+      slot_last    <= 1'b0;
+      next_run     <= 1'b0;
+      next_no_cell <= 1'b1;
+      slot_type    <= SLOT_TRAIN;
+      slot_bad     <= 1'b0;
+      link_run     <= 1'b0;
+      frame_shift  <= {TX_MARKER, SLOT_TRAIN, CRC_TRAIN_SLOT};
     end else begin
-      cycle     <= cycle + 3'd1;
-      slot_last <= (cycle == 3'd6);
+      cycle       <= cycle + 3'd1;
+      slot_decide <= (cycle == 3'd5);
+      slot_last   <= (cycle == 3'd6);
+
+      if (slot_decide) begin
+        next_run     <= link_up_tx & ~force_train;
+        next_no_cell <= reset_no_cell;
+      end
+
       if (slot_last) begin
         link_run    <= next_run;
         slot_type   <= next_type;

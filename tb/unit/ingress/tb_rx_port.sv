@@ -271,6 +271,8 @@ module tb_rx_port;
   endtask
 
   int first_open_checked = 0;
+  int burst_pops;
+  int burst_gaps;
 
   initial begin
     int quiet;
@@ -296,15 +298,54 @@ module tb_rx_port;
     reader_on = 0;
     repeat (10) @(posedge core_clk);
     lost_before = lost_total;
-    for (int n = 0; n < 130; n++) send_frame(40, 0, 0, 7, 12);
+    for (int n = 0; n < 131; n++) send_frame(40, 0, 0, 7, 12);
     repeat (50) @(posedge core_clk);
     reader_on = 1;
     repeat (2000) @(posedge core_clk);
     send_frame(100, 0, 0, 7, 12);
     wait_drained(20);
     $display("descriptor overflow: lost %0d", lost_total - lost_before);
-    // 128 descriptors in the RAM and one in the head register
+    // 128 descriptors in the RAM and two in the output stage
     if (lost_total - lost_before != 1) fail("expected 1 lost frame");
+
+    // One descriptor a cycle with desc_ready held high
+    reader_on = 0;
+    repeat (10) @(posedge core_clk);
+    for (int n = 0; n < 12; n++) send_frame(40, 0, 0, 7, 12);
+    repeat (50) @(posedge core_clk);
+    burst_pops = 0;
+    burst_gaps = 0;
+    @(negedge core_clk);
+    desc_ready = 1;
+    while (expected.size() != 0 && burst_pops + burst_gaps < 100) begin
+      if (desc_valid) begin
+        if (desc.status != RX_RUNT) fail("burst: descriptor is not a runt");
+        void'(expected.pop_front());
+        burst_pops++;
+      end else begin
+        burst_gaps++;
+      end
+      @(negedge core_clk);
+    end
+    desc_ready = 0;
+    $display("burst: %0d descriptors in %0d cycles", burst_pops, burst_pops + burst_gaps);
+    if (burst_pops != 12 || burst_gaps != 0) fail("burst: not one descriptor a cycle");
+
+    // Read in the cycle right after the pop
+    send_frame(64, 0, 0, 7, 12);
+    do @(negedge core_clk); while (!desc_valid);
+    if (desc.status != RX_GOOD) fail("read after pop: descriptor is not good");
+    void'(expected.pop_front());
+    desc_ready = 1;
+    @(negedge core_clk);
+    desc_ready = 0;
+    rd_en = 1;
+    repeat (4) @(negedge core_clk);
+    rd_en = 0;
+    repeat (2) @(negedge core_clk);
+    if (dut.owed_words != 10'd0 || dut.popped_good)
+      fail("reads in the cycles right after the pop were not taken");
+    reader_on = 1;
 
     // Data FIFO overflow. Eight frames of 63 words fit in 512 words.
     reader_on = 0;

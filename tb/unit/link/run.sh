@@ -2,7 +2,7 @@
 # Runs the designer's link bench: "run.sh" under Icarus, "run.sh verilator" under Verilator
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/link"
+out="${LINK_BUILD:-$root/build/link}"
 mkdir -p "$out"
 
 sources="$root/rtl/link/hs_link_pkg.sv

@@ -45,8 +45,14 @@ module tb_link;
     .ev_fc_lock_loss(ev_loss), .ev_fc_clock_loss(ev_clock),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata);
 
+  // The slot-phase sweep resets the transmit link alone, so that the link is
+  // still up when the reset meets the slot decision
+  bit   tx_reset_link_only = 1'b0;
+  logic fc_tx_rst;
+  assign fc_tx_rst = tx_rst & ~tx_reset_link_only;
+
   hs_fc_rx fc_rx (
-    .fc_clk, .fc_rst, .fc_rise, .fc_fall, .tx_clk, .tx_rst,
+    .fc_clk, .fc_rst, .fc_rise, .fc_fall, .tx_clk, .tx_rst (fc_tx_rst),
     .link_up_tx, .fc_clk_good, .fc_word_lock, .fc_far_lock,
     .ev_fc_good_word(ev_good), .ev_fc_bad_word(ev_bad),
     .ev_fc_lock_loss(ev_loss), .ev_fc_clock_loss(ev_clock),
@@ -228,6 +234,12 @@ module tb_link;
       end
     end
   end
+
+  // The reset lands one cycle into the slot that follows the boundary, and
+  // the marker check is masked around it, so a cut cell is caught here
+  always @(posedge tx_clk)
+    if (tx_link.reset_armed && tx_link.slot_type == SLOT_CELL)
+      fail("tx reset applied in a cell slot");
 
   // ------------------------------------------------- flow-control generator
 
@@ -428,6 +440,30 @@ module tb_link;
     reset_window = 1'b0;
     wait_link(5000, "tx reset");
     wait_ns(3000);
+
+    // Tx reset at every phase of the slot, so that the slot decision meets a
+    // reset seen in each of the eight cycles
+    tx_reset_link_only = 1'b1;
+    for (int phase = 0; phase < 8; phase++) begin
+      while (tx_link.cycle != 3'(phase)) @(posedge tx_clk);
+      mark_droppable();
+      drop_window  = 1'b1;
+      reset_window = 1'b1;
+      #0.5 tx_rst <= 1'b1;
+      repeat (3) @(posedge tx_clk);
+      #0.5 tx_rst <= 1'b0;
+      stop_time = $realtime;
+      while (cq_ready && $realtime - stop_time < 1000) @(posedge core_clk);
+      drop_window = 1'b0;
+      wait_ns(200);
+      reset_window   = 1'b0;
+      cells_at_reset = cells_seen;
+      bad_at_reset   = bad_cells_seen;
+      wait_link(5000, $sformatf("tx reset at slot cycle %0d", phase));
+      wait_ns(600);
+    end
+    tx_reset_link_only = 1'b0;
+    $display("%0t ns  tx resets at all eight slot cycles done, %0d cells seen", $realtime, cells_seen);
 
     // XOFF changes under traffic
     repeat (20) begin
