@@ -87,6 +87,9 @@ module hs_main
     end
 
   // Receive ports
+  logic [NUM_PORTS-1:0]             port_desc_valid;
+  logic [NUM_PORTS-1:0]             port_desc_ready;
+  rx_desc_t [NUM_PORTS-1:0]         port_desc;
   logic [NUM_PORTS-1:0]             desc_valid;
   logic [NUM_PORTS-1:0]             desc_ready;
   rx_desc_t [NUM_PORTS-1:0]         desc;
@@ -108,9 +111,9 @@ module hs_main
       .core_clk     (core_clk),
       .core_rst     (core_rst),
       .now_ts       (now_ts),
-      .desc_valid   (desc_valid[port]),
-      .desc_ready   (desc_ready[port]),
-      .desc         (desc[port]),
+      .desc_valid   (port_desc_valid[port]),
+      .desc_ready   (port_desc_ready[port]),
+      .desc         (port_desc[port]),
       .rd_en        (rd_en[port]),
       .rd_data      (rd_data[port]),
       .skip_valid   (skip_valid[port]),
@@ -120,6 +123,19 @@ module hs_main
       .alive        (port_alive[port]),
       .open         (port_open[port]),
       .ev_flushed   (ev_flushed[port])
+    );
+
+    // The classifier's intake round robin sees every port, so its ready
+    // would otherwise run across the die into each port's head register.
+    hs_skid #(.WIDTH ($bits(rx_desc_t))) desc_slice (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .in_valid  (port_desc_valid[port]),
+      .in_ready  (port_desc_ready[port]),
+      .in_data   (port_desc[port]),
+      .out_valid (desc_valid[port]),
+      .out_ready (desc_ready[port]),
+      .out_data  (desc[port])
     );
   end
 
