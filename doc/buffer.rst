@@ -19,8 +19,9 @@ The unit is built from these files in ``rtl/buffer``:
                         counts and events
    hs_buffer_store      16 data banks, SECDED encode and decode, read
                         pipeline, cell-out queue
-   hs_buffer_sched      eligibility, earliest-deadline tree, tier-2 round
-                        robin, share counter, proposal check
+   hs_buffer_sched      eligibility, earliest-deadline tree, next-cell
+                        slots, tier-2 round robin, share counter,
+                        proposal check
    hs_edf_level         one registered level of the deadline tree
    hs_sdp_ram           block RAM template (write port A, read port B)
    hs_secded_pkg        Hsiao (72,64) code
@@ -307,8 +308,8 @@ Proposal check
 ~~~~~~~~~~~~~~
 
 The last stage also looks up the live flags of its three candidates (the two
-level-6 entries and the tier-2 choice) in parallel with the level-7
-comparison. It registers with the proposal whether the queue is non-empty
+level-6 entries and the tier-2 choice), and the hold of the two next-cell
+slots described below, in parallel with the level-7 comparison. It registers with the proposal whether the queue is non-empty
 and its destination not held, using ``xoff_eff`` a cycle before it becomes
 ``held``, and whether the take will leave the queue empty. The read side
 takes a proposal only on that flag, so a queue is never taken empty or held,
@@ -327,12 +328,49 @@ both the operation being computed and this stage.
 Stale proposals
 ~~~~~~~~~~~~~~~
 
-A proposal rests on queue state about ten cycles old. When a take empties a
-queue, that queue is dropped for the take cycle and the four after it: it
-is kept off the leaves, any entry naming it is removed at the inputs of
-levels 3 and 4, and a tier-2 choice naming it is passed over. The next take
-can come four cycles later, and its proposal was formed from level-3 entries
-chosen before the take, so a removed entry takes its whole subtree with it.
+A proposal rests on queue state about ten cycles old. After a take, the
+tree still carries the old head of that queue, and its deadline, until the
+commit has written the new head and that head has climbed the tree. Left
+alone, the queue would win the next two proposals on the deadline of the
+cell just sent. In the r4_long_then_short scenario this let the deep
+context of eight long frames send ahead of short frames with earlier
+deadlines, and 558 frames missed the 15 us bound.
+
+To avoid this, every tier-1 take, and every take that empties a queue,
+drops that queue for the take cycle and the four after it. The queue is
+kept off the leaves, any entry naming it is removed at the inputs of levels
+3 and 4, and a tier-2 choice naming it is passed over. The next take can come four cycles
+later, and its proposal was formed from level-3 entries chosen before the
+take, so a removed entry takes its whole subtree with it.
+
+A tier-1 queue that still has cells competes meanwhile at the root with
+the deadline of its next cell. The link read of the take returns that
+deadline two cycles after the take, and the scheduler loads it into one of
+two next-cell slots in the same cycle as ``commit_link``. The slot stays
+valid for nine cycles, until the tree shows the new head, so the proposal
+for a take four cycles after the first one already sees it. A slot wins at
+the root only when its deadline is strictly earlier than both level-6
+entries, and it is cleared when its queue is taken again or when the commit
+finds the next cell in tier 2. Two slots are needed because takes of two
+deep queues can overlap, and with one slot the bench saw a queue left out
+while the other deep queue held the slot.
+
+A slot also registers at its load whether a take will empty the queue.
+The flags then still show the count before the first take, so ``double``
+gives the answer, and later enqueues can only make it pessimistic.
+
+We first fed the slot from the commit cycle through a bypass. That put the
+tier check of the queue operation and the slot multiplexer in front of the
+128-way flag lookups of the proposal check, and the unit fell to 74.3 MHz.
+Loading from the link read a cycle earlier leaves only registers at the
+root.
+
+For example, context 9 holds 30 cells, each with a deadline 10 ticks after
+the one before, and context 7 holds single cells at deadlines in between.
+When the head of context 9 (deadline T) is taken, a slot shows T + 10 two
+cycles later, and context 7 at T + 4 is sent first. Before the slots, the
+next proposal still named context 9 at T.
+
 Together with the other cases this gives the following departures from
 earliest deadline first.
 
@@ -341,25 +379,30 @@ earliest deadline first.
    ===========================================  ============================
    Case                                         Effect
    ===========================================  ============================
-   proposal taken four cycles after a take      the other seven queues of its
-   that emptied a queue                         group of eight (contexts
-                                                ``8k`` to ``8k+7``) are left
-                                                out
+   proposal taken four cycles after a tier-1    the other seven queues of its
+   take or a take that emptied a queue          group of eight (contexts
+                                                ``8k`` to ``8k+7``) can be
+                                                left out
    proposal taken five to seven cycles after    the other three queues of its
-   such a take                                  group of four are left out
-   only the dropped group holds tier-1 cells    the slot stays unused, and
-                                                tier 2 does not take it
-   take of a queue with two or more cells       the queue can be proposed
-                                                twice more on the deadline
-                                                of the head just sent
+   such a take                                  group of four can be left out
+   only the dropped group holds tier-1 cells    the link slot stays unused,
+                                                and tier 2 does not take it
+   third deep tier-1 take within eight cycles   the slot closer to its end is
+   of the first                                 reused, so its queue can miss
+                                                one proposal
+   next cell in tier 2                          it can be sent as tier 1 in
+                                                the cycle before the commit
+                                                clears its slot
+   next cell turned tier 2 by an epoch          it can still be sent as tier
+   boundary while in a slot                     1 for up to nine cycles
    ===========================================  ============================
 
-Each departure sends one cell one slot (53.3 ns) ahead of a cell with an
-earlier deadline. The unused slot in the third case is why 64 single-cell
-queues drain in 257 cycles rather than 252. Tier 2 never gains a slot from a
-drop, because the tier choice takes "any tier-1 queue" from an OR of the
-leaves carried beside the tree, which nothing drops. From the cycle a cell
-is linked onto an empty queue, its first word reaches ``cq_data`` after 17
+Each departure sends one cell one link slot (53.3 ns) ahead of a cell with
+an earlier deadline. The unused link slot in the third case is why 64
+single-cell queues drain in 257 cycles rather than 252. Tier 2 never gains a
+link slot from a drop, because the tier choice takes "any tier-1 queue" from
+an OR of the leaves carried beside the tree, which nothing drops, and from
+the next-cell slots. From the cycle a cell is linked onto an empty queue, its first word reaches ``cq_data`` after 17
 cycles and its last after 20, six more than with the previous four-stage
 tree. The admission margin in :doc:`rates` counts this time.
 
@@ -572,6 +615,32 @@ the release scenarios ``xoff_beyond_fill`` and ``xon_release_1518``. The
 last two fail with rule (c) of :doc:`rates` taken without ``tier2_cells``,
 because frames of other destinations are dropped at the release.
 
+The next-cell slots were added later to make the release scenario
+r4_long_then_short meet the 15 us bound. We ran that scenario, the CI set
+and the out-of-context build before and after them.
+
+.. table:: Next-cell slots, before and after
+
+   ================================  ==================  ==================
+   Figure                            Before              After
+   ================================  ==================  ==================
+   r4_long_then_short                FAIL                PASS
+   frames over 15 us                 558                 0
+   worst latency                     16.39 us            13.41 us
+   admission drops                   399                 394
+   CI set (22 scenarios)             pass                pass
+   core_clk after routing            101.3 MHz           101.4 MHz
+   TRELLIS_COMB (nextpnr)            12,363              12,674
+   LUT4 (Yosys)                      9,097               9,310
+   CCU2C (Yosys)                     715                 754
+   TRELLIS_FF                        8,499               8,558
+   ================================  ==================  ==================
+
+The worst path after the change is again a level-3 node of the deadline
+tree with its drop check, from ``decision_context`` (9.9 ns, 6.9 ns of it in
+routing). No hold violation was reported. The release scenarios
+``xoff_beyond_fill`` and ``xon_release_1518`` were not run again.
+
 The designer's smoke bench (``tb/unit/buffer``) runs in Verilator and checks
 the content and per-context order of every cell that leaves. Its phases are
 deadline order with a deep queue and a pair whose odd queue comes first, the
@@ -612,8 +681,12 @@ added to the totals while their destination is held (both total checks).
 Taking the tier choice from the root's valid bit instead of the OR beside the
 tree gave a tier-2 cell after only four tier-1 cells before the level-3 drop
 was added. With the level-3 drop in place the bench no longer sees that bug.
+The order check no longer exempts a queue sent twice in a row. On the
+scheduler without next-cell slots it reported 12 order errors in phase 1,
+and with only one of the two slots in use four.
 
 Not covered by the bench: the parity checks on the head, tail and link
 pointers (only the free-list check is exercised), the round-robin order
-inside one class of tier 2, the two departures of a deep queue proposed on a
-stale deadline (the order check exempts the queue sent last), and hold time.
+inside one class of tier 2, the length of the next-cell window (a window cut
+from nine cycles to five still passes), the tier-2 cases of a next cell, and
+hold time.

@@ -270,15 +270,19 @@ module hs_buffer (
       link_forward_data <= link_write_data;
     end
 
+  link_entry_t commit_link_next;
+
+  always_comb
+    if (link_write && link_write_address == read_cell)
+      commit_link_next = link_write_data;
+    else if (link_forward)
+      commit_link_next = link_forward_data;
+    else
+      commit_link_next = link_read_data;
+
   always_ff @(posedge core_clk)
-    if (commit_pending) begin
-      if (link_write && link_write_address == read_cell)
-        commit_link <= link_write_data;
-      else if (link_forward)
-        commit_link <= link_forward_data;
-      else
-        commit_link <= link_read_data;
-    end
+    if (commit_pending)
+      commit_link <= commit_link_next;
 
   // Queue operations
   // One operation a cycle is selected and its queue entry read, and the
@@ -778,6 +782,11 @@ module hs_buffer (
     .held             (held),
     .held_next        (xoff_eff),
     .share            (cfg_tier2_share),
+    .link_valid       (commit_pending),
+    .link_context     (read_context),
+    .link_deadline    (commit_link_next.deadline),
+    .commit_valid     (op_commit),
+    .commit_tier1     (op_entry.tier2_count[11:1] == '0),
     .take_ready       (take_ready),
     .accept           (accept),
     .decision_context (decision_context)

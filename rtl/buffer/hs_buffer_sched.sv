@@ -1,10 +1,12 @@
 // Fabric scheduler of hs_buffer.
 // Every cycle it proposes one context queue to send from. Tier 1 is the set of
 // eligible queues whose head is fresh, and the earliest head deadline wins
-// through a seven-level tree with a register after every level. Tier 2 holds
-// the rest, served by class and then round robin, ahead of tier 1 when tier 1
-// is empty or when its share is due. The proposal carries a flag, computed
-// from the live queue flags, that says whether the read side may take it.
+// through a seven-level tree with a register after every level. A queue just
+// taken competes at the root with its next cell until the tree catches up.
+// Tier 2 holds the rest, served by class and then round robin, ahead of tier 1
+// when tier 1 is empty or when its share is due. The proposal carries a flag,
+// computed from the live queue flags, that says whether the read side may
+// take it.
 module hs_buffer_sched (
   input  logic                 clk,
   input  logic                 rst,
@@ -19,6 +21,12 @@ module hs_buffer_sched (
   input  logic [31:0]          held_next,
   input  logic [7:0]           share,
 
+  input  logic                 link_valid,
+  input  logic [6:0]           link_context,
+  input  logic [15:0]          link_deadline,
+  input  logic                 commit_valid,
+  input  logic                 commit_tier1,
+
   input  logic                 take_ready,
 
   output logic                 accept,
@@ -28,25 +36,27 @@ module hs_buffer_sched (
   logic decision_valid;
   logic decision_ok;
   logic decision_single;
+  logic decision_tier2;
 
   assign accept = take_ready && decision_valid && decision_ok;
 
-  // Last take of a single-cell queue
-  // The queue still reads as non-empty until its commit reaches the flags,
+  // Takes that drop their queue
+  // The queue still shows its old head until the commit reaches the flags,
   // five cycles after the take. For the take cycle and the four after it
-  // the queue is kept off the leaves and out of the tier-2 choice.
-  logic       take_single;
+  // the queue is kept off the leaves and out of the tier-2 choice. A tier-1
+  // queue with more cells competes at the root meanwhile with its next cell.
+  logic       take_drop;
   logic       recent_active;
   logic [6:0] recent_context;
   logic [1:0] recent_age;
 
-  assign take_single = accept && decision_single;
+  assign take_drop = accept && (decision_single || !decision_tier2);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       recent_active <= 1'b0;
       recent_age    <= '0;
-    end else if (take_single) begin
+    end else if (take_drop) begin
       recent_active <= 1'b1;
       recent_age    <= '0;
     end else if (recent_active) begin
@@ -55,8 +65,64 @@ module hs_buffer_sched (
     end
 
   always_ff @(posedge clk)
-    if (take_single)
+    if (take_drop)
       recent_context <= decision_context;
+
+  // Next cell of a queue just taken
+  // The link read gives the next head two cycles after the take, and the
+  // tree shows it to the root nine cycles after that. Two slots cover the
+  // gap. A later take of the same queue clears its slot, and a third deep
+  // take within the gap reuses the slot closer to its end.
+  logic             take_deep;
+  logic             slot_load;
+  logic             load_slot;
+  logic [1:0]       slot_valid;
+  logic [1:0][3:0]  slot_age;
+  logic [1:0][6:0]  slot_context;
+  logic [1:0][15:0] slot_deadline;
+  logic [1:0]       slot_single;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      take_deep <= 1'b0;
+    else if (accept)
+      take_deep <= !decision_single && !decision_tier2;
+
+  assign slot_load = link_valid && take_deep;
+  assign load_slot = slot_valid[0] && (!slot_valid[1] || slot_age[1] < slot_age[0]);
+
+  // The tier of the next cell is known only at the commit, a cycle after
+  // the load. A tier-2 cell leaves its slot then, so it can jump the tier
+  // choice for one cycle at most.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_valid <= '0;
+      slot_age   <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++)
+        if (slot_load && load_slot == 1'(k)) begin
+          slot_valid[k] <= 1'b1;
+          slot_age[k]   <= 4'd9;
+        end else if ((accept && decision_context == slot_context[k])
+                     || (commit_valid && !commit_tier1 && link_context == slot_context[k])) begin
+          slot_valid[k] <= 1'b0;
+          slot_age[k]   <= '0;
+        end else if (slot_valid[k]) begin
+          slot_age[k]   <= slot_age[k] - 4'd1;
+          slot_valid[k] <= slot_age[k] != 4'd1;
+        end
+    end
+
+  // The flags still show the count before the take, so double means the
+  // next take empties the queue. Later enqueues can only make this
+  // pessimistic, which costs a drop window and no correctness.
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++)
+      if (slot_load && load_slot == 1'(k)) begin
+        slot_context[k]  <= link_context;
+        slot_deadline[k] <= link_deadline;
+        slot_single[k]   <= double[link_context];
+      end
 
   // Last take of any queue
   // Its commit reaches the flags at the end of the fourth cycle after the
@@ -84,7 +150,7 @@ module hs_buffer_sched (
 
   logic [127:0] drop_mask;
 
-  assign drop_mask = (take_single ? 128'd1 << decision_context : 128'd0)
+  assign drop_mask = (take_drop ? 128'd1 << decision_context : 128'd0)
                    | (recent_active ? 128'd1 << recent_context : 128'd0);
 
   function automatic logic dropped(input logic [6:0] context_index, input logic now,
@@ -163,10 +229,10 @@ module hs_buffer_sched (
   always_comb begin
     for (int i = 0; i < 32; i++)
       l2_kept[i] = l2_valid[i]
-                   && !dropped(l2_context[i], take_single, decision_context, recent_active, recent_context);
+                   && !dropped(l2_context[i], take_drop, decision_context, recent_active, recent_context);
     for (int i = 0; i < 16; i++)
       l3_kept[i] = l3_valid[i]
-                   && !dropped(l3_context[i], take_single, decision_context, recent_active, recent_context);
+                   && !dropped(l3_context[i], take_drop, decision_context, recent_active, recent_context);
   end
 
   hs_edf_level #(.PAIRS(16)) level3 (
@@ -264,24 +330,47 @@ module hs_buffer_sched (
   logic [7:0] share_run;
   logic       share_due;
   logic       take_right;
+  logic [1:0]      slot_ok;
+  logic [1:0]      slot_wins;
+  logic [1:0][4:0] slot_destination;
+
+  assign slot_destination = {slot_context[1][6:2], slot_context[0][6:2]};
   logic       l7_valid;
   logic [6:0] l7_context;
   logic       t2_ok;
   logic       pick_tier2;
-  logic       decision_tier2;
   logic       decision_t2_present;
 
   assign take_right = l6_valid[1] && (!l6_valid[0] || 16'(l6_deadline[1] - l6_deadline[0]) >= 16'h8000);
-  assign l7_valid   = l6_valid[0] || l6_valid[1];
-  assign l7_context = take_right ? l6_context[1] : l6_context[0];
+  assign l7_valid   = l6_valid[0] || l6_valid[1] || slot_ok != '0;
+  assign l7_context = slot_wins[0] ? slot_context[0]
+                    : slot_wins[1] ? slot_context[1]
+                    : take_right   ? l6_context[1] : l6_context[0];
+
+  // A slot wins at the root only when strictly earlier than both level-6
+  // entries. All comparisons run in parallel, and slot 0 wins a tie with
+  // slot 1.
+  always_comb begin
+    logic [1:0] before_left;
+    logic [1:0] before_right;
+    logic       one_first;
+    for (int k = 0; k < 2; k++) begin
+      before_left[k]  = !l6_valid[0] || 16'(slot_deadline[k] - l6_deadline[0]) >= 16'h8000;
+      before_right[k] = !l6_valid[1] || 16'(slot_deadline[k] - l6_deadline[1]) >= 16'h8000;
+      slot_ok[k]      = slot_valid[k] && !held_next[slot_destination[k]];
+    end
+    one_first    = 16'(slot_deadline[1] - slot_deadline[0]) >= 16'h8000;
+    slot_wins[0] = slot_ok[0] && before_left[0] && before_right[0] && !(slot_ok[1] && one_first);
+    slot_wins[1] = slot_ok[1] && before_left[1] && before_right[1] && !(slot_ok[0] && !one_first);
+  end
 
   // A tier-2 proposal that names a queue just emptied is passed over, so
   // tier 1 gets the slot instead of losing it.
   assign t2_ok = t2_valid
-                 && !dropped(t2_context, take_single, decision_context, recent_active, recent_context);
+                 && !dropped(t2_context, take_drop, decision_context, recent_active, recent_context);
 
   assign share_due  = {1'b0, share_run} + 9'd1 >= {1'b0, share};
-  assign pick_tier2 = t2_ok && (share_due || !tier1_any[4]);
+  assign pick_tier2 = t2_ok && (share_due || !(tier1_any[4] || slot_ok != '0));
 
   // Live flags of the three candidates
   // They are looked up in parallel with the level-7 comparison and then
@@ -318,6 +407,12 @@ module hs_buffer_sched (
       if (pick_tier2) begin
         decision_ok     <= candidate_ok[2];
         decision_single <= candidate_single[2];
+      end else if (slot_wins[0]) begin
+        decision_ok     <= 1'b1;
+        decision_single <= slot_single[0];
+      end else if (slot_wins[1]) begin
+        decision_ok     <= 1'b1;
+        decision_single <= slot_single[1];
       end else if (take_right) begin
         decision_ok     <= candidate_ok[1];
         decision_single <= candidate_single[1];

@@ -190,16 +190,15 @@ module hs_buffer_tb;
         if (seq != received[ctx])
           fail($sformatf("context %0d sent cell %0d, expected %0d", ctx, seq, received[ctx]));
 
-        // Earliest deadline first. Two exceptions come from the choice
-        // seeing the queues four cycles late: the previous context may send
-        // once more, and right after a queue empties the other classes of
-        // its destination may be skipped once.
+        // Earliest deadline first. Right after a take the other classes of
+        // its destination may be skipped once, because the take drops its
+        // subtree from the proposals formed before it.
         own_deadline = deadline_of[index];
         if (edf_check && edf_exempt == 0) begin
           for (int c = 0; c < 128; c++)
             if (c != ctx && received[c] < written[c] && !tier2_of[c*SEQS + received[c] % SEQS]
                 && 16'(deadline_of[c*SEQS + received[c] % SEQS] - own_deadline) >= 16'h8000
-                && last_ctx != ctx && c / 4 != last_ctx / 4) begin
+                && c / 4 != last_ctx / 4) begin
               inversions++;
               fail($sformatf("context %0d (deadline %0d) sent ahead of context %0d (deadline %0d)",
                              ctx, own_deadline, c, deadline_of[c*SEQS + received[c] % SEQS]));
