@@ -8,14 +8,21 @@ changes, and at budgets. Rows L1 to L4 were found later by reading the plan,
 and rows D1 to D3 came out of the derivations in :doc:`rates`. Each row names
 the test or run that covers it, by its name in :doc:`verification`.
 
-No top-level test has run yet, so all states are planned.
+The states are those of commit 6b63e2a, from the CI set and the release runs
+of the testbench, the Murphi models and the unit tests. Partly means that
+some of the named coverage exists and passes and the rest is not written:
+for R5 the admission assertions of ``hs_classifier`` held in every run but
+``admission_edge`` is not written, for R6 every single-domain reset test
+passes but ``reset_host`` and ``first_cycle`` are not written, and for L4
+``reset_rx3`` passes but does not check that its reset lands while the packer
+is reading a frame of that port.
 
 .. table:: Review findings
 
    ===  ==============================================  ========  ==================================  ======================  =======
    #    Failing case                                    Severity  Fix, or reason for none             Covered by              State
    ===  ==============================================  ========  ==================================  ======================  =======
-   R1   64- or 65-byte frames at line rate spread over  high      Cells close on a deadline, early    full_64_64ctx,          planned
+   R1   64- or 65-byte frames at line rate spread over  high      Cells close on a deadline, early    full_64_64ctx,          passing
         64 or 128 contexts. A context sees a frame                into an idle slot. The envelope in  full_64_128ctx,
         every 5.4 to 10.9 us, longer than any fixed               which line rate and the bound both  full_65_64ctx,
         flush timeout that fits 15 us, so every tail              hold is derived in the rates page,  full_65_128ctx,
@@ -23,66 +30,66 @@ No top-level test has run yet, so all states are planned.
         cells, 23.8 M cells/s against 18.75 M. The                by admission.
         buffer fills in 0.4 ms, a fifth of good frames
         are dropped and latency reaches 109 us.
-   R2   One 1,518-byte frame into one context, or all   medium    Drain at 32 bytes a cycle and a     full_1522_one_context,  planned
+   R2   One 1,518-byte frame into one context, or all   medium    Drain at 32 bytes a cycle and a     full_1522_one_context,  passing
         eight ports into one context. A cell fills                slot turnaround of at most four     slot assertion in
         every 3.6 beats but the drain took 4 cycles a             cycles (packer page). A third slot  hs_packer, packer
         cell, so a slot could be overwritten, and a               per context is the fallback.        Murphi model
         turnaround of 7 to 8 cycles limits one context
         to 895 to 979 MB/s against 987 MB/s.
-   R3   One destination held in XOFF for seconds while  high      Dynamic threshold per destination   xoff_hold,              planned
+   R3   One destination held in XOFF for seconds while  high      Dynamic threshold per destination   xoff_hold,              passing
         all 32 run at line rate. Its queue takes all              and a reserve that a held           xoff_beyond_fill
         2,048 cells in about 4 ms, and the other 31               destination cannot claim, sized in
         destinations then lose frames.                            the rates page.
-   R4   (A) With round robin over queues, eight         medium    Tier 1 earliest deadline first      r4_long_then_short,     planned
+   R4   (A) With round robin over queues, eight         medium    Tier 1 earliest deadline first      r4_long_then_short,     passing
         1,522-byte frames to one context, then 64-byte            over destinations not held, tier 2  r4_backlog_release
         frames to others, delay the last long frame to            for cells queued under XOFF.
         about 31 us. (B) With oldest first, a 213-cell
         backlog released at XON goes ahead of fresh
         frames, about 21 us.
-   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   planned
+   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   partly
         50-byte open cell waits, the flush closes that            whatever the fill, charge each      assertion in
         cell, and the frame opens two cells against               open cell, return the surplus at    hs_classifier
         one reservation, so the free list can                     the last beat.
         underflow when the buffer is full.
-   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   planned
+   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   partly
         write pointer to 0 while the read side is at              reset through a handshake, the      reset_fc, reset_rx3,
         12, so 20 stale words go out with a fresh CRC.            surviving side closed until         reset_host, reset_pin,
         A port reset alone shows stale words as                   release, tx reset at a slot         first_cycle
         frames. A tx reset cuts a cell on the wire.               boundary. Outcomes in the clocks
                                                                   page.
-   R7   fc_clk stops at a reseat and returns 3 s        medium    Clock loss holds the fc domain in   fc_clk_stop,            planned
+   R7   fc_clk stops at a reseat and returns 3 s        medium    Clock loss holds the fc domain in   fc_clk_stop,            passing
         later. Word lock and XOFF were frozen with it,            reset, the monitor counts edges in  fc_clk_stop_1ms,
         so the link leaves training at once on stale              a tx_clk window, relink needs       fc_clk_wrong, link
         state. A clock far below 150 MHz could delay              fresh words and a fresh far lock.   Murphi model
         the loss past 1 us.
-   R8   A 115-byte frame into an empty context leaves   medium    Fewer than three free bytes close   r8_frames, reference    planned
+   R8   A 115-byte frame into an empty context leaves   medium    Fewer than three free bytes close   r8_frames, reference    passing
         one free byte in its second cell, too few for             the cell as padding without a       model unit tests
         a pad sub-header. A 114-byte frame leaves two,            sub-header, and no segment is
         where a start sub-header with no data would be            empty.
         read as padding.
-   L1   117-byte frames at line rate over 128           high      Backlog limit, admission rule (c).  full_117_128ctx         planned
+   L1   117-byte frames at line rate over 128           high      Backlog limit, admission rule (c).  full_117_128ctx         passing
         contexts. Admission did not limit the link
         backlog, so the queue grew past the 15 us
         bound instead of dropping.
-   L2   Cells queued while their destination was held   medium    Guaranteed tier-2 share and         r4_backlog_release      planned
+   L2   Cells queued while their destination was held   medium    Guaranteed tier-2 share and         r4_backlog_release      passing
         could starve after XON behind fresh traffic               admission rule (d).
         and block new frames of their context.
-   L3   Two slots with a six-cycle turnaround carry     medium    Turnaround of at most four cycles   full_1522_one_context,  planned
+   L3   Two slots with a six-cycle turnaround carry     medium    Turnaround of at most four cycles   full_1522_one_context,  passing
         one context at 870 MB/s, below 987 MB/s,                  and a stall instead of an           packer Murphi model
         because half the reuse time is spent filling.             overwrite, shown in the packer
                                                                   page. Three slots are the
                                                                   fallback.
-   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               planned
+   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               partly
         packer waiting for the rest of the frame, with            reset only between frames
         its context locked and its port slot held, and            (port_idle).
         stalled the other ports.
-   D1   A tier-2 share of one cell in eight leaves      medium    Default cfg_tier2_share of 16,      xon_release_1518        planned
+   D1   A tier-2 share of one cell in eight leaves      medium    Default cfg_tier2_share of 16,      xon_release_1518        passing
         tier 1 16.41 M cells/s while a released                   which leaves tier 1 17.58 M
         backlog drains, below the 17.04 M cells/s of              cells/s.
         line-rate 1,518-byte frames, so fresh frames
         of other destinations queue past the bound or
         are dropped.
-   D2   A close margin that covers only the fixed       medium    Margin of 36 ticks built from all   sync_tails,             planned
+   D2   A close margin that covers only the fixed       medium    Margin of 36 ticks built from all   sync_tails,             passing
         pipeline (about 10 ticks). Eight ports end                its parts, in the rates page.       full_65_128ctx
         64-byte frames in the same tick into fresh
         contexts, and a tail crossing its threshold
@@ -91,7 +98,7 @@ No top-level test has run yet, so all states are planned.
         tails that the threshold did not count, so its
         last byte leaves up to 1.8 us after its
         deadline.
-   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short      failing
+   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short      passing
         admission after frames with later stamps and              oldest stamp and waits while its
         adds cells with an earlier deadline after                 context is busy. Rule (c) charges
         them. Rule (c) bounds each such frame but not             25/16 cell for every tick the

@@ -58,7 +58,7 @@ next rising edge. In RGMII the rising sample carries data bits 3:0 and
    ===================  ====  ====  ==============================================
    desc_valid           out   1     a frame descriptor is at the head
    desc_ready           in    1     pop the descriptor
-   desc                 out   rx_desc_t  see below
+   desc                 out   54    ``rx_desc_t``, see below
    rd_en                in    1     pop one data word of the frame at the head
    rd_data              out   128   the word, valid exactly two cycles after
                                     ``rd_en``
@@ -242,21 +242,21 @@ fixed here because the testbench and the constraints share them.
 
 .. table:: holt_seg_top ports
 
-   ================  ====  ====  =============================================
-   Port              Dir   Bits  Meaning
-   ================  ====  ====  =============================================
-   ref_clk_25        in    1     25 MHz reference
-   rst_n             in    1     board reset, active low
-   rgmii_rxc         in    8     RXC of port ``n`` in bit ``n``
-   rgmii_rx_ctl      in    8     RX_CTL of port ``n``
-   rgmii_rxd         in    32    RXD[3:0] of port ``n`` in bits ``4n+3:4n``
-   fab_tx_d          out   16    data lanes, LVDS (true side named)
-   fab_tx_frame      out   1     frame lane, LVDS
-   fab_tx_clk        out   1     forwarded 300 MHz clock, LVDS
-   fc_rx_d           in    2     flow-control data lanes, LVDS
-   fc_rx_clk         in    1     forwarded 150 MHz flow-control clock, LVDS
-   qspi_sck          in    1     host serial clock
-   qspi_cs_n         in    1     host chip select, active low
-   qspi_io           inout 4     host data
-   host_irq_n        out   1     interrupt to the host, open drain, active low
-   ================  ====  ====  =============================================
+   ================  =====  ====  =============================================
+   Port              Dir    Bits  Meaning
+   ================  =====  ====  =============================================
+   ref_clk_25        in     1     25 MHz reference
+   rst_n             in     1     board reset, active low
+   rgmii_rxc         in     8     RXC of port ``n`` in bit ``n``
+   rgmii_rx_ctl      in     8     RX_CTL of port ``n``
+   rgmii_rxd         in     32    RXD[3:0] of port ``n`` in bits ``4n+3:4n``
+   fab_tx_d          out    16    data lanes, LVDS (true side named)
+   fab_tx_frame      out    1     frame lane, LVDS
+   fab_tx_clk        out    1     forwarded 300 MHz clock, LVDS
+   fc_rx_d           in     2     flow-control data lanes, LVDS
+   fc_rx_clk         in     1     forwarded 150 MHz flow-control clock, LVDS
+   qspi_sck          in     1     host serial clock
+   qspi_cs_n         in     1     host chip select, active low
+   qspi_io           inout  4     host data
+   host_irq_n        out    1     interrupt to the host, open drain, active low
+   ================  =====  ====  =============================================
