@@ -77,18 +77,25 @@ seeds: $(NETLIST)
 	for seed in $(SEEDS); do \
 	  flow/pnr.sh $(NETLIST) $(BUILD)/pnr/$(PNR_KEY)/seed$$seed $$seed $(PLACER) & \
 	done; wait
-	$(PYTHON) flow/timing_summary.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/$(PNR_KEY)/seed$(s)) \
-	  | tee $(BUILD)/pnr/$(PNR_KEY)/summary.txt
 
-# Full-size run from committed files: synthesis, four seeds, reports, picture
+# Full-size run from committed files: synthesis, four seeds, then every report
+# even when timing fails; the target fails at the end unless sign-off is met.
+RUN_DIR = $(BUILD)/pnr/$(PNR_KEY)
 full: seeds
-	$(PYTHON) flow/cdc_check.py flow/cdc_bounds.txt $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json
-	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/routed.json \
-	  $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placement.png
+	rm -f $(RUN_DIR)/signoff.failed
+	$(PYTHON) flow/timing_summary.py --committed $(SEED) $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) \
+	  > $(RUN_DIR)/summary.txt || echo $$? > $(RUN_DIR)/signoff.failed
+	cat $(RUN_DIR)/summary.txt
+	$(PYTHON) flow/cdc_check.py flow/cdc_bounds.txt $(RUN_DIR)/seed$(SEED)/report.json | tee $(RUN_DIR)/cdc.txt
+	$(PYTHON) flow/rgmii_budget.py $(RUN_DIR)/seed$(SEED)/routed.sdf rtl/top/holt_seg_top.sv \
+	  flow/io_budget.txt | tee $(RUN_DIR)/rgmii.txt
+	$(PYTHON) flow/placement_png.py $(RUN_DIR)/seed$(SEED)/routed.json $(RUN_DIR)/placement.png
+	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
+	test ! -e $(RUN_DIR)/signoff.failed
 
-bitstream: pnr
-	ecppack --compress $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/routed.config \
-	  $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/$(TOP).bit
+bitstream:
+	test -f $(RUN_DIR)/seed$(SEED)/routed.config
+	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 
 # Units alone, out of context
 OOC_UNITS := hs_packer hs_buffer hs_tx_link hs_fc_rx hs_classifier hs_rx_port hs_host
