@@ -14,8 +14,12 @@ the port.
 Ports and pins
 --------------
 
-The table of ports, pins, banks and I/O standards follows the constraints file
-``constraints/holt_seg.lpf``.
+Every top-level port bit is listed below with its pin, bank and I/O standard.
+The table is generated from ``constraints/holt_seg.lpf`` by
+``flow/pin_table.py``, and CI checks that the constraints still match it. The
+bank plan and the interface timing budgets are in :doc:`pins`.
+
+.. include:: pin_table.inc
 
 QSPI frames
 -----------
