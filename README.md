@@ -79,7 +79,7 @@ the constraints or the flow settings.
 | Self-checking top-level testbench in CI | 22 of 22 pass | `make tb-ci` |
 | Full-rate runs show the stated rates and the 15 us bound | 12 of 12 pass | `make tb-release`: one context at 17.10 M cells/s from eight ports of 1,522-byte frames, 64- and 65-byte frames over 64 and 128 contexts with no drop, worst latency 13.62 us over all runs |
 | Short four-state run shows no unknown control output | passes | `make fourstate` (Icarus, smoke_short) |
-| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, five planted model faults caught |
+| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, no error; `make -C model/murphi mutants` catches five planted model faults |
 | Reference model unit tests | 162 pass | `make model-test` |
 | Planted faults caught by CI | 3 of 3 | `tests/mutants.tsv` |
 | 90 % line coverage of the RTL by the testbench | not measured | see known issues |
