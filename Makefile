@@ -26,7 +26,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -51,6 +51,12 @@ tb-ci:
 # Release checks on the RTL: full-rate runs and the short four-state run
 tb-release:
 	$(PYTHON) tb/run.py --release --jobs 8
+
+# Line coverage of the RTL over the CI and release runs, goal 90 %
+coverage:
+	$(PYTHON) tb/run.py --ci --coverage --jobs 8 --build $(BUILD)/cov
+	$(PYTHON) tb/run.py --release --coverage --jobs 8 --build $(BUILD)/cov
+	$(PYTHON) flow/coverage.py --min 90 $(BUILD)/cov/*/coverage.dat | tee $(BUILD)/cov/summary.txt
 
 fourstate:
 	$(PYTHON) tb/run.py --icarus smoke_short --build $(BUILD)/tb-icarus

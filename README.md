@@ -56,6 +56,7 @@ fault in `tests/mutants.tsv` is caught. On a clean clone it took 7 minutes.
 | `make ooc` | every unit alone, out of context, at about a third above its clock |
 | `make tb-release` | the full-rate testbench runs |
 | `make fourstate` | the short four-state run under Icarus |
+| `make coverage` | line coverage of the RTL over the CI and release runs, failing below 90 % |
 | `make model` | the Murphi models |
 | `make bitstream` | packs the committed seed's result |
 
@@ -82,59 +83,56 @@ the constraints or the flow settings.
 | Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, no error; `make -C model/murphi mutants` catches five planted model faults |
 | Reference model unit tests | 162 pass | `make model-test` |
 | Planted faults caught by CI | 3 of 3 | `tests/mutants.tsv` |
-| 90 % line coverage of the RTL by the testbench | not measured | see known issues |
+| 90 % line coverage of the RTL by the testbench | 95.7 % | `make coverage`: Verilator line points of the RTL, per source line, over the 22 CI and 12 release runs; lowest file `hs_host_core_regs.sv` at 65.8 % |
 | Smoke test on the synthesised netlist | not run | see known issues |
 
 ## Known issues
 
-1. **Line coverage is not measured.** `tb/run.py --coverage` builds with
-   Verilator's line coverage, but no run has collected and summed it, so the
-   90 % goal is open.
-2. **No smoke test on the synthesised netlist.** The testbench has only run on
+1. **No smoke test on the synthesised netlist.** The testbench has only run on
    the RTL. A gate-level run of `smoke` on the Yosys netlist with the ECP5 cell
    models is not set up.
-3. **Core clock margin is 2 % on the committed seed.** The worst path (10.88 ns
+2. **Core clock margin is 2 % on the committed seed.** The worst path (10.88 ns
    at 90 MHz) is inside the cell buffer, from the read side's valid flop to a
    register of the scheduler's deadline tree, 9.0 ns of it routing. The buffer
    reaches 101.4 MHz alone against the aim of 120 MHz (run 04), after three
    rounds of pipelining; the remaining path is one tree node with its drop
    check.
-4. **The buffer is larger than estimated.** 12,674 LUTs against 4,500 for the
+3. **The buffer is larger than estimated.** 12,674 LUTs against 4,500 for the
    buffer and 3,500 for the scheduler, mostly the 127 tree multiplexers of
    23 bits. The estimates are not targets.
-5. **Tests named in the verification plan but not written:** `reset_host`,
+4. **Tests named in the verification plan but not written:** `reset_host`,
    `first_cycle` (a register access in the very first cycle after a domain's
    reset, at the bridge), `registers`, `map_swap`, `ecc_inject` and
    `admission_edge` (R5's free count against reservations at the buffer's
    edge; the classifier's own assertions on it held in every run). The review
    table marks R5 and R6 as partly covered for this reason.
-6. **`reset_rx3` does not check that its reset lands while the packer is
+5. **`reset_rx3` does not check that its reset lands while the packer is
    reading a frame of that port**, so the case of review row L4 is covered by
    design and by the port's designer bench, not by a top-level run.
-7. **Overload after bursts.** `r4_long_then_short` meets the bound but drops
+6. **Overload after bursts.** `r4_long_then_short` meets the bound but drops
    394 of its 2,416 frames (16 %) at admission. A trace of this scenario on an
    earlier version showed the 64-byte traffic staying unmerged after the burst
    of long frames, with the queue near its backlog limit, although that
    traffic alone is inside the envelope of `doc/rates.rst`. Whether closes
    should hold cells open longer once the backlog falls is a design decision
    not yet taken, and the trace was not repeated on the final RTL.
-8. **Packer Murphi model is cut down.** Three frames did not finish within
+7. **Packer Murphi model is cut down.** Three frames did not finish within
    five minutes, so liveness is checked with one frame and safety with two,
    at a scaled cell and beat size (`doc/models.rst`).
-9. **Assumed interface figures.** The RGMII, LVDS and flow-control budgets
+8. **Assumed interface figures.** The RGMII, LVDS and flow-control budgets
    rest on PHY, IOLOGIC and global-network figures marked assumed in
    `doc/pins.rst`; nextpnr times one corner, so the RGMII budget takes 15 % of
    the routed clock delay as its allowance for the others.
-10. **Testbench runs are not bit-for-bit repeatable.** Repeat runs of one
+9. **Testbench runs are not bit-for-bit repeatable.** Repeat runs of one
     scenario can differ by one slot (53.3 ns) in event times, probably from
     Verilator's random initial values; no result changed between repeats.
-11. **`hs_rx_reset_sync` starts unknown in a four-state run** when a PHY
+10. **`hs_rx_reset_sync` starts unknown in a four-state run** when a PHY
     clock is absent from power-up; every current scenario starts the PHY
     clocks at time zero, so no run shows it.
-12. **Counter high-word capture is not checked.** The host port's bench
+11. **Counter high-word capture is not checked.** The host port's bench
     cannot tell a captured upper half from a live one, because both are zero
     in its runs.
-13. **Seed 4 of run 05 had not finished routing** when this README was
+12. **Seed 4 of run 05 had not finished routing** when this README was
     written (router1 still clearing congestion after 40 minutes), so three of
     the four release seeds are reported. Sign-off needs the committed seed and
     one other, which seeds 2 and 3 both give.
