@@ -132,7 +132,7 @@ the constraints or the flow settings.
 11. **Counter high-word capture is not checked.** The host port's bench
     cannot tell a captured upper half from a live one, because both are zero
     in its runs.
-12. **Seed 4 of run 05 had not finished routing** when this README was
-    written (router1 still clearing congestion after 40 minutes), so three of
-    the four release seeds are reported. Sign-off needs the committed seed and
-    one other, which seeds 2 and 3 both give.
+12. **Seed 4 of run 05 did not route.** router1 still had 152,551 overused
+    wires after 65 minutes and was stopped; seeds 1 to 3 routed in 12 to 17
+    minutes. All four seeds are reported, three met. Sign-off needs the
+    committed seed and one other, which seeds 2 and 3 both give.

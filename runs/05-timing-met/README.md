@@ -19,9 +19,11 @@ allow-unconstrained option. Seed 1 is the committed seed.
 | hold violations | | 0 | 0 | 0 |
 | nextpnr exit | | 0 | 0 | 0 |
 
-Seed 4 placed in 5.9 minutes but its router was still working through
-congestion after 40 minutes (153,229 overused wires at iteration 113,000)
-when this record was written.
+Seed 4 placed in 5.9 minutes, but router1 did not converge: after 65 minutes
+it still had 152,551 overused wires at iteration 131,000, where the other
+three seeds had finished routing in 12 to 17 minutes, and it was stopped. Seed 4 is
+reported as not routed; why its placement routes so much worse was not
+looked into.
 
 ```
 Info: 	          TRELLIS_IO:      78/    365    21%
