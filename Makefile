@@ -26,7 +26,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: units coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -102,6 +102,13 @@ full: seeds
 bitstream:
 	test -f $(RUN_DIR)/seed$(SEED)/routed.config
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
+
+# Per-unit table from a synthesis of the whole design with the unit boundaries kept
+UNITS_DIR := $(BUILD)/units/$(call content_key,$(RTL) flow/unit_synth.tcl)
+units: $(NETLIST)
+	mkdir -p $(UNITS_DIR)
+	TOP=$(TOP) OUT_DIR=$(UNITS_DIR) SOURCES="$(RTL)" yosys -q -l $(UNITS_DIR)/yosys.log -c flow/unit_synth.tcl
+	$(PYTHON) flow/unit_table.py $(UNITS_DIR)/hierarchy.json --flat $(SYNTH_DIR)/utilisation.txt | tee $(UNITS_DIR)/units.txt
 
 # Units alone, out of context
 OOC_UNITS := hs_packer hs_buffer hs_tx_link hs_fc_rx hs_classifier hs_rx_port hs_host
