@@ -123,6 +123,12 @@ paths of rows 3 and 7 are asynchronous reads of a cell written by the other
 clock. The bound makes the data settle well before the two cycles the pointer
 needs to cross.
 
+Levels cross through ``hs_sync``, a chain of two flops in the receiving clock
+(three for the event toggle of row 11). The host block, the QSPI pins, the
+register bridges and the port reset requests of row 19 use its asynchronous
+reset, and the link crossings use none. The receive ports keep their pointer
+synchronisers inline, because the core side clears them in a port reset.
+
 Reset structure
 ---------------
 
@@ -141,6 +147,23 @@ falls. Without the start value ``tx_rst`` would go from unknown to low
 without ever being high. ``hs_tx_link`` would then skip its power-up reset,
 and its slot counter, slot type and lanes would stay unknown in the
 four-state run, so the link would never train.
+
+The output is driven by an ``always_comb``, which runs once at time zero
+after every flop process has started, so the start value reaches the flops of
+the domain as a rising edge. A receive port whose PHY clock is absent from
+power-up depends on this. Its rx side never sees a clock edge, and without
+the edge its MAC, its FIFO pointers and the ``rx_up`` flag that the core side
+samples would stay unknown in a four-state run.
+
+Each receive port has two more of these synchronisers in ``rx_clk`` time, one
+for its MAC group and one for its FIFO pointers, and its core side holds both
+in reset during a port reset (:doc:`ingress`). The rx side of a port leaves
+reset on the third ``rx_clk`` edge after both the pin reset and the core
+side's hold have ended, and ``open`` rises one ``rx_clk`` edge and three
+``core_clk`` edges after that. After a board reset the hold ends last, on the
+eighth core edge after ``core_rst`` falls, so a port with a running PHY clock
+opens 11 ``core_clk`` and 4 ``rx_clk`` edges after ``core_rst`` falls (about
+154 ns).
 
 .. table:: Reset sources
 

@@ -102,7 +102,7 @@ def run_pieces(name, directory, args):
     return failures, "models: PHY, decoder, fabric receiver, flow control"
 
 
-QSPI_CHECK = ["rtl/host/hs_host_sync.sv", "rtl/host/hs_host_qspi.sv", "tb/tb_qspi_host.sv",
+QSPI_CHECK = ["rtl/top/hs_sync.sv", "rtl/host/hs_host_qspi.sv", "tb/tb_qspi_host.sv",
               "tb/tb_qspi_check.sv"]
 
 

@@ -60,19 +60,19 @@ module hs_host_block (
   logic [1:0]  pll_lock;
   logic [11:0] source_level;
 
-  hs_host_sync #(.WIDTH (11), .RESET_VALUE (1'b1)) reset_sync (
+  hs_sync #(.WIDTH (11), .ASYNC_RESET (1'b1), .RESET_VALUE ('1)) reset_sync (
     .clk (clk), .rst (rst),
     .in  ({rx_rst, fc_rst, tx_rst, core_rst}),
     .out (domain_reset)
   );
 
-  hs_host_sync #(.WIDTH (2)) lock_sync (
+  hs_sync #(.WIDTH (2), .ASYNC_RESET (1'b1)) lock_sync (
     .clk (clk), .rst (rst),
     .in  ({core_pll_lock, tx_pll_lock}),
     .out (pll_lock)
   );
 
-  hs_host_sync #(.WIDTH (12)) source_sync (
+  hs_sync #(.WIDTH (12), .ASYNC_RESET (1'b1)) source_sync (
     .clk (clk), .rst (rst),
     .in  ({port_alive, link_up_tx, map_busy, ecc_uncorrected_toggle, ptr_fatal}),
     .out (source_level)

@@ -59,7 +59,7 @@ module hs_host_bridge #(
   logic [$clog2(TIMEOUT+1)-1:0] timer;
   logic        answer_host;
 
-  hs_host_sync answer_sync (
+  hs_sync #(.ASYNC_RESET (1'b1)) answer_sync (
     .clk (host_clk),
     .rst (host_rst),
     .in  (answer),
@@ -134,7 +134,7 @@ module hs_host_bridge #(
   logic       request_far;
   logic       armed;
 
-  hs_host_sync request_sync (
+  hs_sync #(.ASYNC_RESET (1'b1)) request_sync (
     .clk (far_clk),
     .rst (far_rst),
     .in  (request),

@@ -38,15 +38,15 @@ module hs_host_qspi (
   logic       sck_last;
   logic       cs_n_last;
 
-  hs_host_sync #(.WIDTH (1), .RESET_VALUE (1'b0)) sck_sync (
+  hs_sync #(.ASYNC_RESET (1'b1)) sck_sync (
     .clk (clk), .rst (rst), .in (qspi_sck), .out (sck)
   );
 
-  hs_host_sync #(.WIDTH (1), .RESET_VALUE (1'b1)) cs_sync (
+  hs_sync #(.ASYNC_RESET (1'b1), .RESET_VALUE (1'b1)) cs_sync (
     .clk (clk), .rst (rst), .in (qspi_cs_n), .out (cs_n)
   );
 
-  hs_host_sync #(.WIDTH (4)) io_sync (
+  hs_sync #(.WIDTH (4), .ASYNC_RESET (1'b1)) io_sync (
     .clk (clk), .rst (rst), .in (qspi_in), .out (io)
   );
 

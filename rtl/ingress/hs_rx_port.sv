@@ -65,16 +65,16 @@ module hs_rx_port
   logic frontend_rst;
   logic pointer_rst;
 
-  hs_rx_reset_sync frontend_reset_sync (
-    .clk         (rx_clk),
-    .async_reset (rx_rst | hold_frontend),
-    .sync_reset  (frontend_rst)
+  hs_reset_sync frontend_reset_sync (
+    .clk       (rx_clk),
+    .async_rst (rx_rst | hold_frontend),
+    .rst       (frontend_rst)
   );
 
-  hs_rx_reset_sync pointer_reset_sync (
-    .clk         (rx_clk),
-    .async_reset (hold_pointers),
-    .sync_reset  (pointer_rst)
+  hs_reset_sync pointer_reset_sync (
+    .clk       (rx_clk),
+    .async_rst (hold_pointers),
+    .rst       (pointer_rst)
   );
 
   // Out of reset on both groups, for the core side

@@ -175,8 +175,8 @@ module hs_fc_rx
   logic [4:0] window_cycle;
   logic       window_primed, good_streak;
 
-  hs_link_sync #(.WIDTH(7)) sync_edge_gray (
-    .clk(tx_clk), .d(edge_gray), .q(edge_gray_tx));
+  hs_sync #(.WIDTH(7)) sync_edge_gray (
+    .clk(tx_clk), .rst(1'b0), .in(edge_gray), .out(edge_gray_tx));
 
   function automatic logic [6:0] from_gray(input logic [6:0] value);
     logic [6:0] result;
@@ -232,16 +232,16 @@ module hs_fc_rx
   logic       toggle_tx, toggle_seen;
   logic [2:0] event_tx;
 
-  hs_link_sync #(.WIDTH(2)) sync_status (
-    .clk(tx_clk), .d({word_lock, far_lock}), .q({word_lock_tx, far_lock_tx}));
+  hs_sync #(.WIDTH(2)) sync_status (
+    .clk(tx_clk), .rst(1'b0), .in({word_lock, far_lock}), .out({word_lock_tx, far_lock_tx}));
 
   // The toggle takes one stage more than the flags, so the flags have settled
   // when the toggle edge is seen.
-  hs_link_sync #(.STAGES(3)) sync_toggle (
-    .clk(tx_clk), .d(event_toggle), .q(toggle_tx));
+  hs_sync #(.STAGES(3)) sync_toggle (
+    .clk(tx_clk), .rst(1'b0), .in(event_toggle), .out(toggle_tx));
 
-  hs_link_sync #(.WIDTH(3)) sync_event (
-    .clk(tx_clk), .d({event_good, event_bad, event_loss}), .q(event_tx));
+  hs_sync #(.WIDTH(3)) sync_event (
+    .clk(tx_clk), .rst(1'b0), .in({event_good, event_bad, event_loss}), .out(event_tx));
 
   wire event_new = (toggle_tx != toggle_seen) & fc_clk_good;
 
@@ -283,14 +283,14 @@ module hs_fc_rx
   logic       snap_req_core, snap_ack, snap_up_core, link_up_tx_core;
   logic [5:0] snap_age;
 
-  hs_link_sync sync_snap_req (
-    .clk(core_clk), .d(snap_req), .q(snap_req_core));
+  hs_sync sync_snap_req (
+    .clk(core_clk), .rst(1'b0), .in(snap_req), .out(snap_req_core));
 
-  hs_link_sync sync_snap_ack (
-    .clk(fc_clk), .d(snap_ack), .q(snap_ack_fc));
+  hs_sync sync_snap_ack (
+    .clk(fc_clk), .rst(1'b0), .in(snap_ack), .out(snap_ack_fc));
 
-  hs_link_sync sync_link_up (
-    .clk(core_clk), .d(link_up_tx), .q(link_up_tx_core));
+  hs_sync sync_link_up (
+    .clk(core_clk), .rst(1'b0), .in(link_up_tx), .out(link_up_tx_core));
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin

@@ -63,13 +63,13 @@ module hs_tx_cell_fifo
   logic         flush_ack;
   logic [2:0]   read_gray;
 
-  hs_link_sync #(.WIDTH(3)) sync_read_gray (
-    .clk(core_clk), .d(read_gray), .q(read_gray_core));
+  hs_sync #(.WIDTH(3)) sync_read_gray (
+    .clk(core_clk), .rst(1'b0), .in(read_gray), .out(read_gray_core));
 
-  hs_link_sync #(.WIDTH(3)) sync_tx_state (
-    .clk(core_clk),
-    .d({flush_ack, tx_down, tx_rst_request}),
-    .q({flush_ack_core, tx_down_core, tx_request_core}));
+  hs_sync #(.WIDTH(3)) sync_tx_state (
+    .clk(core_clk), .rst(1'b0),
+    .in({flush_ack, tx_down, tx_rst_request}),
+    .out({flush_ack_core, tx_down_core, tx_request_core}));
 
   assign read_count_core = from_gray(read_gray_core);
 
@@ -151,13 +151,13 @@ module hs_tx_cell_fifo
   logic       flush_req_tx;
   logic [2:0] read_count;
 
-  hs_link_sync #(.WIDTH(3)) sync_write_gray (
-    .clk(tx_clk), .d(write_gray), .q(write_gray_tx));
+  hs_sync #(.WIDTH(3)) sync_write_gray (
+    .clk(tx_clk), .rst(1'b0), .in(write_gray), .out(write_gray_tx));
 
   logic       flush_req_sync;
 
-  hs_link_sync sync_flush_req (
-    .clk(tx_clk), .d(flush_req), .q(flush_req_sync));
+  hs_sync sync_flush_req (
+    .clk(tx_clk), .rst(1'b0), .in(flush_req), .out(flush_req_sync));
 
   // Same depth for the request as for the count
   always_ff @(posedge tx_clk) begin

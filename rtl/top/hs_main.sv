@@ -63,13 +63,8 @@ module hs_main
     hs_reset_sync pin_reset (
       .clk (rx_clk[port]), .async_rst (board_rst), .rst (rx_rst[port]));
 
-    (* async_reg = "true" *) logic [1:0] request_sync;
-    always_ff @(posedge core_clk or posedge core_rst)
-      if (core_rst)
-        request_sync <= '0;
-      else
-        request_sync <= {request_sync[0], soft_rst_rx[port]};
-    assign rx_soft_req[port] = request_sync[1];
+    hs_sync #(.ASYNC_RESET (1'b1)) request_sync (
+      .clk (core_clk), .rst (core_rst), .in (soft_rst_rx[port]), .out (rx_soft_req[port]));
   end
 
   // Time base, one tick every TICK_CYCLES core cycles

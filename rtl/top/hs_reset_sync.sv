@@ -18,6 +18,10 @@ module hs_reset_sync (
     else
       stages <= {stages[1:0], 1'b0};
 
-  assign rst = stages[2];
+  // always_comb rather than an assign, because it runs once at time zero after
+  // every flop process is waiting. The start value then reaches those flops as
+  // a rising edge, which a receive port whose PHY clock never runs needs in a
+  // four-state run.
+  always_comb rst = stages[2];
 
 endmodule

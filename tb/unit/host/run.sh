@@ -4,7 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/host
 mkdir -p "$out"
-sources="$root/rtl/host/*.sv $root/tb/unit/host/tb_hs_host.sv"
+sources="$root/rtl/top/hs_sync.sv $root/rtl/host/*.sv $root/tb/unit/host/tb_hs_host.sv"
 
 iverilog -g2012 -s tb_hs_host -o "$out/tb_hs_host.vvp" $sources
 vvp -n "$out/tb_hs_host.vvp"

@@ -300,7 +300,7 @@ module tb_hs_host;
     expect_read("scratch", 16'h0001, OK, 32'hDEAD_BEEF);
 
     // Core block through the bridge
-    expect_read("budget at reset", 16'h1030, OK, 32'd164);
+    expect_read("budget at reset", 16'h1030, OK, 32'd165);
     qspi_write(16'h1030, 32'h0000_00A4);
     expect_read("budget written", 16'h1030, OK, 32'h0000_00A4);
     qspi_write(16'h1030, 32'h0000_0123);

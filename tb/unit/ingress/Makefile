@@ -4,7 +4,7 @@ BUILD ?= $(ROOT)/build/ingress
 PKG   := $(ROOT)/rtl/pkg/hs_pkg.sv
 
 RX_RTL  := $(ROOT)/rtl/ingress/hs_ingress_pkg.sv \
-           $(ROOT)/rtl/ingress/hs_rx_reset_sync.sv \
+           $(ROOT)/rtl/top/hs_reset_sync.sv \
            $(ROOT)/rtl/ingress/hs_rx_mac.sv \
            $(ROOT)/rtl/ingress/hs_rx_port.sv
 CLS_RTL := $(ROOT)/rtl/ingress/hs_ingress_pkg.sv \

@@ -6,7 +6,7 @@ out="${LINK_BUILD:-$root/build/link}"
 mkdir -p "$out"
 
 sources="$root/rtl/link/hs_link_pkg.sv
-$root/rtl/link/hs_link_sync.sv
+$root/rtl/top/hs_sync.sv
 $root/rtl/link/hs_link_counter.sv
 $root/rtl/link/hs_tx_cell_fifo.sv
 $root/rtl/link/hs_tx_link.sv
