@@ -253,7 +253,8 @@ these hold:
    ====  =============================================================  =========
    a     R <= free - ``cfg_reserve``, or R <= free when d is not held   always
    b     units[d] + R <= (free x ``cfg_dt_alpha``) >> 3                 always
-   c     sendable - ``tier2_cells`` + R + A <= ``cfg_backlog_limit``    d not held
+   c     sendable - ``tier2_cells`` + R + A <= ``cfg_backlog_limit``,   d not held
+         and no drain is in progress
    d     ``ctx_held[c]`` is low                                         d not held
    ====  =============================================================  =========
 
@@ -269,6 +270,16 @@ while their destination was held. Those cells only take the tier-2 share,
 so they are left out of sendable to avoid dropping fresh frames for as long
 as a released backlog drains.
 
+A frame that fails rule c starts a drain (``draining``). While it lasts,
+rule c fails for every frame whose destination is not held, until the read
+step finds sendable - ``tier2_cells`` at most ``cfg_backlog_limit >> 3``.
+The frame that finds it there is checked against the full limit, and its
+result sets or clears ``draining`` again. Frames of held destinations leave
+the flag alone. Without the drain a deep queue made the packer close every
+tail unmerged, and the extra cells held the backlog at the limit for as long
+as short frames kept arriving. :doc:`rates` shows the case and bounds the
+time the drain takes.
+
 A dropped frame's data is discarded with a skip. For example, with the
 defaults of :doc:`rates` and an empty buffer, a 1,500-byte frame reserves 27 units and is
 admitted. If destination 4 is held, holds 1,800 units and free is 248, its
@@ -276,7 +287,9 @@ next frame fails rule a (27 > 248 - 512), while a fresh frame for an unheld
 destination with sendable at 200 still passes rule c (227 <= 240). If that
 frame has waited 10 ticks (0.9 us) behind a busy context, A is
 10 + 5 + 0 = 15 and it fails (242 > 240). With 30 tier-2 cells queued it
-passes again (212 <= 240).
+passes again (212 <= 240). Without them, its failure starts a drain, and the
+frames after it for unheld destinations are dropped until sendable is down
+to 30.
 
 One frame is decided at a time, in five cycles: pick a slot, check its
 context, read the counts, apply the rules, and send or drop. A pick waits
@@ -398,12 +411,13 @@ which includes the LUT RAM cells.
    ==============  ======  =====  ====  ===========  ===============  ==========
    hs_rx_port      1,659   857    4     112 x 16x4   168.0-175.4 MHz  165.5-183.1
                                                                       MHz
-   hs_classifier   2,865   1,539  4     5 x 16x4     134.9 MHz
+   hs_classifier   2,918   1,541  4     5 x 16x4     134.5 MHz
    ==============  ======  =====  ====  ===========  ===============  ==========
 
 Both units meet their aims of 120 MHz on ``core_clk`` and 165 MHz on
 ``rx_clk``. The classifier row is from seed 1 alone (``flow/ooc.sh``), taken
-after the age matrix was added, and seeds 2 to 4 were not repeated. The
+after the drain was added, and seeds 2 to 4 were not repeated. Before the
+drain it was 2,865 LUTs, 1,539 FFs and 134.9 MHz. The
 port's worst ``rx_clk`` path on seed 2 runs inside the MAC, from a data byte
 to the tag flags.
 
@@ -442,7 +456,9 @@ should keep them:
   index followed by a separate negation took 8.5 ns into sendable.
 
 The worst path left runs from an age matrix flop through the slot pick into
-the candidate's context register, 7.41 ns on seed 1.
+the candidate's context register, 7.41 ns on seed 1. With the drain the worst
+path on seed 1 runs from the return queue's write pointer into the count
+update select instead, 7.44 ns, so the drain's compare is not on it.
 
 Yosys duplicates a RAM that has a read-write port and a second read port, so
 each map copy is written as one write port and one read port. That is why
@@ -468,9 +484,18 @@ one descriptor a cycle while every port offers a runt in every cycle, and
 at least 12 M admitted frames per second with 64-byte frames on all ports,
 where it measures 15.0 M. Its packer model raises the busy flags up to three
 cycles after a transfer, the latest that the guard covers, and fails any
-frame sent for a port or context still in flight. The bench passes with its
-default seed, which is the only seed run since the age order was added. It
-fails on copies of the classifier without the age charge (34 errors),
+frame sent for a port or context still in flight. Before the drain was
+added, the bench passed with its default seed, the only seed run at the time.
+It fails on copies of the classifier without the age charge (34 errors),
 without ``tier2_cells`` (209) and with slots picked by port instead of age
 (5,046). The benches are not the
 project's unit tests, and no gate-level or four-state run was made.
+
+The bench's reference of the rules does not model the drain, so with the
+drain in the classifier it reports 29 frames dropped against the rules with
+its default seed. A copy of the bench with the drain added to its reference
+matched all 945 checked decisions, with one drain in each of its three rule
+runs. That copy still fails one order check with the default seed. The order
+check also fails on the classifier without the drain with seeds 1, 4, 5
+and 8 of the eight tried, on one to four decisions each, so the drain does
+not cause it. Its cause is not known.

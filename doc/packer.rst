@@ -308,6 +308,12 @@ and the scanner then raises a deadline close for ``c`` and pauses until SEL
 takes it. The second term is the link time of the sendable cells in ticks,
 since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick.
 
+With the defaults the second term uses up the whole hold from about 200
+queued cells on, and a tail is then closed as soon as it is written. We keep
+the term as it is, because at that depth every queued cell may have an
+earlier deadline than the tail. What stops short frames from staying
+unmerged behind such a queue is the drain in admission (:doc:`rates`).
+
 During each sweep the scanner also notes the open context with the earliest
 deadline whose destination is not held in ``xoff_eff``. On
 ``idle_close_req`` it raises an idle close for that context, if the last

@@ -154,12 +154,28 @@ spare (the next frame comes after 10.9 us). 117-byte frames over 128 contexts
 are outside. Each context sees a frame every 17.5 us, every frame costs three
 cells and the offer is 21.9 M cells/s. The queue then grows, the
 ``sendable_cells`` term of the close threshold grows with it and shortens the
-hold, and admission rule (c) below starts dropping whole frames when the
-backlog limit is reached. The link runs full, about 14 % of the frames are
-dropped and counted as admission drops, and the admitted frames still meet the
-bound. Mixed traffic fits when its cell rate stays below the link, where a
-frame counts as merged only if its context's next frame comes within the hold
-time.
+hold, and admission rule (c) below drops whole frames once the backlog limit
+is reached, each time followed by a drain down to 30 cells. The admitted
+frames still meet the bound. Mixed traffic fits when its cell rate stays below
+the link, where a frame counts as merged only if its context's next frame
+comes within the hold time.
+
+.. table:: 117-byte frames over 128 contexts in turn, 12,000 frames
+
+   ===========================  ================  ================
+   Figure                       Without drain     With drain
+   ===========================  ================  ================
+   Admission drops              1,670 (13.9 %)    1,905 (15.9 %)
+   Link rate                    18.72 M cells/s   18.39 M cells/s
+   Worst latency                13.40 us          13.55 us
+   ===========================  ================  ================
+
+In overload the drain costs some throughput. After each drain the queue is
+nearly empty, so the tails merge for a while and the link idles for about
+5 us before the backlog builds up again. This scenario is not among the
+committed ones. The release scenario ``full_117_128ctx`` picks its contexts
+at random, so about half of its tails merge, it stays under the link
+(18.40 M cells/s) and it drops nothing, with or without the drain.
 
 While tier 2 holds a released backlog, tier 1 keeps 15/16 of the link
 (17.58 M cells/s with the default share). The bands then widen (for example
@@ -259,9 +275,10 @@ these hold:
 
 (a) ``R <= free - (held ? cfg_reserve : 0)``
 (b) ``units[d] + R <= (free x cfg_dt_alpha) / 8``
-(c) if not held, ``sendable - tier2_cells + R <= cfg_backlog_limit``, where
-    ``sendable`` is the sum of ``units`` over destinations that are not held
-    and ``tier2_cells`` is the buffer's count of their tier-2 cells
+(c) if not held, ``sendable - tier2_cells + R + A <= cfg_backlog_limit``,
+    where ``sendable`` is the sum of ``units`` over destinations that are not
+    held, ``tier2_cells`` is the buffer's count of their tier-2 cells and A is
+    the age charge of :doc:`ingress`, and no drain is in progress (below)
 (d) if not held and ``ctx_held`` is set for the frame's context (it still
     holds cells queued while its destination was held), drop
 
@@ -339,6 +356,125 @@ held and then released still has tier-2 cells, and a new frame would queue in
 tier 1 ahead of them. Its frames are dropped until its tier-2 cells have gone,
 which takes at most ``2,048 / 1.17 M`` = 1.75 ms with the guaranteed share and
 a full tier 1.
+
+Recovery after a burst
+----------------------
+
+A deep queue shortens the hold of every partial cell by 5/8 of a tick per
+queued cell, and from about 200 queued cells on a tail is closed as soon as
+it is written. Short frames then stop merging. Spread over many contexts,
+64-byte frames that never merge need 23.8 M cells/s, more than the link
+carries, so the queue cannot fall, and rule (c) drops just enough frames to
+hold the backlog at its limit for as long as the short frames last.
+
+This is what the testbench showed in ``r4_long_then_short`` (eight 1,522-byte
+frames into one context, then 64-byte frames over 96 contexts at line rate,
+twice) before admission had a drain. From the short frames' first admission
+drop on, 208 to 220 cells stayed queued, fewer than a dozen cells were open,
+an admitted frame cost 1.9 cells, and two or three frames were dropped every
+microsecond until the short frames ended.
+
+Drain
+~~~~~
+
+A frame that fails rule (c) therefore starts a drain. During a drain, rule
+(c) fails for every frame of a destination that is not held, until
+``sendable - tier2_cells`` has fallen to ``cfg_backlog_limit / 8``
+(30 cells with the default). The next frame is checked against the full limit
+as usual, and the drain ends when it passes. Frames of held destinations are
+decided by rules (a) and (b) as before. The drain only drops more, so the
+latency bound rests on rule (c) exactly as above.
+
+Dropping every short frame for a few microseconds loses fewer frames than
+holding the queue at the limit. An admitted 64-byte frame that cannot merge
+takes two cells of the link, where a merged one takes 1.14, so each frame
+admitted in the loop keeps the queue deep for the frames after it. Once the
+queue is down to 30 cells the hold is at least
+``cfg_budget - cfg_close_margin - 30 x 5/8`` = 110 ticks (9.8 us). The first
+frame into each context then queues only its full cell, at most
+11.9 M cells/s against the link's 18.75 M, so the queue is empty within
+about 5 us and the tails merge as in the envelope above.
+
+Time to recover
+~~~~~~~~~~~~~~~
+
+In-envelope traffic returns to zero admission drops within a fixed time
+after the largest burst that admission accepts. Rule (c) lets such a burst
+take the whole backlog limit of 240 units, and eight 1,522-byte frames that
+end together come close with 224 units. The time runs from the burst's last
+byte at the RGMII pins.
+
+.. table:: Recovery after the largest burst
+
+   ==============================================  ==========  ==============
+   Step                                            Bound       Eight frames
+                                                               into one
+                                                               context
+   ==============================================  ==========  ==============
+   Ingress, last byte to a visible descriptor      0.3 us      0.3 us
+   Admission of the burst                          13.7 us     8.0 us
+   Drain                                           14.67 us    14.67 us
+   Total                                           28.7 us     23.0 us
+   ==============================================  ==========  ==============
+
+The burst is admitted first, because admission takes frames oldest first.
+Frames that share a context are admitted one after another, each after the
+previous one has issued its beats. A 1,522-byte frame takes 96 beats and the
+hand-over six cycles more, so the eighth frame is admitted ``7 x 102`` cycles
+(7.9 us) after the first, and we allow 8.0 us. In general no frame waits
+longer than 154 ticks (13.7 us), because from there its age charge alone
+exceeds the limit and it is dropped.
+
+With the backlog at its limit, the first frame after the burst that does not
+fit fails rule (c) and starts the drain. During the drain no frame of a
+destination that is not held is admitted, so ``sendable`` only falls. Every
+unit in it belongs to a frame stamped before the drain started, and the last
+cell of that frame leaves the link by the frame's deadline, ``cfg_budget``
+(165 ticks, 14.67 us) after its stamp, which frees the unit. The drain is
+therefore over within 14.67 us. When the backlog is all queued cells it is
+over sooner, after ``(240 - 30) / 18.75 M`` = 11.2 us. After the drain the
+traffic merges again as shown above, so no later frame fails rule (c).
+
+A frame whose last byte reaches the pins after the total has passed is
+decided after the drain and is not dropped. This holds while no destination
+is released from XOFF during the recovery, because a release adds the
+destination's backlog to ``sendable``.
+
+In ``r4_long_then_short`` the second burst ends 125.5 us after the
+testbench starts traffic, which is also the origin of its ``at_us`` times
+(12.3 us for a 1,522-byte frame, 150 frames of 84 byte times, and 12.3 us for
+the second 1,522-byte frame on each port). No frame that ends after
+``125.5 + 23.0`` = 148.5 us may be dropped, and the scenario sets
+``no_admission_drops_after_us`` to 148.5.
+
+Note that the bursts of this scenario stay below the limit. The link sends
+the long frames' cells while the packer writes them, so the backlog peaks
+near 100 units. The drain starts instead when the short frames that waited
+behind the burst are decided, since their age charges of up to 180 cells fill
+the rest of the limit. For a burst below the limit the arithmetic above does
+not bound when that happens. In the run it happened 11.0 us after the second
+burst ended, the drain lasted 3.2 us, and the last dropped frame had ended
+8.7 us after the burst. The run gave these figures.
+
+.. table:: r4_long_then_short, before and after the drain
+
+   ==============================================  ===========  ===========
+   Figure                                          Before       After
+   ==============================================  ===========  ===========
+   Frames sent                                     2,416        2,416
+   Admission drops                                 394          119
+   Frames over 15 us                               0            0
+   Worst latency                                   13.41 us     13.48 us
+   Cells per admitted short frame                  1.92         1.28
+   Queued cells                                    208 to 220   0 to 7
+   Open cells, average                             7            72
+   Last dropped frame's end after the burst        100.8 us     8.7 us
+   ==============================================  ===========  ===========
+
+The same scenario with seeds 41, 42 and 43 in place of its own gave 388 to
+400 drops without the drain and 113 to 121 with it. With the drain the last
+dropped frame ended 9.4 us after the second burst in each of them, and
+without it 166 to 173 dropped frames ended after 148.5 us.
 
 Scheduler
 ---------

@@ -484,10 +484,23 @@ module hs_classifier
   assign frame_sent = frm_valid && frm_ready;
   assign admit_drop = admit_state == A_APPLY && !admit;
 
+  // A frame that fails rule (c) starts a drain, in which rule (c) also fails
+  // until the backlog is down to an eighth of the limit. Otherwise a deep
+  // queue makes the packer close tails unmerged, and their extra cells hold
+  // the queue at the limit for as long as short frames keep coming.
+  logic        draining;
+  logic        snap_drained;
+  logic        backlog_pass;
+  logic        backlog_rule;
+
+  assign backlog_pass = 14'(snap_limit) >= 14'(snap_sendable) + snap_extra;
+  assign backlog_rule = backlog_pass && (!draining || snap_drained);
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       admit_state <= A_SELECT;
       admit       <= 1'b0;
+      draining    <= 1'b0;
       frm_valid   <= 1'b0;
     end else begin
       unique case (admit_state)
@@ -502,8 +515,10 @@ module hs_classifier
         A_CHECK: begin
           admit <= ({1'b0, snap_free} >= 13'(cand_resv) + (snap_held ? 13'(cfg_reserve) : 13'd0))
                 && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
-                && (snap_held || 14'(snap_limit) >= 14'(snap_sendable) + snap_extra)
+                && (snap_held || backlog_rule)
                 && (snap_held || !snap_ctx_held);
+          if (!snap_held)
+            draining <= !backlog_rule;
           admit_state <= A_APPLY;
         end
         A_APPLY:
@@ -537,6 +552,7 @@ module hs_classifier
       snap_threshold <= 12'(scaled_free >> 3);
       snap_sendable  <= sendable;
       snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_cells);
+      snap_drained   <= 13'(sendable) <= 13'(cfg_backlog_limit >> 3) + 13'(tier2_cells);
     end
 
     if (admit_state == A_APPLY && admit) begin

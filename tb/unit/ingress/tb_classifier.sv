@@ -149,6 +149,17 @@ module tb_classifier;
     return age >= 2048 ? 4095 : age + age / 2 + age / 16;
   endfunction
 
+  bit draining = 0;
+  int drains = 0;
+
+  function automatic bit backlog_rule(int age);
+    int sendable = 0;
+    for (int d = 0; d < 32; d++)
+      if (!xoff_eff[d]) sendable += units[d];
+    return age >= 0
+        && (!draining || sendable <= int'(cfg_backlog_limit) / 8 + int'(tier2_cells));
+  endfunction
+
   function automatic bit expect_admit(int dest, int resv, int ctx, int age);
     int total = 0, sendable = 0, free;
     bit held = xoff_eff[dest];
@@ -159,9 +170,30 @@ module tb_classifier;
     free = 2048 - total;
     return (resv <= free - (held ? int'(cfg_reserve) : 0))
         && (units[dest] + resv <= (free * int'(cfg_dt_alpha)) / 8)
-        && (held || sendable - int'(tier2_cells) + resv + age_cells(age) <= int'(cfg_backlog_limit))
+        && (held || (sendable - int'(tier2_cells) + resv + age_cells(age) <= int'(cfg_backlog_limit)
+                     && backlog_rule(age)))
         && (held || !ctx_held[ctx]);
   endfunction
+
+  function automatic bit c_passes(int resv, int age);
+    int sendable = 0;
+    for (int d = 0; d < 32; d++)
+      if (!xoff_eff[d]) sendable += units[d];
+    return sendable - int'(tier2_cells) + resv + age_cells(age) <= int'(cfg_backlog_limit)
+        && backlog_rule(age);
+  endfunction
+
+  // Drain state after a decision, from the age that explains it
+  task automatic track_drain(bit admit_seen, int dest, int resv, int ctx, int ts);
+    int age = int'(16'(now_ts - 16'(ts)));
+    bit pass;
+    if (xoff_eff[dest]) return;
+    pass = c_passes(resv, age);
+    if (expect_admit(dest, resv, ctx, age) != admit_seen && age > 0)
+      pass = c_passes(resv, age - 1);
+    if (!pass && !draining) drains++;
+    draining = !pass;
+  endtask
 
   // The classifier reads now_ts a few cycles before the outcome shows, so the
   // tick may have moved on since. A decision is checked against both ages,
@@ -227,6 +259,7 @@ module tb_classifier;
         if (!decision_matches(1, entry[4:0], resv, want_ctx, d[15:0]))
           fail($sformatf("port %0d admitted against the rules", p));
       end
+      track_drain(1, entry[4:0], resv, want_ctx, d[15:0]);
       units[entry[4:0]] += resv;
       admitted++;
     end else begin
@@ -237,6 +270,7 @@ module tb_classifier;
         if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0]))
           fail($sformatf("port %0d dropped against the rules", p));
       end
+      track_drain(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0]);
       dropped++;
     end
     if (!admit_seen && words != (want_len + 15) / 16)
@@ -473,8 +507,8 @@ module tb_classifier;
       end
       wait_idle(200000);
       check_decisions = 0;
-      $display("rules %0d: admitted %0d, dropped %0d, unmapped %0d, checked %0d, tick edges %0d",
-               run, admitted, dropped, unmapped, decision_checks, tick_edges);
+      $display("rules %0d: drains %0d, admitted %0d, dropped %0d, unmapped %0d, checked %0d, tick edges %0d", run, drains,
+               admitted, dropped, unmapped, decision_checks, tick_edges);
 
       // The packer model kept no returns, so all reserved units go back
       // through ret
