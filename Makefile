@@ -99,7 +99,7 @@ full: seeds
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 	test ! -e $(RUN_DIR)/signoff.failed
 
-bitstream:
+bitstream: $(NETLIST)
 	test -f $(RUN_DIR)/seed$(SEED)/routed.config
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 

@@ -216,7 +216,8 @@ SOFT_RESET.
    \        \              31     0           w       1 resets the host domain when the frame ends
    0x0003   RESET_STATUS   10:0   live        ro      Domain in reset, bit order as SOFT_RESET, taken
                                                       from the domain's reset through a
-                                                      synchroniser
+                                                      synchroniser. Bits 3 to 10 show the
+                                                      port's board reset only, see below
    \        \              16     live        ro      PLL A (tx_pll) locked
    \        \              17     live        ro      PLL B (core_pll) locked
    0x0004   BRIDGE_STATUS  1:0    0           ro      LAST_RESULT, result of the latest core or tx
@@ -237,9 +238,15 @@ SOFT_RESET.
                                                       not zero
    =======  =============  =====  ==========  ======  ==================================================
 
-Host-block accesses do not change ``LAST_RESULT``. The interrupt sources are
-levels from other domains taken through two-flop synchronisers, except the
-uncorrectable ECC event, which arrives as a toggle. Edges of a source are
+Host-block accesses do not change ``LAST_RESULT``. An access at ``0x3000`` or
+above belongs to no block, ends with REFUSED, and sets ``LAST_RESULT`` and
+``REFUSED_SEEN`` like a refused core or transmit access. The interrupt sources
+are levels from other domains taken through two-flop synchronisers, except the
+uncorrectable ECC event, which arrives as a toggle. The core side holds that
+toggle for eight ``core_clk`` cycles after each flip and merges the events of
+the hold into one flip after it, so a burst of uncorrectable words raises
+ECC_UNCORRECTED at least once and ``ECC_UNCORRECTED`` in the counters gives
+their number. Edges of a source are
 ignored while its domain is in reset and for 200 ``host_clk`` cycles (4 us)
 after the reset ends, because ``alive`` and the link state restart from zero
 and would otherwise raise false events. A source edge in the same cycle as a
@@ -381,10 +388,10 @@ upper half, which can be inconsistent with a low word read earlier.
    8   PTR_PARITY          pointer parity error (``ev_ptr_parity``)
    ==  ==================  =======================================================
 
-A good frame counts in GOOD_FRAMES whether it is then delivered or dropped.
-The frames delivered from port n are therefore GOOD_FRAMES less
-UNMAPPED_DROPS, ADMISSION_DROPS and FLUSHED of the frames flushed after they
-were counted good. Frames still in a port FIFO when the core domain is reset
+A good frame counts in GOOD_FRAMES whether it is then delivered or dropped
+by the classifier. The frames delivered from port n are therefore
+GOOD_FRAMES less UNMAPPED_DROPS and ADMISSION_DROPS. A frame flushed from the
+port FIFO by a port reset counts in FLUSHED and never in GOOD_FRAMES. Frames still in a port FIFO when the core domain is reset
 are discarded without being counted, because the port's core side is in reset
 too.
 
@@ -452,9 +459,12 @@ register side the rules are these:
   host-block register to its reset value. This releases all soft resets that
   were held, and an access that was in flight on the bridge completes in its
   far domain without being reported.
-* A receive-port reset is carried out by the port only between frames
-  (``port_idle`` high), so RESET_STATUS bit 3+n and ``open[n]`` can lag the
-  SOFT_RESET write by up to one frame time of that port in the packer.
+* A receive-port soft reset is carried out by the port only between frames
+  (``port_idle`` high), so ``open[n]`` in PORT_STATUS can fall up to one frame
+  time of that port in the packer after the SOFT_RESET write. RESET_STATUS bit
+  3+n follows the port's reset from the board (``rx_rst``) and does not show a
+  soft reset, so the host watches ``open[n]`` to see the port's soft reset
+  carried out and ended.
 
 Where requests meet
 -------------------

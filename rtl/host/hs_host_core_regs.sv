@@ -327,12 +327,17 @@ module hs_host_core_regs (
   end
 
   // Status and one-shot fields, cleared by the core reset
+  logic       ecc_pending;
+  logic [2:0] ecc_hold;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cfg_ecc_inject         <= '0;
       ecc_seen               <= '0;
       map_refused            <= 1'b0;
       ecc_uncorrected_toggle <= 1'b0;
+      ecc_pending            <= 1'b0;
+      ecc_hold               <= '0;
     end else begin
       if (write && reg_addr == 12'h040) cfg_ecc_inject <= reg_wdata[1:0];
       else if (ecc_inject_done) cfg_ecc_inject <= '0;
@@ -345,7 +350,17 @@ module hs_host_core_regs (
                      | (write && reg_addr == 12'h012 && reg_wdata[0] && map_busy)
                      | map_wr_err;
 
-      if (|ev_ecc_uncorrected) ecc_uncorrected_toggle <= ~ecc_uncorrected_toggle;
+      // Toggle held for eight cycles, with events in the hold merged into
+      // one flip after it. Two flips closer than a host_clk period would
+      // cancel in the host's synchroniser and raise no interrupt.
+      if (ecc_hold != '0) begin
+        ecc_hold <= ecc_hold - 3'd1;
+        if (|ev_ecc_uncorrected) ecc_pending <= 1'b1;
+      end else if (ecc_pending || |ev_ecc_uncorrected) begin
+        ecc_uncorrected_toggle <= ~ecc_uncorrected_toggle;
+        ecc_pending            <= 1'b0;
+        ecc_hold               <= '1;
+      end
     end
   end
 

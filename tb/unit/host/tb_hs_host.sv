@@ -49,6 +49,7 @@ module tb_hs_host;
   logic [7:0]  ev_good       = '0;
   logic [87:0] ev_good_bytes = '0;
   logic [1:0]  ev_ecc_corrected = '0;
+  logic [1:0]  ev_ecc_uncorrected = '0;
   logic [7:0]  map_shadow [4096];
   logic [7:0]  map_rdata;
   logic        map_we;
@@ -161,7 +162,7 @@ module tb_hs_host;
     .ev_enqueue         (1'b0),
     .ev_dequeue         (1'b0),
     .ev_ecc_corrected   (ev_ecc_corrected),
-    .ev_ecc_uncorrected (2'b00),
+    .ev_ecc_uncorrected (ev_ecc_uncorrected),
     .ev_ptr_parity      (1'b0)
   );
 
@@ -331,6 +332,20 @@ module tb_hs_host;
     expect_read("ECC corrected seen", 16'h1041, OK, 32'h0000_0002);
     qspi_write(16'h1050, 32'h0000_0001);
     expect_read("good frames after clear", 16'h1140, OK, 32'd0);
+
+    // Two uncorrectable words in a row still raise the interrupt
+    qspi_write(16'h0005, 32'h0000_0002);
+    @(posedge core_clk) ev_ecc_uncorrected <= 2'b01;
+    @(posedge core_clk) ev_ecc_uncorrected <= 2'b10;
+    @(posedge core_clk) ev_ecc_uncorrected <= 2'b00;
+    #(3000);
+    begin
+      logic [7:0]  status;
+      logic [31:0] data;
+      qspi_read(16'h0005, status, data);
+      expect_equal("ECC_UNCORRECTED after two events in a row", {31'd0, data[1]}, 32'd1);
+    end
+    qspi_write(16'h0005, 32'h0000_0002);
 
     // Reads racing events on every counter of the sweep, 64 bytes a frame
     ev_good_bytes = {8{11'd64}};
