@@ -16,6 +16,12 @@ under per-destination flow control, on an LFE5U-85F-8 in CABGA756.
 
 .. toctree::
    :maxdepth: 1
+   :caption: Bring-up
+
+   bringup
+
+.. toctree::
+   :maxdepth: 1
    :caption: Design
 
    rates

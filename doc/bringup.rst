@@ -1,0 +1,548 @@
+Bring-up and programming guide
+==============================
+
+holt-seg needs very little from the host before it passes traffic. Once
+``rst_n`` is high and both PLLs have locked, the fabric link trains against
+the far end by itself, and each receive port whose RXC runs starts taking
+frames. The one thing the host must supply is the VLAN map. Both copies of it
+are empty after the device is configured, so all frames are dropped as
+unmapped until a map has been written and swapped in. All other settings have
+working reset values, and :doc:`rates` derives those of admission and the
+deadlines.
+
+The host reaches the image through the QSPI slave and the three register
+blocks of :doc:`interface`, which also defines the registers, the QSPI frame
+and the pins. The clock and reset plan is in :doc:`clocks`, the bank plan and
+the interface budgets in :doc:`pins`, and the placement in :doc:`floorplan`.
+This page only puts them in the order a bring-up needs.
+
+Nothing here has been tried on a board. The sequences below were run in
+simulation on the RTL, with the testbench's QSPI host at 8 MHz driving the
+pins of ``holt_seg_top``, and the last section lists which run covers what.
+
+Building the bitstream
+----------------------
+
+A checkout builds with Yosys 0.69 and its built-in ``read_slang``,
+nextpnr-ecp5 0.11.1 with the Trellis database, ``ecppack`` and Python 3.
+Verilator and Icarus are only needed for the tests. Results go under
+``build/`` (or the folder given as ``BUILD=``), in a folder named by a hash of
+the stage's inputs, so a checkout whose sources did not change reuses what is
+already there.
+
+.. table:: Make targets that produce the image
+
+   ==============  ============================================  ==========================================
+   Target          Work                                          Result
+   ==============  ============================================  ==========================================
+   make synth      Yosys synthesis, cell counts checked          ``build/synth/<key>/holt_seg_top.json``
+   make pnr        place and route on one seed, 1 by default     ``build/pnr/<key>/seed1/``, with
+                                                                 ``routed.config``, ``report.json``,
+                                                                 ``nextpnr.log`` and ``status``
+   make bitstream  ``ecppack --compress`` of that seed           ``build/pnr/<key>/holt_seg_top.bit``
+   make full       seeds 1 to 4, timing summary, crossing        ``build/pnr/<key>/``, with
+                   bounds, RGMII budget, placement picture and   ``summary.txt``, ``cdc.txt``,
+                   the bitstream of seed 1                       ``rgmii.txt``, ``placement.png`` and the
+                                                                 bitstream
+   ==============  ============================================  ==========================================
+
+For a quick image, run both steps in one command::
+
+   make pnr bitstream
+
+The bitstream target finds its folder from the netlist, so in a fresh checkout
+it must run in the same command as ``make pnr`` (or after it). It only checks
+that a routed design exists. nextpnr's exit status is kept in ``status`` next
+to the routed design and must be 0, because nextpnr runs with no option that
+lets timing fail. An image for a board should come from ``make full``, which
+writes the bitstream and then fails unless all clocks are met, hold included,
+on the committed seed and on one other.
+
+The committed seed is 1 (``SEED`` in the Makefile). It matters beyond timing.
+The RGMII data taps (``RGMII_DELAY_TAPS`` in ``holt_seg_top``) were set from
+the routed clock delays of that seed, and ``make full`` checks them only on
+it, so an image placed with another seed needs ``flow/rgmii_budget.py`` run on
+the ``routed.sdf`` of that seed before it goes on a board.
+
+From an empty build folder, ``make pnr bitstream`` took 32 minutes, about 6
+of them in synthesis. ``make full`` places and routes its four seeds side by
+side. The project has no target that loads the image into the device or its
+configuration flash, and bitstreams are not committed.
+
+Power-up and reset
+------------------
+
+``rst_n`` is the board reset, active low, with the pin's pull-up enabled. While
+it is low both PLLs are held in reset and so are all clock domains. When it
+rises, each part of the image comes up as soon as its clock runs, and nothing
+waits for the host.
+
+.. table:: Start-up order
+
+   ====  ==================================  ==============================================
+   Step  Event                               What the host sees
+   ====  ==================================  ==============================================
+   1     ``rst_n`` low                       The QSPI slave does not answer, as before
+                                             configuration, so a READ status byte lacks
+                                             the ``1010`` marker. ``host_irq_n`` is
+                                             released.
+   2     PLL A (``tx_pll``) locks            ``host_clk`` runs and the host block leaves
+                                             reset three edges later. ID reads
+                                             ``0x48530001`` with status ``0xA0``.
+                                             ``tx_clk`` starts and the fabric lanes send
+                                             training slots.
+   3     PLL B (``core_pll``) locks          The core block answers instead of giving
+                                             IN_RESET. The cell buffer fills its free list
+                                             for 22.8 us before it stores a cell.
+   4     ``fc_clk`` arrives from the far     RESET_STATUS bit 2 clears. After two good
+         end                                 monitor windows (at most 640 ns) the receiver
+                                             hunts for word lock.
+   5     Four good words, then a word with   The link is up and the next slot is a cell or
+         ``far_lock`` set                    idle slot. LINK_STATUS reads ``0x1F`` and
+                                             XOFF_STATUS shows the far end's vector in
+                                             place of all ones.
+   6     RXC of port ``n`` runs              RESET_STATUS bit ``3+n`` clears, and
+                                             PORT_STATUS bits ``n`` (alive) and ``8+n``
+                                             (open) are set.
+   ====  ==================================  ==============================================
+
+Steps 2 and 3 can come in either order, and steps 4 to 6 depend only on the
+far end and the PHYs. The host should therefore poll ID until it reads
+``0x48530001`` with status ``0xA0``, then poll RESET_STATUS (``0x0003``) until
+bits 0 and 1 are clear and bits 16 and 17 are set. With all external clocks
+running it reads ``0x00030000``. Bit 2 stays set while ``fc_clk`` is absent,
+and bit ``3+n`` while RXC of port ``n`` is absent, and neither stops the rest
+of the image.
+
+In simulation the ID read that ended 4 us after ``rst_n`` rose got no marker,
+and the next one, 5 us later, read the ID. That delay comes from the PLL
+model, so on the board the host should allow for the lock time given in the
+device data sheet.
+
+For 4 us (200 ``host_clk`` cycles) after a domain leaves reset, the interrupt
+sources of that domain are ignored, because ``alive`` and the link state start
+from zero. A link that comes up within that time sets no LINK_UP.
+
+A loss of PLL lock at run time acts like a board reset of the domains behind
+that PLL, and no interrupt reports it.
+
+* PLL A resets the host block and the transmit domain. SOFT_RESET, SCRATCH and
+  INT_ENABLE return to zero, the link trains again, and the transmit counters
+  restart from zero.
+* PLL B resets the core domain including its configuration and counters, as
+  a board reset does. The core block then reads its reset values.
+
+A host that has to notice this can keep a known value in SCRATCH and one
+non-default setting in the core block, and check both with its periodic
+counter reads. After a board reset or a loss of PLL B, the host configures the
+image again from the start, map included.
+
+Configuring and enabling the ports
+----------------------------------
+
+There is no port enable bit. A port runs as soon as its RXC runs, and its good
+frames are forwarded once their VLAN is mapped. An untagged frame takes the
+VLAN in PORT_VID of its port, and a tagged frame the VID of its tag. Its class
+comes from its PCP through PCP_CLASS, with PCP 0 for an untagged frame.
+
+In the example below, untagged frames on port ``n`` belong to VLAN 100 + ``n``,
+VLANs 100 to 107 go to destinations 0 to 7, and tagged VLAN 200 goes to
+destination 31. Classes keep the reset mapping of PCP_CLASS, so an untagged
+frame is class 3 and, for example, an untagged frame on port 3 lands in
+context 15 (destination 3, class 3). A map entry is ``0x80`` plus the
+destination.
+
+.. table:: Configuration after power-up
+
+   ====  ======  ===============  =================  =========================================
+   Step  Access  Address          Value              Purpose
+   ====  ======  ===============  =================  =========================================
+   1     READ    ``0x0000``       ``0x48530001``     ID, polled until the status byte is
+                                                     ``0xA0``
+   2     READ    ``0x0003``       ``0x00030000``     both PLLs locked, no domain in reset
+   3     WRITE   ``0x0001``       ``0x5A5AA5A5``     SCRATCH, read back as a bus check
+   4     WRITE   ``0x1000`` to    ``0x064`` to       PORT_VID of ports 0 to 7
+                 ``0x1007``       ``0x06B``
+   5     READ    ``0x1012``       bit 1 clear        MAP_CTRL, BUSY must be 0 before writing
+   6     WRITE   ``0x1010``       ``0x064``          MAP_ADDR, VLAN 100
+   7     WRITE   ``0x1011``       ``0x80`` to        MAP_DATA eight times. MAP_ADDR advances
+                                  ``0x87``           after each write, so VLANs 100 to 107
+                                                     get destinations 0 to 7.
+   8     WRITE   ``0x1010``       ``0x0C8``          MAP_ADDR, VLAN 200
+   9     WRITE   ``0x1011``       ``0x9F``           destination 31
+   10    WRITE   ``0x1012``       ``0x1``            SWAP
+   11    READ    ``0x1012``       ``0x4``            polled while it reads ``0x6`` (BUSY, at
+                                                     least 45.5 us), then ACTIVE is 1
+   12    READ    ``0x0004``       ``0x00000000``     BRIDGE_STATUS, no access failed
+   13    WRITE   ``0x1050``       ``0x1``            CLEAR of the core counters
+   14    READ    ``0x1050``       bit 1 clear        CLEAR_BUSY, polled
+   15    READ    ``0x0005``       usually            INT_STATUS, MAP_DONE from the swap
+                                  ``0x0020``
+   16    WRITE   ``0x0005``       value of step 15   clears the bits that were read
+   17    WRITE   ``0x0006``       ``0xFF1F``         INT_ENABLE, all sources but MAP_DONE
+   18    READ    ``0x2001``       ``0x1F``           LINK_STATUS, link up and running
+   19    READ    ``0x1042``       ``0xFFFF``         PORT_STATUS, all eight ports alive
+                                                     and open
+   ====  ======  ===============  =================  =========================================
+
+A WRITE frame has no status field. Its result is in ``LAST_RESULT`` of
+BRIDGE_STATUS once the 1 us between frames has passed, and the ``_SEEN`` bits
+collect all failures since they were last cleared, which is why step 12 can
+check the whole sequence at once. If the host polled the core block before
+step 2 and got IN_RESET, IN_RESET_SEEN is set, and writing ``0xF00`` to
+BRIDGE_STATUS clears it. MAP_CTRL bit 3 (REFUSED) must also be clear after
+step 11, or a map write arrived while BUSY and was lost.
+
+Frames that arrived before step 11 were dropped as unmapped and counted, and
+the CLEAR in step 13 starts the counters from the configured state.
+INT_STATUS may also hold LINK_UP (``0x0008``) when the link came up after the
+hold-off of the previous section. The admission and deadline settings
+(``0x1020`` to ``0x1032``) keep their reset values unless a card has a reason,
+and :doc:`rates` shows how those values were derived. A setting written
+during traffic applies to frames admitted after its acknowledge.
+
+At 8 MHz a WRITE takes 2.5 us and a READ 4 us, so with the 1 us gap between
+frames the testbench makes one WRITE every 3.56 us and one READ every 5.06 us.
+The sequence above takes about 0.2 ms, of which the swap takes about 50 us.
+
+SOFT_RESET is written as a whole word, so a host that holds one domain in
+reset must read the register and write it back with only that bit changed.
+Holding bit ``3+n`` keeps port ``n`` out of service. The port repeats its
+reset sequence while the bit is set, so no good frame of it is forwarded, and
+its open bit (PORT_STATUS bit ``8+n``) is low except for one core cycle in
+each pass. RESET_STATUS bit ``3+n`` follows only the board reset of the port's
+clock, not this bit, so the host should watch the open bit instead.
+
+Loading and swapping the VLAN map
+---------------------------------
+
+The map has two copies of 4,096 entries, one per VLAN. Lookups read the
+active copy and the host reads and writes the shadow copy. A SWAP makes the
+shadow active between two lookups, so each frame is looked up wholly in the
+old copy or wholly in the new one. The image then copies the new active copy
+over the new shadow in the background, with BUSY set, and MAP_DONE is raised
+when the copy ends. From then on the shadow equals the active copy, so the
+next change only needs the entries that differ.
+
+For example, to move VLAN 105 from destination 5 to destination 12 and drop
+VLAN 107 in service:
+
+.. table:: Map update in service
+
+   ====  ======  ===========  ===========  =========================================
+   Step  Access  Address      Value        Purpose
+   ====  ======  ===========  ===========  =========================================
+   1     READ    ``0x1012``   bit 1 clear  BUSY must be 0
+   2     WRITE   ``0x1010``   ``0x069``    MAP_ADDR, VLAN 105
+   3     WRITE   ``0x1011``   ``0x8C``     destination 12
+   4     WRITE   ``0x1010``   ``0x06B``    MAP_ADDR, VLAN 107
+   5     WRITE   ``0x1011``   ``0x00``     entry not valid, frames counted as
+                                           unmapped
+   6     WRITE   ``0x1012``   ``0x1``      SWAP
+   7     READ    ``0x1012``   bit 1 clear  polled, or wait for MAP_DONE
+   8     READ    ``0x1012``   bit 3 clear  no write was refused
+   ====  ======  ===========  ===========  =========================================
+
+A MAP_DATA read returns the shadow entry at MAP_ADDR and advances MAP_ADDR like
+a write, so the host can read back what it wrote before it swaps. While BUSY is
+set, MAP_DATA writes and SWAP are discarded and set REFUSED (MAP_CTRL bit 3,
+cleared by writing ``0x8``), and MAP_ADDR does not advance. A host that
+checks BUSY before it starts cannot hit this, because BUSY only rises after a
+SWAP.
+
+The background copy takes 4,096 ``core_clk`` cycles (45.5 us) plus one cycle
+for each lookup made meanwhile. Writing the whole map takes 4,097 WRITEs, about
+14.6 ms at 8 MHz, so a full reload costs far more than the copy.
+
+A core reset keeps the contents of both copies and makes copy 0 active, so
+ACTIVE reads 0 afterwards. After a completed swap both copies are equal and
+traffic resumes on the same map. If the reset came during the background
+copy, or while the shadow held writes not yet swapped, the host must load the
+whole map again and swap.
+
+Link training and flow control
+------------------------------
+
+The host has no part in link bring-up. The transmit side sends training slots
+until the flow-control receiver reports the link up, which needs a running
+``fc_clk``, word lock on four good words, and a good word with ``far_lock``
+set. The link then enters RUN at the next slot boundary. LINK_STATUS
+(``0x2001``) shows how far it has got.
+
+.. table:: LINK_STATUS during bring-up
+
+   =====  ==========================================  ===============================
+   Value  Meaning                                     Where to look if it stays
+   =====  ==========================================  ===============================
+   0x00   no ``fc_clk``, or ``fc_clk`` outside 131    far-end clock, ``fc_rx_clk``
+          to 169 MHz                                  pair
+   0x04   clock good, hunting for word lock           ``fc_rx_d`` pairs, far-end word
+                                                      format, FC_GOOD_WORDS
+   0x0C   word lock, far end not yet locked on our    our transmit lanes and the
+          training                                    far-end receiver
+   0x1E   link up, held in TRAIN by LINK_CTRL         ``0x2000``, write 0 to release
+   0x1F   link up, in RUN
+   =====  ==========================================  ===============================
+
+LINK_CTRL (``0x2000``) holds the link in TRAIN while its bit 0 is set. The far
+end then keeps receiving the training pattern and no cell is sent, which is
+useful while the far-end receiver is being aligned.
+
+The link goes down when ``fc_clk`` stops or leaves 131 to 169 MHz, when three
+bad words in a row end word lock, or when a good word arrives with
+``far_lock`` clear. No new cell starts after that. The derivations in
+:doc:`link` give at most 500 ns from a clock fault and 406.7 ns from the first
+of three bad words to the last cell start at the pins, against the
+specification's 1 us. The slot on the wire is finished, and the transmit side
+sends training until the link is up again.
+
+.. table:: What the host sees on a link loss
+
+   ===============================  ===============================================
+   Item                             During the loss and after
+   ===============================  ===============================================
+   INT_STATUS                       LINK_DOWN, then LINK_UP when the link is back
+   LINK_STATUS                      as in the table above
+   XOFF_STATUS                      ``0xFFFFFFFF``, all destinations held, until
+                                    the link is up again
+   LINK_DOWN_EVENTS                 one more
+   FC_CLOCK_LOSSES                  one more for a clock fault
+   WORD_LOCK_LOSSES, FC_BAD_WORDS   one more loss and its bad words for lost word
+                                    lock
+   Cells in the buffer              kept, and sent after relink
+   New frames                       admitted and queued until the buffer nears
+                                    1,536 cells (2,048 less the reserve of 512),
+                                    or less when few destinations carry the
+                                    traffic, then admission drops
+   ===============================  ===============================================
+
+Relink needs no register access and keeps the configuration. After a clock
+fault the receiver starts from a fresh hunt once the clock has been good for
+two windows, so old lock or XOFF state cannot let a cell out early. In the
+``fc_clk_stop`` run the last cell started 108 ns after the clock stopped, and
+the first cell after the return started 1.44 us after the clock came back.
+
+Cells queued while their destination was held come out after relink as tier
+2. They take one link slot in ``cfg_tier2_share`` (16 by default) while fresh
+traffic is waiting, and any idle slot. Until they have gone, new frames of
+the same contexts are dropped by admission to keep the order within each
+context (rule (d) of :doc:`rates`), so ADMISSION_DROPS keeps rising for a
+while after a long loss. With the defaults that lasts at most 1.75 ms. The
+15 us latency bound does not apply to frames whose destination was held.
+
+Per-destination flow control works the same way for one destination at a
+time. XOFF_STATUS (``0x1043``) shows which destinations the far end holds at
+present. Frames for a held destination are still admitted and queued until
+it reaches its share of the buffer, and after that they are admission drops.
+The far end must have room for the cells that still leave after its XOFF
+word, nine per destination with the figures of :doc:`link`.
+
+A soft reset of the transmit or flow-control domain also relinks from a fresh
+hunt. A transmit reset clears the transmit counters, because that reset is
+their only clear.
+
+Interrupts
+----------
+
+``host_irq_n`` is an open-drain output, low while INT_STATUS & INT_ENABLE is
+not zero. The image enables no pull-up on it, so the board must provide one.
+Each INT_STATUS bit records an event and stays set until the host writes 1
+to it. A bit is therefore no guide to the present state, which the host reads
+from the status registers named below.
+
+.. table:: Interrupt sources
+
+   ====  ===============  ==================================  ====================================
+   Bit   Name             Raised when                         Read next
+   ====  ===============  ==================================  ====================================
+   0     PTR_FATAL        a buffer pointer failed parity      BUFFER_STATUS, PTR_PARITY, then a
+                                                              core soft reset
+   1     ECC_UNCORRECTED  an uncorrectable word was read      ECC_UNCORRECTED, BAD_CRC_CELLS
+   2     LINK_DOWN        ``link_up_tx`` fell                 LINK_STATUS, FC_CLOCK_LOSSES,
+                                                              WORD_LOCK_LOSSES
+   3     LINK_UP          ``link_up_tx`` rose                 LINK_STATUS
+   4     BRIDGE_ERROR     a core or transmit access ended     BRIDGE_STATUS, then repeat the
+                          other than OK                       access if it timed out
+   5     MAP_DONE         a swap and its copy ended           MAP_CTRL, next map update may start
+   8+n   PORT_DEAD        ``alive[n]`` fell                   PORT_STATUS, the PHY of port ``n``
+   ====  ===============  ==================================  ====================================
+
+A service routine reads INT_STATUS, writes the same value back to clear
+just those bits, and then handles each one. An event that arrives after the
+read stays set, and one that arrives in the same cycle as the clear also
+stays set, so nothing is lost. For example, INT_STATUS reads ``0x0104`` after
+the PHY of port 0 stopped its clock and the link dropped. The host writes
+``0x0104`` to ``0x0005``, and ``host_irq_n`` is released unless a new event
+came in. It then finds PORT_STATUS bit 0 low, and LINK_STATUS shows which step
+of the relink is still missing.
+
+Some events have no interrupt and are seen only in counters and status bits:
+bad frames, unmapped and admission drops, lost frames, corrected ECC words,
+and a loss of PLL lock. Edges are also ignored while the domain of their
+source is in reset and for 4 us after, so a soft reset of the transmit domain
+raises no LINK_DOWN.
+
+The ECC_UNCORRECTED bit is raised from a toggle that flips once per core cycle
+with an uncorrectable read. Two such reads in consecutive core cycles can flip
+it twice within one ``host_clk`` period and raise nothing. BUFFER_STATUS bit 2
+and the ECC_UNCORRECTED counter miss no event, so the host should also check
+them in its periodic reads.
+
+Reading counters
+----------------
+
+Counters are 64 bits, with a low word at the even address and a high word at
+the odd one. Reading the low word captures the whole value. In the core
+block, the next core-block access must be the high-word read of the same
+counter to get the captured upper half. Any other core-block access in
+between, including one from an interrupt routine, makes the high-word read
+return the live upper half, which may not match the low word. The transmit
+block keeps one capture for all its counters, and a high-word read there
+always returns the latest capture.
+
+For example, GOOD_BYTES of port 2 has its low word at ``0x1142``. READ
+``0x1142`` returns ``0x2A05F200`` and READ ``0x1143`` right after it returns
+``0x00000001``, so the count is ``0x12A05F200``, 5,000,000,000 bytes.
+
+The low words wrap too fast to be read alone. GOOD_BYTES of a port at line
+rate wraps after about 35 s, and CELL_SLOTS after 229 s with the link full.
+Reading all counters of the image (98 counters, two READs each) takes about
+1 ms at 8 MHz.
+
+.. table:: Clearing counters
+
+   ================  =====================================================
+   Counters          Cleared by
+   ================  =====================================================
+   Core block        CLEAR (WRITE ``0x1050`` = 1, then poll bit 1 of
+                     ``0x1050`` until 0), a board reset, a loss of PLL B
+   Transmit block    a transmit-domain reset only, which also drops the
+                     link
+   ================  =====================================================
+
+Core counters keep their values through a core soft reset. The CLEAR sweep
+visits one counter after another, so an event during the sweep is cleared
+when its counter has not been reached yet and counted when it has. The
+transmit counters are best treated as free running, with the host keeping the
+differences between its reads.
+
+Once traffic has stopped, a few relations between counters make good checks
+of the data path. The testbench checks the last two in each run without a
+reset.
+
+* GOOD_FRAMES less UNMAPPED_DROPS and ADMISSION_DROPS is the number of frames
+  of a port that went into cells. Frames flushed by a port reset were not
+  counted as good.
+* CLOSED_FULL, CLOSED_DEADLINE and CLOSED_IDLE add up to ENQUEUED.
+* DEQUEUED equals CELL_SLOTS, as long as neither block was reset.
+
+Error outcomes
+--------------
+
+.. table:: Errors as the host sees them
+
+   =======================  ======================================  ======================  ==========================
+   Event                    Effect on traffic                       Counted in              Status and interrupt
+   =======================  ======================================  ======================  ==========================
+   bad frame                FCS error, runt, oversize, RX_ER or     FCS_ERRORS, RUNTS,      none
+                            carrier fault. The frame is dropped at  OVERSIZE or
+                            its port.                               CODE_ERRORS of the
+                                                                    port
+   VLAN not mapped          frame dropped                           GOOD_FRAMES and         none
+                                                                    UNMAPPED_DROPS
+   admission drop           whole frame dropped                     GOOD_FRAMES and         XOFF_STATUS shows the held
+                                                                    ADMISSION_DROPS of the  destinations
+                                                                    arrival port
+   port FIFO overflow       frame lost at the port                  LOST_NO_SPACE, when     none
+                                                                    the port's next frame
+                                                                    ends
+   single-bit ECC error     word corrected, cell sent intact        ECC_CORRECTED           BUFFER_STATUS bit 1
+   uncorrectable ECC error  cell sent with an inverted CRC and      ECC_UNCORRECTED,        BUFFER_STATUS bit 2,
+                            dropped by the far end, with the frame  BAD_CRC_CELLS           INT_STATUS bit 1
+                            bytes in it
+   pointer parity error     no cell taken or sent until a core      PTR_PARITY              BUFFER_STATUS bit 0,
+                            reset, so frames are then lost at                               INT_STATUS bit 0
+                            admission or at the ports
+   dead PHY                 RXC stops. The frame on the wire is     nothing at the stop     PORT_STATUS bit ``n`` low
+                            not delivered, and the other ports are                          within 2.8 us,
+                            unaffected.                                                     INT_STATUS bit ``8+n``
+   ``fc_clk`` lost          the clock stops or leaves 131 to        FC_CLOCK_LOSSES,        LINK_STATUS, XOFF_STATUS
+                            169 MHz. No new cell within 1 us,       LINK_DOWN_EVENTS        all ones, INT_STATUS bits
+                            all destinations held, then relink.                             2 then 3
+   word lock lost           as above, after three bad words         WORD_LOCK_LOSSES,       as above
+                                                                    FC_BAD_WORDS,
+                                                                    LINK_DOWN_EVENTS
+   far end loses lock       as above                                LINK_DOWN_EVENTS        LINK_STATUS bit 4 low,
+                                                                                            INT_STATUS bits 2 then 3
+   register access fails    none, or unknown for a write that       none                    BRIDGE_STATUS,
+                            timed out                                                       INT_STATUS bit 4
+   =======================  ======================================  ======================  ==========================
+
+Some rows need a word more.
+
+* Admission drops are expected for traffic outside the envelope of
+  :doc:`rates`, for a destination held past its share, during a link loss and
+  for a while after relink. The full-rate runs of short frames inside the
+  envelope show none, but the run of eight long frames followed by short ones
+  still drops some, which is listed as a known issue.
+* A lost frame is added to LOST_NO_SPACE only when the next frame of that
+  port ends, and a port reset discards a count not yet added. The port FIFO
+  holds 8 KB and 128 frames, and no full-rate run has overflowed it, so a
+  rising count points at a core that has stopped taking frames.
+* After a pointer parity error the buffer cannot be trusted. The host
+  recovers with a core soft reset (SOFT_RESET bit 0 set, then cleared), which
+  discards the queued cells and keeps the configuration, the counters and
+  the map as described above.
+* The frame that a dead PHY was sending is not delivered. When RXC comes back
+  we expect ``alive`` to rise and the cut frame to be counted as a bad frame,
+  but a restart of a stopped RXC has not been simulated.
+* A WRITE that timed out may or may not have taken effect, so the host writes
+  it again once the domain answers. IN_RESET and REFUSED accesses had no
+  effect.
+
+ECC_INJECT (``0x1040``) can exercise the two ECC rows on a board with
+traffic running. Writing 1 flips one bit of the next cell written to the
+buffer, which is corrected and counted. Writing 2 flips two bits, so one cell
+goes out with an inverted CRC and the far end should drop it. The field clears
+itself once the flip is applied.
+
+What has been simulated
+-----------------------
+
+Every top-level run starts with the configuration of this page. The
+testbench polls ID, writes PORT_VID, PCP_CLASS and settings where the scenario
+sets them, loads the map, swaps and polls BUSY, waits for the link, and reads
+counters at the end. Nothing has been run on a board or on the synthesized
+netlist, and the PLL lock times, QSPI margins and pin timing of the hardware
+are estimates (see :doc:`pins` and :doc:`interface`).
+
+.. table:: Coverage of this page in simulation
+
+   ==========================  ==============================================================
+   Topic                       Runs
+   ==========================  ==============================================================
+   power-up and configuration  all top-level scenarios, ID poll, map load and swap included
+   board reset in traffic      ``reset_pin``, followed by a full configuration
+   soft resets                 ``reset_core``, ``reset_tx``, ``reset_fc`` and ``reset_rx3``,
+                               with IN_RESET while the core or transmit domain is held and
+                               the first access after the release
+   link loss and relink        ``fc_clk_stop``, ``fc_clk_wrong``, ``fc_clk_stop_1ms``, and
+                               corrupted words in ``smoke``
+   dead PHY                    ``dead_phy``, with PORT_STATUS and PORT_DEAD
+   bad frames                  ``smoke`` and the other scenarios with errors
+   counters                    low words at the end of each run, compared with the
+                               counts kept by the testbench
+   ==========================  ==============================================================
+
+These parts of the page have been exercised only in the unit designers'
+benches, or not at all:
+
+* a map update in service, with writes refused while BUSY (classifier bench
+  only),
+* CLEAR and the 64-bit capture (host bench only, where the upper halves were
+  all zero, so a captured upper half was not told apart from a live one),
+* ECC injection and a pointer parity error (buffer bench only),
+* LINK_CTRL held in TRAIN (link bench only),
+* ``host_irq_n`` asserted, and the interrupt bits other than PORT_DEAD (not
+  checked),
+* a host-domain reset and the loss of either PLL at run time (not run).
