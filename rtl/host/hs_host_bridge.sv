@@ -133,26 +133,37 @@ module hs_host_bridge #(
   far_state_e far_state;
   logic       request_far;
   logic       armed;
+  logic [1:0] settled;
 
-  hs_sync #(.ASYNC_RESET (1'b1)) request_sync (
+  // No reset on the request's synchroniser and arming flop, so they keep
+  // sampling through a far reset and a request held across the reset finds
+  // the far side unarmed. A rise seen in the first two edges after the
+  // release happened before it, so it is not taken either.
+  hs_sync request_sync (
     .clk (far_clk),
-    .rst (far_rst),
+    .rst (1'b0),
     .in  (request),
     .out (request_far)
   );
 
+  always_ff @(posedge far_clk)
+    if (far_state == FAR_IDLE)
+      armed <= ~request_far;
+    else if (far_state == FAR_HOLD && !request_far)
+      armed <= 1'b1;
+
   always_ff @(posedge far_clk or posedge far_rst) begin
     if (far_rst) begin
       far_state <= FAR_IDLE;
-      armed     <= 1'b0;
+      settled   <= '0;
       reg_req   <= 1'b0;
       answer    <= 1'b0;
     end else begin
+      settled <= {settled[0], 1'b1};
+
       case (far_state)
         FAR_IDLE: begin
-          armed <= armed | ~request_far;
-          if (armed && request_far) begin
-            armed     <= 1'b0;
+          if (armed && request_far && settled[1]) begin
             reg_req   <= 1'b1;
             far_state <= FAR_ACCESS;
           end
@@ -169,7 +180,6 @@ module hs_host_bridge #(
         default: begin
           if (!request_far) begin
             answer    <= 1'b0;
-            armed     <= 1'b1;
             far_state <= FAR_IDLE;
           end
         end
