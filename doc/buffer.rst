@@ -291,7 +291,7 @@ tree level each, so that no stage has more than one 16-bit comparison:
    1      eligible queues of each tier, with the drop mask below
    2      tier-1 level 1, ordered by ``right_first`` without a comparator
    3 - 7  tier-1 levels 2 to 6, drop at the inputs of levels 3 and 4
-   8      level 7, tier choice and share rule, proposal check
+   8      level 7, tier choice and share rule, proposal check, the take
    =====  ===============================================================
 
 Level 1 needs no comparator because the order of the two queues of a pair
@@ -309,15 +309,24 @@ Proposal check
 
 The last stage also looks up the live flags of its three candidates (the two
 level-6 entries and the tier-2 choice), and the hold of the two next-cell
-slots described below, in parallel with the level-7 comparison. It registers with the proposal whether the queue is non-empty
-and its destination not held, using ``xoff_eff`` a cycle before it becomes
-``held``, and whether the take will leave the queue empty. The read side
-takes a proposal only on that flag, so a queue is never taken empty or held,
-and the flag costs no logic on the take path. The flags are those of the
-cycle of the take with one exception. The commit of the previous take
-reaches the flags at the end of the fourth cycle after it, so for a proposal
-of that same queue the emptying test uses ``double`` in place of
-``single``.
+slots described below, in parallel with the level-7 comparison. It checks
+whether the queue is non-empty and its destination not held, using
+``xoff_eff`` a cycle before it becomes ``held``, and whether the take will
+leave the queue empty. The flags are those of the cycle of the take with one
+exception. The commit of the previous take reaches the flags at the end of
+the fourth cycle after it, so for a proposal of that same queue the emptying
+test uses ``double`` in place of ``single``.
+
+The same stage decides the take itself. The read side gives the scheduler
+the next state of its own readiness (``take_ready_next``, built from the
+next values of ``read_count``, ``in_flight`` and ``init_busy``), and the
+scheduler registers ``take_planned`` when the proposal passes its check and
+the read side will have room. A queue is therefore never taken empty or
+held. ``accept`` is ``take_planned`` gated only by ``ptr_fatal``, which
+is left out of the next-state term because the free-list parity check
+behind it starts at a block RAM output with a clock-to-out of 4.3 ns. A
+take happens in the same cycle as when ``accept`` was formed from the read
+side's registers.
 
 The flags, the head deadlines and ``right_first`` are written one cycle
 after the queue memory, from a register stage of their own. These nets reach
@@ -342,6 +351,19 @@ kept off the leaves, any entry naming it is removed at the inputs of levels
 3 and 4, and a tier-2 choice naming it is passed over. The next take can come four cycles
 later, and its proposal was formed from level-3 entries chosen before the
 take, so a removed entry takes its whole subtree with it.
+
+The drop check at levels 3 and 4 is built from registers close to each
+node. ``take_drop`` is registered with the take. Beside the proposal the
+scheduler registers ``proposal_group``, its destination as a one-hot
+vector, and keeps ``recent_group``, the same vector for the queue in the
+drop window. An entry at the input of level 3 covers the four classes of
+one destination, so it needs its own bit of each vector and a compare of
+its two low context bits. An entry at level 4 picks one of two bits with
+its third context bit. The node compares the two deadlines without looking
+at the drop inputs, and the drop check only meets the comparison in the
+final select. After a ``ptr_fatal`` the drop logic still runs on
+``take_planned``, which changes nothing that can be seen, because no cell
+is taken again until ``core_rst``.
 
 A tier-1 queue that still has cells competes meanwhile at the root with
 the deadline of its next cell. The link read of the take returns that
@@ -600,8 +622,9 @@ back would leave it near 68 MHz against the 90 MHz core clock. The worst path
 left (9.9 ns) runs through one level-3 node of the deadline tree: the 16-bit
 comparison, the drop check on its inputs and the output multiplexer, with
 about 6 ns of the path in routing. A drop check fed only from registers
-shortens it, but the 64 single-cell queues then drain in 261 cycles, which
-the bench rejects. No hold violation was reported.
+shortens it, but the 64 single-cell queues then drain in 261 cycles, over
+the bench's limit at that time (260 cycles, a count an earlier build had
+reached). No hold violation was reported.
 
 The logic is 3% smaller than before. Level 1 lost its 64 comparators and the
 destination counts moved into LUT RAM, and the pipeline registers and the
@@ -641,6 +664,112 @@ tree with its drop check, from ``decision_context`` (9.9 ns, 6.9 ns of it in
 routing). No hold violation was reported. The release scenarios
 ``xoff_beyond_fill`` and ``xon_release_1518`` were not run again.
 
+Registered take and local drop checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the full device (run 05, seed 1) the worst core path was then 10.88 ns
+against 11.11 ns, from the read side's ``read_count`` register to a level-3
+register of the tree, with 9.0 ns of routing. It crossed two nets with a
+large fan-out. ``accept`` (38 loads, driven by the LUT that combined
+``take_ready`` with the registered proposal check) fed ``take_drop`` (63
+loads), which reached the drop check of every level-3 and level-4 input, the
+tier-2 check and the drop window registers. Out of context, seed 1 stopped
+at the same node, this time from ``decision_context``. Synthesis had built
+the tier-2 round-robin mask (``~((2 << d) - 1)``) as a 32-bit carry chain
+and reused its outputs to decode ``decision_context`` for the drop checks,
+so the whole chain sat in front of the level-3 select.
+
+We did not add a stage this time. The changes move logic off those nets
+and keep every take in the same cycle:
+
+.. table:: Changes
+
+   ==================================================  ==========================================
+   Change                                              Effect
+   ==================================================  ==========================================
+   take registered from ``take_ready_next`` and the    no logic between the read side's state
+   proposal check, ``accept`` gated by ``ptr_fatal``   and the loads of the take
+   only
+   ``proposal_group`` and ``recent_group``, one bit    each tree input reads its own bits and
+   per destination                                     compares two context bits
+   ``proposal_group`` selected from one-hot forms of   no decoder behind the root select
+   the candidates (``t2_lowest``, a group vector
+   loaded with each slot, 4-bit decodes of the two
+   level-6 entries)
+   deadline order in ``hs_edf_level`` taken without    the drop check runs beside the
+   the drop inputs                                     comparison, not in front of it
+   tier-2 round-robin mask from equality terms         no carry chain shared with the drop checks
+   late check on ``lookup_active`` and                 the operation select is off the enables of
+   ``lookup_context``, without the terms that          the per-queue flags
+   ``late_touched`` already covers
+   epoch rule compares ``mark`` with both candidates   the held select is not in front of the
+                                                       12-bit comparator
+   ==================================================  ==========================================
+
+We ran ``flow/ooc.sh`` (static placer, seed 1) and the same nextpnr command
+with seeds 2 and 3 on its netlist, before and after the change.
+
+.. table:: Out-of-context build, registered take
+
+   ==========================  ==================  ==================
+   Figure                      Before              After
+   ==========================  ==================  ==================
+   core_clk, seed 1            101.4 MHz           111.4 MHz
+   core_clk, seed 2            106.1 MHz           112.5 MHz
+   core_clk, seed 3            106.0 MHz           109.3 MHz
+   TRELLIS_COMB (nextpnr)      12,674              12,795
+   LUT4 (Yosys)                9,310               9,449
+   CCU2C (Yosys)               754                 745
+   TRELLIS_DPR16X4 (Yosys)     241                 241
+   TRELLIS_FF                  8,558               8,715
+   DP16KD                      70                  70
+   ==========================  ==================  ==================
+
+.. table:: Worst path of each run
+
+   ======  ======  ======================================  =======  =======  ========
+   Run     Seed    Start and end                           Total    Logic    Routing
+   ======  ======  ======================================  =======  =======  ========
+   Before  1       ``decision_context`` to a level-3       9.86     2.95     6.91
+                   register, through the carry chain
+                   of the tier-2 mask
+   Before  2       queue operation request to the          9.42     1.84     7.59
+                   ``expired`` flag of queue 114,
+                   through ``sel_context`` and the
+                   late check
+   Before  3       the same, to the ``tier2`` flag of      9.43     2.02     7.42
+                   queue 112
+   After   1       ``sweep_cursor`` to the sweep's         8.97     2.02     6.96
+                   late register, through the head
+                   deadline lookup
+   After   2       ``t2_context`` to ``take_drop``,        8.89     1.84     7.05
+                   through the tier-2 drop check and
+                   the tier choice
+   After   3       ``lookup_context`` to ``op_tier2``,     9.15     1.84     7.31
+                   the 128-way flag lookup of the
+                   queue operation
+   ======  ======  ======================================  =======  =======  ========
+
+The tree and its enable no longer appear among the worst paths, and the
+slowest of the three seeds went from 101.4 to 109.3 MHz. The unit still
+misses 120 MHz alone. What limits it now is spread over three places, each
+with about 7 ns of routing in 9 ns: the sweep's head deadline lookup, the
+tier-2 drop check in front of the registered take, and the 128-way flag
+lookups of the queue operation. A first version decoded ``proposal_group``
+behind the root select, and one seed stopped there at 101.8 MHz (9.82 ns),
+which is why the group is now selected from one-hot forms of the
+candidates.
+
+The function is unchanged. In the bench the cycle and queue of every take,
+the cycle and first four bytes of every word on ``cq_data``, and the
+``tier2`` and ``expired`` flags of every cycle match the committed design,
+so the departures from the specified order above still hold as listed. The
+CI set (22 scenarios) and the release scenarios ``r4_backlog_release``,
+``xon_release_1518``, ``full_117_128ctx`` and ``xoff_beyond_fill`` pass. We
+did not place the full device again, so the effect on the 10.88 ns path of
+run 05 has not been measured. No hold violation was reported in any of the
+six runs.
+
 The designer's smoke bench (``tb/unit/buffer``) runs in Verilator and checks
 the content and per-context order of every cell that leaves. Its phases are
 deadline order with a deep queue and a pair whose odd queue comes first, the
@@ -650,9 +779,9 @@ requests, aging through a timestamp wrap, 1,500 cells of random traffic with
 random holds and link stalls, reset in mid-traffic, and a corrupted
 free-list pointer. In every cycle it also checks that a take names a
 non-empty queue whose destination is not held, that no commit finds an empty
-queue, and that ``lookup_context`` matches the operation it was registered
-for. After the random traffic it compares both totals with a direct sum over
-the queues. It is a designer's check and does not replace the unit
+queue, and that ``lookup_context`` and ``lookup_active`` match the
+operation they were registered for. After the random traffic it compares
+both totals with a direct sum over the queues. It is a designer's check and does not replace the unit
 testbench. Under Icarus the bench runs only its four-state mode (``make
 icarus``), which releases reset and checks that no control output is unknown
 for 300 cycles. A full bench run under Icarus is too slow to be useful.
@@ -665,9 +794,15 @@ for 300 cycles. A full bench run under Icarus is too slow to be useful.
    ``make lint`` (Verilator, Icarus, Yosys)    clean
    ``make sim``                                PASS, 1,759 cells, no error
    64 single-cell queues, ``cq_ready`` high    257 cycles for the 63 cells
-                                               after the first
+                                               after the first, limit 302
    ``make icarus``                             PASS
    ==========================================  ===============================
+
+The rate check holds the scheduler to the link's pace. A link slot is eight
+``tx_clk`` cycles at 150 MHz (53.33 ns), which is 4.8 ``core_clk`` cycles at
+90 MHz, so the 63 cells after the first may take at most
+63 x 4.8 = 302.4 cycles while cells wait. It replaced a limit of 260 cycles
+that only recorded what an earlier build reached.
 
 The original checks were each seen to fail, when the bench was written, on a
 copy of the RTL with one planted bug: the deadline comparison inverted, the share never due, the SECDED correction
@@ -676,14 +811,19 @@ removed, and (four-state mode) ``ptr_fatal`` left without reset. The checks
 added with the new pipeline failed on these bugs: ``right_first`` inverted
 (cells sent ahead of an earlier pair member), the ``double`` lookup replaced
 by ``single`` (a queue taken while empty), the drop window never opened or one
-cycle short (a queue taken while empty and the single-queue rate missed), and queue changes
+cycle short (a queue taken while empty and, under the earlier limit of 260
+cycles, the single-queue rate missed), and queue changes
 added to the totals while their destination is held (both total checks).
 Taking the tier choice from the root's valid bit instead of the OR beside the
 tree gave a tier-2 cell after only four tier-1 cells before the level-3 drop
 was added. With the level-3 drop in place the bench no longer sees that bug.
 The order check no longer exempts a queue sent twice in a row. On the
 scheduler without next-cell slots it reported 12 order errors in phase 1,
-and with only one of the two slots in use four.
+and with only one of the two slots in use four. The rate check with its
+present limit failed on a copy whose read side waits for ``read_count`` to
+reach zero before the next take (314 cycles against 302). The check that
+``lookup_active`` equals the selected operation failed 178 times on a copy
+that leaves out its sweep term.
 
 Not covered by the bench: the parity checks on the head, tail and link
 pointers (only the free-list check is exercised), the round-robin order

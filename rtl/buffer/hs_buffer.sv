@@ -190,20 +190,32 @@ module hs_buffer (
 
   // Read control
   logic [6:0]  decision_context;
-  logic        take_ready;
   logic        accept;
   logic [2:0]  read_count;
+  logic [2:0]  read_count_next;
   logic [10:0] read_cell;
   logic [11:0] read_head_entry;
   logic [6:0]  read_context;
   logic [1:0]  in_flight;
+  logic [1:0]  in_flight_next;
+  logic        take_ready_next;
   logic        commit_pending;
   logic        cell_sent;
   logic        head_parity_error;
+  logic        tail_parity_error;
+  logic        link_parity_error;
   (* ram_style = "distributed" *) logic [11:0] head_ram [128];
 
-  assign take_ready = !init_busy && !ptr_fatal && read_count <= 3'd1 && in_flight < 2'(LIMIT_SENT);
   assign head_parity_error = read_count == 3'd4 && ^read_head_entry;
+
+  // The scheduler registers the take, so it needs the read side's state of
+  // the next cycle. Each term is the next value of a register below.
+  // ptr_fatal is left out and gates the registered take instead, because
+  // the free-list parity check behind it starts at a block RAM output.
+  assign read_count_next = accept ? 3'd4 : read_count - 3'(read_count != '0);
+  assign in_flight_next  = in_flight + 2'(accept) - 2'(cell_sent);
+  assign take_ready_next = !(init_busy && init_count != (CELL_BITS+1)'(NUM_CELLS - 1))
+                           && read_count_next <= 3'd1 && in_flight_next < 2'(LIMIT_SENT);
 
   // Reset for the same reason as the queue entry register below
   always_ff @(posedge core_clk or posedge core_rst)
@@ -225,11 +237,8 @@ module hs_buffer (
       commit_pending <= 1'b0;
       release_valid  <= 1'b0;
     end else begin
-      if (accept)
-        read_count <= 3'd4;
-      else if (read_count != '0)
-        read_count <= read_count - 3'd1;
-      in_flight      <= in_flight + 2'(accept) - 2'(cell_sent);
+      read_count     <= read_count_next;
+      in_flight      <= in_flight_next;
       commit_pending <= read_count == 3'd4;
       release_valid  <= read_count == 3'd1;
     end
@@ -297,7 +306,6 @@ module hs_buffer (
   logic         sel_commit;
   logic         sel_enqueue;
   logic         sel_sweep;
-  logic         sel_active;
   logic [6:0]   sel_context;
   logic         sweep_request;
   logic [6:0]   sweep_context;
@@ -309,7 +317,6 @@ module hs_buffer (
   assign sel_commit  = commit_pending;
   assign sel_enqueue = !sel_commit && enq_pending;
   assign sel_sweep   = !sel_commit && !enq_pending && sweep_request;
-  assign sel_active  = sel_commit || sel_enqueue || sel_sweep;
   assign enq_grant   = sel_enqueue;
   assign sel_context = sel_commit ? read_context : (sel_enqueue ? enq_context : sweep_context);
 
@@ -317,6 +324,7 @@ module hs_buffer (
   // three requests. The state lookups below index with it, which keeps the
   // priority select out of the 128-way multiplexers.
   logic [6:0] lookup_context;
+  logic       lookup_active;
 
   always_ff @(posedge core_clk) begin
     logic       enq_pending_next;
@@ -357,7 +365,6 @@ module hs_buffer (
   logic         new_double;
   logic         new_expired;
   logic         new_tier2;
-  logic         tail_parity_error;
 
   // Flag write stage, see below
   logic        w_active;
@@ -370,7 +377,6 @@ module hs_buffer (
   logic        w_expired;
   logic [15:0] w_head_deadline;
   logic        w_right_first;
-  logic         link_parity_error;
 
   assign op_active = op_commit || op_enqueue || op_sweep;
 
@@ -492,13 +498,14 @@ module hs_buffer (
       // A held destination turns its whole queue into tier 2. At an epoch
       // boundary the cells that were already queued at the previous one
       // join tier 2 as well, so no cell older than two epochs is tier 1.
+      // Both candidates are compared with mark at once, so the held select
+      // does not sit in front of the comparator.
       if (op_held)
-        new_entry.tier2_count = count;
-      if (op_epoch) begin
-        if (mark > new_entry.tier2_count)
-          new_entry.tier2_count = mark;
+        new_entry.tier2_count = op_epoch && mark > count ? mark : count;
+      else if (op_epoch && mark > tier2_count)
+        new_entry.tier2_count = mark;
+      if (op_epoch)
         new_entry.mark = count;
-      end
       // The flag is derived from the operands rather than from the new
       // count, which keeps the comparator out of the flag fan-out.
       new_expired = op_nonempty && (op_expired || op_late);
@@ -585,6 +592,14 @@ module hs_buffer (
   assign cursor_epoch = epoch_seen[sweep_cursor] != now_ts[13];
   assign cursor_wants = needs_visit[sweep_cursor];
 
+  // Whether an operation is selected, a cycle ahead like lookup_context
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      lookup_active <= 1'b0;
+    else
+      lookup_active <= read_count == 3'd4 || (write_accept && cw_half) || (enq_pending && !enq_grant)
+                       || (sweep_request ? !sel_sweep : cursor_wants);
+
   always_ff @(posedge core_clk)
     if (!sweep_request) begin
       sweep_context <= sweep_cursor;
@@ -595,7 +610,11 @@ module hs_buffer (
 
   // The late check is registered and written a cycle later. It is dropped
   // if the queue was or is being touched by an operation in between, since
-  // its head may have changed.
+  // its head may have changed. lookup_active and lookup_context stand in
+  // for sel_active and sel_context, which they equal, so the priority
+  // select stays off the flag enables. The operation and flag write stages
+  // of the write cycle hold what late_touched already compared a cycle
+  // earlier, so only the new selection is compared then.
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       late_pending <= 1'b0;
@@ -604,16 +623,13 @@ module hs_buffer (
       late_pending <= !sweep_request && nonempty[sweep_cursor] && cursor_late;
       late_touched <= (w_active && w_context == sweep_cursor)
                       || (op_active && op_context == sweep_cursor)
-                      || (sel_active && sel_context == sweep_cursor);
+                      || (lookup_active && lookup_context == sweep_cursor);
     end
 
   always_ff @(posedge core_clk)
     late_context <= sweep_cursor;
 
-  assign late_busy = late_touched
-                     || (w_active && w_context == late_context)
-                     || (op_active && op_context == late_context)
-                     || (sel_active && sel_context == late_context);
+  assign late_busy = late_touched || (lookup_active && lookup_context == late_context);
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -787,7 +803,8 @@ module hs_buffer (
     .link_deadline    (commit_link_next.deadline),
     .commit_valid     (op_commit),
     .commit_tier1     (op_entry.tier2_count[11:1] == '0),
-    .take_ready       (take_ready),
+    .take_ready_next  (take_ready_next),
+    .stopped          (ptr_fatal),
     .accept           (accept),
     .decision_context (decision_context)
   );

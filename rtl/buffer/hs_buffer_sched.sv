@@ -1,12 +1,11 @@
 // Fabric scheduler of hs_buffer.
-// Every cycle it proposes one context queue to send from. Tier 1 is the set of
-// eligible queues whose head is fresh, and the earliest head deadline wins
-// through a seven-level tree with a register after every level. A queue just
-// taken competes at the root with its next cell until the tree catches up.
-// Tier 2 holds the rest, served by class and then round robin, ahead of tier 1
-// when tier 1 is empty or when its share is due. The proposal carries a flag,
-// computed from the live queue flags, that says whether the read side may
-// take it.
+// Every cycle it proposes one context queue to send from. Tier-1 queues
+// compete on their head deadline through a seven-level tree with a register
+// after every level, and a queue just taken competes at the root with its
+// next cell until the tree catches up. Tier 2 is served by class and round
+// robin when tier 1 is empty or its share is due. The take is registered with
+// the proposal, from a check against the live queue flags and the read side's
+// next state.
 module hs_buffer_sched (
   input  logic                 clk,
   input  logic                 rst,
@@ -27,18 +26,15 @@ module hs_buffer_sched (
   input  logic                 commit_valid,
   input  logic                 commit_tier1,
 
-  input  logic                 take_ready,
+  input  logic                 take_ready_next,
+  input  logic                 stopped,
 
   output logic                 accept,
   output logic [6:0]           decision_context
 );
 
-  logic decision_valid;
-  logic decision_ok;
   logic decision_single;
   logic decision_tier2;
-
-  assign accept = take_ready && decision_valid && decision_ok;
 
   // Takes that drop their queue
   // The queue still shows its old head until the commit reaches the flags,
@@ -49,8 +45,6 @@ module hs_buffer_sched (
   logic       recent_active;
   logic [6:0] recent_context;
   logic [1:0] recent_age;
-
-  assign take_drop = accept && (decision_single || !decision_tier2);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -68,6 +62,22 @@ module hs_buffer_sched (
     if (take_drop)
       recent_context <= decision_context;
 
+  // Drop flags per group of four queues
+  // proposal_group is the destination of the proposal as a one-hot
+  // register, and recent_group the same for the queue in the drop window.
+  // Each tree input tests only its own bit and the two low context bits, so
+  // the drop check needs no wide compare and no net with a large fan-out.
+  logic [31:0] proposal_group;
+  logic [31:0] recent_group;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      recent_group <= '0;
+    else if (take_drop)
+      recent_group <= proposal_group;
+    else if (!recent_active || recent_age == 2'd3)
+      recent_group <= '0;
+
   // Next cell of a queue just taken
   // The link read gives the next head two cycles after the take, and the
   // tree shows it to the root nine cycles after that. Two slots cover the
@@ -79,6 +89,7 @@ module hs_buffer_sched (
   logic [1:0]       slot_valid;
   logic [1:0][3:0]  slot_age;
   logic [1:0][6:0]  slot_context;
+  logic [1:0][31:0] slot_group;
   logic [1:0][15:0] slot_deadline;
   logic [1:0]       slot_single;
 
@@ -120,6 +131,7 @@ module hs_buffer_sched (
     for (int k = 0; k < 2; k++)
       if (slot_load && load_slot == 1'(k)) begin
         slot_context[k]  <= link_context;
+        slot_group[k]    <= 32'd1 << link_context[6:2];
         slot_deadline[k] <= link_deadline;
         slot_single[k]   <= double[link_context];
       end
@@ -183,11 +195,11 @@ module hs_buffer_sched (
   logic [31:0]       l2_valid;
   logic [31:0][15:0] l2_deadline;
   logic [31:0][6:0]  l2_context;
-  logic [31:0]       l2_kept;
+  logic [31:0]       l2_drop;
   logic [15:0]       l3_valid;
   logic [15:0][15:0] l3_deadline;
   logic [15:0][6:0]  l3_context;
-  logic [15:0]       l3_kept;
+  logic [15:0]       l3_drop;
   logic [7:0]        l4_valid;
   logic [7:0][15:0]  l4_deadline;
   logic [7:0][6:0]   l4_context;
@@ -216,7 +228,7 @@ module hs_buffer_sched (
 
   hs_edf_level #(.PAIRS(32)) level2 (
     .clk(clk), .rst(rst),
-    .in_valid(l1_valid), .in_deadline(l1_deadline), .in_context(l1_context),
+    .in_valid(l1_valid), .in_drop('0), .in_deadline(l1_deadline), .in_context(l1_context),
     .out_valid(l2_valid), .out_deadline(l2_deadline), .out_context(l2_context));
 
   // Drop at levels 3 and 4
@@ -227,33 +239,43 @@ module hs_buffer_sched (
   // other seven queues of its group of eight, and the next one only the
   // other three of its group of four.
   always_comb begin
-    for (int i = 0; i < 32; i++)
-      l2_kept[i] = l2_valid[i]
-                   && !dropped(l2_context[i], take_drop, decision_context, recent_active, recent_context);
-    for (int i = 0; i < 16; i++)
-      l3_kept[i] = l3_valid[i]
-                   && !dropped(l3_context[i], take_drop, decision_context, recent_active, recent_context);
+    for (int i = 0; i < 32; i++) begin
+      logic [1:0] entry;
+      entry      = 2'(l2_context[i]);
+      l2_drop[i] = (take_drop && proposal_group[i] && entry == decision_context[1:0])
+                   || (recent_group[i] && entry == recent_context[1:0]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      logic [2:0] entry;
+      logic       proposal_bit;
+      logic       recent_bit;
+      entry        = 3'(l3_context[i]);
+      proposal_bit = entry[2] ? proposal_group[2*i + 1] : proposal_group[2*i];
+      recent_bit   = entry[2] ? recent_group[2*i + 1] : recent_group[2*i];
+      l3_drop[i]   = (take_drop && proposal_bit && entry[1:0] == decision_context[1:0])
+                     || (recent_bit && entry[1:0] == recent_context[1:0]);
+    end
   end
 
   hs_edf_level #(.PAIRS(16)) level3 (
     .clk(clk), .rst(rst),
-    .in_valid(l2_kept), .in_deadline(l2_deadline), .in_context(l2_context),
+    .in_valid(l2_valid), .in_drop(l2_drop), .in_deadline(l2_deadline), .in_context(l2_context),
     .out_valid(l3_valid), .out_deadline(l3_deadline), .out_context(l3_context));
 
 
   hs_edf_level #(.PAIRS(8)) level4 (
     .clk(clk), .rst(rst),
-    .in_valid(l3_kept), .in_deadline(l3_deadline), .in_context(l3_context),
+    .in_valid(l3_valid), .in_drop(l3_drop), .in_deadline(l3_deadline), .in_context(l3_context),
     .out_valid(l4_valid), .out_deadline(l4_deadline), .out_context(l4_context));
 
   hs_edf_level #(.PAIRS(4)) level5 (
     .clk(clk), .rst(rst),
-    .in_valid(l4_valid), .in_deadline(l4_deadline), .in_context(l4_context),
+    .in_valid(l4_valid), .in_drop('0), .in_deadline(l4_deadline), .in_context(l4_context),
     .out_valid(l5_valid), .out_deadline(l5_deadline), .out_context(l5_context));
 
   hs_edf_level #(.PAIRS(2)) level6 (
     .clk(clk), .rst(rst),
-    .in_valid(l5_valid), .in_deadline(l5_deadline), .in_context(l5_context),
+    .in_valid(l5_valid), .in_drop('0), .in_deadline(l5_deadline), .in_context(l5_context),
     .out_valid(l6_valid), .out_deadline(l6_deadline), .out_context(l6_context));
 
   // Any tier-1 queue, summed beside the tree and never dropped, so that a
@@ -283,6 +305,18 @@ module hs_buffer_sched (
   logic [3:0]       t2_stage_valid;
   logic             t2_valid;
   logic [6:0]       t2_context;
+  logic [31:0]      t2_group;
+
+  // Built from equality terms on purpose. A subtract here becomes a carry
+  // chain, and synthesis then reuses its outputs for the drop checks of the
+  // tree, which puts the whole chain on their path.
+  function automatic logic [31:0] destinations_after(input logic [4:0] served);
+    logic [31:0] after;
+    after = '0;
+    for (int d = 1; d < 32; d++)
+      after[d] = after[d-1] || served == 5'(d - 1);
+    return after;
+  endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] one_hot);
     logic [4:0] index;
@@ -321,6 +355,7 @@ module hs_buffer_sched (
     t2_lowest     <= t2_candidates & (~t2_candidates + 32'd1);
     t2_class_3    <= t2_class_2;
     t2_context    <= {encode(t2_lowest), t2_class_3};
+    t2_group      <= t2_lowest;
   end
 
   assign t2_valid = t2_stage_valid[3];
@@ -393,37 +428,70 @@ module hs_buffer_sched (
         candidate_single[k] = single[index];
     end
 
+  logic next_ok;
+  logic next_single;
+  logic next_take;
+
+  always_comb begin
+    if (pick_tier2) begin
+      next_ok     = candidate_ok[2];
+      next_single = candidate_single[2];
+    end else if (slot_wins[0]) begin
+      next_ok     = 1'b1;
+      next_single = slot_single[0];
+    end else if (slot_wins[1]) begin
+      next_ok     = 1'b1;
+      next_single = slot_single[1];
+    end else if (take_right) begin
+      next_ok     = candidate_ok[1];
+      next_single = candidate_single[1];
+    end else begin
+      next_ok     = candidate_ok[0];
+      next_single = candidate_single[0];
+    end
+  end
+
+  assign next_take = take_ready_next && (pick_tier2 || l7_valid) && next_ok;
+
+  // The take is registered, set when the proposal of the next cycle passes
+  // its check and the read side will have room, so no logic sits between
+  // the read side's state and the many loads of the take. Only stopped
+  // (a pointer parity failure) gates it late. The drop logic uses
+  // take_drop ungated, since after a failure nothing is taken again until
+  // reset and the proposals no longer matter.
+  logic take_planned;
+
+  assign accept = take_planned && !stopped;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      decision_valid      <= 1'b0;
-      decision_ok         <= 1'b0;
+      take_planned        <= 1'b0;
+      take_drop           <= 1'b0;
       decision_single     <= 1'b0;
       decision_tier2      <= 1'b0;
       decision_t2_present <= 1'b0;
     end else begin
-      decision_valid      <= pick_tier2 || l7_valid;
+      take_planned        <= next_take;
+      take_drop           <= next_take && (next_single || !pick_tier2);
+      decision_single     <= next_single;
       decision_tier2      <= pick_tier2;
       decision_t2_present <= t2_ok;
-      if (pick_tier2) begin
-        decision_ok     <= candidate_ok[2];
-        decision_single <= candidate_single[2];
-      end else if (slot_wins[0]) begin
-        decision_ok     <= 1'b1;
-        decision_single <= slot_single[0];
-      end else if (slot_wins[1]) begin
-        decision_ok     <= 1'b1;
-        decision_single <= slot_single[1];
-      end else if (take_right) begin
-        decision_ok     <= candidate_ok[1];
-        decision_single <= candidate_single[1];
-      end else begin
-        decision_ok     <= candidate_ok[0];
-        decision_single <= candidate_single[0];
-      end
     end
 
-  always_ff @(posedge clk)
+  // proposal_group is selected from one-hot forms of the candidates, so
+  // no decoder sits behind the root select. Each level-6 entry covers one
+  // half of the destinations.
+  always_ff @(posedge clk) begin
+    logic [15:0] left_group;
+    logic [15:0] right_group;
+    left_group       = 16'd1 << l6_context[0][5:2];
+    right_group      = 16'd1 << l6_context[1][5:2];
     decision_context <= pick_tier2 ? t2_context : l7_context;
+    proposal_group   <= pick_tier2   ? t2_group
+                      : slot_wins[0] ? slot_group[0]
+                      : slot_wins[1] ? slot_group[1]
+                      : take_right   ? {right_group, 16'd0} : {16'd0, left_group};
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -432,7 +500,7 @@ module hs_buffer_sched (
     end else if (accept) begin
       if (decision_tier2) begin
         share_run <= '0;
-        after_served[decision_context[1:0]] <= ~((32'd2 << decision_context[6:2]) - 32'd1);
+        after_served[decision_context[1:0]] <= destinations_after(decision_context[6:2]);
       end else if (decision_t2_present) begin
         share_run <= share_run == 8'hFF ? share_run : share_run + 8'd1;
       end else begin

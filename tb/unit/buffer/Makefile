@@ -13,6 +13,7 @@ BENCH := $(ROOT)/tb/unit/buffer/hs_buffer_tb.sv
 all: lint sim
 
 lint:
+	mkdir -p $(BUILD)
 	verilator --lint-only -Wall --top-module hs_buffer $(RTL)
 	iverilog -g2012 -o $(BUILD)/lint.vvp $(RTL)
 	yosys -q -p "read_slang $(RTL) --top hs_buffer"

@@ -76,6 +76,9 @@ module hs_buffer_tb;
   // Scoreboard
   localparam int SEQS = 256;
 
+  // Link slot in tenths of a core_clk cycle
+  localparam int SLOT_TENTHS = 48;
+
   int          errors = 0;
   int          written  [128];
   int          received [128];
@@ -262,8 +265,10 @@ module hs_buffer_tb;
         empty_takes++;
         fail($sformatf("queue %0d taken while empty or held", dut.decision_context));
       end
-      if (dut.sel_active && dut.lookup_context != dut.sel_context)
+      if ((dut.sel_commit || dut.sel_enqueue || dut.sel_sweep) && dut.lookup_context != dut.sel_context)
         fail($sformatf("lookup context %0d, operation on %0d", dut.lookup_context, dut.sel_context));
+      if (dut.lookup_active != (dut.sel_commit || dut.sel_enqueue || dut.sel_sweep))
+        fail("lookup_active differs from the selected operation");
       if (dut.op_commit && !dut.op_nonempty) begin
         empty_takes++;
         fail($sformatf("commit on empty queue %0d", dut.op_context));
@@ -383,9 +388,14 @@ module hs_buffer_tb;
     run_cycles(20);
     first_out_cycle = -1;
     drain(2000);
-    $display("phase 1b: %0d cells in %0d cycles after the first", 63, last_out_cycle - first_out_cycle);
-    if (last_out_cycle - first_out_cycle > 63 * 4 + 8)
-      fail("fewer than one cell in four cycles");
+    // The link takes one cell per slot of eight tx_clk cycles at 150 MHz
+    // (53.33 ns, 18.75 M cells/s), which is 4.8 core_clk cycles at 90 MHz.
+    // The scheduler must keep that pace while cells wait, so the 63 cells
+    // after the first may take at most 63 x 4.8 = 302.4 cycles.
+    $display("phase 1b: %0d cells in %0d cycles after the first, limit %0d",
+             63, last_out_cycle - first_out_cycle, 63 * SLOT_TENTHS / 10);
+    if (last_out_cycle - first_out_cycle > 63 * SLOT_TENTHS / 10)
+      fail("single-cell queues drained slower than the link slot rate");
 
     // 2. Held destination, demotion of cells already queued, release
     $display("phase 2: hold and release");
