@@ -353,6 +353,8 @@ to this unit.
    ====================  =====  ==============  ======================================
    core_rst, tx_rst      in     own domain      both units
    fc_rst                in     fc_clk          ``hs_fc_rx``
+   fc_reset              out    fc_clk          the fc domain's own reset, for
+                                                RESET_STATUS
    fc_clk_good           out    tx_clk          ``hs_fc_rx`` to ``hs_tx_link``
    fc_word_lock          out    tx_clk          as above
    fc_far_lock           out    tx_clk          as above

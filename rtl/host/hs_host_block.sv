@@ -151,13 +151,23 @@ module hs_host_block (
   end
 
   // Interrupt sources, masked around their domain resets
+  logic [9:0]      group_reset;
   logic [9:0]      group_masked;
   logic [9:0][7:0] holdoff;
   logic [11:0]     source_last;
   logic [15:0]     int_set;
 
+  // A source falls as its domain enters reset and reaches us through its own
+  // synchroniser, in the same cycle as the reset status. Each group is masked
+  // by its synchronised reset from the cycle it rises, and the core and tx
+  // groups also by their SOFT_RESET bits, which are set before either moves.
+  // A port soft reset needs no mask, because alive does not depend on it.
+  assign group_reset = {domain_reset[10:3],
+                        domain_reset[1] | soft_reset[1],
+                        domain_reset[0] | soft_reset[0]};
+
   always_comb begin
-    for (int g = 0; g < 10; g++) group_masked[g] = holdoff[g] != 8'd0;
+    for (int g = 0; g < 10; g++) group_masked[g] = group_reset[g] || holdoff[g] != 8'd0;
 
     int_set = '0;
     int_set[0] = source_level[0] && !source_last[0] && !group_masked[0];
@@ -177,13 +187,9 @@ module hs_host_block (
       holdoff     <= {10{8'(HOLDOFF_CYCLES)}};
     end else begin
       source_last <= source_level;
-      for (int g = 0; g < 10; g++) begin
-        logic group_reset;
-        group_reset = (g == 0) ? domain_reset[0] :
-                      (g == 1) ? domain_reset[1] : domain_reset[1 + g];
-        if (group_reset) holdoff[g] <= 8'(HOLDOFF_CYCLES);
+      for (int g = 0; g < 10; g++)
+        if (group_reset[g]) holdoff[g] <= 8'(HOLDOFF_CYCLES);
         else if (holdoff[g] != 8'd0) holdoff[g] <= holdoff[g] - 1'b1;
-      end
     end
   end
 

@@ -42,7 +42,10 @@ module hs_host_qspi (
     .clk (clk), .rst (rst), .in (qspi_sck), .out (sck)
   );
 
-  hs_sync #(.ASYNC_RESET (1'b1), .RESET_VALUE (1'b1)) cs_sync (
+  // CS_N reads as selected until the pin has been sampled, and the frame
+  // decoder starts out ignoring. A frame that began before the release is
+  // then dropped whole instead of being decoded from its middle.
+  hs_sync #(.ASYNC_RESET (1'b1)) cs_sync (
     .clk (clk), .rst (rst), .in (qspi_cs_n), .out (cs_n)
   );
 
@@ -83,7 +86,7 @@ module hs_host_qspi (
     if (rst) begin
       edge_count   <= '0;
       command      <= '0;
-      ignore       <= 1'b0;
+      ignore       <= 1'b1;
       access_start <= 1'b0;
       access_we    <= 1'b0;
       answer_ready <= 1'b0;
@@ -93,7 +96,7 @@ module hs_host_qspi (
     end else begin
       access_start <= 1'b0;
       bad_command  <= 1'b0;
-      frame_end    <= cs_n && !cs_n_last;
+      frame_end    <= cs_n && !cs_n_last && !ignore;
 
       if (answer_valid) answer_ready <= 1'b1;
 

@@ -241,9 +241,12 @@ module hs_classifier
     logic is_active;
     assign is_active = active_copy == 1'(b);
 
+    // Writes are held off during reset as well, because the first core_clk
+    // edge reaches the write request's flops while they still hold their
+    // start values.
     hs_vlan_map_bank copy (
       .clk        (core_clk),
-      .write_en   (!is_active && shadow_we),
+      .write_en   (!is_active && shadow_we && !core_rst),
       .write_addr (shadow_addr),
       .write_data (shadow_wdata),
       .read_addr  (!is_active ? map_addr : (in2_valid ? in2_vid : copy_read_addr)),

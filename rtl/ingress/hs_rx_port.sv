@@ -507,8 +507,12 @@ module hs_rx_port
   assign ev_flushed = flush_pop;
 
 `ifndef SYNTHESIS
+  // Gated by core_rst as well, because the reset may reach the flops only at
+  // the first clock edge, which then still sees their start values. This is
+  // the one synchronous use of core_rst, in simulation only.
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge core_clk)
-    if (state != S_CLEAR) begin
+    if (!core_rst && state != S_CLEAR) begin
       if (rd_en && skip_valid)
         $error("hs_rx_port %0d: rd_en and skip_valid in the same cycle", PORT);
       if ((rd_en || skip_valid) && !owed_any && open)
@@ -516,6 +520,7 @@ module hs_rx_port
       if (skip_ok && {3'b000, skip_words} > owed_words + owed_add)
         $error("hs_rx_port %0d: skip of %0d words with %0d owed", PORT, skip_words, owed_words + owed_add);
     end
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
 endmodule

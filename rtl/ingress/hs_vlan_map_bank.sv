@@ -12,6 +12,15 @@ module hs_vlan_map_bank (
 
   logic [7:0] entries [4096];
 
+  // Zero, as the EBRs are after configuration, so every VLAN starts unmapped.
+  // Yosys carries this into INITVAL. Two entries a pass keep the loop under
+  // the unroll limit of read_slang, and Icarus takes no default pattern.
+  initial
+    for (int entry = 0; entry < 4096; entry += 2) begin
+      entries[entry]     = 8'd0;
+      entries[entry + 1] = 8'd0;
+    end
+
   always_ff @(posedge clk)
     if (write_en)
       entries[write_addr] <= write_data;

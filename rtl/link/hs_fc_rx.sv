@@ -14,6 +14,7 @@ module hs_fc_rx
   input  logic        fc_rst,
   input  logic [1:0]  fc_rise,
   input  logic [1:0]  fc_fall,
+  output logic        fc_reset,
 
   input  logic        tx_clk,
   input  logic        tx_rst,
@@ -39,7 +40,6 @@ module hs_fc_rx
   // ------------------------------------------------------- fc_clk domain reset
 
   logic [1:0] fc_reset_chain;
-  logic       fc_reset;
 
   // Asserted at once by a lost clock, released on fc_clk once it runs again
   wire fc_reset_async = fc_rst | ~fc_clk_good;

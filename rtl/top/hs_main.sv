@@ -147,11 +147,16 @@ module hs_main
   logic                 ev_fc_lock_loss;
   logic                 ev_fc_clock_loss;
 
+  // The fc domain's own reset also covers a lost fc_clk and the tx reset,
+  // so the reset status is taken from it rather than from fc_rst.
+  logic fc_domain_rst;
+
   hs_fc_rx fc_rx (
     .fc_clk           (fc_clk),
     .fc_rst           (fc_rst),
     .fc_rise          (fc_rise),
     .fc_fall          (fc_fall),
+    .fc_reset         (fc_domain_rst),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
     .link_up_tx       (link_up_tx),
@@ -412,7 +417,7 @@ module hs_main
     .core_board_rst     (core_board_rst),
     .tx_clk             (tx_clk),
     .tx_rst             (tx_rst),
-    .fc_rst             (fc_rst),
+    .fc_rst             (fc_domain_rst),
     .rx_rst             (rx_rst),
     .core_pll_lock      (core_pll_lock),
     .tx_pll_lock        (tx_pll_lock),
