@@ -203,6 +203,15 @@ raise ``port_busy`` and ``ctx_busy`` by the third cycle after a frame is
 transferred, because the classifier guards both itself for those three
 cycles only.
 
+The order holds among the frames in their slots at the pick. A frame is in
+its slot from the fifth cycle after its descriptor was taken, and the pick
+comes five cycles before the frame it chose is dropped or offered to the
+packer. A frame that reaches its slot after the pick waits for the next one
+even when its stamp is older. That pick comes only after the packer has
+taken the admitted frame, which can be thousands of cycles while
+``frm_ready`` is low. The wait is charged to the frame by rule c like any
+other.
+
 VLAN map
 ~~~~~~~~
 
@@ -473,29 +482,36 @@ mid-traffic, a reset held by an unread frame, a dead RXC and a pin reset.
 With ``desc_ready`` held high it requires twelve waiting descriptors in
 twelve cycles, and it reads a frame starting in the cycle after its pop.
 The classifier bench drives its own ``now_ts`` and stamps each descriptor
-up to 40 ticks back. It checks 464 admission decisions against a reference
-of the four rules, with the age charge and ``tier2_cells`` of 100, 0 and 250
-under three settings. A decision that the tick at the outcome does not
-explain is accepted when the tick before it does, which happened once. The
-bench also checks on all 3,759 decisions that no mapped frame with an older
-stamp was still waiting, and covers the map swap and copy, refused writes,
-a runt storm and random traffic with XOFF changes and returns. It requires
-one descriptor a cycle while every port offers a runt in every cycle, and
-at least 12 M admitted frames per second with 64-byte frames on all ports,
+up to 40 ticks back. It checks admission decisions against a reference of
+the four rules and the drain, with the age charge and ``tier2_cells`` of
+100, 0 and 250 under three settings. With the default seed that is 470
+decisions and one drain in each setting. A decision that the tick at the
+outcome does not explain is accepted when the tick before it does. The bench
+also checks the order of every decision (3,779 with the default seed) at its
+pick, and fails a decision when another port then had a mapped frame with an
+older stamp in its slot. It covers the map swap and copy, refused writes, a
+runt storm and random traffic with XOFF changes and returns. It requires one
+descriptor a cycle while every port offers a runt in every cycle, and at
+least 12 M admitted frames per second with 64-byte frames on all ports,
 where it measures 15.0 M. Its packer model raises the busy flags up to three
 cycles after a transfer, the latest that the guard covers, and fails any
-frame sent for a port or context still in flight. Before the drain was
-added, the bench passed with its default seed, the only seed run at the time.
-It fails on copies of the classifier without the age charge (34 errors),
-without ``tier2_cells`` (209) and with slots picked by port instead of age
-(5,046). The benches are not the
-project's unit tests, and no gate-level or four-state run was made.
+frame sent for a port or context still in flight.
 
-The bench's reference of the rules does not model the drain, so with the
-drain in the classifier it reports 29 frames dropped against the rules with
-its default seed. A copy of the bench with the drain added to its reference
-matched all 945 checked decisions, with one drain in each of its three rule
-runs. That copy still fails one order check with the default seed. The order
-check also fails on the classifier without the drain with seeds 1, 4, 5
-and 8 of the eight tried, on one to four decisions each, so the drain does
-not cause it. Its cause is not known.
+The bench passes with its default seed and with seeds 1 to 10. Before the
+drain and the present order check it failed on copies of the classifier
+without the age charge (34 errors), without ``tier2_cells`` (209) and with
+slots picked by port instead of age (5,046). With the present check the copy
+that picks by port fails 5,547 order checks with the default seed. The
+benches are not the project's unit tests, and no gate-level or four-state
+run was made.
+
+The order check used to judge a decision when the frame was transferred to
+the packer, and it failed with the default seed and seeds 1, 4, 8 and 9.
+Every failure was an admitted frame that the packer held off with
+``frm_ready`` low for 871 to 3,932 cycles, while the older frame had reached
+its slot only after the pick. Such a frame waits for the next pick, as
+described under Context, so the classifier was right and the check now
+judges the pick. A copy of the classifier that leaves a slot loaded in the
+cycle before the pick out of the age order fails 122 to 212 order checks with
+each of the eleven seeds, where the old check reported 0 to 4. A copy that
+takes a younger slot at a single pick fails that one decision.

@@ -212,19 +212,26 @@ module tb_classifier;
     return 0;
   endfunction
 
-  // Oldest first: no mapped frame stamped earlier may still be waiting when a
-  // frame reaches its decision. A frame reaches its slot five cycles after
-  // its pop and a decision takes five more, so frames popped in the last
-  // twelve cycles are left out.
+  // Oldest first, judged at the pick. The pick is made five cycles before
+  // the bench sees its outcome (the skip, or the first cycle of frm_valid),
+  // and a frame is in its slot from the fifth cycle after its pop. A decision
+  // seen in cycle D is therefore out of order only when another port has a
+  // mapped frame waiting with an older stamp that was popped in cycle D - 10
+  // or earlier. A frame that reaches its slot after the pick waits for the
+  // next decision. An admitted frame is judged from its first cycle of
+  // frm_valid, not from its transfer, because the packer can hold it off for
+  // thousands of cycles.
   longint     pop_cycle [8];
   longint     cycle = 0;
+  longint     offer_cycle = 0;
+  bit         offered = 0;
   int         order_checks = 0;
 
-  always @(posedge core_clk) cycle++;
+  always @(posedge core_clk) cycle <= cycle + 1;
 
-  task automatic check_order(int p, int ts);
+  task automatic check_order(int p, int ts, longint decided);
     for (int q = 0; q < 8; q++)
-      if (q != p && popped[q].size() != 0 && cycle - pop_cycle[q] > 12) begin
+      if (q != p && popped[q].size() != 0 && decided - pop_cycle[q] >= 10) begin
         logic [53:0] other = popped[q][0];
         int vid = other[39] ? int'(other[38:27]) : int'(cfg_port_vid[q]);
         if (map_copy[active][vid][7] && $signed(16'(other[15:0] - 16'(ts))) < 0)
@@ -250,7 +257,7 @@ module tb_classifier;
       if (!ev_unmapped[p] || admit_seen) fail($sformatf("port %0d vid %0d should be unmapped", p, vid));
       unmapped++;
     end else if (admit_seen) begin
-      check_order(p, d[15:0]);
+      check_order(p, d[15:0], offer_cycle);
       if (ctx != want_ctx || length != want_len || resv != reserve_of(want_len) || ts != d[15:0])
         fail($sformatf("port %0d frame: ctx %0d len %0d resv %0d, expected %0d %0d %0d",
                        p, ctx, length, resv, want_ctx, want_len, reserve_of(want_len)));
@@ -264,7 +271,7 @@ module tb_classifier;
       admitted++;
     end else begin
       if (!ev_adm_drop[p]) fail($sformatf("port %0d skip without a drop event", p));
-      check_order(p, d[15:0]);
+      check_order(p, d[15:0], cycle);
       if (check_decisions) begin
         decision_checks++;
         if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0]))
@@ -305,8 +312,13 @@ module tb_classifier;
           ctx_busy[busy_ctx[p]] <= 1;
         end
       end
+    if (frm_valid && !offered) begin
+      offered = 1;
+      offer_cycle = cycle;
+    end
     if (frm_valid && frm_ready) begin
       automatic int p = frm_port;
+      offered = 0;
       outcome(p, 1, frm_ctx, frm_len, frm_resv, frm_ts, 0);
       if (port_busy[p] || ctx_busy[frm_ctx]) fail("frame for a busy port or context");
       if (port_taken[p] || ctx_taken[frm_ctx]) fail("frame for a port or context still in flight");
