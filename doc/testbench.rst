@@ -26,7 +26,8 @@ Structure
    tb_fc_tx             Sends flow-control words with the XOFF vector and
                         ``far_lock``, and can corrupt words, stop its clock or
                         run at a wrong frequency
-   tb_qspi_host         Register reads and writes at 8 MHz, QSPI mode 0
+   tb_qspi_host         Register reads and writes at 8 MHz, QSPI mode 0, and
+                        frames with an unknown command byte or cut short
    tb_pieces            The models above checked against each other, without the
                         design
    tb_rgmii_decoder     RGMII decoder used only by tb_pieces
@@ -117,6 +118,66 @@ lines and a summary: closes, half 0 and half 1 reads, column writes, reuses,
 quick reuses, the shortest reuse gap, violations, order errors, core resets
 and slot-stall cycles.
 
+Reset probe
+-----------
+
+``tb_reset_probe`` also looks inside the design. It follows the reset of
+each domain as that domain's logic sees it and logs every change in
+``probe.log``. These are ``core_rst``, ``tx_rst``, the reset that
+``hs_fc_rx`` makes from ``fc_rst`` and its clock monitor, and the MAC reset of
+each receive port (``frontend_rst``), which covers the board reset and the
+port's own soft reset. The SOFT_RESET bit of each port is logged too. The PHY
+and flow-control models take these levels from the probe, so that a scenario
+can put its stimulus on the first clock edge after a release. The ``probes``
+key of a scenario turns this on, and ``tb/reset_checks.py`` judges the
+result after the scoreboard.
+
+.. table:: Probe settings
+
+   ==================  ==========================================================
+   Setting             Stimulus and check
+   ==================  ==========================================================
+   ``align_rx`` n      A frame of port n that would start while the port is in
+                       reset or its SOFT_RESET bit is set waits for a release
+                       with the bit clear. Its first preamble nibble is then
+                       sampled on the first RXC edge after the release. That
+                       frame must be delivered, and the port must not leave
+                       reset while its bit is set.
+   ``align_fc``        A release of the flow-control logic cuts the word on the
+                       line, and a fresh word starts on the first ``fc_clk``
+                       edge after it. The fifth word from there is sent with a
+                       bad CRC. It reaches the locked phase only if the first
+                       word was taken, so FC_BAD_WORDS must equal the number of
+                       these words since the last tx release.
+   ``tx_first_cycle``  The probe counts the cells in the buffer (enqueue less
+                       dequeue events) at the first ``tx_clk`` edge after each
+                       tx release. At least one cell must wait there, and at
+                       least that many must reach the fabric afterwards.
+   ``reset_mid_read``  The SOFT_RESET write of the scenario's port reset is held
+   n                   before its last clock until the packer has read the first
+                       word of a frame of port n of 800 bytes or more. The
+                       request must reach the port's core side while that frame
+                       is read, and the port must enter reset only after its
+                       last word.
+   ``phy_absent`` n    RXC of port n never runs and the PHY sends nothing.
+   ==================  ==========================================================
+
+A probe setting that does not hold fails the run, for example a release
+followed by no aligned frame, an aligned start that is not on the next edge,
+or a port reset request that landed outside the read. The first cycle of the
+register ports cannot be reached from the pins, because a QSPI frame only
+ends about 2.5 us after the write that releases a reset. ``first_cycle_bridge``
+therefore drives two ``hs_host_bridge`` instances directly, with ``core_clk``
+(90 MHz) and ``tx_clk`` (150 MHz) on their far sides and a small register
+port behind each. For every bridge a request rises in the far cycle before
+the far reset is released, in the first far cycle after it, and in the
+second. The first must never be carried out and ends with TIMEOUT, the other
+two must be carried out once and end with OK and the register's data. The
+same bench holds the host domain's own register port, the QSPI slave with the
+host block. After a host reset a READ frame starts in the first and in the
+second ``host_clk`` cycle after the release, and it must be served with the
+reset value of a register that was written before the reset.
+
 The control script
 ------------------
 
@@ -139,46 +200,53 @@ it does not implement, and names the file and the key, before anything runs.
 
 .. table:: Scenario keys
 
-   ====================  ========================================================
-   Key                   Meaning
-   ====================  ========================================================
-   description           One line, printed by ``--list``
-   ci                    true for the CI set, otherwise a release run
-   seed                  Seed of frame contents, lengths and clock offsets
-   limit_us              Time from ``go`` by which traffic must have drained
-   quiet_us              Time without cells that ends the drain (default 30)
-   clocks                ``rx_ppm`` (eight offsets, default random),
-                         ``drift_ppm`` and ``drift_cycles`` (the walk step),
-                         ``fc_ppm``
-   vlans                 VLAN to destination, written into the map
-   port_vid, pcp_class   Port VLANs and the class of each PCP, default the
-                         register reset values
-   settings              Core settings by name (reserve, budget and so on)
-   ports                 Per port (``"0"`` to ``"7"``) or ``"all"``, a list of
-                         items as below
-   xoff                  ``at_us`` and ``vector``, a level held until the next
-   fc_stops              ``at_us`` and ``for_us``
-   fc_ppm                ``at_us`` and ``ppm``, a new fc_clk offset
-   fc_corrupt            ``at_us`` and ``count`` of words sent with a bad CRC
-   phy_stops             ``at_us`` and ``port``
-   far_resets            ``at_us``. The far end drops its lock and clears the
-                         XOFF vector it sends, which stays clear until the next
-                         ``xoff`` event.
-   fabric_corrupt        ``at_us`` and ``slots``. That many slots in a row reach
-                         the fabric receiver with a bad CRC, and it loses lock
-                         after the last one.
-   resets                ``at_us``, ``domain`` (core, tx, fc, rx0 to rx7, pin)
-                         and ``hold_us`` (default 5, and 1 for pin)
-   no_admission_drops    true where every good frame must be delivered
-   drop_destinations     The only destinations whose frames may be dropped at
-                         admission
-   expect_bad_cells      Cells that may arrive with an inverted CRC (default 0)
-   final_reads           Registers read after the drain, each with ``address``,
-                         ``value`` and ``mask``
-   model                 ``file`` and ``constant`` name the protocol model and the
-                         design choice behind the scenario, and ``checks`` lists
-                         the properties it must show (below)
-   ====================  ========================================================
+   =============================  ========================================================
+   Key                            Meaning
+   =============================  ========================================================
+   description                    One line, printed by ``--list``
+   ci                             true for the CI set, otherwise a release run
+   seed                           Seed of frame contents, lengths and clock offsets
+   limit_us                       Time from ``go`` by which traffic must have drained
+   quiet_us                       Time without cells that ends the drain (default 30)
+   clocks                         ``rx_ppm`` (eight offsets, default random),
+                                  ``drift_ppm`` and ``drift_cycles`` (the walk step),
+                                  ``fc_ppm``
+   vlans                          VLAN to destination, written into the map
+   port_vid, pcp_class            Port VLANs and the class of each PCP, default the
+                                  register reset values
+   settings                       Core settings by name (reserve, budget and so on)
+   ports                          Per port (``"0"`` to ``"7"``) or ``"all"``, a list of
+                                  items as below
+   xoff                           ``at_us`` and ``vector``, a level held until the next
+   fc_stops                       ``at_us`` and ``for_us``
+   fc_ppm                         ``at_us`` and ``ppm``, a new fc_clk offset
+   fc_corrupt                     ``at_us`` and ``count`` of words sent with a bad CRC
+   phy_stops                      ``at_us`` and ``port``
+   far_resets                     ``at_us``. The far end drops its lock and clears the
+                                  XOFF vector it sends, which stays clear until the next
+                                  ``xoff`` event.
+   fabric_corrupt                 ``at_us`` and ``slots``. That many slots in a row reach
+                                  the fabric receiver with a bad CRC, and it loses lock
+                                  after the last one.
+   resets                         ``at_us``, ``domain`` (core, tx, fc, rx0 to rx7, pin)
+                                  and ``hold_us`` (default 5, and 1 for pin)
+   no_admission_drops             true where every good frame must be delivered
+   no_admission_drops_after_us    A time in us after ``go``. Every good frame whose last
+                                  byte reaches the RGMII pins later must be delivered.
+   drop_destinations              The only destinations whose frames may be dropped at
+                                  admission
+   expect_bad_cells               Cells that must arrive with an inverted CRC (default 0)
+   free_cells_at_most             The free count of admission must come down to this
+                                  many cells at least once after ``go``
+   accesses                       Groups of register accesses, each with ``ops`` and
+                                  either ``at_us`` or ``before`` (``configure`` or
+                                  ``go``), see below
+   final_reads                    Registers read after the drain, each with ``address``,
+                                  ``value`` and ``mask``
+   model                          ``file`` and ``constant`` name the protocol model and the
+                                  design choice behind the scenario, and ``checks`` lists
+                                  the properties it must show (below)
+   =============================  ========================================================
 
 A port item is either one frame, with ``length``, ``vid`` (absent for an
 untagged frame), ``pcp``, ``error`` (``fcs``, ``runt``, ``oversize`` or
@@ -192,6 +260,52 @@ some FCS errors, to two VLANs::
 
    "ports": {"all": [{"count": 20, "length": [64, 1522], "vids": [100, 101],
                       "rate": 0.5, "errors": {"fcs": 0.1}}]}
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+A group of ``accesses`` runs its ``ops`` in order, starting at ``at_us`` or
+just before configuration or ``go``. A group before configuration starts
+with the ID poll that follows the board reset, so it reads the reset values.
+Addresses and values are numbers or strings such as ``"0x1008"``.
+
+.. table:: Access operations
+
+   ======================================  =================================================
+   Operation                               Effect
+   ======================================  =================================================
+   ``write``, ``data``                     QSPI WRITE
+   ``read``, ``value``, ``mask``,          QSPI READ. The status byte must be the one named
+   ``status``, ``nonzero``                 (``ok`` by default, ``timeout``, ``in_reset`` or
+                                           ``refused``) and the data under ``mask`` must
+                                           equal ``value`` (default 0), or with
+                                           ``"nonzero": true`` must not be zero.
+   ``poll``, ``value``, ``mask``           READ until the data matches, at most 200 times
+   ``wait_us``                             Wait
+   ``bad_command``, ``address``, ``data``  A frame with this command byte, followed by the
+                                           clocks of a WRITE of ``data`` to ``address``
+   ``cut_write``, ``data``, ``clocks``     A WRITE that ends after ``clocks`` (1 to 19)
+   ``deposit``, ``value``                  Writes the 64-bit ``value`` into the counter whose
+                                           low word is at the address, from the bench (below)
+   ``map``                                 Writes VLAN to destination entries into the shadow
+                                           copy, ``null`` for an invalid entry
+   ``swap``                                Writes SWAP. The scoreboard routes frames by the
+                                           new map from here on.
+   ``clear``                               Writes CLEAR and polls CLEAR_BUSY until it is low
+   ``mark``                                A mark in ``bench.log``, for example ``"reset core
+                                           start"`` around soft resets that the group makes
+                                           itself
+   ======================================  =================================================
+
+A deposit writes the counter where the design keeps it. A core counter is a
+word of the counter RAM in ``hs_host_counters``, and the bench writes it on a
+falling edge of ``core_clk`` in which no stage of the read-modify-write
+pipeline holds that word, because a visit in flight would write the old value
+back. A tx counter is the pair of registers in its ``hs_link_counter``. Counting
+goes on from the deposited value, so a deposit just below a carry makes the
+upper half change a few microseconds later under traffic. ``registers`` uses
+this to read a captured upper half that is not zero and differs from the live
+one, which no CI run could reach by counting.
 
 A soft reset writes the domain's SOFT_RESET bit, reads a register of the
 domain and expects IN_RESET, waits ``hold_us``, clears the bit and at once
@@ -227,6 +341,21 @@ scoreboard on a consistent set of logs made with the model and on a copy with
 one cell byte changed, and passes only if the first passes and the second
 fails.
 
+Repeatable runs
+---------------
+
+Verilator starts every variable without a reset value at a random value
+drawn from the scenario's seed (``+verilator+rand+reset+2`` and
+``+verilator+seed+<seed>``, passed by ``tb/run.py``), so a top-level scenario
+gives the same logs on every run, and another seed tries other starting
+values. A failure that comes and goes with the seed therefore points at logic
+that depends on how it starts. The seed must be a positive integer, because Verilator picks a seed of
+its own for 0. With ``"repeat": true`` the scenario is run a second time from
+the same stimulus files in ``repeat/``, and the run fails unless every log
+but ``sim.log``, which holds wall-clock figures, is equal byte for byte.
+``first_cycle`` does this in CI. The benches without a top level start from
+zeros, and Icarus starts from unknown values.
+
 What is checked
 ---------------
 
@@ -241,7 +370,8 @@ The scoreboard fails the run on any of the following.
                                    no ``$error`` or assertion message from the
                                    design in the simulation log
    Register accesses               Status OK and the expected data, IN_RESET
-                                   while a domain is held
+                                   while a domain is held, and every ``read``
+                                   of the scenario
    Slots                           Every slot after lock has a good marker and
                                    CRC. Bad slots are only tolerated around a
                                    tx or board reset, inverted-CRC cells only
@@ -251,6 +381,16 @@ The scoreboard fails the run on any of the following.
    Cells                           Header type, reserved bits and sequence zero,
                                    and ``hsmodel.cell.unpack_cell`` accepts
                                    every cell
+   Inverted-CRC cells              Each one is a sent cell with bits 0 and 1
+                                   of byte 7 or byte 39 flipped, which is the
+                                   two-bit injection in word 0 or 4. Its
+                                   frames count as lost at the far end.
+                                   ECC_UNCORRECTED and BAD_CRC_CELLS equal
+                                   their number.
+   Map swaps                       Near a ``swap`` a frame may go by either
+                                   copy, and no frame that went by the old
+                                   copy ends more than 2 us after one that
+                                   went by the new
    Frames                          Each good, mapped frame comes back byte-exact
                                    (FCS included), in its own context, at most
                                    once, and in order per port and context
@@ -259,7 +399,8 @@ The scoreboard fails the run on any of the following.
                                    counter
    Loss                            Every missing good frame is an admission drop
                                    and the port's ADMISSION_DROPS counter equals
-                                   their number. LOST_NO_SPACE stays zero.
+                                   their number. LOST_NO_SPACE stays zero. No
+                                   drop after ``no_admission_drops_after_us``.
                                    Frames in cells that the far end dropped are
                                    reported as lost at the far end instead.
    Far end                         No cell reaches an unlocked far end later than
@@ -275,7 +416,11 @@ The scoreboard fails the run on any of the following.
                                    cell starts 1 us or more after the event
    Cell counts                     DEQUEUED and CELL_SLOTS equal the cells seen,
                                    and the three close counters add up to
-                                   ENQUEUED (runs without resets)
+                                   ENQUEUED (runs without resets). After a
+                                   CLEAR, DEQUEUED lies between the cells that
+                                   started after it and those from its start,
+                                   and the close sum is not checked.
+   Free count                      At or below ``free_cells_at_most`` once
    Slot probe                      ``slots.log`` ends with its summary, and the
                                    probe saw no write into a closed slot and
                                    no order error
@@ -299,7 +444,16 @@ frames. After a truncating reset the model comparison of a context restarts
 at the first cell that opens with the start of a frame.
 
 Counters are read once at the end, low words only. No run counts past
-2\ :sup:`32` and every QSPI read costs 5 us of simulated time.
+2\ :sup:`32` and every QSPI read costs 5 us of simulated time. A CLEAR
+works like a board reset for the frame counters. Frames that end before
+2 us ahead of its write are not counted, and those up to the end of its
+sweep may or may not be.
+
+Frames near a map swap are routed by the old or the new copy. A frame whose
+last byte comes 5 us or less before the SWAP write starts, or before the write
+has ended, may go by either, and the scoreboard takes the context it arrived
+in. A VLAN that is mapped in one copy and unmapped in the other cannot be
+judged there, and the run fails if a frame of it falls in that window.
 
 Latency
 -------
@@ -409,6 +563,18 @@ Scenarios
    reset_fc            Flow-control reset in mid-traffic (R6)
    reset_rx3           Reset of receive port 3 in mid-traffic (R6)
    reset_pin           Board reset in mid-traffic
+   reset_host          Host reset while the core and tx soft resets are held,
+                       then the next QSPI frame and the first core and tx
+                       accesses (R6)
+   registers           Reset values, fields, w1c bits, refused addresses, a bad
+                       command byte, a cut WRITE, counter capture and CLEAR
+                       under traffic
+   map_swap            Map writes, two swaps with their background copy and
+                       refused writes during traffic
+   ecc_inject          Two one-bit and two two-bit ECC injections under traffic
+   admission_edge      28 destinations held until the free count is down to a
+                       few cells, while short frames to the other four race
+                       idle and deadline closes (R5)
    sync_tails          Eight ports end 64-byte frames together into 128 fresh
                        contexts
    xoff_hold           One destination held while the others run, no drop for
@@ -445,6 +611,56 @@ Scenarios
    full_mixed              Random lengths and contexts at line rate for 10 ms (D3)
    ======================  ========================================================
 
+Gate-level runs
+---------------
+
+``tb/gate.py`` runs a scenario, ``smoke`` unless told otherwise, on the
+synthesized netlist instead of the RTL. It takes the JSON netlist that
+``make synth`` writes, turns it into Verilog with Yosys (``read_json``,
+``write_verilog -noattr``) and builds ``tb_top`` around it under Verilator
+with ``GATE_LEVEL`` defined. The scenario then runs and is checked by the same
+scoreboard as an RTL run, and the script prints one result line in the form
+that ``tb/run.py`` uses.
+
+The cells are simulated with the ECP5 models that ship with Yosys
+(``ecp5/cells_sim.v``, and ``simcells.v`` for the tristate buffers of the QSPI
+and interrupt pins), the PLL, I/O and clock cells with ``sim/primitives``, and
+the block RAMs with ``sim/gate/dp16kd.v``. The Yosys library declares DP16KD
+only as an empty blackbox, so the script drops that declaration from its own
+copy of ``cells_sim.v`` in the build folder. No other primitive is defined in
+more than one of these files.
+
+The netlist is flat, so the bench parts that look into the design through
+hierarchical references are left out under ``GATE_LEVEL``. These are the slot
+probe, the reset probe and the least-free-count log, and a counter deposit
+fails the run there. The scoreboard is called with ``gate_level`` set. It
+then reports the slot probe as not run and fails a scenario whose model checks
+need it, and the script refuses a scenario that needs the reset probe. The
+RTL's own simulation-only checks (inside ``ifndef SYNTHESIS``) are not in the
+netlist either.
+
+.. table:: tb/gate.py options
+
+   ===================  =====================================================
+   Option               Meaning
+   ===================  =====================================================
+   --netlist FILE       JSON netlist from ``make synth`` (required)
+   --scenario NAME      scenario from ``tests/cases``, default ``smoke``
+   --plant [PREFIX]     invert the INIT of one LUT4, the first by name that
+                        starts with PREFIX (default
+                        ``main.tx_link.fifo.crc_mem``), to show that the run
+                        then fails
+   --timeout S          seconds allowed for the simulation, default 14,400
+   --build DIR          folder for the build and the run, default
+                        ``build/gate``, with ``clean/`` and ``plant/`` below it
+   ===================  =====================================================
+
+The Verilator build is reused when a hash of its input files and flags is
+unchanged. Verilator splits the generated functions (``--output-split-cfuncs
+2000``), because the flat netlist otherwise gives single C++ functions of
+more than a megabyte, and the compiler had not finished one of them after
+40 minutes at ``-O2``.
+
 Limits
 ------
 
@@ -467,7 +683,43 @@ packer's own check, and the run fails. With the packer's own messages
 silenced, the probe alone still fails the run. In ``murphi_packer_slot_reuse``
 the same copy gives no violation.
 
-The bench does not check that the free count stays above the reservations (R5),
-which needs a probe inside the classifier and buffer.
+The free count against the reservations (R5) is checked by the classifier's
+own simulation assertions, which fail any run. The bench only logs the lowest
+free count after ``go``, so ``admission_edge`` can show that it reached the
+edge. It does not look at the buffer's free list itself.
+
+Each of the five scenarios below was run once on a copy of the RTL with one
+planted fault, or with a wrong expectation, under Verilator's zero initial
+values, and failed as the table shows. Copies of ``r4_long_then_short`` and
+``admission_edge`` with ``no_admission_drops_after_us`` at 20 and 100 failed
+on every frame dropped after that time (the first at 47.3 us and 181.0 us),
+and a copy of ``admission_edge`` with the default reserve and alpha failed
+``free_cells_at_most`` (483 cells at the least). The new scoreboard checks
+were also fed bad logs once: a map swap with the two copies of one VLAN
+exchanged and its marks widened by 30 us, and an inverted-CRC cell with one
+more byte changed. Both were reported.
+
+.. table:: Planted faults
+
+   ==============  ================================  ==================================
+   Scenario        Fault                             Seen
+   ==============  ================================  ==================================
+   registers       wrong captured value expected,    the read, and the counters of
+                   CLEAR marked but not written      ports 1 and 2 above their bounds
+   map_swap        no background copy                shadow reads 0x80 for 0x88, and
+                                                     83 frames in the old contexts
+   ecc_inject      ``cq_bad`` never set              no inverted cell, two unknown
+                                                     frames, ECC_UNCORRECTED 2
+   reset_host      host reset keeps SOFT_RESET       IN_RESET on the first core and tx
+                                                     reads, and no drain
+   admission_edge  reservation floor(L / 58)         the classifier's assertion that
+                                                     units go negative
+   ==============  ================================  ==================================
+
+The scenarios cannot show a TIMEOUT status, which needs a stopped
+``core_clk`` or ``tx_clk``, or REFUSED for a busy bridge, because the host
+model waits for every answer. ECC_INJECT is checked for a cancel but not for
+a value that replaces a pending one.
+
 Verilator is a two-state simulator, so the unknown-value check only means
 something in the Icarus run.

@@ -18,8 +18,14 @@ MAP_DATA = 0x1011
 MAP_CTRL = 0x1012
 CORE_SETTINGS = dict(reserve=0x1020, dt_alpha=0x1021, backlog_limit=0x1022, budget=0x1030,
                      close_margin=0x1031, tier2_share=0x1032)
+ECC_INJECT = 0x1040
+BUFFER_STATUS = 0x1041
 PORT_STATUS = 0x1042
 XOFF_STATUS = 0x1043
+COUNTER_CTRL = 0x1050
+
+COUNTER_CLEAR = 1 << 0
+COUNTER_CLEAR_BUSY = 1 << 1
 
 MAP_SWAP = 1 << 0
 MAP_BUSY = 1 << 1
@@ -59,6 +65,39 @@ def global_counter(name):
 
 def tx_counter(name):
     return 0x2010 + 2 * TX_COUNTERS.index(name)
+
+
+# Word of a counter in the design's own storage, for a bench-side deposit. The
+# core block keeps every counter in one RAM (hs_host_counters), events first
+# in groups of eight per port, then the global events, then the byte and lost
+# amounts of each port and the two ECC amounts. The tx block has one counter
+# per register pair, and bit 31 of the target selects it.
+CORE_PORT_WORDS = dict(good_frames=0, fcs_errors=1, runts=2, oversize=3, code_errors=4,
+                       unmapped_drops=5, admission_drops=6, flushed=7)
+CORE_GLOBAL_WORDS = dict(closed_full=64, closed_deadline=65, closed_idle=66, drain_stalls=67,
+                         enqueued=68, dequeued=69, ptr_parity=70)
+CORE_AMOUNT_WORDS = 71
+TX_TARGET = 1 << 31
+
+
+def counter_word(address):
+    if address & 1:
+        raise ValueError(f"a deposit names the low word of a counter, not {address:04x}")
+    if 0x1100 <= address < 0x1200:
+        port, name = (address - 0x1100) >> 5, PORT_COUNTERS[((address - 0x1100) & 0x1F) >> 1]
+        if name == "good_bytes":
+            return CORE_AMOUNT_WORDS + port
+        if name == "lost_no_space":
+            return CORE_AMOUNT_WORDS + 8 + port
+        return 8 * port + CORE_PORT_WORDS[name]
+    if 0x1200 <= address < 0x1200 + 2 * len(GLOBAL_COUNTERS):
+        name = GLOBAL_COUNTERS[(address - 0x1200) >> 1]
+        if name.startswith("ecc_"):
+            return CORE_AMOUNT_WORDS + (16 if name == "ecc_corrected" else 17)
+        return CORE_GLOBAL_WORDS[name]
+    if 0x2010 <= address < 0x2010 + 2 * len(TX_COUNTERS):
+        return TX_TARGET | (address - 0x2010) >> 1
+    raise ValueError(f"{address:04x} is not the low word of a counter")
 
 
 def counters():

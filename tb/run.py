@@ -76,9 +76,20 @@ def build_icarus(top, files, directory):
     return output
 
 
-def simulate(binary, directory, icarus=False, timeout=1800, extra=()):
-    command = (["vvp", "-n", str(binary)] if icarus else [str(binary)]) + \
-        [f"+dir={directory}", *extra]
+def seed_args(seed):
+    """Verilator's random initial values, drawn from the scenario's seed so a run repeats."""
+    if not isinstance(seed, int) or seed < 1:
+        raise BenchError(f"seed {seed!r} must be a positive integer, because Verilator picks a "
+                         f"seed of its own for 0")
+    return ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+
+
+def simulate(binary, directory, icarus=False, timeout=1800, extra=(), seed=None):
+    if icarus:
+        command = ["vvp", "-n", str(binary)]
+    else:
+        command = [str(binary)] + (seed_args(seed) if seed is not None else [])
+    command += [f"+dir={directory}", *extra]
     code = run_tool(command, directory / "sim.log", timeout)
     if code is None:
         raise BenchError(f"simulation timed out after {timeout} s")
@@ -118,6 +129,17 @@ def run_scoreboard_check(name, directory, args):
     return selfcheck.run(directory)
 
 
+def run_bridge(name, directory, args):
+    import reset_checks
+
+    # The whole RTL, of which the bench takes the host modules it names
+    files = [name for name in sources() if name.startswith("rtl/")] + \
+        ["tb/tb_qspi_host.sv", "tb/tb_first_cycle_bridge.sv"]
+    binary = build_verilator("tb_first_cycle_bridge", files, BUILD / "obj_bridge")
+    simulate(binary, directory)
+    return reset_checks.check_bridge(directory)
+
+
 def build_top(args):
     if args.icarus:
         return build_icarus("tb_top", sources(), BUILD / "icarus")
@@ -127,14 +149,55 @@ def build_top(args):
 
 
 def run_top(name, directory, args):
+    import reset_checks
     import scoreboard
     import stimgen
     scenario = stimgen.load(CASES / f"{name}.json")
+    probes = scenario.get("probes", {})
+    problems = reset_checks.probe_problems(probes)
+    if problems:
+        raise BenchError(f"{name}: " + "; ".join(problems))
     stimgen.generate(scenario, directory)
     extra = [f"+verilator+coverage+file+{directory / 'coverage.dat'}"] if args.coverage else []
-    simulate(args.binary, directory, icarus=args.icarus, timeout=args.timeout, extra=extra)
-    result = scoreboard.check(directory)
-    return design_errors(directory) + result.failures, result.summary()
+    extra += reset_checks.plusargs(probes)
+    seed = scenario.get("seed", 1)
+    simulate(args.binary, directory, icarus=args.icarus, timeout=args.timeout, extra=extra,
+             seed=seed)
+    if "probes" in scenario:
+        failures, summary = reset_checks.check_top(directory, scenario)
+    else:
+        result = scoreboard.check(directory)
+        failures, summary = result.failures, result.summary()
+    failures = design_errors(directory) + failures
+
+    # A second run from the same files must write the same logs
+    if scenario.get("repeat") and not args.icarus:
+        again = directory / "repeat"
+        again.mkdir()
+        for path in directory.iterdir():
+            if path.suffix in (".stim", ".txt") or path.name == "scenario.json":
+                shutil.copy(path, again / path.name)
+        simulate(args.binary, again, timeout=args.timeout, extra=extra, seed=seed)
+        differ = compare_logs(directory, again)
+        failures += [f"repeat run: {text}" for text in differ]
+        summary += f"; repeat run: {'logs differ' if differ else 'every log byte for byte equal'}"
+    return failures, summary
+
+
+def compare_logs(first, second):
+    """Logs of two runs that differ. sim.log is left out, as it holds wall-clock figures."""
+    names = sorted(path.name for path in first.iterdir()
+                   if path.suffix in (".log", ".align") and path.name != "sim.log")
+    if not names:
+        return ["no logs to compare"]
+    differ = []
+    for name in names:
+        other = second / name
+        if not other.is_file():
+            differ.append(f"{name} is missing from the second run")
+        elif (first / name).read_bytes() != other.read_bytes():
+            differ.append(f"{name} differs")
+    return differ
 
 
 def design_errors(directory):
@@ -202,7 +265,7 @@ def main():
             if kinds[name] == "top" and args.binary is None:
                 raise BenchError("the bench was not built")
             runner = dict(pieces=run_pieces, qspi=run_qspi, scoreboard=run_scoreboard_check,
-                          top=run_top)[kinds[name]]
+                          bridge=run_bridge, top=run_top)[kinds[name]]
             if directory.exists():
                 shutil.rmtree(directory)
             directory.mkdir(parents=True)
@@ -210,6 +273,7 @@ def main():
         except Exception as error:
             failures, summary = [f"{type(error).__name__}: {error}"], "did not run"
         if failures:
+            directory.mkdir(parents=True, exist_ok=True)
             (directory / "failures.txt").write_text("\n".join(failures) + "\n")
         return name, failures, summary, time.time() - started
 
@@ -219,7 +283,12 @@ def main():
     def known_miss(name):
         if name not in available or not available[name].suffix == ".json":
             return None
-        return json.loads(available[name].read_text()).get("known_miss")
+        reason = json.loads(available[name].read_text()).get("known_miss")
+
+        # A miss of one simulator only is keyed by its name
+        if isinstance(reason, dict):
+            reason = reason.get("icarus" if args.icarus else "verilator")
+        return reason
 
     failed = 0
     missed = 0

@@ -35,6 +35,19 @@ RESET_BEFORE = 30_000.0
 RESET_AFTER = 2_000.0
 PORT_RESET_MARGIN = 20_000.0
 
+# A frame may be looked up this long after its last byte, and counted this
+# long before a CLEAR sweep starts
+LOOKUP_DELAY = 5_000.0
+COUNT_DELAY = 2_000.0
+
+# Frames routed by the old and the new map copy may overlap this much in
+# last-byte time, because the ports are served round robin
+SWAP_SKEW = 2_000.0
+
+# An uncorrectable buffer word flips data bits 0 and 1 of cell word 0 or 4
+INJECTED_BYTES = (7, 39)
+INJECTED_MASK = 0x03
+
 ALL_PORTS = frozenset(range(8))
 STATUS_COUNTER = dict(fcs="fcs_errors", runt="runts", oversize="oversize", code="code_errors",
                       unmapped="unmapped_drops")
@@ -65,6 +78,11 @@ class Result:
         for what, last, relink in figures.get("link_loss", []):
             relink = "none" if relink is None else f"{relink / 1000:.2f} us"
             text += f"; {what}: last cell start +{last:.0f} ns, relink {relink}"
+        if figures.get("least_free"):
+            least, time = figures["least_free"]
+            text += f", least free {least} cells at {time / 1000:.1f} us"
+        for number, (old, new) in enumerate(figures.get("swaps", []), 1):
+            text += f"; swap {number}: {old} frames by the old copy and {new} by the new near it"
         for line in figures["model"]:
             text += f"; {line}"
         return text
@@ -75,7 +93,8 @@ def overlaps(start, end, intervals):
 
 
 def read_bench(path):
-    bench = dict(go=None, marks=[], pin=[], errors=[], unknown=[], counters={}, done=None)
+    bench = dict(go=None, marks=[], pin=[], errors=[], unknown=[], counters={}, deposits=[],
+                 least_free=[], done=None)
     for number, fields in logs.lines(path):
         kind = fields[0]
         if kind == "G":
@@ -90,6 +109,10 @@ def read_bench(path):
             bench["unknown"].append(" ".join(fields[1:]))
         elif kind == "Q":
             bench["counters"][int(fields[1], 16)] = (fields[2], fields[3])
+        elif kind == "A":
+            bench["least_free"].append((float(fields[1]) / 1000, int(fields[2])))
+        elif kind == "K":
+            bench["deposits"].append((float(fields[1]) / 1000, int(fields[2], 16), int(fields[3], 16)))
         elif kind == "DONE":
             bench["done"] = float(fields[1]) / 1000
         else:
@@ -98,7 +121,7 @@ def read_bench(path):
 
 
 class Run:
-    def __init__(self, directory):
+    def __init__(self, directory, gate_level=False):
         self.directory = Path(directory)
         self.result = Result()
         self.scenario = json.loads((self.directory / "scenario.json").read_text())
@@ -109,7 +132,11 @@ class Run:
         self.fabric = logs.read_fabric(self.directory / "fabric.log")
         self.fc = logs.read_fc(self.directory / "fc.log")
         self.phy = [logs.read_phy(self.directory / f"port{port}.log") for port in range(8)]
-        self.slots = logs.read_slots(self.directory / "slots.log")
+        # The gate-level bench has no slot probe, because the netlist is flat
+        self.slots = None if gate_level else logs.read_slots(self.directory / "slots.log")
+        maps = self.directory / "maps.json"
+        self.maps = [{int(vid): dest for vid, dest in table.items()}
+                     for table in json.loads(maps.read_text())] if maps.is_file() else []
 
     # Disturbances
 
@@ -127,6 +154,23 @@ class Run:
         for domain, start in opened.items():
             self.result.fail(f"reset of {domain} at {start:.0f} ns never ended")
             windows.append((domain, start, float("inf")))
+        return windows
+
+    def mark_windows(self, kind):
+        """(start, end) between the marks "<kind> ... start" and "<kind> ... end"."""
+        opened = None
+        windows = []
+        for time, number in self.bench["marks"]:
+            words = self.mark_names.get(number, "").split()
+            if not words or words[0] != kind:
+                continue
+            if words[-1] == "start":
+                opened = time
+            elif words[-1] == "end" and opened is not None:
+                windows.append((opened, time))
+                opened = None
+        if opened is not None:
+            self.result.fail(f"{kind} at {opened:.0f} ns never ended")
         return windows
 
     def exposure(self):
@@ -205,6 +249,14 @@ class Run:
         classifier = Classifier(vlans, self.scenario.get("port_vid", [1] * 8),
                                 self.scenario.get("pcp_class", DEFAULT_PCP_CLASS))
         by_key = {(frame["port"], frame["id"]): frame for frame in self.frames}
+        swaps = self.mark_windows("swap")
+        if len(swaps) != len(self.maps):
+            self.result.fail(f"{len(self.maps)} map swaps were written but {len(swaps)} were marked")
+            swaps = swaps[:len(self.maps)]
+        epochs = [classifier]
+        for table in self.maps:
+            epochs.append(Classifier(table, self.scenario.get("port_vid", [1] * 8),
+                                     self.scenario.get("pcp_class", DEFAULT_PCP_CLASS)))
         sent = []
         for port in range(8):
             for record in self.phy[port]["frames"]:
@@ -213,11 +265,23 @@ class Run:
                     self.result.fail(f"port {port} sent frame {record.id}, which is not in frames.json")
                     continue
                 data = bytes.fromhex(frame["data"])
-                status, ctx = classifier.classify(port, data)
+
+                # Maps the lookup may have used: the one in force at the last
+                # byte, and the next one too when a swap was close
+                epoch = sum(1 for _, end in swaps if end <= record.last_ns)
+                options = [epochs[epoch].classify(port, data)]
+                if epoch < len(swaps) and record.last_ns + LOOKUP_DELAY >= swaps[epoch][0]:
+                    options.append(epochs[epoch + 1].classify(port, data))
+                status, ctx = options[0]
+                if any(option[0] != status for option in options):
+                    self.result.fail(f"port {port} frame {record.id} is mapped in one copy and "
+                                     f"unmapped in the other near a swap, which the scoreboard "
+                                     f"cannot judge")
                 if frame["rx_error_at"] >= 0:
-                    status, ctx = "code", None
+                    status, ctx, options = "code", None, [("code", None)]
                 sent.append(dict(port=port, id=record.id, data=data, status=status, ctx=ctx,
-                                 last_ns=record.last_ns, delivered=None))
+                                 contexts=list(dict.fromkeys(option[1] for option in options)),
+                                 epoch=epoch, last_ns=record.last_ns, delivered=None))
         self.result.figures["frames"] = len(sent)
         return sent
 
@@ -253,6 +317,11 @@ class Run:
         delivered = []
         cells = [(slot, False) for slot in self.fabric["cells"] if slot.crc_good]
         cells += [(slot, True) for slot in self.fabric["dropped"] if slot.crc_good]
+        for slot in self.fabric["cells"]:
+            if not slot.crc_good:
+                repaired = self.repair(slot)
+                if repaired is not None:
+                    cells.append((repaired, True))
         cells.sort(key=lambda entry: entry[0].start_ns)
         self.result.figures["cells"] = len(cells)
 
@@ -310,6 +379,25 @@ class Run:
                 self.result.fail(f"context {ctx}: frame from port {pending[0]} never finished")
         return delivered, streams
 
+    def repair(self, slot):
+        """The cell as it was before the injected two-bit error, or None."""
+        sources = defaultdict(list)
+        for frame in self.frames:
+            sources[frame["port"]].append(bytes.fromhex(frame["data"]))
+        for offset in INJECTED_BYTES:
+            data = bytearray(slot.data)
+            data[offset] ^= INJECTED_MASK
+            try:
+                segments = unpack_cell(bytes(data))
+            except ValueError:
+                continue
+            if segments and all(any(segment.data in frame for frame in sources[segment.port])
+                                for segment in segments):
+                return slot._replace(data=bytes(data))
+        self.result.fail(f"cell with an inverted CRC at {slot.start_ns:.1f} ns is not a sent cell "
+                         f"with bits 0 and 1 of byte {' or '.join(map(str, INJECTED_BYTES))} flipped")
+        return None
+
     def check_model(self, streams):
         """The cells of each context against the packing model, between cuts."""
         resets = [start for domain, start, _ in self.windows if domain in ("core", "tx", "pin")]
@@ -360,7 +448,8 @@ class Run:
         queues = defaultdict(dict)
         for index, frame in enumerate(sent):
             if frame["status"] == "good":
-                queues[(frame["port"], frame["ctx"])][frame["data"]] = index
+                for ctx in frame["contexts"]:
+                    queues[(frame["port"], ctx)][frame["data"]] = index
         position = defaultdict(lambda: -1)
         by_data = {frame["data"]: frame for frame in sent}
 
@@ -384,9 +473,12 @@ class Run:
                     self.result.fail(f"port {frame['port']} frame {origin['id']} arrived in context "
                                      f"{frame['ctx']}, expected {origin['ctx']}")
                 continue
-            if sent[index]["delivered"] is not None:
+            if sent[index]["delivered"] is not None or sent[index].get("far_lost"):
                 self.result.fail(f"port {frame['port']} frame {sent[index]['id']} delivered twice")
                 continue
+            if len(sent[index]["contexts"]) > 1:
+                sent[index]["routed"] = sent[index]["contexts"].index(frame["ctx"])
+                sent[index]["ctx"] = frame["ctx"]
             if index < position[key]:
                 self.result.fail(f"port {frame['port']} frame {sent[index]['id']} out of order in "
                                  f"context {frame['ctx']}")
@@ -396,7 +488,32 @@ class Run:
                 continue
             sent[index]["delivered"] = frame["end_ns"]
         self.result.figures["delivered"] = sum(1 for frame in sent if frame["delivered"] is not None)
+        self.check_swaps(sent)
         self.result.figures["far_end_losses"] = sum(1 for frame in sent if frame.get("far_lost"))
+
+    def check_swaps(self, sent):
+        """Every frame near a swap went by one copy, and the copies took turns once."""
+        for number in range(len(self.maps)):
+            near = [frame for frame in sent if frame["epoch"] == number and "routed" in frame]
+            old = [frame["last_ns"] for frame in near if frame["routed"] == 0]
+            new = [frame["last_ns"] for frame in near if frame["routed"] == 1]
+            self.result.figures.setdefault("swaps", []).append((len(old), len(new)))
+            if old and new and max(old) > min(new) + SWAP_SKEW:
+                self.result.fail(f"swap {number + 1}: a frame ending at {max(old):.0f} ns went by the "
+                                 f"old copy after one ending at {min(new):.0f} ns went by the new")
+
+    def check_free_cells(self):
+        """The admission units came down to the scenario's edge at least once."""
+        bound = self.scenario.get("free_cells_at_most")
+        if bound is None:
+            return
+        if not self.bench["least_free"]:
+            self.result.fail("free_cells_at_most: the bench logged no free count after go")
+            return
+        time, least = self.bench["least_free"][-1]
+        self.result.figures["least_free"] = (least, time - (self.bench["go"] or 0.0))
+        if least > bound:
+            self.result.fail(f"free_cells_at_most {bound}: the free count never went below {least}")
 
     def check_latency(self, sent):
         held = self.held()
@@ -430,16 +547,19 @@ class Run:
     def check_counters(self, sent):
         exposed = self.exposure()
 
-        # A board reset clears the counters, so only later frames count
+        # A board reset or a CLEAR zeroes the counters, so only later frames
+        # count, and those close to a CLEAR may or may not
         pin = [(start, end) for domain, start, end in self.windows if domain == "pin"]
-        cleared = max(pin) if pin else None
+        clears = [(start - COUNT_DELAY, end) for start, end in self.mark_windows("clear")]
+        cleared = max(pin + clears) if pin or clears else None
 
         def bounds(frames):
             low = high = 0
             for frame in frames:
                 if cleared is not None and frame["last_ns"] < cleared[0]:
                     continue
-                risky = overlaps(frame["last_ns"], frame["last_ns"], exposed[frame["port"]])
+                risky = overlaps(frame["last_ns"], frame["last_ns"], exposed[frame["port"]]) or \
+                    (cleared is not None and frame["last_ns"] <= cleared[1])
                 high += 1
                 low += not risky
             return low, high
@@ -481,6 +601,18 @@ class Run:
                 drops += value
             if self.scenario.get("no_admission_drops") and value:
                 self.result.fail(f"port {port} dropped {value} frames at admission")
+            after = self.scenario.get("no_admission_drops_after_us")
+            if after is not None and self.bench["go"] is not None:
+                late = [frame for frame in missing if frame not in risky and
+                        frame["last_ns"] - self.bench["go"] > after * 1000]
+                for frame in late[:5]:
+                    self.result.fail(f"port {port} frame {frame['id']} ended "
+                                     f"{(frame['last_ns'] - self.bench['go']) / 1000:.2f} us after go "
+                                     f"and was dropped, after the {after} us of "
+                                     f"no_admission_drops_after_us")
+                if len(late) > 5:
+                    self.result.fail(f"port {port}: {len(late) - 5} more frames dropped after "
+                                     f"{after} us")
             allowed = self.scenario.get("drop_destinations")
             if allowed is not None:
                 for frame in missing:
@@ -489,25 +621,44 @@ class Run:
                                          f"{frame['ctx'] >> 2} was dropped")
         self.result.figures["drops"] = drops
 
-        # Cell counts, when nothing was reset
+        # Cell counts, when nothing was reset. Inverted-CRC cells count as
+        # sent, and a CLEAR leaves DEQUEUED between the cells after it and
+        # those from its start. The tx counters are not cleared by it.
+        inverted = sum(1 for slot in self.fabric["cells"] if not slot.crc_good)
         if not self.windows:
-            cells = self.result.figures["cells"]
-            for name in ("dequeued",):
-                value = self.counter(name, regmap.global_counter(name))
-                if value is not None and value != cells:
-                    self.result.fail(f"{name} is {value}, but {cells} cells reached the fabric")
+            cells = len(self.fabric["cells"]) + sum(1 for slot in self.fabric["dropped"]
+                                                    if slot.crc_good)
+            starts = self.cell_starts()
+            low = high = cells
+            if clears:
+                low = sum(1 for start in starts if start > clears[-1][1])
+                high = sum(1 for start in starts if start >= clears[-1][0])
+            value = self.counter("dequeued", regmap.global_counter("dequeued"))
+            if value is not None and not low <= value <= high:
+                expected = str(low) if low == high else f"{low} to {high}"
+                self.result.fail(f"dequeued is {value}, expected {expected} from the cells seen")
             value = self.counter("tx.cell_slots", regmap.tx_counter("cell_slots"))
             if value is not None and value != cells:
                 self.result.fail(f"tx.cell_slots is {value}, but {cells} cells reached the fabric")
+            value = self.counter("tx.bad_crc_cells", regmap.tx_counter("bad_crc_cells"))
+            if value is not None and value != inverted:
+                self.result.fail(f"tx.bad_crc_cells is {value}, but {inverted} cells arrived with "
+                                 f"an inverted CRC")
             closed = [self.counter(name, regmap.global_counter(name))
                       for name in ("closed_full", "closed_deadline", "closed_idle")]
             enqueued = self.counter("enqueued", regmap.global_counter("enqueued"))
-            if None not in closed and enqueued is not None and sum(closed) != enqueued:
+            if not clears and None not in closed and enqueued is not None and \
+                    sum(closed) != enqueued:
                 self.result.fail(f"closed cells {closed} do not add up to {enqueued} enqueued")
-        for name in ("ecc_uncorrected", "ptr_parity"):
-            value = self.counter(name, regmap.global_counter(name))
-            if value:
-                self.result.fail(f"{name} is {value}")
+
+        # Every inverted-CRC cell is one uncorrectable buffer word
+        value = self.counter("ecc_uncorrected", regmap.global_counter("ecc_uncorrected"))
+        if value is not None and value != inverted and not clears:
+            self.result.fail(f"ecc_uncorrected is {value}, but {inverted} cells arrived with an "
+                             f"inverted CRC")
+        value = self.counter("ptr_parity", regmap.global_counter("ptr_parity"))
+        if value:
+            self.result.fail(f"ptr_parity is {value}")
 
     def check_link_loss(self):
         """Time from a lost fc_clk or a wrong frequency to the last cell that started."""
@@ -713,6 +864,9 @@ class Run:
 
     def check_slot_probe(self):
         """Slot writes and drain reads that the bench probe saw out of turn, in every run."""
+        if self.slots is None:
+            self.result.figures["model"].append("slot probe: not run at gate level")
+            return
         counts = self.slots["counts"]
         for entry in self.slots["violations"]:
             self.result.fail(f"slot {entry['slot']} half {entry['half']} written in cycle "
@@ -727,6 +881,10 @@ class Run:
             self.result.fail(f"{counts['order_errors']} slot closes and reads out of order in all")
 
     def check_slot_drain(self, _):
+        if self.slots is None:
+            self.result.fail("slot_not_written_before_drain_read: needs the slot probe, which "
+                             "the gate-level build leaves out")
+            return "not run"
         counts = self.slots["counts"]
         name = "slot_not_written_before_drain_read"
         window = counts["reuse_cycles"]
@@ -782,6 +940,7 @@ class Run:
         self.match(sent, delivered)
         self.check_latency(sent)
         self.check_counters(sent)
+        self.check_free_cells()
         self.check_link_loss()
         self.check_far_end()
         self.check_slot_probe()
@@ -790,9 +949,9 @@ class Run:
         return self.result
 
 
-def check(directory):
+def check(directory, gate_level=False):
     try:
-        return Run(directory).check()
+        return Run(directory, gate_level).check()
     except (logs.LogError, OSError, ValueError, KeyError, stimgen.ScenarioError) as error:
         result = Result()
         result.fail(f"{type(error).__name__}: {error}")

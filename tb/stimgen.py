@@ -18,7 +18,7 @@ DOMAINS = ("core", "tx", "fc", "pin") + tuple(f"rx{port}" for port in range(NUM_
 OPS = ("end", "wait", "at", "write", "read", "go", "xoff", "fc_stop", "fc_start",
        "fc_ppm", "fc_corrupt", "phy_stop", "phy_resume", "pin_reset", "poll",
        "wait_link", "drain", "counter", "far_lock", "mark", "in_reset", "far_reset",
-       "fabric_corrupt")
+       "fabric_corrupt", "expect", "bad_command", "cut_write", "deposit")
 OP = {name: code for code, name in enumerate(OPS)}
 
 
@@ -48,13 +48,30 @@ EVENT_KEYS = dict(xoff={"at_us", "vector"}, fc_stops={"at_us", "for_us"}, fc_ppm
 REQUIRED_EVENT_KEYS = dict(final_reads={"address", "value"}, resets={"at_us", "domain"})
 TOP_KEYS = {"name", "description", "ci", "bench", "seed", "limit_us", "quiet_us", "clocks",
             "vlans", "port_vid", "pcp_class", "settings", "ports", "no_admission_drops",
-            "drop_destinations", "expect_bad_cells", "model", "known_miss"} | set(EVENT_KEYS)
+            "no_admission_drops_after_us", "free_cells_at_most", "drop_destinations",
+            "expect_bad_cells", "model",
+            "known_miss", "accesses"} | set(EVENT_KEYS)
 BENCHES = ("top", "pieces", "qspi", "scoreboard")
+
+# Probe settings and repeat runs of the reset tests, and their boundary bench.
+# tb/run.py checks the keys inside "probes".
+TOP_KEYS |= {"probes", "repeat"}
+BENCHES += ("bridge",)
+
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
 GENERATOR_KEYS = {"count", "length", "pick", "vids", "pcps", "rate", "errors", "sequence"}
 ERROR_KINDS = {"fcs", "runt", "oversize", "rx_er"}
 MODEL_KEYS = {"file", "constant", "checks"}
+
+# Register accesses: group keys, and per operation the keys it takes besides its own
+ACCESS_GROUP_KEYS = {"at_us", "before", "ops"}
+ACCESS_BEFORE = ("configure", "go")
+ACCESS_OPS = dict(write={"data"}, read={"value", "mask", "status", "nonzero"},
+                  poll={"value", "mask"},
+                  wait_us=set(), bad_command={"address", "data"}, cut_write={"data", "clocks"},
+                  deposit={"value"}, map=set(), swap=set(), clear=set(), mark=set())
+STATUS_CODES = dict(ok=0xA0, timeout=0xA1, in_reset=0xA2, refused=0xA3)
 
 # Model checks and the type of their argument, None for a bare name
 MODEL_CHECKS = dict(no_cell_to_unlocked_far_end=None, relink_fresh_words=None,
@@ -121,6 +138,14 @@ def check_keys(scenario):
                 if "length" not in item:
                     problems.append(f"{where[:-1]} needs 'length'")
 
+    problems += check_accesses(scenario.get("accesses", []))
+    swaps = any("swap" in op for group in scenario.get("accesses", []) if isinstance(group, dict)
+                for op in group.get("ops", []) if isinstance(op, dict))
+    if swaps and any(entry.get("domain") == "pin" for entry in scenario.get("resets", [])
+                     if isinstance(entry, dict)):
+        problems.append("a map swap and a board reset in one scenario are not supported, "
+                        "because the reset reloads the first map")
+
     model = scenario.get("model")
     if model is not None:
         problems += unknown("model.", model, MODEL_KEYS)
@@ -140,6 +165,41 @@ def check_keys(scenario):
                 parse_check(text)
             except ScenarioError as error:
                 problems.append(f"model.checks: {error}")
+    return problems
+
+
+def check_accesses(groups):
+    if not isinstance(groups, list):
+        return ["accesses must be a list"]
+    problems = []
+    for number, group in enumerate(groups):
+        where = f"accesses[{number}]"
+        if not isinstance(group, dict):
+            problems.append(f"{where} must be an object")
+            continue
+        problems += unknown(where + ".", group, ACCESS_GROUP_KEYS)
+        if ("at_us" in group) == ("before" in group):
+            problems.append(f"{where} needs exactly one of 'at_us' and 'before'")
+        if "before" in group and group["before"] not in ACCESS_BEFORE:
+            problems.append(f"{where}.before must be one of {', '.join(ACCESS_BEFORE)}")
+        ops = group.get("ops")
+        if not isinstance(ops, list) or not ops:
+            problems.append(f"{where}.ops must be a non-empty list")
+            continue
+        for index, op in enumerate(ops):
+            place = f"{where}.ops[{index}]"
+            kinds = [key for key in op if key in ACCESS_OPS] if isinstance(op, dict) else []
+            if len(kinds) != 1:
+                problems.append(f"{place} needs exactly one operation of {', '.join(ACCESS_OPS)}")
+                continue
+            problems += unknown(place + ".", op, ACCESS_OPS[kinds[0]] | {kinds[0]})
+            if kinds[0] == "read" and op.get("status", "ok") not in STATUS_CODES:
+                problems.append(f"{place}.status must be one of {', '.join(STATUS_CODES)}")
+            if kinds[0] == "deposit":
+                try:
+                    regmap.counter_word(int(str(op["deposit"]), 0))
+                except ValueError as error:
+                    problems.append(f"{place}: {error}")
     return problems
 
 
@@ -310,6 +370,9 @@ def timed_events(scenario):
         if int(entry["slots"]) < 1:
             raise ScenarioError(f"fabric_corrupt needs at least one slot, not {entry['slots']}")
         events.append((entry["at_us"] * 1000, 7, "fabric_corrupt", int(entry["slots"])))
+    for group in scenario.get("accesses", []):
+        if "at_us" in group:
+            events.append((group["at_us"] * 1000, 8, "accesses", group["ops"]))
     return sorted(events, key=lambda event: (event[0], event[1]))
 
 
@@ -339,19 +402,96 @@ def pin_reset(script, scenario, entry):
     script.mark("reset pin end")
 
 
+def number(value):
+    return int(str(value), 0)
+
+
+class Maps:
+    """The VLAN map as the host has written it, and the active copy after every swap."""
+
+    def __init__(self, scenario):
+        self.active = {int(vid): dest for vid, dest in scenario.get("vlans", {}).items()}
+        self.shadow = dict(self.active)
+        self.history = []
+
+
+def access_ops(script, ops, maps):
+    for op in ops:
+        if "write" in op:
+            script.add("write", number(op["write"]), number(op["data"]))
+        elif "read" in op:
+            status = STATUS_CODES[op.get("status", "ok")]
+            nonzero = 1 << 24 if op.get("nonzero") else 0
+            script.add("expect", number(op["read"]) | status << 16 | nonzero,
+                       number(op.get("value", 0)), number(op.get("mask", "0xFFFFFFFF")))
+        elif "poll" in op:
+            script.add("poll", number(op["poll"]), number(op.get("mask", "0xFFFFFFFF")),
+                       number(op["value"]))
+        elif "wait_us" in op:
+            script.add("wait", round(float(op["wait_us"]) * 1000))
+        elif "bad_command" in op:
+            script.add("bad_command", number(op["bad_command"]), number(op.get("address", 0)),
+                       number(op.get("data", 0)))
+        elif "cut_write" in op:
+            clocks = number(op["clocks"])
+            if not 1 <= clocks < 20:
+                raise ScenarioError(f"a cut WRITE stops after 1 to 19 clocks, not {clocks}")
+            script.add("cut_write", number(op["cut_write"]) | clocks << 16, number(op["data"]))
+        elif "deposit" in op:
+            target = regmap.counter_word(number(op["deposit"]))
+            value = number(op["value"])
+            script.add("deposit", target, value & 0xFFFFFFFF, value >> 32)
+        elif "map" in op:
+            previous = None
+            for vid, dest in sorted((number(vid), dest) for vid, dest in op["map"].items()):
+                if previous is None or vid != previous + 1:
+                    script.add("write", regmap.MAP_ADDR, vid)
+                script.add("write", regmap.MAP_DATA, 0 if dest is None else regmap.MAP_VALID | dest)
+                if dest is None:
+                    maps.shadow.pop(vid, None)
+                else:
+                    maps.shadow[vid] = dest
+                previous = vid
+        elif "swap" in op:
+            swap = len(maps.history) + 1
+            script.mark(f"swap {swap} start")
+            script.add("write", regmap.MAP_CTRL, regmap.MAP_SWAP)
+            script.mark(f"swap {swap} end")
+            maps.active = dict(maps.shadow)
+            maps.history.append(dict(maps.active))
+        elif "clear" in op:
+            script.mark("clear start")
+            script.add("write", regmap.COUNTER_CTRL, regmap.COUNTER_CLEAR)
+            script.add("poll", regmap.COUNTER_CTRL, regmap.COUNTER_CLEAR_BUSY, 0)
+            script.mark("clear end")
+        elif "mark" in op:
+            script.mark(str(op["mark"]))
+
+
 def build_script(scenario):
     script = Script()
+    maps = Maps(scenario)
     limit_ns = round(scenario.get("limit_us", 1000) * 1000)
     fc_ppm = scenario.get("clocks", {}).get("fc_ppm", 0)
     if abs(fc_ppm) > 100:
         raise ScenarioError(f"fc_clk offset {fc_ppm} ppm is over 100, use fc_ppm events for a wrong clock")
+    groups = scenario.get("accesses", [])
 
     # Bring-up
     script.add("fc_ppm", round(fc_ppm * 1000))
+    early = [group for group in groups if group.get("before") == "configure"]
+    if early:
+        script.add("poll", regmap.ID, 0xFFFFFFFF, regmap.ID_VALUE)
+        script.mark("reset values")
+        for group in early:
+            access_ops(script, group["ops"], maps)
     script.mark("configure")
     regmap.setup(script, scenario)
     script.add("wait_link", 300_000)
     script.mark("link up")
+    for group in groups:
+        if group.get("before") == "go":
+            access_ops(script, group["ops"], maps)
     script.add("go")
 
     # Timed events after go
@@ -361,6 +501,8 @@ def build_script(scenario):
             script.add(kind, detail)
         elif kind in ("fc_stop", "fc_start", "far_reset"):
             script.add(kind)
+        elif kind == "accesses":
+            access_ops(script, detail, maps)
         elif detail["domain"] == "pin":
             pin_reset(script, scenario, detail)
         else:
@@ -375,7 +517,7 @@ def build_script(scenario):
     for _, address in regmap.counters():
         script.add("counter", address)
     script.add("end")
-    return script
+    return script, maps.history
 
 
 def generate(scenario, directory):
@@ -387,8 +529,10 @@ def generate(scenario, directory):
         write_port_stim(directory / f"port{port}.stim", clocks[port],
                         [frame for frame in frames if frame["port"] == port])
 
-    script = build_script(scenario)
+    script, maps = build_script(scenario)
     script.write(directory / "ctrl.txt")
+    (directory / "maps.json").write_text(json.dumps(
+        [{str(vid): dest for vid, dest in sorted(table.items())} for table in maps]))
     (directory / "scenario.json").write_text(json.dumps(scenario, indent=1))
     (directory / "frames.json").write_text(json.dumps(frames))
     (directory / "marks.json").write_text(json.dumps(script.marks, indent=1))

@@ -25,6 +25,21 @@ module tb_fc_tx (
   real         word_start;
   longint      words;
 
+  // Flow-control reset as tb_reset_probe sees it in the design. With
+  // +align_fc a release cuts the word on the line and a fresh word starts on
+  // the first fc_clk edge after it. The fifth word from there is sent bad, so
+  // FC_BAD_WORDS only counts it if the first word was taken.
+  localparam int PROBE_WORD = 4;
+
+  logic        fc_reset = 1'b0;
+  logic        aligning;
+  int          align_file;
+  logic        reset_now;
+  logic        released;
+  real         last_rise;
+  real         release_rise;
+  int          since_release;
+
   function automatic logic [15:0] crc16(input logic [47:0] data);
     logic [15:0] crc;
     crc = 16'hFFFF;
@@ -42,13 +57,23 @@ module tb_fc_tx (
   task automatic send_cycle(input logic [3:0] bits);
     fc_d = {bits[1], bits[3]};
     #(period / 4.0) fc_clk = 1'b1;
-    #(period / 4.0) fc_d = {bits[0], bits[2]};
+    last_rise = $realtime;
+    #(period / 4.0);
+
+    // Reset as this edge left it
+    released = reset_now && !fc_reset;
+    if (released)
+      release_rise = last_rise;
+    reset_now = fc_reset;
+
+    fc_d = {bits[0], bits[2]};
     #(period / 4.0) fc_clk = 1'b0;
     #(period / 4.0);
   endtask
 
   initial begin
     logic [63:0] word;
+    logic        cut;
 
     if (!$value$plusargs("dir=%s", dir))
       dir = ".";
@@ -60,6 +85,12 @@ module tb_fc_tx (
     first_word = 1'b1;
     words = 0;
     period = NOMINAL;
+    reset_now = 1'b0;
+    released = 1'b0;
+    since_release = -1;
+    aligning = $test$plusargs("align_fc");
+    if (aligning)
+      align_file = $fopen($sformatf("%s/fc.align", dir), "w");
 
     forever begin
       if (ppm_milli != last_ppm || first_word) begin
@@ -89,11 +120,29 @@ module tb_fc_tx (
         word_good = 1'b0;
         $fwrite(log_file, "E %0.3f\n", $realtime);
       end
+      if (since_release == PROBE_WORD) begin
+        word[0] = ~word[0];
+        word_good = 1'b0;
+        $fwrite(log_file, "E %0.3f\n", $realtime);
+        $fwrite(align_file, "C %0.3f\n", $realtime);
+      end
+      if (since_release >= 0 && since_release <= PROBE_WORD)
+        since_release++;
       word_start = $realtime;
 
       // Lane 0 takes bits 63-4j and 62-4j, lane 1 bits 61-4j and 60-4j
-      for (int j = 0; j < 16; j++) begin
+      cut = 1'b0;
+      for (int j = 0; j < 16 && !cut; j++) begin
         send_cycle(word[63 - 4 * j -: 4]);
+        if (j == 0 && since_release == 1)
+          $fwrite(align_file, "A %0.3f %0.3f\n", release_rise, last_rise);
+
+        // A release ends the word here, and the next word is the aligned one
+        if (aligning && released) begin
+          cut = 1'b1;
+          word_good = 1'b0;
+          since_release = 0;
+        end
 
         if (stop) begin
           $fwrite(log_file, "K %0.3f 0\n", $realtime);

@@ -20,6 +20,11 @@ module tb_qspi_host (
   string      dir;
   int         log_file;
 
+  // Set by tb_reset_probe to hold a write before its last clock, so that the
+  // write takes effect at a moment the probe chooses
+  logic       write_hold = 1'b0;
+  logic       write_held = 1'b0;
+
   assign io = enable ? drive : 4'bz;
 
   initial begin
@@ -65,9 +70,43 @@ module tb_qspi_host (
     start_frame(CMD_WRITE, address);
     for (int i = 7; i >= 0; i--) begin
       drive = data[4*i +: 4];
+      if (i == 0 && write_hold) begin
+        write_held = 1'b1;
+        wait (!write_hold);
+        write_held = 1'b0;
+      end
       clock(ignored);
     end
     $fwrite(log_file, "W %0.3f %04h %08h\n", $realtime, address, data);
+    end_frame();
+  endtask
+
+  // A frame with an unknown command byte, followed by the clocks of a WRITE
+  task automatic bad_command(input logic [7:0] command, input logic [15:0] address,
+                             input logic [31:0] data);
+    logic [3:0] ignored;
+    start_frame(command, address);
+    for (int i = 7; i >= 0; i--) begin
+      drive = data[4*i +: 4];
+      clock(ignored);
+    end
+    $fwrite(log_file, "C %0.3f %02h %04h %08h\n", $realtime, command, address, data);
+    end_frame();
+  endtask
+
+  // A WRITE that ends after the given number of clocks (1 to 19)
+  task automatic cut_write(input logic [15:0] address, input logic [31:0] data,
+                           input int clocks);
+    logic [3:0] ignored;
+    logic [47:0] fields;
+    fields = {address, data};
+    cs_n = 1'b0;
+    enable = 1'b1;
+    for (int i = 0; i < clocks; i++) begin
+      drive = i < 8 ? {3'b000, CMD_WRITE[7 - i]} : fields[4*(19 - i) +: 4];
+      clock(ignored);
+    end
+    $fwrite(log_file, "X %0.3f %04h %08h %0d\n", $realtime, address, data, clocks);
     end_frame();
   endtask
 

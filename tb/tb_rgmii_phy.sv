@@ -28,12 +28,35 @@ module tb_rgmii_phy #(
   real   last_fall;
   logic  stopped;
 
+  // Port reset and its SOFT_RESET bit as tb_reset_probe sees them in the
+  // design. With +align_rx=<n> a frame that would start while the port is in
+  // reset, or held by its bit, waits for a release with the bit clear and
+  // begins on the first RXC edge after it.
+  logic  port_reset = 1'b0;
+  logic  port_hold = 1'b0;
+  logic  aligning;
+  int    align_file;
+  logic  reset_now;
+  logic  reset_seen;
+  logic  released;
+  real   last_rise;
+  real   release_rise;
+
   // One byte time, both nibbles
   task automatic send_byte(input logic dv, input logic er, input logic [7:0] data);
     rxd    = data[3:0];
     rx_ctl = dv;
     #(CLOCK_DELAY) rxc = 1'b1;
+    last_rise = $realtime;
     #(period / 2.0 - CLOCK_DELAY);
+
+    // Reset as this edge left it
+    released = reset_now && !port_reset && !port_hold;
+    if (released)
+      release_rise = last_rise;
+    reset_now = port_reset;
+    reset_seen = reset_seen || port_reset || port_hold;
+
     rxd    = data[7:4];
     rx_ctl = dv ^ er;
     #(CLOCK_DELAY) rxc = 1'b0;
@@ -66,15 +89,7 @@ module tb_rgmii_phy #(
   endtask
 
   initial begin
-    int id;
-    int gap;
-    int length;
-    int error_at;
-    int ppm_milli;
-    int step_milli;
-    logic [7:0] frame [];
-    logic [7:0] value;
-    real first_time;
+    int chosen;
 
     rxc = 1'b0;
     rx_ctl = 1'b0;
@@ -82,6 +97,10 @@ module tb_rgmii_phy #(
     done = 1'b0;
     stopped = 1'b0;
     cycle_count = 0;
+    reset_now = 1'b0;
+    reset_seen = 1'b0;
+    released = 1'b0;
+    aligning = $value$plusargs("align_rx=%d", chosen) && chosen == PORT;
 
     if (!$value$plusargs("dir=%s", dir))
       dir = ".";
@@ -91,6 +110,41 @@ module tb_rgmii_phy #(
       $display("ERROR port %0d: no stimulus file in %s", PORT, dir);
       $fatal(1);
     end
+    if (aligning)
+      align_file = $fopen($sformatf("%s/port%0d.align", dir, PORT), "w");
+
+    // An absent PHY never starts its clock and sends nothing
+    if ($value$plusargs("phy_absent=%d", chosen) && chosen == PORT) begin
+      $fwrite(log_file, "D %0.3f\n", $realtime);
+      $fflush(log_file);
+      done = 1'b1;
+    end else
+      run();
+  end
+
+  // Hold a frame for the port's release. A release that has already passed
+  // cannot be met, and is logged as missed.
+  task automatic wait_release(input int id, output logic aligned);
+    released = 1'b0;
+    while (!released && (reset_now || port_hold))
+      send_byte(1'b0, 1'b0, 8'h00);
+    reset_seen = 1'b0;
+    aligned = released;
+    if (!aligned)
+      $fwrite(align_file, "M %0d %0.3f\n", id, $realtime);
+  endtask
+
+  task automatic run();
+    int id;
+    int gap;
+    int length;
+    int error_at;
+    int ppm_milli;
+    int step_milli;
+    logic [7:0] frame [];
+    logic [7:0] value;
+    real first_time;
+    logic aligned;
 
     // Clock offset and drift
     if ($fscanf(stim, "%d %d %d", ppm_milli, step_milli, drift_cycles) != 3) begin
@@ -104,6 +158,7 @@ module tb_rgmii_phy #(
     // Clock runs from time zero, frames wait for start
     while (start !== 1'b1)
       send_byte(1'b0, 1'b0, 8'h00);
+    reset_seen = 1'b0;
 
     while ($fscanf(stim, "%d %d %d %d", id, gap, length, error_at) == 4) begin
       frame = new[length];
@@ -116,8 +171,16 @@ module tb_rgmii_phy #(
       end
 
       idle(gap);
-      for (int i = 0; i < 7; i++)
+      aligned = 1'b0;
+      if (aligning && reset_seen)
+        wait_release(id, aligned);
+      for (int i = 0; i < 7; i++) begin
         send_byte(1'b1, 1'b0, 8'h55);
+        if (i == 0 && aligned) begin
+          $fwrite(align_file, "A %0d %0.3f %0.3f\n", id, release_rise, last_rise);
+          $fflush(align_file);
+        end
+      end
       send_byte(1'b1, 1'b0, 8'hD5);
       first_time = $realtime + CLOCK_DELAY;
       for (int i = 0; i < length; i++)
@@ -130,6 +193,6 @@ module tb_rgmii_phy #(
     done = 1'b1;
     forever
       send_byte(1'b0, 1'b0, 8'h00);
-  end
+  endtask
 
 endmodule

@@ -100,7 +100,9 @@ module tb_top;
     .io   (qspi_io)
   );
 
-  // Packer slot probe
+  // Packer slot probe. It is left out of the gate-level build (GATE_LEVEL),
+  // because the flattened netlist has no packer hierarchy to look into.
+`ifndef GATE_LEVEL
   tb_slot_monitor slots (
     .clk         (dut.main.packer.core_clk),
     .rst         (dut.main.packer.core_rst),
@@ -113,6 +115,14 @@ module tb_top;
     .read_addr   (dut.main.packer.u_drain.read_addr),
     .stall       (dut.main.packer.ev_drain_stall)
   );
+`endif
+
+  // Reset probe, which times the PHY and flow-control models to the domain
+  // releases. It looks into the RTL hierarchy, so the gate-level build leaves
+  // it out as well.
+`ifndef GATE_LEVEL
+  tb_reset_probe resets ();
+`endif
 
   // Bench log
   string dir;
@@ -174,6 +184,10 @@ module tb_top;
   localparam int OP_IN_RESET   = 20;
   localparam int OP_FAR_RESET   = 21;
   localparam int OP_FAB_CORRUPT = 22;
+  localparam int OP_EXPECT      = 23;
+  localparam int OP_BAD_COMMAND = 24;
+  localparam int OP_CUT_WRITE   = 25;
+  localparam int OP_DEPOSIT     = 26;
 
   localparam logic [7:0] STATUS_OK       = 8'hA0;
   localparam logic [7:0] STATUS_IN_RESET = 8'hA2;
@@ -213,6 +227,55 @@ module tb_top;
       wait_ns(1000.0);
     if ($realtime >= limit)
       error($sformatf("traffic did not drain within %0.0f us of go", limit_ns / 1000.0));
+  endtask
+
+  // Least free count of the admission units after go, logged at each new low.
+  // It looks into the classifier, so the gate-level build leaves it out.
+  int least_free = 4096;
+
+`ifndef GATE_LEVEL
+  always @(posedge dut.main.core_clk)
+    if (go_time > 0.0 && int'(dut.main.classifier.free_cells) < least_free) begin
+      least_free = int'(dut.main.classifier.free_cells);
+      $fwrite(bench_log, "A %0.3f %0d\n", $realtime, least_free);
+    end
+`endif
+
+  // Counter deposits. A core counter word is written only while no stage of
+  // the counter pipeline holds it, because a read-modify-write in flight
+  // would put the old value back one cycle later.
+  task automatic deposit(input logic [31:0] target, input logic [63:0] value);
+`ifdef GATE_LEVEL
+    error($sformatf("deposit into counter %08h needs the RTL hierarchy (gate-level build)",
+                    target));
+`else
+    if (target[31]) begin
+      @(negedge dut.main.tx_link.tx_clk);
+      case (target[3:0])
+        4'd0: {dut.main.tx_link.gen_counter[0].counter.high, dut.main.tx_link.gen_counter[0].counter.low} = value;
+        4'd1: {dut.main.tx_link.gen_counter[1].counter.high, dut.main.tx_link.gen_counter[1].counter.low} = value;
+        4'd2: {dut.main.tx_link.gen_counter[2].counter.high, dut.main.tx_link.gen_counter[2].counter.low} = value;
+        4'd3: {dut.main.tx_link.gen_counter[3].counter.high, dut.main.tx_link.gen_counter[3].counter.low} = value;
+        4'd4: {dut.main.tx_link.gen_counter[4].counter.high, dut.main.tx_link.gen_counter[4].counter.low} = value;
+        4'd5: {dut.main.tx_link.gen_counter[5].counter.high, dut.main.tx_link.gen_counter[5].counter.low} = value;
+        4'd6: {dut.main.tx_link.gen_counter[6].counter.high, dut.main.tx_link.gen_counter[6].counter.low} = value;
+        4'd7: {dut.main.tx_link.gen_counter[7].counter.high, dut.main.tx_link.gen_counter[7].counter.low} = value;
+        4'd8: {dut.main.tx_link.gen_counter[8].counter.high, dut.main.tx_link.gen_counter[8].counter.low} = value;
+        default: error($sformatf("no tx counter %0d to deposit", target[3:0]));
+      endcase
+    end else begin
+      do
+        @(negedge dut.main.host.core_regs.counters.clk);
+      while ((dut.main.host.core_regs.counters.b_valid &&
+              dut.main.host.core_regs.counters.b_index == target[6:0]) ||
+             (dut.main.host.core_regs.counters.c_valid &&
+              dut.main.host.core_regs.counters.c_index == target[6:0]) ||
+             (dut.main.host.core_regs.counters.d_valid &&
+              dut.main.host.core_regs.counters.d_index == target[6:0]));
+      dut.main.host.core_regs.counters.ram[target[6:0]][63:0] = value;
+    end
+    $fwrite(bench_log, "K %0.3f %08h %016h\n", $realtime, target, value);
+`endif
   endtask
 
   initial begin
@@ -312,6 +375,21 @@ module tb_top;
           xoff = '0;
         end
         OP_FAB_CORRUPT: fabric.corrupt(a);
+
+        // Read with an expected status byte in a[23:16]. With a[24] set the
+        // data under the mask must be non-zero instead of equal to b.
+        OP_EXPECT: begin
+          host.read_reg(a[15:0], data, status);
+          if (a[24] && (status != a[23:16] || (data & c) == '0))
+            error($sformatf("read %04h gave %08h status %02h, expected non-zero under %08h status %02h",
+                            a[15:0], data, status, c, a[23:16]));
+          else if (!a[24] && (status != a[23:16] || (data & c) != (b & c)))
+            error($sformatf("read %04h gave %08h status %02h, expected %08h under %08h status %02h",
+                            a[15:0], data, status, b, c, a[23:16]));
+        end
+        OP_BAD_COMMAND: host.bad_command(a[7:0], b[15:0], c);
+        OP_CUT_WRITE:   host.cut_write(a[15:0], b, int'(a[23:16]));
+        OP_DEPOSIT:     deposit(a, {c, b});
         default:       error($sformatf("unknown control operation %0d", op));
       endcase
     end
