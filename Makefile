@@ -17,6 +17,8 @@ DEVICE      := --85k --package CABGA756 --speed 8
 SEED        ?= 1
 SEEDS       ?= 1 2 3 4
 PLACER      ?= static
+PNR_MINUTES ?= 80
+export PNR_MINUTES
 
 # Stages are keyed by the content of their inputs, so a fresh checkout reuses
 # a cached result whose sources did not change.
@@ -93,8 +95,9 @@ full: seeds
 	  > $(RUN_DIR)/summary.txt || echo $$? > $(RUN_DIR)/signoff.failed
 	cat $(RUN_DIR)/summary.txt
 	$(PYTHON) flow/cdc_check.py flow/cdc_bounds.txt $(RUN_DIR)/seed$(SEED)/report.json | tee $(RUN_DIR)/cdc.txt
-	$(PYTHON) flow/rgmii_budget.py $(RUN_DIR)/seed$(SEED)/routed.sdf rtl/top/holt_seg_top.sv \
-	  flow/io_budget.txt | tee $(RUN_DIR)/rgmii.txt
+	$(PYTHON) flow/rgmii_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \
+	  $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) > $(RUN_DIR)/rgmii.txt || echo rgmii >> $(RUN_DIR)/signoff.failed
+	cat $(RUN_DIR)/rgmii.txt
 	$(PYTHON) flow/placement_png.py $(RUN_DIR)/seed$(SEED)/routed.json $(RUN_DIR)/placement.png
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 	test ! -e $(RUN_DIR)/signoff.failed

@@ -3,11 +3,9 @@ Floorplan
 
 The pins set the shape of the design. The receive ports sit on the top and
 bottom edges, the fabric link and the flow-control receiver on the right edge,
-and the host port on the left. Everything else is placed by nextpnr, except
-the two link units, which ``flow/floorplan.py`` keeps in a region beside their
-pins (columns 96 to 125, rows 16 to 82). The transmit link runs at 150 MHz
-into 18 ODDRX2F cells in banks 2 and 3, and in run 02 the placer had put part
-of it near the top edge, 3.5 ns of routing away from its gearing cells.
+and the host port on the left. nextpnr places almost everything. The pre-place
+script ``flow/floorplan.py`` adds the few constraints below, and it runs on
+every seed before the placer starts.
 
 .. table:: Resources of the device that set the plan
 
@@ -21,7 +19,122 @@ of it near the top edge, 3.5 ns of routing away from its gearing cells.
    CLKDIVF                    4          1, ``tx_clk``
    Global clock (DCC)         56         12 (three generated clocks, eight receive
                                          clocks, the flow-control clock)
+   Global network             16         12, of which 9 need one of networks 0 to 7
+                                         (see below), where nextpnr has 8
    =========================  =========  ==============================================
+
+.. table:: Regions
+
+   ================  =======  =====  ==============================================
+   Region            Columns  Rows   Cells
+   ================  =======  =====  ==============================================
+   ``link_right``    96-125   16-82  ``main.tx_link`` and ``main.fc_rx``
+   ``reset_centre``  50-61    49-56  the three flops of the ``core_rst``
+                                     synchroniser
+   ================  =======  =====  ==============================================
+
+The transmit link runs at 150 MHz into 18 ODDRX2F cells in banks 2 and 3, and
+in run 02 the placer had put part of it near the top edge, 3.5 ns of routing
+away from its gearing cells, so both link units are kept beside their pins.
+
+Core reset
+----------
+
+``core_rst`` is the asynchronous reset of 4,261 flops, and those flops cover
+the whole device. Wherever its driver sits inside that spread, the net's
+bounding box stays the same, so the placer has no reason to move it. In every
+seed of run 05 it ended up towards the top right, next to the host that drives
+its reset input, and router1 then had to reach the far left from there. In seed 4 of run 05 the driver was
+at X108/Y16 and 2,134 of its loads were in columns 0 to 39. We placed that
+seed again (the placement checksum matched) and routed it with router debug
+output. From iteration 40,000 on, 13,505 of the 13,575 arcs that router1
+worked on belonged to ``core_rst``, and most of the wires it ripped up were
+vertical wires in columns 16 to 40. Its queue of remaining arcs then stayed
+at about 170,000 and later 152,000, and that is where the hour went.
+Seeds 1 and 3 had the driver near the same corner and also slowed down, but
+recovered.
+
+We therefore hold the synchroniser in the middle of the device, near the
+centroid of its loads. The four seeds below are the same netlist before and
+after. The second set also carries the clock network changes described next,
+so it is not a change of the reset region alone.
+
+.. table:: ``core_rst`` driver and router1 time, same netlist
+
+   ====  ========  ==========================  ========  ============
+   Seed  Driver    router1 before              Driver    router1 now
+   ====  ========  ==========================  ========  ============
+   1     X115/Y32  980 s                       X61/Y49   863 s
+   2     X100/Y41  732 s                       X61/Y50   690 s
+   3     X107/Y13  1,037 s                     X61/Y49   727 s
+   4     X108/Y16  stopped after 3,143 s       X60/Y49   777 s
+   ====  ========  ==========================  ========  ============
+
+Before the change, router1 spent 179, 22, 260 and more than 2,999 s of those
+times in batches of 1,000 arcs that took over 10 s each. Now it spends 11 to
+14 s there on every seed. A fanout like this would be better served by one
+synchroniser per unit, which is a change to the RTL and is not made yet.
+
+Global clock networks
+---------------------
+
+nextpnr-ecp5 lets a global network reach block RAM clock pins and any other
+fabric input only on networks 0 to 7, and it hands networks out in the order
+in which it happens to store the DCCs. A clock that finds none of networks
+0 to 7 left is skipped by the global router, and router1 skips every global
+clock, so that clock drives nothing in the bitstream while the timing report
+still shows it met. In every nextpnr log kept from the first place and route
+to run 05, this happened to ``core_clk`` and to two receive clocks on every
+seed (ports 0 and 5 in run 05, which two depended on the netlist). In the
+bitstream of seed 1 of run 05, 32 of the 5,155 tiles whose flops are all on
+``core_clk`` have a clock connection at all, against 250 of 250 for
+``tx_clk``.
+
+Nine of our twelve clocks need one of networks 0 to 7, because ``core_clk``
+and the eight receive clocks each drive block RAM. ``flow/floorplan.py``
+moves those nine onto the DCCs that the global router visits first, largest
+fanout first, so they take networks 0 to 7 before any clock that only drives
+flops. Every DCC keeps its site, but the DCC cell names no longer match the
+clocks they carry. In seed 1 after the change, all 5,205 tiles whose flops
+are all on ``core_clk`` have their clock connection.
+
+That still leaves one of the nine, ``rgmii_rxc[7]``, without a network, and
+only 31 of the 125 tiles whose flops are all on it have any clock connection.
+The fix has to bring the clocks with block RAM loads down to eight, for
+example by writing the receive FIFOs of some ports on ``core_clk`` behind a
+small LUT RAM crossing. Until then no seed can meet sign-off, and
+``flow/timing_summary.py`` marks every seed with a clock that got no global
+network as not met, naming the clock.
+
+Bottom receive clocks
+---------------------
+
+Bank 4 has no clock pin, so RXC of ports 4 to 7 enters the clock network
+through one of four fabric entry points near the bottom centre of the device.
+Left to itself, nextpnr picks the DCC from the netlist and routes the way to it
+with the rest of the design, so the delay moved with every change and every
+seed (1.07 to 1.44 ns for port 4 over the three seeds of run 05, 1.6 ns in
+earlier runs). The script now binds each of the four DCCs to a fixed site and,
+before placement, locks the lowest-delay route from the pad to its entry
+point. The ports furthest from the centre get the entry points nearest to
+them.
+
+.. table:: Fixed clock paths of the bottom ports
+
+   ====  =====  =============  =============  ===============
+   Port  Pad    DCC            Entry point    Pin to DCC (ns)
+   ====  =====  =============  =============  ===============
+   4     AM28   X67/Y95/BDCC7  X77/Y70 JCLK1  2.140
+   5     AM30   X67/Y95/BDCC6  X77/Y82 JCLK1  1.906
+   6     AG28   X67/Y95/BDCC5  X74/Y94 JD7    1.756
+   7     AK29   X67/Y95/BDCC4  X75/Y94 JD7    1.834
+   ====  =====  =============  =============  ===============
+
+The delays are those of the locked routes, and the SDF of every routed seed
+gives the same figures, which :doc:`pins` uses for the capture budget.
+
+Placement pictures
+------------------
 
 Each run record in ``runs/`` has a picture of its placement, one colour per
 unit, drawn by ``flow/placement_png.py`` from the routed design. In the runs so
@@ -31,6 +144,6 @@ sides of it. The receive ports spread along the top and the right half,
 because their FIFOs use EBRs in the upper rows and their capture cells are on
 the top and bottom edges.
 
-No other region is set. We checked that the core-clock paths of runs 01 and
-02 were limited by logic depth and by combinational handshakes between units,
-not by distance forced by the pins, so a region would not have helped them.
+We checked that the core-clock paths of runs 01 and 02 were limited by logic
+depth and by combinational handshakes between units, not by distance forced by
+the pins, so no region is set for the core units.

@@ -38,7 +38,11 @@ and a single CLKDIVF makes ``tx_clk`` from it, so every ODDRX2F sees the same
 edge clock and the same divided clock.
 
 Bank 4 has no clock-capable pin. RXC of ports 4 to 7 reaches a DCC through
-fabric routing, which adds 1.5 to 2.4 ns that depends on placement.
+fabric routing, and ``flow/floorplan.py`` fixes the DCC and the route of each
+port, so that delay (1.76 to 2.14 ns) is the same on every seed. The sites and
+delays are in :doc:`floorplan`. Port 3 is on PCLKT1_1, but nextpnr puts its DCC
+where the pad has no dedicated path, so it also crosses fabric (0.946 ns on
+every seed so far, which its 78 taps allow for). That path is not fixed yet.
 
 RGMII receive
 -------------
@@ -51,23 +55,34 @@ and the fabric route of RXC supplies most of the shift. DELAYG on each data
 pin trims the rest in steps of 25 ps.
 
 ``flow/rgmii_budget.py`` takes each port's pin-to-DCC delay from the routed
-SDF of a run, adds the global network insertion, and computes setup and hold
-slack at the IDDRX1F for the committed taps (``RGMII_DELAY_TAPS`` in
-``holt_seg_top``), after taking off a spread of 15 % of the routed clock
-delay for process, voltage and temperature and the board skew. nextpnr times
-a single corner, so this spread is our allowance for the others. The figures
-it uses are these, and every one marked assumed comes from a data sheet or a
-board estimate rather than from a report of ours:
+SDF of every seed that routed, adds the global network insertion, and computes
+setup and hold slack at the IDDRX1F for the committed taps
+(``RGMII_DELAY_TAPS`` in ``holt_seg_top``), after taking off a spread of 15 %
+of the routed clock delay for process, voltage and temperature and the board
+skew. nextpnr times a single corner, so this spread is our allowance for the
+others. It prints one table per seed and fails when a routed seed has a port
+with negative slack, or a port whose clock got no global network (see
+:doc:`floorplan`), since the budget assumes one. For the four seeds of a run
+it is called as::
+
+   python3 flow/rgmii_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \
+       build/pnr/<key>/seed1 build/pnr/<key>/seed2 build/pnr/<key>/seed3 build/pnr/<key>/seed4
+
+The figures it uses are these, and every one marked assumed comes from a data
+sheet or a board estimate rather than from a report of ours:
 
 .. literalinclude:: ../flow/io_budget.txt
 
-For example, port 6 on the IO-ring trial run had 2.07 ns from pin to DCC.
-Its RXC edge reaches the IDDRX1F 3.07 ns after the pin edge, and the data is
-stable from 0.5 to 3.5 ns after it. With 43 taps (1.08 ns) the data window at
-the cell is 1.58 to 4.58 ns, which leaves about 0.84 ns of setup and of hold after the
-cell's own 0.3 ns and the 0.36 ns spread. With no taps the hold slack was
--0.23 ns, and the script failed as it should. The results of the committed
-run are in the run records.
+For example, port 6 has 1.756 ns from pin to DCC on every seed. Its RXC edge
+reaches the IDDRX1F 2.76 ns after the pin edge, and the data is stable from
+0.5 to 3.5 ns after it. With the committed 43 taps (1.08 ns) the data window
+at the cell is 1.58 to 4.58 ns, which leaves 0.57 ns of setup and 1.21 ns of
+hold after the cell's own 0.3 ns and the 0.31 ns spread. The bottom ports'
+taps were set for the routes of earlier runs, before the routes were fixed,
+so they are no longer centred. The script prints the centring value of every
+port, which is 46, 36, 30 and 33 taps for ports 4 to 7. With the board skew
+raised to 0.6 ns three ports go negative and the script fails, as it should.
+The results of the committed run are in the run records.
 
 Fabric transmit
 ---------------

@@ -1,8 +1,176 @@
-# nextpnr pre-place script: keep the transmit link and the flow-control
-# receiver beside their pins on the right edge, so the 150 MHz paths into the
-# gearing cells stay short.
+# nextpnr pre-place script: regions, global clock order and the bottom RXC paths
+import heapq
+import re
+
+
+# The range objects of the Python API have no __iter__ on their iterators
+def each(items):
+    iterator = items.__iter__()
+    while True:
+        try:
+            yield iterator.__next__()
+        except StopIteration:
+            return
+
+
+# Link units beside their pins
 ctx.createRectangularRegion("link_right", 96, 16, 125, 82)
 
 for name, cell in ctx.cells:
     if name.startswith("main.tx_link.") or name.startswith("main.fc_rx."):
         ctx.constrainCellToRegion(name, "link_right")
+
+
+# Core reset synchroniser in the middle
+#
+# core_rst drives the asynchronous reset of about 4,300 flops spread over the
+# whole device. Moving its driver inside that spread leaves the placer's wire
+# length unchanged, so the placer put it near the host in the top right corner,
+# and router1 then spent most of its time on the long arcs to the far left.
+# Seed 4 of run 05 never converged that way. We hold the three flops of the
+# synchroniser near the middle of their loads instead.
+ctx.createRectangularRegion("reset_centre", 50, 49, 61, 56)
+
+reset_flops = []
+net = ctx.nets["main.core_rst"]
+while net is not None and net.driver.cell is not None and len(reset_flops) < 3:
+    flop = net.driver.cell
+    if flop.type != "TRELLIS_FF":
+        raise RuntimeError(f"core reset stage {flop.name} is a {flop.type}, not a flop")
+    reset_flops.append(flop.name)
+    net = None
+    for port in ("M", "DI"):
+        try:
+            net = net or flop.ports[port].net
+        except KeyError:
+            pass
+if len(reset_flops) != 3:
+    raise RuntimeError(f"core reset synchroniser has {len(reset_flops)} flops, 3 expected")
+for name in reset_flops:
+    ctx.constrainCellToRegion(name, "reset_centre")
+
+
+# Global clock networks
+#
+# nextpnr gives a global network whose loads include anything but flop and
+# LUT RAM clocks (block RAM clock pins, for one) only one of networks 0 to 7,
+# and hands networks out in the order in which it stores the DCCs, so a clock
+# with only flop loads can take one of 0 to 7 before a block RAM clock comes
+# up. A clock that finds none left is skipped by the global router and by
+# router1 alike and drives nothing in the bitstream. We therefore move the
+# clocks that need one of networks 0 to 7 onto the DCCs that the global router
+# visits first, largest first. Every DCC keeps its site, but the cell names no
+# longer match the clocks they carry.
+CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
+
+buffers = []
+for name, cell in ctx.cells:
+    if cell.type == "DCCA":
+        buffers.append(cell)
+
+networks = []
+for cell in buffers:
+    clock = cell.ports["CLKO"].net
+    fabric = False
+    count = 0
+    for user in each(clock.users):
+        fabric = fabric or (user.cell.type, user.port) not in CLOCK_PINS
+        count += 1
+    networks.append((not fabric, -count, clock.name, cell.ports["CLKI"].net.name, cell.bel))
+networks.sort()
+
+for cell in buffers:
+    ctx.unbindBel(cell.bel)
+    ctx.disconnectPort(cell.name, "CLKI")
+    ctx.disconnectPort(cell.name, "CLKO")
+for cell, (_, _, clock, source, bel) in zip(buffers, networks):
+    ctx.connectPort(source, cell.name, "CLKI")
+    ctx.connectPort(clock, cell.name, "CLKO")
+    ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+
+
+# Bottom receive clocks
+#
+# Bank 4 has no clock pin, so RXC of ports 4 to 7 reaches its DCC through
+# fabric. nextpnr would pick the DCC and the route anew for every netlist and
+# seed, and the capture taps in the RTL assume a fixed delay. We therefore bind
+# each DCC here and lock the fastest route from the pin to it before anything
+# else is routed. Each port gets its own entry into the clock network, the far
+# ports the entries nearest to them.
+BOTTOM_CLOCKS = {
+    4: ("X67/Y95/BDCC7", "X77/Y70/JCLK1"),
+    5: ("X67/Y95/BDCC6", "X77/Y82/JCLK1"),
+    6: ("X67/Y95/BDCC5", "X74/Y94/JD7"),
+    7: ("X67/Y95/BDCC4", "X75/Y94/JD7"),
+}
+
+
+def tile(wire):
+    match = re.match(r"X(\d+)/Y(\d+)/", wire)
+    return int(match.group(1)), int(match.group(2))
+
+
+def fastest_route(source, target):
+    """Pips of the lowest-delay route between two fabric wires, inside their box."""
+    (x0, y0), (x1, y1) = tile(source), tile(target)
+    left, right = min(x0, x1) - 3, max(x0, x1) + 3
+    top, bottom = min(y0, y1) - 6, max(y0, y1)
+    delay = {source: 0}
+    came_by = {}
+    queue = [(0, source)]
+    while queue:
+        reached, wire = heapq.heappop(queue)
+        if wire == target:
+            break
+        if reached > delay[wire]:
+            continue
+        for pip in each(ctx.getPipsDownhill(wire)):
+            after = ctx.getPipDstWire(pip)
+            x, y = tile(after)
+            if not (left <= x <= right and top <= y <= bottom) or not ctx.checkWireAvail(after):
+                continue
+            total = reached + ctx.getPipDelay(pip).maxDelay()
+            if total < delay.get(after, float("inf")):
+                delay[after] = total
+                came_by[after] = pip
+                heapq.heappush(queue, (total, after))
+    if target not in came_by:
+        raise RuntimeError(f"no route from {source} to {target}")
+    pips = []
+    wire = target
+    while wire != source:
+        pips.append(came_by[wire])
+        wire = ctx.getPipSrcWire(came_by[wire])
+    return pips[::-1]
+
+
+def entry_to_dcc(entry, dcc_input):
+    """The fixed pips from a fabric entry wire through the centre mux to a DCC."""
+    for first in each(ctx.getPipsUphill(dcc_input)):
+        for second in each(ctx.getPipsUphill(ctx.getPipSrcWire(first))):
+            for third in each(ctx.getPipsUphill(ctx.getPipSrcWire(second))):
+                if ctx.getPipSrcWire(third) == entry:
+                    return [third, second, first]
+    raise RuntimeError(f"{entry} does not reach {dcc_input}")
+
+
+dccs = {port: ctx.nets[f"$glbnet$rgmii_rxc[{port}]$TRELLIS_IO_IN"].driver.cell for port in BOTTOM_CLOCKS}
+for cell in dccs.values():
+    ctx.unbindBel(cell.bel)
+
+for port, (bel, entry) in BOTTOM_CLOCKS.items():
+    if not ctx.checkBelAvail(bel):
+        raise RuntimeError(f"{bel} for rgmii_rxc[{port}] is taken by {ctx.getBoundBelCell(bel).name}")
+    ctx.bindBel(bel, dccs[port], STRENGTH_LOCKED)
+
+    net = ctx.nets[f"rgmii_rxc[{port}]$TRELLIS_IO_IN"]
+    pad = net.driver.cell.bel or net.driver.cell.attrs["BEL"]
+    source = ctx.getBelPinWire(pad, net.driver.port)
+    dcc_input = ctx.getBelPinWire(bel, "CLKI")
+    pips = fastest_route(source, entry) + entry_to_dcc(entry, dcc_input)
+
+    ctx.bindWire(source, net, STRENGTH_LOCKED)
+    for pip in pips:
+        ctx.bindPip(pip, net, STRENGTH_LOCKED)
+    route_delay = sum(ctx.getPipDelay(pip).maxDelay() for pip in pips)
+    print(f"rgmii_rxc[{port}]: {bel} through {entry}, {len(pips)} pips, {route_delay / 1000:.3f} ns")

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""RGMII capture budget from a routed run: checks the committed DELAYG taps.
+"""RGMII capture budget of every routed seed: checks the committed DELAYG taps.
 
-Reads each receive clock's pin-to-DCC delay from the run's SDF, the taps and
-PHY modes from holt_seg_top.sv and the figures of flow/io_budget.txt, and
-prints setup and hold slack per port with the tap count that would centre
-the sample. Fails when a port has negative slack or a figure is missing."""
+usage: rgmii_budget.py holt_seg_top.sv io_budget.txt SEED_FOLDER...
+
+Each port's pin-to-DCC delay comes from the seed's routed.sdf, the taps and PHY
+modes from holt_seg_top.sv and the other figures from io_budget.txt. A seed
+that did not route is listed with its reason. Fails when a routed seed has a
+port with negative slack or a clock off the global network, when a figure is
+missing, or when no seed routed."""
+import pathlib
 import re
 import sys
 
@@ -18,9 +22,7 @@ def figures(path):
     return values
 
 
-def main():
-    sdf_path, top_path, budget_path = sys.argv[1], sys.argv[2], sys.argv[3]
-    budget = figures(budget_path)
+def committed_taps(top_path):
     top = open(top_path).read()
     taps_match = re.search(r"RGMII_DELAY_TAPS\s*=\s*\{([^}]*)\}", top)
     modes_match = re.search(r"RGMII_PHY_DELAY\s*=\s*8'b([01]{8})", top)
@@ -28,33 +30,95 @@ def main():
         sys.exit(f"{top_path}: RGMII_DELAY_TAPS or RGMII_PHY_DELAY not found")
     taps = [int(t.split("'d")[1]) for t in taps_match.group(1).split(",")][::-1]
     phy_delay = [modes_match.group(1)[7 - port] == "1" for port in range(8)]
+    if len(taps) != 8:
+        sys.exit(f"{top_path}: {len(taps)} RGMII_DELAY_TAPS entries, 8 expected")
+    return taps, phy_delay
 
+
+def pin_to_dcc(sdf_path):
     insertion = {}
-    for port, _, _, worst in re.findall(
-            r"INTERCONNECT rgmii_rxc\\\[(\d)\\\]\\\$tr_io/O \S+/CLKI \((\d+):(\d+):(\d+)\)", open(sdf_path).read()):
+    pattern = r"INTERCONNECT rgmii_rxc\\\[(\d)\\\]\\\$tr_io/O \S+/CLKI \((\d+):(\d+):(\d+)\)"
+    for port, _, _, worst in re.findall(pattern, sdf_path.read_text()):
         insertion[int(port)] = int(worst) / 1000.0
-    missing = [p for p in range(8) if p not in insertion]
+    return insertion
+
+
+def on_global(log_path):
+    log = log_path.read_text(errors="replace")
+    ports = re.findall(r"routing clock net \$glbnet\$rgmii_rxc\[(\d)\]\S* using global", log)
+    return {int(port) for port in ports}
+
+
+def port_slack(budget, phy_delay, taps, insertion):
+    start = budget["id_window_start"] if phy_delay else budget["ea_window_start"]
+    end = budget["id_window_end"] if phy_delay else budget["ea_window_end"]
+    spread = budget["pvt_fraction"] * insertion + budget["board_skew"]
+    clock = insertion + budget["global_insertion"]
+    data = taps * budget["delay_step"]
+    setup = clock - budget["iddr_setup"] - (start + data) - spread
+    hold = (end + data) - clock - budget["iddr_hold"] - spread
+    centre = round((clock - (start + end) / 2 + (budget["iddr_hold"] - budget["iddr_setup"]) / 2)
+                   / budget["delay_step"])
+    return setup, hold, centre
+
+
+def seed_table(folder, budget, taps, phy_delay):
+    """Prints one seed's table and returns its failure count, or None if it did not route."""
+    status_file = folder / "status"
+    if not status_file.exists():
+        sys.exit(f"missing {status_file}")
+    fields = status_file.read_text().split(maxsplit=1)
+    if not fields or not fields[0].lstrip("-").isdigit():
+        sys.exit(f"{status_file}: no exit status")
+    sdf_path = folder / "routed.sdf"
+    log_path = folder / "nextpnr.log"
+    if not log_path.exists():
+        sys.exit(f"missing {log_path}")
+
+    # A seed that misses its clock targets has still routed and written its SDF
+    routed = "Info: Routing complete." in log_path.read_text(errors="replace")
+    if int(fields[0]) != 0 and not routed:
+        reason = fields[1].strip() if len(fields) > 1 else f"nextpnr exited with status {fields[0]}"
+        print(f"{folder.name}: not routed, {reason}\n")
+        return None
+    if not sdf_path.exists():
+        sys.exit(f"missing {sdf_path}")
+    insertion = pin_to_dcc(sdf_path)
+    missing = [port for port in range(8) if port not in insertion]
     if missing:
         sys.exit(f"{sdf_path}: no pin-to-DCC delay for ports {missing}")
+    global_ports = on_global(log_path)
 
     failures = 0
+    print(f"{folder.name}\n")
     print("| port | PHY delay | pin to DCC ns | taps | setup slack ns | hold slack ns | centring taps |")
     print("|---|---|---|---|---|---|---|")
     for port in range(8):
-        start = budget["id_window_start"] if phy_delay[port] else budget["ea_window_start"]
-        end = budget["id_window_end"] if phy_delay[port] else budget["ea_window_end"]
-        spread = budget["pvt_fraction"] * insertion[port] + budget["board_skew"]
-        clock = insertion[port] + budget["global_insertion"]
-        data = taps[port] * budget["delay_step"]
-        setup = clock - budget["iddr_setup"] - (start + data) - spread
-        hold = (end + data) - clock - budget["iddr_hold"] - spread
-        centre = round((clock - (start + end) / 2 + (budget["iddr_hold"] - budget["iddr_setup"]) / 2)
-                       / budget["delay_step"])
-        failures += setup < 0 or hold < 0
-        print(f"| {port} | {'internal' if phy_delay[port] else 'none'} | {insertion[port]:.3f} | "
+        setup, hold, centre = port_slack(budget, phy_delay[port], taps[port], insertion[port])
+        note = ""
+        if port not in global_ports:
+            note = " (no global, clock unrouted)"
+            failures += 1
+        elif setup < 0 or hold < 0:
+            failures += 1
+        print(f"| {port} | {'internal' if phy_delay[port] else 'none'} | {insertion[port]:.3f}{note} | "
               f"{taps[port]} | {setup:.2f} | {hold:.2f} | {centre} |")
-    print(f"{failures} ports with negative slack")
-    return 1 if failures else 0
+    print(f"\n{failures} ports failing on {folder.name}\n")
+    return failures
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit(__doc__.split("\n\n")[1])
+    top_path, budget_path = sys.argv[1], sys.argv[2]
+    budget = figures(budget_path)
+    taps, phy_delay = committed_taps(top_path)
+
+    results = [seed_table(pathlib.Path(folder), budget, taps, phy_delay) for folder in sys.argv[3:]]
+    routed = [count for count in results if count is not None]
+    failing = sum(count > 0 for count in routed)
+    print(f"RGMII budget: {len(routed)} of {len(results)} seeds routed, {failing} of them with a failing port")
+    return 1 if not routed or failing else 0
 
 
 if __name__ == "__main__":
