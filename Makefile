@@ -61,7 +61,7 @@ coverage:
 	$(PYTHON) flow/coverage.py --min 90 $(BUILD)/cov/*/coverage.dat | tee $(BUILD)/cov/summary.txt
 
 fourstate:
-	$(PYTHON) tb/run.py --icarus smoke_short --build $(BUILD)/tb-icarus
+	$(PYTHON) tb/run.py --icarus smoke_short phy_absent_short --jobs 2 --build $(BUILD)/tb-icarus
 
 # Synthesis and packing
 synth: $(NETLIST)

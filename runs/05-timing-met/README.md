@@ -1,4 +1,4 @@
-# Run 05: every clock met on the committed seed and two others
+# Run 05: timing reported met on three seeds, with three clocks unrouted
 
 Sources: commit 6b63e2a, the first with the register slice between the
 receive ports and the classifier, the registered port output, the transmit
@@ -20,10 +20,9 @@ allow-unconstrained option. Seed 1 is the committed seed.
 | nextpnr exit | | 0 | 0 | 0 |
 
 Seed 4 placed in 5.9 minutes, but router1 did not converge: after 65 minutes
-it still had 152,551 overused wires at iteration 131,000, where the other
+it still had 152,551 arcs in its queue at iteration 131,000, where the other
 three seeds had finished routing in 12 to 17 minutes, and it was stopped. Seed 4 is
-reported as not routed; why its placement routes so much worse was not
-looked into.
+reported as not routed.
 
 ```
 Info: 	          TRELLIS_IO:      78/    365    21%
@@ -57,3 +56,26 @@ minutes, where router1 took 22, so router1 stays.
 Colours: buffer red, classifier green, packer lime, receive ports pink,
 transmit link maroon, host cyan, flow-control receiver purple, top level
 brown.
+
+## Correction
+
+A later reading of these runs found that the result above does not hold.
+nextpnr-ecp5 routes block RAM clock pins only from global networks 0 to 7,
+and nine clocks here drive block RAM (core_clk and the eight RXC). On every
+seed the clocks that found no such network (core_clk, rgmii_rxc[0] and
+rgmii_rxc[5]) were skipped by the global router and by router1 and drive
+nothing in the bitstream, while the timing report still lists them as met.
+In seed 1's configuration only 32 of the 5,155 tiles whose flops are all on
+core_clk have a clock connection. The core_clk figures of this run are
+therefore not valid, and the bitstream would not work. The log lines that
+show it:
+
+```
+Info:     routing clock net $glbnet$tx_clk using global 8
+```
+
+with no `routing clock net` line for core_clk at all. Seed 4 was slow for a
+separate reason: the core reset synchroniser sat in the top right corner with
+half of its 4,261 loads in the left third of the device, and router1 spent
+most of its time on those arcs. Both causes and their fixes are in the record
+of the run that follows.
