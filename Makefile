@@ -28,7 +28,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: units coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: gate units coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -59,6 +59,10 @@ coverage:
 	$(PYTHON) tb/run.py --ci --coverage --jobs 8 --build $(BUILD)/cov
 	$(PYTHON) tb/run.py --release --coverage --jobs 8 --build $(BUILD)/cov
 	$(PYTHON) flow/coverage.py --min 90 $(BUILD)/cov/*/coverage.dat | tee $(BUILD)/cov/summary.txt
+
+# Smoke test on the synthesized netlist, with the ECP5 cell models
+gate: $(NETLIST)
+	$(PYTHON) tb/gate.py --netlist $(NETLIST)
 
 fourstate:
 	$(PYTHON) tb/run.py --icarus smoke_short phy_absent_short --jobs 2 --build $(BUILD)/tb-icarus
