@@ -69,20 +69,19 @@ asynchronous levels and are synchronised like row 20.
    ===  ========================  ==================================  ========================  ================
    #    Crossing                  Method                              Synchroniser              Bound
    ===  ========================  ==================================  ========================  ================
-   1    rx_clk[n] to core_clk,    dual-clock EBR, read only after     none, separate write and  none, no
-        frame data                the commit has crossed              read ports                fabric path
-   2    rx_clk[n] to core_clk,    Gray write pointers of the data     two flops in core_clk     8.0 ns
-        FIFO pointers             and descriptor FIFOs
-   3    rx_clk[n] to core_clk,    LUT RAM written on rx_clk, read     none, read two or more    8.0 ns
-        descriptors               after the pointer has crossed       core cycles after the
+   1    rx_clk[n] to core_clk,    LUT RAM written on rx_clk, read     none, read two or more    8.0 ns
+        MAC events                after the pointer has crossed       core cycles after the
                                                                       write
-   4    core_clk to rx_clk[n],    Gray read pointers                  two flops in rx_clk       8.0 ns
-        FIFO pointers
+   2    rx_clk[n] to core_clk,    Gray write pointer of the event     two flops in core_clk     8.0 ns
+        event FIFO pointer        FIFO
+   3    rx_clk[n] to core_clk,    pin reset asserts the read-side     reset synchroniser in     8.0 ns
+        pin reset                 reset of the event FIFO             core_clk
+   4    core_clk to rx_clk[n],    hold level asserts the reset of     reset synchroniser in     8.0 ns
+        port reset                the MAC and the event FIFO          rx_clk
    5    rx_clk[n] to core_clk,    divided RXC toggle, loss after 255  two flops in core_clk     8.0 ns
         activity                  core cycles
-   6    core_clk and rx_clk[n],   request and acknowledge levels,     reset synchroniser in     8.0 ns
-        port reset                the request asserts the rx reset    rx_clk, two flops in
-                                                                      core_clk
+   6    rx_clk[n] to core_clk,    out-of-reset flag as a level,       two flops in core_clk     8.0 ns
+        port reset state          read by the port reset sequence
    7    core_clk to tx_clk,       LUT RAM, whole cells as 3-bit Gray  two flops in tx_clk       6.6 ns
         cells                     counts, CRC stored with the cell
    8    tx_clk to core_clk,       Gray read count                     two flops in core_clk     6.6 ns
@@ -109,7 +108,7 @@ asynchronous levels and are synchronised like row 20.
    18   host_clk to core, tx and  SOFT_RESET bits assert the domain   the domain reset          11.1 ns, 6.6 ns,
         fc, soft resets           reset                               synchroniser              6.6 ns
    19   host_clk to core_clk,     SOFT_RESET bits 3 to 10 as levels,  two flops in core_clk     11.1 ns
-        port resets               carried out by the port (row 6)
+        port resets               done by the port (rows 4 and 6)
    20   core and tx to host_clk,  RESET_STATUS, interrupt levels      two flops in host_clk     11.1 ns, 6.6 ns
         status                    (ptr_fatal, map_busy, alive,
                                   link_up_tx) and the ECC toggle
@@ -119,15 +118,17 @@ asynchronous levels and are synchronised like row 20.
 
 ``tx_eclk`` and ``tx_clk`` meet only inside the ODDRX2F cells, whose gearing
 is phase-aligned by the CLKDIVF, so they are not a crossing. The LUT RAM read
-paths of rows 3 and 7 are asynchronous reads of a cell written by the other
+paths of rows 1 and 7 are asynchronous reads of a cell written by the other
 clock. The bound makes the data settle well before the two cycles the pointer
-needs to cross.
+needs to cross. No block RAM is clocked by a receive clock, because
+nextpnr-ecp5 drives block RAM clock pins only from global networks 0 to 7, so
+``core_clk`` is the one clock on the receive ports' EBRs.
 
 Levels cross through ``hs_sync``, a chain of two flops in the receiving clock
 (three for the event toggle of row 11). The host block, the QSPI pins, the
 register bridges and the port reset requests of row 19 use its asynchronous
-reset, and the link crossings use none. The receive ports keep their pointer
-synchronisers inline, because the core side clears them in a port reset.
+reset, and the link crossings use none. The event FIFO pointer of each receive
+port uses its asynchronous reset too, taken from the FIFO's read-side reset.
 
 Reset structure
 ---------------
@@ -152,18 +153,22 @@ The output is driven by an ``always_comb``, which runs once at time zero
 after every flop process has started, so the start value reaches the flops of
 the domain as a rising edge. A receive port whose PHY clock is absent from
 power-up depends on this. Its rx side never sees a clock edge, and without
-the edge its MAC, its FIFO pointers and the ``rx_up`` flag that the core side
-samples would stay unknown in a four-state run.
+the edge its MAC and its event FIFO write pointer would stay unknown in a
+four-state run. The ``rx_up`` flag that the core side samples does not rely
+on the edge. Under Verilator's random initial values the synchroniser output
+can start high and give no edge at all, so the flag has a start value of
+zero, the value the configuration loads.
 
-Each receive port has two more of these synchronisers in ``rx_clk`` time, one
-for its MAC group and one for its FIFO pointers, and its core side holds both
-in reset during a port reset (:doc:`ingress`). The rx side of a port leaves
-reset on the third ``rx_clk`` edge after both the pin reset and the core
-side's hold have ended, and ``open`` rises one ``rx_clk`` edge and three
-``core_clk`` edges after that. After a board reset the hold ends last, on the
-eighth core edge after ``core_rst`` falls, so a port with a running PHY clock
-opens 11 ``core_clk`` and 4 ``rx_clk`` edges after ``core_rst`` falls (about
-154 ns).
+Each receive port has three more of these synchronisers: one in ``rx_clk``
+time for its MAC and the write side of its event FIFO, and two in ``core_clk``
+time, for the read side of the event FIFO and for the write pointers of its
+frame FIFO. Its core side holds all three in reset during a port reset
+(:doc:`ingress`). The rx side of a port leaves reset on the third ``rx_clk``
+edge after both the pin reset and the core side's hold have ended, and
+``open`` rises one ``rx_clk`` edge and three ``core_clk`` edges after that.
+After a board reset the hold ends last, on the eighth core edge after
+``core_rst`` falls, so a port with a running PHY clock opens 11 ``core_clk``
+and 4 ``rx_clk`` edges after ``core_rst`` falls (about 154 ns).
 
 .. table:: Reset sources
 
@@ -247,12 +252,14 @@ The tables below give the outcome of each domain's reset.
    ============  ==============================================================
    Aspect        Outcome
    ============  ==============================================================
-   Flushed       Frames in the port FIFO and the frame being received at the
-                 pins. Carried out only between frames (port_idle).
+   Flushed       Frames in the port FIFO, events in the event FIFO and the
+                 frame being received at the pins. Carried out only between
+                 frames (port_idle).
    Counted       Flushed frames in FLUSHED of port n. A frame cut at the pins
                  is not counted.
-   Reopens       open[n] when the rx side has left reset. A dead rx_clk keeps
-                 the port closed and nothing else waits on it.
+   Reopens       open[n] when the rx side has left reset, once, after the
+                 SOFT_RESET bit has cleared. A dead rx_clk keeps the port
+                 closed and nothing else waits on it.
    First access  No register block in the domain. PORT_STATUS shows open[n] low
                  until the port reopens.
    ============  ==============================================================

@@ -40,22 +40,54 @@ A burst without an SFD gives a code error of length 0. This is also how the
 tail of a frame shows up when the port leaves reset in the middle of it. A
 false carrier (``RX_DV`` low with ``RX_ER`` high) outside a burst is ignored.
 
-Crossing FIFO
-~~~~~~~~~~~~~
+Clock crossing
+~~~~~~~~~~~~~~
+
+Only the MAC and the clock-activity divider run on ``rx_clk``. The MAC's
+words and frame ends cross to ``core_clk`` through a 16-entry event FIFO in
+LUT RAM, and everything behind it, the frame FIFO's block RAM included, runs
+on ``core_clk``. Block RAM is kept off the receive clocks because
+nextpnr-ecp5 can drive a block RAM clock pin only from global clock networks
+0 to 7. When each port wrote its frame RAM on its own ``rx_clk``, nine clocks
+reached block RAM, and the ninth was left unrouted while the timing report
+still showed it as met.
+
+An entry holds one 16-byte word, or one frame end with the frame's status,
+length and tag fields, 160 bits in all. A frame start takes no entry of its
+own. It is marked on the frame's next entry, and the write side applies it
+before that entry. The write pointer crosses in Gray code through two flops,
+and the read side takes one entry a cycle once the pointer shows it.
+
+The FIFO has no full flag, because it cannot fill. A frame of n bytes after
+the SFD holds the MAC for at least n + 2 cycles (SFD, bytes and one cycle
+with ``RX_DV`` low) and gives ceil(n/16) words and one end. The densest case
+is therefore a one-byte frame without preamble, one idle cycle apart, which
+gives two entries in three cycles. A burst without an SFD gives one entry in
+two. At 125 MHz + 100 ppm that is 83.34 M entries/s, against the 89.99 M/s
+that ``core_clk`` at 90 MHz - 100 ppm takes out. An entry is taken at most
+three core edges after its write (two synchroniser flops and the take), or
+four when an earlier entry came in the same core cycle. At most six
+``rx_clk`` edges fall in those 44.4 ns, and they write at most four entries,
+so the fill stays at five or less.
+
+Frame FIFO
+~~~~~~~~~~
 
 Frame bytes, FCS included, are packed into 16-byte words (byte 0 in bits
 127:120, bytes after the end zero) and written to a 512 x 128-bit RAM in four
-EBRs. The write pointer of the frame being received runs ahead of a committed
-pointer. When the frame ends good, the committed pointer moves up to it.
-Otherwise the write pointer is rewound, so a bad frame leaves no data behind.
+EBRs, with both ports on ``core_clk``. The write pointer of the frame being
+received runs ahead of a committed pointer. When the frame ends good, the
+committed pointer moves up to it. Otherwise the write pointer is rewound, so
+a bad frame leaves no data behind. A frame start also rewinds it, which drops
+the words of a frame that a reset of the MAC cut short.
 
 Only the descriptor makes a frame visible to the core. It is written to a
-128-entry LUT RAM after the frame's status is known, and its Gray-coded write
-pointer is the one pointer that crosses from ``rx_clk`` to ``core_clk``. The
-data words are already in the RAM by then. The two read pointers cross the
-other way, through two flops each, and limit the write side. The core side
-adds ``ts`` as the descriptor passes its visible pointer, which follows the
-synchronized write pointer by one entry a cycle.
+128-entry LUT RAM after the frame's status is known, when the data words are
+already in the RAM. Both FIFOs are written and read on ``core_clk``, so the
+write side checks its room against the read pointers directly, and the core
+side follows the descriptor write pointer without a synchroniser. The core
+side adds ``ts`` as the descriptor passes its visible pointer, which follows
+the write pointer by one entry a cycle.
 
 The core side reads the descriptor RAM into an output stage of two
 registers, the head (``desc``) and a spare behind it. An entry is read
@@ -80,10 +112,13 @@ are oversize anyway.
    ===============================  ==========================================
    Action                           Timing
    ===============================  ==========================================
-   descriptor after the end of a    written on the fourth ``rx_clk`` edge
-   frame                            after the input register sees ``RX_DV``
-                                    low, and at the head (``desc_valid``)
-                                    five ``core_clk`` edges later
+   descriptor after the end of a    the end enters the event FIFO on the
+   frame                            third ``rx_clk`` edge after the input
+                                    register sees ``RX_DV`` low, and the
+                                    descriptor is at the head
+                                    (``desc_valid``) six ``core_clk`` edges
+                                    later, or seven when the frame's last
+                                    word is taken in the cycle before
    ``rd_en`` to ``rd_data``         exactly two cycles
    next descriptor after a pop      the following cycle, if one is visible,
                                     so ``desc_ready`` held high takes one
@@ -107,13 +142,29 @@ PHY clock stops, and the port reset below still finishes.
 Port reset
 ~~~~~~~~~~
 
-The rx side has two reset groups. The MAC group is reset by the pin reset
-(``rx_rst``) or by the core side. The pointer group, which holds the write
-pointers and the copies of the read pointers, is reset only by the core side.
-A pin reset alone therefore cannot move a pointer while the core reads it.
-Both resets are asserted asynchronously and released on ``rx_clk``. The MAC's
-frame events pass through one flop of the pointer group before they reach any
-pointer, so an asynchronous MAC reset cannot leave a pointer half updated.
+The port has three reset groups, each asserted asynchronously and released
+on its own clock:
+
+.. table:: Port reset groups
+
+   ==================  ==================================  =====================
+   Group               Asserted by                         Released on
+   ==================  ==================================  =====================
+   MAC and event FIFO  pin reset (``rx_rst``) or           ``rx_clk``
+   write side          ``hold_frontend``
+   event FIFO read     pin reset (``rx_rst``) or           ``core_clk``
+   side                ``hold_frontend``
+   pointer group       ``hold_pointers`` only              ``core_clk``
+   ==================  ==================================  =====================
+
+Both sides of the event FIFO are thus emptied together. The pointer group
+holds the write pointers of the frame and descriptor FIFOs, the lost count
+and the flags of the event just taken, so a pin reset alone cannot move a
+pointer while the core reads it. The taken event passes through one flop of
+the pointer group before it reaches any pointer, and an asynchronous reset of
+the event FIFO therefore cannot leave a pointer half updated. In the device
+the pin reset only comes with the board reset, which resets the pointer group
+as well.
 
 A port reset starts on ``soft_rst_req`` or when the core side sees the rx
 side in reset (a pin reset). It runs on ``core_clk``:
@@ -122,17 +173,31 @@ side in reset (a pin reset). It runs on ``core_clk``:
    high and every popped good frame has been read or skipped.
 2. The descriptor output closes, and the same condition is checked again,
    because a descriptor may have been popped in the cycle before the close.
-3. The MAC group is put in reset. Any frame being received is cut. After six
-   cycles the synchronized write pointer is final.
+3. ``hold_frontend`` puts the MAC and the event FIFO in reset. Any frame
+   being received is cut, together with the events of a frame that are still
+   in the event FIFO. After six cycles the descriptor write pointer is final.
 4. Each visible descriptor still in the FIFO, good or bad, is popped in its
    own cycle with an ``ev_flushed`` pulse.
-5. The pointer group is put in reset and the core pointers are cleared. Both
-   resets are released after eight cycles.
+5. ``hold_pointers`` puts the pointer group in reset and the core pointers
+   are cleared. Both holds are released after eight cycles, but not while
+   ``soft_rst_req`` is high, so a SOFT_RESET bit that stays set holds the
+   port here.
 6. ``open`` rises once the rx side reports itself out of reset.
 
-A core reset starts at step 5. With a dead ``rx_clk``, steps 1 to 5 finish on
+A request that arrives while the port is open is latched, so a pulse of
+``soft_rst_req`` is enough. The latch is cleared from step 3 on, because the
+reset under way serves it, so one request never resets the port twice. A core
+reset starts at step 5. With a dead ``rx_clk``, steps 1 to 5 finish on
 ``core_clk`` alone and the port stays closed in step 6 until the clock runs
 again.
+
+The rx side reports itself out of reset with a flag that is cleared by the
+MAC group's reset and set on the next ``rx_clk`` edge. The flag starts at
+zero, as the device configures it, so a port whose PHY clock never ran stays
+closed even where its reset never had an edge, as under Verilator's random
+initial values. The core side also takes nothing from the event FIFO while
+the flag is low, because a write pointer that was never clocked is unknown in
+a four-state run.
 
 .. table:: Outcome of a port reset
 
@@ -143,10 +208,14 @@ again.
    popped and not yet skipped             goes ahead
    descriptors in the FIFO, not popped    flushed, one ``ev_flushed`` pulse
                                           each, their data discarded
-   frame on the wire at step 3            cut and not counted
+   frame on the wire at step 3, or a      cut and not counted
+   frame whose end is still in the event
+   FIFO then
    ``lost`` count not yet reported        cleared, not reported
    frame on the wire when the rx side     its tail is reported as a code
    leaves reset                           error of length 0
+   SOFT_RESET bit held set                the port stays in reset until the
+                                          bit clears, then opens once
    first cycle with ``open`` high         ``desc_valid`` is low (the FIFO is
                                           empty), and ``rd_en`` or
                                           ``skip_valid`` there is ignored
@@ -418,7 +487,7 @@ which includes the LUT RAM cells.
    ==============  ======  =====  ====  ===========  ===============  ==========
    Unit            LUTs    FFs    EBRs  LUT RAM      core_clk         rx_clk
    ==============  ======  =====  ====  ===========  ===============  ==========
-   hs_rx_port      1,659   857    4     112 x 16x4   168.0-175.4 MHz  165.5-183.1
+   hs_rx_port      1,887   918    4     152 x 16x4   171.2-175.6 MHz  182.3-198.9
                                                                       MHz
    hs_classifier   2,918   1,541  4     5 x 16x4     134.5 MHz
    ==============  ======  =====  ====  ===========  ===============  ==========
@@ -427,8 +496,15 @@ Both units meet their aims of 120 MHz on ``core_clk`` and 165 MHz on
 ``rx_clk``. The classifier row is from seed 1 alone (``flow/ooc.sh``), taken
 after the drain was added, and seeds 2 to 4 were not repeated. Before the
 drain it was 2,865 LUTs, 1,539 FFs and 134.9 MHz. The
-port's worst ``rx_clk`` path on seed 2 runs inside the MAC, from a data byte
-to the tag flags.
+port's worst ``rx_clk`` path on seed 2 runs inside the MAC, through the
+byte-lane counter into the enables of the word being packed.
+
+The event FIFO costs the port 40 LUT RAM cells and 228 LUTs. Before it, with
+the frame RAM written on ``rx_clk``, the port took 1,659 LUTs and 857 FFs and
+reached 168.0 to 175.4 MHz on ``core_clk`` and 165.5 to 183.1 MHz on
+``rx_clk``. In a synthesis of the whole design, ``core_clk`` now drives the
+clock pins of all 116 EBRs, where the eight receive clocks drove 32 of them
+before.
 
 A unit placed alone is not timed from or to registers outside it, so the
 handshake between the ports and the classifier only shows in a full build.
@@ -474,13 +550,30 @@ each map copy is written as one write port and one read port. That is why
 the background copy shares the read port with lookups.
 
 The designer's benches in ``tb/unit/ingress`` run on Verilator. The port
-bench sends 534 frames through one port on an RXC that drifts between 7.92
+bench sends 1,087 frames through one port on an RXC that drifts between 7.92
 and 8.08 ns. The frames are good, bad-FCS, runt, oversize, ``RX_ER``,
 bad-preamble and zero-preamble frames, and the bench reads or skips them and
 checks every byte. It also covers both FIFO overflows, a soft reset in
 mid-traffic, a reset held by an unread frame, a dead RXC and a pin reset.
 With ``desc_ready`` held high it requires twelve waiting descriptors in
 twelve cycles, and it reads a frame starting in the cycle after its pop.
+
+Three parts of the port bench cover the event FIFO and the reset fixes. Forty
+frames spaced apart, which take the FIFO's pointers round several times, must
+each reach the head within 12 core cycles of their end, and take 9 to 10. Four hundred one-byte and empty
+frames without preamble, one idle cycle apart, and a hundred two cycles
+apart, must come out as runts with no loss, and the FIFO peaks at three
+entries. A SOFT_RESET request held for 3,000 cycles during traffic must keep
+the MAC in reset and the port closed, and the port must then open once and
+stay open while it delivers a frame that starts right after the release.
+Each part fails on a faulty copy. A port whose event write pointer skipped
+its Gray wrap delivered a descriptor 503 cycles late and lost frames, the
+previous port left reset 372 times under the held request, and with
+``core_clk`` slowed to 40 MHz (``+core_half=12.5``) the dense frames overflow
+the FIFO and its simulation check stops the run. The bench's tag flag now
+comes from the bytes as sent, because in a frame under 18 bytes the FCS
+overwrites part of the tag. This showed up as a false error at the slow
+clock, which changes the frames the bench draws.
 The classifier bench drives its own ``now_ts`` and stamps each descriptor
 up to 40 ticks back. It checks admission decisions against a reference of
 the four rules and the drain, with the age charge and ``tier2_cells`` of

@@ -1,8 +1,9 @@
-// One RGMII receive port: MAC, store-and-forward crossing FIFO and core side.
-// Frames are written to the data RAM as they arrive and made visible to the
-// core only through a descriptor, which is written after the frame's checks,
-// so a bad frame is rewound on the write side. The core side stamps each
-// descriptor as it becomes visible and runs the port's reset handshake.
+// One RGMII receive port: MAC, event FIFO, store-and-forward frame FIFO and
+// core side. Only the MAC runs on rx_clk. Its word and frame-end events cross
+// to core_clk through a small LUT RAM FIFO, and everything behind it, the data
+// RAM included, runs on core_clk. A frame becomes visible to the core only
+// through a descriptor written after its checks, so a bad frame is rewound on
+// the write side, and the core side runs the port's reset handshake.
 module hs_rx_port
   import hs_pkg::*, hs_ingress_pkg::*;
 #(
@@ -35,8 +36,9 @@ module hs_rx_port
   output logic         ev_flushed
 );
 
-  localparam int DATA_DEPTH = 512;
-  localparam int DESC_DEPTH = 128;
+  localparam int DATA_DEPTH  = 512;
+  localparam int DESC_DEPTH  = 128;
+  localparam int EVENT_DEPTH = 16;
 
   // Descriptor RAM entry, rx_desc_t without the time stamp
   typedef struct packed {
@@ -52,6 +54,14 @@ module hs_rx_port
     logic [7:0]  lost;
   } entry_t;
 
+  // Event FIFO entry, one data word or one frame end of the MAC
+  typedef struct packed {
+    logic         start;
+    logic         last;
+    logic [127:0] word;
+    frame_info_t  info;
+  } event_t;
+
   // Reset handshake controls, driven from core_clk
   logic hold_frontend;
   logic hold_pointers;
@@ -60,10 +70,7 @@ module hs_rx_port
   // rx_clk side
   // -------------------------------------------------------------------------
 
-  // Resets. The pointer group is reset only from the core side, so a pin
-  // reset of this domain cannot move a pointer that the core is reading.
   logic frontend_rst;
-  logic pointer_rst;
 
   hs_reset_sync frontend_reset_sync (
     .clk       (rx_clk),
@@ -71,21 +78,16 @@ module hs_rx_port
     .rst       (frontend_rst)
   );
 
-  hs_reset_sync pointer_reset_sync (
-    .clk       (rx_clk),
-    .async_rst (hold_pointers),
-    .rst       (pointer_rst)
-  );
+  // Out of reset, for the core side. The start value stands for the zero the
+  // configuration loads. A PHY clock that never runs gives the reset no edge,
+  // so without it the flag would keep whatever the simulator started it with.
+  /* verilator lint_off PROCASSINIT */
+  logic rx_up = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
-  // Out of reset on both groups, for the core side
-  logic rx_up;
-  logic rx_down;
-
-  assign rx_down = frontend_rst | pointer_rst;
-
-  always_ff @(posedge rx_clk or posedge rx_down)
-    if (rx_down) rx_up <= 1'b0;
-    else         rx_up <= 1'b1;
+  always_ff @(posedge rx_clk or posedge frontend_rst)
+    if (frontend_rst) rx_up <= 1'b0;
+    else              rx_up <= 1'b1;
 
   // Clock activity. The divider has no reset so that a pin reset does not
   // look like a dead clock.
@@ -123,71 +125,178 @@ module hs_rx_port
     .end_pcp     (end_pcp)
   );
 
-  // Read pointers from the core
-  logic [9:0] data_rgray;
-  logic [7:0] desc_rgray;
-  logic [9:0] data_rgray_meta, data_rgray_sync;
-  logic [7:0] desc_rgray_meta, desc_rgray_sync;
-  logic [9:0] data_rptr_rx;
-  logic [7:0] desc_rptr_rx;
+  // Event FIFO, write side
+  //
+  // A frame start takes no entry of its own. It is marked on the frame's next
+  // entry, so a one-byte frame (SFD, one byte, one cycle with RX_DV low) gives
+  // two entries in three rx cycles, and no frame gives more. A burst without
+  // an SFD gives one entry in at least two cycles. At 125 MHz + 100 ppm that
+  // is at most 83.34 M entries/s against the 89.99 M/s that core_clk at
+  // 90 MHz - 100 ppm takes out, so the FIFO cannot fill up over time. An entry
+  // is taken at most three core edges after its write (two synchroniser flops
+  // and the take), plus one when the entry before it came in the same core
+  // cycle. Those 44.4 ns hold at most six rx edges, which write at most four
+  // entries, so the fill stays at five or less of the 16.
+  logic [4:0] event_wptr;
+  logic [4:0] event_wnext;
+  logic [4:0] event_wgray;
+  logic       event_write;
+  logic       start_pending;
 
-  always_ff @(posedge rx_clk or posedge pointer_rst)
-    if (pointer_rst) begin
-      data_rgray_meta <= '0;
-      data_rgray_sync <= '0;
-      desc_rgray_meta <= '0;
-      desc_rgray_sync <= '0;
-      data_rptr_rx    <= '0;
-      desc_rptr_rx    <= '0;
+  assign event_write = word_valid || frame_end;
+  assign event_wnext = event_wptr + 5'd1;
+
+  always_ff @(posedge rx_clk or posedge frontend_rst)
+    if (frontend_rst) begin
+      event_wptr    <= '0;
+      event_wgray   <= '0;
+      start_pending <= 1'b0;
     end else begin
-      data_rgray_meta <= data_rgray;
-      data_rgray_sync <= data_rgray_meta;
-      desc_rgray_meta <= desc_rgray;
-      desc_rgray_sync <= desc_rgray_meta;
-      data_rptr_rx    <= from_gray(data_rgray_sync);
-      desc_rptr_rx    <= 8'(from_gray({2'b00, desc_rgray_sync}));
+      if (event_write) begin
+        event_wptr  <= event_wnext;
+        event_wgray <= event_wnext ^ (event_wnext >> 1);
+      end
+
+      if (event_write)
+        start_pending <= 1'b0;
+      else if (frame_start)
+        start_pending <= 1'b1;
     end
 
-  // MAC events. Each one is taken into a pointer-group flop first, because
-  // the MAC is reset asynchronously and must not drive pointer logic directly.
-  logic       start_seen;
-  logic       word_seen;
-  logic       end_seen;
-  frame_info_t end_info;
+  (* ram_style = "distributed" *)
+  event_t event_mem [EVENT_DEPTH];
 
-  always_ff @(posedge rx_clk or posedge pointer_rst)
+  always_ff @(posedge rx_clk)
+    if (event_write)
+      event_mem[event_wptr[3:0]] <= {start_pending, frame_end, word_data,
+                                     end_status, end_length, end_has_tag, end_vid, end_pcp};
+
+  // -------------------------------------------------------------------------
+  // core_clk side, write
+  // -------------------------------------------------------------------------
+
+  // Resets. The event FIFO's read side follows its write side, and the
+  // pointer group is reset only by the handshake, so a pin reset alone cannot
+  // move a pointer that the read side is using.
+  logic event_rst;
+  logic pointer_rst;
+
+  hs_reset_sync event_reset_sync (
+    .clk       (core_clk),
+    .async_rst (rx_rst | hold_frontend),
+    .rst       (event_rst)
+  );
+
+  hs_reset_sync pointer_reset_sync (
+    .clk       (core_clk),
+    .async_rst (hold_pointers),
+    .rst       (pointer_rst)
+  );
+
+  // Status from the rx side
+  logic [1:0] rx_up_sync;
+  logic [2:0] activity_sync;
+  logic [7:0] quiet_cycles;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      rx_up_sync    <= '0;
+      activity_sync <= '0;
+      quiet_cycles  <= '1;
+    end else begin
+      rx_up_sync    <= {rx_up_sync[0], rx_up};
+      activity_sync <= {activity_sync[1:0], activity[1]};
+      if (activity_sync[2] != activity_sync[1])
+        quiet_cycles <= '0;
+      else if (quiet_cycles != 8'hFF)
+        quiet_cycles <= quiet_cycles + 8'd1;
+    end
+
+  assign alive = quiet_cycles != 8'hFF;
+
+  logic rx_in_reset;
+  assign rx_in_reset = !rx_up_sync[1];
+
+  // Event FIFO, read side. Nothing is taken while the rx side reports itself
+  // in reset, because a PHY clock that never ran leaves the write pointer
+  // unknown in simulation.
+  logic [4:0] event_wsync;
+  logic [4:0] event_rptr;
+  logic [4:0] event_rnext;
+  logic [4:0] event_rgray;
+  logic       event_take;
+  event_t     event_head;
+
+  hs_sync #(.WIDTH (5), .ASYNC_RESET (1'b1)) event_pointer_sync (
+    .clk (core_clk),
+    .rst (event_rst),
+    .in  (event_wgray),
+    .out (event_wsync)
+  );
+
+  assign event_take  = !rx_in_reset && event_wsync != event_rgray;
+  assign event_rnext = event_rptr + 5'd1;
+  assign event_head  = event_mem[event_rptr[3:0]];
+
+  always_ff @(posedge core_clk or posedge event_rst)
+    if (event_rst) begin
+      event_rptr  <= '0;
+      event_rgray <= '0;
+    end else if (event_take) begin
+      event_rptr  <= event_rnext;
+      event_rgray <= event_rnext ^ (event_rnext >> 1);
+    end
+
+  // Taken events. The flags are pointer-group flops, because the read side
+  // above is reset asynchronously and must not drive pointer logic directly.
+  logic         start_seen;
+  logic         word_seen;
+  logic         end_seen;
+  logic [127:0] word_seen_data;
+  frame_info_t  end_info;
+
+  always_ff @(posedge core_clk or posedge pointer_rst)
     if (pointer_rst) begin
       start_seen <= 1'b0;
       word_seen  <= 1'b0;
       end_seen   <= 1'b0;
     end else begin
-      start_seen <= frame_start;
-      word_seen  <= word_valid;
-      end_seen   <= frame_end;
+      start_seen <= event_take && event_head.start;
+      word_seen  <= event_take && !event_head.last;
+      end_seen   <= event_take && event_head.last;
     end
 
-  always_ff @(posedge rx_clk)
-    if (frame_end)
-      end_info <= {end_status, end_length, end_has_tag, end_vid, end_pcp};
+  always_ff @(posedge core_clk)
+    if (event_take) begin
+      word_seen_data <= event_head.word;
+      end_info       <= event_head.info;
+    end
 
-  // Write pointers
+  // Write pointers. A start rewinds to the committed pointer before the word
+  // or end that carries it is applied.
   logic [9:0] data_wptr;
   logic [9:0] data_commit;
   logic [7:0] desc_wptr;
-  logic [7:0] desc_wgray;
   logic       write_ok;
   logic [7:0] lost_count;
 
-  logic data_full;
-  logic desc_full;
-  logic store_word;
-  logic frame_keep;
-  logic desc_write;
-  logic frame_lost;
+  logic [9:0] data_rptr;
+  logic [7:0] desc_rptr;
 
-  assign data_full  = (data_wptr - data_rptr_rx) >= 10'(DATA_DEPTH);
-  assign desc_full  = (desc_wptr - desc_rptr_rx) >= 8'(DESC_DEPTH);
-  assign store_word = word_seen && write_ok && !data_full;
+  logic [9:0] write_base;
+  logic       write_open;
+  logic       data_full;
+  logic       desc_full;
+  logic       store_word;
+  logic       frame_keep;
+  logic       desc_write;
+  logic       frame_lost;
+
+  assign write_base = start_seen ? data_commit : data_wptr;
+  assign write_open = start_seen || write_ok;
+  assign data_full  = (write_base - data_rptr) >= 10'(DATA_DEPTH);
+  assign desc_full  = (desc_wptr - desc_rptr) >= 8'(DESC_DEPTH);
+  assign store_word = word_seen && write_open && !data_full;
 
   always_comb begin
     frame_keep = 1'b0;
@@ -195,7 +304,7 @@ module hs_rx_port
     frame_lost = 1'b0;
     if (end_seen) begin
       if (end_info.status == RX_GOOD) begin
-        frame_keep = write_ok && !desc_full;
+        frame_keep = write_open && !desc_full;
         desc_write = frame_keep;
         frame_lost = !frame_keep;
       end else begin
@@ -205,34 +314,29 @@ module hs_rx_port
     end
   end
 
-  always_ff @(posedge rx_clk or posedge pointer_rst)
+  always_ff @(posedge core_clk or posedge pointer_rst)
     if (pointer_rst) begin
       data_wptr   <= '0;
       data_commit <= '0;
       desc_wptr   <= '0;
-      desc_wgray  <= '0;
       write_ok    <= 1'b0;
       lost_count  <= '0;
     end else begin
-      if (start_seen)
-        data_wptr <= data_commit;
-      else if (store_word)
-        data_wptr <= data_wptr + 10'd1;
-      else if (end_seen && !frame_keep)
+      if (store_word)
+        data_wptr <= write_base + 10'd1;
+      else if (start_seen || (end_seen && !frame_keep))
         data_wptr <= data_commit;
 
       if (frame_keep)
-        data_commit <= data_wptr;
+        data_commit <= write_base;
 
-      if (desc_write) begin
-        desc_wptr  <= desc_wptr + 8'd1;
-        desc_wgray <= 8'(to_gray({2'b00, desc_wptr + 8'd1}));
-      end
+      if (desc_write)
+        desc_wptr <= desc_wptr + 8'd1;
 
-      if (start_seen)
-        write_ok <= 1'b1;
-      else if (word_seen && data_full)
+      if (word_seen && data_full)
         write_ok <= 1'b0;
+      else if (start_seen)
+        write_ok <= 1'b1;
 
       if (desc_write)
         lost_count <= '0;
@@ -240,23 +344,25 @@ module hs_rx_port
         lost_count <= lost_count + 8'd1;
     end
 
-  // Data RAM, 512 x 128 bits in four EBRs
+  // Data RAM, 512 x 128 bits in four EBRs. A word is never read in the cycle
+  // it is written, so read-during-write is left undefined to avoid a bypass.
+  (* no_rw_check *)
   logic [127:0] data_mem [DATA_DEPTH];
 
-  always_ff @(posedge rx_clk)
+  always_ff @(posedge core_clk)
     if (store_word)
-      data_mem[data_wptr[8:0]] <= word_data;
+      data_mem[write_base[8:0]] <= word_seen_data;
 
-  // Descriptor RAM in LUT RAM, written on rx_clk and read on core_clk
+  // Descriptor RAM
   (* ram_style = "distributed" *)
   entry_t desc_mem [DESC_DEPTH];
 
-  always_ff @(posedge rx_clk)
+  always_ff @(posedge core_clk)
     if (desc_write)
       desc_mem[desc_wptr[6:0]] <= {end_info, lost_count};
 
   // -------------------------------------------------------------------------
-  // core_clk side
+  // core_clk side, read
   // -------------------------------------------------------------------------
 
   typedef enum logic [2:0] {
@@ -272,56 +378,13 @@ module hs_rx_port
   port_state_e state;
   logic [2:0]  settle;
 
-  // Status from the rx side
-  logic [1:0] rx_up_sync;
-  logic [2:0] activity_sync;
-  logic [7:0] quiet_cycles;
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      rx_up_sync        <= '0;
-      activity_sync     <= '0;
-      quiet_cycles      <= '1;
-    end else begin
-      rx_up_sync        <= {rx_up_sync[0], rx_up};
-      activity_sync     <= {activity_sync[1:0], activity[1]};
-      if (activity_sync[2] != activity_sync[1])
-        quiet_cycles <= '0;
-      else if (quiet_cycles != 8'hFF)
-        quiet_cycles <= quiet_cycles + 8'd1;
-    end
-
-  assign alive = quiet_cycles != 8'hFF;
-
-  logic rx_in_reset;
-  assign rx_in_reset = !rx_up_sync[1];
-
-  // Descriptor write pointer from the rx side, held at zero while cleared
-  logic [7:0] desc_wgray_meta, desc_wgray_sync;
-  logic [7:0] desc_wptr_core;
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      desc_wgray_meta <= '0;
-      desc_wgray_sync <= '0;
-      desc_wptr_core  <= '0;
-    end else if (state == S_CLEAR) begin
-      desc_wgray_meta <= '0;
-      desc_wgray_sync <= '0;
-      desc_wptr_core  <= '0;
-    end else begin
-      desc_wgray_meta <= desc_wgray;
-      desc_wgray_sync <= desc_wgray_meta;
-      desc_wptr_core  <= 8'(from_gray({2'b00, desc_wgray_sync}));
-    end
-
   // Visibility and time stamps
   logic [7:0]         visible_ptr;
   (* ram_style = "distributed" *)
   logic [TS_BITS-1:0] ts_mem [DESC_DEPTH];
 
   always_ff @(posedge core_clk)
-    if (visible_ptr != desc_wptr_core)
+    if (visible_ptr != desc_wptr)
       ts_mem[visible_ptr[6:0]] <= now_ts;
 
   // Descriptor output stage
@@ -330,8 +393,6 @@ module hs_rx_port
   rx_desc_t     head;
   rx_desc_t     spare;
   rx_desc_t     fetched;
-  logic [7:0]   desc_rptr;
-  logic [9:0]   data_rptr;
   logic [9:0]   owed_words;
   logic         popped_good;
   logic [6:0]   popped_words;
@@ -370,11 +431,9 @@ module hs_rx_port
 
   logic [9:0] owed_add;
   logic [9:0] owed_sub;
-  logic [9:0] data_rptr_next;
 
   assign owed_add = popped_good ? {3'b000, popped_words} : 10'd0;
   assign owed_sub = skip_ok ? {3'b000, skip_words} : {9'd0, read_ok};
-  assign data_rptr_next = data_rptr + owed_sub;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -383,9 +442,7 @@ module hs_rx_port
       spare_valid <= 1'b0;
       popped_good <= 1'b0;
       desc_rptr   <= '0;
-      desc_rgray  <= '0;
       data_rptr   <= '0;
-      data_rgray  <= '0;
       owed_words  <= '0;
     end else if (state == S_CLEAR) begin
       visible_ptr <= '0;
@@ -393,18 +450,14 @@ module hs_rx_port
       spare_valid <= 1'b0;
       popped_good <= 1'b0;
       desc_rptr   <= '0;
-      desc_rgray  <= '0;
       data_rptr   <= '0;
-      data_rgray  <= '0;
       owed_words  <= '0;
     end else begin
-      if (visible_ptr != desc_wptr_core)
+      if (visible_ptr != desc_wptr)
         visible_ptr <= visible_ptr + 8'd1;
 
-      if (fetch) begin
-        desc_rptr  <= desc_rptr + 8'd1;
-        desc_rgray <= 8'(to_gray({2'b00, desc_rptr + 8'd1}));
-      end
+      if (fetch)
+        desc_rptr <= desc_rptr + 8'd1;
 
       if (take)
         head_valid <= spare_valid || fetch;
@@ -418,8 +471,7 @@ module hs_rx_port
 
       popped_good <= pop && head.status == RX_GOOD;
 
-      data_rptr  <= data_rptr_next;
-      data_rgray <= to_gray(data_rptr_next);
+      data_rptr  <= data_rptr + owed_sub;
       owed_words <= owed_words + owed_add - owed_sub;
     end
 
@@ -441,7 +493,9 @@ module hs_rx_port
     rd_data   <= read_word;
   end
 
-  // Port reset sequence
+  // Port reset sequence. A held request keeps the port in S_CLEAR, and the
+  // latch is cleared from S_STOP on, so a request already being carried out
+  // does not start a second reset after it drops.
   logic reset_pending;
   logic consumer_idle;
 
@@ -455,20 +509,20 @@ module hs_rx_port
       hold_pointers <= 1'b1;
       reset_pending <= 1'b0;
     end else begin
-      if (soft_rst_req)
-        reset_pending <= 1'b1;
-      else if (state == S_STOP)
+      if (state == S_STOP || state == S_FLUSH || state == S_CLEAR)
         reset_pending <= 1'b0;
+      else if (soft_rst_req)
+        reset_pending <= 1'b1;
 
       unique case (state)
-        S_CLEAR: begin
-          settle <= settle + 3'd1;
-          if (settle == 3'd7) begin
+        S_CLEAR:
+          if (settle != 3'd7)
+            settle <= settle + 3'd1;
+          else if (!soft_rst_req) begin
             hold_frontend <= 1'b0;
             hold_pointers <= 1'b0;
             state         <= S_REOPEN;
           end
-        end
         S_REOPEN:
           if (!rx_in_reset)
             state <= S_RUN;
@@ -493,7 +547,7 @@ module hs_rx_port
         end
         S_FLUSH:
           if (!head_valid && !spare_valid && desc_rptr == visible_ptr &&
-              visible_ptr == desc_wptr_core) begin
+              visible_ptr == desc_wptr) begin
             hold_pointers <= 1'b1;
             settle        <= '0;
             state         <= S_CLEAR;
@@ -519,6 +573,19 @@ module hs_rx_port
         $error("hs_rx_port %0d: read or skip with no frame popped", PORT);
       if (skip_ok && {3'b000, skip_words} > owed_words + owed_add)
         $error("hs_rx_port %0d: skip of %0d words with %0d owed", PORT, skip_words, owed_words + owed_add);
+    end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // The event FIFO has no full flag. Its depth rests on the MAC giving at
+  // most one event a cycle and the rates above, which these checks hold to.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge rx_clk)
+    if (!frontend_rst) begin
+      if (32'(frame_start) + 32'(word_valid) + 32'(frame_end) > 1)
+        $error("hs_rx_port %0d: MAC start, word and end in one cycle", PORT);
+      if (event_write && 5'(event_wptr - event_rptr) >= 5'(EVENT_DEPTH))
+        $error("hs_rx_port %0d: event FIFO overflow, %0d entries unread", PORT,
+               5'(event_wptr - event_rptr));
     end
   /* verilator lint_on SYNCASYNCNET */
 `endif

@@ -5,6 +5,7 @@ PKG   := $(ROOT)/rtl/pkg/hs_pkg.sv
 
 RX_RTL  := $(ROOT)/rtl/ingress/hs_ingress_pkg.sv \
            $(ROOT)/rtl/top/hs_reset_sync.sv \
+           $(ROOT)/rtl/top/hs_sync.sv \
            $(ROOT)/rtl/ingress/hs_rx_mac.sv \
            $(ROOT)/rtl/ingress/hs_rx_port.sv
 CLS_RTL := $(ROOT)/rtl/ingress/hs_ingress_pkg.sv \
@@ -23,7 +24,7 @@ lint:
 
 # The benches use classes and queues that Icarus does not support, so they
 # run on Verilator. The RTL itself also compiles in Icarus (icarus target).
-VFLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+VFLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
 
 sim: sim-rx sim-classifier
 

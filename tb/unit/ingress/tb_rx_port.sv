@@ -21,7 +21,10 @@ module tb_rx_port;
     end
   end
 
-  always #5.5555 core_clk = ~core_clk;
+  // +core_half=<ns> slows the core clock, to see the event FIFO check fail
+  real core_half = 5.5555;
+  initial void'($value$plusargs("core_half=%f", core_half));
+  always #(core_half) core_clk = ~core_clk;
 
   logic rx_rst = 1;
   logic core_rst = 1;
@@ -99,10 +102,13 @@ module tb_rx_port;
       {body[length-1], body[length-2], body[length-3], body[length-4]} = fcs;
     end
 
+    // Taken from the bytes as sent, because in a frame under 18 bytes the
+    // FCS overwrites part of the tag
     f.length  = length;
-    f.has_tag = tag && length >= 16;
-    f.vid     = f.has_tag ? {body[14][3:0], body[15]} : 12'd0;
-    f.pcp     = f.has_tag ? body[14][7:5] : 3'd0;
+    f.has_tag = length >= 14 && body[12] == 8'h81 && body[13] == 8'h00;
+    f.vid     = !f.has_tag ? 12'd0 : {length >= 15 ? body[14][3:0] : 4'd0,
+                                      length >= 16 ? body[15] : 8'd0};
+    f.pcp     = f.has_tag && length >= 15 ? body[14][7:5] : 3'd0;
     f.bytes   = body;
     if (kind == 2 || kind == 3)       f.status = RX_CODE_ERR;
     else if (length < 64)             f.status = RX_RUNT;
@@ -161,6 +167,32 @@ module tb_rx_port;
   int reset_tails = 0;
 
   always @(posedge core_clk) if (ev_flushed) flushed++;
+
+  // Event FIFO fill, as the write side sees it
+  int event_peak = 0;
+  int event_fill;
+  always @(posedge rx_clk) begin
+    event_fill = int'(5'(dut.event_wptr - dut.event_rptr));
+    if (!dut.frontend_rst && event_fill > event_peak) event_peak = event_fill;
+  end
+
+  // Descriptor delay, from the input register seeing RX_DV low to desc_valid
+  realtime end_time = 0;
+  int      delay_min = 1000;
+  int      delay_max = 0;
+  bit      delay_on = 0;
+  logic    valid_before = 0;
+  always @(negedge rx_clk)
+    if (dut.mac.end_now) end_time = $realtime - rx_half;
+  int      delay;
+  always @(posedge core_clk) begin
+    if (delay_on && desc_valid && !valid_before) begin
+      delay = int'(($realtime - end_time) / (2 * core_half) + 0.5);
+      if (delay < delay_min) delay_min = delay;
+      if (delay > delay_max) delay_max = delay;
+    end
+    valid_before = desc_valid;
+  end
 
   task automatic consume_one();
     rx_desc_t d;
@@ -271,6 +303,20 @@ module tb_rx_port;
   endtask
 
   int first_open_checked = 0;
+  bit watch_hold = 0;
+  bit watch_after = 0;
+  int held_opens, held_releases, after_opens = 0, after_resets = 0;
+  logic open_before = 0, frontend_before = 0;
+  always @(posedge core_clk) begin
+    if (watch_hold && open && !open_before) held_opens++;
+    if (watch_after && open && !open_before) after_opens++;
+    open_before = open;
+  end
+  always @(dut.frontend_rst) begin
+    if (watch_hold && !dut.frontend_rst) held_releases++;
+    if (watch_after && dut.frontend_rst && !frontend_before) after_resets++;
+    frontend_before = dut.frontend_rst;
+  end
   int burst_pops;
   int burst_gaps;
 
@@ -278,6 +324,7 @@ module tb_rx_port;
     int quiet;
     int flushed_before;
     int lost_before;
+    frame_t dense_frame;
 
     #100 rx_rst = 0;
     #50  core_rst = 0;
@@ -293,6 +340,49 @@ module tb_rx_port;
     // Back-to-back frames with no preamble and one idle cycle
     for (int n = 0; n < 20; n++) send_frame(64, 0, 0, 0, 1);
     wait_drained(20);
+
+    // Descriptor delay, frames far apart, the event FIFO pointers wrapping
+    // several times
+    delay_on = 1;
+    for (int n = 0; n < 40; n++) begin
+      send_frame($urandom_range(64, 100), 0, n % 5 == 4, 7, 12);
+      wait_drained(5);
+      repeat (20) @(posedge core_clk);
+    end
+    delay_on = 0;
+    $display("descriptor delay: %0d to %0d core cycles after RX_DV low", delay_min, delay_max);
+    if (delay_max > 12) fail("descriptor later than 12 core cycles after the frame");
+
+    // Densest MAC output: one-byte and empty frames without preamble, one
+    // idle cycle apart, read one descriptor a cycle
+    reader_on = 0;
+    repeat (10) @(posedge core_clk);
+    event_peak = 0;
+    burst_pops = 0;
+    fork
+      begin
+        for (int n = 0; n < 400; n++) send_frame(n % 4 == 3 ? 0 : 1, 0, 0, 0, 1);
+        for (int n = 0; n < 100; n++) send_frame(1, 0, 0, 0, 2);
+      end
+      begin
+        @(negedge core_clk);
+        desc_ready = 1;
+        while (burst_pops < 500) begin
+          if (desc_valid) begin
+            dense_frame = expected.pop_front();
+            if (desc.status != RX_RUNT || int'(desc.length) != dense_frame.length || desc.lost != 0)
+              fail($sformatf("dense: got status %0d length %0d lost %0d, expected a runt of %0d",
+                             desc.status, desc.length, desc.lost, dense_frame.length));
+            burst_pops++;
+          end
+          @(negedge core_clk);
+        end
+        desc_ready = 0;
+      end
+    join
+    $display("dense: %0d descriptors, event FIFO peak %0d of 16", burst_pops, event_peak);
+    if (event_peak >= 16) fail("event FIFO full");
+    reader_on = 1;
 
     // Descriptor FIFO overflow with the reader stopped
     reader_on = 0;
@@ -390,6 +480,35 @@ module tb_rx_port;
     if (flushed - flushed_before == 0) fail("soft reset flushed nothing");
     if (reset_vanished < flushed - flushed_before || reset_vanished > flushed - flushed_before + 2)
       fail("frames lost by the reset differ from the flushed count by more than two");
+
+    // A held request keeps the port in reset, and it leaves reset once
+    reader_on = 1;
+    reset_loss = 1;
+    held_opens = 0;
+    held_releases = 0;
+    fork
+      send_mix(12);
+      begin
+        repeat (1500) @(posedge core_clk);
+        soft_rst_req <= 1;
+        wait (dut.frontend_rst);
+        watch_hold = 1;
+      end
+    join
+    repeat (3000) @(posedge core_clk);
+    watch_hold = 0;
+    watch_after = 1;
+    soft_rst_req <= 0;
+    @(negedge dut.frontend_rst);
+    send_frame(150, 0, 0, 1, 12);
+    repeat (3000) @(posedge core_clk);
+    watch_after = 0;
+    wait_drained(50);
+    $display("held reset: %0d opens and %0d releases while held, %0d opens and %0d resets after",
+             held_opens, held_releases, after_opens, after_resets);
+    if (held_opens != 0 || held_releases != 0) fail("port left reset while its request was held");
+    if (after_opens != 1 || after_resets != 0) fail("port did not open exactly once after the request");
+    reset_loss = 0;
 
     // A reset waits while a popped frame is unread
     reader_on = 0;
