@@ -95,13 +95,15 @@ for cell, (_, _, clock, source, bel) in zip(buffers, networks):
 # fabric. nextpnr would pick the DCC and the route anew for every netlist and
 # seed, and the capture taps in the RTL assume a fixed delay. We therefore bind
 # each DCC here and lock the fastest route from the pin to it before anything
-# else is routed. Each port gets its own entry into the clock network, the far
-# ports the entries nearest to them.
+# else is routed. The DCCs and the bottom-edge entries into the centre mux are
+# the ones nextpnr chose itself in earlier runs. The mid-side entries are
+# faster to reach from ports 4 and 5, but ecppack has no setting for them on
+# a bottom DCC's input and stops.
 BOTTOM_CLOCKS = {
-    4: ("X67/Y95/BDCC7", "X77/Y70/JCLK1"),
-    5: ("X67/Y95/BDCC6", "X77/Y82/JCLK1"),
-    6: ("X67/Y95/BDCC5", "X74/Y94/JD7"),
-    7: ("X67/Y95/BDCC4", "X75/Y94/JD7"),
+    4: ("X67/Y95/BDCC3", "X75/Y94/JD7"),
+    5: ("X67/Y95/BDCC0", "X61/Y94/JD7"),
+    6: ("X67/Y95/BDCC1", "X60/Y94/JD7"),
+    7: ("X67/Y95/BDCC2", "X74/Y94/JD7"),
 }
 
 
