@@ -493,6 +493,14 @@ module hs_classifier
   // the queue at the limit for as long as short frames keep coming.
   logic        draining;
   logic        snap_drained;
+  logic        snap_settling;
+
+  // Rule (c) reads sendable from the classifier's scan and tier2_cells from
+  // the buffer's own sweep, which follow an XOFF change at different times.
+  // For 64 cycles after a change has reached both, a rule (c) failure neither
+  // starts nor ends a drain, because the backlog it saw may be off by the
+  // destination's tier-2 cells.
+  logic [5:0]  settling;
   logic        backlog_pass;
   logic        backlog_rule;
 
@@ -520,7 +528,7 @@ module hs_classifier
                 && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
                 && (snap_held || backlog_rule)
                 && (snap_held || !snap_ctx_held);
-          if (!snap_held)
+          if (!snap_held && !snap_settling)
             draining <= !backlog_rule;
           admit_state <= A_APPLY;
         end
@@ -556,6 +564,7 @@ module hs_classifier
       snap_sendable  <= sendable;
       snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_cells);
       snap_drained   <= 13'(sendable) <= 13'(cfg_backlog_limit >> 3) + 13'(tier2_cells);
+      snap_settling  <= settling != '0;
     end
 
     if (admit_state == A_APPLY && admit) begin
@@ -754,6 +763,7 @@ module hs_classifier
       sendable   <= '0;
       held_view  <= '0;
       xoff_seen  <= '0;
+      settling   <= '0;
       scan_dest  <= '0;
       ret_wptr   <= '0;
       ret_rptr   <= '0;
@@ -773,6 +783,10 @@ module hs_classifier
         sendable <= sendable + (sendable_subtract ? ~sendable_operand : sendable_operand)
                   + 12'(sendable_subtract);
       xoff_seen <= xoff_eff;
+      if (xoff_eff != xoff_seen || held_view != xoff_seen)
+        settling <= '1;
+      else if (settling != '0)
+        settling <= settling - 6'd1;
       if (request == R_SCAN)
         scan_dest <= scan_dest + 5'd1;
 

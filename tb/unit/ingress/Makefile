@@ -26,7 +26,7 @@ lint:
 # run on Verilator. The RTL itself also compiles in Icarus (icarus target).
 VFLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
 
-sim: sim-rx sim-classifier
+sim: sim-rx sim-classifier sim-xoff
 
 sim-rx: | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_rx_port -Mdir $(BUILD)/rx_obj -o tb_rx_port \
@@ -39,6 +39,14 @@ sim-classifier: | $(BUILD)
 	  $(PKG) $(CLS_RTL) tb_classifier.sv
 	$(BUILD)/cls_obj/tb_classifier $(SIM_ARGS) | tee $(BUILD)/tb_classifier.txt
 	grep -q "^PASS" $(BUILD)/tb_classifier.txt
+
+# XOFF and XON of a destination with tier-2 cells, with the buffer's and the
+# classifier's views of the change in both orders
+sim-xoff: | $(BUILD)
+	verilator $(VFLAGS) --top-module tb_xoff_drain -Mdir $(BUILD)/xoff_obj -o tb_xoff_drain \
+	  $(PKG) $(CLS_RTL) tb_xoff_drain.sv
+	for mode in 0 1 2 3; do $(BUILD)/xoff_obj/tb_xoff_drain +mode=$$mode; done | tee $(BUILD)/tb_xoff_drain.txt
+	test $$(grep -c "^PASS" $(BUILD)/tb_xoff_drain.txt) -eq 4
 
 icarus: | $(BUILD)
 	iverilog -g2012 -o $(BUILD)/hs_rx_port.vvp -s hs_rx_port $(PKG) $(RX_RTL)
