@@ -90,21 +90,16 @@ bitstream of seed 1 of run 05, 32 of the 5,155 tiles whose flops are all on
 ``core_clk`` have a clock connection at all, against 250 of 250 for
 ``tx_clk``.
 
-Nine of our twelve clocks need one of networks 0 to 7, because ``core_clk``
-and the eight receive clocks each drive block RAM. ``flow/floorplan.py``
-moves those nine onto the DCCs that the global router visits first, largest
-fanout first, so they take networks 0 to 7 before any clock that only drives
-flops. Every DCC keeps its site, but the DCC cell names no longer match the
-clocks they carry. In seed 1 after the change, all 5,205 tiles whose flops
-are all on ``core_clk`` have their clock connection.
-
-That still leaves one of the nine, ``rgmii_rxc[7]``, without a network, and
-only 31 of the 125 tiles whose flops are all on it have any clock connection.
-The fix has to bring the clocks with block RAM loads down to eight, for
-example by writing the receive FIFOs of some ports on ``core_clk`` behind a
-small LUT RAM crossing. Until then no seed can meet sign-off, and
-``flow/timing_summary.py`` marks every seed with a clock that got no global
-network as not met, naming the clock.
+``core_clk`` and the eight receive clocks each drove block RAM, so nine of
+our twelve clocks needed one of networks 0 to 7. ``flow/floorplan.py`` moves
+the clocks that need one onto the DCCs that the global router visits first,
+largest fanout first, so they take networks 0 to 7 before any clock that only
+drives flops. Every DCC keeps its site, but the DCC cell names no longer match
+the clocks they carry. Even so, one of the nine (``rgmii_rxc[7]``) found no
+network, so the receive ports now write their frame FIFOs on ``core_clk``
+behind a small LUT RAM crossing (:doc:`ingress`), and only ``core_clk`` drives
+block RAM. ``flow/timing_summary.py`` marks every seed with a clock that got
+no global network as not met, naming the clock.
 
 Bottom receive clocks
 ---------------------
@@ -116,18 +111,20 @@ with the rest of the design, so the delay moved with every change and every
 seed (1.07 to 1.44 ns for port 4 over the three seeds of run 05, 1.6 ns in
 earlier runs). The script now binds each of the four DCCs to a fixed site and,
 before placement, locks the lowest-delay route from the pad to its entry
-point. The ports furthest from the centre get the entry points nearest to
-them.
+point. The DCCs and entry points are the ones nextpnr chose itself in run 05.
+Entries on the right side of the device's middle would be closer to ports 4
+and 5, and nextpnr accepts them, but ecppack has no setting for them on a
+bottom DCC's input and stops, so they are not used.
 
 .. table:: Fixed clock paths of the bottom ports
 
    ====  =====  =============  =============  ===============
    Port  Pad    DCC            Entry point    Pin to DCC (ns)
    ====  =====  =============  =============  ===============
-   4     AM28   X67/Y95/BDCC7  X77/Y70 JCLK1  2.140
-   5     AM30   X67/Y95/BDCC6  X77/Y82 JCLK1  1.906
-   6     AG28   X67/Y95/BDCC5  X74/Y94 JD7    1.756
-   7     AK29   X67/Y95/BDCC4  X75/Y94 JD7    1.834
+   4     AM28   X67/Y95/BDCC3  X75/Y94 JD7    1.067
+   5     AM30   X67/Y95/BDCC0  X61/Y94 JD7    1.975
+   6     AG28   X67/Y95/BDCC1  X60/Y94 JD7    2.107
+   7     AK29   X67/Y95/BDCC2  X74/Y94 JD7    1.889
    ====  =====  =============  =============  ===============
 
 The delays are those of the locked routes, and the SDF of every routed seed

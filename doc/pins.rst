@@ -39,7 +39,7 @@ edge clock and the same divided clock.
 
 Bank 4 has no clock-capable pin. RXC of ports 4 to 7 reaches a DCC through
 fabric routing, and ``flow/floorplan.py`` fixes the DCC and the route of each
-port, so that delay (1.76 to 2.14 ns) is the same on every seed. The sites and
+port, so that delay (1.07 to 2.11 ns) is the same on every seed. The sites and
 delays are in :doc:`floorplan`. Port 3 is on PCLKT1_1, but nextpnr puts its DCC
 where the pad has no dedicated path, so it also crosses fabric (0.946 ns on
 every seed so far, which its 78 taps allow for). That path is not fixed yet.
@@ -73,15 +73,14 @@ sheet or a board estimate rather than from a report of ours:
 
 .. literalinclude:: ../flow/io_budget.txt
 
-For example, port 6 has 1.756 ns from pin to DCC on every seed. Its RXC edge
-reaches the IDDRX1F 2.76 ns after the pin edge, and the data is stable from
-0.5 to 3.5 ns after it. With the committed 43 taps (1.08 ns) the data window
-at the cell is 1.58 to 4.58 ns, which leaves 0.57 ns of setup and 1.21 ns of
-hold after the cell's own 0.3 ns and the 0.31 ns spread. The bottom ports'
-taps were set for the routes of earlier runs, before the routes were fixed,
-so they are no longer centred. The script prints the centring value of every
-port, which is 46, 36, 30 and 33 taps for ports 4 to 7. With the board skew
-raised to 0.6 ns three ports go negative and the script fails, as it should.
+For example, port 6 has 2.107 ns from pin to DCC on every seed. Its RXC edge
+reaches the IDDRX1F about 3.11 ns after the pin edge, and the data is stable
+from 0.5 to 3.5 ns after it. With the committed 44 taps (1.10 ns) the data
+window at the cell is 1.60 to 4.60 ns, which leaves 0.84 ns of setup and
+0.83 ns of hold after the cell's own setup and hold and the spread. The taps
+of ports 4 to 7 are the centring values that the script prints for the locked
+routes (3, 39, 44 and 36). With the board skew raised to 0.6 ns three ports
+go negative and the script fails, as it should.
 The results of the committed run are in the run records.
 
 Fabric transmit

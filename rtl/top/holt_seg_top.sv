@@ -26,12 +26,12 @@ module holt_seg_top (
   // only make up for the clock insertion. The bottom ports' PHYs send an
   // edge-aligned RXC and the fabric-routed clock itself supplies most of the
   // shift. Taps of 25 ps each, port 0 in the low bits, checked by
-  // flow/rgmii_budget.py against the routed delays of the committed seed.
+  // flow/rgmii_budget.py against the routed delays of every seed.
   /* verilator lint_off UNUSEDPARAM */
   // Read by the budget script only
   localparam logic [7:0] RGMII_PHY_DELAY = 8'b00001111;
   /* verilator lint_on UNUSEDPARAM */
-  localparam logic [8*7-1:0] RGMII_DELAY_TAPS = {7'd55, 7'd43, 7'd26, 7'd25, 7'd78, 7'd50, 7'd50, 7'd50};
+  localparam logic [8*7-1:0] RGMII_DELAY_TAPS = {7'd36, 7'd44, 7'd39, 7'd3, 7'd78, 7'd50, 7'd50, 7'd50};
 
   logic core_clk;
   logic host_clk;
