@@ -94,9 +94,9 @@ waits for the host.
    3     PLL B (``core_pll``) locks          The core block answers instead of giving
                                              IN_RESET. The cell buffer fills its free list
                                              for 22.8 us before it stores a cell.
-   4     ``fc_clk`` arrives from the far     RESET_STATUS bit 2 clears. After two good
-         end                                 monitor windows (at most 640 ns) the receiver
-                                             hunts for word lock.
+   4     ``fc_clk`` arrives from the far     After two good monitor windows (at most
+         end                                 640 ns) RESET_STATUS bit 2 clears and the
+                                             receiver hunts for word lock.
    5     Four good words, then a word with   The link is up and the next slot is a cell or
          ``far_lock`` set                    idle slot. LINK_STATUS reads ``0x1F`` and
                                              XOFF_STATUS shows the far end's vector in
@@ -382,11 +382,10 @@ and a loss of PLL lock. Edges are also ignored while the domain of their
 source is in reset and for 4 us after, so a soft reset of the transmit domain
 raises no LINK_DOWN.
 
-The ECC_UNCORRECTED bit is raised from a toggle that flips once per core cycle
-with an uncorrectable read. Two such reads in consecutive core cycles can flip
-it twice within one ``host_clk`` period and raise nothing. BUFFER_STATUS bit 2
-and the ECC_UNCORRECTED counter miss no event, so the host should also check
-them in its periodic reads.
+The ECC_UNCORRECTED bit is raised from a toggle that the core side holds for
+eight core cycles after each flip, merging the uncorrectable reads of that
+time into one flip. A burst of them therefore raises the bit at least once,
+and the ECC_UNCORRECTED counter gives their number.
 
 Reading counters
 ----------------
@@ -512,9 +511,10 @@ What has been simulated
 Every top-level run starts with the configuration of this page. The
 testbench polls ID, writes PORT_VID, PCP_CLASS and settings where the scenario
 sets them, loads the map, swaps and polls BUSY, waits for the link, and reads
-counters at the end. Nothing has been run on a board or on the synthesized
-netlist, and the PLL lock times, QSPI margins and pin timing of the hardware
-are estimates (see :doc:`pins` and :doc:`interface`).
+counters at the end. Nothing has been run on a board. The ``smoke`` scenario
+also passes on the synthesized netlist, without delays. The PLL lock times,
+QSPI margins and pin timing of the hardware are estimates (see :doc:`pins`
+and :doc:`interface`).
 
 .. table:: Coverage of this page in simulation
 
@@ -522,27 +522,32 @@ are estimates (see :doc:`pins` and :doc:`interface`).
    Topic                       Runs
    ==========================  ==============================================================
    power-up and configuration  all top-level scenarios, ID poll, map load and swap included
+   register fields             ``registers``: reset values, fields, w1c bits, refused
+                               addresses, a bad command byte, a cut WRITE
    board reset in traffic      ``reset_pin``, followed by a full configuration
-   soft resets                 ``reset_core``, ``reset_tx``, ``reset_fc`` and ``reset_rx3``,
-                               with IN_RESET while the core or transmit domain is held and
-                               the first access after the release
+   soft resets                 ``reset_core``, ``reset_tx``, ``reset_fc``, ``reset_rx3`` and
+                               ``reset_host``, with IN_RESET while the core or transmit
+                               domain is held and the first access after the release;
+                               ``first_cycle``, ``first_cycle_bridge`` and
+                               ``first_cycle_rx3`` for the first cycle of each domain
+   map update in service       ``map_swap``, with writes refused while BUSY
    link loss and relink        ``fc_clk_stop``, ``fc_clk_wrong``, ``fc_clk_stop_1ms``, and
                                corrupted words in ``smoke``
-   dead PHY                    ``dead_phy``, with PORT_STATUS and PORT_DEAD
+   dead PHY                    ``dead_phy`` and ``phy_absent``, with PORT_STATUS and
+                               PORT_DEAD
    bad frames                  ``smoke`` and the other scenarios with errors
+   ECC injection               ``ecc_inject``, one-bit and two-bit
    counters                    low words at the end of each run, compared with the
-                               counts kept by the testbench
+                               counts kept by the testbench; the 64-bit capture and CLEAR
+                               in ``registers``
    ==========================  ==============================================================
 
 These parts of the page have been exercised only in the unit designers'
 benches, or not at all:
 
-* a map update in service, with writes refused while BUSY (classifier bench
-  only),
-* CLEAR and the 64-bit capture (host bench only, where the upper halves were
-  all zero, so a captured upper half was not told apart from a live one),
-* ECC injection and a pointer parity error (buffer bench only),
+* a pointer parity error (buffer bench only),
 * LINK_CTRL held in TRAIN (link bench only),
-* ``host_irq_n`` asserted, and the interrupt bits other than PORT_DEAD (not
-  checked),
-* a host-domain reset and the loss of either PLL at run time (not run).
+* ``host_irq_n`` asserted, and the interrupt bits other than PORT_DEAD and
+  LINK_DOWN (ECC_UNCORRECTED in the host bench only, the rest not checked),
+* the loss of either PLL at run time and the restart of a stopped RXC (not
+  run).
