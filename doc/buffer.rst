@@ -235,9 +235,9 @@ Eligibility
 ~~~~~~~~~~~
 
 A queue is eligible when it is non-empty, its destination is not held
-(``xoff_eff``, sampled into a register) and fewer than three cells are in
-flight to ``cq``. Each eligible queue is in one of two tiers, decided by its
-head.
+(``held``, the second register stage behind ``xoff_eff``) and fewer than
+three cells are in flight to ``cq``. Each eligible queue is in one of two
+tiers, decided by its head.
 
 * Tier 1 holds queues whose head has been waiting under the latency contract.
   The earliest head deadline wins. Two deadlines are compared by the sign of
@@ -311,11 +311,20 @@ The last stage also looks up the live flags of its three candidates (the two
 level-6 entries and the tier-2 choice), and the hold of the two next-cell
 slots described below, in parallel with the level-7 comparison. It checks
 whether the queue is non-empty and its destination not held, using
-``xoff_eff`` a cycle before it becomes ``held``, and whether the take will
+``hold_sample`` a cycle before it becomes ``held``, and whether the take will
 leave the queue empty. The flags are those of the cycle of the take with one
 exception. The commit of the previous take reaches the flags at the end of
 the fourth cycle after it, so for a proposal of that same queue the emptying
 test uses ``double`` in place of ``single``.
+
+``xoff_eff`` is registered twice in the buffer, first into ``hold_sample``
+and then into ``held``. The check used to read ``xoff_eff`` directly. On the
+device its 32-way selects by the destinations of the next-cell slots were
+then placed beside the flow-control receiver at the right edge, and the path
+from the slots to the take carried about 8 ns of routing out and back. It
+was the critical path of two seeds on the full device (83.4 and 83.5 MHz).
+With the local sample a hold reaches the buffer one cycle (11 ns) later,
+which is small against the 107 ns of one flow-control word.
 
 The same stage decides the take itself. The read side gives the scheduler
 the next state of its own readiness (``take_ready_next``, built from the

@@ -233,14 +233,25 @@ when its port has no frame in the packer (``port_busy``) and none in the
 classifier. Each port has at most one good frame inside the classifier, which
 keeps the skips of a port in order with its reads.
 
+The port to pop is chosen a cycle ahead and registered, and that register
+drives ``desc_ready`` and the descriptor select. A port popped in a cycle is
+left out of the choice made in the same cycle, because its next descriptor is
+not visible yet, so one port alone is taken at most every other cycle. We
+register the choice because the round robin, the select and the ready of the
+ports' register slices formed one loop from the slices, which the placer puts
+near the ports at the top and bottom edges, to the classifier and back. That
+loop was the critical path of one seed in each of two full-device runs (11.9
+and 12.7 ns).
+
 Bad descriptors end in the cycle after they are taken, with their event. A
 storm of short fragments on one port therefore costs the others at most one
 intake cycle in two, and every port with a waiting descriptor is served
 within eight cycles. At 90 MHz each port can be taken at 11.25 M descriptors
 per second, against 1.49 M good frames per second at line rate. In the
-designer's bench a port sending runts in every cycle was served 19,701 times
-in 20,000 cycles, while good descriptors on the other ports never waited more
-than 6 cycles.
+designer's bench a port sending runts in every cycle was served 9,874 to
+9,914 times in 20,000 cycles over the default seed and seeds 1 to 10, while
+good descriptors on the other ports waited at most 7 cycles. Before the
+choice was registered the figures were 19,701 and 6 cycles.
 
 Context
 ~~~~~~~
@@ -270,15 +281,17 @@ when a slot is loaded. Stamps are compared as wrapping 16-bit differences,
 and of two equal stamps the slot loaded first goes first. The packer must
 raise ``port_busy`` and ``ctx_busy`` by the third cycle after a frame is
 transferred, because the classifier guards both itself for those three
-cycles only.
+cycles only. The packer relies on this check and does not test the flags
+again when it takes a frame (see :doc:`packer`).
 
 The order holds among the frames in their slots at the pick. A frame is in
 its slot from the fifth cycle after its descriptor was taken, and the pick
 comes five cycles before the frame it chose is dropped or offered to the
 packer. A frame that reaches its slot after the pick waits for the next one
 even when its stamp is older. That pick comes only after the packer has
-taken the admitted frame, which can be thousands of cycles while
-``frm_ready`` is low. The wait is charged to the frame by rule c like any
+taken the admitted frame. Our packer takes it in the first cycle, but the
+classifier does not rely on that, and its bench holds ``frm_ready`` low for
+thousands of cycles. The wait is charged to the frame by rule c like any
 other.
 
 VLAN map

@@ -51,11 +51,19 @@ Frames and beats
 An admitted frame is stored in a table with one entry per port, which holds
 its context, the bytes still to read, its first-beat flag, its reservation and
 its deadline ``frm_ts + cfg_budget`` (16-bit wrapping ticks). ``frm_ready`` is
-high when the entry of ``frm_port`` is free and ``frm_ctx`` has no frame in
-the packer. ``port_busy[p]`` is the entry's valid bit and drops as the last
-beat of the frame is issued. ``ctx_busy[c]`` is set when a frame of context
-``c`` is admitted and cleared one cycle after its last beat is issued, so the
-next frame of the context can be admitted while the last beat is still in the
+high whenever the packer is out of reset. The sender must offer a frame only
+when ``port_busy`` of its port and ``ctx_busy`` of its context are low, as the
+classifier does (see :doc:`ingress`). In simulation the packer reports an
+offer that breaks this rule as an error. We dropped the packer's own check
+of both flags because its 128-way lookup of ``ctx_busy`` by ``frm_ctx`` sat
+between the classifier's output registers and the frame table, which are far
+apart on the device. It was the critical path of one seed in each of two
+full-device runs (11.5 and 12.2 ns).
+
+``port_busy[p]`` is the entry's valid bit and drops as the last beat of the
+frame is issued. ``ctx_busy[c]`` is set when a frame of context ``c`` is
+admitted and cleared one cycle after its last beat is issued, so the next
+frame of the context can be admitted while the last beat is still in the
 pipeline. Its beats enter the pipeline after that beat.
 
 The issue stage picks one port a cycle, round robin over the ports with a

@@ -71,14 +71,21 @@ module hs_buffer (
 
   // Flow-control snapshot
   // Held is all ones in reset so that nothing looks sendable before the
-  // first real vector arrives.
+  // first real vector arrives. xoff_eff is sampled once more before held,
+  // because it comes from the flow-control receiver at the right edge and
+  // the scheduler's proposal check looks it up by destination. The check
+  // then uses the local sample as its next-cycle view of held.
+  logic [31:0] hold_sample;
   logic [31:0] held;
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst)
-      held <= '1;
-    else
-      held <= xoff_eff;
+    if (core_rst) begin
+      hold_sample <= '1;
+      held        <= '1;
+    end else begin
+      hold_sample <= xoff_eff;
+      held        <= hold_sample;
+    end
 
   // Per-queue flags and head deadlines
   logic [127:0]       nonempty;
@@ -796,7 +803,7 @@ module hs_buffer (
     .head_deadline    (head_deadline),
     .right_first      (right_first),
     .held             (held),
-    .held_next        (xoff_eff),
+    .held_next        (hold_sample),
     .share            (cfg_tier2_share),
     .link_valid       (commit_pending),
     .link_context     (read_context),

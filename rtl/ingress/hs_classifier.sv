@@ -116,23 +116,31 @@ module hs_classifier
   // Intake, one descriptor a cycle
   // -------------------------------------------------------------------------
 
+  // The port to pop is chosen a cycle ahead and registered, so desc_ready and
+  // the descriptor select start at a flop and the ports' slices stay out of
+  // the round robin's loop. A port popped in this cycle is left out of the
+  // next choice because its next descriptor is not visible yet, so one port
+  // alone is taken at most every other cycle.
   logic [NUM_PORTS-1:0] intake_request;
   logic [NUM_PORTS-1:0] intake_good;
   logic [NUM_PORTS-1:0] intake_grant;
+  logic [NUM_PORTS-1:0] intake_pick;
+  logic [NUM_PORTS-1:0] intake_take;
   logic [NUM_PORTS-1:0] intake_above;
   rx_desc_t             intake_desc;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       intake_good[p]    = desc[p].status == RX_GOOD;
-      intake_request[p] = desc_valid[p] &&
+      intake_request[p] = desc_valid[p] && !intake_pick[p] &&
         (!intake_good[p] || !(port_busy[p] || claimed[p] || port_guard[p]));
     end
     intake_grant = round_robin(intake_request, intake_above);
-    desc_ready   = intake_grant;
+    desc_ready   = intake_pick;
+    intake_take  = intake_pick & desc_valid;
     intake_desc  = '0;
     for (int p = 0; p < NUM_PORTS; p++)
-      intake_desc |= intake_grant[p] ? desc[p] : '0;
+      intake_desc |= intake_pick[p] ? desc[p] : '0;
   end
 
   logic       in1_valid;
@@ -141,16 +149,18 @@ module hs_classifier
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
+      intake_pick  <= '0;
       in1_valid    <= 1'b0;
       intake_above <= '1;
     end else begin
-      in1_valid <= intake_grant != '0;
+      intake_pick <= intake_grant;
+      in1_valid   <= intake_take != '0;
       if (intake_grant != '0)
         intake_above <= next_above(intake_request, intake_above);
     end
 
   always_ff @(posedge core_clk) begin
-    in1_port <= port_index(intake_grant);
+    in1_port <= port_index(intake_pick);
     in1      <= intake_desc;
   end
 
@@ -613,7 +623,7 @@ module hs_classifier
       ev_unmapped <= '0;
       ev_adm_drop <= '0;
 
-      claimed <= claimed | (intake_grant & intake_good);
+      claimed <= claimed | (intake_take & intake_good);
 
       if (in4_valid && !in4_mapped) begin
         claimed[in4_port]     <= 1'b0;

@@ -82,7 +82,11 @@ module hs_packer
   logic [5:0]           frame_resv     [NUM_PORTS];
   logic                 admit;
 
-  assign frm_ready = !core_rst && !frame_active[frm_port] && !ctx_busy[frm_ctx];
+  // The classifier offers a frame only when its port and context are free here
+  // (it checks ctx_busy itself and guards its last hand-over), so frm_ready is
+  // not gated by the frame table. Checking it again would put the 128-way
+  // ctx_busy lookup of frm_ctx between the classifier and the table.
+  assign frm_ready = !core_rst;
   assign admit     = frm_valid && frm_ready;
   assign port_busy = frame_active;
 
@@ -607,6 +611,11 @@ module hs_packer
   );
 
 `ifndef SYNTHESIS
+  // Offers only for a free port and context
+  always @(posedge core_clk)
+    if (admit && (frame_active[frm_port] || ctx_busy[frm_ctx]))
+      $error("frame offered for busy port %0d or context %0d", frm_port, frm_ctx);
+
   // A slot is sealed from the write of its closing op until the drain reads its half 1.
   logic [2*NUM_CONTEXTS-1:0] sealed;
 
