@@ -211,7 +211,9 @@ The tables below give the outcome of each domain's reset.
                  VLAN map keeps its contents with copy 0 active
                  (:doc:`interface`).
    Counted       Nothing. Discarded cells and frames, and frames that reach a
-                 port while the core is in reset, are not counted.
+                 port while the core is in reset, are not counted. A frame
+                 still on the wire when a port reopens is counted once as a
+                 code error (CODE_ERR) and not delivered.
    Reopens       The rx FIFOs when both sides have left the handshake. cw_ready
                  after the free list is rebuilt (:doc:`buffer`). cq_valid with
                  the first cell queued.
@@ -256,7 +258,8 @@ The tables below give the outcome of each domain's reset.
                  frame being received at the pins. Carried out only between
                  frames (port_idle).
    Counted       Flushed frames in FLUSHED of port n. A frame cut at the pins
-                 is not counted.
+                 is not counted, and one still on the wire when the port
+                 reopens is counted once as a code error.
    Reopens       open[n] when the rx side has left reset, once, after the
                  SOFT_RESET bit has cleared. A dead rx_clk keeps the port
                  closed and nothing else waits on it.

@@ -5,17 +5,15 @@ The plan was reviewed before any design work by reading concrete cases through
 it and recomputing its budgets, and it was then fixed. Rows R1 to R8 are the
 faults of that review, which looked at ordinary operation, at limits and mode
 changes, and at budgets. Rows L1 to L4 were found later by reading the plan,
-and rows D1 to D3 came out of the derivations in :doc:`rates`. Each row names
+rows L5 and L6 by the same kind of review of two later architecture changes
+(the receive ports' event FIFO on ``core_clk`` and the admission drain), row
+L7 in the place-and-route runs, and rows D1 to D3 came out of the derivations
+in :doc:`rates`. Each row names
 the test or run that covers it, by its name in :doc:`verification`.
 
-The states are those of commit 6b63e2a, from the CI set and the release runs
-of the testbench, the Murphi models and the unit tests. Partly means that
-some of the named coverage exists and passes and the rest is not written:
-for R5 the admission assertions of ``hs_classifier`` held in every run but
-``admission_edge`` is not written, for R6 every single-domain reset test
-passes but ``reset_host`` and ``first_cycle`` are not written, and for L4
-``reset_rx3`` passes but does not check that its reset lands while the packer
-is reading a frame of that port.
+The states are those of the release run (run 07 in ``runs/``), from the CI
+set and the full-rate runs of the testbench, the Murphi models and the unit
+tests.
 
 .. table:: Review findings
 
@@ -46,17 +44,17 @@ is reading a frame of that port.
         about 31 us. (B) With oldest first, a 213-cell
         backlog released at XON goes ahead of fresh
         frames, about 21 us.
-   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   partly
+   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   passing
         50-byte open cell waits, the flush closes that            whatever the fill, charge each      assertion in
         cell, and the frame opens two cells against               open cell, return the surplus at    hs_classifier
         one reservation, so the free list can                     the last beat.
         underflow when the buffer is full.
-   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   partly
+   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   passing
         write pointer to 0 while the read side is at              reset through a handshake, the      reset_fc, reset_rx3,
         12, so 20 stale words go out with a fresh CRC.            surviving side closed until         reset_host, reset_pin,
-        A port reset alone shows stale words as                   release, tx reset at a slot         first_cycle
-        frames. A tx reset cuts a cell on the wire.               boundary. Outcomes in the clocks
-                                                                  page.
+        A port reset alone shows stale words as                   release, tx reset at a slot         first_cycle,
+        frames. A tx reset cuts a cell on the wire.               boundary. Outcomes in the clocks    first_cycle_bridge,
+                                                                  page.                               first_cycle_rx3
    R7   fc_clk stops at a reseat and returns 3 s        medium    Clock loss holds the fc domain in   fc_clk_stop,            passing
         later. Word lock and XOFF were frozen with it,            reset, the monitor counts edges in  fc_clk_stop_1ms,
         so the link leaves training at once on stale              a tx_clk window, relink needs       fc_clk_wrong, link
@@ -79,10 +77,29 @@ is reading a frame of that port.
         because half the reuse time is spent filling.             overwrite, shown in the packer
                                                                   page. Three slots are the
                                                                   fallback.
-   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               partly
+   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               passing
         packer waiting for the rest of the frame, with            reset only between frames
         its context locked and its port slot held, and            (port_idle).
         stalled the other ports.
+   L5   XOFF or XON of a destination holding 840        medium    For 64 cycles after a change has    tb_xoff_drain           passing
+        tier-2 cells. Rule (c) takes sendable and                 reached both views, a rule (c)      (classifier bench,
+        tier2_cells from two sweeps that follow the               failure neither starts nor ends a   both orders of the
+        change 4 to 66 cycles apart, so the next                  drain.                              two views)
+        decision sees the backlog off by 840 and
+        starts a drain: 90 frames of the other
+        destinations dropped where the change alone
+        costs 5 or 6.
+   L6   A core or port reset released while a           low       Stated in the clock and reset       not written             open
+        1,518-byte frame is on the wire. The port                 page: the tail is counted once as
+        reopens after about 154 ns, the MAC sees                  a code error and not delivered.
+        RX_DV without a start delimiter and counts
+        the tail as a code error, where the reset
+        tables said nothing is counted.
+   L7   Nine clocks drive block RAM (core_clk and       high      The receive ports write their       make full (every        passing
+        eight RXC) and nextpnr reaches block RAM                  frame FIFO on core_clk behind a     promoted clock on a
+        clock pins from globals 0 to 7 only. The                  LUT RAM event FIFO, so only         global network)
+        clock that finds none is left unrouted and                core_clk drives block RAM.
+        the timing report still shows it met.
    D1   A tier-2 share of one cell in eight leaves      medium    Default cfg_tier2_share of 16,      xon_release_1518        passing
         tier 1 16.41 M cells/s while a released                   which leaves tier 1 17.58 M
         backlog drains, below the 17.04 M cells/s of              cells/s.
@@ -102,10 +119,12 @@ is reading a frame of that port.
         admission after frames with later stamps and              oldest stamp and waits while its
         adds cells with an earlier deadline after                 context is busy. Rule (c) charges
         them. Rule (c) bounds each such frame but not             25/16 cell for every tick the
-        their sum.                                                frame has waited. The scenario
-                                                                  still has 558 frames over 15 us
-                                                                  (worst 16.39 us) and 399
-                                                                  admission drops.
+        their sum. After a burst, short frames then               frame has waited, and a frame that
+        stayed unmerged with the queue at its limit,              fails it starts a drain down to an
+        and 16 % of them were dropped.                            eighth of the limit. The scenario
+                                                                  keeps the bound and fails on any
+                                                                  drop after the recovery time of
+                                                                  the rates page.
    ===  ==============================================  ========  ==================================  ======================  =======
 
 The specification also settles some lesser points. The shadow copy of the

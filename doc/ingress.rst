@@ -394,8 +394,9 @@ a cycle, one cycle after it is taken, in this order: an admission, the read
 for the next check, a queued return, a queued free. Returns and frees wait in
 two 16-entry queues, which only makes the counts look fuller for a few
 cycles. The held state of each destination follows ``xoff_eff`` one
-destination a cycle in otherwise idle cycles, so sendable always matches it
-and a change of XOFF reaches admission within about 32 cycles (0.4 us).
+destination a cycle in otherwise idle cycles, so sendable always matches it.
+A change of XOFF reaches admission within 32 idle cycles, which under load
+takes longer (49 to 66 cycles at 12 M frames/s in a classifier bench).
 
 Simulation assertions check that total never exceeds 2,048, that no unit
 count goes negative, that the sum of the units plus free is 2,048, that

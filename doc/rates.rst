@@ -109,11 +109,12 @@ Eight ports sending 1,522-byte frames to one context need 987 MB/s through
 it, a cell every 5.3 cycles on average. The classifier gives a context one
 frame at a time, and the beats of that frame arrive back to back, so while a
 frame streams a cell fills every 3.625 beats. The packer gives each context
-two slots and frees a slot at most four cycles after the beat that filled it
-(:doc:`packer`, slot hand-off), so the worst stream is one cell per four
-cycles, 14.5 bytes a cycle or 1.305 GB/s. The eight frames of one round take
-``8 x 1,522 / 14.5`` = 840 cycles (9.3 us) of the 12.3 us the ports need to
-deliver them, 76 %. Each port waits at most seven frames (8.2 us), in which it
+two slots and frees a slot three cycles after the beat that filled it
+(:doc:`packer`, slot hand-off), so a frame streams at one beat a cycle and a
+1,522-byte frame takes its 96 beats and six cycles of hand-over, 102 cycles.
+The eight frames of one round take ``8 x 102`` = 816 cycles (9.1 us) of the
+12.3 us the ports need to deliver them, 74 %. The turnaround allows up to
+four cycles, which would still give one cell per four cycles, 1.305 GB/s. Each port waits at most seven frames (8.2 us), in which it
 receives 1,025 bytes more, well inside its 8 KB FIFO.
 
 With a six-cycle turnaround the same stream would give 58 bytes per six
