@@ -28,7 +28,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: gate units coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: release gate units coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -116,6 +116,10 @@ units: $(NETLIST)
 	mkdir -p $(UNITS_DIR)
 	TOP=$(TOP) OUT_DIR=$(UNITS_DIR) SOURCES="$(RTL)" yosys -q -l $(UNITS_DIR)/yosys.log -c flow/unit_synth.tcl
 	$(PYTHON) flow/unit_table.py $(UNITS_DIR)/hierarchy.json --flat $(SYNTH_DIR)/utilisation.txt | tee $(UNITS_DIR)/units.txt
+
+# Every release result from committed files; make -k release runs them all
+# even when one fails
+release: test full tb-release gate fourstate coverage model units
 
 # Units alone, out of context
 OOC_UNITS := hs_packer hs_buffer hs_tx_link hs_fc_rx hs_classifier hs_rx_port hs_host
