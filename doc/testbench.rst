@@ -668,9 +668,8 @@ The slot check needs a slot-stall cycle because quick reuse alone does not
 load the drain. Long frames into one context reuse a slot 2 cycles after its
 half 1 read even with the drain idle, and then a packer without the slot stall
 behaves exactly like a correct one. ``murphi_packer_slot_reuse`` shows this.
-Its long frames share the beats with the short ones round robin, the drain
-never falls behind and no beat waits for a slot, so the scenario fails on the
-stall term and is a listed miss. The stall is reached from the pins when many
+Its long frames share the beats with the short ones round robin, so the
+drain seldom falls behind, and the run has only 2 slot-stall cycles. The stall is reached from the pins when many
 open cells close together, as at the XON of ``r4_backlog_release`` (20
 slot-stall cycles). ``reset_core`` shows 1,571 slot-stall cycles, which we have
 not traced. The likely cause is ``cw_ready`` held low while the cell buffer

@@ -306,3 +306,17 @@ Designer benches
 
 ``tb/unit`` holds the unit designers' benches. They help bring a unit up
 and are not part of sign-off.
+
+State at release 1.0
+--------------------
+
+The release run (run 07 in ``runs/``) made every check above from a clean
+clone of commit 792a017: CI with the 31 CI tests and the three planted faults,
+the 13 full-rate tests, the gate-level smoke test, both four-state runs, the
+Murphi models, coverage (98.8 % of the RTL's lines), the per-unit table, and
+place and route on four seeds with the crossing bounds, the RGMII budget and
+the bitstream. Every test passed. Timing was met on the committed seed and on
+seed 4, and missed on seeds 2 and 3, which the README lists. ``make ooc`` and
+the designer benches were not rerun for the release; their figures come from
+the work before it. Nothing has run on hardware.
+
