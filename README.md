@@ -88,7 +88,7 @@ target; the RTL, constraints, testbench and flow steps are those of 792a017.
 | Self-checking top-level testbench in CI | 31 of 31 pass | `make tb-ci`; `bash .ci/run` passed in 504 s on the release clone |
 | Full-rate runs show the stated rates and the 15 us bound | 13 of 13 pass | `make tb-release`: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, worst latency 13.61 us over all runs |
 | Access in the first cycle after each reset, per domain | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3` (which domain where: `doc/verification.rst`) |
-| Smoke test on the synthesized netlist | passes | `make gate`, cell log equal to the RTL run's; fails on a planted LUT |
+| Smoke test on the synthesized netlist | passes | `make gate` in run 07, with the same frame, cell and latency figures as the RTL run; fails on a planted LUT |
 | Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short and phy_absent_short under Icarus |
 | 90 % line coverage of the RTL by the testbench | 98.8 % | `make coverage`: Verilator line points of the RTL over the CI and full-rate runs; lowest file `hs_rx_mac.sv` at 92.7 % |
 | Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, no error |

@@ -52,7 +52,7 @@ packs (1,300,489 bytes, not kept).
 |---|---|
 | `bash .ci/run` | passed in 504 s: lint, constraints, 162 model tests, 31 of 31 CI scenarios, synthesis and packing, 3 of 3 planted faults caught |
 | `make tb-release` | 13 of 13 pass in 614 s; worst latency 13.61 us (xoff_beyond_fill); one context at 17.10 M cells/s; 64- and 65-byte frames over 64 and 128 contexts with no drop; r4_long_then_short 121 admission drops, none after 148.5 us |
-| `make gate` | smoke passes on the synthesized netlist, cell log as on the RTL (build 631 s, run 89 s) |
+| `make gate` | smoke passes on the synthesized netlist with the RTL run's figures (142 frames, 109 delivered, 1,541 cells, worst 13.23 us); build 631 s, run 89 s |
 | `make fourstate` | smoke_short and phy_absent_short pass under Icarus, no unknown control output |
 | `make model` | link 356,249 states in 84 s, packer 1,510,173 states in 32 s, packer liveness 64,059 states in 15 s, no error |
 | `make coverage` | 98.8 % of the RTL's lines (1,006 of 1,018 line points) over the CI and full-rate runs; lowest file `hs_rx_mac.sv` at 92.7 % |
