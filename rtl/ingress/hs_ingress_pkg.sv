@@ -23,14 +23,6 @@ package hs_ingress_pkg;
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [9:0] from_gray(logic [9:0] code);
-    logic [9:0] value;
-    value[9] = code[9];
-    for (int i = 8; i >= 0; i--)
-      value[i] = value[i+1] ^ code[i];
-    return value;
-  endfunction
-
   // Cells reserved for a frame of the given length, ceil(length / 58) + 1.
   // 1130 / 65536 overshoots 1/58 by 1.1e-6, which stays below the smallest
   // remainder gap (1/58) for every length up to 2,047.

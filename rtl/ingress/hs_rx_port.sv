@@ -154,7 +154,7 @@ module hs_rx_port
     end else begin
       if (event_write) begin
         event_wptr  <= event_wnext;
-        event_wgray <= event_wnext ^ (event_wnext >> 1);
+        event_wgray <= 5'(to_gray(10'(event_wnext)));
       end
 
       if (event_write)
@@ -244,7 +244,7 @@ module hs_rx_port
       event_rgray <= '0;
     end else if (event_take) begin
       event_rptr  <= event_rnext;
-      event_rgray <= event_rnext ^ (event_rnext >> 1);
+      event_rgray <= 5'(to_gray(10'(event_rnext)));
     end
 
   // Taken events. The flags are pointer-group flops, because the read side

@@ -74,7 +74,10 @@ keyed by the content of its inputs. Each seed of place and route stops after
 This is release 1.0. Its figures come from the release run, run 07 in
 `runs/`, made from a clean clone of commit 792a017 with an empty `build/`.
 Later commits change documents and run records and add the `make release`
-target; the RTL, constraints, testbench and flow steps are those of 792a017.
+target, and one replaces two Gray-code expressions of the receive port with
+the package's `to_gray` and removes the package's unused `from_gray`, which
+changes no logic (CI set and packing rerun). Otherwise the RTL, constraints,
+testbench and flow steps are those of 792a017.
 
 | Requirement | State | Evidence |
 |---|---|---|
