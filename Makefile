@@ -28,7 +28,7 @@ SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
 
-.PHONY: release gate units coverage tb-release fourstate mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
+.PHONY: release gate units coverage tb-release fourstate benches bench-ingress bench-packer bench-buffer bench-host bench-link mutants all test constraints lint model-test tb-ci synth pack pnr seeds full ooc model bitstream clean
 
 all: test
 
@@ -66,6 +66,27 @@ gate: $(NETLIST)
 
 fourstate:
 	$(PYTHON) tb/run.py --icarus smoke_short phy_absent_short --jobs 2 --build $(BUILD)/tb-icarus
+
+# The designers' unit benches, about five minutes in all, so outside CI. Each
+# fails on a failed check, a crash or a missing tool, and make -k benches runs
+# the others past a failure.
+BENCH_DIR = $(abspath $(BUILD))/benches
+benches: bench-ingress bench-packer bench-buffer bench-host bench-link
+
+bench-ingress:
+	$(MAKE) -C tb/unit/ingress all BUILD=$(BENCH_DIR)/ingress
+
+bench-packer:
+	$(MAKE) -C tb/unit/packer all BUILD=$(BENCH_DIR)/packer
+
+bench-buffer:
+	$(MAKE) -C tb/unit/buffer all icarus BUILD=$(BENCH_DIR)/buffer
+
+bench-host:
+	tb/unit/host/run.sh
+
+bench-link:
+	LINK_BUILD=$(BENCH_DIR)/link tb/unit/link/run.sh
 
 # Synthesis and packing
 synth: $(NETLIST)
@@ -119,7 +140,7 @@ units: $(NETLIST)
 
 # Every release result from committed files; make -k release runs them all
 # even when one fails
-release: test full tb-release gate fourstate coverage model units
+release: test full tb-release gate fourstate coverage model units benches
 
 # Units alone, out of context
 OOC_UNITS := hs_packer hs_buffer hs_tx_link hs_fc_rx hs_classifier hs_rx_port hs_host

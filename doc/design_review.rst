@@ -9,7 +9,9 @@ rows L5 and L6 by the same kind of review of two later architecture changes
 (the receive ports' event FIFO on ``core_clk`` and the admission drain), row
 L7 in the place-and-route runs, and rows D1 to D3 came out of the derivations
 in :doc:`rates`. Each row names
-the test or run that covers it, by its name in :doc:`verification`.
+the test or run that covers it, by its name in :doc:`verification`, and the
+make target of ``make release`` that runs it. The ``tb-ci`` and
+``model-test`` targets run as part of ``make test``.
 
 The states are those of the release run (run 07 in ``runs/``), from the CI
 set and the full-rate runs of the testbench, the Murphi models and the unit
@@ -17,10 +19,10 @@ tests.
 
 .. table:: Review findings
 
-   ===  ==============================================  ========  ==================================  ======================  =======
-   #    Failing case                                    Severity  Fix, or reason for none             Covered by              State
-   ===  ==============================================  ========  ==================================  ======================  =======
-   R1   64- or 65-byte frames at line rate spread over  high      Cells close on a deadline, early    full_64_64ctx,          passing
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+   #    Failing case                                    Severity  Fix, or reason for none             Covered by              Run by       State
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+   R1   64- or 65-byte frames at line rate spread over  high      Cells close on a deadline, early    full_64_64ctx,          tb-release   passing
         64 or 128 contexts. A context sees a frame                into an idle slot. The envelope in  full_64_128ctx,
         every 5.4 to 10.9 us, longer than any fixed               which line rate and the bound both  full_65_64ctx,
         flush timeout that fits 15 us, so every tail              hold is derived in the rates page,  full_65_128ctx,
@@ -28,60 +30,60 @@ tests.
         cells, 23.8 M cells/s against 18.75 M. The                by admission.
         buffer fills in 0.4 ms, a fifth of good frames
         are dropped and latency reaches 109 us.
-   R2   One 1,518-byte frame into one context, or all   medium    Drain at 32 bytes a cycle and a     full_1522_one_context,  passing
-        eight ports into one context. A cell fills                slot turnaround of at most four     slot assertion in
+   R2   One 1,518-byte frame into one context, or all   medium    Drain at 32 bytes a cycle and a     full_1522_one_context,  tb-release,  passing
+        eight ports into one context. A cell fills                slot turnaround of at most four     slot assertion in       model
         every 3.6 beats but the drain took 4 cycles a             cycles (packer page). A third slot  hs_packer, packer
         cell, so a slot could be overwritten, and a               per context is the fallback.        Murphi model
         turnaround of 7 to 8 cycles limits one context
         to 895 to 979 MB/s against 987 MB/s.
-   R3   One destination held in XOFF for seconds while  high      Dynamic threshold per destination   xoff_hold,              passing
-        all 32 run at line rate. Its queue takes all              and a reserve that a held           xoff_beyond_fill
+   R3   One destination held in XOFF for seconds while  high      Dynamic threshold per destination   xoff_hold,              tb-ci,       passing
+        all 32 run at line rate. Its queue takes all              and a reserve that a held           xoff_beyond_fill        tb-release
         2,048 cells in about 4 ms, and the other 31               destination cannot claim, sized in
         destinations then lose frames.                            the rates page.
-   R4   (A) With round robin over queues, eight         medium    Tier 1 earliest deadline first      r4_long_then_short,     passing
+   R4   (A) With round robin over queues, eight         medium    Tier 1 earliest deadline first      r4_long_then_short,     tb-release   passing
         1,522-byte frames to one context, then 64-byte            over destinations not held, tier 2  r4_backlog_release
         frames to others, delay the last long frame to            for cells queued under XOFF.
         about 31 us. (B) With oldest first, a 213-cell
         backlog released at XON goes ahead of fresh
         frames, about 21 us.
-   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   passing
+   R5   A frame admitted with one cell against a        medium    Reserve ceil(L/58) + 1 cells        admission_edge, units   tb-ci        passing
         50-byte open cell waits, the flush closes that            whatever the fill, charge each      assertion in
         cell, and the frame opens two cells against               open cell, return the surplus at    hs_classifier
         one reservation, so the free list can                     the last beat.
         underflow when the buffer is full.
-   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   passing
+   R6   A core reset alone sets the transmit FIFO       medium    Both sides of each crossing FIFO    reset_core, reset_tx,   tb-ci        passing
         write pointer to 0 while the read side is at              reset through a handshake, the      reset_fc, reset_rx3,
         12, so 20 stale words go out with a fresh CRC.            surviving side closed until         reset_host, reset_pin,
         A port reset alone shows stale words as                   release, tx reset at a slot         first_cycle,
         frames. A tx reset cuts a cell on the wire.               boundary. Outcomes in the clocks    first_cycle_bridge,
                                                                   page.                               first_cycle_rx3
-   R7   fc_clk stops at a reseat and returns 3 s        medium    Clock loss holds the fc domain in   fc_clk_stop,            passing
-        later. Word lock and XOFF were frozen with it,            reset, the monitor counts edges in  fc_clk_stop_1ms,
-        so the link leaves training at once on stale              a tx_clk window, relink needs       fc_clk_wrong, link
+   R7   fc_clk stops at a reseat and returns 3 s        medium    Clock loss holds the fc domain in   fc_clk_stop,            tb-ci,       passing
+        later. Word lock and XOFF were frozen with it,            reset, the monitor counts edges in  fc_clk_stop_1ms,        tb-release,
+        so the link leaves training at once on stale              a tx_clk window, relink needs       fc_clk_wrong, link      model
         state. A clock far below 150 MHz could delay              fresh words and a fresh far lock.   Murphi model
         the loss past 1 us.
-   R8   A 115-byte frame into an empty context leaves   medium    Fewer than three free bytes close   r8_frames, reference    passing
-        one free byte in its second cell, too few for             the cell as padding without a       model unit tests
+   R8   A 115-byte frame into an empty context leaves   medium    Fewer than three free bytes close   r8_frames, reference    tb-ci,       passing
+        one free byte in its second cell, too few for             the cell as padding without a       model unit tests        model-test
         a pad sub-header. A 114-byte frame leaves two,            sub-header, and no segment is
         where a start sub-header with no data would be            empty.
         read as padding.
-   L1   117-byte frames at line rate over 128           high      Backlog limit, admission rule (c).  full_117_128ctx         passing
+   L1   117-byte frames at line rate over 128           high      Backlog limit, admission rule (c).  full_117_128ctx         tb-release   passing
         contexts. Admission did not limit the link
         backlog, so the queue grew past the 15 us
         bound instead of dropping.
-   L2   Cells queued while their destination was held   medium    Guaranteed tier-2 share and         r4_backlog_release      passing
+   L2   Cells queued while their destination was held   medium    Guaranteed tier-2 share and         r4_backlog_release      tb-release   passing
         could starve after XON behind fresh traffic               admission rule (d).
         and block new frames of their context.
-   L3   Two slots with a six-cycle turnaround carry     medium    Turnaround of at most four cycles   full_1522_one_context,  passing
-        one context at 870 MB/s, below 987 MB/s,                  and a stall instead of an           packer Murphi model
+   L3   Two slots with a six-cycle turnaround carry     medium    Turnaround of at most four cycles   full_1522_one_context,  tb-release,  passing
+        one context at 870 MB/s, below 987 MB/s,                  and a stall instead of an           packer Murphi model     model
         because half the reuse time is spent filling.             overwrite, shown in the packer
                                                                   page. Three slots are the
                                                                   fallback.
-   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               passing
+   L4   A receive port reset in mid-frame left the      medium    The port core side carries out a    reset_rx3               tb-ci        passing
         packer waiting for the rest of the frame, with            reset only between frames
         its context locked and its port slot held, and            (port_idle).
         stalled the other ports.
-   L5   XOFF or XON of a destination holding 840        medium    For 64 cycles after a change has    tb_xoff_drain           passing
+   L5   XOFF or XON of a destination holding 840        medium    For 64 cycles after a change has    tb_xoff_drain           benches      passing
         tier-2 cells. Rule (c) takes sendable and                 reached both views, a rule (c)      (classifier bench,
         tier2_cells from two sweeps that follow the               failure neither starts nor ends a   both orders of the
         change 4 to 66 cycles apart, so the next                  drain.                              two views)
@@ -89,25 +91,25 @@ tests.
         starts a drain: 90 frames of the other
         destinations dropped where the change alone
         costs 5 or 6.
-   L6   A core or port reset released while a           low       Stated in the clock and reset       not written             open
-        1,518-byte frame is on the wire. The port                 page: the tail is counted once as
+   L6   A core or port reset released while a           low       Stated in the clock and reset       l6_reopen_core,         tb-ci        open
+        1,518-byte frame is on the wire. The port                 page: the tail is counted once as   l6_reopen_port
         reopens after about 154 ns, the MAC sees                  a code error and not delivered.
         RX_DV without a start delimiter and counts
         the tail as a code error, where the reset
         tables said nothing is counted.
-   L7   Nine clocks drive block RAM (core_clk and       high      The receive ports write their       make full (every        passing
-        eight RXC) and nextpnr reaches block RAM                  frame FIFO on core_clk behind a     promoted clock on a
-        clock pins from globals 0 to 7 only. The                  LUT RAM event FIFO, so only         global network)
+   L7   Nine clocks drive block RAM (core_clk and       high      The receive ports write their       every promoted clock    full         passing
+        eight RXC) and nextpnr reaches block RAM                  frame FIFO on core_clk behind a     on a global network
+        clock pins from globals 0 to 7 only. The                  LUT RAM event FIFO, so only
         clock that finds none is left unrouted and                core_clk drives block RAM.
         the timing report still shows it met.
-   D1   A tier-2 share of one cell in eight leaves      medium    Default cfg_tier2_share of 16,      xon_release_1518        passing
+   D1   A tier-2 share of one cell in eight leaves      medium    Default cfg_tier2_share of 16,      xon_release_1518        tb-release   passing
         tier 1 16.41 M cells/s while a released                   which leaves tier 1 17.58 M
         backlog drains, below the 17.04 M cells/s of              cells/s.
         line-rate 1,518-byte frames, so fresh frames
         of other destinations queue past the bound or
         are dropped.
-   D2   A close margin that covers only the fixed       medium    Margin of 36 ticks built from all   sync_tails,             passing
-        pipeline (about 10 ticks). Eight ports end                its parts, in the rates page.       full_65_128ctx
+   D2   A close margin that covers only the fixed       medium    Margin of 36 ticks built from all   sync_tails,             tb-ci,       passing
+        pipeline (about 10 ticks). Eight ports end                its parts, in the rates page.       full_65_128ctx          tb-release
         64-byte frames in the same tick into fresh
         contexts, and a tail crossing its threshold
         just after the scanner passed it waits a whole
@@ -115,7 +117,7 @@ tests.
         tails that the threshold did not count, so its
         last byte leaves up to 1.8 us after its
         deadline.
-   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short      passing
+   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short      tb-release   passing
         admission after frames with later stamps and              oldest stamp and waits while its
         adds cells with an earlier deadline after                 context is busy. Rule (c) charges
         them. Rule (c) bounds each such frame but not             25/16 cell for every tick the
@@ -125,7 +127,7 @@ tests.
                                                                   keeps the bound and fails on any
                                                                   drop after the recovery time of
                                                                   the rates page.
-   ===  ==============================================  ========  ==================================  ======================  =======
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
 
 The specification also settles some lesser points. The shadow copy of the
 VLAN map is brought up to date after a swap by a background copy

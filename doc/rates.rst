@@ -405,26 +405,28 @@ take the whole backlog limit of 240 units, and eight 1,522-byte frames that
 end together come close with 224 units. The time runs from the burst's last
 byte at the RGMII pins.
 
-.. table:: Recovery after the largest burst
+.. table:: Recovery after the largest burst and after half of it
 
-   ==============================================  ==========  ==============
-   Step                                            Bound       Eight frames
-                                                               into one
-                                                               context
-   ==============================================  ==========  ==============
-   Ingress, last byte to a visible descriptor      0.3 us      0.3 us
-   Admission of the burst                          13.7 us     8.0 us
-   Drain                                           14.67 us    14.67 us
-   Total                                           28.7 us     23.0 us
-   ==============================================  ==========  ==============
+   ==============================================  ==========  ==============  ==============
+   Step                                            Bound       Eight frames    Four frames
+                                                               into one        into one
+                                                               context         context
+   ==============================================  ==========  ==============  ==============
+   Ingress, last byte to a visible descriptor      0.3 us      0.3 us          0.3 us
+   Admission of the burst                          13.7 us     8.0 us          3.5 us
+   Drain                                           14.67 us    14.67 us        14.67 us
+   Total                                           28.7 us     23.0 us         18.5 us
+   ==============================================  ==========  ==============  ==============
 
 The burst is admitted first, because admission takes frames oldest first.
 Frames that share a context are admitted one after another, each after the
 previous one has issued its beats. A 1,522-byte frame takes 96 beats and the
 hand-over six cycles more, so the eighth frame is admitted ``7 x 102`` cycles
-(7.9 us) after the first, and we allow 8.0 us. In general no frame waits
-longer than 154 ticks (13.7 us), because from there its age charge alone
-exceeds the limit and it is dropped.
+(7.9 us) after the first, and we allow 8.0 us. Four such frames, half the
+burst with 112 units, are all admitted ``3 x 102`` cycles (3.4 us) after the
+first, and we allow 3.5 us. In general no frame waits longer than 154 ticks
+(13.7 us), because from there its age charge alone exceeds the limit and it
+is dropped.
 
 With the backlog at its limit, the first frame after the burst that does not
 fit fails rule (c) and starts the drain. During the drain no frame of a
@@ -476,6 +478,24 @@ The same scenario with seeds 41, 42 and 43 in place of its own gave 388 to
 400 drops without the drain and 113 to 121 with it. With the drain the last
 dropped frame ended 9.4 us after the second burst in each of them, and
 without it 166 to 173 dropped frames ended after 148.5 us.
+
+The half burst has the same weakness, because it stays further below the
+limit. Its column takes the drain to start when the burst has been admitted,
+as the eight-frame column does, and ``recovery_half_burst`` checks the result.
+It sends a 1,522-byte frame into one context on each of ports 0 to 3, then
+64-byte frames over 96 contexts at line rate on all eight ports, twice. Ports
+4 to 7 stay idle while the long frames arrive, so their short frames start
+with those of ports 0 to 3. The second burst ends 125.5 us after traffic
+starts, as in ``r4_long_then_short``, and the scenario sets
+``no_admission_drops_after_us`` to ``125.5 + 18.5`` = 144.0 us.
+
+The run admitted all 2,408 frames with a worst latency of 13.47 us, so rule
+(c) never failed and no drain started. Seeds 41, 42 and 43 gave the same,
+with worst latencies of 13.44 to 13.48 us. A short frame that waits behind
+four long frames waits at most about 3.5 us and is charged about 60 cells by
+rule (c), where behind eight it was charged up to 180. These runs show that
+a half burst of this kind costs no frame, but they do not bound the recovery
+after every smaller burst.
 
 Scheduler
 ---------

@@ -45,6 +45,9 @@ The scoreboard checks in each scenario that:
   recovered frame order and close points (a cell closed before it was full
   marks a close point),
 * each bad frame is counted in its counter and never delivered,
+* a frame still on the wire when its port leaves reset is never delivered
+  and is expected in the port's code-error counter, taking the release time
+  from the reset probe,
 * no good frame is lost except by admission, an unmapped VLAN, a lack of
   port FIFO space or, in the reset tests, the flushes that :doc:`clocks`
   lists, and each of these losses equals its counter,
@@ -116,6 +119,15 @@ is removed.
    reset_pin                  Board reset through rst_n in mid-traffic, then reconfiguration.
    reset_host                 Host reset while core and tx soft resets are held. They are
                               released and the next QSPI frame is served (R6).
+   l6_reopen_core             Core reset alone while port 2 sends 1,518-byte frames back to
+                              back and the other ports are idle. The ports reopen inside a
+                              frame of port 2, whose tail is read back as exactly one
+                              CODE_ERRORS of port 2 and zero of every other port. No other
+                              frame outside the reset is lost (L6).
+   l6_reopen_port             Port 5 reset alone while it sends 1,518-byte frames back to
+                              back and the other ports run on. The port reopens inside a
+                              frame, whose tail is exactly one CODE_ERRORS of port 5, and
+                              every frame of the other ports is delivered (L6).
    first_cycle                A flow-control word on the first ``fc_clk`` edge after each
                               release of the fc domain, and cells waiting in the buffer at the
                               first ``tx_clk`` edge after the tx release. Runs twice and
@@ -184,6 +196,10 @@ because a QSPI frame takes several microseconds, so they are driven directly.
    r4_long_then_short     Eight 1,522-byte frames to one context, then 64-byte frames to
                           other contexts, twice. The bound on all frames, and no admission
                           drop after the recovery time of the rates page (R4 case A, D3).
+   recovery_half_burst    Four 1,522-byte frames to one context, half the burst of
+                          r4_long_then_short, then 64-byte frames to other contexts,
+                          twice. No admission drop after the recovery time of the
+                          rates page.
    r4_backlog_release     A 213-cell backlog released at XON while fresh 64-byte frames
                           of other destinations arrive. The bound on fresh frames, the
                           backlog drains, rule (d) drops end (R4 case B, L2).
@@ -304,8 +320,48 @@ coverage, merges them and fails below 90 % of the RTL's lines.
 Designer benches
 ----------------
 
-``tb/unit`` holds the unit designers' benches. They help bring a unit up
-and are not part of sign-off.
+``tb/unit`` holds the unit designers' benches. They were written to bring
+each unit up alone, and ``make benches`` runs all of them for a release. Each
+bench prints PASS only when all its checks hold, and its make step or script
+fails on a missing PASS, a non-zero exit, a failed build or a missing tool.
+``make -k benches`` runs the others past a failure. The whole set took 5 min
+21 s on empty build folders, most of it the Icarus run and the single-threaded
+Verilator build of the host bench, so it stays outside CI.
+
+.. table:: Designer benches (``make benches``)
+
+   =============  ======================================  ==========================================
+   Target         Bench                                   What it checks
+   =============  ======================================  ==========================================
+   bench-ingress  ``tb_rx_port``, ``tb_classifier``,      Lint and Icarus compile of both units.
+                  ``tb_xoff_drain``                       Frame intake, overflow and port resets of
+                                                          the receive port. Map copy, admission
+                                                          rules, drains and a runt storm in the
+                                                          classifier. Drops around an XOFF and XON
+                                                          of a destination with 840 tier-2 cells,
+                                                          for both orders of the two views (L5).
+   bench-packer   ``tb_packer``, ``tb_packer_xcheck``     Lint and Icarus compile. Every cell
+                                                          against a packing-rule model, with
+                                                          back-pressure, and no unknown control
+                                                          output after reset under Icarus.
+   bench-buffer   ``hs_buffer_tb``                        Lint, Icarus compile and Yosys read.
+                                                          Deadline order, pace, held destinations,
+                                                          ECC injection, link down, a time stamp
+                                                          wrap, a core reset and a pointer parity
+                                                          error, and a short four-state run.
+   bench-host     ``tb_hs_host``                          Register reads and writes over QSPI,
+                                                          counter reads racing events, the tx port
+                                                          and a core domain in reset or without
+                                                          its clock, under Icarus and Verilator.
+   bench-link     ``tb_link``                             Transmit link and flow-control receiver
+                                                          under Icarus: slots, CRC, training, word
+                                                          lock and resets at every slot phase.
+   =============  ======================================  ==========================================
+
+To show that a failed check fails the target, the L5 guard was removed from a
+copy of ``hs_classifier`` (``settling`` never set) and the ingress benches
+were built with it. ``tb_xoff_drain`` then dropped 90 frames after the change
+in two of its four modes, one XOFF and one XON, and the make step failed.
 
 State at release 1.0
 --------------------
@@ -318,5 +374,7 @@ place and route on four seeds with the crossing bounds, the RGMII budget and
 the bitstream. Every test passed. Timing was met on the committed seed and on
 seed 4, and missed on seeds 2 and 3, which the README lists. ``make ooc`` and
 the designer benches were not rerun for the release; their figures come from
-the work before it. Nothing has run on hardware.
+the work before it. Nothing has run on hardware. The ``benches`` target and
+the scenarios ``l6_reopen_core``, ``l6_reopen_port`` and
+``recovery_half_burst`` were added after that run.
 

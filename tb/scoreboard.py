@@ -48,6 +48,11 @@ SWAP_SKEW = 2_000.0
 INJECTED_BYTES = (7, 39)
 INJECTED_MASK = 0x03
 
+# A port that leaves reset inside a frame cannot see its start delimiter, so
+# the tail is one code error. Within two byte times of either end of the frame
+# the outcome is left to the other checks.
+REOPEN_MARGIN = 16.0
+
 ALL_PORTS = frozenset(range(8))
 STATUS_COUNTER = dict(fcs="fcs_errors", runt="runts", oversize="oversize", code="code_errors",
                       unmapped="unmapped_drops")
@@ -83,6 +88,8 @@ class Result:
             text += f", least free {least} cells at {time / 1000:.1f} us"
         for number, (old, new) in enumerate(figures.get("swaps", []), 1):
             text += f"; swap {number}: {old} frames by the old copy and {new} by the new near it"
+        for port, frame_id, into in figures.get("tails", []):
+            text += f"; port {port} reopened {into / 1000:.2f} us into frame {frame_id}"
         for line in figures["model"]:
             text += f"; {line}"
         return text
@@ -443,6 +450,32 @@ class Run:
                         index = min(len(observed), len(expected))
                     self.result.fail(f"context {ctx}: cell {index} of epoch {number} differs from "
                                      f"the model ({len(observed)} cells seen, {len(expected)} expected)")
+
+    def mark_reopen_tails(self, sent, delivered):
+        """Frames on the wire when their port left reset: a code error each, never delivered."""
+        if not self.windows:
+            return
+        releases = defaultdict(list)
+        for _, fields in logs.lines(self.directory / "probe.log"):
+            if fields[0] == "R" and fields[1].startswith("rx") and fields[3] == "0":
+                releases[int(fields[1][2:])].append(float(fields[2]) / 1000)
+        records = {(port, record.id): record for port in range(8)
+                   for record in self.phy[port]["frames"]}
+        tails = []
+        for frame in sent:
+            record = records[(frame["port"], frame["id"])]
+            release = next((time for time in releases[frame["port"]]
+                            if record.first_ns + REOPEN_MARGIN <= time
+                            <= record.last_ns - REOPEN_MARGIN), None)
+            if release is None:
+                continue
+            frame.update(status="code", ctx=None, contexts=[None])
+            tails.append((frame["port"], frame["id"], release - record.first_ns))
+            for entry in delivered:
+                if entry["port"] == frame["port"] and frame["data"].endswith(entry["data"]):
+                    self.result.fail(f"port {frame['port']} frame {frame['id']}: its tail after "
+                                     f"the port left reset at {release:.1f} ns was delivered")
+        self.result.figures["tails"] = tails
 
     def match(self, sent, delivered):
         queues = defaultdict(dict)
@@ -937,6 +970,7 @@ class Run:
         self.check_slots()
         delivered, streams = self.recover()
         self.check_model(streams)
+        self.mark_reopen_tails(sent, delivered)
         self.match(sent, delivered)
         self.check_latency(sent)
         self.check_counters(sent)

@@ -1,4 +1,7 @@
 # Designer's smoke bench and unit checks for the ingress units
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT  := ../../..
 BUILD ?= $(ROOT)/build/ingress
 PKG   := $(ROOT)/rtl/pkg/hs_pkg.sv

@@ -1,6 +1,6 @@
-#!/bin/sh
+#!/bin/bash
 # Runs the designer's link bench: "run.sh" under Icarus, "run.sh verilator" under Verilator
-set -e
+set -eo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="${LINK_BUILD:-$root/build/link}"
 mkdir -p "$out"

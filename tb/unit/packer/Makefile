@@ -1,4 +1,7 @@
 # Designer's smoke bench and unit checks for the packing engine
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT  := ../../..
 BUILD ?= $(ROOT)/build/packer
 RTL   := $(ROOT)/rtl/pkg/hs_pkg.sv $(sort $(wildcard $(ROOT)/rtl/packer/*.sv))
