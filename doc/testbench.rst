@@ -397,6 +397,10 @@ The scoreboard fails the run on any of the following.
    Bad frames                      Never delivered, and counted in their port's
                                    FCS, runt, oversize, code-error or unmapped
                                    counter
+   Reopened port                   A frame on the wire when its port leaves
+                                   reset (more than 16 ns from either end) is
+                                   one code error, and neither it nor its
+                                   tail is delivered
    Loss                            Every missing good frame is an admission drop
                                    and the port's ADMISSION_DROPS counter equals
                                    their number. LOST_NO_SPACE stays zero. No
@@ -563,6 +567,10 @@ Scenarios
    reset_fc            Flow-control reset in mid-traffic (R6)
    reset_rx3           Reset of receive port 3 in mid-traffic (R6)
    reset_pin           Board reset in mid-traffic
+   l6_reopen_core      Core reset ending while port 2 is inside a 1,518-byte
+                       frame, the tail one code error (L6)
+   l6_reopen_port      Port 5's own reset ending inside a 1,518-byte frame
+                       (L6)
    reset_host          Host reset while the core and tx soft resets are held,
                        then the next QSPI frame and the first core and tx
                        accesses (R6)
@@ -609,6 +617,8 @@ Scenarios
    xon_release_1518        Destination 0 held to its limit, then released among
                            1,518-byte frames at line rate (D1)
    full_mixed              Random lengths and contexts at line rate for 10 ms (D3)
+   recovery_half_burst     Half the largest accepted burst, then in-envelope
+                           64-byte frames, no drop after the recovery time
    ======================  ========================================================
 
 Gate-level runs
