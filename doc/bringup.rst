@@ -341,6 +341,65 @@ A soft reset of the transmit or flow-control domain also relinks from a fresh
 hunt. A transmit reset clears the transmit counters, because that reset is
 their only clear.
 
+Sequence numbers and the hold
+-----------------------------
+
+Both features of release 1.1 are off after a board reset, and the image then
+sends exactly the release 1.0 cell format. The host turns them on once the
+rest of the configuration is done, and can do so in service.
+
+Numbering
+~~~~~~~~~
+
+A destination card that still runs release 1.0 may reject cells with nonzero
+header bits 22:0, so numbering is enabled per destination card. While cards
+of a chassis are upgraded one at a time, the host sets bit ``d`` of
+SEQ_ENABLE (``0x1044``) once destination card ``d`` runs release 1.1, and
+leaves the bits of the other cards clear. SEQ_ENABLE is written as a whole
+word, so the host reads it and writes it back with the new bit set.
+
+For example, cards 3 and 12 of a chassis have been upgraded and card 20 is
+upgraded next. SEQ_ENABLE holds ``0x00001008``. Once card 20 reports release
+1.1, the host writes ``0x00101008``. The next cell to card 20 carries number 0
+with the restart flag, and card 20 reads it as a restart of our numbering.
+Cells to cards 3 and 12 keep their running numbers.
+
+A card that is taken back to release 1.0 needs its bit cleared before it
+returns to service. Clearing a bit and setting it again restarts that
+destination, so the host can also use this to resynchronise one destination
+without a core reset. A core reset keeps SEQ_ENABLE and restarts every
+enabled destination at once.
+
+Hold and threshold
+~~~~~~~~~~~~~~~~~~
+
+The hold trades latency for fewer, fuller cells on a lightly loaded link.
+FILL_THRESHOLD (``0x1033``) sets the fill in bytes, header included, below
+which a partial cell counts as lightly filled, and HOLD[k]
+(``0x1034`` to ``0x1037``) the age in ticks (88.9 ns) that such a cell of
+class ``k`` must reach before an idle slot may close it. Cells at or above the
+threshold are closed into idle slots as in release 1.0. The 15 us bound is
+kept whatever the values, because the deadline close does not look at them.
+
+* A threshold of 64 holds every partial cell. A lower threshold, for example
+  32, lets a cell that is already half full go at the first idle slot and
+  holds only those with little in them.
+* A hold of 0 for a class turns the hold off for it. A class that carries
+  latency-sensitive traffic can keep 0 while the others hold.
+* A hold only helps when the next frame of a context comes within it. On the
+  light-load pattern of :doc:`rates`, where a context sees a frame every
+  6.72 us, a hold of 60 ticks (5.3 us) lowers the cells per 64-byte frame
+  from about 1.51 to 1.32, and the largest hold to 1.22, at a cost of about
+  1.2 and 2.1 us of mean latency.
+* With the default budget and margin, a hold of 129 ticks or more never ends
+  before the deadline close, so such a cell always waits until it is due.
+  Any value up to 511 is accepted.
+
+A write takes effect at the next sweep step that reads each context, within
+1.4 us. A BUDGET write also moves the hold of the cells already open by the
+size of the change (:doc:`interface`, where requests meet), so the host
+should change the budget while the link is quiet if the exact hold matters.
+
 Interrupts
 ----------
 
@@ -550,4 +609,6 @@ benches, or not at all:
 * ``host_irq_n`` asserted, and the interrupt bits other than PORT_DEAD and
   LINK_DOWN (ECC_UNCORRECTED in the host bench only, the rest not checked),
 * the loss of either PLL at run time and the restart of a stopped RXC (not
-  run).
+  run),
+* SEQ_ENABLE, FILL_THRESHOLD and HOLD[k], and the numbering and hold of
+  release 1.1 (specified, not yet run).

@@ -299,3 +299,41 @@ Notes on these tables:
 
 The unit pages give the detail: :doc:`ingress` for the ports and the
 classifier, :doc:`packer`, :doc:`buffer` and :doc:`link`.
+
+Sequence numbers and hold settings across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequence counters and restart flags of :doc:`formats` live in the cell
+buffer's read path on ``core_clk``. FILL_THRESHOLD, HOLD[k] and SEQ_ENABLE
+are core configuration registers, reset by ``core_cfg_rst`` only.
+
+.. table:: Effect of each domain's reset on numbering and hold
+
+   ===============  =====================  ===================  ====================
+   Reset            Counters               Restart flags        Settings
+   ===============  =====================  ===================  ====================
+   core alone       restart at 0           set                  kept
+   tx alone         kept, still counting   kept                 kept
+   fc alone         kept, still counting   kept                 kept
+   rx[n] alone      kept                   kept                 kept
+   host alone       kept                   kept                 kept
+   board reset or   restart at 0           set                  reset to 0
+   PLL B loss
+   ===============  =====================  ===================  ====================
+
+A core reset empties the buffer, so the first cell to each enabled
+destination after it carries number 0 with the restart flag, and the
+destination reads a restart even if the first cells are lost (:doc:`formats`).
+SEQ_ENABLE is kept, so numbering goes on for the same destinations without a
+host write.
+
+A tx or fc reset, and the relink that follows, lose the cells in the transmit
+FIFO and any cell on the wire, but not the numbers those cells took. The
+destination sees the loss as a gap in an unflagged run, which is what the
+number is for.
+
+A host-domain reset alone returns only the host block to its reset values.
+The core registers keep their values, because they live in the core domain.
+After a board reset, or a loss of PLL B, the threshold and holds are zero and
+SEQ_ENABLE is clear, so the image sends the release 1.0 cell format until the
+host sets them again.

@@ -127,7 +127,48 @@ tests.
                                                                   keeps the bound and fails on any
                                                                   drop after the recovery time of
                                                                   the rates page.
+   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss        tb-ci        open
+        core reset its first cell, then the only                  cell from a restart until the
+        flagged one, is lost (fabric drop,                        number first wraps. A flagged cell
+        uncorrectable word, tx reset). The card sees              after an unflagged one, or one
+        number 1 unflagged and counts 25,536 lost                 that does not rise, is a restart
+        cells where there was a restart.                          (formats page).
+   U2   Rolling upgrade: card 3 runs release 1.1 and    medium    SEQ_ENABLE, one bit per             seq_mixed_enable,       tb-ci        open
+        card 12 still runs release 1.0, which may                 destination card, cleared by        every release 1.0
+        reject nonzero header bits 15:0 (the release              reset. A clear bit sends bits 22:0  scenario at reset
+        1.0 fabric model does), so card 12 could drop             as zero. Setting a bit restarts     values
+        every cell from card 3.                                   that destination.
+   U3   Hold 60 ticks, threshold 32. The sweep picks    low       The idle close carries the          hold_candidate_race,    tb-ci,       open
+        context 9's old, lightly filled cell. Before              deadline and fill its sweep         assertion in            model
+        the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    hs_packer, packer
+        that cell and opens a lightly filled one of               the cell still has that deadline    Murphi model
+        age 0, which the idle close then takes                    and at least that fill. Not
+        against its hold.                                         applied at hold 0, as in release
+                                                                  1.0 (packer page).
+   U4   Threshold 20, hold 120 ticks, a fill-12 cell    low       The scanner copy keeps the fill,    hold_settings_write     tb-ci        open
+        open. The host writes threshold 0. A light                and each sweep step compares it
+        bit stored at P3 stays set, so the cell stays             with the threshold in force.
+        held for up to 10.7 us more instead of going
+        at the next sweep. Raising the threshold
+        fails the other way.
+   U5   cfg_budget written from 165 to 120 while        low       Hold 0 skips the age test.          hold_budget_write       tb-ci        open
+        cells are open. The age derived from their                Otherwise the age is taken as a
+        deadlines is 45 ticks short, so with hold 0               signed value against the budget in
+        young cells would be held (not the release                force, and the interface page
+        1.0 behaviour) or, read unsigned, always                  states that a budget write shifts
+        eligible.                                                 the hold of open cells.
+   U6   The counters were planned to advance at most    low       Takes of one destination can come   seq_burst_after_idle    tb-ci        open
+        once per 4.8 core cycles. After an idle                   every 4 cycles, and the counter
+        spell the read side takes a cell every 4                  update bypasses to the next take
+        cycles for one destination, so a                          of the same destination.
+        read-modify-write pipelined on 4.8 cycles
+        stamps two cells alike.
    ===  ==============================================  ========  ==================================  ======================  ===========  =======
+
+Rows U1 to U6 come from the same kind of review of the field upgrade
+(release 1.1: the per-destination sequence number and the programmable hold),
+read against the release 1.0 design. They stay open until a run of the test
+or model named shows them passing.
 
 The specification also settles some lesser points. The shadow copy of the
 VLAN map is brought up to date after a swap by a background copy

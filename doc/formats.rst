@@ -28,13 +28,14 @@ A cell is 64 bytes: a 4-byte header followed by 60 payload bytes.
    31:27     destination  Destination card, 0 to 31
    26:25     class        Traffic class, 0 (highest) to 3
    24:23     type         0 data. Values 1 to 3 are reserved and never sent.
-   22:16     reserved     Sent as zero, ignored by the receiver
-   15:0      sequence     Reserved for the per-destination sequence number
-                          of the field upgrade. Sent as zero in release 1.
+   22:17     reserved     Sent as zero, ignored by the receiver
+   16        restart      Set from a restart of the destination's numbering
+                          until its sequence number first wraps (below)
+   15:0      sequence     Per-destination sequence number (below)
    ========  ===========  ===================================================
 
 The context of a cell is ``destination * 4 + class``, so there are 128
-contexts. Every cell of a context carries the same header.
+contexts. Bits 31:23 are the same in every cell of a context.
 
 The payload is a run of segments. A segment is a 2-byte sub-header followed by
 1 to 58 bytes of one frame.
@@ -124,6 +125,81 @@ port 1.
 
 If F is closed now, bytes 13 and 14 hold the zero pad sub-header and bytes 15
 to 63 are zero.
+
+Sequence number
+~~~~~~~~~~~~~~~
+
+Release 1.1 can number the cells that this card sends to each destination
+card, so that the destination finds a lost cell as a gap in the numbers.
+Numbering is switched on per destination by bit ``d`` of SEQ_ENABLE
+(:doc:`interface`). While the bit is clear, bits 22:0 of every cell to ``d``
+are zero, exactly as in release 1.0, and a release 1.0 receiver sees no
+change.
+
+For a destination whose bit is set, the buffer keeps a 16-bit counter and a
+restart flag. Each cell sent to ``d`` carries the counter in bits 15:0 and
+the flag in bit 16, and the counter then advances by one modulo 2^16. Cells
+are numbered in the order in which the cell buffer's read side takes them,
+over all four classes and both scheduler tiers together, so the numbers of a
+destination rise by exactly one per cell put on the link. A cell whose
+buffer read found an uncorrectable word still takes its number. The far end
+drops it for its bad CRC, and it shows as a gap. The number and flag are
+written into the header before the transmit link computes the cell CRC, so
+the CRC covers them.
+
+A restart sets the counter to 0 and the flag to 1. These events restart a
+destination:
+
+* a core reset, from the board reset or SOFT_RESET bit 0,
+* a change of its SEQ_ENABLE bit from 0 to 1.
+
+The flag stays set until the counter first wraps, so it is set on exactly the
+cells numbered 0 to 65,535 after the restart. The cell that carries 65,535 is
+the last flagged one, and the cell after it carries 0 with the flag clear. A
+tx reset, an fc reset, link training and a relink do not touch the counters,
+so the cells that such an event loses appear at the destination as a gap.
+
+The destination card keeps, per source card, the last number it accepted and
+the flag of that cell. A cell tells it one of these:
+
+.. table:: Reading a numbered cell
+
+   ======================================================  ===================
+   Cell, compared with the last one from the same source   Meaning
+   ======================================================  ===================
+   flag clear, number one above the last                   in order
+   flag clear, number further above the last               gap, cells lost
+   flag set, last cell had the flag clear                  restart
+   flag set, last cell flagged, number not above the last  restart
+   flag set, last cell flagged, number above the last      in order or gap
+   flag clear, number not above the last                   never sent
+   ======================================================  ===================
+
+Flagged numbers run from 0 to 65,535 without wrapping, so two flagged numbers
+are compared as plain unsigned values. Every other comparison takes the
+difference modulo 2^16.
+
+Because every cell up to the first wrap is flagged, losing the first cells
+after a restart cannot hide it. For example, a destination has seen number
+40,000 with the flag clear. After a core reset the cells numbered 0 to 2 are
+lost, and the next cell arrives with number 3 and the flag set. That is a
+restart, not a gap of 25,539 cells. Only a restart whose 65,536 flagged
+cells are all lost reads as a gap, and at the link's 18.75 M cells/s that
+takes at least 3.5 ms of lost cells to one destination.
+A second restart while the flag is still set is seen only if its first
+surviving cell has a number not above the last one received. If more cells
+are lost than the destination had received since the previous restart, it
+reads as a gap.
+
+In the example above, with numbering on for destination 2 and a core reset
+just before, cell A carries the header ``0x12010000``, cell B ``0x12010001``
+and so on. The numbers count the cells to destination 2 of every class, so if
+a cell of another class to destination 2 is sent between A and B, it carries
+number 1 and B carries 2.
+
+The header has no source field. We assume that the fabric tells the
+destination card which card sent each cell, as it must for the numbers to be
+kept per source.
 
 Fabric transmit link
 --------------------

@@ -266,50 +266,67 @@ must reload the map after the reset.
 
 .. table:: Core block registers (address = 0x1000 + offset)
 
-   =======  =============  =====  ======  ======  ====================================================
-   Offset   Register       Bits   Reset   Access  Effect
-   =======  =============  =====  ======  ======  ====================================================
-   0x000+n  PORT_VID[n]    11:0   0x001   rw      cfg_port_vid[n], the VLAN of untagged frames on port
-                                                  n (n = 0 to 7)
-   0x008    PCP_CLASS      15:0   0x05AF  rw      cfg_pcp_class, class of PCP p in bits 2p+1:2p. The
-                                                  reset value maps PCP 7 and 6 to class 0, 5 and 4 to
-                                                  1, 3 and 2 to 2, 1 and 0 to 3.
-   0x010    MAP_ADDR       11:0   0       rw      VLAN map entry for the next MAP_DATA access.
-                                                  Advances by one, wrapping, after each accepted
-                                                  MAP_DATA read or write.
-   0x011    MAP_DATA       7:0    none    rw      A write goes to the shadow copy, a read returns the
-                                                  shadow copy. Entry layout below.
-   0x012    MAP_CTRL       0      0       w       SWAP, 1 requests a swap of active and shadow
-   \        \              1      0       ro      BUSY, a swap is pending or the background copy runs
-   \        \              2      0       ro      ACTIVE, index of the active copy
-   \        \              3      0       w1c     REFUSED, a MAP_DATA write or a SWAP arrived while
-                                                  BUSY and was discarded
-   0x020    RESERVE        11:0   512     rw      cfg_reserve, cells a held destination cannot claim
-   0x021    DT_ALPHA       3:0    8       rw      cfg_dt_alpha, per-destination limit free * alpha / 8
-   0x022    BACKLOG_LIMIT  11:0   240     rw      cfg_backlog_limit, cells for destinations not held
-   0x030    BUDGET         8:0    165     rw      cfg_budget, ticks from the descriptor time stamp to
-                                                  the deadline
-   0x031    CLOSE_MARGIN   8:0    36      rw      cfg_close_margin, ticks
-   0x032    TIER2_SHARE    7:0    16      rw      cfg_tier2_share, one cell in this many goes to tier
-                                                  2 while it has an eligible queue. 0 counts as 1.
-   0x040    ECC_INJECT     1:0    0       rw      cfg_ecc_inject, 1 flips one data bit and 2 flips two
-                                                  in the next word written to the cell buffer, then
-                                                  the field clears itself
-   0x041    BUFFER_STATUS  0      0       ro      PTR_FATAL, a pointer parity error was seen. Only a
-                                                  core reset clears it.
-   \        \              1      0       w1c     ECC_CORRECTED_SEEN
-   \        \              2      0       w1c     ECC_UNCORRECTED_SEEN
-   0x042    PORT_STATUS    7:0    0       ro      alive[n] in bit n
-   \        \              15:8   0       ro      open[n] in bit 8+n
-   0x043    XOFF_STATUS    31:0   all 1   ro      xoff_eff, bit d set while destination d is held
-   0x050    COUNTER_CTRL   0      0       w       CLEAR, 1 zeroes every counter of the core block
-   \        \              1      0       ro      CLEAR_BUSY, the clear sweep is running
-   =======  =============  =====  ======  ======  ====================================================
+   =======  ==============  =====  ======  ======  ====================================================
+   Offset   Register        Bits   Reset   Access  Effect
+   =======  ==============  =====  ======  ======  ====================================================
+   0x000+n  PORT_VID[n]     11:0   0x001   rw      cfg_port_vid[n], the VLAN of untagged frames on port
+                                                   n (n = 0 to 7)
+   0x008    PCP_CLASS       15:0   0x05AF  rw      cfg_pcp_class, class of PCP p in bits 2p+1:2p. The
+                                                   reset value maps PCP 7 and 6 to class 0, 5 and 4 to
+                                                   1, 3 and 2 to 2, 1 and 0 to 3.
+   0x010    MAP_ADDR        11:0   0       rw      VLAN map entry for the next MAP_DATA access.
+                                                   Advances by one, wrapping, after each accepted
+                                                   MAP_DATA read or write.
+   0x011    MAP_DATA        7:0    none    rw      A write goes to the shadow copy, a read returns the
+                                                   shadow copy. Entry layout below.
+   0x012    MAP_CTRL        0      0       w       SWAP, 1 requests a swap of active and shadow
+   \        \               1      0       ro      BUSY, a swap is pending or the background copy runs
+   \        \               2      0       ro      ACTIVE, index of the active copy
+   \        \               3      0       w1c     REFUSED, a MAP_DATA write or a SWAP arrived while
+                                                   BUSY and was discarded
+   0x020    RESERVE         11:0   512     rw      cfg_reserve, cells a held destination cannot claim
+   0x021    DT_ALPHA        3:0    8       rw      cfg_dt_alpha, per-destination limit free * alpha / 8
+   0x022    BACKLOG_LIMIT   11:0   240     rw      cfg_backlog_limit, cells for destinations not held
+   0x030    BUDGET          8:0    165     rw      cfg_budget, ticks from the descriptor time stamp to
+                                                   the deadline
+   0x031    CLOSE_MARGIN    8:0    36      rw      cfg_close_margin, ticks
+   0x032    TIER2_SHARE     7:0    16      rw      cfg_tier2_share, one cell in this many goes to tier
+                                                   2 while it has an eligible queue. 0 counts as 1.
+   0x033    FILL_THRESHOLD  6:0    0       rw      cfg_fill_threshold, bytes. An open cell is lightly
+                                                   filled while its fill, header included, is below
+                                                   this value. 0 makes no cell light.
+   0x034+k  HOLD[k]         8:0    0       rw      cfg_hold[k], ticks of age before an idle close may
+                                                   take a lightly filled cell of class k (k = 0 to
+                                                   3). 0 skips the age test.
+   0x040    ECC_INJECT      1:0    0       rw      cfg_ecc_inject, 1 flips one data bit and 2 flips two
+                                                   in the next word written to the cell buffer, then
+                                                   the field clears itself
+   0x041    BUFFER_STATUS   0      0       ro      PTR_FATAL, a pointer parity error was seen. Only a
+                                                   core reset clears it.
+   \        \               1      0       w1c     ECC_CORRECTED_SEEN
+   \        \               2      0       w1c     ECC_UNCORRECTED_SEEN
+   0x042    PORT_STATUS     7:0    0       ro      alive[n] in bit n
+   \        \               15:8   0       ro      open[n] in bit 8+n
+   0x043    XOFF_STATUS     31:0   all 1   ro      xoff_eff, bit d set while destination d is held
+   0x044    SEQ_ENABLE      31:0   0       rw      cfg_seq_enable, bit d numbers the cells sent to
+                                                   destination d (:doc:`formats`). A change from 0
+                                                   to 1 restarts its numbering.
+   0x050    COUNTER_CTRL    0      0       w       CLEAR, 1 zeroes every counter of the core block
+   \        \               1      0       ro      CLEAR_BUSY, the clear sweep is running
+   =======  ==============  =====  ======  ======  ====================================================
 
 The bits of BUFFER_STATUS 1 and 2 and all of ECC_INJECT are cleared by the
 core reset. The reset value of ``cfg_dt_alpha``, ``cfg_reserve``,
 ``cfg_backlog_limit``, ``cfg_budget``, ``cfg_close_margin`` and
 ``cfg_tier2_share`` is derived in :doc:`rates`.
+
+FILL_THRESHOLD, HOLD[k] and SEQ_ENABLE are configuration registers like the
+others, so a core reset keeps them. The sequence counters and restart flags
+behind SEQ_ENABLE are core state and restart on every core reset
+(:doc:`formats`). With all three at their reset value of zero, no cell is
+lightly filled, every header has bits 22:0 zero, and the packer closes cells
+exactly by the release 1.0 rules. The hold and threshold are chosen in
+:doc:`bringup` and their effect is derived in :doc:`rates`.
 
 .. table:: VLAN map entry (MAP_DATA)
 
@@ -514,6 +531,45 @@ meet on one address or resource:
                                        in progress or no open cell does nothing (:doc:`packer`).
    Idle close and deadline close of    Serialised in the same pipeline. The second finds no open
    one context                         cell and does nothing (:doc:`packer`).
+   Idle close and a frame of its       The idle close carries the deadline that its sweep
+   context                             judged and closes the cell only while the open cell still
+                                       has that deadline. If the frame filled the judged cell
+                                       and opened a new one, the idle close does nothing.
+   HOLD[k], FILL_THRESHOLD or BUDGET   Each sweep step uses the values in force in its own
+   write and a sweep                   cycle, so the first step that reads a context after the
+                                       write judges it by the new values, and one sweep can
+                                       judge some contexts by the old and others by the new.
+                                       An idle close already raised is not judged again.
+   BUDGET write and cells already      The age of an open cell is ``cfg_budget`` less the slack
+   open                                to its stored deadline, so a write moves the hold of
+                                       those cells by the size of the change. Lowering it from
+                                       165 to 120 makes them count 45 ticks younger, so an idle
+                                       close takes a lightly filled one 45 ticks later. Raising
+                                       it makes them older by the same amount. With HOLD[k] = 0
+                                       there is no age test and nothing moves.
+   FILL_THRESHOLD write and an open    The scanner keeps the fill, not a light bit, so a cell
+   cell                                already open is judged by the new threshold at its next
+                                       sweep step.
+   HOLD or FILL_THRESHOLD write and a  Never meet. Deadline closes read neither register.
+   deadline close
+   SEQ_ENABLE write and a take of a    A take uses bit d as it stands in the cycle of the take.
+   cell for destination d              While the bit is clear the counter is held at 0 and the
+                                       flag at 1, so the first take after a change from 0 to 1
+                                       carries number 0 with the flag set.
+   SEQ_ENABLE bit d cleared and set    The bit is cleared and set by two WRITEs, at least 3.5 us
+   again                               apart. The counter is held at 0 while the bit is clear,
+                                       whether or not a cell of d is taken meanwhile, so the
+                                       set restarts d.
+   Core reset and a set SEQ_ENABLE     The bit is kept. The counter and flag restart, so the
+   bit                                 first cell to d after the reset carries 0 with the flag.
+   Take in the first cycle after a     Cannot happen, because the buffer rebuilds its free list
+   core reset                          (22.8 us) before it stores a cell. The first take finds
+                                       every counter at 0 and every flag set.
+   Two takes of one destination in     The second take sees the count written by the first
+   successive read slots               (bypass), so no number repeats or is skipped. Takes can
+                                       come every 4 core cycles.
+   Tx or fc reset, relink and the      Never meet. The counters run on, and cells lost on the
+   counters                            wire show as a gap.
    Port reset and a frame being read   The reset waits until the frame has been read
                                        (:doc:`ingress`).
    W1c of an INT_STATUS bit and a new  The bit stays set.

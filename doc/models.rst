@@ -12,21 +12,28 @@ design choice and requires each run to fail with the matching message.
 Results
 -------
 
-Measured with Rumur v2025.02.02 on 15 threads, verifiers built with
-``cc -O2 -mcx16``.
+Measured with Rumur v2025.02.02, verifiers built with ``cc -O2 -mcx16`` and
+run on 4 threads (``THREADS`` in the Makefile) on a busy machine with a
+load average of 15 to 24, so the times are long against the state counts.
+The failing run stops at its first error, so its count is the states
+explored until then.
 
 .. table:: Model runs
 
-   =========================  ==========  ==========  =======================
-   Run                        States      Time        Properties
-   =========================  ==========  ==========  =======================
-   link.m                     356,249     80 s        safety and liveness
-   packer.m, two frames       1,510,173   16 s        safety
-   packer.m, one frame        64,059      9 s         safety and liveness
-   =========================  ==========  ==========  =======================
+   ============================  ==========  =====  ===================  ========
+   Run                           States      Time   Properties           Result
+   ============================  ==========  =====  ===================  ========
+   link.m                        356,249     71 s   safety and liveness  no error
+   packer.m, two frames          1,510,173   81 s   safety               no error
+   packer.m, one frame           64,059      20 s   safety and liveness  no error
+   packer.m, hold                921,819     89 s   safety               no error
+   packer.m, hold, same stamp    1,811,817   159 s  safety               no error
+   ============================  ==========  =====  ===================  ========
 
-All three runs report no error. ``make all`` took 2 min 25 s in total and
-``make mutants`` 51 s. Most of the link time is Rumur's liveness pass.
+Most of the link time is Rumur's liveness pass. The same-stamp run takes the
+longest, and under a load of about 15 other processes it came to 209 s, so
+it is the first to reach the five-minute limit on a busy machine. With the
+judged deadline alone, and no carried fill, it fails (hold findings below).
 
 Link model
 ----------
@@ -144,8 +151,8 @@ does not finish on the two-frame run either, so that run checks safety and a
 one-frame run checks liveness. The two-frame run asserts instead that work
 moves in every cycle in which the drain has room.
 
-The deadline, the flush scanner's sweep and copy, reservations, the data
-queue and ``rd_en`` timing are left out. Close requests arrive freely, which
+Reservations, the data queue and ``rd_en`` timing are left out, and so are
+the deadline and the flush scanner except in the hold runs below. Close requests arrive freely, which
 covers every order in which the scanner can raise them. Data is tracked as a
 count of frame bytes per slot half, with a small generation number to tell
 cells in one slot apart.
@@ -188,11 +195,94 @@ The reference packing rule runs when SEL takes an op, on whole frames, and
 treats a close during a frame as doing nothing. The pipeline's results are
 compared with it in P3 and at the drain.
 
+Hold and idle closes
+~~~~~~~~~~~~~~~~~~~~
+
+For release 1.1 the model gained the parts of the flush scanner that the hold
+needs, behind the constant ``HOLD_MODEL``:
+
+* every open cell has a deadline, the stamp of its earliest frame, set by the
+  beat that opens the cell and lowered by a first beat with an older stamp,
+  as in :doc:`packer`,
+* P3 writes the scanner copy (open flag, deadline and fill) with the state
+  memory,
+* a tick counter ``now`` and frame stamps from 0 to 2, a hold of one tick and
+  a threshold of 5 units, so a cell is eligible when its fill is at least 5
+  or its age ``now - deadline`` is at least 1,
+* idle closes that carry the deadline and fill their sweep judged, taken by
+  SEL after any deadline close, and the P2 condition that closes the cell
+  only while it still has the carried deadline (``CARRIED_DEADLINE``) and,
+  where ``CARRIED_FILL`` is set, at least the carried fill,
+* the reference packing rule applies the same condition, so the data, order
+  and agreement checks cover idle closes that do nothing.
+
+The sweep is not modelled step by step. In any cycle the environment may
+judge any context whose copy shows an eligible open cell and raise an idle
+close for it, which waits until SEL takes it. Candidates that are not the
+earliest deadline are therefore checked too. The judged close waits only for
+SEL, not for the end of a sweep and an idle request, so the cell can change
+under it only through ops already issued when it was judged. We expect a
+longer wait to give nothing new, because P2 compares the cell with the
+carried values whatever the delay, but the runs do not show it. XOFF,
+settings writes and the budget are left out, and deadline closes are still
+raised freely for either context, which covers the deadline scanner.
+
+The two frames of a hold run come from one port, with lengths of 3 and 6
+units. Either frame into a cell opened by the other fills it and leaves a
+cell of fill 4, lightly filled, which is the U3 case of :doc:`design_review`. The
+drain always has room. Without ``SAME_STAMP`` the first frame is stamped at
+tick 0 and the second at tick 1, so every frame has a stamp of its own. With
+it, both frames may carry the same stamp, as two frames of one context that
+become visible in the same tick do.
+
+.. table:: Hold checks
+
+   ========================================  ==================================================
+   Check                                     Failing condition
+   ========================================  ==================================================
+   no light cell idle-closed before its      an idle close in P3 has closed a cell whose fill
+   hold (invariant)                          is below the threshold and whose age is below the
+                                             hold
+   agreement when idle                       as above, and the deadline of each open cell
+                                             differs from the rule's
+   ========================================  ==================================================
+
+Hold findings
+^^^^^^^^^^^^^
+
+With the P2 condition removed (``CARRIED_DEADLINE`` and ``CARRIED_FILL``
+false), the invariant fails after 12 cycles. A 3-unit frame leaves a cell of fill 5, eligible by
+its fill. A tick later a 6-unit frame of the same context is admitted, and
+while its beats are on their way the cell is judged and an idle close raised.
+The frame fills the judged cell and leaves a new one of fill 4 and age 0,
+which the idle close then takes. This is the U3 case of :doc:`design_review`
+at the model's scale.
+
+With the condition, and frames with stamps of their own, the hold run passes.
+
+With two frames sharing a stamp, the carried deadline alone is not enough,
+and the invariant fails after 12 cycles. The trace is the one above without
+the tick, so the 3-unit frame has the stamp of the 6-unit one. Both cells
+have the deadline of the shared stamp, so P2 cannot tell them apart. The
+judged cell was eligible by its fill, and the new one has a smaller fill and
+the same age, too young for the hold. Carrying the judged fill as well and
+closing only while the cell's fill is at least that value removes the case.
+A cell with the judged deadline and at least the judged fill has the same
+age and at least the same fill as the judged one, so it is eligible by the
+same rule. The packer therefore carries the judged fill as well
+(``close_fill``, :doc:`packer`), and with it the same-stamp run passes.
+
 Counterexamples as test cases
 -----------------------------
 
-Every counterexample that a design choice removes became a scenario in
-``tests/cases`` for the top-level testbench.
+Every counterexample of release 1.0 that a design choice removes became a
+scenario in ``tests/cases`` for the top-level testbench. The two
+counterexamples of the hold runs are for the ``hold_candidate_race``
+scenario of :doc:`design_review` (U3): a frame of the judged context that
+fills the judged cell between the sweep step and the idle close, once with a
+stamp of its own and once with the stamp of the frame before it, which takes
+two ports ending frames of one context in the same tick. That scenario is not
+written yet.
 
 .. table:: Scenarios from the models
 
@@ -237,18 +327,22 @@ Planted faults
 
 .. table:: make mutants
 
-   ==================  ===================================  ======================================
-   Run                 Change                               Expected failure
-   ==================  ===================================  ======================================
-   link_no_hold        ``HOLD_FC_RESET`` false              left TRAIN on state from before the
-                                                            clock loss
-   link_no_far_lock    ``NEED_FAR_LOCK`` false              cell reached a far end known to be
-                                                            unlocked
-   link_short_skid     ``SKID_CELLS`` 6                     more cells than the skid after XOFF
-   packer_no_stall     ``SLOT_STALL`` false                 an ownership check
-   packer_no_bypass    ``P3_BYPASS`` false                  an ownership or data check
-   ==================  ===================================  ======================================
+   ==========================  ===================================  ======================================
+   Run                         Change                               Expected failure
+   ==========================  ===================================  ======================================
+   link_no_hold                ``HOLD_FC_RESET`` false              left TRAIN on state from before the
+                                                                    clock loss
+   link_no_far_lock            ``NEED_FAR_LOCK`` false              cell reached a far end known to be
+                                                                    unlocked
+   link_short_skid             ``SKID_CELLS`` 6                     more cells than the skid after XOFF
+   packer_no_stall             ``SLOT_STALL`` false                 an ownership check
+   packer_no_bypass            ``P3_BYPASS`` false                  an ownership or data check
+   packer_no_carried_values    ``CARRIED_DEADLINE`` and             no light cell idle-closed before its
+                               ``CARRIED_FILL`` false, hold run     hold
+   packer_no_carried_fill      ``CARRIED_FILL`` false, same-stamp   no light cell idle-closed before its
+                               hold run                             hold
+   ==========================  ===================================  ======================================
 
-All five fail as expected. The verifier runs threads, so the first error
+All seven fail as expected. The verifier runs threads, so the first error
 reported can differ between runs, and the packer runs accept any message of
 the group.

@@ -35,6 +35,9 @@ Ports
    idle_close_req      in    1      pulse
    cfg_budget          in    9      ticks from ``frm_ts`` to a frame's deadline
    cfg_close_margin    in    9      ticks, see the flush scanner below
+   cfg_fill_threshold  in    7      bytes, below which an open cell is lightly
+                                    filled
+   cfg_hold            in    36     ticks, class ``k`` in bits ``9k+8:9k``
    ev_close_full       out   1      a cell closed because it was full
    ev_close_deadline   out   1      a deadline close closed a cell
    ev_close_idle       out   1      an idle close closed a cell
@@ -192,9 +195,11 @@ Close
 -----
 
 A close op for context ``c`` closes the open cell when ``fill != 0`` and
-``in_frame`` is clear. It sets ``fill`` to 0, inverts ``slot`` and hands the
-cell to the drain with its fill. Otherwise it changes nothing and counts
-nothing. A close op writes no slot memory. The drain zeroes every byte of a
+``in_frame`` is clear, and for a guarded idle close also the cell's deadline
+equals the one that the close carries and its fill is at least the carried
+fill (flush scanner below). It sets ``fill`` to 0,
+inverts ``slot`` and hands the cell to the drain with its fill. Otherwise it
+changes nothing and counts nothing. A close op writes no slot memory. The drain zeroes every byte of a
 cell from its fill to byte 63 and puts the header in bytes 0 to 3, which
 gives the zero pad sub-header for three or more free bytes and the one or two
 bare pad bytes otherwise.
@@ -305,9 +310,10 @@ and costs one cycle.
 Flush scanner
 -------------
 
-The scanner keeps its own copy of each context's open flag (``fill != 0`` and
-``in_frame`` clear) and cell deadline, written by P3 together with the state
-memory. It sweeps the 128 contexts one per cycle. Context ``c`` is due when
+The scanner keeps its own copy of each open cell, written by P3 together with
+the state memory: the open flag (``fill != 0`` and ``in_frame`` clear), the
+cell deadline and the fill (6 bits). It sweeps the 128 contexts one per
+cycle. Context ``c`` is due when
 
 ``(deadline_c - now_ts)`` as a signed 16-bit value
 ``<= cfg_close_margin + ((sendable_cells x 5) >> 3)``
@@ -322,16 +328,92 @@ the term as it is, because at that depth every queued cell may have an
 earlier deadline than the tail. What stops short frames from staying
 unmerged behind such a queue is the drain in admission (:doc:`rates`).
 
-During each sweep the scanner also notes the open context with the earliest
-deadline whose destination is not held in ``xoff_eff``. On
-``idle_close_req`` it raises an idle close for that context, if the last
-complete sweep found one and its destination is still not held, and then
-forgets it. So at most one idle close is made per sweep (about 1.4 us). A
-request that finds no candidate, or an idle close still waiting, is dropped.
-A deadline close goes ahead of an idle close.
+Idle close
+~~~~~~~~~~
 
-The copy is written in P3, and a close reaches P2 a few cycles after its sweep
-step read the copy. A close that finds the cell already gone does nothing.
+During each sweep the scanner also notes a candidate for an idle close: the
+open context with the earliest deadline whose destination is not held in
+``xoff_eff`` and whose cell is eligible. On ``idle_close_req`` it raises an
+idle close for that context, if the last complete sweep found one and its
+destination is still not held, and then forgets it. So at most one idle close
+is made per sweep (about 1.4 us). A request that finds no candidate, or an
+idle close still waiting, is dropped. A deadline close goes ahead of an idle
+close.
+
+A cell is lightly filled while its fill is below ``cfg_fill_threshold``, and
+the hold keeps a lightly filled cell from an idle close until it is old
+enough, so that later frames of its context can merge into it. For context
+``c`` of class ``k = c[1:0]`` the sweep step computes
+
+.. table:: Eligibility for an idle close
+
+   ============  ==============================================================
+   Term          Value
+   ============  ==============================================================
+   slack         ``deadline_c - now_ts`` as a signed 16-bit value, as in the
+                 deadline test
+   light         ``fill_c < cfg_fill_threshold``
+   eligible      not ``light``, or ``cfg_hold[k] = 0``, or
+                 ``slack <= cfg_budget - cfg_hold[k]`` as a signed comparison
+   ============  ==============================================================
+
+The deadline is the stamp of the cell's earliest frame plus ``cfg_budget``, so
+``cfg_budget - slack`` is the cell's age in ticks and the last term reads
+"age at least the hold". The step uses the threshold, holds and budget in
+force in its own cycle, and the copy holds the fill rather than a light bit,
+so a write of any of them reaches cells already open at their next sweep
+step. With ``cfg_fill_threshold = 0`` no cell is light, and with
+``cfg_hold[k] = 0`` class ``k`` has no age test, either of which gives the
+idle closes of release 1.0.
+
+Because the age is taken against the budget in force, a budget write moves
+the hold of every cell already open by the size of the change. For example,
+with a hold of 60 ticks a cell opened under a budget of 165 becomes eligible
+60 ticks after its stamp. If the budget is then written to 120, the same cell
+is eligible only 105 ticks after its stamp, and with the default margin of 36
+its deadline close comes first. A hold of zero never looks at the age, so a
+budget write changes nothing there.
+
+The deadline close does not look at the threshold or the hold, so every cell
+is still closed in time for the 15 us bound. A hold of
+``cfg_budget - cfg_close_margin - ((sendable_cells x 5) >> 3)`` or more is
+reached only when the cell is due anyway, and acts as an infinite hold. With
+the defaults that is any hold of 129 ticks or more at an empty queue, and the
+largest value, 511, is infinite at any queue depth.
+
+An idle close carries the deadline that its sweep step judged (``close_deadline``
+beside ``close_ctx``), and P2 closes the cell only while the context's open
+cell still has exactly that deadline. The candidate can be up to two sweeps
+old when SEL takes the close, and meanwhile the judged cell may have closed
+and a new one opened. For example, with a hold of 60 ticks and a threshold of
+32, the sweep finds context 9's cell of fill 20 at an age of 70 ticks and
+picks it. Before the idle close is taken, a 64-byte frame of context 9 fills
+that cell with 42 bytes and leaves its last 22 bytes in a new cell of fill 28,
+lightly filled and of age 0. That cell has the frame's deadline, not the
+judged one, so the idle close passes it by. A close that finds no open cell,
+a frame in progress or another deadline does nothing and counts nothing.
+
+The same check covers a merge that lowered the deadline of the judged cell,
+which happens when a frame with an older stamp merges into it. The cell is
+then left open until the next sweep judges it again.
+
+Two frames of one context whose descriptors became visible in the same tick
+give cells with the same deadline. If the judged cell was eligible by its
+fill, and the second frame filled it and left a lightly filled cell, the
+deadline alone would let the idle close take that cell before its hold (the
+packer Murphi model finds this case, :doc:`models`). The idle close therefore
+also carries the fill that its sweep step judged (``close_fill``), and P2
+closes only while the cell's fill is at least that value. A cell with the
+judged deadline has the judged cell's age, and a fill at least the judged one
+is not light where the judged one was not, so such a cell is eligible
+whenever the judged one was.
+
+The carried deadline and fill apply only to an idle close judged under a hold.
+The sweep step marks the close as guarded (``close_guarded``) when
+``cfg_fill_threshold`` and the class's ``cfg_hold[k]`` were both non-zero, and
+an unguarded idle close closes whatever cell is open when it reaches P2,
+as in release 1.0. The reset values therefore give exactly the release 1.0
+close points.
 
 Reservations
 ------------
@@ -373,6 +455,12 @@ Simulation builds (``SYNTHESIS`` undefined) report three hazards with
   has read its half 1,
 * the drain reads half 1 of a slot that no op has closed,
 * the drain reads a row of a column in the cycle in which P5 writes it.
+
+Release 1.1 adds a fourth, for the hold: an idle close that closes a lightly
+filled cell whose age is below ``cfg_hold[k]``, judged by the threshold, hold
+and budget in force in that cycle. Note that it also fires after a
+threshold, hold or budget write that lands between a sweep step and its
+close, so a bench that writes them in mid-traffic must allow for that.
 
 Resources and timing
 --------------------
@@ -437,5 +525,7 @@ reset and finds no unknown control output. It fails when the reset of
 ``frame_active`` is removed.
 
 The Murphi model of this pipeline, the project's unit tests and a simulation
-of the synthesized netlist have not been run on this version. The smoke bench
+of the synthesized netlist have not been run on this version. The hold and
+the carried deadline of release 1.1 are specified here and checked in the
+Murphi model (:doc:`models`), and no bench has run them yet. The smoke bench
 does not run on Icarus, because it uses queues that Icarus does not support.

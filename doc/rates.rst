@@ -497,6 +497,146 @@ rule (c), where behind eight it was charged up to 180. These runs show that
 a half burst of this kind costs no frame, but they do not bound the recovery
 after every smaller burst.
 
+Programmable hold
+-----------------
+
+Release 1.0 closes a partial cell into every idle link slot it can, at most
+one idle close per sweep of 128 cycles (1.42 us, 0.70 M closes/s). On a
+lightly loaded link that sends many cells holding one short frame. The hold
+(:doc:`packer`, flush scanner) keeps a lightly filled cell from the idle
+close until its age reaches ``cfg_hold[k]``, so that the next frames of its
+context can merge into it. The deadline close is not changed, so the latency
+bound rests on the same arithmetic as above whatever the hold.
+
+A hold ``h`` can act before the deadline close only while
+
+``h < cfg_budget - cfg_close_margin - ((sendable_cells x 5) >> 3)``
+
+because an idle close needs ``slack <= cfg_budget - h`` and the deadline close
+takes the cell once ``slack <= cfg_close_margin`` plus the queue term. With
+the defaults (165 and 36) any hold of 129 ticks (11.5 us) or more acts as an
+infinite hold, and the largest value, 511, does so at any queue depth. A hold
+of 60 ticks (5.3 us) acts as an infinite hold once more than 110 cells are
+sendable.
+
+Cells per frame of 64-byte frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 64-byte frame into a context without an open cell fills one cell (58
+bytes) and leaves a tail of 6 bytes, fill 12. A frame that merges into a
+tail of fill ``f`` closes one cell and leaves a tail of ``f + 8``, until the
+tail passes 52 bytes, after which the frame closes two cells. A run of ``k``
+frames merged in one context, ended by an idle or deadline close, therefore
+takes ``k + 1`` cells for ``k`` up to 7. If a tail is closed before the next
+frame of its context arrives with probability ``p``, the runs are geometric
+and the cells per frame are as follows.
+
+.. table:: Cells per 64-byte frame against the share of tails closed alone
+
+   =====  ====  ====  ====  ====  ====  ====  ====
+   p      0     0.15  0.2   0.3   0.4   0.5   1
+   Cells  1.14  1.22  1.25  1.33  1.41  1.50  2
+   =====  ====  ====  ====  ====  ====  ====  ====
+
+Light-load pattern
+~~~~~~~~~~~~~~~~~~
+
+The hold scenarios of the testbench use the pattern below, which runs for
+about 1.35 ms of simulated time.
+
+.. table:: Light-load pattern
+
+   ======================  ====================================================
+   Item                    Value
+   ======================  ====================================================
+   Ports                   all eight
+   Frames                  64 bytes, 200 per port, rate 0.1 of line rate (one
+                           frame every 840 byte times, 6.72 us, per port)
+   Contexts                8: VLANs 100 to 107 map to destinations 0 to 7, every
+                           frame tagged with PCP 7 (class 0 at the reset value of
+                           PCP_CLASS), the VLAN drawn at random for each frame
+   FILL_THRESHOLD          64, so every open cell is lightly filled
+   HOLD[0] to HOLD[3]      all equal to ``h``, run at ``h`` = 0, 60 and 511
+   Other settings          reset values (``cfg_budget`` 165, ``cfg_close_margin``
+                           36)
+   ======================  ====================================================
+
+The ports send 1.19 M frames/s in all, so each context receives a frame every
+6.72 us (75.6 ticks) on average, at random. The link carries at most 2.4 M
+cells/s of it, 13 %, so ``idle_close_req`` is raised nearly all the time and
+the idle close decides what happens to a tail.
+
+*Hold 511.* No tail is eligible before it is due, so a tail is closed only by
+its deadline close, at an age of 129 ticks plus up to one sweep, about
+137 ticks (12.2 us) on average. In that time the eight ports send about 14.5
+frames, and none of them goes to the tail's context with probability
+``(7/8)^14.5`` = 0.14. That gives ``p`` = 0.14 to 0.16 and 1.22 cells per frame.
+
+*Hold 60.* A tail becomes eligible at an age of 60 ticks and is closed by the
+idle close of the next sweep or the one after it, at about 70 to 90 ticks.
+``(7/8)`` raised to the 7.4 to 9.5 frames of that time is 0.37 to 0.28. A
+share of the closes finds its candidate already merged and does nothing,
+which lowers ``p`` to about 0.3, so we expect 1.32 cells per frame.
+
+*Hold 0.* Every tail is eligible at once, but the tails come at 1.19 M/s and
+the idle closes at most at 0.70 M/s, so at most 59 % of them can be closed
+alone. With a hold of zero the idle close is not guarded, so a close whose
+candidate was merged after its sweep step closes the context's new cell
+instead, as in release 1.0. We expect ``p`` of about 0.5, or 1.51 cells per
+frame. This figure depends most on the pipeline's timing, so its tolerance is
+the widest.
+
+.. table:: Expected figures of the light-load pattern
+
+   ====  =============  =========  ============  ============  ==============
+   Hold  Cells/frame    Tolerance  Link          Mean latency  Worst latency
+   ====  =============  =========  ============  ============  ==============
+   0     1.51           +/-0.10    1.80 M/s      about 4.0 us  under 13.5 us
+   60    1.32           +/-0.06    1.57 M/s      about 5.2 us  under 13.5 us
+   511   1.22           +/-0.04    1.45 M/s      about 6.1 us  under 13.5 us
+   ====  =============  =========  ============  ============  ==============
+
+Cells per frame are the cells that reach the fabric receiver model divided by
+the frames delivered, counted after the drain. A run passes when each figure
+lies within its tolerance, the three fall strictly as the hold grows, every
+frame is delivered, and no frame takes longer than 15 us. The latencies are
+estimates and are not checked beyond the bound. The mean grows with the hold
+because a tail waits for the next frame of its context, at most until its
+deadline close. The worst case is the deadline close itself (stamp plus 129
+ticks, one sweep, the close pipeline and the link), the same path as in
+release 1.0.
+
+The three figures were cross-checked with a short event-level estimate of
+the sweep, which is not kept in the repository. It steps one context a
+cycle, makes one idle close per sweep with the carried deadline, and sends a
+cell every 53.3 ns. Over five draws of the port phases, and with 3 to 24
+cycles from the sweep's end to P2, it gave 1.29 to 1.34 cells per frame at
+hold 60 and 1.22 to 1.24 at hold 511, and 1.51 at hold 0 with release 1.0's
+unguarded idle close.
+
+Full-rate pattern
+~~~~~~~~~~~~~~~~~
+
+The full-rate check uses the R1 pattern (``full_64_128ctx``: 64-byte frames
+at line rate on all eight ports, over 128 contexts drawn at random) with
+FILL_THRESHOLD 64, every HOLD[k] at 511 and SEQ_ENABLE all ones.
+
+At 11.9 M frames/s a context receives a frame every 10.75 us on average. Its
+tail stays open for at most 129 ticks (11.5 us) less 0.625 tick per queued
+cell, and with the contexts drawn at random about ``e^(-11.5 / 10.75)`` =
+0.34 of the tails wait longer and are closed by their deadline, whatever the
+hold. That gives about 1.36 cells per frame, 16.2 M cells/s or 86 % of the
+link. The link is then idle in about one slot in seven, and release 1.0 makes
+at most one idle close per sweep, 0.70 M/s against 11.9 M tails/s, so a hold
+of 511 changes at most 6 % of the tails and the cells per frame by at most
+0.06. The run must show no admission drop and no frame over 15 us, as in
+release 1.0.
+
+Each destination then receives about 0.5 M cells/s. Its counter wraps after
+65,536 cells, about 130 ms, so in a run of a few milliseconds every cell
+carries the restart flag. The first wrap of a destination needs 65,536 cells
+to it, at least 3.5 ms of the whole link.
+
 Scheduler
 ---------
 

@@ -5,18 +5,28 @@ RUMUR   ?= rumur
 CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
 TIMEOUT ?= 300
+THREADS ?= 4
 
 # Each run is one model file with sed edits to its constants.
 # Rumur's liveness pass does not finish within the time limit on the two-frame
 # packer, so that run checks safety only and a one-frame run checks liveness.
 NO_LIVENESS = -e 's/^liveness/-- liveness/' -e 's/^  Idle();$$/  -- Idle();/'
 
+# The hold runs add the scanner copy, idle closes and time. To stay within
+# the time limit they use one port, a 6-unit long frame and a drain that
+# always has room.
+HOLD = $(NO_LIVENESS) -e 's/^  HOLD_MODEL: false;/  HOLD_MODEL: true;/' \
+       -e 's/^  LONG_FRAME: 12;/  LONG_FRAME: 6;/' -e 's/^  PORTS: 2;/  PORTS: 1;/' \
+       -e 's/^  DRAIN_CHOICE: true;/  DRAIN_CHOICE: false;/'
+SAME_STAMP = -e 's/^  SAME_STAMP: false;/  SAME_STAMP: true;/'
+
 OWNERSHIP = slot (overwritten before the drain read it|closed while still full|written after the drain read it)
 DATA = differs from the packing rule|closed a cell the rule did not
+EARLY = no light cell idle-closed before its hold
 
-.PHONY: all link packer mutants clean
+.PHONY: all link packer packer-hold packer-same-stamp mutants clean
 
-all: link packer
+all: link packer packer-hold packer-same-stamp
 
 $(BUILD):
 	mkdir -p $@
@@ -24,7 +34,7 @@ $(BUILD):
 # one verifier run: name, model, sed edits
 define verify
 	sed $(3) $(2) > $(BUILD)/$(1).m
-	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(RUMUR) --threads $(THREADS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 	timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 	grep -q 'No error found' $(BUILD)/$(1).log
@@ -36,7 +46,7 @@ endef
 define mutant
 	sed $(3) $(2) > $(BUILD)/$(1).m
 	! cmp -s $(2) $(BUILD)/$(1).m
-	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(RUMUR) --threads $(THREADS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 	! timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1
 	grep -Eq '$(4)' $(BUILD)/$(1).log
@@ -50,12 +60,22 @@ packer: | $(BUILD)
 	$(call verify,packer,packer.m,$(NO_LIVENESS))
 	$(call verify,packer_live,packer.m,-e 's/^  FRAMES: .*/  FRAMES: 1;/')
 
+packer-hold: | $(BUILD)
+	$(call verify,packer_hold,packer.m,$(HOLD))
+
+# Two frames of one context with the same stamp tick, which give two cells
+# the same deadline
+packer-same-stamp: | $(BUILD)
+	$(call verify,packer_same_stamp,packer.m,$(HOLD) $(SAME_STAMP))
+
 mutants: | $(BUILD)
 	$(call mutant,link_no_hold,link.m,-e 's/^  HOLD_FC_RESET: true;/  HOLD_FC_RESET: false;/',left TRAIN on state from before the clock loss)
 	$(call mutant,link_no_far_lock,link.m,-e 's/^  NEED_FAR_LOCK: true;/  NEED_FAR_LOCK: false;/',cell reached a far end known to be unlocked)
 	$(call mutant,link_short_skid,link.m,-e 's/^  SKID_CELLS: 9;/  SKID_CELLS: 6;/',more cells than the skid after XOFF)
 	$(call mutant,packer_no_stall,packer.m,$(NO_LIVENESS) -e 's/^  SLOT_STALL: true;/  SLOT_STALL: false;/',$(OWNERSHIP))
 	$(call mutant,packer_no_bypass,packer.m,$(NO_LIVENESS) -e 's/^  P3_BYPASS: true;/  P3_BYPASS: false;/',$(OWNERSHIP)|$(DATA))
+	$(call mutant,packer_no_carried_values,packer.m,$(HOLD) -e 's/^  CARRIED_DEADLINE: true;/  CARRIED_DEADLINE: false;/' -e 's/^  CARRIED_FILL: true;/  CARRIED_FILL: false;/',$(EARLY))
+	$(call mutant,packer_no_carried_fill,packer.m,$(HOLD) $(SAME_STAMP) -e 's/^  CARRIED_FILL: true;/  CARRIED_FILL: false;/',$(EARLY))
 
 clean:
 	rm -rf $(BUILD)

@@ -23,10 +23,22 @@ const
   DRAIN_STOP: 1;
   RULE_QUEUE: 4;
 
+  -- Hold runs: cell deadlines, the scanner copy, idle closes that carry what
+  -- their sweep judged, a fill threshold and a hold of one tick. Ticks and
+  -- frame stamps run from 0 to NOW_MAX, which is enough for two frames.
+  HOLD_MODEL: false;
+  THRESHOLD: 5;
+  HOLD: 1;
+  NOW_MAX: 2;
+  SAME_STAMP: false;
+  DRAIN_CHOICE: true;
+
   -- Design choices under test. The mutants target of the Makefile flips each
   -- one and expects a check to fail.
   SLOT_STALL: true;
   P3_BYPASS: true;
+  CARRIED_DEADLINE: true;
+  CARRIED_FILL: true;
 
 type
   ctx_t: 0..CONTEXTS-1;
@@ -39,19 +51,35 @@ type
   length_t: 1..MAX_FRAME;
   length_choice_t: enum { SHORT, LONG };
   op_kind_t: enum { BEAT_OP, CLOSE_OP };
+  stamp_t: 0..NOW_MAX;
 
+  -- A close op is a deadline close unless idle is set. An idle close carries
+  -- the deadline and fill that its sweep judged.
   op_t: record
     valid: boolean;
     kind: op_kind_t;
     ctx: ctx_t;
     r: length_t;
     first: boolean;
+    stamp: stamp_t;
+    idle: boolean;
+    judged_deadline: stamp_t;
+    judged_fill: fill_t;
   end;
 
+  -- deadline is the stamp of the cell's earliest frame, 0 while fill is 0
   state_t: record
     fill: fill_t;
     slot: slot_t;
     in_frame: boolean;
+    deadline: stamp_t;
+  end;
+
+  candidate_t: record
+    valid: boolean;
+    ctx: ctx_t;
+    deadline: stamp_t;
+    fill: fill_t;
   end;
 
   flags_t: array [slot_t] of boolean;
@@ -72,6 +100,7 @@ type
     close_slot: slot_t;
     close_fill: fill_t;
     close_gen: gen_t;
+    early_idle_close: boolean;
     cell: array [0..1] of write_t;
   end;
 
@@ -102,16 +131,22 @@ var
   frame_ctx: array [port_t] of ctx_t;
   frame_rem: array [port_t] of length_t;
   frame_first: array [port_t] of boolean;
+  frame_stamp: array [port_t] of stamp_t;
   ctx_busy: array [ctx_t] of boolean;
   ctx_release: array [ctx_t] of boolean;
   issue_next: port_t;
   beat_queue: array [0..BEAT_QUEUE-1] of op_t;
   beat_count: 0..BEAT_QUEUE;
 
-  -- close request and select
+  -- close requests and select
   close_pending: boolean;
   close_ctx: ctx_t;
+  idle_pending: candidate_t;
   last_was_beat: boolean;
+
+  -- time and the flush scanner
+  now: stamp_t;
+  copy: array [ctx_t] of candidate_t;
 
   -- pipeline registers
   p1: op_t;
@@ -137,6 +172,7 @@ var
   slot_gen: array [ctx_t] of array [slot_t] of gen_t;
   halves: array [ctx_t] of array [slot_t] of array [half_t] of half_state_t;
   rule_fill: array [ctx_t] of fill_t;
+  rule_deadline: array [ctx_t] of stamp_t;
   rule_units: array [ctx_t] of units_t;
   rule_in_frame: array [ctx_t] of boolean;
   rule_queue: array [ctx_t] of array [0..RULE_QUEUE-1] of rule_cell_t;
@@ -184,16 +220,18 @@ begin
   rule_count[c] := rule_count[c] + 1;
 end;
 
-procedure RuleFrame(c: ctx_t; length: length_t);
+procedure RuleFrame(c: ctx_t; length: length_t; stamp: stamp_t);
 var
   remaining: 0..MAX_FRAME;
   n: 0..CELL;
 begin
   remaining := length;
+  if rule_fill[c] != 0 & stamp < rule_deadline[c] then rule_deadline[c] := stamp; endif;
   while remaining > 0 do
     if rule_fill[c] = 0 then
       rule_fill[c] := HDR;
       rule_units[c] := 0;
+      rule_deadline[c] := stamp;
     endif;
     n := Min(remaining, CELL - rule_fill[c] - SUB);
     rule_fill[c] := rule_fill[c] + SUB + n;
@@ -203,17 +241,32 @@ begin
       RulePush(c, rule_fill[c], rule_units[c]);
       rule_fill[c] := 0;
       rule_units[c] := 0;
+      rule_deadline[c] := 0;
     endif;
   end;
 end;
 
-procedure RuleClose(c: ctx_t);
+-- An idle close acts only on the cell its sweep judged
+function Matches(state_deadline: stamp_t; state_fill: fill_t; op: op_t): boolean;
 begin
-  if rule_fill[c] != 0 & !rule_in_frame[c] then
+  return !op.idle
+         | ((!CARRIED_DEADLINE | state_deadline = op.judged_deadline)
+            & (!CARRIED_FILL | state_fill >= op.judged_fill));
+end;
+
+procedure RuleClose(c: ctx_t; op: op_t);
+begin
+  if rule_fill[c] != 0 & !rule_in_frame[c] & Matches(rule_deadline[c], rule_fill[c], op) then
     RulePush(c, rule_fill[c], rule_units[c]);
     rule_fill[c] := 0;
     rule_units[c] := 0;
+    rule_deadline[c] := 0;
   endif;
+end;
+
+function Eligible(entry: candidate_t): boolean;
+begin
+  return entry.fill >= THRESHOLD | HOLD = 0 | now - entry.deadline >= HOLD;
 end;
 
 -- slot memory write in P5
@@ -262,7 +315,8 @@ begin
 end;
 
 procedure Cycle(admit: boolean; admit_port: port_t; admit_ctx: ctx_t; admit_length: length_t;
-                close_request: boolean; request_ctx: ctx_t; drain_room: boolean);
+                close_request: boolean; request_ctx: ctx_t; drain_room: boolean;
+                judge: boolean; judge_ctx: ctx_t; tick: boolean);
 var
   popped: boolean;
   release: boolean;
@@ -299,6 +353,18 @@ begin
   old_p3 := p3;
   popped := false;
   release := false;
+
+  ---------------------------------------------------------------- scanner
+  -- An idle close is raised in any cycle the environment picks, for any
+  -- eligible open cell of the copy, so the sweep's earliest-deadline choice
+  -- and its timing are over-approximated. The copy is read before this
+  -- cycle's P3 write. A judged candidate waits for SEL, and the ops ahead of
+  -- it in the pipeline give the window in which its cell can change.
+  if HOLD_MODEL & judge & !idle_pending.valid & copy[judge_ctx].valid then
+    if Eligible(copy[judge_ctx]) then
+      idle_pending := copy[judge_ctx];
+    endif;
+  endif;
 
   ---------------------------------------------------------------- drain
   if drain_half1.valid then
@@ -364,12 +430,24 @@ begin
     undefine p4.close_slot;
     undefine p4.close_fill;
     undefine p4.close_gen;
+    undefine p4.early_idle_close;
   endif;
 
   ---------------------------------------------------------------- P3 commit
   p3_closes := false;
   if old_p3.valid then
     mem[old_p3.ctx] := old_p3.next;
+    if HOLD_MODEL then
+      if old_p3.next.fill != 0 & !old_p3.next.in_frame then
+        copy[old_p3.ctx].valid := true;
+        copy[old_p3.ctx].ctx := old_p3.ctx;
+        copy[old_p3.ctx].deadline := old_p3.next.deadline;
+        copy[old_p3.ctx].fill := old_p3.next.fill;
+      else
+        undefine copy[old_p3.ctx];
+        copy[old_p3.ctx].valid := false;
+      endif;
+    endif;
     if old_p3.closes then
       p3_closes := true;
       p3_ctx := old_p3.ctx;
@@ -411,18 +489,22 @@ begin
     result.valid := true;
     result.ctx := p2.ctx;
     result.closes := false;
+    result.early_idle_close := false;
     result.cell[0].valid := false;
     result.cell[1].valid := false;
 
     if p2.kind = CLOSE_OP then
       result.next := state;
-      if state.fill != 0 & !state.in_frame then
+      if state.fill != 0 & !state.in_frame & Matches(state.deadline, state.fill, p2) then
         result.closes := true;
         result.close_slot := state.slot;
         result.close_fill := state.fill;
         result.close_gen := slot_gen[p2.ctx][state.slot];
+        result.early_idle_close := HOLD_MODEL & p2.idle & state.fill < THRESHOLD
+                                   & now - state.deadline < HOLD;
         result.next.fill := 0;
         result.next.slot := 1 - state.slot;
+        result.next.deadline := 0;
       endif;
     else
       b := Min(BEAT, p2.r);
@@ -466,10 +548,19 @@ begin
         result.next.in_frame := !last;
         if overflow then
           result.next.fill := q - CELL + HDR + SUB;
+          result.next.deadline := p2.stamp;
         elsif closes then
           result.next.fill := 0;
+          result.next.deadline := 0;
         else
           result.next.fill := q;
+          if state.fill = 0 then
+            result.next.deadline := p2.stamp;
+          elsif p2.first & p2.stamp < state.deadline then
+            result.next.deadline := p2.stamp;
+          else
+            result.next.deadline := state.deadline;
+          endif;
         endif;
         if closes then
           result.next.slot := 1 - state.slot;
@@ -517,14 +608,25 @@ begin
     undefine p1;
     p1.valid := false;
     if drain_count <= DRAIN_STOP then
-      take_close := close_pending & (beat_count = 0 | last_was_beat);
+      -- a deadline close goes ahead of an idle close
+      take_close := (close_pending | idle_pending.valid) & (beat_count = 0 | last_was_beat);
       if take_close then
         p1.valid := true;
         p1.kind := CLOSE_OP;
-        p1.ctx := close_ctx;
-        RuleClose(close_ctx);
-        close_pending := false;
-        undefine close_ctx;
+        if close_pending then
+          p1.ctx := close_ctx;
+          p1.idle := false;
+          close_pending := false;
+          undefine close_ctx;
+        else
+          p1.ctx := idle_pending.ctx;
+          p1.idle := true;
+          p1.judged_deadline := idle_pending.deadline;
+          p1.judged_fill := idle_pending.fill;
+          undefine idle_pending;
+          idle_pending.valid := false;
+        endif;
+        RuleClose(p1.ctx, p1);
         last_was_beat := false;
       elsif beat_count > 0 then
         moved := true;
@@ -532,7 +634,7 @@ begin
         p1 := op;
         if op.first then
           rule_in_frame[op.ctx] := true;
-          RuleFrame(op.ctx, op.r);
+          RuleFrame(op.ctx, op.r, op.stamp);
         endif;
         if op.r <= BEAT then rule_in_frame[op.ctx] := false; endif;
         for i: 0..BEAT_QUEUE-2 do beat_queue[i] := beat_queue[i+1]; endfor;
@@ -564,6 +666,8 @@ begin
         beat_queue[beat_count].ctx := frame_ctx[p];
         beat_queue[beat_count].r := frame_rem[p];
         beat_queue[beat_count].first := frame_first[p];
+        beat_queue[beat_count].stamp := frame_stamp[p];
+        beat_queue[beat_count].idle := false;
         beat_count := beat_count + 1;
         issue_next := (p + 1) % PORTS;
         if frame_rem[p] <= BEAT then
@@ -572,6 +676,7 @@ begin
           undefine frame_ctx[p];
           undefine frame_rem[p];
           undefine frame_first[p];
+          undefine frame_stamp[p];
         else
           frame_rem[p] := frame_rem[p] - BEAT;
           frame_first[p] := false;
@@ -590,12 +695,17 @@ begin
     frame_ctx[admit_port] := admit_ctx;
     frame_rem[admit_port] := admit_length;
     frame_first[admit_port] := true;
+    frame_stamp[admit_port] := now;
     ctx_busy[admit_ctx] := true;
   endif;
 
   if close_request & !close_pending then
     close_pending := true;
     close_ctx := request_ctx;
+  endif;
+
+  if HOLD_MODEL & tick & now < NOW_MAX then
+    now := now + 1;
   endif;
 end;
 
@@ -605,6 +715,7 @@ begin
   undefine frame_ctx;
   undefine frame_rem;
   undefine frame_first;
+  undefine frame_stamp;
   for port: port_t do frame_valid[port] := false; endfor;
   for c: ctx_t do
     ctx_busy[c] := false;
@@ -616,9 +727,13 @@ begin
     full[c][1] := false;
     slot_gen[c][0] := 0;
     slot_gen[c][1] := 0;
+    mem[c].deadline := 0;
     rule_fill[c] := 0;
+    rule_deadline[c] := 0;
     rule_units[c] := 0;
     rule_in_frame[c] := false;
+    undefine copy[c];
+    copy[c].valid := false;
     rule_count[c] := 0;
   endfor;
   issue_next := 0;
@@ -628,7 +743,11 @@ begin
 
   close_pending := false;
   undefine close_ctx;
+  undefine idle_pending;
+  idle_pending.valid := false;
   last_was_beat := false;
+
+  now := 0;
 
   undefine p1; p1.valid := false;
   undefine p2; p2.valid := false;
@@ -649,33 +768,48 @@ begin
   undefine rule_queue;
 end;
 
+-- Frame k is admitted at tick k, so every frame has a stamp of its own, or
+-- with SAME_STAMP also at an earlier tick, sharing the stamp of the frame
+-- before it.
 ruleset admit_port: port_t; admit_ctx: ctx_t; admit_length: length_choice_t;
-        close_request: boolean; request_ctx: ctx_t; drain_room: boolean do
+        close_request: boolean; request_ctx: ctx_t; drain_room: boolean;
+        judge: boolean; judge_ctx: ctx_t; tick: boolean do
   rule "cycle with a new frame"
     frames_left > 0 & !frame_valid[admit_port] & !ctx_busy[admit_ctx]
+    & (HOLD_MODEL | !judge & judge_ctx = 0 & !tick)
+    & (DRAIN_CHOICE | drain_room)
+    & (!HOLD_MODEL | now = FRAMES - frames_left | SAME_STAMP & now < FRAMES - frames_left)
   ==>
   begin
     if admit_length = SHORT then
-      Cycle(true, admit_port, admit_ctx, SHORT_FRAME, close_request, request_ctx, drain_room);
+      Cycle(true, admit_port, admit_ctx, SHORT_FRAME, close_request, request_ctx, drain_room,
+            judge, judge_ctx, tick);
     else
-      Cycle(true, admit_port, admit_ctx, LONG_FRAME, close_request, request_ctx, drain_room);
+      Cycle(true, admit_port, admit_ctx, LONG_FRAME, close_request, request_ctx, drain_room,
+            judge, judge_ctx, tick);
     endif;
   end;
 end;
 
-ruleset close_request: boolean; request_ctx: ctx_t; drain_room: boolean do
+ruleset close_request: boolean; request_ctx: ctx_t; drain_room: boolean;
+        judge: boolean; judge_ctx: ctx_t; tick: boolean do
   rule "cycle"
-    true
+    (HOLD_MODEL | !judge & judge_ctx = 0 & !tick)
+    & (DRAIN_CHOICE | drain_room)
   ==>
   begin
-    Cycle(false, 0, 0, 1, close_request, request_ctx, drain_room);
+    Cycle(false, 0, 0, 1, close_request, request_ctx, drain_room, judge, judge_ctx, tick);
   end;
 end;
 
 invariant "pipeline agrees with the packing rule when idle"
   Idle() -> forall c: ctx_t do
     mem[c].fill = rule_fill[c] & mem[c].in_frame = rule_in_frame[c] & rule_count[c] = 0
+    & mem[c].deadline = rule_deadline[c]
   end;
+
+invariant "no light cell idle-closed before its hold"
+  p3.valid -> !p3.early_idle_close;
 
 liveness "every frame finishes and every full slot drains"
   Idle();
