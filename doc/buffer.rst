@@ -19,6 +19,8 @@ The unit is built from these files in ``rtl/buffer``:
                         counts and events
    hs_buffer_store      16 data banks, SECDED encode and decode, read
                         pipeline, cell-out queue
+   hs_buffer_seq        per-destination sequence counters and restart
+                        flags
    hs_buffer_sched      eligibility, earliest-deadline tree, next-cell
                         slots, tier-2 round robin, share counter,
                         proposal check
@@ -47,6 +49,8 @@ lists the rest and anything this unit adds to them.
    cfg_ecc_inject       in    2     0 off, 1 flip one data bit, 2 flip two
    cfg_tier2_share      in    8     one cell in this many goes to tier 2
                                     while both tiers wait (0 acts as 1)
+   cfg_seq_enable       in    32    bit ``d`` stamps a sequence number into
+                                    the cells sent to destination ``d``
    ecc_inject_done      out   1     pulse, the injection has been applied
    ev_enqueue           out   1     pulse, a cell joined a queue
    ev_dequeue           out   1     pulse, a cell left a queue
@@ -139,6 +143,48 @@ A corrected word raises its ``ev_ecc_corrected`` bit and goes out corrected.
 An uncorrectable word raises its ``ev_ecc_uncorrected`` bit and goes out as
 read, and the cell carries ``cq_bad`` on its last word, so the link inverts
 the cell CRC and the far end drops it. The queue is unaffected in both cases.
+
+Sequence stamp
+~~~~~~~~~~~~~~
+
+Each destination card has a 16-bit counter and a restart flag. When the read
+side takes a cell of a destination whose ``cfg_seq_enable`` bit is set, word
+0 of that cell leaves with the flag in header bit 16 and the count in bits
+15:0, and the counter then advances by one, modulo 2^16. Cells are numbered
+in the order the read side takes them, whatever their class or tier, so a
+destination sees its numbers rise by exactly one per cell sent. The counter
+is chosen by the destination of the queue the scheduler took
+(``read_context[6:2]``, carried beside the read), never by the header bits
+read back, so an uncorrectable header cannot advance the wrong counter.
+
+``hs_buffer_seq`` keeps the 32 counters and flags in LUT RAM (32 x 17 bits)
+beside 32 ``live`` flops. The read of word 0 takes its counter in the cycle
+in which its syndrome is formed. In the next cycle, beside the correction,
+the counter is written back advanced and the stamp is registered.
+The stamp replaces word bits 112 to 96 as the corrected word enters the
+cell-out queue, after the SECDED correction, so a cell whose word was
+uncorrectable still takes a number and leaves with ``cq_bad``. The far end
+then drops it on its CRC and sees a gap. The stage adds no cycle, and
+``cq_valid``, ``cq_ready`` and the seven cycles from take to first word are
+as before. With the enable bit clear the word is left as read, so bits 22:0
+stay zero as the packer wrote them.
+
+Takes come at least four cycles apart, and the write-back is visible two
+cycles after the read, so the next take of the same destination always reads the
+advanced value. The write is also forwarded to a take in the very next
+cycle, so the stage stays right if the read side ever takes faster.
+
+The restart state is a count of 0 with the flag set. A destination reads as
+restart while its ``live`` flop is clear, and the memory itself is never
+cleared. ``core_rst`` clears every ``live`` flop, and a clear enable bit
+holds its destination's flop clear, so setting the bit starts that
+destination from a restart exactly as a core reset does. The first write
+after that sets ``live``. The flag stays set on every cell until the count
+wraps, so it is on exactly the cells numbered 0 to 65,535 after a restart.
+For destination 6, class 0, the headers after a core reset run
+``0x30010000``, ``0x30010001`` and so on to ``0x3001FFFF``, and then
+``0x30000000``, ``0x30000001``. A transmit reset or a relink does not touch
+the counters.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -573,7 +619,8 @@ Reset
 -----
 
 ``core_rst`` flushes every queue, cancels the cells in flight to ``cq`` and
-clears ``ptr_fatal`` and the share and round-robin state. ``cq_valid`` is low
+clears ``ptr_fatal``, the share and round-robin state and the sequence
+numbers, so every destination restarts. ``cq_valid`` is low
 in reset and stays low until a new cell is read. The free list then refills
 over 2,048 cycles with ``cw_ready`` low. No ``free_valid`` is sent for the
 flushed cells, so the admission counts in the same domain must be cleared by
@@ -801,7 +848,7 @@ for 300 cycles. A full bench run under Icarus is too slow to be useful.
    Check                                       Result
    ==========================================  ===============================
    ``make lint`` (Verilator, Icarus, Yosys)    clean
-   ``make sim``                                PASS, 1,759 cells, no error
+   ``make sim``                                PASS, 67,499 cells, no error
    64 single-cell queues, ``cq_ready`` high    257 cycles for the 63 cells
                                                after the first, limit 302
    ``make icarus``                             PASS
@@ -839,3 +886,82 @@ pointers (only the free-list check is exercised), the round-robin order
 inside one class of tier 2, the length of the next-cell window (a window cut
 from nine cycles to five still passes), the tier-2 cases of a next cell, and
 hold time.
+
+Sequence stamp checks
+~~~~~~~~~~~~~~~~~~~~~
+
+For the stamp the smoke bench writes a real header into word 0 of each cell
+(reserved and sequence bits zero) and runs every phase with
+``cfg_seq_enable`` at ``0x5A5AF0F0``, so enabled and disabled destinations
+mix throughout. The destination and cycle of each take are recorded, and
+every cell that leaves is checked against a counter model of that
+destination: bits 22:17 zero, bits 22:0 zero while the destination is
+disabled, and otherwise the expected number and flag. A cell taken from 4
+cycles before to 12 cycles after a change of its enable bit may show either
+setting. A second bench (``tb_buffer_seq.sv``, ``make seq``) drives
+``hs_buffer_seq`` alone with a take in 70% of the cycles over four
+destinations, random enable changes and resets, so the forward to a take in
+the very next cycle is used, which the buffer itself never needs.
+
+.. table:: Stamp results
+
+   ===============================================  ===============================
+   Case                                             Result
+   ===============================================  ===============================
+   takes of one destination back to back            80 cells, takes 4 cycles apart,
+   (phase 7)                                        numbers rise by one
+   enable set for destination 9 and cleared for     40 cells stamped after the
+   destination 4 in mid-traffic (phase 8)           change, from a restart
+   core reset in mid-traffic (phase 6)              numbering restarts
+   65,540 cells to destination 25 (phase 9)         65,536 cells flagged, then
+                                                    number 4 with the flag clear
+   uncorrectable word (phase 3)                     the bad cell takes its number
+   whole smoke bench                                67,499 cells, 66,569 stamped,
+                                                    no error
+   ``make seq``                                     82,663 stamps, 1,519 takes
+                                                    right behind one of the same
+                                                    destination, wrap at 65,536,
+                                                    no error
+   ``make icarus``                                  PASS
+   ===============================================  ===============================
+
+Each check was seen to fail on a copy of the RTL with one planted bug: the
+flag cleared one count early (both benches), the counter indexed by
+``read_context[5:1]`` (smoke bench), the ``live`` flops kept while the
+enable bit is clear (stage bench) and the forward removed (stage bench). The
+smoke bench passes with the forward removed, as expected with takes at
+least four cycles apart.
+
+Out of context the unit still misses 120 MHz, as it did before the stamp.
+We placed the netlists from before and after the stamp with seeds 1 to 5.
+Seed 1 is ``flow/ooc.sh`` and the others use the same nextpnr command.
+
+.. table:: Out-of-context build, sequence stamp
+
+   ==========================  ==================  ==================
+   Figure                      Before              After
+   ==========================  ==================  ==================
+   core_clk, seed 1            106.9 MHz           105.7 MHz
+   core_clk, seed 2            105.5 MHz           99.5 MHz
+   core_clk, seed 3            109.8 MHz           104.8 MHz
+   core_clk, seed 4            114.3 MHz           103.5 MHz
+   core_clk, seed 5            104.1 MHz           106.5 MHz
+   TRELLIS_COMB (nextpnr)      12,809              13,033
+   TRELLIS_FF                  8,747               8,867
+   TRELLIS_RAMW                241                 251
+   DP16KD                      70                  70
+   ==========================  ==================  ==================
+
+The mean over the five seeds fell from 108.1 to 104.0 MHz. No worst path
+of the after runs passes through the stamp stage. They are the unit's known
+limits, each with 7.4 to 8.2 ns of routing: the sweep cursor's lookups
+(seeds 4 and 5), the queue operation into ``w_right_first`` (seed 2), the tier-2
+drop check into ``take_drop`` (seed 1) and the free-list parity check into
+``ptr_fatal`` (seed 3). We take the loss to come from the placement of 224
+more cells in a unit whose paths are mostly routing, but we have not shown
+that. The full device has not been placed with the stamp.
+
+Synthesised alone, ``hs_buffer_seq`` takes 150 LUT4, 8 CCU2C, 10
+TRELLIS_DPR16X4 and 105 flops, and the buffer synthesised alone grows from 11,917 to 12,117 LUTs (LUT4, two
+per CCU2C, four per TRELLIS_DPR16X4) and by 120 flops.
+

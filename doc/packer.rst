@@ -408,12 +408,13 @@ judged deadline has the judged cell's age, and a fill at least the judged one
 is not light where the judged one was not, so such a cell is eligible
 whenever the judged one was.
 
-The carried deadline and fill apply only to an idle close judged under a hold.
-The sweep step marks the close as guarded (``close_guarded``) when
-``cfg_fill_threshold`` and the class's ``cfg_hold[k]`` were both non-zero, and
-an unguarded idle close closes whatever cell is open when it reaches P2,
-as in release 1.0. The reset values therefore give exactly the release 1.0
-close points.
+The carried deadline and fill apply only where a hold can keep a cell open.
+An idle close is guarded when ``cfg_fill_threshold`` and its class's
+``cfg_hold[k]`` are both non-zero as SEL takes it (a registered flag per
+class, so nothing is added to the P2 loop). An unguarded idle close closes
+whatever cell is open when it reaches P2, as in release 1.0, which is legal
+because with no hold every cell is eligible. The reset values therefore give
+exactly the release 1.0 close points.
 
 Reservations
 ------------

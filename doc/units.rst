@@ -191,6 +191,39 @@ A cell goes to the transmit link as four 16-byte words.
                       goes out with an inverted CRC
    ===========  ====  =======================================================
 
+When a destination's bit of ``cfg_seq_enable`` is set, word 0 of each of
+its cells leaves with the sequence stamp in header bits 16:0 (word bits 112
+to 96), and the transmit link computes the cell CRC over it as over any other
+byte. With the bit clear the word is the one the packer wrote. The stamp
+stage is described in :doc:`buffer`.
+
+Field upgrade settings
+----------------------
+
+The hold and the sequence number are set through three core registers of
+:doc:`interface`. ``hs_host`` drives them in ``core_clk`` time to the units
+below. They are reset by the board reset alone, so a core soft reset keeps
+them. All three are zero at reset, and the cell stream is then that of
+release 1.0.
+
+.. table:: Settings from hs_host (core_clk)
+
+   ===================  ====  ==========  ===============================================
+   Signal               Bits  To          Meaning
+   ===================  ====  ==========  ===============================================
+   cfg_fill_threshold   7     hs_packer   bytes, an open cell is light while its fill
+                                          is below this value (0 makes no cell light)
+   cfg_hold             36    hs_packer   ticks, the hold of class ``k`` in bits
+                                          ``9k+8:9k`` (0 means no age test)
+   cfg_seq_enable       32    hs_buffer   bit ``d`` numbers the cells sent to
+                                          destination ``d``
+   ===================  ====  ==========  ===============================================
+
+``hs_packer`` also uses ``cfg_budget`` for the hold, because the scanner takes
+a cell's age from its deadline (``age = cfg_budget - slack``). An idle close
+passes over a light cell until its hold has run out, and the deadline close,
+which is unchanged, still bounds its wait.
+
 Flow control into the core
 --------------------------
 

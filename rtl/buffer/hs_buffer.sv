@@ -34,6 +34,7 @@ module hs_buffer (
 
   input  logic [1:0]    cfg_ecc_inject,
   input  logic [7:0]    cfg_tier2_share,
+  input  logic [31:0]   cfg_seq_enable,
   output logic          ecc_inject_done,
 
   output logic          ev_enqueue,
@@ -866,6 +867,8 @@ module hs_buffer (
     .read_valid         (read_count != '0),
     .read_cell          (read_cell),
     .read_pair          (2'(3'd4 - read_count)),
+    .read_dest          (read_context[6:2]),
+    .cfg_seq_enable     (cfg_seq_enable),
     .cq_valid           (cq_valid),
     .cq_ready           (cq_ready),
     .cq_data            (cq_data),

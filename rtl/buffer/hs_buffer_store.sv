@@ -2,7 +2,9 @@
 // Word w of cell c sits in bank {c[0], w} at address c[10:1], so a 32-byte
 // half written by the packer lands on four banks and a 16-byte read on two.
 // A read goes through four register stages (bank output, bank multiplexer,
-// syndrome, SECDED correction) into a 16-word queue that feeds cq_*.
+// syndrome, SECDED correction) into a 16-word queue that feeds cq_*. The
+// sequence stamp of the cell's destination goes into word 0 on its way into
+// the queue.
 module hs_buffer_store
   import hs_secded_pkg::*;
 (
@@ -18,6 +20,9 @@ module hs_buffer_store
   input  logic         read_valid,
   input  logic [10:0]  read_cell,
   input  logic [1:0]   read_pair,
+  input  logic [4:0]   read_dest,
+
+  input  logic [31:0]  cfg_seq_enable,
 
   output logic         cq_valid,
   input  logic         cq_ready,
@@ -98,6 +103,7 @@ module hs_buffer_store
   // stage 2 (r3), the syndrome (r4) and the correction (r5)
   logic       r1_valid, r2_valid, r3_valid, r4_valid, r5_valid;
   logic [1:0] r1_pair,  r2_pair,  r3_pair,  r4_pair;
+  logic [4:0] r1_dest,  r2_dest,  r3_dest;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -125,6 +131,9 @@ module hs_buffer_store
     r2_pair <= r1_pair;
     r3_pair <= r2_pair;
     r4_pair <= r3_pair;
+    r1_dest <= read_dest;
+    r2_dest <= r1_dest;
+    r3_dest <= r2_dest;
   end
 
   // Stage 2, bank multiplexer
@@ -183,6 +192,30 @@ module hs_buffer_store
   assign ev_ecc_corrected   = r5_corrected & {2{r5_valid}};
   assign ev_ecc_uncorrected = r5_uncorrectable & {2{r5_valid}};
 
+  // Sequence stamp
+  // The counter is taken at stage 2 of word 0 and its stamp meets the word
+  // at r5, after the correction, so an uncorrectable word still takes a
+  // number. Header bits 16:0 are word bits 112:96.
+  logic         stamp_valid;
+  logic [16:0]  stamp;
+  logic [127:0] r5_stamped;
+
+  hs_buffer_seq seq (
+    .clk            (clk),
+    .rst            (rst),
+    .cfg_seq_enable (cfg_seq_enable),
+    .take_valid     (r3_valid && r3_pair == 2'd0),
+    .take_dest      (r3_dest),
+    .stamp_valid    (stamp_valid),
+    .stamp          (stamp)
+  );
+
+  always_comb begin
+    r5_stamped = r5_data;
+    if (stamp_valid)
+      r5_stamped[112:96] = stamp;
+  end
+
   // Cell-out queue. The caller keeps at most three cells in flight, so it
   // never overflows.
   logic [129:0] out_queue [16];
@@ -192,7 +225,7 @@ module hs_buffer_store
 
   always_ff @(posedge clk)
     if (r5_valid)
-      out_queue[out_write[3:0]] <= {r5_last && r5_bad, r5_last, r5_data};
+      out_queue[out_write[3:0]] <= {r5_last && r5_bad, r5_last, r5_stamped};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

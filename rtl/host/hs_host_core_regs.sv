@@ -13,10 +13,7 @@ module hs_host_core_regs (
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [11:0]  reg_addr,
-  // No core register is wider than 16 bits
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  reg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
 
@@ -29,6 +26,9 @@ module hs_host_core_regs (
   output logic [8:0]   cfg_budget,
   output logic [8:0]   cfg_close_margin,
   output logic [7:0]   cfg_tier2_share,
+  output logic [6:0]   cfg_fill_threshold,
+  output logic [35:0]  cfg_hold,
+  output logic [31:0]  cfg_seq_enable,
   output logic [1:0]   cfg_ecc_inject,
   input  logic         ecc_inject_done,
 
@@ -198,10 +198,16 @@ module hs_host_core_regs (
       12'h030: plain_rdata = {23'd0, cfg_budget};
       12'h031: plain_rdata = {23'd0, cfg_close_margin};
       12'h032: plain_rdata = {24'd0, cfg_tier2_share};
+      12'h033: plain_rdata = {25'd0, cfg_fill_threshold};
+      12'h034: plain_rdata = {23'd0, cfg_hold[8:0]};
+      12'h035: plain_rdata = {23'd0, cfg_hold[17:9]};
+      12'h036: plain_rdata = {23'd0, cfg_hold[26:18]};
+      12'h037: plain_rdata = {23'd0, cfg_hold[35:27]};
       12'h040: plain_rdata = {30'd0, cfg_ecc_inject};
       12'h041: plain_rdata = {29'd0, ecc_seen, ptr_fatal};
       12'h042: plain_rdata = {16'd0, port_open, port_alive};
       12'h043: plain_rdata = xoff_eff;
+      12'h044: plain_rdata = cfg_seq_enable;
       12'h050: plain_rdata = {30'd0, clear_busy, 1'b0};
       default: if (reg_addr[11:3] == 9'd0) plain_rdata = {20'd0, port_vid[reg_addr[2:0]]};
     endcase
@@ -310,6 +316,9 @@ module hs_host_core_regs (
       cfg_budget        <= 9'd165;
       cfg_close_margin  <= 9'd36;
       cfg_tier2_share   <= 8'd16;
+      cfg_fill_threshold <= '0;
+      cfg_hold          <= '0;
+      cfg_seq_enable    <= '0;
     end else if (write) begin
       for (int n = 0; n < 8; n++)
         if (reg_addr == 12'(n)) cfg_port_vid[12*n +: 12] <= reg_wdata[11:0];
@@ -321,6 +330,12 @@ module hs_host_core_regs (
         12'h030: cfg_budget        <= reg_wdata[8:0];
         12'h031: cfg_close_margin  <= reg_wdata[8:0];
         12'h032: cfg_tier2_share   <= reg_wdata[7:0];
+        12'h033: cfg_fill_threshold <= reg_wdata[6:0];
+        12'h034: cfg_hold[8:0]     <= reg_wdata[8:0];
+        12'h035: cfg_hold[17:9]    <= reg_wdata[8:0];
+        12'h036: cfg_hold[26:18]   <= reg_wdata[8:0];
+        12'h037: cfg_hold[35:27]   <= reg_wdata[8:0];
+        12'h044: cfg_seq_enable    <= reg_wdata;
         default: ;
       endcase
     end

@@ -43,6 +43,8 @@ module hs_packer
 
   input  logic [8:0]                         cfg_budget,
   input  logic [8:0]                         cfg_close_margin,
+  input  logic [6:0]                         cfg_fill_threshold,
+  input  logic [35:0]                        cfg_hold,
 
   output logic                               ev_close_full,
   output logic                               ev_close_deadline,
@@ -213,6 +215,8 @@ module hs_packer
   logic       scan_valid;
   logic       scan_idle;
   logic [6:0] scan_ctx;
+  logic [TS_BITS-1:0] scan_deadline;
+  logic [5:0]         scan_fill;
   logic       scan_take;
   logic       queue_room;
   logic       last_was_beat;
@@ -226,10 +230,22 @@ module hs_packer
   assign beat_pop     = advance && select_beat;
   assign scan_take    = advance && select_close;
 
+  // An idle close made for one cell must not close a younger one that opened
+  // in its context meanwhile, but only where a hold can keep a cell open
+  // (threshold and class hold both set). Elsewhere every cell is eligible and
+  // the close acts as in release 1.0, whatever cell it finds.
+  logic [3:0] hold_active;
+
+  always_ff @(posedge core_clk)
+    for (int k = 0; k < 4; k++)
+      hold_active[k] <= cfg_fill_threshold != '0 && cfg_hold[9*k +: 9] != '0;
+
   // P1: read
   logic               p1_valid;
   logic               p1_close;
   logic               p1_idle;
+  logic               p1_check;
+  logic [5:0]         p1_check_fill;
   beat_t              p1_beat;
   logic [4:0]         p1_bytes;
   logic               p1_last;
@@ -268,9 +284,13 @@ module hs_packer
     if (advance) begin
       p1_close <= select_close;
       p1_idle  <= scan_idle;
+      p1_check <= scan_idle && hold_active[scan_ctx[1:0]];
+      p1_check_fill <= scan_fill;
       p1_beat  <= beat_head;
-      if (select_close)
-        p1_beat.ctx <= scan_ctx;
+      if (select_close) begin
+        p1_beat.ctx      <= scan_ctx;
+        p1_beat.deadline <= scan_deadline;
+      end
     end
 
   always_comb begin
@@ -292,6 +312,8 @@ module hs_packer
   // P2: update
   logic               p2_close;
   logic               p2_idle;
+  logic               p2_check;
+  logic [5:0]         p2_check_fill;
   logic [2:0]         p2_port;
   logic [10:0]        p2_left;
   logic               p2_first;
@@ -322,6 +344,8 @@ module hs_packer
     if (advance) begin
       p2_close      <= p1_close;
       p2_idle       <= p1_idle;
+      p2_check      <= p1_check;
+      p2_check_fill <= p1_check_fill;
       p2_ctx        <= p1_beat.ctx;
       p2_port       <= p1_beat.port;
       p2_left       <= p1_beat.left;
@@ -373,6 +397,8 @@ module hs_packer
     .in_frame        (p3_state.in_frame),
     .deadline        (p3_state.deadline),
     .close           (p2_close),
+    .check_deadline  (p2_check),
+    .check_fill      (p2_check_fill),
     .first           (p2_first),
     .last            (p2_last),
     .frame_deadline  (p2_deadline),
@@ -399,6 +425,8 @@ module hs_packer
     .in_frame        (p2_state.in_frame),
     .deadline        (p2_state.deadline),
     .close           (p2_close),
+    .check_deadline  (p2_check),
+    .check_fill      (p2_check_fill),
     .first           (p2_first),
     .last            (p2_last),
     .frame_deadline  (p2_deadline),
@@ -543,14 +571,20 @@ module hs_packer
     .copy_ctx         (p3_ctx),
     .copy_open        (p3_state.fill != 6'd0 && !p3_state.in_frame),
     .copy_deadline    (p3_state.deadline),
+    .copy_fill        (p3_state.fill),
     .now_ts           (now_ts),
     .sendable_cells   (sendable_cells),
     .cfg_close_margin (cfg_close_margin),
+    .cfg_budget       (cfg_budget),
+    .cfg_fill_threshold (cfg_fill_threshold),
+    .cfg_hold         (cfg_hold),
     .xoff_eff         (xoff_eff),
     .idle_close_req   (idle_close_req),
     .close_valid      (scan_valid),
     .close_idle       (scan_idle),
     .close_ctx        (scan_ctx),
+    .close_deadline   (scan_deadline),
+    .close_fill       (scan_fill),
     .close_take       (scan_take)
   );
 
@@ -611,6 +645,38 @@ module hs_packer
   );
 
 `ifndef SYNTHESIS
+  // No idle close of a light cell younger than its hold
+  // The check judges the cell with the settings in force when P2 closes it,
+  // so it stays quiet for 1,024 cycles after any change of threshold, hold
+  // or budget. A candidate is at most two sweeps old when it reaches P2,
+  // well inside that window.
+  logic [51:0] hold_settings;
+  logic [10:0] hold_quiet;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      hold_settings <= {cfg_fill_threshold, cfg_hold, cfg_budget};
+      hold_quiet    <= '0;
+    end else begin
+      hold_settings <= {cfg_fill_threshold, cfg_hold, cfg_budget};
+      if (hold_settings != {cfg_fill_threshold, cfg_hold, cfg_budget})
+        hold_quiet <= 11'd1024;
+      else if (hold_quiet != '0)
+        hold_quiet <= hold_quiet - 11'd1;
+    end
+
+  always @(posedge core_clk)
+    if (p2_valid && advance && p2_close && p2_idle && closes && hold_quiet == '0) begin
+      logic [8:0]  class_hold;
+      logic [15:0] slack;
+      class_hold = cfg_hold[9*p2_ctx[1:0] +: 9];
+      slack      = current.deadline - now_ts;
+      if ({1'b0, current.fill} < cfg_fill_threshold && class_hold != 9'd0
+          && $signed(slack) > $signed(16'({1'b0, cfg_budget}) - 16'({1'b0, class_hold})))
+        $error("idle close of context %0d with fill %0d, slack %0d, before its hold of %0d",
+               p2_ctx, current.fill, $signed(slack), class_hold);
+    end
+
   // Offers only for a free port and context
   always @(posedge core_clk)
     if (admit && (frame_active[frm_port] || ctx_busy[frm_ctx]))

@@ -8,6 +8,8 @@ module hs_packer_update (
 
   // op, with the sums that do not depend on the state taken in P1
   input  logic         close,
+  input  logic         check_deadline,
+  input  logic [5:0]   check_fill,
   input  logic         first,
   input  logic         last,
   input  logic [15:0]  frame_deadline,
@@ -46,7 +48,11 @@ module hs_packer_update (
 
   always_comb begin
     if (close) begin
-      closes          = !empty && !in_frame;
+      // An idle close under a hold carries the deadline and fill of the cell
+      // it was made for, in frame_deadline and check_fill, and leaves any
+      // other cell open.
+      closes          = !empty && !in_frame
+                        && (!check_deadline || (deadline == frame_deadline && fill >= check_fill));
       overflow        = 1'b0;
       opens           = 1'b0;
       closed_fill     = {1'b0, fill};

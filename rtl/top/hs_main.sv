@@ -200,6 +200,9 @@ module hs_main
   logic [8:0]                 cfg_budget;
   logic [8:0]                 cfg_close_margin;
   logic [7:0]                 cfg_tier2_share;
+  logic [6:0]                 cfg_fill_threshold;
+  logic [35:0]                cfg_hold;
+  logic [31:0]                cfg_seq_enable;
   logic [1:0]                 cfg_ecc_inject;
   logic                       ecc_inject_done;
 
@@ -317,6 +320,8 @@ module hs_main
     .now_ts            (now_ts),
     .cfg_budget        (cfg_budget),
     .cfg_close_margin  (cfg_close_margin),
+    .cfg_fill_threshold (cfg_fill_threshold),
+    .cfg_hold          (cfg_hold),
     .ev_close_full     (ev_close_full),
     .ev_close_deadline (ev_close_deadline),
     .ev_close_idle     (ev_close_idle),
@@ -361,6 +366,7 @@ module hs_main
     .now_ts             (now_ts),
     .cfg_ecc_inject     (cfg_ecc_inject),
     .cfg_tier2_share    (cfg_tier2_share),
+    .cfg_seq_enable     (cfg_seq_enable),
     .ecc_inject_done    (ecc_inject_done),
     .ev_enqueue         (ev_enqueue),
     .ev_dequeue         (ev_dequeue),
@@ -446,6 +452,9 @@ module hs_main
     .cfg_budget         (cfg_budget),
     .cfg_close_margin   (cfg_close_margin),
     .cfg_tier2_share    (cfg_tier2_share),
+    .cfg_fill_threshold (cfg_fill_threshold),
+    .cfg_hold           (cfg_hold),
+    .cfg_seq_enable     (cfg_seq_enable),
     .cfg_ecc_inject     (cfg_ecc_inject),
     .ecc_inject_done    (ecc_inject_done),
     .map_we             (map_we),

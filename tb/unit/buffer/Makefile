@@ -5,12 +5,12 @@ SHELL := /bin/bash
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/buffer2
 RTL   := $(addprefix $(ROOT)/rtl/buffer/, hs_secded_pkg.sv hs_sdp_ram.sv hs_edf_level.sv \
-           hs_buffer_sched.sv hs_buffer_store.sv hs_buffer.sv)
+           hs_buffer_sched.sv hs_buffer_seq.sv hs_buffer_store.sv hs_buffer.sv)
 BENCH := $(ROOT)/tb/unit/buffer/hs_buffer_tb.sv
 
-.PHONY: all lint sim icarus synth pnr clean
+.PHONY: all lint sim seq icarus synth pnr clean
 
-all: lint sim
+all: lint sim seq
 
 lint:
 	mkdir -p $(BUILD)
@@ -20,10 +20,19 @@ lint:
 
 sim:
 	mkdir -p $(BUILD)/sim
-	verilator --binary --timing --timescale 1ns/1ps -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module hs_buffer_tb -Mdir $(BUILD)/sim/obj $(RTL) $(BENCH)
 	$(BUILD)/sim/obj/Vhs_buffer_tb | tee $(BUILD)/sim/sim.log
 	grep -q '^PASS' $(BUILD)/sim/sim.log
+
+# The stamp stage alone, with takes closer than the buffer makes them
+seq:
+	mkdir -p $(BUILD)/seq
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_buffer_seq -Mdir $(BUILD)/seq/obj $(ROOT)/rtl/buffer/hs_buffer_seq.sv \
+	  $(ROOT)/tb/unit/buffer/tb_buffer_seq.sv
+	$(BUILD)/seq/obj/Vtb_buffer_seq | tee $(BUILD)/seq/sim.log
+	grep -q '^PASS' $(BUILD)/seq/sim.log
 
 # Under Icarus only the short four-state run: the full bench takes hours there
 icarus:
@@ -44,4 +53,4 @@ pnr:
 	grep -E 'TRELLIS_COMB|DP16KD|TRELLIS_FF' $(BUILD)/ooc/nextpnr.log | tail -3
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/impl $(BUILD)/ooc $(BUILD)/lint.vvp
+	rm -rf $(BUILD)/sim $(BUILD)/seq $(BUILD)/impl $(BUILD)/ooc $(BUILD)/lint.vvp

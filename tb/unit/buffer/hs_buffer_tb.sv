@@ -32,6 +32,7 @@ module hs_buffer_tb;
 
   logic [1:0]    cfg_ecc_inject = 2'd0;
   logic [7:0]    cfg_tier2_share = 8'd8;
+  logic [31:0]   cfg_seq_enable = 32'h5A5A_F0F0;
   logic          ecc_inject_done;
 
   logic          ev_enqueue;
@@ -47,7 +48,7 @@ module hs_buffer_tb;
     .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
     .idle_close_req, .sendable_cells, .tier2_cells, .free_valid, .free_dest, .ctx_held,
     .xoff_eff, .link_up, .now_ts,
-    .cfg_ecc_inject, .cfg_tier2_share, .ecc_inject_done,
+    .cfg_ecc_inject, .cfg_tier2_share, .cfg_seq_enable, .ecc_inject_done,
     .ev_enqueue, .ev_dequeue, .ev_ecc_corrected, .ev_ecc_uncorrected,
     .ev_ptr_parity, .ptr_fatal
   );
@@ -105,9 +106,13 @@ module hs_buffer_tb;
   int          first_out_cycle = 0;
   int          last_out_cycle = 0;
 
+  // Word 0 starts with a real header, reserved and sequence bits zero, and
+  // carries the cell's own number in bytes 4 and 5.
   function automatic logic [63:0] word_value(input int ctx, input int seq, input int word);
     logic [31:0] mix;
     mix = 32'h9E3779B9 * 32'(ctx * 131 + seq * 7 + word + 1);
+    if (word == 0)
+      return {7'(ctx), 25'd0, 16'(seq), mix[15:0]};
     return {8'(ctx), 16'(seq), 8'(word), mix};
   endfunction
 
@@ -145,8 +150,8 @@ module hs_buffer_tb;
       cw_ctx      = 7'(ctx);
       cw_half     = 1'(half);
       cw_deadline = deadline;
-      cw_data     = {word_value(ctx, seq, 4*half), word_value(ctx, seq, 4*half + 1),
-                     word_value(ctx, seq, 4*half + 2), word_value(ctx, seq, 4*half + 3)};
+      cw_data     = {word_value(ctx, seq % 65536, 4*half), word_value(ctx, seq % 65536, 4*half + 1),
+                     word_value(ctx, seq % 65536, 4*half + 2), word_value(ctx, seq % 65536, 4*half + 3)};
       #1;
       while (!cw_ready) begin
         @(negedge clk);
@@ -157,6 +162,91 @@ module hs_buffer_tb;
     @(negedge clk);
     cw_valid = 1'b0;
     written[ctx] = seq + 1;
+  endtask
+
+  // Sequence stamps
+  // Every take is noted with its destination and cycle, and the cells come
+  // out in take order. The expected enable bit is the one in force around
+  // the take. Within a few cycles of a change either setting is accepted,
+  // since the stamp stage samples it four cycles after the take.
+  localparam logic [16:0] RESTART_STATE = {1'b1, 16'd0};
+
+  logic [16:0] seq_model [32];
+  logic        seq_enable_before [32];
+  int          seq_change_cycle [32];
+  int          take_dest_ring  [64];
+  int          take_cycle_ring [64];
+  int          take_head = 0;
+  int          take_tail = 0;
+  int          last_take_cycle [32];
+  int          closest_same_take = 1000;
+  int          stamped_cells = 0;
+  int          flagged_cells [32];
+
+  task automatic seq_restart_all;
+    for (int d = 0; d < 32; d++) begin
+      seq_model[d]        = RESTART_STATE;
+      seq_change_cycle[d] = -1000;
+      seq_enable_before[d] = cfg_seq_enable[d];
+      last_take_cycle[d]  = -1000;
+      flagged_cells[d]    = 0;
+    end
+    take_head = 0;
+    take_tail = 0;
+  endtask
+
+  task automatic set_seq_enable(input int dest, input logic value);
+    @(negedge clk);
+    seq_enable_before[dest] = cfg_seq_enable[dest];
+    seq_change_cycle[dest]  = cycle;
+    cfg_seq_enable[dest]    = value;
+  endtask
+
+  always @(negedge clk)
+    if (!rst && dut.accept) begin
+      int dest;
+      dest = int'(dut.decision_context[6:2]);
+      take_dest_ring[take_tail % 64]  = dest;
+      take_cycle_ring[take_tail % 64] = cycle;
+      take_tail++;
+      if (cycle - last_take_cycle[dest] < closest_same_take)
+        closest_same_take = cycle - last_take_cycle[dest];
+      last_take_cycle[dest] = cycle;
+    end
+
+  task automatic check_stamp(input int ctx, input logic [22:0] stamp, input logic bad);
+    int   dest, taken;
+    logic known, enabled;
+    if (take_head == take_tail) begin
+      fail($sformatf("cell of context %0d out without a take", ctx));
+      return;
+    end
+    dest  = take_dest_ring[take_head % 64];
+    taken = take_cycle_ring[take_head % 64];
+    take_head++;
+    if (dest != ctx / 4)
+      fail($sformatf("take of destination %0d, cell of context %0d", dest, ctx));
+    known   = taken - seq_change_cycle[dest] > 12 || taken - seq_change_cycle[dest] < -4;
+    enabled = taken - seq_change_cycle[dest] > 12 ? cfg_seq_enable[dest] : seq_enable_before[dest];
+    if (stamp[22:17] != '0)
+      fail($sformatf("destination %0d: reserved bits %h", dest, stamp[22:17]));
+    if (known && !enabled) begin
+      if (stamp != '0)
+        fail($sformatf("destination %0d disabled, bits 22:0 %h", dest, stamp));
+      seq_model[dest] = RESTART_STATE;
+    end else if (known || stamp != '0) begin
+      if (stamp[16:0] != seq_model[dest])
+        fail($sformatf("destination %0d: stamp %0d flag %0d, expected %0d flag %0d%s", dest,
+                       stamp[15:0], stamp[16], seq_model[dest][15:0], seq_model[dest][16],
+                       bad ? " (bad cell)" : ""));
+      if (stamp[16])
+        flagged_cells[dest]++;
+      seq_model[dest] = {seq_model[dest][16] && seq_model[dest][15:0] != 16'hFFFF,
+                         seq_model[dest][15:0] + 16'd1};
+      stamped_cells++;
+    end else begin
+      seq_model[dest] = RESTART_STATE;
+    end
   endtask
 
   // Cell out
@@ -174,13 +264,15 @@ module hs_buffer_tb;
         logic [15:0] own_deadline;
         if (!cq_last)
           fail("cq_last missing on word 3");
-        ctx   = int'(out_words[511:504]);
-        seq   = int'(out_words[503:488]);
+        ctx   = int'(out_words[511:505]);
+        seq   = int'(out_words[479:464]);
         index = ctx*SEQS + seq % SEQS;
         mismatch = 1'b0;
         for (int w = 0; w < 8; w++)
-          if (out_words[511 - 64*w -: 64] != word_value(ctx, seq, w))
+          if ((out_words[511 - 64*w -: 64] & (w == 0 ? ~64'h007F_FFFF_0000_0000 : '1))
+              != word_value(ctx, seq, w))
             mismatch = 1'b1;
+        check_stamp(ctx, out_words[502:480], cq_bad);
         if (bad_of[index]) begin
           if (!cq_bad)
             fail($sformatf("cell %0d.%0d had a double error but cq_bad is low", ctx, seq));
@@ -190,7 +282,7 @@ module hs_buffer_tb;
           if (cq_bad)
             fail($sformatf("cell %0d.%0d marked bad", ctx, seq));
         end
-        if (seq != received[ctx])
+        if (seq != received[ctx] % 65536)
           fail($sformatf("context %0d sent cell %0d, expected %0d", ctx, seq, received[ctx]));
 
         // Earliest deadline first. Right after a take the other classes of
@@ -310,6 +402,7 @@ module hs_buffer_tb;
     end
     out_count = 0;
     last_ctx  = -1;
+    seq_restart_all();
     init_cycles = 0;
     @(posedge clk);
     while (!cw_ready) begin
@@ -332,6 +425,7 @@ module hs_buffer_tb;
       written[c]  = 0;
       received[c] = 0;
     end
+    seq_restart_all();
 
     run_cycles(3);
     if (cq_valid !== 1'b0 || cw_ready !== 1'b0)
@@ -574,8 +668,60 @@ module hs_buffer_tb;
       write_cell(i % 5 + 60, now_ts + 16'(169 + i), 1'b0);
     drain(1000);
 
-    // 7. Pointer parity error in the free list
-    $display("phase 7: pointer parity");
+    // 7. Sequence stamps of one destination taken back to back
+    $display("phase 7: back-to-back takes of one destination");
+    want_ready = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      write_cell(20, now_ts + 16'd169, 1'b0);
+      write_cell(21, now_ts + 16'd170, 1'b0);
+    end
+    run_cycles(20);
+    closest_same_take = 1000;
+    want_ready = 1'b1;
+    drain(1000);
+    $display("phase 7: takes of one destination as close as %0d cycles", closest_same_take);
+    if (closest_same_take != 4)
+      fail("no takes of one destination four cycles apart");
+
+    // 8. Enable set and cleared in mid-traffic
+    $display("phase 8: enable changes in traffic");
+    want_ready = 1'b0;
+    for (int i = 0; i < 60; i++) begin
+      write_cell(36, now_ts + 16'd169, 1'b0);
+      write_cell(16, now_ts + 16'd169, 1'b0);
+    end
+    want_ready = 1'b1;
+    while (received[36] < 20)
+      @(posedge clk);
+    begin
+      int stamped_before;
+      stamped_before = stamped_cells;
+      set_seq_enable(9, 1'b1);
+      set_seq_enable(4, 1'b0);
+      drain(2000);
+      $display("phase 8: %0d cells stamped after the change", stamped_cells - stamped_before);
+      if (seq_model[9] == RESTART_STATE || seq_model[4] != RESTART_STATE)
+        fail("enable change not seen in the stamps");
+    end
+    set_seq_enable(4, 1'b1);
+    run_cycles(20);
+
+    // 9. Wrap of one destination's number, through 65,540 cells
+    $display("phase 9: number wrap");
+    want_ready = 1'b1;
+    for (int i = 0; i < 65540; i++) begin
+      while (written[100] - received[100] > 48)
+        @(posedge clk);
+      write_cell(100, now_ts + 16'd169, 1'b0);
+    end
+    drain(2000);
+    $display("phase 9: destination 25 sent %0d cells, %0d flagged, next number %0d flag %0d",
+             received[100], flagged_cells[25], seq_model[25][15:0], seq_model[25][16]);
+    if (flagged_cells[25] != 65536 || seq_model[25] != 17'd4)
+      fail("restart flag not cleared at the wrap");
+
+    // 10. Pointer parity error in the free list
+    $display("phase 10: pointer parity");
     begin
       int slot;
       slot = int'(dut.free_read);
@@ -598,7 +744,7 @@ module hs_buffer_tb;
     if (ptr_fatal)
       fail("ptr_fatal survives a core reset");
 
-    $display("%0d cells checked, %0d errors", cells_out, errors);
+    $display("%0d cells checked, %0d stamped, %0d errors", cells_out, stamped_cells, errors);
     if (errors == 0)
       $display("PASS");
     else

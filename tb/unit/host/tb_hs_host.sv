@@ -61,6 +61,9 @@ module tb_hs_host;
   logic [8:0]  cfg_budget;
   logic [95:0] cfg_port_vid;
   logic [1:0]  cfg_ecc_inject;
+  logic [6:0]  cfg_fill_threshold;
+  logic [35:0] cfg_hold;
+  logic [31:0] cfg_seq_enable;
   logic [10:0] soft_resets;
 
   always_ff @(posedge core_clk) begin
@@ -130,6 +133,9 @@ module tb_hs_host;
     .cfg_budget         (cfg_budget),
     .cfg_close_margin   (),
     .cfg_tier2_share    (),
+    .cfg_fill_threshold (cfg_fill_threshold),
+    .cfg_hold           (cfg_hold),
+    .cfg_seq_enable     (cfg_seq_enable),
     .cfg_ecc_inject     (cfg_ecc_inject),
     .ecc_inject_done    (1'b0),
     .map_we             (map_we),
@@ -290,7 +296,8 @@ module tb_hs_host;
 
     // No unknown control output after reset (meaningful under Icarus)
     if ($isunknown({qspi_oe, host_irq, soft_resets, tx_reg_req, map_we, map_swap,
-                    cfg_budget, cfg_port_vid, cfg_ecc_inject})) begin
+                    cfg_budget, cfg_port_vid, cfg_ecc_inject})
+        || $isunknown({cfg_fill_threshold, cfg_hold, cfg_seq_enable})) begin
       $display("FAIL unknown control output after reset");
       errors++;
     end
@@ -308,6 +315,36 @@ module tb_hs_host;
     expect_read("budget read back", 16'h1030, OK, 32'h0000_0123);
     expect_equal("cfg_budget port", 32'(cfg_budget), 32'h0000_0123);
     expect_read("xoff status", 16'h1043, OK, 32'h0000_0005);
+
+    // Hold and sequence settings: reset values, unused bits, read back
+    expect_read("fill threshold at reset", 16'h1033, OK, 32'd0);
+    for (int k = 0; k < 4; k++)
+      expect_read($sformatf("hold %0d at reset", k), 16'h1034 + 16'(k), OK, 32'd0);
+    expect_read("sequence enable at reset", 16'h1044, OK, 32'd0);
+    qspi_write(16'h1033, 32'hFFFF_FFFF);
+    expect_read("fill threshold unused bits", 16'h1033, OK, 32'h0000_007F);
+    for (int k = 0; k < 4; k++) begin
+      qspi_write(16'h1034 + 16'(k), 32'hFFFF_FFFF);
+      expect_read($sformatf("hold %0d unused bits", k), 16'h1034 + 16'(k), OK, 32'h0000_01FF);
+    end
+    qspi_write(16'h1044, 32'hFFFF_FFFF);
+    expect_read("sequence enable all ones", 16'h1044, OK, 32'hFFFF_FFFF);
+    qspi_write(16'h1033, 32'h0000_0040);
+    qspi_write(16'h1034, 32'h0000_00A1);
+    qspi_write(16'h1035, 32'h0000_01B2);
+    qspi_write(16'h1036, 32'h0000_00C3);
+    qspi_write(16'h1037, 32'h0000_01D4);
+    qspi_write(16'h1044, 32'hA5C3_0F81);
+    expect_read("fill threshold", 16'h1033, OK, 32'h0000_0040);
+    expect_read("hold 0", 16'h1034, OK, 32'h0000_00A1);
+    expect_read("hold 1", 16'h1035, OK, 32'h0000_01B2);
+    expect_read("hold 2", 16'h1036, OK, 32'h0000_00C3);
+    expect_read("hold 3", 16'h1037, OK, 32'h0000_01D4);
+    expect_read("sequence enable", 16'h1044, OK, 32'hA5C3_0F81);
+    expect_equal("cfg_fill_threshold port", 32'(cfg_fill_threshold), 32'h0000_0040);
+    expect_equal("cfg_hold port, classes 0 and 1", 32'(cfg_hold[17:0]), {14'd0, 9'h1B2, 9'h0A1});
+    expect_equal("cfg_hold port, classes 2 and 3", 32'(cfg_hold[35:18]), {14'd0, 9'h1D4, 9'h0C3});
+    expect_equal("cfg_seq_enable port", cfg_seq_enable, 32'hA5C3_0F81);
 
     // VLAN map through MAP_ADDR and MAP_DATA
     qspi_write(16'h1010, 32'h0000_0064);
@@ -421,6 +458,9 @@ module tb_hs_host;
       end
     end
     expect_read("budget kept after core reset", 16'h1030, OK, 32'h0000_0123);
+    expect_read("fill threshold kept after core reset", 16'h1033, OK, 32'h0000_0040);
+    expect_read("hold 3 kept after core reset", 16'h1037, OK, 32'h0000_01D4);
+    expect_read("sequence enable kept after core reset", 16'h1044, OK, 32'hA5C3_0F81);
 
     // Soft reset of the core domain from the host block
     qspi_write(16'h0002, 32'h0000_0001);

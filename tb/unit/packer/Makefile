@@ -26,7 +26,7 @@ xcheck: | $(BUILD)
 
 # The bench uses queues that Icarus does not support, so it runs on Verilator
 sim: | $(BUILD)
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer \
 	  -Mdir $(BUILD)/tb_obj -o tb_packer $(RTL) tb_packer.sv
 	$(BUILD)/tb_obj/tb_packer | tee $(BUILD)/tb_packer.txt
 	grep -q "^PASS" $(BUILD)/tb_packer.txt

@@ -36,6 +36,8 @@ module tb_packer;
   logic [15:0]        now_ts = '0;
   logic [8:0]         cfg_budget = 9'd511;
   logic [8:0]         cfg_close_margin = '0;
+  logic [6:0]         cfg_fill_threshold = '0;
+  logic [35:0]        cfg_hold = '0;
   logic               ev_close_full;
   logic               ev_close_deadline;
   logic               ev_close_idle;
@@ -48,7 +50,7 @@ module tb_packer;
     .rd_en, .rd_data,
     .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
     .idle_close_req, .sendable_cells, .xoff_eff, .now_ts,
-    .cfg_budget, .cfg_close_margin,
+    .cfg_budget, .cfg_close_margin, .cfg_fill_threshold, .cfg_hold,
     .ev_close_full, .ev_close_deadline, .ev_close_idle, .ev_drain_stall
   );
 
@@ -210,6 +212,8 @@ module tb_packer;
   endfunction
 
   // Cell collection
+  int          cells_of_ctx[128];
+  logic [15:0] last_cell_ts[128];
   logic [7:0] half0[32];
   logic       have_half0 = 1'b0;
   logic [6:0] half0_ctx;
@@ -236,6 +240,8 @@ module tb_packer;
         have_half0 = 1'b0;
         cells_seen++;
         cells_by_dest[cw_ctx[6:2]]++;
+        cells_of_ctx[cw_ctx]++;
+        last_cell_ts[cw_ctx] = now_ts;
         if (capture_doc && cw_ctx == 7'd9)
           doc_cells.push_back(cell_bytes);
         check_cell(int'(cw_ctx), cell_bytes, cw_deadline);
@@ -326,6 +332,98 @@ module tb_packer;
         xoff_eff = $urandom;
     end
   end
+
+  // Idle close requests every 16 cycles in the hold cases
+  logic idle_pulses = 1'b0;
+
+  always @(negedge clk)
+    if (idle_pulses)
+      idle_close_req = cycle % 16 == 0;
+
+  // Idle close ops of one context that reach P2, and those that close
+  int watch_ctx = -1;
+  int watch_idle_ops = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.p2_valid && dut.advance && dut.p2_close && dut.p2_idle && int'(dut.p2_ctx) == watch_ctx)
+      watch_idle_ops++;
+
+  // One frame into an empty context, and the tick it was admitted in
+  task automatic send_alone(input int port, input int ctx, input int len, output logic [15:0] ts);
+    int admitted_so_far;
+    admitted_so_far = admitted;
+    add_frame(port, ctx, len);
+    while (admitted == admitted_so_far)
+      @(posedge clk);
+    ts = now_ts;
+  endtask
+
+  // Waits until the tail of ctx closes and returns its age in ticks
+  task automatic tail_age(input int ctx, input int cells_before, input logic [15:0] ts, output int age);
+    int start;
+    start = cycle;
+    while (cells_of_ctx[ctx] <= cells_before && cycle - start < 4000)
+      @(posedge clk);
+    age = int'(16'(last_cell_ts[ctx] - ts));
+    if (cells_of_ctx[ctx] <= cells_before) begin
+      fail($sformatf("context %0d tail not closed", ctx));
+      age = -1;
+    end
+  endtask
+
+  // New settings, then a wait that lets the P2 hold check of the packer arm again
+  task automatic hold_settings(input int threshold, input int hold);
+    cfg_fill_threshold = 7'(threshold);
+    cfg_hold           = {4{9'(hold)}};
+    repeat (1100) @(posedge clk);
+  endtask
+
+  // An idle close whose candidate cell was replaced by a younger one
+  task automatic stale_idle_close(input int threshold, input int hold, input logic expect_close);
+    logic [15:0] ts;
+    int          age;
+    int          prior;
+    logic        closed;
+    hold_settings(threshold, hold);
+    idle_pulses    = 1'b0;
+    idle_close_req = 1'b0;
+    prior = cells_of_ctx[101];
+    send_alone(6, 101, 10, ts);
+    while (16'(now_ts - ts) < 16'd24)
+      @(posedge clk);
+    @(posedge clk iff dut.u_scan.test_valid && dut.u_scan.test_ctx == 7'd127);
+    repeat (2) @(posedge clk);
+    if (!dut.u_scan.candidate_valid || dut.u_scan.candidate_ctx != 7'd101)
+      fail("old light cell of context 101 is not the idle candidate");
+    send_alone(7, 101, 58, ts);
+    while (port_busy != 0)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    if (cells_of_ctx[101] != prior + 1)
+      fail("context 101 did not close its old cell full");
+    if (dut.u_scan.sweep_ctx >= 7'd99)
+      fail("sweep passed context 101 before the idle close");
+    watch_ctx      = 101;
+    watch_idle_ops = 0;
+    @(negedge clk) idle_close_req = 1'b1;
+    @(negedge clk) idle_close_req = 1'b0;
+    repeat (30) @(posedge clk);
+    watch_ctx = -1;
+    closed    = cells_of_ctx[101] == prior + 2;
+    if (watch_idle_ops != 1)
+      fail($sformatf("%0d idle close ops of context 101 reached P2, expected 1", watch_idle_ops));
+    idle_pulses = 1'b1;
+    tail_age(101, prior + 1, ts, age);
+    if (closed)
+      $display("stale idle close, threshold %0d, hold %0d: closed the young cell", threshold, hold);
+    else
+      $display("stale idle close, threshold %0d, hold %0d: did nothing, young cell closed at age %0d ticks",
+               threshold, hold, age);
+    if (expect_close && !closed)
+      fail("stale idle close left the young cell open with no hold in force");
+    if (!expect_close && (closed || age < hold))
+      fail("stale idle close closed the young cell");
+  endtask
 
   task automatic wait_quiet(int limit);
     int start = cycle;
@@ -448,6 +546,91 @@ module tb_packer;
     $display("back-pressure: %0d stall cycles, errors %0d", ev_stall, errors);
     if (ev_stall == 0)
       fail("back-pressure never stalled the pipeline");
+
+    // Programmable hold, one open cell at a time, close margin and budget at
+    // their defaults, so the deadline close comes at an age of 129 ticks
+    cfg_budget       = 9'd165;
+    cfg_close_margin = 9'd36;
+    idle_pulses      = 1'b1;
+    begin
+      logic [15:0] ts;
+      int          age;
+      int          prior;
+
+      // Hold 0: every tail closes at the first idle close, as without a hold
+      hold_settings(64, 0);
+      for (int i = 0; i < 4; i++) begin
+        prior = cells_of_ctx[40 + i];
+        send_alone(i, 40 + i, 64, ts);
+        tail_age(40 + i, prior + 1, ts, age);
+        $display("hold 0: context %0d tail closed at age %0d ticks", 40 + i, age);
+        if (age > 40)
+          fail("tail kept open with hold 0");
+      end
+
+      // Light cells wait for the hold of their class
+      cfg_fill_threshold = 7'd64;
+      cfg_hold           = {9'd90, 9'd0, 9'd60, 9'd30};
+      repeat (1100) @(posedge clk);
+      for (int i = 0; i < 4; i++) begin
+        int hold;
+        hold   = int'(cfg_hold[9*i +: 9]);
+        prior = cells_of_ctx[48 + i];
+        send_alone(i, 48 + i, 64, ts);
+        tail_age(48 + i, prior + 1, ts, age);
+        $display("hold %0d: context %0d tail closed at age %0d ticks", hold, 48 + i, age);
+        if (hold != 0 && age < hold)
+          fail("light cell closed before its hold");
+        if (age > hold + 40)
+          fail("light cell kept open long after its hold");
+      end
+
+      // A cell at the threshold closes at once, one byte below it waits
+      hold_settings(26, 60);
+      prior = cells_of_ctx[56];
+      send_alone(4, 56, 20, ts);
+      tail_age(56, prior, ts, age);
+      $display("threshold 26: fill 26 closed at age %0d ticks", age);
+      if (age > 40)
+        fail("cell at the threshold held");
+      prior = cells_of_ctx[57];
+      send_alone(5, 57, 19, ts);
+      tail_age(57, prior, ts, age);
+      $display("threshold 26: fill 25 closed at age %0d ticks", age);
+      if (age < 60 || age > 100)
+        fail("cell below the threshold not held for its hold");
+
+      // The candidate's cell closes full and a young cell opens in its
+      // context before the idle close is made. Under a hold the close still
+      // carries the old cell's deadline and must leave the young cell open.
+      // With no hold in force it closes the young cell, as release 1.0 did.
+      stale_idle_close(64, 20, 1'b0);
+      stale_idle_close(0, 20, 1'b1);
+      stale_idle_close(64, 0, 1'b1);
+    end
+    idle_pulses    = 1'b0;
+    idle_close_req = 1'b0;
+
+    // Mixed traffic under holds and a threshold, with the P2 hold check on
+    cfg_budget       = 9'd60;
+    cfg_close_margin = 9'd4;
+    cfg_fill_threshold = 7'd40;
+    cfg_hold         = {9'd20, 9'd0, 9'd40, 9'd10};
+    repeat (1100) @(posedge clk);
+    random_ready = 1'b1;
+    random_idle  = 1'b1;
+    for (int i = 0; i < 400; i++) begin
+      int len;
+      len = $urandom_range(3) == 0 ? $urandom_range(400, 64) : $urandom_range(130, 1);
+      add_frame($urandom_range(7), $urandom_range(7) * 17, len);
+    end
+    wait_quiet(400000);
+    random_ready   = 1'b0;
+    random_idle    = 1'b0;
+    idle_close_req = 1'b0;
+    xoff_eff       = '0;
+    $display("mixed with holds: cells %0d, errors %0d, closes full %0d deadline %0d idle %0d",
+             cells_seen, errors, ev_full, ev_deadline, ev_idle);
 
     // Flush and totals
     cfg_close_margin = 9'd511;
