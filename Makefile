@@ -50,9 +50,11 @@ model-test:
 tb-ci:
 	$(PYTHON) tb/run.py --ci --jobs 8
 
-# Release checks on the RTL: full-rate runs and the short four-state run
+# Full-rate runs at reset values, then again with numbering for every
+# destination and the largest hold
 tb-release:
 	$(PYTHON) tb/run.py --release --jobs 8
+	$(PYTHON) tb/run.py --release --features --jobs 8 --build $(BUILD)/tb-features
 
 # Line coverage of the RTL over the CI and release runs, goal 90 %
 coverage:
@@ -63,9 +65,11 @@ coverage:
 # Smoke test on the synthesized netlist, with the ECP5 cell models
 gate: $(NETLIST)
 	$(PYTHON) tb/gate.py --netlist $(NETLIST)
+	$(PYTHON) tb/gate.py --netlist $(NETLIST) --scenario smoke_features
 
 fourstate:
 	$(PYTHON) tb/run.py --icarus smoke_short phy_absent_short --jobs 2 --build $(BUILD)/tb-icarus
+	$(PYTHON) tb/run.py --icarus smoke_short_features --jobs 1 --build $(BUILD)/tb-icarus-features
 
 # The designers' unit benches, about five minutes in all, so outside CI. Each
 # fails on a failed check, a crash or a missing tool, and make -k benches runs

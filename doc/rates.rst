@@ -561,58 +561,50 @@ about 1.35 ms of simulated time.
                            36)
    ======================  ====================================================
 
-The ports send 1.19 M frames/s in all, so each context receives a frame every
-6.72 us (75.6 ticks) on average, at random. The link carries at most 2.4 M
+The ports send 1.19 M frames/s in all. The link carries at most 2.4 M
 cells/s of it, 13 %, so ``idle_close_req`` is raised nearly all the time and
-the idle close decides what happens to a tail.
+the idle close decides what happens to a tail. The generator starts every
+port at the same time, so the frames come in bursts of eight every 6.72 us
+(75.6 ticks). A burst reaches ``8 (1 - (7/8)^8)`` = 5.25 of the eight
+contexts on average, with 1.52 frames each.
 
-*Hold 511.* No tail is eligible before it is due, so a tail is closed only by
-its deadline close, at an age of 129 ticks plus up to one sweep, about
-137 ticks (12.2 us) on average. In that time the eight ports send about 14.5
-frames, and none of them goes to the tail's context with probability
-``(7/8)^14.5`` = 0.14. That gives ``p`` = 0.14 to 0.16 and 1.22 cells per frame.
+*Hold 511.* No tail is eligible before it is due, so a tail is ended only by
+its deadline close, 129 ticks (11.5 us) after its first frame, or by filling
+up. That comes after the next burst and before the one after it, and it
+ends a chain of merged frames only when the next burst has no frame for the
+context, with probability ``(7/8)^8`` = 0.34. Chains ended that way cost
+1.27 cells per frame.
 
-*Hold 60.* A tail becomes eligible at an age of 60 ticks and is closed by the
-idle close of the next sweep or the one after it, at about 70 to 90 ticks.
-``(7/8)`` raised to the 7.4 to 9.5 frames of that time is 0.37 to 0.28. A
-share of the closes finds its candidate already merged and does nothing,
-which lowers ``p`` to about 0.3, so we expect 1.32 cells per frame.
+*Hold 0.* Every tail is eligible at once. If each were closed before the next
+burst, a context would cost 1.66 cells per frame. The scanner makes at most
+one idle close per 128-cycle sweep, 4.7 between two bursts against 5.25 new
+tails, and a close whose candidate merged after its sweep step closes the
+context's new cell instead, as in release 1.0. The figure therefore lies
+between 1.27 and 1.66, and depends on the pipeline's timing.
 
-*Hold 0.* Every tail is eligible at once, but the tails come at 1.19 M/s and
-the idle closes at most at 0.70 M/s, so at most 59 % of them can be closed
-alone. With a hold of zero the idle close is not guarded, so a close whose
-candidate was merged after its sweep step closes the context's new cell
-instead, as in release 1.0. We expect ``p`` of about 0.5, or 1.51 cells per
-frame. This figure depends most on the pipeline's timing, so its tolerance is
-the widest.
+*Hold 60.* A tail becomes eligible 5.3 us after its first frame, late in the
+gap before the next burst, so fewer tails are closed before it than at hold
+0, and the figure lies between those of hold 0 and hold 511.
 
-.. table:: Expected figures of the light-load pattern
+.. table:: Expected and checked figures of the light-load pattern
 
-   ====  =============  =========  ============  ============  ==============
-   Hold  Cells/frame    Tolerance  Link          Mean latency  Worst latency
-   ====  =============  =========  ============  ============  ==============
-   0     1.51           +/-0.10    1.80 M/s      about 4.0 us  under 13.5 us
-   60    1.32           +/-0.06    1.57 M/s      about 5.2 us  under 13.5 us
-   511   1.22           +/-0.04    1.45 M/s      about 6.1 us  under 13.5 us
-   ====  =============  =========  ============  ============  ==============
+   ====  ======================  =====================  ====================
+   Hold  Cells per frame         Checked by the         Measured
+                                 scenario
+   ====  ======================  =====================  ====================
+   0     1.27 to 1.66            at least 1.33          1.444
+   60    between hold 0 and 511  at most 1.33           1.286
+   511   1.27                    at most 1.30, and no   1.261
+                                 idle close
+   ====  ======================  =====================  ====================
 
-Cells per frame are the cells that reach the fabric receiver model divided by
-the frames delivered, counted after the drain. A run passes when each figure
-lies within its tolerance, the three fall strictly as the hold grows, every
-frame is delivered, and no frame takes longer than 15 us. The latencies are
-estimates and are not checked beyond the bound. The mean grows with the hold
-because a tail waits for the next frame of its context, at most until its
-deadline close. The worst case is the deadline close itself (stamp plus 129
-ticks, one sweep, the close pipeline and the link), the same path as in
-release 1.0.
-
-The three figures were cross-checked with a short event-level estimate of
-the sweep, which is not kept in the repository. It steps one context a
-cycle, makes one idle close per sweep with the carried deadline, and sends a
-cell every 53.3 ns. Over five draws of the port phases, and with 3 to 24
-cycles from the sweep's end to P2, it gave 1.29 to 1.34 cells per frame at
-hold 60 and 1.22 to 1.24 at hold 511, and 1.51 at hold 0 with release 1.0's
-unguarded idle close.
+Cells per frame are the good cells that reach the fabric receiver model
+divided by the frames delivered. Every frame must be delivered within 15 us,
+and the hold checker of the testbench must find every idle close eligible
+(:doc:`verification`). The worst latency is the deadline close itself
+(stamp plus 129 ticks, one sweep, the close pipeline and the link), the same
+path as in release 1.0. The figures of the runs are given in
+:doc:`verification`.
 
 Full-rate pattern
 ~~~~~~~~~~~~~~~~~

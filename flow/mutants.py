@@ -2,6 +2,7 @@
 """Planted faults: draws rows into tests/mutants.tsv and checks that CI catches each.
 
   mutants.py draw --kind rtl|constraints --count N --seed S   add rows
+             [--file PATH] [--check COMMAND]                  from one file, caught by another check
   mutants.py run                                              apply each row to a copy and run its check
 
 A row names a file, the text of one line, an operator from the fixed list
@@ -97,7 +98,9 @@ FILES = {
 OPERATOR_BY_NAME = {op.__name__: op for ops in OPERATORS.values() for op in ops}
 
 
-def source_files(kind):
+def source_files(kind, only=None):
+    if only:
+        return [pathlib.Path(only)]
     files = []
     for entry in FILES[kind]:
         path = pathlib.Path(entry)
@@ -115,11 +118,11 @@ def read_table():
     return rows
 
 
-def draw(kind, count, seed):
+def draw(kind, count, seed, only=None, check=None):
     rows = read_table()
     generator = random.Random(seed)
     candidates = []
-    for path in source_files(kind):
+    for path in source_files(kind, only):
         for text in path.read_text().splitlines():
             stripped = text.strip()
             if not stripped or stripped.startswith(("//", "#")):
@@ -134,7 +137,7 @@ def draw(kind, count, seed):
         TABLE.write_text(HEADER)
     with TABLE.open("a") as table:
         for path, operator, text in generator.sample(fresh, count):
-            table.write(f"{next_id}\t{path}\t{operator}\t{text}\t{CHECKS[kind]}\tdrawn\n")
+            table.write(f"{next_id}\t{path}\t{operator}\t{text}\t{check or CHECKS[kind]}\tdrawn\n")
             next_id += 1
 
 
@@ -178,9 +181,11 @@ def main():
     parser.add_argument("--kind", choices=list(OPERATORS))
     parser.add_argument("--count", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--file", help="draw from this file only")
+    parser.add_argument("--check", help="command that must fail on the mutant, instead of the kind's")
     args = parser.parse_args()
     if args.action == "draw":
-        draw(args.kind, args.count, args.seed)
+        draw(args.kind, args.count, args.seed, args.file, args.check)
         return 0
     return run()
 

@@ -17,7 +17,12 @@ MAP_ADDR = 0x1010
 MAP_DATA = 0x1011
 MAP_CTRL = 0x1012
 CORE_SETTINGS = dict(reserve=0x1020, dt_alpha=0x1021, backlog_limit=0x1022, budget=0x1030,
-                     close_margin=0x1031, tier2_share=0x1032)
+                     close_margin=0x1031, tier2_share=0x1032, fill_threshold=0x1033,
+                     hold0=0x1034, hold1=0x1035, hold2=0x1036, hold3=0x1037, seq_enable=0x1044)
+
+# "hold" sets the hold of all four classes at once
+HOLD = 0x1034
+SETTING_NAMES = set(CORE_SETTINGS) | {"hold"}
 ECC_INJECT = 0x1040
 BUFFER_STATUS = 0x1041
 PORT_STATUS = 0x1042
@@ -123,7 +128,8 @@ def setup(script, scenario):
     if "pcp_class" in scenario:
         script.add("write", PCP_CLASS, pcp_class_value(scenario["pcp_class"]))
     for name, value in scenario.get("settings", {}).items():
-        script.add("write", CORE_SETTINGS[name], value)
+        for address, data in setting_writes(name, value):
+            script.add("write", address, data)
 
     # Map into the shadow copy, then swap
     script.add("poll", MAP_CTRL, MAP_BUSY, 0)
@@ -135,6 +141,14 @@ def setup(script, scenario):
         previous = vid
     script.add("write", MAP_CTRL, MAP_SWAP)
     script.add("poll", MAP_CTRL, MAP_BUSY, 0)
+
+
+def setting_writes(name, value):
+    """(address, data) of the writes that set one named core setting."""
+    value = int(str(value), 0)
+    if name == "hold":
+        return [(HOLD + cls, value) for cls in range(4)]
+    return [(CORE_SETTINGS[name], value)]
 
 
 def reset_probe(domain, scenario):

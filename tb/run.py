@@ -16,6 +16,10 @@ sys.path[:0] = [str(ROOT / "tb"), str(ROOT / "model")]
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "tb"
 
+# Second release pass: numbering for every destination and the largest hold,
+# every open cell light
+FEATURES = dict(fill_threshold=64, hold=511, seq_enable="0xFFFFFFFF")
+
 VERILATOR_FLAGS = ["--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-BLKSEQ",
                    "-Wno-ZERODLY", "--x-assign", "unique", "--x-initial", "unique", "--timescale", "1ps/1fs",
                    "-CFLAGS", "-O2"]
@@ -153,6 +157,8 @@ def run_top(name, directory, args):
     import scoreboard
     import stimgen
     scenario = stimgen.load(CASES / f"{name}.json")
+    if args.features:
+        scenario["settings"] = {**scenario.get("settings", {}), **FEATURES}
     probes = scenario.get("probes", {})
     problems = reset_checks.probe_problems(probes)
     if problems:
@@ -216,12 +222,16 @@ def main():
     parser.add_argument("--release", action="store_true", help="run every full-rate scenario")
     parser.add_argument("--icarus", action="store_true", help="run under Icarus instead")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--features", action="store_true",
+                        help="set FILL_THRESHOLD 64, every HOLD 511 and SEQ_ENABLE all ones in "
+                             "every top-level scenario")
     parser.add_argument("--jobs", type=int, default=1, help="scenarios run in parallel")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per simulation")
-    parser.add_argument("--build", default=str(BUILD), help="folder for the builds and the runs")
+    parser.add_argument("--build", help="folder for the builds and the runs (build/tb, or "
+                                            "build/tb-features with --features)")
     args = parser.parse_args()
 
-    BUILD = Path(args.build).resolve()
+    BUILD = Path(args.build or ROOT / "build" / ("tb-features" if args.features else "tb")).resolve()
 
     available = cases()
     if args.list:

@@ -1,13 +1,14 @@
 """Checks the logs of one top-level run against the scenario and the reference model."""
 
 import json
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 from pathlib import Path
 
 from hsmodel.cell import decode_header, unpack_cell
 from hsmodel.classify import Classifier
 from hsmodel.ethernet import check_frame
 from hsmodel.packer import pack
+from hsmodel import seq
 
 import logs
 import regmap
@@ -53,6 +54,15 @@ INJECTED_MASK = 0x03
 # the outcome is left to the other checks.
 REOPEN_MARGIN = 16.0
 
+# An SEQ_ENABLE write reaches a cell offered up to this long after it, because
+# the stamp comes ahead of the buffer's output
+ENABLE_SKEW = 2_000.0
+
+# A reset may flush cells that left the buffer this long before it started
+FLUSH_BEFORE = 5_000.0
+SEQ_REPORTS = 10
+CORE_CYCLE_NS = 1000.0 / 90.0
+
 ALL_PORTS = frozenset(range(8))
 STATUS_COUNTER = dict(fcs="fcs_errors", runt="runts", oversize="oversize", code="code_errors",
                       unmapped="unmapped_drops")
@@ -95,6 +105,11 @@ class Result:
         return text
 
 
+def without_stamp(data):
+    """The cell with header bits 22:0 cleared, as the packing model writes it."""
+    return data[:1] + bytes([data[1] & 0x80]) + bytes(2) + data[4:]
+
+
 def overlaps(start, end, intervals):
     return any(low <= end and start <= high for low, high in intervals)
 
@@ -127,6 +142,42 @@ def read_bench(path):
     return bench
 
 
+TapCell = namedtuple("TapCell", "offered_ns taken_ns bad data")
+
+
+def read_tap(path):
+    """Cells as they left the buffer, core reset levels and SEQ_ENABLE values (None if unknown)."""
+    log = dict(cells=[], resets=[], enables=[], broken=[], count=None)
+    for number, fields in logs.lines(path):
+        try:
+            if fields[0] == "C":
+                data = bytes.fromhex(fields[4])
+                if len(data) != 64:
+                    raise ValueError("cell is not 64 bytes")
+                log["cells"].append(TapCell(logs._ns(fields[1]), logs._ns(fields[2]),
+                                            fields[3] == "1", data))
+            elif fields[0] == "R":
+                log["resets"].append((logs._ns(fields[1]), fields[2] == "1"))
+            elif fields[0] == "S":
+                value = None if any(digit in "xXzZ" for digit in fields[2]) else int(fields[2], 16)
+                log["enables"].append((logs._ns(fields[1]), value))
+            elif fields[0] == "X":
+                log["broken"].append((logs._ns(fields[1]), int(fields[2])))
+            elif fields[0] == "N":
+                log["count"] = int(fields[1])
+            else:
+                raise ValueError(fields[0])
+        except (ValueError, IndexError) as error:
+            raise logs.LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    if log["count"] is None:
+        raise logs.LogError(f"{Path(path).name} has no summary line, so the run did not end "
+                            f"cleanly")
+    if log["count"] != len(log["cells"]):
+        raise logs.LogError(f"{Path(path).name} lists {len(log['cells'])} cells but counted "
+                            f"{log['count']}")
+    return log
+
+
 class Run:
     def __init__(self, directory, gate_level=False):
         self.directory = Path(directory)
@@ -141,6 +192,7 @@ class Run:
         self.phy = [logs.read_phy(self.directory / f"port{port}.log") for port in range(8)]
         # The gate-level bench has no slot probe, because the netlist is flat
         self.slots = None if gate_level else logs.read_slots(self.directory / "slots.log")
+        self.tap = None if gate_level else read_tap(self.directory / "cells.log")
         maps = self.directory / "maps.json"
         self.maps = [{int(vid): dest for vid, dest in table.items()}
                      for table in json.loads(maps.read_text())] if maps.is_file() else []
@@ -334,7 +386,7 @@ class Run:
 
         for slot, lost in cells:
             header = decode_header(slot.data)
-            if header["type"] or header["reserved"] or header["seq"]:
+            if header["type"] or header["reserved"] >> 1:
                 self.result.fail(f"cell at {slot.start_ns:.1f} ns has header {slot.data[:4].hex()}")
             ctx = header["dest"] * 4 + header["cls"]
             try:
@@ -379,7 +431,8 @@ class Run:
                     partial[ctx] = pending
             used = 4 + sum(2 + len(segment.data) for segment in segments)
             if not in_reset:
-                streams[ctx].append(("cell", slot.data, 64 - used >= 3, segments, slot.start_ns))
+                streams[ctx].append(("cell", without_stamp(slot.data), 64 - used >= 3, segments,
+                                     slot.start_ns))
 
         for ctx, pending in partial.items():
             if not any(start > last_cell[ctx] for start in cut_starts):
@@ -718,6 +771,249 @@ class Run:
             if last >= STOP_TO_LAST_CELL_NS:
                 self.result.fail(f"{what} at {time:.0f} ns: a cell started {last:.0f} ns later")
 
+    # Sequence numbers
+
+    def seq_fail(self, counts, key, text):
+        counts[key] = counts.get(key, 0) + 1
+        if counts[key] <= SEQ_REPORTS:
+            self.result.fail(text)
+
+    def stamp_tapped(self, counts):
+        """Every cell that left the buffer, with the stamp it must carry."""
+        stampers = [seq.Stamper() for _ in range(seq.NUM_DESTS)]
+        epochs = [0] * seq.NUM_DESTS
+        pending = {}
+        enable = 0
+        events = [(time, 0, "reset", level) for time, level in self.tap["resets"]]
+        events += [(time, 1, "enable", value) for time, value in self.tap["enables"]]
+        events += [(cell.offered_ns, 2, "cell", cell) for cell in self.tap["cells"]]
+        tapped = []
+
+        def commit(dest):
+            bit = pending.pop(dest)[0]
+            if bit and not stampers[dest].enable:
+                epochs[dest] += 1
+            stampers[dest].set_enable(bit << dest)
+
+        for time, _, kind, detail in sorted(events, key=lambda event: (event[0], event[1])):
+            if kind == "reset":
+                if detail:
+                    for dest in list(pending):
+                        commit(dest)
+                    for dest in range(seq.NUM_DESTS):
+                        stampers[dest].core_reset()
+                        epochs[dest] += 1
+                continue
+            if kind == "enable":
+                if detail is None:
+                    enable = None
+                    continue
+                # A change that meets one still pending completes the first
+                for dest in range(seq.NUM_DESTS):
+                    bit = detail >> dest & 1
+                    if pending.get(dest, (stampers[dest].enable >> dest & 1,))[0] != bit:
+                        if dest in pending:
+                            commit(dest)
+                        pending[dest] = (bit, time + ENABLE_SKEW)
+                enable = detail
+                continue
+
+            cell = detail
+            dest = cell.data[0] >> 3
+            low = seq.low_bits(cell.data)
+            if enable is None:
+                self.seq_fail(counts, "unknown", f"cell to destination {dest} left the buffer at "
+                              f"{time:.1f} ns while SEQ_ENABLE was unknown")
+            if dest in pending and time >= pending[dest][1]:
+                commit(dest)
+            if dest in pending:
+                # Inside the skew either value may be in force, and the new one stays
+                trial = seq.Stamper()
+                trial.set_enable(pending[dest][0] << dest)
+                if low == trial.take(dest) and low != self.peek(stampers[dest], dest):
+                    commit(dest)
+            numbered = bool(stampers[dest].enable)
+            expected = stampers[dest].take(dest)
+            if low != expected:
+                self.seq_fail(counts, "stamp", f"cell to destination {dest} left the buffer at "
+                              f"{time:.1f} ns with header bits 22:0 {low:06x}, expected "
+                              f"{expected:06x}")
+            tapped.append(dict(time=time, dest=dest, low=low, numbered=numbered,
+                               epoch=epochs[dest], bad=cell.bad, data=cell.data))
+        for time, words in self.tap["broken"]:
+            self.result.fail(f"the buffer ended a cell after {words} words at {time:.1f} ns")
+        return tapped
+
+    @staticmethod
+    def peek(stamper, dest):
+        low = stamper.count[dest] | (seq.RESTART if stamper.restart[dest] else 0)
+        return low if stamper.enable >> dest & 1 else 0
+
+    def lost_explained(self, cell, dropped):
+        """Why a cell that left the buffer never reached the destination card, or None."""
+        if cell["bad"]:
+            return "bad CRC"
+        if cell["data"] in dropped:
+            return "dropped at the far end"
+        if overlaps(cell["time"], cell["time"], self.flush_windows):
+            return "flushed by a reset"
+        return None
+
+    def check_sequence(self):
+        counts = {}
+        if self.tap is None:
+            self.check_sequence_received()
+            return
+        tapped = self.stamp_tapped(counts)
+        dropped = {slot.data for slot in self.fabric["dropped"]}
+        self.flush_windows = [(start - FLUSH_BEFORE, end + RESET_AFTER)
+                              for domain, start, end in self.windows
+                              if domain in ("core", "tx", "pin")]
+        by_dest = defaultdict(list)
+        for cell in tapped:
+            by_dest[cell["dest"]].append(cell)
+        positions = {dest: defaultdict(list) for dest in by_dest}
+        for dest, cells in by_dest.items():
+            for index, cell in enumerate(cells):
+                positions[dest][cell["data"]].append(index)
+
+        received = defaultdict(list)
+        for slot in self.fabric["cells"]:
+            if slot.crc_good:
+                received[slot.data[0] >> 3].append(slot)
+
+        figures = dict(numbered=0, lost=0, restarts=0, expected=0)
+        late = []
+        for dest in sorted(set(received) | set(by_dest)):
+            cells = by_dest.get(dest, [])
+            receiver = seq.Receiver()
+            next_index = 0
+            previous_epoch = None
+            skipped = 0
+            for slot in sorted(received.get(dest, []), key=lambda slot: slot.start_ns):
+                index = next((number for number in positions.get(dest, {}).get(slot.data, [])
+                              if number >= next_index), None)
+                if index is None:
+                    self.seq_fail(counts, "unknown cell", f"destination {dest} received a cell at "
+                                  f"{slot.start_ns:.1f} ns that did not leave the buffer in this "
+                                  f"order (header {slot.data[:4].hex()})")
+                    continue
+                for lost in cells[next_index:index]:
+                    skipped += self.count_lost(counts, lost, dropped)
+                next_index = index + 1
+                cell = cells[index]
+                if not cell["numbered"]:
+                    receiver.unnumbered()
+                    previous_epoch = None
+                    skipped = 0
+                    continue
+
+                figures["numbered"] += 1
+                if cell["low"] >> 17:
+                    continue
+                expected = previous_epoch != cell["epoch"]
+                arrival = receiver.arrive(cell["low"])
+                figures["expected"] += expected
+                figures["restarts"] += arrival.restart
+                if arrival.restart and cell["low"] & 0xFFFF:
+                    late.append(f"{dest} at {cell['low'] & 0xFFFF}")
+                if arrival.restart != expected:
+                    what = "missed the restart" if expected else "read a restart where none was"
+                    self.seq_fail(counts, "restart", f"destination card {dest} {what} at "
+                                  f"{slot.start_ns:.1f} ns (header {slot.data[:4].hex()})")
+                elif not arrival.restart and arrival.lost != skipped:
+                    self.seq_fail(counts, "gap", f"destination card {dest} counted "
+                                  f"{arrival.lost} lost cells before the one at "
+                                  f"{slot.start_ns:.1f} ns, but {skipped} were lost")
+                figures["lost"] += arrival.lost or 0
+                previous_epoch = cell["epoch"]
+                skipped = 0
+            for lost in cells[next_index:]:
+                self.count_lost(counts, lost, dropped)
+
+        self.check_take_spacing(tapped)
+        if late:
+            self.result.figures["model"].append("restarts read after lost cells: destination " +
+                                                ", ".join(late))
+        bound = self.scenario.get("seq_late_restarts_at_least")
+        if bound is not None and len(late) < bound:
+            self.result.fail(f"seq_late_restarts_at_least {bound}: {len(late)} restarts were read "
+                             f"from a cell numbered above 0")
+        for key, count in counts.items():
+            if count > SEQ_REPORTS:
+                self.result.fail(f"{count - SEQ_REPORTS} more sequence failures of kind {key}")
+        self.result.figures["model"].append(
+            f"sequence: {len(tapped)} cells left the buffer, {figures['numbered']} numbered "
+            f"received, {figures['lost']} counted lost, {figures['restarts']} restarts read of "
+            f"{figures['expected']}")
+
+    def check_take_spacing(self, tapped):
+        """Shortest time between two cells of one numbered destination leaving the buffer."""
+        bound = self.scenario.get("seq_take_spacing_at_most")
+        last = {}
+        shortest = None
+        for cell in tapped:
+            if cell["numbered"] and cell["dest"] in last:
+                spacing = (cell["time"] - last[cell["dest"]]) / CORE_CYCLE_NS
+                shortest = spacing if shortest is None else min(shortest, spacing)
+            last[cell["dest"]] = cell["time"]
+        if shortest is not None:
+            self.result.figures["model"].append(f"closest cells of one numbered destination "
+                                                f"{shortest:.1f} core cycles apart")
+        if bound is not None and (shortest is None or shortest > bound + 0.5):
+            self.result.fail(f"seq_take_spacing_at_most {bound}: no two cells of one numbered "
+                             f"destination left the buffer that close")
+
+    def count_lost(self, counts, cell, dropped):
+        """1 for a lost numbered cell and 0 for an unnumbered one. A loss with no known cause fails."""
+        if self.lost_explained(cell, dropped) is None:
+            self.seq_fail(counts, "loss", f"cell to destination {cell['dest']} left the buffer at "
+                          f"{cell['time']:.1f} ns (header {cell['data'][:4].hex()}) and never "
+                          f"arrived, with no loss logged")
+        return 1 if cell["numbered"] else 0
+
+    def check_sequence_received(self):
+        """Without the tap (gate level): settings from the start, no reset and no write."""
+        if any(self.scenario.get(key) for key in ("setting_writes", "resets")):
+            self.result.fail("the sequence check needs the cell tap for resets and setting "
+                             "writes, which the gate-level build leaves out")
+            return
+        enable = int(str(self.scenario.get("settings", {}).get("seq_enable", 0)), 0)
+        lost = defaultdict(int)
+        for slot in self.fabric["dropped"] + [slot for slot in self.fabric["cells"]
+                                              if not slot.crc_good]:
+            lost[slot.data[0] >> 3] += 1
+        receivers = defaultdict(seq.Receiver)
+        numbered = 0
+        for slot in self.fabric["cells"]:
+            if not slot.crc_good:
+                continue
+            dest = slot.data[0] >> 3
+            low = seq.low_bits(slot.data)
+            if not enable >> dest & 1:
+                if low:
+                    self.result.fail(f"cell at {slot.start_ns:.1f} ns to destination {dest}, "
+                                     f"which is not numbered, has header {slot.data[:4].hex()}")
+                continue
+            numbered += 1
+            first = receivers[dest].last is None
+            try:
+                arrival = receivers[dest].arrive(low)
+            except ValueError as error:
+                self.result.fail(f"cell at {slot.start_ns:.1f} ns: {error}")
+                continue
+            if arrival.restart != first:
+                self.result.fail(f"destination card {dest} read a restart at {slot.start_ns:.1f} ns "
+                                 f"where none was" if arrival.restart else
+                                 f"destination card {dest} saw no restart at its first cell")
+        for dest, receiver in receivers.items():
+            if receiver.lost != lost[dest]:
+                self.result.fail(f"destination card {dest} counted {receiver.lost} lost cells, "
+                                 f"but {lost[dest]} were dropped or bad")
+        self.result.figures["model"].append(
+            f"sequence (no tap): {numbered} numbered cells received over {len(receivers)} "
+            f"destinations, {sum(receiver.lost for receiver in receivers.values())} counted lost")
+
     # Far end and model checks
 
     def forced_losses(self):
@@ -953,6 +1249,56 @@ class Run:
             name, argument = stimgen.parse_check(text)
             self.result.figures["model"].append(f"{name}: {checks[name](argument)}")
 
+    def check_hold(self):
+        """Findings of the hold checker, its counts against the scenario, and cells per frame."""
+        names = ("takes", "closes", "aged", "dropped", "races", "compared", "watched", "held",
+                 "settings", "errors")
+        wanted = self.scenario.get("hold_check", {})
+        if self.slots is None:
+            self.result.figures["model"].append("hold check: not run at gate level")
+            if wanted:
+                self.result.fail("hold_check: needs the hold checker, which the gate-level build "
+                                 "leaves out")
+        else:
+            counts = None
+            for number, fields in logs.lines(self.directory / "hold.log"):
+                if fields[0] == "E" and len(fields) > 3:
+                    self.result.fail(f"hold check at {float(fields[1]) / 1000:.1f} ns: "
+                                     f"{' '.join(fields[3:])}")
+                elif fields[0] == "N" and len(fields) == len(names) + 1:
+                    counts = dict(zip(names, map(int, fields[1:])))
+                else:
+                    raise logs.LogError(f"hold.log:{number}: cannot read {fields[0]}")
+            if counts is None:
+                raise logs.LogError("hold.log has no summary line, so the run did not end cleanly")
+            if counts["errors"] > 20:
+                self.result.fail(f"hold check: {counts['errors']} findings in all")
+            # A number is the least count the scenario needs, {"max": n} a most
+            for name, bound in wanted.items():
+                least, most = (bound.get("min", 0), bound.get("max")) if isinstance(bound, dict) \
+                    else (bound, None)
+                if name not in counts or name == "errors":
+                    self.result.fail(f"hold_check: unknown count {name!r}")
+                elif counts[name] < least or (most is not None and counts[name] > most):
+                    self.result.fail(f"hold_check: {name} is {counts[name]}, outside {bound}")
+            self.result.figures["model"].append(
+                "hold check: " + ", ".join(f"{name} {counts[name]}" for name in names))
+
+        bounds = self.scenario.get("cells_per_frame")
+        if bounds is None:
+            return
+        for name in set(bounds) - {"min", "max"}:
+            self.result.fail(f"cells_per_frame: unknown bound {name!r}")
+        delivered = self.result.figures["delivered"]
+        if not delivered:
+            self.result.fail("cells_per_frame: no frame was delivered")
+            return
+        ratio = self.result.figures["cells"] / delivered
+        self.result.figures["model"].append(f"{ratio:.3f} cells per frame")
+        if ratio < bounds.get("min", 0.0) or ratio > bounds.get("max", float("inf")):
+            self.result.fail(f"cells_per_frame: {ratio:.3f} cells per delivered frame, "
+                             f"bounds {bounds}")
+
     def measure_rate(self, sent):
         """Cells per second while the ports were sending, in millions."""
         ends = [frame["last_ns"] for frame in sent]
@@ -978,7 +1324,9 @@ class Run:
         self.check_link_loss()
         self.check_far_end()
         self.check_slot_probe()
+        self.check_sequence()
         self.check_model_entries()
+        self.check_hold()
         self.measure_rate(sent)
         return self.result
 

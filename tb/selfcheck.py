@@ -6,12 +6,15 @@ from pathlib import Path
 
 from hsmodel.cell import unpack_cell
 from hsmodel.packer import Packer
+from hsmodel import seq
 
 import regmap
 import scoreboard
 import stimgen
 
-SCENARIO = dict(name="selfcheck", vlans={"100": 2, "200": 5}, no_admission_drops=True)
+# Destination 2 is numbered and destination 5 is not
+SCENARIO = dict(name="selfcheck", vlans={"100": 2, "200": 5}, no_admission_drops=True,
+                settings=dict(seq_enable="0x4"))
 
 # port, length, vid, pcp, error
 FRAMES = [(0, 64, 100, 0, None), (0, 113, 100, 0, None), (0, 114, 100, 0, None),
@@ -69,19 +72,30 @@ def write_logs(directory):
     for ctx in range(128):
         cells += [(time_ns + 5_000.0, cell) for cell in packer.close(ctx)]
 
+    # Each cell is stamped as it leaves the buffer, 0.5 us before its slot
+    stamper = seq.Stamper()
+    stamper.set_enable(0x4)
     fabric = ["L 5000000.000"]
+    tap = ["R 0.001 1", "S 0.001 00000000", "R 1500000.000 0", "S 2500000.000 00000004"]
     slot_start = 0.0
     for ready, cell in cells:
         slot_start = max(slot_start + SLOT_NS, ready)
+        header = stamper.stamp(int.from_bytes(cell[:4], "big"), cell[0] >> 3)
+        cell = header.to_bytes(4, "big") + cell[4:]
         fabric.append(f"C {slot_start * 1000:.3f} {(slot_start + 52.5) * 1000:.3f} 1 {cell.hex()}")
+        offered = (slot_start - 500.0) * 1000
+        tap.append(f"C {offered:.3f} {offered + 44_000:.3f} 0 {cell.hex()}")
     fabric.append(f"N 100 1000 {len(cells)} 0 0")
+    tap.append(f"N {len(cells)}")
     (directory / "fabric.log").write_text("\n".join(fabric) + "\n")
+    (directory / "cells.log").write_text("\n".join(tap) + "\n")
     for port in range(8):
         (directory / f"port{port}.log").write_text("\n".join(phy_lines[port] + ["D 1.0"]) + "\n")
     (directory / "fc.log").write_text("P 0.000 0\nX 0.000 00000000\nF 0.000 0\nF 5000000.000 1\nN 1000\n")
     count = len(cells)
     (directory / "slots.log").write_text(
         f"R 0.000 0\nN {count} {count} {count} {4 * count} 0 0 4 -1 0 0 1 0\n")
+    (directory / "hold.log").write_text("N 0 0 0 0 0 0 0 0 0 0\n")
 
     # Counters as the design would report them
     bench = ["P 1000000.000 1", "M 2000000.000 1", "M 9000000.000 2", "G 9000000.000"]
@@ -137,6 +151,65 @@ def plant_slot_write(directory):
     path.write_text("\n".join(lines) + "\n")
 
 
+def numbered_lines(path):
+    lines = path.read_text().splitlines()
+    return lines, [index for index, line in enumerate(lines)
+                   if line.startswith("C ") and line.split()[-1][0] == "1"]
+
+
+def restamp(path, index, change):
+    lines = path.read_text().splitlines()
+    fields = lines[index].split()
+    data = bytearray.fromhex(fields[-1])
+    header = change(int.from_bytes(data[:4], "big"))
+    fields[-1] = (header.to_bytes(4, "big") + data[4:]).hex()
+    lines[index] = " ".join(fields)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def plant_seq_skip(directory):
+    """Destination 2's counter skips a number at its third cell, in the tap and on the wire."""
+    for name in ("cells.log", "fabric.log"):
+        _, numbered = numbered_lines(directory / name)
+        for index in numbered[2:]:
+            restamp(directory / name, index, lambda header: header + 1)
+
+
+def plant_seq_loss(directory):
+    """Destination 2's second cell leaves the buffer but never arrives, with nothing logged."""
+    lines, numbered = numbered_lines(directory / "fabric.log")
+    del lines[numbered[1]]
+    (directory / "fabric.log").write_text("\n".join(lines) + "\n")
+
+
+def plant_seq_flag(directory):
+    """The restart flag is missing from destination 2's last cell."""
+    for name in ("cells.log", "fabric.log"):
+        _, numbered = numbered_lines(directory / name)
+        restamp(directory / name, numbered[-1], lambda header: header & ~seq.RESTART)
+
+
+def plant_seq_disabled(directory):
+    """Destination 5, which is not numbered, gets a number in its first cell."""
+    for name in ("cells.log", "fabric.log"):
+        lines = (directory / name).read_text().splitlines()
+        first = next(index for index, line in enumerate(lines)
+                     if line.startswith("C ") and line.split()[-1][:2] == "28")
+        restamp(directory / name, first, lambda header: header | 1)
+
+
+def plant_seq_restart(directory):
+    """A core reset between destination 2's third and fourth cells that does not restart it."""
+    lines, numbered = numbered_lines(directory / "cells.log")
+    time = float(lines[numbered[3]].split()[1])
+    lines[-1:] = [f"R {time - 2000:.3f} 1", f"R {time - 1000:.3f} 0", lines[-1]]
+    (directory / "cells.log").write_text("\n".join(lines) + "\n")
+
+
+SEQ_PLANTS = dict(skip=plant_seq_skip, loss=plant_seq_loss, flag=plant_seq_flag,
+                  disabled=plant_seq_disabled, restart=plant_seq_restart)
+
+
 def run(directory):
     directory = Path(directory)
     clean = directory / "clean"
@@ -161,5 +234,15 @@ def run(directory):
     if not third.failures:
         failures.append("the planted slot write was not caught")
     caught_slot = "; ".join(third.failures[:3])
+    texts = []
+    for name, plant_seq in SEQ_PLANTS.items():
+        planted_seq = directory / f"planted_seq_{name}"
+        shutil.copytree(clean, planted_seq)
+        plant_seq(planted_seq)
+        outcome = scoreboard.check(planted_seq)
+        caught_seq = [text for text in outcome.failures if "destination" in text]
+        if not caught_seq:
+            failures.append(f"the planted sequence fault {name} was not caught")
+        texts.append(f"planted sequence fault {name} caught: {'; '.join(caught_seq[:2])}")
     return failures, (f"clean: {first.summary()}; planted error caught: {caught}; "
-                      f"planted slot write caught: {caught_slot}")
+                      f"planted slot write caught: {caught_slot}; " + "; ".join(texts))

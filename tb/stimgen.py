@@ -44,18 +44,23 @@ EVENT_KEYS = dict(xoff={"at_us", "vector"}, fc_stops={"at_us", "for_us"}, fc_ppm
                   fc_corrupt={"at_us", "count"}, phy_stops={"at_us", "port"},
                   resets={"at_us", "domain", "hold_us"}, far_resets={"at_us"},
                   fabric_corrupt={"at_us", "slots"},
-                  final_reads={"address", "value", "mask"})
+                  final_reads={"address", "value", "mask"},
+                  setting_writes={"at_us", "settings"})
 REQUIRED_EVENT_KEYS = dict(final_reads={"address", "value"}, resets={"at_us", "domain"})
 TOP_KEYS = {"name", "description", "ci", "bench", "seed", "limit_us", "quiet_us", "clocks",
             "vlans", "port_vid", "pcp_class", "settings", "ports", "no_admission_drops",
             "no_admission_drops_after_us", "free_cells_at_most", "drop_destinations",
             "expect_bad_cells", "model",
-            "known_miss", "accesses"} | set(EVENT_KEYS)
+            "known_miss", "accesses", "seq_take_spacing_at_most",
+            "seq_late_restarts_at_least"} | set(EVENT_KEYS)
 BENCHES = ("top", "pieces", "qspi", "scoreboard")
 
 # Probe settings and repeat runs of the reset tests, and their boundary bench.
 # tb/run.py checks the keys inside "probes".
 TOP_KEYS |= {"probes", "repeat"}
+
+# Bounds that the scoreboard puts on cells per frame and on the hold checker's counts
+TOP_KEYS |= {"cells_per_frame", "hold_check"}
 BENCHES += ("bridge",)
 
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
@@ -123,7 +128,11 @@ def check_keys(scenario):
             problems += [f"{key}[{number}] needs {name!r}" for name in sorted(missing)]
 
     problems += unknown("clocks.", scenario.get("clocks", {}), CLOCK_KEYS)
-    problems += unknown("settings.", scenario.get("settings", {}), regmap.CORE_SETTINGS)
+    problems += unknown("settings.", scenario.get("settings", {}), regmap.SETTING_NAMES)
+    for number, entry in enumerate(scenario.get("setting_writes", [])):
+        if isinstance(entry, dict):
+            problems += unknown(f"setting_writes[{number}].settings.", entry.get("settings", {}),
+                                regmap.SETTING_NAMES)
 
     for port, items in scenario.get("ports", {}).items():
         if port != "all" and port not in {str(number) for number in range(NUM_PORTS)}:
@@ -373,6 +382,8 @@ def timed_events(scenario):
     for group in scenario.get("accesses", []):
         if "at_us" in group:
             events.append((group["at_us"] * 1000, 8, "accesses", group["ops"]))
+    for entry in scenario.get("setting_writes", []):
+        events.append((entry["at_us"] * 1000, 9, "settings", entry["settings"]))
     return sorted(events, key=lambda event: (event[0], event[1]))
 
 
@@ -503,6 +514,12 @@ def build_script(scenario):
             script.add(kind)
         elif kind == "accesses":
             access_ops(script, detail, maps)
+        elif kind == "settings":
+            script.mark("settings start")
+            for name, value in detail.items():
+                for address, data in regmap.setting_writes(name, value):
+                    script.add("write", address, data)
+            script.mark("settings end")
         elif detail["domain"] == "pin":
             pin_reset(script, scenario, detail)
         else:

@@ -122,6 +122,73 @@ module tb_top;
   // it out as well.
 `ifndef GATE_LEVEL
   tb_reset_probe resets ();
+  tb_hold_check hold_check ();
+`endif
+
+  // Cell tap on the buffer's output toward the transmit link, with the core
+  // reset and SEQ_ENABLE at the buffer, into cells.log. It is sampled on the
+  // falling edge so that it reads the flops' settled values, and the
+  // gate-level build leaves it out with the other probes.
+`ifndef GATE_LEVEL
+  int           tap_log;
+  logic [511:0] tap_cell;
+  int           tap_words;
+  int           tap_cells;
+  real          tap_offered;
+
+  initial begin
+    string tap_dir;
+    if (!$value$plusargs("dir=%s", tap_dir))
+      tap_dir = ".";
+    tap_log = $fopen($sformatf("%s/cells.log", tap_dir), "w");
+    tap_words = 0;
+    tap_cells = 0;
+    tap_offered = -1.0;
+    #1;
+    $fwrite(tap_log, "R %0.3f %0d\n", $realtime, dut.main.core_rst);
+    $fwrite(tap_log, "S %0.3f %h\n", $realtime, dut.main.buffer.cfg_seq_enable);
+  end
+
+  always @(dut.main.core_rst) begin
+    $fwrite(tap_log, "R %0.3f %0d\n", $realtime, dut.main.core_rst);
+    tap_words = 0;
+    tap_offered = -1.0;
+  end
+
+  always @(dut.main.buffer.cfg_seq_enable)
+    $fwrite(tap_log, "S %0.3f %h\n", $realtime, dut.main.buffer.cfg_seq_enable);
+
+  // Word 0 is stamped before it is first offered, so the offer time bounds
+  // the stamp from above
+  always @(negedge dut.main.core_clk)
+    if (!dut.main.core_rst && dut.main.cq_valid) begin
+      if (tap_words == 0 && tap_offered < 0.0)
+        tap_offered = $realtime;
+      if (dut.main.cq_ready) begin
+        tap_cell[511 - 128 * tap_words -: 128] = dut.main.cq_data;
+        if (dut.main.cq_last) begin
+          if (tap_words != 3)
+            $fwrite(tap_log, "X %0.3f %0d\n", $realtime, tap_words + 1);
+          else begin
+            $fwrite(tap_log, "C %0.3f %0.3f %0d %h\n", tap_offered, $realtime, dut.main.cq_bad,
+                    tap_cell);
+            tap_cells++;
+          end
+          tap_words = 0;
+          tap_offered = -1.0;
+        end else if (tap_words == 3) begin
+          $fwrite(tap_log, "X %0.3f 5\n", $realtime);
+          tap_words = 0;
+          tap_offered = -1.0;
+        end else
+          tap_words++;
+      end
+    end
+
+  final begin
+    $fwrite(tap_log, "N %0d\n", tap_cells);
+    $fclose(tap_log);
+  end
 `endif
 
   // Bench log
