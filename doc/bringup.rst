@@ -348,6 +348,11 @@ Both features of release 1.1 are off after a board reset, and the image then
 sends exactly the release 1.0 cell format. The host turns them on once the
 rest of the configuration is done, and can do so in service.
 
+The ID register still reads ``0x48530001``, so host software written for
+release 1.0 runs unchanged. A host that must know whether the image has the
+field upgrade writes FILL_THRESHOLD (``0x1033``) and reads it back, because
+release 1.0 reads zero at that address.
+
 Numbering
 ~~~~~~~~~
 

@@ -127,8 +127,8 @@ tests.
                                                                   keeps the bound and fails on any
                                                                   drop after the recovery time of
                                                                   the rates page.
-   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss        tb-ci        open
-        core reset its first cell, then the only                  cell from a restart until the
+   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss_ecc,   tb-ci        open
+        core reset its first cell, then the only                  cell from a restart until the       seq_restart_loss_tx
         flagged one, is lost (fabric drop,                        number first wraps. A flagged cell
         uncorrectable word, tx reset). The card sees              after an unflagged one, or one
         number 1 unflagged and counts 25,536 lost                 that does not rise, is a restart

@@ -281,8 +281,10 @@ counterexamples of the hold runs are for the ``hold_candidate_race``
 scenario of :doc:`design_review` (U3): a frame of the judged context that
 fills the judged cell between the sweep step and the idle close, once with a
 stamp of its own and once with the stamp of the frame before it, which takes
-two ports ending frames of one context in the same tick. That scenario is not
-written yet.
+two ports ending frames of one context in the same tick. The scenario
+arranges the first case, a frame with a stamp of its own, many times per run.
+It does not arrange the second, so the same-stamp case rests on the model,
+the packer bench and the packer's simulation check.
 
 .. table:: Scenarios from the models
 

@@ -35,6 +35,9 @@ Structure
                         (``hs_host_qspi``) and a simple responder
    tb_slot_monitor      Probe on the packer's slot memory, which logs every
                         write into a slot that the drain has not read out yet
+   tb_reset_probe       Probe on the reset of every domain
+   tb_hold_check        Second model of the hold beside the flush scanner, which
+                        judges every idle close
    ===================  =========================================================
 
 All bench files use ``timescale 1ps/1fs``, so clock offsets of a fraction of a
@@ -80,7 +83,7 @@ the restart.
 Slot probe
 ----------
 
-``tb_slot_monitor`` is the one model that looks inside the design. ``tb_top``
+``tb_slot_monitor`` looks inside the design. ``tb_top``
 connects it by hierarchical references to ``dut.main.packer``, and it keeps
 its own state for each of the 256 cell slots (context times 2 plus slot),
 built from three kinds of events only:
@@ -178,6 +181,115 @@ host block. After a host reset a READ frame starts in the first and in the
 second ``host_clk`` cycle after the release, and it must be served with the
 reset value of a register that was written before the reset.
 
+Cell tap
+--------
+
+The sequence number is stamped in the buffer's read path, and a cell lost on
+the link never reaches the fabric receiver, so the scoreboard needs every cell
+that left the buffer. ``tb_top`` taps the buffer's output toward the transmit
+link (``cq_valid``, ``cq_ready``, ``cq_data``, ``cq_last`` and ``cq_bad``) on
+the falling edge of ``core_clk`` and writes ``cells.log``. The same log
+records the core reset and SEQ_ENABLE as the buffer sees them (``core_rst``
+and ``buffer.cfg_seq_enable``), once at the start and then on every change.
+Times are in picoseconds, as in the other logs.
+
+.. table:: cells.log lines
+
+   ===  =================================  ==========================================
+   Tag  Fields                             Content
+   ===  =================================  ==========================================
+   R    time, level                        Core reset at the buffer
+   S    time, value                        SEQ_ENABLE at the buffer in hex, with X
+                                           or Z where it is unknown
+   C    offer time, take time, bad, data   One cell. The offer time is the first
+                                           cycle in which word 0 was valid, the take
+                                           time the handshake of word 3, ``bad`` the
+                                           ``cq_bad`` flag and data the 64 bytes.
+   X    time, words                        A cell that ended after other than four
+                                           words
+   N    count                              Cells logged, written at the end of the
+                                           run
+   ===  =================================  ==========================================
+
+Word 0 is stamped before it is first offered, so the offer time bounds the
+stamp from above, and the scoreboard orders cells against resets and
+SEQ_ENABLE changes by it. A log without its ``N`` line, or whose count differs
+from the cells listed, fails the run, because the simulation did not end
+cleanly.
+
+Hold checker
+------------
+
+``tb_hold_check`` is a second model of the programmable hold. It follows the
+packer's flush scanner (``dut.main.packer.u_scan``) through hierarchical
+references and keeps its own copy of each context's open flag, deadline and
+fill, taken from the copy writes of P3. In every core cycle it judges every
+context by the hold rule with the threshold, holds and budget in force in
+that cycle. A cell is eligible when its fill, header included, is at least
+FILL_THRESHOLD, when the hold of its class is 0, or when its slack to the
+deadline, as a signed 16-bit difference, is at most the budget less the hold.
+This is the rule of ``hsmodel.hold``, written again in SystemVerilog.
+
+Time in the checker is counted in sweep steps. A step is a core cycle, except
+a cycle in which a deadline close waits for the pipeline. An idle close comes
+from the sweep that ended before its request, so its cell was judged at most
+two sweeps of 128 steps before the close is taken. The checker allows a
+window of 288 steps, which adds the scanner's own stages and the wait for
+the pipeline.
+
+.. table:: Hold checker rules
+
+   ==================  ========================================================
+   Rule                Finding when it fails
+   ==================  ========================================================
+   Closed as taken     An idle close carried out by the packer
+                       (``ev_close_idle``) follows a copy write of the same
+                       context in the cycle before, and an idle close taken
+                       from the scanner for that context.
+   Carried deadline    Where a hold is in force (threshold and the class's
+                       hold both above 0), the closed cell has the deadline
+                       that the idle close carried.
+   Eligible cell       The closed cell was open and eligible, with that
+                       deadline, at some step in the window before the take.
+   Earliest first      A take never passes over a context not held by XOFF
+                       that has been eligible with one deadline for a whole
+                       window and has an earlier deadline. This is judged
+                       only when XOFF has not changed for a window.
+   Answered request    When such a context waits at an idle request and no
+                       close was taken in the last 160 steps, an idle close
+                       is taken within 64 steps.
+   ==================  ========================================================
+
+With a threshold of 0, or a hold of 0 in its class, a cell is always eligible,
+and an idle close takes whatever cell its context has, as in release 1.0. The carried-deadline rule
+therefore applies only where a hold is in force, while the other rules also
+judge every run at reset values. The checker writes its first 20 findings to
+``hold.log`` and ends the log with a summary line of counts.
+
+.. table:: Hold checker counts
+
+   ========  ================================================================
+   Count     Events
+   ========  ================================================================
+   takes     Idle closes taken from the scanner
+   closes    Idle closes carried out
+   aged      Closes of a lightly filled cell under a hold above 0, which had
+             therefore reached its hold
+   dropped   Takes that closed nothing within 256 cycles or before the next
+             take
+   races     Dropped takes whose context by then had an open cell with
+             another deadline (the U3 case)
+   compared  Takes judged by the earliest-first rule
+   watched   Idle requests judged by the answered-request rule
+   held      Idle requests while a cell of a destination not held by XOFF
+             was kept open by its hold
+   settings  Changes of the budget, threshold or a hold after the first cycle
+   errors    Findings, including those past the first 20
+   ========  ================================================================
+
+The ``hold_check`` key of a scenario bounds these counts, so that a scenario
+fails when it never reached the case it was written for.
+
 The control script
 ------------------
 
@@ -214,7 +326,14 @@ it does not implement, and names the file and the key, before anything runs.
    vlans                          VLAN to destination, written into the map
    port_vid, pcp_class            Port VLANs and the class of each PCP, default the
                                   register reset values
-   settings                       Core settings by name (reserve, budget and so on)
+   settings                       Core settings by name, as numbers or strings such as
+                                  ``"0xFFFFFFFF"``: ``reserve``, ``dt_alpha``,
+                                  ``backlog_limit``, ``budget``, ``close_margin``,
+                                  ``tier2_share``, ``fill_threshold``, ``hold0`` to
+                                  ``hold3``, ``hold`` (all four classes) and
+                                  ``seq_enable``
+   setting_writes                 ``at_us`` and ``settings``, the same names written in
+                                  mid-traffic between two marks in ``bench.log``
    ports                          Per port (``"0"`` to ``"7"``) or ``"all"``, a list of
                                   items as below
    xoff                           ``at_us`` and ``vector``, a level held until the next
@@ -238,6 +357,16 @@ it does not implement, and names the file and the key, before anything runs.
    expect_bad_cells               Cells that must arrive with an inverted CRC (default 0)
    free_cells_at_most             The free count of admission must come down to this
                                   many cells at least once after ``go``
+   seq_take_spacing_at_most       Core cycles. Two cells of one numbered destination
+                                  must leave the buffer at most this far apart at
+                                  least once.
+   seq_late_restarts_at_least     Restarts that the receivers must read from a cell
+                                  numbered above 0, that is after the first cells of
+                                  the restart were lost
+   cells_per_frame                ``min`` and ``max`` of the cells received per
+                                  delivered frame
+   hold_check                     Bounds on the hold checker's counts by name, a
+                                  number for the least count or ``min`` and ``max``
    accesses                       Groups of register accesses, each with ``ops`` and
                                   either ``at_us`` or ``before`` (``configure`` or
                                   ``go``), see below
@@ -331,6 +460,16 @@ the script exits non-zero when any scenario fails or a tool or file is
 missing. The file list of the build is
 kept in ``sources()`` in ``tb/run.py``.
 
+``--features`` runs every top-level scenario with FILL_THRESHOLD 64, every
+HOLD at 511 ticks and SEQ_ENABLE all ones, set over the scenario's own
+``settings``, and puts the runs in ``build/tb-features`` unless ``--build``
+names another folder. A threshold of 64 makes every partial cell lightly
+filled, and a hold of 511 ticks is longer than the deadline close allows
+(165 - 36 = 129 ticks at the default budget and close margin), so no idle
+close is made and every cell closes full or at its deadline. This is the
+field upgrade at its limit, with numbering on every cell. ``make tb-release``
+runs the release set once at reset values and once with ``--features``.
+
 Three scenarios need no top level. ``bench_models`` runs ``tb_pieces``, in which
 the PHY model feeds the decoder, lanes made by ``hsmodel.link`` feed the
 fabric receiver, and the flow-control words are checked with
@@ -378,9 +517,9 @@ The scoreboard fails the run on any of the following.
                                    where the scenario expects them. Every slot
                                    that ``fabric_corrupt`` asks for is
                                    corrupted.
-   Cells                           Header type, reserved bits and sequence zero,
-                                   and ``hsmodel.cell.unpack_cell`` accepts
-                                   every cell
+   Cells                           Header type and bits 22:17 zero, and
+                                   ``hsmodel.cell.unpack_cell`` accepts every
+                                   cell
    Inverted-CRC cells              Each one is a sent cell with bits 0 and 1
                                    of byte 7 or byte 39 flipped, which is the
                                    two-bit injection in word 0 or 4. Its
@@ -411,9 +550,10 @@ The scoreboard fails the run on any of the following.
                                    80 ns after the end of the first good word
                                    that reports the loss, and none before the
                                    first lock
-   Cell stream                     Per context, the cells equal
-                                   ``hsmodel.packer.pack`` of the recovered
-                                   frame order and close points
+   Cell stream                     Per context, the cells with header bits
+                                   22:0 cleared equal ``hsmodel.packer.pack``
+                                   of the recovered frame order and close
+                                   points
    Latency                         At most 15 us, except for frames whose
                                    destination was held in that time
    Link loss                       After an fc_clk stop or wrong frequency, no
@@ -428,6 +568,38 @@ The scoreboard fails the run on any of the following.
    Slot probe                      ``slots.log`` ends with its summary, and the
                                    probe saw no write into a closed slot and
                                    no order error
+   Stamps                          Every cell in ``cells.log`` carries in bits
+                                   22:0 what ``hsmodel.seq.Stamper`` gives for
+                                   the logged core resets and SEQ_ENABLE
+                                   values. The number rises by one per cell of
+                                   its destination, the restart flag is set on
+                                   exactly the cells numbered 0 to 65,535
+                                   after each restart, and a destination whose
+                                   bit is clear gets bits 22:0 zero. Every
+                                   cell has four words, and none leaves while
+                                   SEQ_ENABLE is unknown.
+   Gaps                            The good cells of each destination arrive in
+                                   the order in which they left the buffer. A
+                                   cell that never arrived was sent with a bad
+                                   CRC, reached an unlocked far end or left in
+                                   the flush window of a reset. The gap that
+                                   ``hsmodel.seq.Receiver`` counts before a
+                                   cell equals the numbered cells missing
+                                   there.
+   Restart reading                 Each destination's receiver reads a restart
+                                   at exactly the first cell it gets after
+                                   each core or board reset and each
+                                   SEQ_ENABLE bit set, and nowhere else
+   Take spacing                    Met at least once, where the scenario gives
+                                   ``seq_take_spacing_at_most``
+   Late restarts                   At least ``seq_late_restarts_at_least``
+                                   restarts read from cells numbered above 0
+   Cells per frame                 Cells received per delivered frame within
+                                   ``cells_per_frame``, and at least one frame
+                                   delivered
+   Hold checker                    ``hold.log`` ends with its summary and lists
+                                   no finding, and every count lies within
+                                   ``hold_check``
    Unknown values                  No X or Z on the fabric outputs,
                                    ``host_irq_n`` or driven QSPI data after the
                                    board reset (Icarus only)
@@ -440,7 +612,7 @@ to the model in the order they were seen, and the model's cells must match
 the received ones byte for byte.
 
 Around a reset some loss is allowed. A frame whose last byte reached the pins
-from 100 us before a core, tx or board reset until 2 us after it may be lost,
+from 30 us before a core, tx or board reset until 2 us after it may be lost,
 and so may a frame of a reset receive port within 20 us of that reset. Such
 losses are reported as reset losses. The counters then only have to lie
 between the count of frames outside these windows and the count of all
@@ -458,6 +630,16 @@ last byte comes 5 us or less before the SWAP write starts, or before the write
 has ended, may go by either, and the scoreboard takes the context it arrived
 in. A VLAN that is mapped in one copy and unmapped in the other cannot be
 judged there, and the run fails if a frame of it falls in that window.
+
+The sequence checks allow 2 us after each SEQ_ENABLE change, because a cell
+is stamped some cycles before it leaves the buffer. A cell in that time may
+carry the stamp of either value, and once one carries the new value, the new
+value stays. The flush window of a reset runs from 5 us before the start of a
+core, tx or board reset until 2 us after its end. Each kind of sequence
+failure is reported for its first 10 cells and then as a count. The result
+line gives the cells that left the buffer, the numbered cells received, the
+cells counted lost, the restarts read against those expected, and the
+closest two cells of one numbered destination in core cycles.
 
 Latency
 -------
@@ -551,49 +733,85 @@ Scenarios
 
 .. table:: CI scenarios
 
-   ==================  ============================================================
-   Name                Content
-   ==================  ============================================================
-   bench_models        Bench models against each other and ``hsmodel.link``
-   bench_qspi          QSPI host model against the design's QSPI slave
-   bench_scoreboard    Scoreboard against clean and planted logs
-   smoke               Eight ports, 64 to 1,522 bytes, every error kind, drifting
-                       clocks, one XOFF stall
-   smoke_short         The first frames of smoke, for the four-state run
-   r8_frames           113, 114, 115 and 65-byte frames into empty and partly
-                       filled contexts (R8)
-   reset_core          Core reset in mid-traffic (R6)
-   reset_tx            Transmit reset in mid-traffic (R6)
-   reset_fc            Flow-control reset in mid-traffic (R6)
-   reset_rx3           Reset of receive port 3 in mid-traffic (R6)
-   reset_pin           Board reset in mid-traffic
-   l6_reopen_core      Core reset ending while port 2 is inside a 1,518-byte
-                       frame, the tail one code error (L6)
-   l6_reopen_port      Port 5's own reset ending inside a 1,518-byte frame
-                       (L6)
-   reset_host          Host reset while the core and tx soft resets are held,
-                       then the next QSPI frame and the first core and tx
-                       accesses (R6)
-   registers           Reset values, fields, w1c bits, refused addresses, a bad
-                       command byte, a cut WRITE, counter capture and CLEAR
-                       under traffic
-   map_swap            Map writes, two swaps with their background copy and
-                       refused writes during traffic
-   ecc_inject          Two one-bit and two two-bit ECC injections under traffic
-   admission_edge      28 destinations held until the free count is down to a
-                       few cells, while short frames to the other four race
-                       idle and deadline closes (R5)
-   sync_tails          Eight ports end 64-byte frames together into 128 fresh
-                       contexts
-   xoff_hold           One destination held while the others run, no drop for
-                       the others
-   fc_clk_stop         fc_clk stopped for 20 us (R7)
-   fc_clk_wrong        fc_clk 30% slow for 20 us (R7)
-   dead_phy            Port 5 loses its clock, the others keep running, and
-                       PORT_STATUS and INT_STATUS show the dead port
-   murphi_link_*       The four link counterexamples of the protocol models
-   murphi_packer_*     The two packer counterexamples of the protocol models
-   ==================  ============================================================
+   ======================  ==========================================================
+   Name                    Content
+   ======================  ==========================================================
+   bench_models            Bench models against each other and ``hsmodel.link``
+   bench_qspi              QSPI host model against the design's QSPI slave
+   bench_scoreboard        Scoreboard against clean logs and logs with a planted
+                           error, slot write or sequence fault
+   smoke                   Eight ports, 64 to 1,522 bytes, every error kind, drifting
+                           clocks, one XOFF stall
+   smoke_short             The first frames of smoke, for the four-state run
+   r8_frames               113, 114, 115 and 65-byte frames into empty and partly
+                           filled contexts (R8)
+   reset_core              Core reset in mid-traffic (R6)
+   reset_tx                Transmit reset in mid-traffic (R6)
+   reset_fc                Flow-control reset in mid-traffic (R6)
+   reset_rx3               Reset of receive port 3 in mid-traffic (R6)
+   reset_pin               Board reset in mid-traffic
+   l6_reopen_core          Core reset ending while port 2 is inside a 1,518-byte
+                           frame, the tail one code error (L6)
+   l6_reopen_port          Port 5's own reset ending inside a 1,518-byte frame
+                           (L6)
+   reset_host              Host reset while the core and tx soft resets are held,
+                           then the next QSPI frame and the first core and tx
+                           accesses (R6)
+   first_cycle             Tx and fc resets, each met on the first edge of its clock
+                           after the release (R6)
+   first_cycle_bridge      Both register bridges and the host port in the first
+                           cycles after a reset (R6)
+   first_cycle_rx3         A frame on the first RXC edge after port 3 leaves reset
+                           (R6)
+   registers               Reset values, fields, w1c bits, refused addresses, a bad
+                           command byte, a cut WRITE, counter capture and CLEAR
+                           under traffic
+   map_swap                Map writes, two swaps with their background copy and
+                           refused writes during traffic
+   ecc_inject              Two one-bit and two two-bit ECC injections under traffic
+   admission_edge          28 destinations held until the free count is down to a
+                           few cells, while short frames to the other four race
+                           idle and deadline closes (R5)
+   sync_tails              Eight ports end 64-byte frames together into 128 fresh
+                           contexts
+   xoff_hold               One destination held while the others run, no drop for
+                           the others
+   fc_clk_stop             fc_clk stopped for 20 us (R7)
+   fc_clk_wrong            fc_clk 30% slow for 20 us (R7)
+   dead_phy                Port 5 loses its clock, the others keep running, and
+                           PORT_STATUS and INT_STATUS show the dead port
+   phy_absent              Port 5's clock never runs, the other seven at line rate
+   seq_all_xoff            Numbering for every destination, six destinations in
+                           every class, two held by XOFF and released apart, so one
+                           destination's cells leave from both tiers
+   seq_mixed_enable        Destinations 3 and 20 numbered and 12 and 27 not, then
+                           12 enabled and 20 disabled, then 20 enabled again (U2)
+   seq_restart_loss_ecc    Core reset, and the first cell of destination 0 after it
+                           sent with a bad CRC through a two-bit ECC injection (U1)
+   seq_restart_loss_tx     Core reset with the link held in training, then a tx
+                           reset that flushes the first cells after it (U1)
+   seq_burst_after_idle    A held backlog of destination 9 released after an idle
+                           spell, two takes at most 4 core cycles apart (U6)
+   seq_relink_gap          Far-end loss on two corrupted slots and a 20 us fc_clk
+                           stop with numbering on, every gap equal to the loss
+   seq_resets              Core, tx, fc, rx3, board and host resets with numbering
+                           and a hold of 60 ticks, settings kept by all but the
+                           board reset
+   seq_first_cycle         first_cycle with numbering and a hold of 60 ticks
+   hold_light_zero         Light load, threshold 64 and no hold, at least 1.33
+                           cells per frame
+   hold_light_middle       The same with a hold of 60 ticks, at most 1.33 cells
+                           per frame
+   hold_light_max          The same with a hold of 511 ticks, no idle close and at
+                           most 1.30 cells per frame
+   hold_candidate_race     Hold 60 ticks, threshold 32, frames that fill the judged
+                           cell before its idle close, at least 5 races (U3)
+   hold_settings_write     Threshold and hold writes in mid-traffic (U4)
+   hold_budget_write       Budget writes in mid-traffic with and without a hold
+                           (U5)
+   murphi_link_*           The four link counterexamples of the protocol models
+   murphi_packer_*         The two packer counterexamples of the protocol models
+   ======================  ==========================================================
 
 .. table:: Release scenarios, run outside CI
 
@@ -619,7 +837,17 @@ Scenarios
    full_mixed              Random lengths and contexts at line rate for 10 ms (D3)
    recovery_half_burst     Half the largest accepted burst, then in-envelope
                            64-byte frames, no drop after the recovery time
+   phy_absent_short        phy_absent cut to two frames a port, for the four-state
+                           run
+   smoke_features          smoke with numbering for every destination and the
+                           largest hold, for the gate-level run
+   smoke_short_features    smoke_short with the same settings, for the four-state
+                           run
    ======================  ========================================================
+
+``make tb-release`` runs every release scenario a second time with
+``--features``, so the full-rate runs must also keep the latency bound with
+numbering on every cell and the largest hold.
 
 Gate-level runs
 ---------------
@@ -642,12 +870,22 @@ more than one of these files.
 
 The netlist is flat, so the bench parts that look into the design through
 hierarchical references are left out under ``GATE_LEVEL``. These are the slot
-probe, the reset probe and the least-free-count log, and a counter deposit
-fails the run there. The scoreboard is called with ``gate_level`` set. It
+probe, the reset probe, the cell tap, the hold checker and the
+least-free-count log, and a counter deposit fails the run there. The
+scoreboard is called with ``gate_level`` set. It
 then reports the slot probe as not run and fails a scenario whose model checks
 need it, and the script refuses a scenario that needs the reset probe. The
 RTL's own simulation-only checks (inside ``ifndef SYNTHESIS``) are not in the
 netlist either.
+
+Without the cell tap the sequence check works from the received cells alone,
+with SEQ_ENABLE taken from the scenario's ``settings``, so a scenario with a
+reset or a setting write fails there. A destination whose bit is clear must
+get bits 22:0 zero, each numbered destination's receiver must read a restart
+at its first cell and nowhere else, and the cells it counts lost must equal
+its dropped and bad cells. The hold check is reported as not run, and a
+scenario with ``hold_check`` fails. ``make gate`` runs ``smoke`` and then
+``smoke_features``, which has no reset and no setting write.
 
 .. table:: tb/gate.py options
 

@@ -34,6 +34,10 @@ The bench has these parts:
   WRITE short.
 * Two probes that look inside the design: the slot probe on the packer's
   slot memory and the reset probe on each domain's reset (:doc:`testbench`).
+* A tap on the cell buffer's output toward the transmit link, which logs every
+  cell as it was stamped, with the core reset and SEQ_ENABLE.
+* A hold checker beside the packer's flush scanner, a second model of the
+  programmable hold that judges every idle close.
 * A scoreboard in Python that runs after the simulation.
 
 The scoreboard checks in each scenario that:
@@ -52,7 +56,17 @@ The scoreboard checks in each scenario that:
   port FIFO space or, in the reset tests, the flushes that :doc:`clocks`
   lists, and each of these losses equals its counter,
 * the latency of each frame whose destination was not held between its two
-  pin times is at most 15 us.
+  pin times is at most 15 us,
+* every cell that left the buffer carries the sequence number and restart
+  flag of :doc:`formats` for the core resets and SEQ_ENABLE values it met,
+  and bits 22:0 zero where its destination's bit is clear,
+* a receiver model per destination reads a restart exactly where one
+  happened and counts as gaps exactly the cells that were lost for a known
+  reason (bad CRC, unlocked far end, reset flush).
+
+The hold checker requires every idle close to close a cell that was eligible
+under the hold, the earliest eligible candidate to be taken, and a close
+under a hold to act only on the cell whose deadline it carried.
 
 Latency runs from the RXC edge that carries the frame's last nibble at the
 PHY pins to the end of the slot that carries the frame's last segment at the
@@ -83,8 +97,12 @@ is removed.
                               model, without the design.
    bench_qspi                 The QSPI host model against the design's QSPI slave and a
                               simple responder, including an IN_RESET status.
-   bench_scoreboard           The scoreboard passes a consistent set of logs and fails a copy
-                              with one cell byte changed.
+   bench_scoreboard           The scoreboard passes a consistent set of logs and fails copies
+                              with one cell byte changed, a slot written before its drain
+                              read, and each of five sequence faults (a skipped number, a
+                              cell lost with no cause, a missing restart flag, a number for
+                              a destination whose bit is clear, and a core reset that does
+                              not restart).
    smoke                      All eight ports, frames of 64 to 1,522 bytes, a few errors of
                               every kind, drifting clocks and one fabric stall through XOFF.
    smoke_short                The first frames of smoke and one register read, the four-state
@@ -146,6 +164,53 @@ is removed.
                               their rate and the bound, PORT_DEAD is raised.
    phy_absent                 The clock of port 5 never runs from power-up while the other
                               seven carry line-rate traffic. The port reads dead and closed.
+   seq_all_xoff               Numbering on for every destination, mixed frames with FCS
+                              errors to six destinations in every class, and destinations 0
+                              and 11 held by XOFF and released at different times. Cells of
+                              one destination leave from both tiers and still rise by one.
+   seq_mixed_enable           A rolling upgrade. Destinations 3 and 20 are numbered from the
+                              start and 12 and 27 are not. At 40 us 12 is enabled and 20
+                              disabled, and at 80 us 20 is enabled again and restarts from 0
+                              (U2).
+   seq_restart_loss_ecc       A core reset in a quiet spell after about 80 numbered cells a
+                              destination, then a two-bit ECC error in the first cell
+                              written after it. The first cell of destination 0 after the
+                              restart leaves with a bad CRC, and the receiver must read the
+                              restart from the next one (U1).
+   seq_restart_loss_tx        As above, but the link is held in training so that the first
+                              cells after the restart wait in the transmit FIFO, where a tx
+                              reset flushes them (U1).
+   seq_burst_after_idle       After 20 us of idle link, 1,518-byte frames at line rate on
+                              all ports into destination 9, held from 25 to 45 us. The
+                              backlog leaves back to back, with two takes of the destination
+                              at most 4 core cycles apart (U6).
+   seq_relink_gap             Numbering on while the far end loses lock on two corrupted
+                              slots and fc_clk later stops for 20 us. Every gap that the
+                              receivers count equals the cells sent to the unlocked far end.
+   seq_resets                 Core, tx, fc and rx3 resets alone in mid-traffic, then a board
+                              and a host reset, with numbering and a hold of 60 ticks. The
+                              core and board resets restart every destination, the others
+                              leave gaps only, and the settings survive every reset but the
+                              board reset (R6).
+   seq_first_cycle            first_cycle with numbering on and a hold of 60 ticks (R6).
+   hold_light_zero            Light load, 64-byte frames at 10 % of line rate into eight
+                              contexts, with threshold 64 and no hold. At least 1.33 cells
+                              per frame.
+   hold_light_middle          The same with a hold of 60 ticks (5.3 us). At most 1.33 cells
+                              per frame, because held tails merge with the next burst.
+   hold_light_max             The same with a hold of 511 ticks. No idle close is made, and
+                              there are at most 1.30 cells per frame.
+   hold_candidate_race        Hold 60 ticks and threshold 32, with traffic in which a frame
+                              often fills the judged cell and opens a young light one before
+                              the idle close reaches P2. That close does nothing, and at
+                              least 5 such races must be counted (U3).
+   hold_settings_write        Threshold and hold writes in mid-traffic, with the threshold
+                              taken to 0 and 64 and a hold taken to 30, 511 and 0 ticks.
+                              Every sweep step is judged with the settings in force (U4).
+   hold_budget_write          The budget lowered from 165 to 120 ticks and raised again,
+                              once with every hold at 0, where every cell stays eligible as
+                              in release 1.0, and once with holds of 60 ticks, which move by
+                              45 ticks for the cells already open (U5).
    murphi_link_far_lock_loss  Counterexample families of the link model (:doc:`models`).
    murphi_link_relink_stale
    murphi_link_stop_combined
@@ -210,11 +275,79 @@ because a QSPI frame takes several microseconds, so they are driven directly.
                           all ports for 10 ms (D3).
    fc_clk_stop_1ms        fc_clk stopped for 1 ms. Stop time and relink measured (R7).
    phy_absent_short       phy_absent cut short, the scenario of the second four-state run.
+   smoke_features         smoke with SEQ_ENABLE all ones, FILL_THRESHOLD 64 and every HOLD
+                          at 511, the second scenario of the gate-level run.
+   smoke_short_features   smoke_short with the same settings, the third four-state run.
    =====================  ===============================================================
 
 The CI set must stay under about eight minutes of simulation with eight jobs.
 The full-rate tests run long enough to reach steady state and report frames,
 cells, drops and worst latency.
+
+Field upgrade
+-------------
+
+Release 1.1 adds the per-destination sequence number and the programmable
+hold. Both are off at their reset values, where every cell must be exactly a
+release 1.0 cell, so every scenario that does not set them runs unchanged and
+the stamp check requires bits 22:0 zero in each of its cells. The ``seq_*``
+and ``hold_*`` tests above set them, and the hold checker and the sequence
+checks judge every top-level RTL run.
+
+The release set also runs a second time with ``tb/run.py --features``, which
+sets SEQ_ENABLE to all ones, FILL_THRESHOLD to 64 and every HOLD to 511 ticks
+in each scenario (``make tb-release``). A hold of 511 ticks is past what the
+deadline close allows, so no idle close is made. These runs must pass every
+check of the first pass, the latency bound among them, at the hold's limit
+and with every cell numbered. ``make gate`` runs ``smoke_features`` on the
+netlist after ``smoke``, and ``make fourstate`` adds ``smoke_short_features``
+under Icarus, so the new logic is also seen at gate level and in four-state
+values with both features on.
+
+.. table:: Field upgrade review rows
+
+   ===  ========================  ===============================================
+   Row  Covered by                How
+   ===  ========================  ===============================================
+   U1   seq_restart_loss_ecc,     The first cells after a core reset are lost,
+        seq_restart_loss_tx,      once to a bad CRC and once to a tx reset. The
+        model unit tests          receiver must read the restart from a later
+                                  cell (``seq_late_restarts_at_least`` 1), and the
+                                  stamp check requires the flag on every cell up
+                                  to the wrap. The unit tests work the 40,000
+                                  case of :doc:`formats`.
+   U2   seq_mixed_enable, every   Bits set and cleared in mid-traffic, and a bit
+        scenario at reset values  set again restarting from 0. At reset values
+                                  every cell must have bits 22:0 zero.
+   U3   hold_candidate_race,      The test counts the races in which the judged
+        hold checker, P2          cell was replaced before the close and fails
+        assertion in              if the close took the young cell. The packer
+        ``hs_packer``, packer     asserts that no light cell is idle-closed
+        Murphi model, packer      before its hold, the Murphi hold runs check
+        bench                     the carried deadline and fill, and the packer
+                                  bench makes a stale idle close with and
+                                  without a hold.
+   U4   hold_settings_write       Threshold and hold writes in mid-traffic,
+                                  judged at every sweep step with the values in
+                                  force, so a cell kept held after a write or
+                                  closed too early is a finding.
+   U5   hold_budget_write, model  Budget writes with every hold at 0 and with a
+        unit tests                hold, judged against the budget in force. The
+                                  unit tests give the shift for a budget lowered
+                                  and raised.
+   U6   seq_burst_after_idle,     Takes of one destination 4 core cycles apart
+        buffer bench              at the top level (``seq_take_spacing_at_most``
+                                  4), and takes in every cycle in the stamp
+                                  stage's own bench, with every number checked.
+   ===  ========================  ===============================================
+
+The hold must also cut cells per frame at light load. ``hold_light_zero``
+requires at least 1.33 cells per frame without a hold, and
+``hold_light_middle`` and ``hold_light_max`` at most 1.33 and 1.30 with holds
+of 60 and 511 ticks, from the same traffic and seed. The other ``seq_*``
+tests cover numbering across classes and tiers, gaps at a far-end loss and a
+relink, every domain's reset, and the first cycle after tx and fc resets,
+with both features on.
 
 Protocol models
 ---------------
@@ -227,6 +360,9 @@ deadlock, and the skid bound. The packer model covers the context-state
 pipeline cycle by cycle with its bypass, close ops and the slot hand-off, at
 two contexts, two ports and two slots. It checks slot ownership, data, cell
 order and deadlock. Each counterexample family is a ``murphi_*`` scenario.
+For release 1.1 the packer model also runs the hold, with idle closes that
+carry the deadline and fill their sweep judged, once with a stamp for each
+frame and once with two frames sharing a stamp (U3).
 :doc:`models` gives their sizes, run times, what they leave out and what they
 found.
 
@@ -240,7 +376,11 @@ CRCs against their published check values, header and sub-header encodings,
 the worked example of :doc:`formats` byte by byte, the 113-, 114- and 115-byte
 frames, closes with 0 to 3 and 58 free bytes, unpacking of each cell kind,
 random round trips, malformed cells, the flow-control word, the lane mapping,
-classification and the reservation.
+classification and the reservation. For the field upgrade they cover the
+stamp per destination, the end of the restart flag at the first wrap, core
+and board resets, SEQ_ENABLE set and cleared, the receiver's reading of
+restarts and gaps with the U1 case, and the hold's eligibility rule with a
+signed slack, hold 0, the threshold and budget writes (U5).
 
 Lint, synthesis and implementation
 ----------------------------------
@@ -256,7 +396,8 @@ Lint, synthesis and implementation
                          (``flow/check_synth.py``)
    ``make pack``         the netlist packs for the device              CI
    ``make constraints``  every port has its pin and I/O standard       CI
-   ``make mutants``      each planted fault is caught                  CI
+   ``make mutants``      each planted fault not marked equivalent is   CI
+                         caught
    ``make full``         four seeds placed and routed side by side,    release
                          all clocks met with hold on the committed
                          seed and one other, every promoted clock on
@@ -277,13 +418,41 @@ four-state run rather than a check of its own.
 The planted faults are rows of ``tests/mutants.tsv``, drawn by
 ``flow/mutants.py`` from a fixed list of operators, at least three of them
 and one in the constraints. The table is committed before any run, and rows
-are only added.
+are only added. Rows 1 to 3 must be caught by ``smoke`` and the constraint
+check. Rows 4 to 8 were drawn for release 1.1 from the two files that carry its
+logic (``--file``), and each names the tests that must catch it
+(``--check``).
+
+.. table:: Planted faults of release 1.1
+
+   ===  ==================  ==========================================  ====================
+   Row  File                Change                                      Check
+   ===  ==================  ==========================================  ====================
+   4    ``hs_buffer_seq``   ``&&`` to ``||`` in the update enable, so   seq_all_xoff,
+                            the counter of an enabled destination       seq_restart_loss_ecc
+                            advances without a take
+   5    ``hs_buffer_seq``   ``count_ram`` one bit wider (``[17:0]``)    equivalent
+   6    ``hs_buffer_seq``   counter write negated, so the memory is     seq_all_xoff,
+                            written in the cycles without a take        seq_restart_loss_ecc
+   7    ``hs_packer_scan``  ``candidate_deadline`` 17 bits wide         equivalent
+   8    ``hs_packer_scan``  ``< 0`` to ``< 1`` in the candidate         hold_candidate_race,
+                            compare, so a context with the same         hold_settings_write
+                            deadline replaces the best so far
+   ===  ==================  ==========================================  ====================
+
+Rows 5 and 7 are equivalent, so ``make mutants`` lists them and does not run
+them. In row 5 the extra bit of ``count_ram`` is always written as 0, because
+the next count is 17 bits wide, and it is dropped on the 17-bit read. In row 7
+``candidate_deadline`` is loaded by zero extension from 16-bit deadlines and
+truncated again into the 16-bit ``close_deadline``, so the carried value
+never changes.
 
 Gate-level smoke test
 ---------------------
 
-The ``smoke`` scenario also runs on the synthesized netlist and must pass the
-same scoreboard. It is a release check (``make gate``). ``tb/gate.py`` writes
+The ``smoke`` and ``smoke_features`` scenarios also run on the synthesized
+netlist and must pass the same scoreboard. Both are release checks
+(``make gate``). ``tb/gate.py`` writes
 the ``synth_ecp5`` result of ``make synth`` out as Verilog with Yosys, builds
 the bench around it under Verilator and checks the run with the scoreboard.
 :doc:`testbench` describes the cell models, the options and what the
@@ -299,6 +468,8 @@ These checks do not run at gate level and are not counted as passed there:
 
 * the slot probe of the packer and the reset probe, which look into the RTL
   hierarchy,
+* the hold checker and the cell tap, for the same reason, so the numbers are
+  checked from the received cells alone (:doc:`testbench`),
 * the RTL's simulation-only checks in ``hs_classifier``, ``hs_packer``,
   ``hs_packer_drain`` and ``hs_rx_port``,
 * unknown values, because Verilator is two-state.
@@ -306,10 +477,11 @@ These checks do not run at gate level and are not counted as passed there:
 Four-state run
 --------------
 
-``make fourstate`` runs ``smoke_short`` and ``phy_absent_short`` under Icarus
-with four-state values. After reset no control output (``fab_tx_d``,
-``fab_tx_frame``, ``fab_tx_clk``, ``qspi_io`` while driven, ``host_irq_n``)
-may be X or Z, and the run fails on the first one that is.
+``make fourstate`` runs ``smoke_short``, ``phy_absent_short`` and
+``smoke_short_features`` under Icarus with four-state values. After reset no
+control output (``fab_tx_d``, ``fab_tx_frame``, ``fab_tx_clk``, ``qspi_io``
+while driven, ``host_irq_n``) may be X or Z, and the run fails on the first
+one that is.
 
 Coverage
 --------
@@ -324,9 +496,10 @@ Designer benches
 each unit up alone, and ``make benches`` runs all of them for a release. Each
 bench prints PASS only when all its checks hold, and its make step or script
 fails on a missing PASS, a non-zero exit, a failed build or a missing tool.
-``make -k benches`` runs the others past a failure. The whole set took 5 min
-21 s on empty build folders, most of it the Icarus run and the single-threaded
-Verilator build of the host bench, so it stays outside CI.
+``make -k benches`` runs the others past a failure. Before the field upgrade
+added its cases, the whole set took 5 min 21 s on empty build folders, most
+of it the Icarus run and the single-threaded Verilator build of the host
+bench, so it stays outside CI.
 
 .. table:: Designer benches (``make benches``)
 
@@ -343,16 +516,29 @@ Verilator build of the host bench, so it stays outside CI.
    bench-packer   ``tb_packer``, ``tb_packer_xcheck``     Lint and Icarus compile. Every cell
                                                           against a packing-rule model, with
                                                           back-pressure, and no unknown control
-                                                          output after reset under Icarus.
-   bench-buffer   ``hs_buffer_tb``                        Lint, Icarus compile and Yosys read.
-                                                          Deadline order, pace, held destinations,
+                                                          output after reset under Icarus. Tail
+                                                          ages at hold 0 and under a hold per
+                                                          class, fills on either side of the
+                                                          threshold, a stale idle close with and
+                                                          without a hold (U3), and mixed traffic
+                                                          under holds.
+   bench-buffer   ``hs_buffer_tb``,                       Lint, Icarus compile and Yosys read.
+                  ``tb_buffer_seq``                       Deadline order, pace, held destinations,
                                                           ECC injection, link down, a time stamp
                                                           wrap, a core reset and a pointer parity
                                                           error, and a short four-state run.
+                                                          Stamps of one destination taken back to
+                                                          back, SEQ_ENABLE changes in traffic and
+                                                          the number's wrap over 65,540 cells. The
+                                                          stamp stage alone with a take in every
+                                                          cycle, which uses the forwarded write
+                                                          (U6).
    bench-host     ``tb_hs_host``                          Register reads and writes over QSPI,
                                                           counter reads racing events, the tx port
                                                           and a core domain in reset or without
                                                           its clock, under Icarus and Verilator.
+                                                          Reset values, unused bits and read-back
+                                                          of the hold and sequence registers.
    bench-link     ``tb_link``                             Transmit link and flow-control receiver
                                                           under Icarus: slots, CRC, training, word
                                                           lock and resets at every slot phase.
@@ -366,15 +552,27 @@ in two of its four modes, one XOFF and one XON, and the make step failed.
 State at release 1.0
 --------------------
 
-The release run (run 07 in ``runs/``) made every check above from a clean
-clone of commit 792a017: CI with the 31 CI tests and the three planted faults,
+The release run (run 07 in ``runs/``) made the checks of that release from a
+clean clone of commit 792a017: CI with the 31 CI tests and the three planted faults,
 the 13 full-rate tests, the gate-level smoke test, both four-state runs, the
 Murphi models, coverage (98.8 % of the RTL's lines), the per-unit table, and
 place and route on four seeds with the crossing bounds, the RGMII budget and
 the bitstream. Every test passed. Timing was met on the committed seed and on
 seed 4, and missed on seeds 2 and 3, which the README lists. ``make ooc`` and
 the designer benches were not rerun for the release; their figures come from
-the work before it. Nothing has run on hardware. The ``benches`` target and
-the scenarios ``l6_reopen_core``, ``l6_reopen_port`` and
-``recovery_half_burst`` were added after that run.
+the work before it. Nothing has run on hardware. The ``benches`` target, the
+scenarios ``l6_reopen_core``, ``l6_reopen_port`` and ``recovery_half_burst``
+and all of the field upgrade were added after that run.
+
+State at release 1.1
+--------------------
+
+Release 1.1 needs every check above from a clean clone with the field
+upgrade in: CI with the 47 CI tests and the planted faults, the 16 release
+scenarios at reset values and again with ``--features``, the gate-level runs
+of ``smoke`` and ``smoke_features``, the three four-state runs, the Murphi
+models with the hold runs, coverage, the per-unit table against that of
+release 1.0 (no unit may grow by more than a tenth), place and route on four
+seeds and the designer benches. The results of the release 1.1 run are in
+``runs/``. Nothing has run on hardware.
 
