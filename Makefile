@@ -117,13 +117,16 @@ seeds: $(NETLIST)
 
 # Full-size run from committed files: synthesis, four seeds, then every report
 # even when timing fails; the target fails at the end unless sign-off is met.
+# The crossings are checked on every seed that meets timing.
 RUN_DIR = $(BUILD)/pnr/$(PNR_KEY)
 full: seeds
-	rm -f $(RUN_DIR)/signoff.failed
-	$(PYTHON) flow/timing_summary.py --committed $(SEED) $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) \
-	  > $(RUN_DIR)/summary.txt || echo $$? > $(RUN_DIR)/signoff.failed
+	rm -f $(RUN_DIR)/signoff.failed $(RUN_DIR)/met_seeds.txt $(RUN_DIR)/cdc.txt
+	$(PYTHON) flow/timing_summary.py --committed $(SEED) --met-list $(RUN_DIR)/met_seeds.txt \
+	  $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) > $(RUN_DIR)/summary.txt || echo $$? > $(RUN_DIR)/signoff.failed
 	cat $(RUN_DIR)/summary.txt
-	$(PYTHON) flow/cdc_check.py flow/cdc_bounds.txt $(RUN_DIR)/seed$(SEED)/report.json | tee $(RUN_DIR)/cdc.txt
+	$(PYTHON) flow/cdc_check.py flow/cdc_bounds.txt $$(cat $(RUN_DIR)/met_seeds.txt) \
+	  > $(RUN_DIR)/cdc.txt || echo cdc >> $(RUN_DIR)/signoff.failed
+	cat $(RUN_DIR)/cdc.txt
 	$(PYTHON) flow/rgmii_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \
 	  $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) > $(RUN_DIR)/rgmii.txt || echo rgmii >> $(RUN_DIR)/signoff.failed
 	cat $(RUN_DIR)/rgmii.txt
@@ -135,12 +138,17 @@ bitstream: $(NETLIST)
 	test -f $(RUN_DIR)/seed$(SEED)/routed.config
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 
-# Per-unit table from a synthesis of the whole design with the unit boundaries kept
-UNITS_DIR := $(BUILD)/units/$(call content_key,$(RTL) flow/unit_synth.tcl)
-units: $(NETLIST)
+# Per-unit table from a synthesis of the whole design with the unit boundaries
+# kept, then the growth check against the release 1.0 table
+UNITS_DIR  := $(BUILD)/units/$(call content_key,$(RTL) flow/unit_synth.tcl)
+UNITS_JSON := $(UNITS_DIR)/hierarchy.json
+$(UNITS_JSON):
 	mkdir -p $(UNITS_DIR)
 	TOP=$(TOP) OUT_DIR=$(UNITS_DIR) SOURCES="$(RTL)" yosys -q -l $(UNITS_DIR)/yosys.log -c flow/unit_synth.tcl
-	$(PYTHON) flow/unit_table.py $(UNITS_DIR)/hierarchy.json --flat $(SYNTH_DIR)/utilisation.txt | tee $(UNITS_DIR)/units.txt
+
+units: $(NETLIST) $(UNITS_JSON)
+	$(PYTHON) flow/unit_table.py $(UNITS_JSON) --flat $(SYNTH_DIR)/utilisation.txt | tee $(UNITS_DIR)/units.txt
+	$(PYTHON) flow/unit_growth.py flow/units_baseline.txt $(UNITS_DIR)/units.txt | tee $(UNITS_DIR)/growth.txt
 
 # Every release result from committed files; make -k release runs them all
 # even when one fails

@@ -60,9 +60,9 @@ on the committed seed and on one other.
 
 The committed seed is 1 (``SEED`` in the Makefile). It matters beyond timing.
 The RGMII data taps (``RGMII_DELAY_TAPS`` in ``holt_seg_top``) were set from
-the routed clock delays of that seed, and ``make full`` checks them only on
-it, so an image placed with another seed needs ``flow/rgmii_budget.py`` run on
-the ``routed.sdf`` of that seed before it goes on a board.
+the routed clock delays of that seed. Every RXC route to its clock buffer is
+locked, so the delays are the same on every seed, and ``make full`` checks
+the budget and the fixed delays on all four.
 
 From an empty build folder, ``make pnr bitstream`` took 32 minutes, about 6
 of them in synthesis. ``make full`` places and routes its four seeds side by

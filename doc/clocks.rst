@@ -59,8 +59,8 @@ in the table, which is one period of the faster of the two clocks (rounded
 down to 6.6 ns for 150 MHz). That keeps a Gray bus within one code step and a
 handshake-held bus stable for at least one cycle before it is used. nextpnr
 does not honour false paths, so these paths appear in its report as ordinary
-cross-domain paths. ``flow/cdc_check.py`` reads them from the routed report,
-compares each clock pair with ``flow/cdc_bounds.txt`` and fails on any path
+cross-domain paths. ``flow/cdc_check.py`` reads them from the routed report of
+every seed that met timing, compares each clock pair with ``flow/cdc_bounds.txt`` and fails on any path
 over its bound and on any clock pair that the table does not list. PLL lock inputs are
 asynchronous levels and are synchronised like row 20.
 

@@ -101,8 +101,8 @@ behind a small LUT RAM crossing (:doc:`ingress`), and only ``core_clk`` drives
 block RAM. ``flow/timing_summary.py`` marks every seed with a clock that got
 no global network as not met, naming the clock.
 
-Bottom receive clocks
----------------------
+Receive clocks through fabric
+-----------------------------
 
 Bank 4 has no clock pin, so RXC of ports 4 to 7 enters the clock network
 through one of four fabric entry points near the bottom centre of the device.
@@ -116,19 +116,38 @@ Entries on the right side of the device's middle would be closer to ports 4
 and 5, and nextpnr accepts them, but ecppack has no setting for them on a
 bottom DCC's input and stops, so they are not used.
 
-.. table:: Fixed clock paths of the bottom ports
+Port 3 needs the same treatment although its RXC is on a clock pin
+(PCLKT1_1). The other three top clock pins reach the DCCs through a dedicated
+wire, but in the nextpnr device database the pad of PCLKT1_1 (X69/Y0) has no
+connection into the wire that feeds that pin's clock input, so the router can
+only take fabric. Unlocked, the route moved with the seed (0.946 ns on three
+of four seeds of one netlist, 1.096 ns on the fourth). Port 3 now gets the
+site and entry that nextpnr chose itself on the 0.946 ns seeds, TDCC3 through
+the top-left entry at X60/Y1, and the locked route gives the 0.946 ns that the
+committed taps of port 3 were set for. The fastest entry from this pad would
+be X61/Y1 into TDCC1, TDCC2 or TDCC8 (0.574 ns), which would need new taps for
+port 3.
+
+If the global clock order above has put another clock on one of these DCC
+sites, that clock moves to a site that the receive clocks left free, so every
+clock stays on a site that nextpnr chose.
+
+.. table:: Fixed clock paths through fabric
 
    ====  =====  =============  =============  ===============
    Port  Pad    DCC            Entry point    Pin to DCC (ns)
    ====  =====  =============  =============  ===============
+   3     E17    X67/Y0/TDCC3   X60/Y1 JD7     0.946
    4     AM28   X67/Y95/BDCC3  X75/Y94 JD7    1.067
    5     AM30   X67/Y95/BDCC0  X61/Y94 JD7    1.975
    6     AG28   X67/Y95/BDCC1  X60/Y94 JD7    2.107
    7     AK29   X67/Y95/BDCC2  X74/Y94 JD7    1.889
    ====  =====  =============  =============  ===============
 
-The delays are those of the locked routes, and the SDF of every routed seed
-gives the same figures, which :doc:`pins` uses for the capture budget.
+The delays are those of the locked routes. The SDF of every routed seed gives
+the same figures, and :doc:`pins` uses them for the capture budget.
+``flow/rgmii_budget.py`` reads every port's delay from the SDF of each routed
+seed and fails when one differs between seeds.
 
 Placement pictures
 ------------------

@@ -39,10 +39,11 @@ edge clock and the same divided clock.
 
 Bank 4 has no clock-capable pin. RXC of ports 4 to 7 reaches a DCC through
 fabric routing, and ``flow/floorplan.py`` fixes the DCC and the route of each
-port, so that delay (1.07 to 2.11 ns) is the same on every seed. The sites and
-delays are in :doc:`floorplan`. Port 3 is on PCLKT1_1, but nextpnr puts its DCC
-where the pad has no dedicated path, so it also crosses fabric (0.946 ns on
-every seed so far, which its 78 taps allow for). That path is not fixed yet.
+port, so that delay (1.07 to 2.11 ns) is the same on every seed. Port 3 is on
+PCLKT1_1, but nextpnr has no dedicated path from that pad, so its RXC also
+crosses fabric, and the script fixes its DCC and route in the same way
+(0.946 ns, which its 78 taps are set for). Ports 0 to 2 take the dedicated
+path (0.250 ns). The sites and delays are in :doc:`floorplan`.
 
 RGMII receive
 -------------
@@ -62,7 +63,9 @@ of the routed clock delay for process, voltage and temperature and the board
 skew. nextpnr times a single corner, so this spread is our allowance for the
 others. It prints one table per seed and fails when a routed seed has a port
 with negative slack, or a port whose clock got no global network (see
-:doc:`floorplan`), since the budget assumes one. For the four seeds of a run
+:doc:`floorplan`), since the budget assumes one. It then lists each port's
+pin-to-DCC delay over the seeds and fails when a port's delay differs between
+them, because the taps are set for one delay. For the four seeds of a run
 it is called as::
 
    python3 flow/rgmii_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \

@@ -401,12 +401,14 @@ Lint, synthesis and implementation
    ``make full``         four seeds placed and routed side by side,    release
                          all clocks met with hold on the committed
                          seed and one other, every promoted clock on
-                         a global network, crossing bounds
-                         (``flow/cdc_check.py``), RGMII budget on
-                         every routed seed, placement picture,
-                         bitstream
+                         a global network, crossing bounds on every
+                         seed that met (``flow/cdc_check.py``), RGMII
+                         budget and fixed RXC routes on every routed
+                         seed, placement picture, bitstream
    ``make units``        per-unit LUTs, flops and EBR from a           release
-                         hierarchical synthesis of the whole design
+                         hierarchical synthesis of the whole design,
+                         and no unit more than a tenth above the
+                         release 1.0 table (``flow/unit_growth.py``)
    ``make ooc``          every unit alone, out of context              release
    ====================  ============================================  =======
 

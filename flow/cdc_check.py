@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Checks every cross-domain path of a routed run against flow/cdc_bounds.txt.
+"""Checks every cross-domain path of routed runs against flow/cdc_bounds.txt.
+
+usage: cdc_check.py BOUNDS SEED_FOLDER...
 
 nextpnr reports the worst path of each clock pair, which bounds the rest. A
-pair that the table does not list fails, as does a path over its bound."""
+pair that the table does not list fails, as does a path over its bound or a
+seed without a report. At least one seed must be given."""
 import fnmatch
 import json
+import pathlib
 import re
 import sys
 
@@ -14,18 +18,32 @@ def clock_name(label):
     return re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
 
 
-def main():
-    bounds_file, report_file = sys.argv[1], sys.argv[2]
+def read_bounds(bounds_file):
     bounds = []
-    for line in open(bounds_file):
-        if line.strip() and not line.startswith("#"):
-            source, destination, bound = line.split()[:3]
-            bounds.append((source, destination, float(bound)))
+    for number, line in enumerate(open(bounds_file), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            bounds.append((fields[0], fields[1], float(fields[2])))
+        except (IndexError, ValueError):
+            sys.exit(f"{bounds_file} line {number} does not parse: {line.rstrip()!r}")
+    if not bounds:
+        sys.exit(f"{bounds_file}: no bounds")
+    return bounds
 
-    report = json.load(open(report_file))
+
+def check_seed(folder, bounds):
+    """Prints one seed's crossings and returns its failure count."""
+    report_file = pathlib.Path(folder) / "report.json"
+    try:
+        report = json.load(open(report_file))
+    except (OSError, ValueError) as error:
+        sys.exit(f"{report_file}: {error}")
     if "critical_paths" not in report:
         sys.exit(f"{report_file} has no critical_paths section")
 
+    print(pathlib.Path(folder).name)
     failures = 0
     crossings = 0
     for path in report["critical_paths"]:
@@ -46,9 +64,25 @@ def main():
         verdict = "ok" if delay <= bound else "OVER"
         failures += verdict != "ok"
         print(f"{verdict:8} {source} -> {destination}: {delay:.2f} ns (bound {bound} ns)")
+    if not crossings:
+        print("no cross-domain path in the report")
+        failures += 1
+    print(f"{crossings} clock pairs with paths, {failures} failing\n")
+    return failures
 
-    print(f"{crossings} clock pairs with paths, {failures} failing")
-    return 1 if failures else 0
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit(__doc__.split("\n\n")[1])
+    if len(sys.argv) == 2:
+        sys.exit("no seed folder given, so no crossing was checked")
+    bounds = read_bounds(sys.argv[1])
+    folders = sys.argv[2:]
+    failing = [pathlib.Path(folder).name for folder in folders if check_seed(folder, bounds)]
+    names = ", ".join(pathlib.Path(folder).name for folder in folders)
+    print(f"crossings checked on {names}: "
+          + (f"out of bound on {', '.join(failing)}" if failing else "all within bound"))
+    return 1 if failing else 0
 
 
 def clock_matches(name, pattern):

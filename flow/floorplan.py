@@ -1,4 +1,4 @@
-# nextpnr pre-place script: regions, global clock order and the bottom RXC paths
+# nextpnr pre-place script: regions, global clock order and the fabric RXC paths
 import heapq
 import re
 
@@ -89,17 +89,20 @@ for cell, (_, _, clock, source, bel) in zip(buffers, networks):
     ctx.bindBel(bel, cell, STRENGTH_LOCKED)
 
 
-# Bottom receive clocks
+# Receive clocks through fabric
 #
 # Bank 4 has no clock pin, so RXC of ports 4 to 7 reaches its DCC through
-# fabric. nextpnr would pick the DCC and the route anew for every netlist and
-# seed, and the capture taps in the RTL assume a fixed delay. We therefore bind
-# each DCC here and lock the fastest route from the pin to it before anything
-# else is routed. The DCCs and the bottom-edge entries into the centre mux are
-# the ones nextpnr chose itself in earlier runs. The mid-side entries are
-# faster to reach from ports 4 and 5, but ecppack has no setting for them on
-# a bottom DCC's input and stops.
-BOTTOM_CLOCKS = {
+# fabric. Port 3 is on PCLKT1_1, but nextpnr's device database has no wire
+# from that pad into the pin's clock input, so it crosses fabric too. nextpnr
+# would pick the DCC and the route anew for every netlist and seed, and the
+# capture taps in the RTL assume a fixed delay. We therefore bind each DCC here
+# and lock the fastest route from the pin to it before anything else is routed.
+# The DCCs and the entries into the centre mux are the ones nextpnr chose
+# itself in earlier runs. The mid-side entries are faster to reach from ports
+# 4 and 5, but ecppack has no setting for them on a bottom DCC's input and
+# stops.
+FABRIC_CLOCKS = {
+    3: ("X67/Y0/TDCC3", "X60/Y1/JD7"),
     4: ("X67/Y95/BDCC3", "X75/Y94/JD7"),
     5: ("X67/Y95/BDCC0", "X61/Y94/JD7"),
     6: ("X67/Y95/BDCC1", "X60/Y94/JD7"),
@@ -116,7 +119,7 @@ def fastest_route(source, target):
     """Pips of the lowest-delay route between two fabric wires, inside their box."""
     (x0, y0), (x1, y1) = tile(source), tile(target)
     left, right = min(x0, x1) - 3, max(x0, x1) + 3
-    top, bottom = min(y0, y1) - 6, max(y0, y1)
+    top, bottom = min(y0, y1) - 6, max(y0, y1) + 6
     delay = {source: 0}
     came_by = {}
     queue = [(0, source)]
@@ -156,13 +159,24 @@ def entry_to_dcc(entry, dcc_input):
     raise RuntimeError(f"{entry} does not reach {dcc_input}")
 
 
-dccs = {port: ctx.nets[f"$glbnet$rgmii_rxc[{port}]$TRELLIS_IO_IN"].driver.cell for port in BOTTOM_CLOCKS}
+dccs = {port: ctx.nets[f"$glbnet$rgmii_rxc[{port}]$TRELLIS_IO_IN"].driver.cell for port in FABRIC_CLOCKS}
+vacated = []
 for cell in dccs.values():
+    vacated.append(str(cell.bel))
     ctx.unbindBel(cell.bel)
 
-for port, (bel, entry) in BOTTOM_CLOCKS.items():
+for port, (bel, entry) in FABRIC_CLOCKS.items():
+    # A clock that the global order above put on this DCC moves to a site that
+    # ours left free, so every clock keeps a DCC that nextpnr chose
     if not ctx.checkBelAvail(bel):
-        raise RuntimeError(f"{bel} for rgmii_rxc[{port}] is taken by {ctx.getBoundBelCell(bel).name}")
+        other = ctx.getBoundBelCell(bel)
+        targets = {site for site, _ in FABRIC_CLOCKS.values()}
+        spare = [site for site in vacated if ctx.checkBelAvail(site) and site not in targets]
+        if not spare:
+            raise RuntimeError(f"{bel} for rgmii_rxc[{port}] is taken by {other.name}")
+        ctx.unbindBel(bel)
+        ctx.bindBel(spare[0], other, STRENGTH_LOCKED)
+        print(f"{other.name} moved from {bel} to {spare[0]}")
     ctx.bindBel(bel, dccs[port], STRENGTH_LOCKED)
 
     net = ctx.nets[f"rgmii_rxc[{port}]$TRELLIS_IO_IN"]

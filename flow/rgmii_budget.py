@@ -63,7 +63,7 @@ def port_slack(budget, phy_delay, taps, insertion):
 
 
 def seed_table(folder, budget, taps, phy_delay):
-    """Prints one seed's table and returns its failure count, or None if it did not route."""
+    """Prints one seed's table and returns its failure count and delays, or None if it did not route."""
     status_file = folder / "status"
     if not status_file.exists():
         sys.exit(f"missing {status_file}")
@@ -104,7 +104,7 @@ def seed_table(folder, budget, taps, phy_delay):
         print(f"| {port} | {'internal' if phy_delay[port] else 'none'} | {insertion[port]:.3f}{note} | "
               f"{taps[port]} | {setup:.2f} | {hold:.2f} | {centre} |")
     print(f"\n{failures} ports failing on {folder.name}\n")
-    return failures
+    return failures, insertion
 
 
 def main():
@@ -114,11 +114,28 @@ def main():
     budget = figures(budget_path)
     taps, phy_delay = committed_taps(top_path)
 
-    results = [seed_table(pathlib.Path(folder), budget, taps, phy_delay) for folder in sys.argv[3:]]
-    routed = [count for count in results if count is not None]
-    failing = sum(count > 0 for count in routed)
-    print(f"RGMII budget: {len(routed)} of {len(results)} seeds routed, {failing} of them with a failing port")
-    return 1 if not routed or failing else 0
+    folders = [pathlib.Path(folder) for folder in sys.argv[3:]]
+    results = {folder.name: seed_table(folder, budget, taps, phy_delay) for folder in folders}
+    routed = {name: result for name, result in results.items() if result is not None}
+
+    # The taps assume one delay per port, so it must not move with the seed
+    moving = []
+    print("| port | " + " | ".join(routed) + " | same on every seed |")
+    print("|---|" + "---|" * (len(routed) + 1))
+    for port in range(8):
+        delays = [insertion[port] for _, insertion in routed.values()]
+        same = len(set(delays)) <= 1
+        if not same:
+            moving.append(port)
+        print(f"| {port} | " + " | ".join(f"{delay:.3f}" for delay in delays)
+              + f" | {'yes' if same else 'NO'} |")
+    print()
+
+    failing = sum(count > 0 for count, _ in routed.values())
+    print(f"RGMII budget: {len(routed)} of {len(results)} seeds routed, {failing} of them with a failing port, "
+          + (f"pin-to-DCC delay differs between seeds on ports {moving}" if moving
+             else "pin-to-DCC delays the same on every routed seed"))
+    return 1 if not routed or failing or moving else 0
 
 
 if __name__ == "__main__":

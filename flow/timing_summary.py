@@ -60,6 +60,7 @@ def main():
     parser.add_argument("runs", nargs="+")
     parser.add_argument("--committed", help="seed that must meet timing")
     parser.add_argument("--ooc", action="store_true", help="one out-of-context run")
+    parser.add_argument("--met-list", help="file to take the folders of the seeds that met timing")
     args = parser.parse_args()
 
     results = {}
@@ -82,6 +83,12 @@ def main():
 
     met = {folder: run_met(*results[folder]) for folder in results}
     print("| met | | " + " | ".join("yes" if met[f] else "no" for f in results) + " |")
+    met_folders = [folder for folder in results if met[folder]]
+    if args.met_list:
+        with open(args.met_list, "w") as listing:
+            listing.writelines(folder + "\n" for folder in met_folders)
+        checked = ", ".join(pathlib.Path(f).name for f in met_folders) or "none"
+        print(f"crossings to be checked on the seeds that met: {checked}")
 
     for folder, (status, clocks, hold_failures, errors, reasons) in results.items():
         stated = {" ".join(reason.split()) for reason in reasons}

@@ -9,7 +9,8 @@ UNITS = [
     ("hs_rx_port", "Receive port"),
     ("hs_classifier", "Classifier and admission"),
     ("hs_packer", "Packing engine"),
-    ("hs_buffer", "Cell buffer and scheduler"),
+    ("hs_buffer", "Cell buffer and queue manager"),
+    ("hs_buffer_sched", "Fabric scheduler"),
     ("hs_tx_link", "Transmit link"),
     ("hs_fc_rx", "Flow-control receive link"),
     ("hs_host", "Host port"),
@@ -24,7 +25,8 @@ def base_name(module):
     return module.lstrip("\\").split("$")[0]
 
 
-def rollup(modules):
+def rollup(modules, separate=()):
+    """Cell counts of every module with its submodules, leaving out those named in separate."""
     # Cell types name a submodule without the leading backslash of its key
     modules = {name.lstrip("\\"): value for name, value in modules.items()}
     totals = {}
@@ -35,6 +37,8 @@ def rollup(modules):
         counts = dict.fromkeys(COUNTED, 0)
         for cell, number in modules[name].get("num_cells_by_type", {}).items():
             if cell in modules:
+                if base_name(cell) in separate:
+                    continue
                 for key, value in total(cell).items():
                     counts[key] += number * value
             elif cell in counts:
@@ -66,6 +70,10 @@ def main():
 
     modules = {name.lstrip("\\"): value for name, value in modules.items()}
     totals = rollup(modules)
+
+    # A unit instanced inside another one, such as the scheduler inside the
+    # buffer, gets its own row and is left out of its parent's
+    own_totals = rollup(modules, separate={unit for unit, _ in UNITS})
     tops = [name for name in modules if base_name(name) == TOP]
     if len(tops) != 1:
         sys.exit(f"{args.report}: expected one {TOP}, found {len(tops)}")
@@ -82,7 +90,7 @@ def main():
             port = re.search(r"\[(\d+)\]\.rx_port$", name)
             if port:
                 label = f"{title} {port.group(1)}"
-            figures = resources(totals[name])
+            figures = resources(own_totals[name])
             rows.append((label, unit, *figures))
             unit_sum = [a + b for a, b in zip(unit_sum, figures)]
     if sum(1 for row in rows if row[1] == "hs_rx_port") != 8:
