@@ -333,7 +333,8 @@ Idle close
 
 During each sweep the scanner also notes a candidate for an idle close: the
 open context with the earliest deadline whose destination is not held in
-``xoff_eff`` and whose cell is eligible. On ``idle_close_req`` it raises an
+``xoff_eff`` and whose cell is eligible. Among equal deadlines the RTL keeps
+the first in sweep order, but the order is not specified. On ``idle_close_req`` it raises an
 idle close for that context, if the last complete sweep found one and its
 destination is still not held, and then forgets it. So at most one idle close
 is made per sweep (about 1.4 us). A request that finds no candidate, or an

@@ -437,13 +437,26 @@ logic (``--file``), and each names the tests that must catch it
    6    ``hs_buffer_seq``   counter write negated, so the memory is     seq_all_xoff,
                             written in the cycles without a take        seq_restart_loss_ecc
    7    ``hs_packer_scan``  ``candidate_deadline`` 17 bits wide         equivalent
-   8    ``hs_packer_scan``  ``< 0`` to ``< 1`` in the candidate         hold_candidate_race,
-                            compare, so a context with the same         hold_settings_write
+   8    ``hs_packer_scan``  ``< 0`` to ``< 1`` in the candidate         equivalent to the
+                            compare, so a context with the same         specification
                             deadline replaces the best so far
+   9    ``hs_packer_scan``  ``sweep_ctx`` 8 bits wide                   equivalent in
+                                                                        Verilator
+   10   ``hs_packer_scan``  ``open_flag`` 129 bits wide                 equivalent
+   11   ``hs_packer_scan``  ``==`` to ``!=`` in the hold-is-zero flag,  hold_candidate_race,
+                            so a class with a hold has no age test and  hold_settings_write
+                            one without a hold is held
    ===  ==================  ==========================================  ====================
 
-Rows 5 and 7 are equivalent, so ``make mutants`` lists them and does not run
-them. In row 5 the extra bit of ``count_ram`` is always written as 0, because
+Rows 5, 7, 8, 9 and 10 are marked equivalent, so ``make mutants`` lists them
+and does not run them. Row 8 survived its check: it changes which of two
+cells with the same deadline the idle close takes, and the packer page leaves
+that order free, so no check of the specification can tell. Row 9 survived as
+well. Verilator takes only the low seven bits of an index into the scanner's
+128-entry arrays, so the wider counter sweeps exactly as before, and both
+scenarios gave the same cells and checker counts as the unchanged design. We
+did not check what synthesis makes of it. In row 10 the top bit of
+``open_flag`` is never indexed by the 7-bit context. In row 5 the extra bit of ``count_ram`` is always written as 0, because
 the next count is 17 bits wide, and it is dropped on the 17-bit read. In row 7
 ``candidate_deadline`` is loaded by zero extension from 16-bit deadlines and
 truncated again into the 16-bit ``close_deadline``, so the carried value

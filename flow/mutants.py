@@ -10,6 +10,7 @@ below and the check that must fail. Rows are only ever added; a row whose line
 is gone or whose mutant does not build is reported as such and stays until it
 is removed by hand with that reason."""
 import argparse
+import concurrent.futures
 import pathlib
 import random
 import re
@@ -141,36 +142,42 @@ def draw(kind, count, seed, only=None, check=None):
             next_id += 1
 
 
-def run():
+def plant(row, tracked):
+    """Apply one row to a copy of the tree and run its check; returns (line, survived)."""
+    if row["state"] in ("equivalent", "gone", "does-not-build"):
+        return f"{row['id']:>3} {row['state']:>14}  {row['file']}: {row['line'].strip()}", False
+    lines = pathlib.Path(row["file"]).read_text().split("\n")
+    if row["line"] not in lines:
+        return f"{row['id']:>3} {'line gone':>14}  {row['file']}: {row['line'].strip()}", True
+    with tempfile.TemporaryDirectory(prefix="mutant") as copy:
+        for name in tracked:
+            target = pathlib.Path(copy, name)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(name, target)
+        mutated = list(lines)
+        index = lines.index(row["line"])
+        mutated[index] = OPERATOR_BY_NAME[row["operator"]](row["line"])
+        pathlib.Path(copy, row["file"]).write_text("\n".join(mutated))
+        result = subprocess.run(row["check"], shell=True, cwd=copy,
+                                capture_output=True, text=True)
+    caught = result.returncode != 0
+    return (f"{row['id']:>3} {'caught' if caught else 'SURVIVED':>14}  {row['file']}: "
+            f"{row['operator']} on '{row['line'].strip()}'"), not caught
+
+
+def run(jobs):
     rows = read_table()
     if not rows:
         sys.exit(f"{TABLE} has no rows")
-    survivors = 0
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    for row in rows:
-        if row["state"] in ("equivalent", "gone", "does-not-build"):
-            print(f"{row['id']:>3} {row['state']:>14}  {row['file']}: {row['line'].strip()}")
-            continue
-        lines = pathlib.Path(row["file"]).read_text().split("\n")
-        if row["line"] not in lines:
-            print(f"{row['id']:>3} {'line gone':>14}  {row['file']}: {row['line'].strip()}")
-            survivors += 1
-            continue
-        with tempfile.TemporaryDirectory(prefix="mutant") as copy:
-            for name in tracked:
-                target = pathlib.Path(copy, name)
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(name, target)
-            mutated = list(lines)
-            index = lines.index(row["line"])
-            mutated[index] = OPERATOR_BY_NAME[row["operator"]](row["line"])
-            pathlib.Path(copy, row["file"]).write_text("\n".join(mutated))
-            result = subprocess.run(row["check"], shell=True, cwd=copy,
-                                    capture_output=True, text=True)
-        caught = result.returncode != 0
-        survivors += not caught
-        print(f"{row['id']:>3} {'caught' if caught else 'SURVIVED':>14}  {row['file']}: "
-              f"{row['operator']} on '{row['line'].strip()}'")
+
+    # Rows run side by side, each in its own copy of the tree
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda row: plant(row, tracked), rows))
+    survivors = 0
+    for text, survived in results:
+        print(text)
+        survivors += survived
     print(f"{len(rows)} planted faults, {survivors} not caught")
     return 1 if survivors else 0
 
@@ -183,11 +190,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--file", help="draw from this file only")
     parser.add_argument("--check", help="command that must fail on the mutant, instead of the kind's")
+    parser.add_argument("--jobs", type=int, default=4, help="rows run side by side")
     args = parser.parse_args()
     if args.action == "draw":
         draw(args.kind, args.count, args.seed, args.file, args.check)
         return 0
-    return run()
+    return run(args.jobs)
 
 
 if __name__ == "__main__":
