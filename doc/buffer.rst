@@ -299,6 +299,16 @@ reaches ``cfg_tier2_share - 1`` the next cell comes from tier 2 and the count
 restarts, so with the default of 8 a backlog in tier 2 gets one cell in eight
 and can never starve.
 
+The share rule is registered. ``share_due`` is loaded every cycle from the
+count that the share counter will hold next (cleared, kept or raised by one),
+compared with a local copy of ``cfg_tier2_share``, so the tier choice starts
+at a flop and the host block's register drives only that copy. At a constant
+setting the rule gives the same choice in every cycle as the compare it
+replaced, and a simulation assertion in ``hs_buffer_sched`` checks this
+whenever the setting has been steady for three cycles. A new setting acts two
+cycles later than the compare did, which is well inside the uncertainty of a
+register write that crosses from ``host_clk``.
+
 Tier membership
 ~~~~~~~~~~~~~~~
 
@@ -625,6 +635,13 @@ in reset and stays low until a new cell is read. The free list then refills
 over 2,048 cycles with ``cw_ready`` low. No ``free_valid`` is sent for the
 flushed cells, so the admission counts in the same domain must be cleared by
 the same reset.
+
+The scheduler has its own release flop, set by ``core_rst`` and cleared on
+the next edge, so its 585 reset flops are off the buffer's release net. It
+leaves reset one cycle after the rest of the buffer. No queue can hold a cell
+that early, because the free list is still refilling, and the scheduler's
+state does not move from its reset values while every queue is empty. A
+simulation assertion checks that no queue is non-empty in that cycle.
 
 Results
 -------

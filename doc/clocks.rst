@@ -133,7 +133,8 @@ port uses its asynchronous reset too, taken from the FIFO's read-side reset.
 Reset structure
 ---------------
 
-Every domain has one reset synchroniser (``hs_reset_sync``). It asserts
+Every domain has one reset synchroniser (``hs_reset_sync``, written out in
+``hs_main`` for the core domain as described below). It asserts
 asynchronously and releases on the third edge of its clock. Control
 flops take the synchronised reset asynchronously and data flops take none.
 
@@ -158,6 +159,78 @@ four-state run. The ``rx_up`` flag that the core side samples does not rely
 on the edge. Under Verilator's random initial values the synchroniser output
 can start high and give no edge at all, so the flag has a start value of
 zero, the value the configuration loads.
+
+Core release stages
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst`` would otherwise go to the asynchronous reset of about 4,000
+flops spread over most of the die. Instead every core unit takes its reset
+from a release stage of its own (``hs_reset_stage``), a flop that is set
+asynchronously by the second flop of the core synchroniser and cleared on the
+next ``core_clk`` edge. A stage therefore falls on the same edge as the
+synchroniser's third flop, ``core_rst``, and every unit enters and leaves
+reset on the same edges as ``core_rst``. Each release net then covers one
+unit instead of the die. The placer puts a stage flop somewhere inside the
+box of its loads rather than at their centre, because the wire length of the
+net does not change inside that box, but even so no release route is longer
+than 5.3 ns (table below). The core synchroniser is written out in
+``hs_main`` because the stages need its second flop, and ``core_rst`` itself
+resets only the time base and the port reset requests (35 flops).
+
+No stage flop drives more than 1,500 flops. That is about 190 logic tiles at
+four slices a tile and two flops a slice, a patch of some 14 by 14 tiles,
+which is the size of the larger units. The buffer's reset flops exceed it,
+so the scheduler inside the buffer has a second stage of its own, fed by the
+buffer's stage (:doc:`buffer`). The scheduler leaves reset one edge after the
+rest of the core, while every queue is still empty.
+
+.. table:: Core release stages (loads counted in the synthesized netlist)
+
+   ============================  ===============================================  =====
+   Stage                         Flops it resets                                  Loads
+   ============================  ===============================================  =====
+   ``buffer_reset``              ``hs_buffer`` without its scheduler              1,376
+   ``packer_reset``              ``hs_packer``                                    755
+   ``classifier_reset``          ``hs_classifier``                                655
+   ``buffer.sched.sched_rst``    the scheduler, released one edge later           585
+   ``rx_core_reset``, 8 copies   core side of a receive port and its              67
+                                 descriptor slice                                 each
+   ``link_core_reset``           core side of ``hs_tx_link`` and ``hs_fc_rx``     50
+   ``host_core_reset``           core side of ``hs_host``                         29
+   ============================  ===============================================  =====
+
+All stage flops have the same inputs, so their ``always_ff`` carries a
+``keep`` attribute. Without it Yosys merges them into a single flop. The
+synthesized netlist keeps all 14, each with its attribute. ``core_cfg_rst``
+has no stage. It resets only the configuration registers and counters of the
+core block (1,190 flops) and falls on the same edge as the stages.
+
+nextpnr-ecp5 times a release like any other register path. Its timing model
+gives the LSR pin of a flop a setup time of 0.29 ns to the clock, whether the
+flop resets asynchronously or not. A small placed design in which one stage
+flop resets a 512-flop shift register reports the release as its critical
+path, ending at an LSR pin. The release paths of the core are therefore
+checked against ``core_clk`` on every seed, and none of them is among the
+worst paths. The table gives their worst route from ``report.json``
+(``detailed_net_timings``) of the four release seeds, with the slack at
+90 MHz after 0.40 ns clock to output and the setup time.
+
+.. table:: Release paths of the core after routing
+
+   ====  ========================  ========================  ========================  ========================
+   Seed  synchroniser to stages    stages to unit flops      ``core_rst``              ``core_cfg_rst``
+   ====  ========================  ========================  ========================  ========================
+   1     2.69 ns, slack 7.74 ns    5.23 ns, slack 5.20 ns    2.79 ns, slack 7.64 ns    2.68 ns, slack 7.75 ns
+   2     3.34 ns, slack 7.09 ns    4.41 ns, slack 6.02 ns    3.78 ns, slack 6.65 ns    4.09 ns, slack 6.34 ns
+   3     2.85 ns, slack 7.58 ns    4.97 ns, slack 5.46 ns    3.59 ns, slack 6.84 ns    3.18 ns, slack 7.25 ns
+   4     2.92 ns, slack 7.51 ns    4.64 ns, slack 5.79 ns    3.03 ns, slack 7.40 ns    2.52 ns, slack 7.91 ns
+   ====  ========================  ========================  ========================  ========================
+
+The assertion of a reset is asynchronous and needs no timing check. The
+synchroniser inputs (board reset, PLL lock, ``SOFT_RESET``) reach the LSR
+pins of the synchroniser flops through LUTs. nextpnr reports them as
+unconstrained or cross-domain paths, and row 18 of the crossing table bounds
+the ``SOFT_RESET`` ones.
 
 Each receive port has three more of these synchronisers: one in ``rx_clk``
 time for its MAC and the write side of its event FIFO, and two in ``core_clk``

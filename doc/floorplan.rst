@@ -72,8 +72,16 @@ so it is not a change of the reset region alone.
 
 Before the change, router1 spent 179, 22, 260 and more than 2,999 s of those
 times in batches of 1,000 arcs that took over 10 s each. Now it spends 11 to
-14 s there on every seed. A fanout like this would be better served by one
-synchroniser per unit, which is a change to the RTL and is not made yet.
+14 s there on every seed.
+
+Since release 1.1 each core unit leaves reset through a release stage of its
+own, fed from the synchroniser's second flop (:doc:`clocks`), so the
+synchroniser drives 14 stage flops and 35 other flops, and the largest
+release net has 1,376 loads. The stages are placed by the placer near their
+units. The region is kept. Without it, seed 1 of the release 1.1 RTL routed
+at 93.8 MHz in 706 s of router1 (94.5 MHz and 791 s with it), but a seed 4
+placed without it reached only 87.2 MHz, and two seeds are too few to drop
+it.
 
 Global clock networks
 ---------------------

@@ -408,9 +408,18 @@ destination a cycle in otherwise idle cycles, so sendable always matches it.
 A change of XOFF reaches admission within 32 idle cycles, which under load
 takes longer (49 to 66 cycles at 12 M frames/s in a classifier bench).
 
+Rule d reads ``ctx_held`` through a local copy. The 128 flags from the buffer
+are registered in the classifier every cycle, and the read step selects the
+candidate's flag from that copy. The copy holds the flags of the context
+check cycle, where a direct lookup would read them, and the candidate's
+context does not change between the two steps, so the decision is exactly the
+one a direct lookup gives. The long route from the buffer then ends at a flop,
+and the 128-way select starts at one.
+
 Simulation assertions check that total never exceeds 2,048, that no unit
 count goes negative, that the sum of the units plus free is 2,048, that
-sendable matches the held state, and that neither queue overflows.
+sendable matches the held state, that neither queue overflows, and that the
+copied ``ctx_held`` flag matches a direct lookup.
 
 Defaults
 ~~~~~~~~

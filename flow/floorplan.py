@@ -23,12 +23,11 @@ for name, cell in ctx.cells:
 
 # Core reset synchroniser in the middle
 #
-# core_rst drives the asynchronous reset of about 4,300 flops spread over the
-# whole device. Moving its driver inside that spread leaves the placer's wire
-# length unchanged, so the placer put it near the host in the top right corner,
-# and router1 then spent most of its time on the long arcs to the far left.
-# Seed 4 of run 05 never converged that way. We hold the three flops of the
-# synchroniser near the middle of their loads instead.
+# When core_rst reset about 4,300 flops over the whole device, the placer put
+# its driver in the top right corner and router1 spent most of its time on the
+# long arcs to the far left (seed 4 of run 05 never converged). The units now
+# have release stages of their own, but the synchroniser that feeds them is
+# still held near the middle, so that no stage is far from it.
 ctx.createRectangularRegion("reset_centre", 50, 49, 61, 56)
 
 reset_flops = []

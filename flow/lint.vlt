@@ -14,3 +14,6 @@ lint_off -rule ZERODLY -file "*sim/primitives/*"
 // Resets assert asynchronously and release synchronously, so control flops
 // may also sample them as ordinary inputs
 lint_off -rule SYNCASYNCNET
+
+// Only the core reset uses the synchroniser's second stage
+lint_off -rule PINMISSING -file "*" -match "*'rst_early'*"

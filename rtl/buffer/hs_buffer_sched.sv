@@ -33,6 +33,23 @@ module hs_buffer_sched (
   output logic [6:0]           decision_context
 );
 
+  // Local release stage
+  // The buffer's own stage would otherwise drive about 1,960 reset flops, so
+  // the scheduler's 585 release from this flop. It releases one edge after
+  // the rest of the buffer. Every queue is empty then, because the free list
+  // is still being rebuilt, and with no queue the scheduler's state does not
+  // leave its reset values, so the later release changes nothing.
+  /* verilator lint_off PROCASSINIT */
+  logic sched_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sched_rst <= 1'b1;
+    else
+      sched_rst <= 1'b0;
+
   logic decision_single;
   logic decision_tier2;
 
@@ -46,8 +63,8 @@ module hs_buffer_sched (
   logic [6:0] recent_context;
   logic [1:0] recent_age;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       recent_active <= 1'b0;
       recent_age    <= '0;
     end else if (take_drop) begin
@@ -70,8 +87,8 @@ module hs_buffer_sched (
   logic [31:0] proposal_group;
   logic [31:0] recent_group;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst)
       recent_group <= '0;
     else if (take_drop)
       recent_group <= proposal_group;
@@ -93,8 +110,8 @@ module hs_buffer_sched (
   logic [1:0][15:0] slot_deadline;
   logic [1:0]       slot_single;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst)
       take_deep <= 1'b0;
     else if (accept)
       take_deep <= !decision_single && !decision_tier2;
@@ -105,8 +122,8 @@ module hs_buffer_sched (
   // The tier of the next cell is known only at the commit, a cycle after
   // the load. A tier-2 cell leaves its slot then, so it can jump the tier
   // choice for one cycle at most.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       slot_valid <= '0;
       slot_age   <= '0;
     end else begin
@@ -144,8 +161,8 @@ module hs_buffer_sched (
   logic [6:0] pending_context;
   logic [1:0] pending_age;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       pending_active <= 1'b0;
       pending_age    <= '0;
     end else if (accept) begin
@@ -175,8 +192,8 @@ module hs_buffer_sched (
   logic [127:0] leaf1;
   logic [127:0] leaf2;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       leaf1 <= '0;
       leaf2 <= '0;
     end else begin
@@ -211,8 +228,8 @@ module hs_buffer_sched (
   logic [1:0][6:0]   l6_context;
 
   // Level 1 takes its order from right_first and needs no comparator
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst)
       l1_valid <= '0;
     else
       for (int i = 0; i < 64; i++)
@@ -227,7 +244,7 @@ module hs_buffer_sched (
     end
 
   hs_edf_level #(.PAIRS(32)) level2 (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(sched_rst),
     .in_valid(l1_valid), .in_drop('0), .in_deadline(l1_deadline), .in_context(l1_context),
     .out_valid(l2_valid), .out_deadline(l2_deadline), .out_context(l2_context));
 
@@ -258,23 +275,23 @@ module hs_buffer_sched (
   end
 
   hs_edf_level #(.PAIRS(16)) level3 (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(sched_rst),
     .in_valid(l2_valid), .in_drop(l2_drop), .in_deadline(l2_deadline), .in_context(l2_context),
     .out_valid(l3_valid), .out_deadline(l3_deadline), .out_context(l3_context));
 
 
   hs_edf_level #(.PAIRS(8)) level4 (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(sched_rst),
     .in_valid(l3_valid), .in_drop(l3_drop), .in_deadline(l3_deadline), .in_context(l3_context),
     .out_valid(l4_valid), .out_deadline(l4_deadline), .out_context(l4_context));
 
   hs_edf_level #(.PAIRS(4)) level5 (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(sched_rst),
     .in_valid(l4_valid), .in_drop('0), .in_deadline(l4_deadline), .in_context(l4_context),
     .out_valid(l5_valid), .out_deadline(l5_deadline), .out_context(l5_context));
 
   hs_edf_level #(.PAIRS(2)) level6 (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(sched_rst),
     .in_valid(l5_valid), .in_drop('0), .in_deadline(l5_deadline), .in_context(l5_context),
     .out_valid(l6_valid), .out_deadline(l6_deadline), .out_context(l6_context));
 
@@ -283,8 +300,8 @@ module hs_buffer_sched (
   logic [7:0] tier1_group;
   logic [4:0] tier1_any;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       tier1_group <= '0;
       tier1_any   <= '0;
     end else begin
@@ -326,8 +343,8 @@ module hs_buffer_sched (
     return index;
   endfunction
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst)
       t2_stage_valid <= '0;
     else
       t2_stage_valid <= {t2_stage_valid[2:0], |leaf2};
@@ -404,7 +421,6 @@ module hs_buffer_sched (
   assign t2_ok = t2_valid
                  && !dropped(t2_context, take_drop, decision_context, recent_active, recent_context);
 
-  assign share_due  = {1'b0, share_run} + 9'd1 >= {1'b0, share};
   assign pick_tier2 = t2_ok && (share_due || !(tier1_any[4] || slot_ok != '0));
 
   // Live flags of the three candidates
@@ -463,8 +479,8 @@ module hs_buffer_sched (
 
   assign accept = take_planned && !stopped;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       take_planned        <= 1'b0;
       take_drop           <= 1'b0;
       decision_single     <= 1'b0;
@@ -493,8 +509,33 @@ module hs_buffer_sched (
                       : take_right   ? {right_group, 16'd0} : {16'd0, left_group};
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // Share rule, a cycle ahead
+  // share_due is registered from the three counts that share_run can take
+  // next, against a local copy of the setting, so neither the host block's
+  // register nor the compare's carry chain is in front of the tier choice.
+  // A new share setting therefore acts two cycles late.
+  logic [7:0] share_setting;
+  logic       due_restart;
+  logic       due_hold;
+  logic       due_count;
+
+  always_ff @(posedge clk)
+    share_setting <= share;
+
+  assign due_restart = 9'd1 >= {1'b0, share_setting};
+  assign due_hold    = {1'b0, share_run} + 9'd1 >= {1'b0, share_setting};
+  assign due_count   = {1'b0, share_run} + 9'd2 >= {1'b0, share_setting};
+
+  always_ff @(posedge clk)
+    if (accept && !decision_tier2 && decision_t2_present)
+      share_due <= due_count;
+    else if (accept)
+      share_due <= due_restart;
+    else
+      share_due <= due_hold;
+
+  always_ff @(posedge clk or posedge sched_rst)
+    if (sched_rst) begin
       share_run    <= '0;
       after_served <= '0;
     end else if (accept) begin
@@ -507,5 +548,31 @@ module hs_buffer_sched (
         share_run <= '0;
       end
     end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (!rst && sched_rst && nonempty != '0)
+      $error("hs_buffer_sched: a queue holds cells before the scheduler left reset");
+  /* verilator lint_on SYNCASYNCNET */
+
+  // The registered share rule against the direct compare, once the setting
+  // has been steady for three cycles
+  logic [7:0] share_before;
+  logic [1:0] share_steady;
+
+  always_ff @(posedge clk) begin
+    share_before <= share;
+    share_steady <= {share_steady[0], share == share_before};
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (!sched_rst && share_steady == 2'b11 && share == share_before
+        && share_due != ({1'b0, share_run} + 9'd1 >= {1'b0, share}))
+      $error("hs_buffer_sched: share_due %0d with share_run %0d and share %0d",
+             share_due, share_run, share);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

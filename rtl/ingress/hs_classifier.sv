@@ -477,6 +477,15 @@ module hs_classifier
       snap_extra <= 14'(age_cells) + 14'(cand_resv);
   end
 
+  // The buffer's ctx_held flags are registered here and looked up in A_READ.
+  // The copy then shows them as they were in A_FETCH, so the decision is the
+  // one a direct lookup in A_FETCH gives, and the route from the buffer ends
+  // at a flop instead of running through the 128-way multiplexer.
+  logic [NUM_CONTEXTS-1:0] held_copy;
+
+  always_ff @(posedge core_clk)
+    held_copy <= ctx_held;
+
   // Snapshots for the check
   logic [11:0] snap_units;
   logic        snap_held;
@@ -563,8 +572,8 @@ module hs_classifier
       cand_ts     <= pick_ts;
     end
 
-    if (admit_state == A_FETCH)
-      snap_ctx_held <= ctx_held[cand_ctx];
+    if (admit_state == A_READ)
+      snap_ctx_held <= held_copy[cand_ctx];
 
     if (admit_state == A_READ) begin
       snap_units     <= units_read;
@@ -807,6 +816,13 @@ module hs_classifier
     end
 
 `ifndef SYNTHESIS
+  // The copied lookup against a direct one in A_FETCH
+  logic fetch_ctx_held;
+
+  always_ff @(posedge core_clk)
+    if (admit_state == A_FETCH)
+      fetch_ctx_held <= ctx_held[cand_ctx];
+
   int unit_sum;
   int held_sum;
 
@@ -837,6 +853,9 @@ module hs_classifier
         $error("hs_classifier: free queue overflow");
       if (unit_sum + int'(free_cells) != NUM_CELLS)
         $error("hs_classifier: units sum to %0d with %0d free", unit_sum, free_cells);
+      if (admit_state == A_CHECK && snap_ctx_held != fetch_ctx_held)
+        $error("hs_classifier: ctx_held[%0d] copied as %0d, read as %0d in A_FETCH",
+               cand_ctx, snap_ctx_held, fetch_ctx_held);
       if (held_sum != int'(sendable))
         $error("hs_classifier: sendable %0d, expected %0d", sendable, held_sum);
     end

@@ -48,14 +48,48 @@ module hs_main
   hs_reset_sync core_board_reset (
     .clk (core_clk), .async_rst (board_rst | ~core_pll_lock), .rst (core_board_rst));
 
-  hs_reset_sync core_reset (
-    .clk (core_clk), .async_rst (board_rst | ~core_pll_lock | soft_rst_core), .rst (core_rst));
-
   hs_reset_sync tx_reset (
     .clk (tx_clk), .async_rst (board_rst | ~tx_pll_lock | soft_rst_tx), .rst (tx_rst));
 
   hs_reset_sync fc_reset (
     .clk (fc_clk), .async_rst (board_rst | soft_rst_fc), .rst (fc_rst));
+
+  // Core reset
+  // The unit release stages hang off the synchroniser's second flop, so each
+  // falls on the same edge as its third flop (core_rst) and every unit still
+  // leaves reset on the third core_clk edge. core_rst itself drives only the
+  // time base and the port reset requests.
+  logic core_rst_early;
+
+  hs_reset_sync core_reset (
+    .clk (core_clk), .async_rst (board_rst | ~core_pll_lock | soft_rst_core),
+    .rst (core_rst), .rst_early (core_rst_early));
+
+  // Core release stages, one per unit
+  logic                 classifier_rst;
+  logic                 packer_rst;
+  logic                 buffer_rst;
+  logic                 link_core_rst;
+  logic                 host_core_rst;
+  logic [NUM_PORTS-1:0] rx_core_rst;
+
+  hs_reset_stage classifier_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (classifier_rst));
+
+  hs_reset_stage packer_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (packer_rst));
+
+  hs_reset_stage buffer_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (buffer_rst));
+
+  hs_reset_stage link_core_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (link_core_rst));
+
+  hs_reset_stage host_core_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (host_core_rst));
+
+  hs_reset_stage #(.COPIES (NUM_PORTS)) rx_core_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (rx_core_rst));
 
   // A port's soft reset is a request to its core side, which carries it out
   // between frames, so it crosses as a level rather than as a reset.
@@ -104,7 +138,7 @@ module hs_main
       .rx_rise      (rx_rise[5*port +: 5]),
       .rx_fall      (rx_fall[5*port +: 5]),
       .core_clk     (core_clk),
-      .core_rst     (core_rst),
+      .core_rst     (rx_core_rst[port]),
       .now_ts       (now_ts),
       .desc_valid   (port_desc_valid[port]),
       .desc_ready   (port_desc_ready[port]),
@@ -124,7 +158,7 @@ module hs_main
     // would otherwise run across the die into each port's head register.
     hs_skid #(.WIDTH ($bits(rx_desc_t))) desc_slice (
       .clk       (core_clk),
-      .rst       (core_rst),
+      .rst       (rx_core_rst[port]),
       .in_valid  (port_desc_valid[port]),
       .in_ready  (port_desc_ready[port]),
       .in_data   (port_desc[port]),
@@ -168,7 +202,7 @@ module hs_main
     .ev_fc_lock_loss  (ev_fc_lock_loss),
     .ev_fc_clock_loss (ev_fc_clock_loss),
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
+    .core_rst         (link_core_rst),
     .link_up          (link_up),
     .xoff             (xoff)
   );
@@ -228,7 +262,7 @@ module hs_main
 
   hs_classifier classifier (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (classifier_rst),
     .now_ts            (now_ts),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
@@ -293,7 +327,7 @@ module hs_main
 
   hs_packer packer (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (packer_rst),
     .frm_valid         (frm_valid),
     .frm_ready         (frm_ready),
     .frm_port          (frm_port),
@@ -343,7 +377,7 @@ module hs_main
 
   hs_buffer buffer (
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (buffer_rst),
     .cw_valid           (cw_valid),
     .cw_ready           (cw_ready),
     .cw_ctx             (cw_ctx),
@@ -386,7 +420,7 @@ module hs_main
 
   hs_tx_link tx_link (
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
+    .core_rst         (link_core_rst),
     .cq_valid         (cq_valid),
     .cq_ready         (cq_ready),
     .cq_data          (cq_data),
@@ -419,7 +453,7 @@ module hs_main
     .host_clk           (host_clk),
     .host_rst           (host_rst),
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (host_core_rst),
     .core_board_rst     (core_board_rst),
     .tx_clk             (tx_clk),
     .tx_rst             (tx_rst),

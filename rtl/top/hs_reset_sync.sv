@@ -1,8 +1,10 @@
-// Reset synchroniser: asynchronous assert, release after three edges of clk
+// Reset synchroniser: asynchronous assert, release after three edges of clk.
+// rst_early is the second stage, for release stages that add the third edge.
 module hs_reset_sync (
   input  logic clk,
   input  logic async_rst,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   // Start set, as the configuration leaves a flop with an asynchronous set.
@@ -22,6 +24,9 @@ module hs_reset_sync (
   // every flop process is waiting. The start value then reaches those flops as
   // a rising edge, which a receive port whose PHY clock never runs needs in a
   // four-state run.
-  always_comb rst = stages[2];
+  always_comb begin
+    rst       = stages[2];
+    rst_early = stages[1];
+  end
 
 endmodule
