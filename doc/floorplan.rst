@@ -79,9 +79,10 @@ own, fed from the synchroniser's second flop (:doc:`clocks`), so the
 synchroniser drives 14 stage flops and 35 other flops, and the largest
 release net has 1,376 loads. The stages are placed by the placer near their
 units. The region is kept. Without it, seed 1 of the release 1.1 RTL routed
-at 93.8 MHz in 706 s of router1 (94.5 MHz and 791 s with it), but a seed 4
-placed without it reached only 87.2 MHz, and two seeds are too few to drop
-it.
+at 93.8 MHz in 706 s of router1 (94.5 MHz and 791 s with it). A seed 4
+without it had a placer estimate of 87.2 MHz and was stopped before its
+routing ended, so one routed seed is all the evidence, and that is too little
+to drop the region (run 08).
 
 Global clock networks
 ---------------------
