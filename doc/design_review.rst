@@ -13,9 +13,9 @@ the test or run that covers it, by its name in :doc:`verification`, and the
 make target of ``make release`` that runs it. The ``tb-ci`` and
 ``model-test`` targets run as part of ``make test``.
 
-The states are those of the release run (run 07 in ``runs/``), from the CI
-set and the full-rate runs of the testbench, the Murphi models and the unit
-tests.
+The states are those of the release 1.1 run (run 09 in ``runs/``), from the
+CI set, both passes of the full-rate runs, the designer benches, the Murphi
+models and the unit tests.
 
 .. table:: Review findings
 
@@ -91,7 +91,7 @@ tests.
         starts a drain: 90 frames of the other
         destinations dropped where the change alone
         costs 5 or 6.
-   L6   A core or port reset released while a           low       Stated in the clock and reset       l6_reopen_core,         tb-ci        open
+   L6   A core or port reset released while a           low       Stated in the clock and reset       l6_reopen_core,         tb-ci        passing
         1,518-byte frame is on the wire. The port                 page: the tail is counted once as   l6_reopen_port
         reopens after about 154 ns, the MAC sees                  a code error and not delivered.
         RX_DV without a start delimiter and counts
@@ -127,37 +127,37 @@ tests.
                                                                   keeps the bound and fails on any
                                                                   drop after the recovery time of
                                                                   the rates page.
-   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss_ecc,   tb-ci        open
+   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss_ecc,   tb-ci        passing
         core reset its first cell, then the only                  cell from a restart until the       seq_restart_loss_tx
         flagged one, is lost (fabric drop,                        number first wraps. A flagged cell
         uncorrectable word, tx reset). The card sees              after an unflagged one, or one
         number 1 unflagged and counts 25,536 lost                 that does not rise, is a restart
         cells where there was a restart.                          (formats page).
-   U2   Rolling upgrade: card 3 runs release 1.1 and    medium    SEQ_ENABLE, one bit per             seq_mixed_enable,       tb-ci        open
+   U2   Rolling upgrade: card 3 runs release 1.1 and    medium    SEQ_ENABLE, one bit per             seq_mixed_enable,       tb-ci        passing
         card 12 still runs release 1.0, which may                 destination card, cleared by        every release 1.0
         reject nonzero header bits 15:0 (the release              reset. A clear bit sends bits 22:0  scenario at reset
         1.0 fabric model does), so card 12 could drop             as zero. Setting a bit restarts     values
         every cell from card 3.                                   that destination.
-   U3   Hold 60 ticks, threshold 32. The sweep picks    low       The idle close carries the          hold_candidate_race,    tb-ci,       open
+   U3   Hold 60 ticks, threshold 32. The sweep picks    low       The idle close carries the          hold_candidate_race,    tb-ci,       passing
         context 9's old, lightly filled cell. Before              deadline and fill its sweep         assertion in            model
         the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    hs_packer, packer
         that cell and opens a lightly filled one of               the cell still has that deadline    Murphi model
         age 0, which the idle close then takes                    and at least that fill. Not
         against its hold.                                         applied at hold 0, as in release
                                                                   1.0 (packer page).
-   U4   Threshold 20, hold 120 ticks, a fill-12 cell    low       The scanner copy keeps the fill,    hold_settings_write     tb-ci        open
+   U4   Threshold 20, hold 120 ticks, a fill-12 cell    low       The scanner copy keeps the fill,    hold_settings_write     tb-ci        passing
         open. The host writes threshold 0. A light                and each sweep step compares it
         bit stored at P3 stays set, so the cell stays             with the threshold in force.
         held for up to 10.7 us more instead of going
         at the next sweep. Raising the threshold
         fails the other way.
-   U5   cfg_budget written from 165 to 120 while        low       Hold 0 skips the age test.          hold_budget_write       tb-ci        open
+   U5   cfg_budget written from 165 to 120 while        low       Hold 0 skips the age test.          hold_budget_write       tb-ci        passing
         cells are open. The age derived from their                Otherwise the age is taken as a
         deadlines is 45 ticks short, so with hold 0               signed value against the budget in
         young cells would be held (not the release                force, and the interface page
         1.0 behaviour) or, read unsigned, always                  states that a budget write shifts
         eligible.                                                 the hold of open cells.
-   U6   The counters were planned to advance at most    low       Takes of one destination can come   seq_burst_after_idle    tb-ci        open
+   U6   The counters were planned to advance at most    low       Takes of one destination can come   seq_burst_after_idle    tb-ci        passing
         once per 4.8 core cycles. After an idle                   every 4 cycles, and the counter
         spell the read side takes a cell every 4                  update bypasses to the next take
         cycles for one destination, so a                          of the same destination.
@@ -167,8 +167,7 @@ tests.
 
 Rows U1 to U6 come from the same kind of review of the field upgrade
 (release 1.1: the per-destination sequence number and the programmable hold),
-read against the release 1.0 design. They stay open until a run of the test
-or model named shows them passing.
+read against the release 1.0 design.
 
 The specification also settles some lesser points. The shadow copy of the
 VLAN map is brought up to date after a swap by a background copy

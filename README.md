@@ -6,7 +6,11 @@ ports, checks them, maps each by VLAN and priority to one of 128 contexts
 (32 destination cards, 4 classes), packs their bytes into 64-byte cells,
 buffers 2,048 cells with SECDED, and sends the cells over a 9.6 Gb/s LVDS link
 under per-destination flow control. A host configures it and reads its
-counters over QSPI.
+counters over QSPI. Release 1.1, the field upgrade, adds a per-destination
+sequence number with a restart flag to the cell header and a programmable
+hold that keeps a lightly filled cell open for later frames of its context.
+Both are off at reset, and the image then sends the cell stream of
+release 1.0.
 
 The design is described in `doc/`, starting at `doc/index.rst`. The cell,
 link and flow-control formats are in `doc/formats.rst`, the units and their
@@ -40,27 +44,29 @@ make test
 ```
 
 runs what CI runs: the constraint checks, Verilator lint of all RTL, the
-reference model's 162 unit tests, the 31 short scenarios of the top-level
+reference model's 192 unit tests, the 47 short scenarios of the top-level
 testbench (short frames on all eight ports with errors, stalls, every
 single-domain reset and the first access after it, register fields, a VLAN
-map swap, ECC injection, flow-control clock stops, an absent PHY clock and
-drifting clocks), and synthesis and packing of the whole design for the
-device. `bash .ci/run` installs what is missing, runs `make test` and then
-checks that each planted fault in `tests/mutants.tsv` is caught. On a clean
-clone it took 8.4 minutes.
+map swap, ECC injection, flow-control clock stops, an absent PHY clock,
+drifting clocks, a port reopening inside a frame, and the sequence number
+and hold of release 1.1), and synthesis and packing of the whole design for
+the device. `bash .ci/run` installs what is missing, runs `make test` and
+then checks that each planted fault in `tests/mutants.tsv` is caught.
+On the release clone of run 09, with synthesis already done, it took 7 minutes.
 
 ## Full-size runs
 
 | Command | What it does |
 |---|---|
 | `make release` | every release check below, from committed files (`make -k release` to run on past a failure) |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side, timing summary, clock-crossing bounds, RGMII budget of every seed, placement picture, bitstream |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side, timing summary, clock-crossing bounds on every seed that met, RGMII budget and fixed RXC routes of every seed, placement picture, bitstream |
 | `make pnr SEED=n` | one seed |
 | `make ooc` | every unit alone, out of context, at about a third above its clock |
-| `make units` | LUTs, flops and EBR of every unit from a hierarchical synthesis of the whole design |
-| `make tb-release` | the full-rate testbench runs |
-| `make gate` | the smoke scenario on the synthesized netlist |
-| `make fourstate` | the short four-state runs under Icarus |
+| `make units` | LUTs, flops and EBR of every unit from a hierarchical synthesis of the whole design, failing when a unit is more than a tenth above the release 1.0 table (`flow/units_baseline.txt`) |
+| `make benches` | the designers' unit benches under `tb/unit` |
+| `make tb-release` | the full-rate testbench runs, at reset values and again with numbering on for every destination and the largest hold |
+| `make gate` | the smoke scenario on the synthesized netlist, at reset values and with both features on |
+| `make fourstate` | the short four-state runs under Icarus, one of them with both features on |
 | `make coverage` | line coverage of the RTL over the CI and release runs, failing below 90 % |
 | `make model` | the Murphi models |
 | `make bitstream` | packs the committed seed's result |
@@ -71,83 +77,90 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-This is release 1.0. Its figures come from the release run, run 07 in
-`runs/`, made from a clean clone of commit 792a017 with an empty `build/`.
-Later commits change documents and run records and add the `make release`
-target, and one replaces two Gray-code expressions of the receive port with
-the package's `to_gray` and removes the package's unused `from_gray`, which
-changes no logic (CI set and packing rerun). Otherwise the RTL, constraints,
-testbench and flow steps are those of 792a017.
+This is release 1.1, the field upgrade, and it is not yet signed off. Its
+figures come from run 09 in `runs/`, the release run of commit 5c9042d from a
+clean clone with an empty `build/`. Later commits change documents and run
+records only. Release 1.0 is run 07 (commit 792a017).
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes | built | `rtl/`, synthesised, placed and routed in run 07 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on seeds 1 (committed) and 4 | run 07: core_clk 94.5 and 93.3 MHz against 90, tx_clk 224.1 and 232.7 against 150, no hold violation; seeds 2 and 3 miss core_clk (known issue 1) |
-| Every clock on a global network | met on all four seeds | run 07, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
-| Every port with its pin and I/O standard | met | `constraints/holt_seg.lpf`, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on seed 1 | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound |
-| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 07 (worst 0.50 ns, port 3) |
-| Bitstream packs | met | run 07, seed 1 |
-| Self-checking top-level testbench in CI | 31 of 31 pass | `make tb-ci`; `bash .ci/run` passed in 504 s on the release clone |
-| Full-rate runs show the stated rates and the 15 us bound | 13 of 13 pass | `make tb-release`: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, worst latency 13.61 us over all runs |
-| Access in the first cycle after each reset, per domain | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3` (which domain where: `doc/verification.rst`) |
-| Smoke test on the synthesized netlist | passes | `make gate` in run 07, with the same frame, cell and latency figures as the RTL run; fails on a planted LUT |
-| Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short and phy_absent_short under Icarus |
-| 90 % line coverage of the RTL by the testbench | 98.8 % | `make coverage`: Verilator line points of the RTL over the CI and full-rate runs; lowest file `hs_rx_mac.sv` at 92.7 % |
-| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, no error |
-| Reference model unit tests | 162 pass | `make model-test` |
-| Planted faults caught by CI | 3 of 3 | `tests/mutants.tsv` |
-| Design review table with a test or run per finding | 17 of 18 rows covered and passing | `doc/design_review.rst`; L6 has no test yet |
-| Per-unit resources for the field upgrade | recorded | run 07, `make units` |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold | built | `rtl/`, synthesised, placed and routed in run 09 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | **not met** | run 09: core_clk 89.0 MHz on seed 1 (committed) against 90, 99.0, 93.7 and 100.5 on seeds 2 to 4; every other clock met on every seed, no hold violation (known issue 1) |
+| Every clock on a global network | met on all four seeds | run 09, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed that met timing | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound on seeds 2, 3 and 4 of run 09 |
+| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 09 (worst 0.50 ns, port 3), every RXC route locked with the same delay on every seed |
+| Bitstream packs | met | run 09, seed 1 |
+| Self-checking top-level testbench in CI | 47 of 47 pass | `make tb-ci`; `bash .ci/run` passed on the release clone |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 16 of 16 pass in each pass | `make tb-release`: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, worst latency 13.61 us over both passes |
+| Release 1.0 cell stream at reset values | every release 1.0 scenario passes unchanged | run 09; r4_long_then_short gives the cells and drops of release 1.0 |
+| Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets` |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 09 |
+| Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short, phy_absent_short and smoke_short_features under Icarus |
+| 90 % line coverage of the RTL by the testbench | 99.0 % | `make coverage` in run 09: Verilator line points of the RTL over the CI and full-rate runs (1,069 of 1,080); lowest file `hs_rx_mac.sv` at 92.7 % |
+| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, hold 0.9 M and 1.8 M states, no error |
+| Reference model unit tests | 192 pass | `make model-test` |
+| Planted faults caught by CI | 6 of 6, 5 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst` |
+| Design review table with a test or run per finding | 24 of 24 rows covered, all passing in run 09 | `doc/design_review.rst` |
+| No unit grown by more than a tenth | **not met** for the cell buffer | run 09, `make units`: cell buffer and queue manager +10.15 % in LUTs, every other unit within a tenth (known issue 2) |
 
 ## Known issues
 
-1. **Core clock met on two of four seeds.** Seeds 1 and 4 reach 94.5 and
-   93.3 MHz, seeds 2 and 3 only 84.0 and 79.5 MHz. Seed 2 fails on the
-   scheduler's tier-2 share compare, whose carry chain is placed near the host
-   block that holds the share setting (4.2 ns of one route). Seed 3 fails on
-   the classifier's `ctx_held[cand_ctx]` lookup of buffer flags placed far
-   away. The next steps are a local copy of the share setting in the scheduler
-   and a lookup a cycle earlier. The attempts so far: three rounds of
-   pipelining in the scheduler, a registered take with a localised drop check,
-   a region holding the scheduler and queue manager together (no gain, not
-   kept), and cut points in the hold view, the frame hand-over and the
-   descriptor intake (run 07).
-2. **The buffer alone misses its out-of-context aim.** 105.5 to 112.5 MHz
-   against 120 MHz over the last two rounds, limited by the queue-operation
-   lookup and the sweep's head-deadline lookup, each with about 7 ns of
-   routing in 9.
-3. **The buffer is larger than estimated.** 12,651 LUTs against 4,500 for the
-   buffer and 3,500 for the scheduler, mostly the 127 tree multiplexers of
-   23 bits. The estimates are not targets.
-4. **A frame tail after a reset is counted as a code error** (review row L6).
-   A frame still on the wire when a port reopens is counted once in CODE_ERR
-   and not delivered. The reset tables now say so; no test shows it yet.
-5. **Recovery after a smaller burst is not bounded by the arithmetic.** The
-   recovery time of `doc/rates.rst` is derived for a burst that fills the
-   backlog limit. A review could not build an in-envelope burst that leaves
-   the queue deep enough to stop merging without starting the drain early,
-   but it is not shown either way. In the reverse order of the two XOFF views,
-   rule (c) is loosened by the destination's tier-2 cells for up to about
-   50 cycles; this was not measured.
-6. **The drain costs throughput in overload.** With 117-byte frames spread
+1. **Core clock misses on the committed seed.** Run 09 gives 89.0 MHz on
+   seed 1 against 90, and 99.0, 93.7 and 100.5 MHz on seeds 2 to 4. Three
+   seeds fail or come closest on the packer's stall decision (the held op's
+   slot check and `p2_full`, and the scanner's hold into its sweep
+   registers, which the field upgrade made wider), and seed 3 on the
+   classifier's 128-way `ctx_busy` lookup. Run 08 removed the share compare
+   and the `ctx_held` lookup and met 90 MHz on all four seeds before the
+   field upgrade (94.5, 102.4, 90.1, 100.1 MHz). The next steps are a stall
+   decision that the scanner does not wait for, and a local copy of
+   `ctx_busy` with one more guard cycle after a hand-over.
+2. **The cell buffer grew by more than a tenth.** 6,416 LUTs against 5,825
+   in release 1.0 (+10.15 %). The stamp stage itself is 206 LUTs. The rest is
+   the buffer's own logic, which synthesis maps to 386 more LUT4 with
+   unchanged RTL and flops once the store's ports change. The cause inside
+   Yosys is not found.
+3. **The buffer alone misses its out-of-context aim.** 105.5 to 112.5 MHz
+   against 120 MHz in release 1.0, and 99.5 to 106.5 MHz on five seeds
+   after the field upgrade (measured during the work, not in run 09),
+   limited by the queue-operation lookup, the sweep's head-deadline lookup
+   and the scheduler's root select.
+4. **The buffer is larger than estimated.** 6,416 and 6,860 LUTs for the
+   buffer and the scheduler against 4,500 and 3,500, mostly the 127 tree
+   multiplexers of 23 bits in the scheduler. The estimates are not targets.
+5. **A frame tail that starts with 0xD5 after a reopen.** The L6 tests show
+   a tail counted once as a code error and not delivered. From reading the
+   MAC, a tail whose first byte after the reopen is 0xD5 (or 0x55 then 0xD5)
+   would be taken as a frame start and counted as an FCS error or runt
+   instead. This is not tested.
+6. **Recovery after a smaller burst is bounded only for one case.**
+   `recovery_half_burst` (half the largest accepted burst) showed no drop on
+   four seeds, but it never started the drain, so the derived 18.5 us was
+   not stressed, and other burst sizes are not shown. In the reverse order
+   of the two XOFF views, rule (c) is loosened by the destination's tier-2
+   cells for up to about 50 cycles; this was not measured.
+7. **The drain costs throughput in overload.** With 117-byte frames spread
    evenly over 128 contexts (a case not among the committed scenarios) the
    link carried 18.39 M cells/s with the drain against 18.72 M without it.
-7. **Packer Murphi model is cut down.** Three frames did not finish within
+8. **Packer Murphi model is cut down.** Three frames did not finish within
    five minutes, so liveness is checked with one frame and safety with two,
-   at a scaled cell and beat size (`doc/models.rst`).
-8. **Assumed interface figures.** The RGMII, LVDS and flow-control budgets
-   rest on PHY, IOLOGIC and global-network figures marked assumed in
-   `doc/pins.rst`; nextpnr times one corner, so the RGMII budget takes 15 % of
-   the routed clock delay as its allowance for the others. Port 3's RXC also
-   crosses fabric to its DCC and that route is not locked (0.946 ns on every
-   seed of run 07).
-9. **The gate-level run checks function only.** It has no delays, runs
-   neither probe nor the RTL's simulation-only checks, and is two-state.
-10. **The core reset's fanout is placed, not restructured.** One synchroniser
-    drives the asynchronous reset of about 4,300 flops, and a floorplan region
-    keeps it near the middle. One synchroniser per unit would be the better
-    structure.
-11. **Designer benches are outside CI.** `tb/unit` holds them, including the
-    classifier bench `tb_xoff_drain` that covers review row L5; they run by
-    hand.
+   at a scaled cell and beat size. The hold run with a shared stamp took
+   219 s in run 09, close to the five-minute limit.
+9. **Field upgrade cases not reached at the top level.** No top-level run
+   reaches a counter wrap (at most 42,166 cells to one destination), the
+   same-stamp case of the idle close and the stamp stage's forward path are
+   covered only by unit benches and the Murphi model, and a planted fault
+   that keeps the age test at hold 0 after a budget write is not caught by
+   `hold_budget_write`. The scoreboard assumes a SEQ_ENABLE write reaches
+   the cells offered from 2 us after it.
+10. **Assumed interface figures.** The RGMII, LVDS and flow-control budgets
+    rest on PHY, IOLOGIC and global-network figures marked assumed in
+    `doc/pins.rst`; nextpnr times one corner, so the RGMII budget takes 15 %
+    of the routed clock delay as its allowance for the others. Ports 0 to 2
+    reach their clock buffers on the dedicated path because the global
+    clock order leaves suitable DCC sites free, not because they are locked.
+11. **The gate-level run checks function only.** It has no delays, runs
+    neither probe nor the RTL's simulation-only checks, and is two-state.
+12. **Designer benches run in the release set, not in CI.** `make benches`
+    takes about seven minutes.
