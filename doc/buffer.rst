@@ -976,9 +976,45 @@ limits, each with 7.4 to 8.2 ns of routing: the sweep cursor's lookups
 drop check into ``take_drop`` (seed 1) and the free-list parity check into
 ``ptr_fatal`` (seed 3). We take the loss to come from the placement of 224
 more cells in a unit whose paths are mostly routing, but we have not shown
-that. The full device has not been placed with the stamp.
+that. On the full device (run 09) no worst core path of the four seeds
+runs through the buffer or the stamp stage.
 
 Synthesised alone, ``hs_buffer_seq`` takes 150 LUT4, 8 CCU2C, 10
-TRELLIS_DPR16X4 and 105 flops, and the buffer synthesised alone grows from 11,917 to 12,117 LUTs (LUT4, two
-per CCU2C, four per TRELLIS_DPR16X4) and by 120 flops.
+TRELLIS_DPR16X4 and 105 flops, and the buffer synthesised alone grows from
+11,917 to 12,117 LUTs (LUT4, two per CCU2C, four per TRELLIS_DPR16X4) and by
+120 flops.
+
+In the per-unit table of ``make units`` the unit (``hs_buffer`` without
+``hs_buffer_sched``) grows from 5,825 to 6,416 LUTs, or 10.15 %, which is
+over the tenth allowed to the field upgrade. The stamp stage is 206 of the
+591 LUTs. Most of the rest is the logic of ``hs_buffer`` itself, although
+its RTL only gained the two connections to the store. We synthesised the
+buffer alone (``flow/unit_synth.tcl`` with ``TOP=hs_buffer``), where that
+logic maps to 386 more LUT4 than in release 1.0, to find out why:
+
+.. table:: Own LUT4 of ``hs_buffer``, buffer synthesised alone
+
+   ================================================  ========  ===========
+   RTL                                               Default   No ``&dch``
+   ================================================  ========  ===========
+   release 1.1                                       3,655
+   release 1.1, ``cfg_seq_enable`` as last port      3,651
+   release 1.1, enables registered in ``hs_buffer``  3,644
+   release 1.0 ``hs_buffer`` and store               3,269     3,592
+   same, with an unused 32-bit input port            3,655     3,590
+   ================================================  ========  ===========
+
+The network that ABC receives for ``hs_buffer`` has the same 12,288 AND
+gates in every row. Only the 32 inputs of ``cfg_seq_enable``, which pass
+straight through to the store, are added. An unused port of the same width
+gives exactly the release 1.1 figure, and with the choice computation
+(``&dch -f -r``) left out of the ABC script the two release 1.0 rows come
+within 2 LUT4. The growth is therefore a variation of ABC's mapping of
+unchanged logic, not logic that the stamp added. The last column was run
+only to find the cause, and the flow is unchanged.
+
+No change of structure gave a stable gain. With the enables registered in
+``hs_buffer`` the whole-design table reads 6,453 LUTs (+10.78 %), against
+6,416 with the release 1.1 RTL, so the structure was left as it was and the
+growth check of ``make units`` still fails for this unit.
 

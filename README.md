@@ -117,10 +117,14 @@ records only. Release 1.0 is run 07 (commit 792a017).
    decision that the scanner does not wait for, and a local copy of
    `ctx_busy` with one more guard cycle after a hand-over.
 2. **The cell buffer grew by more than a tenth.** 6,416 LUTs against 5,825
-   in release 1.0 (+10.15 %). The stamp stage itself is 206 LUTs. The rest is
-   the buffer's own logic, which synthesis maps to 386 more LUT4 with
-   unchanged RTL and flops once the store's ports change. The cause inside
-   Yosys is not found.
+   in release 1.0 (+10.15 %, 9 LUTs over the limit). The stamp stage itself
+   is 206 LUTs. The rest is ABC mapping the buffer's unchanged logic to 386
+   more LUT4: the release 1.0 buffer with an unused 32-bit input port added
+   gives exactly the release 1.1 figure, and without ABC's choice step the
+   release 1.0 buffer maps to 3,592 LUT4 either way, so the release 1.0
+   baseline was a favourable mapping (`doc/buffer.rst`). Registering the
+   enables in the buffer made it worse (+10.78 %). A lasting pass needs a
+   real cut of more than 40 LUTs in the unit.
 3. **The buffer alone misses its out-of-context aim.** 105.5 to 112.5 MHz
    against 120 MHz in release 1.0, and 99.5 to 106.5 MHz on five seeds
    after the field upgrade (measured during the work, not in run 09),
