@@ -89,11 +89,14 @@ stages in order, one stage a cycle, and never overtake each other.
    =====  ===========  =======================================  ==========================================
    Stage  Name         Reads                                    Writes
    =====  ===========  =======================================  ==========================================
-   SEL    select       head of beat queue, close request,       P1 register, pops the beat queue or
-                       drain queue count                        accepts the close
+   SEL    select       head of beat queue, close request,       P1 register with the beat terms of the
+                       drain queue count                        head, pops the beat queue or accepts the
+                                                                close
    P1     read         state memory at ``ctx``, P3 result,      P2 register (state copy, same-as-ahead
-                       P2 context, slot flags of ``ctx``        bit, slot flags, precomputed beat terms)
-   P2     update       P2 register, P3 result (bypass)          P3 register (new state, closed cell)
+                       P2 context, slot flags of ``ctx``        bit, slot flags, slot needs, precomputed
+                                                                beat terms)
+   P2     update       P2 register, P3 result (bypass)          P3 register (new state, closed cell),
+                                                                slot needs of the P3 result
    P3     commit       P3 register, head of data queue          state memory, scanner copy, drain queue,
                                                                 slot flag of a closed cell, frame cell
                                                                 count, ``ret_*``, events
@@ -240,6 +243,31 @@ cannot overflow on the next beat.
 
 The beat queue takes words that are already in flight when the pipeline
 holds, so the ports never see the stall except through a late ``rd_en``.
+
+The stall gates SEL, P1, P2 and the scanner's sweep, so it has to arrive
+early. P2 therefore does not compare the fill with the limit in the stall
+cycle. Each of its two bypass candidates comes with a registered pair of
+bits that names the slot the beat would need, and the stall is that pair
+ANDed with the copied flags, two LUT levels from flops. The pair for the copy
+from P1 is computed in P1 from the state memory output and the P3 result,
+each compared before the bypass select. The pair for the P3 result is
+computed in P2 by the op ahead, from its own terms. If that op leaves no
+open cell, the beat behind needs the slot that the next cell will use.
+Otherwise the fill it leaves is its fill plus its span for a beat, or its
+fill unchanged for a close, so P2 compares its fill with a limit for the
+beat behind that has the span already taken off (``64 - span`` of that
+beat, less the span of the op ahead when that op is a beat). A cell that
+the op ahead opens or starts by overflow holds at most 23 bytes and never
+reaches a limit, which is 46 or more, so those cases need no compare.
+While P2 holds, the pair of the candidate it selected is kept. SEL works out
+the beat terms (bytes, span, limit) from the head of the beat queue, so P1
+gets them from flops.
+
+With the compare in front of it, the stall was the slowest core path on
+three of four seeds of the full device before release 1.1: from
+``p2_limit`` through the stall into the enable of the scanner's sweep
+registers, 2.38 ns of logic and up to 8.7 ns of routing. A simulation check
+compares the stall with the old compare in every cycle.
 
 SEL takes a pending close when no beat is waiting or when the op it selected
 last was a beat, so closes get at least every other cycle under full load.
@@ -450,7 +478,7 @@ The column layout holds the same 16 KB in 8 EBRs.
 Checks in the RTL
 -----------------
 
-Simulation builds (``SYNTHESIS`` undefined) report three hazards with
+Simulation builds (``SYNTHESIS`` undefined) report these hazards with
 ``$error``:
 
 * a slot is written after the write of its closing op and before the drain
@@ -458,7 +486,10 @@ Simulation builds (``SYNTHESIS`` undefined) report three hazards with
 * the drain reads half 1 of a slot that no op has closed,
 * the drain reads a row of a column in the cycle in which P5 writes it.
 
-Release 1.1 adds a fourth, for the hold: an idle close that closes a lightly
+A fourth check compares the registered slot stall with the fill compare it
+replaces, in every cycle out of reset.
+
+Release 1.1 adds a fifth, for the hold: an idle close that closes a lightly
 filled cell whose age is below ``cfg_hold[k]``, judged by the threshold, hold
 and budget in force in that cycle. Note that it also fires after a
 threshold, hold or budget write that lands between a sweep step and its
@@ -467,29 +498,31 @@ close, so a bench that writes them in mid-traffic must allow for that.
 Resources and timing
 --------------------
 
-``hs_packer`` alone was synthesized with ``synth_ecp5 -nowidelut`` and placed
-and routed with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --placer static --freq 90``.
+``hs_packer`` alone was synthesized and placed by the project's
+out-of-context flow (``flow/ooc.sh``, ``synth_ecp5 -nowidelut``, static
+placer, 120 MHz target, seed 1). Seeds 2 to 4 were placed from the same
+netlist with the same nextpnr options.
 
 .. table:: Out-of-context results
 
    ===========================  ==============================================
    Figure                       Value
    ===========================  ==============================================
-   LUT4                         6,241
-   CCU2C (carry pairs)          300
-   TRELLIS_DPR16X4 (LUT RAM)    213
-   TRELLIS_FF                   2,212
+   LUT4                         6,332
+   CCU2C (carry pairs)          357
+   TRELLIS_DPR16X4 (LUT RAM)    229
+   TRELLIS_FF                   2,380
    DP16KD                       8
-   TRELLIS_COMB after packing   8,479
-   Fmax, seeds 1, 2, 3, 4       125.2, 127.9, 122.8, 125.6 MHz
+   TRELLIS_COMB after packing   8,838
+   Fmax, seeds 1, 2, 3, 4       122.2, 121.6, 116.7, 126.7 MHz
    ===========================  ==============================================
 
-The project's out-of-context flow (``flow/ooc.sh``, target 120 MHz) gives
-125.2 MHz with no hold violation.
-
-The slowest path runs from ``p3_base`` through the sub-header length of
-cell B in P3, and the P2 update loop is not the limit.
+No seed has a hold violation. Seed 3 misses 120 MHz on the path from
+``p3_base`` through the sub-header length of cell B into ``p4_header_b``
+(8.57 ns), and seeds 2 and 4 are limited by the issue arbiter's write into
+the beat queue. Before the slot stall was registered, seed 1 reached
+117.0 MHz, limited by the path from ``p2_limit`` through the stall into the
+scanner's sweep registers (8.55 ns), with 6,295 LUT4 and 2,354 flops.
 
 Verification status
 -------------------
@@ -519,7 +552,10 @@ passes with these phases:
 The bench was seen to fail on three planted faults in copies of the RTL: the
 pad-close test one byte short (cell mismatch), the last bit of the cell B
 sub-header (cell mismatch), and the slot stall removed (caught by the first
-RTL check above).
+RTL check above). The stall check was seen to fire on this bench when a copy
+of the RTL dropped the step that keeps the P3 result's slot needs while P2
+holds. With the registered stall the bench gives the same results, line for
+line, as before it.
 
 A four-state Icarus run (``tb/unit/packer/tb_packer_xcheck.sv``) holds
 ``idle_close_req`` high with a zero budget and no frames for 400 cycles after

@@ -223,8 +223,14 @@ module hs_packer
   logic       select_close;
   logic       select_beat;
   beat_t      beat_head;
+  logic       head_last;
+  logic [4:0] head_bytes;
+  logic [4:0] head_span;
 
   assign beat_head    = beat_mem[beat_rd];
+  assign head_last    = beat_head.left <= 11'd16;
+  assign head_bytes   = head_last ? beat_head.left[4:0] : 5'd16;
+  assign head_span    = head_bytes + (beat_head.first ? 5'd2 : 5'd0);
   assign select_close = queue_room && scan_valid && (beat_count == 0 || last_was_beat);
   assign select_beat  = queue_room && beat_count != 0 && !select_close;
   assign beat_pop     = advance && select_beat;
@@ -250,7 +256,9 @@ module hs_packer
   logic [4:0]         p1_bytes;
   logic               p1_last;
   logic [4:0]         p1_span;
+  logic [5:0]         p1_limit;
   ctx_state_t         p1_state;
+  ctx_state_t         p1_memory;
   logic               p1_same;
   logic [1:0]         p1_full;
 
@@ -287,21 +295,23 @@ module hs_packer
       p1_check <= scan_idle && hold_active[scan_ctx[1:0]];
       p1_check_fill <= scan_fill;
       p1_beat  <= beat_head;
+      p1_last  <= head_last;
+      p1_bytes <= head_bytes;
+      p1_span  <= head_span;
+      p1_limit <= 6'(7'd64 - 7'(head_span));
       if (select_close) begin
         p1_beat.ctx      <= scan_ctx;
         p1_beat.deadline <= scan_deadline;
       end
     end
 
-  always_comb begin
-    p1_last  = p1_beat.left <= 11'd16;
-    p1_bytes = p1_last ? p1_beat.left[4:0] : 5'd16;
-    p1_span  = p1_bytes + (p1_beat.first ? 5'd2 : 5'd0);
+  assign p1_memory = state_mem[p1_beat.ctx];
 
+  always_comb begin
     if (p3_valid && p3_ctx == p1_beat.ctx)
       p1_state = p3_state;
     else if (state_written[p1_beat.ctx])
-      p1_state = state_mem[p1_beat.ctx];
+      p1_state = p1_memory;
     else
       p1_state = '0;
 
@@ -324,6 +334,7 @@ module hs_packer
   logic [5:0]         p2_open_fill;
   logic [5:0]         p2_limit;
   logic [5:0]         p2_limit_last;
+  logic [5:0]         p2_follow_limit;
   logic [TS_BITS-1:0] p2_deadline;
   logic [5:0]         p2_resv;
   ctx_state_t         p2_state;
@@ -355,8 +366,9 @@ module hs_packer
       p2_span       <= 6'(p1_span);
       p2_span_wrap  <= 6'(p1_span) - 6'd58;
       p2_open_fill  <= 6'd6 + 6'(p1_bytes);
-      p2_limit      <= 6'(7'd64 - 7'(p1_span));
+      p2_limit      <= p1_limit;
       p2_limit_last <= 6'(7'd62 - 7'(p1_span));
+      p2_follow_limit <= 6'((p1_close ? 7'd64 : 7'd64 - 7'(p1_span)) - 7'(head_span));
       p2_deadline   <= p1_beat.deadline;
       p2_resv       <= p1_beat.resv;
       p2_state      <= p1_state;
@@ -369,18 +381,43 @@ module hs_packer
       p2_full  <= full_copy(p2_ctx);
     end
 
-  function automatic logic waits_for_slot(logic [5:0] fill, logic slot, logic [5:0] limit,
-                                          logic [1:0] full);
+  // Slot stall
+  // The slots that the P2 beat needs are registered a cycle ahead, once for
+  // each bypass candidate, so stall is two LUTs from flops. It gates the whole
+  // pipeline and the scanner's sweep, and the fill compare behind it had
+  // made it the slowest core path.
+  logic [1:0] ahead_needs;
+  logic [1:0] held_needs;
+  logic [1:0] p1_needs;
+  logic [1:0] follow_needs_pair [2];
+
+  function automatic logic [1:0] slot_needs(logic [5:0] fill, logic slot, logic [5:0] limit);
+    slot_needs = 2'b00;
     if (fill == 6'd0)
-      return full[slot];
-    return fill > limit && full[!slot];
+      slot_needs[slot] = 1'b1;
+    else if (fill > limit)
+      slot_needs[!slot] = 1'b1;
   endfunction
 
-  // Both bypass candidates are evaluated in full and chosen at the end, which keeps the
-  // same-context select off the head of the update loop.
-  assign stall = p2_valid && !p2_close &&
-                 (p2_same ? waits_for_slot(p3_state.fill, p3_state.slot, p2_limit, p2_full)
-                          : waits_for_slot(p2_state.fill, p2_state.slot, p2_limit, p2_full));
+  // Compare each source of the P1 state before the bypass select, so the
+  // compare does not wait for the state_written lookup
+  assign p1_needs  = p3_valid && p3_ctx == p1_beat.ctx ? slot_needs(p3_state.fill, p3_state.slot, p1_limit)
+                   : state_written[p1_beat.ctx]        ? slot_needs(p1_memory.fill, p1_memory.slot, p1_limit)
+                   : 2'b01;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      ahead_needs <= 2'b00;
+      held_needs  <= 2'b00;
+    end else begin
+      ahead_needs <= p1_valid && !p1_close ? follow_needs_pair[p2_same] : 2'b00;
+      if (advance)
+        held_needs <= p1_valid && !p1_close ? p1_needs : 2'b00;
+      else if (p2_same)
+        held_needs <= ahead_needs;
+    end
+
+  assign stall = ((p2_same ? ahead_needs : held_needs) & p2_full) != 2'b00;
 
   ctx_state_t         next_ahead;
   ctx_state_t         next_held;
@@ -407,6 +444,7 @@ module hs_packer
     .open_fill       (p2_open_fill),
     .limit           (p2_limit),
     .limit_last      (p2_limit_last),
+    .follow_limit    (p2_follow_limit),
     .next_fill       (next_ahead.fill),
     .next_slot       (next_ahead.slot),
     .next_in_frame   (next_ahead.in_frame),
@@ -416,7 +454,8 @@ module hs_packer
     .opens           (opens_pair[1]),
     .closed_fill     (closed_fill_pair[1]),
     .closed_deadline (closed_deadline_pair[1]),
-    .base            (base_pair[1])
+    .base            (base_pair[1]),
+    .follow_needs    (follow_needs_pair[1])
   );
 
   hs_packer_update u_update_held (
@@ -435,6 +474,7 @@ module hs_packer
     .open_fill       (p2_open_fill),
     .limit           (p2_limit),
     .limit_last      (p2_limit_last),
+    .follow_limit    (p2_follow_limit),
     .next_fill       (next_held.fill),
     .next_slot       (next_held.slot),
     .next_in_frame   (next_held.in_frame),
@@ -444,7 +484,8 @@ module hs_packer
     .opens           (opens_pair[0]),
     .closed_fill     (closed_fill_pair[0]),
     .closed_deadline (closed_deadline_pair[0]),
-    .base            (base_pair[0])
+    .base            (base_pair[0]),
+    .follow_needs    (follow_needs_pair[0])
   );
 
   ctx_state_t next;
@@ -645,6 +686,20 @@ module hs_packer
   );
 
 `ifndef SYNTHESIS
+  // Registered slot stall against the compare it replaces
+  function automatic logic waits_for_slot(logic [5:0] fill, logic slot, logic [5:0] limit,
+                                          logic [1:0] full);
+    if (fill == 6'd0)
+      return full[slot];
+    return fill > limit && full[!slot];
+  endfunction
+
+  always @(posedge core_clk or posedge core_rst)
+    if (!core_rst && stall !== (p2_valid && !p2_close &&
+        (p2_same ? waits_for_slot(p3_state.fill, p3_state.slot, p2_limit, p2_full)
+                 : waits_for_slot(p2_state.fill, p2_state.slot, p2_limit, p2_full))))
+      $error("slot stall %b differs from the fill compare", stall);
+
   // No idle close of a light cell younger than its hold
   // The check judges the cell with the settings in force when P2 closes it,
   // so it stays quiet for 1,024 cycles after any change of threshold, hold

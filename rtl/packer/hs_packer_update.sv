@@ -19,6 +19,9 @@ module hs_packer_update (
   input  logic [5:0]   limit,
   input  logic [5:0]   limit_last,
 
+  // limit of the beat directly behind, less the span of this op if a beat
+  input  logic [5:0]   follow_limit,
+
   output logic [5:0]   next_fill,
   output logic         next_slot,
   output logic         next_in_frame,
@@ -28,7 +31,8 @@ module hs_packer_update (
   output logic         opens,
   output logic [6:0]   closed_fill,
   output logic [15:0]  closed_deadline,
-  output logic [5:0]   base
+  output logic [5:0]   base,
+  output logic [1:0]   follow_needs
 );
 
   logic        empty;
@@ -78,6 +82,25 @@ module hs_packer_update (
       next_deadline = opens ? frame_deadline : merged_deadline;
     end
     next_slot = slot ^ closes;
+  end
+
+  // Slots that a beat directly behind would need, bit s for slot s
+  // We derive them from this op's own terms rather than from next_fill, so
+  // the compare runs beside the update and not after it. A cell that this
+  // op opens or starts by overflow holds at most 23 bytes and cannot reach
+  // the limit of the next beat, which is at least 46.
+  logic follow_empty;
+  logic follow_over;
+
+  assign follow_empty = close ? closes || empty : closes && !overflow;
+  assign follow_over  = !closes && fill > follow_limit;
+
+  always_comb begin
+    follow_needs = 2'b00;
+    if (follow_empty)
+      follow_needs[next_slot] = 1'b1;
+    else if (follow_over)
+      follow_needs[!next_slot] = 1'b1;
   end
 
 endmodule
