@@ -562,8 +562,7 @@ A four-state Icarus run (``tb/unit/packer/tb_packer_xcheck.sv``) holds
 reset and finds no unknown control output. It fails when the reset of
 ``frame_active`` is removed.
 
-The Murphi model of this pipeline, the project's unit tests and a simulation
-of the synthesized netlist have not been run on this version. The hold and
-the carried deadline of release 1.1 are specified here and checked in the
-Murphi model (:doc:`models`), and no bench has run them yet. The smoke bench
+In the release 1.1 run (run 10) the Murphi model of this pipeline with its
+hold runs, this bench with its hold cases, the top-level hold scenarios with
+the hold checker and the gate-level smoke run all passed. The smoke bench
 does not run on Icarus, because it uses queues that Icarus does not support.

@@ -589,7 +589,7 @@ gap before the next burst, so fewer tails are closed before it than at hold
 .. table:: Expected and checked figures of the light-load pattern
 
    ====  ======================  =====================  ====================
-   Hold  Cells per frame         Checked by the         Measured
+   Hold  Cells per frame         Checked by the         Run 10
                                  scenario
    ====  ======================  =====================  ====================
    0     1.27 to 1.66            at least 1.33          1.444
@@ -603,8 +603,8 @@ divided by the frames delivered. Every frame must be delivered within 15 us,
 and the hold checker of the testbench must find every idle close eligible
 (:doc:`verification`). The worst latency is the deadline close itself
 (stamp plus 129 ticks, one sweep, the close pipeline and the link), the same
-path as in release 1.0. The figures of the runs are given in
-:doc:`verification`.
+path as in release 1.0. The last column comes from the hold scenarios in
+the CI set of run 10, where every frame was delivered within 13.43 us.
 
 Full-rate pattern
 ~~~~~~~~~~~~~~~~~

@@ -588,6 +588,11 @@ scenarios at reset values and again with ``--features``, the gate-level runs
 of ``smoke`` and ``smoke_features``, the three four-state runs, the Murphi
 models with the hold runs, coverage, the per-unit table against that of
 release 1.0 (no unit may grow by more than a tenth), place and route on four
-seeds and the designer benches. The results of the release 1.1 run are in
-``runs/``. Nothing has run on hardware.
+seeds and the designer benches. Run 10 (commit 070c35c) did all of these.
+Every check passed except the per-unit table, where the cell buffer grew by
+10.15 % in LUTs (README, known issues). The CI set passed 47 of 47 with 6
+planted faults caught, both release passes 16 of 16 with a worst latency of
+13.61 us, the gate-level and four-state runs passed, the models found no
+error, coverage was 99.0 %, and core_clk met on all four seeds. Nothing has
+run on hardware.
 

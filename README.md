@@ -52,7 +52,7 @@ drifting clocks, a port reopening inside a frame, and the sequence number
 and hold of release 1.1), and synthesis and packing of the whole design for
 the device. `bash .ci/run` installs what is missing, runs `make test` and
 then checks that each planted fault in `tests/mutants.tsv` is caught.
-On the release clone of run 09, with synthesis already done, it took 7 minutes.
+On a clean clone of commit 64ace80 it took 9.9 minutes.
 
 ## Full-size runs
 
@@ -77,45 +77,48 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-This is release 1.1, the field upgrade, and it is not yet signed off. Its
-figures come from run 09 in `runs/`, the release run of commit 5c9042d from a
-clean clone with an empty `build/`. Later commits change documents and run
-records only. Release 1.0 is run 07 (commit 792a017).
+This is release 1.1, the field upgrade. Its figures come from run 10 in
+`runs/`, the release run of commit 070c35c from a clean clone with an empty
+`build/`. Later commits change documents and run records only. Every
+sign-off item is met except the growth limit of one unit (known issue 2).
+Run 09 is the first release run of release 1.1, which missed core_clk on
+the committed seed. Release 1.0 is run 07 (commit 792a017).
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold | built | `rtl/`, synthesised, placed and routed in run 09 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | **not met** | run 09: core_clk 89.0 MHz on seed 1 (committed) against 90, 99.0, 93.7 and 100.5 on seeds 2 to 4; every other clock met on every seed, no hold violation (known issue 1) |
-| Every clock on a global network | met on all four seeds | run 09, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold | built | `rtl/`, synthesised, placed and routed in run 10 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 10: core_clk 102.1, 90.9, 94.2 and 97.6 MHz on seeds 1 (committed) to 4 against 90, tx_clk 213.7 to 233.6 against 150, no hold violation; seed 2 has 0.11 ns of slack (known issue 1) |
+| Every clock on a global network | met on all four seeds | run 10, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed that met timing | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound on seeds 2, 3 and 4 of run 09 |
-| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 09 (worst 0.50 ns, port 3), every RXC route locked with the same delay on every seed |
-| Bitstream packs | met | run 09, seed 1 |
-| Self-checking top-level testbench in CI | 47 of 47 pass | `make tb-ci`; `bash .ci/run` passed on the release clone |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound on all four seeds of run 10 |
+| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 10 (worst 0.50 ns, port 3), every RXC route locked with the same delay on every seed |
+| Bitstream packs | met | run 10, seed 1 |
+| Self-checking top-level testbench in CI | 47 of 47 pass | `make tb-ci`; `bash .ci/run` passed on the release clone of run 10 |
 | Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 16 of 16 pass in each pass | `make tb-release`: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, worst latency 13.61 us over both passes |
-| Release 1.0 cell stream at reset values | every release 1.0 scenario passes unchanged | run 09; r4_long_then_short gives the cells and drops of release 1.0 |
+| Release 1.0 cell stream at reset values | every release 1.0 scenario passes unchanged | run 10; r4_long_then_short gives the cells and drops of release 1.0 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 09 |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 10 |
 | Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.0 % | `make coverage` in run 09: Verilator line points of the RTL over the CI and full-rate runs (1,069 of 1,080); lowest file `hs_rx_mac.sv` at 92.7 % |
+| 90 % line coverage of the RTL by the testbench | 99.0 % | `make coverage` in run 10: Verilator line points of the RTL over the CI and full-rate runs (1,086 of 1,097); lowest file `hs_rx_mac.sv` at 92.7 % |
 | Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states, hold 0.9 M and 1.8 M states, no error |
 | Reference model unit tests | 192 pass | `make model-test` |
 | Planted faults caught by CI | 6 of 6, 5 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst` |
-| Design review table with a test or run per finding | 24 of 24 rows covered, all passing in run 09 | `doc/design_review.rst` |
-| No unit grown by more than a tenth | **not met** for the cell buffer | run 09, `make units`: cell buffer and queue manager +10.15 % in LUTs, every other unit within a tenth (known issue 2) |
+| Design review table with a test or run per finding | 24 of 24 rows covered, all passing in run 10 | `doc/design_review.rst` |
+| No unit grown by more than a tenth | **not met** for the cell buffer | run 10, `make units`: cell buffer and queue manager +10.15 % in LUTs, every other unit within a tenth, no EBR change (known issue 2) |
 
 ## Known issues
 
-1. **Core clock misses on the committed seed.** Run 09 gives 89.0 MHz on
-   seed 1 against 90, and 99.0, 93.7 and 100.5 MHz on seeds 2 to 4. Three
-   seeds fail or come closest on the packer's stall decision (the held op's
-   slot check and `p2_full`, and the scanner's hold into its sweep
-   registers, which the field upgrade made wider), and seed 3 on the
-   classifier's 128-way `ctx_busy` lookup. Run 08 removed the share compare
-   and the `ctx_held` lookup and met 90 MHz on all four seeds before the
-   field upgrade (94.5, 102.4, 90.1, 100.1 MHz). The next steps are a stall
-   decision that the scanner does not wait for, and a local copy of
-   `ctx_busy` with one more guard cycle after a hand-over.
+1. **Core clock margin is thin on three seeds.** Run 10 meets 90 MHz on
+   every seed (102.1, 90.9, 94.2 and 97.6 MHz), but seeds 2 to 4 each keep a
+   path within a tenth of the period: the packer's state memory read from
+   `p1_beat` into `p2_state` (seed 2, 0.11 ns of slack), the buffer's
+   `total_cursor` into its `count_visit` LUT RAM (seed 3), and the packer's
+   beat span into `p1_limit` at SEL (seed 4). Runs 08 to 10 removed the
+   share compare, the `ctx_held` lookup and the packer's slot stall from the
+   critical paths. The classifier's 128-way `ctx_busy` lookup (run 09,
+   seed 3) is also still in place. The next steps are registering the span
+   when a beat is issued, and a local `ctx_busy` copy with one more guard
+   cycle after a hand-over.
 2. **The cell buffer grew by more than a tenth.** 6,416 LUTs against 5,825
    in release 1.0 (+10.15 %, 9 LUTs over the limit). The stamp stage itself
    is 206 LUTs. The rest is ABC mapping the buffer's unchanged logic to 386
@@ -127,7 +130,7 @@ records only. Release 1.0 is run 07 (commit 792a017).
    real cut of more than 40 LUTs in the unit.
 3. **The buffer alone misses its out-of-context aim.** 105.5 to 112.5 MHz
    against 120 MHz in release 1.0, and 99.5 to 106.5 MHz on five seeds
-   after the field upgrade (measured during the work, not in run 09),
+   after the field upgrade (measured during the work, not in run 10),
    limited by the queue-operation lookup, the sweep's head-deadline lookup
    and the scheduler's root select.
 4. **The buffer is larger than estimated.** 6,416 and 6,860 LUTs for the
@@ -150,7 +153,8 @@ records only. Release 1.0 is run 07 (commit 792a017).
 8. **Packer Murphi model is cut down.** Three frames did not finish within
    five minutes, so liveness is checked with one frame and safety with two,
    at a scaled cell and beat size. The hold run with a shared stamp took
-   219 s in run 09, close to the five-minute limit.
+   295 s in run 10, under the load of the other release checks, 5 s inside
+   the five-minute limit.
 9. **Field upgrade cases not reached at the top level.** No top-level run
    reaches a counter wrap (at most 42,166 cells to one destination), the
    same-stamp case of the idle close and the stamp stage's forward path are
