@@ -130,7 +130,8 @@ the committed seed. Release 1.0 is run 07 (commit 792a017).
    real cut of more than 40 LUTs in the unit.
 3. **The buffer alone misses its out-of-context aim.** 105.5 to 112.5 MHz
    against 120 MHz in release 1.0, and 99.5 to 106.5 MHz on five seeds
-   after the field upgrade (measured during the work, not in run 10),
+   with the field upgrade (the out-of-context runs in `doc/buffer.rst`, made
+   before run 10 and not repeated in it),
    limited by the queue-operation lookup, the sweep's head-deadline lookup
    and the scheduler's root select.
 4. **The buffer is larger than estimated.** 6,416 and 6,860 LUTs for the
@@ -161,7 +162,10 @@ the committed seed. Release 1.0 is run 07 (commit 792a017).
    covered only by unit benches and the Murphi model, and a planted fault
    that keeps the age test at hold 0 after a budget write is not caught by
    `hold_budget_write`. The scoreboard assumes a SEQ_ENABLE write reaches
-   the cells offered from 2 us after it.
+   the cells offered from 2 us after it. Planted faults 8 and 9 in the
+   scanner survived their checks and are counted as equivalent, one because
+   the order among equal deadlines is not specified and one because
+   Verilator wraps the wider index (`doc/verification.rst`).
 10. **Assumed interface figures.** The RGMII, LVDS and flow-control budgets
     rest on PHY, IOLOGIC and global-network figures marked assumed in
     `doc/pins.rst`; nextpnr times one corner, so the RGMII budget takes 15 %
@@ -171,4 +175,4 @@ the committed seed. Release 1.0 is run 07 (commit 792a017).
 11. **The gate-level run checks function only.** It has no delays, runs
     neither probe nor the RTL's simulation-only checks, and is two-state.
 12. **Designer benches run in the release set, not in CI.** `make benches`
-    takes about seven minutes.
+    took 7 to 10 minutes in runs 09 and 10.
