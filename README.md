@@ -52,7 +52,7 @@ drifting clocks, a port reopening inside a frame, and the sequence number
 and hold of release 1.1), and synthesis and packing of the whole design for
 the device. `bash .ci/run` installs what is missing, runs `make test` and
 then checks that each planted fault in `tests/mutants.tsv` is caught.
-On a clean clone of commit 64ace80 it took 9.9 minutes.
+On a clean clone of commit b942c3f it took 11.5 minutes.
 
 ## Full-size runs
 
