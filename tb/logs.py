@@ -1,6 +1,6 @@
 """Readers for the logs that the bench models write."""
 
-from collections import namedtuple
+from collections import defaultdict, namedtuple
 from pathlib import Path
 
 SentFrame = namedtuple("SentFrame", "id first_ns last_ns")
@@ -144,3 +144,36 @@ def read_slots(path):
     if log["counts"] is None:
         raise LogError(f"{Path(path).name} has no summary line, so the run did not end cleanly")
     return log
+
+
+def read_probe(path):
+    probe = dict(resets=defaultdict(list), soft=defaultdict(list), queued=[], gates=[], landed=[],
+                 read_ends=[], gave_up=None, ended=False)
+    for number, fields in lines(path):
+        try:
+            kind = fields[0]
+            if kind == "R":
+                probe["resets"][fields[1]].append((float(fields[2]) / 1000, fields[3] == "1"))
+            elif kind == "S":
+                probe["soft"][fields[1]].append((float(fields[2]) / 1000, fields[3] == "1"))
+            elif kind == "Q":
+                probe["queued"].append((float(fields[1]) / 1000, float(fields[2]) / 1000,
+                                        int(fields[3])))
+            elif kind == "G":
+                probe["gates"].append((float(fields[1]) / 1000, int(fields[2])))
+            elif kind == "L":
+                probe["landed"].append((float(fields[1]) / 1000, int(fields[2]), int(fields[3]),
+                                        int(fields[4])))
+            elif kind == "E":
+                probe["read_ends"].append((float(fields[1]) / 1000, int(fields[2])))
+            elif kind == "T":
+                probe["gave_up"] = float(fields[1]) / 1000
+            elif kind == "N":
+                probe["ended"] = True
+            else:
+                raise ValueError(kind)
+        except (ValueError, IndexError) as error:
+            raise LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    if not probe["ended"]:
+        raise LogError(f"{Path(path).name} has no end line, so the run did not end cleanly")
+    return probe

@@ -45,39 +45,6 @@ def plusargs(probes):
     return args
 
 
-def read_probe(path):
-    probe = dict(resets=defaultdict(list), soft=defaultdict(list), queued=[], gates=[], landed=[],
-                 read_ends=[], gave_up=None, ended=False)
-    for number, fields in logs.lines(path):
-        try:
-            kind = fields[0]
-            if kind == "R":
-                probe["resets"][fields[1]].append((float(fields[2]) / 1000, fields[3] == "1"))
-            elif kind == "S":
-                probe["soft"][fields[1]].append((float(fields[2]) / 1000, fields[3] == "1"))
-            elif kind == "Q":
-                probe["queued"].append((float(fields[1]) / 1000, float(fields[2]) / 1000,
-                                        int(fields[3])))
-            elif kind == "G":
-                probe["gates"].append((float(fields[1]) / 1000, int(fields[2])))
-            elif kind == "L":
-                probe["landed"].append((float(fields[1]) / 1000, int(fields[2]), int(fields[3]),
-                                        int(fields[4])))
-            elif kind == "E":
-                probe["read_ends"].append((float(fields[1]) / 1000, int(fields[2])))
-            elif kind == "T":
-                probe["gave_up"] = float(fields[1]) / 1000
-            elif kind == "N":
-                probe["ended"] = True
-            else:
-                raise ValueError(kind)
-        except (ValueError, IndexError) as error:
-            raise logs.LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
-    if not probe["ended"]:
-        raise logs.LogError(f"{Path(path).name} has no end line, so the run did not end cleanly")
-    return probe
-
-
 def read_align(path):
     records = dict(aligned=[], missed=[], probe_words=[])
     for number, fields in logs.lines(path):
@@ -257,7 +224,7 @@ class Checks:
                                 f"{rise - end:.0f} ns after that")
 
     def run(self, run):
-        probe = read_probe(self.directory / "probe.log")
+        probe = logs.read_probe(self.directory / "probe.log")
         if "align_rx" in self.probes:
             self.check_rx(probe, run.sent)
         if self.probes.get("align_fc"):

@@ -508,10 +508,9 @@ class Run:
         """Frames on the wire when their port left reset: a code error each, never delivered."""
         if not self.windows:
             return
-        releases = defaultdict(list)
-        for _, fields in logs.lines(self.directory / "probe.log"):
-            if fields[0] == "R" and fields[1].startswith("rx") and fields[3] == "0":
-                releases[int(fields[1][2:])].append(float(fields[2]) / 1000)
+        resets = logs.read_probe(self.directory / "probe.log")["resets"]
+        releases = {port: [time for time, asserted in resets[f"rx{port}"] if not asserted]
+                    for port in range(8)}
         records = {(port, record.id): record for port in range(8)
                    for record in self.phy[port]["frames"]}
         tails = []
