@@ -110,53 +110,81 @@ behind a small LUT RAM crossing (:doc:`ingress`), and only ``core_clk`` drives
 block RAM. ``flow/timing_summary.py`` marks every seed with a clock that got
 no global network as not met, naming the clock.
 
-Receive clocks through fabric
------------------------------
+Receive clock routes
+--------------------
+
+The RGMII data taps are set for one delay from each RXC pin to its DCC, so
+that delay must not change with the seed or with the netlist. The script binds
+the DCC of every receive clock to a fixed site and, before placement, locks
+the lowest-delay route from the pad to the DCC input. The placer cannot move a
+locked DCC and router1 leaves a net alone once all its pips are bound, so each
+route ends up in the routed design as it was locked. The sites and delays of all eight
+ports are listed in :doc:`pins`.
+
+Ports 0 to 2 are on the clock pins PCLKT0_0, PCLKT0_1 and PCLKT1_0. Each pad
+reaches the centre mux of the top edge through its pin's dedicated wire, in
+five pips of 50 ps (0.250 ns). nextpnr names the wires of the three routes as
+follows, from pad to DCC input::
+
+   port 0  X65/Y0/JPADDIA_PIO  X66/Y0/JPADDI  X66/Y0/JINCK  X0/Y0/G_JPCLKT00
+           X0/Y0/G_TDCC2CLKI  X0/Y0/G_CLKI_TDCC2
+   port 1  X63/Y0/JPADDIA_PIO  X67/Y0/JPADDI  X67/Y0/JINCK  X0/Y0/G_JPCLKT01
+           X0/Y0/G_TDCC4CLKI  X0/Y0/G_CLKI_TDCC4
+   port 2  X71/Y0/JPADDIA_PIO  X68/Y0/JPADDI  X68/Y0/JINCK  X0/Y0/G_JPCLKT10
+           X0/Y0/G_TDCC1CLKI  X0/Y0/G_CLKI_TDCC1
+
+Up to release 1.1 nextpnr found these routes itself, and they were not locked.
+nextpnr places a DCC for each clock while it promotes the clocks to global
+networks, one clock after another, and prefers a site that the clock's source
+reaches directly. Ports 0 to 2 come after ``core_clk``, ``tx_clk`` and
+``rgmii_rxc[5]`` in that order, and each still found such a site free. A
+netlist with another fanout order or one more clock could leave a port only
+DCCs that its pin cannot reach. The router would then cross fabric, with a
+delay that the taps are not set for and that moves with the seed, as port 3's
+did before it was locked. The DCCs are now bound to the sites that nextpnr
+chose in run 10 (TDCC2, TDCC4 and TDCC1). The route search is kept to the top
+row of the device, which holds the pads, the clock pins' wires and the centre
+mux, so it cannot fall back to fabric. Each of these pins reaches three DCCs
+of the top edge, all in the same 0.250 ns (port 0 also TDCC5 and TDCC10, for
+example), so no faster route exists. When ``core_clk`` and port 0 were given
+each other's DCC before the script ran, the script put ``core_clk`` back on
+TDCC0 and locked port 0 on TDCC2 through the same five pips.
 
 Bank 4 has no clock pin, so RXC of ports 4 to 7 enters the clock network
 through one of four fabric entry points near the bottom centre of the device.
-Left to itself, nextpnr picks the DCC from the netlist and routes the way to it
-with the rest of the design, so the delay moved with every change and every
+Left to itself, nextpnr picked the DCC from the netlist and routed the way to
+it with the rest of the design, so the delay moved with every change and every
 seed (1.07 to 1.44 ns for port 4 over the three seeds of run 05, 1.6 ns in
-earlier runs). The script now binds each of the four DCCs to a fixed site and,
-before placement, locks the lowest-delay route from the pad to its entry
-point. The DCCs and entry points are the ones nextpnr chose itself in run 05.
-Entries on the right side of the device's middle would be closer to ports 4
-and 5, and nextpnr accepts them, but ecppack has no setting for them on a
-bottom DCC's input and stops, so they are not used.
+earlier runs). For these ports the script locks the lowest-delay route from the
+pad to the entry point and the fixed pips from there through the centre mux.
+The DCCs and entry points are the ones nextpnr chose itself in run 05. Entries
+on the right side of the device's middle would be closer to ports 4 and 5, and
+nextpnr accepts them, but ecppack has no setting for them on a bottom DCC's
+input and stops, so they are not used.
 
 Port 3 needs the same treatment although its RXC is on a clock pin
-(PCLKT1_1). The other three top clock pins reach the DCCs through a dedicated
-wire, but in the nextpnr device database the pad of PCLKT1_1 (X69/Y0) has no
-connection into the wire that feeds that pin's clock input, so the router can
-only take fabric. Unlocked, the route moved with the seed (0.946 ns on three
-of four seeds of one netlist, 1.096 ns on the fourth). Port 3 now gets the
-site and entry that nextpnr chose itself on the 0.946 ns seeds, TDCC3 through
-the top-left entry at X60/Y1, and the locked route gives the 0.946 ns that the
-committed taps of port 3 were set for. The fastest entry from this pad would
-be X61/Y1 into TDCC1, TDCC2 or TDCC8 (0.574 ns), which would need new taps for
+(PCLKT1_1). In the nextpnr device database the pad of PCLKT1_1 (X69/Y0) has
+no connection into the wire that feeds that pin's clock input, so the router
+can only take fabric. Unlocked, the route moved with the seed (0.946 ns on
+three of four seeds of one netlist, 1.096 ns on the fourth). Port 3 now gets
+the site and entry that nextpnr chose itself on the 0.946 ns seeds, TDCC3
+through the top-left entry at X60/Y1, which gives the 0.946 ns that the
+committed taps of port 3 were set for. The fastest entry from this pad would be
+X61/Y1 into TDCC1, TDCC2 or TDCC8 (0.574 ns), which would need new taps for
 port 3.
 
-If the global clock order above has put another clock on one of these DCC
-sites, that clock moves to a site that the receive clocks left free, so every
-clock stays on a site that nextpnr chose.
+If nextpnr has placed another clock's DCC on one of these sites, that clock
+moves to a site that the receive clocks left free, so every clock stays on a
+site that nextpnr chose.
 
-.. table:: Fixed clock paths through fabric
-
-   ====  =====  =============  =============  ===============
-   Port  Pad    DCC            Entry point    Pin to DCC (ns)
-   ====  =====  =============  =============  ===============
-   3     E17    X67/Y0/TDCC3   X60/Y1 JD7     0.946
-   4     AM28   X67/Y95/BDCC3  X75/Y94 JD7    1.067
-   5     AM30   X67/Y95/BDCC0  X61/Y94 JD7    1.975
-   6     AG28   X67/Y95/BDCC1  X60/Y94 JD7    2.107
-   7     AK29   X67/Y95/BDCC2  X74/Y94 JD7    1.889
-   ====  =====  =============  =============  ===============
-
-The delays are those of the locked routes. The SDF of every routed seed gives
-the same figures, and :doc:`pins` uses them for the capture budget.
-``flow/rgmii_budget.py`` reads every port's delay from the SDF of each routed
-seed and fails when one differs between seeds.
+The script prints each port's DCC, path and delay, and the pips of the
+dedicated routes, on standard output. ``flow/pnr.sh`` does not keep that
+output, so the locks are checked in the routed design instead.
+``flow/rgmii_budget.py`` reads each port's DCC site and the strength of every
+wire and pip of its route from ``routed.json``, and its delay from the SDF, on
+every routed seed. It fails when a route is not locked, and when a delay or a
+DCC site differs between seeds. Run 10 predates the locks of ports 0 to 2, and
+on its seeds the script reports those three routes as not locked and fails.
 
 Placement pictures
 ------------------

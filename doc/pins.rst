@@ -37,13 +37,10 @@ ECLKBRIDGECS and the bridge's ECLKSYNCB to the edge clock of banks 2 and 3,
 and a single CLKDIVF makes ``tx_clk`` from it, so every ODDRX2F sees the same
 edge clock and the same divided clock.
 
-Bank 4 has no clock-capable pin. RXC of ports 4 to 7 reaches a DCC through
-fabric routing, and ``flow/floorplan.py`` fixes the DCC and the route of each
-port, so that delay (1.07 to 2.11 ns) is the same on every seed. Port 3 is on
-PCLKT1_1, but nextpnr has no dedicated path from that pad, so its RXC also
-crosses fabric, and the script fixes its DCC and route in the same way
-(0.946 ns, which its 78 taps are set for). Ports 0 to 2 take the dedicated
-path (0.250 ns). The sites and delays are in :doc:`floorplan`.
+Ports 0 to 3 have their RXC on the four clock pins of banks 0 and 1. Bank 4
+has no clock-capable pin, so RXC of ports 4 to 7 reaches its DCC through
+fabric routing. The route of every RXC is fixed, as listed under RGMII receive
+below.
 
 RGMII receive
 -------------
@@ -55,18 +52,47 @@ clock insertion. The bottom ports' PHYs send RXC edge-aligned with the data,
 and the fabric route of RXC supplies most of the shift. DELAYG on each data
 pin trims the rest in steps of 25 ps.
 
+The clock delay that the taps make up for starts with the route from the RXC
+pin to its DCC. ``flow/floorplan.py`` binds every port's DCC to a fixed site
+and locks that route before placement, so the delay is the same on every seed
+and every netlist. Ports 0 to 2 take their clock pin's dedicated wire into the
+centre mux. Port 3 is on PCLKT1_1, but nextpnr has no dedicated path from that
+pad, so its RXC crosses fabric like those of ports 4 to 7 and enters the centre
+mux at the entry point listed. How the routes were chosen is described in
+:doc:`floorplan`.
+
+.. table:: RXC routes from pin to DCC
+
+   ====  ====  =========  =============  ======================  ======  ====
+   Port  Pin   Clock pin  DCC            Path                    ns      Taps
+   ====  ====  =========  =============  ======================  ======  ====
+   0     C17   PCLKT0_0   X67/Y0/TDCC2   dedicated, 5 pips       0.250   50
+   1     A17   PCLKT0_1   X67/Y0/TDCC4   dedicated, 5 pips       0.250   50
+   2     A18   PCLKT1_0   X67/Y0/TDCC1   dedicated, 5 pips       0.250   50
+   3     E17   PCLKT1_1   X67/Y0/TDCC3   fabric, X60/Y1 JD7      0.946   78
+   4     AM28  --         X67/Y95/BDCC3  fabric, X75/Y94 JD7     1.067   3
+   5     AM30  --         X67/Y95/BDCC0  fabric, X61/Y94 JD7     1.975   39
+   6     AG28  --         X67/Y95/BDCC1  fabric, X60/Y94 JD7     2.107   44
+   7     AK29  --         X67/Y95/BDCC2  fabric, X74/Y94 JD7     1.889   36
+   ====  ====  =========  =============  ======================  ======  ====
+
+The delays are nextpnr's figures for the locked routes. The routed SDF gives
+the same figures on the four seeds of run 10 and on seeds 1 and 2 with all
+eight routes locked. The taps are those committed in ``RGMII_DELAY_TAPS``.
+
 ``flow/rgmii_budget.py`` takes each port's pin-to-DCC delay from the routed
 SDF of every seed that routed, adds the global network insertion, and computes
 setup and hold slack at the IDDRX1F for the committed taps
 (``RGMII_DELAY_TAPS`` in ``holt_seg_top``), after taking off a spread of 15 %
 of the routed clock delay for process, voltage and temperature and the board
 skew. nextpnr times a single corner, so this spread is our allowance for the
-others. It prints one table per seed and fails when a routed seed has a port
-with negative slack, or a port whose clock got no global network (see
-:doc:`floorplan`), since the budget assumes one. It then lists each port's
-pin-to-DCC delay over the seeds and fails when a port's delay differs between
-them, because the taps are set for one delay. For the four seeds of a run
-it is called as::
+others. It prints one table per seed with every port's DCC site and route
+from the routed design. A seed fails when a port has negative slack, no
+pin-to-DCC delay in the SDF, a route that is not locked, or a clock that got no
+global network (see :doc:`floorplan`), since the budget assumes one. The script
+then lists each port's delay and DCC over the seeds and fails when either
+differs between them, because the taps are set for one delay. For the four
+seeds of a run it is called as::
 
    python3 flow/rgmii_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \
        build/pnr/<key>/seed1 build/pnr/<key>/seed2 build/pnr/<key>/seed3 build/pnr/<key>/seed4
@@ -82,8 +108,8 @@ from 0.5 to 3.5 ns after it. With the committed 44 taps (1.10 ns) the data
 window at the cell is 1.60 to 4.60 ns, which leaves 0.84 ns of setup and
 0.83 ns of hold after the cell's own setup and hold and the spread. The taps
 of ports 4 to 7 are the centring values that the script prints for the locked
-routes (3, 39, 44 and 36). With the board skew raised to 0.6 ns three ports
-go negative and the script fails, as it should.
+routes. With the board skew raised to 0.6 ns three ports go negative and the
+script fails, as it should.
 The results of the committed run are in the run records.
 
 Fabric transmit

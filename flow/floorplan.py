@@ -88,19 +88,26 @@ for cell, (_, _, clock, source, bel) in zip(buffers, networks):
     ctx.bindBel(bel, cell, STRENGTH_LOCKED)
 
 
-# Receive clocks through fabric
+# Receive clock routes
+#
+# The capture taps in the RTL assume one fixed delay from each RXC pin to its
+# DCC, so we bind every port's DCC here and lock its route before anything else
+# is placed or routed. Ports 0 to 2 are on PCLK pins and take the pin's own wire
+# into the centre mux. nextpnr found those routes itself in release 1.1, but
+# only because the DCCs it placed while promoting the clocks happened to leave
+# each of these ports a site that its pin reaches.
 #
 # Bank 4 has no clock pin, so RXC of ports 4 to 7 reaches its DCC through
 # fabric. Port 3 is on PCLKT1_1, but nextpnr's device database has no wire
-# from that pad into the pin's clock input, so it crosses fabric too. nextpnr
-# would pick the DCC and the route anew for every netlist and seed, and the
-# capture taps in the RTL assume a fixed delay. We therefore bind each DCC here
-# and lock the fastest route from the pin to it before anything else is routed.
-# The DCCs and the entries into the centre mux are the ones nextpnr chose
-# itself in earlier runs. The mid-side entries are faster to reach from ports
-# 4 and 5, but ecppack has no setting for them on a bottom DCC's input and
-# stops.
-FABRIC_CLOCKS = {
+# from that pad into the pin's clock input, so it crosses fabric too. For these
+# ports we lock the fastest route from the pin to an entry into the centre mux.
+# The DCCs and the entries are the ones nextpnr chose itself in earlier runs.
+# The mid-side entries are faster to reach from ports 4 and 5, but ecppack has
+# no setting for them on a bottom DCC's input and stops.
+RXC_CLOCKS = {
+    0: ("X67/Y0/TDCC2", None),
+    1: ("X67/Y0/TDCC4", None),
+    2: ("X67/Y0/TDCC1", None),
     3: ("X67/Y0/TDCC3", "X60/Y1/JD7"),
     4: ("X67/Y95/BDCC3", "X75/Y94/JD7"),
     5: ("X67/Y95/BDCC0", "X61/Y94/JD7"),
@@ -114,11 +121,8 @@ def tile(wire):
     return int(match.group(1)), int(match.group(2))
 
 
-def fastest_route(source, target):
-    """Pips of the lowest-delay route between two fabric wires, inside their box."""
-    (x0, y0), (x1, y1) = tile(source), tile(target)
-    left, right = min(x0, x1) - 3, max(x0, x1) + 3
-    top, bottom = min(y0, y1) - 6, max(y0, y1) + 6
+def fastest_route(source, target, allowed):
+    """Pips of the lowest-delay route between two wires, through allowed wires only."""
     delay = {source: 0}
     came_by = {}
     queue = [(0, source)]
@@ -130,8 +134,7 @@ def fastest_route(source, target):
             continue
         for pip in each(ctx.getPipsDownhill(wire)):
             after = ctx.getPipDstWire(pip)
-            x, y = tile(after)
-            if not (left <= x <= right and top <= y <= bottom) or not ctx.checkWireAvail(after):
+            if not allowed(after) or not ctx.checkWireAvail(after):
                 continue
             total = reached + ctx.getPipDelay(pip).maxDelay()
             if total < delay.get(after, float("inf")):
@@ -148,6 +151,13 @@ def fastest_route(source, target):
     return pips[::-1]
 
 
+def inside_box(source, target):
+    (x0, y0), (x1, y1) = tile(source), tile(target)
+    left, right = min(x0, x1) - 3, max(x0, x1) + 3
+    top, bottom = min(y0, y1) - 6, max(y0, y1) + 6
+    return lambda wire: left <= tile(wire)[0] <= right and top <= tile(wire)[1] <= bottom
+
+
 def entry_to_dcc(entry, dcc_input):
     """The fixed pips from a fabric entry wire through the centre mux to a DCC."""
     for first in each(ctx.getPipsUphill(dcc_input)):
@@ -158,18 +168,18 @@ def entry_to_dcc(entry, dcc_input):
     raise RuntimeError(f"{entry} does not reach {dcc_input}")
 
 
-dccs = {port: ctx.nets[f"$glbnet$rgmii_rxc[{port}]$TRELLIS_IO_IN"].driver.cell for port in FABRIC_CLOCKS}
+dccs = {port: ctx.nets[f"$glbnet$rgmii_rxc[{port}]$TRELLIS_IO_IN"].driver.cell for port in RXC_CLOCKS}
 vacated = []
 for cell in dccs.values():
     vacated.append(str(cell.bel))
     ctx.unbindBel(cell.bel)
 
-for port, (bel, entry) in FABRIC_CLOCKS.items():
-    # A clock that the global order above put on this DCC moves to a site that
-    # ours left free, so every clock keeps a DCC that nextpnr chose
+for port, (bel, entry) in RXC_CLOCKS.items():
+    # A clock whose DCC nextpnr placed on this site moves to a site that ours
+    # left free, so every clock keeps a DCC that nextpnr chose
     if not ctx.checkBelAvail(bel):
         other = ctx.getBoundBelCell(bel)
-        targets = {site for site, _ in FABRIC_CLOCKS.values()}
+        targets = {site for site, _ in RXC_CLOCKS.values()}
         spare = [site for site in vacated if ctx.checkBelAvail(site) and site not in targets]
         if not spare:
             raise RuntimeError(f"{bel} for rgmii_rxc[{port}] is taken by {other.name}")
@@ -182,10 +192,21 @@ for port, (bel, entry) in FABRIC_CLOCKS.items():
     pad = net.driver.cell.bel or net.driver.cell.attrs["BEL"]
     source = ctx.getBelPinWire(pad, net.driver.port)
     dcc_input = ctx.getBelPinWire(bel, "CLKI")
-    pips = fastest_route(source, entry) + entry_to_dcc(entry, dcc_input)
+    if entry is None:
+        # Only the pad's own row, which on the top edge also holds the centre
+        # mux, so the route cannot fall back to fabric
+        row = tile(source)[1]
+        pips = fastest_route(source, dcc_input, lambda wire: tile(wire)[1] == row)
+        path = "dedicated"
+    else:
+        pips = fastest_route(source, entry, inside_box(source, entry)) + entry_to_dcc(entry, dcc_input)
+        path = f"through {entry}"
 
     ctx.bindWire(source, net, STRENGTH_LOCKED)
     for pip in pips:
         ctx.bindPip(pip, net, STRENGTH_LOCKED)
     route_delay = sum(ctx.getPipDelay(pip).maxDelay() for pip in pips)
-    print(f"rgmii_rxc[{port}]: {bel} through {entry}, {len(pips)} pips, {route_delay / 1000:.3f} ns")
+    print(f"rgmii_rxc[{port}]: {bel} {path}, {len(pips)} pips, {route_delay / 1000:.3f} ns")
+    if entry is None:
+        for pip in pips:
+            print(f"    {pip}")

@@ -6,7 +6,7 @@ out=$2
 seed=$3
 placer=${4:-static}
 mkdir -p "$out"
-rm -f "$out/status" "$out/report.json" "$out/routed.json" "$out/routed.config" "$out/routed.sdf"
+rm -f "$out/status" "$out/console.txt" "$out/report.json" "$out/routed.json" "$out/routed.config" "$out/routed.sdf"
 
 # The slowest seed that routed in runs 04 and 05 took 27 minutes from start to
 # report, so a seed still running after three times that is stopped and failed.
@@ -18,7 +18,7 @@ timeout --kill-after=60 "${minutes}m" \
   --seed "$seed" --placer "$placer" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/routed.config" --sdf "$out/routed.sdf" \
-  --log "$out/nextpnr.log" > /dev/null 2>&1
+  --log "$out/nextpnr.log" > "$out/console.txt" 2>&1
 code=$?
 
 if [ $code -eq 124 ] || [ $code -eq 137 ]; then

@@ -3,11 +3,14 @@
 
 usage: rgmii_budget.py holt_seg_top.sv io_budget.txt SEED_FOLDER...
 
-Each port's pin-to-DCC delay comes from the seed's routed.sdf, the taps and PHY
-modes from holt_seg_top.sv and the other figures from io_budget.txt. A seed
-that did not route is listed with its reason. Fails when a routed seed has a
-port with negative slack or a clock off the global network, when a figure is
-missing, or when no seed routed."""
+Each port's pin-to-DCC delay comes from the seed's routed.sdf, its DCC site and
+route strength from routed.json, the taps and PHY modes from holt_seg_top.sv
+and the other figures from io_budget.txt. A seed that did not route is listed
+with its reason. Fails when a routed seed has a port with negative slack, a
+clock off the global network, no pin-to-DCC delay or a route from pin to DCC
+that is not locked, when a port's delay or DCC differs between seeds, when a
+figure is missing, or when no seed routed."""
+import json
 import pathlib
 import re
 import sys
@@ -43,6 +46,30 @@ def pin_to_dcc(sdf_path):
     return insertion
 
 
+# nextpnr's STRENGTH_LOCKED, as written in the ROUTING attribute
+LOCKED = 5
+
+
+def rxc_routes(json_path):
+    """Each port's DCC site, pip count and whether every wire from pin to DCC is locked."""
+    module = next(iter(json.loads(json_path.read_text())["modules"].values()))
+    buffers = {}
+    for cell in module["cells"].values():
+        if cell["type"] == "DCCA":
+            buffers[tuple(cell["connections"].get("CLKI", []))] = cell["attributes"].get("NEXTPNR_BEL", "unplaced")
+    routes = {}
+    for port in range(8):
+        net = module["netnames"].get(f"rgmii_rxc[{port}]$TRELLIS_IO_IN")
+        if net is None or tuple(net["bits"]) not in buffers:
+            continue
+        fields = net["attributes"].get("ROUTING", "").split(";")
+        strengths = [int(strength) for strength in fields[2::3]]
+        pips = sum(1 for pip in fields[1::3] if pip)
+        locked = bool(strengths) and min(strengths) >= LOCKED
+        routes[port] = (buffers[tuple(net["bits"])], pips, locked)
+    return routes
+
+
 def on_global(log_path):
     log = log_path.read_text(errors="replace")
     ports = re.findall(r"routing clock net \$glbnet\$rgmii_rxc\[(\d)\]\S* using global", log)
@@ -71,6 +98,7 @@ def seed_table(folder, budget, taps, phy_delay):
     if not fields or not fields[0].lstrip("-").isdigit():
         sys.exit(f"{status_file}: no exit status")
     sdf_path = folder / "routed.sdf"
+    json_path = folder / "routed.json"
     log_path = folder / "nextpnr.log"
     if not log_path.exists():
         sys.exit(f"missing {log_path}")
@@ -81,19 +109,27 @@ def seed_table(folder, budget, taps, phy_delay):
         reason = fields[1].strip() if len(fields) > 1 else f"nextpnr exited with status {fields[0]}"
         print(f"{folder.name}: not routed, {reason}\n")
         return None
-    if not sdf_path.exists():
-        sys.exit(f"missing {sdf_path}")
+    for needed in (sdf_path, json_path):
+        if not needed.exists():
+            sys.exit(f"missing {needed}")
     insertion = pin_to_dcc(sdf_path)
-    missing = [port for port in range(8) if port not in insertion]
-    if missing:
-        sys.exit(f"{sdf_path}: no pin-to-DCC delay for ports {missing}")
+    routes = rxc_routes(json_path)
     global_ports = on_global(log_path)
 
     failures = 0
     print(f"{folder.name}\n")
-    print("| port | PHY delay | pin to DCC ns | taps | setup slack ns | hold slack ns | centring taps |")
-    print("|---|---|---|---|---|---|---|")
+    print("| port | PHY delay | DCC | route | pin to DCC ns | taps | setup slack ns | hold slack ns | centring taps |")
+    print("|---|---|---|---|---|---|---|---|---|")
     for port in range(8):
+        mode = "internal" if phy_delay[port] else "none"
+        site, pips, locked = routes.get(port, ("none", 0, False))
+        route = f"{pips} pips, {'locked' if locked else 'NOT LOCKED'}"
+        if not locked:
+            failures += 1
+        if port not in insertion:
+            failures += 1
+            print(f"| {port} | {mode} | {site} | {route} | MISSING | {taps[port]} | - | - | - |")
+            continue
         setup, hold, centre = port_slack(budget, phy_delay[port], taps[port], insertion[port])
         note = ""
         if port not in global_ports:
@@ -101,10 +137,10 @@ def seed_table(folder, budget, taps, phy_delay):
             failures += 1
         elif setup < 0 or hold < 0:
             failures += 1
-        print(f"| {port} | {'internal' if phy_delay[port] else 'none'} | {insertion[port]:.3f}{note} | "
+        print(f"| {port} | {mode} | {site} | {route} | {insertion[port]:.3f}{note} | "
               f"{taps[port]} | {setup:.2f} | {hold:.2f} | {centre} |")
-    print(f"\n{failures} ports failing on {folder.name}\n")
-    return failures, insertion
+    print(f"\n{failures} failures on {folder.name}\n")
+    return failures, insertion, routes
 
 
 def main():
@@ -118,23 +154,27 @@ def main():
     results = {folder.name: seed_table(folder, budget, taps, phy_delay) for folder in folders}
     routed = {name: result for name, result in results.items() if result is not None}
 
-    # The taps assume one delay per port, so it must not move with the seed
+    # The taps assume one delay per port, so neither it nor the DCC may move
+    # with the seed, and a missing delay counts as a move
     moving = []
     print("| port | " + " | ".join(routed) + " | same on every seed |")
     print("|---|" + "---|" * (len(routed) + 1))
     for port in range(8):
-        delays = [insertion[port] for _, insertion in routed.values()]
-        same = len(set(delays)) <= 1
+        delays = [insertion.get(port) for _, insertion, _ in routed.values()]
+        sites = [routes.get(port, ("none",))[0] for _, _, routes in routed.values()]
+        same = None not in delays and len(set(delays)) <= 1 and len(set(sites)) <= 1
         if not same:
             moving.append(port)
-        print(f"| {port} | " + " | ".join(f"{delay:.3f}" for delay in delays)
+        print(f"| {port} | " + " | ".join("missing" if delay is None else f"{delay:.3f} {site}"
+                                          for delay, site in zip(delays, sites))
               + f" | {'yes' if same else 'NO'} |")
     print()
 
-    failing = sum(count > 0 for count, _ in routed.values())
-    print(f"RGMII budget: {len(routed)} of {len(results)} seeds routed, {failing} of them with a failing port, "
-          + (f"pin-to-DCC delay differs between seeds on ports {moving}" if moving
-             else "pin-to-DCC delays the same on every routed seed"))
+    failing = sum(count > 0 for count, _, _ in routed.values())
+    print(f"RGMII budget: {len(routed)} of {len(results)} seeds routed, {failing} of them with a failing port "
+          "or an unlocked route, "
+          + (f"pin-to-DCC delay or DCC differs between seeds or is missing on ports {moving}" if moving
+             else "pin-to-DCC delays and DCCs the same on every routed seed"))
     return 1 if not routed or failing or moving else 0
 
 
