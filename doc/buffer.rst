@@ -231,7 +231,7 @@ the same read.
    tier2_count     LUT RAM    length of the tier-2 run at the front
    mark            LUT RAM    cells that were queued at the last epoch
                               boundary and are still there
-   nonempty        flip-flop  count is not zero
+   nonempty        both       count is not zero
    single          flip-flop  count is one
    double          flip-flop  count is two
    tier2           flip-flop  the head is tier 2 (``ctx_held``)
@@ -240,7 +240,12 @@ the same read.
    ==============  =========  =============================================
 
 The LUT RAM contents are only trusted while ``nonempty`` is set, so a reset
-needs to clear the flip-flops only.
+needs to clear the flip-flops only. The exception is the two LUT RAM copies
+of ``nonempty`` itself, one read by the queue operation's lookup and one by
+the sweep cursor. They are written with the flags and cleared while the free
+list fills, before any operation can run. A LUT RAM read of 128 entries takes
+about 40 LUTs, far less than a 128-way select of flip-flops (see the attempts
+at the end of this page).
 
 Queue operations
 ~~~~~~~~~~~~~~~~
@@ -563,8 +568,12 @@ that with three rules.
 The sweep visits one queue a cycle. A visit that must write state waits for
 the operation slot, which is free in at least one cycle of four, so a full
 round takes at most 512 cycles, or 64 ticks. Whether a visit needs a write is
-taken from flags one cycle old. A queue that turned non-empty in that cycle
-holds only new cells, and they are counted from the next boundary, which
+taken from flags one cycle old, read a cycle ahead at the cursor's next
+position from the copy of ``nonempty`` and from a LUT RAM of the
+``now_ts[13]`` seen at each queue's last visit. That memory has no reset. The
+cursor writes every entry within 128 cycles of ``core_rst``, long before the
+free list is full and the first cell can be queued. A queue that turned
+non-empty in that cycle holds only new cells, and they are counted from the next boundary, which
 keeps the bound below. A late head found by the visit is marked one cycle
 later, unless an operation touched its queue in between.
 
@@ -636,9 +645,10 @@ over 2,048 cycles with ``cw_ready`` low. No ``free_valid`` is sent for the
 flushed cells, so the admission counts in the same domain must be cleared by
 the same reset.
 
-The scheduler has its own release flop, set by ``core_rst`` and cleared on
-the next edge, so its 585 reset flops are off the buffer's release net. It
-leaves reset one cycle after the rest of the buffer. No queue can hold a cell
+The scheduler has its own release stage (``hs_reset_stage``, instance
+``sched_reset``), set by ``core_rst`` and cleared on the next edge, so its 585
+reset flops are off the buffer's release net. It leaves reset one cycle after
+the rest of the buffer. No queue can hold a cell
 that early, because the free list is still refilling, and the scheduler's
 state does not move from its reset values while every queue is empty. A
 simulation assertion checks that no queue is non-empty in that cycle.
@@ -984,10 +994,10 @@ TRELLIS_DPR16X4 and 105 flops, and the buffer synthesised alone grows from
 11,917 to 12,117 LUTs (LUT4, two per CCU2C, four per TRELLIS_DPR16X4) and by
 120 flops.
 
-In the per-unit table of ``make units`` the unit (``hs_buffer`` without
-``hs_buffer_sched``) grows from 5,825 to 6,416 LUTs, or 10.15 %, which is
-over the tenth allowed to the field upgrade. The stamp stage is 206 of the
-591 LUTs. Most of the rest is the logic of ``hs_buffer`` itself, although
+In the per-unit table of ``make units`` the release 1.1 unit (``hs_buffer``
+without ``hs_buffer_sched``) grew from 5,825 to 6,416 LUTs, or 10.15 %,
+which is over the tenth allowed to the field upgrade. The stamp stage is 206
+of the 591 LUTs. Most of the rest is the logic of ``hs_buffer`` itself, although
 its RTL only gained the two connections to the store. We synthesised the
 buffer alone (``flow/unit_synth.tcl`` with ``TOP=hs_buffer``), where that
 logic maps to 386 more LUT4 than in release 1.0, to find out why:
@@ -1013,8 +1023,92 @@ within 2 LUT4. The growth is therefore a variation of ABC's mapping of
 unchanged logic, not logic that the stamp added. The last column was run
 only to find the cause, and the flow is unchanged.
 
-No change of structure gave a stable gain. With the enables registered in
-``hs_buffer`` the whole-design table reads 6,453 LUTs (+10.78 %), against
-6,416 with the release 1.1 RTL, so the structure was left as it was and the
-growth check of ``make units`` still fails for this unit.
+Registering the enables in ``hs_buffer`` made the figure worse (6,453
+LUTs, +10.78 %), so we cut logic from the unit instead. The largest items
+were selects of per-queue flip-flops by a context number. The sweep cursor
+read ``nonempty``, ``epoch_seen`` and ``needs_visit`` that way, and
+``needs_visit`` was itself 128 flops with a gate each. The queue operation
+read ``nonempty`` by ``lookup_context``. We made three attempts, each on the
+release 1.1 RTL:
 
+1. The sweep cursor reads LUT RAM copies of ``nonempty`` and of its epoch bit
+   a cycle ahead, and ``needs_visit`` and ``epoch_seen`` are gone.
+2. The head pointers move from LUT RAM into a block RAM.
+3. The queue operation reads ``nonempty`` from a LUT RAM copy.
+
+"Alone" is ``hs_buffer`` without ``hs_buffer_sched`` synthesised by itself
+(``flow/unit_synth.tcl`` with ``TOP=hs_buffer``), and the next columns are
+the unit's row of ``make units``.
+
+.. table:: Attempts on the size of the unit
+
+   ==================  =====  ==========  ========  =====  ===
+   RTL                 Alone  make units  Change    Flops  EBR
+   ==================  =====  ==========  ========  =====  ===
+   release 1.1         6,444  6,416       +10.15 %  5,696  70
+   attempt 1           5,598  5,990       +2.83 %   5,443  70
+   attempt 2           5,874  5,884       +1.01 %   5,684  71
+   attempt 3           5,990  6,373       +9.41 %   5,696  70
+   1 and 3, committed  5,527  5,916       +1.56 %   5,443  70
+   ==================  =====  ==========  ========  =====  ===
+
+The same RTL can map about 400 LUTs apart in the two synthesis runs
+(attempts 1 and 3), which is the variation described above, but every
+attempt is a cut in both.
+
+We kept attempts 1 and 3. Attempt 2 alone gives the lowest whole-design
+figure, but it takes a 71st EBR and puts the block RAM's clock-to-out in
+front of the read address of the 16 banks and the link memory, where the
+LUT RAM head has a flop. Attempts 1 and 3 also remove 253 flops and take
+three 128-way selects out of the cursor's lookups and one out of the queue
+operation's, two of the unit's known limits. The committed unit is 491 LUTs
+under the limit of 6,407, and the growth check of ``make units`` passes.
+
+The stamp stage is unchanged. Its ``live`` vector and select account for 97
+of its 150 LUT4 (the stage alone maps to 53 LUT4 without them), but a
+version that writes ``live`` from a registered one-hot destination took 208
+LUT4, and we found no cheaper form with the same behaviour.
+
+None of the attempts changes what is seen at the unit's ports. The copies are
+written on the same edges as the flags, the cursor reads a cycle ahead what
+the flops would show at its visit, and the late check gets the flag write of
+that cycle forwarded. The head memory of attempt 2 is never read in the cycle
+in which the same head is written, since a commit writes four cycles after its
+take and an enqueue into an empty queue writes before the flags show a cell.
+To check this we ran the smoke bench on the release 1.1 RTL and on every
+attempt with each output of the unit, and the queue of every take, written
+out in every cycle. All 350,909 cycles match for attempts 1, 2 and 3 and the
+committed RTL, and the release 1.1 and committed RTL also match with random
+initial values in every register and memory (Verilator ``--x-initial
+unique``, seed 7). A copy whose cursor reads ``nonempty`` at its present
+position instead of its next differs from cycle 2,967 on, and its bench run
+fails with 6 errors. The trace is a one-off check and is not part of the
+bench.
+
+With the committed RTL, ``make lint``, ``make bench-buffer`` (smoke bench,
+stage bench and four-state run) and the CI set of the top-level testbench (47
+scenarios) pass. We placed the unit out of context with ``flow/ooc.sh`` (seed
+1 only) for the committed RTL and, with the same tools, for the release
+1.1 RTL:
+
+.. table:: Out-of-context build, attempts 1 and 3
+
+   ==========================  ==================  ==================
+   Figure                      Release 1.1         Committed
+   ==========================  ==================  ==================
+   core_clk, seed 1            90.6 MHz            111.4 MHz
+   worst path                  11.04 ns, 9.21 ns   8.98 ns, 6.96 ns
+                               routing             routing
+   TRELLIS_COMB (nextpnr)      13,059              12,617
+   TRELLIS_FF                  8,877               8,624
+   TRELLIS_RAMW                251                 275
+   DP16KD                      70                  70
+   ==========================  ==================  ==================
+
+The release 1.1 run stopped at the sweep, from ``sweep_cursor`` through
+the lookups of ``epoch_seen`` and the head deadline into the late register.
+The committed run stops in the scheduler, from a next-cell slot through the
+level-6 select into ``proposal_group``, a path that the change does not
+touch. The release 1.1 figure is well below the 105.7 MHz recorded above
+for the same seed, so one seed says little about the size of the gain. The
+other seeds and the full device were not run.

@@ -192,7 +192,7 @@ rest of the core, while every queue is still empty.
    ``buffer_reset``              ``hs_buffer`` without its scheduler              1,376
    ``packer_reset``              ``hs_packer``                                    755
    ``classifier_reset``          ``hs_classifier``                                655
-   ``buffer.sched.sched_rst``    the scheduler, released one edge later           585
+   ``buffer.sched.sched_reset``  the scheduler, released one edge later           585
    ``rx_core_reset``, 8 copies   core side of a receive port and its              67
                                  descriptor slice                                 each
    ``link_core_reset``           core side of ``hs_tx_link`` and ``hs_fc_rx``     50

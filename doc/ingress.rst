@@ -29,16 +29,28 @@ these that applies:
    ====  ===========  ====================================================
    4     code error   ``RX_ER`` with ``RX_DV`` anywhere after the SFD, or a
                       burst with ``RX_ER`` or a byte other than ``0x55``
-                      before its SFD, or a burst that ends before an SFD
+                      before its SFD, or a burst that ends before an SFD,
+                      or a burst already under way when the MAC leaves reset
    2     runt         fewer than 64 bytes
    3     oversize     more than 1,518 bytes, or 1,522 with a tag
    1     FCS error    CRC register not ``0xDEBB20E3`` after the last byte
    0     good         none of the above
    ====  ===========  ====================================================
 
-A burst without an SFD gives a code error of length 0. This is also how the
-tail of a frame shows up when the port leaves reset in the middle of it. A
-false carrier (``RX_DV`` low with ``RX_ER`` high) outside a burst is ignored.
+A burst without an SFD gives a code error of length 0. A false carrier
+(``RX_DV`` low with ``RX_ER`` high) outside a burst is ignored.
+
+After a reset the MAC opens no frame until it has seen ``RX_DV`` low. The
+tail of a frame that was on the wire when the port left reset is therefore
+one code error of length 0, whatever its first bytes are. Without the rule a
+tail whose first byte after the release was ``0xD5``, or ``0x55`` and then
+``0xD5``, opened a frame there and came out as a runt or an FCS error, and
+it was delivered as good when the bytes after that look-alike SFD happened
+to form a frame with its FCS. The same holds for a frame whose preamble was
+under way at the release, since the MAC cannot tell it from payload bytes.
+The flag that records ``RX_DV`` low is loaded from the pin sample in the
+same edge as the input register, because the input register shows its reset
+value rather than the line in the first cycle.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -598,7 +610,8 @@ frames without preamble, one idle cycle apart, and a hundred two cycles
 apart, must come out as runts with no loss, and the FIFO peaks at three
 entries. A SOFT_RESET request held for 3,000 cycles during traffic must keep
 the MAC in reset and the port closed, and the port must then open once and
-stay open while it delivers a frame that starts right after the release.
+stay open while it delivers a frame that starts one byte time after the
+release.
 Each part fails on a faulty copy. A port whose event write pointer skipped
 its Gray wrap delivered a descriptor 503 cycles late and lost frames, the
 previous port left reset 372 times under the held request, and with
@@ -607,6 +620,36 @@ the FIFO and its simulation check stops the run. The bench's tag flag now
 comes from the bytes as sent, because in a frame under 18 bytes the FCS
 overwrites part of the tag. This showed up as a false error at the slow
 clock, which changes the frames the bench draws.
+
+The reopen bench (``tb_rx_reopen``) starts a frame, resets the port in it
+and keeps ``RX_DV`` high until the MAC leaves reset, so that the MAC's first
+sample is a chosen byte. It does this for a core reset, a port reset by
+``soft_rst_req`` and a pin reset, and then sends a good frame, which must be
+delivered intact. A busy line must give exactly one code error of length 0
+and nothing else. An idle line at the release must let the next frame
+through, with a preamble or with a bare SFD. Every case gives the same
+result under the three resets.
+
+.. table:: Descriptors (status and length) in tb_rx_reopen
+
+   ==============================================  ==================  ==============
+   Line at the release                             MAC before the fix  Now
+   ==============================================  ==================  ==============
+   busy, frame byte ``0x3C`` and 90 more bytes     code error 0        code error 0
+   busy, ``0xD5`` and 30 bytes                     runt 30             code error 0
+   busy, ``0xD5`` and 100 bytes                    FCS error 100       code error 0
+   busy, ``0xD5`` and a good 72-byte frame         good 72, delivered  code error 0
+   busy, ``0x55 0xD5`` and a good 64-byte frame    good 64, delivered  code error 0
+   busy, 40 x ``0x55``, ``0xD5``, good 80 bytes    good 80, delivered  code error 0
+   idle, preamble, SFD, good 66 bytes              good 66             good 66
+   idle, SFD, good 65 bytes                        good 65             good 65
+   ==============================================  ==================  ==============
+
+The bench fails with 15 errors on the MAC before the fix. With the fix the
+port bench failed at first, because under Verilator its frame after the held
+reset reached the MAC's first sample after the release. That frame now
+starts a byte time later.
+
 The classifier bench drives its own ``now_ts`` and stamps each descriptor
 up to 40 ticks back. It checks admission decisions against a reference of
 the four rules and the drain, with the age charge and ``tier2_cells`` of

@@ -439,10 +439,11 @@ whenever the judged one was.
 
 The carried deadline and fill apply only where a hold can keep a cell open.
 An idle close is guarded when ``cfg_fill_threshold`` and its class's
-``cfg_hold[k]`` are both non-zero as SEL takes it (a registered flag per
-class, so nothing is added to the P2 loop). An unguarded idle close closes
-whatever cell is open when it reaches P2, as in release 1.0, which is legal
-because with no hold every cell is eligible. The reset values therefore give
+``cfg_hold[k]`` are both non-zero as SEL takes it. The flag of each class
+comes from the scanner, which derives it from the registered copies of the
+settings that its sweep uses, so nothing is added to the P2 loop. An
+unguarded idle close closes whatever cell is open when it reaches P2, as in
+release 1.0, which is legal because with no hold every cell is eligible. The reset values therefore give
 exactly the release 1.0 close points.
 
 Reservations

@@ -94,7 +94,6 @@ module hs_buffer (
   logic [127:0]       double;
   logic [127:0]       tier2;
   logic [127:0]       expired;
-  logic [127:0]       epoch_seen;
   logic [127:0][15:0] head_deadline;
 
   assign ctx_held = tier2;
@@ -399,6 +398,27 @@ module hs_buffer (
       op_sweep   <= sel_sweep;
     end
 
+  // Copies of nonempty
+  // Two LUT RAM copies of the flags, read by the queue operation's lookup
+  // and by the sweep cursor in place of 128-way selects of flops. They are
+  // cleared while the free list fills, before any operation can run, and
+  // the sweep ignores them until then.
+  (* ram_style = "distributed" *) logic operation_nonempty_ram [128];
+  (* ram_style = "distributed" *) logic cursor_nonempty_ram [128];
+  logic       nonempty_write;
+  logic [6:0] nonempty_write_context;
+  logic       nonempty_write_value;
+
+  assign nonempty_write         = init_busy || w_active;
+  assign nonempty_write_context = init_busy ? init_count[6:0] : w_context;
+  assign nonempty_write_value   = !init_busy && w_nonempty;
+
+  always_ff @(posedge core_clk)
+    if (nonempty_write) begin
+      operation_nonempty_ram[nonempty_write_context] <= nonempty_write_value;
+      cursor_nonempty_ram[nonempty_write_context]    <= nonempty_write_value;
+    end
+
   // Read, with a bypass from the operation being written. The entry
   // register has an asynchronous reset only so that Yosys cannot fold it
   // into the LUT RAM address, which would put the RAM read back in front of
@@ -439,7 +459,7 @@ module hs_buffer (
       op_tier2    <= w_tier2;
       op_expired  <= w_expired;
     end else begin
-      op_nonempty <= nonempty[lookup_context];
+      op_nonempty <= operation_nonempty_ram[lookup_context];
       op_tier2    <= tier2[lookup_context];
       op_expired  <= expired[lookup_context];
     end
@@ -580,25 +600,48 @@ module hs_buffer (
   logic         cursor_late;
   logic         cursor_epoch;
   logic         cursor_wants;
-  logic [127:0] needs_visit;
+  logic         cursor_nonempty;
+  logic         cursor_seen;
+  logic [6:0]   cursor_next;
   logic         late_pending;
   logic [6:0]   late_context;
   logic         late_touched;
   logic         late_busy;
 
-  // Which queues need a write at their visit, one cycle old. A visit that
-  // acts on a flag a cycle stale is harmless: an empty queue is left as it
-  // is and a missed one is taken at the next round.
+  // Flags at the cursor
+  // Each visit reads the nonempty copy and the epoch bit of its queue a
+  // cycle ahead, at the cursor's next position. The epoch bits need no
+  // reset, because the cursor has written every one of them long before
+  // the free list is full and the first cell can be queued.
+  (* ram_style = "distributed" *) logic epoch_ram [128];
+
+  assign cursor_next = sweep_request ? sweep_cursor : sweep_cursor + 7'd1;
+
+  always_ff @(posedge core_clk)
+    if (!sweep_request)
+      epoch_ram[sweep_cursor] <= now_ts[13];
+
+  // Whether a visit needs a write is taken from flags one cycle old. A
+  // visit that acts on a flag a cycle stale is harmless: an empty queue is
+  // left as it is and a missed one is taken at the next round. The late
+  // check needs the flag of the visit cycle, so the flag write stage is
+  // forwarded to it.
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst)
-      needs_visit <= '0;
-    else
-      for (int i = 0; i < 128; i++)
-        needs_visit[i] <= nonempty[i] && (held[i / 4] || epoch_seen[i] != now_ts[13]);
+    if (core_rst) begin
+      cursor_wants    <= 1'b0;
+      cursor_nonempty <= 1'b0;
+    end else begin
+      cursor_wants    <= !init_busy && cursor_nonempty_ram[cursor_next]
+                         && (held[cursor_next[6:2]] || epoch_ram[cursor_next] != now_ts[13]);
+      cursor_nonempty <= !init_busy && (w_active && w_context == cursor_next ? w_nonempty
+                                                                             : cursor_nonempty_ram[cursor_next]);
+    end
+
+  always_ff @(posedge core_clk)
+    cursor_seen <= epoch_ram[cursor_next];
 
   assign cursor_late  = late_window(now_ts, deadline_ram[sweep_cursor]);
-  assign cursor_epoch = epoch_seen[sweep_cursor] != now_ts[13];
-  assign cursor_wants = needs_visit[sweep_cursor];
+  assign cursor_epoch = cursor_seen != now_ts[13];
 
   // Whether an operation is selected, a cycle ahead like lookup_context
   always_ff @(posedge core_clk or posedge core_rst)
@@ -628,7 +671,7 @@ module hs_buffer (
       late_pending <= 1'b0;
       late_touched <= 1'b0;
     end else begin
-      late_pending <= !sweep_request && nonempty[sweep_cursor] && cursor_late;
+      late_pending <= !sweep_request && cursor_nonempty && cursor_late;
       late_touched <= (w_active && w_context == sweep_cursor)
                       || (op_active && op_context == sweep_cursor)
                       || (lookup_active && lookup_context == sweep_cursor);
@@ -646,14 +689,12 @@ module hs_buffer (
       double        <= '0;
       tier2         <= '0;
       expired       <= '0;
-      epoch_seen    <= '0;
       sweep_cursor  <= '0;
       sweep_request <= 1'b0;
     end else begin
       if (!sweep_request) begin
-        sweep_cursor             <= sweep_cursor + 7'd1;
-        epoch_seen[sweep_cursor] <= now_ts[13];
-        sweep_request            <= cursor_wants;
+        sweep_cursor  <= sweep_cursor + 7'd1;
+        sweep_request <= cursor_wants;
       end else if (sel_sweep) begin
         sweep_request <= 1'b0;
       end

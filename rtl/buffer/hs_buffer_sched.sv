@@ -35,20 +35,17 @@ module hs_buffer_sched (
 
   // Local release stage
   // The buffer's own stage would otherwise drive about 1,960 reset flops, so
-  // the scheduler's 585 release from this flop. It releases one edge after
-  // the rest of the buffer. Every queue is empty then, because the free list
-  // is still being rebuilt, and with no queue the scheduler's state does not
-  // leave its reset values, so the later release changes nothing.
-  /* verilator lint_off PROCASSINIT */
-  logic sched_rst = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // the scheduler's 585 release from a stage of their own. It releases one
+  // edge after the rest of the buffer. Every queue is empty then, because the
+  // free list is still being rebuilt, and with no queue the scheduler's state
+  // does not leave its reset values, so the later release changes nothing.
+  logic sched_rst;
 
-  (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      sched_rst <= 1'b1;
-    else
-      sched_rst <= 1'b0;
+  hs_reset_stage sched_reset (
+    .clk       (clk),
+    .async_rst (rst),
+    .rst       (sched_rst)
+  );
 
   logic decision_single;
   logic decision_tier2;

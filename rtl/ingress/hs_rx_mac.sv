@@ -1,7 +1,8 @@
 // RGMII receive MAC: decode, frame checks, VLAN parse and word packing.
 // Bytes after the SFD are packed into 16-byte words, byte 0 in the top bits,
 // and a frame end reports its status one cycle after its last word. An RX_DV
-// burst without a clean preamble and SFD ends as a code error of length 0.
+// burst without a clean preamble and SFD ends as a code error of length 0, and
+// so does a burst already under way when the reset ends.
 module hs_rx_mac
   import hs_pkg::*, hs_ingress_pkg::*;
 (
@@ -44,6 +45,16 @@ module hs_rx_mac
   always_ff @(posedge clk)
     data_byte <= {rx_fall[3:0], rx_rise[3:0]};
 
+  // RX_DV seen low since the reset. Until then a burst is the tail of a frame
+  // that began before the reset, even where its bytes look like a preamble and
+  // SFD. The flag follows the pin sample, because data_valid holds its reset
+  // value in the first cycle.
+  logic idle_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)              idle_seen <= 1'b0;
+    else if (!rx_rise[4]) idle_seen <= 1'b1;
+
   // Frame state
   typedef enum logic [1:0] {
     IDLE,
@@ -74,7 +85,7 @@ module hs_rx_mac
     start_now = 1'b0;
     fault_now = 1'b0;
     unique case (state)
-      IDLE:     start_now = data_valid && !data_error && data_byte == SFD_BYTE;
+      IDLE:     start_now = data_valid && !data_error && idle_seen && data_byte == SFD_BYTE;
       PREAMBLE: begin
         start_now = data_valid && !data_error && data_byte == SFD_BYTE;
         fault_now = !data_valid;
@@ -92,7 +103,7 @@ module hs_rx_mac
       unique case (state)
         IDLE:
           if (data_valid) begin
-            if (data_error)                   state <= DISCARD;
+            if (data_error || !idle_seen)     state <= DISCARD;
             else if (data_byte == SFD_BYTE)   state <= FRAME;
             else if (data_byte == PREAMBLE_BYTE) state <= PREAMBLE;
             else                              state <= DISCARD;

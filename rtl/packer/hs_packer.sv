@@ -239,12 +239,9 @@ module hs_packer
   // An idle close made for one cell must not close a younger one that opened
   // in its context meanwhile, but only where a hold can keep a cell open
   // (threshold and class hold both set). Elsewhere every cell is eligible and
-  // the close acts as in release 1.0, whatever cell it finds.
+  // the close acts as in release 1.0, whatever cell it finds. The scanner
+  // derives the class flags from its registered settings.
   logic [3:0] hold_active;
-
-  always_ff @(posedge core_clk)
-    for (int k = 0; k < 4; k++)
-      hold_active[k] <= cfg_fill_threshold != '0 && cfg_hold[9*k +: 9] != '0;
 
   // P1: read
   logic               p1_valid;
@@ -368,7 +365,8 @@ module hs_packer
       p2_open_fill  <= 6'd6 + 6'(p1_bytes);
       p2_limit      <= p1_limit;
       p2_limit_last <= 6'(7'd62 - 7'(p1_span));
-      p2_follow_limit <= 6'((p1_close ? 7'd64 : 7'd64 - 7'(p1_span)) - 7'(head_span));
+      // p1_limit holds 64 - p1_span already, and 64 wraps to 0 for a close
+      p2_follow_limit <= (p1_close ? 6'd0 : p1_limit) - 6'(head_span);
       p2_deadline   <= p1_beat.deadline;
       p2_resv       <= p1_beat.resv;
       p2_state      <= p1_state;
@@ -626,7 +624,8 @@ module hs_packer
     .close_ctx        (scan_ctx),
     .close_deadline   (scan_deadline),
     .close_fill       (scan_fill),
-    .close_take       (scan_take)
+    .close_take       (scan_take),
+    .hold_active      (hold_active)
   );
 
   // P4 and P5: placement

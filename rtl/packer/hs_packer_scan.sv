@@ -25,7 +25,10 @@ module hs_packer_scan (
   output logic [6:0]   close_ctx,
   output logic [15:0]  close_deadline,
   output logic [5:0]   close_fill,
-  input  logic         close_take
+  input  logic         close_take,
+
+  // classes whose idle closes must find the judged cell
+  output logic [3:0]   hold_active
 );
 
   // Copy
@@ -60,6 +63,7 @@ module hs_packer_scan (
   logic [3:0][9:0] hold_limit;
   logic [3:0]      hold_off;
   logic [6:0]      fill_threshold;
+  logic            threshold_off;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -67,7 +71,11 @@ module hs_packer_scan (
       hold_off[k]   <= cfg_hold[9*k +: 9] == 9'd0;
     end
     fill_threshold <= cfg_fill_threshold;
+    threshold_off  <= cfg_fill_threshold == 7'd0;
   end
+
+  // A hold can keep a cell of class k open
+  assign hold_active = ~hold_off & {4{!threshold_off}};
 
   // Requests
   logic        deadline_valid;

@@ -5,12 +5,13 @@ SHELL := /bin/bash
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/buffer2
 RTL   := $(addprefix $(ROOT)/rtl/buffer/, hs_secded_pkg.sv hs_sdp_ram.sv hs_edf_level.sv \
-           hs_buffer_sched.sv hs_buffer_seq.sv hs_buffer_store.sv hs_buffer.sv)
+           hs_buffer_sched.sv hs_buffer_seq.sv hs_buffer_store.sv hs_buffer.sv) \
+         $(ROOT)/rtl/top/hs_reset_stage.sv
 BENCH := $(ROOT)/tb/unit/buffer/hs_buffer_tb.sv
 
-.PHONY: all lint sim seq icarus synth pnr clean
+.PHONY: all lint sim seq views icarus synth pnr clean
 
-all: lint sim seq
+all: lint sim seq views
 
 lint:
 	mkdir -p $(BUILD)
@@ -34,6 +35,19 @@ seq:
 	$(BUILD)/seq/obj/Vtb_buffer_seq | tee $(BUILD)/seq/sim.log
 	grep -q '^PASS' $(BUILD)/seq/sim.log
 
+# Rule (c) between the buffer's and the classifier's view of an XOFF change
+VIEWS_RTL := $(ROOT)/rtl/pkg/hs_pkg.sv $(addprefix $(ROOT)/rtl/ingress/, hs_ingress_pkg.sv \
+               hs_vlan_map_bank.sv hs_classifier.sv)
+
+views:
+	mkdir -p $(BUILD)/views
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_xoff_views -Mdir $(BUILD)/views/obj $(VIEWS_RTL) $(RTL) \
+	  $(ROOT)/tb/unit/buffer/tb_xoff_views.sv
+	for delay in 1600 1750; do $(BUILD)/views/obj/Vtb_xoff_views +free_delay=$$delay +max_window=64; \
+	  done | tee $(BUILD)/views/sim.log
+	test $$(grep -c '^PASS' $(BUILD)/views/sim.log) -eq 2
+
 # Under Icarus only the short four-state run: the full bench takes hours there
 icarus:
 	mkdir -p $(BUILD)/sim
@@ -53,4 +67,4 @@ pnr:
 	grep -E 'TRELLIS_COMB|DP16KD|TRELLIS_FF' $(BUILD)/ooc/nextpnr.log | tail -3
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/seq $(BUILD)/impl $(BUILD)/ooc $(BUILD)/lint.vvp
+	rm -rf $(BUILD)/sim $(BUILD)/seq $(BUILD)/views $(BUILD)/impl $(BUILD)/ooc $(BUILD)/lint.vvp

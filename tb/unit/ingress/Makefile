@@ -15,7 +15,7 @@ CLS_RTL := $(ROOT)/rtl/ingress/hs_ingress_pkg.sv \
            $(ROOT)/rtl/ingress/hs_vlan_map_bank.sv \
            $(ROOT)/rtl/ingress/hs_classifier.sv
 
-.PHONY: all lint sim sim-rx sim-classifier icarus synth timing clean
+.PHONY: all lint sim sim-rx sim-reopen sim-classifier sim-xoff icarus synth timing clean
 all: lint icarus sim
 
 $(BUILD):
@@ -29,13 +29,20 @@ lint:
 # run on Verilator. The RTL itself also compiles in Icarus (icarus target).
 VFLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
 
-sim: sim-rx sim-classifier sim-xoff
+sim: sim-rx sim-reopen sim-classifier sim-xoff
 
 sim-rx: | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_rx_port -Mdir $(BUILD)/rx_obj -o tb_rx_port \
 	  $(PKG) $(RX_RTL) tb_rx_port.sv
 	$(BUILD)/rx_obj/tb_rx_port | tee $(BUILD)/tb_rx_port.txt
 	grep -q "^PASS" $(BUILD)/tb_rx_port.txt
+
+# Frames on the wire when the port leaves a core, port or pin reset
+sim-reopen: | $(BUILD)
+	verilator $(VFLAGS) --top-module tb_rx_reopen -Mdir $(BUILD)/reopen_obj -o tb_rx_reopen \
+	  $(PKG) $(RX_RTL) tb_rx_reopen.sv
+	$(BUILD)/reopen_obj/tb_rx_reopen | tee $(BUILD)/tb_rx_reopen.txt
+	grep -q "^PASS" $(BUILD)/tb_rx_reopen.txt
 
 sim-classifier: | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_classifier -Mdir $(BUILD)/cls_obj -o tb_classifier \

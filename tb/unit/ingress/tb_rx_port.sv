@@ -500,6 +500,11 @@ module tb_rx_port;
     watch_after = 1;
     soft_rst_req <= 0;
     @(negedge dut.frontend_rst);
+    // A burst already under way at the release is a tail, so the frame
+    // starts a byte time later. Verilator can resume this process in the
+    // release's own time step and drive the next byte into the MAC's first
+    // sample.
+    @(posedge rx_clk);
     send_frame(150, 0, 0, 1, 12);
     repeat (3000) @(posedge core_clk);
     watch_after = 0;
