@@ -86,17 +86,19 @@ models and the unit tests.
    L5   XOFF or XON of a destination holding 840        medium    For 64 cycles after a change has    tb_xoff_drain           benches      passing
         tier-2 cells. Rule (c) takes sendable and                 reached both views, a rule (c)      (classifier bench,
         tier2_cells from two sweeps that follow the               failure neither starts nor ends a   both orders of the
-        change 4 to 66 cycles apart, so the next                  drain.                              two views)
-        decision sees the backlog off by 840 and
-        starts a drain: 90 frames of the other
-        destinations dropped where the change alone
-        costs 5 or 6.
+        change 4 to 66 cycles apart, so the next                  drain. The reverse order loosens    two views),
+        decision sees the backlog off by 840 and                  rule (c) by the tier-2 cells for    tb_xoff_views (buffer
+        starts a drain: 90 frames of the other                    up to 62 cycles, measured and       bench, reverse order)
+        destinations dropped where the change alone               bounded in the rates page, not
+        costs 5 or 6.                                             fixed.
    L6   A core or port reset released while a           low       Stated in the clock and reset       l6_reopen_core,         tb-ci        passing
-        1,518-byte frame is on the wire. The port                 page: the tail is counted once as   l6_reopen_port
-        reopens after about 154 ns, the MAC sees                  a code error and not delivered.
-        RX_DV without a start delimiter and counts
-        the tail as a code error, where the reset
-        tables said nothing is counted.
+        1,518-byte frame is on the wire. The port                 page: the tail is counted once as   l6_reopen_port,
+        reopens after about 154 ns, the MAC sees                  a code error and not delivered.     l6_sfd_tail_core,
+        RX_DV without a start delimiter and counts                The MAC takes a start delimiter     l6_preamble_tail_core,
+        the tail as a code error, where the reset                 only after it has seen RX_DV low    l6_sfd_tail_port,
+        tables said nothing is counted.                           since its reset, so a tail that     l6_preamble_tail_port,
+                                                                  starts with 0xD5 is a code error    tb_rx_reopen (ingress   benches
+                                                                  too.                                bench)
    L7   Nine clocks drive block RAM (core_clk and       high      The receive ports write their       every promoted clock    full         passing
         eight RXC) and nextpnr reaches block RAM                  frame FIFO on core_clk behind a     on a global network
         clock pins from globals 0 to 7 only. The                  LUT RAM event FIFO, so only
@@ -117,8 +119,8 @@ models and the unit tests.
         tails that the threshold did not count, so its
         last byte leaves up to 1.8 us after its
         deadline.
-   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short      tb-release   passing
-        admission after frames with later stamps and              oldest stamp and waits while its
+   D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short,     tb-release   passing
+        admission after frames with later stamps and              oldest stamp and waits while its    recovery_drain_burst
         adds cells with an earlier deadline after                 context is busy. Rule (c) charges
         them. Rule (c) bounds each such frame but not             25/16 cell for every tick the
         their sum. After a burst, short frames then               frame has waited, and a frame that
@@ -127,9 +129,9 @@ models and the unit tests.
                                                                   keeps the bound and fails on any
                                                                   drop after the recovery time of
                                                                   the rates page.
-   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss_ecc,   tb-ci        passing
-        core reset its first cell, then the only                  cell from a restart until the       seq_restart_loss_tx
-        flagged one, is lost (fabric drop,                        number first wraps. A flagged cell
+   U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss_ecc,   tb-ci,       passing
+        core reset its first cell, then the only                  cell from a restart until the       seq_restart_loss_tx,    tb-release
+        flagged one, is lost (fabric drop,                        number first wraps. A flagged cell  seq_wrap
         uncorrectable word, tx reset). The card sees              after an unflagged one, or one
         number 1 unflagged and counts 25,536 lost                 that does not rise, is a restart
         cells where there was a restart.                          (formats page).
@@ -139,10 +141,10 @@ models and the unit tests.
         1.0 fabric model does), so card 12 could drop             as zero. Setting a bit restarts     values
         every cell from card 3.                                   that destination.
    U3   Hold 60 ticks, threshold 32. The sweep picks    low       The idle close carries the          hold_candidate_race,    tb-ci,       passing
-        context 9's old, lightly filled cell. Before              deadline and fill its sweep         assertion in            model
-        the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    hs_packer, packer
-        that cell and opens a lightly filled one of               the cell still has that deadline    Murphi model
-        age 0, which the idle close then takes                    and at least that fill. Not
+        context 9's old, lightly filled cell. Before              deadline and fill its sweep         hold_shared_stamp,      model
+        the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    assertion in
+        that cell and opens a lightly filled one of               the cell still has that deadline    hs_packer, packer
+        age 0, which the idle close then takes                    and at least that fill. Not         Murphi model
         against its hold.                                         applied at hold 0, as in release
                                                                   1.0 (packer page).
    U4   Threshold 20, hold 120 ticks, a fill-12 cell    low       The scanner copy keeps the fill,    hold_settings_write     tb-ci        passing

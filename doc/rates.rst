@@ -358,6 +358,59 @@ tier 1 ahead of them. Its frames are dropped until its tier-2 cells have gone,
 which takes at most ``2,048 / 1.17 M`` = 1.75 ms with the guaranteed share and
 a full tier 1.
 
+XOFF changes
+~~~~~~~~~~~~
+
+Rule (c) takes ``sendable`` from the classifier, which follows XOFF with its
+own scan of the destinations, and ``tier2_cells`` from the buffer, which
+follows it with its cursor (:doc:`buffer`). After a change of a destination
+with tier-2 cells the two views therefore move in different cycles. When the
+classifier moves first at an XON, or the buffer first at an XOFF, the
+backlog looks too large by the destination's tier-2 cells. A failure then
+must not start a drain, so for 64 cycles after both views have moved a rule
+(c) failure neither starts nor ends one (review row L5).
+
+In the reverse order, the buffer first at an XON or the classifier first at
+an XOFF, the backlog looks too small by the same cells, and rule (c) admits
+frames that it would drop. The inflated ``tier2_cells`` also lets frames
+through a drain in progress. We measured this with ``tb_xoff_views`` in
+``tb/unit/buffer`` (``make views``), which connects the real buffer and
+classifier. Destination 31 holds 840 units and 840 tier-2 cells, 64-byte
+frames reach the other 31 destinations at 12 M frames/s, and XON and XOFF of
+destination 31 take turns at random phases, 100 of each. Each frame's last
+unit is freed 1,600 cycles after it was sent, which keeps the backlog near
+218 units, or 1,750 cycles, which puts it at the limit.
+
+.. table:: tb_xoff_views, windows in the reverse order
+
+   ============================================  ===============  ===============
+   Figure                                        XON              XOFF
+   ============================================  ===============  ===============
+   Buffer's view moves after                     6 to 37 cycles   6 to 37 cycles
+   Classifier's view moves after                 2 to 75 cycles   2 to 64 cycles
+   Windows in the reverse order, two runs        61 and 52        70 and 51
+   Longest window                                62 cycles        41 cycles
+   Most decisions in one window                  8                6
+   Frames passed only by the window, at the      4 (12 units,     0
+   limit                                         all in one)
+   ============================================  ===============  ===============
+
+So the rule is loosened by the destination's tier-2 cells for up to 62
+cycles (0.69 us). A window of that length holds at most 11 admissions,
+because an admission takes six cycles. The excess over
+``cfg_backlog_limit`` is therefore at most the smaller of the tier-2 cells
+and what those frames reserve. With 64-byte frames that is 33 units. With
+1,522-byte frames only the frames already waiting at the eight ports can be
+decided in the window, up to 224 units. The limit keeps 7 cells of margin
+(254 against 247, Defaults above), and every cell beyond it delays the
+frames queued behind it by up to 56.9 ns. A change of XOFF of a destination
+with many tier-2 cells while the backlog sits at the limit can therefore
+push those frames past the latency bound, by up to 1.5 us with 64-byte
+frames and up to 12.3 us with long frames waiting at every port. The bench
+saw 12 units in one window, 5 beyond the margin. No top-level scenario makes
+such a change at the limit, so the effect on latency has not been seen in a
+run.
+
 Recovery after a burst
 ----------------------
 
@@ -405,18 +458,18 @@ take the whole backlog limit of 240 units, and eight 1,522-byte frames that
 end together come close with 224 units. The time runs from the burst's last
 byte at the RGMII pins.
 
-.. table:: Recovery after the largest burst and after half of it
+.. table:: Recovery after the largest burst and after smaller ones
 
-   ==============================================  ==========  ==============  ==============
-   Step                                            Bound       Eight frames    Four frames
-                                                               into one        into one
-                                                               context         context
-   ==============================================  ==========  ==============  ==============
-   Ingress, last byte to a visible descriptor      0.3 us      0.3 us          0.3 us
-   Admission of the burst                          13.7 us     8.0 us          3.5 us
-   Drain                                           14.67 us    14.67 us        14.67 us
-   Total                                           28.7 us     23.0 us         18.5 us
-   ==============================================  ==========  ==============  ==============
+   ==============================================  ==========  ==============  ==============  ==============
+   Step                                            Bound       Eight frames    Seven frames    Four frames
+                                                               into one        into one        into one
+                                                               context         context         context
+   ==============================================  ==========  ==============  ==============  ==============
+   Ingress, last byte to a visible descriptor      0.3 us      0.3 us          0.3 us          0.3 us
+   Admission of the burst                          13.7 us     8.0 us          6.9 us          3.5 us
+   Drain                                           14.67 us    14.67 us        14.67 us        14.67 us
+   Total                                           28.7 us     23.0 us         21.9 us         18.5 us
+   ==============================================  ==========  ==============  ==============  ==============
 
 The burst is admitted first, because admission takes frames oldest first.
 Frames that share a context are admitted one after another, each after the
@@ -424,7 +477,8 @@ previous one has issued its beats. A 1,522-byte frame takes 96 beats and the
 hand-over six cycles more, so the eighth frame is admitted ``7 x 102`` cycles
 (7.9 us) after the first, and we allow 8.0 us. Four such frames, half the
 burst with 112 units, are all admitted ``3 x 102`` cycles (3.4 us) after the
-first, and we allow 3.5 us. In general no frame waits longer than 154 ticks
+first, and we allow 3.5 us. Seven frames take ``6 x 102`` cycles (6.8 us),
+and we allow 6.9 us. In general no frame waits longer than 154 ticks
 (13.7 us), because from there its age charge alone exceeds the limit and it
 is dropped.
 
@@ -496,6 +550,82 @@ four long frames waits at most about 3.5 us and is charged about 60 cells by
 rule (c), where behind eight it was charged up to 180. These runs show that
 a half burst of this kind costs no frame, but they do not bound the recovery
 after every smaller burst.
+
+Smallest burst that starts the drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see the recovery time at work, a run needs a burst that starts the
+drain. We keep the pattern of ``recovery_half_burst`` and look for the
+smallest number k of 1,522-byte frames into one context (on ports 0 to
+k - 1) at which rule (c) fails.
+
+Rule (c) first fails right after the burst, when the short frames that
+waited behind it are decided. The first short frame of a port ended 84 byte
+times (0.67 us, 60 cycles) after the long frames and waited until the last
+of them was admitted, ``(k - 1) x 102`` cycles after the first. Its rule (c)
+sum is the backlog of the burst (near 100 units, as above), its own 3 units
+and its age charge of ``25/16 x ((k - 1) x 102 - 60) / 8`` cells. The short
+frames of the first round, one per port, come with about the same charge and
+add 3 units each.
+
+.. table:: Rule (c) sum of the first short frames after a burst of k frames
+
+   ===  ===========  ===================  ==========================
+   k    Age charge   First short frame    After the first eight
+   ===  ===========  ===================  ==========================
+   6    88           191                  212
+   7    108          211                  232
+   8    128          231                  252
+   ===  ===========  ===================  ==========================
+
+The estimate passes the limit of 240 at eight frames and comes within 8
+units of it at seven. The backlog is only known to be near 100 units and a
+long frame can take more than 102 cycles when its context's hand-over waits,
+so the estimate is not sharper than about ten units, and we settled k by
+runs of the same pattern. Each figure below is the number of frames that
+admission dropped.
+
+.. table:: Admission drops against the burst size
+
+   ======  =======  =======  =======  =======
+   k       Seed 26  Seed 41  Seed 42  Seed 43
+   ======  =======  =======  =======  =======
+   5       0
+   6       0        0        0        0
+   7       105      114      106      104
+   ======  =======  =======  =======  =======
+
+Six frames never failed rule (c), and seven failed it after both bursts of
+every run, so seven is the smallest burst of this pattern that starts the
+drain. The release scenario ``recovery_drain_burst`` is this pattern with
+seven frames and seed 26. Its recovery time from the table above is 21.9 us
+after each burst's end (12.4 and 125.5 us after ``go``). The scenario fails
+unless a frame is dropped after each burst, and fails on any frame dropped
+that ends more than 21.9 us after a burst. No destination is held and the
+free count stays above 1,038 cells, so rules (a), (b) and (d) cannot drop a
+frame there. Every drop is then a rule (c) failure, and the first one after
+a burst starts the drain.
+
+.. table:: recovery_drain_burst
+
+   ==========================================  ================  ================
+   Figure                                      First burst       Second burst
+   ==========================================  ================  ================
+   Admission drops                             49                56
+   Dropped frames' ends after the burst        0.61 to 8.00 us   0.65 to 8.70 us
+   Recovery time allowed                       21.9 us           21.9 us
+   ==========================================  ================  ================
+
+All 2,414 frames met the bound (worst latency 13.49 us), and the least free
+count was 1,952 cells. The first dropped frame of each burst is a port's first
+short frame, which waited behind the burst, so the drain started as soon as
+the burst had been admitted, as the seven-frame column assumes. Seeds 41, 42
+and 43 gave 104 to 114 drops, with the last dropped frame ending 7.33 to 8.72
+us after a burst. With ``--features`` the drops and times were those of seed
+26 and the worst latency 13.45 us. Copies of the scenario failed as they
+should, one with a recovery time of 5 us (77 frames dropped after it, the
+first 5.31 us after the first burst) and one with six frames (no drop after
+either burst).
 
 Programmable hold
 -----------------

@@ -249,6 +249,10 @@ the pipeline.
    Carried deadline    Where a hold is in force (threshold and the class's
                        hold both above 0), the closed cell has the deadline
                        that the idle close carried.
+   Carried candidate   An idle close taken from the scanner carries the
+                       context, deadline and fill of the scanner's candidate
+                       as they stood when the request raised it, however
+                       long it waited for SEL.
    Eligible cell       The closed cell was open and eligible, with that
                        deadline, at some step in the window before the take.
    Earliest first      A take never passes over a context not held by XOFF
@@ -279,6 +283,9 @@ judge every run at reset values. The checker writes its first 20 findings to
              take
    races     Dropped takes whose context by then had an open cell with
              another deadline (the U3 case)
+   shared    Dropped takes whose context by then had an open cell with the
+             carried deadline and a fill below the carried one (the
+             same-stamp case)
    compared  Takes judged by the earliest-first rule
    watched   Idle requests judged by the answered-request rule
    held      Idle requests while a cell of a destination not held by XOFF
@@ -363,6 +370,9 @@ it does not implement, and names the file and the key, before anything runs.
    seq_late_restarts_at_least     Restarts that the receivers must read from a cell
                                   numbered above 0, that is after the first cells of
                                   the restart were lost
+   seq_wraps_at_least             Wraps that the far end must receive, each a cell
+                                  numbered 65,535 with the restart flag followed by
+                                  one numbered 0 without it, in one destination
    cells_per_frame                ``min`` and ``max`` of the cells received per
                                   delivered frame
    hold_check                     Bounds on the hold checker's counts by name, a
@@ -594,6 +604,9 @@ The scoreboard fails the run on any of the following.
                                    ``seq_take_spacing_at_most``
    Late restarts                   At least ``seq_late_restarts_at_least``
                                    restarts read from cells numbered above 0
+   Wraps                           At least ``seq_wraps_at_least`` wraps among
+                                   the good cells received, counted per
+                                   destination in arrival order
    Cells per frame                 Cells received per delivered frame within
                                    ``cells_per_frame``, and at least one frame
                                    delivered
@@ -807,8 +820,15 @@ Scenarios
    hold_candidate_race     Hold 60 ticks, threshold 32, frames that fill the judged
                            cell before its idle close, at least 5 races (U3)
    hold_settings_write     Threshold and hold writes in mid-traffic (U4)
-   hold_budget_write       Budget writes in mid-traffic with and without a hold
-                           (U5)
+   hold_budget_write       Budget writes in mid-traffic with and without a hold,
+                           and a drop to 40 ticks under held light cells at hold
+                           0 (U5)
+   hold_shared_stamp       Pairs of ports end frames together into one context,
+                           threshold 48 and holds of 60 ticks, at least one
+                           same-stamp idle close that does nothing (U3)
+   registers_upgrade       Reset values and fields of FILL_THRESHOLD, HOLD[k] and
+                           SEQ_ENABLE, writes that must not reach a neighbour,
+                           values kept over a core reset
    murphi_link_*           The four link counterexamples of the protocol models
    murphi_packer_*         The two packer counterexamples of the protocol models
    ======================  ==========================================================
@@ -832,6 +852,8 @@ Scenarios
    r4_backlog_release      A held backlog released at XON among fresh frames
                            (R4 case B)
    fc_clk_stop_1ms         fc_clk stopped for 1 ms (R7)
+   seq_wrap                One numbered destination at full rate past the wrap
+                           of its number, 67,520 cells (U1)
    xon_release_1518        Destination 0 held to its limit, then released among
                            1,518-byte frames at line rate (D1)
    full_mixed              Random lengths and contexts at line rate for 10 ms (D3)

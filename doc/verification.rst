@@ -146,6 +146,15 @@ is removed.
                               back and the other ports run on. The port reopens inside a
                               frame, whose tail is exactly one CODE_ERRORS of port 5, and
                               every frame of the other ports is delivered (L6).
+   l6_sfd_tail_core           l6_reopen_core with the bytes of port 2's frame that arrive
+                              during the reset replaced by 0xD5, so the tail that the MAC
+                              sees after the reopen starts with 0xD5. The tail must be
+                              exactly one CODE_ERRORS of port 2, with no FCS error, runt or
+                              oversize, and is never delivered (L6).
+   l6_preamble_tail_core      The same with 0x55 during the reset and 0xD5 in the first byte
+                              after the release, so the tail starts 0x55 0x55 0xD5 (L6).
+   l6_sfd_tail_port           l6_reopen_port with the 0xD5 tail on port 5 (L6).
+   l6_preamble_tail_port      l6_reopen_port with the 0x55 0x55 0xD5 tail on port 5 (L6).
    first_cycle                A flow-control word on the first ``fc_clk`` edge after each
                               release of the fc domain, and cells waiting in the buffer at the
                               first ``tx_clk`` edge after the tx release. Runs twice and
@@ -210,7 +219,20 @@ is removed.
    hold_budget_write          The budget lowered from 165 to 120 ticks and raised again,
                               once with every hold at 0, where every cell stays eligible as
                               in release 1.0, and once with holds of 60 ticks, which move by
-                              45 ticks for the cells already open (U5).
+                              45 ticks for the cells already open (U5). Then, with the holds
+                              back at 0, eight light tails are kept open by XOFF while the
+                              budget drops to 40 ticks, and they must be idle-closed as soon
+                              as XOFF ends.
+   hold_shared_stamp          Pairs of ports end 100-byte frames together into one context
+                              each, so both frames share a stamp, with threshold 48 and holds
+                              of 60 ticks. At least one idle close must be judged on the
+                              first frame's cell (fill 48) and reach P2 after the second
+                              frame left a cell of fill 34 with the same deadline, and it
+                              must do nothing (U3).
+   registers_upgrade          Reset values and read and write fields of FILL_THRESHOLD,
+                              HOLD[0..3] and SEQ_ENABLE, distinct values written from the
+                              last register to the first and read back, and the values kept
+                              over a core soft reset.
    murphi_link_far_lock_loss  Counterexample families of the link model (:doc:`models`).
    murphi_link_relink_stale
    murphi_link_stop_combined
@@ -218,6 +240,19 @@ is removed.
    murphi_packer_bypass       Counterexample families of the packer model.
    murphi_packer_slot_reuse
    =========================  ==============================================================
+
+The four tail tests failed on the MAC of release 1.1, which took the tail
+as a frame start at its 0xD5 and counted one FCS error instead of a code
+error (FCS_ERRORS 1 and CODE_ERRORS 0 on the cut port). The MAC now waits
+for RX_DV low after its reset before it takes a start delimiter, and all four
+pass. The PHY model writes the cut into ``port<n>_tail.log``, and the scoreboard
+fails a run in which no frame was cut at least one byte before the release
+and 64 bytes before its end. The MAC's first byte after its reset was sent an
+RXC edge before the release, so it is always a replaced byte. A scratch run
+with 0x00 during the reset and 0xD5 after the release gave one code error,
+which shows that the MAC sees a replaced byte ahead of the 0xD5. A copy of
+``l6_sfd_tail_port`` that asks for the pattern on port 4, which is never
+reset, failed because no frame was cut.
 
 The requirements ask for an access in the first cycle after each reset ends,
 for every domain. Where the pins can place a transfer on that edge, the test
@@ -265,6 +300,11 @@ because a QSPI frame takes several microseconds, so they are driven directly.
                           r4_long_then_short, then 64-byte frames to other contexts,
                           twice. No admission drop after the recovery time of the
                           rates page.
+   recovery_drain_burst   Seven 1,522-byte frames to one context, the smallest burst of
+                          this pattern that starts the drain, then 64-byte frames,
+                          twice. Each burst must start a drain, shown by a drop that only
+                          rule (c) can make, and no frame may be dropped once the
+                          recovery time of the rates page (21.9 us) has passed.
    r4_backlog_release     A 213-cell backlog released at XON while fresh 64-byte frames
                           of other destinations arrive. The bound on fresh frames, the
                           backlog drains, rule (d) drops end (R4 case B, L2).
@@ -274,6 +314,11 @@ because a QSPI frame takes several microseconds, so they are driven directly.
    full_mixed             Random lengths and contexts inside the envelope at line rate on
                           all ports for 10 ms (D3).
    fc_clk_stop_1ms        fc_clk stopped for 1 ms. Stop time and relink measured (R7).
+   seq_wrap               Eight ports of 1,522-byte frames into one context of
+                          destination 5, the only numbered one, for 67,520 cells. The
+                          far end must see the number go from 65,535 flagged to 0 with
+                          the flag clear (``seq_wraps_at_least`` 1), and every cell
+                          carries the stamp of the model (U1).
    phy_absent_short       phy_absent cut short, the scenario of the second four-state run.
    smoke_features         smoke with SEQ_ENABLE all ones, FILL_THRESHOLD 64 and every HOLD
                           at 511, the second scenario of the gate-level run.
@@ -311,20 +356,25 @@ values with both features on.
    ===  ========================  ===============================================
    U1   seq_restart_loss_ecc,     The first cells after a core reset are lost,
         seq_restart_loss_tx,      once to a bad CRC and once to a tx reset. The
-        model unit tests          receiver must read the restart from a later
-                                  cell (``seq_late_restarts_at_least`` 1), and the
+        seq_wrap (release),       receiver must read the restart from a later
+        model unit tests          cell (``seq_late_restarts_at_least`` 1), and the
                                   stamp check requires the flag on every cell up
-                                  to the wrap. The unit tests work the 40,000
-                                  case of :doc:`formats`.
+                                  to the wrap. The release run sends one
+                                  destination past its first wrap, so the flag
+                                  is seen to end exactly there. The unit tests
+                                  work the 40,000 case of :doc:`formats`.
    U2   seq_mixed_enable, every   Bits set and cleared in mid-traffic, and a bit
         scenario at reset values  set again restarting from 0. At reset values
                                   every cell must have bits 22:0 zero.
    U3   hold_candidate_race,      The test counts the races in which the judged
-        hold checker, P2          cell was replaced before the close and fails
-        assertion in              if the close took the young cell. The packer
-        ``hs_packer``, packer     asserts that no light cell is idle-closed
-        Murphi model, packer      before its hold, the Murphi hold runs check
-        bench                     the carried deadline and fill, and the packer
+        hold_shared_stamp, hold   cell was replaced before the close and fails
+        checker, P2 assertion     if the close took the young cell.
+        in ``hs_packer``, packer  ``hold_shared_stamp`` does the same for the
+        Murphi model, packer      same-stamp case, where only the carried fill
+        bench                     tells the cells apart. The packer
+                                  asserts that no light cell is idle-closed
+                                  before its hold, the Murphi hold runs check
+                                  the carried deadline and fill, and the packer
                                   bench makes a stale idle close with and
                                   without a hold.
    U4   hold_settings_write       Threshold and hold writes in mid-traffic,
@@ -332,14 +382,47 @@ values with both features on.
                                   force, so a cell kept held after a write or
                                   closed too early is a finding.
    U5   hold_budget_write, model  Budget writes with every hold at 0 and with a
-        unit tests                hold, judged against the budget in force. The
-                                  unit tests give the shift for a budget lowered
-                                  and raised.
+        unit tests                hold, judged against the budget in force. At
+                                  hold 0 the budget also drops by 125 ticks
+                                  under cells kept open by XOFF, which an age
+                                  test would hold until their deadline close.
+                                  The unit tests give the shift for a budget
+                                  lowered and raised.
    U6   seq_burst_after_idle,     Takes of one destination 4 core cycles apart
         buffer bench              at the top level (``seq_take_spacing_at_most``
                                   4), and takes in every cycle in the stamp
                                   stage's own bench, with every number checked.
    ===  ========================  ===============================================
+
+The same-stamp case of the idle close (:doc:`packer`) is reached at the top
+level by ``hold_shared_stamp``. Two ports on equal clocks end 100-byte frames
+together into one context, so both descriptors get the same stamp and the
+cells the same deadline. With threshold 48 the first frame leaves a cell of
+fill 48, eligible by its fill, and the second fills it and leaves one of fill
+34, light and younger than its hold of 60 ticks. The sweep must read the
+context in the few cycles between the two frames, which the pins cannot
+place, so the scenario gives it 200 pairs and requires the checker's
+``shared`` count (a take that closed nothing while its context held a cell
+with the carried deadline and a smaller fill) to be at least 1. The run
+counted 13. On a copy of ``hs_packer_update`` without the fill comparison in
+P2, the packer's assertion stopped the run at the first such close (context 7
+closed with fill 34 before its hold of 60). The Murphi hold run with a shared
+stamp (``packer-same-stamp`` in ``model/murphi``, part of ``make model``)
+still covers the case in every order of events, where the top level reaches
+only the orders that its traffic happens to give. The stale idle close of the
+packer bench (``tb/unit/packer``) gives its two frames different stamps, so
+it covers the carried deadline and not this case.
+
+The sequence number wraps at the top level only in ``seq_wrap``, a release
+run, because a destination needs 65,536 cells, about 3.8 ms at full rate. It
+sent 67,520 cells to destination 5, and two runs on a shared host took 197 s
+and 312 s. The far end saw the wrap 3.84 ms after traffic started, after
+exactly 65,536 flagged cells, and the number and flag of every cell matched
+the model. The run with ``--features`` (every destination numbered, holds of
+511 ticks) passed as well, with the wrap 3.85 ms after traffic started. Fed a
+copy of its logs with only the first 40,000 cells received,
+and a copy in which the cell after 65,535 kept its flag, the scoreboard failed
+both on ``seq_wraps_at_least``.
 
 The hold must also cut cells per frame at light load. ``hold_light_zero``
 requires at least 1.33 cells per frame without a hold, and
@@ -425,6 +508,15 @@ check. Rows 4 to 8 were drawn for release 1.1 from the two files that carry its
 logic (``--file``), and each names the tests that must catch it
 (``--check``).
 
+Rows 12 to 15 were drawn after release 1.1. Row 12 is the fault that
+``hold_budget_write`` used to miss, an age test kept at hold 0. We drew it from
+the scanner with the first seed whose draw falls on the fill test (seed 16).
+Rows 13 to 15 come from the logic changed since release 1.0. The script draws
+from a whole file, so for the scanner, the core registers and the buffer's
+store we took the first seed from 111 upward whose draw falls on a line added
+since release 1.0 that is not a declaration. The scanner's hold limits were
+left out because they are being reworked.
+
 .. table:: Planted faults of release 1.1
 
    ===  ==================  ==========================================  ====================
@@ -446,7 +538,47 @@ logic (``--file``), and each names the tests that must catch it
    11   ``hs_packer_scan``  ``==`` to ``!=`` in the hold-is-zero flag,  hold_candidate_race,
                             so a class with a hold has no age test and  hold_settings_write
                             one without a hold is held
+   12   ``hs_packer_scan``  ``||`` to ``&&`` in the fill test, so a     hold_budget_write
+                            light cell of a class with hold 0, and
+                            every cell of a class with a hold, is aged
+                            against the budget in force
+   13   ``hs_packer_scan``  load of the idle close's context, deadline  hold_candidate_race,
+                            and fill negated, so they follow the        hold_settings_write
+                            candidate except in the cycle that raises
+                            the close
+   14   hs_host_core_regs   HOLD[1] written into ``cfg_hold[18:9]``,    registers_upgrade
+                            so it clears bit 0 of HOLD[2]
+   15   hs_buffer_store     ``&&`` to ``||`` in the stamp stage's       seq_all_xoff,
+                            take, so a word 0 slot of the read          seq_restart_loss_ecc
+                            pipeline takes a number without a valid
+                            word
    ===  ==================  ==========================================  ====================
+
+Row 12 survived ``hold_budget_write`` as first written. With threshold 64 it
+makes the fill test false, so hold 0 gets an age test against
+``cfg_budget``, and that only differs from no test while an open cell's slack
+is above the budget in force, that is after the budget was lowered under it.
+In the first phase of the scenario every cell opened after the write had an
+earlier deadline than those opened before it, so the earliest-first rule had
+nothing to find, and an idle close was made every sweep, so the
+answered-request rule never waited. The scenario now holds eight light tails
+by XOFF while the budget drops from 165 to 40 ticks and then releases them
+with no other traffic. The faulty copy then made no idle close until their
+deadline closes, and the checker reported 7 idle requests left unanswered,
+the first 4.2 us after XOFF ended. The unchanged design passes with the
+same cells as before the change plus the 16 of the new frames.
+
+Row 13 survived both its scenarios at first. The faulty copy loads the idle
+close's context, deadline and fill from the candidate in every cycle but the
+one that raises the close. A close raised in the first cycle after a sweep
+ends, which is the usual case while the link is idle, therefore carries the
+candidate of the sweep before. That cell had been eligible too, and the eligible-cell rule
+allows a candidate two sweeps old, so nothing was found. The hold checker now
+records the candidate when a request raises an idle close, from the
+scanner's ``candidate_ctx``, ``candidate_deadline`` and ``candidate_fill``,
+and requires the close that SEL takes to carry exactly those. With that rule
+the faulty copy gave 29 findings in ``hold_candidate_race`` and 23 in
+``hold_settings_write``, and the unchanged design none.
 
 Rows 5, 7, 8, 9 and 10 are marked equivalent, so ``make mutants`` lists them
 and does not run them. Row 8 survived its check: it changes which of two
@@ -563,6 +695,14 @@ To show that a failed check fails the target, the L5 guard was removed from a
 copy of ``hs_classifier`` (``settling`` never set) and the ingress benches
 were built with it. ``tb_xoff_drain`` then dropped 90 frames after the change
 in two of its four modes, one XOFF and one XON, and the make step failed.
+
+``tb_xoff_views`` in ``tb/unit/buffer`` (``make views``, run by bench-buffer)
+connects the real buffer and classifier and measures the reverse order of the
+two XOFF views of rule (c), the case that loosens the rule (:doc:`rates`). It
+fails when either order of the views is never reached or when a window in the
+reverse order is longer than 64 cycles. Run with a limit of 40 cycles it
+failed on windows of 62 cycles (XON) and 41 cycles (XOFF), and with a single
+change it failed because neither order was reached.
 
 State at release 1.0
 --------------------

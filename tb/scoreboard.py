@@ -49,9 +49,9 @@ SWAP_SKEW = 2_000.0
 INJECTED_BYTES = (7, 39)
 INJECTED_MASK = 0x03
 
-# A port that leaves reset inside a frame cannot see its start delimiter, so
-# the tail is one code error. Within two byte times of either end of the frame
-# the outcome is left to the other checks.
+# A port that leaves reset inside a frame has not seen the line idle, so the
+# rest of the frame is one code error, whatever its first bytes. Within two
+# byte times of either end of the frame the outcome is left to the other checks.
 REOPEN_MARGIN = 16.0
 
 # An SEQ_ENABLE write reaches a cell offered up to this long after it, because
@@ -64,6 +64,11 @@ SEQ_REPORTS = 10
 CORE_CYCLE_NS = 1000.0 / 90.0
 
 ALL_PORTS = frozenset(range(8))
+
+# Buffer cells, and the largest reservation, ceil(1,522 / 58) + 1
+NUM_CELLS = 2048
+MAX_RESERVATION = 28
+
 STATUS_COUNTER = dict(fcs="fcs_errors", runt="runts", oversize="oversize", code="code_errors",
                       unmapped="unmapped_drops")
 
@@ -529,6 +534,50 @@ class Run:
                                      f"the port left reset at {release:.1f} ns was delivered")
         self.result.figures["tails"] = tails
 
+    def place_reopen_pattern(self, sent):
+        """The frame that the PHY cut with a tail pattern, with its bytes as they went on the wire."""
+        wanted = self.scenario.get("reopen_tail")
+        if wanted is None:
+            return
+        port = wanted["port"]
+        cuts = []
+        ended = False
+        for number, fields in logs.lines(self.directory / f"port{port}_tail.log"):
+            if fields[0] == "T" and len(fields) == 6:
+                cuts.append(tuple(int(field) for field in fields[1:5]) + (int(fields[5], 16),))
+            elif fields[0] == "N":
+                ended = True
+            else:
+                raise logs.LogError(f"port{port}_tail.log:{number}: cannot read {fields[0]}")
+        if not ended:
+            raise logs.LogError(f"port{port}_tail.log has no end line, so the run did not end "
+                                f"cleanly")
+
+        # The MAC's first byte after its reset is the one before the release byte
+        placed = 0
+        for frame_id, filled_from, release_at, sfd_at, fill in cuts:
+            frame = next((entry for entry in sent
+                          if entry["port"] == port and entry["id"] == frame_id), None)
+            if frame is None or release_at < 0:
+                continue
+            data = bytearray(frame["data"])
+            data[filled_from:release_at + 1] = bytes([fill]) * (release_at + 1 - filled_from)
+            if sfd_at >= 0:
+                data[sfd_at] = 0xD5
+            frame["data"] = bytes(data)
+            seen = data[release_at - 1:release_at + 3]
+            if release_at - 1 < filled_from or len(data) - release_at < 64 or \
+                    (wanted["bytes"] == "55d5") != (sfd_at == release_at + 1):
+                continue
+            placed += 1
+            self.result.figures["model"].append(
+                f"port {port} frame {frame_id} cut at byte {release_at}, the MAC's first bytes "
+                f"after the reopen {seen.hex(' ')}")
+        if not placed:
+            self.result.fail(f"reopen_tail: no frame of port {port} was cut with the "
+                             f"{wanted['bytes']} pattern at least one byte before the release "
+                             f"and 64 bytes before its end, so the case was not reached")
+
     def match(self, sent, delivered):
         queues = defaultdict(dict)
         for index, frame in enumerate(sent):
@@ -599,6 +648,61 @@ class Run:
         self.result.figures["least_free"] = (least, time - (self.bench["go"] or 0.0))
         if least > bound:
             self.result.fail(f"free_cells_at_most {bound}: the free count never went below {least}")
+
+    def check_drain(self, sent):
+        """Bursts that must each start an admission drain, shown by drops that only rule (c) makes."""
+        if not self.scenario.get("admission_drain"):
+            return
+        disturbed = [key for key in ("xoff", "fc_stops", "fc_ppm", "fc_corrupt", "far_resets",
+                                     "fabric_corrupt", "resets", "phy_stops")
+                     if self.scenario.get(key)]
+        if disturbed:
+            self.result.fail(f"admission_drain: {', '.join(disturbed)} can hold a destination, "
+                             f"so a drop would not show a drain")
+            return
+
+        # No destination is held, so rule (d) never drops. Rules (a) and (b) cannot
+        # drop while free stays at or above this floor, because one destination
+        # then holds at most 2,048 - free units.
+        alpha = int(str(self.scenario.get("settings", {}).get("dt_alpha", 8)), 0)
+        floor = -(-(NUM_CELLS + MAX_RESERVATION) * 8 // (8 + alpha))
+        if not self.bench["least_free"]:
+            self.result.fail("admission_drain: the bench logged no free count after go")
+            return
+        least = self.bench["least_free"][-1][1]
+        if least < floor:
+            self.result.fail(f"admission_drain: the free count fell to {least} cells, below "
+                             f"{floor}, so rules (a) and (b) may have dropped")
+            return
+
+        # Each burst must start a drain, and no frame may be dropped once its
+        # recovery time has passed
+        wanted = self.scenario["admission_drain"]
+        recovery = wanted["recovery_us"] * 1000
+        go = self.bench["go"] or 0.0
+        dropped = sorted((frame["last_ns"] - go, frame["port"], frame["id"]) for frame in sent
+                         if frame["status"] == "good" and frame["delivered"] is None
+                         and not frame.get("far_lost"))
+        windows = [(start * 1000, end * 1000) for start, end in wanted["bursts_us"]]
+        for number, (start, end) in enumerate(windows, 1):
+            mine = [time for time, _, _ in dropped if start <= time <= end + recovery]
+            if not mine:
+                self.result.fail(f"admission_drain: no frame was dropped after burst {number}, so "
+                                 f"rule (c) never failed and no drain started")
+                continue
+            self.result.figures["model"].append(
+                f"drain after burst {number}: {len(mine)} frames dropped by rule (c), ending "
+                f"{(mine[0] - end) / 1000:.2f} to {(mine[-1] - end) / 1000:.2f} us after its end")
+        late = [entry for entry in dropped
+                if not any(start <= entry[0] <= end + recovery for start, end in windows)]
+        for time, port, frame_id in late[:5]:
+            self.result.fail(f"admission_drain: port {port} frame {frame_id} ended {time / 1000:.2f} us "
+                             f"after go and was dropped, outside every burst and its "
+                             f"{wanted['recovery_us']} us of recovery")
+        if len(late) > 5:
+            self.result.fail(f"admission_drain: {len(late) - 5} more frames dropped outside the "
+                             f"recovery times")
+        self.result.figures["model"].append(f"least free {least} cells")
 
     def check_latency(self, sent):
         held = self.held()
@@ -1013,6 +1117,36 @@ class Run:
             f"sequence (no tap): {numbered} numbered cells received over {len(receivers)} "
             f"destinations, {sum(receiver.lost for receiver in receivers.values())} counted lost")
 
+    def check_wraps(self):
+        """Wraps of a destination's number seen at the far end: 65,535 flagged, then 0 clear."""
+        bound = self.scenario.get("seq_wraps_at_least")
+        if bound is None:
+            return
+        last = {}
+        flagged = defaultdict(int)
+        wraps = []
+        for slot in sorted(self.fabric["cells"], key=lambda slot: slot.start_ns):
+            if not slot.crc_good:
+                continue
+            dest = slot.data[0] >> 3
+            low = seq.low_bits(slot.data)
+            if low & seq.RESTART:
+                flagged[dest] += 1
+            if last.get(dest) == seq.RESTART | (seq.SEQ_MODULO - 1) and low == 0:
+                wraps.append((dest, slot.start_ns, flagged[dest]))
+                flagged[dest] = 0
+            last[dest] = low
+        go = self.bench["go"] or 0.0
+        for dest, time, count in wraps:
+            self.result.figures["model"].append(
+                f"destination {dest} wrapped {(time - go) / 1000:.1f} us after go, after {count} "
+                f"flagged cells")
+        if len(wraps) < bound:
+            received = max(flagged.values(), default=0)
+            self.result.fail(f"seq_wraps_at_least {bound}: {len(wraps)} wraps from 65,535 "
+                             f"flagged to 0 clear were received (at most {received} flagged "
+                             f"cells of one destination since its last wrap)")
+
     # Far end and model checks
 
     def forced_losses(self):
@@ -1251,7 +1385,7 @@ class Run:
     def check_hold(self):
         """Findings of the hold checker, its counts against the scenario, and cells per frame."""
         names = ("takes", "closes", "aged", "dropped", "races", "compared", "watched", "held",
-                 "settings", "errors")
+                 "settings", "errors", "shared")
         wanted = self.scenario.get("hold_check", {})
         if self.slots is None:
             self.result.figures["model"].append("hold check: not run at gate level")
@@ -1315,15 +1449,18 @@ class Run:
         self.check_slots()
         delivered, streams = self.recover()
         self.check_model(streams)
+        self.place_reopen_pattern(sent)
         self.mark_reopen_tails(sent, delivered)
         self.match(sent, delivered)
         self.check_latency(sent)
         self.check_counters(sent)
         self.check_free_cells()
+        self.check_drain(sent)
         self.check_link_loss()
         self.check_far_end()
         self.check_slot_probe()
         self.check_sequence()
+        self.check_wraps()
         self.check_model_entries()
         self.check_hold()
         self.measure_rate(sent)

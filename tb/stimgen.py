@@ -61,7 +61,15 @@ TOP_KEYS |= {"probes", "repeat"}
 
 # Bounds that the scoreboard puts on cells per frame and on the hold checker's counts
 TOP_KEYS |= {"cells_per_frame", "hold_check"}
+
+# Wraps of a destination's sequence number that the far end must see
+TOP_KEYS |= {"seq_wraps_at_least"}
 BENCHES += ("bridge",)
+
+# A frame cut by a reopen whose tail starts like a frame start, and a drain
+# that the run must show
+TOP_KEYS |= {"reopen_tail", "admission_drain"}
+TAIL_PATTERNS = {"d5": "d5 0", "55d5": "55 1"}
 
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
@@ -146,6 +154,29 @@ def check_keys(scenario):
                 problems += unknown(where, item, FRAME_KEYS)
                 if "length" not in item:
                     problems.append(f"{where[:-1]} needs 'length'")
+
+    tail = scenario.get("reopen_tail")
+    if tail is not None:
+        if not isinstance(tail, dict):
+            problems.append("reopen_tail must be an object")
+        else:
+            problems += unknown("reopen_tail.", tail, {"port", "bytes"})
+            if tail.get("port") not in range(NUM_PORTS):
+                problems.append("reopen_tail.port must be a port number")
+            if tail.get("bytes") not in TAIL_PATTERNS:
+                problems.append(f"reopen_tail.bytes must be one of {', '.join(TAIL_PATTERNS)}")
+    drain = scenario.get("admission_drain")
+    if drain is not None:
+        if not isinstance(drain, dict):
+            problems.append("admission_drain must be an object")
+        else:
+            problems += unknown("admission_drain.", drain, {"bursts_us", "recovery_us"})
+            bursts = drain.get("bursts_us")
+            if not isinstance(bursts, list) or not bursts or \
+                    not all(isinstance(burst, list) and len(burst) == 2 for burst in bursts):
+                problems.append("admission_drain.bursts_us must list [start, end] pairs")
+            if not isinstance(drain.get("recovery_us"), (int, float)):
+                problems.append("admission_drain needs a number 'recovery_us'")
 
     problems += check_accesses(scenario.get("accesses", []))
     swaps = any("swap" in op for group in scenario.get("accesses", []) if isinstance(group, dict)
@@ -545,6 +576,10 @@ def generate(scenario, directory):
     for port in range(NUM_PORTS):
         write_port_stim(directory / f"port{port}.stim", clocks[port],
                         [frame for frame in frames if frame["port"] == port])
+
+    tail = scenario.get("reopen_tail")
+    if tail is not None:
+        (directory / f"port{tail['port']}_tail.txt").write_text(TAIL_PATTERNS[tail["bytes"]] + "\n")
 
     script, maps = build_script(scenario)
     script.write(directory / "ctrl.txt")

@@ -46,9 +46,16 @@ module tb_hold_check;
   logic        take_pending;
   logic [6:0]  take_ctx;
   logic [15:0] take_deadline;
+  logic [5:0]  take_fill;
   logic        take_held;
   longint      take_step;
   longint      take_cycle;
+
+  // The candidate as the scanner raised it into an idle close
+  logic        raised;
+  logic [6:0]  raised_ctx;
+  logic [15:0] raised_deadline;
+  logic [5:0]  raised_fill;
 
   // An idle request that must lead to an idle close
   logic        expect_pending;
@@ -72,6 +79,7 @@ module tb_hold_check;
   longint aged;
   longint dropped;
   longint races;
+  longint shared;
   longint compared;
   longint watched;
   longint held;
@@ -87,6 +95,7 @@ module tb_hold_check;
     aged     = 0;
     dropped  = 0;
     races    = 0;
+    shared   = 0;
     compared = 0;
     watched  = 0;
     held     = 0;
@@ -113,6 +122,7 @@ module tb_hold_check;
     end
     last_we        = 1'b0;
     take_pending   = 1'b0;
+    raised         = 1'b0;
     expect_pending = 1'b0;
     xoff_step      = step;
     last_take_step = step;
@@ -258,6 +268,9 @@ module tb_hold_check;
         dropped++;
         if (fill_copy[take_ctx] != 6'd0 && deadline_copy[take_ctx] != take_deadline)
           races++;
+        if (fill_copy[take_ctx] != 6'd0 && deadline_copy[take_ctx] == take_deadline &&
+            fill_copy[take_ctx] < take_fill)
+          shared++;
         take_pending = 1'b0;
       end
 
@@ -270,12 +283,25 @@ module tb_hold_check;
           dropped++;
           if (fill_copy[take_ctx] != 6'd0 && deadline_copy[take_ctx] != take_deadline)
             races++;
+          if (fill_copy[take_ctx] != 6'd0 && deadline_copy[take_ctx] == take_deadline &&
+              fill_copy[take_ctx] < take_fill)
+            shared++;
         end
+        if (raised && (tb_top.dut.main.packer.u_scan.close_ctx != raised_ctx ||
+                       tb_top.dut.main.packer.u_scan.close_deadline != raised_deadline ||
+                       tb_top.dut.main.packer.u_scan.close_fill != raised_fill))
+          report($sformatf("idle close taken for context %0d with deadline %0d and fill %0d, but raised for context %0d with deadline %0d and fill %0d",
+                           tb_top.dut.main.packer.u_scan.close_ctx,
+                           tb_top.dut.main.packer.u_scan.close_deadline,
+                           tb_top.dut.main.packer.u_scan.close_fill,
+                           raised_ctx, raised_deadline, raised_fill));
+        raised = 1'b0;
         takes++;
         take_pending   = 1'b1;
         take_held      = holding(2'(tb_top.dut.main.packer.u_scan.close_ctx), threshold, hold);
         take_ctx       = tb_top.dut.main.packer.u_scan.close_ctx;
         take_deadline  = tb_top.dut.main.packer.u_scan.close_deadline;
+        take_fill      = tb_top.dut.main.packer.u_scan.close_fill;
         take_step      = step;
         take_cycle     = cycle;
         last_take_step = step;
@@ -290,6 +316,18 @@ module tb_hold_check;
                                take_ctx, take_deadline, c, deadline_copy[c],
                                step - since_step[c]));
         end
+      end
+
+      // The close must carry the candidate of the last complete sweep as it
+      // stood when the request raised it, however long SEL takes to take it
+      if (tb_top.dut.main.packer.u_scan.idle_close_req === 1'b1 &&
+          tb_top.dut.main.packer.u_scan.idle_valid !== 1'b1 &&
+          tb_top.dut.main.packer.u_scan.candidate_valid === 1'b1 &&
+          !xoff[tb_top.dut.main.packer.u_scan.candidate_ctx[6:2]]) begin
+        raised          = 1'b1;
+        raised_ctx      = tb_top.dut.main.packer.u_scan.candidate_ctx;
+        raised_deadline = tb_top.dut.main.packer.u_scan.candidate_deadline;
+        raised_fill     = tb_top.dut.main.packer.u_scan.candidate_fill;
       end
 
       // A request with an eligible context waiting must be answered, unless a
@@ -328,8 +366,8 @@ module tb_hold_check;
   /* verilator lint_on BLKSEQ */
 
   final begin
-    $fwrite(log_file, "N %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", takes, closes, aged,
-            dropped, races, compared, watched, held, settings, errors);
+    $fwrite(log_file, "N %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", takes, closes, aged,
+            dropped, races, compared, watched, held, settings, errors, shared);
     $fclose(log_file);
   end
 

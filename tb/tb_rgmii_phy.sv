@@ -42,6 +42,17 @@ module tb_rgmii_phy #(
   real   last_rise;
   real   release_rise;
 
+  // Tail pattern for a reopen inside a frame (port<n>_tail.txt). Data bytes
+  // sent while the port is in reset are replaced by tail_fill, and with
+  // tail_sfd the first byte after the release becomes 0xD5. The capture
+  // registers keep the MAC two RXC edges behind the pins, so the first byte it
+  // takes after its reset is always a replaced one.
+  logic       tail_mode;
+  logic [7:0] tail_fill;
+  int         tail_sfd;
+  int         tail_file;
+  int         tail_log;
+
   // One byte time, both nibbles
   task automatic send_byte(input logic dv, input logic er, input logic [7:0] data);
     rxd    = data[3:0];
@@ -113,6 +124,17 @@ module tb_rgmii_phy #(
     if (aligning)
       align_file = $fopen($sformatf("%s/port%0d.align", dir, PORT), "w");
 
+    tail_mode = 1'b0;
+    tail_file = $fopen($sformatf("%s/port%0d_tail.txt", dir, PORT), "r");
+    if (tail_file != 0) begin
+      if ($fscanf(tail_file, "%h %d", tail_fill, tail_sfd) != 2) begin
+        $display("ERROR port %0d: bad tail pattern file", PORT);
+        $fatal(1);
+      end
+      tail_mode = 1'b1;
+      tail_log = $fopen($sformatf("%s/port%0d_tail.log", dir, PORT), "w");
+    end
+
     // An absent PHY never starts its clock and sends nothing
     if ($value$plusargs("phy_absent=%d", chosen) && chosen == PORT) begin
       $fwrite(log_file, "D %0.3f\n", $realtime);
@@ -145,6 +167,9 @@ module tb_rgmii_phy #(
     logic [7:0] value;
     real first_time;
     logic aligned;
+    int filled_from;
+    int release_at;
+    int sfd_at;
 
     // Clock offset and drift
     if ($fscanf(stim, "%d %d %d", ppm_milli, step_milli, drift_cycles) != 3) begin
@@ -183,13 +208,40 @@ module tb_rgmii_phy #(
       end
       send_byte(1'b1, 1'b0, 8'hD5);
       first_time = $realtime + CLOCK_DELAY;
-      for (int i = 0; i < length; i++)
-        send_byte(1'b1, i == error_at, frame[i]);
+      filled_from = -1;
+      release_at = -1;
+      sfd_at = -1;
+      for (int i = 0; i < length; i++) begin
+        value = frame[i];
+
+        // Tail pattern around a release
+        if (tail_mode && port_reset) begin
+          value = tail_fill;
+          if (filled_from < 0)
+            filled_from = i;
+        end else if (tail_mode && tail_sfd != 0 && release_at >= 0 && sfd_at < 0) begin
+          value = 8'hD5;
+          sfd_at = i;
+        end
+
+        send_byte(1'b1, i == error_at, value);
+        if (tail_mode && released && filled_from >= 0 && release_at < 0)
+          release_at = i;
+      end
       $fwrite(log_file, "F %0d %0.3f %0.3f\n", id, first_time, last_fall);
+      if (filled_from >= 0) begin
+        $fwrite(tail_log, "T %0d %0d %0d %0d %02h\n", id, filled_from, release_at, sfd_at,
+                tail_fill);
+        $fflush(tail_log);
+      end
     end
 
     $fwrite(log_file, "D %0.3f\n", $realtime);
     $fflush(log_file);
+    if (tail_mode) begin
+      $fwrite(tail_log, "N\n");
+      $fflush(tail_log);
+    end
     done = 1'b1;
     forever
       send_byte(1'b0, 1'b0, 8'h00);
