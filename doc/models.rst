@@ -5,35 +5,128 @@ Two Murphi models check the parts of the design whose ordering rules are easy
 to get wrong: the fabric link with its flow control, and the packing engine's
 context-state pipeline. Both are written for Rumur and live in
 ``model/murphi``. ``make -C model/murphi`` generates, compiles and runs them,
-and fails if a model reports an error or does not finish within five minutes.
-They are not part of CI. ``make -C model/murphi mutants`` plants one fault per
-design choice and requires each run to fail with the matching message.
+and fails if a model reports an error or does not finish within its time
+limit (below). They are not part of CI. ``make -C model/murphi mutants``
+plants one fault per design choice and requires each run to fail with the
+matching message.
 
 Results
 -------
 
-Measured with Rumur v2025.02.02, verifiers built with ``cc -O2 -mcx16`` and
-run on 4 threads (``THREADS`` in the Makefile) on a busy machine with a
-load average of 15 to 24, so the times are long against the state counts.
-The failing run stops at its first error, so its count is the states
-explored until then.
+Measured with Rumur v2025.02.02, verifiers generated with ``--pack-state off``,
+built with ``cc -O3 -mcx16`` and run on 4 threads (``THREADS`` in the
+Makefile) at a load average of 6 to 8 on the 15-core build machine. The
+failing run stops at its first error, so its count is the states explored
+until then.
 
 .. table:: Model runs
 
    ============================  ==========  =====  ===================  ========
    Run                           States      Time   Properties           Result
    ============================  ==========  =====  ===================  ========
-   link.m                        356,249     71 s   safety and liveness  no error
-   packer.m, two frames          1,510,173   81 s   safety               no error
-   packer.m, one frame           64,059      20 s   safety and liveness  no error
-   packer.m, hold                921,819     89 s   safety               no error
-   packer.m, hold, same stamp    1,811,817   159 s  safety               no error
+   link.m                        356,249     16 s   safety and liveness  no error
+   packer.m, two frames          1,510,173   37 s   safety               no error
+   packer.m, one frame           64,059      10 s   safety and liveness  no error
+   packer.m, two frames          1,510,173   308 s  safety and liveness  no error
+   packer.m, hold                921,819     21 s   safety               no error
+   packer.m, hold, same stamp    1,811,817   43 s   safety               no error
    ============================  ==========  =====  ===================  ========
 
-Most of the link time is Rumur's liveness pass. The same-stamp run takes the
-longest, and under a load of about 15 other processes it came to 209 s, so
-it is the first to reach the five-minute limit on a busy machine. With the
-judged deadline alone, and no carried fill, it fails (hold findings below).
+Most of the link time is Rumur's liveness pass, which runs on one thread.
+With the judged deadline alone, and no carried fill, the same-stamp run fails
+(hold findings below).
+
+Run time
+~~~~~~~~
+
+With the release 1.1 model and build the runs explored only 6,000 to 10,000
+states a second, and the same-stamp run came within 5 s of a five-minute
+limit on a busy machine.
+Neither the state nor the hash table was the cause. A packer state takes 690
+to 703 bits and a link state 84 bits, Rumur already picks an 8-bit value
+type, and a seen-state set allocated at its final size up front gave the same
+time as the default growing one.
+
+The time goes into firing rules. Rumur stores every variable, local ones
+included, at its exact bit width and reaches it through generic bit-field
+routines, and it copies records bit by bit. A profile of the same-stamp run on
+one thread (``perf``) put 57 % of the time in those routines and 17 % in the
+cycle procedure. Each state fired 35 rules on average, because the rulesets
+enumerate every combination of environment choices and most combinations
+differ only in a choice that the cycle never reads: the judged context when
+nothing is judged, the request context when no close is requested, a tick at
+the last tick, and no room at the drain while the drain cannot start a cell.
+Each of those firings computed a whole cycle to reach a state already in the
+set. The link fired 53 rules a state for the same reason, with corrupted
+words in slots that carry no word and pushes beyond the room in the FIFO.
+
+Three changes remove the cost:
+
+* The guards hold every choice that the cycle will not read at one value
+  (``Distinct`` in ``packer.m``, the word and push terms of the link rule).
+  Every dropped firing gives exactly the successor of a firing that is kept,
+  so the states, the transitions and the checks are the same. The state
+  counts are unchanged, and on one thread the hold run without the carried
+  values stops after the same 537,771 states with the same 12-cycle trace as
+  before.
+* The verifiers are compiled at ``-O3``, where the compiler inlines the
+  bit-field routines. This alone took the one-thread hold run of the release
+  1.1 model from 394 s to 283 s of CPU time at a load of about 20.
+* ``--pack-state off`` stores Rumur's own per-state data unpacked, which
+  saves another 6 to 14 % of CPU time.
+
+A safety run now explores 12,700 to 14,400 states a second on one thread.
+Four threads kept 3.8 to 4 cores busy before and after the change, so the
+thread count was never the limit, and the long release times came from the
+cost per state and the load.
+
+.. table:: Verifier time on 4 threads, before and after
+
+   ============================  ==========  ==========  ======  =====
+   Run                           Rules       Rules       Before  After
+                                 before      after
+   ============================  ==========  ==========  ======  =====
+   link.m                        18,780,504  3,607,460   86 s    16 s
+   packer.m, two frames          15,432,360  7,581,303   92 s    37 s
+   packer.m, one frame           559,128     250,281     24 s    10 s
+   packer.m, hold                32,176,608  5,852,457   94 s    21 s
+   packer.m, hold, same stamp    63,241,632  12,411,837  184 s   43 s
+   ============================  ==========  ==========  ======  =====
+
+The before times were taken at a load average of 4 to 11 and the after
+times at 6 to 8.
+
+Time limits
+~~~~~~~~~~~
+
+Every run has its own limit, twice the time one thread takes for its states
+on this machine, rounded up to 10 s. A 4-thread run therefore reaches its
+limit only if it gets less than half a core for the whole run, or if its
+state count doubles, and either is worth a stop. The one-thread times were
+measured with four runs side by side at a load average of about 7. At a load
+of 19 to 24 the one-thread same-stamp run took 200 s, still inside its limit.
+
+.. table:: Time limits
+
+   ============================  ==========  ========  =====
+   Run                           One thread  States/s  Limit
+   ============================  ==========  ========  =====
+   link.m                        25 s        14,400    50 s
+   packer.m, two frames          118 s       12,800    240 s
+   packer.m, one frame           17 s        3,800     40 s
+   packer.m, two frames, live    357 s       4,200     720 s
+   packer.m, hold                65 s        14,200    130 s
+   packer.m, hold, same stamp    142 s       12,700    290 s
+   ============================  ==========  ========  =====
+
+The runs with liveness spend most of their time in the single-threaded
+liveness pass, so their rate is lower and they gain less from threads. The
+one-thread time of the two-frame liveness run was not measured as one run.
+It is the two-frame search on one thread (118 s) and the liveness pass
+(239 s), and on four threads the run took 308 s beside other simulations. The
+planted-fault runs use the limit of the run they modify. They stop at their
+first error, and the longest (``packer_no_stall``, 1,112,136 states) takes
+98 s on its one thread.
 
 Link model
 ----------
@@ -146,10 +239,12 @@ a beat needs three more beats to close.
 
 A 12-unit frame fills two cells and overflows when it follows another
 12-unit frame, so two frames reach slot reuse, the overflow path and the slot
-stall. Three frames did not finish within five minutes. Rumur's liveness pass
-does not finish on the two-frame run either, so that run checks safety and a
-one-frame run checks liveness. The two-frame run asserts instead that work
-moves in every cycle in which the drain has room.
+stall. Three frames did not finish within five minutes with the verifier
+build of release 1.1 and have not been tried with the current one. On the
+two-frame model Rumur's liveness pass takes 239 s on one thread after a 35 s
+search, so the two frames are checked twice, once for safety alone and once
+with liveness, and a one-frame run checks liveness in seconds. The safety run
+asserts that work moves in every cycle in which the drain has room.
 
 Reservations, the data queue and ``rd_en`` timing are left out, and so are
 the deadline and the flush scanner except in the hold runs below. Close requests arrive freely, which
@@ -345,6 +440,9 @@ Planted faults
                                hold run                             hold
    ==========================  ===================================  ======================================
 
-All seven fail as expected. The verifier runs threads, so the first error
-reported can differ between runs, and the packer runs accept any message of
-the group.
+All seven fail as expected. The planted-fault runs use one thread, where
+Rumur searches breadth first, so every run reports the shortest
+counterexample and the same one each time. With 4 threads the first error
+found varies, and ``link_no_far_lock`` failed the relink check instead in 2 of
+10 runs of the release 1.1 build. The packer runs accept any message of the
+group all the same.

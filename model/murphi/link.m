@@ -351,12 +351,18 @@ begin
   undefine skid_cells;
 end;
 
+-- A corrupted word only where a word is sent, and no more cells pushed than
+-- the FIFO takes. Other firings would give exactly the successor of one that
+-- is kept, so the states and the checks stay the same.
 ruleset clock_event: clock_event_t; xoff_flip: boolean; push: 0..2;
         slot_bad: boolean; word_bad: boolean do
   rule "slot"
-    clock_event = CLOCK_KEEP
-    | (clock_event = CLOCK_START & !fc_running & !fc_stopping)
-    | ((clock_event = CLOCK_STOP | clock_event = CLOCK_STOP_RESEAT) & fc_running)
+    (clock_event = CLOCK_KEEP
+     | (clock_event = CLOCK_START & !fc_running & !fc_stopping)
+     | ((clock_event = CLOCK_STOP | clock_event = CLOCK_STOP_RESEAT) & fc_running))
+    & (!word_bad
+       | word_phase = 0 & (clock_event = CLOCK_START | clock_event = CLOCK_KEEP & fc_running))
+    & (push = 0 | core_link_up & !core_xoff[XOFF_DELAY-1] & push <= FIFO_CELLS - fifo_count)
   ==>
   begin
     Slot(clock_event, xoff_flip, push, slot_bad, word_bad);

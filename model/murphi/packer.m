@@ -768,6 +768,19 @@ begin
   undefine rule_queue;
 end;
 
+-- Choices that the cycle will not read are held at one value, to avoid
+-- computing whole cycles whose successor another firing of the state gives.
+-- The states, the transitions and the checks stay the same. The tests on the
+-- parameters alone come first in the guards because they are the cheapest.
+function Distinct(drain_room: boolean; judge: boolean; judge_ctx: ctx_t; tick: boolean): boolean;
+begin
+  if !drain_room & (drain_count = 0 | drain_half0.valid) then return false; endif;
+  if tick & now = NOW_MAX then return false; endif;
+  if !judge then return true; endif;
+  if idle_pending.valid | !copy[judge_ctx].valid then return false; endif;
+  return Eligible(copy[judge_ctx]);
+end;
+
 -- Frame k is admitted at tick k, so every frame has a stamp of its own, or
 -- with SAME_STAMP also at an earlier tick, sharing the stamp of the frame
 -- before it.
@@ -778,6 +791,8 @@ ruleset admit_port: port_t; admit_ctx: ctx_t; admit_length: length_choice_t;
     frames_left > 0 & !frame_valid[admit_port] & !ctx_busy[admit_ctx]
     & (HOLD_MODEL | !judge & judge_ctx = 0 & !tick)
     & (DRAIN_CHOICE | drain_room)
+    & (close_request | request_ctx = 0) & (judge | judge_ctx = 0)
+    & Distinct(drain_room, judge, judge_ctx, tick)
     & (!HOLD_MODEL | now = FRAMES - frames_left | SAME_STAMP & now < FRAMES - frames_left)
   ==>
   begin
@@ -796,6 +811,8 @@ ruleset close_request: boolean; request_ctx: ctx_t; drain_room: boolean;
   rule "cycle"
     (HOLD_MODEL | !judge & judge_ctx = 0 & !tick)
     & (DRAIN_CHOICE | drain_room)
+    & (close_request | request_ctx = 0) & (judge | judge_ctx = 0)
+    & Distinct(drain_room, judge, judge_ctx, tick)
   ==>
   begin
     Cycle(false, 0, 0, 1, close_request, request_ctx, drain_room, judge, judge_ctx, tick);
