@@ -1062,7 +1062,9 @@ front of the read address of the 16 banks and the link memory, where the
 LUT RAM head has a flop. Attempts 1 and 3 also remove 253 flops and take
 three 128-way selects out of the cursor's lookups and one out of the queue
 operation's, two of the unit's known limits. The committed unit is 491 LUTs
-under the limit of 6,407, and the growth check of ``make units`` passes.
+under the limit of 6,407, and the growth check of ``make units`` passes. In
+the release 1.1.1 run (run 11), with the packer and MAC changes of that
+release beside it, the same buffer RTL came to 5,530 LUTs (-5.06 %).
 
 The stamp stage is unchanged. Its ``live`` vector and select account for 97
 of its 150 LUT4 (the stage alone maps to 53 LUT4 without them), but a

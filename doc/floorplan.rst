@@ -185,6 +185,8 @@ wire and pip of its route from ``routed.json``, and its delay from the SDF, on
 every routed seed. It fails when a route is not locked, and when a delay or a
 DCC site differs between seeds. Run 10 predates the locks of ports 0 to 2, and
 on its seeds the script reports those three routes as not locked and fails.
+Run 11, the first release run with all eight routes locked, passes on all
+four seeds.
 
 Placement pictures
 ------------------

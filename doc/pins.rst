@@ -77,8 +77,8 @@ mux at the entry point listed. How the routes were chosen is described in
    ====  ====  =========  =============  ======================  ======  ====
 
 The delays are nextpnr's figures for the locked routes. The routed SDF gives
-the same figures on the four seeds of run 10 and on seeds 1 and 2 with all
-eight routes locked. The taps are those committed in ``RGMII_DELAY_TAPS``.
+the same figures on the four seeds of run 10 and on the four seeds of
+run 11, which has all eight routes locked. The taps are those committed in ``RGMII_DELAY_TAPS``.
 
 ``flow/rgmii_budget.py`` takes each port's pin-to-DCC delay from the routed
 SDF of every seed that routed, adds the global network insertion, and computes

@@ -719,7 +719,7 @@ gap before the next burst, so fewer tails are closed before it than at hold
 .. table:: Expected and checked figures of the light-load pattern
 
    ====  ======================  =====================  ====================
-   Hold  Cells per frame         Checked by the         Run 10
+   Hold  Cells per frame         Checked by the         Runs 10 and 11
                                  scenario
    ====  ======================  =====================  ====================
    0     1.27 to 1.66            at least 1.33          1.444
@@ -734,7 +734,8 @@ and the hold checker of the testbench must find every idle close eligible
 (:doc:`verification`). The worst latency is the deadline close itself
 (stamp plus 129 ticks, one sweep, the close pipeline and the link), the same
 path as in release 1.0. The last column comes from the hold scenarios in
-the CI set of run 10, where every frame was delivered within 13.43 us.
+the CI sets of runs 10 and 11, where every frame was delivered within
+13.43 us.
 
 Full-rate pattern
 ~~~~~~~~~~~~~~~~~

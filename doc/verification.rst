@@ -736,3 +736,16 @@ planted faults caught, both release passes 16 of 16 with a worst latency of
 error, coverage was 99.0 %, and core_clk met on all four seeds. Nothing has
 run on hardware.
 
+
+State at release 1.1.1
+----------------------
+
+Run 11 (commit 1d1f028) made the same checks from a clean clone, with the
+CI set at 53 tests and 15 planted faults and the release set at 18
+scenarios in each pass. Every check passed. The CI set passed 53 of 53 with
+10 planted faults caught and 5 equivalent, both release passes 18 of 18 with
+a worst latency of 13.61 us (the 16 scenarios of release 1.1 with the same
+figures as in run 10), the gate-level and four-state runs passed, the models
+found no error, coverage was 99.1 %, every unit stayed within a tenth of
+release 1.0, and core_clk met on seeds 1 to 3 and missed on seed 4 at
+85.1 MHz (README, known issues). Nothing has run on hardware.
