@@ -570,6 +570,234 @@ buffer, which is corrected and counted. Writing 2 flips two bits, so one cell
 goes out with an inverted CRC and the far end should drop it. The field clears
 itself once the flip is applied.
 
+Identifying the image (release 1.2)
+-----------------------------------
+
+Release 1.2 adds identification registers to the host block. The RTL does
+not have them yet. ID still reads ``0x48530001``, so host software written
+for earlier releases starts as before. VERSION (``0x0008``) tells the
+releases apart.
+
+.. table:: Reading VERSION
+
+   ==============  ============================================================
+   VERSION         Image
+   ==============  ============================================================
+   ``0x00000000``  release 1.0 or 1.1, which do not decode the address. Only
+                   then is the FILL_THRESHOLD probe of the section on sequence
+                   numbers needed. It reads back what was written in release
+                   1.1 and zero in release 1.0.
+   ``0x00010200``  release 1.2.0 (major 1, minor 2, patch 0)
+   ==============  ============================================================
+
+A host that needs a capability should test its bit in FEATURES (``0x000A``)
+rather than compare release numbers. Release 1.2 reads ``0x0000001F``:
+numbering, hold, capture adjust, lane test and latency monitor. BUILD_ID
+(``0x0009``) is 32 bits of the hash of the files that built the image
+(:doc:`interface`), and the run record of a release gives it, so a card in
+the field can be matched with the run that produced its image. For example,
+the host reads ``0x00010200``, ``0x3F9A61C2`` and ``0x0000001F`` at
+``0x0008`` to ``0x000A``, each with status ``0xA0``, and looks up
+``3f9a61c2`` among the run records.
+
+Centring the RGMII capture (release 1.2)
+----------------------------------------
+
+Release 1.2 replaces each port's fixed data delay with one that the host can
+step (TAP[n] at ``0x0010 + n``). The RTL does not have it yet. After
+configuration every port captures with the taps that the budget of
+:doc:`pins` set for assumed PHY and trace figures. On a real board the
+host can scan the taps of a port and move them to the middle of the window
+in which the port receives without errors.
+
+The scan needs a link partner, such as a tester, that sends good frames to
+the port without a pause at a known rate, for example 64-byte frames at line
+rate (1.488 M frames/s). The VLAN map does not have to be loaded, because
+GOOD_FRAMES counts every good frame, mapped or not. The port's other traffic
+is lost while the scan runs, so the card should not be in service.
+
+.. table:: Scan of port n
+
+   ====  ==================================================================
+   Step  Action
+   ====  ==================================================================
+   1     READ PORT_STATUS (``0x1042``). Bits ``n`` and ``8+n`` must be set.
+   2     READ TAP[n] and note the committed tap in bits 6:0.
+   3     For each tap ``t`` from 0 to 127, steps 4 to 8.
+   4     WRITE TAP[n] = ``t``.
+   5     READ TAP[n] until BUSY (bit 15) is clear. PRESENT (bits 14:8)
+         must read ``t``.
+   6     Wait 20 us, so that frames cut by the step have ended (a
+         1,522-byte frame lasts 12.3 us).
+   7     READ the low words of GOOD_FRAMES, FCS_ERRORS, RUNTS, OVERSIZE
+         and CODE_ERRORS of port n (``0x1100 + 0x20 n`` plus 0, 4, 6, 8
+         and 10), wait 10 ms, and read them again.
+   8     The tap is clean when no error counter moved and GOOD_FRAMES rose
+         by the frames that the partner sent in the 10 ms, give or take
+         one at each end.
+   9     Find the widest run of clean taps, ``lo`` to ``hi``. Of two equal
+         runs take the one that holds the committed tap, or else the lower.
+   10    Choose the tap by the rule below, WRITE it to TAP[n], and READ
+         TAP[n] until BUSY is clear.
+   11    Record the run and the chosen tap with the card's serial number,
+         and compare the run with the predicted window of :doc:`pins`.
+   12    WRITE CLEAR (``0x1050``), because the scan has raised the port's
+         error counters.
+   ====  ==================================================================
+
+The tap is chosen as follows, with ``h`` half the predicted window width, 28
+taps for ports 0 to 3 and 48 for ports 4 to 7.
+
+* A run with unclean taps on both sides is centred at ``(lo + hi) / 2``,
+  rounded down.
+* A run from tap 0 was cut off by the range, and only its upper edge is
+  real. The tap goes to ``max(0, hi - h)``.
+* A run to tap 127 was cut off at the top, and the tap goes to
+  ``min(127, lo + h)``.
+* A run over all 128 taps, or no clean tap, means the scan saw no edge. The
+  port keeps its committed tap, and the partner, the PHY mode and the board
+  need a look.
+
+Cutting off moves the middle of the visible run away from the middle of the
+window. For example, on a board that matches the budget, port 4 is clean from
+tap 0 to 50. The window really runs from -45 to 50, so the tap goes to
+``50 - 48`` = 2, next to the committed 3, and not to 25, which would leave
+0.43 ns of setup slack instead of 1.01 ns. On a board whose port 4 RXC trace
+is 1.5 ns longer than its data traces, the window moves up by 60 taps to 15
+to 110. The scan sees both edges, and the tap goes to 62.
+
+One tap takes about 10.1 ms: the WRITE (3.56 us), a READ of TAP[n]
+(5.06 us), the 20 us wait, ten counter READs (50.6 us) and the 10 ms dwell.
+A whole port takes about 1.3 s and all eight about 10.3 s. In 10 ms the
+partner sends 14,880 frames, so a tap that corrupts one frame in 10,000 fails
+with a probability of ``1 - e^(-1.488)`` = 77 %. The runs are wide, so a
+marginal tap at an edge moves the chosen tap by one step at most.
+
+The chosen taps survive every soft reset and a loss of PLL A. A board reset
+or a new configuration returns the committed taps, so the host must write
+the recorded taps again after each one, best right after step 2 of the
+configuration after power-up and before the ports carry traffic. Stepping
+moves the capture while frames arrive, so a port can count FCS or code errors
+while its taps move. That is expected and stops when BUSY clears.
+
+Testing the fabric lanes (release 1.2)
+--------------------------------------
+
+Release 1.2 has a lane test for each direction of the fabric link
+(:doc:`link`). The RTL does not have it yet. A lane test takes the link
+down, so cells wait in the buffer and frames are dropped by admission as it
+fills, and the card should not be in service. Both ends are our image, and
+the far end's registers are its own.
+
+.. table:: Lane test, our transmit lanes
+
+   ====  ======================  ==============================================
+   Step  Access                  Purpose
+   ====  ======================  ==============================================
+   1     far end                 lane check on, on our 17 lanes
+   2     WRITE ``0x2000`` = 0x2  LANE_TEST. LINK_STATUS bits 1:0 read 0
+                                 within a slot, INT_STATUS shows LINK_DOWN.
+   3     far end                 wait until its 17 checkers are locked, clear
+                                 its lock-lost bits and take its counts
+   4     WRITE ``0x2002`` =      INJECT on lane ``l``, once for each lane from
+         ``0x100 + l``           0 to 16. The far end must count exactly one
+                                 error on each lane.
+   5     far end                 dwell, then read the counts again
+   6     WRITE ``0x2000`` = 0    LANE_TEST off. The link trains and relinks
+                                 by itself, and LINK_STATUS returns to 0x1F.
+   ====  ======================  ==============================================
+
+.. table:: Lane check, the far end's flow-control lanes
+
+   ====  ======================  ==============================================
+   Step  Access                  Purpose
+   ====  ======================  ==============================================
+   1     WRITE ``0x2000`` = 0x4  LANE_CHECK
+   2     far end                 lane test on. Our word lock is lost, as the
+                                 link page's table of counters shows.
+   3     READ ``0x2003``         until bits 1:0 read 0x3, both checkers locked
+   4     WRITE ``0x2003`` =      clears LOCK_LOST
+         0x300
+   5     READ ``0x2022`` to      LANE_BITS and LANE_ERRORS of both lanes, low
+         ``0x2029``              word then high word, as the start counts
+   6     far end                 one injection on each of its lanes.
+                                 LANE_ERRORS of each lane must rise by one.
+   7     after the dwell         read the counts again. LANE_STATUS bits 9:8
+                                 must still be clear, or the lane lost lock
+                                 and bits went unchecked.
+   8     far end                 lane test off. Our link relinks by itself.
+   9     WRITE ``0x2000`` = 0    LANE_CHECK off
+   ====  ======================  ==============================================
+
+Both directions can run at once with LINK_CTRL at ``0x6``. The error ratio of
+a lane is the rise of its LANE_ERRORS divided by the rise of its LANE_BITS. A
+flow-control lane checks 300 Mb/s and a transmit lane 600 Mb/s, so a clean
+run of 10^12 bits, enough to show an error ratio below 3 x 10^-12, takes
+56 minutes on a flow-control lane and 28 minutes on a transmit lane. A lane
+that never locks is dead, stuck or has its pair's polarity swapped. A lane
+that locks and counts errors has a poor channel.
+
+A tx soft reset also ends both modes and zeroes the lane counters. After the
+test, INT_STATUS holds LINK_DOWN and LINK_UP, and LINK_DOWN_EVENTS,
+WORD_LOCK_LOSSES and FC_BAD_WORDS have moved as the link page lists. Those
+counts belong to the test, not to the backplane.
+
+Checking the latency contract (release 1.2)
+-------------------------------------------
+
+Release 1.2 keeps, for each class, the smallest residual of the cells taken
+under the contract, and counts those that could have missed their deadline
+(:doc:`rates`). The RTL does not have it yet. A host can read these in
+service and turn them into a latency bound for each class.
+
+.. table:: Reading the monitor
+
+   ==========================  ===================================================
+   Register                    Use
+   ==========================  ===================================================
+   MIN_RESIDUAL[k] at          signed ticks in bits 15:0. ``0x7FFF`` means no cell
+   ``0x1060 + k``              of class k was judged since the last clear.
+                               Otherwise the class's frames took less than
+                               ``(BUDGET - r) x 88.9 ns + 0.833 us`` from pin to
+                               pin.
+   LATE_CELLS at ``0x1212``    judged cells taken with ``r < 6``. It stays at zero
+                               while every class reads 6 or more.
+   OCCUPANCY_MAX at            most cells in the buffer at once. Up to 240 with no
+   ``0x1064``                  destination held.
+   BUDGET at ``0x1030``        the budget that the conversion needs
+   ==========================  ===================================================
+
+With the default budget, every class at 6 or more and LATE_CELLS at zero show
+that each judged frame took less than 14.97 us, inside the 15 us contract.
+For example, MIN_RESIDUAL reads 21, 18, 40 and ``0x7FFF``. Classes 0 to 2
+stayed below 13.63, 13.90 and 11.94 us, and class 3 carried nothing that
+the monitor judged.
+
+The monitor judges only cells whose destination was free from the admission
+of their first frame until their take, and that were not queued behind the
+backlog of a hold. After an XOFF, a relink or a lane test, the cells that
+waited are left out, so the figures speak only for traffic under the
+contract. A rising LATE_CELLS with no destination held points at settings
+below what the pipeline needs (BUDGET, CLOSE_MARGIN or TIER2_SHARE away from
+the defaults of :doc:`rates`) or at a fault.
+
+CLEAR in COUNTER_CTRL restarts the monitor, but it also zeroes every counter
+of the core block. A host that wants the worst figure of each interval should
+read the counters it keeps first and then write CLEAR. After a BUDGET write it
+should wait at least 20 us before that CLEAR, so that no cell stamped under
+the old budget is converted with the new one.
+
+CELLS_SENT[d] (``0x1300 + 4d``) and FLUSHED[d] (``0x1302 + 4d``) count the
+cells that this card took for destination card ``d`` and those of them that a
+tx reset dropped before they reached the wire. Their difference is what went
+out, so the gaps that destination card reports in our sequence numbers can be
+matched. For example, card 12 reports a gap of three cells at the time of a
+tx soft reset on this card, and FLUSHED[12] rose by three at that reset. A
+gap with no matching rise in FLUSHED points at the fabric, or at a cell sent
+with an inverted CRC (BAD_CRC_CELLS).
+
+None of the four release 1.2 sections above has been simulated yet.
+
 What has been simulated
 -----------------------
 

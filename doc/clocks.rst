@@ -410,3 +410,140 @@ The core registers keep their values, because they live in the core domain.
 After a board reset, or a loss of PLL B, the threshold and holds are zero and
 SEQ_ENABLE is clear, so the image sends the release 1.0 cell format until the
 host sets them again.
+
+Release 1.2 across clocks and resets
+------------------------------------
+
+Release 1.2 adds a delay controller in ``host_clk``, lane modes and checkers
+in the link domains and a latency monitor in ``core_clk``. The RTL does not
+have them yet. They need no new clock, and the signals that cross use clock
+pairs already in the crossing table, so ``flow/cdc_bounds.txt`` keeps its
+pairs and bounds.
+
+Capture delay controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller sits in ``hs_host`` on ``host_clk``. It drives ``LOADN``,
+``MOVE`` and ``DIRECTION`` of each port's five DELAYF cells from flops, and
+the cells act on those pins alone, never on RXC. A port with a dead PHY clock
+is therefore stepped like any other, and a dead clock cannot stall the
+controller. Each step moves the cells by one tap.
+
+.. table:: One step (host_clk cycles)
+
+   =====  ================================================================
+   Cycle  Action
+   =====  ================================================================
+   0      ``DIRECTION`` set, 0 for more delay and 1 for less
+   1, 2   ``MOVE`` high
+   3      ``MOVE`` low, and the cells step on this falling edge. PRESENT
+          moves by one in the same cycle.
+   4      ``DIRECTION`` may change from here on
+   5 - 7  no action
+   =====  ================================================================
+
+A step takes eight cycles (160 ns), so a move of one tap is done long before
+the host's next access (at least 3.56 us at 8 MHz), and a move across the
+whole range takes ``127 x 160 ns`` = 20.3 us. ``DIRECTION`` is stable from
+60 ns before the falling edge of ``MOVE`` to 20 ns after it, and ``MOVE``
+stays high for 40 ns. We assume these cover the cell's needs and the routed
+skew between the two pins of one port. They are not data-sheet figures, and
+no flow step checks these routes yet.
+
+A delay cell raises ``CFLAG`` when a step up reaches tap 127 or a step down
+reaches tap 0, and while ``CFLAG`` is high it ignores ``MOVE``. The vendor's
+simulation model ignores it in either direction, so a cell at an end does
+not step back. The controller never pulses ``MOVE`` at an end. It keeps an
+end flag of its own, set by the step that reaches 0 or 127. To move away from
+an end it holds ``LOADN`` low for two cycles, which returns the cells to
+``DEL_VALUE`` (the committed tap), sets PRESENT to the committed tap, clears
+the flag and steps from there. For example, port 4 left at tap 127 by a scan
+and written to 62 reloads tap 3 and takes 59 steps up, about 9.5 us. So the
+controller counts no step that a cell ignores, and PRESENT always equals the
+cells' setting.
+
+The controller has a reset of its own, ``tap_rst``, from the board reset
+alone, through a synchroniser in ``host_clk`` like the others. Neither PLL
+lock nor any SOFT_RESET bit reaches it. ``tap_loadn`` is low while
+``tap_rst`` is asserted, without a clock, because ``host_clk`` does not run
+while ``rst_n`` holds PLL A in reset. A board reset therefore returns the
+cells, TARGET and PRESENT to the committed taps together, and configuration
+does the same through ``DEL_VALUE`` and the flops' start values. Every soft
+reset keeps all three, which was the failing case V1 of :doc:`design_review`:
+a core reset that reloaded tap 3 after a scan had set 62, and a host reset
+that cleared PRESENT while the cells stayed at 62.
+
+A loss of PLL A stops ``host_clk``, and the controller stops with it. A
+``MOVE`` pulse that the stop stretches still ends in one falling edge and one
+step, and the controller goes on when the clock returns.
+
+New signals between domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Release 1.2 signals that cross
+
+   ==========================  ===========================  ============================  ==========
+   Signal                      Method                       Synchroniser                  Pair as
+                                                                                          row
+   ==========================  ===========================  ============================  ==========
+   LANE_CHECK, tx_clk to       level                        two flops in ``fc_clk``       12
+   fc_clk
+   checker lock, fc_clk to     levels                       two flops in ``tx_clk``       11
+   tx_clk
+   checker window results,     a second toggle with its     three flops on the toggle,    11
+   fc_clk to tx_clk            flags (errors and lock of    two on the flags
+                               each lane)
+   LANE_TEST to                none, the register and       none                          none
+   ``link_up_tx``              ``link_up_tx`` are both in
+                               ``tx_clk``
+   ``tap_*`` to the delay      asynchronous cell inputs,    none                          none
+   cells                       not a crossing
+   ==========================  ===========================  ============================  ==========
+
+The checker reports once per 16 ``fc_clk`` cycles, like the word events, so
+the toggle has time to settle before the next report. The monitor and the
+flush report run in ``core_clk`` only.
+
+Resets
+~~~~~~
+
+.. table:: Effect of each reset on the release 1.2 state
+
+   ==============  ================  ====================  ===============  ===============  ==============
+   Reset           TAP[n] and the    Monitor results,      Hold epochs      LINK_CTRL bits   Lane checkers,
+                   cells             CELLS_SENT, FLUSHED,  and cell tags    2:1, lane        LANE_STATUS
+                                     LATE_CELLS                             counters
+   ==============  ================  ====================  ===============  ===============  ==============
+   core alone      kept              kept                  cleared, with    kept             run on
+                                                           the cells
+   tx alone        kept              kept, dropped taken   kept             cleared, so      stopped, as
+                                     cells in FLUSHED                       both modes end   LANE_CHECK
+                                                                                             clears
+   fc alone, or    kept              kept                  kept             kept             restart from
+   fc_clk lost                                                                               seeding
+   rx[n] alone     kept              kept                  kept             kept             run on
+   host alone      kept, steps go    kept                  kept             kept             run on
+                   on
+   PLL A lost      kept, stepping    kept                  kept             cleared (tx      stopped
+                   waits for the                                            reset)
+                   clock
+   PLL B lost      kept              cleared               cleared          kept             run on
+   board reset     committed taps    cleared               cleared          cleared          stopped
+   ==============  ================  ====================  ===============  ===============  ==============
+
+Notes on the table:
+
+* A core reset keeps the monitor's results, like the counters, so the worst
+  residual before a reset stays readable after it. The buffer is empty after
+  the reset, and the tags and epochs go with its cells.
+* A core reset also drops the cells that the transmit FIFO holds (:doc:`link`),
+  but the FIFO's core side is in reset and reports none of them. CELLS_SENT
+  less FLUSHED can then exceed what went on the wire by up to five cells per
+  core reset. Numbering restarts at the same reset, so a destination card
+  sees a restart rather than a gap.
+* A tx reset ends lane test and lane check and zeroes the lane counters.
+  Like every tx reset it restarts the clock monitor, so the link relinks from
+  a fresh hunt.
+* An fc reset, from SOFT_RESET bit 2, a lost ``fc_clk`` or the end of lane
+  test, clears the checkers' lock, and a checker that was locked sets its
+  LOCK_LOST bit. The counters keep their values.

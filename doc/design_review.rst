@@ -178,3 +178,86 @@ classifier (:doc:`ingress`), 64-bit counters are read through a capture
 register, the capture margin of the bottom ports' fabric-routed RXC takes an
 allowance for process, voltage and temperature (:doc:`pins`), and the frame
 lane's 32 bits leave 24 for the cell CRC (:doc:`formats`).
+
+Release 1.2 review
+------------------
+
+The release 1.2 plan (identification, RGMII capture adjust, fabric lane test,
+latency and occupancy monitor) was reviewed in the same way, by reading where
+each new part meets the release 1.1 design, and the plan was changed for
+every finding below. The RTL and the tests of release 1.2 are not built yet,
+so every row is planned. The tests named here are to be added to
+:doc:`verification`.
+
+.. table:: Release 1.2 review findings
+
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+   #    Failing case                                    Severity  Fix, or reason for none             Covered by              Run by       State
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+   V1   A scan moves port 4 from tap 3 to 62 on a       high      Delay cells, TARGET and PRESENT     tap_survives_resets     tb-ci        planned
+        board with 1.5 ns of skew. A core reset, the              are reset only by configuration
+        only way to clear PTR_FATAL, also resets the              and the board reset. The
+        port and reloads tap 3, so the port drops                 controller never pulses MOVE at
+        every frame until a new scan. A host reset                an end and leaves one through
+        returns the controller's present tap to 3                 LOADN, so it counts no step that
+        while the cells stay at 62, and restoring 62              the cells ignore (clocks page).
+        then drives the cells to 121.
+   V2   The budget gives port 4 a window from tap -45   medium    A run cut off at tap 0 or 127 is    tap_scan_cut_off,       tb-ci        planned
+        to 50. The scan sees 0 to 50 and centres at               placed half the predicted window    tap_scan_inside
+        25, which cuts the setup slack from 0.98 ns               width (28 or 48 taps) from its
+        at the committed tap to 0.43 ns.                          visible edge. The pins page lists
+                                                                  every port's whole predicted
+                                                                  window.
+   V3   The testbench's RXC has no insertion delay, so  medium    The testbench gives each RXC its    every release 1.1       tb-ci,       planned
+        with a real DELAYF model the 78 taps of port              routed pin-to-DCC delay and the     scenario,               tb-release
+        3 put its data 50 ps before the capture edge,             assumed global insertion, so the    tap_committed_capture
+        and every release 1.1 scenario that uses port             committed taps centre the data as
+        3 fails.                                                  in the budget.
+   V4   A frame is admitted while its destination is    medium    A cell is judged only if its        monitor_xoff_relink,    tb-release,  planned
+        held. After XON its cell waits behind the                 destination was free from its       monitor_budget_low      tb-ci
+        904-cell tier-2 run of its context and is                 first frame's admission to its
+        taken 0.77 ms later, so the monitor reports a             take and it was not queued behind
+        worst latency of 0.78 ms and a late cell                  tier-2 cells of its context. The
+        where the contract was never in force. Every              packer's tag with a hold epoch
+        relink does the same.                                     carries the rule to the take
+                                                                  (rates page).
+   V5   A tx reset drops up to five cells already       low       FLUSHED counts, per destination,    flushed_tx_reset        tb-ci        planned
+        taken and numbered. The destination reports a             the cells that a tx reset drops
+        gap of five that CELLS_SENT shows as sent.                after their take, so CELLS_SENT
+                                                                  less FLUSHED is what went on the
+                                                                  wire.
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+
+.. table:: Planned tests of the release 1.2 rows
+
+   =====================  ==================================================================
+   Test                   What it must show
+   =====================  ==================================================================
+   tap_survives_resets    A scan of port 4, then a core, a port and a host reset in turn,
+                          each followed by traffic on port 4 with no loss, and PRESENT read
+                          back equal to the setting of the delay cell models (V1).
+   tap_scan_cut_off       The host model scans a port whose PHY model puts the committed
+                          tap outside the window and the window across tap 0. The port
+                          loses frames until the scan, and the chosen tap lies half the
+                          predicted width inside the visible edge (V2).
+   tap_scan_inside        The same with a window inside the range, centred (V2).
+   tap_committed_capture  Every port captures cleanly at its committed tap with the RXC
+                          delay, DELAYF and IDDRX1F window models in place (V3). Every
+                          release 1.1 scenario runs with the same models.
+   monitor_xoff_relink    One destination held past its fill, then XON, then a relink,
+                          all under traffic. No late cell is counted, and each class
+                          minimum equals the one the scoreboard computes for the cells
+                          the rule admits (V4).
+   monitor_budget_low     BUDGET set below what the pipeline needs. Late cells are counted
+                          and match the scoreboard (V4).
+   flushed_tx_reset       A tx reset in mid-traffic. CELLS_SENT less FLUSHED equals, per
+                          destination, the cells the fabric model received (V5).
+   =====================  ==================================================================
+
+The same review settled some lesser points, each with a planned test. Lane
+test lowers ``link_up_tx`` itself, since force train does not, and the last
+cell starts within 33.3 ns of the write (``lane_test_stop``, which also
+checks the relink from a fresh hunt). A locked lane checker runs free, so one
+line error counts once (``lane_check_inject``, one injected bit on each lane
+and exactly one error counted). The late count's comparison point and the
+effect of a BUDGET write on the monitor are specified in :doc:`rates`.

@@ -297,3 +297,29 @@ snapshot are cleared. The clock is taken back after two good windows in a
 row, and the domain then starts from a fresh hunt. Relink therefore needs four
 good words received after the clock returned, and a word with ``far_lock``
 set, before any cell is sent.
+
+Lane test pattern (release 1.2)
+-------------------------------
+
+Release 1.2 adds a lane test to both links, described in :doc:`link`. The RTL
+does not have it yet. While one side of a link is in lane test it sends a
+PRBS-31 sequence instead of slots or words, on each of its data lanes and on
+the frame lane, and its clock lane keeps running as before. The cell, frame
+lane and flow-control word formats above are unchanged.
+
+Every lane has a generator of its own with a 31-bit state ``s[30:0]``. Each
+bit it sends is ``b = s[30] xor s[27]``, and the state then becomes
+``{s[29:0], b}``, which is the polynomial x^31 + x^28 + 1. The bits go out in
+the order they are made. On a transmit lane the four bits of a ``tx_clk``
+cycle are ODDRX2F inputs ``D0`` to ``D3``, first bit on ``D0``. On a
+flow-control lane the rising-edge bit of an ``fc_clk`` cycle comes before its
+falling-edge bit.
+
+On entry to lane test, lane ``i`` starts from ``s = 0x7FFFFFFF xor i``, where
+``i`` is 0 to 15 for our data lanes, 16 for the frame lane, and 0 or 1 for the
+far end's flow-control lanes. Our transmit side starts the pattern at a slot
+boundary, with the first bit of every lane in the first cycle after it.
+Distinct seeds keep
+neighbouring lanes from carrying the same bits in step, which would hide
+crosstalk. A checker finds its place in the sequence from the received bits
+alone, so the seeds matter only for repeatable simulation.

@@ -449,6 +449,179 @@ of any high word in the block returns the latest capture (zero after a tx
 reset). Unlike the core block, the transmit block has no live high-word
 read.
 
+Release 1.2 registers
+---------------------
+
+Release 1.2 adds the registers below for bring-up and field support. The RTL
+does not have them yet. Each one sits at an address, or in bits, that the
+release 1.1 RTL does not decode and reads as zero: the host block at
+``0x0008`` to ``0x000A`` and ``0x0010`` to ``0x0017``, the core block at
+``0x060`` to ``0x064``, ``0x212`` and ``0x300`` to ``0x37F``, and the
+transmit block in LINK_CTRL bits 2:1, at ``0x002``, ``0x003`` and from
+``0x022`` on. ``0x0007`` stays free, because the release 1.1 register test
+reads it as zero. With every new field at its reset value the image behaves
+exactly as release 1.1.
+
+Identification and capture adjust (host block)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave serves these registers itself, in ``host_clk``. VERSION, BUILD_ID
+and FEATURES are constants of the image. TAP[n] is reset only by the board
+reset, which holds the delay controller's reset (:doc:`clocks`), and not by
+bit 31 of SOFT_RESET.
+
+.. table:: Host block registers of release 1.2
+
+   ========  ==========  =====  ==========  ======  ==================================================
+   Address   Register    Bits   Reset       Access  Effect
+   ========  ==========  =====  ==========  ======  ==================================================
+   0x0008    VERSION     7:0    0           ro      patch number
+   \         \           15:8   2           ro      minor release number
+   \         \           23:16  1           ro      major release number
+   0x0009    BUILD_ID    31:0   per build   ro      the first 32 bits of the SHA-256 hash of the
+                                                    files that built the image (below)
+   0x000A    FEATURES    0      1           ro      sequence numbering (SEQ_ENABLE)
+   \         \           1      1           ro      programmable hold (FILL_THRESHOLD, HOLD[k])
+   \         \           2      1           ro      capture adjust (TAP[n])
+   \         \           3      1           ro      lane test and lane check (LINK_CTRL bits 2:1)
+   \         \           4      1           ro      latency and occupancy monitor
+   0x0010+n  TAP[n]      6:0    committed   rw      TARGET, tap that the delay cells of port n are
+                                                    stepped to (n = 0 to 7)
+   \         \           14:8   committed   ro      PRESENT, tap of the delay cells now
+   \         \           15     0           ro      BUSY, PRESENT differs from TARGET or a step is
+                                                    under way
+   ========  ==========  =====  ==========  ======  ==================================================
+
+VERSION therefore reads ``0x00010200`` and FEATURES ``0x0000001F``. A release
+1.0 or 1.1 image reads zero at all three, which is how a host tells them
+apart (:doc:`bringup`). The committed tap of TAP[n] is the port's entry of
+``RGMII_DELAY_TAPS``: 50 for ports 0 to 2, 78 for port 3 and 3, 39, 44 and 36
+for ports 4 to 7, so TAP[4] reads ``0x00000303`` after configuration.
+
+The release number has one committed source, ``flow/release.txt``, which
+holds ``1.2.0`` and which the flow, the documents and the testbench all read.
+The flow generates a package with VERSION and BUILD_ID before synthesis, under
+``build/``, and does not commit it, because BUILD_ID changes with every
+source. BUILD_ID is taken from these files, in this order, read as bytes and
+joined without separators:
+
+#. the RTL files in the order in which the flow passes them to synthesis
+   (``RTL`` in the Makefile: the packages first, then the other files of
+   ``rtl/*/`` sorted by path), without the generated package,
+#. ``flow/synth.tcl``,
+#. ``constraints/holt_seg.lpf``,
+#. ``flow/floorplan.py`` and ``flow/pnr.sh``,
+#. ``flow/release.txt``.
+
+The hash is SHA-256, and BUILD_ID is the first four bytes of the digest as a
+big-endian word, which are the first eight hex digits that ``sha256sum``
+prints for the same bytes. For example, if ``sha256sum`` prints
+``3f9a61c2...`` for them, BUILD_ID reads ``0x3F9A61C2``. A run record gives
+the BUILD_ID of its commit, so a card can be matched with the run that
+built its image. The seed is not among the inputs, because ``make
+bitstream`` packs the committed seed only. The synthesis key of the flow
+must cover the generated package as well, or a change of the constraints
+alone would reuse a netlist that carries the old BUILD_ID.
+
+A write to TAP[n] sets TARGET, and the controller steps the five delay cells
+of port n one tap at a time until PRESENT equals it. A write while BUSY is set
+replaces the target, and the controller goes on from where it is. PRESENT
+always equals the setting of the cells, because the controller counts only
+steps that the cells take. The steps and their timing are in :doc:`clocks`.
+
+Latency monitor and cell counts (core block)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor's results live in the core block of ``hs_host``, served through
+the core register port in ``core_clk`` beside the counters, and are reset the
+same way, by the board reset or a loss of PLL B and by CLEAR in
+COUNTER_CTRL, but not by a core soft reset. The rule for the cells that the
+monitor judges, the meaning of the residual and its conversion to a
+pin-to-pin latency are in :doc:`rates`.
+
+.. table:: Core block registers of release 1.2 (address = 0x1000 + offset)
+
+   =======  ================  =====  ======  ======  ================================================
+   Offset   Register          Bits   Reset   Access  Effect
+   =======  ================  =====  ======  ======  ================================================
+   0x060+k  MIN_RESIDUAL[k]   15:0   0x7FFF  ro      smallest residual of the judged cells of class
+                                                     k since the last clear, signed ticks, with the
+                                                     sign in bit 15 and bits 31:16 zero (k = 0 to 3).
+                                                     0x7FFF means no cell was judged.
+   0x064    OCCUPANCY_MAX     11:0   0       ro      most cells held in the buffer at once since the
+                                                     last clear (0 to 2,048)
+   =======  ================  =====  ======  ======  ================================================
+
+CLEAR sets every MIN_RESIDUAL[k] to ``0x7FFF`` and OCCUPANCY_MAX to the
+number of cells in the buffer at that moment, and zeroes the counters below
+with the others.
+
+.. table:: Global counter of release 1.2, low word at 0x1200 + 2 * k
+
+   ==  ==================  =======================================================
+   k   Counter             Counted event
+   ==  ==================  =======================================================
+   9   LATE_CELLS          judged cell taken with a residual below 6 ticks
+                           (``take_late``)
+   ==  ==================  =======================================================
+
+.. table:: Per-destination counters, low word at 0x1300 + 4 * d + 2 * k
+
+   ==  ==================  =======================================================
+   k   Counter             Counted event
+   ==  ==================  =======================================================
+   0   CELLS_SENT          cell of destination d taken for sending
+                           (``take_valid``), numbered or not
+   1   FLUSHED             cell of destination d dropped by a tx reset after its
+                           take (``flush_valid``)
+   ==  ==================  =======================================================
+
+CELLS_SENT[d] less FLUSHED[d] is the number of cells to destination d that
+went on the wire, so it can be set against the gaps that destination card d
+reports in our sequence numbers. A core reset drops the transmit FIFO's
+cells without counting them (:doc:`clocks`), so after a core reset the
+difference can be up to five cells above what went out. The counters read
+like the others, as 64-bit values with the low word at the even address and
+the capture rule of the core block. The sum of CELLS_SENT over all destinations
+equals DEQUEUED.
+
+Lane test (transmit block)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane modes and counters live in ``hs_tx_link`` in ``tx_clk``, served
+through the transmit register port with the rest of the transmit block, so the tx domain reset clears them and is the only clear of the
+counters. :doc:`link` describes both modes and the far end's side.
+
+.. table:: Transmit block registers of release 1.2 (address = 0x2000 + offset)
+
+   ======  ===================  =====  =====  ======  ==============================================
+   Offset  Register             Bits   Reset  Access  Effect
+   ======  ===================  =====  =====  ======  ==============================================
+   0x000   LINK_CTRL            1      0      rw      LANE_TEST, the transmit lanes send PRBS-31
+                                                      and ``link_up_tx`` is held low
+   \       \                    2      0      rw      LANE_CHECK, the flow-control lanes are
+                                                      checked against PRBS-31
+   0x002   LANE_INJECT          4:0    0      rw      LANE, 0 to 15 for a data lane and 16 for the
+                                                      frame lane. Other values inject nothing.
+   \       \                    8      0      w       INJECT, 1 inverts one bit sent on LANE while
+                                                      in lane test, and is ignored otherwise
+   0x003   LANE_STATUS          1:0    0      ro      LOCK, bit l set while the checker of
+                                                      flow-control lane l is locked
+   \       \                    9:8    0      w1c     LOCK_LOST, bit 8+l set when that checker lost
+                                                      its lock
+   0x022   LANE_BITS[0]         63:0   0      ro      bits checked on flow-control lane 0 while
+                                                      locked
+   0x024   LANE_ERRORS[0]       63:0   0      ro      bits found in error on lane 0 while locked
+   0x026   LANE_BITS[1]         63:0   0      ro      as LANE_BITS[0], lane 1
+   0x028   LANE_ERRORS[1]       63:0   0      ro      as LANE_ERRORS[0], lane 1
+   ======  ===================  =====  =====  ======  ==============================================
+
+The new counters take the low and high words and the capture rule of the
+other transmit counters. LANE_CHECK and LANE_TEST can be set together, one
+for each direction of the link. While LANE_TEST is set, force train has no
+effect, and if it is still set when LANE_TEST clears the link stays in
+training.
+
 Resets seen from the host
 -------------------------
 
@@ -574,4 +747,42 @@ meet on one address or resource:
                                        (:doc:`ingress`).
    W1c of an INT_STATUS bit and a new  The bit stays set.
    event
+   TAP[n] write and a reset of port n  Never meet. The delay controller runs in ``host_clk``, and
+                                       no port reset reaches it or the delay cells, so steps go
+                                       on during the reset and the port reopens with the cells
+                                       at whatever tap the controller has reached.
+   TAP[n] write while BUSY             The new TARGET replaces the old one. A step under way is
+                                       finished and counted, and the controller then steps
+                                       towards the new target.
+   TAP[n] write and a host reset       The host reset leaves TARGET, PRESENT and the controller
+                                       as they are, and steps go on through it. A write whose
+                                       frame ended before the reset has taken effect.
+   LANE_TEST set and a relink          ``link_up_tx`` is held low however far the relink has
+                                       got, so the link never enters RUN. Word lock and the
+                                       clock monitor carry on underneath and count as usual.
+   LANE_TEST cleared and a relink      Clearing it resets the fc domain, so a relink under way
+                                       starts again from a fresh hunt and no lock or XOFF state
+                                       from the pattern time is used.
+   LANE_CHECK and word lock            Never meet. Word lock runs unchanged on the same bits,
+                                       and the checkers only read them.
+   LANE_INJECT write and the pattern   The inverted bit is the first bit of LANE in the second
+                                       ``tx_clk`` cycle after the write. Outside lane test the
+                                       write injects nothing. Each error needs its own write.
+   CLEAR and a take                    The monitor's registers clear in one ``core_clk`` cycle.
+                                       A take in that cycle is judged after the clear, so its
+                                       residual can be the first of the new minimum. LATE_CELLS,
+                                       CELLS_SENT and FLUSHED follow the counter rule above.
+   BUDGET write and the monitor        Cells admitted before the acknowledge keep their
+                                       deadlines and are judged against them, but the host
+                                       converts a residual with the budget in force, so its
+                                       figure for those cells is off by the size of the change.
+                                       A CLEAR at least 20 us after the write leaves out every
+                                       such cell that is not late under both values
+                                       (:doc:`rates`).
+   Tx reset and CELLS_SENT             Each take counts once in CELLS_SENT. A taken cell that
+                                       the reset drops also counts once in FLUSHED. A cell still
+                                       in the buffer's read side goes out after the handshake
+                                       and is not flushed.
+   Core reset and the monitor          The results are kept, like the counters. The cell tags
+                                       and hold epochs go with the cells that the reset drops.
    ==================================  ==========================================================

@@ -447,3 +447,189 @@ The bench passes under Icarus 13 and Verilator 5.046. It also fails on any
 unknown control output after the power-up resets. It does not model the
 ODDRX2F or IDDRX1F cells, and it does not run a clock stop of 1 ms or the 3 s
 of a reseat. It was not run on the synthesized netlist.
+
+Lane test and lane check (release 1.2)
+--------------------------------------
+
+Release 1.2 lets the board and field teams qualify the connector and the
+backplane lanes without traffic. Each direction of the link has a test mode
+at its sending end, which replaces slots or words with the PRBS-31 pattern
+of :doc:`formats`, and a check mode at its receiving end, which counts the
+bits in error on each lane. Both ends are ours, so the far end's side is part
+of this specification too. The RTL does not have either mode yet. With
+LINK_CTRL bits 2:1 at zero both units behave exactly as in release 1.1.
+
+.. table:: Modes at each end
+
+   ==============================  ==============================  ==============================
+   Direction                       Sending end                     Receiving end
+   ==============================  ==============================  ==============================
+   fabric lanes, ours to the far   LANE_TEST in our LINK_CTRL:     the far end's lane check: a
+   end                             PRBS-31 on the 16 data lanes    checker on each of the 17
+                                   and the frame lane              lanes, counters in its own
+                                                                   registers
+   flow-control lanes, the far     the far end's lane test:        LANE_CHECK in our LINK_CTRL:
+   end to us                       PRBS-31 on both lanes           a checker on each of the two
+                                                                   lanes, counters in our
+                                                                   transmit block
+   ==============================  ==============================  ==============================
+
+In both directions the clock lane keeps running, so the receiving end's
+clock monitor and capture stay as they are. Both directions can be tested at
+once.
+
+Lane test
+~~~~~~~~~
+
+Setting LANE_TEST holds ``link_up_tx`` low in its ``tx_clk`` register in
+``hs_fc_rx``, whatever word lock and far lock say. The transmit link, the
+core (through row 21 of the crossing table in :doc:`clocks` and the snapshot
+rule above) and LINK_STATUS all see a link loss, so the transmit side leaves RUN exactly as
+on a real one: no new cell starts, every destination is held, and cells wait
+in the buffer or are refused by admission as it fills. The cells already in
+the transmit FIFO stay there and are sent after relink. The mode lowers
+``link_up_tx`` itself because force train, the nearest existing mode, does
+not, and the far end's loss of lock on the pattern would lower it only once
+the far end has noticed and told us.
+
+.. table:: Stop after LANE_TEST is set
+
+   ============================================================  ==========
+   Step                                                          Time
+   ============================================================  ==========
+   LINK_CTRL loaded, in the cycle of the acknowledge             0
+   ``link_up_tx`` register                                       6.7 ns
+   Last cell decided a cycle before the boundary, to the lanes   13.3 ns
+   ODDRX2F to the pins (assumed)                                 13.3 ns
+   Total                                                         33.3 ns
+   ============================================================  ==========
+
+The last cell therefore starts within 33.3 ns of the write, well inside the
+specification's 1 us. The slot decision gains a first row: while LANE_TEST is
+set the next slot is a pattern slot, ahead of every row of the decision table
+above. The sequencer keeps counting slots of eight cycles, and the first
+pattern slot reloads the 17 generators with their seeds. Pattern slots have
+no marker and no CRC, and none of the slot counters counts them. A change
+from RUN to the pattern counts once in LINK_DOWN_EVENTS.
+
+LANE_INJECT inverts one bit of the chosen lane in the pattern, the first bit
+that the lane sends in the second ``tx_clk`` cycle after the write. The far
+end's checker of that lane must count exactly one error for each injection,
+which shows that every checker works before a long run is trusted.
+
+At the first slot boundary whose decision sees LANE_TEST clear, training
+slots resume. At the same time ``hs_tx_link`` restarts the clock monitor as a
+tx reset does, which resets the fc domain without counting a clock loss. The
+link then relinks from a fresh hunt by the steps of bring-up and relink
+above. The far end needs our training to lock again, and we need four good
+words received after the restart and one with ``far_lock``. No lock, far lock
+or XOFF state from the pattern time can let a cell out early.
+
+Lane check
+~~~~~~~~~~
+
+While LANE_CHECK is set, each flow-control lane has a checker in ``fc_clk``
+beside the word lock logic. It takes the lane's two bits of every cycle in
+wire order and runs these states:
+
+.. table:: Lane checker states
+
+   =======  ==================================================  ===========================
+   State    Work                                                Next
+   =======  ==================================================  ===========================
+   SEED     shifts 31 received bits into its state              VERIFY after the 31st bit,
+                                                                or SEED again if the state
+                                                                is all zero
+   VERIFY   predicts each bit from its state and shifts the     LOCKED after 64 bits
+            prediction in                                       without a mismatch, SEED
+                                                                at the first mismatch
+   LOCKED   predicts and runs free, counting bits and           SEED, with LOCK_LOST set,
+            mismatches in windows of 32 bits (16 cycles)        after a window with 8 or
+                                                                more mismatches
+   =======  ==================================================  ===========================
+
+A locked checker never takes a received bit into its state, so a single line
+error is one mismatch. A checker that fed the received bits back, as in SEED,
+would count it three times, once for each term of the polynomial. Random data
+passes VERIFY with odds of 2^-64, and gives fewer than 8 mismatches in 32
+bits with odds of about 0.1 %, so a checker on anything but the pattern falls
+out of lock within a window or two. A lane stuck at 0 never leaves SEED, and a
+lane stuck at 1 or with its pair's polarity swapped fails every prediction,
+so neither can lock.
+
+The checkers count in whole windows. Every 16 ``fc_clk`` cycles each checker
+reports whether the window started locked and how many mismatches it found
+(0 to 32), and the report crosses into ``tx_clk`` on a toggle of its own with
+its flags, as the word events do. The transmit block adds 32 to LANE_BITS[l]
+and the mismatches to LANE_ERRORS[l] for each window that started locked,
+including the one that loses the lock. Bits in SEED and VERIFY are not
+counted. Each lane checks 300 Mb/s, so LANE_BITS grows by 3 x 10^8 a second,
+and a run with no error in 10^12 bits (56 minutes) shows an error ratio below
+3 x 10^-12 with 95 % confidence.
+
+Setting LANE_CHECK starts both checkers from SEED, and clearing it stops them
+and their counting. An fc reset, or a lost ``fc_clk``, also sends them back
+to SEED. The counters are never cleared by the mode, so the host takes
+differences as with the other transmit counters.
+
+LANE_CHECK does not touch word lock, which goes on hunting on the same bits.
+While the far end sends its pattern there are no flow-control words, so the
+link is down and the status counters move as follows.
+
+.. table:: Flow-control counters while the far end sends its pattern
+
+   ====================  ==================================================
+   Counter               Change
+   ====================  ==================================================
+   WORD_LOCK_LOSSES      one, three bad words after the pattern starts
+                         (at most 406.7 ns from the first, as in the stop
+                         budget above)
+   FC_BAD_WORDS          three, the bad words at the locked phase
+   LINK_DOWN_EVENTS      one, if the link was in RUN
+   FC_GOOD_WORDS         about one every 1.8 s, from pattern windows that
+                         pass the sync and CRC by chance (28 bits, so
+                         ``150 M / 2^28`` = 0.56 a second). Each one starts a
+                         check that the next word ends, and lock never
+                         follows.
+   FC_CLOCK_LOSSES       none, the clock keeps running
+   ====================  ==================================================
+
+When the far end returns to words, word lock comes back after four good words
+and the link relinks by itself, whether or not LANE_CHECK is still set. The
+checkers then lose their lock and set LOCK_LOST.
+
+The far end's side
+~~~~~~~~~~~~~~~~~~
+
+The far end implements the same two modes with the same pattern, checker and
+counting rules. Its lane test sends PRBS-31 on its two flow-control lanes,
+starting from the seeds of :doc:`formats`, while ``fc_clk`` keeps running,
+and sends no words, so our link drops as in the table above. Its own cells
+stop in the same way as ours. Its lane check runs one checker per lane on our
+16 data lanes and our frame lane, each taking the lane's four bits of a
+``tx_clk`` cycle in wire order, 600 Mb/s per lane. It has an inject of one
+bit on either of its lanes, and on leaving its lane test it relinks from a
+fresh hunt, as we do. While our side sends the pattern the far end loses its
+lock on our slots, so its words carry ``far_lock`` clear until our training
+returns.
+
+.. table:: Signals between hs_tx_link and hs_fc_rx added for the lane modes
+
+   ====================  ===========  ========  ==========================================
+   Signal                From         Clock     Meaning
+   ====================  ===========  ========  ==========================================
+   lane_test             hs_tx_link   tx_clk    holds ``link_up_tx`` low
+   lane_test_end         hs_tx_link   tx_clk    pulse, restarts the clock monitor without
+                                                counting a loss
+   lane_check            hs_tx_link   tx_clk    runs the checkers, two flops into
+                                                ``fc_clk``
+   lane_lock             hs_fc_rx     tx_clk    2 bits, checker of lane l locked
+   ev_lane_window        hs_fc_rx     tx_clk    pulse, a checker window ended
+   lane_window_counted   hs_fc_rx     tx_clk    2 bits, with the pulse, the window of
+                                                lane l started locked
+   lane_window_errors    hs_fc_rx     tx_clk    12 bits, with the pulse, mismatches of
+                                                lane l in bits ``6l+5:6l``
+   ====================  ===========  ========  ==========================================
+
+The 17 generators hold 31 flops each, 527 in all, and make four bits a cycle
+each from a few XOR gates.

@@ -168,3 +168,77 @@ the lower right corner. One PLL takes it from there directly and the other
 through the global network, as nextpnr places them. The QSPI port is sampled by
 ``host_clk`` and its timing budget, which sets the 8 MHz limit on
 ``qspi_sck``, is in :doc:`interface`.
+
+Predicted capture windows (release 1.2)
+---------------------------------------
+
+Release 1.2 lets the host move each port's data taps over the whole range of
+0 to 127 and scan for the window in which the port receives without errors
+(:doc:`bringup`). The RTL does not have this yet. Each data pin's DELAYG
+becomes a DELAYF with the same committed tap, and the pins, I/O standards and
+clocks stay as they are. This section gives the window that each port should
+show, so that a scan on a board can be compared with the budget above.
+
+A tap ``t`` delays the data by ``0.025 t`` ns, and the capture is clean when
+the delayed data is stable from the IDDRX1F setup time before the RXC edge at
+the cell to its hold time after it. The PHY's data is stable from ``start``
+to ``end`` after the RXC edge at the pins, and that edge reaches the cell
+after ``C``, the pin-to-DCC delay plus the 1.0 ns global insertion. The
+capture is therefore clean for
+
+``C + iddr_hold - end <= 0.025 t <= C - iddr_setup - start``
+
+The predicted window leaves out the spread that the budget takes off each
+side (15 % of the pin-to-DCC delay and the board skew). A scan measures one
+board at one temperature, where those terms are a fixed offset rather than an
+uncertainty, so it should show the whole window if the assumed figures hold.
+The width does not depend on the clock path. It is
+``(1.0 + 1.0) - 0.3 - 0.3`` = 1.4 ns (56 taps) for the top ports and
+``(3.5 - 0.5) - 0.3 - 0.3`` = 2.4 ns (96 taps) for the bottom ports.
+
+For example, port 4 has 1.067 ns from pin to DCC in run 10, so
+``C = 1.067 + 1.0`` = 2.067 ns. The lower edge is ``2.067 + 0.3 - 3.5`` =
+-1.133 ns, or -45.3 taps, and the upper edge ``2.067 - 0.3 - 0.5`` = 1.267 ns,
+or 50.7 taps. Taps -45 to 50 capture cleanly, and the 45 taps below 0 lie
+outside the range of the cell. The committed tap 3 is 48.3 taps from the
+lower edge and 47.7 from the upper one. The budget takes ``0.15 x 1.067 + 0.05`` =
+0.210 ns (8.4 taps) off each side, which leaves -36 to 42, and at tap 3 it
+gives ``1.267 - 0.075 - 0.210`` = 0.98 ns of setup slack, as the script
+prints.
+
+.. table:: Predicted window of each port, in taps of 25 ps
+
+   ====  =========  ==========  ========  ===========  ========  =========  ===========
+   Port  PHY delay  Pin to      Clock at  Predicted    Below 0   Committed  Inside the
+                    DCC (ns)    the cell  window                 tap        spread
+                                (ns)
+   ====  =========  ==========  ========  ===========  ========  =========  ===========
+   0     internal   0.250       1.250     22 to 78     none      50         26 to 74
+   1     internal   0.250       1.250     22 to 78     none      50         26 to 74
+   2     internal   0.250       1.250     22 to 78     none      50         26 to 74
+   3     internal   0.946       1.946     50 to 105    none      78         58 to 98
+   4     none       1.067       2.067     -45 to 50    45 taps   3          -36 to 42
+   5     none       1.975       2.975     -9 to 87     9 taps    39         5 to 73
+   6     none       2.107       3.107     -3 to 92     3 taps    44         11 to 77
+   7     none       1.889       2.889     -12 to 83    12 taps   36         1 to 70
+   ====  =========  ==========  ========  ===========  ========  =========  ===========
+
+The delays are those of run 10 for ports 3 to 7 and the dedicated path of
+ports 0 to 2. A route that changes moves its port's window by the change in
+delay divided by 25 ps. No window reaches past tap 127, but the four bottom
+ports all reach below 0, so a scan of them shows a run cut off at tap 0. The
+DELAYF step is taken as the same 25 ps as DELAYG's (``delay_step``, assumed).
+
+A run cut off by the range has only one edge that the scan can see, so its
+middle is not the window's. The bring-up guide places the tap half the
+predicted width from the visible edge, which is 28 taps for ports 0 to 3 and
+48 taps for ports 4 to 7. For port 4 on a board that matches the budget the
+scan sees taps 0 to 50, and the tap goes to ``50 - 48`` = 2, with 1.01 ns of
+setup and 0.97 ns of hold slack after the spread. The middle of the visible
+run, tap 25, would leave only 0.43 ns of setup slack, which was the failing
+case V2 of :doc:`design_review`.
+
+A clean run narrower than the predicted width, or one shifted from the
+prediction by more than the spread, means that an assumed figure does not
+hold for that board. The board team should find which one before the card
+ships, because the budget above rests on them.

@@ -800,3 +800,132 @@ snapshot into ``core_clk``, the scheduler and the four-cell transmit FIFO.
 With the scheduler delay it assumes (12 ``core_clk`` cycles) the bound is
 nine cells, and each further 53.3 ns of scheduler delay adds one. The far end
 must have room for that many cells per destination.
+
+Latency monitor (release 1.2)
+-----------------------------
+
+Release 1.2 lets the host check the latency contract in service, where there
+is no pin time to compare. The RTL does not have it yet. For every cell that
+the read side of the buffer takes, the buffer forms the residual
+
+``r = deadline - now_ts``
+
+as a signed 16-bit value, in the cycle of the take. The core block keeps, for
+each class, the smallest residual of the cells that the monitor judges
+(MIN_RESIDUAL[k]) and counts the judged cells that are late (LATE_CELLS).
+With ``cfg_budget`` at 165 ticks every judged cell with ``r >= 6`` meets the
+contract, and the host turns the smallest residual into a bound on the
+pin-to-pin latency of its class, as derived below.
+
+Which cells are judged
+~~~~~~~~~~~~~~~~~~~~~~
+
+The contract covers a frame from pin to pin, its time in an open cell
+included, while its destination is not held. A cell is therefore judged only
+when both of these hold:
+
+* its destination was not held in any cycle from the admission of the first
+  frame with bytes in the cell until the take,
+* it was not queued behind tier-2 cells of its own context.
+
+Cells that fail the rule waited through a hold, or behind the backlog that a
+hold left, which the recovery sections above bound separately. Without the
+rule, a frame admitted while its destination was held, whose cell then waits
+behind a 904-cell tier-2 run of its context and is taken 0.77 ms later,
+would show as a worst latency of 0.78 ms and a late cell, where the contract
+was never in force. This was the failing case V4 of :doc:`design_review`, and
+every relink would do the same.
+
+The packer keeps a per-context flag for the open cell and carries it with the
+cell, as an 8-bit tag with an ``ok`` bit and a hold epoch (:doc:`units`).
+``hs_main`` counts the rising edges of each destination's ``xoff_eff`` bit in
+a 7-bit epoch, and a link loss raises every bit that was low. At a frame's
+admission the packer notes the epoch and whether the destination is held. A
+cell takes the note of the frame that opened it, and a frame that merges into
+it with a different note clears ``ok``. The buffer clears ``ok`` when the cell
+is queued behind tier-2 cells or while its destination is held, and keeps the
+tag beside the cell. At the take the cell is judged when ``ok`` is set and the
+epoch still equals that of its destination.
+
+This is the rule exactly. The destination was free at the first frame's
+admission (``ok``), no hold started after it (the epoch would have moved),
+and a take never happens while the destination is held. The one inexact case
+is the wrap of the epoch. A hold and its release together need at least
+two flow-control words (one that sets the XOFF bit and one that clears it, or
+the four of a relink), and a cell is taken only after the last release, so
+128 holds between a cell's first admission and its take need 256 words, at
+least ``255 x 106.7 ns`` = 27.2 us from first to last. A cell taken that long after its first frame's admission has
+``r <= 165 - 306 < 0`` (27.2 us is 306 ticks) and is late in any case. The
+wrap can therefore only make the monitor judge a late cell that it should
+have left out, and only when its destination was held a multiple of 128
+times in that time.
+
+Comparison point
+~~~~~~~~~~~~~~~~
+
+The deadline is the tick by which the cell's last bit must be at the LVDS
+pins, but the monitor sees the cell at its take, some way before the pins. At
+the take, at most two earlier cells are in the read side and four in the
+transmit FIFO, one of them on the wire, so the cell leaves within seven slots,
+``7 x 53.3 ns`` = 373.3 ns, and the lane register and the ODDRX2F add 20 ns.
+We take the close margin's allowance for this path, 5.0 ticks (444 ns), which
+covers those 393 ns. ``now_ts`` in the cycle of the take can also be up to one
+tick behind the time. The last bit is therefore at the pins before
+``now_ts + 6`` ticks, and a take with ``r >= 6`` meets the deadline. A judged
+cell with ``r < 6`` counts in LATE_CELLS. The monitor could not show that it
+met its deadline, although it may have.
+
+Pin-to-pin latency
+~~~~~~~~~~~~~~~~~~
+
+Let a cell's earliest frame be stamped in tick ``S`` with budget ``B``, so
+its deadline is ``S + B``, and let the cell be taken in tick ``T``, so that
+``T - S = B - r``. The descriptor became visible no earlier than the start of
+tick ``S``, and the frame's last byte was at the RGMII pins at most 0.30 us
+before that (the ingress allowance of the latency budget above). The take
+happened before the end of tick ``T``, and the last bit was at the LVDS pins
+at most 0.444 us later. The latency of every frame that ends in the cell is
+therefore below
+
+``(T + 1 - S) x 88.9 ns + 0.444 us + 0.30 us = (B - r) x 88.9 ns + 0.833 us``
+
+The fixed offsets are 0.30 us from the RGMII pins to the stamp, 0.444 us from
+the take to the last bit at the LVDS pins, and one tick (0.089 us) for the
+resolution of the two ticks. A frame that ends in the cell after the earliest
+one has a later stamp, so the same bound holds for it.
+
+For example, with ``cfg_budget`` at 165 and MIN_RESIDUAL[0] reading 21
+(``0x0015``), the judged frames of class 0 took less than
+``(165 - 21) x 88.9 ns + 0.833 us`` = 12.80 + 0.83 = 13.63 us from pin to pin.
+At ``r = 6`` the bound is ``159 x 88.9 ns + 0.833 us`` = 14.97 us, inside the
+15 us contract, which is why 6 is the late threshold. A negative residual
+reads as a 16-bit two's complement value, so ``0xFFF6`` is -10 and bounds the
+latency by ``175 x 88.9 ns + 0.833 us`` = 16.39 us.
+
+Budget writes
+~~~~~~~~~~~~~
+
+Each cell keeps the deadline of its admission, so a BUDGET write does not
+change how a cell already admitted is judged, and the late test stays right
+for every cell. The conversion above uses the budget, however, and cells
+stamped before a write carry the old one. Converting their residual with the
+new budget is off by the size of the change. A host that changes the budget
+should therefore write CLEAR after it has waited at least 20 us. A cell
+stamped before the write and taken more than 20 us (225 ticks) after it has
+``r < B - 225`` under either budget, which is below 6 for any budget up to
+230 ticks, so by then only cells that are late under both values can still
+be judged.
+
+Occupancy
+~~~~~~~~~
+
+The buffer also reports how many of its 2,048 cells are in use, and the core
+block keeps the most since the last CLEAR (OCCUPANCY_MAX). Every cell in
+the buffer holds a unit of its destination, and while no destination is held
+and no tier-2 cell is queued, rule (c) admits a frame only while the units of
+all destinations, its own reservation included, stay within
+``cfg_backlog_limit``. The mark then stays at or below 240 cells, and the
+r4_long_then_short run queued 208 to 220 before admission had its drain. A
+higher mark means that a destination was held or the link was down. One destination held for seconds reaches about
+904 cells (rule (b)), and several held ones together stop at 1,536, where
+rule (a) keeps the reserve of 512.

@@ -293,3 +293,143 @@ fixed here because the testbench and the constraints share them.
    qspi_io           inout  4     host data
    host_irq_n        out    1     interrupt to the host, open drain, active low
    ================  =====  ====  =============================================
+
+Release 1.2 signals
+-------------------
+
+Release 1.2 adds the signals below for the capture adjust, the lane test and
+the latency monitor. The RTL does not have them yet. Every signal above keeps
+its meaning, and with the new settings at their reset values none of the new
+ones changes what release 1.1 sends. The registers behind them are in
+:doc:`interface`, and the monitor's rule is derived in :doc:`rates`.
+
+Hold epoch
+~~~~~~~~~~
+
+``hs_main`` keeps a 7-bit count per destination of the rising edges of its
+``xoff_eff`` bit, wrapping, cleared by ``core_rst``. A link loss raises every
+bit of ``xoff_eff`` that was low, so it counts for every destination not
+already held.
+
+.. table:: Hold epoch, hs_main to hs_packer and hs_buffer (core_clk)
+
+   ==========  ====  =========================================================
+   Signal      Bits  Meaning
+   ==========  ====  =========================================================
+   hold_epoch  224   count of destination ``d`` in bits ``7d+6:7d``
+   ==========  ====  =========================================================
+
+Cell tag
+~~~~~~~~
+
+Every cell carries an 8-bit tag from the packer to the buffer: an ``ok`` bit
+in bit 7 and an epoch in bits 6:0. It is the packer's per-context flag of the
+monitor, extended by the epoch so that the buffer can see a hold that starts
+after the cell has closed.
+
+.. table:: Cell write, packer to hs_buffer, added signal
+
+   ===========  ====  ======================================================
+   Signal       Bits  Meaning
+   ===========  ====  ======================================================
+   cw_tag       8     the cell's tag, the same value with both halves
+   ===========  ====  ======================================================
+
+The packer forms it as follows.
+
+* When a frame is taken (``frm_valid`` and ``frm_ready``), its entry in the
+  frame table gets ``ok = not xoff_eff[d]`` and ``epoch = hold_epoch[d]`` of
+  its destination ``d`` in that cycle.
+* A beat that opens a cell (``f = 0``, or cell B of an overflow) gives the
+  cell the tag of its frame. The tag is kept in the context state beside the
+  deadline, so the state grows from 24 to 32 bits.
+* The first beat of a frame into an open cell keeps the cell's epoch and
+  clears its ``ok`` bit unless the frame's tag is equal to the cell's, that is
+  ``ok`` set and the same epoch.
+* A close carries the tag into the drain queue entry, and the drain puts it
+  on ``cw_tag``.
+
+The buffer clears ``ok`` at the enqueue when its destination is held or the
+queue's ``tier2_count`` is not zero, and keeps the tag beside the cell: in
+the link memory entry that links the cell (the 28-bit entries leave 8 bits
+of the four EBRs unused) and in the head fields of the queue state. At the
+take it judges the cell when ``ok`` is set and the epoch equals
+``hold_epoch[d]`` in the cycle of the take.
+
+Take interface
+~~~~~~~~~~~~~~
+
+The buffer reports every take to the core block of ``hs_host``, in the
+cycle in which the read side takes the cell, which is the cycle that gives
+the cell its sequence number. The core block keeps the monitor's results.
+
+.. table:: Takes, hs_buffer to hs_host (core_clk)
+
+   ==============  ====  ====================================================
+   Signal          Bits  Meaning
+   ==============  ====  ====================================================
+   take_valid      1     pulse, a cell was taken for sending
+   take_dest       5     its destination, from the queue (``read_context``)
+   take_class      2     its class
+   take_judged     1     with ``take_valid``, the cell meets the monitor's
+                         rule
+   take_residual   16    the head deadline less ``now_ts`` in the cycle of
+                         the take, signed ticks
+   take_late       1     with ``take_judged``, ``take_residual`` is below 6
+   occupancy       12    level, cells taken from the free list and not yet
+                         returned (0 to 2,048)
+   ==============  ====  ====================================================
+
+Flushed cells
+~~~~~~~~~~~~~
+
+A tx reset drops the cells that the transmit FIFO holds and has not started,
+and the cell that its core side was writing. These cells were taken and
+numbered, so the link reports them for the per-destination count FLUSHED.
+The buffer passes each cell's destination beside its words, and the core side
+of the FIFO keeps it with each of its four cells.
+
+.. table:: Flush report
+
+   ==============  ====  ==========  ==========================================
+   Signal          Bits  Direction   Meaning
+   ==============  ====  ==========  ==========================================
+   cq_dest         5     hs_buffer   destination of the cell on ``cq_data``,
+                         to link     the same on its four words
+   flush_valid     1     link to     pulse, one taken cell was dropped by a tx
+                         hs_host     reset (core_clk)
+   flush_dest      5     link to     its destination
+                         hs_host
+   ==============  ====  ==========  ==========================================
+
+The core side sends one pulse per dropped cell, at most five, after the FIFO
+handshake of the reset. It sends none for a core reset, because it is in
+reset itself.
+
+Capture delay controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each RGMII port's five data inputs pass through DELAYF in place of DELAYG,
+with ``DEL_MODE`` USER_DEFINED and ``DEL_VALUE`` from ``RGMII_DELAY_TAPS`` as
+before, so capture after configuration is that of release 1.1. The five cells
+of a port share one set of controls from the controller in ``hs_host``.
+
+.. table:: Delay controller, hs_host to holt_seg_top (host_clk)
+
+   ==============  =====  ====  ===============================================
+   Signal          Dir    Bits  Meaning
+   ==============  =====  ====  ===============================================
+   tap_loadn       out    8     bit ``n`` to ``LOADN`` of port ``n``'s cells.
+                                Low returns them to ``DEL_VALUE``. Low while
+                                ``tap_rst`` is asserted, without a clock.
+   tap_move        out    8     bit ``n`` to ``MOVE``, one step on each
+                                falling edge
+   tap_direction   out    8     bit ``n`` to ``DIRECTION``, 0 more delay,
+                                1 less
+   tap_rst         in     1     the controller's reset, from the board reset
+                                alone
+   ==============  =====  ====  ===============================================
+
+``hs_host`` also takes ``RGMII_DELAY_TAPS`` as a parameter, for the reset
+value of each port's target and present tap. The controller and its timing
+are in :doc:`clocks`.

@@ -162,3 +162,9 @@ Run 10 is the release 1.1 run (commit 070c35c), run 07 the release 1.0 run
    neither probe nor the RTL's simulation-only checks, and is two-state.
 10. **Designer benches run in the release set, not in CI.** `make benches`
     took 7.5 minutes in run 11.
+11. **Release 1.2 is specified, not built.** The registers, modes, rules and
+    review rows V1 to V5 of bring-up and field support (identification,
+    RGMII capture adjust, fabric lane test, latency and occupancy monitor)
+    are in the interface, clock, pin, link, rates, bring-up and review pages,
+    each marked as not yet in the RTL. None of it is in the RTL or the
+    testbench.
