@@ -55,8 +55,8 @@ drifting clocks, a port reopening inside a frame, also with a tail that
 looks like a preamble, and the sequence number and hold of release 1.1),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
-that each planted fault in `tests/mutants.tsv` is caught. In the release
-run of commit 1d1f028 it took 518 s after synthesis.
+that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
+of commit 1d1f028 with an empty HOME it took 12.5 minutes (751 s).
 
 ## Full-size runs
 
