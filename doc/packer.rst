@@ -70,13 +70,40 @@ frame of the context can be admitted while the last beat is still in the
 pipeline. Its beats enter the pipeline after that beat.
 
 The issue stage picks one port a cycle, round robin over the ports with a
-frame in the table, and sets ``rd_en[p]`` from a register. The beat's
-description (port, context, bytes remaining ``r`` including this beat, first
-flag, deadline, reservation) goes into the beat queue at once, and the word is
-written into the data queue two cycles after ``rd_en``. Both queues are
-16 deep, and at most 15 beats are issued and not yet popped from the data
-queue. The beat carries ``b = min(16, r)`` bytes and is the last one of its
-frame when ``r <= 16``. A frame length of at least one byte is assumed.
+frame in the table, and sets ``rd_en[p]`` from a register. The beat's entry
+goes into the beat queue at once, and the word is written into the data queue
+two cycles after ``rd_en``. Both queues are 16 deep and held in LUT RAM, and
+at most 15 beats are issued and not yet popped from the data queue. A frame
+length of at least one byte is assumed.
+
+.. table:: Beat queue entry (61 bits)
+
+   ========  ====  ==========================================================
+   Field     Bits  Meaning
+   ========  ====  ==========================================================
+   port      3
+   ctx       7
+   left      11    bytes of the frame still to read (``r``), this beat included
+   first     1     first beat of the frame
+   deadline  16    deadline of the frame
+   resv      6     reservation of the frame
+   bytes     5     ``b = min(16, r)``, the bytes the beat carries
+   last      1     ``r <= 16``, the last beat of the frame
+   span      5     ``b + 2`` on a first beat, else ``b``
+   limit     6     ``64 - span``, the fill above which the beat overflows an
+                   open cell
+   ========  ====  ==========================================================
+
+The last four fields are the beat terms. Each port's terms are worked out
+from its frame table entry beside the arbiter, and the issue stage only
+selects them, so SEL loads them into P1 straight from the queue read. Release
+1.1 derived them at SEL from ``left`` and ``first`` of the head, which put a
+compare and two adders between the read pointer ``beat_rd`` and ``p1_limit``.
+That was the worst core path of seed 4 in run 10 (2.97 ns of logic and
+7.27 ns of routing), and out of context the same read into
+``p2_follow_limit`` limited seed 2 to 117.0 MHz. Queuing the terms costs
+260 LUTs and 2 flops in the units table (``make units``), most of them in the
+per-port terms and the wider select.
 
 Pipeline
 --------
@@ -259,9 +286,11 @@ beat behind that has the span already taken off (``64 - span`` of that
 beat, less the span of the op ahead when that op is a beat). A cell that
 the op ahead opens or starts by overflow holds at most 23 bytes and never
 reaches a limit, which is 46 or more, so those cases need no compare.
-While P2 holds, the pair of the candidate it selected is kept. SEL works out
-the beat terms (bytes, span, limit) from the head of the beat queue, so P1
-gets them from flops.
+While P2 holds, the pair of the candidate it selected is kept. P1 gets the
+beat terms (bytes, span, limit) from flops, loaded at SEL from the beat queue.
+The limit for the beat behind is still formed at SEL, as ``p1_limit`` less
+the span at the head of the queue, so one 6-bit subtractor remains between
+the queue read and ``p2_follow_limit``.
 
 With the compare in front of it, the stall was the slowest core path on
 three of four seeds of the full device before release 1.1: from
@@ -502,28 +531,56 @@ Resources and timing
 ``hs_packer`` alone was synthesized and placed by the project's
 out-of-context flow (``flow/ooc.sh``, ``synth_ecp5 -nowidelut``, static
 placer, 120 MHz target, seed 1). Seeds 2 to 4 were placed from the same
-netlist with the same nextpnr options.
+netlist with the same nextpnr options. The first column is the packer before
+its beat terms were queued (commit 8c17812).
 
 .. table:: Out-of-context results
 
-   ===========================  ==============================================
-   Figure                       Value
-   ===========================  ==============================================
-   LUT4                         6,332
-   CCU2C (carry pairs)          357
-   TRELLIS_DPR16X4 (LUT RAM)    229
-   TRELLIS_FF                   2,380
-   DP16KD                       8
-   TRELLIS_COMB after packing   8,838
-   Fmax, seeds 1, 2, 3, 4       122.2, 121.6, 116.7, 126.7 MHz
-   ===========================  ==============================================
+   ===========================  ==========================  ==========================
+   Figure                       Terms derived at SEL        Terms queued
+   ===========================  ==========================  ==========================
+   LUT4                         6,340                       6,484
+   CCU2C (carry pairs)          354                         372
+   TRELLIS_DPR16X4 (LUT RAM)    229                         234
+   TRELLIS_FF                   2,377                       2,379
+   DP16KD                       8                           8
+   TRELLIS_COMB after packing   8,836                       9,070
+   Fmax, seeds 1, 2, 3, 4       123.8, 117.0, 119.3, 121.1  122.4, 124.2, 119.9, 119.0
+   ===========================  ==========================  ==========================
 
-No seed has a hold violation. Seed 3 misses 120 MHz on the path from
-``p3_base`` through the sub-header length of cell B into ``p4_header_b``
-(8.57 ns), and seeds 2 and 4 are limited by the issue arbiter's write into
-the beat queue. Before the slot stall was registered, seed 1 reached
-117.0 MHz, limited by the path from ``p2_limit`` through the stall into the
-scanner's sweep registers (8.55 ns), with 6,295 LUT4 and 2,354 flops.
+No seed has a hold violation. The worst path of each seed:
+
+.. table:: Worst core path out of context
+
+   ====  ===============================================  ===============================================
+   Seed  Terms derived at SEL                             Terms queued
+   ====  ===============================================  ===============================================
+   1     ``p3_base`` into ``p4_header_b``, 8.08 ns        issue arbiter into the beat queue, 8.17 ns
+   2     ``beat_rd`` into ``p2_follow_limit``, 8.55 ns    ``p3_base`` into ``p4_header_b``, 8.05 ns
+   3     ``beat_rd`` into ``p2_follow_limit``, 8.39 ns    issue arbiter into the beat queue, 8.34 ns
+   4     ``beat_rd`` into ``p1_limit``, 8.26 ns           issue arbiter into the beat queue, 8.40 ns
+   ====  ===============================================  ===============================================
+
+No path from ``beat_rd`` is the worst on any seed now. The issue arbiter's
+write is the round-robin pick of ``issue_port`` from ``port_busy`` and the
+mask, then the eight-way select of the 61-bit entry into the LUT RAM, with
+about 2 ns of logic and 6.2 to 6.4 ns of routing. It limited two seeds in
+an earlier out-of-context run as well, and the four new fields add to the
+fanout of ``issue_port``. Seeds 3 and 4 miss the 120 MHz aim on it by 0.01
+and 0.07 ns.
+
+The state memory read of seed 2 in run 10 (``p1_beat`` context into
+``p2_state``) is unchanged. Yosys already takes the read address out of
+``p1_beat.ctx`` into flops of their own, and each row bit drives only the
+48 LUT RAM cells, so the copy that would cut its fanout is in the netlist
+today. We
+also placed a version with the memory split into eight banks, each read
+through its own copy of the row address (6 loads a flop). It was
+cycle-exact, but the read into the slot needs was still the worst path of
+its seed 2 at 8.11 ns, against 8.02 ns for the same read without the banks
+(the worst path of one seed). Most of the path is the eight-way read select
+and the fill compare behind it, and the copies cost 28 flops of the unit's
+growth margin, so the banks were not kept.
 
 Verification status
 -------------------
@@ -556,7 +613,33 @@ sub-header (cell mismatch), and the slot stall removed (caught by the first
 RTL check above). The stall check was seen to fire on this bench when a copy
 of the RTL dropped the step that keeps the P3 result's slot needs while P2
 holds. With the registered stall the bench gives the same results, line for
-line, as before it.
+line, as before it, and so it does with the beat terms queued.
+
+``make -C tb/unit/packer compare`` runs the same bench with a second packer
+beside the one under test, taken from commit ``REFERENCE`` (8c17812 by
+default, the last one before the beat terms were queued) with its modules
+renamed. It needs that commit in the local history. Both see the same
+inputs, and the bench compares every output port in every cycle out of
+reset, together with the stall, both registered slot-need pairs and
+``p1_valid``. It compares the P1 state read (``p1_memory``, ``p1_state``,
+``p1_full``) whenever P1 holds an op, and the beat terms in P1 and P2,
+``p1_needs`` and ``p2_follow_limit`` whenever P1 holds a beat. It fails on
+any difference.
+
+.. table:: Lock-step comparison with the packer of 8c17812
+
+   ========================================  ==================================
+   Packer under test                         Result
+   ========================================  ==================================
+   beat terms queued                         35,733 cycles and 20,620 beats
+                                             compared, 0 mismatches
+   copy with ``ctx_busy`` released one       1,135 mismatches, first in
+   cycle later                               ``ctx_busy`` in cycle 14, while
+                                             every check of the bench itself
+                                             passed
+   copy with the queued span taken from      first mismatch in ``p1_span`` in
+   a register one cycle old                  cycle 8, and the cells differ
+   ========================================  ==================================
 
 A four-state Icarus run (``tb/unit/packer/tb_packer_xcheck.sv``) holds
 ``idle_close_req`` high with a zero budget and no frames for 400 cycles after

@@ -68,6 +68,10 @@ module hs_packer
     logic                first;
     logic [TS_BITS-1:0]  deadline;
     logic [5:0]          resv;
+    logic [4:0]          bytes;
+    logic                last;
+    logic [4:0]          span;
+    logic [5:0]          limit;
   } beat_t;
 
   logic stall;
@@ -165,6 +169,34 @@ module hs_packer
       frame_resv[frm_port]     <= frm_resv;
     end
 
+  // Beat terms of each port's next beat
+  // Worked out per port beside the arbiter, selected at issue and queued with
+  // the beat, so SEL copies them from the beat queue. Deriving them at SEL put
+  // a compare and two adders behind the queue read, on the way into p1_limit.
+  logic [NUM_PORTS-1:0][4:0] port_bytes;
+  logic [NUM_PORTS-1:0][4:0] port_span;
+  logic [NUM_PORTS-1:0][5:0] port_limit;
+  beat_t                     issue_beat;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_terms
+    assign port_bytes[p] = frame_last[p] ? frame_left[p][4:0] : 5'd16;
+    assign port_span[p]  = port_bytes[p] + (frame_first[p] ? 5'd2 : 5'd0);
+    assign port_limit[p] = 6'(7'd64 - 7'(port_span[p]));
+  end
+
+  always_comb begin
+    issue_beat.port     = issue_port;
+    issue_beat.ctx      = frame_ctx[issue_port];
+    issue_beat.left     = frame_left[issue_port];
+    issue_beat.first    = frame_first[issue_port];
+    issue_beat.deadline = frame_deadline[issue_port];
+    issue_beat.resv     = frame_resv[issue_port];
+    issue_beat.bytes    = port_bytes[issue_port];
+    issue_beat.last     = issue_last;
+    issue_beat.span     = port_span[issue_port];
+    issue_beat.limit    = port_limit[issue_port];
+  end
+
   // Beat queue and data queue
   beat_t          beat_mem [QUEUE_DEPTH];
   logic [127:0]   data_mem [QUEUE_DEPTH];
@@ -180,9 +212,7 @@ module hs_packer
 
   always_ff @(posedge core_clk) begin
     if (issue)
-      beat_mem[beat_wr] <= {issue_port, frame_ctx[issue_port], frame_left[issue_port],
-                            frame_first[issue_port], frame_deadline[issue_port],
-                            frame_resv[issue_port]};
+      beat_mem[beat_wr] <= issue_beat;
     if (arrive_valid[2])
       data_mem[data_wr] <= rd_data[arrive_port[2]];
     arrive_port[0] <= issue_port;
@@ -223,14 +253,8 @@ module hs_packer
   logic       select_close;
   logic       select_beat;
   beat_t      beat_head;
-  logic       head_last;
-  logic [4:0] head_bytes;
-  logic [4:0] head_span;
 
   assign beat_head    = beat_mem[beat_rd];
-  assign head_last    = beat_head.left <= 11'd16;
-  assign head_bytes   = head_last ? beat_head.left[4:0] : 5'd16;
-  assign head_span    = head_bytes + (beat_head.first ? 5'd2 : 5'd0);
   assign select_close = queue_room && scan_valid && (beat_count == 0 || last_was_beat);
   assign select_beat  = queue_room && beat_count != 0 && !select_close;
   assign beat_pop     = advance && select_beat;
@@ -292,15 +316,16 @@ module hs_packer
       p1_check <= scan_idle && hold_active[scan_ctx[1:0]];
       p1_check_fill <= scan_fill;
       p1_beat  <= beat_head;
-      p1_last  <= head_last;
-      p1_bytes <= head_bytes;
-      p1_span  <= head_span;
-      p1_limit <= 6'(7'd64 - 7'(head_span));
       if (select_close) begin
         p1_beat.ctx      <= scan_ctx;
         p1_beat.deadline <= scan_deadline;
       end
     end
+
+  assign p1_bytes = p1_beat.bytes;
+  assign p1_last  = p1_beat.last;
+  assign p1_span  = p1_beat.span;
+  assign p1_limit = p1_beat.limit;
 
   assign p1_memory = state_mem[p1_beat.ctx];
 
@@ -366,7 +391,7 @@ module hs_packer
       p2_limit      <= p1_limit;
       p2_limit_last <= 6'(7'd62 - 7'(p1_span));
       // p1_limit holds 64 - p1_span already, and 64 wraps to 0 for a close
-      p2_follow_limit <= (p1_close ? 6'd0 : p1_limit) - 6'(head_span);
+      p2_follow_limit <= (p1_close ? 6'd0 : p1_limit) - 6'(beat_head.span);
       p2_deadline   <= p1_beat.deadline;
       p2_resv       <= p1_beat.resv;
       p2_state      <= p1_state;

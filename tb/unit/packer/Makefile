@@ -6,7 +6,7 @@ ROOT  := ../../..
 BUILD ?= $(ROOT)/build/packer
 RTL   := $(ROOT)/rtl/pkg/hs_pkg.sv $(sort $(wildcard $(ROOT)/rtl/packer/*.sv))
 
-.PHONY: all lint icarus xcheck sim synth timing clean
+.PHONY: all lint icarus xcheck sim compare synth timing clean
 all: lint icarus xcheck sim
 
 $(BUILD):
@@ -30,6 +30,24 @@ sim: | $(BUILD)
 	  -Mdir $(BUILD)/tb_obj -o tb_packer $(RTL) tb_packer.sv
 	$(BUILD)/tb_obj/tb_packer | tee $(BUILD)/tb_packer.txt
 	grep -q "^PASS" $(BUILD)/tb_packer.txt
+
+# The bench in lock step with the packer of commit REFERENCE, whose modules
+# are renamed *_reference. Every port is compared in every cycle.
+REFERENCE ?= 8c17812
+compare: | $(BUILD)
+	rm -rf $(BUILD)/reference $(BUILD)/compare_obj
+	mkdir -p $(BUILD)/reference
+	for file in $$(git ls-tree --name-only $(REFERENCE) $(ROOT)/rtl/packer/); do \
+	  git show $(REFERENCE):./$$file | sed -E 's/\<hs_packer(_[a-z]+)?\>/&_reference/g' \
+	    > $(BUILD)/reference/$$(basename $$file) || exit 1; \
+	done
+	test -s $(BUILD)/reference/hs_packer.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer \
+	  +define+PACKER_REFERENCE -Mdir $(BUILD)/compare_obj -o tb_packer $(RTL) \
+	  $(BUILD)/reference/*.sv tb_packer.sv
+	$(BUILD)/compare_obj/tb_packer | tee $(BUILD)/tb_packer_compare.txt
+	grep -q "^reference: .* 0 mismatches" $(BUILD)/tb_packer_compare.txt
+	grep -q "^PASS" $(BUILD)/tb_packer_compare.txt
 
 synth: | $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top hs_packer; \

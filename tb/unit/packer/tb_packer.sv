@@ -62,6 +62,115 @@ module tb_packer;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
+`ifdef PACKER_REFERENCE
+  // Lock-step reference
+  // The packer of an earlier commit, built with its modules renamed, sees the
+  // same inputs. Every port and the beat and state terms that feed P2 must
+  // match in every cycle out of reset.
+  logic               ref_frm_ready;
+  logic [7:0]         ref_port_busy;
+  logic [127:0]       ref_ctx_busy;
+  logic               ref_ret_valid;
+  logic [4:0]         ref_ret_dest;
+  logic [5:0]         ref_ret_count;
+  logic [7:0]         ref_rd_en;
+  logic               ref_cw_valid;
+  logic [6:0]         ref_cw_ctx;
+  logic               ref_cw_half;
+  logic [255:0]       ref_cw_data;
+  logic [15:0]        ref_cw_deadline;
+  logic               ref_ev_close_full;
+  logic               ref_ev_close_deadline;
+  logic               ref_ev_close_idle;
+  logic               ref_ev_drain_stall;
+
+  hs_packer_reference reference (
+    .core_clk (clk), .core_rst (rst),
+    .frm_valid, .frm_ready (ref_frm_ready), .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
+    .port_busy (ref_port_busy), .ctx_busy (ref_ctx_busy), .ret_valid (ref_ret_valid),
+    .ret_dest (ref_ret_dest), .ret_count (ref_ret_count),
+    .rd_en (ref_rd_en), .rd_data,
+    .cw_valid (ref_cw_valid), .cw_ready, .cw_ctx (ref_cw_ctx), .cw_half (ref_cw_half),
+    .cw_data (ref_cw_data), .cw_deadline (ref_cw_deadline),
+    .idle_close_req, .sendable_cells, .xoff_eff, .now_ts,
+    .cfg_budget, .cfg_close_margin, .cfg_fill_threshold, .cfg_hold,
+    .ev_close_full (ref_ev_close_full), .ev_close_deadline (ref_ev_close_deadline),
+    .ev_close_idle (ref_ev_close_idle), .ev_drain_stall (ref_ev_drain_stall)
+  );
+
+  int compared_cycles = 0;
+  int compared_beats  = 0;
+  int mismatches      = 0;
+
+  function automatic void differ(string name, logic [255:0] value, logic [255:0] expected);
+    mismatches++;
+    if (mismatches <= 10)
+      fail($sformatf("%s is %0h, reference %0h", name, value, expected));
+  endfunction
+
+  always @(posedge clk)
+    if (!rst) begin
+      compared_cycles++;
+
+      // Ports
+      if (frm_ready !== ref_frm_ready)                 differ("frm_ready", 256'(frm_ready), 256'(ref_frm_ready));
+      if (port_busy !== ref_port_busy)                 differ("port_busy", 256'(port_busy), 256'(ref_port_busy));
+      if (ctx_busy !== ref_ctx_busy)                   differ("ctx_busy", 256'(ctx_busy), 256'(ref_ctx_busy));
+      if (ret_valid !== ref_ret_valid)                 differ("ret_valid", 256'(ret_valid), 256'(ref_ret_valid));
+      if (ret_dest !== ref_ret_dest)                   differ("ret_dest", 256'(ret_dest), 256'(ref_ret_dest));
+      if (ret_count !== ref_ret_count)                 differ("ret_count", 256'(ret_count), 256'(ref_ret_count));
+      if (rd_en !== ref_rd_en)                         differ("rd_en", 256'(rd_en), 256'(ref_rd_en));
+      if (cw_valid !== ref_cw_valid)                   differ("cw_valid", 256'(cw_valid), 256'(ref_cw_valid));
+      if (cw_ctx !== ref_cw_ctx)                       differ("cw_ctx", 256'(cw_ctx), 256'(ref_cw_ctx));
+      if (cw_half !== ref_cw_half)                     differ("cw_half", 256'(cw_half), 256'(ref_cw_half));
+      if (cw_data !== ref_cw_data)                     differ("cw_data", cw_data, ref_cw_data);
+      if (cw_deadline !== ref_cw_deadline)             differ("cw_deadline", 256'(cw_deadline), 256'(ref_cw_deadline));
+      if (ev_close_full !== ref_ev_close_full)         differ("ev_close_full", 256'(ev_close_full), 256'(ref_ev_close_full));
+      if (ev_close_deadline !== ref_ev_close_deadline) differ("ev_close_deadline", 256'(ev_close_deadline), 256'(ref_ev_close_deadline));
+      if (ev_close_idle !== ref_ev_close_idle)         differ("ev_close_idle", 256'(ev_close_idle), 256'(ref_ev_close_idle));
+      if (ev_drain_stall !== ref_ev_drain_stall)       differ("ev_drain_stall", 256'(ev_drain_stall), 256'(ref_ev_drain_stall));
+
+      // Pipeline control
+      if (dut.stall !== reference.stall)             differ("stall", 256'(dut.stall), 256'(reference.stall));
+      if (dut.ahead_needs !== reference.ahead_needs) differ("ahead_needs", 256'(dut.ahead_needs), 256'(reference.ahead_needs));
+      if (dut.held_needs !== reference.held_needs)   differ("held_needs", 256'(dut.held_needs), 256'(reference.held_needs));
+      if (dut.p1_valid !== reference.p1_valid)       differ("p1_valid", 256'(dut.p1_valid), 256'(reference.p1_valid));
+
+      // State read in P1
+      if (dut.p1_valid) begin
+        if (dut.p1_beat.ctx !== reference.p1_beat.ctx) differ("p1_beat.ctx", 256'(dut.p1_beat.ctx), 256'(reference.p1_beat.ctx));
+        if (dut.p1_memory !== reference.p1_memory)     differ("p1_memory", 256'(dut.p1_memory), 256'(reference.p1_memory));
+        if (dut.p1_state !== reference.p1_state)       differ("p1_state", 256'(dut.p1_state), 256'(reference.p1_state));
+        if (dut.p1_full !== reference.p1_full)         differ("p1_full", 256'(dut.p1_full), 256'(reference.p1_full));
+      end
+
+      // Beat terms, which only a beat in P1 uses
+      if (dut.p1_valid && !dut.p1_close) begin
+        compared_beats++;
+        if (dut.p1_bytes !== reference.p1_bytes) differ("p1_bytes", 256'(dut.p1_bytes), 256'(reference.p1_bytes));
+        if (dut.p1_last !== reference.p1_last)   differ("p1_last", 256'(dut.p1_last), 256'(reference.p1_last));
+        if (dut.p1_span !== reference.p1_span)   differ("p1_span", 256'(dut.p1_span), 256'(reference.p1_span));
+        if (dut.p1_limit !== reference.p1_limit) differ("p1_limit", 256'(dut.p1_limit), 256'(reference.p1_limit));
+        if (dut.p1_needs !== reference.p1_needs) differ("p1_needs", 256'(dut.p1_needs), 256'(reference.p1_needs));
+        if (dut.p2_valid && dut.p2_follow_limit !== reference.p2_follow_limit)
+          differ("p2_follow_limit", 256'(dut.p2_follow_limit), 256'(reference.p2_follow_limit));
+      end
+
+      // State and terms in P2
+      if (dut.p2_valid) begin
+        if (dut.p2_state !== reference.p2_state) differ("p2_state", 256'(dut.p2_state), 256'(reference.p2_state));
+        if (dut.p2_same !== reference.p2_same)   differ("p2_same", 256'(dut.p2_same), 256'(reference.p2_same));
+        if (dut.next !== reference.next)         differ("next", 256'(dut.next), 256'(reference.next));
+        if (!dut.p2_close && {dut.p2_bytes, dut.p2_last, dut.p2_span, dut.p2_limit, dut.p2_limit_last,
+                              dut.p2_open_fill, dut.p2_span_wrap}
+                          !== {reference.p2_bytes, reference.p2_last, reference.p2_span, reference.p2_limit,
+                               reference.p2_limit_last, reference.p2_open_fill, reference.p2_span_wrap})
+          differ("P2 beat terms", 256'({dut.p2_bytes, dut.p2_last, dut.p2_span, dut.p2_limit}),
+                 256'({reference.p2_bytes, reference.p2_last, reference.p2_span, reference.p2_limit}));
+      end
+    end
+`endif
+
   // Time stamp: one tick every eight cycles
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -644,6 +753,10 @@ module tb_packer;
         fail($sformatf("destination %0d: reserved %0d, returned %0d, cells %0d", d,
                        frame_resv_sum[d], ret_sum[d], cells_by_dest[d]));
 
+`ifdef PACKER_REFERENCE
+    $display("reference: %0d cycles and %0d beats compared, %0d mismatches", compared_cycles,
+             compared_beats, mismatches);
+`endif
     $display("frames %0d, cells %0d, errors %0d", admitted, cells_seen, errors);
     if (errors != 0)
       $fatal(1, "FAIL");

@@ -82,8 +82,9 @@ keyed by the content of its inputs. Each seed of place and route stops after
 ## Status
 
 This is release 1.1.1. Its figures come from run 11 in `runs/`, the release
-run of commit 1d1f028 from a clean clone with an empty `build/`. Later
-commits change documents and run records only. Every sign-off item is met.
+run of commit 1d1f028 from a clean clone with an empty `build/`. The
+commits after c349a37 carry the first RTL of release 1.2, which no release
+run has checked yet. Every sign-off item is met.
 Run 10 is the release 1.1 run (commit 070c35c), run 07 the release 1.0 run
 (commit 792a017).
 
