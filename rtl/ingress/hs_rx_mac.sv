@@ -29,17 +29,23 @@ module hs_rx_mac
   localparam logic [31:0] CRC32_RESIDUE = 32'hDEBB20E3;
 
   // Input register
+  // sfd_clean is data_valid && !data_error && data_byte == SFD_BYTE, taken
+  // from the pin sample, because the start decision fans out to the whole
+  // frame state and a placement that spreads it missed 125 MHz.
   logic       data_valid;
   logic       data_error;
+  logic       sfd_clean;
   logic [7:0] data_byte;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       data_valid <= 1'b0;
       data_error <= 1'b0;
+      sfd_clean  <= 1'b0;
     end else begin
       data_valid <= rx_rise[4];
       data_error <= rx_rise[4] ^ rx_fall[4];
+      sfd_clean  <= rx_rise[4] && rx_fall[4] && {rx_fall[3:0], rx_rise[3:0]} == SFD_BYTE;
     end
 
   always_ff @(posedge clk)
@@ -85,9 +91,9 @@ module hs_rx_mac
     start_now = 1'b0;
     fault_now = 1'b0;
     unique case (state)
-      IDLE:     start_now = data_valid && !data_error && idle_seen && data_byte == SFD_BYTE;
+      IDLE:     start_now = sfd_clean && idle_seen;
       PREAMBLE: begin
-        start_now = data_valid && !data_error && data_byte == SFD_BYTE;
+        start_now = sfd_clean;
         fault_now = !data_valid;
       end
       DISCARD:  fault_now = !data_valid;
@@ -223,5 +229,12 @@ module hs_rx_mac
       end_vid    <= '0;
       end_pcp    <= '0;
     end
+
+`ifndef SYNTHESIS
+  // Registered start delimiter against the compare it replaces
+  always @(posedge clk or posedge rst)
+    if (!rst && sfd_clean !== (data_valid && !data_error && data_byte == SFD_BYTE))
+      $error("hs_rx_mac: sfd_clean %b differs from the registered sample", sfd_clean);
+`endif
 
 endmodule
