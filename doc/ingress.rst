@@ -302,9 +302,9 @@ delay it further. The order is kept in an 8 x 8 age matrix that is updated
 when a slot is loaded. Stamps are compared as wrapping 16-bit differences,
 and of two equal stamps the slot loaded first goes first. The packer must
 raise ``port_busy`` and ``ctx_busy`` by the third cycle after a frame is
-transferred, because the classifier guards both itself for those three
-cycles only. The packer relies on this check and does not test the flags
-again when it takes a frame (see :doc:`packer`).
+transferred, because the classifier's own guards cover no longer than that
+(see Busy contexts below). The packer relies on this check and does not test
+the flags again when it takes a frame (see :doc:`packer`).
 
 The order holds among the frames in their slots at the pick. A frame is in
 its slot from the fifth cycle after its descriptor was taken, and the pick
@@ -315,6 +315,144 @@ taken the admitted frame. Our packer takes it in the first cycle, but the
 classifier does not rely on that, and its bench holds ``frm_ready`` low for
 thousands of cycles. The wait is charged to the frame by rule c like any
 other.
+
+Busy contexts
+~~~~~~~~~~~~~
+
+The context check is split over two cycles. In A_FETCH the classifier looks
+up the packer's live ``ctx_busy[cand_ctx]``, ORs in the guard of the frame it
+has just sent, and registers the result. A_READ then acts on that flop and
+sends a blocked candidate back to its slot. The flags come from the packer's
+frame table, which the placer puts far from admission, and with the decision
+taken in A_FETCH the 128-way select sat at the packer's end of a long route
+into the state register. In run 09 that was the worst core path of seed 3,
+with 8.84 ns of routing. Now the select's inputs are the packer's flops and
+``cand_ctx``, and the path ends at one flop right after it.
+
+A registered copy of all 128 flags, with the lookup behind it, was tried
+first. The placer put the copy flops beside the packer's flags, so the select
+stayed at the packer's end and the lookup was still the worst core path of
+seed 3 (9.97 ns, 2.02 ns of logic and 7.95 ns of routing). The copy also cost
+129 flops, which took the unit 16.2 % above its release 1.0 flop count. It
+has been removed.
+
+The sample is a cycle older than the decision, so we look at both edges of a
+flag again. Take a frame of context c that is transferred in cycle T, and
+whose last beat the packer issues in cycle I.
+
+.. table:: Edges of ``ctx_busy[c]`` and what blocks a check sampled in F
+
+   ====================  ===============  ==============================
+   Edge                  ``ctx_busy[c]``  Samples F that are blocked
+   ====================  ===============  ==============================
+   rise, our packer      high from T+1    flag from T+1, guard T+1 to T+3
+   rise, latest allowed  high from T+4    guard T+1 to T+3, flag from T+4
+   fall, our packer      low from I+2     flag up to I+1
+   ====================  ===============  ==============================
+
+The guard still runs for three cycles (T+1 to T+3), because it is sampled in
+the same cycle as the flag and the two together cover every sample after T.
+No frame can be transferred between the sample and the decision, since
+``frm_valid`` stays low from the pick until A_APPLY. A flag that rises
+between them therefore belongs to a frame sent in F-3 or F-2, which the
+sampled guard has already blocked. Two guard cycles would leave a sample
+in T+3 open, and a guard read live in A_READ instead would need four.
+
+A late fall only holds a candidate back. A candidate that waits on its
+context is now sampled every third cycle (A_SELECT, A_FETCH, A_READ) instead
+of every second, so it passes 0 to 2 cycles after the fall where it used to
+pass 0 or 1 cycles after it. A candidate whose context is free is decided in
+the same five cycles as before, and admission keeps its rate of one frame in
+six cycles (14.98 M frames/s in the bench). The cost shows only where frames
+of one context follow each other closely. In the classifier bench, 64-byte
+frames from all ports to one context, with a packer model that keeps the
+context busy for 5 to 8 cycles after the flag rises, were admitted at 6.30 to
+6.48 M frames/s over seeds 1 to 10. The release 1.1 classifier took 6.57 to
+6.84 M and the flag copy 6.15 to 6.30 M.
+
+The full-rate runs at reset values give the figures of release 1.1, apart
+from four more cells in ``full_64_128ctx``. In ``full_1522_one_context``
+every frame waits on its context, and its worst latency stays at 12.15 us,
+where the flag copy had taken it to 12.32 us.
+
+.. table:: Full-rate runs with the registered check, release 1.1 in brackets
+
+   =====================  ===============  =====  =============  ===============
+   Scenario               Cells            Drops  Worst latency  Rate
+   =====================  ===============  =====  =============  ===============
+   full_64_128ctx         32,810 (32,806)  0 (0)  13.56 us       16.23 M cells/s
+                                                  (13.56)        (16.23)
+   full_117_128ctx        40,413 (40,413)  0 (0)  13.56 us       18.40 M cells/s
+                                                  (13.56)        (18.40)
+   full_1522_one_context  42,200 (42,200)  0 (0)  12.15 us       17.10 M cells/s
+                                                  (12.15)        (17.10)
+   =====================  ===============  =====  =============  ===============
+
+All 53 CI scenarios pass. Fourteen of them give other figures than in the
+release 1.1 run, because a frame that waited on its context is now admitted
+up to two cycles later and meets the packer, the hold and the drain at a
+different time. We did not trace each case.
+
+.. table:: CI scenarios whose figures changed, release 1.1 in brackets
+
+   ======================  ===============================================
+   Scenario                Change
+   ======================  ===============================================
+   fc_clk_wrong            6 admission drops (5), 1,745 cells (1,768)
+   seq_burst_after_idle    11 admission drops (10), 984 cells (1,011)
+   reset_tx                1 admission drop (0), 3 reset losses (2),
+                           1,309 cells (1,312)
+   hold_light_middle       2,058 cells (2,057)
+   hold_light_zero         2,308 cells (2,310)
+   hold_shared_stamp       737 cells (739), worst latency 11.13 us (11.23)
+   seq_restart_loss_ecc    650 cells (652)
+   admission_edge,         the hold checker's own counts only (takes,
+   fc_clk_stop,            closes, races, compared, watched or held)
+   hold_light_max,
+   l6_preamble_tail_core,
+   l6_reopen_core,
+   l6_sfd_tail_core,
+   seq_restart_loss_tx
+   ======================  ===============================================
+
+The release 1.1 figures come from a run of the same RTL apart from this
+change.
+
+We placed and routed the whole design with this change on seed 3
+(``make pnr SEED=3``). The lookup is off the critical path. Its worst arrival
+at the ``cand_blocked`` flop is 8.61 ns in the net timing of the report,
+2.50 ns inside the period, where the copy's lookup took 9.97 ns. The seed
+itself has almost no margin left, though. ``core_clk`` reached 90.05 MHz
+with no hold violation, against 94.2 MHz in the release 1.1 run and 100.3 MHz
+with the copy, and the worst core path is now in the packer, from
+``beat_rd`` through the beat memory and the head byte count into
+``p1_limit`` (11.10 ns, 2.74 ns of logic and 8.37 ns of routing). That is
+the beat span path that limits seed 4 of the release 1.1 run, and this
+change does not touch it. Seeds 1, 2 and 4 were not run.
+
+.. code-block:: text
+
+   Info: Max frequency for clock '$glbnet$core_clk': 90.05 MHz (PASS at 90.00 MHz)
+   Info: 2.74 ns logic, 8.37 ns routing
+
+In ``make units`` the classifier takes 2,705 LUTs, 1,713 flops and 4 EBRs,
+against 2,722 LUTs and 1,712 flops in release 1.1. That is 0.7 % fewer LUTs
+and 8.1 % more flops than the release 1.0 table, within the growth limit.
+
+Two simulation checks compare the decision with the packer's live flags. A
+candidate that passes A_READ while the live ``ctx_busy`` flag of its context
+is set is an error, and so is a frame transferred while the live flag of its
+context is set. The classifier bench has a directed case for the one window
+that only the guard covers. A frame of context 0 is sent alone, and a second
+frame of context 0 on another port follows it 0 to 23 cycles later, while the
+packer model raises its flags on the third edge. At one of those delays the
+second frame reaches an empty set of slots in the cycle after the hand-over,
+and its check is sampled in T+3. A copy of the classifier that reads the
+guard live in A_READ, with three guard cycles, fails there. The bench stops
+at the first check (context 0 passed in A_READ while its flag is set), and
+run on past that error it reports each of the two checks once and the bench's
+own packer model fails the transfer. Without the directed case the same copy
+passed the bench with the default seed and seeds 1 to 20.
 
 VLAN map
 ~~~~~~~~
@@ -410,7 +548,7 @@ while an admitted frame is still offered to the packer, so with ``frm_ready``
 high an admitted frame takes six cycles and a dropped one five. That is
 15 M admitted frames per second, against 11.9 M for 64-byte frames on all
 ports. While the oldest frame's context is busy, admission picks it again
-every two cycles and decides no other frame.
+every three cycles and decides no other frame.
 The counts live in registers with a single update path that applies one request
 a cycle, one cycle after it is taken, in this order: an admission, the read
 for the next check, a queued return, a queued free. Returns and frees wait in
@@ -431,7 +569,8 @@ and the 128-way select starts at one.
 Simulation assertions check that total never exceeds 2,048, that no unit
 count goes negative, that the sum of the units plus free is 2,048, that
 sendable matches the held state, that neither queue overflows, and that the
-copied ``ctx_held`` flag matches a direct lookup.
+copied ``ctx_held`` flag matches a direct lookup. The checks of the
+context decision are given under Busy contexts.
 
 Defaults
 ~~~~~~~~
@@ -534,15 +673,17 @@ which includes the LUT RAM cells.
    ==============  ======  =====  ====  ===========  ===============  ==========
    hs_rx_port      1,887   918    4     152 x 16x4   171.2-175.6 MHz  182.3-198.9
                                                                       MHz
-   hs_classifier   2,918   1,541  4     5 x 16x4     134.5 MHz
+   hs_classifier   2,889   1,684  4     5 x 16x4     134.8-138.0 MHz
    ==============  ======  =====  ====  ===========  ===============  ==========
 
 Both units meet their aims of 120 MHz on ``core_clk`` and 165 MHz on
-``rx_clk``. The classifier row is from seed 1 alone (``flow/ooc.sh``), taken
-after the drain was added, and seeds 2 to 4 were not repeated. Before the
-drain it was 2,865 LUTs, 1,539 FFs and 134.9 MHz. The
-port's worst ``rx_clk`` path on seed 2 runs inside the MAC, through the
-byte-lane counter into the enables of the word being packed.
+``rx_clk``. The classifier row is from ``flow/ooc.sh`` on seed 1 and the
+same nextpnr command on seed 2, taken before the context check was
+registered, and it was not repeated with the registered check. Out of context
+the flags arrive at input ports, so the lookup's route only shows in a full
+build (see Busy contexts). The port's worst ``rx_clk`` path on seed 2 runs
+inside the MAC, through the byte-lane counter into the enables of the word
+being packed.
 
 The event FIFO costs the port 40 LUT RAM cells and 228 LUTs. Before it, with
 the frame RAM written on ``rx_clk``, the port took 1,659 LUTs and 857 FFs and
@@ -585,10 +726,10 @@ should keep them:
   and sendable changes through one adder that adds or subtracts. A 32-way
   index followed by a separate negation took 8.5 ns into sendable.
 
-The worst path left runs from an age matrix flop through the slot pick into
-the candidate's context register, 7.41 ns on seed 1. With the drain the worst
-path on seed 1 runs from the return queue's write pointer into the count
-update select instead, 7.44 ns, so the drain's compare is not on it.
+The worst paths left run through the unit counts and the age order. On
+seed 1 the worst runs from ``applied_select`` through the count read into the
+``sendable`` adder (7.42 ns), and on seed 2 from an age matrix flop through
+the slot pick into ``cand_ts`` (7.25 ns).
 
 Yosys duplicates a RAM that has a read-write port and a second read port, so
 each map copy is written as one write port and one read port. That is why
@@ -656,15 +797,19 @@ the four rules and the drain, with the age charge and ``tier2_cells`` of
 100, 0 and 250 under three settings. With the default seed that is 470
 decisions and one drain in each setting. A decision that the tick at the
 outcome does not explain is accepted when the tick before it does. The bench
-also checks the order of every decision (3,779 with the default seed) at its
+also checks the order of every decision (4,314 with the default seed) at its
 pick, and fails a decision when another port then had a mapped frame with an
 older stamp in its slot. It covers the map swap and copy, refused writes, a
 runt storm and random traffic with XOFF changes and returns. It requires one
 descriptor a cycle while every port offers a runt in every cycle, and at
 least 12 M admitted frames per second with 64-byte frames on all ports,
 where it measures 15.0 M. Its packer model raises the busy flags up to three
-cycles after a transfer, the latest that the guard covers, and fails any
-frame sent for a port or context still in flight.
+cycles after a transfer, the latest that the guards cover, and fails any
+frame sent for a port or context still in flight. With the default seed,
+1,510 of 5,824 context checks were blocked, 174 of them by a flag that fell
+between the sample and the decision. The bench then sends 64-byte frames
+from all ports to one context and reports the admitted rate, and ends with
+the directed late-rise case (Busy contexts above).
 
 The bench passes with its default seed and with seeds 1 to 10. Before the
 drain and the present order check it failed on copies of the classifier

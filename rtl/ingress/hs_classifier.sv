@@ -446,8 +446,14 @@ module hs_classifier
 
   // The candidate's context is checked alone, to avoid a 128-way multiplexer
   // for every slot. A busy context sends the candidate back to its slot.
+  // The check is sampled in A_FETCH and acted on in A_READ, so the route from
+  // the packer's flags ends at a flop right after the select. The guard is
+  // sampled in the same cycle, so three guard cycles still cover a late rise.
   logic cand_blocked;
-  assign cand_blocked = ctx_busy[cand_ctx] || (port_guard != '0 && guard_ctx == cand_ctx);
+
+  always_ff @(posedge core_clk)
+    if (admit_state == A_FETCH)
+      cand_blocked <= ctx_busy[cand_ctx] || (port_guard != '0 && guard_ctx == cand_ctx);
 
   // Unit counts
   logic [NUM_DESTS-1:0][11:0] units;
@@ -538,10 +544,10 @@ module hs_classifier
           if (admit_grant != '0 && !frm_valid)
             admit_state <= A_FETCH;
         A_FETCH:
-          if (cand_blocked) admit_state <= A_SELECT;
-          else              admit_state <= A_READ;
+          admit_state <= A_READ;
         A_READ:
-          admit_state <= A_CHECK;
+          if (cand_blocked) admit_state <= A_SELECT;
+          else              admit_state <= A_CHECK;
         A_CHECK: begin
           admit <= ({1'b0, snap_free} >= 13'(cand_resv) + (snap_held ? 13'(cfg_reserve) : 13'd0))
                 && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
@@ -816,7 +822,7 @@ module hs_classifier
     end
 
 `ifndef SYNTHESIS
-  // The copied lookup against a direct one in A_FETCH
+  // The copied and registered lookups against direct ones
   logic fetch_ctx_held;
 
   always_ff @(posedge core_clk)
@@ -858,6 +864,11 @@ module hs_classifier
                cand_ctx, snap_ctx_held, fetch_ctx_held);
       if (held_sum != int'(sendable))
         $error("hs_classifier: sendable %0d, expected %0d", sendable, held_sum);
+      if (admit_state == A_READ && ctx_busy[cand_ctx] && !cand_blocked)
+        $error("hs_classifier: context %0d passed in A_READ while ctx_busy is set", cand_ctx);
+      if (frame_sent && ctx_busy[frm_ctx])
+        $error("hs_classifier: frame of port %0d handed over to context %0d while ctx_busy is set",
+               frm_port, frm_ctx);
     end
   /* verilator lint_on SYNCASYNCNET */
 `endif

@@ -229,6 +229,24 @@ module tb_classifier;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // Context checks, and those blocked by a flag that had fallen between the
+  // sample in A_FETCH and the decision in A_READ
+  int  fetches = 0, fetch_blocks = 0, late_falls = 0;
+  bit  sampled_busy;
+
+  always @(posedge core_clk)
+    if (!core_rst) begin
+      if (int'(dut.admit_state) == 1) begin  // A_FETCH
+        fetches++;
+        sampled_busy = ctx_busy[dut.cand_ctx];
+      end
+      if (int'(dut.admit_state) == 2 && dut.cand_blocked) begin  // A_READ
+        fetch_blocks++;
+        if (sampled_busy && !ctx_busy[dut.cand_ctx])
+          late_falls++;
+      end
+    end
+
   task automatic check_order(int p, int ts, longint decided);
     for (int q = 0; q < 8; q++)
       if (q != p && popped[q].size() != 0 && decided - pop_cycle[q] >= 10) begin
@@ -294,10 +312,11 @@ module tb_classifier;
   bit  hold_returns = 0;
   bit  frees_on = 1;
 
-  // The classifier guards a port and its context for three cycles after a
-  // transfer, so the model shows its busy flags up to three cycles late and
-  // tracks the frames in flight itself.
+  // The packer may raise its busy flags as late as the third edge after a
+  // transfer, which the classifier's guards cover, so the model raises them up
+  // to three cycles late and tracks the frames in flight itself.
   int  raise_in [8];
+  bit  raise_late = 0;
   bit  port_taken [8];
   bit  ctx_taken [128];
 
@@ -329,7 +348,7 @@ module tb_classifier;
       busy_resv[p] = frm_resv;
       busy_len[p]  = frm_len;
       busy_dest[p] = frm_ctx / 4;
-      raise_in[p]  = $urandom_range(0, 3);
+      raise_in[p]  = raise_late ? 3 : $urandom_range(0, 3);
       if (raise_in[p] == 0) begin
         port_busy[p] <= 1;
         ctx_busy[frm_ctx] <= 1;
@@ -662,6 +681,36 @@ module tb_classifier;
     end
     wait_idle(100000);
 
+    // One context: 64-byte frames on all ports to context 0, so each frame
+    // waits for the one before it to leave the packer model
+    for (int p = 0; p < 8; p++)
+      repeat (60) queue_tagged(p, 64, 200);
+    begin
+      automatic int sent = 0;
+      automatic int falls = late_falls;
+      repeat (100) @(posedge core_clk);
+      repeat (3000) begin
+        @(posedge core_clk);
+        if (frm_valid && frm_ready) sent++;
+      end
+      $display("one context: %0d frames in 3000 cycles, %0.2f M frames/s at 90 MHz, %0d late falls",
+               sent, real'(sent) * 90.0 / 3000.0, late_falls - falls);
+    end
+    wait_idle(100000);
+
+    // Late rise. A second frame of context 0 reaches an otherwise empty set of
+    // slots while the first is handed over and the packer model raises its
+    // flags on the third edge, so at some delay its context check is sampled
+    // just before the rise and after most of the guard.
+    raise_late = 1;
+    for (int delay = 0; delay < 24; delay++) begin
+      queue_tagged(0, 64, 200);
+      repeat (delay) @(posedge core_clk);
+      queue_tagged(1, 64, 200);
+      wait_idle(100000);
+    end
+    raise_late = 0;
+
     // Event totals
     for (int p = 0; p < 8; p++)
       for (int k = 1; k < 5; k++)
@@ -669,6 +718,8 @@ module tb_classifier;
           fail($sformatf("port %0d: %0d events of kind %0d for %0d descriptors",
                          p, count_events[p][k], k, count_bad[p][k]));
     if (lost_seen != lost_sent) fail($sformatf("lost %0d reported of %0d", lost_seen, lost_sent));
+    $display("context checks: %0d, blocked %0d, of them by a late fall %0d",
+             fetches, fetch_blocks, late_falls);
 
     $display("total: good %0d, bad %0d, admitted %0d, dropped %0d, unmapped %0d, order checks %0d",
              good_popped, bad_popped, admitted, dropped, unmapped, order_checks);
