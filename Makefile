@@ -20,10 +20,16 @@ PLACER      ?= static
 PNR_MINUTES ?= 80
 export PNR_MINUTES
 
+# Identification package, generated and never committed. BUILD_ID hashes
+# the files that flow/build_id.py lists, the RTL first in the order above.
+BUILD_PKG    := $(BUILD)/gen/hs_build_pkg.sv
+BUILD_INPUTS := $(shell $(PYTHON) flow/build_id.py --list)
+
 # Stages are keyed by the content of their inputs, so a fresh checkout reuses
-# a cached result whose sources did not change.
+# a cached result whose sources did not change. Synthesis is keyed by every
+# input of BUILD_ID and its generator, which covers the package.
 content_key = $(shell cat $(1) | sha256sum | cut -c1-16)
-SYNTH_KEY   := $(call content_key,$(RTL) flow/synth.tcl)
+SYNTH_KEY   := $(call content_key,$(BUILD_INPUTS) flow/build_id.py)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST     := $(SYNTH_DIR)/$(TOP).json
 PNR_KEY      = $(call content_key,$(NETLIST) $(LPF))
@@ -38,8 +44,11 @@ test: lint constraints model-test tb-ci pack
 constraints:
 	$(PYTHON) flow/check_constraints.py $(LPF)
 
-lint:
-	verilator --lint-only -Wall --timing --top-module $(TOP) flow/lint.vlt $(RTL) $(PRIMITIVES)
+$(BUILD_PKG): flow/build_id.py $(BUILD_INPUTS)
+	$(PYTHON) flow/build_id.py --rtl "$(RTL)" --out $@
+
+lint: $(BUILD_PKG)
+	verilator --lint-only -Wall --timing --top-module $(TOP) flow/lint.vlt $(BUILD_PKG) $(RTL) $(PRIMITIVES)
 
 # A run that finds no test fails
 model-test:
@@ -95,9 +104,9 @@ bench-link:
 # Synthesis and packing
 synth: $(NETLIST)
 
-$(NETLIST):
+$(NETLIST): | $(BUILD_PKG)
 	mkdir -p $(SYNTH_DIR)
-	TOP=$(TOP) OUT_DIR=$(SYNTH_DIR) SOURCES="$(RTL)" yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+	TOP=$(TOP) OUT_DIR=$(SYNTH_DIR) SOURCES="$(BUILD_PKG) $(RTL)" yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
 	$(PYTHON) flow/check_synth.py $(SYNTH_DIR)
 
 pack: $(NETLIST)
@@ -139,16 +148,18 @@ bitstream: $(NETLIST)
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 
 # Per-unit table from a synthesis of the whole design with the unit boundaries
-# kept, then the growth check against the release 1.0 table
-UNITS_DIR  := $(BUILD)/units/$(call content_key,$(RTL) flow/unit_synth.tcl)
+# kept, and its growth against release 1.1.1 and release 1.0. Release 1.2 has
+# no growth limit, so a unit over a tenth is marked and does not fail.
+UNITS_DIR  := $(BUILD)/units/$(call content_key,$(BUILD_INPUTS) flow/build_id.py flow/unit_synth.tcl)
 UNITS_JSON := $(UNITS_DIR)/hierarchy.json
-$(UNITS_JSON):
+$(UNITS_JSON): | $(BUILD_PKG)
 	mkdir -p $(UNITS_DIR)
-	TOP=$(TOP) OUT_DIR=$(UNITS_DIR) SOURCES="$(RTL)" yosys -q -l $(UNITS_DIR)/yosys.log -c flow/unit_synth.tcl
+	TOP=$(TOP) OUT_DIR=$(UNITS_DIR) SOURCES="$(BUILD_PKG) $(RTL)" yosys -q -l $(UNITS_DIR)/yosys.log -c flow/unit_synth.tcl
 
 units: $(NETLIST) $(UNITS_JSON)
 	$(PYTHON) flow/unit_table.py $(UNITS_JSON) --flat $(SYNTH_DIR)/utilisation.txt | tee $(UNITS_DIR)/units.txt
-	$(PYTHON) flow/unit_growth.py flow/units_baseline.txt $(UNITS_DIR)/units.txt | tee $(UNITS_DIR)/growth.txt
+	$(PYTHON) flow/unit_growth.py --report flow/units_release_1.1.1.txt $(UNITS_DIR)/units.txt | tee $(UNITS_DIR)/growth.txt
+	$(PYTHON) flow/unit_growth.py --report flow/units_baseline.txt $(UNITS_DIR)/units.txt | tee $(UNITS_DIR)/growth_1.0.txt
 
 # Every release result from committed files; make -k release runs them all
 # even when one fails
@@ -156,7 +167,7 @@ release: test full tb-release gate fourstate coverage model units benches
 
 # Units alone, out of context
 OOC_UNITS := hs_packer hs_buffer hs_tx_link hs_fc_rx hs_classifier hs_rx_port hs_host
-ooc:
+ooc: $(BUILD_PKG)
 	for unit in $(OOC_UNITS); do flow/ooc.sh $$unit $(BUILD)/ooc/$$unit & done; wait
 
 # Protocol models, outside CI

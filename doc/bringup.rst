@@ -573,9 +573,9 @@ itself once the flip is applied.
 Identifying the image (release 1.2)
 -----------------------------------
 
-Release 1.2 adds identification registers to the host block. The RTL does
-not have them yet. ID still reads ``0x48530001``, so host software written
-for earlier releases starts as before. VERSION (``0x0008``) tells the
+Release 1.2 adds identification registers to the host block, and the RTL
+has them. ID still reads ``0x48530001``, so host software written for
+earlier releases starts as before. VERSION (``0x0008``) tells the
 releases apart.
 
 .. table:: Reading VERSION
@@ -591,8 +591,10 @@ releases apart.
    ==============  ============================================================
 
 A host that needs a capability should test its bit in FEATURES (``0x000A``)
-rather than compare release numbers. Release 1.2 reads ``0x0000001F``:
-numbering, hold, capture adjust, lane test and latency monitor. BUILD_ID
+rather than compare release numbers. A bit reads 1 only when the image has
+the capability. The complete release 1.2 reads ``0x0000001F`` (numbering,
+hold, capture adjust, lane test and latency monitor), and the present RTL,
+which has numbering and hold alone, reads ``0x00000003``. BUILD_ID
 (``0x0009``) is 32 bits of the hash of the files that built the image
 (:doc:`interface`), and the run record of a release gives it, so a card in
 the field can be matched with the run that produced its image. For example,

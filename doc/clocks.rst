@@ -302,7 +302,9 @@ The tables below give the outcome of each domain's reset.
    ============  ==============================================================
    Flushed       The transmit FIFO, the tx block and its counters, the link
                  state (back to TRAIN). Cells in the buffer are kept.
-   Counted       Nothing. The tx counters restart from zero.
+   Counted       Each taken cell that the FIFO drops, in FLUSHED of its
+                 destination once the handshake ends. The tx counters restart
+                 from zero.
    Reopens       cq_ready when the FIFO handshake ends. Cells go out after
                  relink (training, four good words, far lock).
    First access  Served with reset values, LINK_STATUS 0 and counters 0.
@@ -498,11 +500,18 @@ New signals between domains
                                ``tx_clk``
    ``tap_*`` to the delay      asynchronous cell inputs,    none                          none
    cells                       not a crossing
+   cells sent, tx_clk to       3-bit Gray count of the      two flops in ``core_clk``     8
+   core_clk                    cells sent, cleared only at
+                               configuration
    ==========================  ===========================  ============================  ==========
 
 The checker reports once per 16 ``fc_clk`` cycles, like the word events, so
-the toggle has time to settle before the next report. The monitor and the
-flush report run in ``core_clk`` only.
+the toggle has time to settle before the next report. The monitor runs in
+``core_clk`` only. The flush report is formed in ``core_clk`` from the count
+of cells sent, because a tx reset zeroes the FIFO's read count before the
+core side has seen its last value. The core side reads the count two cycles
+after the handshake's acknowledge, when the last cell sent has crossed and no
+new one can start.
 
 Resets
 ~~~~~~
@@ -537,9 +546,11 @@ Notes on the table:
   residual before a reset stays readable after it. The buffer is empty after
   the reset, and the tags and epochs go with its cells.
 * A core reset also drops the cells that the transmit FIFO holds (:doc:`link`),
-  but the FIFO's core side is in reset and reports none of them. CELLS_SENT
-  less FLUSHED can then exceed what went on the wire by up to five cells per
-  core reset. Numbering restarts at the same reset, so a destination card
+  but the FIFO's core side is in reset and reports none of them, and the
+  buffer's read side drops the taken cells that have not reached the FIFO.
+  CELLS_SENT less FLUSHED can then exceed what went on the wire by up to
+  seven cells per core reset (four in the FIFO and three in flight in the
+  read side). Numbering restarts at the same reset, so a destination card
   sees a restart rather than a gap.
 * A tx reset ends lane test and lane check and zeroes the lane counters.
   Like every tx reset it restarts the clock monitor, so the link relinks from

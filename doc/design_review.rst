@@ -185,9 +185,9 @@ Release 1.2 review
 The release 1.2 plan (identification, RGMII capture adjust, fabric lane test,
 latency and occupancy monitor) was reviewed in the same way, by reading where
 each new part meets the release 1.1 design, and the plan was changed for
-every finding below. The RTL and the tests of release 1.2 are not built yet,
-so every row is planned. The tests named here are to be added to
-:doc:`verification`.
+every finding below. Of the release 1.2 RTL, identification and the cell
+counts are built, so row V5 has its test. The other rows are planned, and
+their tests are to be added to :doc:`verification`.
 
 .. table:: Release 1.2 review findings
 
@@ -221,8 +221,8 @@ so every row is planned. The tests named here are to be added to
         where the contract was never in force. Every              packer's tag with a hold epoch
         relink does the same.                                     carries the rule to the take
                                                                   (rates page).
-   V5   A tx reset drops up to five cells already       low       FLUSHED counts, per destination,    flushed_tx_reset        tb-ci        planned
-        taken and numbered. The destination reports a             the cells that a tx reset drops
+   V5   A tx reset drops up to five cells already       low       FLUSHED counts, per destination,    flushed_tx_reset,       tb-ci        passing
+        taken and numbered. The destination reports a             the cells that a tx reset drops     cell_counts_clear
         gap of five that CELLS_SENT shows as sent.                after their take, so CELLS_SENT
                                                                   less FLUSHED is what went on the
                                                                   wire.
@@ -250,8 +250,15 @@ so every row is planned. The tests named here are to be added to
                           the rule admits (V4).
    monitor_budget_low     BUDGET set below what the pipeline needs. Late cells are counted
                           and match the scoreboard (V4).
-   flushed_tx_reset       A tx reset in mid-traffic. CELLS_SENT less FLUSHED equals, per
-                          destination, the cells the fabric model received (V5).
+   flushed_tx_reset       Two tx resets in mid-traffic with numbering on, one with the link
+                          running and one after force train has filled the transmit FIFO.
+                          Each must flush taken cells, CELLS_SENT less FLUSHED equals, per
+                          destination, the cells the fabric model received, and CELLS_SENT
+                          adds up to DEQUEUED (V5). Written, and passing in CI on the
+                          working tree with the cell-count RTL (:doc:`verification`).
+   cell_counts_clear      A CLEAR in mid-run under traffic. Each CELLS_SENT lies between
+                          the cells taken after the CLEAR and those from its start, and
+                          every FLUSHED reads 0 (V5). Written and passing in the same run.
    =====================  ==================================================================
 
 The same review settled some lesser points, each with a planned test. Lane

@@ -453,12 +453,13 @@ Release 1.2 registers
 ---------------------
 
 Release 1.2 adds the registers below for bring-up and field support. The RTL
-does not have them yet. Each one sits at an address, or in bits, that the
-release 1.1 RTL does not decode and reads as zero: the host block at
-``0x0008`` to ``0x000A`` and ``0x0010`` to ``0x0017``, the core block at
-``0x060`` to ``0x064``, ``0x212`` and ``0x300`` to ``0x37F``, and the
-transmit block in LINK_CTRL bits 2:1, at ``0x002``, ``0x003`` and from
-``0x022`` on. ``0x0007`` stays free, because the release 1.1 register test
+has VERSION, BUILD_ID, FEATURES, CELLS_SENT and FLUSHED, and not yet the
+others. Each one sits at
+an address, or in bits, that the release 1.1 RTL does not decode and reads as
+zero: the host block at ``0x0008`` to ``0x000A`` and ``0x0010`` to
+``0x0017``, the core block at ``0x060`` to ``0x064``, ``0x212`` and ``0x300``
+to ``0x37F``, and the transmit block in LINK_CTRL bits 2:1, at ``0x002``,
+``0x003`` and from ``0x022`` on. ``0x0007`` stays free, because the release 1.1 register test
 reads it as zero. With every new field at its reset value the image behaves
 exactly as release 1.1.
 
@@ -480,11 +481,11 @@ bit 31 of SOFT_RESET.
    \         \           23:16  1           ro      major release number
    0x0009    BUILD_ID    31:0   per build   ro      the first 32 bits of the SHA-256 hash of the
                                                     files that built the image (below)
-   0x000A    FEATURES    0      1           ro      sequence numbering (SEQ_ENABLE)
-   \         \           1      1           ro      programmable hold (FILL_THRESHOLD, HOLD[k])
-   \         \           2      1           ro      capture adjust (TAP[n])
-   \         \           3      1           ro      lane test and lane check (LINK_CTRL bits 2:1)
-   \         \           4      1           ro      latency and occupancy monitor
+   0x000A    FEATURES    0      per image   ro      sequence numbering (SEQ_ENABLE)
+   \         \           1      per image   ro      programmable hold (FILL_THRESHOLD, HOLD[k])
+   \         \           2      per image   ro      capture adjust (TAP[n])
+   \         \           3      per image   ro      lane test and lane check (LINK_CTRL bits 2:1)
+   \         \           4      per image   ro      latency and occupancy monitor
    0x0010+n  TAP[n]      6:0    committed   rw      TARGET, tap that the delay cells of port n are
                                                     stepped to (n = 0 to 7)
    \         \           14:8   committed   ro      PRESENT, tap of the delay cells now
@@ -492,18 +493,26 @@ bit 31 of SOFT_RESET.
                                                     under way
    ========  ==========  =====  ==========  ======  ==================================================
 
-VERSION therefore reads ``0x00010200`` and FEATURES ``0x0000001F``. A release
-1.0 or 1.1 image reads zero at all three, which is how a host tells them
-apart (:doc:`bringup`). The committed tap of TAP[n] is the port's entry of
+VERSION therefore reads ``0x00010200``. A FEATURES bit reads 1 only when the
+image has that capability, and bits 31:5 read zero. The complete release 1.2
+reads ``0x0000001F``, and an image with numbering and hold alone reads
+``0x00000003``, as the present RTL does. Writes to all three are ignored. A
+release 1.0 or 1.1 image reads zero at all three, which is how a host tells
+them apart (:doc:`bringup`). The committed tap of TAP[n] is the port's entry of
 ``RGMII_DELAY_TAPS``: 50 for ports 0 to 2, 78 for port 3 and 3, 39, 44 and 36
 for ports 4 to 7, so TAP[4] reads ``0x00000303`` after configuration.
 
 The release number has one committed source, ``flow/release.txt``, which
 holds ``1.2.0`` and which the flow, the documents and the testbench all read.
-The flow generates a package with VERSION and BUILD_ID before synthesis, under
-``build/``, and does not commit it, because BUILD_ID changes with every
-source. BUILD_ID is taken from these files, in this order, read as bytes and
-joined without separators:
+``flow/build_id.py`` writes the package ``hs_build_pkg`` with VERSION and
+BUILD_ID to ``build/gen/hs_build_pkg.sv``, and the package is not committed,
+because BUILD_ID changes with every source. Synthesis, lint, the testbench,
+the gate-level run and the unit bench of ``hs_host`` all generate it before
+they compile, so each of them sees the same two values. The generator stops
+with an error when one of its inputs is missing, when ``flow/release.txt``
+does not hold three numbers up to 255, or when the Makefile's RTL list
+differs from the one it hashes. BUILD_ID is taken from these files, in this
+order, read as bytes and joined without separators:
 
 #. the RTL files in the order in which the flow passes them to synthesis
    (``RTL`` in the Makefile: the packages first, then the other files of
@@ -516,12 +525,14 @@ joined without separators:
 The hash is SHA-256, and BUILD_ID is the first four bytes of the digest as a
 big-endian word, which are the first eight hex digits that ``sha256sum``
 prints for the same bytes. For example, if ``sha256sum`` prints
-``3f9a61c2...`` for them, BUILD_ID reads ``0x3F9A61C2``. A run record gives
-the BUILD_ID of its commit, so a card can be matched with the run that
-built its image. The seed is not among the inputs, because ``make
-bitstream`` packs the committed seed only. The synthesis key of the flow
-must cover the generated package as well, or a change of the constraints
-alone would reuse a netlist that carries the old BUILD_ID.
+``3f9a61c2...`` for them, BUILD_ID reads ``0x3F9A61C2``. From a checkout,
+``cat $(python3 flow/build_id.py --list) | sha256sum`` prints that digest. A
+run record gives the BUILD_ID of its commit, so a card can be matched with
+the run that built its image. The seed is not among the inputs, because ``make
+bitstream`` packs the committed seed only. The synthesis key covers every
+file above and the generator as well, because a key over the RTL alone would
+reuse, after a change of the constraints, a netlist that carries the old
+BUILD_ID.
 
 A write to TAP[n] sets TARGET, and the controller steps the five delay cells
 of port n one tap at a time until PRESENT equals it. A write while BUSY is set
@@ -578,12 +589,16 @@ with the others.
 
 CELLS_SENT[d] less FLUSHED[d] is the number of cells to destination d that
 went on the wire, so it can be set against the gaps that destination card d
-reports in our sequence numbers. A core reset drops the transmit FIFO's
-cells without counting them (:doc:`clocks`), so after a core reset the
-difference can be up to five cells above what went out. The counters read
+reports in our sequence numbers. A tx reset drops the taken cells that the
+transmit FIFO holds and has not started, and the cell that its core side was
+writing, at most four in all. They reach FLUSHED once the FIFO's reset
+handshake has ended, which is after the tx reset is released. A core reset
+drops the transmit FIFO's cells and the taken cells still in the buffer's read
+side without counting them (:doc:`clocks`), so after a core reset the
+difference can be up to seven cells above what went out. The counters read
 like the others, as 64-bit values with the low word at the even address and
-the capture rule of the core block. The sum of CELLS_SENT over all destinations
-equals DEQUEUED.
+the capture rule of the core block. The sum of CELLS_SENT over all
+destinations equals DEQUEUED.
 
 Lane test (transmit block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

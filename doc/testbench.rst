@@ -385,7 +385,38 @@ it does not implement, and names the file and the key, before anything runs.
    model                          ``file`` and ``constant`` name the protocol model and the
                                   design choice behind the scenario, and ``checks`` lists
                                   the properties it must show (below)
+   resets ``record``              Addresses read first after the release of that reset,
+                                  ahead of the usual read, and recorded in ``bench.log``.
+                                  After a board reset they follow the ID poll.
+   identification                 ``features``, the FEATURES value of the image, and
+                                  ``reads``, the least number of recorded reads of each
+                                  of VERSION, BUILD_ID and FEATURES (below)
+   cell_counts                    Reads CELLS_SENT and FLUSHED of all 32 destinations
+                                  after the drain and checks them (below).
+                                  ``flushed_at_least`` is the least number of taken cells
+                                  that every tx reset of the scenario must flush.
    =============================  ========================================================
+
+Every recorded read of VERSION, BUILD_ID or FEATURES must return status OK
+and the value of the checkout that the bench was built from. The scoreboard
+takes VERSION from ``flow/release.txt`` and computes BUILD_ID itself, as the
+first four bytes of the SHA-256 of the files that :doc:`interface` lists,
+joined in that order. It does not call the flow's generator, so the two are
+checked against each other. A scenario that records these reads without an
+``identification`` entry fails.
+
+``cell_counts`` matches the cells of ``cells.log`` with those that the fabric
+receiver logged, good, bad or dropped at an unlocked far end, so every taken
+cell is either on the wire or lost. A lost cell must have left the buffer
+within the flush window of a tx reset. Without a CLEAR, CELLS_SENT[d] must
+equal the cells of destination d in ``cells.log``, CELLS_SENT[d] less
+FLUSHED[d] the cells of d on the wire, and the sum of CELLS_SENT must equal
+DEQUEUED. After a CLEAR, CELLS_SENT[d] must lie between the cells offered
+after the end of the CLEAR and those offered from its start, FLUSHED[d]
+between the flushes of tx resets that began after the CLEAR and those that
+ended after its start, and DEQUEUED and the sum of CELLS_SENT within the sum
+of those bounds. A core or board reset drops cells that no counter records,
+so a scenario with one of them and ``cell_counts`` fails.
 
 A port item is either one frame, with ``length``, ``vid`` (absent for an
 untagged frame), ``pcp``, ``error`` (``fcs``, ``runt``, ``oversize`` or
@@ -434,6 +465,8 @@ Addresses and values are numbers or strings such as ``"0x1008"``.
    ``mark``                                A mark in ``bench.log``, for example ``"reset core
                                            start"`` around soft resets that the group makes
                                            itself
+   ``record``                              QSPI READ whose data and status go to
+                                           ``bench.log``, judged by the scoreboard
    ======================================  =================================================
 
 A deposit writes the counter where the design keeps it. A core counter is a

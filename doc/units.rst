@@ -297,8 +297,10 @@ fixed here because the testbench and the constraints share them.
 Release 1.2 signals
 -------------------
 
-Release 1.2 adds the signals below for the capture adjust, the lane test and
-the latency monitor. The RTL does not have them yet. Every signal above keeps
+Release 1.2 adds the signals below for the cell counts, the capture adjust,
+the lane test and the latency monitor. The RTL has the take and flush signals
+of the cell counts (``take_valid``, ``take_dest``, ``cq_dest``,
+``flush_valid`` and ``flush_dest``) and not yet the others. Every signal above keeps
 its meaning, and with the new settings at their reset values none of the new
 ones changes what release 1.1 sends. The registers behind them are in
 :doc:`interface`, and the monitor's rule is derived in :doc:`rates`.
@@ -402,7 +404,7 @@ of the FIFO keeps it with each of its four cells.
                          hs_host
    ==============  ====  ==========  ==========================================
 
-The core side sends one pulse per dropped cell, at most five, after the FIFO
+The core side sends one pulse per dropped cell, at most four, after the FIFO
 handshake of the reset. It sends none for a core reset, because it is in
 reset itself.
 

@@ -233,6 +233,21 @@ is removed.
                               HOLD[0..3] and SEQ_ENABLE, distinct values written from the
                               last register to the first and read back, and the values kept
                               over a core soft reset.
+   ident_registers            VERSION, BUILD_ID and FEATURES after the board reset, after a
+                              write of each, and as the first access after core, tx, fc, rx3,
+                              board and host resets in traffic. BUILD_ID must equal the hash
+                              that the scoreboard takes of the checkout, and ``0x0007``,
+                              ``0x000B`` and ``0x000F`` read zero.
+   flushed_tx_reset           Two tx resets in heavy traffic with every destination but one
+                              numbered, the first with the link running and the second after
+                              force train has filled the transmit FIFO. Both must flush taken
+                              cells. For every destination CELLS_SENT less FLUSHED equals the
+                              cells that reached the fabric, and CELLS_SENT adds up to
+                              DEQUEUED (V5).
+   cell_counts_clear          A CLEAR in mid-run under traffic and no reset, with two
+                              destinations numbered and two not. Each CELLS_SENT lies between
+                              the cells taken after the CLEAR and those taken from its start,
+                              and every FLUSHED reads zero.
    murphi_link_far_lock_loss  Counterexample families of the link model (:doc:`models`).
    murphi_link_relink_stale
    murphi_link_stop_combined
@@ -431,6 +446,76 @@ of 60 and 511 ticks, from the same traffic and seed. The other ``seq_*``
 tests cover numbering across classes and tiers, gaps at a far-end loss and a
 relink, every domain's reset, and the first cycle after tx and fc resets,
 with both features on.
+
+Release 1.2
+-----------
+
+The identification registers and the per-destination cell counts of release
+1.2 are in the RTL, and three CI tests cover them. Capture adjust, lane test
+and the monitor are not built yet, and their tests in :doc:`design_review`
+are still planned.
+
+``ident_registers`` reads VERSION, BUILD_ID and FEATURES with the ``record``
+operation, so the scoreboard judges every value. It takes VERSION from
+``flow/release.txt`` and computes BUILD_ID with its own code from the files
+that :doc:`interface` lists, in the Makefile's order, so the flow's generator
+and the testbench check each other. The image has numbering and the hold but
+none of the other three capabilities, so the scenario expects FEATURES
+``0x00000003``, and that value must change as each part lands. The reads come
+after the board reset, after a write to each register, and as the first
+access after core, tx, fc, rx3, board and host resets in traffic. The
+registers sit in the host block, so the earliest access from the pins after a
+host reset is the next QSPI frame. ``first_cycle_bridge`` serves a READ in the
+first ``host_clk`` cycle after a host reset, but of SCRATCH, not of these
+registers.
+
+``flushed_tx_reset`` and ``cell_counts_clear`` read CELLS_SENT and FLUSHED of
+all 32 destinations after the drain (``cell_counts`` in :doc:`testbench`).
+The scoreboard matches the cells in ``cells.log`` with those that the fabric
+receiver logged, so every taken cell is either on the wire or lost in the
+flush window of a tx reset, and compares the counters with both. A core or
+board reset drops the cells of the transmit FIFO without a count, as the
+interface page allows, so neither scenario has one.
+
+The sum of CELLS_SENT need not equal DEQUEUED after a CLEAR under traffic.
+The clear sweep reaches the counters at different times, and a take between
+the two is counted in one and cleared in the other, which the counter rule of
+the interface page allows. The scoreboard therefore requires both within the
+bounds of the CLEAR, and equality only when no cell left the buffer during
+it.
+
+.. table:: Release 1.2 tests
+
+   =================  ===========================================================
+   Test               Result
+   =================  ===========================================================
+   ident_registers    Pass. VERSION ``0x00010200``, BUILD_ID ``0x6430042D`` and
+                      FEATURES ``0x00000003``, each read 8 times with status OK.
+   flushed_tx_reset   Pass. 2,440 cells taken, CELLS_SENT 2,440 and DEQUEUED
+                      2,440. FLUSHED 6 over destinations 0, 7 and 31, of which
+                      2 at the reset with the link running and 4 after force
+                      train.
+   cell_counts_clear  Pass. CELLS_SENT adds up to 1,353 and DEQUEUED is 1,349,
+                      both within the bounds of 1,289 to 1,399. Every FLUSHED
+                      reads 0.
+   =================  ===========================================================
+
+These figures come from one ``python3 tb/run.py --ci --jobs 4`` of the
+working tree on commit 04f8649 with the release 1.2 identification and
+cell-count RTL in place, before it was committed, so the BUILD_ID above is
+that tree's. All 56 CI tests passed, in 6 min 40 s on four jobs. No record in
+``runs/`` holds this run yet.
+
+Each check was seen to fail. On the release 1.1 RTL, which reads zero at
+``0x1300`` to ``0x137F``, both count tests failed (CELLS_SENT[0] is 0, but
+488 cells of destination 0 left the buffer). A copy of ``flushed_tx_reset``
+whose second tx reset came after the traffic failed ``flushed_at_least``
+(tx reset 2 flushed 0 taken cells). Fed copies of the logs with one
+recorded value changed, the scoreboard reported each of BUILD_ID one higher,
+FEATURES with bit 2 set, VERSION one lower, FLUSHED[0] one higher,
+CELLS_SENT[7] one lower and CELLS_SENT[20] 100 higher after the CLEAR. With
+one RTL file changed after the build, every BUILD_ID read failed against the
+new hash.
 
 Protocol models
 ---------------

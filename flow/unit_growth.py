@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Compares a per-unit table of flow/unit_table.py with the release baseline.
 
-usage: unit_growth.py BASELINE TABLE
+usage: unit_growth.py [--report] BASELINE TABLE
 
 Fails when a unit grows by more than a tenth in LUTs, flops or EBR, when a
-unit of either table is missing from the other, or when a line does not parse."""
+unit of either table is missing from the other, or when a line does not parse.
+With --report a growth beyond a tenth is marked but does not fail."""
 import re
 import sys
 
@@ -43,13 +44,18 @@ def read_table(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    report = arguments[:1] == ["--report"]
+    if report:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         sys.exit(__doc__.split("\n\n")[1])
-    baseline_path, table_path = sys.argv[1:]
+    baseline_path, table_path = arguments
     baseline = read_table(baseline_path)
     table = read_table(table_path)
 
     failures = []
+    over = []
     print(f"{'':36}{'LUTs':>22}{'Flops':>22}{'EBR':>18}")
     print(f"{'Unit':36}" + f"{'base':>7}{'now':>7}{'change':>8}" * 2 + f"{'base':>5}{'now':>5}{'change':>8}")
     for label, (module, *before) in baseline.items():
@@ -70,16 +76,20 @@ def main():
             width = 5 if measure == "EBR" else 7
             cells.append(f"{old:{width}d}{new:{width}d}{change:>8}")
             if grown:
-                failures.append(f"{label}: {measure} {old} to {new} ({change})")
+                over.append(f"{label}: {measure} {old} to {new} ({change})")
         print(f"{label:36}" + "".join(cells))
 
     for label, (module, *_) in table.items():
         if label not in baseline and label not in TOTALS:
             failures.append(f"{label} ({module}) is not in the baseline")
 
+    if not report:
+        failures += over
+    for line in over if report else []:
+        print("OVER A TENTH", line)
     for failure in failures:
         print("FAIL", failure)
-    print(f"unit growth against {baseline_path}: {len(failures)} failing")
+    print(f"unit growth against {baseline_path}: {len(over)} over a tenth, {len(failures)} failing")
     return 1 if failures else 0
 
 

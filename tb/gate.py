@@ -88,7 +88,9 @@ def build(verilog, directory):
     """Verilator build of tb_top around the netlist, skipped when its inputs are unchanged."""
     library = datdir()
     models = [cell_models(directory), library / "simcells.v"]
-    bench = sorted((ROOT / "tb").glob("*.sv"))
+    # The identification package goes in for the bench, which can compare the
+    # netlist's VERSION and BUILD_ID with the files of this checkout.
+    bench = [ROOT / run.build_package()] + sorted((ROOT / "tb").glob("*.sv"))
     files = [str(path) for path in [verilog, *models, *(ROOT / name for name in GATE_MODELS),
                                     *bench]]
     # The flat netlist gives C++ functions of over a megabyte, and the compiler

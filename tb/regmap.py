@@ -10,6 +10,12 @@ INT_STATUS = 0x0005
 INT_ENABLE = 0x0006
 ID_VALUE = 0x48530001
 
+# Identification, release 1.2
+VERSION = 0x0008
+BUILD_ID = 0x0009
+FEATURES = 0x000A
+IDENTIFICATION = dict(version=VERSION, build_id=BUILD_ID, features=FEATURES)
+
 # Core block
 PORT_VID = 0x1000
 PCP_CLASS = 0x1008
@@ -45,6 +51,7 @@ PORT_COUNTERS = ("good_frames", "good_bytes", "fcs_errors", "runts", "oversize",
                  "flushed")
 GLOBAL_COUNTERS = ("closed_full", "closed_deadline", "closed_idle", "drain_stalls",
                    "enqueued", "dequeued", "ecc_corrected", "ecc_uncorrected", "ptr_parity")
+DEST_COUNTERS = ("cells_sent", "flushed")
 TX_COUNTERS = ("cell_slots", "idle_slots", "training_slots", "link_down_events",
                "bad_crc_cells", "fc_good_words", "fc_bad_words", "word_lock_losses",
                "fc_clock_losses")
@@ -66,6 +73,10 @@ def port_counter(port, name):
 
 def global_counter(name):
     return 0x1200 + 2 * GLOBAL_COUNTERS.index(name)
+
+
+def dest_counter(dest, name):
+    return 0x1300 + 4 * dest + 2 * DEST_COUNTERS.index(name)
 
 
 def tx_counter(name):
@@ -113,6 +124,12 @@ def counters():
     table += [(name, global_counter(name)) for name in GLOBAL_READ]
     table += [(f"tx.{name}", tx_counter(name)) for name in TX_READ]
     return table
+
+
+def dest_counters():
+    """(name, address) of CELLS_SENT and FLUSHED of every destination."""
+    return [(f"{name}[{dest}]", dest_counter(dest, name))
+            for dest in range(32) for name in DEST_COUNTERS]
 
 
 def pcp_class_value(pcp_class):

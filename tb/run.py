@@ -31,6 +31,18 @@ class BenchError(Exception):
     pass
 
 
+BUILD_PACKAGE = "build/gen/hs_build_pkg.sv"
+
+
+def build_package():
+    """Writes the identification package from the committed files, as the flow does."""
+    result = subprocess.run([sys.executable, "flow/build_id.py", "--out", BUILD_PACKAGE], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise BenchError(f"flow/build_id.py failed: {(result.stderr or result.stdout).strip()}")
+    return BUILD_PACKAGE
+
+
 def sources():
     """The one list of files the full bench is built from."""
     package = ROOT / "rtl" / "pkg" / "hs_pkg.sv"
@@ -39,7 +51,7 @@ def sources():
                  if path != package and path not in packages)
     files = [package] + packages + rtl + sorted((ROOT / "sim" / "primitives").glob("*.v")) + \
         sorted((ROOT / "tb").glob("*.sv"))
-    return [str(path.relative_to(ROOT)) for path in files]
+    return [build_package()] + [str(path.relative_to(ROOT)) for path in files]
 
 
 def need_tool(name):
@@ -137,7 +149,7 @@ def run_bridge(name, directory, args):
     import reset_checks
 
     # The whole RTL, of which the bench takes the host modules it names
-    files = [name for name in sources() if name.startswith("rtl/")] + \
+    files = [name for name in sources() if name.startswith(("rtl/", BUILD_PACKAGE))] + \
         ["tb/tb_qspi_host.sv", "tb/tb_first_cycle_bridge.sv"]
     binary = build_verilator("tb_first_cycle_bridge", files, BUILD / "obj_bridge")
     simulate(binary, directory)

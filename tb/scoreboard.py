@@ -1,7 +1,8 @@
 """Checks the logs of one top-level run against the scenario and the reference model."""
 
+import hashlib
 import json
-from collections import defaultdict, namedtuple
+from collections import Counter, defaultdict, namedtuple
 from pathlib import Path
 
 from hsmodel.cell import decode_header, unpack_cell
@@ -72,6 +73,38 @@ MAX_RESERVATION = 28
 STATUS_COUNTER = dict(fcs="fcs_errors", runt="runts", oversize="oversize", code="code_errors",
                       unmapped="unmapped_drops")
 
+# Inputs of BUILD_ID after the RTL, in the order of the interface page
+BUILD_ID_FILES = ("flow/synth.tcl", "constraints/holt_seg.lpf", "flow/floorplan.py",
+                  "flow/pnr.sh", "flow/release.txt")
+
+
+def build_id_files(root):
+    """The files BUILD_ID covers: packages, the other RTL sorted by path, then the flow files."""
+    shared = "rtl/pkg/hs_pkg.sv"
+    packages = [shared] + sorted(str(path.relative_to(root)) for path in root.glob("rtl/*/*_pkg.sv")
+                                 if str(path.relative_to(root)) != shared)
+    others = sorted(str(path.relative_to(root)) for path in root.glob("rtl/*/*.sv")
+                    if str(path.relative_to(root)) not in packages)
+    return packages + others + list(BUILD_ID_FILES)
+
+
+def build_id(root):
+    """First four bytes of the SHA-256 of those files joined, as a big-endian word."""
+    digest = hashlib.sha256()
+    for name in build_id_files(root):
+        digest.update((root / name).read_bytes())
+    return int.from_bytes(digest.digest()[:4], "big")
+
+
+def release_version(root):
+    """VERSION from the release number in flow/release.txt, such as 1.2.0."""
+    text = (root / "flow" / "release.txt").read_text().strip()
+    parts = text.split(".")
+    if len(parts) != 3 or not all(part.isdigit() and int(part) < 256 for part in parts):
+        raise ValueError(f"flow/release.txt holds {text!r}, not a release number such as 1.2.0")
+    major, minor, patch = map(int, parts)
+    return major << 16 | minor << 8 | patch
+
 
 class Result:
     def __init__(self):
@@ -121,7 +154,7 @@ def overlaps(start, end, intervals):
 
 def read_bench(path):
     bench = dict(go=None, marks=[], pin=[], errors=[], unknown=[], counters={}, deposits=[],
-                 least_free=[], done=None)
+                 least_free=[], done=None, reads=[])
     for number, fields in logs.lines(path):
         kind = fields[0]
         if kind == "G":
@@ -136,6 +169,10 @@ def read_bench(path):
             bench["unknown"].append(" ".join(fields[1:]))
         elif kind == "Q":
             bench["counters"][int(fields[1], 16)] = (fields[2], fields[3])
+
+            # Every recorded read in order, with the mark before it
+            last_mark = bench["marks"][-1][1] if bench["marks"] else None
+            bench["reads"].append((int(fields[1], 16), fields[2], fields[3], last_mark))
         elif kind == "A":
             bench["least_free"].append((float(fields[1]) / 1000, int(fields[2])))
         elif kind == "K":
@@ -1147,6 +1184,170 @@ class Run:
                              f"flagged to 0 clear were received (at most {received} flagged "
                              f"cells of one destination since its last wrap)")
 
+    # Release 1.2 registers
+
+    def check_identification(self):
+        """Every recorded read of VERSION, BUILD_ID and FEATURES against this checkout."""
+        wanted = self.scenario.get("identification")
+        names = {address: name for name, address in regmap.IDENTIFICATION.items()}
+        reads = [entry for entry in self.bench["reads"] if entry[0] in names]
+        if wanted is None:
+            if reads:
+                self.result.fail("identification registers were read and recorded, but the "
+                                 "scenario has no identification entry to judge them by")
+            return
+        try:
+            expected = dict(version=release_version(stimgen.ROOT), build_id=build_id(stimgen.ROOT),
+                            features=int(str(wanted["features"]), 0))
+        except (OSError, ValueError) as error:
+            self.result.fail(f"identification: no expected value ({error})")
+            return
+
+        seen = Counter()
+        wrong = 0
+        for address, value, status, mark in reads:
+            name = names[address]
+            seen[name] += 1
+            try:
+                good = status == "a0" and int(value, 16) == expected[name]
+            except ValueError:
+                good = False
+            if not good:
+                wrong += 1
+                where = f"after mark '{self.mark_names.get(mark, mark)}'" if mark else "first"
+                if wrong <= SEQ_REPORTS:
+                    self.result.fail(f"{name.upper()} read {value} with status {status} {where}, "
+                                     f"expected {expected[name]:08x} with status a0")
+        if wrong > SEQ_REPORTS:
+            self.result.fail(f"{wrong - SEQ_REPORTS} more identification reads were wrong")
+        for name in regmap.IDENTIFICATION:
+            if seen[name] < wanted["reads"]:
+                self.result.fail(f"identification: {seen[name]} reads of {name.upper()} were "
+                                 f"recorded, the scenario needs {wanted['reads']}")
+        self.result.figures["model"].append(
+            "identification: " + ", ".join(f"{name.upper()} {expected[name]:08x}"
+                                           for name in regmap.IDENTIFICATION) +
+            f" read {min(seen.values(), default=0)} times each")
+
+    def check_cell_counts(self):
+        """CELLS_SENT and FLUSHED of every destination against the tap and the fabric receiver."""
+        wanted = self.scenario.get("cell_counts")
+        if wanted is None:
+            return
+        if self.tap is None:
+            self.result.fail("cell_counts: needs the cell tap, which the gate-level build leaves out")
+            return
+        if any(domain in ("core", "pin") for domain, _, _ in self.windows):
+            self.result.fail("cell_counts: a core or board reset drops cells that no counter "
+                             "records, so the counts cannot be judged in this scenario")
+            return
+        sent = [self.counter(f"cells_sent[{dest}]", regmap.dest_counter(dest, "cells_sent"))
+                for dest in range(32)]
+        flushed = [self.counter(f"flushed[{dest}]", regmap.dest_counter(dest, "flushed"))
+                   for dest in range(32)]
+        dequeued = self.counter("dequeued", regmap.global_counter("dequeued"))
+        if None in sent or None in flushed or dequeued is None:
+            return
+
+        # Match the cells that left the buffer with those on the wire. A cell
+        # that never got there must have been flushed by a tx reset.
+        wire = defaultdict(Counter)
+        for slot in self.fabric["cells"] + self.fabric["dropped"]:
+            wire[slot.data[0] >> 3][slot.data] += 1
+        taken = defaultdict(list)
+        lost = defaultdict(list)
+        for cell in self.tap["cells"]:
+            dest = cell.data[0] >> 3
+            taken[dest].append(cell.offered_ns)
+            if wire[dest][cell.data]:
+                wire[dest][cell.data] -= 1
+            else:
+                lost[dest].append(cell.offered_ns)
+        for dest in sorted(wire):
+            extra = sum(wire[dest].values())
+            if extra:
+                self.result.fail(f"cell_counts: destination {dest} received {extra} cells that "
+                                 f"the tap never saw leave the buffer")
+
+        resets = [(start, end) for domain, start, end in self.windows if domain == "tx"]
+        per_reset = [0] * len(resets)
+        flushed_in = defaultdict(list)
+        for dest in sorted(lost):
+            for time in lost[dest]:
+                index = next((number for number, (start, end) in enumerate(resets)
+                              if start - FLUSH_BEFORE <= time <= end + RESET_AFTER), None)
+                if index is None:
+                    self.result.fail(f"cell_counts: a cell of destination {dest} left the buffer "
+                                     f"at {time:.1f} ns and never reached the fabric, outside "
+                                     f"every tx reset")
+                    continue
+                per_reset[index] += 1
+                flushed_in[dest].append(resets[index])
+
+        clears = self.mark_windows("clear")
+        if not clears:
+            for dest in range(32):
+                on_wire = len(taken[dest]) - len(lost[dest])
+                if sent[dest] != len(taken[dest]):
+                    self.result.fail(f"CELLS_SENT[{dest}] is {sent[dest]}, but "
+                                     f"{len(taken[dest])} cells of destination {dest} left the "
+                                     f"buffer")
+                if sent[dest] - flushed[dest] != on_wire:
+                    self.result.fail(f"CELLS_SENT[{dest}] less FLUSHED[{dest}] is "
+                                     f"{sent[dest] - flushed[dest]} ({sent[dest]} less "
+                                     f"{flushed[dest]}), but the fabric received {on_wire}")
+            if sum(sent) != dequeued:
+                self.result.fail(f"CELLS_SENT adds up to {sum(sent)} over the destinations, but "
+                                 f"DEQUEUED is {dequeued}")
+        else:
+            # Takes up to the start of the last CLEAR are zeroed and those after
+            # its end are counted. A flush counts when its reset ends, after the
+            # FIFO handshake.
+            start, end = clears[-1]
+            low_total = high_total = 0
+            for dest in range(32):
+                low = sum(1 for time in taken[dest] if time > end)
+                high = sum(1 for time in taken[dest] if time >= start)
+                low_total += low
+                high_total += high
+                if not low <= sent[dest] <= high:
+                    self.result.fail(f"CELLS_SENT[{dest}] is {sent[dest]} after the CLEAR, "
+                                     f"expected {low} to {high}")
+                low = sum(1 for reset_start, _ in flushed_in[dest] if reset_start > end)
+                high = sum(1 for _, reset_end in flushed_in[dest]
+                           if reset_end + RESET_AFTER >= start)
+                if not low <= flushed[dest] <= high:
+                    self.result.fail(f"FLUSHED[{dest}] is {flushed[dest]} after the CLEAR, "
+                                     f"expected {low} to {high}")
+            for name, value in (("the sum of CELLS_SENT", sum(sent)), ("DEQUEUED", dequeued)):
+                if not low_total <= value <= high_total:
+                    self.result.fail(f"{name} is {value} after the CLEAR, expected {low_total} "
+                                     f"to {high_total}")
+
+            # Only a take during the sweep can land in one count and not the other
+            if low_total == high_total and sum(sent) != dequeued:
+                self.result.fail(f"CELLS_SENT adds up to {sum(sent)} over the destinations, but "
+                                 f"DEQUEUED is {dequeued}")
+
+        least = wanted.get("flushed_at_least")
+        if least is not None:
+            if not resets:
+                self.result.fail("cell_counts: flushed_at_least needs a tx reset")
+            for number, count in enumerate(per_reset, 1):
+                if count < least:
+                    self.result.fail(f"cell_counts: tx reset {number} flushed {count} taken "
+                                     f"cells, the scenario needs at least {least}")
+            if not clears and sum(flushed) < least * len(resets):
+                self.result.fail(f"cell_counts: FLUSHED adds up to {sum(flushed)}, the scenario "
+                                 f"needs at least {least} for each of {len(resets)} tx resets")
+        flushed_dests = [dest for dest in range(32) if flushed[dest]]
+        self.result.figures["model"].append(
+            f"cell counts: CELLS_SENT {sum(sent)}, DEQUEUED {dequeued}, FLUSHED {sum(flushed)}"
+            + (f" (destinations {', '.join(map(str, flushed_dests))})" if flushed_dests else "")
+            + "".join(f", tx reset {number} flushed {count}"
+                      for number, count in enumerate(per_reset, 1))
+            + (", after a CLEAR" if clears else ""))
+
     # Far end and model checks
 
     def forced_losses(self):
@@ -1454,6 +1655,8 @@ class Run:
         self.match(sent, delivered)
         self.check_latency(sent)
         self.check_counters(sent)
+        self.check_identification()
+        self.check_cell_counts()
         self.check_free_cells()
         self.check_drain(sent)
         self.check_link_loss()

@@ -71,6 +71,14 @@ BENCHES += ("bridge",)
 TOP_KEYS |= {"reopen_tail", "admission_drain"}
 TAIL_PATTERNS = {"d5": "d5 0", "55d5": "55 1"}
 
+# Release 1.2: identification reads judged by the scoreboard, and the
+# per-destination cell counts read after the drain. A reset can name
+# registers to read and record first after its release.
+TOP_KEYS |= {"identification", "cell_counts"}
+EVENT_KEYS["resets"] = EVENT_KEYS["resets"] | {"record"}
+IDENTIFICATION_KEYS = {"features", "reads"}
+CELL_COUNT_KEYS = {"flushed_at_least"}
+
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
 GENERATOR_KEYS = {"count", "length", "pick", "vids", "pcps", "rate", "errors", "sequence"}
@@ -83,7 +91,8 @@ ACCESS_BEFORE = ("configure", "go")
 ACCESS_OPS = dict(write={"data"}, read={"value", "mask", "status", "nonzero"},
                   poll={"value", "mask"},
                   wait_us=set(), bad_command={"address", "data"}, cut_write={"data", "clocks"},
-                  deposit={"value"}, map=set(), swap=set(), clear=set(), mark=set())
+                  deposit={"value"}, map=set(), swap=set(), clear=set(), mark=set(),
+                  record=set())
 STATUS_CODES = dict(ok=0xA0, timeout=0xA1, in_reset=0xA2, refused=0xA3)
 
 # Model checks and the type of their argument, None for a bare name
@@ -177,6 +186,24 @@ def check_keys(scenario):
                 problems.append("admission_drain.bursts_us must list [start, end] pairs")
             if not isinstance(drain.get("recovery_us"), (int, float)):
                 problems.append("admission_drain needs a number 'recovery_us'")
+
+    identification = scenario.get("identification")
+    if identification is not None:
+        if not isinstance(identification, dict):
+            problems.append("identification must be an object")
+        else:
+            problems += unknown("identification.", identification, IDENTIFICATION_KEYS)
+            problems += [f"identification needs {name!r}"
+                         for name in sorted(IDENTIFICATION_KEYS - set(identification))]
+    counts = scenario.get("cell_counts")
+    if counts is not None:
+        if not isinstance(counts, dict):
+            problems.append("cell_counts must be an object")
+        else:
+            problems += unknown("cell_counts.", counts, CELL_COUNT_KEYS)
+    for number, entry in enumerate(scenario.get("resets", [])):
+        if isinstance(entry, dict) and not isinstance(entry.get("record", []), list):
+            problems.append(f"resets[{number}].record must be a list of addresses")
 
     problems += check_accesses(scenario.get("accesses", []))
     swaps = any("swap" in op for group in scenario.get("accesses", []) if isinstance(group, dict)
@@ -430,6 +457,8 @@ def soft_reset(script, scenario, entry):
 
     # Release, then the earliest access the QSPI timing allows
     script.add("write", regmap.SOFT_RESET, 0)
+    for address in entry.get("record", []):
+        script.add("counter", number(address))
     address, value = regmap.reset_probe(domain, scenario)
     script.add("read", address, value, 0xFFFFFFFF)
     script.add("poll", regmap.RESET_STATUS, bit, 0)
@@ -439,6 +468,10 @@ def soft_reset(script, scenario, entry):
 def pin_reset(script, scenario, entry):
     script.mark("reset pin start")
     script.add("pin_reset", round(entry.get("hold_us", 1) * 1000))
+    if entry.get("record"):
+        script.add("poll", regmap.ID, 0xFFFFFFFF, regmap.ID_VALUE)
+        for address in entry["record"]:
+            script.add("counter", number(address))
     regmap.setup(script, scenario)
     script.add("wait_link", 300_000)
     script.mark("reset pin end")
@@ -509,6 +542,10 @@ def access_ops(script, ops, maps):
         elif "mark" in op:
             script.mark(str(op["mark"]))
 
+        # A read whose data and status go to bench.log for the scoreboard
+        elif "record" in op:
+            script.add("counter", number(op["record"]))
+
 
 def build_script(scenario):
     script = Script()
@@ -564,6 +601,9 @@ def build_script(scenario):
                    int(str(entry.get("mask", "0xFFFFFFFF")), 0))
     for _, address in regmap.counters():
         script.add("counter", address)
+    if "cell_counts" in scenario:
+        for _, address in regmap.dest_counters():
+            script.add("counter", address)
     script.add("end")
     return script, maps.history
 

@@ -20,6 +20,7 @@ module hs_buffer (
   output logic [127:0]  cq_data,
   output logic          cq_last,
   output logic          cq_bad,
+  output logic [4:0]    cq_dest,
 
   output logic          idle_close_req,
   output logic [11:0]   sendable_cells,
@@ -39,6 +40,8 @@ module hs_buffer (
 
   output logic          ev_enqueue,
   output logic          ev_dequeue,
+  output logic          take_valid,
+  output logic [4:0]    take_dest,
   output logic [1:0]    ev_ecc_corrected,
   output logic [1:0]    ev_ecc_uncorrected,
   output logic          ev_ptr_parity,
@@ -919,6 +922,34 @@ module hs_buffer (
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected)
   );
+
+  // Takes and the destination of each cell on cq
+  // The take is reported with DEQUEUED, from the commit, which is also the
+  // cycle in which the store's stage 3 numbers the cell.
+  logic [4:0] out_dest [4];
+  logic [1:0] out_dest_write;
+  logic [1:0] out_dest_read;
+
+  always_ff @(posedge core_clk)
+    if (op_commit)
+      out_dest[out_dest_write] <= read_context[6:2];
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      out_dest_write <= '0;
+      out_dest_read  <= '0;
+    end else begin
+      if (op_commit) out_dest_write <= out_dest_write + 2'd1;
+      if (cell_sent) out_dest_read  <= out_dest_read + 2'd1;
+    end
+
+  assign cq_dest = out_dest[out_dest_read];
+
+  always_ff @(posedge core_clk)
+    if (op_commit)
+      take_dest <= read_context[6:2];
+
+  assign take_valid = ev_dequeue;
 
   // Events and the fatal pointer status
   always_ff @(posedge core_clk or posedge core_rst)

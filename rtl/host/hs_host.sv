@@ -84,6 +84,10 @@ module hs_host (
   input  logic         ev_drain_stall,
   input  logic         ev_enqueue,
   input  logic         ev_dequeue,
+  input  logic         take_valid,
+  input  logic [4:0]   take_dest,
+  input  logic         flush_valid,
+  input  logic [4:0]   flush_dest,
   input  logic [1:0]   ev_ecc_corrected,
   input  logic [1:0]   ev_ecc_uncorrected,
   input  logic         ev_ptr_parity
@@ -277,6 +281,10 @@ module hs_host (
     .ev_drain_stall         (ev_drain_stall),
     .ev_enqueue             (ev_enqueue),
     .ev_dequeue             (ev_dequeue),
+    .take_valid             (take_valid),
+    .take_dest              (take_dest),
+    .flush_valid            (flush_valid),
+    .flush_dest             (flush_dest),
     .ev_ecc_corrected       (ev_ecc_corrected),
     .ev_ecc_uncorrected     (ev_ecc_uncorrected),
     .ev_ptr_parity          (ev_ptr_parity)

@@ -48,6 +48,10 @@ module hs_host_block (
 
   localparam logic [31:0] ID_VALUE = 32'h4853_0001;
 
+  // Identification. A FEATURES bit is set only once the image has that
+  // capability: numbering and hold so far.
+  localparam logic [31:0] FEATURES = 32'h0000_0003;
+
   localparam logic [1:0] RESULT_OK       = 2'd0;
   localparam logic [1:0] RESULT_TIMEOUT  = 2'd1;
   localparam logic [1:0] RESULT_IN_RESET = 2'd2;
@@ -146,6 +150,9 @@ module hs_host_block (
       12'h004: host_rdata = {20'd0, seen, 6'd0, last_result};
       12'h005: host_rdata = {16'd0, int_status};
       12'h006: host_rdata = {16'd0, int_enable};
+      12'h008: host_rdata = hs_build_pkg::VERSION;
+      12'h009: host_rdata = hs_build_pkg::BUILD_ID;
+      12'h00A: host_rdata = FEATURES;
       default: host_rdata = 32'd0;
     endcase
   end

@@ -69,6 +69,10 @@ module hs_host_core_regs (
   input  logic         ev_drain_stall,
   input  logic         ev_enqueue,
   input  logic         ev_dequeue,
+  input  logic         take_valid,
+  input  logic [4:0]   take_dest,
+  input  logic         flush_valid,
+  input  logic [4:0]   flush_dest,
   input  logic [1:0]   ev_ecc_corrected,
   input  logic [1:0]   ev_ecc_uncorrected,
   input  logic         ev_ptr_parity
@@ -77,13 +81,16 @@ module hs_host_core_regs (
   localparam int NUM_PORT_EVENTS = 8;
   localparam int NUM_EVENTS      = 8 * NUM_PORT_EVENTS + 7;
   localparam int NUM_AMOUNTS     = 18;
-  localparam int INDEX_BITS      = $clog2(NUM_EVENTS + NUM_AMOUNTS);
+  localparam int NUM_DESTS       = 32;
+  localparam int DEST_BASE       = NUM_EVENTS + NUM_AMOUNTS;
+  localparam int INDEX_BITS      = $clog2(DEST_BASE + 2 * NUM_DESTS);
 
   // Counter inputs. Events are grouped per port, then the global ones. The
   // amounts are the good bytes and lost frames of each port, then the ECC
-  // words, which come two a cycle.
+  // words, which come two a cycle. The per-destination pairs come last.
   logic [NUM_EVENTS-1:0]  events;
   logic [NUM_AMOUNTS*11-1:0] amounts;
+  logic [2*NUM_DESTS-1:0] dest_events;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -102,10 +109,14 @@ module hs_host_core_regs (
                        ev_close_idle, ev_close_deadline, ev_close_full};
     amounts[11*16 +: 11] = 11'(ev_ecc_corrected[0]) + 11'(ev_ecc_corrected[1]);
     amounts[11*17 +: 11] = 11'(ev_ecc_uncorrected[0]) + 11'(ev_ecc_uncorrected[1]);
+    for (int d = 0; d < NUM_DESTS; d++) begin
+      dest_events[2*d]     = take_valid && take_dest == 5'(d);
+      dest_events[2*d + 1] = flush_valid && flush_dest == 5'(d);
+    end
   end
 
   // Counter address decode: per-port counter k of port n at 0x100 + 0x20 n + 2 k,
-  // global counter k at 0x200 + 2 k
+  // global counter k at 0x200 + 2 k, counter k of destination d at 0x300 + 4 d + 2 k
   logic                  counter_hit;
   logic [INDEX_BITS-1:0] counter_index;
 
@@ -136,6 +147,9 @@ module hs_host_core_regs (
         4'd8:    counter_index = INDEX_BITS'(64 + 6);
         default: counter_index = INDEX_BITS'(64 + int'(k));
       endcase
+    end else if (reg_addr[11:7] == 5'b00110) begin
+      counter_hit   = 1'b1;
+      counter_index = INDEX_BITS'(DEST_BASE + int'(reg_addr[6:1]));
     end
   end
 
@@ -147,13 +161,15 @@ module hs_host_core_regs (
   logic        clear_busy;
 
   hs_host_counters #(
-    .NUM_EVENTS  (NUM_EVENTS),
-    .NUM_AMOUNTS (NUM_AMOUNTS)
+    .NUM_EVENTS      (NUM_EVENTS),
+    .NUM_AMOUNTS     (NUM_AMOUNTS),
+    .NUM_TAIL_EVENTS (2 * NUM_DESTS)
   ) counters (
-    .clk        (clk),
-    .rst        (board_rst),
-    .events     (events),
-    .amounts    (amounts),
+    .clk         (clk),
+    .rst         (board_rst),
+    .events      (events),
+    .amounts     (amounts),
+    .tail_events (dest_events),
     .read_start (counter_start),
     .read_index (counter_index),
     .read_done  (counter_done),

@@ -6,17 +6,20 @@
 // accumulators are emptied when taken. A host read runs through the same
 // pipeline, so it returns the exact count up to the cycle it was taken.
 // A clear marks every word stale, and the next visit restarts the word from
-// zero, so the clear acts as a sweep.
+// zero, so the clear acts as a sweep. Tail events are counted like the others
+// in the words after the amounts, so that adding them moves no older word.
 module hs_host_counters #(
-  parameter int NUM_EVENTS   = 71,
-  parameter int NUM_AMOUNTS  = 18,
-  parameter int AMOUNT_WIDTH = 11,
+  parameter int NUM_EVENTS      = 71,
+  parameter int NUM_AMOUNTS     = 18,
+  parameter int NUM_TAIL_EVENTS = 64,
+  parameter int AMOUNT_WIDTH    = 11,
   // A sweep takes about NUM cycles plus a few per host read, and it must
   // stay below 2^EVENT_ACC cycles because an event accumulator may wrap only
   // once between visits. AMOUNT_ACC holds the same time at 2,047 a cycle.
   parameter int EVENT_ACC    = 8,
   parameter int AMOUNT_ACC   = 19,
-  localparam int NUM         = NUM_EVENTS + NUM_AMOUNTS,
+  localparam int TAIL_BASE   = NUM_EVENTS + NUM_AMOUNTS,
+  localparam int NUM         = TAIL_BASE + NUM_TAIL_EVENTS,
   localparam int INDEX_BITS  = $clog2(NUM)
 ) (
   input  logic                                clk,
@@ -24,6 +27,7 @@ module hs_host_counters #(
 
   input  logic [NUM_EVENTS-1:0]               events,
   input  logic [NUM_AMOUNTS*AMOUNT_WIDTH-1:0] amounts,
+  input  logic [NUM_TAIL_EVENTS-1:0]          tail_events,
 
   input  logic                                read_start,
   input  logic [INDEX_BITS-1:0]               read_index,
@@ -34,8 +38,11 @@ module hs_host_counters #(
   output logic                                clear_busy
 );
 
-  // Accumulators
-  logic [NUM_EVENTS-1:0][EVENT_ACC-1:0]   event_acc;
+  // Accumulators, the tail events after the others
+  localparam int NUM_COUNTED = NUM_EVENTS + NUM_TAIL_EVENTS;
+
+  logic [NUM_COUNTED-1:0]                 counted;
+  logic [NUM_COUNTED-1:0][EVENT_ACC-1:0]  event_acc;
   logic [NUM_AMOUNTS-1:0][AMOUNT_ACC-1:0] amount_acc;
 
   // Pipeline: a reads the RAM, b has its output, c adds, d writes
@@ -116,7 +123,15 @@ module hs_host_counters #(
     all_acc = '0;
     for (int i = 0; i < NUM_EVENTS; i++) all_acc[i] = AMOUNT_ACC'(event_acc[i]);
     for (int i = 0; i < NUM_AMOUNTS; i++) all_acc[NUM_EVENTS + i] = amount_acc[i];
+    for (int i = 0; i < NUM_TAIL_EVENTS; i++)
+      all_acc[TAIL_BASE + i] = AMOUNT_ACC'(event_acc[NUM_EVENTS + i]);
   end
+
+  assign counted = {tail_events, events};
+
+  function automatic logic is_event(input logic [INDEX_BITS-1:0] index);
+    return index < INDEX_BITS'(NUM_EVENTS) || index >= INDEX_BITS'(TAIL_BASE);
+  endfunction
 
   always_ff @(posedge clk) begin
     b_snapshot <= a_valid ? all_acc[a_index] : '0;
@@ -129,8 +144,8 @@ module hs_host_counters #(
       amount_acc <= '0;
       stale      <= '1;
     end else begin
-      for (int i = 0; i < NUM_EVENTS; i++)
-        event_acc[i] <= event_acc[i] + EVENT_ACC'(events[i]);
+      for (int i = 0; i < NUM_COUNTED; i++)
+        event_acc[i] <= event_acc[i] + EVENT_ACC'(counted[i]);
       for (int i = 0; i < NUM_AMOUNTS; i++) begin
         if (clear || (a_valid && a_index == INDEX_BITS'(NUM_EVENTS + i)))
           amount_acc[i] <= AMOUNT_ACC'(amounts[i*AMOUNT_WIDTH +: AMOUNT_WIDTH]);
@@ -156,11 +171,11 @@ module hs_host_counters #(
   assign b_event_delta = b_snapshot[EVENT_ACC-1:0] - b_stored[64 +: EVENT_ACC];
 
   always_ff @(posedge clk) begin
-    c_event  <= b_index < INDEX_BITS'(NUM_EVENTS);
+    c_event  <= is_event(b_index);
     c_stored <= b_stored[63:0];
     c_stale  <= b_stale;
     c_seen   <= b_snapshot[EVENT_ACC-1:0];
-    c_delta  <= (b_index < INDEX_BITS'(NUM_EVENTS)) ? AMOUNT_ACC'(b_event_delta) : b_snapshot;
+    c_delta  <= is_event(b_index) ? AMOUNT_ACC'(b_event_delta) : b_snapshot;
 
     d_seen <= c_seen;
     d_sum  <= (c_stale ? 64'd0 : c_stored) + ((c_stale && c_event) ? 64'd0 : 64'(c_delta));

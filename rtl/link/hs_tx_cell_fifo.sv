@@ -5,7 +5,10 @@
 // word arrives and the cell is committed. Only whole cells cross, as 3-bit
 // Gray counts. Both sides are emptied together through a request and
 // acknowledge handshake after a reset of either domain, and the core side
-// keeps cq_ready low until the handshake has completed.
+// keeps cq_ready low until the handshake has completed. The cells that a tx
+// reset drops after their take are reported one at a time with their
+// destination once the handshake is over, from a count of the cells sent that
+// only configuration clears.
 module hs_tx_cell_fifo
   import hs_link_pkg::CRC24_INIT, hs_link_pkg::crc24_word_xor;
 (
@@ -16,10 +19,14 @@ module hs_tx_cell_fifo
   input  logic [127:0] cq_data,
   input  logic         cq_last,
   input  logic         cq_bad,
+  input  logic [4:0]   cq_dest,
   input  logic         tx_rst_request,
+  output logic         flush_valid,
+  output logic [4:0]   flush_dest,
 
   input  logic         tx_clk,
   input  logic         tx_rst,
+  input  logic         tx_config_rst,
   input  logic         slot_decide,
   input  logic         slot_last,
   input  logic         slot_pop,
@@ -32,6 +39,7 @@ module hs_tx_cell_fifo
 
   logic [127:0] cell_mem [16];
   logic [24:0]  crc_mem  [4];
+  logic [4:0]   dest_mem [4];
 
   function automatic logic [2:0] to_gray(input logic [2:0] value);
     return value ^ (value >> 1);
@@ -85,6 +93,7 @@ module hs_tx_cell_fifo
   // Cell words and CRC
   always_ff @(posedge core_clk) begin
     if (store) cell_mem[{write_count[1:0], write_word}] <= cq_data;
+    if (store) dest_mem[write_count[1:0]] <= cq_dest;
     if (store && cq_last) crc_mem[write_count[1:0]] <= {cq_bad, crc_next ^ {24{cq_bad}}};
     if (word_in) write_crc <= crc_next;
   end
@@ -203,6 +212,91 @@ module hs_tx_cell_fifo
     end else if (slot_last && slot_pop) begin
       read_count <= head_count;
       read_gray  <= to_gray(head_count);
+    end
+
+  // Cells sent
+  // A tx reset zeroes read_count before the core side has seen its last
+  // value, so the core side counts the drops from this count instead, which
+  // runs on through every tx reset.
+  logic [2:0] sent_count, sent_gray;
+
+  always_ff @(posedge tx_clk or posedge tx_config_rst)
+    if (tx_config_rst) begin
+      sent_count <= '0;
+      sent_gray  <= '0;
+    end else if (slot_last && slot_pop) begin
+      sent_count <= sent_count + 3'd1;
+      sent_gray  <= to_gray(sent_count + 3'd1);
+    end
+
+  // ------------------------------------------------------------ flush report
+
+  logic [2:0] sent_gray_core, sent_count_core;
+
+  hs_sync #(.WIDTH(3)) sync_sent_gray (
+    .clk(core_clk), .rst(1'b0), .in(sent_gray), .out(sent_gray_core));
+
+  assign sent_count_core = from_gray(sent_gray_core);
+
+  // Only a flush that the tx side started is counted. The core reset clears
+  // flush_counted, so a flush of its own, or a core reset in the middle of a
+  // tx flush, reports nothing.
+  logic       flush_counted;
+  logic [2:0] flush_written;
+  logic       flush_partial;
+  logic [2:0] sent_base;
+  logic [3:0] flush_mask;
+  logic [3:0][4:0] flush_dests;
+  logic [2:0] flush_popped;
+  logic [2:0] flush_pending;
+  logic [3:0] flush_slots;
+
+  // Sent since the last zeroing, read two cycles after the acknowledge, when
+  // the last pop has crossed and the tx side cannot start another cell
+  assign flush_popped  = sent_count_core - sent_base;
+  assign flush_pending = flush_written - flush_popped;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_flush_slot
+    wire [1:0] behind = 2'(slot) - flush_popped[1:0];
+    assign flush_slots[slot] = {1'b0, behind} < flush_pending
+                               || (flush_partial && 2'(slot) == flush_written[1:0]);
+  end
+
+  always_ff @(posedge core_clk)
+    if (write_state == WR_DROP) begin
+      sent_base <= sent_count_core;
+      for (int slot = 0; slot < 4; slot++) flush_dests[slot] <= dest_mem[slot];
+    end
+
+  always_ff @(posedge core_clk)
+    if (write_state == WR_REQUEST && flush_ack_core) begin
+      flush_written <= write_count;
+      flush_partial <= write_word != 2'd0 && !write_discard;
+    end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      flush_counted <= 1'b0;
+      flush_mask    <= '0;
+      flush_valid   <= 1'b0;
+      flush_dest    <= '0;
+    end else begin
+      if ((write_state == WR_OPEN || write_state == WR_WAIT) && tx_gone)
+        flush_counted <= 1'b1;
+      else if (write_state == WR_DROP)
+        flush_counted <= 1'b0;
+
+      flush_valid <= 1'b0;
+      if (write_state == WR_DROP) begin
+        flush_mask <= flush_counted ? flush_slots : 4'd0;
+      end else begin
+        for (int slot = 3; slot >= 0; slot--)
+          if (flush_mask[slot]) begin
+            flush_valid <= 1'b1;
+            flush_dest  <= flush_dests[slot];
+          end
+        flush_mask <= flush_mask & (flush_mask - 4'd1);
+      end
     end
 
 endmodule

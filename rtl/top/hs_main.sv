@@ -368,8 +368,13 @@ module hs_main
   logic [127:0] cq_data;
   logic         cq_last;
   logic         cq_bad;
+  logic [4:0]   cq_dest;
   logic         ev_enqueue;
   logic         ev_dequeue;
+  logic         take_valid;
+  logic [4:0]   take_dest;
+  logic         flush_valid;
+  logic [4:0]   flush_dest;
   logic [1:0]   ev_ecc_corrected;
   logic [1:0]   ev_ecc_uncorrected;
   logic         ev_ptr_parity;
@@ -389,6 +394,7 @@ module hs_main
     .cq_data            (cq_data),
     .cq_last            (cq_last),
     .cq_bad             (cq_bad),
+    .cq_dest            (cq_dest),
     .idle_close_req     (idle_close_req),
     .sendable_cells     (sendable_cells),
     .tier2_cells        (tier2_cells),
@@ -404,6 +410,8 @@ module hs_main
     .ecc_inject_done    (ecc_inject_done),
     .ev_enqueue         (ev_enqueue),
     .ev_dequeue         (ev_dequeue),
+    .take_valid         (take_valid),
+    .take_dest          (take_dest),
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected),
     .ev_ptr_parity      (ev_ptr_parity),
@@ -426,6 +434,9 @@ module hs_main
     .cq_data          (cq_data),
     .cq_last          (cq_last),
     .cq_bad           (cq_bad),
+    .cq_dest          (cq_dest),
+    .flush_valid      (flush_valid),
+    .flush_dest       (flush_dest),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
     .lane_d0          (lane_d0),
@@ -520,6 +531,10 @@ module hs_main
     .ev_drain_stall     (ev_drain_stall),
     .ev_enqueue         (ev_enqueue),
     .ev_dequeue         (ev_dequeue),
+    .take_valid         (take_valid),
+    .take_dest          (take_dest),
+    .flush_valid        (flush_valid),
+    .flush_dest         (flush_dest),
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected),
     .ev_ptr_parity      (ev_ptr_parity)

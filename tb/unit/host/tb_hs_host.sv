@@ -50,6 +50,10 @@ module tb_hs_host;
   logic [87:0] ev_good_bytes = '0;
   logic [1:0]  ev_ecc_corrected = '0;
   logic [1:0]  ev_ecc_uncorrected = '0;
+  logic        take_valid  = 1'b0;
+  logic [4:0]  take_dest   = '0;
+  logic        flush_valid = 1'b0;
+  logic [4:0]  flush_dest  = '0;
   logic [7:0]  map_shadow [4096];
   logic [7:0]  map_rdata;
   logic        map_we;
@@ -166,7 +170,11 @@ module tb_hs_host;
     .ev_close_idle      (1'b0),
     .ev_drain_stall     (1'b0),
     .ev_enqueue         (1'b0),
-    .ev_dequeue         (1'b0),
+    .ev_dequeue         (take_valid),
+    .take_valid         (take_valid),
+    .take_dest          (take_dest),
+    .flush_valid        (flush_valid),
+    .flush_dest         (flush_dest),
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected),
     .ev_ptr_parity      (1'b0)
@@ -230,6 +238,8 @@ module tb_hs_host;
 
   // Checks
   int errors = 0;
+  logic [31:0] version;
+  logic [31:0] build_id;
 
   task automatic expect_read(input string name, input logic [15:0] addr,
                              input logic [1:0] result, input logic [31:0] value);
@@ -276,6 +286,61 @@ module tb_hs_host;
     end
   end
 
+  // Takes every fourth cycle and flush reports at random, tallied per
+  // destination. DEQUEUED sees the same pulses as the takes.
+  logic        take_storm = 1'b0;
+  int unsigned sent_tally [32];
+  int unsigned flushed_tally [32];
+  int          take_phase = 0;
+
+  initial
+    for (int d = 0; d < 32; d++) begin
+      sent_tally[d]    = 0;
+      flushed_tally[d] = 0;
+    end
+
+  always @(posedge core_clk) begin
+    take_valid  <= 1'b0;
+    flush_valid <= 1'b0;
+    if (take_storm) begin
+      logic [4:0] dest;
+      take_phase = (take_phase + 1) % 4;
+      if (take_phase == 0 && $urandom % 4 != 0) begin
+        dest = 5'($urandom % 7 == 0 ? 9 : $urandom);
+        take_valid <= 1'b1;
+        take_dest  <= dest;
+        sent_tally[dest] = sent_tally[dest] + 1;
+      end
+      if ($urandom % 5 == 0) begin
+        dest = 5'($urandom);
+        flush_valid <= 1'b1;
+        flush_dest  <= dest;
+        flushed_tally[dest] = flushed_tally[dest] + 1;
+      end
+    end
+  end
+
+  task automatic run_take_storm(input int cycles);
+    @(negedge core_clk) take_storm = 1'b1;
+    repeat (cycles) @(negedge core_clk);
+    take_storm = 1'b0;
+    @(negedge core_clk);
+  endtask
+
+  task automatic check_destination_counters(input string label);
+    int unsigned total;
+    total = 0;
+    for (int d = 0; d < 32; d++) begin
+      expect_read($sformatf("%s CELLS_SENT[%0d]", label, d), 16'h1300 + 16'(4 * d), OK,
+                  sent_tally[d]);
+      expect_read($sformatf("%s FLUSHED[%0d]", label, d), 16'h1302 + 16'(4 * d), OK,
+                  flushed_tally[d]);
+      total += sent_tally[d];
+    end
+    expect_read($sformatf("%s CELLS_SENT[9] high", label), 16'h1325, OK, 32'd0);
+    expect_read($sformatf("%s DEQUEUED, the sum of CELLS_SENT", label), 16'h120A, OK, total);
+  endtask
+
   task automatic count_good_frames(input int port, input int frames, input int bytes);
     for (int i = 0; i < frames; i++) begin
       @(posedge core_clk);
@@ -306,6 +371,21 @@ module tb_hs_host;
     expect_read("identification", 16'h0000, OK, 32'h4853_0001);
     qspi_write(16'h0001, 32'hDEAD_BEEF);
     expect_read("scratch", 16'h0001, OK, 32'hDEAD_BEEF);
+
+    // Identification, read-only, with the neighbours still zero
+    if (!$value$plusargs("version=%h", version) || !$value$plusargs("build_id=%h", build_id)) begin
+      $display("FAIL no +version or +build_id to check the identification against");
+      errors++;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      expect_read("free below identification", 16'h0007, OK, 32'd0);
+      expect_read("version", 16'h0008, OK, version);
+      expect_read("build id", 16'h0009, OK, build_id);
+      expect_read("features", 16'h000A, OK, 32'h0000_0003);
+      expect_read("free above identification", 16'h000B, OK, 32'd0);
+      for (int address = 16'h0007; address <= 16'h000B; address++)
+        qspi_write(16'(address), ~build_id);
+    end
 
     // Core block through the bridge
     expect_read("budget at reset", 16'h1030, OK, 32'd165);
@@ -423,6 +503,40 @@ module tb_hs_host;
                   64 * storm_tally[n]);
     end
 
+    // Per-destination counters, with reads racing the takes
+    qspi_write(16'h1050, 32'h0000_0001);
+    wait_clear_done();
+    for (int d = 0; d < 32; d++) begin
+      sent_tally[d]    = 0;
+      flushed_tally[d] = 0;
+    end
+    fork
+      run_take_storm(20000);
+      for (int i = 0; i < 12; i++) begin
+        int unsigned count_low;
+        logic [7:0]  status;
+        logic [31:0] data;
+        count_low = sent_tally[9];
+        qspi_read(16'h1324, status, data);
+        if (status != 8'hA0 || data < count_low || data > sent_tally[9]) begin
+          $display("FAIL racing read of CELLS_SENT[9]: status 0x%02h count %0d outside %0d to %0d",
+                   status, data, count_low, sent_tally[9]);
+          errors++;
+        end
+      end
+    join
+    #(3000);
+    check_destination_counters("after takes");
+    qspi_write(16'h1050, 32'h0000_0001);
+    wait_clear_done();
+    for (int d = 0; d < 32; d++) begin
+      sent_tally[d]    = 0;
+      flushed_tally[d] = 0;
+    end
+    check_destination_counters("after clear");
+    run_take_storm(400);
+    #(3000);
+
     // Tx block
     qspi_write(16'h2000, 32'h0000_0001);
     expect_read("tx link control", 16'h2000, OK, 32'h0000_0001);
@@ -468,6 +582,8 @@ module tb_hs_host;
     qspi_write(16'h0002, 32'h0000_0000);
     #(500);
     expect_read("core released", 16'h1030, OK, 32'h0000_0123);
+    expect_read("CELLS_SENT[9] kept after core reset", 16'h1324, OK, sent_tally[9]);
+    expect_read("FLUSHED[3] kept after core reset", 16'h130E, OK, flushed_tally[3]);
 
     // Stopped core clock
     core_clock_run = 1'b0;
@@ -493,7 +609,7 @@ module tb_hs_host;
   end
 
   initial begin
-    #(2_000_000);
+    #(4_000_000);
     $fatal(1, "FAIL tb_hs_host: time-out");
   end
 

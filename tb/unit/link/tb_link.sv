@@ -27,6 +27,9 @@ module tb_link;
 
   logic         cq_valid = 1'b0, cq_ready, cq_last = 1'b0, cq_bad = 1'b0;
   logic [127:0] cq_data = '0;
+  logic [4:0]   cq_dest = '0;
+  logic         flush_valid;
+  logic [4:0]   flush_dest;
   logic [17:0]  lane_d0, lane_d1, lane_d2, lane_d3;
   logic         link_up_tx, fc_clk_good, fc_word_lock, fc_far_lock;
   logic         ev_good, ev_bad, ev_loss, ev_clock;
@@ -39,6 +42,7 @@ module tb_link;
 
   hs_tx_link tx_link (
     .core_clk, .core_rst, .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
+    .cq_dest, .flush_valid, .flush_dest,
     .tx_clk, .tx_rst, .lane_d0, .lane_d1, .lane_d2, .lane_d3,
     .link_up_tx, .fc_clk_good, .fc_word_lock, .fc_far_lock,
     .ev_fc_good_word(ev_good), .ev_fc_bad_word(ev_bad),
@@ -69,8 +73,11 @@ module tb_link;
 
   logic [512:0] expected [$];
   bit           droppable [$];
+  bit           core_droppable [$];
+  logic [4:0]   expected_dest [$];
   logic [511:0] cell_now;
-  bit           cell_bad_now, cell_started;
+  logic [4:0]   cell_dest_now;
+  bit           cell_bad_now, cell_started, cell_core_cut;
   int           word_now = 0, cells_pushed = 0, source_gap = 0;
   bit           source_on = 1'b1;
 
@@ -81,8 +88,10 @@ module tb_link;
   endfunction
 
   initial begin
-    cell_now     = random_cell();
-    cell_bad_now = 1'b0;
+    cell_now      = random_cell();
+    cell_dest_now = 5'($urandom);
+    cell_bad_now  = 1'b0;
+    cell_core_cut = 1'b0;
   end
 
   // A reset makes every cell not yet on the wire droppable, and so is a cell
@@ -92,6 +101,11 @@ module tb_link;
   task automatic mark_droppable();
     foreach (droppable[i]) droppable[i] = 1'b1;
     if (word_now != 0) cell_started = 1'b1;
+  endtask
+
+  // Cells that a core reset may drop are not reported as flushed
+  task automatic mark_core_droppable();
+    foreach (core_droppable[i]) core_droppable[i] = 1'b1;
   endtask
 
   always @(posedge core_clk) begin
@@ -105,10 +119,13 @@ module tb_link;
         if (word_now == 3) begin
           expected.push_back({cell_bad_now, cell_now});
           droppable.push_back(cell_started);
+          core_droppable.push_back(1'b0);
+          expected_dest.push_back(cell_dest_now);
           cell_started  = 1'b0;
           cells_pushed++;
           word_now      = 0;
           cell_now      = random_cell();
+          cell_dest_now = 5'($urandom);
           cell_bad_now  = ($urandom % 16) == 0;
           source_gap    = $urandom % 3;
         end else begin
@@ -118,6 +135,7 @@ module tb_link;
       if (source_gap > 0 && word_now == 0) source_gap--;
       cq_valid <= source_on && (source_gap == 0) && ($urandom % 8 != 0 || word_now != 0);
       cq_data  <= cell_now[511 - 128*word_now -: 128];
+      cq_dest  <= cell_dest_now;
       cq_last  <= (word_now == 3);
       cq_bad   <= (word_now == 3) && cell_bad_now;
     end
@@ -130,6 +148,24 @@ module tb_link;
   bit          aligned = 1'b0, reset_window = 1'b1;
   int          slot_phase = 0, train_seen = 0;
   int          cells_seen = 0, bad_cells_seen = 0, cells_dropped = 0;
+  int          tx_dropped [32];
+  int          flushed [32];
+  int          core_dropped = 0, flushes_seen = 0;
+
+  initial
+    for (int d = 0; d < 32; d++) begin
+      tx_dropped[d] = 0;
+      flushed[d]    = 0;
+    end
+
+  // Flush report
+  always @(posedge core_clk)
+    if (flush_valid === 1'b1) begin
+      flushed[flush_dest]++;
+      flushes_seen++;
+    end else if (flush_valid !== 1'b0 && !core_rst) begin
+      fail("unknown flush_valid");
+    end
   realtime     last_cell_start = 0;
   realtime     link_down_since = 0;
   bit          plant_fault;
@@ -147,11 +183,17 @@ module tb_link;
       if (expected[0] == {bad, bytes}) begin
         void'(expected.pop_front());
         void'(droppable.pop_front());
+        void'(core_droppable.pop_front());
+        void'(expected_dest.pop_front());
         return;
       end
       if (!droppable[0]) break;
+      if (core_droppable[0]) core_dropped++;
+      else tx_dropped[expected_dest[0]]++;
       void'(expected.pop_front());
       void'(droppable.pop_front());
+      void'(core_droppable.pop_front());
+      void'(expected_dest.pop_front());
       cells_dropped++;
     end
     begin
@@ -398,6 +440,7 @@ module tb_link;
     // Core reset in mid-traffic
     @(posedge core_clk);
     mark_droppable();
+    mark_core_droppable();
     #0.5 core_rst <= 1'b1;
     repeat (7) @(posedge core_clk);
     #0.5 core_rst <= 1'b0;
@@ -547,6 +590,21 @@ module tb_link;
     $display("good flow-control words %0d", count);
 
     if (expected.size() != 0) fail($sformatf("%0d cells never sent", expected.size()));
+
+    // Every cell that a tx reset dropped is reported once, with its destination
+    begin
+      int tx_total;
+      tx_total = 0;
+      for (int d = 0; d < 32; d++) begin
+        tx_total += tx_dropped[d];
+        if (flushed[d] != tx_dropped[d])
+          fail($sformatf("destination %0d: %0d flush reports, %0d cells dropped by tx resets",
+                         d, flushed[d], tx_dropped[d]));
+      end
+      $display("cells dropped by tx resets %0d, flush reports %0d, dropped by the core reset %0d",
+               tx_total, flushes_seen, core_dropped);
+      if (tx_total == 0) fail("no tx reset dropped a cell, so the flush report went unchecked");
+    end
     $display("cells sent %0d, seen %0d, dropped at resets %0d, worst XOFF latency %0.0f ns",
              cells_pushed, cells_seen, cells_dropped, xoff_worst);
     if (errors == 0) $display("PASS");

@@ -66,7 +66,7 @@ of commit 1d1f028 with an empty HOME it took 12.5 minutes (751 s).
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, timing summary, clock-crossing bounds on every seed that met, RGMII budget and fixed RXC routes of every seed, placement picture, bitstream |
 | `make pnr SEED=n` | one seed |
 | `make ooc` | every unit alone, out of context, at about a third above its clock |
-| `make units` | LUTs, flops and EBR of every unit from a hierarchical synthesis of the whole design, failing when a unit is more than a tenth above the release 1.0 table (`flow/units_baseline.txt`) |
+| `make units` | LUTs, flops and EBR of every unit from a hierarchical synthesis of the whole design, with each unit's growth against release 1.1.1 (`flow/units_release_1.1.1.txt`) and release 1.0 (`flow/units_baseline.txt`); release 1.2 has no growth limit, so growth is reported, not failed |
 | `make benches` | the designers' unit benches under `tb/unit` |
 | `make tb-release` | the full-rate testbench runs, at reset values and again with numbering on for every destination and the largest hold |
 | `make gate` | the smoke scenario on the synthesized netlist, at reset values and with both features on |
