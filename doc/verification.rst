@@ -665,6 +665,29 @@ and requires the close that SEL takes to carry exactly those. With that rule
 the faulty copy gave 29 findings in ``hold_candidate_race`` and 23 in
 ``hold_settings_write``, and the unchanged design none.
 
+Rows 16 and 17 are the first planted faults of release 1.2, one in each of
+its two built parts. None of the operators applied to the identification
+lines of ``hs_host_block``, which compare sized hex addresses, so
+``flow/mutants.py`` gained ``hex_plus_one``, which adds one to a sized hex
+constant. As for rows 13 to 15 we took the first seed whose draw falls on a
+line added for release 1.2 that is not a declaration (73 and 10).
+
+.. table:: Planted faults of release 1.2
+
+   ===  ==================  ==========================================  ====================
+   Row  File                Change                                      Check
+   ===  ==================  ==========================================  ====================
+   16   ``hs_host_block``   VERSION decoded at ``0x009``, so            ident_registers
+                            ``0x0008`` reads zero and ``0x0009`` reads
+                            VERSION
+   17   hs_tx_cell_fifo     ``+`` to ``-`` in the transmit side's       flushed_tx_reset
+                            count of cells sent, so the flush report
+                            counts the wrong slots
+   ===  ==================  ==========================================  ====================
+
+Both were caught by their checks before they were committed (row 16 by
+VERSION reading zero and BUILD_ID reading VERSION after every reset).
+
 Rows 5, 7, 8, 9 and 10 are marked equivalent, so ``make mutants`` lists them
 and does not run them. Row 8 survived its check: it changes which of two
 cells with the same deadline the idle close takes, and the packer page leaves

@@ -65,6 +65,15 @@ def constant_plus_one(line):
     return line[:match.start()] + str(int(match.group(1)) + 1) + line[match.end():]
 
 
+def hex_plus_one(line):
+    match = re.search(r"\b(\d+)'h([0-9A-Fa-f_]+)\b", line)
+    if not match or line.lstrip().startswith(("//", "localparam", "parameter")):
+        return None
+    digits = match.group(2).replace("_", "")
+    value = (int(digits, 16) + 1) % (16 ** len(digits))
+    return line[:match.start(2)] + f"{value:0{len(digits)}X}" + line[match.end(2):]
+
+
 def move_site(line):
     match = re.search(r'SITE "([A-Z]+)(\d+)"', line)
     if not match:
@@ -89,7 +98,7 @@ def scale_frequency(line):
 
 
 OPERATORS = {
-    "rtl": [negate_if, swap_equality, swap_and_or, plus_to_minus, constant_plus_one],
+    "rtl": [negate_if, swap_equality, swap_and_or, plus_to_minus, constant_plus_one, hex_plus_one],
     "constraints": [move_site, swap_io_type, scale_frequency],
 }
 FILES = {
