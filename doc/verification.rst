@@ -857,3 +857,17 @@ figures as in run 10), the gate-level and four-state runs passed, the models
 found no error, coverage was 99.1 %, every unit stayed within a tenth of
 release 1.0, and core_clk met on seeds 1 to 3 and missed on seed 4 at
 85.1 MHz (README, known issues). Nothing has run on hardware.
+
+State at the first RTL of release 1.2
+-------------------------------------
+
+Run 12 (commit 58aec38) made the same checks from a clean clone with the
+first release 1.2 RTL in: identification, the cell counts and the core clock
+margin steps. Every check passed. The CI set passed 56 of 56 with 10 planted
+faults caught and 5 equivalent (rows 16 and 17 came after it), both release
+passes 18 of 18 with a worst latency of 13.61 us, the gate-level and
+four-state runs passed, the models found no error, coverage was 99.1 %, and
+core_clk met on all four seeds. The classifier's change moved the cell and
+drop counts of 14 CI scenarios and 9 full-rate runs (README, known issues).
+Capture adjust, the lane test and the monitor are not built, and their
+tests are not written. Nothing has run on hardware.

@@ -13,7 +13,9 @@ Both are off at reset, and the image then sends the cell stream of
 release 1.0. Release 1.1.1 keeps the function of release 1.1, brings the
 cell buffer back within its growth limit, counts a frame tail seen at a
 port's reopen as the specification says, and locks every receive clock
-route.
+route. Release 1.2, for bring-up and field support, is specified and partly
+built: the image identifies itself and counts the cells sent and flushed
+for each destination.
 
 The design is described in `doc/`, starting at `doc/index.rst`. The cell,
 link and flow-control formats are in `doc/formats.rst`, the units and their
@@ -47,12 +49,13 @@ make test
 ```
 
 runs what CI runs: the constraint checks, Verilator lint of all RTL, the
-reference model's 192 unit tests, the 53 short scenarios of the top-level
+reference model's 192 unit tests, the 56 short scenarios of the top-level
 testbench (short frames on all eight ports with errors, stalls, every
 single-domain reset and the first access after it, register fields, a VLAN
 map swap, ECC injection, flow-control clock stops, an absent PHY clock,
 drifting clocks, a port reopening inside a frame, also with a tail that
-looks like a preamble, and the sequence number and hold of release 1.1),
+looks like a preamble, the sequence number and hold of release 1.1, and
+the identification and cell counts of release 1.2),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
@@ -81,57 +84,59 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-This is release 1.1.1. Its figures come from run 11 in `runs/`, the release
-run of commit 1d1f028 from a clean clone with an empty `build/`. The
-commits after c349a37 carry the first RTL of release 1.2, which no release
-run has checked yet. Every sign-off item is met.
-Run 10 is the release 1.1 run (commit 070c35c), run 07 the release 1.0 run
-(commit 792a017).
+Release 1.1.1 (commit 1d1f028, run 11 in `runs/`) is the last complete
+release, and it met every sign-off item. Main now carries the first RTL of
+release 1.2: the core clock margin steps, identification (VERSION, BUILD_ID,
+FEATURES) and the per-destination cell counts (CELLS_SENT, FLUSHED). Capture
+adjust, the lane test and the latency monitor are specified but not built
+(known issue 11). The table gives the state of main from run 12, the run of
+commit 58aec38 from a clean clone with an empty `build/`. Later commits add
+planted faults 16 and 17 and change documents and run records only.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold | built | `rtl/`, synthesised, placed and routed in run 11 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on seeds 1 to 3, missed on seed 4 | run 11: core_clk 95.6, 94.4 and 98.3 MHz on seeds 1 (committed) to 3 against 90, 85.1 MHz on seed 4 (known issue 1); tx_clk 221.7 to 234.6 against 150; no hold violation on any seed |
-| Every clock on a global network | met on all four seeds | run 11, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold | built | `rtl/`, synthesised, placed and routed in run 12 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 12: core_clk 92.9, 98.6, 96.1 and 92.5 MHz on seeds 1 (committed) to 4 against 90; tx_clk 207.4 to 224.6 against 150; no hold violation (run 11, release 1.1.1: seeds 1 to 3 met, seed 4 at 85.1 MHz) |
+| Every clock on a global network | met on all four seeds | run 12, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed that met timing | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound on seeds 1 to 3 of run 11 |
-| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 11 (worst 0.50 ns, port 3), every RXC route locked, with the same DCC and delay on every seed |
-| Bitstream packs | met | run 11, seed 1 |
-| Self-checking top-level testbench in CI | 53 of 53 pass | `make tb-ci`; `bash .ci/run` passed on the release clone of run 11 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound on all four seeds of run 12 |
+| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 12 (worst 0.50 ns, port 3), every RXC route locked, with the same DCC and delay on every seed |
+| Bitstream packs | met | run 12, seed 1 |
+| Self-checking top-level testbench in CI | 56 of 56 pass | `make tb-ci`; `bash .ci/run` passed on the clone of run 12 |
 | Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 18 of 18 pass in each pass | `make tb-release`: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, a sequence number wrap, a drain started by a burst whose last drop came 8.70 us after it against 21.9 us, worst latency 13.61 us over both passes |
-| Release 1.0 cell stream at reset values | every release 1.0 scenario passes unchanged | run 11; r4_long_then_short gives the cells and drops of release 1.0 |
-| Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 11 |
+| Release 1.0 cell stream at reset values | every release 1.0 scenario passes; cell counts moved in some (known issue 12) | run 12; r4_long_then_short gives the cells and drops of release 1.0 |
+| Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, and `ident_registers` for the identification registers |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 12 |
 | Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.1 % | `make coverage` in run 11: Verilator line points of the RTL over the CI and full-rate runs (1,091 of 1,101); lowest file `hs_rx_mac.sv` at 94.8 % |
-| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each well inside its own limit |
+| 90 % line coverage of the RTL by the testbench | 99.1 % | `make coverage` in run 12: Verilator line points of the RTL over the CI and full-rate runs (1,130 of 1,140); lowest file `hs_rx_mac.sv` at 95.0 % |
+| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
 | Reference model unit tests | 192 pass | `make model-test` |
-| Planted faults caught by CI | 10 of 10, 5 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst` |
-| Design review table with a test or run per finding | 24 of 24 rows covered, all passing in run 11 | `doc/design_review.rst` |
-| No unit grown by more than a tenth | met | run 11, `make units`: largest growth the packer, +3.81 % in LUTs; the cell buffer 5,530 LUTs, -5.06 % |
+| Planted faults caught by CI | 10 of 10 in run 12, 5 more listed as equivalent; rows 16 and 17 added after it | `tests/mutants.tsv`, `doc/verification.rst` |
+| Design review table with a test or run per finding | 25 of 29 rows covered, all 25 passing in run 12; V1 to V4 planned | `doc/design_review.rst` |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11, `make units`: largest growth the packer, +3.81 % in LUTs. Release 1.2 has no growth limit; run 12 reports the host port at +31.62 % in LUTs against release 1.1.1 (known issue 11) |
 
 ## Known issues
 
-1. **Core clock margin is thin, and one seed of four misses it.** Run 11
-   gives 95.6, 94.4, 98.3 and 85.1 MHz on seeds 1 to 4. Each seed's worst
-   core path is one of those that run 10 already named: the classifier's
-   128-way `ctx_busy` lookup into `admit_state` (seed 1), the packer's beat
-   span from `beat_rd` into `p2_follow_limit` (seed 2), the buffer's
-   `hold_sample` into the scheduler's `decision_context` (seed 3), and the
-   packer's state memory read from `p1_beat` into the frame flag of its
-   update (seed 4, 9.74 ns of routing in 11.76 ns). The next steps are
-   registering the span when a beat is issued and a local `ctx_busy` copy
-   with one more guard cycle after a hand-over.
+1. **Core clock margin is thin on two seeds.** Run 12 meets 90 MHz on every
+   seed (92.9, 98.6, 96.1 and 92.5 MHz), but seeds 1 and 4 keep less than a
+   tenth of the period. The worst core paths are new: the buffer's read side
+   through the transmit FIFO's `word_in` back into the scheduler's
+   `accept` (seed 1) or into the FIFO's CRC memory (seed 3), and the
+   placement stage's header select from `p3_base` into `p4_header_b`
+   (seeds 2 and 4). The beat span, the `ctx_busy` lookup, the packer's state
+   memory read and the scheduler's `decision_context`, which limited runs 09
+   to 11, are off the list. Run 11 (release 1.1.1) missed core_clk on seed 4
+   at 85.1 MHz.
 2. **The buffer alone misses its out-of-context aim.** 111.4 MHz on seed 1
    against 120 MHz, limited by the scheduler's path from a next-cell slot
-   into `proposal_group`; the sweep and queue-operation lookups that limited
-   release 1.1 are gone. Only seed 1 was run out of context with the current
-   RTL (`doc/buffer.rst`).
-3. **The buffer is larger than estimated.** 5,530 and 6,858 LUTs for the
+   into `proposal_group`. Only seed 1 was run out of context with the
+   buffer of release 1.1.1 (`doc/buffer.rst`), and `make ooc` was not run
+   in runs 11 and 12.
+3. **The buffer is larger than estimated.** 5,920 and 6,844 LUTs for the
    buffer and the scheduler against 4,500 and 3,500, mostly the 127 tree
    multiplexers of 23 bits in the scheduler. The estimates are not targets.
-   The same buffer RTL maps to 5,916 LUTs when the other units are those of
-   release 1.1, a variation of ABC's mapping of about 400 LUTs.
+   The buffer's figure moves by about 400 LUTs between syntheses whose
+   buffer RTL is the same (5,530 in run 11).
 4. **Admission in the reverse order of the two XOFF views.** When the buffer
    sees an XON first, or the classifier an XOFF first, rule (c) is loosened
    by the destination's tier-2 cells for up to 62 cycles (`tb_xoff_views`).
@@ -162,10 +167,18 @@ Run 10 is the release 1.1 run (commit 070c35c), run 07 the release 1.0 run
 9. **The gate-level run checks function only.** It has no delays, runs
    neither probe nor the RTL's simulation-only checks, and is two-state.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took 7.5 minutes in run 11.
-11. **Release 1.2 is specified, not built.** The registers, modes, rules and
-    review rows V1 to V5 of bring-up and field support (identification,
-    RGMII capture adjust, fabric lane test, latency and occupancy monitor)
-    are in the interface, clock, pin, link, rates, bring-up and review pages,
-    each marked as not yet in the RTL. None of it is in the RTL or the
-    testbench.
+    took 9.3 minutes in run 12.
+11. **Release 1.2 is partly built.** Capture adjust (DELAYF and its
+    controller), the fabric lane test and check, and the latency and
+    occupancy monitor are specified in the interface, clock, pin, link,
+    rates and bring-up pages but are not in the RTL or the testbench, so
+    FEATURES reads 0x3 and review rows V1 to V4 have no test. The cell counts
+    take 64 event accumulators of 8 flops in the host port, which grew by
+    1,234 LUTs (+31.62 %); accumulating in LUT RAM would take far less.
+12. **The cell stream at reset values is no longer that of release 1.1.1.**
+    The classifier's registered `ctx_busy` lookup admits a frame that waited
+    on a busy context up to two cycles later, so 14 CI scenarios and 9
+    full-rate runs of run 12 close some cells differently from run 11 (at
+    most 27 cells in a scenario). Every scenario passes and the worst
+    latencies are unchanged, but the plan asks for the release 1.1.1 stream
+    with every new setting at its reset value.
