@@ -59,7 +59,7 @@ the identification and cell counts of release 1.2),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit 1d1f028 with an empty HOME it took 12.5 minutes (751 s).
+of commit ea25feb with an empty HOME it took 15.2 minutes (913 s).
 
 ## Full-size runs
 
@@ -111,7 +111,7 @@ planted faults 16 and 17 and change documents and run records only.
 | 90 % line coverage of the RTL by the testbench | 99.1 % | `make coverage` in run 12: Verilator line points of the RTL over the CI and full-rate runs (1,130 of 1,140); lowest file `hs_rx_mac.sv` at 95.0 % |
 | Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
 | Reference model unit tests | 192 pass | `make model-test` |
-| Planted faults caught by CI | 10 of 10 in run 12, 5 more listed as equivalent; rows 16 and 17 added after it | `tests/mutants.tsv`, `doc/verification.rst` |
+| Planted faults caught by CI | 12 of 12, 5 more listed as equivalent | run 12 (10 of 10), and all 12 in `bash .ci/run` on a clean clone of ea25feb; `tests/mutants.tsv`, `doc/verification.rst` |
 | Design review table with a test or run per finding | 25 of 29 rows covered, all 25 passing in run 12; V1 to V4 planned | `doc/design_review.rst` |
 | No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11, `make units`: largest growth the packer, +3.81 % in LUTs. Release 1.2 has no growth limit; run 12 reports the host port at +31.62 % in LUTs against release 1.1.1 (known issue 11) |
 
