@@ -597,8 +597,11 @@ drops the transmit FIFO's cells and the taken cells still in the buffer's read
 side without counting them (:doc:`clocks`), so after a core reset the
 difference can be up to seven cells above what went out. The counters read
 like the others, as 64-bit values with the low word at the even address and
-the capture rule of the core block. The sum of CELLS_SENT over all
-destinations equals DEQUEUED.
+the capture rule of the core block. Both count the same takes, so the sum
+of CELLS_SENT over all destinations equals DEQUEUED whenever no cell is
+taken while a CLEAR sweeps the counter memory. A CLEAR under traffic can
+leave them a few cells apart (4 in ``cell_counts_clear``), because the sweep
+reaches the two counters in different cycles.
 
 Lane test (transmit block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
