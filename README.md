@@ -127,11 +127,12 @@ planted faults 16 and 17 and change documents and run records only.
    memory read and the scheduler's `decision_context`, which limited runs 09
    to 11, are off the list. Run 11 (release 1.1.1) missed core_clk on seed 4
    at 85.1 MHz.
-2. **The buffer alone misses its out-of-context aim.** 111.4 MHz on seed 1
-   against 120 MHz, limited by the scheduler's path from a next-cell slot
-   into `proposal_group`. Only seed 1 was run out of context with the
-   buffer of release 1.1.1 (`doc/buffer.rst`), and `make ooc` was not run
-   in runs 11 and 12.
+2. **The buffer alone misses its out-of-context aim.** 110.3 MHz against
+   120 MHz in `make ooc` on the RTL of run 12 (seed 1), limited by the
+   scheduler's path from `t2_context` into `next_single`; 111.4 MHz with
+   the buffer of release 1.1.1, limited by a next-cell slot into
+   `proposal_group` (`doc/buffer.rst`). Every other unit meets its aim
+   (run 12 record). Only seed 1 was run.
 3. **The buffer is larger than estimated.** 5,920 and 6,844 LUTs for the
    buffer and the scheduler against 4,500 and 3,500, mostly the 127 tree
    multiplexers of 23 bits in the scheduler. The estimates are not targets.

@@ -117,8 +117,27 @@ FLUSHED, most of its growth. The buffer's RTL gained only the take outputs;
 its 390 more LUTs are of the size of ABC's variation seen in run 11.
 Release 1.2 has no growth limit.
 
+## Units out of context
+
+`make ooc` was run after the record, on commit 8297d7a, whose RTL is that of
+58aec38 (seed 1, each unit at about a third above its clock):
+
+| Unit | core_clk (aim 120 MHz) | Other clocks |
+|---|---|---|
+| hs_packer | 122.4 | |
+| hs_buffer | 110.3, missed | |
+| hs_classifier | 136.2 | |
+| hs_rx_port | 177.8 | rx_clk 197.9 (aim 165) |
+| hs_tx_link | 192.5 | tx_clk 247.9 (aim 200) |
+| hs_fc_rx | 329.2 | tx_clk 267.8, fc_clk 262.0 |
+| hs_host | 127.5 | host_clk 166.9 (aim 67), tx_clk 371.7 |
+
+The buffer's worst path runs in the scheduler, from `t2_context` into
+`next_single` (2.02 ns logic, 7.05 ns routing).
+
 ## Not run or not met
 
 Capture adjust, the lane test and the latency monitor are not built, and
-review rows V1 to V4 have no test yet. `make ooc` was not run. Planted
+review rows V1 to V4 have no test yet. The buffer misses its
+out-of-context aim. Planted
 faults 16 and 17 were added after this commit. Nothing has run on hardware.
