@@ -105,6 +105,16 @@ def unknown(where, given, known):
     return [f"unknown key {where}{key!r}" for key in sorted(set(given) - set(known))]
 
 
+def optional_object(scenario, name, known):
+    """The object under a top-level key, or None, and the problems of its keys."""
+    value = scenario.get(name)
+    if value is None:
+        return None, []
+    if not isinstance(value, dict):
+        return None, [f"{name} must be an object"]
+    return value, unknown(name + ".", value, known)
+
+
 def parse_check(text):
     """A model check as (name, argument); raises ScenarioError."""
     words = str(text).split()
@@ -164,43 +174,31 @@ def check_keys(scenario):
                 if "length" not in item:
                     problems.append(f"{where[:-1]} needs 'length'")
 
-    tail = scenario.get("reopen_tail")
+    tail, found = optional_object(scenario, "reopen_tail", {"port", "bytes"})
+    problems += found
     if tail is not None:
-        if not isinstance(tail, dict):
-            problems.append("reopen_tail must be an object")
-        else:
-            problems += unknown("reopen_tail.", tail, {"port", "bytes"})
-            if tail.get("port") not in range(NUM_PORTS):
-                problems.append("reopen_tail.port must be a port number")
-            if tail.get("bytes") not in TAIL_PATTERNS:
-                problems.append(f"reopen_tail.bytes must be one of {', '.join(TAIL_PATTERNS)}")
-    drain = scenario.get("admission_drain")
-    if drain is not None:
-        if not isinstance(drain, dict):
-            problems.append("admission_drain must be an object")
-        else:
-            problems += unknown("admission_drain.", drain, {"bursts_us", "recovery_us"})
-            bursts = drain.get("bursts_us")
-            if not isinstance(bursts, list) or not bursts or \
-                    not all(isinstance(burst, list) and len(burst) == 2 for burst in bursts):
-                problems.append("admission_drain.bursts_us must list [start, end] pairs")
-            if not isinstance(drain.get("recovery_us"), (int, float)):
-                problems.append("admission_drain needs a number 'recovery_us'")
+        if tail.get("port") not in range(NUM_PORTS):
+            problems.append("reopen_tail.port must be a port number")
+        if tail.get("bytes") not in TAIL_PATTERNS:
+            problems.append(f"reopen_tail.bytes must be one of {', '.join(TAIL_PATTERNS)}")
 
-    identification = scenario.get("identification")
+    drain, found = optional_object(scenario, "admission_drain", {"bursts_us", "recovery_us"})
+    problems += found
+    if drain is not None:
+        bursts = drain.get("bursts_us")
+        if not isinstance(bursts, list) or not bursts or \
+                not all(isinstance(burst, list) and len(burst) == 2 for burst in bursts):
+            problems.append("admission_drain.bursts_us must list [start, end] pairs")
+        if not isinstance(drain.get("recovery_us"), (int, float)):
+            problems.append("admission_drain needs a number 'recovery_us'")
+
+    identification, found = optional_object(scenario, "identification", IDENTIFICATION_KEYS)
+    problems += found
     if identification is not None:
-        if not isinstance(identification, dict):
-            problems.append("identification must be an object")
-        else:
-            problems += unknown("identification.", identification, IDENTIFICATION_KEYS)
-            problems += [f"identification needs {name!r}"
-                         for name in sorted(IDENTIFICATION_KEYS - set(identification))]
-    counts = scenario.get("cell_counts")
-    if counts is not None:
-        if not isinstance(counts, dict):
-            problems.append("cell_counts must be an object")
-        else:
-            problems += unknown("cell_counts.", counts, CELL_COUNT_KEYS)
+        problems += [f"identification needs {name!r}"
+                     for name in sorted(IDENTIFICATION_KEYS - set(identification))]
+
+    problems += optional_object(scenario, "cell_counts", CELL_COUNT_KEYS)[1]
     for number, entry in enumerate(scenario.get("resets", [])):
         if isinstance(entry, dict) and not isinstance(entry.get("record", []), list):
             problems.append(f"resets[{number}].record must be a list of addresses")
