@@ -127,6 +127,36 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE
   assign Z = A;
 endmodule
 
+// Same zero delay as DELAYG. The tap count follows LOADN and MOVE so that a
+// bench can read the setting, and a cell at an end ignores MOVE like the
+// vendor's model.
+module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
+  input A, input LOADN, input MOVE, input DIRECTION, output Z, output reg CFLAG
+);
+  integer tap;
+
+  initial begin
+    tap = DEL_VALUE;
+    CFLAG = 1'b0;
+  end
+
+  assign Z = A;
+
+  always @(negedge LOADN) begin
+    tap = DEL_VALUE;
+    CFLAG = 1'b0;
+  end
+
+  always @(negedge MOVE)
+    if (LOADN && !CFLAG) begin
+      if (DIRECTION && tap > 0)
+        tap = tap - 1;
+      else if (!DIRECTION && tap < 127)
+        tap = tap + 1;
+      CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
+    end
+endmodule
+
 // Q0 is the rising-edge sample and Q1 the falling-edge sample after it, both
 // presented at the next rising edge
 module IDDRX1F #(parameter GSR = "ENABLED") (
