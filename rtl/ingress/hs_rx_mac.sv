@@ -108,17 +108,13 @@ module hs_rx_mac
     else begin
       unique case (state)
         IDLE:
-          if (data_valid) begin
-            if (data_error || !idle_seen)     state <= DISCARD;
-            else if (data_byte == SFD_BYTE)   state <= FRAME;
-            else if (data_byte == PREAMBLE_BYTE) state <= PREAMBLE;
-            else                              state <= DISCARD;
-          end
+          if (start_now)                      state <= FRAME;
+          else if (data_valid)
+            state <= (data_error || !idle_seen || data_byte != PREAMBLE_BYTE) ? DISCARD : PREAMBLE;
         PREAMBLE:
-          if (!data_valid)                    state <= IDLE;
-          else if (data_error)                state <= DISCARD;
-          else if (data_byte == SFD_BYTE)     state <= FRAME;
-          else if (data_byte != PREAMBLE_BYTE) state <= DISCARD;
+          if (start_now)                      state <= FRAME;
+          else if (!data_valid)               state <= IDLE;
+          else if (data_error || data_byte != PREAMBLE_BYTE) state <= DISCARD;
         FRAME:
           if (!data_valid)                    state <= IDLE;
         DISCARD:
