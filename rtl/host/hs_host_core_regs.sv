@@ -90,7 +90,6 @@ module hs_host_core_regs (
   // words, which come two a cycle. The per-destination pairs come last.
   logic [NUM_EVENTS-1:0]  events;
   logic [NUM_AMOUNTS*11-1:0] amounts;
-  logic [2*NUM_DESTS-1:0] dest_events;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -109,10 +108,6 @@ module hs_host_core_regs (
                        ev_close_idle, ev_close_deadline, ev_close_full};
     amounts[11*16 +: 11] = 11'(ev_ecc_corrected[0]) + 11'(ev_ecc_corrected[1]);
     amounts[11*17 +: 11] = 11'(ev_ecc_uncorrected[0]) + 11'(ev_ecc_uncorrected[1]);
-    for (int d = 0; d < NUM_DESTS; d++) begin
-      dest_events[2*d]     = take_valid && take_dest == 5'(d);
-      dest_events[2*d + 1] = flush_valid && flush_dest == 5'(d);
-    end
   end
 
   // Counter address decode: per-port counter k of port n at 0x100 + 0x20 n + 2 k,
@@ -163,13 +158,15 @@ module hs_host_core_regs (
   hs_host_counters #(
     .NUM_EVENTS      (NUM_EVENTS),
     .NUM_AMOUNTS     (NUM_AMOUNTS),
-    .NUM_TAIL_EVENTS (2 * NUM_DESTS)
+    .NUM_KEYS        (NUM_DESTS),
+    .KEY_GROUPS      (2)
   ) counters (
     .clk         (clk),
     .rst         (board_rst),
     .events      (events),
     .amounts     (amounts),
-    .tail_events (dest_events),
+    .keyed_valid ({flush_valid, take_valid}),
+    .keyed_key   ({flush_dest, take_dest}),
     .read_start (counter_start),
     .read_index (counter_index),
     .read_done  (counter_done),

@@ -6,12 +6,14 @@
 // accumulators are emptied when taken. A host read runs through the same
 // pipeline, so it returns the exact count up to the cycle it was taken.
 // A clear marks every word stale, and the next visit restarts the word from
-// zero, so the clear acts as a sweep. Tail events are counted like the others
-// in the words after the amounts, so that adding them moves no older word.
+// zero, so the clear acts as a sweep. Keyed events (one event of a group per
+// cycle, naming its key) are counted in LUT RAM accumulators, in the words
+// after the amounts, so that adding them moves no older word.
 module hs_host_counters #(
   parameter int NUM_EVENTS      = 71,
   parameter int NUM_AMOUNTS     = 18,
-  parameter int NUM_TAIL_EVENTS = 64,
+  parameter int NUM_KEYS        = 32,
+  parameter int KEY_GROUPS      = 2,
   parameter int AMOUNT_WIDTH    = 11,
   // A sweep takes about NUM cycles plus a few per host read, and it must
   // stay below 2^EVENT_ACC cycles because an event accumulator may wrap only
@@ -19,7 +21,9 @@ module hs_host_counters #(
   parameter int EVENT_ACC    = 8,
   parameter int AMOUNT_ACC   = 19,
   localparam int TAIL_BASE   = NUM_EVENTS + NUM_AMOUNTS,
-  localparam int NUM         = TAIL_BASE + NUM_TAIL_EVENTS,
+  localparam int KEY_BITS    = $clog2(NUM_KEYS),
+  localparam int GROUP_BITS  = $clog2(KEY_GROUPS),
+  localparam int NUM         = TAIL_BASE + KEY_GROUPS * NUM_KEYS,
   localparam int INDEX_BITS  = $clog2(NUM)
 ) (
   input  logic                                clk,
@@ -27,7 +31,8 @@ module hs_host_counters #(
 
   input  logic [NUM_EVENTS-1:0]               events,
   input  logic [NUM_AMOUNTS*AMOUNT_WIDTH-1:0] amounts,
-  input  logic [NUM_TAIL_EVENTS-1:0]          tail_events,
+  input  logic [KEY_GROUPS-1:0]               keyed_valid,
+  input  logic [KEY_GROUPS-1:0][KEY_BITS-1:0] keyed_key,
 
   input  logic                                read_start,
   input  logic [INDEX_BITS-1:0]               read_index,
@@ -38,11 +43,8 @@ module hs_host_counters #(
   output logic                                clear_busy
 );
 
-  // Accumulators, the tail events after the others
-  localparam int NUM_COUNTED = NUM_EVENTS + NUM_TAIL_EVENTS;
-
-  logic [NUM_COUNTED-1:0]                 counted;
-  logic [NUM_COUNTED-1:0][EVENT_ACC-1:0]  event_acc;
+  // Accumulators
+  logic [NUM_EVENTS-1:0][EVENT_ACC-1:0]   event_acc;
   logic [NUM_AMOUNTS-1:0][AMOUNT_ACC-1:0] amount_acc;
 
   // Pipeline: a reads the RAM, b has its output, c adds, d writes
@@ -53,6 +55,7 @@ module hs_host_counters #(
   logic                  a_valid, b_valid, c_valid, d_valid;
   logic                  a_host, b_host, c_host, d_host;
   logic [INDEX_BITS-1:0] a_index, b_index, c_index, d_index;
+  logic [KEY_BITS+GROUP_BITS-1:0] a_keyed;
   logic                  b_stale, c_stale;
   logic [AMOUNT_ACC-1:0] b_snapshot;
   logic [63+EVENT_ACC:0] b_stored;
@@ -107,6 +110,7 @@ module hs_host_counters #(
     if (read_start) read_pending_index <= read_index;
 
     a_index <= next_index;
+    a_keyed <= (KEY_BITS+GROUP_BITS)'(next_index - INDEX_BITS'(TAIL_BASE));
     a_host  <= next_host;
     b_index <= a_index;
     b_host  <= a_host;
@@ -116,6 +120,35 @@ module hs_host_counters #(
     d_host  <= c_host;
   end
 
+  // Keyed accumulators. A group has one event a cycle at most, so the word of
+  // that event's key is read, counted and written back in the same cycle.
+  // The events are registered first, to keep the RAM off the senders' paths.
+  logic [KEY_GROUPS-1:0][EVENT_ACC-1:0] keyed_snapshot;
+  logic [KEY_GROUPS-1:0]                keyed_valid_reg;
+  logic [KEY_GROUPS-1:0][KEY_BITS-1:0]  keyed_key_reg;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) keyed_valid_reg <= '0;
+    else     keyed_valid_reg <= keyed_valid;
+
+  always_ff @(posedge clk)
+    keyed_key_reg <= keyed_key;
+
+  for (genvar group = 0; group < KEY_GROUPS; group++) begin : keyed
+    logic [EVENT_ACC-1:0] keyed_acc [NUM_KEYS];
+
+    // Configuration start values, which only simulation needs: a word is
+    // stale after every reset, so its first visit ignores what it held.
+    initial
+      for (int key = 0; key < NUM_KEYS; key++) keyed_acc[key] = '0;
+
+    always_ff @(posedge clk)
+      if (keyed_valid_reg[group])
+        keyed_acc[keyed_key_reg[group]] <= keyed_acc[keyed_key_reg[group]] + 1'b1;
+
+    always_comb keyed_snapshot[group] = keyed_acc[a_keyed[GROUP_BITS +: KEY_BITS]];
+  end
+
   // Snapshot and accumulate
   logic [(1 << INDEX_BITS)-1:0][AMOUNT_ACC-1:0] all_acc;
 
@@ -123,18 +156,19 @@ module hs_host_counters #(
     all_acc = '0;
     for (int i = 0; i < NUM_EVENTS; i++) all_acc[i] = AMOUNT_ACC'(event_acc[i]);
     for (int i = 0; i < NUM_AMOUNTS; i++) all_acc[NUM_EVENTS + i] = amount_acc[i];
-    for (int i = 0; i < NUM_TAIL_EVENTS; i++)
-      all_acc[TAIL_BASE + i] = AMOUNT_ACC'(event_acc[NUM_EVENTS + i]);
   end
-
-  assign counted = {tail_events, events};
 
   function automatic logic is_event(input logic [INDEX_BITS-1:0] index);
     return index < INDEX_BITS'(NUM_EVENTS) || index >= INDEX_BITS'(TAIL_BASE);
   endfunction
 
   always_ff @(posedge clk) begin
-    b_snapshot <= a_valid ? all_acc[a_index] : '0;
+    if (!a_valid)
+      b_snapshot <= '0;
+    else if (a_index >= INDEX_BITS'(TAIL_BASE))
+      b_snapshot <= AMOUNT_ACC'(keyed_snapshot[a_keyed[GROUP_BITS-1:0]]);
+    else
+      b_snapshot <= all_acc[a_index];
     b_stale    <= stale[a_index];
   end
 
@@ -144,8 +178,8 @@ module hs_host_counters #(
       amount_acc <= '0;
       stale      <= '1;
     end else begin
-      for (int i = 0; i < NUM_COUNTED; i++)
-        event_acc[i] <= event_acc[i] + EVENT_ACC'(counted[i]);
+      for (int i = 0; i < NUM_EVENTS; i++)
+        event_acc[i] <= event_acc[i] + EVENT_ACC'(events[i]);
       for (int i = 0; i < NUM_AMOUNTS; i++) begin
         if (clear || (a_valid && a_index == INDEX_BITS'(NUM_EVENTS + i)))
           amount_acc[i] <= AMOUNT_ACC'(amounts[i*AMOUNT_WIDTH +: AMOUNT_WIDTH]);
