@@ -17,3 +17,6 @@ lint_off -rule SYNCASYNCNET
 
 // Only the core reset uses the synchroniser's second stage
 lint_off -rule PINMISSING -file "*" -match "*'rst_early'*"
+
+// The delay controller keeps its own end flags, so CFLAG stays open
+lint_off -rule PINMISSING -file "*rtl/top/holt_seg_top.sv" -match "*'CFLAG'*"

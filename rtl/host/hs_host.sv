@@ -1,6 +1,10 @@
 // Host port: QSPI slave, host-block registers, bridges into core_clk and
 // tx_clk, and the core register block with the statistics counters
-module hs_host (
+module hs_host #(
+  // Committed capture taps, port 0 in the low bits. The top level passes its
+  // own, and the zero default serves the out-of-context run alone.
+  parameter logic [8*7-1:0] RGMII_DELAY_TAPS = '0
+) (
   input  logic         host_clk,
   input  logic         host_rst,
   input  logic         core_clk,
@@ -26,6 +30,12 @@ module hs_host (
   output logic         soft_rst_tx,
   output logic         soft_rst_fc,
   output logic [7:0]   soft_rst_rx,
+
+  // Capture delay cells, host_clk, and their board reset
+  input  logic         tap_rst,
+  output logic [7:0]   tap_loadn,
+  output logic [7:0]   tap_move,
+  output logic [7:0]   tap_direction,
 
   // Transmit register port, tx_clk
   output logic         tx_reg_req,
@@ -137,6 +147,11 @@ module hs_host (
   logic [1:0]  tx_result;
   logic [31:0] tx_rdata;
   logic        ecc_uncorrected_toggle;
+  logic [7:0]       tap_write;
+  logic [6:0]       tap_write_target;
+  logic [7:0][6:0]  tap_target;
+  logic [7:0][6:0]  tap_present;
+  logic [7:0]       tap_busy;
 
   hs_host_block host_block (
     .clk                    (host_clk),
@@ -174,7 +189,26 @@ module hs_host (
     .map_busy               (map_busy),
     .port_alive             (port_alive),
     .link_up_tx             (link_up_tx),
-    .host_irq               (host_irq)
+    .host_irq               (host_irq),
+    .tap_write              (tap_write),
+    .tap_write_target       (tap_write_target),
+    .tap_target             (tap_target),
+    .tap_present            (tap_present),
+    .tap_busy               (tap_busy)
+  );
+
+  // Capture delay controller
+  hs_tap_ctrl #(.RGMII_DELAY_TAPS (RGMII_DELAY_TAPS)) tap_ctrl (
+    .clk           (host_clk),
+    .tap_rst       (tap_rst),
+    .write         (tap_write),
+    .write_target  (tap_write_target),
+    .target        (tap_target),
+    .present       (tap_present),
+    .busy          (tap_busy),
+    .tap_loadn     (tap_loadn),
+    .tap_move      (tap_move),
+    .tap_direction (tap_direction)
   );
 
   // Bridges

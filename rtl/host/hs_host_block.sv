@@ -43,7 +43,14 @@ module hs_host_block (
   input  logic        map_busy,
   input  logic [7:0]  port_alive,
   input  logic        link_up_tx,
-  output logic        host_irq
+  output logic        host_irq,
+
+  // Capture delay controller
+  output logic [7:0]      tap_write,
+  output logic [6:0]      tap_write_target,
+  input  logic [7:0][6:0] tap_target,
+  input  logic [7:0][6:0] tap_present,
+  input  logic [7:0]      tap_busy
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4853_0001;
@@ -137,6 +144,11 @@ module hs_host_block (
     finish_result = far_finish ? far_result : direct_result;
     bridge_error  = (far_finish && far_result != RESULT_OK) ||
                     (direct_finish && (block == 4'h1 || block == 4'h2));
+
+    // TAP[n]
+    tap_write = '0;
+    if (host_write && offset[11:3] == 9'h002) tap_write[offset[2:0]] = 1'b1;
+    tap_write_target = access_wdata[6:0];
   end
 
   logic [31:0] host_rdata;
@@ -153,6 +165,9 @@ module hs_host_block (
       12'h008: host_rdata = hs_build_pkg::VERSION;
       12'h009: host_rdata = hs_build_pkg::BUILD_ID;
       12'h00A: host_rdata = FEATURES;
+      12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017:
+        host_rdata = {16'd0, tap_busy[offset[2:0]], tap_present[offset[2:0]],
+                      1'b0, tap_target[offset[2:0]]};
       default: host_rdata = 32'd0;
     endcase
   end

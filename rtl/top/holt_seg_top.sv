@@ -51,9 +51,12 @@ module holt_seg_top (
     .tx_pll_lock   (tx_pll_lock)
   );
 
-  // RGMII capture
+  // RGMII capture, with the delay cells of each port stepped from host_clk
   logic [8*5-1:0] rx_rise;
   logic [8*5-1:0] rx_fall;
+  logic [7:0]     tap_loadn;
+  logic [7:0]     tap_move;
+  logic [7:0]     tap_direction;
 
   for (genvar port = 0; port < 8; port++) begin : rgmii
     logic [4:0] pins;
@@ -62,9 +65,12 @@ module holt_seg_top (
     assign pins = {rgmii_rx_ctl[port], rgmii_rxd[4*port +: 4]};
 
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : capture
-      DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RGMII_DELAY_TAPS[7*port +: 7])) delay (
-        .A (pins[bit_index]),
-        .Z (delayed[bit_index])
+      DELAYF #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RGMII_DELAY_TAPS[7*port +: 7])) delay (
+        .A         (pins[bit_index]),
+        .LOADN     (tap_loadn[port]),
+        .MOVE      (tap_move[port]),
+        .DIRECTION (tap_direction[port]),
+        .Z         (delayed[bit_index])
       );
 
       IDDRX1F ddr_in (
@@ -137,7 +143,7 @@ module holt_seg_top (
   assign qspi_in    = qspi_io;
   assign host_irq_n = host_irq ? 1'b0 : 1'bz;
 
-  hs_main main (
+  hs_main #(.RGMII_DELAY_TAPS (RGMII_DELAY_TAPS)) main (
     .core_clk      (core_clk),
     .host_clk      (host_clk),
     .tx_clk        (tx_clk),
@@ -159,7 +165,10 @@ module holt_seg_top (
     .qspi_in       (qspi_in),
     .qspi_out      (qspi_out),
     .qspi_oe       (qspi_oe),
-    .host_irq      (host_irq)
+    .host_irq      (host_irq),
+    .tap_loadn     (tap_loadn),
+    .tap_move      (tap_move),
+    .tap_direction (tap_direction)
   );
 
 endmodule

@@ -1,7 +1,9 @@
 // Unit wiring of holt-seg below the I/O cells: resets, time base and data path
 module hs_main
   import hs_pkg::*;
-(
+#(
+  parameter logic [NUM_PORTS*7-1:0] RGMII_DELAY_TAPS
+) (
   input  logic                    core_clk,
   input  logic                    host_clk,
   input  logic                    tx_clk,
@@ -26,7 +28,11 @@ module hs_main
   input  logic [3:0]              qspi_in,
   output logic [3:0]              qspi_out,
   output logic [3:0]              qspi_oe,
-  output logic                    host_irq
+  output logic                    host_irq,
+
+  output logic [NUM_PORTS-1:0]    tap_loadn,
+  output logic [NUM_PORTS-1:0]    tap_move,
+  output logic [NUM_PORTS-1:0]    tap_direction
 );
 
   // Resets
@@ -460,7 +466,7 @@ module hs_main
   );
 
   // Host port
-  hs_host host (
+  hs_host #(.RGMII_DELAY_TAPS (RGMII_DELAY_TAPS)) host (
     .host_clk           (host_clk),
     .host_rst           (host_rst),
     .core_clk           (core_clk),
@@ -482,6 +488,10 @@ module hs_main
     .soft_rst_tx        (soft_rst_tx),
     .soft_rst_fc        (soft_rst_fc),
     .soft_rst_rx        (soft_rst_rx),
+    .tap_rst            (board_rst),
+    .tap_loadn          (tap_loadn),
+    .tap_move           (tap_move),
+    .tap_direction      (tap_direction),
     .tx_reg_req         (tx_reg_req),
     .tx_reg_we          (tx_reg_we),
     .tx_reg_addr        (tx_reg_addr),
