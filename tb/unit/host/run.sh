@@ -6,7 +6,8 @@ out=$root/build/host
 mkdir -p "$out"
 package=$root/build/gen/hs_build_pkg.sv
 python3 "$root/flow/build_id.py" --out "$package"
-sources="$package $root/rtl/top/hs_sync.sv $root/rtl/host/*.sv $root/tb/unit/host/tb_hs_host.sv"
+sources="$package $root/rtl/top/hs_sync.sv $root/rtl/top/hs_reset_sync.sv $root/rtl/host/*.sv"
+sources="$sources $root/sim/primitives/ecp5_models.v $root/tb/unit/host/tb_hs_host.sv"
 
 # Expected identification, taken from the release file and sha256sum rather
 # than from the package, so a wrong generator shows as a failed read

@@ -1,8 +1,8 @@
 // Designer's smoke bench for hs_host, not the project's testbench. It drives
 // QSPI frames at the 8 MHz limit and checks the host block, the core block
-// through its bridge, counter reads racing events, the tx register port, and
-// the results of a core domain in reset, a stopped core clock and an address
-// outside every block.
+// through its bridge, counter reads racing events, the tx register port, the
+// results of a core domain in reset, a stopped core clock and an address
+// outside every block, and the capture delay controller against DELAYF models.
 `timescale 1ns/1ps
 
 module tb_hs_host;
@@ -22,8 +22,9 @@ module tb_hs_host;
   logic core_clk = 1'b0;
   logic tx_clk   = 1'b0;
   logic core_clock_run = 1'b1;
+  logic host_clock_run = 1'b1;
 
-  always #10.0 host_clk = ~host_clk;
+  always #10.0 if (host_clock_run) host_clk = ~host_clk;
   always #5.556 if (core_clock_run) core_clk = ~core_clk;
   always #3.333 tx_clk = ~tx_clk;
 
@@ -31,6 +32,7 @@ module tb_hs_host;
   logic core_rst       = 1'b1;
   logic core_board_rst = 1'b1;
   logic tx_rst         = 1'b1;
+  logic tap_rst        = 1'b1;
 
   // QSPI pins
   logic       qspi_sck  = 1'b0;
@@ -100,7 +102,22 @@ module tb_hs_host;
     end
   end
 
-  hs_host dut (
+  // Capture delay cells, one model per port, with the committed taps of the top
+  localparam logic [8*7-1:0] TAPS = {7'd36, 7'd44, 7'd39, 7'd3, 7'd78, 7'd50, 7'd50, 7'd50};
+
+  logic [7:0] tap_loadn;
+  logic [7:0] tap_move;
+  logic [7:0] tap_direction;
+  logic [7:0] cell_end;
+
+  for (genvar port = 0; port < 8; port++) begin : cells
+    DELAYF #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (TAPS[7*port +: 7])) delay (
+      .A (1'b0), .LOADN (tap_loadn[port]), .MOVE (tap_move[port]),
+      .DIRECTION (tap_direction[port]), .Z (), .CFLAG (cell_end[port])
+    );
+  end
+
+  hs_host #(.RGMII_DELAY_TAPS (TAPS)) dut (
     .host_clk           (host_clk),
     .host_rst           (host_rst),
     .core_clk           (core_clk),
@@ -122,6 +139,10 @@ module tb_hs_host;
     .soft_rst_tx        (soft_resets[1]),
     .soft_rst_fc        (soft_resets[2]),
     .soft_rst_rx        (soft_resets[10:3]),
+    .tap_rst            (tap_rst),
+    .tap_loadn          (tap_loadn),
+    .tap_move           (tap_move),
+    .tap_direction      (tap_direction),
     .tx_reg_req         (tx_reg_req),
     .tx_reg_we          (tx_reg_we),
     .tx_reg_addr        (tx_reg_addr),
@@ -351,8 +372,116 @@ module tb_hs_host;
     end
   endtask
 
+
+  // Delay cell watch. Between edges PRESENT must equal the model's tap, a
+  // MOVE must never meet a cell at an end or in reload, and each step keeps
+  // the pin timing of the step table at 20 ns a cycle.
+  int unsigned cell_steps [8];
+  int unsigned counted_steps [8];
+  int unsigned reloads [8];
+  int          watch_errors = 0;
+
+  initial for (int n = 0; n < 8; n++) clear_tally(n);
+
+  task automatic watch_fail(input string message);
+    if (watch_errors < 20) $display("FAIL %0t: %s", $time, message);
+    watch_errors++;
+  endtask
+
+  for (genvar port = 0; port < 8; port++) begin : watch
+    int         last_tap;
+    logic [6:0] last_present;
+    realtime    move_rise = 0.0;
+    realtime    move_fall = -1000.0;
+    realtime    direction_change = -1000.0;
+
+    always @(negedge host_clk) begin
+      if (cells[port].delay.tap != int'(dut.tap_present[port]))
+        watch_fail($sformatf("port %0d PRESENT %0d, cells at %0d", port, dut.tap_present[port],
+                             cells[port].delay.tap));
+      if (tap_loadn[port] && cells[port].delay.tap != last_tap) cell_steps[port]++;
+      if (tap_loadn[port] && dut.tap_present[port] != last_present) counted_steps[port]++;
+      last_tap     = cells[port].delay.tap;
+      last_present = dut.tap_present[port];
+    end
+
+    always @(negedge tap_loadn[port]) if (!tap_rst) reloads[port]++;
+
+    always @(posedge tap_move[port]) begin
+      move_rise = $realtime;
+      if (cell_end[port] || !tap_loadn[port])
+        watch_fail($sformatf("port %0d MOVE at an end or in reload", port));
+      if ($realtime - direction_change < 19.0)
+        watch_fail($sformatf("port %0d DIRECTION less than a cycle ahead of MOVE", port));
+    end
+
+    always @(negedge tap_move[port]) begin
+      move_fall = $realtime;
+      if (!tap_rst && $realtime - move_rise < 39.0)
+        watch_fail($sformatf("port %0d MOVE high for %0.1f ns", port, $realtime - move_rise));
+    end
+
+    always @(tap_direction[port]) begin
+      if (!tap_rst && (tap_move[port] || $realtime - move_fall < 19.0))
+        watch_fail($sformatf("port %0d DIRECTION changed within 20 ns of MOVE falling", port));
+      direction_change = $realtime;
+    end
+  end
+
+  function automatic logic [31:0] cell_tap(input int port);
+    case (port)
+      0: return 32'(cells[0].delay.tap);
+      1: return 32'(cells[1].delay.tap);
+      2: return 32'(cells[2].delay.tap);
+      3: return 32'(cells[3].delay.tap);
+      4: return 32'(cells[4].delay.tap);
+      5: return 32'(cells[5].delay.tap);
+      6: return 32'(cells[6].delay.tap);
+      default: return 32'(cells[7].delay.tap);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] tap_word(input int target, input int present, input bit busy);
+    return {16'd0, busy, 7'(present), 1'b0, 7'(target)};
+  endfunction
+
+  task automatic wait_tap(input int port, output logic [31:0] data);
+    logic [7:0] status;
+    int         reads;
+    reads = 0;
+    do begin
+      qspi_read(16'h0010 + 16'(port), status, data);
+      reads++;
+    end while (status == 8'hA0 && data[15] && reads < 40);
+  endtask
+
+  task automatic clear_tally(input int port);
+    cell_steps[port]    = 0;
+    counted_steps[port] = 0;
+    reloads[port]       = 0;
+  endtask
+
+  task automatic check_tally(input string name, input int port, input int steps, input int loads);
+    expect_equal($sformatf("%s, steps counted", name), counted_steps[port], steps);
+    expect_equal($sformatf("%s, cell steps", name), cell_steps[port], steps);
+    expect_equal($sformatf("%s, reloads", name), reloads[port], loads);
+  endtask
+
+  // Write a target, wait for BUSY to clear, and check the word, the cells and
+  // the number of steps and reloads it took
+  task automatic move_tap(input string name, input int port, input int target, input int steps,
+                          input int loads);
+    logic [31:0] data;
+    clear_tally(port);
+    qspi_write(16'h0010 + 16'(port), 32'(target));
+    wait_tap(port, data);
+    expect_equal(name, data, tap_word(target, target, 1'b0));
+    check_tally(name, port, steps, loads);
+  endtask
+
   initial begin
     #(200);
+    tap_rst = 1'b0;
     host_rst = 1'b0;
     core_board_rst = 1'b0;
     core_rst = 1'b0;
@@ -362,6 +491,7 @@ module tb_hs_host;
     // No unknown control output after reset (meaningful under Icarus)
     if ($isunknown({qspi_oe, host_irq, soft_resets, tx_reg_req, map_we, map_swap,
                     cfg_budget, cfg_port_vid, cfg_ecc_inject})
+        || $isunknown({tap_loadn, tap_move, tap_direction})
         || $isunknown({cfg_fill_threshold, cfg_hold, cfg_seq_enable})) begin
       $display("FAIL unknown control output after reset");
       errors++;
@@ -386,6 +516,13 @@ module tb_hs_host;
       for (int address = 16'h0007; address <= 16'h000B; address++)
         qspi_write(16'(address), ~build_id);
     end
+
+    // Committed taps after configuration
+    for (int n = 0; n < 8; n++)
+      expect_read($sformatf("TAP[%0d] at reset", n), 16'h0010 + 16'(n), OK,
+                  tap_word(TAPS[7*n +: 7], TAPS[7*n +: 7], 1'b0));
+    expect_read("TAP[4] at reset, as the register table gives it", 16'h0014, OK, 32'h0000_0303);
+    expect_read("free above TAP[7]", 16'h0018, OK, 32'd0);
 
     // Core block through the bridge
     expect_read("budget at reset", 16'h1030, OK, 32'd165);
@@ -602,6 +739,128 @@ module tb_hs_host;
     qspi_write(16'h0004, 32'h0000_0F00);
     expect_read("seen flags cleared", 16'h0004, OK, 32'h0000_0003);
     expect_read("bridge error interrupt", 16'h0005, OK, 32'h0000_0010);
+
+    // Capture delay controller, single steps both ways and two ports at once
+    move_tap("TAP[0] up ten taps", 0, 60, 10, 0);
+    move_tap("TAP[1] down ten taps", 1, 40, 10, 0);
+    clear_tally(2);
+    clear_tally(7);
+    qspi_write(16'h0012, 32'd70);
+    qspi_write(16'h0017, 32'd20);
+    begin
+      logic [31:0] data;
+      wait_tap(2, data);
+      expect_equal("TAP[2] moved beside TAP[7]", data, tap_word(70, 70, 1'b0));
+      wait_tap(7, data);
+      expect_equal("TAP[7] moved beside TAP[2]", data, tap_word(20, 20, 1'b0));
+    end
+    check_tally("TAP[2] beside TAP[7]", 2, 20, 0);
+    check_tally("TAP[7] beside TAP[2]", 7, 16, 0);
+    qspi_write(16'h0012, 32'hFFFF_FF46);
+    expect_read("TAP[2] takes bits 6:0 alone", 16'h0012, OK, tap_word(70, 70, 1'b0));
+
+    // Ends of the range. Leaving an end reloads the committed tap first.
+    move_tap("TAP[3] to the top end", 3, 127, 49, 0);
+    expect_equal("port 3 cells flag the top end", 32'(cell_end[3]), 32'd1);
+    move_tap("TAP[3] written at the top end", 3, 127, 0, 0);
+    move_tap("TAP[3] away from the top end", 3, 100, 22, 1);
+    move_tap("TAP[4] to the bottom end", 4, 0, 3, 0);
+    expect_equal("port 4 cells flag the bottom end", 32'(cell_end[4]), 32'd1);
+    move_tap("TAP[4] from the bottom end to 62", 4, 62, 59, 1);
+    move_tap("TAP[4] down to the committed tap", 4, 3, 59, 0);
+
+    // A write while BUSY turns the move round after the step under way
+    begin
+      logic [7:0]  status;
+      logic [31:0] data;
+      int          turn;
+      clear_tally(5);
+      qspi_write(16'h0015, 32'd120);
+      qspi_read(16'h0015, status, data);
+      turn = data[14:8];
+      if (status != 8'hA0 || !data[15] || data[6:0] != 7'd120 || turn <= 39 || turn >= 120) begin
+        $display("FAIL TAP[5] under way: status 0x%02h data 0x%08h", status, data);
+        errors++;
+      end
+      qspi_write(16'h0015, 32'd20);
+      wait_tap(5, data);
+      expect_equal("TAP[5] after a write while BUSY", data, tap_word(20, 20, 1'b0));
+      expect_equal("TAP[5] steps counted equal cell steps", counted_steps[5], cell_steps[5]);
+      if (cell_steps[5] < 2 * turn - 39 - 20 || cell_steps[5] > 2 * 120 - 39 - 20) begin
+        $display("FAIL TAP[5] took %0d steps for a turn past %0d", cell_steps[5], turn);
+        errors++;
+      end
+      expect_equal("TAP[5] reloads", reloads[5], 0);
+    end
+
+    // Host soft reset in the middle of a move
+    begin
+      logic [31:0] data;
+      bit          hit_mid_move;
+      hit_mid_move = 1'b0;
+      clear_tally(6);
+      qspi_write(16'h0016, 32'd10);
+      fork
+        qspi_write(16'h0002, 32'h8000_0000);
+        begin
+          @(posedge dut.host_clear);
+          hit_mid_move = dut.tap_busy[6] && dut.tap_present[6] != 7'd10 && dut.tap_present[6] != 7'd44;
+        end
+      join
+      expect_equal("host soft reset met port 6 mid move", 32'(hit_mid_move), 32'd1);
+      expect_read("scratch cleared by the host soft reset", 16'h0001, OK, 32'd0);
+      wait_tap(6, data);
+      expect_equal("TAP[6] across a host soft reset", data, tap_word(10, 10, 1'b0));
+      check_tally("TAP[6] across a host soft reset", 6, 34, 0);
+    end
+
+    // Host domain reset, as a loss of PLL A lock gives, in the middle of a move
+    begin
+      logic [31:0] data;
+      clear_tally(7);
+      qspi_write(16'h0017, 32'd90);
+      host_rst = 1'b1;
+      #(1000);
+      if (!dut.tap_busy[7]) begin
+        $display("FAIL host reset did not meet port 7 mid move");
+        errors++;
+      end
+      host_rst = 1'b0;
+      #(500);
+      wait_tap(7, data);
+      expect_equal("TAP[7] across a host reset", data, tap_word(90, 90, 1'b0));
+      check_tally("TAP[7] across a host reset", 7, 70, 0);
+    end
+
+    // Board reset with host_clk stopped, in the middle of a move and with
+    // port 3 left at the top end
+    move_tap("TAP[3] back to the top end", 3, 127, 27, 0);
+    qspi_write(16'h0010, 32'd127);
+    @(negedge host_clk) host_clock_run = 1'b0;
+    tap_rst  = 1'b1;
+    host_rst = 1'b1;
+    #(100);
+    expect_equal("LOADN low in board reset without a clock", 32'(tap_loadn), 32'd0);
+    for (int n = 0; n < 8; n++)
+      expect_equal($sformatf("port %0d cells at the committed tap in board reset", n),
+                   cell_tap(n), 32'(TAPS[7*n +: 7]));
+    expect_equal("no end flag in board reset", 32'(cell_end), 32'd0);
+    #(400);
+    tap_rst  = 1'b0;
+    host_rst = 1'b0;
+    #(100) host_clock_run = 1'b1;
+    #(500);
+    if ($isunknown(tap_loadn) || $isunknown(tap_move) || $isunknown(tap_direction)) begin
+      $display("FAIL unknown delay control after board reset: %b %b %b", tap_loadn, tap_move,
+               tap_direction);
+      errors++;
+    end
+    for (int n = 0; n < 8; n++)
+      expect_read($sformatf("TAP[%0d] after board reset", n), 16'h0010 + 16'(n), OK,
+                  tap_word(TAPS[7*n +: 7], TAPS[7*n +: 7], 1'b0));
+    move_tap("TAP[3] after board reset", 3, 79, 1, 0);
+
+    errors += watch_errors;
 
     if (errors != 0) $fatal(1, "FAIL tb_hs_host: %0d errors", errors);
     $display("PASS tb_hs_host");
