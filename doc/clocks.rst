@@ -134,7 +134,8 @@ Reset structure
 ---------------
 
 Every domain has one reset synchroniser (``hs_reset_sync``, written out in
-``hs_main`` for the core domain as described below). It asserts
+``hs_main`` for the core domain as described below), and ``host_clk`` has a
+second one for the delay controller. Each asserts
 asynchronously and releases on the third edge of its clock. Control
 flops take the synchronised reset asynchronously and data flops take none.
 
@@ -256,6 +257,8 @@ and 4 ``rx_clk`` edges after ``core_rst`` falls (about 154 ns).
    fc_rst          board reset, SOFT_RESET bit 2, ``fc_clk`` lost, tx_rst
    rx_rst[n]       board reset, SOFT_RESET bit 3+n carried out by the port's
                    core side between frames
+   tap_rst         board reset alone, in ``host_clk`` for the delay
+                   controller (TAP[n] and the delay cells)
    ==============  =========================================================
 
 ``core_cfg_rst`` resets only the configuration registers and the counters of
@@ -417,10 +420,10 @@ Release 1.2 across clocks and resets
 ------------------------------------
 
 Release 1.2 adds a delay controller in ``host_clk``, lane modes and checkers
-in the link domains and a latency monitor in ``core_clk``. The RTL does not
-have them yet. They need no new clock, and the signals that cross use clock
-pairs already in the crossing table, so ``flow/cdc_bounds.txt`` keeps its
-pairs and bounds.
+in the link domains and a latency monitor in ``core_clk``. The RTL has the
+delay controller and not yet the other two. They need no new clock, and the
+signals that cross use clock pairs already in the crossing table, so
+``flow/cdc_bounds.txt`` keeps its pairs and bounds.
 
 Capture delay controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +462,9 @@ not step back. The controller never pulses ``MOVE`` at an end. It keeps an
 end flag of its own, set by the step that reaches 0 or 127. To move away from
 an end it holds ``LOADN`` low for two cycles, which returns the cells to
 ``DEL_VALUE`` (the committed tap), sets PRESENT to the committed tap, clears
-the flag and steps from there. For example, port 4 left at tap 127 by a scan
+the flag and steps from there. The reload takes one slot of eight cycles
+like a step, with ``LOADN`` low in cycles 0 and 1 and PRESENT set to the
+committed tap in cycle 0. For example, port 4 left at tap 127 by a scan
 and written to 62 reloads tap 3 and takes 59 steps up, about 9.5 us. So the
 controller counts no step that a cell ignores, and PRESENT always equals the
 cells' setting.

@@ -453,7 +453,7 @@ Release 1.2 registers
 ---------------------
 
 Release 1.2 adds the registers below for bring-up and field support. The RTL
-has VERSION, BUILD_ID, FEATURES, CELLS_SENT and FLUSHED, and not yet the
+has VERSION, BUILD_ID, FEATURES, TAP[n], CELLS_SENT and FLUSHED, and not yet the
 others. Each one sits at
 an address, or in bits, that the release 1.1 RTL does not decode and reads as
 zero: the host block at ``0x0008`` to ``0x000A`` and ``0x0010`` to
@@ -489,8 +489,8 @@ bit 31 of SOFT_RESET.
    0x0010+n  TAP[n]      6:0    committed   rw      TARGET, tap that the delay cells of port n are
                                                     stepped to (n = 0 to 7)
    \         \           14:8   committed   ro      PRESENT, tap of the delay cells now
-   \         \           15     0           ro      BUSY, PRESENT differs from TARGET or a step is
-                                                    under way
+   \         \           15     0           ro      BUSY, PRESENT differs from TARGET or a step or
+                                                    reload is under way
    ========  ==========  =====  ==========  ======  ==================================================
 
 VERSION therefore reads ``0x00010200``. A FEATURES bit reads 1 only when the
@@ -534,8 +534,9 @@ file above and the generator as well, because a key over the RTL alone would
 reuse, after a change of the constraints, a netlist that carries the old
 BUILD_ID.
 
-A write to TAP[n] sets TARGET, and the controller steps the five delay cells
-of port n one tap at a time until PRESENT equals it. A write while BUSY is set
+A write to TAP[n] sets TARGET from bits 6:0 and ignores the others, and the
+controller steps the five delay cells of port n one tap at a time until
+PRESENT equals it. Bits 7 and 31:16 read zero. A write while BUSY is set
 replaces the target, and the controller goes on from where it is. PRESENT
 always equals the setting of the cells, because the controller counts only
 steps that the cells take. The steps and their timing are in :doc:`clocks`.

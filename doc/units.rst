@@ -300,7 +300,8 @@ Release 1.2 signals
 Release 1.2 adds the signals below for the cell counts, the capture adjust,
 the lane test and the latency monitor. The RTL has the take and flush signals
 of the cell counts (``take_valid``, ``take_dest``, ``cq_dest``,
-``flush_valid`` and ``flush_dest``) and not yet the others. Every signal above keeps
+``flush_valid`` and ``flush_dest``) and the delay controller's signals, and
+not yet the others. Every signal above keeps
 its meaning, and with the new settings at their reset values none of the new
 ones changes what release 1.1 sends. The registers behind them are in
 :doc:`interface`, and the monitor's rule is derived in :doc:`rates`.
@@ -414,7 +415,9 @@ Capture delay controller
 Each RGMII port's five data inputs pass through DELAYF in place of DELAYG,
 with ``DEL_MODE`` USER_DEFINED and ``DEL_VALUE`` from ``RGMII_DELAY_TAPS`` as
 before, so capture after configuration is that of release 1.1. The five cells
-of a port share one set of controls from the controller in ``hs_host``.
+of a port share one set of controls from the controller in ``hs_host``
+(``hs_tap_ctrl``). ``CFLAG`` is left open, because the controller keeps
+its own end flags.
 
 .. table:: Delay controller, hs_host to holt_seg_top (host_clk)
 
