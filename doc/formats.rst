@@ -301,8 +301,7 @@ set, before any cell is sent.
 Lane test pattern (release 1.2)
 -------------------------------
 
-Release 1.2 adds a lane test to both links, described in :doc:`link`. The RTL
-does not have it yet. While one side of a link is in lane test it sends a
+Release 1.2 adds a lane test to both links, described in :doc:`link`. While one side of a link is in lane test it sends a
 PRBS-31 sequence instead of slots or words, on each of its data lanes and on
 the frame lane, and its clock lane keeps running as before. The cell, frame
 lane and flow-control word formats above are unchanged.

@@ -453,8 +453,8 @@ Release 1.2 registers
 ---------------------
 
 Release 1.2 adds the registers below for bring-up and field support. The RTL
-has VERSION, BUILD_ID, FEATURES, CELLS_SENT and FLUSHED, and not yet the
-others. Each one sits at
+has VERSION, BUILD_ID, FEATURES, CELLS_SENT, FLUSHED and the lane test
+registers of the transmit block, and not yet the others. Each one sits at
 an address, or in bits, that the release 1.1 RTL does not decode and reads as
 zero: the host block at ``0x0008`` to ``0x000A`` and ``0x0010`` to
 ``0x0017``, the core block at ``0x060`` to ``0x064``, ``0x212`` and ``0x300``
@@ -622,7 +622,8 @@ counters. :doc:`link` describes both modes and the far end's side.
    0x002   LANE_INJECT          4:0    0      rw      LANE, 0 to 15 for a data lane and 16 for the
                                                       frame lane. Other values inject nothing.
    \       \                    8      0      w       INJECT, 1 inverts one bit sent on LANE while
-                                                      in lane test, and is ignored otherwise
+                                                      in lane test, and is ignored otherwise.
+                                                      Reads 0.
    0x003   LANE_STATUS          1:0    0      ro      LOCK, bit l set while the checker of
                                                       flow-control lane l is locked
    \       \                    9:8    0      w1c     LOCK_LOST, bit 8+l set when that checker lost
@@ -635,7 +636,9 @@ counters. :doc:`link` describes both modes and the far end's side.
    ======  ===================  =====  =====  ======  ==============================================
 
 The new counters take the low and high words and the capture rule of the
-other transmit counters. LANE_CHECK and LANE_TEST can be set together, one
+other transmit counters. A window report reaches LANE_BITS two ``tx_clk``
+cycles after it arrives from ``hs_fc_rx`` and LANE_ERRORS three cycles after
+it, and both halves of a counter always belong to the same window. LANE_CHECK and LANE_TEST can be set together, one
 for each direction of the link. While LANE_TEST is set, force train has no
 effect, and if it is still set when LANE_TEST clears the link stays in
 training.
@@ -781,6 +784,8 @@ meet on one address or resource:
    LANE_TEST cleared and a relink      Clearing it resets the fc domain, so a relink under way
                                        starts again from a fresh hunt and no lock or XOFF state
                                        from the pattern time is used.
+   LANE_STATUS write and a lock loss   A LOCK_LOST bit that a loss sets in the cycle of the
+                                       write that clears it stays set.
    LANE_CHECK and word lock            Never meet. Word lock runs unchanged on the same bits,
                                        and the checkers only read them.
    LANE_INJECT write and the pattern   The inverted bit is the first bit of LANE in the second

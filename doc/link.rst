@@ -443,6 +443,25 @@ the slot decision, and the bench fails if a reset is applied in a cell slot.
 Cells that were queued when a reset hit may be dropped and nothing else. With
 ``+plant_fault`` the bench flips one lane bit and must fail, which it does.
 
+For the lane modes the bench sets LANE_TEST under traffic and compares every
+bit of the 17 lanes with a bit-serial PRBS-31 model started from the seeds,
+expecting exactly the two injected bits (lane 5 and the frame lane) and none
+for lane 20. It requires ``link_up_tx`` low from two cycles after the write,
+no cell start after the stop, no slot counted during the pattern, force train
+without effect, and, after LANE_TEST is cleared with force train still set, a
+word lock loss, no clock loss, one link-down event and a relink in TRAIN. A
+far-end model then sends PRBS-31 on both flow-control lanes under LANE_CHECK.
+The bench checks the lock of both checkers, the rate of LANE_BITS, one count
+for each single inverted bit, a burst of 24 that costs lane 1 alone its lock
+and sets its LOCK_LOST bit, the lock loss when words return, and that clearing
+LANE_CHECK stops the counters and sets no LOCK_LOST. In that run the last cell
+started 7 ns after the LANE_TEST write (at the lane flops), ``link_up_tx``
+came back 1.06 us after LANE_TEST was cleared, the checkers locked 430 to
+443 ns after the pattern began, and each lane counted 0.298 bits per ns.
+Planting a checker that shifts in received bits while locked made the bench
+count 3 and 6 errors for 1 and 2, and a generator with a wrong tap failed the
+reference comparison, so both were caught.
+
 The bench passes under Icarus 13 and Verilator 5.046. It also fails on any
 unknown control output after the power-up resets. It does not model the
 ODDRX2F or IDDRX1F cells, and it does not run a clock stop of 1 ms or the 3 s
@@ -456,8 +475,8 @@ backplane lanes without traffic. Each direction of the link has a test mode
 at its sending end, which replaces slots or words with the PRBS-31 pattern
 of :doc:`formats`, and a check mode at its receiving end, which counts the
 bits in error on each lane. Both ends are ours, so the far end's side is part
-of this specification too. The RTL does not have either mode yet. With
-LINK_CTRL bits 2:1 at zero both units behave exactly as in release 1.1.
+of this specification too. With LINK_CTRL bits 2:1 at zero both units behave
+exactly as in release 1.1.
 
 .. table:: Modes at each end
 
@@ -490,7 +509,10 @@ in the buffer or are refused by admission as it fills. The cells already in
 the transmit FIFO stay there and are sent after relink. The mode lowers
 ``link_up_tx`` itself because force train, the nearest existing mode, does
 not, and the far end's loss of lock on the pattern would lower it only once
-the far end has noticed and told us.
+the far end has noticed and told us. The hold lasts until the last pattern
+slot has ended and the clock monitor has restarted (below), so clearing
+LANE_TEST never lets ``link_up_tx`` rise on the lock state of the pattern
+time.
 
 .. table:: Stop after LANE_TEST is set
 
@@ -513,9 +535,12 @@ no marker and no CRC, and none of the slot counters counts them. A change
 from RUN to the pattern counts once in LINK_DOWN_EVENTS.
 
 LANE_INJECT inverts one bit of the chosen lane in the pattern, the first bit
-that the lane sends in the second ``tx_clk`` cycle after the write. The far
-end's checker of that lane must count exactly one error for each injection,
-which shows that every checker works before a long run is trusted.
+that the lane sends in the second ``tx_clk`` cycle after the write. The lane
+is the one that the same write gives. The generator itself is not changed,
+so the far end's checker of that lane must count exactly one error for each
+injection, which shows that every checker works before a long run is
+trusted. The pattern starts at the first slot boundary after LANE_TEST is
+set, so an injection written in the eight cycles before it is lost.
 
 At the first slot boundary whose decision sees LANE_TEST clear, training
 slots resume. At the same time ``hs_tx_link`` restarts the clock monitor as a
@@ -537,9 +562,8 @@ wire order and runs these states:
    =======  ==================================================  ===========================
    State    Work                                                Next
    =======  ==================================================  ===========================
-   SEED     shifts 31 received bits into its state              VERIFY after the 31st bit,
-                                                                or SEED again if the state
-                                                                is all zero
+   SEED     shifts received bits into its state for 16 cycles   VERIFY, or SEED again if
+            (32 bits, the state keeping the last 31)            the state is all zero
    VERIFY   predicts each bit from its state and shifts the     LOCKED after 64 bits
             prediction in                                       without a mismatch, SEED
                                                                 at the first mismatch
@@ -549,7 +573,7 @@ wire order and runs these states:
    =======  ==================================================  ===========================
 
 A locked checker never takes a received bit into its state, so a single line
-error is one mismatch. A checker that fed the received bits back, as in SEED,
+error is one mismatch. Only a window that started locked can end the lock. A checker that fed the received bits back, as in SEED,
 would count it three times, once for each term of the polynomial. Random data
 passes VERIFY with odds of 2^-64, and gives fewer than 8 mismatches in 32
 bits with odds of about 0.1 %, so a checker on anything but the pattern falls
@@ -570,7 +594,16 @@ and a run with no error in 10^12 bits (56 minutes) shows an error ratio below
 Setting LANE_CHECK starts both checkers from SEED, and clearing it stops them
 and their counting. An fc reset, or a lost ``fc_clk``, also sends them back
 to SEED. The counters are never cleared by the mode, so the host takes
-differences as with the other transmit counters.
+differences as with the other transmit counters. The windows run on one
+16-cycle count for both lanes whether or not LANE_CHECK is set, and a window
+that did not start locked adds nothing. LANE_CHECK takes two ``fc_clk``
+cycles to reach the checkers, so a window that ends in that time after the
+write that clears it is still counted.
+
+LOCK_LOST[l] is set in ``tx_clk`` when the lock flag of lane l falls while
+LANE_CHECK is set. The fall that clearing LANE_CHECK causes arrives a few
+cycles after the write and sets nothing, but a fall caused by an fc reset or a
+lost ``fc_clk``, including the restart at the end of lane test, does.
 
 LANE_CHECK does not touch word lock, which goes on hunting on the same bits.
 While the far end sends its pattern there are no flow-control words, so the
@@ -618,9 +651,11 @@ returns.
    ====================  ===========  ========  ==========================================
    Signal                From         Clock     Meaning
    ====================  ===========  ========  ==========================================
-   lane_test             hs_tx_link   tx_clk    holds ``link_up_tx`` low
+   lane_test             hs_tx_link   tx_clk    holds ``link_up_tx`` low, LANE_TEST or a
+                                                pattern slot under way
    lane_test_end         hs_tx_link   tx_clk    pulse, restarts the clock monitor without
-                                                counting a loss
+                                                counting a loss, and holds ``link_up_tx``
+                                                low in its own cycle
    lane_check            hs_tx_link   tx_clk    runs the checkers, two flops into
                                                 ``fc_clk``
    lane_lock             hs_fc_rx     tx_clk    2 bits, checker of lane l locked

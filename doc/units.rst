@@ -300,7 +300,9 @@ Release 1.2 signals
 Release 1.2 adds the signals below for the cell counts, the capture adjust,
 the lane test and the latency monitor. The RTL has the take and flush signals
 of the cell counts (``take_valid``, ``take_dest``, ``cq_dest``,
-``flush_valid`` and ``flush_dest``) and not yet the others. Every signal above keeps
+``flush_valid`` and ``flush_dest``) and the lane test signals between
+``hs_tx_link`` and ``hs_fc_rx`` that :doc:`link` lists, and not yet the
+others. Every signal above keeps
 its meaning, and with the new settings at their reset values none of the new
 ones changes what release 1.1 sends. The registers behind them are in
 :doc:`interface`, and the monitor's rule is derived in :doc:`rates`.

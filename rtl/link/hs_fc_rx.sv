@@ -6,9 +6,11 @@
 // fc_clk domain in reset while the clock is lost, so no lock or XOFF state
 // outlives a clock loss. Status and word events reach tx_clk through
 // synchronizers, and the XOFF vector reaches core_clk as a word snapshot
-// under a toggle handshake.
+// under a toggle handshake. In lane check two PRBS-31 checkers, one per lane,
+// seed from the received bits and then run free, and report their mismatches
+// to tx_clk once every 16 cycles.
 module hs_fc_rx
-  import hs_link_pkg::FC_SYNC, hs_link_pkg::crc16_header_xor;
+  import hs_link_pkg::FC_SYNC, hs_link_pkg::crc16_header_xor, hs_link_pkg::prbs_two;
 (
   input  logic        fc_clk,
   input  logic        fc_rst,
@@ -26,6 +28,14 @@ module hs_fc_rx
   output logic        ev_fc_bad_word,
   output logic        ev_fc_lock_loss,
   output logic        ev_fc_clock_loss,
+
+  input  logic        lane_test,
+  input  logic        lane_test_end,
+  input  logic        lane_check,
+  output logic [1:0]  lane_lock,
+  output logic        ev_lane_window,
+  output logic [1:0]  lane_window_counted,
+  output logic [11:0] lane_window_errors,
 
   input  logic        core_clk,
   input  logic        core_rst,
@@ -224,6 +234,17 @@ module hs_fc_rx
           fc_clk_good <= good_streak;
         end
       end
+
+      // The end of lane test starts the monitor again from a first sample,
+      // as a tx reset does. The fc domain is held in reset for two to three
+      // windows, no clock loss is counted, and relink starts from a fresh
+      // hunt.
+      if (lane_test_end) begin
+        window_primed    <= 1'b0;
+        good_streak      <= 1'b0;
+        fc_clk_good      <= 1'b0;
+        ev_fc_clock_loss <= 1'b0;
+      end
     end
 
   // ---------------------------------------------------- status and events (tx)
@@ -258,10 +279,134 @@ module hs_fc_rx
       toggle_seen     <= toggle_tx;
       fc_word_lock    <= word_lock_tx;
       fc_far_lock     <= far_lock_tx;
-      link_up_tx      <= fc_clk_good & word_lock_tx & far_lock_tx;
+      link_up_tx      <= fc_clk_good & word_lock_tx & far_lock_tx & ~lane_test & ~lane_test_end;
       ev_fc_good_word <= event_new & event_tx[2];
       ev_fc_bad_word  <= event_new & event_tx[1];
       ev_fc_lock_loss <= event_new & event_tx[0];
+    end
+
+  // ------------------------------------------------------------ lane check
+
+  typedef enum logic [1:0] {
+    CHECK_SEED,
+    CHECK_VERIFY,
+    CHECK_LOCKED
+  } check_state_e;
+
+  logic        lane_check_fc;
+  logic [3:0]  check_cycle;
+  logic        report_toggle;
+  logic [1:0]  report_counted;
+  logic [11:0] report_errors;
+  logic [1:0]  checker_locked;
+
+  hs_sync sync_lane_check (
+    .clk(fc_clk), .rst(1'b0), .in(lane_check), .out(lane_check_fc));
+
+  wire window_end = (check_cycle == 4'd15);
+
+  always_ff @(posedge fc_clk or posedge fc_reset)
+    if (fc_reset) begin
+      check_cycle   <= '0;
+      report_toggle <= 1'b0;
+    end else begin
+      check_cycle <= check_cycle + 4'd1;
+      if (window_end) report_toggle <= ~report_toggle;
+    end
+
+  // Lane l's bits of the last cycle sit at window[3-2l:2-2l], rising edge
+  // first. A locked checker shifts in its own prediction and never a
+  // received bit, so one line error is one mismatch.
+  for (genvar l = 0; l < 2; l++) begin : gen_checker
+    check_state_e state, state_next;
+    logic [30:0]  prbs;
+    logic [4:0]   run;
+    logic [5:0]   errors;
+    logic         counted;
+
+    wire [1:0]  received  = window[3 - 2*l -: 2];
+    wire [1:0]  predicted = prbs_two(prbs);
+    wire [1:0]  mismatch  = received ^ predicted;
+    wire [30:0] seeded    = {prbs[28:0], received};
+    wire [5:0]  errors_now = errors + {5'd0, mismatch[1]} + {5'd0, mismatch[0]};
+
+    always_comb begin
+      state_next = state;
+      case (state)
+        CHECK_SEED:
+          if (run == 5'd15 && seeded != '0) state_next = CHECK_VERIFY;
+        CHECK_VERIFY:
+          if (mismatch != 2'b00) state_next = CHECK_SEED;
+          else if (run == 5'd31) state_next = CHECK_LOCKED;
+        default:
+          if (window_end && counted && errors_now >= 6'd8) state_next = CHECK_SEED;
+      endcase
+      if (!lane_check_fc) state_next = CHECK_SEED;
+    end
+
+    always_ff @(posedge fc_clk or posedge fc_reset)
+      if (fc_reset) begin
+        state   <= CHECK_SEED;
+        prbs    <= '0;
+        run     <= '0;
+        errors  <= '0;
+        counted <= 1'b0;
+      end else begin
+        state <= state_next;
+        prbs  <= (state == CHECK_SEED) ? seeded : {prbs[28:0], predicted};
+        run   <= (state_next != state) ? 5'd0 : run + 5'd1;
+
+        if (window_end) begin
+          errors  <= '0;
+          counted <= (state_next == CHECK_LOCKED);
+        end else if (state == CHECK_LOCKED) begin
+          errors  <= errors_now;
+        end
+      end
+
+    // The report of a window holds until the next window ends
+    always_ff @(posedge fc_clk or posedge fc_reset)
+      if (fc_reset) begin
+        report_counted[l]       <= 1'b0;
+        report_errors[6*l +: 6] <= '0;
+      end else if (window_end) begin
+        report_counted[l]       <= counted;
+        report_errors[6*l +: 6] <= counted ? errors_now : 6'd0;
+      end
+
+    assign checker_locked[l] = (state == CHECK_LOCKED);
+  end
+
+  // ---------------------------------------------------- lane reports (tx)
+
+  logic [1:0]  lane_lock_tx;
+  logic        report_toggle_tx, report_seen;
+  logic [13:0] report_tx;
+
+  hs_sync #(.WIDTH(2)) sync_lane_lock (
+    .clk(tx_clk), .rst(1'b0), .in(checker_locked), .out(lane_lock_tx));
+
+  // As with the word events, the toggle takes one stage more than its flags
+  hs_sync #(.STAGES(3)) sync_report_toggle (
+    .clk(tx_clk), .rst(1'b0), .in(report_toggle), .out(report_toggle_tx));
+
+  hs_sync #(.WIDTH(14)) sync_report (
+    .clk(tx_clk), .rst(1'b0), .in({report_counted, report_errors}), .out(report_tx));
+
+  wire report_new = (report_toggle_tx != report_seen) & fc_clk_good;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      report_seen         <= 1'b0;
+      lane_lock           <= '0;
+      ev_lane_window      <= 1'b0;
+      lane_window_counted <= '0;
+      lane_window_errors  <= '0;
+    end else begin
+      report_seen    <= report_toggle_tx;
+      lane_lock      <= lane_lock_tx;
+      ev_lane_window <= report_new;
+      if (report_new) {lane_window_counted, lane_window_errors} <= report_tx;
     end
 
   // ------------------------------------------------------- snapshot to core

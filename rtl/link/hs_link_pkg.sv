@@ -9,6 +9,9 @@ package hs_link_pkg;
   localparam logic [1:0]  SLOT_IDLE  = 2'd0;
   localparam logic [1:0]  SLOT_CELL  = 2'd1;
   localparam logic [1:0]  SLOT_TRAIN = 2'd2;
+  // Lane test slots carry no type on the frame lane, so the reserved code is
+  // free to mark them inside the sequencer
+  localparam logic [1:0]  SLOT_PATTERN = 2'd3;
   localparam logic [11:0] FC_SYNC    = 12'hE4B;
 
   localparam logic [23:0] CRC24_POLY = 24'h864CFB;
@@ -109,6 +112,22 @@ package hs_link_pkg;
 
   localparam logic [23:0] CRC_IDLE_SLOT  = fixed_slot_crc(1'b0);
   localparam logic [23:0] CRC_TRAIN_SLOT = fixed_slot_crc(1'b1);
+
+  // PRBS-31 (x^31 + x^28 + 1), first bit in the most significant place. Every
+  // new bit depends on bits at least 27 back, so a cycle's bits all come
+  // straight from the state.
+  localparam logic [30:0] PRBS_SEED = 31'h7FFF_FFFF;
+
+  // Both read only the top of the state
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [3:0] prbs_four(input logic [30:0] state);
+    return state[30:27] ^ state[27:24];
+  endfunction
+
+  function automatic logic [1:0] prbs_two(input logic [30:0] state);
+    return state[30:29] ^ state[27:26];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_on UNUSEDPARAM */
 

@@ -4,10 +4,14 @@
 // CRC with it. A slot sequencer on tx_clk sends one slot every eight cycles
 // and decides at every boundary between training, a cell and idle from
 // link_up_tx and the force-train bit. A tx reset is held off until the end of
-// the current slot, so a cell on the wire is never cut. The tx register block
-// holds link control, status and the link counters.
+// the current slot, so a cell on the wire is never cut. In lane test the
+// slots carry PRBS-31 on the data and frame lanes instead, and hs_fc_rx holds
+// link_up_tx low. The tx register block holds link control, status and the
+// link and lane counters.
 module hs_tx_link
   import hs_link_pkg::SLOT_CELL, hs_link_pkg::SLOT_IDLE, hs_link_pkg::SLOT_TRAIN;
+  import hs_link_pkg::SLOT_PATTERN;
+  import hs_link_pkg::PRBS_SEED, hs_link_pkg::prbs_four;
   import hs_link_pkg::TX_MARKER, hs_link_pkg::CRC_IDLE_SLOT, hs_link_pkg::CRC_TRAIN_SLOT;
   import hs_link_pkg::train_word;
 (
@@ -38,11 +42,19 @@ module hs_tx_link
   input  logic         ev_fc_lock_loss,
   input  logic         ev_fc_clock_loss,
 
+  output logic         lane_test,
+  output logic         lane_test_end,
+  output logic         lane_check,
+  input  logic [1:0]   lane_lock,
+  input  logic         ev_lane_window,
+  input  logic [1:0]   lane_window_counted,
+  input  logic [11:0]  lane_window_errors,
+
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [11:0]  reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Only bit 0 of LINK_CTRL is writable
+  // Only bits 9:8 and 4:0 reach a register
   input  logic [31:0]  reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         reg_ack,
@@ -137,16 +149,18 @@ module hs_tx_link
 
   logic [1:0]  slot_type, next_type;
   logic        slot_bad;
-  logic        link_run, next_run;
-  logic        force_train;
+  logic        link_run, next_run, next_pattern;
+  logic        force_train, lane_test_mode;
   logic [31:0] frame_shift;
   logic [23:0] next_crc;
 
   assign slot_pop = (slot_type == SLOT_CELL);
 
+  wire slot_pattern = (slot_type == SLOT_PATTERN);
+
   always_comb begin
     if (!next_run) begin
-      next_type = SLOT_TRAIN;
+      next_type = next_pattern ? SLOT_PATTERN : SLOT_TRAIN;
       next_crc  = CRC_TRAIN_SLOT;
     end else if (start_ok && !next_no_cell) begin
       next_type = SLOT_CELL;
@@ -162,40 +176,73 @@ module hs_tx_link
   // device in a full build and must not reach frame_shift in one cycle.
   always_ff @(posedge tx_clk or posedge tx_hold)
     if (tx_hold) begin
-      cycle        <= '0;
-      slot_decide  <= 1'b0;
-      slot_last    <= 1'b0;
-      next_run     <= 1'b0;
-      next_no_cell <= 1'b1;
-      slot_type    <= SLOT_TRAIN;
-      slot_bad     <= 1'b0;
-      link_run     <= 1'b0;
-      frame_shift  <= {TX_MARKER, SLOT_TRAIN, CRC_TRAIN_SLOT};
+      cycle         <= '0;
+      slot_decide   <= 1'b0;
+      slot_last     <= 1'b0;
+      next_run      <= 1'b0;
+      next_pattern  <= 1'b0;
+      next_no_cell  <= 1'b1;
+      slot_type     <= SLOT_TRAIN;
+      slot_bad      <= 1'b0;
+      link_run      <= 1'b0;
+      lane_test_end <= 1'b0;
+      frame_shift   <= {TX_MARKER, SLOT_TRAIN, CRC_TRAIN_SLOT};
     end else begin
-      cycle       <= cycle + 3'd1;
-      slot_decide <= (cycle == 3'd5);
-      slot_last   <= (cycle == 3'd6);
+      cycle         <= cycle + 3'd1;
+      slot_decide   <= (cycle == 3'd5);
+      slot_last     <= (cycle == 3'd6);
+      lane_test_end <= 1'b0;
 
       if (slot_decide) begin
-        next_run     <= link_up_tx & ~force_train;
+        next_run     <= link_up_tx & ~force_train & ~lane_test_mode;
+        next_pattern <= lane_test_mode;
         next_no_cell <= reset_no_cell;
       end
 
       if (slot_last) begin
-        link_run    <= next_run;
-        slot_type   <= next_type;
-        slot_bad    <= start_bad;
-        frame_shift <= {TX_MARKER, next_type, next_crc};
+        link_run      <= next_run;
+        slot_type     <= next_type;
+        slot_bad      <= start_bad;
+        frame_shift   <= {TX_MARKER, next_type, next_crc};
+        lane_test_end <= slot_pattern & ~next_pattern;
       end else begin
         frame_shift <= {frame_shift[27:0], 4'd0};
       end
     end
 
+  // hs_fc_rx keeps link_up_tx low from the write of LANE_TEST to the end of
+  // the last pattern slot, and lane_test_end then restarts its clock monitor.
+  assign lane_test = lane_test_mode | slot_pattern;
+
+  // ------------------------------------------------------- pattern generators
+
+  // No reset, because the first pattern slot loads the seeds
+  logic [30:0] prbs_state [17];
+  logic [16:0] inject_lane;
+  logic [63:0] pattern_word;
+  logic [3:0]  pattern_frame;
+
+  wire pattern_start = slot_last & next_pattern & ~slot_pattern;
+
+  always_ff @(posedge tx_clk)
+    for (int lane = 0; lane < 17; lane++)
+      if (pattern_start) prbs_state[lane] <= PRBS_SEED ^ 31'(lane);
+      else if (slot_pattern) prbs_state[lane] <= {prbs_state[lane][26:0], prbs_four(prbs_state[lane])};
+
+  // An injection inverts the first of the four bits of its lane
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++)
+      pattern_word[4*lane +: 4] = prbs_four(prbs_state[lane]) ^ {inject_lane[lane], 3'b000};
+    pattern_frame = prbs_four(prbs_state[16]) ^ {inject_lane[16], 3'b000};
+  end
+
   // ------------------------------------------------------------ lane outputs
 
-  wire [63:0] cell_half = cycle[0] ? fifo_word[63:0] : fifo_word[127:64];
-  wire [63:0] slot_word = (slot_type == SLOT_CELL)  ? cell_half :
-                          (slot_type == SLOT_TRAIN) ? train_word(cycle) : 64'd0;
+  wire [63:0] cell_half  = cycle[0] ? fifo_word[63:0] : fifo_word[127:64];
+  wire [63:0] slot_word  = (slot_type == SLOT_CELL)  ? cell_half :
+                           (slot_type == SLOT_TRAIN) ? train_word(cycle) :
+                           slot_pattern              ? pattern_word : 64'd0;
+  wire [3:0]  frame_bits = slot_pattern ? pattern_frame : frame_shift[31:28];
 
   // The clock lane keeps toggling during a reset so the far end keeps its clock
   always_ff @(posedge tx_clk or posedge tx_hold)
@@ -211,7 +258,7 @@ module hs_tx_link
         lane_d2[lane] <= slot_word[4*lane + 1];
         lane_d3[lane] <= slot_word[4*lane];
       end
-      {lane_d0[16], lane_d1[16], lane_d2[16], lane_d3[16]} <= frame_shift[31:28];
+      {lane_d0[16], lane_d1[16], lane_d2[16], lane_d3[16]} <= frame_bits;
       {lane_d0[17], lane_d1[17], lane_d2[17], lane_d3[17]} <= 4'b0101;
     end
 
@@ -220,7 +267,7 @@ module hs_tx_link
   localparam int NUM_COUNTERS = 9;
 
   logic [NUM_COUNTERS-1:0] counter_inc;
-  logic [63:0]             counter_value [NUM_COUNTERS];
+  logic [63:0]             counter_value [16];
 
   // Registered once more, because each pulse fans out to 64 enables
   always_ff @(posedge tx_clk or posedge tx_hold)
@@ -246,56 +293,118 @@ module hs_tx_link
     );
   end
 
+  // Lane checker windows, 32 bits each, and their mismatches
+  logic [1:0]  window_add;
+  logic [11:0] window_errors;
+
+  always_ff @(posedge tx_clk or posedge tx_hold)
+    if (tx_hold) begin
+      window_add    <= '0;
+      window_errors <= '0;
+    end else begin
+      window_add    <= lane_window_counted & {2{ev_lane_window}};
+      window_errors <= lane_window_errors;
+    end
+
+  for (genvar l = 0; l < 2; l++) begin : gen_lane_counter
+    // Never more than 2^59 windows, so LANE_BITS drops no set bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] windows;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    hs_link_counter window_count (
+      .clk   (tx_clk),
+      .rst   (tx_hold),
+      .inc   (window_add[l]),
+      .count (windows)
+    );
+
+    hs_link_accumulator error_count (
+      .clk   (tx_clk),
+      .rst   (tx_hold),
+      .add   (window_add[l]),
+      .step  (window_errors[6*l +: 6]),
+      .total (counter_value[NUM_COUNTERS + 2*l + 1])
+    );
+
+    assign counter_value[NUM_COUNTERS + 2*l] = {windows[58:0], 5'd0};
+  end
+
+  for (genvar i = NUM_COUNTERS + 4; i < 16; i++) begin : gen_no_counter
+    assign counter_value[i] = '0;
+  end
+
   // ------------------------------------------------------------ register port
 
-  localparam logic [2:0] REG_NONE   = 3'd0;
-  localparam logic [2:0] REG_CTRL   = 3'd1;
-  localparam logic [2:0] REG_STATUS = 3'd2;
-  localparam logic [2:0] REG_LOW    = 3'd3;
-  localparam logic [2:0] REG_HIGH   = 3'd4;
+  localparam logic [2:0] REG_NONE        = 3'd0;
+  localparam logic [2:0] REG_CTRL        = 3'd1;
+  localparam logic [2:0] REG_STATUS      = 3'd2;
+  localparam logic [2:0] REG_LOW         = 3'd3;
+  localparam logic [2:0] REG_HIGH        = 3'd4;
+  localparam logic [2:0] REG_INJECT      = 3'd5;
+  localparam logic [2:0] REG_LANE_STATUS = 3'd6;
 
   logic [2:0]  access_kind;
-  logic        access_busy, access_pick, access_done, access_we, access_bit;
+  logic        access_busy, access_pick, access_done, access_we;
+  logic [6:0]  access_data;
   logic [3:0]  access_index;
   logic [63:0] counter_pick;
   logic [31:0] high_hold;
+  logic [4:0]  inject_select;
+  logic [1:0]  lock_last, lock_lost;
 
-  // Counters sit at 0x010 to 0x021 as low and high pairs
+  // Counters sit at 0x010 to 0x029 as low and high pairs
   wire counter_request = (reg_addr[11:6] == 6'd0) &&
-                         (reg_addr[5:4] == 2'b01 || reg_addr[5:1] == 5'b10000);
+                         (reg_addr[5:4] == 2'b01 || (reg_addr[5:4] == 2'b10 && reg_addr[3:1] <= 3'd4));
 
   wire [2:0] request_kind = (reg_addr == 12'h000) ? REG_CTRL :
                             (reg_addr == 12'h001) ? REG_STATUS :
+                            (reg_addr == 12'h002) ? REG_INJECT :
+                            (reg_addr == 12'h003) ? REG_LANE_STATUS :
                             !counter_request      ? REG_NONE :
                             reg_addr[0]           ? REG_HIGH : REG_LOW;
+
+  // A checker that falls out of lock while LANE_CHECK is set marks LOCK_LOST.
+  // The fall that follows clearing LANE_CHECK arrives after the clear and
+  // marks nothing.
+  wire [1:0] lock_fell = lock_last & ~lane_lock & {2{lane_check}};
 
   // A new access is taken only after reg_req has been seen low, so a request
   // that is still high in the cycle after reg_ack is not served twice. No
   // access is taken while a reset waits for its slot boundary.
   always_ff @(posedge tx_clk or posedge tx_hold)
     if (tx_hold) begin
-      access_busy  <= 1'b0;
-      access_pick  <= 1'b0;
-      access_done  <= 1'b0;
-      access_kind  <= REG_NONE;
-      access_we    <= 1'b0;
-      access_bit   <= 1'b0;
-      access_index <= '0;
-      reg_ack      <= 1'b0;
-      reg_rdata    <= '0;
-      high_hold    <= '0;
-      force_train  <= 1'b0;
+      access_busy    <= 1'b0;
+      access_pick    <= 1'b0;
+      access_done    <= 1'b0;
+      access_kind    <= REG_NONE;
+      access_we      <= 1'b0;
+      access_data    <= '0;
+      access_index   <= '0;
+      reg_ack        <= 1'b0;
+      reg_rdata      <= '0;
+      high_hold      <= '0;
+      force_train    <= 1'b0;
+      lane_test_mode <= 1'b0;
+      lane_check     <= 1'b0;
+      inject_select  <= '0;
+      inject_lane    <= '0;
+      lock_last      <= '0;
+      lock_lost      <= '0;
     end else begin
       reg_ack     <= 1'b0;
       access_pick <= 1'b0;
       access_done <= access_pick;
+      inject_lane <= '0;
+      lock_last   <= lane_lock;
+      lock_lost   <= lock_lost | lock_fell;
 
       if (!access_busy && reg_req && !reset_waiting) begin
         access_busy  <= 1'b1;
         access_pick  <= 1'b1;
         access_kind  <= request_kind;
         access_we    <= reg_we;
-        access_bit   <= reg_wdata[0];
+        access_data  <= {reg_wdata[9:8], reg_wdata[4:0]};
         access_index <= {reg_addr[5], reg_addr[3:1]};
       end else if (access_busy && !access_pick && !access_done && !reg_req) begin
         access_busy <= 1'b0;
@@ -305,17 +414,30 @@ module hs_tx_link
         reg_ack   <= 1'b1;
         reg_rdata <= '0;
         if (access_we) begin
-          if (access_kind == REG_CTRL) force_train <= access_bit;
+          case (access_kind)
+            REG_CTRL: {lane_check, lane_test_mode, force_train} <= access_data[2:0];
+            REG_INJECT: begin
+              inject_select <= access_data[4:0];
+              if (access_data[5])
+                for (int lane = 0; lane < 17; lane++)
+                  inject_lane[lane] <= (access_data[4:0] == 5'(lane));
+            end
+            // A loss in the cycle of the write stays marked
+            REG_LANE_STATUS: lock_lost <= (lock_lost & ~access_data[6:5]) | lock_fell;
+            default: ;
+          endcase
         end else begin
           case (access_kind)
-            REG_CTRL:   reg_rdata <= {31'd0, force_train};
-            REG_STATUS: reg_rdata <= {27'd0, fc_far_lock, fc_word_lock, fc_clk_good, link_up_tx, link_run};
+            REG_CTRL:        reg_rdata <= {29'd0, lane_check, lane_test_mode, force_train};
+            REG_STATUS:      reg_rdata <= {27'd0, fc_far_lock, fc_word_lock, fc_clk_good, link_up_tx, link_run};
+            REG_INJECT:      reg_rdata <= {27'd0, inject_select};
+            REG_LANE_STATUS: reg_rdata <= {22'd0, lock_lost, 6'd0, lane_lock};
             REG_LOW: begin
               reg_rdata <= counter_pick[31:0];
               high_hold <= counter_pick[63:32];
             end
-            REG_HIGH:   reg_rdata <= high_hold;
-            default:    reg_rdata <= '0;
+            REG_HIGH:        reg_rdata <= high_hold;
+            default:         reg_rdata <= '0;
           endcase
         end
       end

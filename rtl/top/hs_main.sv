@@ -180,6 +180,13 @@ module hs_main
   logic                 ev_fc_bad_word;
   logic                 ev_fc_lock_loss;
   logic                 ev_fc_clock_loss;
+  logic                 lane_test;
+  logic                 lane_test_end;
+  logic                 lane_check;
+  logic [1:0]           lane_lock;
+  logic                 ev_lane_window;
+  logic [1:0]           lane_window_counted;
+  logic [11:0]          lane_window_errors;
 
   // The fc domain's own reset also covers a lost fc_clk and the tx reset,
   // so the reset status is taken from it rather than from fc_rst.
@@ -201,6 +208,13 @@ module hs_main
     .ev_fc_bad_word   (ev_fc_bad_word),
     .ev_fc_lock_loss  (ev_fc_lock_loss),
     .ev_fc_clock_loss (ev_fc_clock_loss),
+    .lane_test           (lane_test),
+    .lane_test_end       (lane_test_end),
+    .lane_check          (lane_check),
+    .lane_lock           (lane_lock),
+    .ev_lane_window      (ev_lane_window),
+    .lane_window_counted (lane_window_counted),
+    .lane_window_errors  (lane_window_errors),
     .core_clk         (core_clk),
     .core_rst         (link_core_rst),
     .link_up          (link_up),
@@ -451,6 +465,13 @@ module hs_main
     .ev_fc_bad_word   (ev_fc_bad_word),
     .ev_fc_lock_loss  (ev_fc_lock_loss),
     .ev_fc_clock_loss (ev_fc_clock_loss),
+    .lane_test           (lane_test),
+    .lane_test_end       (lane_test_end),
+    .lane_check          (lane_check),
+    .lane_lock           (lane_lock),
+    .ev_lane_window      (ev_lane_window),
+    .lane_window_counted (lane_window_counted),
+    .lane_window_errors  (lane_window_errors),
     .reg_req          (tx_reg_req),
     .reg_we           (tx_reg_we),
     .reg_addr         (tx_reg_addr),

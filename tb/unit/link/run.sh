@@ -8,6 +8,7 @@ mkdir -p "$out"
 sources="$root/rtl/link/hs_link_pkg.sv
 $root/rtl/top/hs_sync.sv
 $root/rtl/link/hs_link_counter.sv
+$root/rtl/link/hs_link_accumulator.sv
 $root/rtl/link/hs_tx_cell_fifo.sv
 $root/rtl/link/hs_tx_link.sv
 $root/rtl/link/hs_fc_rx.sv

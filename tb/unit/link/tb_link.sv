@@ -39,6 +39,9 @@ module tb_link;
   logic         reg_req = 1'b0, reg_we = 1'b0, reg_ack;
   logic [11:0]  reg_addr = '0;
   logic [31:0]  reg_wdata = '0, reg_rdata;
+  logic         lane_test, lane_test_end, lane_check, ev_lane_window;
+  logic [1:0]   lane_lock, lane_window_counted;
+  logic [11:0]  lane_window_errors;
 
   hs_tx_link tx_link (
     .core_clk, .core_rst, .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
@@ -47,6 +50,8 @@ module tb_link;
     .link_up_tx, .fc_clk_good, .fc_word_lock, .fc_far_lock,
     .ev_fc_good_word(ev_good), .ev_fc_bad_word(ev_bad),
     .ev_fc_lock_loss(ev_loss), .ev_fc_clock_loss(ev_clock),
+    .lane_test, .lane_test_end, .lane_check, .lane_lock, .ev_lane_window,
+    .lane_window_counted, .lane_window_errors,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata);
 
   // The slot-phase sweep resets the transmit link alone, so that the link is
@@ -60,6 +65,8 @@ module tb_link;
     .link_up_tx, .fc_clk_good, .fc_word_lock, .fc_far_lock,
     .ev_fc_good_word(ev_good), .ev_fc_bad_word(ev_bad),
     .ev_fc_lock_loss(ev_loss), .ev_fc_clock_loss(ev_clock),
+    .lane_test, .lane_test_end, .lane_check, .lane_lock, .ev_lane_window,
+    .lane_window_counted, .lane_window_errors,
     .core_clk, .core_rst, .link_up, .xoff);
 
   int errors = 0;
@@ -283,6 +290,80 @@ module tb_link;
     if (tx_link.reset_armed && tx_link.slot_type == SLOT_CELL)
       fail("tx reset applied in a cell slot");
 
+  // ------------------------------------------------------ reference PRBS-31
+
+  function automatic logic [30:0] prbs_next(input logic [30:0] state);
+    return {state[29:0], state[30] ^ state[27]};
+  endfunction
+
+  // The far end's lane test: two lanes, rising-edge bit first. far_flip[l]
+  // inverts that many bits of lane l, one at a time, from the next cycle on.
+  bit          far_pattern = 1'b0, far_pattern_on = 1'b0;
+  logic [30:0] far_state [2];
+  int          far_flip [2] = '{0, 0};
+
+  function automatic logic [3:0] far_pattern_bits();
+    logic [3:0] bits;
+    if (!far_pattern_on)
+      for (int l = 0; l < 2; l++) far_state[l] = 31'h7FFF_FFFF ^ 31'(l);
+    far_pattern_on = 1'b1;
+    for (int l = 0; l < 2; l++)
+      for (int b = 0; b < 2; b++) begin
+        far_state[l] = prbs_next(far_state[l]);
+        bits[3 - 2*l - b] = far_state[l][0];
+        if (far_flip[l] > 0) begin
+          bits[3 - 2*l - b] = ~bits[3 - 2*l - b];
+          far_flip[l]--;
+        end
+      end
+    return bits;
+  endfunction
+
+  // Our lane test: every lane against its own reference, from its seed, with
+  // the first bits on the lanes one cycle after the sequencer's first pattern
+  // slot begins. An injection is expected on D0 of its lane two cycles after
+  // the edge that acknowledges the write.
+  int          tx_cycles = 0, ack_cycle = 0;
+  realtime     ack_time = 0;
+  logic [30:0] reference [17];
+  bit          pattern_next = 1'b0;
+  int          pattern_cycles = 0, pattern_errors = 0, injections_seen = 0;
+  int          inject_lane_expected = -1, inject_cycle_expected = -1;
+
+  always @(posedge tx_clk) begin
+    logic [3:0] got, want;
+    tx_cycles++;
+    if (pattern_next) begin
+      pattern_cycles++;
+      for (int lane = 0; lane < 17; lane++) begin
+        got = {lane_d0[lane], lane_d1[lane], lane_d2[lane], lane_d3[lane]};
+        for (int b = 3; b >= 0; b--) begin
+          reference[lane] = prbs_next(reference[lane]);
+          want[b] = reference[lane][0];
+        end
+        if (got !== want) begin
+          if (lane == inject_lane_expected && tx_cycles == inject_cycle_expected && (got ^ want) == 4'b1000) begin
+            injections_seen++;
+          end else begin
+            pattern_errors++;
+            if (pattern_errors <= 4)
+              fail($sformatf("lane %0d pattern cycle %0d: sent %04b, reference %04b",
+                             lane, pattern_cycles, got, want));
+          end
+        end
+      end
+    end
+    if (tx_link.slot_type == SLOT_PATTERN && !pattern_next)
+      for (int lane = 0; lane < 17; lane++) reference[lane] = 31'h7FFF_FFFF ^ 31'(lane);
+    pattern_next = (tx_link.slot_type == SLOT_PATTERN);
+  end
+
+  // link_up_tx stays low from two cycles after LANE_TEST is written until the
+  // write that clears it
+  bit lane_test_held = 1'b0;
+  always @(posedge tx_clk)
+    if (lane_test_held && link_up_tx) fail("link_up_tx high in lane test");
+
   // ------------------------------------------------- flow-control generator
 
   logic [63:0] fc_word_now;
@@ -314,7 +395,12 @@ module tb_link;
         void'(gen_word_xoff.pop_front());
       end
     end
-    {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= fc_word_now[63 - 4*gen_cycle -: 4];
+    if (far_pattern) begin
+      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= far_pattern_bits();
+    end else begin
+      far_pattern_on = 1'b0;
+      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= fc_word_now[63 - 4*gen_cycle -: 4];
+    end
     gen_cycle = (gen_cycle + 1) % 16;
   end
 
@@ -334,6 +420,8 @@ module tb_link;
       wait_cycles++;
     end while (!reg_ack && wait_cycles < 200);
     if (!reg_ack) fail($sformatf("no ack at 0x%03h", addr));
+    ack_cycle = tx_cycles;
+    ack_time  = $realtime;
     rdata = reg_rdata;
     @(negedge tx_clk);
     reg_req <= 1'b0;
@@ -421,7 +509,20 @@ module tb_link;
   endtask
 
   logic [31:0] data;
-  logic [63:0] count;
+  logic [63:0] count, downs_before, clock_losses_before, slots_before, slots_after;
+  logic [1:0][63:0] bits_before, errors_before, bits_after, errors_after;
+  int          inject_lanes [3] = '{5, 16, 20};
+  bit          lock_lost_seen;
+
+  task automatic read_lanes(output logic [1:0][63:0] bits, output logic [1:0][63:0] errors);
+    logic [63:0] value;
+    for (int l = 0; l < 2; l++) begin
+      read_counter(12'h022 + 12'(4*l), value);
+      bits[l] = value;
+      read_counter(12'h024 + 12'(4*l), value);
+      errors[l] = value;
+    end
+  endtask
   int          cells_at_reset, bad_at_reset, dropped_before;
   int          lock_losses = 0, clock_losses = 0;
 
@@ -568,6 +669,158 @@ module tb_link;
     if (last_cell_start > down_time) fail("cell sent under force train");
     reg_access(1'b1, 12'h000, 32'd0, data);
     wait_ns(3000);
+
+    // Lane test under traffic. The lane receiver sees no slot markers until
+    // training returns.
+    read_counter(12'h016, downs_before);
+    read_counter(12'h020, clock_losses_before);
+    reset_window = 1'b1;
+    reg_access(1'b1, 12'h000, 32'h2, data);
+    stop_time = ack_time;
+    lane_test_held = 1'b1;
+    wait_ns(300);
+    if (last_cell_start > stop_time + 21)
+      fail($sformatf("cell started %0.0f ns after LANE_TEST", last_cell_start - stop_time));
+    $display("%0t ns  lane test: last cell start %0.0f ns after the write, link_up_tx low %0.0f ns after it",
+             $realtime, last_cell_start - stop_time, link_down_since - stop_time);
+    reg_access(1'b0, 12'h001, 32'd0, data);
+    if (data[1:0] != 2'b00) fail($sformatf("status 0x%02h in lane test", data));
+
+    // Force train changes nothing, and the slot counters stand still
+    reg_access(1'b1, 12'h000, 32'h3, data);
+    read_counter(12'h014, slots_before);
+    read_counter(12'h012, count);
+    slots_before += count;
+    wait_ns(1000);
+    read_counter(12'h014, slots_after);
+    read_counter(12'h012, count);
+    slots_after += count;
+    if (slots_after != slots_before) fail("slots counted in lane test");
+
+    // One injection on a data lane, one on the frame lane, none for lane 20
+    foreach (inject_lanes[i]) begin
+      inject_lane_expected = inject_lanes[i];
+      reg_access(1'b1, 12'h002, 32'h100 | inject_lanes[i], data);
+      inject_cycle_expected = ack_cycle + 2;
+      wait_ns(200);
+    end
+    reg_access(1'b0, 12'h002, 32'd0, data);
+    if (data != 32'd20) fail($sformatf("LANE_INJECT reads 0x%08h", data));
+    if (injections_seen != 2) fail($sformatf("%0d injections seen, 2 expected", injections_seen));
+    if (pattern_cycles < 300) fail($sformatf("only %0d pattern cycles checked", pattern_cycles));
+
+    // Leaving lane test with force train still set restarts the monitor
+    // without a clock loss and relinks from a fresh hunt, in TRAIN
+    lock_lost_seen = 1'b0;
+    reg_access(1'b1, 12'h000, 32'h1, data);
+    lane_test_held = 1'b0;
+    stop_time = ack_time;
+    fork
+      while (!link_up_tx) begin
+        @(posedge tx_clk);
+        if (!fc_word_lock) lock_lost_seen = 1'b1;
+      end
+    join_none
+    wait_link(5000, "lane test");
+    $display("%0t ns  lane test: link_up_tx back %0.0f ns after LANE_TEST cleared", $realtime, $realtime - stop_time);
+    if (!lock_lost_seen) fail("word lock kept through the end of lane test");
+    wait_ns(1000);
+    reg_access(1'b0, 12'h001, 32'd0, data);
+    if (data[1:0] != 2'b10) fail($sformatf("status 0x%02h after lane test under force train", data));
+    reg_access(1'b1, 12'h000, 32'h0, data);
+    wait_ns(500);
+    reg_access(1'b0, 12'h001, 32'd0, data);
+    if (data[0] != 1'b1) fail("no RUN after force train cleared");
+    reset_window = 1'b0;
+    read_counter(12'h016, count);
+    if (count != downs_before + 1) fail($sformatf("lane test counted %0d link-down events", count - downs_before));
+    read_counter(12'h020, count);
+    if (count != clock_losses_before) fail("lane test counted a clock loss");
+    $display("%0t ns  lane test: %0d pattern cycles on 17 lanes matched the reference, %0d injections",
+             $realtime, pattern_cycles, injections_seen);
+    wait_ns(2000);
+
+    // An injection outside lane test changes no cell, which the CRC shows
+    reg_access(1'b1, 12'h002, 32'h105, data);
+    wait_ns(500);
+
+    // Lane check against the far end's pattern. Word lock falls with the
+    // pattern and comes back by itself after it.
+    reg_access(1'b1, 12'h000, 32'h4, data);
+    stop_time   = $realtime;
+    far_pattern = 1'b1;
+    while (lane_lock != 2'b11 && $realtime - stop_time < 3000) @(posedge tx_clk);
+    if (lane_lock != 2'b11) fail("checkers not locked 3 us after the pattern began");
+    $display("%0t ns  lane check: both checkers locked %0.0f ns after the pattern began",
+             $realtime, $realtime - stop_time);
+    lock_losses++;
+    wait_ns(2000);
+    if (link_up_tx) fail("link up while the far end sends its pattern");
+    reg_access(1'b0, 12'h003, 32'd0, data);
+    if (data != 32'h3) fail($sformatf("LANE_STATUS 0x%03h while locked", data));
+    read_lanes(bits_before, errors_before);
+    stop_time = $realtime;
+    wait_ns(5000);
+    read_lanes(bits_after, errors_after);
+    for (int l = 0; l < 2; l++) begin
+      real rate;
+      rate = (bits_after[l] - bits_before[l]) / ($realtime - stop_time);
+      $display("%0t ns  lane check: lane %0d checked %0.4f bits per ns", $realtime, l, rate);
+      if (rate < 0.27 || rate > 0.33) fail($sformatf("lane %0d checked %0.3f bits per ns", l, rate));
+      if (bits_after[l] % 32 != 0) fail($sformatf("LANE_BITS[%0d] %0d is not whole windows", l, bits_after[l]));
+      if (errors_after[l] != 0) fail($sformatf("LANE_ERRORS[%0d] %0d on a clean lane", l, errors_after[l]));
+    end
+
+    // Single line errors count once each
+    far_flip[0] = 1;
+    wait_ns(400);
+    far_flip[1] = 1;
+    wait_ns(400);
+    far_flip[1] = 1;
+    wait_ns(400);
+    read_lanes(bits_before, errors_before);
+    if (errors_before[0] != 1 || errors_before[1] != 2)
+      fail($sformatf("LANE_ERRORS %0d and %0d after 1 and 2 single errors", errors_before[0], errors_before[1]));
+    if (lane_lock != 2'b11) fail("a single error cost the lock");
+
+    // A burst loses the lock of lane 1 alone, which seeds again and relocks
+    far_flip[1] = 24;
+    wait_ns(1500);
+    reg_access(1'b0, 12'h003, 32'd0, data);
+    if (data != 32'h203) fail($sformatf("LANE_STATUS 0x%03h after a burst on lane 1", data));
+    read_lanes(bits_after, errors_after);
+    if (errors_after[0] != errors_before[0]) fail("a burst on lane 1 counted on lane 0");
+    if (errors_after[1] - errors_before[1] < 8 || errors_after[1] - errors_before[1] > 24)
+      fail($sformatf("burst of 24 counted as %0d errors", errors_after[1] - errors_before[1]));
+    reg_access(1'b1, 12'h003, 32'h200, data);
+    reg_access(1'b0, 12'h003, 32'd0, data);
+    if (data != 32'h3) fail($sformatf("LANE_STATUS 0x%03h after clearing LOCK_LOST", data));
+
+    // Words again: the link comes back and both checkers lose their lock
+    far_pattern = 1'b0;
+    wait_link(5000, "far end back to words");
+    wait_ns(500);
+    reg_access(1'b0, 12'h003, 32'd0, data);
+    if (data != 32'h300) fail($sformatf("LANE_STATUS 0x%03h after the pattern ended", data));
+
+    // Clearing LANE_CHECK stops the counting and marks no loss
+    reg_access(1'b1, 12'h003, 32'h300, data);
+    far_pattern = 1'b1;
+    stop_time   = $realtime;
+    while (lane_lock != 2'b11 && $realtime - stop_time < 3000) @(posedge tx_clk);
+    if (lane_lock != 2'b11) fail("checkers not locked again");
+    lock_losses++;
+    reg_access(1'b1, 12'h000, 32'h0, data);
+    wait_ns(300);
+    read_lanes(bits_before, errors_before);
+    wait_ns(1000);
+    read_lanes(bits_after, errors_after);
+    if (bits_after != bits_before) fail("lanes counted after LANE_CHECK cleared");
+    reg_access(1'b0, 12'h003, 32'd0, data);
+    if (data != 32'h0) fail($sformatf("LANE_STATUS 0x%03h after LANE_CHECK cleared", data));
+    far_pattern = 1'b0;
+    wait_link(5000, "lane check");
+    wait_ns(2000);
 
     // Drain and check the counters
     source_on = 1'b0;
