@@ -387,7 +387,10 @@ Clock crossings
    fc_clk to tx_clk             7-bit Gray edge count           two flops
    fc_clk to tx_clk             word lock, far lock, levels     two flops
    fc_clk to tx_clk             word event toggle and flags     three and two flops
+   fc_clk to tx_clk             lane checker lock, levels       two flops
+   fc_clk to tx_clk             lane window toggle and flags    three and two flops
    tx_clk to fc_clk             clock lost, asynchronous reset  two-flop release
+   tx_clk to fc_clk             LANE_CHECK, level               two flops
    fc_clk to core_clk           33-bit snapshot under a toggle  two flops on the
                                                                 toggle
    core_clk to fc_clk           snapshot acknowledge toggle     two flops
@@ -402,19 +405,31 @@ routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
 --out-of-context --placer static``, with ``tx_clk`` and ``fc_clk`` constrained
 to 200 MHz and ``core_clk`` to 120 MHz.
 
-.. table:: Out-of-context results, seeds 1 and 2 (MHz)
+.. table:: Out-of-context results with the lane modes, seeds 1 and 2 (MHz)
 
-   ==========  =====  =====  ===  =======  ===  ============  ============  ============
-   Unit        LUT4   CCU2C  FF   DPR16X4  EBR  core_clk      tx_clk        fc_clk
-   ==========  =====  =====  ===  =======  ===  ============  ============  ============
-   hs_tx_link  1,484  288    960  39       0    190.7, 186.5  260.9, 248.9
-   hs_fc_rx    187    18     289  0        0    333.2, 318.5  269.6, 244.0  261.6, 262.6
-   ==========  =====  =====  ===  =======  ===  ============  ============  ============
+   ==========  =====  =====  =====  =======  ===  ============  ============  ============
+   Unit        LUT4   CCU2C  FF     DPR16X4  EBR  core_clk      tx_clk        fc_clk
+   ==========  =====  =====  =====  =======  ===  ============  ============  ============
+   hs_tx_link  1,963  414    1,927  39       0    187.7, 195.3  222.1, 227.4
+   hs_fc_rx    296    30     457    0        0    343.3, 323.6  250.9, 232.7  212.8, 228.7
+   ==========  =====  =====  =====  =======  ===  ============  ============  ============
 
-Both units meet the 200 MHz aim on both seeds and stay far below their LUT
+Both units meet the 200 MHz aim on both seeds and stay below their LUT
 estimates (3,200 and 2,300). The cell FIFO and its CRC store take 39 LUT RAM
 cells instead of the four EBRs of the estimate. The cross-domain paths, which
-nextpnr reports but does not constrain, are at most 1.9 ns.
+nextpnr reports but does not constrain, are at most 1.8 ns.
+
+The lane modes cost ``hs_tx_link`` 424 LUT4 and 898 flops (the 17 generators,
+the inject flops and the four lane counters) and ``hs_fc_rx`` 106 LUT4 and 168
+flops. Without them the same flow gave 192.5 and 196.5 MHz in ``core_clk``
+and 247.9 and 240.8 MHz in ``tx_clk`` for ``hs_tx_link``, and 262.0 and
+271.2 MHz in ``fc_clk`` for ``hs_fc_rx``. The worst ``tx_clk`` path is now
+the read multiplexer of the 13 counters into ``counter_pick`` (4.5 ns). The
+first checker reached only 146 MHz in ``fc_clk``, because the 31-input zero
+test of the seed and the mismatch adder fed the next state and from there
+the run and error counts. The zero test now comes from a flop one cycle
+behind the state, and the lock-loss threshold is decoded from the error count
+and the two mismatch bits without the adder.
 
 In a full build with this unit (seeds 1 and 2) ``tx_clk`` reached 169.0 and
 181.1 MHz against its 150 MHz constraint, and the worst ``tx_clk`` paths,
@@ -454,13 +469,16 @@ far-end model then sends PRBS-31 on both flow-control lanes under LANE_CHECK.
 The bench checks the lock of both checkers, the rate of LANE_BITS, one count
 for each single inverted bit, a burst of 24 that costs lane 1 alone its lock
 and sets its LOCK_LOST bit, the lock loss when words return, and that clearing
-LANE_CHECK stops the counters and sets no LOCK_LOST. In that run the last cell
+LANE_CHECK stops the counters and sets no LOCK_LOST. A lane stuck at 0 and
+then at 1 must not lock while the other lane keeps its lock. In that run the last cell
 started 7 ns after the LANE_TEST write (at the lane flops), ``link_up_tx``
 came back 1.06 us after LANE_TEST was cleared, the checkers locked 430 to
 443 ns after the pattern began, and each lane counted 0.298 bits per ns.
-Planting a checker that shifts in received bits while locked made the bench
-count 3 and 6 errors for 1 and 2, and a generator with a wrong tap failed the
-reference comparison, so both were caught.
+Four faults were planted by hand and each failed the bench. A checker that
+shifts in received bits while locked counted 3 and 6 errors for 1 and 2, a
+generator with a wrong tap failed the reference comparison, a checker
+without the zero test locked on a lane stuck at 0, and ``link_up_tx`` without
+the lane test hold rose during the pattern.
 
 The bench passes under Icarus 13 and Verilator 5.046. It also fails on any
 unknown control output after the power-up resets. It does not model the

@@ -320,6 +320,7 @@ module hs_fc_rx
   for (genvar l = 0; l < 2; l++) begin : gen_checker
     check_state_e state, state_next;
     logic [30:0]  prbs;
+    logic         prbs_zero, locked;
     logic [4:0]   run;
     logic [5:0]   errors;
     logic         counted;
@@ -330,31 +331,43 @@ module hs_fc_rx
     wire [30:0] seeded    = {prbs[28:0], received};
     wire [5:0]  errors_now = errors + {5'd0, mismatch[1]} + {5'd0, mismatch[0]};
 
+    // errors_now of 8 or more, without waiting for the adder
+    wire errors_over = (errors[5:3] != 3'd0) ||
+                       (errors[2:0] == 3'd7 && mismatch != 2'b00) ||
+                       (errors[2:0] == 3'd6 && mismatch == 2'b11);
+
+    // An all-zero seed would predict zeros for ever, so VERIFY sends it back.
+    // prbs_zero lags the state by a cycle, so it is first valid at run 1, and
+    // it keeps the 31-input test off the path into state_next.
     always_comb begin
       state_next = state;
       case (state)
         CHECK_SEED:
-          if (run == 5'd15 && seeded != '0) state_next = CHECK_VERIFY;
+          if (run == 5'd15) state_next = CHECK_VERIFY;
         CHECK_VERIFY:
-          if (mismatch != 2'b00) state_next = CHECK_SEED;
+          if (mismatch != 2'b00 || (run != 5'd0 && prbs_zero)) state_next = CHECK_SEED;
           else if (run == 5'd31) state_next = CHECK_LOCKED;
         default:
-          if (window_end && counted && errors_now >= 6'd8) state_next = CHECK_SEED;
+          if (window_end && counted && errors_over) state_next = CHECK_SEED;
       endcase
       if (!lane_check_fc) state_next = CHECK_SEED;
     end
 
     always_ff @(posedge fc_clk or posedge fc_reset)
       if (fc_reset) begin
-        state   <= CHECK_SEED;
-        prbs    <= '0;
-        run     <= '0;
+        state     <= CHECK_SEED;
+        prbs      <= '0;
+        prbs_zero <= 1'b1;
+        locked    <= 1'b0;
+        run       <= '0;
         errors  <= '0;
         counted <= 1'b0;
       end else begin
-        state <= state_next;
-        prbs  <= (state == CHECK_SEED) ? seeded : {prbs[28:0], predicted};
-        run   <= (state_next != state) ? 5'd0 : run + 5'd1;
+        state     <= state_next;
+        prbs      <= (state == CHECK_SEED) ? seeded : {prbs[28:0], predicted};
+        prbs_zero <= (prbs == '0);
+        locked    <= (state_next == CHECK_LOCKED);
+        run       <= (state_next != state) ? 5'd0 : run + 5'd1;
 
         if (window_end) begin
           errors  <= '0;
@@ -374,7 +387,8 @@ module hs_fc_rx
         report_errors[6*l +: 6] <= counted ? errors_now : 6'd0;
       end
 
-    assign checker_locked[l] = (state == CHECK_LOCKED);
+    // A flop of its own, so the synchronizer never samples a decode
+    assign checker_locked[l] = locked;
   end
 
   // ---------------------------------------------------- lane reports (tx)

@@ -301,6 +301,8 @@ module tb_link;
   bit          far_pattern = 1'b0, far_pattern_on = 1'b0;
   logic [30:0] far_state [2];
   int          far_flip [2] = '{0, 0};
+  int          far_stuck_lane = -1;
+  bit          far_stuck_value;
 
   function automatic logic [3:0] far_pattern_bits();
     logic [3:0] bits;
@@ -315,6 +317,7 @@ module tb_link;
           bits[3 - 2*l - b] = ~bits[3 - 2*l - b];
           far_flip[l]--;
         end
+        if (far_stuck_lane == l) bits[3 - 2*l - b] = far_stuck_value;
       end
     return bits;
   endfunction
@@ -795,6 +798,19 @@ module tb_link;
     reg_access(1'b1, 12'h003, 32'h200, data);
     reg_access(1'b0, 12'h003, 32'd0, data);
     if (data != 32'h3) fail($sformatf("LANE_STATUS 0x%03h after clearing LOCK_LOST", data));
+
+    // A lane stuck at 0 or at 1 never locks, and the other keeps its lock
+    for (int value = 0; value < 2; value++) begin
+      far_stuck_value = value;
+      far_stuck_lane  = 0;
+      wait_ns(2000);
+      if (lane_lock != 2'b10) fail($sformatf("lock 0b%02b with lane 0 stuck at %0d", lane_lock, value));
+      far_stuck_lane = -1;
+      stop_time = $realtime;
+      while (lane_lock != 2'b11 && $realtime - stop_time < 3000) @(posedge tx_clk);
+      if (lane_lock != 2'b11) fail("lane 0 not locked again after it was stuck");
+    end
+    reg_access(1'b1, 12'h003, 32'h100, data);
 
     // Words again: the link comes back and both checkers lose their lock
     far_pattern = 1'b0;
