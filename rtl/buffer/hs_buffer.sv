@@ -14,6 +14,7 @@ module hs_buffer (
   input  logic          cw_half,
   input  logic [255:0]  cw_data,
   input  logic [15:0]   cw_deadline,
+  input  logic [7:0]    cw_tag,
 
   output logic          cq_valid,
   input  logic          cq_ready,
@@ -30,6 +31,7 @@ module hs_buffer (
   output logic [127:0]  ctx_held,
 
   input  logic [31:0]   xoff_eff,
+  input  logic [223:0]  hold_epoch,
   input  logic          link_up,
   input  logic [15:0]   now_ts,
 
@@ -42,6 +44,11 @@ module hs_buffer (
   output logic          ev_dequeue,
   output logic          take_valid,
   output logic [4:0]    take_dest,
+  output logic [1:0]    take_class,
+  output logic          take_judged,
+  output logic [15:0]   take_residual,
+  output logic          take_late,
+  output logic [11:0]   occupancy,
   output logic [1:0]    ev_ecc_corrected,
   output logic [1:0]    ev_ecc_uncorrected,
   output logic          ev_ptr_parity,
@@ -59,7 +66,9 @@ module hs_buffer (
     logic [11:0] mark;
   } queue_entry_t;
 
+  // The tag takes the eight bits that the four link EBRs leave over
   typedef struct packed {
+    logic [7:0]  tag;
     logic [15:0] deadline;
     logic [11:0] next;
   } link_entry_t;
@@ -159,6 +168,7 @@ module hs_buffer (
   logic [6:0]  enq_context;
   logic [10:0] enq_cell;
   logic [15:0] enq_deadline;
+  logic [7:0]  enq_tag;
   logic        inject_used;
   logic        inject_now;
   logic        alloc_parity_error;
@@ -179,6 +189,7 @@ module hs_buffer (
       enq_context  <= cw_ctx;
       enq_cell     <= current_cell;
       enq_deadline <= cw_deadline;
+      enq_tag      <= cw_tag;
     end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -270,7 +281,7 @@ module hs_buffer (
   link_entry_t link_forward_data;
   link_entry_t commit_link;
 
-  hs_sdp_ram #(.WIDTH(28), .DEPTH(NUM_CELLS)) link_ram (
+  hs_sdp_ram #(.WIDTH($bits(link_entry_t)), .DEPTH(NUM_CELLS)) link_ram (
     .clk           (core_clk),
     .write_enable  (link_write),
     .write_address (link_write_address),
@@ -312,6 +323,7 @@ module hs_buffer (
   (* ram_style = "distributed" *) queue_entry_t queue_ram [128];
   (* ram_style = "distributed" *) logic [15:0]  deadline_ram [128];
   (* ram_style = "distributed" *) logic [15:0]  sibling_ram [128];
+  (* ram_style = "distributed" *) logic [7:0]   head_tag_ram [128];
 
   logic         sel_commit;
   logic         sel_enqueue;
@@ -365,11 +377,13 @@ module hs_buffer (
   logic         op_late;
   logic [10:0]  op_cell;
   logic [15:0]  op_deadline;
+  logic [7:0]   op_tag;
 
   queue_entry_t new_entry;
   logic         head_write;
   logic [11:0]  head_write_data;
   logic [15:0]  new_head_deadline;
+  logic [7:0]   new_head_tag;
   logic         new_nonempty;
   logic         new_single;
   logic         new_double;
@@ -453,6 +467,7 @@ module hs_buffer (
     op_late     <= sweep_late;
     op_cell     <= enq_cell;
     op_deadline <= enq_deadline;
+    op_tag      <= enq_tag;
     if (op_active && op_context == lookup_context) begin
       op_nonempty <= new_nonempty;
       op_tier2    <= new_tier2;
@@ -467,6 +482,12 @@ module hs_buffer (
       op_expired  <= expired[lookup_context];
     end
   end
+
+  // A cell queued while its destination is held or behind tier-2 cells of
+  // its queue loses its ok bit
+  logic [7:0] enqueue_tag;
+
+  assign enqueue_tag = {op_tag[7] && !op_held && !(op_nonempty && op_entry.tier2_count != '0), op_tag[6:0]};
 
   // Compute
   always_comb begin
@@ -485,6 +506,7 @@ module hs_buffer (
     head_write            = 1'b0;
     head_write_data       = commit_link.next;
     new_head_deadline     = commit_link.deadline;
+    new_head_tag          = commit_link.tag;
     new_nonempty          = op_nonempty;
     new_single            = 1'b0;
     new_double            = 1'b0;
@@ -493,6 +515,7 @@ module hs_buffer (
     link_write            = 1'b0;
     link_write_address    = op_entry.tail[10:0];
     link_write_data.deadline = op_deadline;
+    link_write_data.tag      = enqueue_tag;
     link_write_data.next     = with_parity(op_cell);
     tail_parity_error     = 1'b0;
     link_parity_error     = 1'b0;
@@ -521,6 +544,7 @@ module hs_buffer (
       head_write        = !op_nonempty;
       head_write_data   = with_parity(op_cell);
       new_head_deadline = op_deadline;
+      new_head_tag      = enqueue_tag;
       link_write        = op_nonempty;
       tail_parity_error = op_nonempty && ^op_entry.tail;
       new_expired       = op_nonempty && op_expired;
@@ -555,6 +579,7 @@ module hs_buffer (
         head_ram[op_context]      <= head_write_data;
         deadline_ram[op_context]  <= new_head_deadline;
         sibling_ram[op_context]   <= new_head_deadline;
+        head_tag_ram[op_context]  <= new_head_tag;
       end
     end
 
@@ -918,38 +943,47 @@ module hs_buffer (
     .cq_data            (cq_data),
     .cq_last            (cq_last),
     .cq_bad             (cq_bad),
+    .cq_dest            (cq_dest),
     .cell_sent          (cell_sent),
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected)
   );
 
-  // Takes and the destination of each cell on cq
+  // Takes
   // The take is reported with DEQUEUED, from the commit, which is also the
-  // cycle in which the store's stage 3 numbers the cell.
-  logic [4:0] out_dest [4];
-  logic [1:0] out_dest_write;
-  logic [1:0] out_dest_read;
+  // cycle in which the store's stage 3 numbers the cell. The head's deadline
+  // and tag are read a cycle after the accept, from read_context, and stay
+  // valid until the commit, which is the next write of that head.
+  logic [15:0] read_deadline;
+  logic [7:0]  read_tag;
 
   always_ff @(posedge core_clk)
-    if (op_commit)
-      out_dest[out_dest_write] <= read_context[6:2];
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      out_dest_write <= '0;
-      out_dest_read  <= '0;
-    end else begin
-      if (op_commit) out_dest_write <= out_dest_write + 2'd1;
-      if (cell_sent) out_dest_read  <= out_dest_read + 2'd1;
+    if (read_count == 3'd4) begin
+      read_deadline <= deadline_ram[read_context];
+      read_tag      <= head_tag_ram[read_context];
     end
 
-  assign cq_dest = out_dest[out_dest_read];
-
   always_ff @(posedge core_clk)
-    if (op_commit)
-      take_dest <= read_context[6:2];
+    if (op_commit) begin
+      logic judged;
+      logic [15:0] residual;
+      judged   = read_tag[7] && read_tag[6:0] == hold_epoch[7*read_context[6:2] +: 7];
+      residual = read_deadline - now_ts;
+      take_dest     <= read_context[6:2];
+      take_class    <= read_context[1:0];
+      take_judged   <= judged;
+      take_residual <= residual;
+      take_late     <= judged && $signed(residual) < 16'sd6;
+    end
 
   assign take_valid = ev_dequeue;
+
+  // Occupancy, cells taken from the free list and not yet returned
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      occupancy <= '0;
+    else
+      occupancy <= occupancy + 12'(alloc_take) - 12'(release_valid);
 
   // Events and the fatal pointer status
   always_ff @(posedge core_clk or posedge core_rst)

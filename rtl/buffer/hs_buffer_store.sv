@@ -29,6 +29,7 @@ module hs_buffer_store
   output logic [127:0] cq_data,
   output logic         cq_last,
   output logic         cq_bad,
+  output logic [4:0]   cq_dest,
   output logic         cell_sent,
 
   output logic [1:0]   ev_ecc_corrected,
@@ -103,7 +104,7 @@ module hs_buffer_store
   // stage 2 (r3), the syndrome (r4) and the correction (r5)
   logic       r1_valid, r2_valid, r3_valid, r4_valid, r5_valid;
   logic [1:0] r1_pair,  r2_pair,  r3_pair,  r4_pair;
-  logic [4:0] r1_dest,  r2_dest,  r3_dest;
+  logic [4:0] r1_dest,  r2_dest,  r3_dest,  r4_dest,  r5_dest;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -134,6 +135,8 @@ module hs_buffer_store
     r1_dest <= read_dest;
     r2_dest <= r1_dest;
     r3_dest <= r2_dest;
+    r4_dest <= r3_dest;
+    r5_dest <= r4_dest;
   end
 
   // Stage 2, bank multiplexer
@@ -218,14 +221,14 @@ module hs_buffer_store
 
   // Cell-out queue. The caller keeps at most three cells in flight, so it
   // never overflows.
-  logic [129:0] out_queue [16];
+  logic [134:0] out_queue [16];
   logic [4:0]   out_write;
   logic [4:0]   out_read;
-  logic [129:0] out_head;
+  logic [134:0] out_head;
 
   always_ff @(posedge clk)
     if (r5_valid)
-      out_queue[out_write[3:0]] <= {r5_last && r5_bad, r5_last, r5_stamped};
+      out_queue[out_write[3:0]] <= {r5_dest, r5_last && r5_bad, r5_last, r5_stamped};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -243,6 +246,7 @@ module hs_buffer_store
   assign cq_data   = out_head[127:0];
   assign cq_last   = out_head[128];
   assign cq_bad    = out_head[129];
+  assign cq_dest   = out_head[134:130];
   assign cell_sent = cq_valid && cq_ready && cq_last;
 
 endmodule

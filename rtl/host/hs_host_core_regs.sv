@@ -71,6 +71,11 @@ module hs_host_core_regs (
   input  logic         ev_dequeue,
   input  logic         take_valid,
   input  logic [4:0]   take_dest,
+  input  logic [1:0]   take_class,
+  input  logic         take_judged,
+  input  logic [15:0]  take_residual,
+  input  logic         take_late,
+  input  logic [11:0]  occupancy,
   input  logic         flush_valid,
   input  logic [4:0]   flush_dest,
   input  logic [1:0]   ev_ecc_corrected,
@@ -83,14 +88,16 @@ module hs_host_core_regs (
   localparam int NUM_AMOUNTS     = 18;
   localparam int NUM_DESTS       = 32;
   localparam int DEST_BASE       = NUM_EVENTS + NUM_AMOUNTS;
-  localparam int INDEX_BITS      = $clog2(DEST_BASE + 2 * NUM_DESTS);
+  localparam int NUM_TAIL        = 2 * NUM_DESTS + 1;
+  localparam int INDEX_BITS      = $clog2(DEST_BASE + NUM_TAIL);
 
   // Counter inputs. Events are grouped per port, then the global ones. The
   // amounts are the good bytes and lost frames of each port, then the ECC
-  // words, which come two a cycle. The per-destination pairs come last.
+  // words, which come two a cycle. The per-destination pairs come last,
+  // then LATE_CELLS.
   logic [NUM_EVENTS-1:0]  events;
   logic [NUM_AMOUNTS*11-1:0] amounts;
-  logic [2*NUM_DESTS-1:0] dest_events;
+  logic [NUM_TAIL-1:0]    tail_events;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -110,9 +117,10 @@ module hs_host_core_regs (
     amounts[11*16 +: 11] = 11'(ev_ecc_corrected[0]) + 11'(ev_ecc_corrected[1]);
     amounts[11*17 +: 11] = 11'(ev_ecc_uncorrected[0]) + 11'(ev_ecc_uncorrected[1]);
     for (int d = 0; d < NUM_DESTS; d++) begin
-      dest_events[2*d]     = take_valid && take_dest == 5'(d);
-      dest_events[2*d + 1] = flush_valid && flush_dest == 5'(d);
+      tail_events[2*d]     = take_valid && take_dest == 5'(d);
+      tail_events[2*d + 1] = flush_valid && flush_dest == 5'(d);
     end
+    tail_events[2*NUM_DESTS] = take_valid && take_late;
   end
 
   // Counter address decode: per-port counter k of port n at 0x100 + 0x20 n + 2 k,
@@ -139,12 +147,13 @@ module hs_host_core_regs (
         4'd9:    counter_index = INDEX_BITS'(8 * port + 7);
         default: counter_index = INDEX_BITS'(8 * int'(port) + int'(k) - 1);
       endcase
-    end else if (reg_addr[11:5] == 7'h10 && k < 4'd9) begin
+    end else if (reg_addr[11:5] == 7'h10 && k < 4'd10) begin
       counter_hit = 1'b1;
       case (k)
         4'd6:    counter_index = INDEX_BITS'(NUM_EVENTS + 16);
         4'd7:    counter_index = INDEX_BITS'(NUM_EVENTS + 17);
         4'd8:    counter_index = INDEX_BITS'(64 + 6);
+        4'd9:    counter_index = INDEX_BITS'(DEST_BASE + 2 * NUM_DESTS);
         default: counter_index = INDEX_BITS'(64 + int'(k));
       endcase
     end else if (reg_addr[11:7] == 5'b00110) begin
@@ -163,13 +172,13 @@ module hs_host_core_regs (
   hs_host_counters #(
     .NUM_EVENTS      (NUM_EVENTS),
     .NUM_AMOUNTS     (NUM_AMOUNTS),
-    .NUM_TAIL_EVENTS (2 * NUM_DESTS)
+    .NUM_TAIL_EVENTS (NUM_TAIL)
   ) counters (
     .clk         (clk),
     .rst         (board_rst),
     .events      (events),
     .amounts     (amounts),
-    .tail_events (dest_events),
+    .tail_events (tail_events),
     .read_start (counter_start),
     .read_index (counter_index),
     .read_done  (counter_done),
@@ -196,6 +205,8 @@ module hs_host_core_regs (
   logic        map_refused;
   logic [1:0]  ecc_seen;
   logic [31:0] plain_rdata;
+  logic [3:0][15:0] min_residual;
+  logic [11:0] occupancy_max;
 
   assign map_addr = map_pointer;
 
@@ -225,6 +236,11 @@ module hs_host_core_regs (
       12'h043: plain_rdata = xoff_eff;
       12'h044: plain_rdata = cfg_seq_enable;
       12'h050: plain_rdata = {30'd0, clear_busy, 1'b0};
+      12'h060: plain_rdata = {16'd0, min_residual[0]};
+      12'h061: plain_rdata = {16'd0, min_residual[1]};
+      12'h062: plain_rdata = {16'd0, min_residual[2]};
+      12'h063: plain_rdata = {16'd0, min_residual[3]};
+      12'h064: plain_rdata = {20'd0, occupancy_max};
       default: if (reg_addr[11:3] == 9'd0) plain_rdata = {20'd0, port_vid[reg_addr[2:0]]};
     endcase
   end
@@ -354,6 +370,28 @@ module hs_host_core_regs (
         12'h044: cfg_seq_enable    <= reg_wdata;
         default: ;
       endcase
+    end
+  end
+
+  // Latency monitor, kept across a core reset like the counters
+  // CLEAR acts in the cycle of its pulse, and a take in that cycle is
+  // judged after it.
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      min_residual  <= {4{16'h7FFF}};
+      occupancy_max <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logic judged;
+        judged = take_valid && take_judged && take_class == 2'(k);
+        if (counter_clear)
+          min_residual[k] <= judged ? take_residual : 16'h7FFF;
+        else if (judged && $signed(take_residual) < $signed(min_residual[k]))
+          min_residual[k] <= take_residual;
+      end
+
+      if (counter_clear || occupancy > occupancy_max)
+        occupancy_max <= occupancy;
     end
   end
 

@@ -35,10 +35,12 @@ module hs_packer
   output logic                               cw_half,
   output logic [255:0]                       cw_data,
   output logic [TS_BITS-1:0]                 cw_deadline,
+  output logic [7:0]                         cw_tag,
 
   input  logic                               idle_close_req,
   input  logic [11:0]                        sendable_cells,
   input  logic [NUM_DESTS-1:0]               xoff_eff,
+  input  logic [7*NUM_DESTS-1:0]             hold_epoch,
   input  logic [TS_BITS-1:0]                 now_ts,
 
   input  logic [8:0]                         cfg_budget,
@@ -54,7 +56,9 @@ module hs_packer
 
   localparam int QUEUE_DEPTH = 16;
 
+  // The tag sits above the release 1.1 fields, so they keep their bits
   typedef struct packed {
+    logic [7:0]          tag;
     logic [5:0]          fill;
     logic                slot;
     logic                in_frame;
@@ -67,6 +71,7 @@ module hs_packer
     logic [10:0]         left;
     logic                first;
     logic [TS_BITS-1:0]  deadline;
+    logic [7:0]          tag;
     logic [5:0]          resv;
     logic [4:0]          bytes;
     logic                last;
@@ -86,6 +91,7 @@ module hs_packer
   logic [10:0]          frame_left     [NUM_PORTS];
   logic [TS_BITS-1:0]   frame_deadline [NUM_PORTS];
   logic [5:0]           frame_resv     [NUM_PORTS];
+  logic [7:0]           frame_tag      [NUM_PORTS];
   logic                 admit;
 
   // The classifier offers a frame only when its port and context are free here
@@ -167,6 +173,7 @@ module hs_packer
       frame_ctx[frm_port]      <= frm_ctx;
       frame_deadline[frm_port] <= frm_ts + TS_BITS'(cfg_budget);
       frame_resv[frm_port]     <= frm_resv;
+      frame_tag[frm_port]      <= {!xoff_eff[frm_ctx[6:2]], hold_epoch[7*frm_ctx[6:2] +: 7]};
     end
 
   // Beat terms of each port's next beat
@@ -190,6 +197,7 @@ module hs_packer
     issue_beat.left     = frame_left[issue_port];
     issue_beat.first    = frame_first[issue_port];
     issue_beat.deadline = frame_deadline[issue_port];
+    issue_beat.tag      = frame_tag[issue_port];
     issue_beat.resv     = frame_resv[issue_port];
     issue_beat.bytes    = port_bytes[issue_port];
     issue_beat.last     = issue_last;
@@ -358,6 +366,7 @@ module hs_packer
   logic [5:0]         p2_limit_last;
   logic [5:0]         p2_follow_limit;
   logic [TS_BITS-1:0] p2_deadline;
+  logic [7:0]         p2_tag;
   logic [5:0]         p2_resv;
   ctx_state_t         p2_state;
   logic               p2_same;
@@ -393,6 +402,7 @@ module hs_packer
       // p1_limit holds 64 - p1_span already, and 64 wraps to 0 for a close
       p2_follow_limit <= (p1_close ? 6'd0 : p1_limit) - 6'(beat_head.span);
       p2_deadline   <= p1_beat.deadline;
+      p2_tag        <= p1_beat.tag;
       p2_resv       <= p1_beat.resv;
       p2_state      <= p1_state;
       p2_same       <= p1_same;
@@ -449,6 +459,7 @@ module hs_packer
   logic [1:0]         opens_pair;
   logic [1:0][6:0]    closed_fill_pair;
   logic [1:0][15:0]   closed_deadline_pair;
+  logic [1:0][7:0]    closed_tag_pair;
   logic [1:0][5:0]    base_pair;
 
   hs_packer_update u_update_ahead (
@@ -456,12 +467,14 @@ module hs_packer
     .slot            (p3_state.slot),
     .in_frame        (p3_state.in_frame),
     .deadline        (p3_state.deadline),
+    .tag             (p3_state.tag),
     .close           (p2_close),
     .check_deadline  (p2_check),
     .check_fill      (p2_check_fill),
     .first           (p2_first),
     .last            (p2_last),
     .frame_deadline  (p2_deadline),
+    .frame_tag       (p2_tag),
     .span            (p2_span),
     .span_wrap       (p2_span_wrap),
     .open_fill       (p2_open_fill),
@@ -472,11 +485,13 @@ module hs_packer
     .next_slot       (next_ahead.slot),
     .next_in_frame   (next_ahead.in_frame),
     .next_deadline   (next_ahead.deadline),
+    .next_tag        (next_ahead.tag),
     .closes          (closes_pair[1]),
     .overflow        (overflow_pair[1]),
     .opens           (opens_pair[1]),
     .closed_fill     (closed_fill_pair[1]),
     .closed_deadline (closed_deadline_pair[1]),
+    .closed_tag      (closed_tag_pair[1]),
     .base            (base_pair[1]),
     .follow_needs    (follow_needs_pair[1])
   );
@@ -486,12 +501,14 @@ module hs_packer
     .slot            (p2_state.slot),
     .in_frame        (p2_state.in_frame),
     .deadline        (p2_state.deadline),
+    .tag             (p2_state.tag),
     .close           (p2_close),
     .check_deadline  (p2_check),
     .check_fill      (p2_check_fill),
     .first           (p2_first),
     .last            (p2_last),
     .frame_deadline  (p2_deadline),
+    .frame_tag       (p2_tag),
     .span            (p2_span),
     .span_wrap       (p2_span_wrap),
     .open_fill       (p2_open_fill),
@@ -502,11 +519,13 @@ module hs_packer
     .next_slot       (next_held.slot),
     .next_in_frame   (next_held.in_frame),
     .next_deadline   (next_held.deadline),
+    .next_tag        (next_held.tag),
     .closes          (closes_pair[0]),
     .overflow        (overflow_pair[0]),
     .opens           (opens_pair[0]),
     .closed_fill     (closed_fill_pair[0]),
     .closed_deadline (closed_deadline_pair[0]),
+    .closed_tag      (closed_tag_pair[0]),
     .base            (base_pair[0]),
     .follow_needs    (follow_needs_pair[0])
   );
@@ -530,6 +549,7 @@ module hs_packer
   logic               p3_slot;
   logic [6:0]         p3_closed_fill;
   logic [TS_BITS-1:0] p3_closed_deadline;
+  logic [7:0]         p3_closed_tag;
   logic               p3_opens;
   logic               p3_overflow;
   logic               p3_segment;
@@ -556,6 +576,7 @@ module hs_packer
     p3_slot            <= current.slot;
     p3_closed_fill     <= closed_fill_pair[p2_same];
     p3_closed_deadline <= closed_deadline_pair[p2_same];
+    p3_closed_tag      <= closed_tag_pair[p2_same];
     p3_opens           <= opens_pair[p2_same];
     p3_overflow        <= overflow_pair[p2_same];
     p3_segment         <= current.fill == 6'd0 || p2_first;
@@ -694,6 +715,7 @@ module hs_packer
     .push_slot     (p3_slot),
     .push_fill     (p3_closed_fill),
     .push_deadline (p3_closed_deadline),
+    .push_tag      (p3_closed_tag),
     .queue_room    (queue_room),
     .col_we        (col_we),
     .col_be        (col_be),
@@ -706,7 +728,8 @@ module hs_packer
     .cw_ctx        (cw_ctx),
     .cw_half       (cw_half),
     .cw_data       (cw_data),
-    .cw_deadline   (cw_deadline)
+    .cw_deadline   (cw_deadline),
+    .cw_tag        (cw_tag)
   );
 
 `ifndef SYNTHESIS

@@ -9,6 +9,7 @@ module hs_packer_drain (
   input  logic                 push_slot,
   input  logic [6:0]           push_fill,
   input  logic [15:0]          push_deadline,
+  input  logic [7:0]           push_tag,
   output logic                 queue_room,
 
   // slot memory writes from P5
@@ -26,7 +27,8 @@ module hs_packer_drain (
   output logic [6:0]           cw_ctx,
   output logic                 cw_half,
   output logic [255:0]         cw_data,
-  output logic [15:0]          cw_deadline
+  output logic [15:0]          cw_deadline,
+  output logic [7:0]           cw_tag
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -37,6 +39,7 @@ module hs_packer_drain (
   logic        queue_slot     [QUEUE_DEPTH];
   logic [6:0]  queue_fill     [QUEUE_DEPTH];
   logic [15:0] queue_deadline [QUEUE_DEPTH];
+  logic [7:0]  queue_tag      [QUEUE_DEPTH];
   logic [3:0]  queue_wr;
   logic [3:0]  queue_rd;
   logic [4:0]  queue_count;
@@ -48,6 +51,7 @@ module hs_packer_drain (
       queue_slot[queue_wr]     <= push_slot;
       queue_fill[queue_wr]     <= push_fill;
       queue_deadline[queue_wr] <= push_deadline;
+      queue_tag[queue_wr]      <= push_tag;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -72,6 +76,7 @@ module hs_packer_drain (
   logic [6:0]  read_ctx;
   logic [6:0]  read_fill;
   logic [15:0] read_deadline;
+  logic [7:0]  read_tag;
   logic [3:0]  out_count;
   logic [2:0]  in_flight;
   logic        out_room;
@@ -99,6 +104,7 @@ module hs_packer_drain (
       read_ctx      <= queue_ctx[queue_rd];
       read_fill     <= queue_fill[queue_rd];
       read_deadline <= queue_deadline[queue_rd];
+      read_tag      <= queue_tag[queue_rd];
     end else
       read_addr[0] <= 1'b1;
   end
@@ -138,11 +144,13 @@ module hs_packer_drain (
   logic [6:0]   mem_ctx;
   logic [6:0]   mem_fill;
   logic [15:0]  mem_deadline;
+  logic [7:0]   mem_tag;
   logic         hold_valid;
   logic         hold_half;
   logic [6:0]   hold_ctx;
   logic [6:0]   hold_fill;
   logic [15:0]  hold_deadline;
+  logic [7:0]   hold_tag;
   logic [255:0] hold_data;
 
   always_ff @(posedge clk or posedge rst)
@@ -159,10 +167,12 @@ module hs_packer_drain (
     mem_ctx       <= read_ctx;
     mem_fill      <= read_fill;
     mem_deadline  <= read_deadline;
+    mem_tag       <= read_tag;
     hold_half     <= mem_half;
     hold_ctx      <= mem_ctx;
     hold_fill     <= mem_fill;
     hold_deadline <= mem_deadline;
+    hold_tag      <= mem_tag;
     hold_data     <= mem_data;
   end
 
@@ -191,6 +201,7 @@ module hs_packer_drain (
   logic [6:0]   out_ctx      [OUT_DEPTH];
   logic         out_half     [OUT_DEPTH];
   logic [15:0]  out_deadline [OUT_DEPTH];
+  logic [7:0]   out_tag      [OUT_DEPTH];
   logic [2:0]   out_wr;
   logic [2:0]   out_rd;
   logic         out_pop;
@@ -203,6 +214,7 @@ module hs_packer_drain (
       out_ctx[out_wr]      <= hold_ctx;
       out_half[out_wr]     <= hold_half;
       out_deadline[out_wr] <= hold_deadline;
+      out_tag[out_wr]      <= hold_tag;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -221,5 +233,6 @@ module hs_packer_drain (
   assign cw_ctx      = out_ctx[out_rd];
   assign cw_half     = out_half[out_rd];
   assign cw_deadline = out_deadline[out_rd];
+  assign cw_tag      = out_tag[out_rd];
 
 endmodule

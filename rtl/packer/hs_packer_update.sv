@@ -5,6 +5,7 @@ module hs_packer_update (
   input  logic         slot,
   input  logic         in_frame,
   input  logic [15:0]  deadline,
+  input  logic [7:0]   tag,
 
   // op, with the sums that do not depend on the state taken in P1
   input  logic         close,
@@ -13,6 +14,7 @@ module hs_packer_update (
   input  logic         first,
   input  logic         last,
   input  logic [15:0]  frame_deadline,
+  input  logic [7:0]   frame_tag,
   input  logic [5:0]   span,
   input  logic [5:0]   span_wrap,
   input  logic [5:0]   open_fill,
@@ -26,11 +28,13 @@ module hs_packer_update (
   output logic         next_slot,
   output logic         next_in_frame,
   output logic [15:0]  next_deadline,
+  output logic [7:0]   next_tag,
   output logic         closes,
   output logic         overflow,
   output logic         opens,
   output logic [6:0]   closed_fill,
   output logic [15:0]  closed_deadline,
+  output logic [7:0]   closed_tag,
   output logic [5:0]   base,
   output logic [1:0]   follow_needs
 );
@@ -40,6 +44,7 @@ module hs_packer_update (
   logic        reaches_end;
   logic        reaches_pad;
   logic [15:0] merged_deadline;
+  logic [7:0]  merged_tag;
 
   assign empty        = fill == 6'd0;
   assign end_position = fill + span;
@@ -49,6 +54,9 @@ module hs_packer_update (
 
   assign merged_deadline = first && $signed(frame_deadline - deadline) < 0 ? frame_deadline
                                                                             : deadline;
+
+  // A frame joining the cell keeps its ok bit only with the same tag
+  assign merged_tag = {tag[7] && (!first || frame_tag == tag), tag[6:0]};
 
   always_comb begin
     if (close) begin
@@ -61,15 +69,18 @@ module hs_packer_update (
       opens           = 1'b0;
       closed_fill     = {1'b0, fill};
       closed_deadline = deadline;
+      closed_tag      = tag;
       next_fill       = closes ? 6'd0 : fill;
       next_in_frame   = in_frame;
       next_deadline   = deadline;
+      next_tag        = tag;
     end else begin
       overflow        = !empty && fill > limit;
       closes          = !empty && (reaches_end || (last && reaches_pad));
       opens           = empty || overflow;
       closed_fill     = reaches_end ? 7'd64 : {1'b0, end_position};
       closed_deadline = merged_deadline;
+      closed_tag      = merged_tag;
       if (empty)
         next_fill = open_fill;
       else if (overflow)
@@ -80,6 +91,7 @@ module hs_packer_update (
         next_fill = end_position;
       next_in_frame = !last;
       next_deadline = opens ? frame_deadline : merged_deadline;
+      next_tag      = opens ? frame_tag : merged_tag;
     end
     next_slot = slot ^ closes;
   end

@@ -209,6 +209,26 @@ module hs_main
 
   assign xoff_eff = xoff | {NUM_DESTS{~link_up}};
 
+  // Hold epochs, one count of holds per destination for the latency monitor
+  logic                     epoch_rst;
+  logic [NUM_DESTS-1:0]     xoff_seen;
+  logic [7*NUM_DESTS-1:0]   hold_epoch;
+
+  hs_reset_stage epoch_reset (
+    .clk (core_clk), .async_rst (core_rst_early), .rst (epoch_rst));
+
+  // xoff_eff is all ones in reset, so the release counts no edge
+  always_ff @(posedge core_clk or posedge epoch_rst)
+    if (epoch_rst) begin
+      xoff_seen  <= '1;
+      hold_epoch <= '0;
+    end else begin
+      xoff_seen <= xoff_eff;
+      for (int d = 0; d < NUM_DESTS; d++)
+        if (xoff_eff[d] && !xoff_seen[d])
+          hold_epoch[7*d +: 7] <= hold_epoch[7*d +: 7] + 7'd1;
+    end
+
   // Classifier
   logic                    frm_valid;
   logic                    frm_ready;
@@ -318,6 +338,7 @@ module hs_main
   logic         cw_half;
   logic [255:0] cw_data;
   logic [15:0]  cw_deadline;
+  logic [7:0]   cw_tag;
   logic         idle_close_req;
   logic [11:0]  sendable_cells;
   logic         ev_close_full;
@@ -348,9 +369,11 @@ module hs_main
     .cw_half           (cw_half),
     .cw_data           (cw_data),
     .cw_deadline       (cw_deadline),
+    .cw_tag            (cw_tag),
     .idle_close_req    (idle_close_req),
     .sendable_cells    (sendable_cells),
     .xoff_eff          (xoff_eff),
+    .hold_epoch        (hold_epoch),
     .now_ts            (now_ts),
     .cfg_budget        (cfg_budget),
     .cfg_close_margin  (cfg_close_margin),
@@ -373,6 +396,11 @@ module hs_main
   logic         ev_dequeue;
   logic         take_valid;
   logic [4:0]   take_dest;
+  logic [1:0]   take_class;
+  logic         take_judged;
+  logic [15:0]  take_residual;
+  logic         take_late;
+  logic [11:0]  occupancy;
   logic         flush_valid;
   logic [4:0]   flush_dest;
   logic [1:0]   ev_ecc_corrected;
@@ -389,6 +417,7 @@ module hs_main
     .cw_half            (cw_half),
     .cw_data            (cw_data),
     .cw_deadline        (cw_deadline),
+    .cw_tag             (cw_tag),
     .cq_valid           (cq_valid),
     .cq_ready           (cq_ready),
     .cq_data            (cq_data),
@@ -402,6 +431,7 @@ module hs_main
     .free_dest          (free_dest),
     .ctx_held           (ctx_held),
     .xoff_eff           (xoff_eff),
+    .hold_epoch         (hold_epoch),
     .link_up            (link_up),
     .now_ts             (now_ts),
     .cfg_ecc_inject     (cfg_ecc_inject),
@@ -412,6 +442,11 @@ module hs_main
     .ev_dequeue         (ev_dequeue),
     .take_valid         (take_valid),
     .take_dest          (take_dest),
+    .take_class         (take_class),
+    .take_judged        (take_judged),
+    .take_residual      (take_residual),
+    .take_late          (take_late),
+    .occupancy          (occupancy),
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected),
     .ev_ptr_parity      (ev_ptr_parity),
@@ -533,6 +568,11 @@ module hs_main
     .ev_dequeue         (ev_dequeue),
     .take_valid         (take_valid),
     .take_dest          (take_dest),
+    .take_class         (take_class),
+    .take_judged        (take_judged),
+    .take_residual      (take_residual),
+    .take_late          (take_late),
+    .occupancy          (occupancy),
     .flush_valid        (flush_valid),
     .flush_dest         (flush_dest),
     .ev_ecc_corrected   (ev_ecc_corrected),
