@@ -215,10 +215,11 @@ Queue state
 ~~~~~~~~~~~
 
 Each of the 128 context queues is a linked list. The link memory (2,048
-entries of 28 bits, 4 EBRs) holds, for every cell, the number of the next cell
-with its parity bit and that next cell's deadline. Keeping the deadline of the
-next cell with the link means that a dequeue gets the new head's deadline in
-the same read.
+entries of 36 bits, 4 EBRs) holds, for every cell, the number of the next cell
+with its parity bit and that next cell's deadline and monitor tag. Keeping
+them with the link means that a dequeue gets the new head's deadline and tag
+in the same read. The tag took the 8 bits that the 28-bit entries of release
+1.1 left unused in the four EBRs.
 
 .. table:: State per queue
 
@@ -237,6 +238,7 @@ the same read.
    tier2           flip-flop  the head is tier 2 (``ctx_held``)
    expired         flip-flop  the head was found late by the sweep
    head deadline   both       deadline of the head cell
+   head tag        LUT RAM    monitor tag of the head cell
    ==============  =========  =============================================
 
 The LUT RAM contents are only trusted while ``nonempty`` is set, so a reset
@@ -258,7 +260,10 @@ commit goes first, then the enqueue, then the sweep.
 
 * Enqueue. Runs once per cell, after half 1. If the queue was empty the cell
   becomes the head. Otherwise the link of the old tail is written with the new
-  cell and its deadline. The cell becomes the tail and the count goes up.
+  cell, its deadline and its tag. The cell becomes the tail and the count goes
+  up. The tag's ``ok`` bit is cleared when ``held`` is set for the
+  destination in the operation's cycle or the queue's ``tier2_count`` is not
+  zero (:doc:`rates`).
 * Dequeue. The read side takes a proposal of the scheduler only when the
   check registered with it has passed (see the choice pipeline), so the
   queue is non-empty and its destination is not held in the cycle of the
@@ -267,6 +272,26 @@ commit goes first, then the enqueue, then the sweep.
   while the link read is in flight is caught and its value used in place of
   the block RAM output, which is undefined for a read that meets a write.
 * Sweep. Described below with the tiers.
+
+Takes and occupancy
+~~~~~~~~~~~~~~~~~~~
+
+The monitor's view of a take is formed beside the commit. In the cycle after
+the accept the read side reads the head's deadline and tag from their LUT RAM
+copies at ``read_context``. Nothing writes that head before the commit, so
+the values are those of the cell taken. In the commit cycle the cell is
+judged against ``hold_epoch`` and its residual is taken against ``now_ts``,
+both of that cycle, and every take output is registered, so it is valid with
+``take_valid`` (the same pulse as ``ev_dequeue``) one cycle after the commit.
+None of this logic feeds the scheduler or the queue operation.
+
+``occupancy`` is a counter of its own, raised when half 0 takes a cell from
+the free list and lowered when the read side returns it, and cleared by
+``core_rst``. While the free list fills it reads 0.
+
+The destination on ``cq_dest`` travels with each word through the store's
+read stages and its cell-out queue, so it always belongs to the word on
+``cq_data``.
 
 Pointer parity
 ~~~~~~~~~~~~~~

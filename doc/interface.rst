@@ -453,8 +453,8 @@ Release 1.2 registers
 ---------------------
 
 Release 1.2 adds the registers below for bring-up and field support. The RTL
-has VERSION, BUILD_ID, FEATURES, CELLS_SENT and FLUSHED, and not yet the
-others. Each one sits at
+has every register of the core block and VERSION, BUILD_ID and FEATURES, and
+not yet TAP[n] or the lane test registers. Each one sits at
 an address, or in bits, that the release 1.1 RTL does not decode and reads as
 zero: the host block at ``0x0008`` to ``0x000A`` and ``0x0010`` to
 ``0x0017``, the core block at ``0x060`` to ``0x064``, ``0x212`` and ``0x300``

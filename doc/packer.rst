@@ -139,7 +139,7 @@ which is always at least one cycle after its word arrived.
 Context state
 -------------
 
-.. table:: State of one context (24 bits, 128 entries)
+.. table:: State of one context (32 bits, 128 entries)
 
    =========  ====  ==========================================================
    Field      Bits  Meaning
@@ -151,6 +151,8 @@ Context state
    in_frame   1     a frame of the context has passed its first beat but not
                     its last
    deadline   16    deadline of the open cell
+   tag        8     monitor tag of the open cell, ``ok`` in bit 7 and the hold
+                    epoch in bits 6:0 (:doc:`units`)
    =========  ====  ==========================================================
 
 Between frames ``fill`` is 0 or from 6 to 61. Inside a segment it can reach
@@ -187,6 +189,14 @@ most 22, so it can neither close nor overflow. The deadline of the open cell
 becomes the frame's deadline when the beat opens a cell. On a first beat into
 an open cell it becomes the earlier of the two, compared as a signed 16-bit
 difference. A closed cell takes the deadline it had after that merge.
+
+The tag follows the deadline through the same terms. A beat that opens a cell
+gives it the frame's tag, which the frame table took at admission, and a
+first beat into an open cell clears ``ok`` unless the two tags are equal. The
+tag is an 8-bit compare and a select beside the deadline's subtraction, so it
+adds no LUT level to the P2 loop, and the drain carries it to ``cw_tag``. The
+unit bench runs in lock step with the release 1.1 packer (``make compare``
+in ``tb/unit/packer``), with the tag field left out of the state compare.
 
 Segments start only at the start of a beat (a first beat, or ``f = 0``) and at
 the start of cell B. The sub-header of cell A goes to positions ``base - 2``
@@ -315,7 +325,8 @@ cycle ``t`` goes through these steps when the drain is idle:
    Cycle      Event
    =========  ===============================================================
    t          P2 closes the cell
-   t+1        P3 pushes the drain queue entry (context, slot, fill, deadline)
+   t+1        P3 pushes the drain queue entry (context, slot, fill, deadline,
+              tag)
               and sets ``full``
    t+2        the drain pops the entry, registers the half 0 row address and
               clears ``full``

@@ -805,7 +805,7 @@ Latency monitor (release 1.2)
 -----------------------------
 
 Release 1.2 lets the host check the latency contract in service, where there
-is no pin time to compare. The RTL does not have it yet. For every cell that
+is no pin time to compare. For every cell that
 the read side of the buffer takes, the buffer forms the residual
 
 ``r = deadline - now_ts``

@@ -298,9 +298,8 @@ Release 1.2 signals
 -------------------
 
 Release 1.2 adds the signals below for the cell counts, the capture adjust,
-the lane test and the latency monitor. The RTL has the take and flush signals
-of the cell counts (``take_valid``, ``take_dest``, ``cq_dest``,
-``flush_valid`` and ``flush_dest``) and not yet the others. Every signal above keeps
+the lane test and the latency monitor. The RTL has those of the cell counts
+and the monitor, and not yet those of the capture adjust. Every signal above keeps
 its meaning, and with the new settings at their reset values none of the new
 ones changes what release 1.1 sends. The registers behind them are in
 :doc:`interface`, and the monitor's rule is derived in :doc:`rates`.
@@ -311,7 +310,11 @@ Hold epoch
 ``hs_main`` keeps a 7-bit count per destination of the rising edges of its
 ``xoff_eff`` bit, wrapping, cleared by ``core_rst``. A link loss raises every
 bit of ``xoff_eff`` that was low, so it counts for every destination not
-already held.
+already held. ``xoff_eff`` is all ones while the link is down, which it is
+after a core reset, so the count sees no edge at the release. A count changes
+one cycle after the edge, and the packer sees that edge in ``xoff_eff`` in
+the same cycle, so a frame admitted in the edge's cycle already has ``ok``
+clear.
 
 .. table:: Hold epoch, hs_main to hs_packer and hs_buffer (core_clk)
 
@@ -351,8 +354,9 @@ The packer forms it as follows.
 * A close carries the tag into the drain queue entry, and the drain puts it
   on ``cw_tag``.
 
-The buffer clears ``ok`` at the enqueue when its destination is held or the
-queue's ``tier2_count`` is not zero, and keeps the tag beside the cell: in
+The buffer clears ``ok`` at the enqueue when its destination is held (its
+own ``held``, two cycles behind ``xoff_eff``) or the queue's ``tier2_count``
+is not zero, and keeps the tag beside the cell: in
 the link memory entry that links the cell (the 28-bit entries leave 8 bits
 of the four EBRs unused) and in the head fields of the queue state. At the
 take it judges the cell when ``ok`` is set and the epoch equals
@@ -361,22 +365,23 @@ take it judges the cell when ``ok`` is set and the epoch equals
 Take interface
 ~~~~~~~~~~~~~~
 
-The buffer reports every take to the core block of ``hs_host``, in the
-cycle in which the read side takes the cell, which is the cycle that gives
-the cell its sequence number. The core block keeps the monitor's results.
+The buffer reports every take to the core block of ``hs_host``, from the
+commit of the take, which is the cycle that gives the cell its sequence
+number. The core block keeps the monitor's results.
 
 .. table:: Takes, hs_buffer to hs_host (core_clk)
 
    ==============  ====  ====================================================
    Signal          Bits  Meaning
    ==============  ====  ====================================================
-   take_valid      1     pulse, a cell was taken for sending
+   take_valid      1     pulse, a cell was taken for sending, one cycle
+                         after the commit
    take_dest       5     its destination, from the queue (``read_context``)
    take_class      2     its class
    take_judged     1     with ``take_valid``, the cell meets the monitor's
                          rule
-   take_residual   16    the head deadline less ``now_ts`` in the cycle of
-                         the take, signed ticks
+   take_residual   16    the head deadline less ``now_ts`` in the commit
+                         cycle, signed ticks
    take_late       1     with ``take_judged``, ``take_residual`` is below 6
    occupancy       12    level, cells taken from the free list and not yet
                          returned (0 to 2,048)
