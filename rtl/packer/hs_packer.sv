@@ -71,7 +71,6 @@ module hs_packer
     logic [10:0]         left;
     logic                first;
     logic [TS_BITS-1:0]  deadline;
-    logic [7:0]          tag;
     logic [5:0]          resv;
     logic [4:0]          bytes;
     logic                last;
@@ -197,7 +196,6 @@ module hs_packer
     issue_beat.left     = frame_left[issue_port];
     issue_beat.first    = frame_first[issue_port];
     issue_beat.deadline = frame_deadline[issue_port];
-    issue_beat.tag      = frame_tag[issue_port];
     issue_beat.resv     = frame_resv[issue_port];
     issue_beat.bytes    = port_bytes[issue_port];
     issue_beat.last     = issue_last;
@@ -217,6 +215,31 @@ module hs_packer
   logic [2:0]     arrive_port [3];
   logic           beat_pop;
   logic           data_pop;
+
+  // Tag queue
+  // The tag of a beat is written a cycle after its issue, from registered
+  // copies of the port and the slot, to keep it off the issue select that
+  // limits the packer. The frame table still holds the frame's tag in that
+  // cycle, because a new frame on the port is admitted at the earliest in
+  // it and written at its end. P1 reads the tag by the slot that SEL popped,
+  // which is at least a cycle after the write.
+  logic [7:0] tag_mem [QUEUE_DEPTH];
+  logic       tag_write;
+  logic [2:0] tag_write_port;
+  logic [3:0] tag_write_slot;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      tag_write <= 1'b0;
+    else
+      tag_write <= issue;
+
+  always_ff @(posedge core_clk) begin
+    tag_write_port <= issue_port;
+    tag_write_slot <= beat_wr;
+    if (tag_write)
+      tag_mem[tag_write_slot] <= frame_tag[tag_write_port];
+  end
 
   always_ff @(posedge core_clk) begin
     if (issue)
@@ -282,6 +305,7 @@ module hs_packer
   logic               p1_check;
   logic [5:0]         p1_check_fill;
   beat_t              p1_beat;
+  logic [3:0]         p1_slot;
   logic [4:0]         p1_bytes;
   logic               p1_last;
   logic [4:0]         p1_span;
@@ -324,6 +348,7 @@ module hs_packer
       p1_check <= scan_idle && hold_active[scan_ctx[1:0]];
       p1_check_fill <= scan_fill;
       p1_beat  <= beat_head;
+      p1_slot  <= beat_rd;
       if (select_close) begin
         p1_beat.ctx      <= scan_ctx;
         p1_beat.deadline <= scan_deadline;
@@ -402,7 +427,7 @@ module hs_packer
       // p1_limit holds 64 - p1_span already, and 64 wraps to 0 for a close
       p2_follow_limit <= (p1_close ? 6'd0 : p1_limit) - 6'(beat_head.span);
       p2_deadline   <= p1_beat.deadline;
-      p2_tag        <= p1_beat.tag;
+      p2_tag        <= tag_mem[p1_slot];
       p2_resv       <= p1_beat.resv;
       p2_state      <= p1_state;
       p2_same       <= p1_same;
