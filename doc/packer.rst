@@ -194,7 +194,14 @@ The tag follows the deadline through the same terms. A beat that opens a cell
 gives it the frame's tag, which the frame table took at admission, and a
 first beat into an open cell clears ``ok`` unless the two tags are equal. The
 tag is an 8-bit compare and a select beside the deadline's subtraction, so it
-adds no LUT level to the P2 loop, and the drain carries it to ``cw_tag``. The
+adds no LUT level to the P2 loop, and the drain carries it to ``cw_tag``.
+It reaches P2 through a 16-entry tag queue beside the beat queue rather than
+in the beat queue itself, because the issue select that writes the beat
+queue limits the packer out of context. The tag queue is written a cycle
+after the issue, from registered copies of the port and slot, and the frame
+table still holds the frame's tag then, since a new frame on that port can
+be admitted in that cycle at the earliest. P1 reads the tag by the slot that
+SEL popped. The
 unit bench runs in lock step with the release 1.1 packer (``make compare``
 in ``tb/unit/packer``), with the tag field left out of the state compare.
 

@@ -12,12 +12,14 @@ module hs_buffer_tb;
   logic          cw_half = 1'b0;
   logic [255:0]  cw_data = '0;
   logic [15:0]   cw_deadline = '0;
+  logic [7:0]    cw_tag = '0;
 
   logic          cq_valid;
   logic          cq_ready = 1'b0;
   logic [127:0]  cq_data;
   logic          cq_last;
   logic          cq_bad;
+  logic [4:0]    cq_dest;
 
   logic          idle_close_req;
   logic [11:0]   sendable_cells;
@@ -27,6 +29,7 @@ module hs_buffer_tb;
   logic [127:0]  ctx_held;
 
   logic [31:0]   xoff_eff = '0;
+  logic [223:0]  hold_epoch = '0;
   logic          link_up = 1'b1;
   logic [15:0]   now_ts = 16'd900;
 
@@ -37,6 +40,13 @@ module hs_buffer_tb;
 
   logic          ev_enqueue;
   logic          ev_dequeue;
+  logic          take_valid;
+  logic [4:0]    take_dest;
+  logic [1:0]    take_class;
+  logic          take_judged;
+  logic [15:0]   take_residual;
+  logic          take_late;
+  logic [11:0]   occupancy;
   logic [1:0]    ev_ecc_corrected;
   logic [1:0]    ev_ecc_uncorrected;
   logic          ev_ptr_parity;
@@ -44,12 +54,13 @@ module hs_buffer_tb;
 
   hs_buffer dut (
     .core_clk (clk), .core_rst (rst),
-    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
-    .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
+    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
+    .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad, .cq_dest,
     .idle_close_req, .sendable_cells, .tier2_cells, .free_valid, .free_dest, .ctx_held,
-    .xoff_eff, .link_up, .now_ts,
+    .xoff_eff, .hold_epoch, .link_up, .now_ts,
     .cfg_ecc_inject, .cfg_tier2_share, .cfg_seq_enable, .ecc_inject_done,
-    .ev_enqueue, .ev_dequeue, .ev_ecc_corrected, .ev_ecc_uncorrected,
+    .ev_enqueue, .ev_dequeue, .take_valid, .take_dest, .take_class, .take_judged,
+    .take_residual, .take_late, .occupancy, .ev_ecc_corrected, .ev_ecc_uncorrected,
     .ev_ptr_parity, .ptr_fatal
   );
 
@@ -138,12 +149,46 @@ module hs_buffer_tb;
     end
   end
 
+  // Hold epochs, counted as hs_main does
+  logic [31:0] xoff_seen = '1;
+
+  always @(posedge clk)
+    if (rst) begin
+      xoff_seen  <= '1;
+      hold_epoch <= '0;
+    end else begin
+      xoff_seen <= xoff_eff;
+      for (int d = 0; d < 32; d++)
+        if (xoff_eff[d] && !xoff_seen[d])
+          hold_epoch[7*d +: 7] <= hold_epoch[7*d +: 7] + 7'd1;
+    end
+
+  // Cell tags. A write takes ok and the present epoch of its destination,
+  // or a stale epoch or no ok bit when tag_mode says so. The judgement
+  // that the monitor must give at the take is 1 or 0, or 2 where the bench
+  // does not know it.
+  typedef enum {TAG_OK, TAG_STALE, TAG_NOT_OK} tag_mode_e;
+
+  tag_mode_e tag_mode = TAG_OK;
+  int        expect_judged = 2;
+  logic [7:0] tag_of    [128*SEQS];
+  int         judged_of [128*SEQS];
+
   // Cell write
   task automatic write_cell(input int ctx, input logic [15:0] deadline, input logic tier2);
     int seq;
+    logic [6:0] epoch;
     seq = written[ctx];
     deadline_of[ctx*SEQS + seq % SEQS] = deadline;
     tier2_of[ctx*SEQS + seq % SEQS]    = tier2;
+    epoch = hold_epoch[7*(ctx/4) +: 7];
+    case (tag_mode)
+      TAG_OK:    cw_tag = {1'b1, epoch};
+      TAG_STALE: cw_tag = {1'b1, epoch - 7'd1};
+      default:   cw_tag = {1'b0, epoch};
+    endcase
+    tag_of[ctx*SEQS + seq % SEQS]    = cw_tag;
+    judged_of[ctx*SEQS + seq % SEQS] = expect_judged;
     for (int half = 0; half < 2; half++) begin
       @(negedge clk);
       cw_valid    = 1'b1;
@@ -249,13 +294,77 @@ module hs_buffer_tb;
     end
   endtask
 
+  // Takes of the monitor
+  // A take is reported the cycle after its commit, so the residual and the
+  // epoch are those of the cycle before the report.
+  int          taken [128];
+  int          takes_judged = 0;
+  int          takes_late = 0;
+  int          takes_checked = 0;
+  int          monitor_errors = 0;
+  logic [15:0] now_before;
+  logic [223:0] epoch_before;
+
+  task automatic monitor_fail(input string message);
+    monitor_errors++;
+    fail(message);
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst && take_valid) begin
+      int          ctx, index;
+      logic [15:0] residual;
+      logic        epoch_equal;
+      ctx   = 4 * int'(take_dest) + int'(take_class);
+      index = ctx*SEQS + taken[ctx] % SEQS;
+      taken[ctx]++;
+      residual    = deadline_of[index] - now_before;
+      epoch_equal = tag_of[index][6:0] == epoch_before[7*(ctx/4) +: 7];
+      takes_checked++;
+      if (taken[ctx] > written[ctx])
+        monitor_fail($sformatf("take of context %0d with no cell written", ctx));
+      if (take_residual !== residual)
+        monitor_fail($sformatf("context %0d cell %0d: residual %0d, expected %0d", ctx, taken[ctx] - 1,
+                               $signed(take_residual), $signed(residual)));
+      if (take_judged && !(tag_of[index][7] && epoch_equal))
+        monitor_fail($sformatf("context %0d cell %0d judged with tag %02x against epoch %0d", ctx,
+                               taken[ctx] - 1, tag_of[index], epoch_before[7*(ctx/4) +: 7]));
+      if (judged_of[index] != 2 && int'(take_judged) != judged_of[index])
+        monitor_fail($sformatf("context %0d cell %0d: judged %0d, expected %0d", ctx, taken[ctx] - 1,
+                               take_judged, judged_of[index]));
+      if (take_late !== (take_judged && $signed(take_residual) < 16'sd6))
+        monitor_fail($sformatf("context %0d: late %0d with judged %0d and residual %0d", ctx, take_late,
+                               take_judged, $signed(take_residual)));
+      takes_judged += int'(take_judged);
+      takes_late   += int'(take_late);
+    end
+    now_before   = now_ts;
+    epoch_before = hold_epoch;
+  end
+
+  // Cells taken from the free list and not yet returned, seen while no
+  // write or take is under way
+  task automatic check_occupancy(input string where);
+    int held_cells;
+    held_cells = 0;
+    for (int c = 0; c < 128; c++)
+      held_cells += written[c] - taken[c];
+    if (int'(occupancy) != held_cells)
+      fail($sformatf("%s: occupancy %0d, expected %0d", where, occupancy, held_cells));
+  endtask
+
   // Cell out
   logic [511:0]      out_words;
+  logic [4:0]        out_dest;
   int                out_count = 0;
 
   always @(negedge clk)
     if (!rst && cq_valid && cq_ready) begin
       out_words[511 - 128*out_count -: 128] = cq_data;
+      if (out_count == 0)
+        out_dest = cq_data[127:123];
+      if (cq_dest !== out_dest)
+        fail($sformatf("cq_dest %0d on word %0d of a cell of destination %0d", cq_dest, out_count, out_dest));
       if (out_count < 3 && cq_last)
         fail("cq_last before word 3");
       if (out_count == 3) begin
@@ -399,6 +508,7 @@ module hs_buffer_tb;
     for (int c = 0; c < 128; c++) begin
       written[c]  = 0;
       received[c] = 0;
+      taken[c]    = 0;
     end
     out_count = 0;
     last_ctx  = -1;
@@ -424,6 +534,7 @@ module hs_buffer_tb;
     for (int c = 0; c < 128; c++) begin
       written[c]  = 0;
       received[c] = 0;
+      taken[c]    = 0;
     end
     seq_restart_all();
 
@@ -472,6 +583,8 @@ module hs_buffer_tb;
     edf_exempt = 3;
     drain(2000);
     edf_check = 0;
+    run_cycles(20);
+    check_occupancy("phase 1");
     $display("phase 1: %0d cells out, %0d order violations", cells_out, inversions);
 
     // 1b. Throughput with one cell in each of 64 queues
@@ -522,6 +635,7 @@ module hs_buffer_tb;
     run_cycles(40);
     if (sendable_cells != 12'd45 || tier2_cells != 12'd0)
       fail($sformatf("held: sendable_cells %0d, tier2_cells %0d", sendable_cells, tier2_cells));
+    check_occupancy("phase 2, held");
     xoff_eff[3] = 1'b0;
     run_cycles(40);
     if (sendable_cells != 12'd45 || tier2_cells != 12'd32)
@@ -719,6 +833,87 @@ module hs_buffer_tb;
              received[100], flagged_cells[25], seq_model[25][15:0], seq_model[25][16]);
     if (flagged_cells[25] != 65536 || seq_model[25] != 17'd4)
       fail("restart flag not cleared at the wrap");
+
+    // 11. Monitor. Three cells of destination 27 are taken first and left
+    // unsent, so the read side takes nothing more until the drain and the
+    // queues below keep the cells that the cases need.
+    $display("phase 11: monitor");
+    begin
+      int judged_before, late_before;
+      judged_before = takes_judged;
+      late_before   = takes_late;
+
+      // Free destination 26: judged, one of them late
+      want_ready = 1'b0;
+      expect_judged = 1;
+      for (int i = 0; i < 3; i++)
+        write_cell(108, now_ts + 16'd169, 1'b0);
+      run_cycles(20);
+      write_cell(104, now_ts + 16'd100, 1'b0);
+      write_cell(104, now_ts + 16'd6, 1'b0);
+      write_cell(105, now_ts - 16'd10, 1'b0);
+      write_cell(106, now_ts + 16'd50, 1'b0);
+      run_cycles(10);
+      check_occupancy("phase 11, free");
+      drain(1000);
+      $display("phase 11: free destination, %0d judged, %0d late", takes_judged - judged_before,
+               takes_late - late_before);
+      if (takes_judged - judged_before != 7 || takes_late - late_before < 1)
+        fail("free destination: cells not judged or no late cell");
+
+      // Held: ok cleared at the enqueue, though the tag has the epoch
+      want_ready = 1'b0;
+      for (int i = 0; i < 3; i++)
+        write_cell(108, now_ts + 16'd169, 1'b0);
+      run_cycles(20);
+      @(negedge clk) xoff_eff[26] = 1'b1;
+      run_cycles(5);
+      expect_judged = 0;
+      for (int i = 0; i < 3; i++)
+        write_cell(104, now_ts + 16'd169, 1'b0);
+      run_cycles(10);
+      check_occupancy("phase 11, held");
+
+      // Released: behind the tier-2 cells of queue 104 ok is cleared, and
+      // an empty queue of the same destination keeps it
+      @(negedge clk) xoff_eff[26] = 1'b0;
+      run_cycles(10);
+      write_cell(104, now_ts + 16'd169, 1'b0);
+      write_cell(104, now_ts + 16'd169, 1'b0);
+      expect_judged = 1;
+      write_cell(105, now_ts + 16'd169, 1'b0);
+      write_cell(105, now_ts + 16'd169, 1'b0);
+      drain(1000);
+      write_cell(104, now_ts + 16'd169, 1'b0);
+      drain(1000);
+
+      // A hold that starts and ends while cells wait, a stale epoch and a
+      // tag without ok
+      want_ready = 1'b0;
+      for (int i = 0; i < 3; i++)
+        write_cell(108, now_ts + 16'd169, 1'b0);
+      run_cycles(20);
+      expect_judged = 0;
+      write_cell(106, now_ts + 16'd169, 1'b0);
+      write_cell(106, now_ts + 16'd169, 1'b0);
+      @(negedge clk) xoff_eff[26] = 1'b1;
+      run_cycles(3);
+      @(negedge clk) xoff_eff[26] = 1'b0;
+      run_cycles(10);
+      tag_mode = TAG_STALE;
+      write_cell(107, now_ts + 16'd169, 1'b0);
+      tag_mode = TAG_NOT_OK;
+      write_cell(107, now_ts + 16'd169, 1'b0);
+      tag_mode = TAG_OK;
+      expect_judged = 1;
+      write_cell(107, now_ts + 16'd169, 1'b0);
+      drain(1000);
+      expect_judged = 2;
+      run_cycles(20);
+      check_occupancy("phase 11, end");
+      $display("phase 11: %0d takes checked, %0d judged, %0d late, %0d monitor errors", takes_checked,
+               takes_judged, takes_late, monitor_errors);
+    end
 
     // 10. Pointer parity error in the free list
     $display("phase 10: pointer parity");

@@ -52,13 +52,14 @@ module tb_xoff_views;
   // The link never takes a word, so the tier-2 cells stay queued
   hs_buffer buffer (
     .core_clk (clk), .core_rst (rst),
-    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
-    .cq_valid, .cq_ready (1'b0), .cq_data, .cq_last, .cq_bad,
+    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag (8'd0),
+    .cq_valid, .cq_ready (1'b0), .cq_data, .cq_last, .cq_bad, .cq_dest (),
     .idle_close_req, .sendable_cells, .tier2_cells,
     .free_valid (buffer_free_valid), .free_dest (buffer_free_dest), .ctx_held,
-    .xoff_eff, .link_up (1'b1), .now_ts,
+    .xoff_eff, .hold_epoch (224'd0), .link_up (1'b1), .now_ts,
     .cfg_ecc_inject (2'd0), .cfg_tier2_share (8'd16), .cfg_seq_enable (32'd0), .ecc_inject_done,
-    .ev_enqueue, .ev_dequeue, .ev_ecc_corrected, .ev_ecc_uncorrected,
+    .ev_enqueue, .ev_dequeue, .take_valid (), .take_dest (), .take_class (), .take_judged (),
+    .take_residual (), .take_late (), .occupancy (), .ev_ecc_corrected, .ev_ecc_uncorrected,
     .ev_ptr_parity, .ptr_fatal
   );
 

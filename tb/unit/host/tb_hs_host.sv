@@ -52,6 +52,11 @@ module tb_hs_host;
   logic [1:0]  ev_ecc_uncorrected = '0;
   logic        take_valid  = 1'b0;
   logic [4:0]  take_dest   = '0;
+  logic [1:0]  take_class  = '0;
+  logic        take_judged = 1'b0;
+  logic [15:0] take_residual = '0;
+  logic        take_late   = 1'b0;
+  logic [11:0] occupancy   = '0;
   logic        flush_valid = 1'b0;
   logic [4:0]  flush_dest  = '0;
   logic [7:0]  map_shadow [4096];
@@ -173,6 +178,11 @@ module tb_hs_host;
     .ev_dequeue         (take_valid),
     .take_valid         (take_valid),
     .take_dest          (take_dest),
+    .take_class         (take_class),
+    .take_judged        (take_judged),
+    .take_residual      (take_residual),
+    .take_late          (take_late),
+    .occupancy          (occupancy),
     .flush_valid        (flush_valid),
     .flush_dest         (flush_dest),
     .ev_ecc_corrected   (ev_ecc_corrected),
@@ -287,29 +297,63 @@ module tb_hs_host;
   end
 
   // Takes every fourth cycle and flush reports at random, tallied per
-  // destination. DEQUEUED sees the same pulses as the takes.
+  // destination. DEQUEUED sees the same pulses as the takes. Each take has
+  // a random class, judgement and residual, and between takes the monitor
+  // fields hold values that must not count. The occupancy walks at random.
   logic        take_storm = 1'b0;
   int unsigned sent_tally [32];
   int unsigned flushed_tally [32];
   int          take_phase = 0;
+  int          min_tally [4];
+  int unsigned late_tally = 0;
+  int          occupancy_tally = 0;
 
-  initial
+  task automatic monitor_restart();
+    for (int k = 0; k < 4; k++) min_tally[k] = 32767;
+    late_tally      = 0;
+    occupancy_tally = int'(occupancy);
+  endtask
+
+  initial begin
     for (int d = 0; d < 32; d++) begin
       sent_tally[d]    = 0;
       flushed_tally[d] = 0;
     end
+    monitor_restart();
+  end
 
   always @(posedge core_clk) begin
     take_valid  <= 1'b0;
     flush_valid <= 1'b0;
     if (take_storm) begin
       logic [4:0] dest;
+      logic [1:0] class_k;
+      logic       judged;
+      int         residual;
       take_phase = (take_phase + 1) % 4;
+      take_judged   <= 1'b1;
+      take_residual <= 16'h8000;
+      take_late     <= 1'b1;
+      if ($urandom % 8 == 0) begin
+        logic [11:0] level;
+        level = 12'($urandom % 2049);
+        occupancy <= level;
+        if (int'(level) > occupancy_tally) occupancy_tally = int'(level);
+      end
       if (take_phase == 0 && $urandom % 4 != 0) begin
         dest = 5'($urandom % 7 == 0 ? 9 : $urandom);
-        take_valid <= 1'b1;
-        take_dest  <= dest;
+        class_k  = 2'($urandom);
+        judged   = $urandom % 3 != 0;
+        residual = int'($urandom % 600) - 100;
+        take_valid    <= 1'b1;
+        take_dest     <= dest;
+        take_class    <= class_k;
+        take_judged   <= judged;
+        take_residual <= 16'(residual);
+        take_late     <= judged && residual < 6;
         sent_tally[dest] = sent_tally[dest] + 1;
+        if (judged && residual < min_tally[class_k]) min_tally[class_k] = residual;
+        if (judged && residual < 6) late_tally = late_tally + 1;
       end
       if ($urandom % 5 == 0) begin
         dest = 5'($urandom);
@@ -340,6 +384,26 @@ module tb_hs_host;
     expect_read($sformatf("%s CELLS_SENT[9] high", label), 16'h1325, OK, 32'd0);
     expect_read($sformatf("%s DEQUEUED, the sum of CELLS_SENT", label), 16'h120A, OK, total);
   endtask
+
+  task automatic check_monitor(input string label);
+    for (int k = 0; k < 4; k++)
+      expect_read($sformatf("%s MIN_RESIDUAL[%0d]", label, k), 16'h1060 + 16'(k), OK,
+                  {16'd0, 16'(min_tally[k])});
+    expect_read($sformatf("%s OCCUPANCY_MAX", label), 16'h1064, OK, 32'(occupancy_tally));
+    expect_read($sformatf("%s LATE_CELLS", label), 16'h1212, OK, late_tally);
+    expect_read($sformatf("%s LATE_CELLS high", label), 16'h1213, OK, 32'd0);
+  endtask
+
+  // The residual of the take in the cycle of a CLEAR, which that CLEAR
+  // must keep as the first of the new minimum
+  logic [15:0] clear_residual;
+  logic        clear_take;
+
+  always @(posedge core_clk)
+    if (dut.core_regs.counter_clear) begin
+      clear_residual <= take_residual;
+      clear_take     <= take_valid && take_judged && take_class == 2'd0;
+    end
 
   task automatic count_good_frames(input int port, input int frames, input int bytes);
     for (int i = 0; i < frames; i++) begin
@@ -386,6 +450,9 @@ module tb_hs_host;
       for (int address = 16'h0007; address <= 16'h000B; address++)
         qspi_write(16'(address), ~build_id);
     end
+
+    // Monitor at reset
+    check_monitor("at reset");
 
     // Core block through the bridge
     expect_read("budget at reset", 16'h1030, OK, 32'd165);
@@ -527,13 +594,52 @@ module tb_hs_host;
     join
     #(3000);
     check_destination_counters("after takes");
+    check_monitor("after takes");
+    @(negedge core_clk) occupancy = 12'd37;
     qspi_write(16'h1050, 32'h0000_0001);
     wait_clear_done();
     for (int d = 0; d < 32; d++) begin
       sent_tally[d]    = 0;
       flushed_tally[d] = 0;
     end
+    monitor_restart();
     check_destination_counters("after clear");
+    check_monitor("after clear");
+
+    // A CLEAR while judged takes of class 0 come every cycle, with a
+    // residual that grows by one a take
+    begin
+      logic [7:0]  status;
+      logic [31:0] data;
+      fork
+        qspi_write(16'h1050, 32'h0000_0001);
+        begin
+          @(negedge core_clk);
+          for (int i = 0; i < 4000; i++) begin
+            take_valid    = 1'b1;
+            take_class    = 2'd0;
+            take_judged   = 1'b1;
+            take_residual = 16'(-20000 + i);
+            take_late     = 1'b1;
+            @(negedge core_clk);
+          end
+          take_valid = 1'b0;
+        end
+      join
+      wait_clear_done();
+      qspi_read(16'h1060, status, data);
+      if (!clear_take || data !== {16'd0, clear_residual}) begin
+        $display("FAIL take in the CLEAR cycle: MIN_RESIDUAL[0] 0x%08h, take of that cycle 0x%04h (%0d)",
+                 data, clear_residual, clear_take);
+        errors++;
+      end else begin
+        $display("ok   take in the CLEAR cycle is the first of the new minimum: 0x%04h", clear_residual);
+      end
+      qspi_write(16'h1050, 32'h0000_0001);
+      wait_clear_done();
+      monitor_restart();
+    end
+
     run_take_storm(400);
     #(3000);
 
@@ -583,6 +689,7 @@ module tb_hs_host;
     #(500);
     expect_read("core released", 16'h1030, OK, 32'h0000_0123);
     expect_read("CELLS_SENT[9] kept after core reset", 16'h1324, OK, sent_tally[9]);
+    check_monitor("kept after core reset");
     expect_read("FLUSHED[3] kept after core reset", 16'h130E, OK, flushed_tally[3]);
 
     // Stopped core clock

@@ -30,9 +30,11 @@ module tb_packer;
   logic               cw_half;
   logic [255:0]       cw_data;
   logic [15:0]        cw_deadline;
+  logic [7:0]         cw_tag;
   logic               idle_close_req = 1'b0;
   logic [11:0]        sendable_cells = '0;
   logic [31:0]        xoff_eff = '0;
+  logic [223:0]       hold_epoch = '0;
   logic [15:0]        now_ts = '0;
   logic [8:0]         cfg_budget = 9'd511;
   logic [8:0]         cfg_close_margin = '0;
@@ -48,8 +50,8 @@ module tb_packer;
     .frm_valid, .frm_ready, .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
     .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count,
     .rd_en, .rd_data,
-    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline,
-    .idle_close_req, .sendable_cells, .xoff_eff, .now_ts,
+    .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
+    .idle_close_req, .sendable_cells, .xoff_eff, .hold_epoch, .now_ts,
     .cfg_budget, .cfg_close_margin, .cfg_fill_threshold, .cfg_hold,
     .ev_close_full, .ev_close_deadline, .ev_close_idle, .ev_drain_stall
   );
@@ -139,8 +141,8 @@ module tb_packer;
       // State read in P1
       if (dut.p1_valid) begin
         if (dut.p1_beat.ctx !== reference.p1_beat.ctx) differ("p1_beat.ctx", 256'(dut.p1_beat.ctx), 256'(reference.p1_beat.ctx));
-        if (dut.p1_memory !== reference.p1_memory)     differ("p1_memory", 256'(dut.p1_memory), 256'(reference.p1_memory));
-        if (dut.p1_state !== reference.p1_state)       differ("p1_state", 256'(dut.p1_state), 256'(reference.p1_state));
+        if (24'(dut.p1_memory) !== reference.p1_memory)     differ("p1_memory", 256'(dut.p1_memory), 256'(reference.p1_memory));
+        if (24'(dut.p1_state) !== reference.p1_state)       differ("p1_state", 256'(dut.p1_state), 256'(reference.p1_state));
         if (dut.p1_full !== reference.p1_full)         differ("p1_full", 256'(dut.p1_full), 256'(reference.p1_full));
       end
 
@@ -158,9 +160,9 @@ module tb_packer;
 
       // State and terms in P2
       if (dut.p2_valid) begin
-        if (dut.p2_state !== reference.p2_state) differ("p2_state", 256'(dut.p2_state), 256'(reference.p2_state));
+        if (24'(dut.p2_state) !== reference.p2_state) differ("p2_state", 256'(dut.p2_state), 256'(reference.p2_state));
         if (dut.p2_same !== reference.p2_same)   differ("p2_same", 256'(dut.p2_same), 256'(reference.p2_same));
-        if (dut.next !== reference.next)         differ("next", 256'(dut.next), 256'(reference.next));
+        if (24'(dut.next) !== reference.next)         differ("next", 256'(dut.next), 256'(reference.next));
         if (!dut.p2_close && {dut.p2_bytes, dut.p2_last, dut.p2_span, dut.p2_limit, dut.p2_limit_last,
                               dut.p2_open_fill, dut.p2_span_wrap}
                           !== {reference.p2_bytes, reference.p2_last, reference.p2_span, reference.p2_limit,
@@ -178,8 +180,19 @@ module tb_packer;
       now_ts <= now_ts + 16'd1;
   end
 
+  // Hold epochs, counted as hs_main does
+  logic [31:0] xoff_seen = '0;
+
+  always @(posedge clk) begin
+    xoff_seen <= xoff_eff;
+    for (int d = 0; d < 32; d++)
+      if (xoff_eff[d] && !xoff_seen[d])
+        hold_epoch[7*d +: 7] <= hold_epoch[7*d +: 7] + 7'd1;
+  end
+
   // Frames
   int frame_len[$];
+  logic [7:0] frame_tag[$];
   int frame_port[$];
   int frame_ctx[$];
   int frame_deadline[$];
@@ -203,6 +216,7 @@ module tb_packer;
     frame_port.push_back(port);
     frame_ctx.push_back(ctx);
     frame_deadline.push_back(0);
+    frame_tag.push_back('0);
     frame_seq.push_back(ctx_added[ctx]);
     ctx_added[ctx]++;
     pending_by_port[port].push_back(frame_len.size() - 1);
@@ -240,6 +254,10 @@ module tb_packer;
   logic [7:0] model_cell[128][64];
   int     model_fill[128];
   logic [15:0] model_deadline[128];
+  logic [7:0]  model_tag[128];
+  int     cells_ok = 0;
+  int     cells_not_ok = 0;
+  int     merges_cleared = 0;
   int     cells_seen = 0;
   int     cells_by_dest[32];
 
@@ -263,6 +281,11 @@ module tb_packer;
     model_offset[ctx] += n;
     if (earlier(16'(frame_deadline[id]), model_deadline[ctx]))
       model_deadline[ctx] = 16'(frame_deadline[id]);
+    // Every segment after the one that opened the cell starts a frame here
+    if (frame_tag[id] != model_tag[ctx] && model_tag[ctx][7]) begin
+      model_tag[ctx][7] = 1'b0;
+      merges_cleared++;
+    end
     if (last) begin
       void'(model_frames[ctx].pop_front());
       model_offset[ctx] = 0;
@@ -270,7 +293,8 @@ module tb_packer;
     return last;
   endfunction
 
-  function automatic void check_cell(int ctx, logic [7:0] dut_cell[64], logic [15:0] deadline);
+  function automatic void check_cell(int ctx, logic [7:0] dut_cell[64], logic [15:0] deadline,
+                                     logic [7:0] tag);
     logic ended;
     int guard = 0;
     forever begin
@@ -287,6 +311,7 @@ module tb_packer;
         model_open[ctx] = 1'b1;
         model_fill[ctx] = 4;
         model_deadline[ctx] = 16'(frame_deadline[model_frames[ctx][0]]);
+        model_tag[ctx] = frame_tag[model_frames[ctx][0]];
         for (int k = 0; k < 64; k++)
           model_cell[ctx][k] = 8'd0;
         model_cell[ctx][0] = {7'(ctx), 1'b0};
@@ -313,6 +338,12 @@ module tb_packer;
           if (deadline !== model_deadline[ctx])
             fail($sformatf("context %0d cell deadline %0d, model %0d", ctx, deadline,
                            model_deadline[ctx]));
+          if (tag !== model_tag[ctx])
+            fail($sformatf("context %0d cell tag %02x, model %02x", ctx, tag, model_tag[ctx]));
+          if (tag[7])
+            cells_ok++;
+          else
+            cells_not_ok++;
           model_open[ctx] = 1'b0;
           return;
         end
@@ -323,9 +354,11 @@ module tb_packer;
   // Cell collection
   int          cells_of_ctx[128];
   logic [15:0] last_cell_ts[128];
+  logic [7:0]  last_cell_tag[128];
   logic [7:0] half0[32];
   logic       have_half0 = 1'b0;
   logic [6:0] half0_ctx;
+  logic [7:0] half0_tag;
   logic [7:0] cell_bytes[64];
   logic [7:0] doc_cells[$][64];
   logic       capture_doc = 1'b0;
@@ -338,10 +371,13 @@ module tb_packer;
         for (int k = 0; k < 32; k++)
           half0[k] = cw_data[255 - 8*k -: 8];
         half0_ctx = cw_ctx;
+        half0_tag = cw_tag;
         have_half0 = 1'b1;
       end else begin
         if (!have_half0 || half0_ctx != cw_ctx)
           fail("half 1 without its half 0");
+        if (half0_tag !== cw_tag)
+          fail($sformatf("context %0d tag %02x on half 0 and %02x on half 1", cw_ctx, half0_tag, cw_tag));
         for (int k = 0; k < 32; k++) begin
           cell_bytes[k]      = half0[k];
           cell_bytes[32 + k] = cw_data[255 - 8*k -: 8];
@@ -351,9 +387,10 @@ module tb_packer;
         cells_by_dest[cw_ctx[6:2]]++;
         cells_of_ctx[cw_ctx]++;
         last_cell_ts[cw_ctx] = now_ts;
+        last_cell_tag[cw_ctx] = cw_tag;
         if (capture_doc && cw_ctx == 7'd9)
           doc_cells.push_back(cell_bytes);
-        check_cell(int'(cw_ctx), cell_bytes, cw_deadline);
+        check_cell(int'(cw_ctx), cell_bytes, cw_deadline, cw_tag);
       end
     end
   end
@@ -389,6 +426,7 @@ module tb_packer;
       words = ceil_div(frame_len[id], 16);
       accepted = 1'b1;
       frame_deadline[id] = int'(16'(frm_ts + 16'(cfg_budget)));
+      frame_tag[id] = {!xoff_eff[frm_ctx[6:2]], hold_epoch[7*frm_ctx[6:2] +: 7]};
       for (int w = 0; w < words; w++) begin
         word = '0;
         for (int k = 0; k < 16; k++)
@@ -740,6 +778,53 @@ module tb_packer;
     xoff_eff       = '0;
     $display("mixed with holds: cells %0d, errors %0d, closes full %0d deadline %0d idle %0d",
              cells_seen, errors, ev_full, ev_deadline, ev_idle);
+
+    // Cell tags. Two small frames share one cell of context 90 (destination
+    // 22), first with nothing between them, then with a hold of destination
+    // 22 that starts and ends between the two admissions, and last with the
+    // destination held over both admissions. The scanner makes no idle close
+    // for a held destination, so the hold ends before the close.
+    cfg_budget       = 9'd165;
+    cfg_close_margin = 9'd36;
+    cfg_fill_threshold = '0;
+    cfg_hold         = '0;
+    repeat (1100) @(posedge clk);
+    for (int pass = 0; pass < 3; pass++) begin
+      logic [15:0] ts;
+      logic [6:0]  epoch;
+      int          prior;
+      prior = cells_of_ctx[90];
+      if (pass == 2)
+        @(negedge clk) xoff_eff[22] = 1'b1;
+      repeat (2) @(posedge clk);
+      epoch = hold_epoch[7*22 +: 7];
+      send_alone(2, 90, 12, ts);
+      if (pass == 1) begin
+        @(negedge clk) xoff_eff[22] = 1'b1;
+        repeat (3) @(posedge clk);
+        @(negedge clk) xoff_eff[22] = 1'b0;
+        repeat (2) @(posedge clk);
+      end
+      send_alone(3, 90, 12, ts);
+      while (port_busy != 0)
+        @(posedge clk);
+      @(negedge clk) xoff_eff[22] = 1'b0;
+      idle_pulses = 1'b1;
+      for (int i = 0; i < 4000 && cells_of_ctx[90] == prior; i++)
+        @(posedge clk);
+      idle_pulses = 1'b0;
+      idle_close_req = 1'b0;
+      repeat (40) @(posedge clk);
+      if (cells_of_ctx[90] != prior + 1)
+        fail($sformatf("tag case %0d gave %0d cells, expected one", pass, cells_of_ctx[90] - prior));
+      else if (last_cell_tag[90] !== {pass == 0, epoch})
+        fail($sformatf("tag case %0d: cell tag %02x, expected %02x", pass, last_cell_tag[90],
+                       {pass == 0, epoch}));
+    end
+    $display("tags: %0d cells ok, %0d not ok, %0d merges cleared ok, errors %0d",
+             cells_ok, cells_not_ok, merges_cleared, errors);
+    if (cells_ok == 0 || cells_not_ok == 0 || merges_cleared < 2)
+      fail("the tag cases did not reach both values of ok and the merge rule");
 
     // Flush and totals
     cfg_close_margin = 9'd511;

@@ -20,6 +20,7 @@ module tb_packer_xcheck;
   logic               cw_half;
   logic [255:0]       cw_data;
   logic [15:0]        cw_deadline;
+  logic [7:0]         cw_tag;
   logic [3:0]         events;
 
   // Idle and deadline closes are requested all the time, with no frame admitted
@@ -29,8 +30,9 @@ module tb_packer_xcheck;
     .frm_resv (6'd0), .frm_ts (16'd0),
     .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count,
     .rd_en, .rd_data ('0),
-    .cw_valid, .cw_ready (1'b1), .cw_ctx, .cw_half, .cw_data, .cw_deadline,
-    .idle_close_req (1'b1), .sendable_cells (12'd0), .xoff_eff (32'd0), .now_ts (16'd0),
+    .cw_valid, .cw_ready (1'b1), .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
+    .idle_close_req (1'b1), .sendable_cells (12'd0), .xoff_eff (32'd0), .hold_epoch ('0),
+    .now_ts (16'd0),
     .cfg_budget (9'd0), .cfg_close_margin (9'd511),
     .cfg_fill_threshold (7'd64), .cfg_hold ({4{9'd3}}),
     .ev_close_full (events[0]), .ev_close_deadline (events[1]), .ev_close_idle (events[2]),
