@@ -453,7 +453,8 @@ Release 1.2 registers
 ---------------------
 
 Release 1.2 adds the registers below for bring-up and field support. Each one
-sits at an address, or in bits, that the release 1.1 RTL does not decode and reads as
+sits at an address, or in bits, that the release 1.1 RTL does not decode and
+reads as
 zero: the host block at ``0x0008`` to ``0x000A`` and ``0x0010`` to
 ``0x0017``, the core block at ``0x060`` to ``0x064``, ``0x212`` and ``0x300``
 to ``0x37F``, and the transmit block in LINK_CTRL bits 2:1, at ``0x002``,

@@ -8,12 +8,14 @@
 // A clear marks every word stale, and the next visit restarts the word from
 // zero, so the clear acts as a sweep. Keyed events (one event of a group per
 // cycle, naming its key) are counted in LUT RAM accumulators, in the words
-// after the amounts, so that adding them moves no older word.
+// after the amounts, and tail events like the first ones in the words after
+// those, so that adding them moves no older word.
 module hs_host_counters #(
   parameter int NUM_EVENTS      = 71,
   parameter int NUM_AMOUNTS     = 18,
   parameter int NUM_KEYS        = 32,
   parameter int KEY_GROUPS      = 2,
+  parameter int NUM_TAIL_EVENTS = 1,
   parameter int AMOUNT_WIDTH    = 11,
   // A sweep takes about NUM cycles plus a few per host read, and it must
   // stay below 2^EVENT_ACC cycles because an event accumulator may wrap only
@@ -23,7 +25,8 @@ module hs_host_counters #(
   localparam int TAIL_BASE   = NUM_EVENTS + NUM_AMOUNTS,
   localparam int KEY_BITS    = $clog2(NUM_KEYS),
   localparam int GROUP_BITS  = $clog2(KEY_GROUPS),
-  localparam int NUM         = TAIL_BASE + KEY_GROUPS * NUM_KEYS,
+  localparam int LAST_BASE   = TAIL_BASE + KEY_GROUPS * NUM_KEYS,
+  localparam int NUM         = LAST_BASE + NUM_TAIL_EVENTS,
   localparam int INDEX_BITS  = $clog2(NUM)
 ) (
   input  logic                                clk,
@@ -33,6 +36,7 @@ module hs_host_counters #(
   input  logic [NUM_AMOUNTS*AMOUNT_WIDTH-1:0] amounts,
   input  logic [KEY_GROUPS-1:0]               keyed_valid,
   input  logic [KEY_GROUPS-1:0][KEY_BITS-1:0] keyed_key,
+  input  logic [NUM_TAIL_EVENTS-1:0]          tail_events,
 
   input  logic                                read_start,
   input  logic [INDEX_BITS-1:0]               read_index,
@@ -43,8 +47,11 @@ module hs_host_counters #(
   output logic                                clear_busy
 );
 
-  // Accumulators
-  logic [NUM_EVENTS-1:0][EVENT_ACC-1:0]   event_acc;
+  // Accumulators, the tail events after the others
+  localparam int NUM_COUNTED = NUM_EVENTS + NUM_TAIL_EVENTS;
+
+  logic [NUM_COUNTED-1:0]                 counted;
+  logic [NUM_COUNTED-1:0][EVENT_ACC-1:0]  event_acc;
   logic [NUM_AMOUNTS-1:0][AMOUNT_ACC-1:0] amount_acc;
 
   // Pipeline: a reads the RAM, b has its output, c adds, d writes
@@ -156,7 +163,11 @@ module hs_host_counters #(
     all_acc = '0;
     for (int i = 0; i < NUM_EVENTS; i++) all_acc[i] = AMOUNT_ACC'(event_acc[i]);
     for (int i = 0; i < NUM_AMOUNTS; i++) all_acc[NUM_EVENTS + i] = amount_acc[i];
+    for (int i = 0; i < NUM_TAIL_EVENTS; i++)
+      all_acc[LAST_BASE + i] = AMOUNT_ACC'(event_acc[NUM_EVENTS + i]);
   end
+
+  assign counted = {tail_events, events};
 
   function automatic logic is_event(input logic [INDEX_BITS-1:0] index);
     return index < INDEX_BITS'(NUM_EVENTS) || index >= INDEX_BITS'(TAIL_BASE);
@@ -165,7 +176,7 @@ module hs_host_counters #(
   always_ff @(posedge clk) begin
     if (!a_valid)
       b_snapshot <= '0;
-    else if (a_index >= INDEX_BITS'(TAIL_BASE))
+    else if (a_index >= INDEX_BITS'(TAIL_BASE) && a_index < INDEX_BITS'(LAST_BASE))
       b_snapshot <= AMOUNT_ACC'(keyed_snapshot[a_keyed[GROUP_BITS-1:0]]);
     else
       b_snapshot <= all_acc[a_index];
@@ -178,8 +189,8 @@ module hs_host_counters #(
       amount_acc <= '0;
       stale      <= '1;
     end else begin
-      for (int i = 0; i < NUM_EVENTS; i++)
-        event_acc[i] <= event_acc[i] + EVENT_ACC'(events[i]);
+      for (int i = 0; i < NUM_COUNTED; i++)
+        event_acc[i] <= event_acc[i] + EVENT_ACC'(counted[i]);
       for (int i = 0; i < NUM_AMOUNTS; i++) begin
         if (clear || (a_valid && a_index == INDEX_BITS'(NUM_EVENTS + i)))
           amount_acc[i] <= AMOUNT_ACC'(amounts[i*AMOUNT_WIDTH +: AMOUNT_WIDTH]);
