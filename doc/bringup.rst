@@ -592,9 +592,8 @@ releases apart.
 
 A host that needs a capability should test its bit in FEATURES (``0x000A``)
 rather than compare release numbers. A bit reads 1 only when the image has
-the capability. The complete release 1.2 reads ``0x0000001F`` (numbering,
-hold, capture adjust, lane test and latency monitor), and the present RTL,
-which has numbering and hold alone, reads ``0x00000003``. BUILD_ID
+the capability. Release 1.2 reads ``0x0000001F`` (numbering, hold, capture
+adjust, lane test and latency monitor). BUILD_ID
 (``0x0009``) is 32 bits of the hash of the files that built the image
 (:doc:`interface`), and the run record of a release gives it, so a card in
 the field can be matched with the run that produced its image. For example,

@@ -493,9 +493,8 @@ bit 31 of SOFT_RESET.
    ========  ==========  =====  ==========  ======  ==================================================
 
 VERSION therefore reads ``0x00010200``. A FEATURES bit reads 1 only when the
-image has that capability, and bits 31:5 read zero. The complete release 1.2
-reads ``0x0000001F``, and an image with numbering and hold alone reads
-``0x00000003``, as the present RTL does. Writes to all three are ignored. A
+image has that capability, and bits 31:5 read zero, so release 1.2 reads
+``0x0000001F``. Writes to all three are ignored. A
 release 1.0 or 1.1 image reads zero at all three, which is how a host tells
 them apart (:doc:`bringup`). The committed tap of TAP[n] is the port's entry of
 ``RGMII_DELAY_TAPS``: 50 for ports 0 to 2, 78 for port 3 and 3, 39, 44 and 36

@@ -55,9 +55,8 @@ module hs_host_block (
 
   localparam logic [31:0] ID_VALUE = 32'h4853_0001;
 
-  // Identification. A FEATURES bit is set only once the image has that
-  // capability: numbering and hold so far.
-  localparam logic [31:0] FEATURES = 32'h0000_0003;
+  // Identification: numbering, hold, capture adjust, lane test, monitor
+  localparam logic [31:0] FEATURES = 32'h0000_001F;
 
   localparam logic [1:0] RESULT_OK       = 2'd0;
   localparam logic [1:0] RESULT_TIMEOUT  = 2'd1;

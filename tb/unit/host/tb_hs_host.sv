@@ -575,7 +575,7 @@ module tb_hs_host;
       expect_read("free below identification", 16'h0007, OK, 32'd0);
       expect_read("version", 16'h0008, OK, version);
       expect_read("build id", 16'h0009, OK, build_id);
-      expect_read("features", 16'h000A, OK, 32'h0000_0003);
+      expect_read("features", 16'h000A, OK, 32'h0000_001F);
       expect_read("free above identification", 16'h000B, OK, 32'd0);
       for (int address = 16'h0007; address <= 16'h000B; address++)
         qspi_write(16'(address), ~build_id);
