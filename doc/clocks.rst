@@ -114,6 +114,9 @@ asynchronous levels and are synchronised like row 20.
                                   link_up_tx) and the ECC toggle
    21   tx_clk to core_clk, link  ``link_up_tx`` as a level, part of  two flops in core_clk     6.6 ns
         state                     ``link_up``
+   22   host_clk to rx_clk[n],    LOADN, MOVE and DIRECTION from      none, the delay cells     8.0 ns
+        delay controls            flops, held for cycles around each  act on the pins alone
+                                  step
    ===  ========================  ==================================  ========================  ================
 
 ``tx_eclk`` and ``tx_clk`` meet only inside the ODDRX2F cells, whose gearing
@@ -422,8 +425,10 @@ Release 1.2 across clocks and resets
 Release 1.2 adds a delay controller in ``host_clk``, lane modes and checkers
 in the link domains and a latency monitor in ``core_clk``. The RTL has the
 delay controller and not yet the other two. They need no new clock, and the
-signals that cross use clock pairs already in the crossing table, so
-``flow/cdc_bounds.txt`` keeps its pairs and bounds.
+signals that cross use clock pairs already in the crossing table, except the
+delay controls. The delay cells share the IOLOGIC with the capture flops, so
+nextpnr times their control pins against RXC and reports a ``host_clk`` to
+``rgmii_rxc[n]`` pair, which row 22 bounds.
 
 Capture delay controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,9 +456,10 @@ A step takes eight cycles (160 ns), so a move of one tap is done long before
 the host's next access (at least 3.56 us at 8 MHz), and a move across the
 whole range takes ``127 x 160 ns`` = 20.3 us. ``DIRECTION`` is stable from
 60 ns before the falling edge of ``MOVE`` to 20 ns after it, and ``MOVE``
-stays high for 40 ns. We assume these cover the cell's needs and the routed
-skew between the two pins of one port. They are not data-sheet figures, and
-no flow step checks these routes yet.
+stays high for 40 ns. We assume these cover the cell's needs. They are not
+data-sheet figures. The routes are bounded by row 22 of the crossing table at
+8.0 ns, so the skew between two pins of one port stays well inside the 20 ns
+after the falling edge.
 
 A delay cell raises ``CFLAG`` when a step up reaches tap 127 or a step down
 reaches tap 0, and while ``CFLAG`` is high it ignores ``MOVE``. The vendor's
@@ -503,8 +509,8 @@ New signals between domains
    LANE_TEST to                none, the register and       none                          none
    ``link_up_tx``              ``link_up_tx`` are both in
                                ``tx_clk``
-   ``tap_*`` to the delay      asynchronous cell inputs,    none                          none
-   cells                       not a crossing
+   ``tap_*`` to the delay      asynchronous cell inputs     none                          22
+   cells
    cells sent, tx_clk to       3-bit Gray count of the      two flops in ``core_clk``     8
    core_clk                    cells sent, cleared only at
                                configuration
