@@ -7,18 +7,18 @@
 module hs_tap_ctrl #(
   parameter logic [8*7-1:0] RGMII_DELAY_TAPS
 ) (
-  input  logic           clk,
-  input  logic           tap_rst,
+  input  logic            clk,
+  input  logic            tap_rst,
 
-  input  logic [7:0]     write,
-  input  logic [6:0]     write_target,
+  input  logic [7:0]      write,
+  input  logic [6:0]      write_target,
   output logic [7:0][6:0] target,
   output logic [7:0][6:0] present,
-  output logic [7:0]     busy,
+  output logic [7:0]      busy,
 
-  output logic [7:0]     tap_loadn,
-  output logic [7:0]     tap_move,
-  output logic [7:0]     tap_direction
+  output logic [7:0]      tap_loadn,
+  output logic [7:0]      tap_move,
+  output logic [7:0]      tap_direction
 );
 
   // Own reset, from the board reset alone
