@@ -435,6 +435,13 @@ In a full build with this unit (seeds 1 and 2) ``tx_clk`` reached 169.0 and
 181.1 MHz against its 150 MHz constraint, and the worst ``tx_clk`` paths,
 5.9 and 5.5 ns, stay inside the slot sequencer.
 
+A full build with the lane modes, placed and routed on seed 1 alone, met
+every clock with no hold violation. ``tx_clk`` reached 201.5 MHz, with its
+worst path (5.0 ns) in the counter read multiplexer, and ``fc_rx_clk``
+163.6 MHz, with its worst path (6.1 ns) in a lane checker. The crossing check
+passed on that seed, with 1.4 ns from ``fc_clk`` to ``tx_clk`` and 1.9 ns back.
+The other release seeds were not run for it.
+
 The CRC logic is written as one masked XOR per output bit. The loop form that
 states the CRC bit by bit synthesized as a ripple of 128 stages and reached
 only 30 MHz in ``core_clk``, because the tools do not rebalance it.

@@ -48,3 +48,12 @@ which 3.57 ns is routing. Both units meet every aim with hold met and no
 cross-domain path above 1.8 ns. Out of context the units' ports are not timed
 against the rest of the design, so these runs say nothing about the full
 build's `tx_clk` at 150 MHz.
+
+A full build of 05184a1 (`make synth`, then `make pnr SEED=1`) met every
+clock on seed 1 with no hold violation: core_clk 90.4 MHz (90), tx_clk
+201.5 MHz (150), fc_rx_clk 163.6 MHz (150). The worst tx_clk path (4.97 ns)
+is the counter read multiplexer, and the worst fc_rx_clk path (6.12 ns, of
+which 4.28 ns routing) runs through a lane checker. `flow/cdc_check.py
+flow/cdc_bounds.txt` on that seed found 36 clock pairs with paths, none over
+its bound (fc_rx_clk to tx_clk 1.36 ns, tx_clk to fc_rx_clk 1.92 ns). Seeds
+2 to 4 were not run, so this is not a sign-off.
