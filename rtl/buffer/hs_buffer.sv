@@ -952,22 +952,29 @@ module hs_buffer (
   // Takes
   // The take is reported with DEQUEUED, from the commit, which is also the
   // cycle in which the store's stage 3 numbers the cell. The head's deadline
-  // and tag are read a cycle after the accept, from read_context, and stay
-  // valid until the commit, which is the next write of that head.
+  // and tag are read a cycle after the accept and stay valid until the
+  // commit, which is the next write of that head. They are read through a
+  // copy of read_context kept apart by keep, so that the 24 bits of LUT RAM
+  // do not load the register that feeds the queue lookup.
   logic [15:0] read_deadline;
   logic [7:0]  read_tag;
+  (* keep *) logic [6:0] monitor_context;
+
+  always_ff @(posedge core_clk)
+    if (accept)
+      monitor_context <= decision_context;
 
   always_ff @(posedge core_clk)
     if (read_count == 3'd4) begin
-      read_deadline <= deadline_ram[read_context];
-      read_tag      <= head_tag_ram[read_context];
+      read_deadline <= deadline_ram[monitor_context];
+      read_tag      <= head_tag_ram[monitor_context];
     end
 
   always_ff @(posedge core_clk)
     if (op_commit) begin
       logic judged;
       logic [15:0] residual;
-      judged   = read_tag[7] && read_tag[6:0] == hold_epoch[7*read_context[6:2] +: 7];
+      judged   = read_tag[7] && read_tag[6:0] == hold_epoch[7*monitor_context[6:2] +: 7];
       residual = read_deadline - now_ts;
       take_dest     <= read_context[6:2];
       take_class    <= read_context[1:0];
