@@ -278,8 +278,9 @@ Takes and occupancy
 
 The monitor's view of a take is formed beside the commit. In the cycle after
 the accept the read side reads the head's deadline and tag from their LUT RAM
-copies at ``read_context``. Nothing writes that head before the commit, so
-the values are those of the cell taken. In the commit cycle the cell is
+copies, addressed by a second copy of ``read_context`` that Yosys must keep,
+because ``read_context`` also feeds the queue lookup. Nothing writes that
+head before the commit, so the values are those of the cell taken. In the commit cycle the cell is
 judged against ``hold_epoch`` and its residual is taken against ``now_ts``,
 both of that cycle, and every take output is registered, so it is valid with
 ``take_valid`` (the same pulse as ``ev_dequeue``) one cycle after the commit.

@@ -418,9 +418,9 @@ Release 1.2 across clocks and resets
 
 Release 1.2 adds a delay controller in ``host_clk``, lane modes and checkers
 in the link domains and a latency monitor in ``core_clk``. The RTL has the
-monitor and not yet the other two. They need no new clock, and the signals that cross use clock
-pairs already in the crossing table, so ``flow/cdc_bounds.txt`` keeps its
-pairs and bounds.
+monitor and not yet the other two. They need no new clock, and the signals
+that cross use clock pairs already in the crossing table, so
+``flow/cdc_bounds.txt`` keeps its pairs and bounds.
 
 Capture delay controller
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -600,7 +600,7 @@ like the others, as 64-bit values with the low word at the even address and
 the capture rule of the core block. Both count the same takes, so the sum
 of CELLS_SENT over all destinations equals DEQUEUED whenever no cell is
 taken while a CLEAR sweeps the counter memory. A CLEAR under traffic can
-leave them a few cells apart (4 in ``cell_counts_clear``), because the sweep
+leave them a few cells apart (7 in ``cell_counts_clear``), because the sweep
 reaches the two counters in different cycles.
 
 Lane test (transmit block)

@@ -299,9 +299,9 @@ Release 1.2 signals
 
 Release 1.2 adds the signals below for the cell counts, the capture adjust,
 the lane test and the latency monitor. The RTL has those of the cell counts
-and the monitor, and not yet those of the capture adjust. Every signal above keeps
-its meaning, and with the new settings at their reset values none of the new
-ones changes what release 1.1 sends. The registers behind them are in
+and the monitor, and not yet those of the capture adjust. Every signal above
+keeps its meaning, and with the new settings at their reset values none of
+the new ones changes what release 1.1 sends. The registers behind them are in
 :doc:`interface`, and the monitor's rule is derived in :doc:`rates`.
 
 Hold epoch

@@ -451,9 +451,10 @@ Release 1.2
 -----------
 
 The identification registers and the per-destination cell counts of release
-1.2 are in the RTL, and three CI tests cover them. Capture adjust, lane test
-and the monitor are not built yet, and their tests in :doc:`design_review`
-are still planned.
+1.2 are in the RTL, and three CI tests cover them. The monitor is in the RTL
+and is checked by the unit benches of the packer, the buffer and the host
+only. Capture adjust and the lane test are not built yet, and the tests in
+:doc:`design_review` for all three are still planned.
 
 ``ident_registers`` reads VERSION, BUILD_ID and FEATURES with the ``record``
 operation, so the scoreboard judges every value. It takes VERSION from

@@ -87,11 +87,12 @@ keyed by the content of its inputs. Each seed of place and route stops after
 Release 1.1.1 (commit 1d1f028, run 11 in `runs/`) is the last complete
 release, and it met every sign-off item. Main now carries the first RTL of
 release 1.2: the core clock margin steps, identification (VERSION, BUILD_ID,
-FEATURES) and the per-destination cell counts (CELLS_SENT, FLUSHED). Capture
-adjust, the lane test and the latency monitor are specified but not built
-(known issue 11). The table gives the state of main from run 12, the run of
-commit 58aec38 from a clean clone with an empty `build/`. Later commits add
-planted faults 16 and 17 and change documents and run records only.
+FEATURES) and the per-destination cell counts (CELLS_SENT, FLUSHED), and the
+RTL of the latency and occupancy monitor. Capture adjust and the lane test
+are specified but not built (known issue 11). The table gives the state of
+main from run 12, the run of commit 58aec38 from a clean clone with an empty
+`build/`. Later commits add planted faults 16 and 17, the monitor, whose
+units were run out of context alone (run 13), and documents and run records.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -132,7 +133,10 @@ planted faults 16 and 17 and change documents and run records only.
    scheduler's path from `t2_context` into `next_single`; 111.4 MHz with
    the buffer of release 1.1.1, limited by a next-cell slot into
    `proposal_group` (`doc/buffer.rst`). Every other unit meets its aim
-   (run 12 record). Only seed 1 was run.
+   (run 12 record). Only seed 1 was run. With the latency monitor the buffer
+   is 105.5 MHz on seed 1 and 113.4 MHz on seed 2 (104.3 MHz there before),
+   limited by routing-bound scheduler paths that the monitor does not touch,
+   and the packer keeps 120.8 MHz (run 13).
 3. **The buffer is larger than estimated.** 5,920 and 6,844 LUTs for the
    buffer and the scheduler against 4,500 and 3,500, mostly the 127 tree
    multiplexers of 23 bits in the scheduler. The estimates are not targets.
@@ -170,10 +174,11 @@ planted faults 16 and 17 and change documents and run records only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
     took 9.3 minutes in run 12.
 11. **Release 1.2 is partly built.** Capture adjust (DELAYF and its
-    controller), the fabric lane test and check, and the latency and
-    occupancy monitor are specified in the interface, clock, pin, link,
-    rates and bring-up pages but are not in the RTL or the testbench, so
-    FEATURES reads 0x3 and review rows V1 to V4 have no test. The cell counts
+    controller) and the fabric lane test and check are specified in the
+    interface, clock, pin, link, rates and bring-up pages but are not in the
+    RTL or the testbench. The latency and occupancy monitor is in the RTL
+    and its unit benches, but no top-level scenario tests it yet. FEATURES
+    reads 0x3 and review rows V1 to V4 have no test. The cell counts
     take 64 event accumulators of 8 flops in the host port, which grew by
     1,234 LUTs (+31.62 %); accumulating in LUT RAM would take far less.
 12. **The cell stream at reset values is no longer that of release 1.1.1.**
