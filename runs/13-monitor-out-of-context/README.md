@@ -76,8 +76,8 @@ BUILD_ID aside, with 76,348 cells in all, except the counter reads of
 1,355 and DEQUEUED is 1,362, where they were 1,353 and 1,349. Its 1,923
 cells are the same. LATE_CELLS makes the counter sweep one word longer, so
 the sweep reaches the two counters in other cycles. `make lint`, `make
-model-test`, `make pack` and `make constraints` pass on 6517cea, and `make
-lint` on 246e6a5.
+model-test`, `make pack` and `make constraints` pass on 6517cea and on
+246e6a5.
 
 ```
 TRELLIS_FF   25915 / 83640
@@ -86,7 +86,8 @@ TRELLIS_RAMW  1842 / 10455
 DP16KD         116 /   208
 ```
 
-These are the packed counts of 6517cea, against 25,420 flops, 1,771 LUT RAM
+These are the packed counts of 6517cea (246e6a5 has 50,608 LUTs and the
+rest the same), against 25,420 flops, 1,771 LUT RAM
 slices and 116 EBRs after routing in run 12. The link memory keeps its four
 EBRs.
 
