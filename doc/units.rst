@@ -299,8 +299,8 @@ Release 1.2 signals
 
 Release 1.2 adds the signals below for the cell counts, the capture adjust,
 the lane test and the latency monitor. Every signal above keeps its meaning,
-and with the new settings at their reset values none of the new
-ones changes what release 1.1 sends. The registers behind them are in
+and with the new settings at their reset values none of the new ones changes
+what release 1.1 sends. The registers behind them are in
 :doc:`interface`, and the monitor's rule is derived in :doc:`rates`.
 
 Hold epoch
