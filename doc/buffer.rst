@@ -280,10 +280,13 @@ The monitor's view of a take is formed beside the commit. In the cycle after
 the accept the read side reads the head's deadline and tag from their LUT RAM
 copies, addressed by a second copy of ``read_context`` that Yosys must keep,
 because ``read_context`` also feeds the queue lookup. Nothing writes that
-head before the commit, so the values are those of the cell taken. In the commit cycle the cell is
-judged against ``hold_epoch`` and its residual is taken against ``now_ts``,
-both of that cycle, and every take output is registered, so it is valid with
-``take_valid`` (the same pulse as ``ev_dequeue``) one cycle after the commit.
+head before the commit, so the values are those of the cell taken. The
+commit registers them with ``now_ts`` and the destination's ``hold_epoch``
+of that cycle. In the next cycle the cell is judged and its residual formed
+from those copies, and every take output is registered again, so it is valid
+with ``take_valid`` two cycles after the commit, one cycle after
+``ev_dequeue``. The split keeps the epoch select and the deadline arithmetic
+out of the commit cycle, where they were the worst core path of one seed.
 None of this logic feeds the scheduler or the queue operation.
 
 ``occupancy`` is a counter of its own, raised when half 0 takes a cell from

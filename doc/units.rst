@@ -373,7 +373,7 @@ number. The core block keeps the monitor's results.
    ==============  ====  ====================================================
    Signal          Bits  Meaning
    ==============  ====  ====================================================
-   take_valid      1     pulse, a cell was taken for sending, one cycle
+   take_valid      1     pulse, a cell was taken for sending, two cycles
                          after the commit
    take_dest       5     its destination, from the queue (``read_context``)
    take_class      2     its class

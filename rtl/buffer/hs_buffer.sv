@@ -950,8 +950,8 @@ module hs_buffer (
   );
 
   // Takes
-  // The take is reported with DEQUEUED, from the commit, which is also the
-  // cycle in which the store's stage 3 numbers the cell. The head's deadline
+  // The commit is the cycle in which the store's stage 3 numbers the cell.
+  // The head's deadline
   // and tag are read a cycle after the accept and stay valid until the
   // commit, which is the next write of that head. They are read through a
   // copy of read_context kept apart by keep, so that the 24 bits of LUT RAM
@@ -970,20 +970,46 @@ module hs_buffer (
       read_tag      <= head_tag_ram[monitor_context];
     end
 
+  // The commit keeps what the take is judged by, and the figures are formed
+  // in the next cycle, so take_valid comes a cycle after DEQUEUED. This keeps
+  // the epoch select and the deadline arithmetic out of the commit cycle.
+  logic        commit_seen;
+  logic [15:0] commit_deadline;
+  logic [15:0] commit_now;
+  logic [7:0]  commit_tag;
+  logic [6:0]  commit_epoch;
+  logic [6:0]  commit_context;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      commit_seen <= 1'b0;
+      take_valid  <= 1'b0;
+    end else begin
+      commit_seen <= op_commit;
+      take_valid  <= commit_seen;
+    end
+
   always_ff @(posedge core_clk)
     if (op_commit) begin
+      commit_deadline <= read_deadline;
+      commit_now      <= now_ts;
+      commit_tag      <= read_tag;
+      commit_epoch    <= hold_epoch[7*monitor_context[6:2] +: 7];
+      commit_context  <= read_context;
+    end
+
+  always_ff @(posedge core_clk)
+    if (commit_seen) begin
       logic judged;
       logic [15:0] residual;
-      judged   = read_tag[7] && read_tag[6:0] == hold_epoch[7*monitor_context[6:2] +: 7];
-      residual = read_deadline - now_ts;
-      take_dest     <= read_context[6:2];
-      take_class    <= read_context[1:0];
+      judged   = commit_tag[7] && commit_tag[6:0] == commit_epoch;
+      residual = commit_deadline - commit_now;
+      take_dest     <= commit_context[6:2];
+      take_class    <= commit_context[1:0];
       take_judged   <= judged;
       take_residual <= residual;
       take_late     <= judged && $signed(residual) < 16'sd6;
     end
-
-  assign take_valid = ev_dequeue;
 
   // Occupancy, cells taken from the free list and not yet returned
   always_ff @(posedge core_clk or posedge core_rst)

@@ -302,8 +302,8 @@ module hs_buffer_tb;
   int          takes_late = 0;
   int          takes_checked = 0;
   int          monitor_errors = 0;
-  logic [15:0] now_before;
-  logic [223:0] epoch_before;
+  logic [15:0] now_before, now_commit;
+  logic [223:0] epoch_before, epoch_commit;
 
   task automatic monitor_fail(input string message);
     monitor_errors++;
@@ -318,8 +318,8 @@ module hs_buffer_tb;
       ctx   = 4 * int'(take_dest) + int'(take_class);
       index = ctx*SEQS + taken[ctx] % SEQS;
       taken[ctx]++;
-      residual    = deadline_of[index] - now_before;
-      epoch_equal = tag_of[index][6:0] == epoch_before[7*(ctx/4) +: 7];
+      residual    = deadline_of[index] - now_commit;
+      epoch_equal = tag_of[index][6:0] == epoch_commit[7*(ctx/4) +: 7];
       takes_checked++;
       if (taken[ctx] > written[ctx])
         monitor_fail($sformatf("take of context %0d with no cell written", ctx));
@@ -328,7 +328,7 @@ module hs_buffer_tb;
                                $signed(take_residual), $signed(residual)));
       if (take_judged && !(tag_of[index][7] && epoch_equal))
         monitor_fail($sformatf("context %0d cell %0d judged with tag %02x against epoch %0d", ctx,
-                               taken[ctx] - 1, tag_of[index], epoch_before[7*(ctx/4) +: 7]));
+                               taken[ctx] - 1, tag_of[index], epoch_commit[7*(ctx/4) +: 7]));
       if (judged_of[index] != 2 && int'(take_judged) != judged_of[index])
         monitor_fail($sformatf("context %0d cell %0d: judged %0d, expected %0d", ctx, taken[ctx] - 1,
                                take_judged, judged_of[index]));
@@ -338,6 +338,9 @@ module hs_buffer_tb;
       takes_judged += int'(take_judged);
       takes_late   += int'(take_late);
     end
+    // take_valid comes two cycles after the commit
+    now_commit   = now_before;
+    epoch_commit = epoch_before;
     now_before   = now_ts;
     epoch_before = hold_epoch;
   end
