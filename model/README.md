@@ -5,3 +5,5 @@
 `hsmodel.seq` is the per-destination sequence number of the cell header. `Stamper` holds the 32 counters and restart flags of the buffer's read side together with SEQ_ENABLE, and `take(dest)` gives bits 22:0 of the next cell to a destination. These are zero while its enable bit is clear, and otherwise the number in bits 15:0 with the restart flag in bit 16 until the number first wraps. `core_reset`, `board_reset` (which also clears SEQ_ENABLE) and `set_enable` restart destinations as the buffer does, and `stamp_events` runs a timed list of resets, enable writes and cells through one stamper. `Receiver` is what a destination card knows of one sender. `arrive(low)` tells whether a cell reads as a restart and how many cells it counts lost before it, and `unnumbered()` notes a cell with bits 22:0 zero. The scoreboard stamps every cell of the buffer tap with a `Stamper` and reads the received cells of each destination with a `Receiver`.
 
 `hsmodel.hold` is the eligibility rule of the programmable hold. `eligible(fill, slack, threshold, hold, budget)` is true when an idle close may take an open cell, that is when its fill (header included) is at least the threshold, when the hold of its class is 0, or when its slack to the deadline, taken as a signed 16-bit value, is at most `budget - hold`. The age is therefore taken against the budget in force, and a budget write moves the hold of cells already open. The testbench's hold checker applies the same rule in SystemVerilog. Both modules are tested in `tests/unit/test_model_seq.py`.
+
+`hsmodel.prbs` is the PRBS-31 of the lane test. `lane_bits(lane, count)` gives the bits that a lane sends from its seed (`0x7FFFFFFF` xor the lane number), each bit `s[30] xor s[27]` shifted into the state, as the link formats state. `Checker` is the lane checker of both ends, fed one bit at a time in wire order. It seeds from 31 bits, locks after 64 correct predictions and then runs free, and counts bits and mismatches in windows of 32 bits, only for windows that started locked, losing its lock after a window with 8 or more mismatches. The testbench checks its own pattern generator and far-end checker against it in `bench_lanes`, and `tests/unit/test_model_prbs.py` tests the module.
