@@ -89,7 +89,8 @@ def read_fabric(path):
 
 
 def read_fc(path):
-    log = dict(xoff=[], far_lock=[], corrupt=[], clock=[], ppm=[], words=None, sent=[])
+    log = dict(xoff=[], far_lock=[], corrupt=[], clock=[], ppm=[], words=None, sent=[],
+               pattern=[], injected=[])
     for number, fields in lines(path):
         try:
             if fields[0] == "W":
@@ -105,6 +106,10 @@ def read_fc(path):
                 log["clock"].append((_ns(fields[1]), fields[2] == "1"))
             elif fields[0] == "P":
                 log["ppm"].append((_ns(fields[1]), int(fields[2]) / 1000.0))
+            elif fields[0] == "T":
+                log["pattern"].append((_ns(fields[1]), fields[2] == "1"))
+            elif fields[0] == "I":
+                log["injected"].append((_ns(fields[1]), int(fields[2])))
             elif fields[0] == "N":
                 log["words"] = int(fields[1])
             else:

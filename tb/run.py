@@ -24,7 +24,7 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-BLKSEQ
                    "-Wno-ZERODLY", "--x-assign", "unique", "--x-initial", "unique", "--timescale", "1ps/1fs",
                    "-CFLAGS", "-O2"]
 PIECES = ["tb/tb_pieces.sv", "tb/tb_rgmii_phy.sv", "tb/tb_rgmii_decoder.sv",
-          "tb/tb_fabric_rx.sv", "tb/tb_fc_tx.sv"]
+          "tb/tb_fabric_rx.sv", "tb/tb_lane_check.sv", "tb/tb_fc_tx.sv"]
 
 
 class BenchError(Exception):
@@ -154,6 +154,17 @@ def run_bridge(name, directory, args):
     binary = build_verilator("tb_first_cycle_bridge", files, BUILD / "obj_bridge")
     simulate(binary, directory)
     return reset_checks.check_bridge(directory)
+
+
+LANE_PIECES = ["tb/tb_lane_pieces.sv", "tb/tb_fc_tx.sv", "tb/tb_lane_check.sv"]
+
+
+def run_lane_pieces(name, directory, args):
+    import lanes
+    sent = lanes.pieces_generate(directory)
+    binary = build_verilator("tb_lane_pieces", LANE_PIECES, BUILD / "obj_lanes")
+    simulate(binary, directory)
+    return lanes.pieces_check(directory, sent)
 
 
 def build_top(args):
@@ -287,7 +298,7 @@ def main():
             if kinds[name] == "top" and args.binary is None:
                 raise BenchError("the bench was not built")
             runner = dict(pieces=run_pieces, qspi=run_qspi, scoreboard=run_scoreboard_check,
-                          bridge=run_bridge, top=run_top)[kinds[name]]
+                          bridge=run_bridge, lanes=run_lane_pieces, top=run_top)[kinds[name]]
             if directory.exists():
                 shutil.rmtree(directory)
             directory.mkdir(parents=True)

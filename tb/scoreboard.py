@@ -11,6 +11,7 @@ from hsmodel.ethernet import check_frame
 from hsmodel.packer import pack
 from hsmodel import seq
 
+import lanes
 import logs
 import regmap
 import stimgen
@@ -26,7 +27,7 @@ REPORT_TO_LAST_CELL_NS = 80.0
 # the first can be good with 28 edges in it, so no word that ends sooner
 # reaches a fresh receiver
 CLOCK_BACK_NS = 28 * 6.667 + 32 * 6.667
-FORCED_LOSSES = ("reset", "corrupt")
+FORCED_LOSSES = ("reset", "corrupt", "lane")
 DEFAULT_PCP_CLASS = [3, 3, 2, 2, 1, 1, 0, 0]
 
 # Allowances around disturbances, in ns
@@ -323,6 +324,7 @@ class Run:
             everyone.append((wrong, float("inf")))
 
         everyone += [(time, time + CORRUPT_HOLD) for time in self.fc["corrupt"]]
+        everyone += [(start, end + RELINK) for start, end in lanes.pattern_spans(self.fc)]
         for time in self.forced_losses():
             relock = next((lock for lock in self.fabric["locks"] if lock > time), float("inf"))
             everyone.append((time, relock + RELINK))
@@ -1657,6 +1659,7 @@ class Run:
         self.check_counters(sent)
         self.check_identification()
         self.check_cell_counts()
+        lanes.check(self)
         self.check_free_cells()
         self.check_drain(sent)
         self.check_link_loss()

@@ -7,6 +7,7 @@ from pathlib import Path
 
 from hsmodel.ethernet import MAX_TAGGED, MAX_UNTAGGED, MIN_FRAME, make_frame
 
+import lanes
 import regmap
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -18,7 +19,8 @@ DOMAINS = ("core", "tx", "fc", "pin") + tuple(f"rx{port}" for port in range(NUM_
 OPS = ("end", "wait", "at", "write", "read", "go", "xoff", "fc_stop", "fc_start",
        "fc_ppm", "fc_corrupt", "phy_stop", "phy_resume", "pin_reset", "poll",
        "wait_link", "drain", "counter", "far_lock", "mark", "in_reset", "far_reset",
-       "fabric_corrupt", "expect", "bad_command", "cut_write", "deposit")
+       "fabric_corrupt", "expect", "bad_command", "cut_write", "deposit",
+       "far_lane_check", "far_lane_test", "far_lane_inject")
 OP = {name: code for code, name in enumerate(OPS)}
 
 
@@ -78,6 +80,11 @@ TOP_KEYS |= {"identification", "cell_counts"}
 EVENT_KEYS["resets"] = EVENT_KEYS["resets"] | {"record"}
 IDENTIFICATION_KEYS = {"features", "reads"}
 CELL_COUNT_KEYS = {"flushed_at_least"}
+
+# Release 1.2: lane test and lane check at both ends of the fabric link, and
+# the bench of the lane models alone
+TOP_KEYS |= lanes.KEYS
+BENCHES += ("lanes",)
 
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
@@ -204,6 +211,7 @@ def check_keys(scenario):
             problems.append(f"resets[{number}].record must be a list of addresses")
 
     problems += check_accesses(scenario.get("accesses", []))
+    problems += lanes.check_keys(scenario)
     swaps = any("swap" in op for group in scenario.get("accesses", []) if isinstance(group, dict)
                 for op in group.get("ops", []) if isinstance(op, dict))
     if swaps and any(entry.get("domain") == "pin" for entry in scenario.get("resets", [])
@@ -440,6 +448,7 @@ def timed_events(scenario):
             events.append((group["at_us"] * 1000, 8, "accesses", group["ops"]))
     for entry in scenario.get("setting_writes", []):
         events.append((entry["at_us"] * 1000, 9, "settings", entry["settings"]))
+    events += lanes.timed_events(scenario)
     return sorted(events, key=lambda event: (event[0], event[1]))
 
 
@@ -586,6 +595,8 @@ def build_script(scenario):
                 for address, data in regmap.setting_writes(name, value):
                     script.add("write", address, data)
             script.mark("settings end")
+        elif kind == "lanes":
+            lanes.add_ops(script, detail)
         elif detail["domain"] == "pin":
             pin_reset(script, scenario, detail)
         else:

@@ -43,6 +43,14 @@ module tb_fabric_rx #(
   logic        mode_known;
   logic        mode_train;
 
+  // Far end's lane check. Its first non-slot drops the slot lock, and the
+  // slot phase is then kept through the pattern, so a cell or the return of
+  // training at the old phase is still seen.
+  logic        lane_check_on;
+  logic        lane_hold;
+
+  tb_lane_check #(.LANES (17)) lanes ();
+
   // Counts for the summary line
   longint      training_slots;
   longint      idle_slots;
@@ -94,6 +102,8 @@ module tb_fabric_rx #(
     corrupt_pending = 0;
     mode_known = 1'b0;
     mode_train = 1'b0;
+    lane_check_on = 1'b0;
+    lane_hold = 1'b0;
     frame_bits = '0;
     foreach (lane_bits[i])
       lane_bits[i] = '0;
@@ -125,6 +135,14 @@ module tb_fabric_rx #(
       good_run = 0;
       $fwrite(log_file, "U %0.3f reset\n", $realtime);
     end
+  endtask
+
+  task automatic lane_check(input logic on);
+    if (on && !lane_check_on)
+      lanes.start();
+    else if (!on && lane_check_on)
+      lanes.stop();
+    lane_check_on = on;
   endtask
 
   task automatic corrupt(input int slots);
@@ -184,6 +202,7 @@ module tb_fabric_rx #(
         next_slot = bit_count + 32;
         if (good_run >= LOCK_SLOTS) begin
           locked = 1'b1;
+          lane_hold = 1'b0;
           bad_run = 0;
           $fwrite(log_file, "L %0.3f\n", $realtime);
           $fflush(log_file);
@@ -195,6 +214,9 @@ module tb_fabric_rx #(
           last_cell = $realtime;
           $fwrite(log_file, "V %0.3f %0.3f %0d unlocked %h\n", start_time, last_sample, good, data);
         end
+      end else if (aligned && lane_hold) begin
+        good_run = 0;
+        next_slot = bit_count + 32;
       end else if (aligned) begin
         good_run = 0;
         next_slot = -1;
@@ -229,6 +251,10 @@ module tb_fabric_rx #(
       inverted_cells++;
       last_cell = $realtime;
       $fwrite(log_file, "C %0.3f %0.3f 0 %h\n", start_time, last_sample, data);
+    end else if (lane_check_on) begin
+      lanes.note_pattern(start_time);
+      lane_hold = 1'b1;
+      lose_lock("lane", 1'b1);
     end else begin
       bad_run++;
       bad_slots++;
@@ -246,9 +272,13 @@ module tb_fabric_rx #(
     frame_bits = {frame_bits[30:0], fab_frame};
     last_sample = $realtime;
     sample_time[bit_count[4:0]] = last_sample;
+    lanes.take({fab_frame, fab_d});
 
-    // The last bit of a cycle is sent while the clock lane is high
-    if (bit_count == next_slot || (next_slot < 0 && fab_clk && frame_bits[31:26] == MARKER))
+    // The last bit of a cycle is sent while the clock lane is high. A tx
+    // reset in lane test may move the slot phase, so a held phase is hunted
+    // past too.
+    if (bit_count == next_slot ||
+        ((next_slot < 0 || (lane_hold && !locked)) && fab_clk && frame_bits[31:26] == MARKER))
       check_slot();
     bit_count++;
   end
@@ -257,6 +287,8 @@ module tb_fabric_rx #(
     #(CLOCK_LOSS);
     if (locked && $realtime - last_sample > CLOCK_LOSS)
       lose_lock("clock", 1'b0);
+    if ($realtime - last_sample > CLOCK_LOSS)
+      lane_hold = 1'b0;
   end
 
   final begin

@@ -25,6 +25,13 @@ module tb_fc_tx (
   real         word_start;
   longint      words;
 
+  // Far end's lane test. The word on the line is finished first, then both
+  // lanes send PRBS-31 from their seeds until the mode is left, and the next
+  // word starts on the following cycle.
+  logic        pattern_on = 1'b0;
+  logic [30:0] pattern_state [2];
+  logic [1:0]  inject_pending = '0;
+
   // Flow-control reset as tb_reset_probe sees it in the design. With
   // +align_fc a release cuts the word on the line and a fresh word starts on
   // the first fc_clk edge after it. The fifth word from there is sent bad, so
@@ -71,6 +78,44 @@ module tb_fc_tx (
     #(period / 4.0);
   endtask
 
+  task automatic lane_test(input logic on);
+    pattern_on = on;
+  endtask
+
+  task automatic inject(input int lane);
+    if (pattern_on)
+      inject_pending[lane] = 1'b1;
+  endtask
+
+  function automatic logic pattern_bit(input int lane);
+    logic bit_out;
+    bit_out = pattern_state[lane][30] ^ pattern_state[lane][27];
+    pattern_state[lane] = {pattern_state[lane][29:0], bit_out};
+    return bit_out;
+  endfunction
+
+  // Lane 0 rising and falling, then lane 1, in the order send_cycle takes them
+  task automatic send_pattern();
+    logic [3:0] bits;
+    pattern_state[0] = 31'h7FFFFFFF;
+    pattern_state[1] = 31'h7FFFFFFE;
+    $fwrite(log_file, "T %0.3f 1\n", $realtime);
+    while (pattern_on) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        bits[3 - 2 * lane] = pattern_bit(lane);
+        bits[2 - 2 * lane] = pattern_bit(lane);
+        if (inject_pending[lane]) begin
+          bits[3 - 2 * lane] = ~bits[3 - 2 * lane];
+          inject_pending[lane] = 1'b0;
+          $fwrite(log_file, "I %0.3f %0d\n", $realtime, lane);
+        end
+      end
+      send_cycle(bits);
+    end
+    inject_pending = '0;
+    $fwrite(log_file, "T %0.3f 0\n", $realtime);
+  endtask
+
   initial begin
     logic [63:0] word;
     logic        cut;
@@ -93,6 +138,9 @@ module tb_fc_tx (
       align_file = $fopen($sformatf("%s/fc.align", dir), "w");
 
     forever begin
+      if (pattern_on)
+        send_pattern();
+
       if (ppm_milli != last_ppm || first_word) begin
         last_ppm = ppm_milli;
         period = NOMINAL * (1.0 + ppm_milli * 1.0e-9);

@@ -255,6 +255,9 @@ module tb_top;
   localparam int OP_BAD_COMMAND = 24;
   localparam int OP_CUT_WRITE   = 25;
   localparam int OP_DEPOSIT     = 26;
+  localparam int OP_FAR_LANE_CHECK  = 27;
+  localparam int OP_FAR_LANE_TEST   = 28;
+  localparam int OP_FAR_LANE_INJECT = 29;
 
   localparam logic [7:0] STATUS_OK       = 8'hA0;
   localparam logic [7:0] STATUS_IN_RESET = 8'hA2;
@@ -457,6 +460,9 @@ module tb_top;
         OP_BAD_COMMAND: host.bad_command(a[7:0], b[15:0], c);
         OP_CUT_WRITE:   host.cut_write(a[15:0], b, int'(a[23:16]));
         OP_DEPOSIT:     deposit(a, {c, b});
+        OP_FAR_LANE_CHECK:  fabric.lane_check(a[0]);
+        OP_FAR_LANE_TEST:   fc_model.lane_test(a[0]);
+        OP_FAR_LANE_INJECT: fc_model.inject(int'(a[0]));
         default:       error($sformatf("unknown control operation %0d", op));
       endcase
     end
