@@ -640,7 +640,10 @@ starting from the seeds of :doc:`formats`, while ``fc_clk`` keeps running,
 and sends no words, so our link drops as in the table above. Its own cells
 stop in the same way as ours. Its lane check runs one checker per lane on our
 16 data lanes and our frame lane, each taking the lane's four bits of a
-``tx_clk`` cycle in wire order, 600 Mb/s per lane. It has an inject of one
+``tx_clk`` cycle in wire order, 600 Mb/s per lane. Its seed and its windows
+are 32 bits long as ours are, so here they take eight ``tx_clk`` cycles, one
+slot. Its lane test starts after the word on the line has ended, and its
+words resume on the cycle after the pattern. It has an inject of one
 bit on either of its lanes, and on leaving its lane test it relinks from a
 fresh hunt, as we do. While our side sends the pattern the far end loses its
 lock on our slots, so its words carry ``far_lock`` clear until our training

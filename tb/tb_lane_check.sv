@@ -9,6 +9,7 @@ module tb_lane_check #(
   localparam int SEED        = 0;
   localparam int VERIFY      = 1;
   localparam int LOCKED      = 2;
+  localparam int SEED_BITS   = 32;
   localparam int VERIFY_BITS = 64;
   localparam int WINDOW_BITS = 32;
   localparam int LOSS_ERRORS = 8;
@@ -65,6 +66,11 @@ module tb_lane_check #(
     $fwrite(log_file, "P %0.3f\n", start_time);
   endtask
 
+  // LANE_TEST as the design's transmit block holds it, from tb_top
+  task automatic note_test(input logic on);
+    $fwrite(log_file, "K %0.3f %0d\n", $realtime, on);
+  endtask
+
   task automatic reseed(input int lane);
     state[lane] = SEED;
     register[lane] = '0;
@@ -105,7 +111,7 @@ module tb_lane_check #(
       if (state[lane] == SEED) begin
         register[lane] = {register[lane][29:0], sample[lane]};
         count[lane]++;
-        if (count[lane] == 31) begin
+        if (count[lane] == SEED_BITS) begin
           count[lane] = 0;
           if (register[lane] != '0)
             state[lane] = VERIFY;

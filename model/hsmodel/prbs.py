@@ -8,6 +8,7 @@ SEED = "seed"
 VERIFY = "verify"
 LOCKED = "locked"
 
+SEED_BITS = 32
 VERIFY_BITS = 64
 WINDOW_BITS = 32
 LOSS_ERRORS = 8
@@ -83,7 +84,7 @@ class Checker:
         if self.state == SEED:
             self.register = (self.register << 1 | bit) & MASK
             self.taken += 1
-            if self.taken == 31:
+            if self.taken == SEED_BITS:
                 self.taken = 0
                 if self.register:
                     self.state = VERIFY

@@ -57,12 +57,12 @@ class Checker(unittest.TestCase):
 
     def test_locks_from_any_place(self):
         for skip in (0, 17, 1000):
-            checker = prbs.Checker().feed(self.pattern(skip=skip, count=31 + 64))
+            checker = prbs.Checker().feed(self.pattern(skip=skip, count=32 + 64))
             self.assertTrue(checker.locked)
             self.assertEqual(checker.locks, 1)
 
     def test_no_lock_one_bit_early(self):
-        checker = prbs.Checker().feed(self.pattern(count=31 + 63))
+        checker = prbs.Checker().feed(self.pattern(count=32 + 63))
         self.assertEqual(checker.state, prbs.VERIFY)
 
     def test_clean_pattern_counts_bits_only(self):
@@ -70,7 +70,7 @@ class Checker(unittest.TestCase):
         self.assertEqual(checker.errors, 0)
         self.assertFalse(checker.lock_lost)
 
-        # The 95th bit locks it inside window 2, so windows 3 to 99 are counted
+        # The 96th bit locks it at the end of window 2, so windows 3 to 99 are counted
         self.assertEqual(checker.bits, 97 * 32)
 
     def test_one_line_error_counts_once(self):

@@ -6,4 +6,4 @@
 
 `hsmodel.hold` is the eligibility rule of the programmable hold. `eligible(fill, slack, threshold, hold, budget)` is true when an idle close may take an open cell, that is when its fill (header included) is at least the threshold, when the hold of its class is 0, or when its slack to the deadline, taken as a signed 16-bit value, is at most `budget - hold`. The age is therefore taken against the budget in force, and a budget write moves the hold of cells already open. The testbench's hold checker applies the same rule in SystemVerilog. Both modules are tested in `tests/unit/test_model_seq.py`.
 
-`hsmodel.prbs` is the PRBS-31 of the lane test. `lane_bits(lane, count)` gives the bits that a lane sends from its seed (`0x7FFFFFFF` xor the lane number), each bit `s[30] xor s[27]` shifted into the state, as the link formats state. `Checker` is the lane checker of both ends, fed one bit at a time in wire order. It seeds from 31 bits, locks after 64 correct predictions and then runs free, and counts bits and mismatches in windows of 32 bits, only for windows that started locked, losing its lock after a window with 8 or more mismatches. The testbench checks its own pattern generator and far-end checker against it in `bench_lanes`, and `tests/unit/test_model_prbs.py` tests the module.
+`hsmodel.prbs` is the PRBS-31 of the lane test. `lane_bits(lane, count)` gives the bits that a lane sends from its seed (`0x7FFFFFFF` xor the lane number), each bit `s[30] xor s[27]` shifted into the state, as the link formats state. `Checker` is the lane checker of both ends, fed one bit at a time in wire order. It seeds from 32 bits (the state keeps the last 31), locks after 64 correct predictions and then runs free, and counts bits and mismatches in windows of 32 bits, only for windows that started locked, losing its lock after a window with 8 or more mismatches. The testbench checks its own pattern generator and far-end checker against it in `bench_lanes`, and `tests/unit/test_model_prbs.py` tests the module.
