@@ -261,10 +261,13 @@ their tests are to be added to :doc:`verification`.
                           every FLUSHED reads 0 (V5). Written and passing in the same run.
    =====================  ==================================================================
 
-The same review settled some lesser points, each with a planned test. Lane
-test lowers ``link_up_tx`` itself, since force train does not, and the last
-cell starts within 33.3 ns of the write (``lane_test_stop``, which also
-checks the relink from a fresh hunt). A locked lane checker runs free, so one
-line error counts once (``lane_check_inject``, one injected bit on each lane
-and exactly one error counted). The late count's comparison point and the
+The same review settled some lesser points, each with a test. Lane test
+lowers ``link_up_tx`` itself, since force train does not, and the last cell
+starts within 33.3 ns of the write (``lane_test_stop``, which also checks the
+relink from a fresh hunt). A locked lane checker runs free, so one line error
+counts once (``lane_check_inject`` for our two checkers, and
+``lane_test_stop`` for the far end's 17, one injected bit on each lane and
+exactly one error counted). Both tests are written and pass in CI, with
+``lane_resets`` for the reset values and the first reads after a tx and an fc
+reset (:doc:`verification`). The late count's comparison point and the
 effect of a BUDGET write on the monitor are specified in :doc:`rates`.

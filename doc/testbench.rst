@@ -23,14 +23,19 @@ Structure
                         RXC and logs the time of each frame's last byte
    tb_fabric_rx         Samples the fabric lanes, finds the slots, checks every
                         CRC-24 and logs every cell
+   tb_lane_check        The far end's lane check inside tb_fabric_rx, a PRBS-31
+                        checker on each of the 17 lanes
    tb_fc_tx             Sends flow-control words with the XOFF vector and
-                        ``far_lock``, and can corrupt words, stop its clock or
-                        run at a wrong frequency
+                        ``far_lock``, and can corrupt words, stop its clock,
+                        run at a wrong frequency or send the far end's lane
+                        test pattern
    tb_qspi_host         Register reads and writes at 8 MHz, QSPI mode 0, and
                         frames with an unknown command byte or cut short
    tb_pieces            The models above checked against each other, without the
                         design
    tb_rgmii_decoder     RGMII decoder used only by tb_pieces
+   tb_lane_pieces       The lane pattern of tb_fc_tx and tb_lane_check against
+                        ``hsmodel.prbs``, without the design
    tb_qspi_check        The QSPI host model against the design's QSPI slave
                         (``hs_host_qspi``) and a simple responder
    tb_slot_monitor      Probe on the packer's slot memory, which logs every
@@ -217,6 +222,150 @@ SEQ_ENABLE changes by it. A log without its ``N`` line, or whose count differs
 from the cells listed, fails the run, because the simulation did not end
 cleanly.
 
+Lane test and lane check
+------------------------
+
+Both ends of the fabric link are ours, so the bench models the far end's side
+of the lane modes in :doc:`link`, and ``hsmodel.prbs`` is the reference for
+the pattern and the checker. A scenario drives both ends from its ``lanes``
+entry (below).
+
+The far end's lane check is ``tb_lane_check``, one checker per fabric lane
+(16 data lanes and the frame lane) fed with every bit that ``tb_fabric_rx``
+samples, in wire order. Each checker runs the SEED, VERIFY and LOCKED states
+of the link page, seeding from 32 bits, and counts in windows of 32 bits,
+which here are one slot long. While the check is on, the first slot at the
+tracked phase that is neither a good slot nor an inverted-CRC cell is taken
+as the start of our pattern. The receiver then drops its slot lock with the
+reason ``lane``, which the scoreboard treats like a forced loss, and keeps
+the slot phase through the pattern, so a cell in the pattern or the return of
+training is still seen. It also hunts for a marker at other phases, because a
+tx reset in lane test can move the slot grid. It locks again on 16 training
+slots as usual. The checker writes ``lanes.log``, and ``tb_top`` adds the
+LANE_TEST bit as ``hs_tx_link`` holds it, through the hierarchy:
+
+.. table:: lanes.log lines
+
+   ===  =========================================  ======================================
+   Tag  Fields                                     Content
+   ===  =========================================  ======================================
+   C    time, 1 or 0                               Lane check started or stopped
+   K    time, 1 or 0                               LANE_TEST in the design changed
+   P    time                                       Start of the first slot that was not
+                                                   a slot
+   L    time, lane                                 Checker locked
+   E    time, lane, mismatches, first              Window that started locked with
+                                                   mismatches, with the time of its
+                                                   first one
+   U    time, lane                                 Checker lost its lock
+   S    time, lane, bits, errors, locked           Counts when the check stopped
+   N    windows                                    Windows seen, at the end of the run
+   ===  =========================================  ======================================
+
+The far end's lane test is in ``tb_fc_tx``. When it is set, the model
+finishes the word on the line and then sends PRBS-31 on both lanes from the
+seeds of :doc:`formats`, rising-edge bit first, until the mode is cleared.
+The next word starts on the following cycle. An injection inverts the next
+rising-edge bit of the chosen lane and is ignored outside the pattern.
+``fc.log`` gains ``T time 1`` and ``T time 0`` around the pattern and
+``I time lane`` for each injection. The scoreboard counts every destination
+as held from the start of the pattern until 30 us after its end, as for a
+clock stop.
+
+``tb/lanes.py`` judges a run that has a ``lanes`` entry:
+
+.. table:: Lane checks
+
+   ================  ==============================================================
+   Check             Rule
+   ================  ==============================================================
+   Stop              For every LINK_CTRL write that sets LANE_TEST, a cell started
+                     in the 2 us before the write, and the far end sees the
+                     pattern. No cell starts later than 33.3 ns (the stop budget
+                     of the link page) after the LANE_TEST bit was set in the
+                     design, none from ``stop_within_us`` after it until LANE_TEST
+                     is cleared, and none from the first pattern slot until
+                     training returns.
+   Far-end count     Every checker locks exactly once in each pattern and keeps
+                     its lock. Each window with mismatches in the pattern holds
+                     exactly one, on the lane of a LANE_INJECT write that began
+                     before it and ended at most 300 ns earlier, and every such
+                     write of LANE 0 to 16 after that lane locked is counted once.
+                     A LANE value of 17 to 31, or a write outside lane test, must
+                     give nothing (a bad slot fails the run there).
+   Relink            After LANE_TEST clears, the reset probe must show the fc
+                     domain reset within 60 ns of the return of training. The link
+                     runs only after four good words sent whole after its release
+                     and a word with ``far_lock`` that started after the far end
+                     locked again.
+   Registers         Each ``read`` group and each recorded read after a tx or fc
+                     reset is compared with an expected state (below).
+   ================  ==============================================================
+
+The expected state of the registers follows the events of the run:
+
+* LINK_CTRL bits 2:0 and the LANE field of LANE_INJECT read as last written,
+  and every lane register reads zero after a tx or board reset.
+* LINK_STATUS shows neither RUN nor ``link_up_tx`` while LANE_TEST is set,
+  and neither ``link_up_tx`` nor word lock once the far end has sent its
+  pattern for 1 us.
+* LOCK reads 3 when LANE_CHECK and the far end's pattern have both been on
+  for 1 us and no fc reset is near, and 0 when no checker can run. The 1 us
+  allows for the 96 bits that a checker needs to lock (320 ns) and for the
+  window report.
+* LANE_ERRORS equals the far-end injections made while the checkers were
+  surely locked. The end of the pattern with LANE_CHECK on adds 8 to 64 and
+  sets LOCK_LOST. An fc reset, or the restart when LANE_TEST clears, sets
+  LOCK_LOST of a checker that was locked under LANE_CHECK, and a
+  ``clear_lost`` clears it.
+* LANE_BITS is a multiple of 32, never falls without a tx reset, stands still
+  while no checker can run, and between two reads in a steady lock grows at
+  300 Mb/s within 100 bits.
+
+The stop and relink checks need the hierarchy (the LANE_TEST probe and the
+reset probe), so they fail in a gate-level run. A soft reset of the fc
+domain is followed at once by a read of LINK_CTRL, as for the tx domain. That
+read ignores bits 2:1, because an fc reset keeps them, and the lane checks
+judge them instead.
+
+Without its lock the far end would report ``far_lock`` clear within a word,
+and the design's link would go down whether or not LANE_TEST holds
+``link_up_tx`` low. ``lane_test_stop`` therefore forces ``far_lock`` high
+(the ``far_lock`` action) while the pattern runs, so that the LINK_STATUS
+read in the pattern shows the hold itself, and hands it back to the
+receiver's lock before LANE_TEST clears.
+
+``bench_lanes`` checks the models themselves. ``tb_lane_pieces`` captures
+every edge of ``tb_fc_tx`` in lane test with three injections and compares
+both lanes with ``hsmodel.prbs`` from their seeds. It also feeds one
+``tb_lane_check`` with three lanes of stored bits: the pattern with single
+errors and two errors in one window, the pattern broken by random data and
+resumed elsewhere, and a lane stuck at 1, then inverted, then correct. Every
+lock, error window, loss and final count must equal what
+``hsmodel.prbs.Checker`` gives for the same bits. With the checker's second
+tap moved from bit 27 to bit 26, or lane 1 of the pattern seeded with
+``0x7FFFFFFD``, the bench failed.
+
+Each fault below was planted by hand in a copy of the RTL, one at a time, and
+the scenario failed as the table shows.
+
+.. table:: Planted lane faults
+
+   ==========================================  =================  ==========================================
+   Fault                                       Scenario           Seen
+   ==========================================  =================  ==========================================
+   ``link_up_tx`` not held low in lane test    lane_test_stop     LINK_STATUS ``0x1E`` in lane test
+   LANE_INJECT of lane n inverts lane n - 1    lane_test_stop     errors on lanes without a write, and
+                                                                  injections not counted
+   no restart of the clock monitor when        lane_test_stop     no fc domain reset when training
+   LANE_TEST clears                                               resumed
+   locked checker shifting in received bits    lane_check_inject  LANE_ERRORS 6 and 3 for 2 and 1
+   no hold, and the pattern only once the      lane_test_stop     811 cells after the stop, no pattern,
+   link is down                                                   LINK_STATUS ``0x1F`` in lane test
+   LANE_ERRORS not reset by a tx reset         lane_resets        reset values and the reads after the
+                                                                  tx reset
+   ==========================================  =================  ==========================================
+
 Hold checker
 ------------
 
@@ -395,6 +544,18 @@ it does not implement, and names the file and the key, before anything runs.
                                   after the drain and checks them (below).
                                   ``flushed_at_least`` is the least number of taken cells
                                   that every tx reset of the scenario must flush.
+   lanes                          ``events``, each with ``at_us`` and one action, and
+                                  ``stop_within_us``, the bound of the stop check. The
+                                  actions are ``link_ctrl`` (a LINK_CTRL write),
+                                  ``inject`` (a LANE_INJECT write of INJECT and that
+                                  LANE), ``far_check`` and ``far_test`` (the far end's
+                                  modes, true or false), ``far_inject`` (an injection on
+                                  far-end lane 0 or 1), ``far_lock`` (0 or 1 to force the
+                                  reported ``far_lock``, 2 to follow the receiver),
+                                  ``read`` (LINK_CTRL, LINK_STATUS, LANE_STATUS, then
+                                  LANE_BITS and LANE_ERRORS of both lanes, low words) and
+                                  ``clear_lost`` (LANE_STATUS written with ``0x300``).
+                                  Marks in ``bench.log`` surround each event.
    =============================  ========================================================
 
 Every recorded read of VERSION, BUILD_ID or FEATURES must return status OK
@@ -513,7 +674,8 @@ close is made and every cell closes full or at its deadline. This is the
 field upgrade at its limit, with numbering on every cell. ``make tb-release``
 runs the release set once at reset values and once with ``--features``.
 
-Three scenarios need no top level. ``bench_models`` runs ``tb_pieces``, in which
+Four scenarios need no top level. ``bench_lanes`` runs ``tb_lane_pieces``
+(above). ``bench_models`` runs ``tb_pieces``, in which
 the PHY model feeds the decoder, lanes made by ``hsmodel.link`` feed the
 fabric receiver, and the flow-control words are checked with
 ``hsmodel.link.fc_word_check``. ``bench_qspi`` runs ``tb_qspi_check``, which
@@ -646,6 +808,8 @@ The scoreboard fails the run on any of the following.
    Hold checker                    ``hold.log`` ends with its summary and lists
                                    no finding, and every count lies within
                                    ``hold_check``
+   Lane modes                      The lane checks above, where the scenario
+                                   has ``lanes``
    Unknown values                  No X or Z on the fabric outputs,
                                    ``host_irq_n`` or driven QSPI data after the
                                    board reset (Icarus only)
@@ -786,6 +950,8 @@ Scenarios
    bench_qspi              QSPI host model against the design's QSPI slave
    bench_scoreboard        Scoreboard against clean logs and logs with a planted
                            error, slot write or sequence fault
+   bench_lanes             Lane pattern and lane checker of the bench against
+                           ``hsmodel.prbs``
    smoke                   Eight ports, 64 to 1,522 bytes, every error kind, drifting
                            clocks, one XOFF stall
    smoke_short             The first frames of smoke, for the four-state run
@@ -862,6 +1028,12 @@ Scenarios
    registers_upgrade       Reset values and fields of FILL_THRESHOLD, HOLD[k] and
                            SEQ_ENABLE, writes that must not reach a neighbour,
                            values kept over a core reset
+   lane_test_stop          LANE_TEST under traffic, an injection on each of the 17
+                           lanes and one on LANE 20, then the relink
+   lane_check_inject       LANE_CHECK with the far end's pattern under traffic,
+                           three far-end injections, the return of words
+   lane_resets             Reset values and fields of the lane registers, and every
+                           lane register read first after a tx and an fc reset
    murphi_link_*           The four link counterexamples of the protocol models
    murphi_packer_*         The two packer counterexamples of the protocol models
    ======================  ==========================================================

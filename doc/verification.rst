@@ -248,6 +248,20 @@ is removed.
                               destinations numbered and two not. Each CELLS_SENT lies between
                               the cells taken after the CLEAR and those taken from its start,
                               and every FLUSHED reads zero.
+   lane_test_stop             LANE_TEST under traffic. Sends stop within the stop budget of
+                              the register write, the far end's checkers lock on all 17 lanes
+                              and count one error for each LANE_INJECT write of lanes 0 to 16
+                              and none for LANE 20 or a write outside lane test, and leaving
+                              the mode resets the fc domain and relinks on fresh words with
+                              every taken cell accounted.
+   lane_check_inject          LANE_CHECK with the far end's pattern under traffic. The link
+                              drops with one word lock loss and three bad words, both checkers
+                              lock, each far-end injection counts once in LANE_ERRORS while
+                              LANE_BITS grows at 300 Mb/s, and the return of words relinks by
+                              itself and sets LOCK_LOST.
+   lane_resets                Reset values and fields of the lane registers, a tx reset in
+                              lane test and lane check, and an fc reset in lane check, each
+                              followed at once by a read of every lane register.
    murphi_link_far_lock_loss  Counterexample families of the link model (:doc:`models`).
    murphi_link_relink_stale
    murphi_link_stop_combined
@@ -450,10 +464,10 @@ with both features on.
 Release 1.2
 -----------
 
-The identification registers and the per-destination cell counts of release
-1.2 are in the RTL, and three CI tests cover them. Capture adjust, lane test
-and the monitor are not built yet, and their tests in :doc:`design_review`
-are still planned.
+The identification registers, the per-destination cell counts and the lane
+test of release 1.2 are in the RTL, and six CI tests cover them. Capture
+adjust and the monitor are not built yet, and their tests in
+:doc:`design_review` are still planned.
 
 ``ident_registers`` reads VERSION, BUILD_ID and FEATURES with the ``record``
 operation, so the scoreboard judges every value. It takes VERSION from
@@ -468,6 +482,16 @@ registers sit in the host block, so the earliest access from the pins after a
 host reset is the next QSPI frame. ``first_cycle_bridge`` serves a READ in the
 first ``host_clk`` cycle after a host reset, but of SCRATCH, not of these
 registers.
+
+The lane tests drive both ends of the fabric link, because the far end's
+side of the lane modes is modelled in the bench (:doc:`testbench`). Each of
+six faults planted by hand in a copy of the RTL made one of them fail. The
+top level cannot see ``link_up_tx`` held low in lane test while the far end
+reports its lost lock within a word, so ``lane_test_stop`` forces the
+reported ``far_lock`` high during the pattern. The first access after a
+reset is the earliest that the QSPI timing allows, about 2.5 us after the
+release, and not the first ``tx_clk`` cycle, which ``first_cycle_bridge``
+covers for the bridge alone.
 
 ``flushed_tx_reset`` and ``cell_counts_clear`` read CELLS_SENT and FLUSHED of
 all 32 destinations after the drain (``cell_counts`` in :doc:`testbench`).
@@ -498,6 +522,23 @@ it.
    cell_counts_clear  Pass. CELLS_SENT adds up to 1,353 and DEQUEUED is 1,349,
                       both within the bounds of 1,289 to 1,399. Every FLUSHED
                       reads 0.
+   lane_test_stop     Pass. The pattern reached the far end 33 ns after the
+                      LANE_TEST bit was set, and the last cell had started 73 ns
+                      before it. All 17 far-end checkers locked and counted one
+                      error for each of the 17 injections, none for LANE 20 or
+                      the write before lane test. The fc domain was reset 7 ns
+                      before training returned and released 460 ns after it,
+                      and the link ran again 1.17 us after training returned.
+                      2,161 cells taken and all received, 22 frames refused by
+                      admission and counted.
+   lane_check_inject  Pass. LANE_ERRORS 2 and 1 for the three far-end
+                      injections, LANE_BITS grew by 10,624 on each lane in
+                      35.5 us, and the end of the pattern added 16 and 18 errors
+                      and set both LOCK_LOST bits. One word lock loss, three bad
+                      words, one link-down event and no clock loss.
+   lane_resets        Pass. Every lane register read zero at reset and as the
+                      first access after the tx reset, and after the fc reset
+                      LINK_CTRL still read ``0x4`` with LANE_ERRORS unchanged.
    =================  ===========================================================
 
 These figures come from one ``python3 tb/run.py --ci --jobs 4`` of the

@@ -7,32 +7,35 @@ import logs
 
 # Transmit block registers of release 1.2
 LINK_CTRL = 0x2000
+LINK_STATUS = 0x2001
 LANE_INJECT = 0x2002
 LANE_STATUS = 0x2003
 LANE_BITS = (0x2022, 0x2026)
 LANE_ERRORS = (0x2024, 0x2028)
 LANE_REGISTERS = (LINK_CTRL, LANE_INJECT, LANE_STATUS) + LANE_BITS + LANE_ERRORS
-READ_ORDER = (LINK_CTRL, LANE_STATUS, LANE_BITS[0], LANE_ERRORS[0], LANE_BITS[1],
+READ_ORDER = (LINK_CTRL, LINK_STATUS, LANE_STATUS, LANE_BITS[0], LANE_ERRORS[0], LANE_BITS[1],
               LANE_ERRORS[1])
 
-FORCE_TRAIN = 1 << 0
 LANE_TEST = 1 << 1
 LANE_CHECK = 1 << 2
 INJECT = 1 << 8
 LOCK_LOST_SHIFT = 8
+STATUS_RUN = 1 << 0
+STATUS_LINK_UP = 1 << 1
+STATUS_WORD_LOCK = 1 << 3
 FAR_LANES = 17
 FC_LANES = 2
 
 KEYS = {"lanes"}
 SETTINGS = {"events", "stop_within_us"}
 ACTIONS = dict(link_ctrl=int, inject=int, far_check=bool, far_test=bool, far_inject=int,
-               read=bool, clear_lost=bool)
+               far_lock=int, read=bool, clear_lost=bool)
 
 # Each flow-control lane checks 300 Mb/s
 FC_BITS_PER_NS = 0.3
 WINDOW_BITS = 32
 
-# A checker locks 95 bits (about 320 ns on a flow-control lane) after its
+# A checker locks 96 bits (320 ns on a flow-control lane) after its
 # pattern starts, and a window report takes a few cycles to the register.
 # Events closer than this to a read leave its value open.
 SETTLE_NS = 1_000.0
@@ -45,6 +48,14 @@ BITS_SLACK = 100
 # the far end's checker reports the window up to 32 bits later
 INJECT_AFTER_NS = 300.0
 
+# LANE_TEST set to the last cell start at the pins, from the stop budget of
+# the link page
+STOP_BUDGET_NS = 33.3
+
+# The restart of the clock monitor is applied at the slot boundary where
+# training resumes
+RESTART_NS = 60.0
+
 # Traffic must have reached the lanes this long before a LANE_TEST write, or
 # the stop proves nothing
 TRAFFIC_BEFORE_NS = 2_000.0
@@ -52,6 +63,9 @@ TRAFFIC_BEFORE_NS = 2_000.0
 # A lane whose pattern ends loses its lock in the next window or two, and the
 # losing windows are counted
 LOSS_ERRORS = (8, 2 * WINDOW_BITS)
+
+# A far-end window whose first mismatch is this close to the return of
+# training is taken as the end of the pattern
 SAMPLE_NS = 20.0
 
 
@@ -91,6 +105,8 @@ def check_keys(scenario):
             problems.append(f"{where}.inject must be a LANE field value, 0 to 31")
         elif action == "far_inject" and value not in range(FC_LANES):
             problems.append(f"{where}.far_inject must be lane 0 or 1")
+        elif action == "far_lock" and value not in range(3):
+            problems.append(f"{where}.far_lock must be 0 (low), 1 (high) or 2 (the receiver's)")
         elif action == "link_ctrl" and value >> 3:
             problems.append(f"{where}.link_ctrl sets bits above 2")
         elif action in ("read", "clear_lost") and not value:
@@ -120,6 +136,8 @@ def add_ops(script, event):
         script.add("far_lane_test", value)
     elif action == "far_inject":
         script.add("far_lane_inject", value)
+    elif action == "far_lock":
+        script.add("far_lock", value)
     elif action == "read":
         for address in READ_ORDER:
             script.add("counter", address)
@@ -144,7 +162,8 @@ def pattern_spans(fc):
 
 
 def read_lanes(path):
-    log = dict(modes=[], locks=[], losses=[], errors=[], patterns=[], summaries=[], windows=None)
+    log = dict(modes=[], locks=[], losses=[], errors=[], patterns=[], summaries=[], tests=[],
+               windows=None)
     for number, fields in logs.lines(path):
         try:
             kind = fields[0]
@@ -159,6 +178,8 @@ def read_lanes(path):
                 log["errors"].append((time, int(fields[2]), int(fields[3]), logs._ns(fields[4])))
             elif kind == "P":
                 log["patterns"].append(time)
+            elif kind == "K":
+                log["tests"].append((time, fields[2] == "1"))
             elif kind == "S":
                 log["summaries"].append((time, int(fields[2]), int(fields[3]), int(fields[4]),
                                          fields[5] == "1"))
@@ -249,33 +270,62 @@ class LaneChecks:
         bound = self.scenario.get("stop_within_us")
         starts = self.run.cell_starts()
         modes = self.run.fabric["modes"]
+        clears = [start for start, _ in self.test_changes(False)]
         for start, end in self.test_changes(True):
-            pattern = next((time for time in self.far["patterns"] if time >= start), None)
+            clear = next((time for time in clears if time > start), float("inf"))
+
+            # The register is loaded inside the QSPI frame, so the probe on it
+            # times the stop, and without it only the end of the frame can
+            loaded = next((time for time, on in self.far["tests"] if on and start <= time <= end),
+                          None)
+            if loaded is None and bound is not None:
+                self.fail(f"stop_within_us: no probe of LANE_TEST during the write at "
+                          f"{start:.0f} ns (it needs the RTL hierarchy)")
+            since = end if loaded is None else loaded
+            if not any(start - TRAFFIC_BEFORE_NS <= time < start for time in starts):
+                self.fail(f"no cell started in the {TRAFFIC_BEFORE_NS / 1000:.0f} us before the "
+                          f"LANE_TEST write at {start:.0f} ns, so the stop was not under traffic")
+            late = [time for time in starts if bound is not None and
+                    since + bound * 1000 < time < clear]
+            if late:
+                self.fail(f"stop_within_us {bound}: {len(late)} cells started later than that "
+                          f"after LANE_TEST was set at {since:.0f} ns, the first "
+                          f"{late[0] - since:.0f} ns after it")
+            pattern = next((time for time in self.far["patterns"] if start <= time < clear), None)
             if pattern is None:
                 self.fail(f"LANE_TEST written at {start:.0f} ns, but the far end saw no pattern")
                 continue
-            before = [time for time in starts if time < pattern]
-            last = max(before, default=None)
-            if last is None or last < start - TRAFFIC_BEFORE_NS:
-                self.fail(f"no cell started in the {TRAFFIC_BEFORE_NS / 1000:.0f} us before the "
-                          f"LANE_TEST write at {start:.0f} ns, so the stop was not under traffic")
-            stop = pattern - end
-            if bound is not None and stop > bound * 1000:
-                self.fail(f"the pattern started {stop:.0f} ns after the LANE_TEST write ended, "
-                          f"beyond {bound} us")
+            last = max((time for time in starts if time < pattern), default=None)
+            if loaded is not None and last is not None and last - since > STOP_BUDGET_NS:
+                self.fail(f"the last cell started {last - since:.1f} ns after LANE_TEST was set, "
+                          f"beyond the {STOP_BUDGET_NS} ns of the stop budget")
             training = next((time for time, train in modes if time > pattern and train), float("inf"))
             inside = [time for time in starts if pattern <= time < training]
             if inside:
                 self.fail(f"{len(inside)} cells started in the pattern, the first at "
                           f"{inside[0]:.0f} ns")
-            text = f"pattern {stop:+.0f} ns after the LANE_TEST write"
+            text = f"pattern {pattern - since:+.0f} ns after LANE_TEST was set"
             if last is not None:
-                text += f", last cell {pattern - last:.0f} ns before it"
+                text += f", last cell start {last - since:+.0f} ns"
             self.figures.append(text)
 
+    def fc_resets_seen(self):
+        """(assert, release) of the fc domain reset as the reset probe saw it, or None."""
+        path = self.run.directory / "probe.log"
+        if not path.is_file():
+            return None
+        spans = []
+        for time, level in logs.read_probe(path)["resets"]["fc"]:
+            if level and (not spans or spans[-1][1] is not None):
+                spans.append([time, None])
+            elif not level and spans and spans[-1][1] is None:
+                spans[-1][1] = time
+        return [(low, float("inf") if high is None else high) for low, high in spans]
+
     def check_relinks(self):
-        """Leaving lane test relinks only on fresh words and a fresh far lock."""
+        """Leaving lane test resets the fc domain, and the link runs only on fresh words."""
         modes = self.run.fabric["modes"]
+        resets = self.fc_resets_seen()
         for start, _ in self.test_changes(False):
             training = next((time for time, train in modes if time >= start and train), None)
             if training is None:
@@ -283,10 +333,19 @@ class LaneChecks:
                 continue
             relink = next((time for time, train in modes if time > training and not train), None)
             relock = next((time for time in self.run.fabric["locks"] if time > training), None)
+            if resets is None:
+                self.fail(f"the restart after LANE_TEST cleared at {start:.0f} ns needs the reset "
+                          f"probe (RTL hierarchy)")
+                continue
+            restart = next(((low, high) for low, high in resets
+                            if start <= low <= training + RESTART_NS), None)
+            if restart is None:
+                self.fail(f"the fc domain was not reset when training resumed at {training:.0f} ns")
+                continue
 
-            # Words cut by the restart of the fc domain cannot count
+            # Only words sent whole after the release can count
             fresh = [word for word in self.run.fc["sent"]
-                     if word.good and word.start_ns >= training - 20.0]
+                     if word.good and word.start_ns >= restart[1]]
             far = next((word.end_ns for word in fresh
                         if relock is not None and word.far_lock and word.start_ns >= relock), None)
             if relink is None:
@@ -294,9 +353,10 @@ class LaneChecks:
                 continue
             if len(fresh) < 4 or far is None or relink < max(fresh[3].end_ns, far):
                 self.fail(f"the link ran at {relink:.0f} ns, before four fresh words and a fresh "
-                          f"far lock after training resumed at {training:.0f} ns")
-            self.figures.append(f"relink {(relink - training) / 1000:.2f} us after training "
-                                f"resumed")
+                          f"far lock after the fc release at {restart[1]:.0f} ns")
+            self.figures.append(f"fc domain reset {restart[0] - training:+.0f} ns and released "
+                                f"{restart[1] - training:+.0f} ns from the return of training, "
+                                f"relink +{(relink - training) / 1000:.2f} us")
 
     # The far end's lane check
 
@@ -326,10 +386,11 @@ class LaneChecks:
             if owner is None:
                 self.fail(f"far end: lane {lane} counted {count} errors at {first:.0f} ns with no "
                           f"LANE_INJECT write of that lane just before")
-            elif count != 1 or owner in matched:
+            elif count != 1 or owner.start in matched:
                 self.fail(f"far end: lane {lane} counted {count} errors at {first:.0f} ns for the "
                           f"injection written at {owner.start:.0f} ns, more than one")
-            matched.add(owner)
+            if owner is not None:
+                matched.add(owner.start)
 
         for lane in range(FAR_LANES):
             for low, high in spans:
@@ -348,10 +409,10 @@ class LaneChecks:
             inside = any(low <= event.start and event.end + INJECT_AFTER_NS < high and
                          any(low <= time < event.start for time in locked)
                          for low, high in spans)
-            if event.value < FAR_LANES and inside and event not in matched:
+            if event.value < FAR_LANES and inside and event.start not in matched:
                 self.fail(f"far end: the injection on lane {event.value} written at "
                           f"{event.start:.0f} ns was not counted")
-            counted += event in matched
+            counted += event.start in matched
         bits = [entry[2] for entry in self.far["summaries"]]
         self.figures.append(f"far end: {counted} of {len(injects)} injections counted once, "
                             f"least {min(bits, default=0)} bits a lane")
@@ -376,6 +437,22 @@ class LaneChecks:
         for start, end in self.patterns:
             items.append((end, "pattern_end", (start, end)))
         return sorted(items, key=lambda item: item[0])
+
+    def test_since(self, time, changes):
+        """Time from which LANE_TEST has been set up to time, or None."""
+        since = None
+        for when, value in changes:
+            if when > time:
+                break
+            if not value & LANE_TEST:
+                since = None
+            elif since is None:
+                since = when
+        return since
+
+    def far_pattern(self, low, high):
+        """True while the far end's pattern covered low to high, with time to lose word lock."""
+        return any(start <= low - SETTLE_NS and high <= end for start, end in self.patterns)
 
     def reset_marks(self, domain, start):
         return {number for time, number in self.run.bench["marks"]
@@ -417,7 +494,20 @@ class LaneChecks:
         writes = self.ctrl_writes()
         changes = [(end, value) for _, end, value in writes]
         fc_resets = [(start, end) for domain, start, end in self.run.windows if domain == "fc"]
+
+        # Leaving lane test restarts the clock monitor, which resets the fc domain
+        fc_resets += [(effect, effect) for _, effect in self.test_changes(False)]
         expected = Expected()
+
+        def restart(time):
+            """An fc reset sets LOCK_LOST of a checker that was locked under LANE_CHECK."""
+            if self.check_since(time, changes) is None:
+                return
+            others = [reset for reset in fc_resets if reset[0] != time]
+            if self.steady(time - 1.0, time - 1.0, changes, others):
+                expected.lock_lost = [True] * FC_LANES
+            elif not self.idle(time, time, changes):
+                expected.lost_known = False
         judged = 0
         last_bits = [None] * FC_LANES
 
@@ -437,6 +527,15 @@ class LaneChecks:
                           f"{expected.lane}")
             steady = self.steady(time, end, changes, fc_resets)
             idle = cleared or self.idle(time, end, changes)
+            if LINK_STATUS in values:
+                status = values[LINK_STATUS]
+                testing = self.test_since(time, changes)
+                if testing is not None and testing <= time and status & (STATUS_RUN | STATUS_LINK_UP):
+                    self.fail(f"{where}: LINK_STATUS read {status:08x} in lane test, with RUN or "
+                              f"link_up_tx set")
+                if self.far_pattern(time, end) and status & (STATUS_WORD_LOCK | STATUS_LINK_UP):
+                    self.fail(f"{where}: LINK_STATUS read {status:08x} while the far end sent its "
+                              f"pattern, with word lock or link_up_tx set")
             if LANE_STATUS in values:
                 status = values[LANE_STATUS]
                 lock = status & 0x3
@@ -483,6 +582,8 @@ class LaneChecks:
 
         for time, kind, detail in self.timeline():
             if kind == "link_ctrl":
+                if expected.ctrl & LANE_TEST and not detail.value & LANE_TEST:
+                    restart(time)
                 expected.ctrl = detail.value & 0x7
             elif kind == "inject":
                 expected.lane = detail.value
@@ -511,6 +612,8 @@ class LaneChecks:
                 if domain in ("tx", "pin"):
                     expected.clear()
                     last_bits = [None] * FC_LANES
+                else:
+                    restart(start)
                 recorded = {address: (text, status) for address, text, status, mark
                             in self.run.bench["reads"]
                             if address in LANE_REGISTERS and mark in self.reset_marks(domain, start)}

@@ -178,6 +178,11 @@ def reset_probe(domain, scenario):
     return PORT_VID + port, scenario.get("port_vid", [1] * 8)[port]
 
 
+# LANE_TEST and LANE_CHECK survive an fc reset, so that probe leaves them to
+# the lane checks
+RESET_PROBE_MASK = dict(fc=0xFFFFFFF9)
+
+
 def in_reset_probe(domain):
     """A register that must answer IN_RESET while the domain is held, or None."""
     if domain == "core":

@@ -467,7 +467,7 @@ def soft_reset(script, scenario, entry):
     for address in entry.get("record", []):
         script.add("counter", number(address))
     address, value = regmap.reset_probe(domain, scenario)
-    script.add("read", address, value, 0xFFFFFFFF)
+    script.add("read", address, value, regmap.RESET_PROBE_MASK.get(domain, 0xFFFFFFFF))
     script.add("poll", regmap.RESET_STATUS, bit, 0)
     script.mark(f"reset {domain} end")
 

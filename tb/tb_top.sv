@@ -191,6 +191,13 @@ module tb_top;
   end
 `endif
 
+  // LANE_TEST as the transmit block holds it, which times the stop in lane
+  // test from the register rather than from the QSPI frame
+`ifndef GATE_LEVEL
+  always @(dut.main.tx_link.lane_test_mode)
+    fabric.lanes.note_test(dut.main.tx_link.lane_test_mode);
+`endif
+
   // Bench log
   string dir;
   int    bench_log;
