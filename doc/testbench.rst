@@ -279,9 +279,10 @@ clock stop.
    ================  ==============================================================
    Check             Rule
    ================  ==============================================================
-   Stop              For every LINK_CTRL write that sets LANE_TEST, a cell started
-                     in the 2 us before the write, and the far end sees the
-                     pattern. No cell starts later than 33.3 ns (the stop budget
+   Stop              For every LINK_CTRL write that sets LANE_TEST, the far end
+                     sees the pattern, and where the scenario gives
+                     ``stop_within_us`` a cell started in the 2 us before the
+                     write. No cell starts later than 33.3 ns (the stop budget
                      of the link page) after the LANE_TEST bit was set in the
                      design, none from ``stop_within_us`` after it until LANE_TEST
                      is cleared, and none from the first pattern slot until
@@ -827,7 +828,11 @@ and so may a frame of a reset receive port within 20 us of that reset. Such
 losses are reported as reset losses. The counters then only have to lie
 between the count of frames outside these windows and the count of all
 frames. After a truncating reset the model comparison of a context restarts
-at the first cell that opens with the start of a frame.
+at the first cell that opens with the start of a frame. A tx reset drops
+nothing but the taken cells of the transmit FIFO, so with the cell tap it
+truncates only the contexts that lost such a cell. A frame of any other
+context is reassembled across it, which matters when its last cell stays
+open in the packer while the link is down.
 
 Counters are read once at the end, low words only. No run counts past
 2\ :sup:`32` and every QSPI read costs 5 us of simulated time. A CLEAR
@@ -1197,3 +1202,12 @@ a value that replaces a pending one.
 
 Verilator is a two-state simulator, so the unknown-value check only means
 something in the Icarus run.
+
+The flush window of a reset assumes that the link ran until shortly before
+it. Taken cells wait in the transmit FIFO while the link is down, so a tx
+reset after a long lane test or link loss can flush cells that left the
+buffer much earlier, and the scoreboard then reports them as lost.
+``lane_resets`` therefore holds every destination from before its lane test
+until the relink, so that the FIFO is empty when its tx reset comes. Without
+that hold, seed 173 of the same scenario failed on four such cells, which
+FLUSHED had counted correctly.

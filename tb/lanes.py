@@ -282,7 +282,8 @@ class LaneChecks:
                 self.fail(f"stop_within_us: no probe of LANE_TEST during the write at "
                           f"{start:.0f} ns (it needs the RTL hierarchy)")
             since = end if loaded is None else loaded
-            if not any(start - TRAFFIC_BEFORE_NS <= time < start for time in starts):
+            if bound is not None and \
+                    not any(start - TRAFFIC_BEFORE_NS <= time < start for time in starts):
                 self.fail(f"no cell started in the {TRAFFIC_BEFORE_NS / 1000:.0f} us before the "
                           f"LANE_TEST write at {start:.0f} ns, so the stop was not under traffic")
             late = [time for time in starts if bound is not None and

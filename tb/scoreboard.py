@@ -414,7 +414,13 @@ class Run:
                       if domain in ("core", "tx", "pin")]
         streams = defaultdict(list)
         partial = {}
-        cut_starts = sorted(start for start, _ in truncating)
+
+        # A tx reset drops only taken cells that the transmit FIFO held, so
+        # with the cell tap it cuts only the contexts that lost one
+        losing = self.losing_contexts()
+        cuts = sorted((start, domain) for domain, start, _ in self.windows
+                      if domain in ("core", "tx", "pin"))
+        cut_starts = [start for start, _ in cuts]
         passed = defaultdict(int)
         last_cell = {}
         delivered = []
@@ -442,7 +448,8 @@ class Run:
             last_cell[ctx] = slot.start_ns
 
             # A reset may discard queued and open cells anywhere in its window
-            behind = sum(1 for start in cut_starts if start <= slot.start_ns)
+            behind = sum(1 for start, domain in cuts if start <= slot.start_ns and
+                         (domain != "tx" or losing is None or ctx in losing))
             if behind > passed[ctx]:
                 passed[ctx] = behind
                 partial.pop(ctx, None)
@@ -482,6 +489,20 @@ class Run:
             if not any(start > last_cell[ctx] for start in cut_starts):
                 self.result.fail(f"context {ctx}: frame from port {pending[0]} never finished")
         return delivered, streams
+
+    def losing_contexts(self):
+        """Contexts with a taken cell that never reached the fabric, or None without the tap."""
+        if self.tap is None:
+            return None
+        arrived = Counter(slot.data for slot in self.fabric["cells"] + self.fabric["dropped"])
+        losing = set()
+        for cell in self.tap["cells"]:
+            if arrived[cell.data]:
+                arrived[cell.data] -= 1
+            else:
+                header = decode_header(cell.data)
+                losing.add(header["dest"] * 4 + header["cls"])
+        return losing
 
     def repair(self, slot):
         """The cell as it was before the injected two-bit error, or None."""
