@@ -329,9 +329,9 @@ domain is followed at once by a read of LINK_CTRL, as for the tx domain. That
 read ignores bits 2:1, because an fc reset keeps them, and the lane checks
 judge them instead.
 
-Without its lock the far end would report ``far_lock`` clear within a word,
-and the design's link would go down whether or not LANE_TEST holds
-``link_up_tx`` low. ``lane_test_stop`` therefore forces ``far_lock`` high
+The far end loses its lock on our pattern and reports ``far_lock`` clear
+within a word, which takes the design's link down whether or not LANE_TEST
+holds ``link_up_tx`` low. ``lane_test_stop`` therefore forces ``far_lock`` high
 (the ``far_lock`` action) while the pattern runs, so that the LINK_STATUS
 read in the pattern shows the hold itself, and hands it back to the
 receiver's lock before LANE_TEST clears.

@@ -261,7 +261,9 @@ is removed.
                               itself and sets LOCK_LOST.
    lane_resets                Reset values and fields of the lane registers, a tx reset in
                               lane test and lane check, and an fc reset in lane check, each
-                              followed at once by a read of every lane register.
+                              followed at once by a read of every lane register, with every
+                              destination held so that the tx reset finds the transmit FIFO
+                              empty.
    murphi_link_far_lock_loss  Counterexample families of the link model (:doc:`models`).
    murphi_link_relink_stale
    murphi_link_stop_combined
