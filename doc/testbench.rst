@@ -1036,7 +1036,8 @@ Scenarios
    lane_test_stop          LANE_TEST under traffic, an injection on each of the 17
                            lanes and one on LANE 20, then the relink
    lane_check_inject       LANE_CHECK with the far end's pattern under traffic,
-                           three far-end injections, the return of words
+                           three far-end injections, a lane test left under
+                           LANE_CHECK, the return of words
    lane_resets             Reset values and fields of the lane registers, and every
                            lane register read first after a tx and an fc reset
    murphi_link_*           The four link counterexamples of the protocol models

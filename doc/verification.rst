@@ -257,8 +257,9 @@ is removed.
    lane_check_inject          LANE_CHECK with the far end's pattern under traffic. The link
                               drops with one word lock loss and three bad words, both checkers
                               lock, each far-end injection counts once in LANE_ERRORS while
-                              LANE_BITS grows at 300 Mb/s, and the return of words relinks by
-                              itself and sets LOCK_LOST.
+                              LANE_BITS grows at 300 Mb/s, a lane test left under LANE_CHECK
+                              sets LOCK_LOST through its restart, and the return of words
+                              relinks by itself and sets LOCK_LOST again.
    lane_resets                Reset values and fields of the lane registers, a tx reset in
                               lane test and lane check, and an fc reset in lane check, each
                               followed at once by a read of every lane register, with every
@@ -534,10 +535,12 @@ it.
                       2,161 cells taken and all received, 22 frames refused by
                       admission and counted.
    lane_check_inject  Pass. LANE_ERRORS 2 and 1 for the three far-end
-                      injections, LANE_BITS grew by 10,624 on each lane in
-                      35.5 us, and the end of the pattern added 16 and 18 errors
-                      and set both LOCK_LOST bits. One word lock loss, three bad
-                      words, one link-down event and no clock loss.
+                      injections, and LANE_BITS grew by 12,000 on each lane in
+                      40 us. Leaving a lane test under LANE_CHECK set both
+                      LOCK_LOST bits with no error counted, and the checkers
+                      locked again. The end of the pattern added 21 and 19
+                      errors and set both LOCK_LOST bits. One word lock loss,
+                      three bad words, one link-down event and no clock loss.
    lane_resets        Pass. Every lane register read zero at reset and as the
                       first access after the tx reset, and after the fc reset
                       LINK_CTRL still read ``0x4`` with LANE_ERRORS unchanged.

@@ -255,6 +255,10 @@ module tb_fabric_rx #(
       lanes.note_pattern(start_time);
       lane_hold = 1'b1;
       lose_lock("lane", 1'b1);
+
+      // The return of training is logged even when the link was training
+      // before the pattern
+      mode_known = 1'b0;
     end else begin
       bad_run++;
       bad_slots++;
