@@ -11,6 +11,7 @@ from hsmodel.ethernet import check_frame
 from hsmodel.packer import pack
 from hsmodel import seq
 
+import lanes
 import logs
 import regmap
 import stimgen
@@ -26,7 +27,7 @@ REPORT_TO_LAST_CELL_NS = 80.0
 # the first can be good with 28 edges in it, so no word that ends sooner
 # reaches a fresh receiver
 CLOCK_BACK_NS = 28 * 6.667 + 32 * 6.667
-FORCED_LOSSES = ("reset", "corrupt")
+FORCED_LOSSES = ("reset", "corrupt", "lane")
 DEFAULT_PCP_CLASS = [3, 3, 2, 2, 1, 1, 0, 0]
 
 # Allowances around disturbances, in ns
@@ -323,6 +324,7 @@ class Run:
             everyone.append((wrong, float("inf")))
 
         everyone += [(time, time + CORRUPT_HOLD) for time in self.fc["corrupt"]]
+        everyone += [(start, end + RELINK) for start, end in lanes.pattern_spans(self.fc)]
         for time in self.forced_losses():
             relock = next((lock for lock in self.fabric["locks"] if lock > time), float("inf"))
             everyone.append((time, relock + RELINK))
@@ -412,7 +414,13 @@ class Run:
                       if domain in ("core", "tx", "pin")]
         streams = defaultdict(list)
         partial = {}
-        cut_starts = sorted(start for start, _ in truncating)
+
+        # A tx reset drops only taken cells that the transmit FIFO held, so
+        # with the cell tap it cuts only the contexts that lost one
+        losing = self.losing_contexts()
+        cuts = sorted((start, domain) for domain, start, _ in self.windows
+                      if domain in ("core", "tx", "pin"))
+        cut_starts = [start for start, _ in cuts]
         passed = defaultdict(int)
         last_cell = {}
         delivered = []
@@ -440,7 +448,8 @@ class Run:
             last_cell[ctx] = slot.start_ns
 
             # A reset may discard queued and open cells anywhere in its window
-            behind = sum(1 for start in cut_starts if start <= slot.start_ns)
+            behind = sum(1 for start, domain in cuts if start <= slot.start_ns and
+                         (domain != "tx" or losing is None or ctx in losing))
             if behind > passed[ctx]:
                 passed[ctx] = behind
                 partial.pop(ctx, None)
@@ -480,6 +489,20 @@ class Run:
             if not any(start > last_cell[ctx] for start in cut_starts):
                 self.result.fail(f"context {ctx}: frame from port {pending[0]} never finished")
         return delivered, streams
+
+    def losing_contexts(self):
+        """Contexts with a taken cell that never reached the fabric, or None without the tap."""
+        if self.tap is None:
+            return None
+        arrived = Counter(slot.data for slot in self.fabric["cells"] + self.fabric["dropped"])
+        losing = set()
+        for cell in self.tap["cells"]:
+            if arrived[cell.data]:
+                arrived[cell.data] -= 1
+            else:
+                header = decode_header(cell.data)
+                losing.add(header["dest"] * 4 + header["cls"])
+        return losing
 
     def repair(self, slot):
         """The cell as it was before the injected two-bit error, or None."""
@@ -1657,6 +1680,7 @@ class Run:
         self.check_counters(sent)
         self.check_identification()
         self.check_cell_counts()
+        lanes.check(self)
         self.check_free_cells()
         self.check_drain(sent)
         self.check_link_loss()
