@@ -63,6 +63,7 @@ module hs_host_counters #(
   logic                  a_host, b_host, c_host, d_host;
   logic [INDEX_BITS-1:0] a_index, b_index, c_index, d_index;
   logic [KEY_BITS+GROUP_BITS-1:0] a_keyed;
+  logic                  a_keyed_hit;
   logic                  b_stale, c_stale;
   logic [AMOUNT_ACC-1:0] b_snapshot;
   logic [63+EVENT_ACC:0] b_stored;
@@ -118,6 +119,7 @@ module hs_host_counters #(
 
     a_index <= next_index;
     a_keyed <= (KEY_BITS+GROUP_BITS)'(next_index - INDEX_BITS'(TAIL_BASE));
+    a_keyed_hit <= next_index >= INDEX_BITS'(TAIL_BASE) && next_index < INDEX_BITS'(LAST_BASE);
     a_host  <= next_host;
     b_index <= a_index;
     b_host  <= a_host;
@@ -176,7 +178,7 @@ module hs_host_counters #(
   always_ff @(posedge clk) begin
     if (!a_valid)
       b_snapshot <= '0;
-    else if (a_index >= INDEX_BITS'(TAIL_BASE) && a_index < INDEX_BITS'(LAST_BASE))
+    else if (a_keyed_hit)
       b_snapshot <= AMOUNT_ACC'(keyed_snapshot[a_keyed[GROUP_BITS-1:0]]);
     else
       b_snapshot <= all_acc[a_index];
