@@ -38,6 +38,8 @@ Structure
    tb_reset_probe       Probe on the reset of every domain
    tb_hold_check        Second model of the hold beside the flush scanner, which
                         judges every idle close
+   tb_monitor_probe     Probe on the admissions, cell writes, releases, takes,
+                        ``xoff_eff`` and ``now_ts``, for the monitor checks
    ===================  =========================================================
 
 All bench files use ``timescale 1ps/1fs``, so clock offsets of a fraction of a
@@ -297,6 +299,92 @@ judge every run at reset values. The checker writes its first 20 findings to
 The ``hold_check`` key of a scenario bounds these counts, so that a scenario
 fails when it never reached the case it was written for.
 
+Monitor checks
+--------------
+
+The latency and occupancy monitor is judged from what the cells and frames
+show, never from the monitor's own state. ``tb_monitor_probe`` follows the
+core through hierarchical references into ``dut.main`` and writes
+``monitor.log``, sampled on the falling edge of ``core_clk`` like the cell tap.
+It reads no tag, epoch, residual or register of the monitor.
+
+.. table:: monitor.log lines
+
+   ===  =================================  ==========================================
+   Tag  Fields                             Content
+   ===  =================================  ==========================================
+   F    time, port, context, length,       A frame taken by the packer (``frm_valid``
+        stamp, budget                      and ``frm_ready``), with ``frm_ts`` and
+                                           ``cfg_budget``
+   W    time, context, half                One half of a cell written into the buffer
+   R    time                               A cell returned to the free list
+                                           (``free_valid``)
+   T    time, destination, now_ts          A take (``take_valid``, ``take_dest``)
+   X    time, vector                       ``xoff_eff`` after a change
+   K    time, value                        ``now_ts`` after a change
+   Z    time, level                        ``core_rst`` after a change
+   N    count                              F, W, R and T lines, written at the end
+   ===  =================================  ==========================================
+
+``tb/monitor_checks.py`` matches each port's admissions in order with its good
+frames, by context and length, and each take with the cell of ``cells.log`` in
+the same place between core resets. Unpacking the tapped cells of each
+context gives every cell's first frame (the one of its first sub-header) and
+the frames that end in it. A take's residual is the first frame's stamp plus
+its budget less ``now_ts`` at the take, as a signed 16-bit value, which is
+the arithmetic of :doc:`rates` done from the bench's side.
+
+A cell is left out when its destination was held in any cycle from its first
+frame's admission to the take. The bench cannot see ``tier2_count``, so it
+bounds the second clause of the rule from the enqueues instead. A cell is
+surely tier 2 when an enqueue of its context while the destination was held
+found it queued, and it may be tier 2 when it was queued at any time while
+the destination was held, or for longer than epoch aging allows. A cell
+queued behind a surely tier-2 cell is left out, and one behind a cell that
+may be tier 2 is on the edge. So is a cell with a hold edge within 4 cycles
+of its admission or take, because the tag, the epoch and ``xoff_eff`` are
+registered a cycle or two apart. A cell on the edge may go either way, and
+the checks below allow both.
+
+Each recorded read of a monitor register falls between two lines of
+``bench.log``, and the value must lie between what the takes give from the
+start of the last clear to the later line and from the end of that clear to
+the earlier line. A CLEAR and a board reset are clears, a core reset is not.
+MIN_RESIDUAL[k] must be the least residual of the judged cells of class k,
+or ``0x7FFF`` when there are none, LATE_CELLS the number of judged cells with
+a residual below 6, and OCCUPANCY_MAX the highest buffer level, counted from
+the level at the clear. The level is the number of cells whose first half
+was written and that have not been returned, and a core reset sets it to 0.
+A take within two cycles of a tick edge may have its residual taken on
+either side of the edge, so its residual counts as one tick wider there.
+
+The check also tests the arithmetic of :doc:`rates` against the pin times.
+For every judged cell the time from its first frame's last byte at the RGMII
+pins to its last bit at the fabric receiver must lie above ``(B - r - 1)``
+ticks and below the bound that the residual gives, and for every class the
+worst latency of the frames that end in judged cells must be below the bound
+that the MIN_RESIDUAL read gives.
+
+The ``monitor`` key of a scenario turns the checks on and adds the reads of
+the six registers after the drain. It can bound the counts, so that a
+scenario fails when it missed its case.
+
+.. table:: Monitor bounds
+
+   ====================  ==========================================================
+   Bound                 Meaning
+   ====================  ==========================================================
+   judged_at_least       Takes surely judged since the last clear (default 1)
+   excluded_at_least     Takes surely left out by the rule
+   behind_at_least       Takes left out only for the tier-2 cells ahead of them
+   maybe_at_most         Takes on the edge of the rule
+   late                  ``min`` and ``max`` of the final LATE_CELLS
+   occupancy_at_least    Least final OCCUPANCY_MAX
+   ====================  ==========================================================
+
+A read that cannot be judged fails the run, for example after a core reset
+that dropped taken cells, or when a judged cell's first frame is not known.
+
 The control script
 ------------------
 
@@ -395,6 +483,9 @@ it does not implement, and names the file and the key, before anything runs.
                                   after the drain and checks them (below).
                                   ``flushed_at_least`` is the least number of taken cells
                                   that every tx reset of the scenario must flush.
+   monitor                        Reads the monitor's registers after the drain and
+                                  judges them and every recorded read of them, with the
+                                  bounds of the monitor checks (above)
    =============================  ========================================================
 
 Every recorded read of VERSION, BUILD_ID or FEATURES must return status OK
@@ -925,8 +1016,8 @@ more than one of these files.
 
 The netlist is flat, so the bench parts that look into the design through
 hierarchical references are left out under ``GATE_LEVEL``. These are the slot
-probe, the reset probe, the cell tap, the hold checker and the
-least-free-count log, and a counter deposit fails the run there. The
+probe, the reset probe, the cell tap, the hold checker, the monitor probe
+and the least-free-count log, and a counter deposit fails the run there. The
 scoreboard is called with ``gate_level`` set. It
 then reports the slot probe as not run and fails a scenario whose model checks
 need it, and the script refuses a scenario that needs the reset probe. The

@@ -35,6 +35,12 @@ PORT_STATUS = 0x1042
 XOFF_STATUS = 0x1043
 COUNTER_CTRL = 0x1050
 
+# Latency and occupancy monitor, release 1.2, and its late count (global counter 9)
+MIN_RESIDUAL = tuple(0x1060 + cls for cls in range(4))
+OCCUPANCY_MAX = 0x1064
+LATE_CELLS = 0x1212
+MONITOR_READS = MIN_RESIDUAL + (OCCUPANCY_MAX, LATE_CELLS)
+
 COUNTER_CLEAR = 1 << 0
 COUNTER_CLEAR_BUSY = 1 << 1
 

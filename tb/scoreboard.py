@@ -12,6 +12,7 @@ from hsmodel.packer import pack
 from hsmodel import seq
 
 import logs
+import monitor_checks
 import regmap
 import stimgen
 
@@ -1657,6 +1658,7 @@ class Run:
         self.check_counters(sent)
         self.check_identification()
         self.check_cell_counts()
+        monitor_checks.check(self, sent)
         self.check_free_cells()
         self.check_drain(sent)
         self.check_link_loss()

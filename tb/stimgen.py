@@ -75,6 +75,10 @@ TAIL_PATTERNS = {"d5": "d5 0", "55d5": "55 1"}
 # per-destination cell counts read after the drain. A reset can name
 # registers to read and record first after its release.
 TOP_KEYS |= {"identification", "cell_counts"}
+
+# The latency and occupancy monitor's registers, read after the drain and
+# judged by tb/monitor_checks.py
+TOP_KEYS |= {"monitor"}
 EVENT_KEYS["resets"] = EVENT_KEYS["resets"] | {"record"}
 IDENTIFICATION_KEYS = {"features", "reads"}
 CELL_COUNT_KEYS = {"flushed_at_least"}
@@ -601,6 +605,9 @@ def build_script(scenario):
         script.add("counter", address)
     if "cell_counts" in scenario:
         for _, address in regmap.dest_counters():
+            script.add("counter", address)
+    if "monitor" in scenario:
+        for address in regmap.MONITOR_READS:
             script.add("counter", address)
     script.add("end")
     return script, maps.history

@@ -123,6 +123,7 @@ module tb_top;
 `ifndef GATE_LEVEL
   tb_reset_probe resets ();
   tb_hold_check hold_check ();
+  tb_monitor_probe monitor_probe ();
 `endif
 
   // Cell tap on the buffer's output toward the transmit link, with the core
