@@ -319,9 +319,9 @@ It reads no tag, epoch, residual or register of the monitor.
    W    time, context, half                One half of a cell written into the buffer
    R    time                               A cell returned to the free list
                                            (``free_valid``)
-   T    time, destination, now_ts          A take (``take_valid``, ``take_dest``)
+   T    time, destination, now_ts          A take (``take_valid``, ``take_dest``),
+                                           with ``now_ts`` of the commit cycle before
    X    time, vector                       ``xoff_eff`` after a change
-   K    time, value                        ``now_ts`` after a change
    Z    time, level                        ``core_rst`` after a change
    N    count                              F, W, R and T lines, written at the end
    ===  =================================  ==========================================
@@ -355,8 +355,6 @@ or ``0x7FFF`` when there are none, LATE_CELLS the number of judged cells with
 a residual below 6, and OCCUPANCY_MAX the highest buffer level, counted from
 the level at the clear. The level is the number of cells whose first half
 was written and that have not been returned, and a core reset sets it to 0.
-A take within two cycles of a tick edge may have its residual taken on
-either side of the edge, so its residual counts as one tick wider there.
 
 The check also tests the arithmetic of :doc:`rates` against the pin times.
 For every judged cell the time from its first frame's last byte at the RGMII

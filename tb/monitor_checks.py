@@ -25,10 +25,6 @@ EDGE_NS = 4 * CORE_CYCLE_NS
 # half is written, so tier-2 cells taken this close to it may or may not count
 ENQUEUE_NS = 24 * CORE_CYCLE_NS
 
-# A take this close to a tick may see now_ts on either side of it, if the
-# design forms the residual a cycle from where the probe sees take_valid
-TICK_EDGE_NS = 2 * CORE_CYCLE_NS
-
 # Epoch aging turns a cell tier 2 after two boundary visits, 8,192 ticks apart
 AGING_NS = 8192 * monitor.TICK_NS * 0.95
 
@@ -45,7 +41,7 @@ def signed16(value):
 
 
 def read_probe(path):
-    log = dict(resets=[], held=[], ticks=[], admissions=[], writes=[], releases=[], takes=[],
+    log = dict(resets=[], held=[], admissions=[], writes=[], releases=[], takes=[],
                count=None)
     events = 0
     for number, fields in logs.lines(path):
@@ -55,8 +51,6 @@ def read_probe(path):
                 log["resets"].append((time, fields[2] == "1"))
             elif kind == "X":
                 log["held"].append((time, int(fields[2], 16)))
-            elif kind == "K":
-                log["ticks"].append((time, int(fields[2])))
             elif kind == "F":
                 log["admissions"].append(Admission(time, *map(int, fields[2:7])))
                 events += 1
@@ -126,7 +120,6 @@ class Judge:
         self.sent = sent
         self.by_data = {frame["data"]: frame for frame in sent}
         self.resets = [time for time, level in self.probe["resets"] if level]
-        self.tick_times = [time for time, _ in self.probe["ticks"]]
 
     def segment(self, time):
         """Core resets before this time, so events of one reset epoch compare equal."""
@@ -287,14 +280,7 @@ class Judge:
                 continue
             take = record["take"]
             record["admission"] = admission
-            residual = signed16(admission.ts + admission.budget - take.now)
-            record["residual"] = residual
-            record["low"] = record["high"] = residual
-            index = bisect.bisect_right(self.tick_times, take.time)
-            if index > 0 and take.time - self.tick_times[index - 1] <= TICK_EDGE_NS:
-                record["high"] = residual + 1
-            if index < len(self.tick_times) and self.tick_times[index] - take.time <= TICK_EDGE_NS:
-                record["low"] = residual - 1
+            record["residual"] = signed16(admission.ts + admission.budget - take.now)
             held = self.holds.during(record["dest"], admission.time, take.time)
             record["only_behind"] = held is False and record["behind"] is True
             if held is True or record["behind"] is True:
@@ -358,17 +344,18 @@ class Judge:
             return None, "a core reset dropped taken cells whose residual is unknown"
 
         if address == LATE_CELLS:
-            low = sum(1 for record in certain if monitor.late(record["high"]))
-            high = sum(1 for record in possible if monitor.late(record["low"]))
+            low = sum(1 for record in certain if monitor.late(record["residual"]))
+            high = sum(1 for record in possible if monitor.late(record["residual"]))
             return (low, high), f"{low} to {high} judged late cells"
 
         cls = MIN_RESIDUAL.index(address)
         certain = [record for record in certain if record["cls"] == cls]
         possible = [record for record in possible if record["cls"] == cls]
-        high = min(record["high"] for record in certain) if certain else monitor.NONE_JUDGED
-        low = min(record["low"] for record in possible) if possible else monitor.NONE_JUDGED
-        least = min((record["residual"] for record in certain), default=None)
-        return (low, high), (f"least judged residual {least}" if certain
+        certain = [record["residual"] for record in certain]
+        possible = [record["residual"] for record in possible]
+        high = min(certain, default=monitor.NONE_JUDGED)
+        low = min(possible, default=monitor.NONE_JUDGED)
+        return (low, high), (f"least judged residual {high}" if certain
                              else "no cell certainly judged")
 
     def level_at(self, time):

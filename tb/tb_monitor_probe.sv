@@ -1,7 +1,7 @@
 // Probe for the latency and occupancy monitor, logging the core events it is judged by
 //
 // We log every admission with its stamp and budget, every cell write and release,
-// every take with now_ts, each change of xoff_eff and each tick. tb/monitor.py
+// every take with now_ts and each change of xoff_eff. tb/monitor_checks.py
 // rebuilds from these, the cell tap and the frames which cells the rule judges,
 // their residuals and the buffer's level, without reading the monitor itself.
 `timescale 1ps/1fs
@@ -18,7 +18,7 @@ module tb_monitor_probe;
   wire  [15:0] now  = dut.main.now_ts;
 
   logic [31:0] held_logged;
-  logic [15:0] now_logged;
+  logic [15:0] now_before;
   logic        rst_logged;
 
   initial begin
@@ -29,7 +29,6 @@ module tb_monitor_probe;
     #1;
     rst_logged = rst;
     held_logged = held;
-    now_logged = now;
     $fwrite(log_file, "Z %0.3f %0d\n", $realtime, rst);
     $fwrite(log_file, "X %0.3f %h\n", $realtime, held);
   end
@@ -44,10 +43,6 @@ module tb_monitor_probe;
     if (held !== held_logged) begin
       $fwrite(log_file, "X %0.3f %h\n", $realtime, held);
       held_logged = held;
-    end
-    if (now !== now_logged) begin
-      $fwrite(log_file, "K %0.3f %0d\n", $realtime, now);
-      now_logged = now;
     end
 
     if (!rst) begin
@@ -68,12 +63,14 @@ module tb_monitor_probe;
         lines++;
       end
 
-      // Take, with the time stamp of its cycle
+      // take_valid follows the commit by a cycle, and the commit's cycle sets
+      // the residual, so the take is logged with now_ts of the cycle before
       if (dut.main.take_valid) begin
-        $fwrite(log_file, "T %0.3f %0d %0d\n", $realtime, dut.main.take_dest, now);
+        $fwrite(log_file, "T %0.3f %0d %0d\n", $realtime, dut.main.take_dest, now_before);
         lines++;
       end
     end
+    now_before = now;
   end
 
   final begin
