@@ -41,7 +41,7 @@ def signed16(value):
 
 
 def read_probe(path):
-    log = dict(resets=[], held=[], admissions=[], writes=[], releases=[], takes=[],
+    log = dict(resets=[], held=[], admissions=[], drops=[], writes=[], releases=[], takes=[],
                count=None)
     events = 0
     for number, fields in logs.lines(path):
@@ -53,6 +53,9 @@ def read_probe(path):
                 log["held"].append((time, int(fields[2], 16)))
             elif kind == "F":
                 log["admissions"].append(Admission(time, *map(int, fields[2:7])))
+                events += 1
+            elif kind == "D":
+                log["drops"].append((time, int(fields[2])))
                 events += 1
             elif kind == "W":
                 log["writes"].append((time, int(fields[2]), fields[3] == "1"))
@@ -128,24 +131,38 @@ class Judge:
     # Frames to admissions
 
     def match_admissions(self):
-        """Each delivered frame's admission, walking each port's frames and admissions in order."""
+        """Each good frame's admission, from each port's admissions and drops in order.
+
+        The classifier decides one frame of a port at a time, so its decisions
+        follow the port's good frames one for one. A frame lost ahead of the
+        classifier is passed over when an admission does not fit its frame."""
         per_port = defaultdict(list)
         for frame in self.sent:
             if frame["status"] == "good":
                 per_port[frame["port"]].append(frame)
-        admitted = defaultdict(list)
+        decisions = defaultdict(list)
         for entry in self.probe["admissions"]:
-            admitted[entry.port].append(entry)
+            decisions[entry.port].append((entry.time, entry))
+        for time, port in self.probe["drops"]:
+            decisions[port].append((time, None))
         unmatched = 0
         for port in range(8):
             frames = sorted(per_port[port], key=lambda frame: frame["last_ns"])
             position = 0
-            for entry in admitted[port]:
+            for time, entry in sorted(decisions[port], key=lambda decision: decision[0]):
                 while position < len(frames):
                     frame = frames[position]
                     position += 1
-                    if entry.ctx in frame["contexts"] and entry.length == len(frame["data"]) \
-                            and frame["last_ns"] < entry.time:
+                    if frame["last_ns"] >= time:
+                        position -= 1
+                        unmatched += 1
+                        break
+                    if entry is None:
+                        if frame["delivered"] is not None:
+                            self.result.fail(f"monitor: port {port} frame {frame['id']} was "
+                                             f"delivered but the probe saw it dropped")
+                        break
+                    if entry.ctx in frame["contexts"] and entry.length == len(frame["data"]):
                         frame["admission"] = entry
                         break
                     if frame["delivered"] is not None:
@@ -154,7 +171,7 @@ class Judge:
                 else:
                     unmatched += 1
         if unmatched:
-            self.result.fail(f"monitor: {unmatched} admissions match no sent frame")
+            self.result.fail(f"monitor: {unmatched} admission decisions match no sent frame")
 
     # Takes to cells
 
@@ -369,7 +386,9 @@ class Judge:
         events += [(time, None) for time in self.resets]
         level = 0
         levels = [(float("-inf"), 0)]
-        for time, step in sorted(events, key=lambda event: (event[0], event[1] is None)):
+        # A release is applied before a write of the same cycle, because the
+        # design's counter takes both in one step and never shows the sum
+        for time, step in sorted(events, key=lambda event: (event[0], event[1] or 0)):
             level = 0 if step is None else level + step
             levels.append((time, level))
         self.levels = levels
@@ -432,6 +451,7 @@ class Judge:
         worst = {}
         least = {}
         wrong = []
+        self.held_after_take = 0
         for record in records:
             if record["judged"] is not True or record["take"].time < since:
                 continue
@@ -439,6 +459,13 @@ class Judge:
             if not ends:
                 continue
             end = ends.pop(0)
+
+            # A cell taken just before a link loss waits in the transmit FIFO
+            # until the relink. Its destination was held before the cell left,
+            # so the contract does not cover its frames.
+            if self.holds.during(record["dest"], record["take"].time, end) is not False:
+                self.held_after_take += 1
+                continue
             admission, residual = record["admission"], record["residual"]
             first = record["first"]["last_ns"]
             bound = monitor.bound_ns(admission.budget, residual)
@@ -497,7 +524,9 @@ class Judge:
         counts = dict(judged=sum(1 for record in recent if record["judged"] is True),
                       excluded=sum(1 for record in recent if record["judged"] is False),
                       maybe=sum(1 for record in recent if record["judged"] is None),
-                      behind=sum(1 for record in recent if record.get("only_behind")))
+                      behind=sum(1 for record in recent if record.get("only_behind")),
+                      late=sum(1 for record in recent if record["judged"] is True
+                               and monitor.late(record["residual"])))
         late = finals.get(LATE_CELLS)
         occupancy = finals.get(OCCUPANCY_MAX)
         wanted = self.wanted
@@ -527,7 +556,9 @@ class Judge:
         self.result.figures["model"].append(
             f"monitor: judged {counts['judged']}, left out {counts['excluded']} "
             f"({counts['behind']} behind tier 2 only), on the edge "
-            f"{counts['maybe']}, LATE_CELLS {late}, OCCUPANCY_MAX {occupancy}, probe peak {peak}")
+            f"{counts['maybe']}, LATE_CELLS {late} against {counts['late']} judged late, "
+            f"OCCUPANCY_MAX {occupancy}, probe peak {peak}, held between take and wire "
+            f"{self.held_after_take}")
 
 
 def check(run, sent):

@@ -1,6 +1,7 @@
 // Probe for the latency and occupancy monitor, logging the core events it is judged by
 //
-// We log every admission with its stamp and budget, every cell write and release,
+// We log every admission with its stamp and budget, every admission drop, every
+// cell write and release,
 // every take with now_ts and each change of xoff_eff. tb/monitor_checks.py
 // rebuilds from these, the cell tap and the frames which cells the rule judges,
 // their residuals and the buffer's level, without reading the monitor itself.
@@ -52,6 +53,13 @@ module tb_monitor_probe;
                 dut.main.frm_ctx, dut.main.frm_len, dut.main.frm_ts, dut.main.cfg_budget);
         lines++;
       end
+
+      // Admission drops, which keep each port's decisions in frame order
+      for (int port = 0; port < 8; port++)
+        if (dut.main.ev_adm_drop[port]) begin
+          $fwrite(log_file, "D %0.3f %0d\n", $realtime, port);
+          lines++;
+        end
 
       // Cell write, both halves, and release to the free list
       if (dut.main.cw_valid && dut.main.cw_ready) begin
