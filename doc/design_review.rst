@@ -185,9 +185,9 @@ Release 1.2 review
 The release 1.2 plan (identification, RGMII capture adjust, fabric lane test,
 latency and occupancy monitor) was reviewed in the same way, by reading where
 each new part meets the release 1.1 design, and the plan was changed for
-every finding below. Of the release 1.2 RTL, identification and the cell
-counts are built, so row V5 has its test. The other rows are planned, and
-their tests are to be added to :doc:`verification`.
+every finding below. Of the release 1.2 RTL, identification, the cell counts
+and the monitor are built, so rows V4 and V5 have their tests. The other rows
+are planned, and their tests are to be added to :doc:`verification`.
 
 .. table:: Release 1.2 review findings
 
@@ -244,12 +244,12 @@ their tests are to be added to :doc:`verification`.
    tap_committed_capture  Every port captures cleanly at its committed tap with the RXC
                           delay, DELAYF and IDDRX1F window models in place (V3). Every
                           release 1.1 scenario runs with the same models.
-   monitor_xoff_relink    One destination held past its fill, then XON, then a relink,
+   monitor_xoff_relink    One destination held past its fill, then XON, then three relinks,
                           all under traffic. No late cell is counted, and each class
                           minimum equals the one the scoreboard computes for the cells
-                          the rule admits (V4).
+                          the rule admits (V4). Written, and passing in CI.
    monitor_budget_low     BUDGET set below what the pipeline needs. Late cells are counted
-                          and match the scoreboard (V4).
+                          and match the scoreboard (V4). Written, and passing in CI.
    flushed_tx_reset       Two tx resets in mid-traffic with numbering on, one with the link
                           running and one after force train has filled the transmit FIFO.
                           Each must flush taken cells, CELLS_SENT less FLUSHED equals, per

@@ -836,6 +836,14 @@ would show as a worst latency of 0.78 ms and a late cell, where the contract
 was never in force. This was the failing case V4 of :doc:`design_review`, and
 every relink would do the same.
 
+Admission rule d already refuses a frame for a context that has tier-2 cells
+queued, as long as its destination is not held. The second condition
+therefore acts only on a frame whose context check came while the
+destination was held and whose admission came in the few cycles after the
+release. Its tag is clean, but the cells that it opens (an overflow of the
+open cell, for example) queue behind the backlog. The testbench meets this
+just after a relink.
+
 The packer keeps a per-context flag for the open cell and carries it with the
 cell, as an 8-bit tag with an ``ok`` bit and a hold epoch (:doc:`units`).
 ``hs_main`` counts the rising edges of each destination's ``xoff_eff`` bit in
@@ -893,6 +901,13 @@ The fixed offsets are 0.30 us from the RGMII pins to the stamp, 0.444 us from
 the take to the last bit at the LVDS pins, and one tick (0.089 us) for the
 resolution of the two ticks. A frame that ends in the cell after the earliest
 one has a later stamp, so the same bound holds for it.
+
+The egress offset assumes that the link stays up after the take. A link loss
+in the 0.44 us after it leaves the cell in the transmit FIFO, and the cell
+goes out after the relink, some 20 us later in the testbench. Its destination
+was held before the cell left, so the contract does not cover its frames,
+but the monitor has already judged the cell at its take and counts its
+residual like any other.
 
 For example, with ``cfg_budget`` at 165 and MIN_RESIDUAL[0] reading 21
 (``0x0015``), the judged frames of class 0 took less than

@@ -316,6 +316,8 @@ It reads no tag, epoch, residual or register of the monitor.
    F    time, port, context, length,       A frame taken by the packer (``frm_valid``
         stamp, budget                      and ``frm_ready``), with ``frm_ts`` and
                                            ``cfg_budget``
+   D    time, port                         A frame of the port dropped at admission
+                                           (``ev_adm_drop``)
    W    time, context, half                One half of a cell written into the buffer
    R    time                               A cell returned to the free list
                                            (``free_valid``)
@@ -323,12 +325,14 @@ It reads no tag, epoch, residual or register of the monitor.
                                            with ``now_ts`` of the commit cycle before
    X    time, vector                       ``xoff_eff`` after a change
    Z    time, level                        ``core_rst`` after a change
-   N    count                              F, W, R and T lines, written at the end
+   N    count                              F, D, W, R and T lines, written at the end
    ===  =================================  ==========================================
 
-``tb/monitor_checks.py`` matches each port's admissions in order with its good
-frames, by context and length, and each take with the cell of ``cells.log`` in
-the same place between core resets. Unpacking the tapped cells of each
+The classifier decides the frames of one port in order, so
+``tb/monitor_checks.py`` pairs each port's admissions and drops one for one
+with its good frames, checking context and length on every admission, and
+each take with the cell of ``cells.log`` in the same place between core
+resets. Unpacking the tapped cells of each
 context gives every cell's first frame (the one of its first sub-header) and
 the frames that end in it. A take's residual is the first frame's stamp plus
 its budget less ``now_ts`` at the take, as a signed 16-bit value, which is
@@ -361,7 +365,9 @@ For every judged cell the time from its first frame's last byte at the RGMII
 pins to its last bit at the fabric receiver must lie above ``(B - r - 1)``
 ticks and below the bound that the residual gives, and for every class the
 worst latency of the frames that end in judged cells must be below the bound
-that the MIN_RESIDUAL read gives.
+that the MIN_RESIDUAL read gives. A cell whose destination was held between
+its take and its last bit is left out of this, because a link loss just after
+the take keeps it in the transmit FIFO until the relink (:doc:`rates`).
 
 The ``monitor`` key of a scenario turns the checks on and adds the reads of
 the six registers after the drain. It can bound the counts, so that a

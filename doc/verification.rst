@@ -248,6 +248,21 @@ is removed.
                               destinations numbered and two not. Each CELLS_SENT lies between
                               the cells taken after the CLEAR and those taken from its start,
                               and every FLUSHED reads zero.
+   monitor_xoff_relink        Destination 0 held past its fill and then in 2 us pulses while
+                              its backlog drains, destinations 5 and 9 held in turn under long
+                              frames, and three fc_clk stops with their relinks. No late cell,
+                              each MIN_RESIDUAL equal to the scoreboard's least judged residual
+                              and OCCUPANCY_MAX to its peak level (V4).
+   monitor_budget_low         BUDGET at 24 ticks. LATE_CELLS equals the judged cells that the
+                              scoreboard finds below a residual of 6, and each MIN_RESIDUAL
+                              its least residual (V4).
+   monitor_clear_takes        BUDGET at 20 ticks, then 165, and a CLEAR 30 us later under
+                              takes. Every read lies within the bounds of the CLEAR, and
+                              nothing from before it remains.
+   monitor_first_access       The six monitor registers as the first access after a core
+                              reset, which keeps them, and after a CLEAR with cells held in
+                              the buffer, where MIN_RESIDUAL reads ``0x7FFF`` and
+                              OCCUPANCY_MAX the cells held.
    murphi_link_far_lock_loss  Counterexample families of the link model (:doc:`models`).
    murphi_link_relink_stale
    murphi_link_stop_combined
@@ -450,10 +465,10 @@ with both features on.
 Release 1.2
 -----------
 
-The identification registers and the per-destination cell counts of release
-1.2 are in the RTL, and three CI tests cover them. Capture adjust, lane test
-and the monitor are not built yet, and their tests in :doc:`design_review`
-are still planned.
+The identification registers, the per-destination cell counts and the latency
+and occupancy monitor of release 1.2 are in the RTL, and seven CI tests cover
+them. Capture adjust and lane test are not built yet, and their tests in
+:doc:`design_review` are still planned.
 
 ``ident_registers`` reads VERSION, BUILD_ID and FEATURES with the ``record``
 operation, so the scoreboard judges every value. It takes VERSION from
@@ -516,6 +531,78 @@ FEATURES with bit 2 set, VERSION one lower, FLUSHED[0] one higher,
 CELLS_SENT[7] one lower and CELLS_SENT[20] 100 higher after the CLEAR. With
 one RTL file changed after the build, every BUILD_ID read failed against the
 new hash.
+
+Latency and occupancy monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four ``monitor_*`` tests and every full-rate run read MIN_RESIDUAL[0..3],
+OCCUPANCY_MAX and LATE_CELLS after the drain, ``monitor_clear_takes`` and
+``monitor_first_access`` also in mid-run, and judge each read with the monitor checks of :doc:`testbench`. The
+scoreboard forms every residual itself, from the first frame's stamp and
+budget at its admission and ``now_ts`` at the take, and decides the rule from
+``xoff_eff`` and the enqueues, never from the monitor's tag or epoch. Cells
+whose hold edge falls within 4 cycles of their admission or take may go
+either way. In ``monitor_xoff_relink`` the design judged one such cell of
+class 2 (residual 33, taken 2 cycles before destination 5 was held), which
+the rule allows, so MIN_RESIDUAL[2] reads 33 where the least cell judged
+for certain has 35.
+
+.. table:: Monitor tests
+
+   ====================  ============================================================
+   Test                  Result
+   ====================  ============================================================
+   monitor_xoff_relink   Pass. 4,430 takes judged and 2,089 left out, 22 of them only
+                         for the tier-2 cells ahead of them (a long frame admitted
+                         just after a relink), 7 on the edge. MIN_RESIDUAL 20, 17,
+                         33 and 30, LATE_CELLS 0, OCCUPANCY_MAX 1,043, each equal to
+                         the scoreboard. Worst judged latency 13.53 us against the
+                         13.99 us that MIN_RESIDUAL[1] gives.
+   monitor_budget_low    Pass. All 2,367 takes judged, LATE_CELLS 433 against 433
+                         judged late cells, MIN_RESIDUAL -9, -16, -21 and -20.
+   monitor_clear_takes   Pass. After the CLEAR, MIN_RESIDUAL 22, 31, 30 and 25 and
+                         LATE_CELLS 0, although cells before it were late under the
+                         20-tick budget. OCCUPANCY_MAX 18.
+   monitor_first_access  Pass. The reads after the core reset equal those before it.
+                         After the CLEAR every MIN_RESIDUAL reads ``0x7FFF`` and
+                         OCCUPANCY_MAX 179, the cells of destination 6 held then,
+                         below the 276 reached before.
+   ====================  ============================================================
+
+These figures come from one ``python3 tb/run.py --ci --jobs 3`` of the
+working tree with the monitor RTL merged, in which all 60 CI tests passed.
+
+Each check was seen to fail. On the RTL without the monitor, which reads zero
+at the new addresses, all four tests failed on every register read. Each of
+these faults, planted by hand in the buffer or the core block of the first
+monitor RTL and removed again, was caught:
+
+.. table:: Planted monitor faults
+
+   ===================================  ====================  =========================
+   Fault                                Test                  Seen
+   ===================================  ====================  =========================
+   no epoch compare at the take         monitor_xoff_relink   MIN_RESIDUAL[3] -152,
+                                                              LATE_CELLS 25
+   CLEAR keeps OCCUPANCY_MAX            monitor_first_access  276 where 179 was due
+   CLEAR keeps MIN_RESIDUAL             monitor_clear_takes   -6 to -11 where 22 to 31
+                                                              were due
+   late test at a residual below 5      monitor_budget_low    LATE_CELLS 388 against 433
+   level one high after a write and a   monitor_xoff_relink   OCCUPANCY_MAX 1,275
+   release in the same cycle                                  against 1,043
+   ===================================  ====================  =========================
+
+One fault was not caught: an enqueue that ignores ``tier2_count`` when it
+clears ``ok``. The 22 cells that this clause leaves out in
+``monitor_xoff_relink`` were taken with residuals of 65 to 69, above the least
+of their class, so judging them changes no register. Admission rule d
+refuses fresh frames for a context with tier-2 cells, so the clause only
+acts in a race of a few cycles at a release (:doc:`rates`), and we have not
+found a stimulus that makes those cells late.
+
+FEATURES still reads ``0x00000003`` with the monitor in, where the interface
+page asks for bit 4 as well. ``ident_registers`` expects what the RTL reads,
+so it passes, and the value must change with the RTL.
 
 Protocol models
 ---------------

@@ -170,10 +170,10 @@ planted faults 16 and 17 and change documents and run records only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
     took 9.3 minutes in run 12.
 11. **Release 1.2 is partly built.** Capture adjust (DELAYF and its
-    controller), the fabric lane test and check, and the latency and
-    occupancy monitor are specified in the interface, clock, pin, link,
-    rates and bring-up pages but are not in the RTL or the testbench, so
-    FEATURES reads 0x3 and review rows V1 to V4 have no test. The cell counts
+    controller) and the fabric lane test and check are specified in the
+    interface, clock, pin, link and bring-up pages but are not in the RTL or
+    the testbench, so review rows V1 to V3 have no test. FEATURES reads 0x3
+    although the latency and occupancy monitor is in, where bit 4 is due. The cell counts
     take 64 event accumulators of 8 flops in the host port, which grew by
     1,234 LUTs (+31.62 %); accumulating in LUT RAM would take far less.
 12. **The cell stream at reset values is no longer that of release 1.1.1.**
@@ -183,3 +183,9 @@ planted faults 16 and 17 and change documents and run records only.
     most 27 cells in a scenario). Every scenario passes and the worst
     latencies are unchanged, but the plan asks for the release 1.1.1 stream
     with every new setting at its reset value.
+13. **One clause of the monitor's rule is not shown by a test.** The
+    testbench reaches cells that are left out only because they queue
+    behind tier-2 cells of their context (22 in `monitor_xoff_relink`, after
+    a relink), but their residuals are above the least of their class, so a
+    design that judged them would read the same registers. A planted fault
+    that drops the clause was not caught (`doc/verification.rst`).
