@@ -213,8 +213,8 @@ are planned, and their tests are to be added to :doc:`verification`.
         3 put its data 50 ps before the capture edge,             assumed global insertion, so the    tap_committed_capture
         and every release 1.1 scenario that uses port             committed taps centre the data as
         3 fails.                                                  in the budget.
-   V4   A frame is admitted while its destination is    medium    A cell is judged only if its        monitor_xoff_relink,    tb-release,  planned
-        held. After XON its cell waits behind the                 destination was free from its       monitor_budget_low      tb-ci
+   V4   A frame is admitted while its destination is    medium    A cell is judged only if its        monitor_xoff_relink,    tb-ci,       passing
+        held. After XON its cell waits behind the                 destination was free from its       monitor_budget_low      tb-release
         904-cell tier-2 run of its context and is                 first frame's admission to its
         taken 0.77 ms later, so the monitor reports a             take and it was not queued behind
         worst latency of 0.78 ms and a late cell                  tier-2 cells of its context. The
