@@ -574,9 +574,9 @@ These figures come from one ``python3 tb/run.py --ci --jobs 3`` of commit
 On the same commit ``python3 tb/run.py --release --jobs 3`` passed all 18
 release scenarios, and the seven full-rate runs with the monitor check each
 judged every take. Their MIN_RESIDUAL reads equal the scoreboard's least
-residuals (17 or 18 ticks in every class of the runs over 64 and 128 contexts, 32 in
-``full_1522_one_context``), LATE_CELLS reads 0 and OCCUPANCY_MAX equals the
-probe's peak (8 to 70 cells). The worst judged latency, 13.58 us in
+residuals (17 or 18 ticks in every class of the runs over 64 and 128
+contexts, 32 in ``full_1522_one_context``), LATE_CELLS reads 0 and
+OCCUPANCY_MAX equals the probe's peak (8 to 70 cells). The worst judged latency, 13.58 us in
 ``full_mixed``, stays 0.41 us or more below the bound that the class's
 MIN_RESIDUAL gives.
 
