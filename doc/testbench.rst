@@ -332,11 +332,11 @@ The classifier decides the frames of one port in order, so
 ``tb/monitor_checks.py`` pairs each port's admissions and drops one for one
 with its good frames, checking context and length on every admission, and
 each take with the cell of ``cells.log`` in the same place between core
-resets. Unpacking the tapped cells of each
-context gives every cell's first frame (the one of its first sub-header) and
-the frames that end in it. A take's residual is the first frame's stamp plus
-its budget less ``now_ts`` at the take, as a signed 16-bit value, which is
-the arithmetic of :doc:`rates` done from the bench's side.
+resets. Unpacking the tapped cells of each context gives every cell's first
+frame (the one of its first sub-header) and the frames that end in it. A
+take's residual is the first frame's stamp plus its budget less ``now_ts`` in
+the commit cycle, as a signed 16-bit value, which is the arithmetic of
+:doc:`rates` done from the bench's side.
 
 A cell is left out when its destination was held in any cycle from its first
 frame's admission to the take. The bench cannot see ``tier2_count``, so it
@@ -362,8 +362,9 @@ was written and that have not been returned, and a core reset sets it to 0.
 
 The check also tests the arithmetic of :doc:`rates` against the pin times.
 For every judged cell the time from its first frame's last byte at the RGMII
-pins to its last bit at the fabric receiver must lie above ``(B - r - 1)``
-ticks and below the bound that the residual gives, and for every class the
+pins to its last bit at the fabric receiver must lie above ``B - r - 1``
+ticks (B the budget and r the residual) and below the bound that the residual
+gives, and for every class the
 worst latency of the frames that end in judged cells must be below the bound
 that the MIN_RESIDUAL read gives. A cell whose destination was held between
 its take and its last bit is left out of this, because a link loss just after
