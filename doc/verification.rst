@@ -578,7 +578,10 @@ residuals (17 or 18 ticks in every class of the runs over 64 and 128
 contexts, 32 in ``full_1522_one_context``), LATE_CELLS reads 0 and
 OCCUPANCY_MAX equals the probe's peak (8 to 70 cells). The worst judged latency, 13.58 us in
 ``full_mixed``, stays 0.41 us or more below the bound that the class's
-MIN_RESIDUAL gives.
+MIN_RESIDUAL gives. The seven full-rate runs with ``--features`` (threshold 64,
+every hold at 511 ticks and numbering on) passed in the same way, with least
+residuals of 16 to 24 ticks and the same 0.41 us of margin at least. The rest
+of the ``--features`` set was not run on this commit.
 
 Each check was seen to fail. On the RTL without the monitor, which reads zero
 at the new addresses, all four tests failed on every register read. Each of
