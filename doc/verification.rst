@@ -467,8 +467,9 @@ Release 1.2
 
 The identification registers, the per-destination cell counts and the latency
 and occupancy monitor of release 1.2 are in the RTL, and seven CI tests cover
-them. Capture adjust and lane test are not built yet, and their tests in
-:doc:`design_review` are still planned.
+them. The monitor is also checked by the unit benches of the packer, the
+buffer and the host. Capture adjust and the lane test are not built yet, and
+their tests in :doc:`design_review` are still planned.
 
 ``ident_registers`` reads VERSION, BUILD_ID and FEATURES with the ``record``
 operation, so the scoreboard judges every value. It takes VERSION from
