@@ -113,7 +113,7 @@ units were run out of context alone (run 13), and documents and run records.
 | Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
 | Reference model unit tests | 192 pass | `make model-test` |
 | Planted faults caught by CI | 12 of 12, 5 more listed as equivalent | run 12 (10 of 10), and all 12 in `bash .ci/run` on a clean clone of ea25feb; `tests/mutants.tsv`, `doc/verification.rst` |
-| Design review table with a test or run per finding | 25 of 29 rows covered, all 25 passing in run 12; V4 passing in CI since, not yet in a run record; V1 to V3 planned | `doc/design_review.rst` |
+| Design review table with a test or run per finding | 26 of 29 rows covered, 25 passing in run 12 and V4 passing in CI since, not yet in a run record; V1 to V3 planned | `doc/design_review.rst` |
 | No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11, `make units`: largest growth the packer, +3.81 % in LUTs. Release 1.2 has no growth limit; run 12 reports the host port at +31.62 % in LUTs against release 1.1.1 (known issue 11) |
 
 ## Known issues
