@@ -571,7 +571,10 @@ for certain has 35.
    ====================  ============================================================
 
 These figures come from one ``python3 tb/run.py --ci --jobs 3`` of commit
-1934280, the first with the monitor RTL, in which all 60 CI tests passed.
+1934280, the first with the monitor RTL, in which all 60 CI tests passed. A
+second CI run on 566b833, with the buffer's kept copy of ``read_context``,
+passed all 60 with the same figures. The release runs below were not
+repeated on it.
 On the same commit ``python3 tb/run.py --release --jobs 3`` passed all 18
 release scenarios, and the seven full-rate runs with the monitor check each
 judged every take. Their MIN_RESIDUAL reads equal the scoreboard's least
