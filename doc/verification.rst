@@ -573,9 +573,9 @@ for certain has 35.
 These figures come from one ``python3 tb/run.py --ci --jobs 3`` of commit
 1934280, the first with the monitor RTL, in which all 60 CI tests passed. A
 second CI run on 566b833, with the buffer's kept copy of ``read_context``,
-passed all 60 with the same figures. The release runs below were not
-repeated on it.
-On the same commit ``python3 tb/run.py --release --jobs 3`` passed all 18
+passed all 60 with the same figures.
+
+On commit 1934280 ``python3 tb/run.py --release --jobs 3`` passed all 18
 release scenarios, and the seven full-rate runs with the monitor check each
 judged every take. Their MIN_RESIDUAL reads equal the scoreboard's least
 residuals (17 or 18 ticks in every class of the runs over 64 and 128
@@ -585,7 +585,8 @@ OCCUPANCY_MAX equals the probe's peak (8 to 70 cells). The worst judged latency,
 MIN_RESIDUAL gives. The seven full-rate runs with ``--features`` (threshold 64,
 every hold at 511 ticks and numbering on) passed in the same way, with least
 residuals of 16 to 24 ticks and the same 0.41 us of margin at least. The rest
-of the ``--features`` set was not run on this commit.
+of the ``--features`` set was not run, and neither release pass was repeated
+on 566b833.
 
 Each check was seen to fail. On the RTL without the monitor, which reads zero
 at the new addresses, all four tests failed on every register read. Each of
