@@ -13,6 +13,7 @@ from hsmodel import seq
 
 import lanes
 import logs
+import monitor_checks
 import regmap
 import stimgen
 
@@ -1681,6 +1682,7 @@ class Run:
         self.check_identification()
         self.check_cell_counts()
         lanes.check(self)
+        monitor_checks.check(self, sent)
         self.check_free_cells()
         self.check_drain(sent)
         self.check_link_loss()

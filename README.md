@@ -113,7 +113,7 @@ units were run out of context alone (run 13), and documents and run records.
 | Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
 | Reference model unit tests | 192 pass | `make model-test` |
 | Planted faults caught by CI | 12 of 12, 5 more listed as equivalent | run 12 (10 of 10), and all 12 in `bash .ci/run` on a clean clone of ea25feb; `tests/mutants.tsv`, `doc/verification.rst` |
-| Design review table with a test or run per finding | 25 of 29 rows covered, all 25 passing in run 12; V1 to V4 planned | `doc/design_review.rst` |
+| Design review table with a test or run per finding | 26 of 29 rows covered, 25 passing in run 12 and V4 passing in CI since, not yet in a run record; V1 to V3 planned | `doc/design_review.rst` |
 | No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11, `make units`: largest growth the packer, +3.81 % in LUTs. Release 1.2 has no growth limit; run 12 reports the host port at +31.62 % in LUTs against release 1.1.1 (known issue 11) |
 
 ## Known issues
@@ -175,10 +175,11 @@ units were run out of context alone (run 13), and documents and run records.
     took 9.3 minutes in run 12.
 11. **Release 1.2 is partly built.** Capture adjust (DELAYF and its
     controller) and the fabric lane test and check are specified in the
-    interface, clock, pin, link, rates and bring-up pages but are not in the
-    RTL or the testbench. The latency and occupancy monitor is in the RTL
-    and its unit benches, but no top-level scenario tests it yet. FEATURES
-    reads 0x3 and review rows V1 to V4 have no test. The cell counts
+    interface, clock, pin, link and bring-up pages but are not in the RTL or
+    the testbench, so review rows V1 to V3 have no test. The latency and
+    occupancy monitor is in the RTL, its unit benches and the top-level
+    scenarios (row V4). FEATURES reads 0x3 although the monitor is in, where
+    bit 4 is due. The cell counts
     take 64 event accumulators of 8 flops in the host port, which grew by
     1,234 LUTs (+31.62 %); accumulating in LUT RAM would take far less.
 12. **The cell stream at reset values is no longer that of release 1.1.1.**
@@ -188,3 +189,9 @@ units were run out of context alone (run 13), and documents and run records.
     most 27 cells in a scenario). Every scenario passes and the worst
     latencies are unchanged, but the plan asks for the release 1.1.1 stream
     with every new setting at its reset value.
+13. **One clause of the monitor's rule is not shown by a test.** The
+    testbench reaches cells that are left out only because they queue
+    behind tier-2 cells of their context (22 in `monitor_xoff_relink`, after
+    a relink), but their residuals are above the least of their class, so a
+    design that judged them would read the same registers. A planted fault
+    that drops the clause was not caught (`doc/verification.rst`).
