@@ -472,7 +472,8 @@ It reads no tag, epoch, residual or register of the monitor.
    R    time                               A cell returned to the free list
                                            (``free_valid``)
    T    time, destination, now_ts          A take (``take_valid``, ``take_dest``),
-                                           with ``now_ts`` of the commit cycle before
+                                           with ``now_ts`` of the commit, two cycles
+                                           before
    X    time, vector                       ``xoff_eff`` after a change
    Z    time, level                        ``core_rst`` after a change
    N    count                              F, D, W, R and T lines, written at the end

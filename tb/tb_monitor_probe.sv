@@ -20,6 +20,7 @@ module tb_monitor_probe;
 
   logic [31:0] held_logged;
   logic [15:0] now_before;
+  logic [15:0] now_commit;
   logic        rst_logged;
 
   initial begin
@@ -71,13 +72,14 @@ module tb_monitor_probe;
         lines++;
       end
 
-      // take_valid follows the commit by a cycle, and the commit's cycle sets
-      // the residual, so the take is logged with now_ts of the cycle before
+      // take_valid follows the commit by two cycles, and the commit's cycle
+      // sets the residual, so the take is logged with now_ts of that cycle
       if (dut.main.take_valid) begin
-        $fwrite(log_file, "T %0.3f %0d %0d\n", $realtime, dut.main.take_dest, now_before);
+        $fwrite(log_file, "T %0.3f %0d %0d\n", $realtime, dut.main.take_dest, now_commit);
         lines++;
       end
     end
+    now_commit = now_before;
     now_before = now;
   end
 
