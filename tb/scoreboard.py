@@ -14,6 +14,7 @@ from hsmodel import seq
 import logs
 import regmap
 import stimgen
+import tap_checks
 
 LATENCY_NS = 15_000.0
 STOP_TO_LAST_CELL_NS = 1_000.0
@@ -238,6 +239,7 @@ class Run:
         maps = self.directory / "maps.json"
         self.maps = [{int(vid): dest for vid, dest in table.items()}
                      for table in json.loads(maps.read_text())] if maps.is_file() else []
+        self.taps = tap_checks.Taps(self)
 
     # Disturbances
 
@@ -288,6 +290,8 @@ class Run:
                 continue
             for port in ports:
                 ranges[port].append((low, high))
+        for port, captures in self.taps.exposure().items():
+            ranges[port] += captures
         return ranges
 
     def held(self):
@@ -1656,6 +1660,7 @@ class Run:
         self.check_latency(sent)
         self.check_counters(sent)
         self.check_identification()
+        self.taps.check(sent)
         self.check_cell_counts()
         self.check_free_cells()
         self.check_drain(sent)

@@ -5,9 +5,11 @@ import random
 import re
 from pathlib import Path
 
+from hsmodel import tap_scan
 from hsmodel.ethernet import MAX_TAGGED, MAX_UNTAGGED, MIN_FRAME, make_frame
 
 import regmap
+import rgmii_timing
 
 ROOT = Path(__file__).resolve().parent.parent
 NUM_PORTS = 8
@@ -20,6 +22,7 @@ OPS = ("end", "wait", "at", "write", "read", "go", "xoff", "fc_stop", "fc_start"
        "wait_link", "drain", "counter", "far_lock", "mark", "in_reset", "far_reset",
        "fabric_corrupt", "expect", "bad_command", "cut_write", "deposit")
 OP = {name: code for code, name in enumerate(OPS)}
+OP.update(tap_scan=64, tap_check=65)
 
 
 class ScenarioError(Exception):
@@ -79,6 +82,11 @@ EVENT_KEYS["resets"] = EVENT_KEYS["resets"] | {"record"}
 IDENTIFICATION_KEYS = {"features", "reads"}
 CELL_COUNT_KEYS = {"flushed_at_least"}
 
+# Release 1.2 capture adjust: each port's board skew, RXC later than its data
+# by this many ns at the pins, and the window scan and PRESENT check of the
+# host model
+TOP_KEYS |= {"board_skew_ns"}
+
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
 GENERATOR_KEYS = {"count", "length", "pick", "vids", "pcps", "rate", "errors", "sequence"}
@@ -92,7 +100,7 @@ ACCESS_OPS = dict(write={"data"}, read={"value", "mask", "status", "nonzero"},
                   poll={"value", "mask"},
                   wait_us=set(), bad_command={"address", "data"}, cut_write={"data", "clocks"},
                   deposit={"value"}, map=set(), swap=set(), clear=set(), mark=set(),
-                  record=set())
+                  record=set(), tap_scan={"settle_us", "dwell_us"}, tap_check=set())
 STATUS_CODES = dict(ok=0xA0, timeout=0xA1, in_reset=0xA2, refused=0xA3)
 
 # Model checks and the type of their argument, None for a bare name
@@ -199,6 +207,11 @@ def check_keys(scenario):
                      for name in sorted(IDENTIFICATION_KEYS - set(identification))]
 
     problems += optional_object(scenario, "cell_counts", CELL_COUNT_KEYS)[1]
+    skews, found = optional_object(scenario, "board_skew_ns",
+                                   {str(port) for port in range(NUM_PORTS)})
+    problems += found
+    if skews is not None and not all(isinstance(value, (int, float)) for value in skews.values()):
+        problems.append("board_skew_ns must give a number of ns for each port it names")
     for number, entry in enumerate(scenario.get("resets", [])):
         if isinstance(entry, dict) and not isinstance(entry.get("record", []), list):
             problems.append(f"resets[{number}].record must be a list of addresses")
@@ -488,7 +501,17 @@ class Maps:
         self.history = []
 
 
-def access_ops(script, ops, maps):
+def scan_partner(scenario, port):
+    """Frame period of a port's partner in byte times. A scan needs it to send one frame
+    length at a constant rate."""
+    items = port_items(scenario, port)
+    if len(items) != 1 or "count" in items[0]:
+        raise ScenarioError(f"a tap scan of port {port} needs exactly one frame item on the "
+                            f"port, with a length and a repeat, so that its rate is known")
+    return items[0]["length"] + 8 + max(MIN_GAP, items[0].get("gap", MIN_GAP))
+
+
+def access_ops(script, ops, maps, scenario=None):
     for op in ops:
         if "write" in op:
             script.add("write", number(op["write"]), number(op["data"]))
@@ -544,6 +567,19 @@ def access_ops(script, ops, maps):
         elif "record" in op:
             script.add("counter", number(op["record"]))
 
+        # Steps 1 to 11 of the scan in the bench, then the CLEAR of step 12
+        elif "tap_scan" in op:
+            port = number(op["tap_scan"])
+            period = scan_partner(scenario or {}, port)
+            script.mark(f"tap scan {port} start")
+            script.add("tap_scan", port | tap_scan.HALF_WIDTH[port] << 8 | period << 16,
+                       round(float(op.get("settle_us", 2)) * 1000),
+                       round(float(op.get("dwell_us", 5)) * 1000))
+            script.mark(f"tap scan {port} end")
+            access_ops(script, [{"clear": True}], maps)
+        elif "tap_check" in op:
+            script.add("tap_check", number(op["tap_check"]))
+
 
 def build_script(scenario):
     script = Script()
@@ -561,14 +597,14 @@ def build_script(scenario):
         script.add("poll", regmap.ID, 0xFFFFFFFF, regmap.ID_VALUE)
         script.mark("reset values")
         for group in early:
-            access_ops(script, group["ops"], maps)
+            access_ops(script, group["ops"], maps, scenario)
     script.mark("configure")
     regmap.setup(script, scenario)
     script.add("wait_link", 300_000)
     script.mark("link up")
     for group in groups:
         if group.get("before") == "go":
-            access_ops(script, group["ops"], maps)
+            access_ops(script, group["ops"], maps, scenario)
     script.add("go")
 
     # Timed events after go
@@ -579,7 +615,7 @@ def build_script(scenario):
         elif kind in ("fc_stop", "fc_start", "far_reset"):
             script.add(kind)
         elif kind == "accesses":
-            access_ops(script, detail, maps)
+            access_ops(script, detail, maps, scenario)
         elif kind == "settings":
             script.mark("settings start")
             for name, value in detail.items():
@@ -614,6 +650,9 @@ def generate(scenario, directory):
     for port in range(NUM_PORTS):
         write_port_stim(directory / f"port{port}.stim", clocks[port],
                         [frame for frame in frames if frame["port"] == port])
+
+    skews = {int(port): value for port, value in scenario.get("board_skew_ns", {}).items()}
+    rgmii_timing.write_files(directory, skews)
 
     tail = scenario.get("reopen_tail")
     if tail is not None:

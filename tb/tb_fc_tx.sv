@@ -7,7 +7,7 @@ module tb_fc_tx (
   input  logic        stop,
   input  int          ppm_milli,
   input  int          corrupt_total,
-  output logic        fc_clk,
+  output wire         fc_clk,
   output logic [1:0]  fc_d
 );
 
@@ -52,12 +52,21 @@ module tb_fc_tx (
     return crc;
   endfunction
 
-  // Data is launched a quarter period ahead of each clock edge, so both
-  // edges sample in the middle of the bit
+  // Data is launched a quarter period ahead of each clock edge at the pins.
+  // fc_clk is the clock at the capture cells, later by its pin-to-DCC path
+  // (0.25 ns) and the assumed global insertion (1.0 ns), which the data's 50
+  // taps make up for, so both edges sample in the middle of the bit. The
+  // delay is inertial, which passes every half period down to 1.25 ns.
+  localparam real INSERTION = 1250.0;
+
+  logic pin_clk;
+
+  assign #(INSERTION) fc_clk = pin_clk;
+
   task automatic send_cycle(input logic [3:0] bits);
     fc_d = {bits[1], bits[3]};
-    #(period / 4.0) fc_clk = 1'b1;
-    last_rise = $realtime;
+    #(period / 4.0) pin_clk = 1'b1;
+    last_rise = $realtime + INSERTION;
     #(period / 4.0);
 
     // Reset as this edge left it
@@ -67,7 +76,7 @@ module tb_fc_tx (
     reset_now = fc_reset;
 
     fc_d = {bits[0], bits[2]};
-    #(period / 4.0) fc_clk = 1'b0;
+    #(period / 4.0) pin_clk = 1'b0;
     #(period / 4.0);
   endtask
 
@@ -78,7 +87,7 @@ module tb_fc_tx (
     if (!$value$plusargs("dir=%s", dir))
       dir = ".";
     log_file = $fopen($sformatf("%s/fc.log", dir), "w");
-    fc_clk = 1'b0;
+    pin_clk = 1'b0;
     fc_d = 2'b00;
     corrupted = 0;
     last_ppm = 0;

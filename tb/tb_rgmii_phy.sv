@@ -12,10 +12,37 @@ module tb_rgmii_phy #(
   output logic       done
 );
 
-  // The PHY's internal RXC delay is an assumed setting
-  localparam real CLOCK_DELAY = 2000.0;
   localparam real NOMINAL     = 8000.0;
   localparam real PPM_LIMIT   = 95.0;
+
+  // Without port<n>_timing.txt the data changes at once and RXC follows 2.0 ns
+  // later at the receiver, which stands for a PHY's internal clock delay
+  localparam real CLOCK_DELAY = 2000.0;
+
+  // With port<n>_timing.txt (tb/rgmii_timing.py), in ps: the window in which the
+  // PHY holds its data stable around its RXC edge, the RXC delay from the pin
+  // to the capture cells, and how much later RXC reaches the pin than the
+  // data. rxc is the clock at the capture cells. A data line that changes is
+  // toggled through the unstable part of the bit at most 500 ps apart, so a
+  // capture edge anywhere in it sees a change within its setup and hold.
+  localparam real TOGGLE_LIMIT = 500.0;
+
+  logic timed;
+  real  window_start;
+  real  window_end;
+  real  insertion;
+  real  board_skew;
+  real  clock_delay;
+  real  unstable;
+  real  pin_fall;
+  int   timing_file;
+
+  // Edges on their way to the capture cells, at most two at a time
+  real  edge_due [0:3];
+  logic edge_level [0:3];
+  int   edge_head = 0;
+  int   edge_tail = 0;
+  event edge_queued;
 
   string dir;
   int    stim;
@@ -25,7 +52,6 @@ module tb_rgmii_phy #(
   int    drift_cycles;
   int    cycle_count;
   real   period;
-  real   last_fall;
   logic  stopped;
 
   // Port reset and its SOFT_RESET bit as tb_reset_probe sees them in the
@@ -53,26 +79,65 @@ module tb_rgmii_phy #(
   int         tail_file;
   int         tail_log;
 
-  // One byte time, both nibbles
-  task automatic send_byte(input logic dv, input logic er, input logic [7:0] data);
-    rxd    = data[3:0];
-    rx_ctl = dv;
-    #(CLOCK_DELAY) rxc = 1'b1;
-    last_rise = $realtime;
-    #(period / 2.0 - CLOCK_DELAY);
+  // One nibble: its edge queued for the capture cells, then the data
+  task automatic launch(input logic level, input logic [4:0] value);
+    logic [4:0] changed;
+    int         toggles;
+    edge_due[edge_tail % 4] = $realtime + clock_delay;
+    edge_level[edge_tail % 4] = level;
+    edge_tail++;
+    -> edge_queued;
 
-    // Reset as this edge left it
+    changed = value ^ {rx_ctl, rxd};
+    toggles = 2 * $rtoi((unstable + 2.0 * TOGGLE_LIMIT - 1.0) / (2.0 * TOGGLE_LIMIT));
+    if (!timed || changed == '0 || toggles == 0)
+      {rx_ctl, rxd} = value;
+    else
+      for (int step = 0; step <= toggles; step++) begin
+        if (step > 0)
+          #(unstable / toggles);
+        {rx_ctl, rxd} = {rx_ctl, rxd} ^ changed;
+      end
+  endtask
+
+  // Waits on an event while the queue is empty, as the delay cell models do
+  always begin
+    if (edge_head == edge_tail)
+      @(edge_queued);
+    while (edge_head != edge_tail) begin
+      if (edge_due[edge_head % 4] > $realtime)
+        #(edge_due[edge_head % 4] - $realtime);
+      rxc = edge_level[edge_head % 4];
+      if (rxc)
+        last_rise = $realtime;
+      edge_head++;
+    end
+  end
+
+  // Reset as the last rising edge left it
+  task automatic sample_reset();
     released = reset_now && !port_reset && !port_hold;
     if (released)
       release_rise = last_rise;
     reset_now = port_reset;
     reset_seen = reset_seen || port_reset || port_hold;
+  endtask
 
-    rxd    = data[7:4];
-    rx_ctl = dv ^ er;
-    #(CLOCK_DELAY) rxc = 1'b0;
-    last_fall = $realtime;
-    #(period / 2.0 - CLOCK_DELAY);
+  // One byte time, both nibbles. The reset is sampled after the byte's
+  // rising edge has reached the cells and before the next one does.
+  task automatic send_byte(input logic dv, input logic er, input logic [7:0] data);
+    real start;
+    start = $realtime;
+    launch(1'b1, {dv, data[3:0]});
+    #(start + period / 2.0 - $realtime);
+    if (clock_delay < period / 2.0)
+      sample_reset();
+
+    launch(1'b0, {dv ^ er, data[7:4]});
+    pin_fall = start + period / 2.0 + clock_delay - insertion;
+    #(start + period - $realtime);
+    if (clock_delay >= period / 2.0)
+      sample_reset();
 
     // Slow drift, reversed at the limits
     cycle_count++;
@@ -81,6 +146,7 @@ module tb_rgmii_phy #(
         ppm_step = -ppm_step;
       ppm = ppm + ppm_step;
       period = NOMINAL * (1.0 + ppm * 1.0e-6);
+      set_delays();
     end
 
     // Dead PHY holds its pins where they are
@@ -94,6 +160,24 @@ module tb_rgmii_phy #(
     end
   endtask
 
+  // Launch to capture edge, and the unstable part of each bit, from the
+  // window at the pins. The stable window then ends where the next nibble's
+  // launch begins, whatever the period.
+  task automatic set_delays();
+    if (timed) begin
+      clock_delay = period / 2.0 - window_end + board_skew + insertion;
+      unstable = period / 2.0 - (window_end - window_start);
+    end else begin
+      clock_delay = CLOCK_DELAY;
+      unstable = 0.0;
+    end
+    if (clock_delay <= 0.0 || clock_delay >= period || unstable < 0.0) begin
+      $display("ERROR port %0d: timing %0.1f %0.1f %0.1f %0.1f gives a clock delay of %0.1f ps",
+               PORT, window_start, window_end, insertion, board_skew, clock_delay);
+      $fatal(1);
+    end
+  endtask
+
   task automatic idle(input int count);
     for (int i = 0; i < count; i++)
       send_byte(1'b0, 1'b0, 8'h00);
@@ -101,6 +185,7 @@ module tb_rgmii_phy #(
 
   initial begin
     int chosen;
+    int figures [4];
 
     rxc = 1'b0;
     rx_ctl = 1'b0;
@@ -123,6 +208,22 @@ module tb_rgmii_phy #(
     end
     if (aligning)
       align_file = $fopen($sformatf("%s/port%0d.align", dir, PORT), "w");
+
+    timed = 1'b0;
+    insertion = 0.0;
+    timing_file = $fopen($sformatf("%s/port%0d_timing.txt", dir, PORT), "r");
+    if (timing_file != 0) begin
+      if ($fscanf(timing_file, "%d %d %d %d", figures[0], figures[1], figures[2],
+                  figures[3]) != 4) begin
+        $display("ERROR port %0d: bad timing file", PORT);
+        $fatal(1);
+      end
+      window_start = figures[0];
+      window_end = figures[1];
+      insertion = figures[2];
+      board_skew = figures[3];
+      timed = 1'b1;
+    end
 
     tail_mode = 1'b0;
     tail_file = $fopen($sformatf("%s/port%0d_tail.txt", dir, PORT), "r");
@@ -179,6 +280,7 @@ module tb_rgmii_phy #(
     ppm = ppm_milli / 1000.0;
     ppm_step = step_milli / 1000.0;
     period = NOMINAL * (1.0 + ppm * 1.0e-6);
+    set_delays();
 
     // Clock runs from time zero, frames wait for start
     while (start !== 1'b1)
@@ -207,7 +309,7 @@ module tb_rgmii_phy #(
         end
       end
       send_byte(1'b1, 1'b0, 8'hD5);
-      first_time = $realtime + CLOCK_DELAY;
+      first_time = $realtime + clock_delay - insertion;
       filled_from = -1;
       release_at = -1;
       sfd_at = -1;
@@ -228,7 +330,7 @@ module tb_rgmii_phy #(
         if (tail_mode && released && filled_from >= 0 && release_at < 0)
           release_at = i;
       end
-      $fwrite(log_file, "F %0d %0.3f %0.3f\n", id, first_time, last_fall);
+      $fwrite(log_file, "F %0d %0.3f %0.3f\n", id, first_time, pin_fall);
       if (filled_from >= 0) begin
         $fwrite(tail_log, "T %0d %0d %0d %0d %02h\n", id, filled_from, release_at, sfd_at,
                 tail_fill);

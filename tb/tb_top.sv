@@ -100,6 +100,8 @@ module tb_top;
     .io   (qspi_io)
   );
 
+  tb_tap_host taps ();
+
   // Packer slot probe. It is left out of the gate-level build (GATE_LEVEL),
   // because the flattened netlist has no packer hierarchy to look into.
 `ifndef GATE_LEVEL
@@ -255,6 +257,10 @@ module tb_top;
   localparam int OP_BAD_COMMAND = 24;
   localparam int OP_CUT_WRITE   = 25;
   localparam int OP_DEPOSIT     = 26;
+
+  // Capture taps, numbered apart from the others
+  localparam int OP_TAP_SCAN    = 64;
+  localparam int OP_TAP_CHECK   = 65;
 
   localparam logic [7:0] STATUS_OK       = 8'hA0;
   localparam logic [7:0] STATUS_IN_RESET = 8'hA2;
@@ -457,6 +463,8 @@ module tb_top;
         OP_BAD_COMMAND: host.bad_command(a[7:0], b[15:0], c);
         OP_CUT_WRITE:   host.cut_write(a[15:0], b, int'(a[23:16]));
         OP_DEPOSIT:     deposit(a, {c, b});
+        OP_TAP_SCAN:    taps.scan(int'(a[2:0]), int'(a[15:8]), 8 * int'(a[31:16]), b, c);
+        OP_TAP_CHECK:   taps.check(int'(a[2:0]));
         default:       error($sformatf("unknown control operation %0d", op));
       endcase
     end

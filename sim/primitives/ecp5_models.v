@@ -120,27 +120,39 @@ module CLKDIVF #(parameter GSR = "DISABLED", parameter DIV = "2.0") (
       CDIVX <= ~CDIVX;
 endmodule
 
-// The model has no delay, because the clock insertion delay it compensates is zero here
+// DELAYG is a DELAYF that never moves
 module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
   input A, output Z
 );
-  assign Z = A;
+  DELAYF #(.DEL_MODE (DEL_MODE), .DEL_VALUE (DEL_VALUE)) element (
+    .A (A), .LOADN (1'b1), .MOVE (1'b0), .DIRECTION (1'b0), .Z (Z), .CFLAG ()
+  );
+
+  // The setting, so that a bench reads either cell alike
+  wire [31:0] tap = element.tap;
 endmodule
 
-// Same zero delay as DELAYG. The tap count follows LOADN and MOVE so that a
-// bench can read the setting, and a cell at an end ignores MOVE like the
-// vendor's model.
+// Transport delay of 25 ps per tap (the assumed delay_step of the RGMII
+// budget) and no fixed part, as in the budget. LOADN returns the cell to
+// DEL_VALUE, and a cell at an end ignores MOVE like the vendor's model.
 module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
-  input A, input LOADN, input MOVE, input DIRECTION, output Z, output reg CFLAG
+  input A, input LOADN, input MOVE, input DIRECTION, output reg Z, output reg CFLAG
 );
-  integer tap;
+  localparam real    TAP_STEP = 25.0;
+  localparam integer DEPTH    = 16;
+
+  integer  tap;
+  realtime due [0:DEPTH-1];
+  reg      level [0:DEPTH-1];
+  integer  head;
+  integer  tail;
 
   initial begin
     tap = DEL_VALUE;
     CFLAG = 1'b0;
+    head = 0;
+    tail = 0;
   end
-
-  assign Z = A;
 
   always @(negedge LOADN) begin
     tap = DEL_VALUE;
@@ -155,28 +167,106 @@ module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE
         tap = tap + 1;
       CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
     end
+
+  // Changes queue with the delay in force when they arrive, and one process
+  // works through the queue. Neither simulator keeps every event of an
+  // intra-assignment delay. A wait on the queue's indices would be evaluated
+  // at every time step under Verilator, so the process waits on an event, and
+  // only while the queue is empty. A change never overtakes an earlier one.
+  event queued;
+
+  always @(A) begin
+    if (tail - head >= DEPTH)
+      $display("ERROR %m: more than %0d changes in flight", DEPTH);
+    due[tail % DEPTH] = $realtime + tap * TAP_STEP;
+    level[tail % DEPTH] = A;
+    tail = tail + 1;
+    -> queued;
+  end
+
+  always begin
+    if (head == tail)
+      @(queued);
+    while (head != tail) begin
+      if (due[head % DEPTH] > $realtime)
+        #(due[head % DEPTH] - $realtime);
+      Z = level[head % DEPTH];
+      head = head + 1;
+    end
+  end
+
+  // An input set at time zero before this cell's processes started leaves
+  // no event, so it is copied once
+  initial
+    #1 if (head == tail)
+      Z = A;
 endmodule
 
 // Q0 is the rising-edge sample and Q1 the falling-edge sample after it, both
-// presented at the next rising edge
+// presented at the next rising edge. A sample is corrupted when D changed
+// within the setup or hold time of its edge: to X under Icarus, and inverted
+// under Verilator, which has no X, so that the run stays repeatable. A change
+// exactly on the edge of the window is allowed, with 1 ps for the rounding
+// of the bench's real-valued times.
 module IDDRX1F #(parameter GSR = "ENABLED") (
   input D, input SCLK, input RST, output reg Q0, output reg Q1
 );
-  reg rise_sample;
-  reg fall_sample;
+  // Assumed iddr_setup and iddr_hold of the RGMII budget
+  localparam real SETUP    = 300.0;
+  localparam real HOLD     = 300.0;
+  localparam real ROUNDING = 1.0;
 
-  always @(negedge SCLK)
-    fall_sample <= D;
+  reg      rise_sample;
+  reg      fall_sample;
+  reg      rise_bad;
+  reg      fall_bad;
+  realtime last_change;
+  realtime last_rise;
+  realtime last_fall;
+
+  function automatic corrupt(input bad, input value);
+`ifdef __ICARUS__
+    corrupt = bad ? 1'bx : value;
+`else
+    corrupt = bad ? ~value : value;
+`endif
+  endfunction
+
+  initial begin
+    rise_bad = 1'b0;
+    fall_bad = 1'b0;
+    last_change = -1.0e6;
+    last_rise = -1.0e6;
+    last_fall = -1.0e6;
+  end
+
+  // Hold, on the last sample of each edge
+  always @(D) begin
+    last_change = $realtime;
+    if ($realtime - last_rise < HOLD - ROUNDING)
+      rise_bad = 1'b1;
+    if ($realtime - last_fall < HOLD - ROUNDING)
+      fall_bad = 1'b1;
+  end
+
+  always @(negedge SCLK) begin
+    fall_sample = D;
+    fall_bad = $realtime - last_change < SETUP - ROUNDING;
+    last_fall = $realtime;
+  end
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin
-      rise_sample <= 1'b0;
+      rise_sample = 1'b0;
+      rise_bad = 1'b0;
       Q0 <= 1'b0;
       Q1 <= 1'b0;
     end else begin
-      Q0 <= rise_sample;
-      Q1 <= fall_sample;
-      rise_sample <= D;
+      Q0 <= corrupt(rise_bad, rise_sample);
+      Q1 <= corrupt(fall_bad, fall_sample);
+      rise_sample = D;
+      rise_bad = $realtime - last_change < SETUP - ROUNDING;
+      last_rise = $realtime;
     end
 endmodule
 

@@ -5,3 +5,5 @@
 `hsmodel.seq` is the per-destination sequence number of the cell header. `Stamper` holds the 32 counters and restart flags of the buffer's read side together with SEQ_ENABLE, and `take(dest)` gives bits 22:0 of the next cell to a destination. These are zero while its enable bit is clear, and otherwise the number in bits 15:0 with the restart flag in bit 16 until the number first wraps. `core_reset`, `board_reset` (which also clears SEQ_ENABLE) and `set_enable` restart destinations as the buffer does, and `stamp_events` runs a timed list of resets, enable writes and cells through one stamper. `Receiver` is what a destination card knows of one sender. `arrive(low)` tells whether a cell reads as a restart and how many cells it counts lost before it, and `unnumbered()` notes a cell with bits 22:0 zero. The scoreboard stamps every cell of the buffer tap with a `Stamper` and reads the received cells of each destination with a `Receiver`.
 
 `hsmodel.hold` is the eligibility rule of the programmable hold. `eligible(fill, slack, threshold, hold, budget)` is true when an idle close may take an open cell, that is when its fill (header included) is at least the threshold, when the hold of its class is 0, or when its slack to the deadline, taken as a signed 16-bit value, is at most `budget - hold`. The age is therefore taken against the budget in force, and a budget write moves the hold of cells already open. The testbench's hold checker applies the same rule in SystemVerilog. Both modules are tested in `tests/unit/test_model_seq.py`.
+
+`hsmodel.tap_scan` is the window scan of the bring-up guide. `clean(good, errors, elapsed_ns, frame_ns)` judges one tap from the rise of GOOD_FRAMES and of the error counters over a dwell, `widest(flags, committed)` finds the widest run of clean taps, and `choose(flags, committed, half_width)` gives the tap, the run and the rule: the middle of a run with edges on both sides, half the predicted width from the visible edge of a run cut off at tap 0 or 127, and the committed tap when the scan saw no edge. Run as a script on a scan file, it prints the choice, which is how the testbench's host model takes its decision. It is tested in `tests/unit/test_model_tap_scan.py`.
