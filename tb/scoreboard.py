@@ -480,8 +480,11 @@ class Run:
                 streams[ctx].append(("cell", without_stamp(slot.data), 64 - used >= 3, segments,
                                      slot.start_ns))
 
+        # The start mark comes before the reset's QSPI write lands, so a frame whose
+        # last cell arrived inside the window may have lost its tail to it as well
         for ctx, pending in partial.items():
-            if not any(start > last_cell[ctx] for start in cut_starts):
+            if not any(start > last_cell[ctx] or start <= last_cell[ctx] <= end
+                       for start, end in truncating):
                 self.result.fail(f"context {ctx}: frame from port {pending[0]} never finished")
         return delivered, streams
 

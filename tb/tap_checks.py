@@ -43,6 +43,15 @@ class Taps:
         self.committed, _ = rgmii_timing.committed()
         self.log = read_tap_log(run.directory / "tap.log")
 
+        # Every TAP[n] write of the host model, the scan's own included, as (time, tap)
+        self.writes = defaultdict(list)
+        host = run.directory / "host.log"
+        if host.is_file():
+            for _, fields in logs.lines(host):
+                port = int(fields[2], 16) - TAP_BASE if fields[0] == "W" else -1
+                if 0 <= port < rgmii_timing.NUM_PORTS:
+                    self.writes[port].append((logs._ns(fields[1]), int(fields[3], 16) & 0x7F))
+
         # Scans as marked by the control script, (port, start, end)
         self.scans = []
         opened = {}
@@ -62,15 +71,23 @@ class Taps:
         lo, hi = self.window(port)
         return not lo <= self.committed[port] <= hi
 
+    def set_at(self, port):
+        """When a port whose committed tap is outside its window was first set: the end of
+        its first scan, or its first TAP[n] write outside a scan."""
+        scans = [(start, end) for scanned, start, end in self.scans if scanned == port]
+        times = [end for _, end in scans]
+        times += [time for time, _ in self.writes[port]
+                  if not any(start <= time <= end for start, end in scans)]
+        return min(times, default=float("inf"))
+
     def exposure(self):
         """Per port, times in which frames may be lost to capture errors: from the start
-        until the first scan of a port whose committed tap is outside its window, and
-        during every scan."""
+        until a port whose committed tap is outside its window is first set, and during
+        every scan."""
         ranges = defaultdict(list)
         for port in range(rgmii_timing.NUM_PORTS):
             if self.outside(port):
-                ends = [end for scanned, _, end in self.scans if scanned == port]
-                ranges[port].append((0.0, min(ends, default=float("inf")) + AFTER_SCAN_NS))
+                ranges[port].append((0.0, self.set_at(port) + AFTER_SCAN_NS))
         for port, start, end in self.scans:
             ranges[port].append((start, end + AFTER_SCAN_NS))
         return ranges
@@ -90,9 +107,9 @@ class Taps:
         for (port, start, end), result in zip(self.scans, self.log["scans"]):
             self.check_scan(port, start, end, result, sent)
         for port in range(rgmii_timing.NUM_PORTS):
-            if self.outside(port) and not any(scanned == port for scanned, _, _ in self.scans):
+            if self.outside(port) and self.set_at(port) == float("inf"):
                 fail(f"port {port}: its committed tap {self.committed[port]} is outside its "
-                     f"window {self.window(port)} and it was never scanned")
+                     f"window {self.window(port)} and it was never scanned or written")
         self.check_recorded()
 
     def check_scan(self, port, start, end, result, sent):
@@ -143,11 +160,9 @@ class Taps:
         self.run.result.figures["model"].append(text)
 
     def check_recorded(self):
-        """A recorded read of TAP[n] after a reset shows the port's last setting, settled."""
+        """A recorded read of TAP[n] shows, settled, the last tap written to the port before
+        the mark ahead of the read, or the committed tap."""
         fail = self.run.result.fail
-        scan_ends = {}
-        for (port, _, end), result in zip(self.scans, self.log["scans"]):
-            scan_ends.setdefault(port, []).append((end, result[4]))
         mark_times = {number: time for time, number in self.run.bench["marks"]}
         count = 0
         for address, value, status, mark in self.run.bench["reads"]:
@@ -157,9 +172,9 @@ class Taps:
             count += 1
             time = mark_times.get(mark, 0.0)
             tap = self.committed[port]
-            for end, chosen in scan_ends.get(port, []):
-                if end <= time:
-                    tap = chosen
+            for written, data in self.writes[port]:
+                if written <= time:
+                    tap = data
             expected = tap << 8 | tap
             if status != "a0" or int(value, 16) != expected:
                 where = self.run.mark_names.get(mark, "the start")
