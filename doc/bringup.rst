@@ -606,8 +606,7 @@ Centring the RGMII capture (release 1.2)
 ----------------------------------------
 
 Release 1.2 replaces each port's fixed data delay with one that the host can
-step (TAP[n] at ``0x0010 + n``). The RTL does not have it yet. After
-configuration every port captures with the taps that the budget of
+step (TAP[n] at ``0x0010 + n``). After configuration every port captures with the taps that the budget of
 :doc:`pins` set for assumed PHY and trace figures. On a real board the
 host can scan the taps of a port and move them to the middle of the window
 in which the port receives without errors.
@@ -798,7 +797,9 @@ tx soft reset on this card, and FLUSHED[12] rose by three at that reset. A
 gap with no matching rise in FLUSHED points at the fabric, or at a cell sent
 with an inverted CRC (BAD_CRC_CELLS).
 
-None of the four release 1.2 sections above has been simulated yet.
+Of the release 1.2 sections above, identification, the centring of the
+capture and the cell counts have been simulated, and the lane test and the
+monitor have not.
 
 What has been simulated
 -----------------------
@@ -837,6 +838,13 @@ and :doc:`interface`).
                                in ``registers``
    numbering and hold          the ``seq_*`` and ``hold_*`` scenarios, and the full-rate
                                runs with SEQ_ENABLE all ones and every HOLD at 511
+   capture taps and the scan   ``tap_committed_capture`` (TAP[n] reset values and a host
+                               reset), the scan with a window inside the range
+                               (``tap_scan_inside``) and one cut off at tap 0
+                               (``tap_scan_cut_off``), and taps kept over core, port and
+                               host resets (``tap_survives_resets``,
+                               ``tap_written_resets``), with the PHY timing of
+                               :doc:`pins` modelled as :doc:`testbench` describes
    ==========================  ==============================================================
 
 These parts of the page have been exercised only in the unit designers'

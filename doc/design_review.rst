@@ -185,30 +185,31 @@ Release 1.2 review
 The release 1.2 plan (identification, RGMII capture adjust, fabric lane test,
 latency and occupancy monitor) was reviewed in the same way, by reading where
 each new part meets the release 1.1 design, and the plan was changed for
-every finding below. Of the release 1.2 RTL, identification and the cell
-counts are built, so row V5 has its test. The other rows are planned, and
-their tests are to be added to :doc:`verification`.
+every finding below. Of the release 1.2 RTL, identification, the cell
+counts and the capture adjust are built, so rows V1, V2, V3 and V5 have their
+tests. The other rows are planned, and their tests are to be added to
+:doc:`verification`.
 
 .. table:: Release 1.2 review findings
 
    ===  ==============================================  ========  ==================================  ======================  ===========  =======
    #    Failing case                                    Severity  Fix, or reason for none             Covered by              Run by       State
    ===  ==============================================  ========  ==================================  ======================  ===========  =======
-   V1   A scan moves port 4 from tap 3 to 62 on a       high      Delay cells, TARGET and PRESENT     tap_survives_resets     tb-ci        planned
-        board with 1.5 ns of skew. A core reset, the              are reset only by configuration
+   V1   A scan moves port 4 from tap 3 to 62 on a       high      Delay cells, TARGET and PRESENT     tap_survives_resets,    tb-release,  passing
+        board with 1.5 ns of skew. A core reset, the              are reset only by configuration     tap_written_resets      tb-ci
         only way to clear PTR_FATAL, also resets the              and the board reset. The
         port and reloads tap 3, so the port drops                 controller never pulses MOVE at
         every frame until a new scan. A host reset                an end and leaves one through
         returns the controller's present tap to 3                 LOADN, so it counts no step that
         while the cells stay at 62, and restoring 62              the cells ignore (clocks page).
         then drives the cells to 121.
-   V2   The budget gives port 4 a window from tap -45   medium    A run cut off at tap 0 or 127 is    tap_scan_cut_off,       tb-ci        planned
+   V2   The budget gives port 4 a window from tap -45   medium    A run cut off at tap 0 or 127 is    tap_scan_cut_off,       tb-release   passing
         to 50. The scan sees 0 to 50 and centres at               placed half the predicted window    tap_scan_inside
         25, which cuts the setup slack from 0.98 ns               width (28 or 48 taps) from its
         at the committed tap to 0.43 ns.                          visible edge. The pins page lists
                                                                   every port's whole predicted
                                                                   window.
-   V3   The testbench's RXC has no insertion delay, so  medium    The testbench gives each RXC its    every release 1.1       tb-ci,       planned
+   V3   The testbench's RXC has no insertion delay, so  medium    The testbench gives each RXC its    every release 1.1       tb-ci,       passing
         with a real DELAYF model the 78 taps of port              routed pin-to-DCC delay and the     scenario,               tb-release
         3 put its data 50 ps before the capture edge,             assumed global insertion, so the    tap_committed_capture
         and every release 1.1 scenario that uses port             committed taps centre the data as
@@ -235,15 +236,24 @@ their tests are to be added to :doc:`verification`.
    =====================  ==================================================================
    tap_survives_resets    A scan of port 4, then a core, a port and a host reset in turn,
                           each followed by traffic on port 4 with no loss, and PRESENT read
-                          back equal to the setting of the delay cell models (V1).
+                          back equal to the setting of the delay cell models (V1). Port 4
+                          has 1.5 ns of skew, the scan sets tap 62, and a second host
+                          reset lands while the controller steps. Passing.
+                          ``tap_written_resets`` does the same in CI with the tap
+                          written instead of scanned. Passing, and failing on a copy whose
+                          core reset reloads the committed taps.
    tap_scan_cut_off       The host model scans a port whose PHY model puts the committed
                           tap outside the window and the window across tap 0. The port
                           loses frames until the scan, and the chosen tap lies half the
-                          predicted width inside the visible edge (V2).
-   tap_scan_inside        The same with a window inside the range, centred (V2).
+                          predicted width inside the visible edge (V2). Port 3 with its RXC
+                          1.5 ns early sees taps 0 to 45 and takes tap 17. Passing.
+   tap_scan_inside        The same with a window inside the range, centred (V2). Port 0
+                          with its RXC 0.8 ns late sees taps 54 to 110 and takes tap 82.
+                          Passing.
    tap_committed_capture  Every port captures cleanly at its committed tap with the RXC
                           delay, DELAYF and IDDRX1F window models in place (V3). Every
-                          release 1.1 scenario runs with the same models.
+                          release 1.1 scenario runs with the same models. Passing, and
+                          every port loses frames when the bench drops the RXC insertion.
    monitor_xoff_relink    One destination held past its fill, then XON, then a relink,
                           all under traffic. No late cell is counted, and each class
                           minimum equals the one the scoreboard computes for the cells

@@ -174,9 +174,8 @@ Predicted capture windows (release 1.2)
 
 Release 1.2 lets the host move each port's data taps over the whole range of
 0 to 127 and scan for the window in which the port receives without errors
-(:doc:`bringup`). The RTL does not have this yet. Each data pin's DELAYG
-becomes a DELAYF with the same committed tap, and the pins, I/O standards and
-clocks stay as they are. This section gives the window that each port should
+(:doc:`bringup`). Each data pin's DELAYG has become a DELAYF with the same
+committed tap, and the pins, I/O standards and clocks stay as they are. This section gives the window that each port should
 show, so that a scan on a board can be compared with the budget above.
 
 A tap ``t`` delays the data by ``0.025 t`` ns, and the capture is clean when
@@ -238,7 +237,9 @@ setup and 0.97 ns of hold slack after the spread. The middle of the visible
 run, tap 25, would leave only 0.43 ns of setup slack, which was the failing
 case V2 of :doc:`design_review`.
 
-A clean run narrower than the predicted width, or one shifted from the
-prediction by more than the spread, means that an assumed figure does not
-hold for that board. The board team should find which one before the card
+The testbench models this timing (:doc:`testbench`), and its scans find
+exactly the runs that the formula gives, for example 0 to 45 for port 3 with
+its RXC 1.5 ns early. A clean run narrower than the predicted width, or one
+shifted from the prediction by more than the spread, means that an assumed
+figure does not hold for that board. The board team should find which one before the card
 ships, because the budget above rests on them.

@@ -38,6 +38,8 @@ Structure
    tb_reset_probe       Probe on the reset of every domain
    tb_hold_check        Second model of the hold beside the flush scanner, which
                         judges every idle close
+   tb_tap_host          The host model's capture tap accesses: the window scan
+                        and the check of PRESENT against the delay cell models
    ===================  =========================================================
 
 All bench files use ``timescale 1ps/1fs``, so clock offsets of a fraction of a
@@ -47,11 +49,9 @@ few thousand cycles, turning back at 95 ppm. The flow-control clock is
 150 MHz with its own offset, and a scenario can move it far outside the
 tolerance to act as a wrong clock.
 
-The PHY model drives RXD and RX_CTL at the start of each half cycle and RXC
-2.0 ns later, which stands for the PHY's internal clock delay (an assumed
-setting). Every port uses this timing, including the bottom ports whose PHYs
-are edge-aligned on the board, because the DELAYG model and the clock routing
-in simulation have no delay. A frame is preceded by seven preamble bytes and the SFD, and frames
+Each PHY model sends its data with the timing that the RGMII budget of
+:doc:`pins` assumes for its port, as described under Capture timing below. A
+frame is preceded by seven preamble bytes and the SFD, and frames
 are at least 12 byte times apart. RX_ER is shown by clearing RX_CTL on the
 falling edge of one byte in the middle of the frame. A stopped PHY holds its
 pins where they are, so its clock simply disappears.
@@ -74,11 +74,85 @@ corrupted slot is logged with its true contents, so the scoreboard knows which
 frames the far end lost.
 
 The flow-control model sends one word every 16 ``fc_clk`` cycles. Data is
-launched a quarter period ahead of each clock edge, so the design's IDDRX1F
-samples in the middle of the bit. It logs every word with its start and end
+launched a quarter period ahead of each clock edge at the pins. The model's
+``fc_clk`` stands for the clock at the capture cells, 1.25 ns later than at the
+pin (the dedicated pin-to-DCC path and the assumed global insertion), which is
+what the 50 taps of the data lanes make up for, so the IDDRX1F model samples in
+the middle of the bit. It logs every word with its start and end
 at the pins, whether it was sent good, and its ``far_lock`` and XOFF fields.
 A word interrupted by a clock stop ends when its last bit has been sent after
 the restart.
+
+Capture timing
+--------------
+
+The design's RGMII and flow-control data pass through the DELAYF and DELAYG
+models of ``sim/primitives``, which delay the data by 25 ps a tap
+(``delay_step``, assumed) with no fixed part, as the budget does. The delay is
+a transport delay, so pulses shorter than it pass. A DELAYF tracks the tap that
+``LOADN`` and ``MOVE`` set, ignores ``MOVE`` at an end like the vendor's model
+and raises ``CFLAG`` there, and a DELAYG is a DELAYF that never moves. The
+IDDRX1F model checks every sample against the assumed 0.3 ns setup and 0.3 ns
+hold of the budget. A sample whose data changed inside that window is
+corrupted: under Icarus it becomes X, and under Verilator, which has no X, it
+is inverted, so that a run stays repeatable and a marginal capture is always
+wrong. A change exactly on the boundary passes, with 1 ps allowed for the
+rounding of real-valued times.
+
+The clock at the capture cells is the design's ``rgmii_rxc`` pin, because the
+clock routing in simulation has no delay. The PHY model therefore launches its
+data earlier than that clock by the port's routed pin-to-DCC delay (listed in
+``tb/rgmii_timing.py`` from :doc:`pins`), the assumed 1.0 ns of the global
+network and the board skew of the scenario. Ports 0 to 3 hold their data from
+1.0 ns before their RXC edge at the pins to 1.0 ns after it, and ports 4 to 7
+from 0.5 ns to 3.5 ns after it, which are the assumed PHY windows of the
+budget. In the rest of each bit, a data line that changes toggles at least
+every 500 ps, so any capture edge there sees a change within its 0.6 ns of
+setup and hold. A line that keeps its value does not move. ``stimgen`` writes
+these figures for every port into ``port<n>_timing.txt``, from
+``flow/io_budget.txt`` and the RXC table.
+
+With these models a port captures cleanly at tap ``t`` exactly when the formula
+of the predicted windows in :doc:`pins` holds, and the committed taps sit in
+the middle of those windows. ``board_skew_ns`` in a scenario makes a port's RXC
+reach its pin later than its data by that many ns, and a negative value makes
+it earlier, so the window moves up or down by 40 taps per ns. For example,
+port 4 with 1.5 ns of skew has its window at 15 to 110 taps, and its committed
+tap 3 captures every changing bit wrongly.
+
+The window scan of :doc:`bringup` runs in ``tb_tap_host``, as one control
+operation. It reads PORT_STATUS and TAP[n], then for every tap from 0 to 127
+writes TAP[n], reads it until BUSY is clear and checks that TARGET and PRESENT
+equal the tap and that all five delay cell models of the port are at PRESENT.
+It then waits ``settle_us``, reads GOOD_FRAMES, FCS_ERRORS, RUNTS, OVERSIZE and
+CODE_ERRORS, waits ``dwell_us`` and reads them again. The rises and the time
+between the two GOOD_FRAMES reads go to ``scan<n>.txt``. The bench then calls
+``model/hsmodel/tap_scan.py`` on that file through ``$system``, so the tap is
+chosen by the reference model's rule as host software would choose it, writes
+the chosen tap and checks it as before. ``stimgen`` adds the CLEAR of the
+guide's last step. Icarus has no ``$system``, so a scan fails there. A tap is
+clean when no error counter rose and GOOD_FRAMES rose by the frames that the
+partner sent between the two reads, give or take one at each end. The bench
+waits 2 us and dwells 5 us by default instead of the guide's 20 us and 10 ms,
+because its partner sends only 64-byte frames. With the four other counter
+reads the two GOOD_FRAMES reads are about 25 us apart, so about 37 frames are
+counted at each tap, and one tap takes about 66 us. A scan of 128 taps takes
+about 8.5 ms of simulated time, so the scans are release scenarios.
+
+``tb/tap_checks.py`` judges the taps after the scoreboard. For every scan it
+chooses the tap again from ``scan<n>.txt`` with ``hsmodel.tap_scan`` and
+requires the one that the bench set. The clean run must equal the port's
+window as the timing above gives it, clamped to 0 to 127, and the chosen tap
+must lie inside the window, at half the predicted width from the visible edge
+when the run was cut off. A port whose committed tap lies outside its window
+must lose at least one good frame before its first scan. Its frames may be
+lost from the start until 20 us after that scan, or after its first TAP[n]
+write outside a scan, and any port's frames during its own scans. Every
+other good frame must be delivered as usual. A recorded read of TAP[n] must
+show TARGET and PRESENT, with BUSY clear, at the last tap written to the port
+before the mark ahead of the read (``host.log`` has every write, the scan's
+too), or at the committed tap. ``tap.log`` lists every
+PRESENT check (``C``) and every scan's start (``B``) and result (``S``).
 
 Slot probe
 ----------
@@ -391,6 +465,8 @@ it does not implement, and names the file and the key, before anything runs.
    identification                 ``features``, the FEATURES value of the image, and
                                   ``reads``, the least number of recorded reads of each
                                   of VERSION, BUILD_ID and FEATURES (below)
+   board_skew_ns                  Per port (``"0"`` to ``"7"``), how many ns later RXC
+                                  reaches the pin than the data, default 0
    cell_counts                    Reads CELLS_SENT and FLUSHED of all 32 destinations
                                   after the drain and checks them (below).
                                   ``flushed_at_least`` is the least number of taken cells
@@ -467,6 +543,13 @@ Addresses and values are numbers or strings such as ``"0x1008"``.
                                            itself
    ``record``                              QSPI READ whose data and status go to
                                            ``bench.log``, judged by the scoreboard
+   ``tap_check``                           READ TAP[n] of the port named until BUSY is clear,
+                                           and PRESENT must equal the tap of all five delay
+                                           cell models of the port
+   ``tap_scan``, ``settle_us``,            The window scan of the port named (Capture
+   ``dwell_us``                            timing, above), then CLEAR. The port needs one
+                                           frame item with a ``repeat``, so that the
+                                           partner's rate is known.
    ======================================  =================================================
 
 A deposit writes the counter where the design keeps it. A core counter is a
@@ -859,6 +942,14 @@ Scenarios
    hold_shared_stamp       Pairs of ports end frames together into one context,
                            threshold 48 and holds of 60 ticks, at least one
                            same-stamp idle close that does nothing (U3)
+   tap_committed_capture   Every port at its committed tap with the capture timing
+                           models: TAP[n] reset values, PRESENT against the delay
+                           cells, a host reset with TAP[4] as its first access, and
+                           every frame received clean (V3)
+   tap_written_resets      Port 4 with RXC 1.5 ns late and TAP[4] written to 62,
+                           then core, port and host resets, one host reset while the
+                           controller steps, with no loss after each and PRESENT
+                           equal to the delay cells (V1)
    registers_upgrade       Reset values and fields of FILL_THRESHOLD, HOLD[k] and
                            SEQ_ENABLE, writes that must not reach a neighbour,
                            values kept over a core reset
@@ -892,6 +983,16 @@ Scenarios
    full_mixed              Random lengths and contexts at line rate for 10 ms (D3)
    recovery_half_burst     Half the largest accepted burst, then in-envelope
                            64-byte frames, no drop after the recovery time
+   tap_scan_inside         Port 0 with RXC 0.8 ns late, committed tap below the
+                           window: frames lost until the scan, which centres the tap
+                           at 82 in the run of 54 to 110 (V2)
+   tap_scan_cut_off        Port 3 with RXC 1.5 ns early, committed tap above the
+                           window of -10 to 45: frames lost until the scan, which
+                           places the tap 28 below the visible edge, at 17 (V2)
+   tap_survives_resets     Port 4 with RXC 1.5 ns late, scanned to tap 62, then core,
+                           port and host resets, one host reset while the controller
+                           steps, with no loss after each and PRESENT equal to the
+                           delay cells (V1)
    phy_absent_short        phy_absent cut to two frames a port, for the four-state
                            run
    smoke_features          smoke with numbering for every destination and the
@@ -1025,3 +1126,18 @@ a value that replaces a pending one.
 
 Verilator is a two-state simulator, so the unknown-value check only means
 something in the Icarus run.
+
+The capture models stand for one board at one temperature, with the assumed
+figures of the budget exact. They leave out jitter, duty-cycle error and the
+spread that the budget takes off each side, so a simulated window has sharp
+edges and is as wide as the prediction, and the scans only show that the
+host model and the controller find the window that the figures give. A data
+line that keeps its value never corrupts a sample, as on a board, so a port
+carrying only idle bytes or preamble shows no error at any tap. The models
+cost simulation time, because every change of a data line is scheduled
+through a delay queue and a changing line toggles up to five times per bit.
+The CI set took 18 min 22 s on three jobs with them, and tb_top ran at 13 to
+14 us of simulated time per second beside other jobs on a loaded machine,
+against 21 to 28 us/s without them. The PRESENT check and the scan need the
+RTL hierarchy and ``$system``, so they fail in the gate-level run and under
+Icarus.

@@ -450,8 +450,9 @@ with both features on.
 Release 1.2
 -----------
 
-The identification registers and the per-destination cell counts of release
-1.2 are in the RTL, and three CI tests cover them. Capture adjust, lane test
+The identification registers, the per-destination cell counts and the
+capture adjust of release 1.2 are in the RTL. Three CI tests cover the first
+two, and two CI and three release tests the capture adjust. The lane test
 and the monitor are not built yet, and their tests in :doc:`design_review`
 are still planned.
 
@@ -516,6 +517,46 @@ FEATURES with bit 2 set, VERSION one lower, FLUSHED[0] one higher,
 CELLS_SENT[7] one lower and CELLS_SENT[20] 100 higher after the CLEAR. With
 one RTL file changed after the build, every BUILD_ID read failed against the
 new hash.
+
+The capture adjust tests run with the timing models of :doc:`testbench`, in
+which each port's data reach the IDDRX1F model with the PHY window, RXC
+insertion and taps of the budget, so every CI and release scenario now runs
+with them. ``tap_committed_capture`` reads the TAP[n] reset values and checks
+PRESENT against the delay cell models before and after traffic and after a
+host reset, and all 320 frames of the eight ports arrive clean. The three
+scans each take about 8.5 ms of simulated time and 15 minutes, so they are
+release tests. Each clean run equals the window that the budget's formula
+gives, and the tap chosen by ``hsmodel.tap_scan`` is the one that the
+controller reached.
+
+.. table:: Capture adjust tests
+
+   ======================  =========================================================
+   Test                    Result
+   ======================  =========================================================
+   tap_committed_capture   Pass. GOOD_FRAMES 40 on every port, no error counted,
+                           TAP[4] ``0x00000303`` as the first access after the host
+                           reset.
+   tap_written_resets      Pass. TAP[4] ``0x00003E3E`` after the core reset, the
+                           port 4 reset, both host resets, and 20 reached through
+                           the second host reset.
+   tap_scan_inside         Pass. Port 0 clean from 54 to 110, centred at 82, 52 good
+                           frames lost at tap 50 before the scan.
+   tap_scan_cut_off        Pass. Port 3 clean from 0 to 45, cut off at 0, tap 17
+                           (27 taps above the hidden edge at -10), 52 good frames
+                           lost at tap 78 before the scan.
+   tap_survives_resets     Pass. Port 4 clean from 15 to 110, centred at 62, kept
+                           over the core, port and host resets with no loss outside
+                           their windows.
+   ======================  =========================================================
+
+Each check was seen to fail. Without the RXC insertion in the bench, every
+port of ``smoke_short`` counted code errors and the tap checker reported its
+committed tap outside its window. With the core soft reset added to the
+delay controller's reset in a copy of ``hs_main``, ``tap_written_resets``
+failed on TAP[4] reading ``0x00000303`` after the core reset and on 25 to 65
+frames of port 4 lost. With the model's cut-off rule replaced by the middle
+of the run, two of its unit tests failed.
 
 Protocol models
 ---------------

@@ -82,9 +82,8 @@ EVENT_KEYS["resets"] = EVENT_KEYS["resets"] | {"record"}
 IDENTIFICATION_KEYS = {"features", "reads"}
 CELL_COUNT_KEYS = {"flushed_at_least"}
 
-# Release 1.2 capture adjust: each port's board skew, RXC later than its data
-# by this many ns at the pins, and the window scan and PRESENT check of the
-# host model
+# Release 1.2 capture adjust: how much later each port's RXC reaches its pin
+# than the data, in ns
 TOP_KEYS |= {"board_skew_ns"}
 
 CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}

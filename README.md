@@ -170,10 +170,12 @@ planted faults 16 and 17 and change documents and run records only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
     took 9.3 minutes in run 12.
 11. **Release 1.2 is partly built.** Capture adjust (DELAYF and its
-    controller), the fabric lane test and check, and the latency and
-    occupancy monitor are specified in the interface, clock, pin, link,
-    rates and bring-up pages but are not in the RTL or the testbench, so
-    FEATURES reads 0x3 and review rows V1 to V4 have no test. The cell counts
+    controller) is in the RTL and tested (rows V1 to V3). The fabric lane
+    test and check and the latency and occupancy monitor are specified in
+    the interface, clock, pin, link, rates and bring-up pages but are not in
+    the RTL or the testbench, so review row V4 has no test. FEATURES still
+    reads 0x3, although the interface page sets bit 2 for an image with
+    TAP[n], and `ident_registers` expects 0x3. The cell counts
     take 64 event accumulators of 8 flops in the host port, which grew by
     1,234 LUTs (+31.62 %); accumulating in LUT RAM would take far less.
 12. **The cell stream at reset values is no longer that of release 1.1.1.**
