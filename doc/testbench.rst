@@ -1136,8 +1136,10 @@ line that keeps its value never corrupts a sample, as on a board, so a port
 carrying only idle bytes or preamble shows no error at any tap. The models
 cost simulation time, because every change of a data line is scheduled
 through a delay queue and a changing line toggles up to five times per bit.
-The CI set took 18 min 22 s on three jobs with them, and tb_top ran at 13 to
-14 us of simulated time per second beside other jobs on a loaded machine,
-against 21 to 28 us/s without them. The PRESENT check and the scan need the
+On a machine shared with other work, tb_top ran ``smoke_short`` at 16.5 to
+18.3 us of simulated time per second and ``first_cycle_rx3`` at 15.2 to 15.6
+us/s with them, against 21.3 and 28.2 us/s without them. The CI set, before the
+two tap scenarios joined it, took 18 min 22 s on three jobs. A scan scenario
+takes about 15 minutes. The PRESENT check and the scan need the
 RTL hierarchy and ``$system``, so they fail in the gate-level run and under
 Icarus.
