@@ -16,6 +16,7 @@ import logs
 import monitor_checks
 import regmap
 import stimgen
+import tap_checks
 
 LATENCY_NS = 15_000.0
 STOP_TO_LAST_CELL_NS = 1_000.0
@@ -240,6 +241,7 @@ class Run:
         maps = self.directory / "maps.json"
         self.maps = [{int(vid): dest for vid, dest in table.items()}
                      for table in json.loads(maps.read_text())] if maps.is_file() else []
+        self.taps = tap_checks.Taps(self)
 
     # Disturbances
 
@@ -290,6 +292,8 @@ class Run:
                 continue
             for port in ports:
                 ranges[port].append((low, high))
+        for port, captures in self.taps.exposure().items():
+            ranges[port] += captures
         return ranges
 
     def held(self):
@@ -486,8 +490,11 @@ class Run:
                 streams[ctx].append(("cell", without_stamp(slot.data), 64 - used >= 3, segments,
                                      slot.start_ns))
 
+        # The start mark comes before the reset's QSPI write lands, so a frame whose
+        # last cell arrived inside the window may have lost its tail to it as well
         for ctx, pending in partial.items():
-            if not any(start > last_cell[ctx] for start in cut_starts):
+            if not any(start > last_cell[ctx] or start <= last_cell[ctx] <= end
+                       for start, end in truncating):
                 self.result.fail(f"context {ctx}: frame from port {pending[0]} never finished")
         return delivered, streams
 
@@ -1680,6 +1687,7 @@ class Run:
         self.check_latency(sent)
         self.check_counters(sent)
         self.check_identification()
+        self.taps.check(sent)
         self.check_cell_counts()
         lanes.check(self)
         monitor_checks.check(self, sent)

@@ -100,6 +100,8 @@ module tb_top;
     .io   (qspi_io)
   );
 
+  tb_tap_host taps ();
+
   // Packer slot probe. It is left out of the gate-level build (GATE_LEVEL),
   // because the flattened netlist has no packer hierarchy to look into.
 `ifndef GATE_LEVEL
@@ -266,6 +268,10 @@ module tb_top;
   localparam int OP_FAR_LANE_CHECK  = 27;
   localparam int OP_FAR_LANE_TEST   = 28;
   localparam int OP_FAR_LANE_INJECT = 29;
+
+  // Capture taps, numbered apart from the others
+  localparam int OP_TAP_SCAN    = 64;
+  localparam int OP_TAP_CHECK   = 65;
 
   localparam logic [7:0] STATUS_OK       = 8'hA0;
   localparam logic [7:0] STATUS_IN_RESET = 8'hA2;
@@ -471,6 +477,8 @@ module tb_top;
         OP_FAR_LANE_CHECK:  fabric.lane_check(a[0]);
         OP_FAR_LANE_TEST:   fc_model.lane_test(a[0]);
         OP_FAR_LANE_INJECT: fc_model.inject(int'(a[0]));
+        OP_TAP_SCAN:    taps.scan(int'(a[2:0]), int'(a[15:8]), 8 * int'(a[31:16]), b, c);
+        OP_TAP_CHECK:   taps.check(int'(a[2:0]));
         default:       error($sformatf("unknown control operation %0d", op));
       endcase
     end
