@@ -550,6 +550,13 @@ controller reached.
                            their windows.
    ======================  =========================================================
 
+With the models in, every CI scenario passed on this branch (58 of 58, in
+``python3 tb/run.py`` runs of two and three jobs), and so did the 18 release
+scenarios at reset values (42 min on three jobs) and the three scans.
+``smoke_short`` passed under Icarus with the X-corrupting IDDRX1F model. The
+``--features`` pass, the gate-level run, the rest of ``make fourstate``,
+coverage, synthesis and packing were not run with them.
+
 Each check was seen to fail. Without the RXC insertion in the bench, every
 port of ``smoke_short`` counted code errors and the tap checker reported its
 committed tap outside its window. With the core soft reset added to the
