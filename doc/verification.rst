@@ -491,9 +491,8 @@ release set.
 operation, so the scoreboard judges every value. It takes VERSION from
 ``flow/release.txt`` and computes BUILD_ID with its own code from the files
 that :doc:`interface` lists, in the Makefile's order, so the flow's generator
-and the testbench check each other. The image has numbering and the hold but
-none of the other three capabilities, so the scenario expects FEATURES
-``0x00000003``, and that value must change as each part lands. The reads come
+and the testbench check each other. The image has all five capabilities, so
+the scenario expects FEATURES ``0x0000001F``. The reads come
 after the board reset, after a write to each register, and as the first
 access after core, tx, fc, rx3, board and host resets in traffic. The
 registers sit in the host block, so the earliest access from the pins after a

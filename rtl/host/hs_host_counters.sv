@@ -4,7 +4,9 @@
 // what has accumulated into the RAM word. Event accumulators run free and
 // the RAM keeps the value last seen in its spare bits, while amount
 // accumulators are emptied when taken. A host read runs through the same
-// pipeline, so it returns the exact count up to the cycle it was taken.
+// pipeline, so it returns the exact count up to the cycle it was taken, or
+// the cycle before for an event counter, whose snapshot is taken a cycle
+// ahead so that its select stays beside the accumulators.
 // A clear marks every word stale, and the next visit restarts the word from
 // zero, so the clear acts as a sweep. Keyed events (one event of a group per
 // cycle, naming its key) are counted in LUT RAM accumulators, in the words
@@ -64,6 +66,8 @@ module hs_host_counters #(
   logic [INDEX_BITS-1:0] a_index, b_index, c_index, d_index;
   logic [KEY_BITS+GROUP_BITS-1:0] a_keyed;
   logic                  a_keyed_hit;
+  logic                  a_event_hit;
+  logic [4:0]            a_amount;
   logic                  b_stale, c_stale;
   logic [AMOUNT_ACC-1:0] b_snapshot;
   logic [63+EVENT_ACC:0] b_stored;
@@ -120,6 +124,8 @@ module hs_host_counters #(
     a_index <= next_index;
     a_keyed <= (KEY_BITS+GROUP_BITS)'(next_index - INDEX_BITS'(TAIL_BASE));
     a_keyed_hit <= next_index >= INDEX_BITS'(TAIL_BASE) && next_index < INDEX_BITS'(LAST_BASE);
+    a_event_hit <= next_index < INDEX_BITS'(NUM_EVENTS) || next_index >= INDEX_BITS'(LAST_BASE);
+    a_amount    <= 5'(next_index - INDEX_BITS'(NUM_EVENTS));
     a_host  <= next_host;
     b_index <= a_index;
     b_host  <= a_host;
@@ -158,15 +164,31 @@ module hs_host_counters #(
     always_comb keyed_snapshot[group] = keyed_acc[a_keyed[GROUP_BITS +: KEY_BITS]];
   end
 
-  // Snapshot and accumulate
-  logic [(1 << INDEX_BITS)-1:0][AMOUNT_ACC-1:0] all_acc;
+  // Event snapshots, taken a cycle ahead of the visit in groups of eight
+  // beside the accumulators, so the visit only picks a group. The event
+  // accumulators run free, so the earlier sample moves the event of that
+  // cycle to the next visit and loses nothing.
+  localparam int EVENT_GROUPS = (NUM_COUNTED + 7) / 8;
+  localparam int ORDINAL_BITS = $clog2(EVENT_GROUPS * 8);
+
+  logic [EVENT_GROUPS*8-1:0][EVENT_ACC-1:0] event_padded;
+  logic [EVENT_GROUPS-1:0][EVENT_ACC-1:0]   group_snapshot;
+  logic [ORDINAL_BITS-1:0]                  next_ordinal;
+  logic [ORDINAL_BITS-4:0]                  a_group;
 
   always_comb begin
-    all_acc = '0;
-    for (int i = 0; i < NUM_EVENTS; i++) all_acc[i] = AMOUNT_ACC'(event_acc[i]);
-    for (int i = 0; i < NUM_AMOUNTS; i++) all_acc[NUM_EVENTS + i] = amount_acc[i];
-    for (int i = 0; i < NUM_TAIL_EVENTS; i++)
-      all_acc[LAST_BASE + i] = AMOUNT_ACC'(event_acc[NUM_EVENTS + i]);
+    event_padded = '0;
+    for (int i = 0; i < NUM_COUNTED; i++) event_padded[i] = event_acc[i];
+    if (next_index < INDEX_BITS'(NUM_EVENTS))
+      next_ordinal = ORDINAL_BITS'(next_index);
+    else
+      next_ordinal = ORDINAL_BITS'(next_index - INDEX_BITS'(LAST_BASE - NUM_EVENTS));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < EVENT_GROUPS; group++)
+      group_snapshot[group] <= event_padded[8*group + int'(next_ordinal[2:0])];
+    a_group <= next_ordinal[ORDINAL_BITS-1:3];
   end
 
   assign counted = {tail_events, events};
@@ -180,8 +202,10 @@ module hs_host_counters #(
       b_snapshot <= '0;
     else if (a_keyed_hit)
       b_snapshot <= AMOUNT_ACC'(keyed_snapshot[a_keyed[GROUP_BITS-1:0]]);
+    else if (a_event_hit)
+      b_snapshot <= AMOUNT_ACC'(group_snapshot[a_group]);
     else
-      b_snapshot <= all_acc[a_index];
+      b_snapshot <= amount_acc[a_amount];
     b_stale    <= stale[a_index];
   end
 
