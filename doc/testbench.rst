@@ -665,6 +665,7 @@ it does not implement, and names the file and the key, before anything runs.
    fc_stops                       ``at_us`` and ``for_us``
    fc_ppm                         ``at_us`` and ``ppm``, a new fc_clk offset
    fc_corrupt                     ``at_us`` and ``count`` of words sent with a bad CRC
+                                  and with their far_lock and XOFF bits inverted
    phy_stops                      ``at_us`` and ``port``
    far_resets                     ``at_us``. The far end drops its lock and clears the
                                   XOFF vector it sends, which stays clear until the next

@@ -171,9 +171,14 @@ module tb_fc_tx (
       first_word = 1'b0;
 
       word_good = 1'b1;
+      // A corrupted word carries the opposite far_lock and XOFF bits under a
+      // CRC that fails, so a receiver that used a bad word's fields would
+      // show it.
       if (corrupted < corrupt_total) begin
         corrupted++;
-        word[0] = ~word[0];
+        word[51]    = ~word[51];
+        word[47:16] = ~word[47:16];
+        word[15:0]  = ~crc16(word[63:16]);
         word_good = 1'b0;
         $fwrite(log_file, "E %0.3f\n", $realtime);
       end
