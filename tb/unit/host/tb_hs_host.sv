@@ -463,6 +463,13 @@ module tb_hs_host;
       if (cells[port].delay.tap != int'(dut.tap_present[port]))
         watch_fail($sformatf("port %0d PRESENT %0d, cells at %0d", port, dut.tap_present[port],
                              cells[port].delay.tap));
+      // BUSY while PRESENT differs from TARGET or a step is under way, which
+      // lasts until the end of the fifth cycle after MOVE falls
+      if (!tap_rst && !dut.tap_busy[port] &&
+          (dut.tap_present[port] != dut.tap_target[port] || tap_move[port] ||
+           $realtime - move_fall < 80.0))
+        watch_fail($sformatf("port %0d BUSY low with PRESENT %0d, TARGET %0d, %0.1f ns after MOVE fell",
+                             port, dut.tap_present[port], dut.tap_target[port], $realtime - move_fall));
       if (tap_loadn[port] && cells[port].delay.tap != last_tap) cell_steps[port]++;
       if (tap_loadn[port] && dut.tap_present[port] != last_present) counted_steps[port]++;
       last_tap     = cells[port].delay.tap;
