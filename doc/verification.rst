@@ -878,8 +878,58 @@ line added for release 1.2 that is not a declaration (73 and 10).
 Both were caught by their checks before they were committed (row 16 by
 VERSION reading zero and BUILD_ID reading VERSION after every reset).
 
-Rows 5, 7, 8, 9 and 10 are marked equivalent, so ``make mutants`` lists them
-and does not run them. Row 8 survived its check: it changes which of two
+Rows 18 to 24 were drawn once the rest of release 1.2 was built, one from
+each new part and its CI scenario as the check (seeds 18 to 24). Rows 18, 21
+and 22 fell on declarations and widen a signal by one bit that is never set
+or read, so they are marked equivalent, and rows 25 to 27 were drawn in their
+place from the same files, each with the first seed from 111 upward whose
+draw falls on a line added for release 1.2 that is not a declaration.
+
+.. table:: Planted faults of the rest of release 1.2
+
+   ===  =====================  =======================================  ========================
+   Row  File                   Change                                   Check
+   ===  =====================  =======================================  ========================
+   18   hs_tap_ctrl            ``at_end`` 9 bits wide                   equivalent
+   19   hs_link_accumulator    ``+`` to ``-`` in the low word, so a     lane_check_inject
+                               lane counter counts down
+   20   hs_fc_rx               ``&&`` to ``||`` in the load of the      lane_check_inject,
+                               far end's fields, so a bad word's        fc_bad_words_ignored
+                               far_lock and XOFF bits are taken at
+                               the locked phase
+   21   hs_tx_link             ``pattern_frame`` 5 bits wide            equivalent
+   22   hs_buffer              ``enq_tag`` 9 bits wide                  equivalent
+   23   hs_host_core_regs      XOFF_STATUS decoded at ``0x044``         monitor_first_access,
+                                                                        monitor_clear_takes
+   24   hs_host_counters       keyed snapshots for one group only, so   cell_counts_clear,
+                               FLUSHED is not read from its own words   flushed_tx_reset
+   25   hs_tap_ctrl            BUSY only while a step is under way      tap_written_resets and
+                               and the taps differ                      the host bench
+   26   hs_tx_link             INJECT taken from bit 9 of               lane_test_stop
+                               LANE_INJECT
+   27   hs_buffer              ``!=`` to ``==`` in the tier-2 test of   monitor_xoff_relink,
+                               the enqueue, so a cell queued behind     monitor_budget_low
+                               no tier-2 cell loses ``ok``
+   ===  =====================  =======================================  ========================
+
+Three rows survived their first check, and each showed a gap in the tests.
+Row 20 survived ``lane_check_inject``, whose bad words arrive only while the
+link is going down anyway, and the bench's corrupted words then carried the
+fields of a good word under a failing CRC, so no scenario could tell whether
+the receiver used them. The flow-control model now inverts the far_lock and
+XOFF bits of a corrupted word too, and ``fc_bad_words_ignored`` reads four
+bad words, no link-down event and no lock loss after two pairs of them while
+a destination is held. The faulty copy drops the link at the first bad word.
+Row 23 survived because no scenario read XOFF_STATUS at all.
+``monitor_first_access`` now reads it with no destination held and with
+destination 6 held. Row 25 survived because a host read never falls in the
+100 ns at the end of the last step, where the faulty BUSY is low too early.
+The host bench now checks BUSY at every ``host_clk`` cycle against its
+definition, and the row's check runs the bench after the scenario. In each
+case the unchanged design passes the stronger check.
+
+Rows 5, 7, 8, 9, 10, 18, 21 and 22 are marked equivalent, so ``make mutants``
+lists them and does not run them. Row 8 survived its check: it changes which of two
 cells with the same deadline the idle close takes, and the packer page leaves
 that order free, so no check of the specification can tell. Row 9 survived as
 well. Verilator takes only the low seven bits of an index into the scanner's
