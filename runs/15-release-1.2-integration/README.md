@@ -47,5 +47,33 @@ cells sit in the capture IOLOGIC, and all 44 pairs are within bound on the
 three seeds that met. The delay cells' routes leave the RXC delays of run 12
 unchanged on every seed.
 
+## Second place and route
+
+Commit 558639e has the split judgement and registers the keyed-word flag of
+the counter visit beside its index. The same `make full` in the same
+checkout:
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.0 | 96.2 | 90.0 FAIL (89.98) | 81.0 FAIL | 89.3 FAIL |
+| tx_clk | 150.0 | 212.2 | 198.3 | 210.3 | 184.8 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router1 time | | 1,495 s | 1,086 s | 611 s | 726 s |
+
+| Seed | Worst core path | Logic / routing |
+|---|---|---|
+| 1 | buffer `lookup_context` into `op_expired` | 2.02 / 8.38 ns |
+| 2 | host counters `a_index` through the select of every event accumulator into `b_snapshot` | 2.02 / 9.10 ns |
+| 3 | packer `p1_beat` through the scanner's `read_open`, `p2_full` and the state memory bypass into `p2_state` | 2.02 / 10.32 ns |
+| 4 | as seed 2 | 2.02 / 9.18 ns |
+
+The take's judgement is off the list. The counter snapshot is not: the
+select still gathers the 72 event accumulators, which sit beside the units
+whose events they count, so its routing crosses the device. In c65626c each
+group of eight event accumulators is sampled a cycle ahead of the visit, beside
+the accumulators, and the visit picks one of nine group registers. The
+packer's path on seed 3 is the state read-modify-write that limited run 10's
+seed 2, and nothing was changed for it.
+
 Not run here: the simulations, coverage and the benches, which the release
-run covers.
+run covers. Run 16 is the release run of the RTL that follows.
