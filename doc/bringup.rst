@@ -684,9 +684,9 @@ Testing the fabric lanes (release 1.2)
 --------------------------------------
 
 Release 1.2 has a lane test for each direction of the fabric link
-(:doc:`link`). The RTL does not have it yet. A lane test takes the link
-down, so cells wait in the buffer and frames are dropped by admission as it
-fills, and the card should not be in service. Both ends are our image, and
+(:doc:`link`). A lane test takes the link down, so cells wait in the buffer
+and frames are dropped by admission as it fills, and the card should not be
+in service. Both ends are our image, and
 the far end's registers are its own.
 
 .. table:: Lane test, our transmit lanes
@@ -747,8 +747,8 @@ Checking the latency contract (release 1.2)
 
 Release 1.2 keeps, for each class, the smallest residual of the cells taken
 under the contract, and counts those that could have missed their deadline
-(:doc:`rates`). The RTL does not have it yet. A host can read these in
-service and turn them into a latency bound for each class.
+(:doc:`rates`). A host can read these in service and turn them into a
+latency bound for each class.
 
 .. table:: Reading the monitor
 

@@ -227,7 +227,7 @@ to V5 have their tests.
                                                                   wire.
    ===  ==============================================  ========  ==================================  ======================  ===========  =======
 
-.. table:: Planned tests of the release 1.2 rows
+.. table:: Tests of the release 1.2 rows
 
    =====================  ==================================================================
    Test                   What it must show
