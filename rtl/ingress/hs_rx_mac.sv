@@ -109,8 +109,9 @@ module hs_rx_mac
       unique case (state)
         IDLE:
           if (start_now)                      state <= FRAME;
-          else if (data_valid)
-            state <= (data_error || !idle_seen || data_byte != PREAMBLE_BYTE) ? DISCARD : PREAMBLE;
+          else if (data_valid && (data_error || !idle_seen || data_byte != PREAMBLE_BYTE))
+                                              state <= DISCARD;
+          else if (data_valid)                state <= PREAMBLE;
         PREAMBLE:
           if (start_now)                      state <= FRAME;
           else if (!data_valid)               state <= IDLE;
