@@ -49,6 +49,8 @@ $(BUILD_PKG): flow/build_id.py $(BUILD_INPUTS)
 
 lint: $(BUILD_PKG)
 	verilator --lint-only -Wall --timing --top-module $(TOP) flow/lint.vlt $(BUILD_PKG) $(RTL) $(PRIMITIVES)
+	mkdir -p $(BUILD)/lint
+	iverilog -g2012 -s $(TOP) -o $(BUILD)/lint/icarus.vvp $(BUILD_PKG) $(RTL) $(PRIMITIVES) 2> $(BUILD)/lint/icarus.log || { grep -v 'sorry:' $(BUILD)/lint/icarus.log; exit 1; }
 
 # A run that finds no test fails
 model-test:

@@ -48,7 +48,8 @@ library only). The Murphi models need Debian's `rumur` and a C compiler.
 make test
 ```
 
-runs what CI runs: the constraint checks, Verilator lint of all RTL, the
+runs what CI runs: the constraint checks, Verilator lint and an Icarus build
+of all RTL, the
 reference model's 192 unit tests, the 56 short scenarios of the top-level
 testbench (short frames on all eight ports with errors, stalls, every
 single-domain reset and the first access after it, register fields, a VLAN
