@@ -530,15 +530,15 @@ it.
    =================  ===========================================================
    Test               Result
    =================  ===========================================================
-   ident_registers    Pass. VERSION ``0x00010200``, BUILD_ID ``0x6430042D`` and
-                      FEATURES ``0x00000003``, each read 8 times with status OK.
-   flushed_tx_reset   Pass. 2,440 cells taken, CELLS_SENT 2,440 and DEQUEUED
-                      2,440. FLUSHED 6 over destinations 0, 7 and 31, of which
+   ident_registers    Pass. VERSION ``0x00010200``, BUILD_ID ``0x997BEEFB`` and
+                      FEATURES ``0x0000001F``, each read 8 times with status OK.
+   flushed_tx_reset   Pass. 2,464 cells taken, CELLS_SENT 2,464 and DEQUEUED
+                      2,464. FLUSHED 6 over destinations 0, 7 and 31, of which
                       2 at the reset with the link running and 4 after force
                       train.
-   cell_counts_clear  Pass. CELLS_SENT adds up to 1,353 and DEQUEUED is 1,349,
-                      both within the bounds of 1,289 to 1,399. Every FLUSHED
-                      reads 0.
+   cell_counts_clear  Pass. CELLS_SENT adds up to 1,355 and DEQUEUED is 1,361,
+                      both within the bounds of the CLEAR. Every FLUSHED reads
+                      0.
    lane_test_stop     Pass. The pattern reached the far end 33 ns after the
                       LANE_TEST bit was set, and the last cell had started 73 ns
                       before it. All 17 far-end checkers locked and counted one
@@ -560,11 +560,9 @@ it.
                       LINK_CTRL still read ``0x4`` with LANE_ERRORS unchanged.
    =================  ===========================================================
 
-These figures come from one ``python3 tb/run.py --ci --jobs 4`` of the
-working tree on commit 04f8649 with the release 1.2 identification and
-cell-count RTL in place, before it was committed, so the BUILD_ID above is
-that tree's. All 56 CI tests passed, in 6 min 40 s on four jobs. No record in
-``runs/`` holds this run yet.
+The figures of the first three rows come from the CI run of run 17 (commit
+2503b51), in which all 68 CI tests passed. Those of the lane rows come from
+the lane test's own runs, described below.
 
 Each check was seen to fail. On the release 1.1 RTL, which reads zero at
 ``0x1300`` to ``0x137F``, both count tests failed (CELLS_SENT[0] is 0, but
