@@ -13,9 +13,9 @@ the test or run that covers it, by its name in :doc:`verification`, and the
 make target of ``make release`` that runs it. The ``tb-ci`` and
 ``model-test`` targets run as part of ``make test``.
 
-The states are those of run 12 in ``runs/``, the first run with release 1.2
-RTL, from the CI set, both passes of the full-rate runs, the designer
-benches, the Murphi models and the unit tests.
+The states are those of run 17 in ``runs/``, the release 1.2 run, from the CI
+set, both passes of the full-rate runs, the designer benches, the Murphi
+models and the unit tests.
 
 .. table:: Review findings
 

@@ -1109,3 +1109,15 @@ core_clk met on all four seeds. The classifier's change moved the cell and
 drop counts of 14 CI scenarios and 9 full-rate runs (README, known issues).
 Capture adjust, the lane test and the monitor are not built, and their
 tests are not written. Nothing has run on hardware.
+
+State at release 1.2
+--------------------
+
+Run 17 (commit 2503b51) made the release checks from a clean clone with the
+whole of release 1.2 in. The CI set passed 68 of 68 with 19 planted faults
+caught and 8 equivalent, both release passes 21 of 21 with a worst latency of 13.62 us, the gate-level and four-state runs passed,
+the designer benches passed, the models found no error, coverage was 99.4 %
+over the CI runs and 13 of the full-rate runs, and core_clk met on all four
+seeds at 95.6 MHz or more. Run 16, the first attempt from commit efd88bb, met
+timing on all four seeds as well but could not build the four-state run,
+which led to the Icarus build in ``make lint``. Nothing has run on hardware.

@@ -13,9 +13,14 @@ Both are off at reset, and the image then sends the cell stream of
 release 1.0. Release 1.1.1 keeps the function of release 1.1, brings the
 cell buffer back within its growth limit, counts a frame tail seen at a
 port's reopen as the specification says, and locks every receive clock
-route. Release 1.2, for bring-up and field support, is specified and partly
-built: the image identifies itself and counts the cells sent and flushed
-for each destination.
+route. Release 1.2, for bring-up and field support, identifies the image
+(VERSION, BUILD_ID, FEATURES), lets the host step each RGMII port's capture
+delay to centre its window on the board, tests the fabric and flow-control
+lanes with PRBS-31 at both ends, keeps the smallest latency residual of each
+class and the buffer's occupancy high-water mark, and counts the cells sent
+and flushed for each destination. With every new setting at its reset value
+it keeps the function of release 1.1.1 (known issue 12 gives the cell
+counts that moved).
 
 The design is described in `doc/`, starting at `doc/index.rst`. The cell,
 link and flow-control formats are in `doc/formats.rst`, the units and their
@@ -49,18 +54,19 @@ make test
 ```
 
 runs what CI runs: the constraint checks, Verilator lint and an Icarus build
-of all RTL, the
-reference model's 192 unit tests, the 56 short scenarios of the top-level
-testbench (short frames on all eight ports with errors, stalls, every
+of all RTL, the reference model's 237 unit tests, the 68 short scenarios of
+the top-level testbench (short frames on all eight ports with errors, stalls, every
 single-domain reset and the first access after it, register fields, a VLAN
-map swap, ECC injection, flow-control clock stops, an absent PHY clock,
-drifting clocks, a port reopening inside a frame, also with a tail that
-looks like a preamble, the sequence number and hold of release 1.1, and
-the identification and cell counts of release 1.2),
+map swap, ECC injection, flow-control clock stops and bad words, an absent
+PHY clock, drifting clocks, a port reopening inside a frame, also with a
+tail that looks like a preamble, the sequence number and hold of release
+1.1, and the identification, capture taps, lane test, monitor and cell
+counts of release 1.2, with each port's capture timed against its window),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
-that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit ea25feb with an empty HOME it took 15.2 minutes (913 s).
+that each planted fault in `tests/mutants.tsv` is caught. On the clean clone
+of run 17, with place and route and the other release stages running beside
+it, it took 49 minutes (known issue 15).
 
 ## Full-size runs
 
@@ -85,64 +91,58 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-Release 1.1.1 (commit 1d1f028, run 11 in `runs/`) is the last complete
-release, and it met every sign-off item. Main now carries the first RTL of
-release 1.2: the core clock margin steps, identification (VERSION, BUILD_ID,
-FEATURES) and the per-destination cell counts (CELLS_SENT, FLUSHED), and the
-RTL of the latency and occupancy monitor. Capture adjust and the lane test
-are specified but not built (known issue 11). The table gives the state of
-main from run 12, the run of commit 58aec38 from a clean clone with an empty
-`build/`. Later commits add planted faults 16 and 17, the monitor, whose
-units were run out of context alone (run 13), and documents and run records.
+Release 1.2 (commit 2503b51, run 17 in `runs/`) is the current release. It
+adds identification (VERSION, BUILD_ID, FEATURES), capture adjust of every
+RGMII port (DELAYF with a tap controller in `host_clk`), the fabric lane
+test and lane check (PRBS-31 on all 17 transmit lanes, checkers on both
+flow-control lanes), the latency and occupancy monitor, and CELLS_SENT and
+FLUSHED for every destination. FEATURES reads 0x1F and BUILD_ID 0x997BEEFB.
+The table gives the state of main from run 17, the run of commit 2503b51
+from a clean clone with an empty `build/`. Later commits add an Icarus build
+of the RTL to `make lint` and change documents and run records only.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold | built | `rtl/`, synthesised, placed and routed in run 12 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 12: core_clk 92.9, 98.6, 96.1 and 92.5 MHz on seeds 1 (committed) to 4 against 90; tx_clk 207.4 to 224.6 against 150; no hold violation (run 11, release 1.1.1: seeds 1 to 3 met, seed 4 at 85.1 MHz) |
-| Every clock on a global network | met on all four seeds | run 12, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 17 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 17: core_clk 95.6, 97.7, 97.9 and 95.8 MHz on seeds 1 (committed) to 4 against 90; tx_clk 201.3 to 212.5 against 150; no hold violation |
+| Every clock on a global network | met on every seed | run 17, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 36 of 36 pairs within bound on all four seeds of run 12 |
-| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 12 (worst 0.50 ns, port 3), every RXC route locked, with the same DCC and delay on every seed |
-| Bitstream packs | met | run 12, seed 1 |
-| Self-checking top-level testbench in CI | 56 of 56 pass | `make tb-ci`; `bash .ci/run` passed on the clone of run 12 |
-| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 18 of 18 pass in each pass | `make tb-release`: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, a sequence number wrap, a drain started by a burst whose last drop came 8.70 us after it against 21.9 us, worst latency 13.61 us over both passes |
-| Release 1.0 cell stream at reset values | every release 1.0 scenario passes; cell counts moved in some (known issue 12) | run 12; r4_long_then_short gives the cells and drops of release 1.0 |
-| Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, and `ident_registers` for the identification registers |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 12 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs with the delay controls of capture adjust (row 22) |
+| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 17 (worst 0.50 ns, port 3) at the committed taps, every RXC route locked, with the same DCC and delay on every seed |
+| Bitstream packs | met | run 17, seed 1 |
+| Self-checking top-level testbench in CI | 68 of 68 pass | `make tb-ci`; `bash .ci/run` on the clone of run 17 |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 21 of 21 pass in each pass | `make tb-release` in run 17: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, a sequence number wrap, drains ending 8.70 us after their burst against 21.9 us, worst latency 13.62 us in both passes; every full-rate run reads MIN_RESIDUAL equal to the scoreboard's least judged residual, and the three window scans find the budget's windows (V1, V2) |
+| Release 1.1.1 behaviour at reset values | every earlier scenario passes; cell counts moved in some (known issue 12) | run 17 |
+| Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 17 |
 | Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.1 % | `make coverage` in run 12: Verilator line points of the RTL over the CI and full-rate runs (1,130 of 1,140); lowest file `hs_rx_mac.sv` at 95.0 % |
-| Protocol models | pass | `make model`: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
-| Reference model unit tests | 192 pass | `make model-test` |
-| Planted faults caught by CI | 12 of 12, 5 more listed as equivalent | run 12 (10 of 10), and all 12 in `bash .ci/run` on a clean clone of ea25feb; `tests/mutants.tsv`, `doc/verification.rst` |
-| Design review table with a test or run per finding | 26 of 29 rows covered, 25 passing in run 12 and V4 passing in CI since, not yet in a run record; V1 to V3 planned | `doc/design_review.rst` |
-| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11, `make units`: largest growth the packer, +3.81 % in LUTs. Release 1.2 has no growth limit; run 12 reports the host port at +31.62 % in LUTs against release 1.1.1 (known issue 11) |
+| 90 % line coverage of the RTL by the testbench | 99.4 % | `make coverage` in run 17: Verilator line points of the RTL (1,235 of 1,243) over the 68 CI runs and the 13 full-rate runs that ended before the release pass with coverage was stopped for time; lowest file `hs_rx_mac.sv` at 96.6 % |
+| Protocol models | pass | `make model` (run in the clone of efd88bb, whose model files are those of run 17): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
+| Reference model unit tests | 237 pass | `make model-test` |
+| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst` |
+| Design review table with a test or run per finding | 29 of 29 rows covered, all passing in run 17 | `doc/design_review.rst`; V1 to V5 by the tap, lane, monitor and cell count tests |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Release 1.2 has no growth limit; run 17 reports each unit's growth against release 1.1.1 (`runs/17-release-1.2`) |
 
 ## Known issues
 
-1. **Core clock margin is thin on two seeds.** Run 12 meets 90 MHz on every
-   seed (92.9, 98.6, 96.1 and 92.5 MHz), but seeds 1 and 4 keep less than a
-   tenth of the period. The worst core paths are new: the buffer's read side
-   through the transmit FIFO's `word_in` back into the scheduler's
-   `accept` (seed 1) or into the FIFO's CRC memory (seed 3), and the
-   placement stage's header select from `p3_base` into `p4_header_b`
-   (seeds 2 and 4). The beat span, the `ctx_busy` lookup, the packer's state
-   memory read and the scheduler's `decision_context`, which limited runs 09
-   to 11, are off the list. Run 11 (release 1.1.1) missed core_clk on seed 4
-   at 85.1 MHz.
-2. **The buffer alone misses its out-of-context aim.** 110.3 MHz against
-   120 MHz in `make ooc` on the RTL of run 12 (seed 1), limited by the
-   scheduler's path from `t2_context` into `next_single`; 111.4 MHz with
-   the buffer of release 1.1.1, limited by a next-cell slot into
-   `proposal_group` (`doc/buffer.rst`). Every other unit meets its aim
-   (run 12 record). Only seed 1 was run. With the latency monitor the buffer
-   is 105.5 MHz on seed 1 and 113.4 MHz on seed 2 (104.3 MHz there before),
-   limited by routing-bound scheduler paths that the monitor does not touch,
-   and the packer keeps 120.8 MHz (run 13).
-3. **The buffer is larger than estimated.** 5,920 and 6,844 LUTs for the
-   buffer and the scheduler against 4,500 and 3,500, mostly the 127 tree
-   multiplexers of 23 bits in the scheduler. The estimates are not targets.
-   The buffer's figure moves by about 400 LUTs between syntheses whose
-   buffer RTL is the same (5,530 in run 11).
+1. **Core clock margin is less than a tenth.** Run 17 meets 90 MHz on every
+   seed (95.6, 97.7, 97.9 and 95.8 MHz), 6 to 8 % above the target. The worst
+   core paths are the placement stage's header select from `p3_base` into
+   `p4_header_b` (seeds 1, 3 and 4) and the buffer's read side into the
+   scheduler's `take_drop` (seed 2). Run 15 showed how far a seed can fall
+   when a path lies across the device: 81.0 MHz on the packer's state
+   read-modify-write and 89.3 MHz on the counter snapshot select (since
+   split), with the same RTL on other seeds at 96 MHz.
+2. **The buffer alone misses its out-of-context aim.** 105.5 MHz (seed 1) and
+   113.4 MHz (seed 2) against 120 MHz with the monitor in (run 14), limited
+   by routing-bound scheduler paths from `t2_context` into `take_drop` and
+   the tree into `next_single` (`doc/buffer.rst`); 110.3 MHz before the
+   monitor (run 12). `make ooc` was not run again on the RTL of run 17.
+3. **The buffer is larger than estimated.** 6,153 and 6,851 LUTs for the
+   buffer and the scheduler against 4,500 and 3,500 (run 17), mostly the 127
+   tree multiplexers of 23 bits in the scheduler. The estimates are not
+   targets. The buffer's figure moves by about 400 LUTs between syntheses
+   whose buffer RTL is the same.
 4. **Admission in the reverse order of the two XOFF views.** When the buffer
    sees an XON first, or the classifier an XOFF first, rule (c) is loosened
    by the destination's tier-2 cells for up to 62 cycles (`tb_xoff_views`).
@@ -169,30 +169,42 @@ units were run out of context alone (run 13), and documents and run records.
 8. **Assumed interface figures.** The RGMII, LVDS and flow-control budgets
    rest on PHY, IOLOGIC and global-network figures marked assumed in
    `doc/pins.rst`; nextpnr times one corner, so the RGMII budget takes 15 %
-   of the routed clock delay as its allowance for the others.
+   of the routed clock delay as its allowance for the others. The delay
+   controller's step timing (MOVE held 40 ns, DIRECTION 60 ns ahead) is
+   assumed to cover the DELAYF cell's needs and is not a data-sheet figure,
+   and the testbench's capture models use the budget's assumed 0.3 ns setup
+   and hold with sharp window edges and no jitter.
 9. **The gate-level run checks function only.** It has no delays, runs
-   neither probe nor the RTL's simulation-only checks, and is two-state.
+   neither probe nor the RTL's simulation-only checks, and is two-state. The
+   window scan, the PRESENT check and the lane test's stop and relink checks
+   read the RTL hierarchy, so they run at RTL only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took 9.3 minutes in run 12.
-11. **Release 1.2 is partly built.** Capture adjust (DELAYF and its
-    controller) and the fabric lane test and check are specified in the
-    interface, clock, pin, link and bring-up pages but are not in the RTL or
-    the testbench, so review rows V1 to V3 have no test. The latency and
-    occupancy monitor is in the RTL, its unit benches and the top-level
-    scenarios (row V4). FEATURES reads 0x3 although the monitor is in, where
-    bit 4 is due. The cell counts
-    take 64 event accumulators of 8 flops in the host port, which grew by
-    1,234 LUTs (+31.62 %); accumulating in LUT RAM would take far less.
+    took 27 minutes in run 17 beside the other stages.
+11. **Lane test corner cases.** LANE_TEST set and cleared within one slot,
+    before any pattern slot has gone out, lowers `link_up_tx` for a few
+    cycles without restarting the clock monitor (found by reading, not
+    tested or specified). The scoreboard's flush window does not reach cells
+    that waited in the transmit FIFO through a long link-down, so
+    `lane_resets` holds every destination before its tx reset.
 12. **The cell stream at reset values is no longer that of release 1.1.1.**
     The classifier's registered `ctx_busy` lookup admits a frame that waited
-    on a busy context up to two cycles later, so 14 CI scenarios and 9
-    full-rate runs of run 12 close some cells differently from run 11 (at
-    most 27 cells in a scenario). Every scenario passes and the worst
-    latencies are unchanged, but the plan asks for the release 1.1.1 stream
-    with every new setting at its reset value.
+    on a busy context up to two cycles later, so some scenarios close cells
+    differently from run 11 (at most 27 cells in a scenario in run 12). Every
+    scenario passes and the worst latencies are unchanged, but the plan asks
+    for the release 1.1.1 stream with every new setting at its reset value.
 13. **One clause of the monitor's rule is not shown by a test.** The
     testbench reaches cells that are left out only because they queue
     behind tier-2 cells of their context (22 in `monitor_xoff_relink`, after
     a relink), but their residuals are above the least of their class, so a
-    design that judged them would read the same registers. A planted fault
-    that drops the clause was not caught (`doc/verification.rst`).
+    design that judged them would read the same registers. A hand-planted
+    fault that drops the clause was not caught; planted fault 27, which
+    inverts the clause, is (`doc/verification.rst`).
+14. **The window scans are short and run in the release set only.** Each
+    scan takes about 15 minutes of simulation, with a dwell of 5 us per tap
+    where the bring-up guide asks for 10 ms, which is enough only because
+    the bench's link partner sends 64-byte frames. CI covers the taps with
+    written targets (`tap_written_resets`) and the committed taps
+    (`tap_committed_capture`).
+15. **CI takes longer than its aim.** The capture timing models slow the
+    testbench 1.3 to 1.8 times, and the CI set grew to 68 scenarios and 27
+    planted faults: `bash .ci/run` took 2,941 s (49 minutes) on the clone of run 17 while place and route and every other release stage ran beside it, and 1,726 s (29 minutes) in run 16 beside place and route alone. Neither is a figure for an idle machine, and no run on one was made.
