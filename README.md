@@ -64,9 +64,9 @@ tail that looks like a preamble, the sequence number and hold of release
 counts of release 1.2, with each port's capture timed against its window),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
-that each planted fault in `tests/mutants.tsv` is caught. On the clean clone
-of run 17, with place and route and the other release stages running beside
-it, it took 49 minutes (known issue 15).
+that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
+of commit 603127a with an empty HOME it took 28 minutes (1,699 s, known
+issue 15).
 
 ## Full-size runs
 
@@ -207,4 +207,7 @@ of the RTL to `make lint` and change documents and run records only.
     (`tap_committed_capture`).
 15. **CI takes longer than its aim.** The capture timing models slow the
     testbench 1.3 to 1.8 times, and the CI set grew to 68 scenarios and 27
-    planted faults: `bash .ci/run` took 2,941 s (49 minutes) on the clone of run 17 while place and route and every other release stage ran beside it, and 1,726 s (29 minutes) in run 16 beside place and route alone. Neither is a figure for an idle machine, and no run on one was made.
+    planted faults. `bash .ci/run` took 1,699 s (28 minutes) on an idle
+    machine on a clean clone of 603127a with an empty HOME, against the aim
+    of 20 minutes: about 17 minutes for `make test` and 11 for the planted
+    faults.
