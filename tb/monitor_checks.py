@@ -35,11 +35,6 @@ Take = namedtuple("Take", "time dest now")
 Admission = namedtuple("Admission", "time port ctx length ts budget")
 
 
-def signed16(value):
-    value &= 0xFFFF
-    return value - 0x10000 if value & 0x8000 else value
-
-
 def read_probe(path):
     log = dict(resets=[], held=[], admissions=[], drops=[], writes=[], releases=[], takes=[],
                count=None)
@@ -297,7 +292,7 @@ class Judge:
                 continue
             take = record["take"]
             record["admission"] = admission
-            record["residual"] = signed16(admission.ts + admission.budget - take.now)
+            record["residual"] = monitor.residual(admission.ts + admission.budget, take.now)
             held = self.holds.during(record["dest"], admission.time, take.time)
             record["only_behind"] = held is False and record["behind"] is True
             if held is True or record["behind"] is True:
@@ -405,7 +400,8 @@ class Judge:
             if entry["address"] in MIN_RESIDUAL:
                 if value >> 16:
                     self.result.fail(f"monitor: {name} read {value:08x}, bits 31:16 set")
-                value = value if value & 0xFFFF == monitor.NONE_JUDGED else signed16(value)
+                least = monitor.decode_min_residual(value & 0xFFFF)
+                value = monitor.NONE_JUDGED if least is None else least
             bounds, basis = self.expected(records, entry["address"], entry["after"],
                                           entry["before"] or float("inf"))
             if bounds is None:
