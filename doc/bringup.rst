@@ -274,10 +274,14 @@ set. The link then enters RUN at the next slot boundary. LINK_STATUS
    =====  ==========================================  ===============================
    Value  Meaning                                     Where to look if it stays
    =====  ==========================================  ===============================
-   0x00   no ``fc_clk``, or ``fc_clk`` outside 131    far-end clock, ``fc_rx_clk``
-          to 169 MHz                                  pair
-   0x04   clock good, hunting for word lock           ``fc_rx_d`` pairs, far-end word
-                                                      format, FC_GOOD_WORDS
+   0x00   no ``fc_clk``, or ``fc_clk`` outside        far-end clock, ``fc_rx_clk``
+          131.3 to 168.8 MHz (from 126.6 to 131.3     pair
+          and from 168.8 to 173.4 MHz it can
+          change to 0x04 and back)
+   0x04   clock good, hunting for word lock (0x14     ``fc_rx_d`` pairs, far-end word
+          in a hunt after a loss of word lock,        format, FC_GOOD_WORDS
+          because bit 4 keeps ``far_lock`` of the
+          last good word)
    0x0C   word lock, far end not yet locked on our    our transmit lanes and the
           training                                    far-end receiver
    0x1E   link up, held in TRAIN by LINK_CTRL         ``0x2000``, write 0 to release
@@ -288,13 +292,15 @@ LINK_CTRL (``0x2000``) holds the link in TRAIN while its bit 0 is set. The far
 end then keeps receiving the training pattern and no cell is sent, which is
 useful while the far-end receiver is being aligned.
 
-The link goes down when ``fc_clk`` stops or leaves 131 to 169 MHz, when three
-bad words in a row end word lock, or when a good word arrives with
+The link goes down when ``fc_clk`` stops or runs below 126.6 or above
+173.4 MHz, when three bad words in a row end word lock, or when a good word arrives with
 ``far_lock`` clear. No new cell starts after that. The derivations in
 :doc:`link` give at most 500 ns from a clock fault and 406.7 ns from the first
 of three bad words to the last cell start at the pins, against the
 specification's 1 us. The slot on the wire is finished, and the transmit side
-sends training until the link is up again.
+sends training until the link is up again. A clock that stays between 126.6
+and 131.3 MHz or between 168.8 and 173.4 MHz can take the link down and
+bring it back again and again, and each loss is counted.
 
 .. table:: What the host sees on a link loss
 
@@ -530,9 +536,10 @@ Error outcomes
    dead PHY                 RXC stops. The frame on the wire is     nothing at the stop     PORT_STATUS bit ``n`` low
                             not delivered, and the other ports are                          within 2.8 us,
                             unaffected.                                                     INT_STATUS bit ``8+n``
-   ``fc_clk`` lost          the clock stops or leaves 131 to        FC_CLOCK_LOSSES,        LINK_STATUS, XOFF_STATUS
-                            169 MHz. No new cell within 1 us,       LINK_DOWN_EVENTS        all ones, INT_STATUS bits
-                            all destinations held, then relink.                             2 then 3
+   ``fc_clk`` lost          the clock stops or runs below 126.6     FC_CLOCK_LOSSES,        LINK_STATUS, XOFF_STATUS
+                            or above 173.4 MHz. No new cell within  LINK_DOWN_EVENTS        all ones, INT_STATUS bits
+                            1 us, all destinations held, then                               2 then 3
+                            relink.
    word lock lost           as above, after three bad words         WORD_LOCK_LOSSES,       as above
                                                                     FC_BAD_WORDS,
                                                                     LINK_DOWN_EVENTS
@@ -557,9 +564,10 @@ Some rows need a word more.
   recovers with a core soft reset (SOFT_RESET bit 0 set, then cleared), which
   discards the queued cells and keeps the configuration, the counters and
   the map as described above.
-* The frame that a dead PHY was sending is not delivered. When RXC comes back
-  we expect ``alive`` to rise and the cut frame to be counted as a bad frame,
-  but a restart of a stopped RXC has not been simulated.
+* The frame that a dead PHY was sending is not delivered. When RXC comes back,
+  ``alive`` rises and the cut frame is counted once in CODE_ERRORS. A port
+  reset while the clock is dead discards the cut frame without a count, as
+  for any frame cut at the pins (:doc:`clocks`).
 * A WRITE that timed out may or may not have taken effect, so the host writes
   it again once the domain answers. IN_RESET and REFUSED accesses had no
   effect.

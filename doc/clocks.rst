@@ -294,8 +294,10 @@ The tables below give the outcome of each domain's reset.
                  still on the wire when a port reopens is counted once as a
                  code error (CODE_ERR) and not delivered.
    Reopens       The rx FIFOs when both sides have left the handshake. cw_ready
-                 after the free list is rebuilt (:doc:`buffer`). cq_valid with
-                 the first cell queued.
+                 after the free list is rebuilt (22.8 us, :doc:`buffer`).
+                 cq_valid with the first cell queued. Frames that reach a port
+                 during the rebuild wait for it, so admission may drop them and
+                 the others can miss the latency bound (:doc:`rates`).
    First access  Served. Configuration and counters read their kept values,
                  MAP_CTRL.ACTIVE and BUFFER_STATUS read 0, XOFF_STATUS reads
                  all ones until the first fresh snapshot.
@@ -326,8 +328,10 @@ The tables below give the outcome of each domain's reset.
    Counted       A change from RUN to TRAIN in LINK_DOWN_EVENTS.
    Reopens       The link comes up after four good words and a word with far
                  lock.
-   First access  No register block in the domain. The tx block is served and
-                 its fc status bits read 0 until lock.
+   First access  No register block in the domain. The tx block is served.
+                 LINK_STATUS bits 3 and 4 read 0 until lock, and bit 2
+                 follows the clock monitor in ``tx_clk``, which this reset
+                 does not touch (0x04 with a good clock).
    ============  ==============================================================
 
 .. table:: Reset of the rx[n] domain alone

@@ -240,7 +240,8 @@ SOFT_RESET.
 
 Host-block accesses do not change ``LAST_RESULT``. An access at ``0x3000`` or
 above belongs to no block, ends with REFUSED, and sets ``LAST_RESULT`` and
-``REFUSED_SEEN`` like a refused core or transmit access. The interrupt sources
+``REFUSED_SEEN`` like a refused core or transmit access, but it does not raise
+BRIDGE_ERROR. The interrupt sources
 are levels from other domains taken through two-flop synchronisers, except the
 uncorrectable ECC event, which arrives as a toggle. The core side holds that
 toggle for eight ``core_clk`` cycles after each flip and merges the events of

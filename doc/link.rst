@@ -102,7 +102,11 @@ A 7-bit Gray counter runs on ``fc_clk`` and no reset reaches it, so it keeps
 counting while the rest of the domain is held. In ``tx_clk`` it passes two
 synchronizer flops and is converted to binary. Every 32 ``tx_clk`` cycles
 (213.3 ns) we take the difference to the previous sample. A window with 28 to
-36 edges is good, which accepts ``fc_clk`` from 131.3 to 168.8 MHz. One bad
+36 edges is good. A clock from 131.3 to 168.8 MHz gives good windows only and
+is kept. A clock that stops or runs below 126.6 or above 173.4 MHz gives bad
+windows only and is lost within 500 ns (Stop budget below). In between, a
+window can count either way, so the link can go down and come back again while
+the clock stays there, with each loss counted. One bad
 window declares the clock lost and counts a clock loss. Two good windows in a
 row declare it good again, and the first window after a tx reset is only used
 as a starting sample.
@@ -156,7 +160,7 @@ stops or word lock is lost. We count from the event to the last cell start at
 the pins. The figures use 6.67 ns for one ``tx_clk`` or ``fc_clk`` cycle, and
 the ODDRX2F latency is an assumed two ``tx_clk`` cycles.
 
-.. table:: fc_clk stops, or runs outside 131 to 169 MHz
+.. table:: fc_clk stops, or runs below 126.6 or above 173.4 MHz
 
    ============================================================  ==========
    Step                                                          Time
@@ -280,8 +284,10 @@ stale cell out, which was the failing case of finding R6 in
              ``cq_ready`` after
              the handshake
    First     reset values         ``cq_ready`` and    tx block served,    tx block served,
-   cycle     (LINK_STATUS 0,      ``link_up`` low     status bits 0       status bits 0
-   after     counters 0)
+   cycle     (LINK_STATUS 0,      ``link_up`` low     bits 3 and 4 read   status bits 0
+   after     counters 0)                              0 until lock, bit
+                                                      2 follows the
+                                                      monitor (0x04)
    ========  ===================  ==================  ==================  ==================
 
 Notes on the table:

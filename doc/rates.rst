@@ -252,7 +252,12 @@ The bound rests on these conditions:
   is sent,
 * the traffic is inside the envelope, or admission drops the excess,
 * ``cfg_tier2_share`` is at least 16, so that tier 1 keeps 17.58 M cells/s,
-* the defaults below (or values derived the same way) are set.
+* the defaults below (or values derived the same way) are set,
+* after a core or board reset, the frame reaches its port once the buffer
+  has rebuilt its free list (22.8 us, :doc:`buffer`). A frame that arrives
+  during the rebuild waits for it, so admission may drop it by its age
+  charge, or it leaves later than 15 us, which MIN_RESIDUAL and LATE_CELLS
+  show.
 
 A frame that reaches admission later than a frame with a later stamp (held
 back by a busy context) adds cells with an earlier deadline after the other
