@@ -767,6 +767,18 @@ some FCS errors, to two VLANs::
    "ports": {"all": [{"count": 20, "length": [64, 1522], "vids": [100, 101],
                       "rate": 0.5, "errors": {"fcs": 0.1}}]}
 
+With ``"turns": true`` the generators of all ports share one walk, in the
+order of ``sequence``. Their frames are put in the order in which their
+preambles start, worked out from the gaps, the lengths and each port's clock
+offset, and each frame takes the next pair. ``full_65_128ctx_turns`` walks
+VLANs 100 to 131 and PCPs 6, 4, 2 and 0, which the default PCP_CLASS maps to
+classes 0 to 3, so the n-th frame to start on any port goes to context n
+modulo 128 and every context gets a frame every 128 frame times (10.9 us for
+65-byte frames). The
+order leaves out each port's phase at ``go`` and its drift, which with the
+default drift move a start by less than 25 ns in the first millisecond, so
+frames that start that close together may trade turns.
+
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
@@ -1245,6 +1257,12 @@ Scenarios
    full_65_128ctx          65-byte frames over 128 contexts at line rate (R1)
    full_117_128ctx         117-byte frames over 128 contexts, outside the
                            envelope (R1)
+   full_64_one_context     Eight ports of 64-byte frames into one context for
+                           60 us, no admission drop
+   full_65_one_context     The same with 65-byte frames
+   full_65_128ctx_turns    65-byte frames at line rate, each next frame to start
+                           on any port into the next of 128 contexts, for 120 us
+   full_64_128ctx_turns    The same with 64-byte frames, for 150 us
    xoff_beyond_fill        Destination 0 held for 5 ms, the others at line rate
                            (R3)
    r4_long_then_short      Eight 1,522-byte frames into one context, then 64-byte

@@ -338,6 +338,17 @@ because a QSPI frame takes several microseconds, so they are driven directly.
                           envelope in the rates page's sense. About half the tails merge,
                           the offer stays under the link and nothing is dropped; the bound
                           holds (R1, L1).
+   full_64_one_context    Eight ports of 64-byte frames of one VLAN and one PCP at line
+                          rate into one context for 60 us, so that the context must take
+                          a frame every 7.6 core cycles. No admission drop, every frame
+                          delivered in order, and the bound on every frame.
+   full_65_one_context    The same with 65-byte frames.
+   full_65_128ctx_turns   65-byte frames at line rate on eight ports for 120 us, in which
+                          each next frame to start on any port takes the next of the 128
+                          contexts (``"turns"``). Each open tail then waits as long as an
+                          even spread allows for the next frame of its context. No
+                          admission drop, and the bound on every frame.
+   full_64_128ctx_turns   The same with 64-byte frames for 150 us.
    xoff_beyond_fill       Destination 0 held for 5 ms, past its fill time, while the
                           others run at line rate. No loss for the others (R3).
    r4_long_then_short     Eight 1,522-byte frames to one context, then 64-byte frames to

@@ -100,6 +100,11 @@ CLOCK_KEYS = {"rx_ppm", "drift_ppm", "drift_cycles", "fc_ppm"}
 FRAME_KEYS = {"length", "vid", "pcp", "error", "gap", "repeat"}
 GENERATOR_KEYS = {"count", "length", "pick", "vids", "pcps", "rate", "errors", "sequence"}
 ERROR_KINDS = {"fcs", "runt", "oversize", "rx_er"}
+
+# A generator with "turns" takes its VLAN and PCP pairs from one walk shared by
+# every port, in order of frame start
+GENERATOR_KEYS |= {"turns"}
+
 MODEL_KEYS = {"file", "constant", "checks"}
 
 # Register accesses: group keys, and per operation the keys it takes besides its own
@@ -385,7 +390,48 @@ def build_frames(scenario):
                 frames.append(dict(port=port, id=serial, gap=spec["gap"], error=spec["error"],
                                    rx_error_at=rx_error_at, data=data.hex()))
                 serial += 1
+    take_turns(scenario, frames)
     return frames
+
+
+def start_times(frames, offset):
+    """Byte time at which each frame's preamble starts, on a clock offset by that many
+    milli-ppm. The phase at go and the drift are left out, which with the default drift
+    moves a start by less than 25 ns in the first millisecond."""
+    scale = 1.0 + offset * 1.0e-9
+    starts = []
+    now = 0
+    for frame in frames:
+        now += frame["gap"]
+        starts.append(now * scale)
+        now += 8 + len(frame["data"]) // 2
+    return starts
+
+
+def take_turns(scenario, frames):
+    """Gives the frames of "turns" generators their VLAN and PCP pairs in one walk over
+    all ports, so that each next frame to start on any port takes the next pair."""
+    seed = scenario.get("seed", 1)
+    clocks = port_clocks(scenario)
+    turns = []
+    for port in range(NUM_PORTS):
+        mine = [frame for frame in frames if frame["port"] == port]
+        items = []
+        for item in port_items(scenario, port):
+            count = item["count"] if "count" in item else item.get("repeat", 1)
+            items += [item if "count" in item and item.get("turns") else None] * count
+        for frame, start, item in zip(mine, start_times(mine, clocks[port][0]), items):
+            if item is not None:
+                turns.append((start, port, frame, item))
+
+    for number, (_, port, frame, item) in enumerate(sorted(turns, key=lambda turn: turn[:2])):
+        vids = item.get("vids", [None])
+        pcps = item.get("pcps", [0])
+        vid = vids[(number // len(pcps)) % len(vids)]
+        pcp = pcps[number % len(pcps)]
+        data, rx_error_at = frame_bytes(port, frame["id"], len(frame["data"]) // 2, vid, pcp,
+                                        frame["error"], seed)
+        frame.update(data=data.hex(), rx_error_at=rx_error_at)
 
 
 # Clocks
