@@ -728,6 +728,13 @@ it does not implement, and names the file and the key, before anything runs.
                                   LANE_BITS and LANE_ERRORS of both lanes, low words) and
                                   ``clear_lost`` (LANE_STATUS written with ``0x300``).
                                   Marks in ``bench.log`` surround each event.
+   expected_routes                ``port``, ``vid``, ``destination`` and ``class``, and
+                                  optionally ``pcp``. Every good frame that the port
+                                  sends tagged with that VID (and PCP) must be
+                                  delivered once, in that destination and class. The
+                                  check looks only at where each frame arrived, so it
+                                  holds whatever the reference model maps the frame to,
+                                  and it fails when the port sent no such frame.
    monitor                        Reads the monitor's registers after the drain and
                                   judges them and every recorded read of them, with the
                                   bounds of the monitor checks (above)
@@ -877,7 +884,9 @@ writes and reads through the design's QSPI slave and expects the responder's
 data and an IN_RESET status for block 2. ``bench_scoreboard`` runs the
 scoreboard on a consistent set of logs made with the model and on a copy with
 one cell byte changed, and passes only if the first passes and the second
-fails.
+fails. It also checks ``expected_routes`` on the consistent logs, where the
+true route of port 0's VLAN 100 must pass, and a wrong destination and a VLAN
+that the port never sent must fail.
 
 Repeatable runs
 ---------------
@@ -1147,7 +1156,9 @@ Scenarios
    bench_models            Bench models against each other and ``hsmodel.link``
    bench_qspi              QSPI host model against the design's QSPI slave
    bench_scoreboard        Scoreboard against clean logs and logs with a planted
-                           error, slot write or sequence fault
+                           error, slot write or sequence fault, and its
+                           ``expected_routes`` check with a true and two false
+                           routes
    bench_lanes             Lane pattern and lane checker of the bench against
                            ``hsmodel.prbs``
    smoke                   Eight ports, 64 to 1,522 bytes, every error kind, drifting
@@ -1243,6 +1254,9 @@ Scenarios
                            lane register read first after a tx and an fc reset
    murphi_link_*           The four link counterexamples of the protocol models
    murphi_packer_*         The two packer counterexamples of the protocol models
+   priority_tag_port_vid   Priority-tagged frames (VID 0) on ports 2 and 6, whose
+                           PORT_VID is 105 and 107, with map entry 0 valid to
+                           destination 31, must reach destinations 5 and 7
    ======================  ==========================================================
 
 .. table:: Release scenarios, run outside CI

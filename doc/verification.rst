@@ -102,7 +102,9 @@ is removed.
                               read, and each of five sequence faults (a skipped number, a
                               cell lost with no cause, a missing restart flag, a number for
                               a destination whose bit is clear, and a core reset that does
-                              not restart).
+                              not restart). It also passes a true ``expected_routes``
+                              entry on the consistent logs and fails a wrong
+                              destination and a VLAN that was never sent.
    smoke                      All eight ports, frames of 64 to 1,522 bytes, a few errors of
                               every kind, drifting clocks and one fabric stall through XOFF.
    smoke_short                The first frames of smoke and one register read, the four-state
@@ -286,6 +288,15 @@ is removed.
    murphi_link_xoff_skid
    murphi_packer_bypass       Counterexample families of the packer model.
    murphi_packer_slot_reuse
+   priority_tag_port_vid      Port 2 has PORT_VID 105 and port 6 has 107, map entries 105 and
+                              107 lead to destinations 5 and 7, and entry 0 is valid with
+                              destination 31. Frames tagged with VID 0 and PCP 5 on port 2
+                              and PCP 6 on port 6 take their port's VLAN, so they must
+                              arrive at destination 5 class 1 and destination 7 class 0.
+                              The scenario gives these routes itself (``expected_routes``),
+                              so the check does not rest on the reference model's mapping.
+                              Port 2 also sends frames tagged with VLANs 105 and 100 and
+                              untagged ones.
    =========================  ==============================================================
 
 The four tail tests failed on the MAC of release 1.1, which took the tail

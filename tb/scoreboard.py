@@ -693,6 +693,42 @@ class Run:
         self.check_swaps(sent)
         self.result.figures["far_end_losses"] = sum(1 for frame in sent if frame.get("far_lost"))
 
+    def check_routes(self, sent, delivered):
+        """Frames whose destination and class the scenario gives, judged by where they
+        arrived and not by the reference model's mapping."""
+        arrivals = defaultdict(list)
+        for frame in delivered:
+            arrivals[(frame["port"], frame["data"])].append(frame["ctx"])
+
+        for route in self.scenario.get("expected_routes", []):
+            port, vid, pcp = route["port"], route["vid"], route.get("pcp")
+            wanted = route["destination"] * 4 + route["class"]
+            where = f"port {port} VID {vid}" + ("" if pcp is None else f" PCP {pcp}")
+            seen = Counter()
+            for frame in sent:
+                status, tagged, tag_vid, tag_pcp = check_frame(frame["data"])
+                if frame["port"] != port or not tagged or tag_vid != vid or status != "good" \
+                        or frame["status"] == "code" or pcp not in (None, tag_pcp):
+                    continue
+                contexts = arrivals[(port, frame["data"])]
+                seen.update(f"destination {ctx >> 2} class {ctx & 3}" for ctx in contexts)
+                if not contexts:
+                    seen["not delivered"] += 1
+                    self.result.fail(f"{where}: frame {frame['id']} was not delivered, expected "
+                                     f"destination {route['destination']} class {route['class']}")
+                elif len(contexts) > 1:
+                    self.result.fail(f"{where}: frame {frame['id']} was delivered {len(contexts)} "
+                                     f"times")
+                elif contexts[0] != wanted:
+                    self.result.fail(f"{where}: frame {frame['id']} arrived at destination "
+                                     f"{contexts[0] >> 2} class {contexts[0] & 3}, expected "
+                                     f"destination {route['destination']} class {route['class']}")
+            if not seen:
+                self.result.fail(f"expected_routes: {where} sent no good frame, so the route "
+                                 f"was not tested")
+            self.result.figures["model"].append(
+                f"{where}: " + ", ".join(f"{count} {name}" for name, count in sorted(seen.items())))
+
     def check_swaps(self, sent):
         """Every frame near a swap went by one copy, and the copies took turns once."""
         for number in range(len(self.maps)):
@@ -1684,6 +1720,7 @@ class Run:
         self.place_reopen_pattern(sent)
         self.mark_reopen_tails(sent, delivered)
         self.match(sent, delivered)
+        self.check_routes(sent, delivered)
         self.check_latency(sent)
         self.check_counters(sent)
         self.check_identification()

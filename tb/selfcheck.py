@@ -209,6 +209,30 @@ def plant_seq_restart(directory):
 SEQ_PLANTS = dict(skip=plant_seq_skip, loss=plant_seq_loss, flag=plant_seq_flag,
                   disabled=plant_seq_disabled, restart=plant_seq_restart)
 
+# Routes for port 0's VLAN 100 frames, which reach destination 2 class 3: the
+# true one, a wrong destination, and a VLAN that port 0 never sends
+ROUTES = dict(right=(2, 100, True), wrong=(3, 100, False), unsent=(2, 300, False))
+
+
+def check_routes(clean, directory):
+    """expected_routes on the clean logs: the true route passes, the others fail."""
+    failures = []
+    texts = []
+    for name, (destination, vid, passes) in ROUTES.items():
+        routed = directory / f"routes_{name}"
+        shutil.copytree(clean, routed)
+        scenario = dict(SCENARIO, expected_routes=[
+            dict(port=0, vid=vid, destination=destination, **{"class": 3})])
+        (routed / "scenario.json").write_text(json.dumps(scenario))
+        caught = [text for text in scoreboard.check(routed).failures if "VID" in text]
+        if passes and caught:
+            failures += [f"route {name}: {text}" for text in caught]
+        elif not passes and not caught:
+            failures.append(f"the {name} route was not caught")
+        elif caught:
+            texts.append(f"{name} route caught: {caught[0]}")
+    return failures, texts
+
 
 def run(directory):
     directory = Path(directory)
@@ -244,5 +268,8 @@ def run(directory):
         if not caught_seq:
             failures.append(f"the planted sequence fault {name} was not caught")
         texts.append(f"planted sequence fault {name} caught: {'; '.join(caught_seq[:2])}")
+    found, routes = check_routes(clean, directory)
+    failures += found
+    texts += routes
     return failures, (f"clean: {first.summary()}; planted error caught: {caught}; "
                       f"planted slot write caught: {caught_slot}; " + "; ".join(texts))

@@ -105,6 +105,12 @@ ERROR_KINDS = {"fcs", "runt", "oversize", "rx_er"}
 # every port, in order of frame start
 GENERATOR_KEYS |= {"turns"}
 
+# Frames that must reach a given destination and class, whatever the
+# reference model maps them to
+EVENT_KEYS["expected_routes"] = {"port", "vid", "pcp", "destination", "class"}
+REQUIRED_EVENT_KEYS["expected_routes"] = {"port", "vid", "destination", "class"}
+TOP_KEYS |= {"expected_routes"}
+
 MODEL_KEYS = {"file", "constant", "checks"}
 
 # Register accesses: group keys, and per operation the keys it takes besides its own
