@@ -102,7 +102,9 @@ is removed.
                               read, and each of five sequence faults (a skipped number, a
                               cell lost with no cause, a missing restart flag, a number for
                               a destination whose bit is clear, and a core reset that does
-                              not restart).
+                              not restart). It also passes a true ``expected_routes``
+                              entry on the consistent logs and fails a wrong
+                              destination and a VLAN that was never sent.
    smoke                      All eight ports, frames of 64 to 1,522 bytes, a few errors of
                               every kind, drifting clocks and one fabric stall through XOFF.
    smoke_short                The first frames of smoke and one register read, the four-state
@@ -286,6 +288,15 @@ is removed.
    murphi_link_xoff_skid
    murphi_packer_bypass       Counterexample families of the packer model.
    murphi_packer_slot_reuse
+   priority_tag_port_vid      Port 2 has PORT_VID 105 and port 6 has 107, map entries 105 and
+                              107 lead to destinations 5 and 7, and entry 0 is valid with
+                              destination 31. Frames tagged with VID 0 and PCP 5 on port 2
+                              and PCP 6 on port 6 take their port's VLAN, so they must
+                              arrive at destination 5 class 1 and destination 7 class 0.
+                              The scenario gives these routes itself (``expected_routes``),
+                              so the check does not rest on the reference model's mapping.
+                              Port 2 also sends frames tagged with VLANs 105 and 100 and
+                              untagged ones.
    =========================  ==============================================================
 
 The four tail tests failed on the MAC of release 1.1, which took the tail
@@ -338,6 +349,17 @@ because a QSPI frame takes several microseconds, so they are driven directly.
                           envelope in the rates page's sense. About half the tails merge,
                           the offer stays under the link and nothing is dropped; the bound
                           holds (R1, L1).
+   full_64_one_context    Eight ports of 64-byte frames of one VLAN and one PCP at line
+                          rate into one context for 60 us, so that the context must take
+                          a frame every 7.6 core cycles. No admission drop, every frame
+                          delivered in order, and the bound on every frame.
+   full_65_one_context    The same with 65-byte frames.
+   full_65_128ctx_turns   65-byte frames at line rate on eight ports for 120 us, in which
+                          each next frame to start on any port takes the next of the 128
+                          contexts (``"turns"``). Each open tail then waits as long as an
+                          even spread allows for the next frame of its context. No
+                          admission drop, and the bound on every frame.
+   full_64_128ctx_turns   The same with 64-byte frames for 150 us.
    xoff_beyond_fill       Destination 0 held for 5 ms, past its fill time, while the
                           others run at line rate. No loss for the others (R3).
    r4_long_then_short     Eight 1,522-byte frames to one context, then 64-byte frames to
