@@ -370,7 +370,6 @@ module hs_rx_port
     S_REOPEN,
     S_RUN,
     S_DRAIN,
-    S_CLOSE,
     S_STOP,
     S_FLUSH
   } port_state_e;
@@ -397,7 +396,7 @@ module hs_rx_port
   logic         popped_good;
   logic [6:0]   popped_words;
 
-  logic desc_open;
+  logic read_open;
   logic pop;
   logic flush_pop;
   logic take;
@@ -406,8 +405,12 @@ module hs_rx_port
   logic read_ok;
   logic skip_ok;
 
-  assign desc_open  = state == S_RUN || state == S_DRAIN;
-  assign desc_valid = desc_open && head_valid;
+  // The output closes as soon as a reset starts, and reads and skips of the
+  // frames already popped are taken until the port stops. Every frame popped
+  // while the reset waits would be owed as well, so an output left open would
+  // hold the port in service for as long as its FIFO keeps filling.
+  assign read_open  = state == S_RUN || state == S_DRAIN;
+  assign desc_valid = open && head_valid;
   assign desc       = head;
   assign pop        = desc_valid && desc_ready;
   assign flush_pop  = state == S_FLUSH && head_valid;
@@ -424,8 +427,8 @@ module hs_rx_port
 
   // A read or skip with nothing owed cannot come from a consumer that keeps
   // the protocol. It is ignored to keep the read pointer in step.
-  assign read_ok = rd_en && owed_any && (desc_open || state == S_CLOSE);
-  assign skip_ok = skip_valid && owed_any && (desc_open || state == S_CLOSE);
+  assign read_ok = rd_en && owed_any && read_open;
+  assign skip_ok = skip_valid && owed_any && read_open;
 
   assign fetched = rx_desc_t'({desc_mem[desc_rptr[6:0]], ts_mem[desc_rptr[6:0]]});
 
@@ -529,12 +532,9 @@ module hs_rx_port
         S_RUN:
           if (reset_pending || soft_rst_req || rx_in_reset)
             state <= S_DRAIN;
+        // A descriptor popped in the cycle that left S_RUN is owed from the
+        // first S_DRAIN cycle on, so one check of consumer_idle is enough.
         S_DRAIN:
-          if (consumer_idle)
-            state <= S_CLOSE;
-        // Checked again with the output closed, because a descriptor may
-        // have been popped in the cycle that left S_DRAIN.
-        S_CLOSE:
           if (consumer_idle) begin
             hold_frontend <= 1'b1;
             settle        <= '0;
@@ -569,7 +569,7 @@ module hs_rx_port
     if (!core_rst && state != S_CLEAR) begin
       if (rd_en && skip_valid)
         $error("hs_rx_port %0d: rd_en and skip_valid in the same cycle", PORT);
-      if ((rd_en || skip_valid) && !owed_any && open)
+      if ((rd_en || skip_valid) && !owed_any && read_open)
         $error("hs_rx_port %0d: read or skip with no frame popped", PORT);
       if (skip_ok && {3'b000, skip_words} > owed_words + owed_add)
         $error("hs_rx_port %0d: skip of %0d words with %0d owed", PORT, skip_words, owed_words + owed_add);

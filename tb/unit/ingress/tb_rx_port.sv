@@ -319,6 +319,8 @@ module tb_rx_port;
   end
   int burst_pops;
   int burst_gaps;
+  int greedy_pops;
+  always @(posedge core_clk) if (desc_valid && desc_ready) greedy_pops++;
 
   initial begin
     int quiet;
@@ -540,6 +542,38 @@ module tb_rx_port;
     port_idle <= 1;
     wait (!open && dut.hold_frontend);
     wait (open);
+
+    // A reset while the consumer keeps desc_ready high. Only the pop in the
+    // request's own cycle may go out, and the other five are flushed.
+    for (int n = 0; n < 6; n++) send_frame(64, 0, 0, 7, 12);
+    repeat (50) @(posedge core_clk);
+    flushed_before = flushed;
+    greedy_pops = 0;
+    @(negedge core_clk);
+    port_idle = 0;
+    soft_rst_req = 1;
+    desc_ready = 1;
+    @(negedge core_clk);
+    soft_rst_req = 0;
+    repeat (100) @(negedge core_clk);
+    desc_ready = 0;
+    for (int w = 0; w < 4 * greedy_pops; w++) begin
+      rd_en = 1;
+      @(negedge core_clk);
+    end
+    rd_en = 0;
+    port_idle = 1;
+    quiet = 0;
+    while (!open && quiet < 2000) begin
+      @(negedge core_clk);
+      quiet++;
+    end
+    repeat (6) void'(expected.pop_front());
+    $display("greedy consumer: %0d popped from the request's cycle on, %0d flushed",
+             greedy_pops, flushed - flushed_before);
+    if (!open) fail("greedy consumer: port did not reopen");
+    if (greedy_pops != 1) fail("greedy consumer: descriptor popped after the request's cycle");
+    if (flushed - flushed_before != 5) fail("greedy consumer: expected 5 flushed");
     reader_on = 1;
 
     // Dead RXC: committed frames still come out, alive drops, and a reset
