@@ -207,11 +207,13 @@ The sequence above takes about 0.2 ms, of which the swap takes about 50 us.
 
 SOFT_RESET is written as a whole word, so a host that holds one domain in
 reset must read the register and write it back with only that bit changed.
-Holding bit ``3+n`` keeps port ``n`` out of service. The port repeats its
-reset sequence while the bit is set, so no good frame of it is forwarded, and
-its open bit (PORT_STATUS bit ``8+n``) is low except for one core cycle in
-each pass. RESET_STATUS bit ``3+n`` follows only the board reset of the port's
-clock, not this bit, so the host should watch the open bit instead.
+Holding bit ``3+n`` keeps port ``n`` out of service. Its open bit
+(PORT_STATUS bit ``8+n``) falls within a few core cycles of the write, and
+only the good frames that the port had already handed on, at most three, are
+forwarded after that. The port flushes the rest of its FIFO into FLUSHED and
+then stays in reset, with the open bit low, until the bit is cleared.
+RESET_STATUS bit ``3+n`` follows only the board reset of the port's clock,
+not this bit, so the host should watch the open bit instead.
 
 Loading and swapping the VLAN map
 ---------------------------------

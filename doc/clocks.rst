@@ -335,9 +335,12 @@ The tables below give the outcome of each domain's reset.
    ============  ==============================================================
    Aspect        Outcome
    ============  ==============================================================
-   Flushed       Frames in the port FIFO, events in the event FIFO and the
-                 frame being received at the pins. Carried out only between
-                 frames (port_idle).
+   Flushed       Frames in the port FIFO not yet handed on to the
+                 classifier, events in the event FIFO and the frame being
+                 received at the pins. Nothing more is handed on once the
+                 port sees the request. The good frames already handed on (at
+                 most three) are delivered or dropped as usual, and the reset
+                 goes ahead after the last of them, between frames.
    Counted       Flushed frames in FLUSHED of port n. A frame cut at the pins
                  is not counted, and one still on the wire when the port
                  reopens is counted once as a code error.
@@ -372,9 +375,9 @@ Notes on these tables:
   finish and the lanes stop.
 * An fc reset keeps the queued cells. The cells of held destinations wait in
   tier 2 after relink.
-* A port reset waits until the packer has read the port's current frame, so a
-  context is never left locked with its reservation held. A port reset with a
-  dead ``rx_clk`` still completes on the core side.
+* A port reset waits until the packer has read the frames that the port has
+  handed on, so a context is never left locked with its reservation held. A
+  port reset with a dead ``rx_clk`` still completes on the core side.
 * In all cases an access that reaches a register port in the first cycle
   after its domain's reset is released is served normally (:doc:`interface`).
 

@@ -191,26 +191,38 @@ as well.
 A port reset starts on ``soft_rst_req`` or when the core side sees the rx
 side in reset (a pin reset). It runs on ``core_clk``:
 
-1. ``open`` falls. The descriptor output stays open until ``port_idle`` is
-   high and every popped good frame has been read or skipped.
-2. The descriptor output closes, and the same condition is checked again,
-   because a descriptor may have been popped in the cycle before the close.
-3. ``hold_frontend`` puts the MAC and the event FIFO in reset. Any frame
+1. ``open`` falls and ``desc_valid`` falls with it, so no further
+   descriptor is popped. Reads and skips of the frames already popped are
+   still taken, and the port waits until ``port_idle`` is high and every
+   popped good frame has been read or skipped.
+2. ``hold_frontend`` puts the MAC and the event FIFO in reset. Any frame
    being received is cut, together with the events of a frame that are still
    in the event FIFO. After six cycles the descriptor write pointer is final.
-4. Each visible descriptor still in the FIFO, good or bad, is popped in its
+3. Each visible descriptor still in the FIFO, good or bad, is popped in its
    own cycle with an ``ev_flushed`` pulse.
-5. ``hold_pointers`` puts the pointer group in reset and the core pointers
+4. ``hold_pointers`` puts the pointer group in reset and the core pointers
    are cleared. Both holds are released after eight cycles, but not while
    ``soft_rst_req`` is high, so a SOFT_RESET bit that stays set holds the
    port here.
-6. ``open`` rises once the rx side reports itself out of reset.
+5. ``open`` rises once the rx side reports itself out of reset.
+
+The output closes at once because every frame popped during the wait is
+owed as well. An open output would keep handing frames to ``desc_slice``
+under traffic, and the port would reach step 2 only with its FIFO empty.
+
+A descriptor popped in the cycle in which ``open`` falls is owed from the
+next cycle, so the wait of step 1 covers it. The frames that still go out
+after the request are the good frames popped while ``open`` was high.
+The classifier takes a good descriptor of a port only while the port has no
+frame in the classifier or the packer, and ``desc_slice`` holds two entries,
+so at most three good frames of the port go out: the one claimed by the
+classifier or being read by the packer, and the two in the slice.
 
 A request that arrives while the port is open is latched, so a pulse of
-``soft_rst_req`` is enough. The latch is cleared from step 3 on, because the
+``soft_rst_req`` is enough. The latch is cleared from step 2 on, because the
 reset under way serves it, so one request never resets the port twice. A core
-reset starts at step 5. With a dead ``rx_clk``, steps 1 to 5 finish on
-``core_clk`` alone and the port stays closed in step 6 until the clock runs
+reset starts at step 4. With a dead ``rx_clk``, steps 1 to 4 finish on
+``core_clk`` alone and the port stays closed in step 5 until the clock runs
 again.
 
 The rx side reports itself out of reset with a flag that is cleared by the
@@ -226,11 +238,11 @@ a four-state run.
    =====================================  =====================================
    Item                                   Outcome
    =====================================  =====================================
-   frame being read by the packer, or     delivered in full before the reset
-   popped and not yet skipped             goes ahead
+   good frame popped while ``open`` was   read or skipped as usual before the
+   high (at most three, see above)        reset goes ahead
    descriptors in the FIFO, not popped    flushed, one ``ev_flushed`` pulse
                                           each, their data discarded
-   frame on the wire at step 3, or a      cut and not counted
+   frame on the wire at step 2, or a      cut and not counted
    frame whose end is still in the event
    FIFO then
    ``lost`` count not yet reported        cleared, not reported
@@ -736,13 +748,17 @@ each map copy is written as one write port and one read port. That is why
 the background copy shares the read port with lookups.
 
 The designer's benches in ``tb/unit/ingress`` run on Verilator. The port
-bench sends 1,087 frames through one port on an RXC that drifts between 7.92
+bench sends 1,093 frames through one port on an RXC that drifts between 7.92
 and 8.08 ns. The frames are good, bad-FCS, runt, oversize, ``RX_ER``,
 bad-preamble and zero-preamble frames, and the bench reads or skips them and
 checks every byte. It also covers both FIFO overflows, a soft reset in
 mid-traffic, a reset held by an unread frame, a dead RXC and a pin reset.
 With ``desc_ready`` held high it requires twelve waiting descriptors in
 twelve cycles, and it reads a frame starting in the cycle after its pop.
+A port reset requested while ``desc_ready`` stays high, with six 64-byte
+frames waiting and ``port_idle`` low, must let out only the descriptor
+popped in the request's own cycle and flush the other five. A port that
+keeps its output open until the wait ends pops all six and flushes none.
 
 Three parts of the port bench cover the event FIFO and the reset fixes. Forty
 frames spaced apart, which take the FIFO's pointers round several times, must

@@ -669,12 +669,14 @@ register side the rules are these:
   host-block register to its reset value. This releases all soft resets that
   were held, and an access that was in flight on the bridge completes in its
   far domain without being reported.
-* A receive-port soft reset is carried out by the port only between frames
-  (``port_idle`` high), so ``open[n]`` in PORT_STATUS can fall up to one frame
-  time of that port in the packer after the SOFT_RESET write. RESET_STATUS bit
-  3+n follows the port's reset from the board (``rx_rst``) and does not show a
-  soft reset, so the host watches ``open[n]`` to see the port's soft reset
-  carried out and ended.
+* A receive-port soft reset closes the port within a few ``core_clk`` cycles
+  of the SOFT_RESET write. ``open[n]`` in PORT_STATUS then reads 0, and the
+  port hands no further frame to the classifier. The good frames it handed on
+  before, at most three, are delivered or dropped as usual. Every frame still
+  in the port FIFO is discarded and counts once in FLUSHED of port n.
+  RESET_STATUS bit 3+n follows the port's reset from the board (``rx_rst``)
+  and does not show a soft reset, so the host watches ``open[n]`` to see the
+  port's soft reset carried out and ended.
 
 Where requests meet
 -------------------
