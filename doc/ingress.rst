@@ -117,9 +117,9 @@ the only register on the ready path from the classifier back to the ports,
 and only the consumer's side can register a ready. The output stage could
 go now that ``desc_ready`` comes from the slice's flop, which would save
 about 110 flops a port, but the descriptor would then appear a cycle earlier,
-the port would hold 128 descriptors instead of 130, and the flush and close
-steps that act on the head and spare would need rewriting, so it was left
-for a later change with a full run of its own.
+the port would hold 128 descriptors instead of 130, and the flush step that
+acts on the head and spare would need rewriting, so it was left for a later
+change with a full run of its own.
 
 A frame is lost when the FIFO lacks room for it. A good frame needs its data
 words and a descriptor entry, and a bad frame needs only the entry. Lost
