@@ -3,14 +3,30 @@
 from collections import defaultdict
 from pathlib import Path
 
+from hsmodel import seq
+from hsmodel.cell import decode_header
+
 import logs
+import regmap
 import scoreboard
 
 # Longest cycle of each clock at its tolerance, in ns
 RX_PERIOD = 8.0 * (1 + 100e-6)
 FC_PERIOD = 6.6667 * (1 + 100e-6)
 TX_COUNTER_FC_BAD_WORDS = 0x201C
-PROBE_KEYS = {"align_rx", "align_fc", "tx_first_cycle", "reset_mid_read", "phy_absent"}
+PROBE_KEYS = {"align_rx", "align_fc", "tx_first_cycle", "reset_mid_read", "phy_absent",
+              "port_flush", "board_reset_slots", "fc_slip"}
+PORT_FLUSH_KEYS = {"port", "waiting", "forwarded_at_most"}
+FC_SLIP_KEYS = {"at_us", "cycles"}
+
+# A loss of word lock at the locked phase, from the formats page: three bad
+# words in a row, one lock loss and one change from RUN to TRAIN
+SLIP_BAD_WORDS = 3
+SLIP_LOCK_LOSSES = 1
+SLIP_LINK_DOWNS = 1
+SLIP_COUNTERS = dict(link_down_events=SLIP_LINK_DOWNS, fc_bad_words=SLIP_BAD_WORDS,
+                     word_lock_losses=SLIP_LOCK_LOSSES)
+SLOT_TYPES = {0: "idle", 1: "cell"}
 
 # Bridge cases and the outcome of each, from the interface page
 BRIDGE_DOMAINS = {0: "core", 1: "tx"}
@@ -29,9 +45,22 @@ def probe_problems(probes):
     for key in ("align_rx", "reset_mid_read", "phy_absent"):
         if key in probes and probes[key] not in range(8):
             problems.append(f"probes.{key} must be a port number, not {probes[key]!r}")
-    for key in ("align_fc", "tx_first_cycle"):
+    for key in ("align_fc", "tx_first_cycle", "board_reset_slots"):
         if key in probes and not isinstance(probes[key], bool):
             problems.append(f"probes.{key} must be true or false")
+    flush = probes.get("port_flush")
+    if flush is not None:
+        if not isinstance(flush, dict) or set(flush) != PORT_FLUSH_KEYS:
+            problems.append(f"probes.port_flush needs exactly {', '.join(sorted(PORT_FLUSH_KEYS))}")
+        elif flush["port"] not in range(8) or not all(isinstance(flush[key], int) and flush[key] > 0
+                                                       for key in ("waiting", "forwarded_at_most")):
+            problems.append("probes.port_flush needs a port number and two positive counts")
+    slip = probes.get("fc_slip")
+    if slip is not None:
+        if not isinstance(slip, dict) or set(slip) != FC_SLIP_KEYS:
+            problems.append(f"probes.fc_slip needs exactly {', '.join(sorted(FC_SLIP_KEYS))}")
+        elif slip["cycles"] not in range(1, 16) or not isinstance(slip["at_us"], (int, float)):
+            problems.append("probes.fc_slip needs at_us and 1 to 15 filler cycles")
     return problems
 
 
@@ -42,7 +71,94 @@ def plusargs(probes):
             args.append(f"+{key}={probes[key]}")
     if probes.get("align_fc"):
         args.append("+align_fc")
+    if "port_flush" in probes:
+        args.append(f"+port_flush={probes['port_flush']['port']}")
+    if "fc_slip" in probes:
+        args += [f"+fc_slip={probes['fc_slip']['cycles']}",
+                 f"+fc_slip_at={round(probes['fc_slip']['at_us'] * 1000)}"]
     return args
+
+
+def read_ended(path, take):
+    """Feeds every line but the end line to take, and fails a log without one."""
+    ended = False
+    for number, fields in logs.lines(path):
+        try:
+            if fields[0] == "N":
+                ended = True
+            else:
+                take(fields)
+        except (ValueError, IndexError) as error:
+            raise logs.LogError(f"{Path(path).name}:{number}: cannot read ({error})") from None
+    if not ended:
+        raise logs.LogError(f"{Path(path).name} has no end line, so the run did not end cleanly")
+
+
+def read_flush(path):
+    """flush.log of tb_reset_probe, times in ns."""
+    log = dict(soft=[], request=[], pops=[], taken=[], flushed=[], port_reset=[], open=[])
+    names = dict(S="soft", Q="request", R="port_reset", O="open")
+
+    def take(fields):
+        kind = fields[0]
+        if kind in names:
+            log[names[kind]].append((float(fields[1]) / 1000, fields[2] == "1"))
+        elif kind == "P":
+            log["pops"].append(float(fields[1]) / 1000)
+        elif kind == "H":
+            log["taken"].append((float(fields[1]) / 1000, int(fields[2])))
+        elif kind == "F":
+            log["flushed"].append(float(fields[1]) / 1000)
+        else:
+            raise ValueError(kind)
+    read_ended(path, take)
+    return log
+
+
+def read_restarts(path):
+    """restart.log of tb_fabric_rx: one entry per return of the forwarded clock."""
+    watches = []
+
+    def take(fields):
+        kind = fields[0]
+        if kind == "R":
+            watches.append(dict(still=float(fields[1]) / 1000, back=float(fields[2]) / 1000,
+                                training=None, slots=[], locked=None, cut=None))
+        elif not watches:
+            raise ValueError(f"{kind} before the first restart")
+        elif kind == "T":
+            watches[-1]["training"] = float(fields[1]) / 1000
+        elif kind == "C":
+            watches[-1]["slots"].append((float(fields[1]) / 1000, int(fields[3]),
+                                         fields[4] == "1", bytes.fromhex(fields[5])))
+        elif kind == "L":
+            watches[-1]["locked"] = float(fields[1]) / 1000
+        elif kind == "X":
+            watches[-1]["cut"] = float(fields[1]) / 1000
+        else:
+            raise ValueError(kind)
+    read_ended(path, take)
+    return watches
+
+
+def read_slips(path):
+    slips = []
+
+    def take(fields):
+        if fields[0] != "S":
+            raise ValueError(fields[0])
+        slips.append((float(fields[1]) / 1000, float(fields[2]) / 1000, int(fields[3])))
+    read_ended(path, take)
+    return slips
+
+
+def number_text(data):
+    """Number and restart flag of a cell header, for a report."""
+    try:
+        restart, number = seq.split(seq.low_bits(data))
+    except ValueError:
+        return "reserved header bits set"
+    return f"number {number}" + (" with the restart flag" if restart else "")
 
 
 def read_align(path):
@@ -223,7 +339,196 @@ class Checks:
                                 f"ended {end - time:.0f} ns later, port reset "
                                 f"{rise - end:.0f} ns after that")
 
+    def recorded(self, run, address):
+        """(time of the mark before it, mark name, value) of every good recorded read of address."""
+        times = dict((number, time) for time, number in run.bench["marks"])
+        found = []
+        for where, text, status, mark in run.bench["reads"]:
+            if where != address:
+                continue
+            if status != STATUS_OK:
+                self.fail(f"the recorded read of {address:04x} ended with status {status}")
+                continue
+            found.append((times.get(mark, 0.0), run.mark_names.get(mark, ""), int(text, 16)))
+        return found
+
+    def check_port_flush(self, run):
+        wanted = self.probes["port_flush"]
+        port = wanted["port"]
+        log = read_flush(self.directory / "flush.log")
+        go = run.bench["go"] or 0.0
+        sets = [time for time, level in log["soft"] if level and time > go]
+        if not sets:
+            self.fail(f"port {port}: its SOFT_RESET bit was never set after go")
+            return
+        held_from = sets[0]
+        held_to = next((time for time, level in log["soft"] if not level and time > held_from),
+                       float("inf"))
+
+        # The case: every frame of the port that ended before the write still waits
+        waiting = [frame for frame in run.sent if frame["port"] == port and
+                   frame["status"] == "good" and go < frame["last_ns"] < held_from]
+        taken_before = [time for time, _ in log["taken"] if go < time < held_from]
+        if len(waiting) != wanted["waiting"] or taken_before:
+            self.fail(f"port {port}: {len(waiting)} good frames ended before its SOFT_RESET bit "
+                      f"rose and {len(taken_before)} of them were taken before it, the case needs "
+                      f"{wanted['waiting']} frames all waiting, so it was not reached")
+            return
+
+        forwarded = [frame for frame in waiting if frame["delivered"] is not None]
+        flushed = len(waiting) - len(forwarded)
+        address = regmap.port_counter(port, "flushed")
+        reads = self.recorded(run, address)
+        before = [value for time, _, value in reads if time < held_from]
+        after = [value for time, _, value in reads if time > held_to]
+        if not before or not after:
+            self.fail(f"port {port}: FLUSHED ({address:04x}) needs a recorded read before the "
+                      f"SOFT_RESET write and one after the bit cleared")
+            return
+        rise = after[0] - before[-1]
+        if len(forwarded) > wanted["forwarded_at_most"]:
+            self.fail(f"port {port}: {len(forwarded)} of the {len(waiting)} waiting frames were "
+                      f"forwarded, at most {wanted['forwarded_at_most']} may be (the frame being "
+                      f"read and those already handed on to the classifier)")
+        if rise != flushed:
+            self.fail(f"port {port}: FLUSHED rose by {rise}, but {flushed} of the {len(waiting)} "
+                      f"waiting frames were not forwarded")
+        held_taken = [time for time, _ in log["taken"] if held_from <= time < held_to]
+        if len(held_taken) > wanted["forwarded_at_most"]:
+            self.fail(f"port {port}: the packer took {len(held_taken)} frames of the port while "
+                      f"its SOFT_RESET bit was set, the last {held_taken[-1] - held_from:.0f} ns "
+                      f"after the bit rose")
+        entered = next((time for time, level in log["port_reset"]
+                        if level and held_from < time < held_to), None)
+        reopened = next((time for time, level in log["open"] if level and time > held_to), None)
+        if entered is None:
+            self.fail(f"port {port}: its receive side never went into reset while the bit was set")
+        if reopened is None:
+            self.fail(f"port {port}: open[{port}] did not rise after the bit cleared")
+
+        ends = sorted(frame["delivered"] - held_from for frame in forwarded)
+        last_end = max(frame["last_ns"] for frame in waiting)
+        text = f"rx{port}: bit set {(held_from - last_end) / 1000:.2f} us after the last waiting " \
+               f"frame ended and held {(held_to - held_from) / 1000:.2f} us, {len(waiting)} " \
+               f"frames waiting, {len(forwarded)} forwarded"
+        if ends:
+            text += f" (ending {ends[0] / 1000:+.2f} to {ends[-1] / 1000:+.2f} us from the bit)"
+        text += f", FLUSHED +{rise}, {len(log['flushed'])} ev_flushed pulses, " \
+                f"{len(held_taken)} taken by the packer while held"
+        if entered is not None:
+            text += f", port reset {(entered - held_from) / 1000:+.2f} us"
+        self.figures.append(text)
+
+    def check_board_resets(self, run):
+        watches = read_restarts(self.directory / "restart.log")
+        go = run.bench["go"] or 0.0
+        lows = [time for time, level in run.bench["pin"] if not level and time > go]
+        if not lows:
+            self.fail("board_reset_slots: the scenario has no board reset after go")
+            return
+        cells = run.fabric["cells"]
+        for number, low in enumerate(lows, 1):
+            where = f"board reset {number} at {low:.0f} ns"
+            high = next((time for time, level in run.bench["pin"] if level and time > low), None)
+            following = lows[number] if number < len(lows) else float("inf")
+
+            # The PLL model may give the lanes a few edges before it locks, so
+            # every return up to the next reset is judged
+            spell = [entry for entry in watches if low < entry["back"] < following]
+            if not spell or high is None:
+                self.fail(f"{where}: the lanes never started again")
+                continue
+            if spell[0]["still"] > low + 1000.0:
+                self.fail(f"{where}: the lanes ran on for {spell[0]['still'] - low:.0f} ns after "
+                          f"rst_n fell")
+            slots = 0
+            for watch in spell:
+                for start, kind, good, data in watch["slots"]:
+                    slots += 1
+                    what = SLOT_TYPES.get(kind, f"type {kind}")
+                    if kind == 1:
+                        dest = decode_header(data)["dest"]
+                        last = next((slot for slot in reversed(cells) if slot.start_ns < low and
+                                     decode_header(slot.data)["dest"] == dest), None)
+                        what += f" (destination {dest}, {number_text(data)}, where the last " \
+                                f"whole cell to it before the reset had " \
+                                f"{'none' if last is None else number_text(last.data)})"
+                    ahead = watch["training"] is None or start < watch["training"]
+                    self.fail(f"{where}: a whole {what} slot with a "
+                              f"{'good' if good else 'inverted'} CRC started "
+                              f"{start - watch['back']:.1f} ns after the lanes resumed, before "
+                              f"{'the first training slot' if ahead else 'the far end locked'}")
+            watch = spell[-1]
+            if watch["training"] is None or watch["locked"] is None:
+                self.fail(f"{where}: no training slot and lock after the lanes last resumed")
+                continue
+
+            # After the far end locks, the first running slot must come after the lock
+            unlocked = [slot for slot in run.fabric["dropped"] if slot.reason == "unlocked" and
+                        watch["back"] <= slot.start_ns < watch["locked"]]
+            if unlocked:
+                self.fail(f"{where}: {len(unlocked)} cells reached the far end before it locked "
+                          f"again")
+            running = next((time for time, train in run.fabric["modes"]
+                            if not train and time > watch["back"]), None)
+            if running is not None and running < watch["locked"]:
+                self.fail(f"{where}: running slots {running - watch['back']:.0f} ns after the lanes "
+                          f"resumed, before the far end locked")
+            self.figures.append(f"pin {number}: held {(high - low) / 1000:.2f} us, lanes back "
+                                f"{(watch['back'] - high) / 1000:.2f} us after rst_n rose, "
+                                f"{slots} cell or idle slots ahead of training")
+
+    def check_fc_slip(self, run):
+        wanted = self.probes["fc_slip"]
+        slips = read_slips(self.directory / "fc_slip.log")
+        if len(slips) != 1 or slips[0][2] != wanted["cycles"]:
+            self.fail(f"fc slip: the far end slipped {[slip[2] for slip in slips]} cycles, the "
+                      f"scenario asked for one slip of {wanted['cycles']}")
+            return
+        start, end, cycles = slips[0]
+        modes = run.fabric["modes"]
+        before = next((train for time, train in reversed(modes) if time < start), None)
+        if before is not False:
+            self.fail(f"fc slip: the link was not running when the far end slipped at {start:.0f} ns")
+        training = next((time for time, train in modes if train and time > start), None)
+        running = next((time for time, train in modes
+                        if not train and training is not None and time > training), None)
+        if training is None or running is None:
+            self.fail(f"fc slip: no relink after the slip at {start:.0f} ns (training at "
+                      f"{training}, running at {running})")
+
+        # Each counter read before and after, counted from the slip
+        rises = {}
+        for name, expected in SLIP_COUNTERS.items():
+            reads = self.recorded(run, regmap.tx_counter(name))
+            first = [value for _, mark, value in reads if mark == "slip counters before"]
+            last = [value for _, mark, value in reads if mark == "slip counters after"]
+            if len(first) != 1 or len(last) != 1:
+                self.fail(f"fc slip: {name.upper()} needs one recorded read under each of the "
+                          f"marks 'slip counters before' and 'slip counters after'")
+                continue
+            rises[name] = last[0] - first[0]
+            if rises[name] != expected:
+                self.fail(f"fc slip: {name.upper()} rose by {rises[name]} over the slip of "
+                          f"{cycles} cycles, expected {expected}")
+        marks = {run.mark_names.get(number): time for time, number in run.bench["marks"]}
+        if marks.get("slip counters before", float("inf")) > start or \
+                marks.get("slip counters after", 0.0) < (running or float("inf")):
+            self.fail("fc slip: the counters must be read before the slip and after the relink")
+        text = f"slip of {cycles} cycles: " + ", ".join(f"{name.upper()} +{rise}"
+                                                         for name, rise in rises.items())
+        if running is not None:
+            text += f", training {training - start:.0f} ns and running {(running - start) / 1000:.2f}" \
+                    f" us after the slip"
+        self.figures.append(text)
+
     def run(self, run):
+        if "port_flush" in self.probes:
+            self.check_port_flush(run)
+        if self.probes.get("board_reset_slots"):
+            self.check_board_resets(run)
+        if "fc_slip" in self.probes:
+            self.check_fc_slip(run)
         probe = logs.read_probe(self.directory / "probe.log")
         if "align_rx" in self.probes:
             self.check_rx(probe, run.sent)

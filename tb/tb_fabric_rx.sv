@@ -51,6 +51,20 @@ module tb_fabric_rx #(
 
   tb_lane_check #(.LANES (17)) lanes ();
 
+  // Restart watch. Once the forwarded clock returns after standing still for
+  // STILL (a board reset stops PLL A), every slot position whose 32 bits all
+  // came after the return is judged at any phase, until the receiver has
+  // seen training and is locked again. Slots that are not training go to
+  // restart.log, because the lanes must carry training only until the link
+  // is up again, and a slot cut by the stop is left out.
+  localparam real STILL = 100000.0;
+
+  int          restart_log;
+  logic        watching;
+  logic        watch_training;
+  longint      watch_from;
+  longint      restarts;
+
   // Counts for the summary line
   longint      training_slots;
   longint      idle_slots;
@@ -112,7 +126,29 @@ module tb_fabric_rx #(
     cell_slots = 0;
     bad_slots = 0;
     inverted_cells = 0;
+    restart_log = $fopen($sformatf("%s/restart.log", dir), "w");
+    watching = 1'b0;
+    watch_training = 1'b0;
+    watch_from = 0;
+    restarts = 0;
   end
+
+  task automatic watch_slot();
+    logic [511:0] data;
+    logic [1:0]   slot_type;
+    logic         good;
+    logic         inverted;
+    real          start_time;
+
+    judge_slot(data, slot_type, good, inverted, start_time);
+    if (good && slot_type == 2'd2) begin
+      if (!watch_training)
+        $fwrite(restart_log, "T %0.3f\n", start_time);
+      watch_training = 1'b1;
+    end else if (good || inverted)
+      $fwrite(restart_log, "C %0.3f %0.3f %0d %0d %h\n", start_time, last_sample, slot_type,
+              good, data);
+  endtask
 
   task automatic lose_lock(input string reason, input logic keep_phase);
     locked = 1'b0;
@@ -159,16 +195,10 @@ module tb_fabric_rx #(
   endtask
 
   // Check the 32 bits just received as one slot
-  task automatic check_slot();
-    logic [511:0] data;
-    logic [1:0]   slot_type;
-    logic [23:0]  crc;
-    logic         good;
-    logic         inverted;
-    logic         aligned;
-    logic         planted;
-    real          start_time;
-
+  // The 32 bits just received taken as one slot
+  task automatic judge_slot(output logic [511:0] data, output logic [1:0] slot_type,
+                            output logic good, output logic inverted, output real start_time);
+    logic [23:0] crc;
     data = slot_data();
     slot_type = frame_bits[25:24];
     crc = crc24(data);
@@ -179,6 +209,18 @@ module tb_fabric_rx #(
     if (slot_type == 2'd2 && data != training_data())
       good = 1'b0;
     start_time = sample_time[5'(bit_count + 1)] - BIT_TIME / 2.0;
+  endtask
+
+  task automatic check_slot();
+    logic [511:0] data;
+    logic [1:0]   slot_type;
+    logic         good;
+    logic         inverted;
+    logic         aligned;
+    logic         planted;
+    real          start_time;
+
+    judge_slot(data, slot_type, good, inverted, start_time);
     aligned = next_slot >= 0 && bit_count == next_slot;
 
     // A damaged slot keeps its true contents in the log, so the frames it
@@ -271,6 +313,15 @@ module tb_fabric_rx #(
   // Sample in the middle of the bit
   always @(fab_clk) begin
     #(BIT_TIME / 2.0);
+    if (last_sample == 0.0 || $realtime - last_sample > STILL) begin
+      if (watching)
+        $fwrite(restart_log, "X %0.3f\n", $realtime);
+      restarts++;
+      watching = 1'b1;
+      watch_training = 1'b0;
+      watch_from = bit_count;
+      $fwrite(restart_log, "R %0.3f %0.3f\n", last_sample, $realtime - BIT_TIME / 2.0);
+    end
     foreach (lane_bits[i])
       lane_bits[i] = {lane_bits[i][30:0], fab_d[i]};
     frame_bits = {frame_bits[30:0], fab_frame};
@@ -284,6 +335,13 @@ module tb_fabric_rx #(
     if (bit_count == next_slot ||
         ((next_slot < 0 || (lane_hold && !locked)) && fab_clk && frame_bits[31:26] == MARKER))
       check_slot();
+    if (watching && fab_clk && frame_bits[31:26] == MARKER && bit_count - watch_from >= 31)
+      watch_slot();
+    if (watching && watch_training && locked) begin
+      watching = 1'b0;
+      $fwrite(restart_log, "L %0.3f\n", $realtime);
+      $fflush(restart_log);
+    end
     bit_count++;
   end
 
@@ -299,6 +357,8 @@ module tb_fabric_rx #(
     $fwrite(log_file, "N %0d %0d %0d %0d %0d\n", training_slots, idle_slots, cell_slots,
             bad_slots, inverted_cells);
     $fclose(log_file);
+    $fwrite(restart_log, "N %0d\n", restarts);
+    $fclose(restart_log);
   end
 
 endmodule

@@ -87,6 +87,28 @@ module tb_fc_tx (
     #(period / 4.0);
   endtask
 
+  // Slip of the word phase. The filler cycles go out after the word on the
+  // line, so every later word starts that many cycles later, and fc_slip.log
+  // gets the start and end of the filler.
+  int slip_pending = 0;
+  int slip_file = 0;
+
+  task automatic slip(input int cycles);
+    slip_pending = cycles;
+  endtask
+
+  task automatic send_filler();
+    real start;
+    if (slip_file == 0)
+      slip_file = $fopen($sformatf("%s/fc_slip.log", dir), "w");
+    start = $realtime;
+    for (int k = 0; k < slip_pending; k++)
+      send_cycle(4'b0000);
+    $fwrite(slip_file, "S %0.3f %0.3f %0d\n", start, $realtime, slip_pending);
+    $fflush(slip_file);
+    slip_pending = 0;
+  endtask
+
   task automatic lane_test(input logic on);
     pattern_on = on;
   endtask
@@ -218,12 +240,18 @@ module tb_fc_tx (
       // Every word with its span at the pins, for the relink and skid checks
       $fwrite(log_file, "W %0.3f %0.3f %0d %0d %08h\n", word_start, $realtime, word_good,
               word[51], word[47:16]);
+      if (slip_pending > 0)
+        send_filler();
     end
   end
 
   final begin
     $fwrite(log_file, "N %0d\n", words);
     $fclose(log_file);
+    if (slip_file != 0) begin
+      $fwrite(slip_file, "N\n");
+      $fclose(slip_file);
+    end
   end
 
 endmodule

@@ -23,11 +23,15 @@ module tb_reset_probe;
     gate_done = 1'b0;
   end
 
-  task automatic note(input string text);
-    if (log_file != 0) begin
-      $fwrite(log_file, "%s\n", text);
-      $fflush(log_file);
+  task automatic put(input int file, input string text);
+    if (file != 0) begin
+      $fwrite(file, "%s\n", text);
+      $fflush(file);
     end
+  endtask
+
+  task automatic note(input string text);
+    put(log_file, text);
   endtask
 
   // The reset synchronisers start set without an event, so the models take
@@ -164,10 +168,84 @@ module tb_reset_probe;
       request_before = tb_top.dut.main.rx_soft_req[gated_port] === 1'b1;
     end
 
-  final
+  // Port flush. With +port_flush=<n> the soft reset of port n, its request
+  // on the core side, every descriptor the port hands on, every frame of it
+  // that the packer takes, every flushed frame and open[n] go to flush.log.
+  int   flush_port;
+  int   flush_file;
+  logic flush_request;
+
+  initial begin
+    string folder;
+    flush_file = 0;
+    flush_request = 1'b0;
+    if (!$value$plusargs("dir=%s", folder))
+      folder = ".";
+    if (!$value$plusargs("port_flush=%d", flush_port))
+      flush_port = -1;
+    else
+      flush_file = $fopen($sformatf("%s/flush.log", folder), "w");
+  end
+
+  task automatic flush_note(input string text);
+    put(flush_file, text);
+  endtask
+
+  always @(posedge tb_top.dut.main.core_clk)
+    if (flush_port >= 0) begin
+      if (tb_top.dut.main.port_desc_valid[flush_port] === 1'b1 &&
+          tb_top.dut.main.port_desc_ready[flush_port] === 1'b1)
+        flush_note($sformatf("P %0.3f", $realtime));
+      if (tb_top.dut.main.frm_valid === 1'b1 && tb_top.dut.main.frm_ready === 1'b1 &&
+          tb_top.dut.main.frm_port == 3'(flush_port))
+        flush_note($sformatf("H %0.3f %0d", $realtime, tb_top.dut.main.frm_len));
+      if (tb_top.dut.main.ev_flushed[flush_port] === 1'b1)
+        flush_note($sformatf("F %0.3f", $realtime));
+      if ((tb_top.dut.main.rx_soft_req[flush_port] === 1'b1) != flush_request) begin
+        flush_request = tb_top.dut.main.rx_soft_req[flush_port] === 1'b1;
+        flush_note($sformatf("Q %0.3f %0d", $realtime, flush_request));
+      end
+    end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : flush
+    always @(tb_top.dut.main.soft_rst_rx[port])
+      if (port == flush_port)
+        flush_note($sformatf("S %0.3f %0d", $realtime, tb_top.dut.main.soft_rst_rx[port]));
+
+    always @(tb_top.dut.main.rx[port].rx_port.frontend_rst)
+      if (port == flush_port)
+        flush_note($sformatf("R %0.3f %0d", $realtime,
+                             tb_top.dut.main.rx[port].rx_port.frontend_rst));
+
+    always @(tb_top.dut.main.port_open[port])
+      if (port == flush_port)
+        flush_note($sformatf("O %0.3f %0d", $realtime, tb_top.dut.main.port_open[port]));
+  end
+
+  // Slip of the flow-control word phase. With +fc_slip=<cycles> and
+  // +fc_slip_at=<ns after go> the far end inserts that many filler cycles
+  // after the word on the line at that time.
+  int slip_cycles;
+  int slip_at;
+
+  initial
+    if ($value$plusargs("fc_slip=%d", slip_cycles)) begin
+      if (!$value$plusargs("fc_slip_at=%d", slip_at))
+        slip_at = 0;
+      wait (tb_top.phy_start === 1'b1);
+      #(slip_at * 1000.0);
+      tb_top.fc_model.slip(slip_cycles);
+    end
+
+  final begin
     if (log_file != 0) begin
       $fwrite(log_file, "N\n");
       $fclose(log_file);
     end
+    if (flush_file != 0) begin
+      $fwrite(flush_file, "N\n");
+      $fclose(flush_file);
+    end
+  end
 
 endmodule
