@@ -445,19 +445,19 @@ class Checks:
             for watch in spell:
                 for start, kind, good, data in watch["slots"]:
                     slots += 1
-                    what = SLOT_TYPES.get(kind, f"type {kind}")
+                    ahead = watch["training"] is None or start < watch["training"]
+                    text = f"{where}: a whole {SLOT_TYPES.get(kind, f'type {kind}')} slot with a " \
+                           f"{'good' if good else 'inverted'} CRC started " \
+                           f"{start - watch['back']:.1f} ns after the lanes resumed, before " \
+                           f"{'the first training slot' if ahead else 'the far end locked'}"
                     if kind == 1:
                         dest = decode_header(data)["dest"]
                         last = next((slot for slot in reversed(cells) if slot.start_ns < low and
                                      decode_header(slot.data)["dest"] == dest), None)
-                        what += f" (destination {dest}, {number_text(data)}, where the last " \
-                                f"whole cell to it before the reset had " \
-                                f"{'none' if last is None else number_text(last.data)})"
-                    ahead = watch["training"] is None or start < watch["training"]
-                    self.fail(f"{where}: a whole {what} slot with a "
-                              f"{'good' if good else 'inverted'} CRC started "
-                              f"{start - watch['back']:.1f} ns after the lanes resumed, before "
-                              f"{'the first training slot' if ahead else 'the far end locked'}")
+                        text += f", a cell to destination {dest} with {number_text(data)}, where " \
+                                f"the last whole cell to it before the reset had " \
+                                f"{'none' if last is None else number_text(last.data)}"
+                    self.fail(text)
             watch = spell[-1]
             if watch["training"] is None or watch["locked"] is None:
                 self.fail(f"{where}: no training slot and lock after the lanes last resumed")
