@@ -27,8 +27,8 @@ Structure
                         checker on each of the 17 lanes
    tb_fc_tx             Sends flow-control words with the XOFF vector and
                         ``far_lock``, and can corrupt words, stop its clock,
-                        run at a wrong frequency or send the far end's lane
-                        test pattern
+                        run at a wrong frequency, slip its word phase or send
+                        the far end's lane test pattern
    tb_qspi_host         Register reads and writes at 8 MHz, QSPI mode 0, and
                         frames with an unknown command byte or cut short
    tb_pieces            The models above checked against each other, without the
@@ -80,6 +80,33 @@ mode log is written during normal bring-up, from the first locked slot on. A
 corrupted slot is logged with its true contents, so the scoreboard knows which
 frames the far end lost.
 
+A board reset stops PLL A, so ``fab_tx_clk`` stands still and the receiver
+drops its lock and its slot phase. Its hunt would pass over any slot that is
+not training, so we watch the return of the clock separately. After the clock
+has been still for 100 ns, every position at which the frame-lane marker ends
+on a high clock is judged as a slot, at any phase, once all 32 of its bits
+came after the return. This goes on until the receiver has seen a good
+training slot and is locked again. The first good training slot is logged,
+and so is every good idle or cell slot (or inverted-CRC cell) found on the
+way, with its contents. A slot that the stop cut is never judged, because
+some of its bits came before the stop. A false marker with a matching CRC-24
+at a wrong phase has a chance of about 2\ :sup:`-30`.
+
+.. table:: restart.log lines
+
+   ===  ===============================  ==========================================
+   Tag  Fields                           Content
+   ===  ===============================  ==========================================
+   R    still, back                      The last sample before the stop and the
+                                         start of the first bit after it
+   T    start                            First good training slot
+   C    start, end, type, good, data     Idle (0) or cell (1) slot ahead of the
+                                         lock, ``good`` 0 for an inverted CRC
+   L    time                             Receiver locked again, end of the watch
+   X    time                             The clock stopped again during the watch
+   N    count                            Returns of the clock, at the end
+   ===  ===============================  ==========================================
+
 The flow-control model sends one word every 16 ``fc_clk`` cycles. Data is
 launched a quarter period ahead of each clock edge at the pins. The model's
 ``fc_clk`` stands for the clock at the capture cells, 1.25 ns later than at the
@@ -89,6 +116,12 @@ the middle of the bit. It logs every word with its start and end
 at the pins, whether it was sent good, and its ``far_lock`` and XOFF fields.
 A word interrupted by a clock stop ends when its last bit has been sent after
 the restart.
+
+A slip of the word phase is a number of filler cycles (all four bits zero)
+sent once after a word, so that every later word starts that many cycles
+later. The model writes the start and end of the filler and its length to
+``fc_slip.log`` (``S start end cycles``). A slip of 1 to 15 cycles moves the
+word off the phase that the design has locked on.
 
 Capture timing
 --------------
@@ -218,33 +251,62 @@ result after the scoreboard.
 
 .. table:: Probe settings
 
-   ==================  ==========================================================
-   Setting             Stimulus and check
-   ==================  ==========================================================
-   ``align_rx`` n      A frame of port n that would start while the port is in
-                       reset or its SOFT_RESET bit is set waits for a release
-                       with the bit clear. Its first preamble nibble is then
-                       sampled on the first RXC edge after the release. That
-                       frame must be delivered, and the port must not leave
-                       reset while its bit is set.
-   ``align_fc``        A release of the flow-control logic cuts the word on the
-                       line, and a fresh word starts on the first ``fc_clk``
-                       edge after it. The fifth word from there is sent with a
-                       bad CRC. It reaches the locked phase only if the first
-                       word was taken, so FC_BAD_WORDS must equal the number of
-                       these words since the last tx release.
-   ``tx_first_cycle``  The probe counts the cells in the buffer (enqueue less
-                       dequeue events) at the first ``tx_clk`` edge after each
-                       tx release. At least one cell must wait there, and at
-                       least that many must reach the fabric afterwards.
-   ``reset_mid_read``  The SOFT_RESET write of the scenario's port reset is held
-   n                   before its last clock until the packer has read the first
-                       word of a frame of port n of 800 bytes or more. The
-                       request must reach the port's core side while that frame
-                       is read, and the port must enter reset only after its
-                       last word.
-   ``phy_absent`` n    RXC of port n never runs and the PHY sends nothing.
-   ==================  ==========================================================
+   ======================  ==========================================================
+   Setting                 Stimulus and check
+   ======================  ==========================================================
+   ``align_rx`` n          A frame of port n that would start while the port is in
+                           reset or its SOFT_RESET bit is set waits for a release
+                           with the bit clear. Its first preamble nibble is then
+                           sampled on the first RXC edge after the release. That
+                           frame must be delivered, and the port must not leave
+                           reset while its bit is set.
+   ``align_fc``            A release of the flow-control logic cuts the word on the
+                           line, and a fresh word starts on the first ``fc_clk``
+                           edge after it. The fifth word from there is sent with a
+                           bad CRC. It reaches the locked phase only if the first
+                           word was taken, so FC_BAD_WORDS must equal the number of
+                           these words since the last tx release.
+   ``tx_first_cycle``      The probe counts the cells in the buffer (enqueue less
+                           dequeue events) at the first ``tx_clk`` edge after each
+                           tx release. At least one cell must wait there, and at
+                           least that many must reach the fabric afterwards.
+   ``reset_mid_read`` n    The SOFT_RESET write of the scenario's port reset is held
+                           before its last clock until the packer has read the first
+                           word of a frame of port n of 800 bytes or more. The
+                           request must reach the port's core side while that frame
+                           is read, and the port must enter reset only after its
+                           last word.
+   ``phy_absent`` n        RXC of port n never runs and the PHY sends nothing.
+   ``port_flush``          ``port``, ``waiting`` and ``forwarded_at_most``. The
+                           probe writes ``flush.log`` with the port's SOFT_RESET
+                           bit, its request on the core side, every descriptor it
+                           hands on, every frame of it that the packer takes, every
+                           ``ev_flushed`` pulse and ``open[n]``. Exactly
+                           ``waiting`` good frames of the port must have ended
+                           before the bit rose, none of them taken by the packer.
+                           At most ``forwarded_at_most`` of them may be delivered
+                           and taken while the bit is set, FLUSHED of the port
+                           (recorded reads before the write and after the bit
+                           clears) must rise by exactly the others, the port must
+                           enter reset while the bit is set and reopen after it.
+   ``board_reset_slots``   Every board reset after ``go`` is judged from
+                           ``restart.log``. The lanes must stop within 1 us of
+                           ``rst_n`` falling, and from their return until the far
+                           end locks again no whole idle or cell slot may pass.
+                           After the lock no cell may reach the unlocked far end
+                           and running slots must not start before the lock. A cell
+                           found there is reported with its destination and
+                           number and the number of the last whole cell to that
+                           destination before the reset.
+   ``fc_slip``             ``at_us`` and ``cycles`` (1 to 15). The far end slips
+                           its word phase by that many cycles after the word on
+                           the line at ``at_us``. The link must be running at the
+                           slip, go to training and run again. LINK_DOWN_EVENTS,
+                           FC_BAD_WORDS and WORD_LOCK_LOSSES, each recorded once
+                           under the mark ``slip counters before`` and once under
+                           ``slip counters after`` (read after the relink), must
+                           rise by exactly 1, 3 and 1.
+   ======================  ==========================================================
 
 A probe setting that does not hold fails the run, for example a release
 followed by no aligned frame, an aligned start that is not on the next edge,
@@ -1231,6 +1293,12 @@ Scenarios
                            lane register read first after a tx and an fc reset
    murphi_link_*           The four link counterexamples of the protocol models
    murphi_packer_*         The two packer counterexamples of the protocol models
+   rx_reset_flush          Port 3 reset with seven 64-byte frames waiting behind
+                           seven 1,522-byte frames of one context: at most three
+                           forwarded, the others in FLUSHED
+   fc_slip_1               A one-cycle slip of the flow-control word phase,
+                           LINK_DOWN_EVENTS +1, FC_BAD_WORDS +3 and
+                           WORD_LOCK_LOSSES +1
    ======================  ==========================================================
 
 .. table:: Release scenarios, run outside CI
@@ -1275,6 +1343,10 @@ Scenarios
                            largest hold, for the gate-level run
    smoke_short_features    smoke_short with the same settings, for the four-state
                            run
+   pin_reset_training      Five board resets of 0.2 to 3 us under line-rate
+                           traffic to eight numbered destinations, training only
+                           from the return of the lanes until the far end locks
+   fc_slip_2, fc_slip_15   fc_slip_1 with slips of 2 and 15 cycles
    ======================  ========================================================
 
 ``make tb-release`` runs every release scenario a second time with

@@ -286,6 +286,11 @@ is removed.
    murphi_link_xoff_skid
    murphi_packer_bypass       Counterexample families of the packer model.
    murphi_packer_slot_reuse
+   rx_reset_flush             A port 3 soft reset with seven short frames waiting in its
+                              FIFO. At most three are forwarded, FLUSHED counts the rest and
+                              the port reopens.
+   fc_slip_1                  A slip of the flow-control word phase by one cycle. Word lock
+                              is lost with three bad words counted, and the link relinks.
    =========================  ==============================================================
 
 The four tail tests failed on the MAC of release 1.1, which took the tail
@@ -370,6 +375,10 @@ because a QSPI frame takes several microseconds, so they are driven directly.
    smoke_features         smoke with SEQ_ENABLE all ones, FILL_THRESHOLD 64 and every HOLD
                           at 511, the second scenario of the gate-level run.
    smoke_short_features   smoke_short with the same settings, the third four-state run.
+   pin_reset_training     Five board resets under line-rate traffic. Training only from
+                          the return of the lanes until the far end locks again.
+   fc_slip_2              fc_slip_1 with slips of 2 and 15 cycles.
+   fc_slip_15
    =====================  ===============================================================
 
 The CI set must stay under about eight minutes of simulation with eight jobs.
@@ -574,6 +583,65 @@ FEATURES with bit 2 set, VERSION one lower, FLUSHED[0] one higher,
 CELLS_SENT[7] one lower and CELLS_SENT[20] 100 higher after the CLEAR. With
 one RTL file changed after the build, every BUILD_ID read failed against the
 new hash.
+
+Port flush, board reset and word phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three tests take their figures from the reset rules of :doc:`clocks` and
+:doc:`interface` and the word lock of :doc:`formats`, and judge them with the
+probe settings ``port_flush``, ``board_reset_slots`` and ``fc_slip`` of
+:doc:`testbench`.
+
+In ``rx_reset_flush`` VLANs 100 to 131 map to destinations 0 to 31. Seven
+ports each end a tagged 1,522-byte frame of VLAN 100 and PCP 0 at the same
+moment, and port 3 then sends seven tagged 64-byte frames of the same context
+with the minimum gap. The SOFT_RESET bit of port 3 rises 0.95 us after the
+last of them ends and is held for 30 us. The context is still busy with the
+long frames, so all seven frames wait. The frame being read and those already
+handed on to the classifier still go out, which here is at most three (the
+one the classifier has claimed and two in the slice in front of it). The
+other four must be flushed, and FLUSHED of port 3 must rise by exactly the
+frames not forwarded. Every receive clock runs at 0 ppm without drift, so the
+timing is the same in every run. Three more frames are sent after the port
+has reopened and must be delivered.
+
+``pin_reset_training`` sends line-rate frames of 200 to 1,522 bytes to
+destinations 0, 5, 9, 13, 17, 20, 24 and 31, all numbered, and pulls
+``rst_n`` low five times, for 0.20, 2.02, 1.17, 3.00 and 0.54 us. From the
+first slot after each reset until the link is up again the lanes may carry
+training slots only. A slot cut by the stopped clock may be finished, but a
+whole idle or cell slot ahead of the lock fails the run, and so does any cell
+of the transmit FIFO, which would carry a number continuing the destination's
+run from before the reset.
+
+In ``fc_slip_1`` the far end sends one filler cycle after a word while the
+link runs, so every later word starts a cycle later. The three bad words at
+the locked phase and the loss of word lock must be counted, and the link
+must relink. ``fc_slip_2`` and ``fc_slip_15`` do the same with slips that
+the crossing of word events already carries correctly, which shows that the
+check counts right.
+
+.. table:: Results on the RTL of commit d11e1ac
+
+   ==================  ==========================================================
+   Test                Result
+   ==================  ==========================================================
+   rx_reset_flush      Miss. All 7 waiting frames forwarded, ending 4.96 to
+                       5.82 us after the bit rose, all 7 taken by the packer
+                       while the bit was set, FLUSHED +0. The port went into
+                       reset 3.68 us after the bit rose.
+   pin_reset_training  Miss. Resets 1 and 3 let a whole slot pass in the first
+                       slot after the lanes returned (2.54 and 2.53 us after
+                       ``rst_n`` rose): a cell of destination 0 numbered 68
+                       with the restart flag, where the last whole cell to it
+                       before the reset was 67, and an idle slot. Resets 2, 4
+                       and 5 sent training from the first whole slot.
+   fc_slip_1           Miss. LINK_DOWN_EVENTS +1, FC_BAD_WORDS +2,
+                       WORD_LOCK_LOSSES +0. Training 442 ns after the slip,
+                       running again after 0.76 us.
+   fc_slip_2           Pass. +1, +3 and +1.
+   fc_slip_15          Pass. +1, +3 and +1.
+   ==================  ==========================================================
 
 Latency and occupancy monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
