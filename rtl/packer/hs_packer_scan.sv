@@ -1,4 +1,11 @@
 // Flush scanner: deadline and idle closes
+//
+// The copy of the open cells is split into four banks by ctx[6:5], and each
+// step of the sweep reads the same entry ctx[4:0] of every bank, so the four
+// contexts of a step share a class and a sweep takes 32 steps. A step with
+// several due contexts raises their deadline closes one at a time and waits in
+// the judge stage until the last is raised. The idle candidate is the earliest
+// eligible context of each step, and then of the sweep.
 module hs_packer_scan (
   input  logic         clk,
   input  logic         rst,
@@ -31,18 +38,8 @@ module hs_packer_scan (
   output logic [3:0]   hold_active
 );
 
-  // Copy
+  // Open flags
   logic [127:0] open_flag;
-  (* ram_style = "distributed" *)
-  logic [15:0]  deadline_copy [128];
-  (* ram_style = "distributed" *)
-  logic [5:0]   fill_copy [128];
-
-  always_ff @(posedge clk)
-    if (copy_we) begin
-      deadline_copy[copy_ctx] <= copy_deadline;
-      fill_copy[copy_ctx]     <= copy_fill;
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -83,6 +80,7 @@ module hs_packer_scan (
   logic        idle_valid;
   logic [6:0]  idle_ctx;
   logic        hold;
+  logic        advance;
 
   assign close_valid = deadline_valid || idle_valid;
   assign close_idle  = !deadline_valid;
@@ -90,52 +88,180 @@ module hs_packer_scan (
   assign hold        = deadline_valid && !close_take;
 
   // Sweep
-  logic [6:0]  sweep_ctx;
+  logic [4:0]  sweep_index;
   logic        read_valid;
-  logic [6:0]  read_ctx;
-  logic        read_open;
-  logic [15:0] read_deadline;
-  logic [5:0]  read_fill;
+  logic [4:0]  read_index;
   logic        test_valid;
-  logic [6:0]  test_ctx;
-  logic        test_open;
-  logic        test_held;
-  logic [15:0] test_deadline;
-  logic [5:0]  test_fill;
-  logic [15:0] test_slack;
-  logic        test_due;
-  logic        test_free;
+  logic [4:0]  test_index;
   logic [9:0]  test_limit;
-  logic        test_eligible;
-
-  assign test_due      = test_valid && test_open && $signed(test_slack) <= $signed({3'd0, threshold});
-  assign test_eligible = test_free || $signed(test_slack) <= $signed({{6{test_limit[9]}}, test_limit});
+  logic        judge_valid;
+  logic [4:0]  judge_index;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      sweep_ctx  <= '0;
-      read_valid <= 1'b0;
-      test_valid <= 1'b0;
-    end else if (!hold) begin
-      sweep_ctx  <= sweep_ctx + 7'd1;
-      read_valid <= 1'b1;
-      test_valid <= read_valid;
+      sweep_index <= '0;
+      read_valid  <= 1'b0;
+      test_valid  <= 1'b0;
+      judge_valid <= 1'b0;
+    end else if (advance) begin
+      sweep_index <= sweep_index + 5'd1;
+      read_valid  <= 1'b1;
+      test_valid  <= read_valid;
+      judge_valid <= test_valid;
     end
 
   always_ff @(posedge clk)
-    if (!hold) begin
-      read_ctx      <= sweep_ctx;
-      read_open     <= open_flag[sweep_ctx];
-      read_deadline <= deadline_copy[sweep_ctx];
-      read_fill     <= fill_copy[sweep_ctx];
-      test_ctx      <= read_ctx;
+    if (advance) begin
+      read_index  <= sweep_index;
+      test_index  <= read_index;
+      test_limit  <= hold_limit[read_index[1:0]];
+      judge_index <= test_index;
+    end
+
+  // Read, test and judge, one context per bank
+  logic [3:0][15:0] test_deadlines;
+  logic [3:0]       judge_due;
+  logic [3:0]       judge_eligible;
+  logic [3:0][15:0] judge_deadline;
+  logic [3:0][5:0]  judge_fill;
+
+  for (genvar b = 0; b < 4; b++) begin : bank
+    (* ram_style = "distributed" *)
+    logic [15:0] deadline_copy [32];
+    (* ram_style = "distributed" *)
+    logic [5:0]  fill_copy [32];
+
+    always_ff @(posedge clk)
+      if (copy_we && copy_ctx[6:5] == 2'(b)) begin
+        deadline_copy[copy_ctx[4:0]] <= copy_deadline;
+        fill_copy[copy_ctx[4:0]]     <= copy_fill;
+      end
+
+    logic [6:0]  read_ctx;
+    logic        read_open;
+    logic [15:0] read_deadline;
+    logic [5:0]  read_fill;
+    logic        test_open;
+    logic        test_held;
+    logic [15:0] test_deadline;
+    logic [5:0]  test_fill;
+    logic [15:0] test_slack;
+    logic        test_free;
+    logic        due;
+    logic        eligible;
+    logic [15:0] deadline;
+    logic [5:0]  fill;
+
+    assign read_ctx = {2'(b), read_index};
+
+    always_ff @(posedge clk) if (advance) begin
+      read_open     <= open_flag[{2'(b), sweep_index}];
+      read_deadline <= deadline_copy[sweep_index];
+      read_fill     <= fill_copy[sweep_index];
       test_open     <= read_open;
       test_held     <= xoff_eff[read_ctx[6:2]];
       test_deadline <= read_deadline;
       test_fill     <= read_fill;
       test_slack    <= read_deadline - now_ts;
       test_free     <= {1'b0, read_fill} >= fill_threshold || hold_off[read_ctx[1:0]];
-      test_limit    <= hold_limit[read_ctx[1:0]];
+      due           <= test_valid && test_open && $signed(test_slack) <= $signed({3'd0, threshold});
+      eligible      <= test_valid && test_open && !test_held &&
+                       (test_free || $signed(test_slack) <= $signed({{6{test_limit[9]}}, test_limit}));
+      deadline      <= test_deadline;
+      fill          <= test_fill;
+    end
+
+    assign test_deadlines[b] = test_deadline;
+    assign judge_due[b]      = due;
+    assign judge_eligible[b] = eligible;
+    assign judge_deadline[b] = deadline;
+    assign judge_fill[b]     = fill;
+  end
+
+  // Order of the four deadlines of a step, one bit for each pair of banks
+  // (01, 02, 03, 12, 13, 23), set when the lower bank comes first. A tie goes
+  // to the lower bank.
+  logic [5:0] judge_before;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      judge_before[0] <= $signed(test_deadlines[0] - test_deadlines[1]) <= 0;
+      judge_before[1] <= $signed(test_deadlines[0] - test_deadlines[2]) <= 0;
+      judge_before[2] <= $signed(test_deadlines[0] - test_deadlines[3]) <= 0;
+      judge_before[3] <= $signed(test_deadlines[1] - test_deadlines[2]) <= 0;
+      judge_before[4] <= $signed(test_deadlines[1] - test_deadlines[3]) <= 0;
+      judge_before[5] <= $signed(test_deadlines[2] - test_deadlines[3]) <= 0;
+    end
+
+  // Deadline closes of the step, lowest bank first
+  logic [3:0] raised;
+  logic [3:0] pending;
+  logic [3:0] pick;
+  logic [1:0] pick_bank;
+
+  assign pending = judge_due & ~raised;
+  assign pick    = pending & -pending;
+  assign advance = !hold && (pending & ~pick) == 4'd0;
+
+  function automatic logic [1:0] lowest_bank(input logic [3:0] banks);
+    lowest_bank = 2'd0;
+    for (int b = 3; b >= 0; b--)
+      if (banks[b])
+        lowest_bank = 2'(b);
+  endfunction
+
+  assign pick_bank = lowest_bank(pending);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      raised <= '0;
+    else if (advance)
+      raised <= '0;
+    else if (!hold)
+      raised <= raised | pick;
+
+  // Earliest eligible context of the step
+  logic [3:0]  first;
+  logic [1:0]  first_bank;
+  logic        step_valid;
+  logic        step_found;
+  logic        step_last;
+  logic [6:0]  step_ctx;
+  logic [15:0] step_deadline;
+  logic [5:0]  step_fill;
+
+  assign first[0] = judge_eligible[0] &&
+                    (!judge_eligible[1] || judge_before[0]) &&
+                    (!judge_eligible[2] || judge_before[1]) &&
+                    (!judge_eligible[3] || judge_before[2]);
+  assign first[1] = judge_eligible[1] &&
+                    (!judge_eligible[0] || !judge_before[0]) &&
+                    (!judge_eligible[2] || judge_before[3]) &&
+                    (!judge_eligible[3] || judge_before[4]);
+  assign first[2] = judge_eligible[2] &&
+                    (!judge_eligible[0] || !judge_before[1]) &&
+                    (!judge_eligible[1] || !judge_before[3]) &&
+                    (!judge_eligible[3] || judge_before[5]);
+  assign first[3] = judge_eligible[3] &&
+                    (!judge_eligible[0] || !judge_before[2]) &&
+                    (!judge_eligible[1] || !judge_before[4]) &&
+                    (!judge_eligible[2] || !judge_before[5]);
+
+  assign first_bank = lowest_bank(first);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      step_valid <= 1'b0;
+    else if (advance)
+      step_valid <= judge_valid;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      step_found    <= first != 4'd0;
+      step_last     <= judge_index == 5'd31;
+      step_ctx      <= {first_bank, judge_index};
+      step_deadline <= judge_deadline[first_bank];
+      step_fill     <= judge_fill[first_bank];
     end
 
   // Earliest eligible open context of the sweep whose destination is not held
@@ -149,8 +275,8 @@ module hs_packer_scan (
   logic [5:0]  candidate_fill;
   logic        best_take;
 
-  assign best_take = test_valid && test_open && !test_held && test_eligible &&
-                     (!best_valid || $signed(test_deadline - best_deadline) < 0);
+  assign best_take = step_valid && step_found &&
+                     (!best_valid || $signed(step_deadline - best_deadline) < 0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -164,7 +290,7 @@ module hs_packer_scan (
       if (close_take && !deadline_valid)
         idle_valid <= 1'b0;
 
-      if (!hold && test_due)
+      if (!hold && pending != 4'd0)
         deadline_valid <= 1'b1;
 
       if (idle_close_req && !idle_valid && candidate_valid) begin
@@ -172,27 +298,27 @@ module hs_packer_scan (
         idle_valid      <= !xoff_eff[candidate_ctx[6:2]];
       end
 
-      if (!hold && test_valid && test_ctx == 7'd127) begin
+      if (advance && step_valid && step_last) begin
         best_valid      <= 1'b0;
         candidate_valid <= best_valid || best_take;
-      end else if (!hold && best_take)
+      end else if (advance && best_take)
         best_valid <= 1'b1;
     end
 
   always_ff @(posedge clk) begin
-    if (!hold && test_due)
-      deadline_ctx <= test_ctx;
+    if (!hold && pending != 4'd0)
+      deadline_ctx <= {pick_bank, judge_index};
 
-    if (!hold && best_take) begin
-      best_ctx      <= test_ctx;
-      best_deadline <= test_deadline;
-      best_fill     <= test_fill;
+    if (advance && best_take) begin
+      best_ctx      <= step_ctx;
+      best_deadline <= step_deadline;
+      best_fill     <= step_fill;
     end
 
-    if (!hold && test_valid && test_ctx == 7'd127) begin
-      candidate_ctx      <= best_take ? test_ctx : best_ctx;
-      candidate_deadline <= best_take ? test_deadline : best_deadline;
-      candidate_fill     <= best_take ? test_fill : best_fill;
+    if (advance && step_valid && step_last) begin
+      candidate_ctx      <= best_take ? step_ctx : best_ctx;
+      candidate_deadline <= best_take ? step_deadline : best_deadline;
+      candidate_fill     <= best_take ? step_fill : best_fill;
     end
 
     // The deadline and fill go with the close, so that P2 closes only the

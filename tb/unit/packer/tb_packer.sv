@@ -173,10 +173,12 @@ module tb_packer;
     end
 `endif
 
-  // Time stamp: one tick every eight cycles
+  // Time stamp: one tick every eight cycles, stopped while ts_stop is set
+  logic ts_stop = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle % 8 == 7)
+    if (cycle % 8 == 7 && !ts_stop)
       now_ts <= now_ts + 16'd1;
   end
 
@@ -495,6 +497,72 @@ module tb_packer;
     if (!rst && dut.p2_valid && dut.advance && dut.p2_close && dut.p2_idle && int'(dut.p2_ctx) == watch_ctx)
       watch_idle_ops++;
 
+  // Scanner lateness. We keep our own copy of the open cells from the copy
+  // writes and count the sweep steps for which each cell has been due. A step
+  // is a cycle in which no deadline close waits for SEL. A due cell must be
+  // raised within one sweep of 32 steps, its three stages and the other due
+  // cells of its step.
+  localparam int SCAN_LATE = 40;
+
+  logic        scan_open [128];
+  logic [15:0] scan_deadline [128];
+  logic        scan_raised [128];
+  int          scan_due_steps [128];
+  logic [15:0] scan_raise_ts [128];
+  int          scan_raises [128];
+  int          scan_worst = 0;
+  int          scan_idle_order[$];
+  logic        scan_order = 1'b0;
+  logic        scan_waiting = 1'b0;
+  logic        scan_taken = 1'b0;
+
+  always @(posedge clk)
+    if (rst) begin
+      for (int c = 0; c < 128; c++) begin
+        scan_open[c]      = 1'b0;
+        scan_raised[c]    = 1'b0;
+        scan_due_steps[c] = 0;
+        scan_raises[c]    = 0;
+      end
+    end else begin
+      int margin;
+      margin = int'(cfg_close_margin) + ((int'(sendable_cells) * 5) >> 3);
+      for (int c = 0; c < 128; c++)
+        if (scan_open[c] && !scan_raised[c] &&
+            int'($signed(16'(scan_deadline[c] - now_ts))) <= margin) begin
+          if (!dut.u_scan.hold)
+            scan_due_steps[c]++;
+          if (scan_due_steps[c] == SCAN_LATE + 1)
+            fail($sformatf("context %0d due for %0d sweep steps and not raised", c, SCAN_LATE));
+        end else
+          scan_due_steps[c] = 0;
+
+      // A deadline close raised in the cycle before
+      if (dut.u_scan.deadline_valid && (!scan_waiting || scan_taken)) begin
+        int c;
+        c = int'(dut.u_scan.close_ctx);
+        if (scan_due_steps[c] > scan_worst)
+          scan_worst = scan_due_steps[c];
+        scan_due_steps[c] = 0;
+        scan_raised[c]    = 1'b1;
+        scan_raise_ts[c]  = now_ts;
+        scan_raises[c]++;
+      end
+
+      scan_waiting = dut.u_scan.deadline_valid;
+      scan_taken   = dut.u_scan.deadline_valid && dut.u_scan.close_take;
+
+      if (scan_order && cw_valid && cw_ready && cw_half)
+        scan_idle_order.push_back(int'(cw_ctx));
+
+      if (dut.u_scan.copy_we) begin
+        scan_open[dut.u_scan.copy_ctx]      = dut.u_scan.copy_open;
+        scan_deadline[dut.u_scan.copy_ctx]  = dut.u_scan.copy_deadline;
+        scan_raised[dut.u_scan.copy_ctx]    = 1'b0;
+        scan_due_steps[dut.u_scan.copy_ctx] = 0;
+      end
+    end
+
   // One frame into an empty context, and the tick it was admitted in
   task automatic send_alone(input int port, input int ctx, input int len, output logic [15:0] ts);
     int admitted_so_far;
@@ -525,38 +593,48 @@ module tb_packer;
     repeat (1100) @(posedge clk);
   endtask
 
-  // An idle close whose candidate cell was replaced by a younger one
+  // An idle close whose candidate cell was replaced by a younger one. Context
+  // 101 is entry 5 of bank 3, so the frame that replaces its cell is sent as
+  // the sweep reads that entry, and the close is requested before the next
+  // sweep ends.
   task automatic stale_idle_close(input int threshold, input int hold, input logic expect_close);
     logic [15:0] ts;
+    logic [15:0] old_deadline;
     int          age;
     int          prior;
+    int          waited;
     logic        closed;
     hold_settings(threshold, hold);
     idle_pulses    = 1'b0;
     idle_close_req = 1'b0;
     prior = cells_of_ctx[101];
     send_alone(6, 101, 10, ts);
+    old_deadline = 16'(ts + 16'(cfg_budget));
     while (16'(now_ts - ts) < 16'd24)
       @(posedge clk);
-    @(posedge clk iff dut.u_scan.test_valid && dut.u_scan.test_ctx == 7'd127);
-    repeat (2) @(posedge clk);
-    if (!dut.u_scan.candidate_valid || dut.u_scan.candidate_ctx != 7'd101)
-      fail("old light cell of context 101 is not the idle candidate");
-    send_alone(7, 101, 58, ts);
-    while (port_busy != 0)
+    @(posedge clk iff dut.u_scan.read_valid && dut.u_scan.read_index == 5'd5);
+    add_frame(7, 101, 58);
+    waited = 0;
+    while (!(dut.u_scan.copy_we && dut.u_scan.copy_ctx == 7'd101 && dut.u_scan.copy_open &&
+             dut.u_scan.copy_deadline != old_deadline) && waited < 200) begin
       @(posedge clk);
-    repeat (30) @(posedge clk);
-    if (cells_of_ctx[101] != prior + 1)
-      fail("context 101 did not close its old cell full");
-    if (dut.u_scan.sweep_ctx >= 7'd99)
-      fail("sweep passed context 101 before the idle close");
+      waited++;
+    end
+    if (waited == 200)
+      fail("context 101 did not open a young cell");
+    @(negedge clk);
+    if (!dut.u_scan.candidate_valid || dut.u_scan.candidate_ctx != 7'd101 ||
+        dut.u_scan.candidate_deadline != old_deadline)
+      fail("the idle candidate is not the old light cell of context 101");
     watch_ctx      = 101;
     watch_idle_ops = 0;
-    @(negedge clk) idle_close_req = 1'b1;
+    idle_close_req = 1'b1;
     @(negedge clk) idle_close_req = 1'b0;
     repeat (30) @(posedge clk);
     watch_ctx = -1;
-    closed    = cells_of_ctx[101] == prior + 2;
+    if (cells_of_ctx[101] < prior + 1)
+      fail("context 101 did not close its old cell full");
+    closed = cells_of_ctx[101] == prior + 2;
     if (watch_idle_ops != 1)
       fail($sformatf("%0d idle close ops of context 101 reached P2, expected 1", watch_idle_ops));
     idle_pulses = 1'b1;
@@ -695,9 +773,9 @@ module tb_packer;
       fail("back-pressure never stalled the pipeline");
 
     // Programmable hold, one open cell at a time, close margin and budget at
-    // their defaults, so the deadline close comes at an age of 129 ticks
+    // their defaults, so the deadline close comes at an age of 141 ticks
     cfg_budget       = 9'd165;
-    cfg_close_margin = 9'd36;
+    cfg_close_margin = 9'd24;
     idle_pulses      = 1'b1;
     begin
       logic [15:0] ts;
@@ -758,6 +836,72 @@ module tb_packer;
     idle_pulses    = 1'b0;
     idle_close_req = 1'b0;
 
+    // Flush scanner. Contexts 5, 37, 69 and 101 share a step, so their cells,
+    // opened in one tick, fall due in the same step. Each must be raised once,
+    // at an age of 141 ticks or up to one sweep and its stages later.
+    cfg_fill_threshold = '0;
+    cfg_hold           = '0;
+    sendable_cells     = '0;
+    repeat (1100) @(posedge clk);
+    begin
+      logic [15:0] ts;
+      int          raises[4];
+      int          ctx;
+
+      ts_stop = 1'b1;
+      ts      = now_ts;
+      for (int b = 0; b < 4; b++) begin
+        raises[b] = scan_raises[32*b + 5];
+        add_frame(b, 32*b + 5, 20);
+      end
+      while (frames_waiting() != 0 || frm_valid || port_busy != 0)
+        @(posedge clk);
+      ts_stop = 1'b0;
+      repeat (160 * 8) @(posedge clk);
+      for (int b = 0; b < 4; b++) begin
+        ctx = 32*b + 5;
+        if (scan_raises[ctx] != raises[b] + 1)
+          fail($sformatf("context %0d raised %0d times, expected once", ctx, scan_raises[ctx] - raises[b]));
+        else begin
+          $display("scanner: context %0d raised at age %0d ticks", ctx, 16'(scan_raise_ts[ctx] - ts));
+          if (16'(scan_raise_ts[ctx] - ts) < 16'd141 || 16'(scan_raise_ts[ctx] - ts) > 16'd146)
+            fail($sformatf("context %0d raised at age %0d ticks, expected 141 to 146", ctx,
+                           16'(scan_raise_ts[ctx] - ts)));
+        end
+      end
+
+      // Idle closes take the earliest deadline first, across steps and across
+      // the banks of one step. One frame a tick, in the order of the list.
+      // Contexts 7, 39, 71 and 103 share a step, with the higher bank first,
+      // and so do 10, 42, 74 and 106, with the lower bank first.
+      begin
+        int order[12];
+        order = '{103, 10, 71, 42, 100, 39, 74, 66, 7, 106, 35, 1};
+        for (int i = 0; i < 12; i++) begin
+          send_alone(i % 8, order[i], 20, ts);
+          while (now_ts == ts)
+            @(posedge clk);
+        end
+        repeat (150) @(posedge clk);
+        scan_idle_order.delete();
+        scan_order  = 1'b1;
+        idle_pulses = 1'b1;
+        for (int i = 0; i < 2000 && scan_idle_order.size() < 12; i++)
+          @(posedge clk);
+        scan_order  = 1'b0;
+        idle_pulses = 1'b0;
+        idle_close_req = 1'b0;
+        if (scan_idle_order.size() != 12)
+          fail($sformatf("%0d of 12 idle closes seen", scan_idle_order.size()));
+        else
+          for (int i = 0; i < 12; i++)
+            if (scan_idle_order[i] != order[i])
+              fail($sformatf("idle close %0d took context %0d, expected %0d", i, scan_idle_order[i],
+                             order[i]));
+      end
+      $display("scanner: worst due time %0d sweep steps, errors %0d", scan_worst, errors);
+    end
+
     // Mixed traffic under holds and a threshold, with the P2 hold check on
     cfg_budget       = 9'd60;
     cfg_close_margin = 9'd4;
@@ -785,7 +929,7 @@ module tb_packer;
     // destination held over both admissions. The scanner makes no idle close
     // for a held destination, so the hold ends before the close.
     cfg_budget       = 9'd165;
-    cfg_close_margin = 9'd36;
+    cfg_close_margin = 9'd24;
     cfg_fill_threshold = '0;
     cfg_hold         = '0;
     repeat (1100) @(posedge clk);
