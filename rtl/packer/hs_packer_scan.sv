@@ -89,8 +89,6 @@ module hs_packer_scan (
 
   // Sweep
   logic [4:0]  sweep_index;
-  logic        read_valid;
-  logic [4:0]  read_index;
   logic        test_valid;
   logic [4:0]  test_index;
   logic [9:0]  test_limit;
@@ -100,25 +98,23 @@ module hs_packer_scan (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sweep_index <= '0;
-      read_valid  <= 1'b0;
       test_valid  <= 1'b0;
       judge_valid <= 1'b0;
     end else if (advance) begin
       sweep_index <= sweep_index + 5'd1;
-      read_valid  <= 1'b1;
-      test_valid  <= read_valid;
+      test_valid  <= 1'b1;
       judge_valid <= test_valid;
     end
 
   always_ff @(posedge clk)
     if (advance) begin
-      read_index  <= sweep_index;
-      test_index  <= read_index;
-      test_limit  <= hold_limit[read_index[1:0]];
+      test_index  <= sweep_index;
+      test_limit  <= hold_limit[sweep_index[1:0]];
       judge_index <= test_index;
     end
 
-  // Read, test and judge, one context per bank
+  // Test and judge, one context per bank. The LUT RAM of 32 entries reads
+  // through one 2:1 select, so the slack is taken straight from its output.
   logic [3:0][15:0] test_deadlines;
   logic [3:0]       judge_due;
   logic [3:0]       judge_eligible;
@@ -152,12 +148,12 @@ module hs_packer_scan (
     logic [15:0] deadline;
     logic [5:0]  fill;
 
-    assign read_ctx = {2'(b), read_index};
+    assign read_ctx      = {2'(b), sweep_index};
+    assign read_open     = open_flag[read_ctx];
+    assign read_deadline = deadline_copy[sweep_index];
+    assign read_fill     = fill_copy[sweep_index];
 
     always_ff @(posedge clk) if (advance) begin
-      read_open     <= open_flag[{2'(b), sweep_index}];
-      read_deadline <= deadline_copy[sweep_index];
-      read_fill     <= fill_copy[sweep_index];
       test_open     <= read_open;
       test_held     <= xoff_eff[read_ctx[6:2]];
       test_deadline <= read_deadline;

@@ -500,7 +500,7 @@ module tb_packer;
   // Scanner lateness. We keep our own copy of the open cells from the copy
   // writes and count the sweep steps for which each cell has been due. A step
   // is a cycle in which no deadline close waits for SEL. A due cell must be
-  // raised within one sweep of 32 steps, its three stages and the other due
+  // raised within one sweep of 32 steps, its two stages and the other due
   // cells of its step.
   localparam int SCAN_LATE = 40;
 
@@ -612,7 +612,7 @@ module tb_packer;
     old_deadline = 16'(ts + 16'(cfg_budget));
     while (16'(now_ts - ts) < 16'd24)
       @(posedge clk);
-    @(posedge clk iff dut.u_scan.read_valid && dut.u_scan.read_index == 5'd5);
+    @(posedge clk iff dut.u_scan.test_valid && dut.u_scan.test_index == 5'd5);
     add_frame(7, 101, 58);
     waited = 0;
     while (!(dut.u_scan.copy_we && dut.u_scan.copy_ctx == 7'd101 && dut.u_scan.copy_open &&
