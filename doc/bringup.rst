@@ -397,12 +397,12 @@ kept whatever the values, because the deadline close does not look at them.
   from 1.444 to 1.286 in run 10, and the largest hold to 1.261. The price is
   latency, because a held tail waits for the next frame of its context, at
   most until its deadline close.
-* With the default budget and margin, a hold of 129 ticks or more never ends
+* With the default budget and margin, a hold of 141 ticks or more never ends
   before the deadline close, so such a cell always waits until it is due.
   Any value up to 511 is accepted.
 
 A write takes effect at the next sweep step that reads each context, within
-1.4 us. A BUDGET write also moves the hold of the cells already open by the
+0.4 us. A BUDGET write also moves the hold of the cells already open by the
 size of the change (:doc:`interface`, where requests meet), so the host
 should change the budget while the link is quiet if the exact hold matters.
 

@@ -110,7 +110,7 @@ models and the unit tests.
         line-rate 1,518-byte frames, so fresh frames
         of other destinations queue past the bound or
         are dropped.
-   D2   A close margin that covers only the fixed       medium    Margin of 36 ticks built from all   sync_tails,             tb-ci,       passing
+   D2   A close margin that covers only the fixed       medium    Margin of 24 ticks built from all   sync_tails,             tb-ci,       passing
         pipeline (about 10 ticks). Eight ports end                its parts, in the rates page.       full_65_128ctx          tb-release
         64-byte frames in the same tick into fresh
         contexts, and a tail crossing its threshold

@@ -289,7 +289,7 @@ must reload the map after the reset.
    0x022    BACKLOG_LIMIT   11:0   240     rw      cfg_backlog_limit, cells for destinations not held
    0x030    BUDGET          8:0    165     rw      cfg_budget, ticks from the descriptor time stamp to
                                                    the deadline
-   0x031    CLOSE_MARGIN    8:0    36      rw      cfg_close_margin, ticks
+   0x031    CLOSE_MARGIN    8:0    24      rw      cfg_close_margin, ticks
    0x032    TIER2_SHARE     7:0    16      rw      cfg_tier2_share, one cell in this many goes to tier
                                                    2 while it has an eligible queue. 0 counts as 1.
    0x033    FILL_THRESHOLD  6:0    0       rw      cfg_fill_threshold, bytes. An open cell is lightly

@@ -387,17 +387,30 @@ Flush scanner
 
 The scanner keeps its own copy of each open cell, written by P3 together with
 the state memory: the open flag (``fill != 0`` and ``in_frame`` clear), the
-cell deadline and the fill (6 bits). It sweeps the 128 contexts one per
-cycle. Context ``c`` is due when
+cell deadline and the fill (6 bits). The copy is split into four banks of 32
+contexts by ``ctx[6:5]``, and each step of the sweep reads entry ``ctx[4:0]``
+of all four banks, so a sweep visits the 128 contexts in 32 steps. The four
+contexts of a step (for example 5, 37, 69 and 101) have the same class.
+Context ``c`` is due when
 
 ``(deadline_c - now_ts)`` as a signed 16-bit value
 ``<= cfg_close_margin + ((sendable_cells x 5) >> 3)``
 
 and the scanner then raises a deadline close for ``c`` and pauses until SEL
 takes it. The second term is the link time of the sendable cells in ticks,
-since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick.
+since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick. When several
+contexts of one step are due, their closes are raised one at a time, lowest
+bank first, and the sweep moves on after the last of them.
 
-With the defaults the second term uses up the whole hold from about 200
+The step takes three stages. The bank outputs go straight into the slack
+subtractors, the due and eligibility compares and the order of the four
+deadlines are registered in the judge stage, and the raise and the step's
+idle choice are made from those flops. A cell that falls due just after its
+step is therefore raised at most 34 cycles (4.25 ticks) later, one sweep and
+two stages, plus one cycle for each other due context of its step. This is
+the scanner's row of the close margin (:doc:`rates`).
+
+With the defaults the second term uses up the whole hold from about 225
 queued cells on, and a tail is then closed as soon as it is written. We keep
 the term as it is, because at that depth every queued cell may have an
 earlier deadline than the tail. What stops short frames from staying
@@ -408,13 +421,15 @@ Idle close
 
 During each sweep the scanner also notes a candidate for an idle close: the
 open context with the earliest deadline whose destination is not held in
-``xoff_eff`` and whose cell is eligible. Among equal deadlines the RTL keeps
-the first in sweep order, but the order is not specified. On ``idle_close_req`` it raises an
-idle close for that context, if the last complete sweep found one and its
-destination is still not held, and then forgets it. So at most one idle close
-is made per sweep (about 1.4 us). A request that finds no candidate, or an
-idle close still waiting, is dropped. A deadline close goes ahead of an idle
-close.
+``xoff_eff`` and whose cell is eligible. Each step picks the earliest of its
+four contexts, and the sweep keeps the earliest of its steps. Among equal
+deadlines the RTL keeps the lower bank and then the earlier step, but the
+order is not specified. On ``idle_close_req`` it raises an idle close for
+that context, if the last complete sweep found one and its destination is
+still not held, and then forgets it. So at most one idle close is made per
+sweep (32 cycles, 0.36 us, while no deadline close waits). A request that
+finds no candidate, or an idle close still waiting, is dropped. A deadline
+close goes ahead of an idle close.
 
 A cell is lightly filled while its fill is below ``cfg_fill_threshold``, and
 the hold keeps a lightly filled cell from an idle close until it is old
@@ -446,15 +461,15 @@ Because the age is taken against the budget in force, a budget write moves
 the hold of every cell already open by the size of the change. For example,
 with a hold of 60 ticks a cell opened under a budget of 165 becomes eligible
 60 ticks after its stamp. If the budget is then written to 120, the same cell
-is eligible only 105 ticks after its stamp, and with the default margin of 36
-its deadline close comes first. A hold of zero never looks at the age, so a
-budget write changes nothing there.
+is eligible only 105 ticks after its stamp, still ahead of its deadline
+close at 141 ticks with the default margin. A hold of zero never looks at the
+age, so a budget write changes nothing there.
 
 The deadline close does not look at the threshold or the hold, so every cell
 is still closed in time for the 15 us bound. A hold of
 ``cfg_budget - cfg_close_margin - ((sendable_cells x 5) >> 3)`` or more is
 reached only when the cell is due anyway, and acts as an infinite hold. With
-the defaults that is any hold of 129 ticks or more at an empty queue, and the
+the defaults that is any hold of 141 ticks or more at an empty queue, and the
 largest value, 511, is infinite at any queue depth.
 
 An idle close carries the deadline that its sweep step judged (``close_deadline``

@@ -127,11 +127,11 @@ Traffic envelope
 
 A partial cell stays open to merge with the next frame of its context until
 its deadline comes near. At an empty queue, and with the defaults below, it
-stays open for ``cfg_budget - cfg_close_margin`` = 130 ticks (11.6 us) after
+stays open for ``cfg_budget - cfg_close_margin`` = 141 ticks (12.5 us) after
 its first frame's time stamp. Frames of one length spread evenly over K
 contexts at line rate reach each context every ``K / F`` seconds, where F is
-the frame rate of all eight ports. They merge when ``K / F`` is under 11.6 us,
-so for ``K <= F x 11.6 us``.
+the frame rate of all eight ports. They merge when ``K / F`` is under 12.5 us,
+so for ``K <= F x 12.5 us``.
 
 Frames that never merge overload the link only in the bands below. Outside
 these bands any spread works.
@@ -141,16 +141,16 @@ these bands any spread works.
    ===========  ============================  ==============
    Length       Cells/s if never merged       Largest K
    ===========  ============================  ==============
-   64 to 86     23.81 M to 18.87 M            128 to 109
-   117 to 139   21.90 M to 18.87 M            84 to 72
-   175 to 193   20.51 M to 18.78 M            59 to 54
-   233 to 246   19.76 M to 18.80 M            45 to 43
-   291 to 299   19.29 M to 18.81 M            37 to 36
-   349 to 353   18.97 M to 18.77 M            31 to 30
+   64 to 86     23.81 M to 18.87 M            128 to 118
+   117 to 139   21.90 M to 18.87 M            91 to 78
+   175 to 193   20.51 M to 18.78 M            64 to 58
+   233 to 246   19.76 M to 18.80 M            49 to 47
+   291 to 299   19.29 M to 18.81 M            40 to 39
+   349 to 353   18.97 M to 18.77 M            33
    ===========  ============================  ==============
 
 Inside the envelope, line rate and the bound both hold. For example, 64- and
-65-byte frames merge over all 128 contexts, with 0.7 us (6 %) of hold time to
+65-byte frames merge over all 128 contexts, with 1.7 us (13 %) of hold time to
 spare (the next frame comes after 10.9 us). 117-byte frames over 128 contexts
 are outside. Each context sees a frame every 17.5 us, every frame costs three
 cells and the offer is 21.9 M cells/s. The queue then grows, the
@@ -218,7 +218,8 @@ the threshold) plus a fixed margin for everything else.
    =====================================================  =========
    Part                                                   Ticks
    =====================================================  =========
-   Scanner lateness, one sweep of 128 contexts            16.0
+   Scanner lateness, one sweep of 32 steps and two        4.3
+   stages, 34 cycles
    Close op, drain queue (10 cells) and enqueue,          3.1
    25 cycles
    Tails of other ports that end in the same tick and     4.2
@@ -230,12 +231,12 @@ the threshold) plus a fixed margin for everything else.
    Resolution of ``now_ts``                               1.0
    Tier-2 share, 0.64 instead of 0.625 ticks per queued   3.6
    cell, up to 240 cells
-   Total                                                  35.7
+   Total                                                  24.0
    =====================================================  =========
 
-The default ``cfg_close_margin`` is 36, the total rounded up. It was 35 before
-the scheduler gained its longer pipeline (:doc:`buffer`). The full-rate runs of the envelope (the ``full_`` scenarios
-of the testbench) have not been repeated since.
+The default ``cfg_close_margin`` is 24, the total rounded up. The scanner
+sweeps four contexts a cycle to keep its row small (:doc:`packer`), because
+every tick of margin is taken off the hold of every open cell.
 
 A full cell that joins the queue waits behind at most the tier-1 units that
 admission allowed for destinations not held, ``cfg_backlog_limit`` = 240
@@ -261,8 +262,13 @@ have no closed bound for their sum. The full-rate runs measure it.
 
 The tightest case inside the envelope is 65-byte frames over 128 contexts.
 The next frame of a context comes after 10.9 us (122.4 ticks) and the hold is
-130 ticks less 0.625 per queued cell, so merging holds while at most 12
-cells are queued. At 72 % load the queue is normally a few cells.
+141 ticks less 0.625 per queued cell, so merging holds while at most 29
+cells are queued. At 72 % load the queue is normally a few cells, and a
+frame that waits a few ticks in admission while the eight ports line up
+still finds its tail open. The margin matters because the loop is unstable.
+A tail closed unmerged adds a cell to the queue, the longer queue shortens
+every other hold, and with only a few ticks to spare more tails close
+unmerged until admission drops frames.
 
 Admission
 ---------
@@ -316,7 +322,7 @@ Defaults
    Register               Default    Reason
    =====================  =========  ========================================
    ``cfg_budget``         165        15 us less 0.3 us of ingress
-   ``cfg_close_margin``   36         table above
+   ``cfg_close_margin``   24         table above
    ``cfg_backlog_limit``  240        ``(15 - 0.3 - 0.2) us / 56.9 ns`` = 254
                                      cells, less the seven taken from the
                                      buffer and a rounding margin
@@ -630,9 +636,10 @@ either burst).
 Programmable hold
 -----------------
 
-Release 1.0 closes a partial cell into every idle link slot it can, at most
-one idle close per sweep of 128 cycles (1.42 us, 0.70 M closes/s). On a
-lightly loaded link that sends many cells holding one short frame. The hold
+Without a hold the packer closes a partial cell into every idle link slot it
+can, at most one idle close per sweep of 32 cycles (0.36 us, 2.8 M
+closes/s). On a lightly loaded link that sends many cells holding one short
+frame. The hold
 (:doc:`packer`, flush scanner) keeps a lightly filled cell from the idle
 close until its age reaches ``cfg_hold[k]``, so that the next frames of its
 context can merge into it. The deadline close is not changed, so the latency
@@ -644,9 +651,9 @@ A hold ``h`` can act before the deadline close only while
 
 because an idle close needs ``slack <= cfg_budget - h`` and the deadline close
 takes the cell once ``slack <= cfg_close_margin`` plus the queue term. With
-the defaults (165 and 36) any hold of 129 ticks (11.5 us) or more acts as an
+the defaults (165 and 24) any hold of 141 ticks (12.5 us) or more acts as an
 infinite hold, and the largest value, 511, does so at any queue depth. A hold
-of 60 ticks (5.3 us) acts as an infinite hold once more than 110 cells are
+of 60 ticks (5.3 us) acts as an infinite hold once more than 129 cells are
 sendable.
 
 Cells per frame of 64-byte frames
@@ -688,7 +695,7 @@ about 1.35 ms of simulated time.
    FILL_THRESHOLD          64, so every open cell is lightly filled
    HOLD[0] to HOLD[3]      all equal to ``h``, run at ``h`` = 0, 60 and 511
    Other settings          reset values (``cfg_budget`` 165, ``cfg_close_margin``
-                           36)
+                           24)
    ======================  ====================================================
 
 The ports send 1.19 M frames/s in all. The link carries at most 2.4 M
@@ -699,7 +706,7 @@ port at the same time, so the frames come in bursts of eight every 6.72 us
 contexts on average, with 1.52 frames each.
 
 *Hold 511.* No tail is eligible before it is due, so a tail is ended only by
-its deadline close, 129 ticks (11.5 us) after its first frame, or by filling
+its deadline close, 141 ticks (12.5 us) after its first frame, or by filling
 up. That comes after the next burst and before the one after it, and it
 ends a chain of merged frames only when the next burst has no frame for the
 context, with probability ``(7/8)^8`` = 0.34. Chains ended that way cost
@@ -732,7 +739,7 @@ Cells per frame are the good cells that reach the fabric receiver model
 divided by the frames delivered. Every frame must be delivered within 15 us,
 and the hold checker of the testbench must find every idle close eligible
 (:doc:`verification`). The worst latency is the deadline close itself
-(stamp plus 129 ticks, one sweep, the close pipeline and the link), the same
+(stamp plus 141 ticks, one sweep, the close pipeline and the link), the same
 path as in release 1.0. The last column comes from the hold scenarios in
 the CI sets of runs 10 and 11, where every frame was delivered within
 13.43 us.
@@ -745,14 +752,14 @@ at line rate on all eight ports, over 128 contexts drawn at random) with
 FILL_THRESHOLD 64, every HOLD[k] at 511 and SEQ_ENABLE all ones.
 
 At 11.9 M frames/s a context receives a frame every 10.75 us on average. Its
-tail stays open for at most 129 ticks (11.5 us) less 0.625 tick per queued
-cell, and with the contexts drawn at random about ``e^(-11.5 / 10.75)`` =
-0.34 of the tails wait longer and are closed by their deadline, whatever the
-hold. That gives about 1.36 cells per frame, 16.2 M cells/s or 86 % of the
-link. The link is then idle in about one slot in seven, and release 1.0 makes
-at most one idle close per sweep, 0.70 M/s against 11.9 M tails/s, so a hold
-of 511 changes at most 6 % of the tails and the cells per frame by at most
-0.06. The run must show no admission drop and no frame over 15 us, as in
+tail stays open for at most 141 ticks (12.5 us) less 0.625 tick per queued
+cell, and with the contexts drawn at random about ``e^(-12.5 / 10.75)`` =
+0.31 of the tails wait longer and are closed by their deadline, whatever the
+hold. That gives about 1.33 cells per frame, 15.8 M cells/s or 84 % of the
+link. The link is then idle in about one slot in six, 3.0 M slots/s, and
+without a hold the scanner makes at most one idle close per sweep, 2.8 M/s,
+against 11.9 M tails/s. A hold of 511 therefore changes at most about a
+quarter of the tails and the cells per frame by at most 0.24. The run must show no admission drop and no frame over 15 us, as in
 release 1.0.
 
 Each destination then receives about 0.5 M cells/s. Its counter wraps after

@@ -459,9 +459,9 @@ This is the rule of ``hsmodel.hold``, written again in SystemVerilog.
 Time in the checker is counted in sweep steps. A step is a core cycle, except
 a cycle in which a deadline close waits for the pipeline. An idle close comes
 from the sweep that ended before its request, so its cell was judged at most
-two sweeps of 128 steps before the close is taken. The checker allows a
-window of 288 steps, which adds the scanner's own stages and the wait for
-the pipeline.
+two sweeps of 32 steps before the close is taken. The checker allows a
+window of 288 steps, which covers that with room for the scanner's own
+stages and the wait for the pipeline.
 
 .. table:: Hold checker rules
 
@@ -851,7 +851,7 @@ HOLD at 511 ticks and SEQ_ENABLE all ones, set over the scenario's own
 ``settings``, and puts the runs in ``build/tb-features`` unless ``--build``
 names another folder. A threshold of 64 makes every partial cell lightly
 filled, and a hold of 511 ticks is longer than the deadline close allows
-(165 - 36 = 129 ticks at the default budget and close margin), so no idle
+(165 - 24 = 141 ticks at the default budget and close margin), so no idle
 close is made and every cell closes full or at its deadline. This is the
 field upgrade at its limit, with numbering on every cell. ``make tb-release``
 runs the release set once at reset values and once with ``--features``.

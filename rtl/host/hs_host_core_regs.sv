@@ -344,7 +344,7 @@ module hs_host_core_regs (
       cfg_dt_alpha      <= 4'd8;
       cfg_backlog_limit <= 12'd240;
       cfg_budget        <= 9'd165;
-      cfg_close_margin  <= 9'd36;
+      cfg_close_margin  <= 9'd24;
       cfg_tier2_share   <= 8'd16;
       cfg_fill_threshold <= '0;
       cfg_hold          <= '0;
