@@ -419,17 +419,23 @@ unmerged behind such a queue is the drain in admission (:doc:`rates`).
 Idle close
 ~~~~~~~~~~
 
-During each sweep the scanner also notes a candidate for an idle close: the
-open context with the earliest deadline whose destination is not held in
-``xoff_eff`` and whose cell is eligible. Each step picks the earliest of its
-four contexts, and the sweep keeps the earliest of its steps. Among equal
-deadlines the RTL keeps the lower bank and then the earlier step, but the
-order is not specified. On ``idle_close_req`` it raises an idle close for
-that context, if the last complete sweep found one and its destination is
-still not held, and then forgets it. So at most one idle close is made per
-sweep (32 cycles, 0.36 us, while no deadline close waits). A request that
-finds no candidate, or an idle close still waiting, is dropped. A deadline
-close goes ahead of an idle close.
+During each idle round of four sweeps (128 steps) the scanner also notes a
+candidate for an idle close: the open context with the earliest deadline
+whose destination is not held in ``xoff_eff`` and whose cell is eligible.
+Each step picks the earliest of its four contexts, and the round keeps the
+earliest of its steps. Among equal deadlines the RTL keeps the lower bank
+and then the earlier step, but the order is not specified. On
+``idle_close_req`` it raises an idle close for that context, if the last
+complete round found one and its destination is still not held, and then
+forgets it. So at most one idle close is made per round (128 cycles, about
+1.4 us, while no deadline close waits). A request that finds no candidate,
+or an idle close still waiting, is dropped. A deadline close goes ahead of
+an idle close.
+
+The round is four sweeps long, and not one, so that idle closes keep the
+rate on which the hold and its light-load figures rest (:doc:`rates`). At
+one candidate per sweep nearly every tail of the light-load pattern would be
+closed in the 1.4 us between reaching a hold of 60 ticks and the next burst.
 
 A cell is lightly filled while its fill is below ``cfg_fill_threshold``, and
 the hold keeps a lightly filled cell from an idle close until it is old
@@ -474,7 +480,7 @@ largest value, 511, is infinite at any queue depth.
 
 An idle close carries the deadline that its sweep step judged (``close_deadline``
 beside ``close_ctx``), and P2 closes the cell only while the context's open
-cell still has exactly that deadline. The candidate can be up to two sweeps
+cell still has exactly that deadline. The candidate can be up to two rounds
 old when SEL takes the close, and meanwhile the judged cell may have closed
 and a new one opened. For example, with a hold of 60 ticks and a threshold of
 32, the sweep finds context 9's cell of fill 20 at an age of 70 ticks and
@@ -632,12 +638,18 @@ passes with these phases:
    example of :doc:`formats`, context 9     6 cells, every sub-header as listed
    edge lengths (114, 115, 65, 113, 1 to    144 cells match the model
    1,522 bytes) into three contexts
-   600 random frames, 6 contexts, random    3,031 cells match, 120 deadline and 9
-   ``cw_ready``, idle closes and XOFF       idle closes
+   600 random frames, 6 contexts, random    3,057 cells match, 172 deadline and
+   ``cw_ready``, idle closes and XOFF       6 idle closes
    48 frames of 1,522 bytes, one context,   0.98 beats a cycle, no slot stall
    all eight ports
    ``cw_ready`` low for 400 cycles during   390 slot-stall cycles, cells match
    16 long frames into one context
+   contexts 5, 37, 69 and 101 opened in     each raised once, at 141 ticks (141 to
+   one tick, budget 165, margin 24          146 allowed)
+   12 idle closes over two steps of four    in deadline order
+   contexts and four other steps
+   every phase, scanner lateness            at most 29 sweep steps from due to
+                                            raised (40 allowed)
    =======================================  ======================================
 
 The bench was seen to fail on three planted faults in copies of the RTL: the
@@ -648,6 +660,11 @@ of the RTL dropped the step that keeps the P3 result's slot needs while P2
 holds. With the registered stall the bench gives the same results, line for
 line, as before it, and so it does with the beat terms queued.
 
+The scanner checks were seen to fail on copies of the scanner with a sweep at
+half speed and with a step that moves on after its first due context (both
+found by the lateness check), and with the order bit of banks 0 and 3 or the
+sign of the sweep compare inverted (idle closes out of order).
+
 ``make -C tb/unit/packer compare`` runs the same bench with a second packer
 beside the one under test, taken from commit ``REFERENCE`` (8c17812 by
 default, the last one before the beat terms were queued) with its modules
@@ -657,7 +674,10 @@ reset, together with the stall, both registered slot-need pairs and
 ``p1_valid``. It compares the P1 state read (``p1_memory``, ``p1_state``,
 ``p1_full``) whenever P1 holds an op, and the beat terms in P1 and P2,
 ``p1_needs`` and ``p2_follow_limit`` whenever P1 holds a beat. It fails on
-any difference.
+any difference. The comparison needs a reference with the same flush
+scanner, because the scanner decides when each cell closes. Against 8c17812,
+whose scanner sweeps one context a cycle, it fails from the first idle close
+on (cycle 95).
 
 .. table:: Lock-step comparison with the packer of 8c17812
 

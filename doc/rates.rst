@@ -637,7 +637,7 @@ Programmable hold
 -----------------
 
 Without a hold the packer closes a partial cell into every idle link slot it
-can, at most one idle close per sweep of 32 cycles (0.36 us, 2.8 M
+can, at most one idle close per idle round of 128 cycles (1.42 us, 0.70 M
 closes/s). On a lightly loaded link that sends many cells holding one short
 frame. The hold
 (:doc:`packer`, flush scanner) keeps a lightly filled cell from the idle
@@ -714,10 +714,10 @@ context, with probability ``(7/8)^8`` = 0.34. Chains ended that way cost
 
 *Hold 0.* Every tail is eligible at once. If each were closed before the next
 burst, a context would cost 1.66 cells per frame. The scanner makes at most
-one idle close per 128-cycle sweep, 4.7 between two bursts against 5.25 new
-tails, and a close whose candidate merged after its sweep step closes the
-context's new cell instead, as in release 1.0. The figure therefore lies
-between 1.27 and 1.66, and depends on the pipeline's timing.
+one idle close per idle round of 128 cycles, 4.7 between two bursts against
+5.25 new tails, and a close whose candidate merged after its sweep step
+closes the context's new cell instead, as in release 1.0. The figure
+therefore lies between 1.27 and 1.66, and depends on the pipeline's timing.
 
 *Hold 60.* A tail becomes eligible 5.3 us after its first frame, late in the
 gap before the next burst, so fewer tails are closed before it than at hold
@@ -756,10 +756,10 @@ tail stays open for at most 141 ticks (12.5 us) less 0.625 tick per queued
 cell, and with the contexts drawn at random about ``e^(-12.5 / 10.75)`` =
 0.31 of the tails wait longer and are closed by their deadline, whatever the
 hold. That gives about 1.33 cells per frame, 15.8 M cells/s or 84 % of the
-link. The link is then idle in about one slot in six, 3.0 M slots/s, and
-without a hold the scanner makes at most one idle close per sweep, 2.8 M/s,
-against 11.9 M tails/s. A hold of 511 therefore changes at most about a
-quarter of the tails and the cells per frame by at most 0.24. The run must show no admission drop and no frame over 15 us, as in
+link. The link is then idle in about one slot in six, and without a hold the
+scanner makes at most one idle close per idle round, 0.70 M/s against
+11.9 M tails/s, so a hold of 511 changes at most 6 % of the tails and the
+cells per frame by at most 0.06. The run must show no admission drop and no frame over 15 us, as in
 release 1.0.
 
 Each destination then receives about 0.5 M cells/s. Its counter wraps after

@@ -458,10 +458,10 @@ This is the rule of ``hsmodel.hold``, written again in SystemVerilog.
 
 Time in the checker is counted in sweep steps. A step is a core cycle, except
 a cycle in which a deadline close waits for the pipeline. An idle close comes
-from the sweep that ended before its request, so its cell was judged at most
-two sweeps of 32 steps before the close is taken. The checker allows a
-window of 288 steps, which covers that with room for the scanner's own
-stages and the wait for the pipeline.
+from the idle round that ended before its request, so its cell was judged at
+most two rounds of 128 steps before the close is taken. The checker allows a
+window of 288 steps, which adds the scanner's own stages and the wait for
+the pipeline.
 
 .. table:: Hold checker rules
 

@@ -10,10 +10,10 @@
 module tb_hold_check;
 
   // Time is counted in sweep steps, which stop while a deadline close waits. The
-  // candidate taken at a request comes from the last sweep that ended before it,
-  // so it was judged at most two sweeps of 32 steps before the request. WINDOW
-  // covers that with room for the scanner's own stages and the wait for the
-  // pipeline to take the close.
+  // candidate taken at a request comes from the last idle round that ended
+  // before it, so it was judged at most two rounds of 128 steps before the
+  // request. WINDOW adds the scanner's own stages and the wait for the pipeline
+  // to take the close.
   localparam longint WINDOW      = 288;
   localparam longint SWEEP       = 160;
   localparam longint TAKE_LIMIT  = 64;

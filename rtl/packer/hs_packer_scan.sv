@@ -5,7 +5,7 @@
 // contexts of a step share a class and a sweep takes 32 steps. A step with
 // several due contexts raises their deadline closes one at a time and waits in
 // the judge stage until the last is raised. The idle candidate is the earliest
-// eligible context of each step, and then of the sweep.
+// eligible context of each step, and then of an idle round of four sweeps.
 module hs_packer_scan (
   input  logic         clk,
   input  logic         rst,
@@ -87,13 +87,15 @@ module hs_packer_scan (
   assign close_ctx   = deadline_valid ? deadline_ctx : idle_ctx;
   assign hold        = deadline_valid && !close_take;
 
-  // Sweep
-  logic [4:0]  sweep_index;
+  // Sweep. The top two bits of the index count the sweeps of an idle round,
+  // which keeps idle closes at one per 128 steps, the rate that the hold and
+  // its light-load figures are built on.
+  logic [6:0]  sweep_index;
   logic        test_valid;
-  logic [4:0]  test_index;
+  logic [6:0]  test_index;
   logic [9:0]  test_limit;
   logic        judge_valid;
-  logic [4:0]  judge_index;
+  logic [6:0]  judge_index;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -101,7 +103,7 @@ module hs_packer_scan (
       test_valid  <= 1'b0;
       judge_valid <= 1'b0;
     end else if (advance) begin
-      sweep_index <= sweep_index + 5'd1;
+      sweep_index <= sweep_index + 7'd1;
       test_valid  <= 1'b1;
       judge_valid <= test_valid;
     end
@@ -148,10 +150,10 @@ module hs_packer_scan (
     logic [15:0] deadline;
     logic [5:0]  fill;
 
-    assign read_ctx      = {2'(b), sweep_index};
+    assign read_ctx      = {2'(b), sweep_index[4:0]};
     assign read_open     = open_flag[read_ctx];
-    assign read_deadline = deadline_copy[sweep_index];
-    assign read_fill     = fill_copy[sweep_index];
+    assign read_deadline = deadline_copy[sweep_index[4:0]];
+    assign read_fill     = fill_copy[sweep_index[4:0]];
 
     always_ff @(posedge clk) if (advance) begin
       test_open     <= read_open;
@@ -254,13 +256,13 @@ module hs_packer_scan (
   always_ff @(posedge clk)
     if (advance) begin
       step_found    <= first != 4'd0;
-      step_last     <= judge_index == 5'd31;
-      step_ctx      <= {first_bank, judge_index};
+      step_last     <= judge_index == 7'd127;
+      step_ctx      <= {first_bank, judge_index[4:0]};
       step_deadline <= judge_deadline[first_bank];
       step_fill     <= judge_fill[first_bank];
     end
 
-  // Earliest eligible open context of the sweep whose destination is not held
+  // Earliest eligible open context of the round whose destination is not held
   logic        best_valid;
   logic [6:0]  best_ctx;
   logic [15:0] best_deadline;
@@ -303,7 +305,7 @@ module hs_packer_scan (
 
   always_ff @(posedge clk) begin
     if (!hold && pending != 4'd0)
-      deadline_ctx <= {pick_bank, judge_index};
+      deadline_ctx <= {pick_bank, judge_index[4:0]};
 
     if (advance && best_take) begin
       best_ctx      <= step_ctx;

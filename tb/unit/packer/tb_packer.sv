@@ -594,9 +594,10 @@ module tb_packer;
   endtask
 
   // An idle close whose candidate cell was replaced by a younger one. Context
-  // 101 is entry 5 of bank 3, so the frame that replaces its cell is sent as
-  // the sweep reads that entry, and the close is requested before the next
-  // sweep ends.
+  // 101 is entry 5 of bank 3. The old cell is old enough to be the candidate
+  // of the last idle round and of the current one, the frame that replaces it
+  // is sent just after the sweep has judged it, and the close is requested
+  // as soon as the young cell is written.
   task automatic stale_idle_close(input int threshold, input int hold, input logic expect_close);
     logic [15:0] ts;
     logic [15:0] old_deadline;
@@ -610,9 +611,9 @@ module tb_packer;
     prior = cells_of_ctx[101];
     send_alone(6, 101, 10, ts);
     old_deadline = 16'(ts + 16'(cfg_budget));
-    while (16'(now_ts - ts) < 16'd24)
+    while (16'(now_ts - ts) < 16'd40)
       @(posedge clk);
-    @(posedge clk iff dut.u_scan.test_valid && dut.u_scan.test_index == 5'd5);
+    @(posedge clk iff dut.u_scan.test_valid && dut.u_scan.test_index[4:0] == 5'd5);
     add_frame(7, 101, 58);
     waited = 0;
     while (!(dut.u_scan.copy_we && dut.u_scan.copy_ctx == 7'd101 && dut.u_scan.copy_open &&
@@ -873,7 +874,9 @@ module tb_packer;
       // Idle closes take the earliest deadline first, across steps and across
       // the banks of one step. One frame a tick, in the order of the list.
       // Contexts 7, 39, 71 and 103 share a step, with the higher bank first,
-      // and so do 10, 42, 74 and 106, with the lower bank first.
+      // and so do 10, 42, 74 and 106, with the lower bank first. Twelve idle
+      // rounds take longer than the default hold, so the budget is raised.
+      cfg_budget = 9'd511;
       begin
         int order[12];
         order = '{103, 10, 71, 42, 100, 39, 74, 66, 7, 106, 35, 1};
@@ -882,11 +885,11 @@ module tb_packer;
           while (now_ts == ts)
             @(posedge clk);
         end
-        repeat (150) @(posedge clk);
+        repeat (300) @(posedge clk);
         scan_idle_order.delete();
         scan_order  = 1'b1;
         idle_pulses = 1'b1;
-        for (int i = 0; i < 2000 && scan_idle_order.size() < 12; i++)
+        for (int i = 0; i < 3000 && scan_idle_order.size() < 12; i++)
           @(posedge clk);
         scan_order  = 1'b0;
         idle_pulses = 1'b0;
