@@ -621,6 +621,30 @@ its seed 2 at 8.11 ns, against 8.02 ns for the same read without the banks
 and the fill compare behind it, and the copies cost 28 flops of the unit's
 growth margin, so the banks were not kept.
 
+The four-bank flush scanner was placed the same way on seed 1, against the
+packer just before it (commit d11e1ac). The worst path of both is ``p3_base``
+into ``p4_header_b`` (8.27 and 8.12 ns), so the scanner adds no critical
+path. Placed alone with the same tools and options, the scanner reaches
+179.7 MHz.
+
+.. table:: Out-of-context results of the four-bank scanner, seed 1
+
+   ===========================  ==========================  ==========================
+   Figure                       One context a cycle         Four contexts a cycle
+   ===========================  ==========================  ==========================
+   LUT4                         6,809                       6,989
+   CCU2C (carry pairs)          372                         498
+   TRELLIS_DPR16X4 (LUT RAM)    258                         258
+   TRELLIS_FF                   2,443                       2,681
+   TRELLIS_COMB after packing   9,539                       10,049
+   Fmax                         120.8                       123.1
+   ===========================  ==========================  ==========================
+
+Most of the 238 new flops are the per-bank copies of the test stage (slack,
+deadline, fill and flags) and the new judge stage, and most of the new carry
+pairs are the four slack, due and age compares and the six deadline orders
+of a step.
+
 Verification status
 -------------------
 

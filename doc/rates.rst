@@ -236,7 +236,10 @@ the threshold) plus a fixed margin for everything else.
 
 The default ``cfg_close_margin`` is 24, the total rounded up. The scanner
 sweeps four contexts a cycle to keep its row small (:doc:`packer`), because
-every tick of margin is taken off the hold of every open cell.
+every tick of margin is taken off the hold of every open cell. With this
+default ``full_65_128ctx`` and ``full_64_128ctx`` delivered all 24,000 frames
+each, with a worst latency of 13.63 us and least residuals of 16 ticks or
+more.
 
 A full cell that joins the queue waits behind at most the tier-1 units that
 admission allowed for destinations not held, ``cfg_backlog_limit`` = 240
@@ -265,10 +268,23 @@ The next frame of a context comes after 10.9 us (122.4 ticks) and the hold is
 141 ticks less 0.625 per queued cell, so merging holds while at most 29
 cells are queued. At 72 % load the queue is normally a few cells, and a
 frame that waits a few ticks in admission while the eight ports line up
-still finds its tail open. The margin matters because the loop is unstable.
+still finds its tail open. The spare matters because the loop is unstable.
 A tail closed unmerged adds a cell to the queue, the longer queue shortens
-every other hold, and with only a few ticks to spare more tails close
-unmerged until admission drops frames.
+every other hold, and more tails close unmerged until admission drops
+frames.
+
+The spare is smallest when every next frame on any port takes the next
+context in turn, so that the tails of all contexts fill in step. A 65-byte
+frame adds 9 bytes to its context's tail (fill 13, 22, and so on up to 58),
+and the frame that meets a tail of 58 closes two cells. Every seventh round
+(every eighth at 64 bytes) therefore sends two cells per frame, 23.5 M
+cells/s for one round of 10.9 us, and the queue can rise by up to
+``(23.5 - 18.75) M/s x 10.9 us`` = 52 cells, which takes 32 ticks off every
+hold. That is more than the 18.6 ticks to spare, so the pattern holds only
+while the chains are far enough out of step to keep the peak under 29
+cells. No committed scenario sends it. ``full_65_128ctx`` and
+``full_64_128ctx`` pick each frame's context at random, so their tails do
+not fill in step.
 
 Admission
 ---------
@@ -726,11 +742,11 @@ gap before the next burst, so fewer tails are closed before it than at hold
 .. table:: Expected and checked figures of the light-load pattern
 
    ====  ======================  =====================  ====================
-   Hold  Cells per frame         Checked by the         Runs 10 and 11
+   Hold  Cells per frame         Checked by the         Scenario result
                                  scenario
    ====  ======================  =====================  ====================
-   0     1.27 to 1.66            at least 1.33          1.444
-   60    between hold 0 and 511  at most 1.33           1.286
+   0     1.27 to 1.66            at least 1.33          1.439
+   60    between hold 0 and 511  at most 1.33           1.322
    511   1.27                    at most 1.30, and no   1.261
                                  idle close
    ====  ======================  =====================  ====================
@@ -740,9 +756,11 @@ divided by the frames delivered. Every frame must be delivered within 15 us,
 and the hold checker of the testbench must find every idle close eligible
 (:doc:`verification`). The worst latency is the deadline close itself
 (stamp plus 141 ticks, one sweep, the close pipeline and the link), the same
-path as in release 1.0. The last column comes from the hold scenarios in
-the CI sets of runs 10 and 11, where every frame was delivered within
-13.43 us.
+path as in release 1.0. The last column comes from ``hold_light_zero``,
+``hold_light_middle`` and ``hold_light_max`` in the CI set, where every frame
+was delivered within 13.46 us. Hold 60 is within 0.01 of its limit. Each
+context is judged every 32 steps, so a tail that has reached its hold is
+usually the candidate of the next idle round.
 
 Full-rate pattern
 ~~~~~~~~~~~~~~~~~
