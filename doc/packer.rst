@@ -387,17 +387,30 @@ Flush scanner
 
 The scanner keeps its own copy of each open cell, written by P3 together with
 the state memory: the open flag (``fill != 0`` and ``in_frame`` clear), the
-cell deadline and the fill (6 bits). It sweeps the 128 contexts one per
-cycle. Context ``c`` is due when
+cell deadline and the fill (6 bits). The copy is split into four banks of 32
+contexts by ``ctx[6:5]``, and each step of the sweep reads entry ``ctx[4:0]``
+of all four banks, so a sweep visits the 128 contexts in 32 steps. The four
+contexts of a step (for example 5, 37, 69 and 101) have the same class.
+Context ``c`` is due when
 
 ``(deadline_c - now_ts)`` as a signed 16-bit value
 ``<= cfg_close_margin + ((sendable_cells x 5) >> 3)``
 
 and the scanner then raises a deadline close for ``c`` and pauses until SEL
 takes it. The second term is the link time of the sendable cells in ticks,
-since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick.
+since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick. When several
+contexts of one step are due, their closes are raised one at a time, lowest
+bank first, and the sweep moves on after the last of them.
 
-With the defaults the second term uses up the whole hold from about 200
+The step takes three stages. The bank outputs go straight into the slack
+subtractors, the due and eligibility compares and the order of the four
+deadlines are registered in the judge stage, and the raise and the step's
+idle choice are made from those flops. A cell that falls due just after its
+step is therefore raised at most 34 cycles (4.25 ticks) later, one sweep and
+two stages, plus one cycle for each other due context of its step. This is
+the scanner's row of the close margin (:doc:`rates`).
+
+With the defaults the second term uses up the whole hold from about 225
 queued cells on, and a tail is then closed as soon as it is written. We keep
 the term as it is, because at that depth every queued cell may have an
 earlier deadline than the tail. What stops short frames from staying
@@ -406,15 +419,23 @@ unmerged behind such a queue is the drain in admission (:doc:`rates`).
 Idle close
 ~~~~~~~~~~
 
-During each sweep the scanner also notes a candidate for an idle close: the
-open context with the earliest deadline whose destination is not held in
-``xoff_eff`` and whose cell is eligible. Among equal deadlines the RTL keeps
-the first in sweep order, but the order is not specified. On ``idle_close_req`` it raises an
-idle close for that context, if the last complete sweep found one and its
-destination is still not held, and then forgets it. So at most one idle close
-is made per sweep (about 1.4 us). A request that finds no candidate, or an
-idle close still waiting, is dropped. A deadline close goes ahead of an idle
-close.
+During each idle round of four sweeps (128 steps) the scanner also notes a
+candidate for an idle close: the open context with the earliest deadline
+whose destination is not held in ``xoff_eff`` and whose cell is eligible.
+Each step picks the earliest of its four contexts, and the round keeps the
+earliest of its steps. Among equal deadlines the RTL keeps the lower bank
+and then the earlier step, but the order is not specified. On
+``idle_close_req`` it raises an idle close for that context, if the last
+complete round found one and its destination is still not held, and then
+forgets it. So at most one idle close is made per round (128 cycles, about
+1.4 us, while no deadline close waits). A request that finds no candidate,
+or an idle close still waiting, is dropped. A deadline close goes ahead of
+an idle close.
+
+The round is four sweeps long, and not one, so that idle closes keep the
+rate on which the hold and its light-load figures rest (:doc:`rates`). At
+one candidate per sweep nearly every tail of the light-load pattern would be
+closed in the 1.4 us between reaching a hold of 60 ticks and the next burst.
 
 A cell is lightly filled while its fill is below ``cfg_fill_threshold``, and
 the hold keeps a lightly filled cell from an idle close until it is old
@@ -446,20 +467,20 @@ Because the age is taken against the budget in force, a budget write moves
 the hold of every cell already open by the size of the change. For example,
 with a hold of 60 ticks a cell opened under a budget of 165 becomes eligible
 60 ticks after its stamp. If the budget is then written to 120, the same cell
-is eligible only 105 ticks after its stamp, and with the default margin of 36
-its deadline close comes first. A hold of zero never looks at the age, so a
-budget write changes nothing there.
+is eligible only 105 ticks after its stamp, still ahead of its deadline
+close at 141 ticks with the default margin. A hold of zero never looks at the
+age, so a budget write changes nothing there.
 
 The deadline close does not look at the threshold or the hold, so every cell
 is still closed in time for the 15 us bound. A hold of
 ``cfg_budget - cfg_close_margin - ((sendable_cells x 5) >> 3)`` or more is
 reached only when the cell is due anyway, and acts as an infinite hold. With
-the defaults that is any hold of 129 ticks or more at an empty queue, and the
+the defaults that is any hold of 141 ticks or more at an empty queue, and the
 largest value, 511, is infinite at any queue depth.
 
 An idle close carries the deadline that its sweep step judged (``close_deadline``
 beside ``close_ctx``), and P2 closes the cell only while the context's open
-cell still has exactly that deadline. The candidate can be up to two sweeps
+cell still has exactly that deadline. The candidate can be up to two rounds
 old when SEL takes the close, and meanwhile the judged cell may have closed
 and a new one opened. For example, with a hold of 60 ticks and a threshold of
 32, the sweep finds context 9's cell of fill 20 at an age of 70 ticks and
@@ -600,6 +621,30 @@ its seed 2 at 8.11 ns, against 8.02 ns for the same read without the banks
 and the fill compare behind it, and the copies cost 28 flops of the unit's
 growth margin, so the banks were not kept.
 
+The four-bank flush scanner was placed the same way on seed 1, against the
+packer just before it (commit d11e1ac). The worst path of both is ``p3_base``
+into ``p4_header_b`` (8.27 and 8.12 ns), so the scanner adds no critical
+path. Placed alone with the same tools and options, the scanner reaches
+179.7 MHz.
+
+.. table:: Out-of-context results of the four-bank scanner, seed 1
+
+   ===========================  ==========================  ==========================
+   Figure                       One context a cycle         Four contexts a cycle
+   ===========================  ==========================  ==========================
+   LUT4                         6,809                       6,989
+   CCU2C (carry pairs)          372                         498
+   TRELLIS_DPR16X4 (LUT RAM)    258                         258
+   TRELLIS_FF                   2,443                       2,681
+   TRELLIS_COMB after packing   9,539                       10,049
+   Fmax                         120.8                       123.1
+   ===========================  ==========================  ==========================
+
+Most of the 238 new flops are the per-bank copies of the test stage (slack,
+deadline, fill and flags) and the new judge stage, and most of the new carry
+pairs are the four slack, due and age compares and the six deadline orders
+of a step.
+
 Verification status
 -------------------
 
@@ -617,12 +662,18 @@ passes with these phases:
    example of :doc:`formats`, context 9     6 cells, every sub-header as listed
    edge lengths (114, 115, 65, 113, 1 to    144 cells match the model
    1,522 bytes) into three contexts
-   600 random frames, 6 contexts, random    3,031 cells match, 120 deadline and 9
-   ``cw_ready``, idle closes and XOFF       idle closes
+   600 random frames, 6 contexts, random    3,057 cells match, 172 deadline and
+   ``cw_ready``, idle closes and XOFF       6 idle closes
    48 frames of 1,522 bytes, one context,   0.98 beats a cycle, no slot stall
    all eight ports
    ``cw_ready`` low for 400 cycles during   390 slot-stall cycles, cells match
    16 long frames into one context
+   contexts 5, 37, 69 and 101 opened in     each raised once, at 141 ticks (141 to
+   one tick, budget 165, margin 24          146 allowed)
+   12 idle closes over two steps of four    in deadline order
+   contexts and four other steps
+   every phase, scanner lateness            at most 29 sweep steps from due to
+                                            raised (40 allowed)
    =======================================  ======================================
 
 The bench was seen to fail on three planted faults in copies of the RTL: the
@@ -633,6 +684,11 @@ of the RTL dropped the step that keeps the P3 result's slot needs while P2
 holds. With the registered stall the bench gives the same results, line for
 line, as before it, and so it does with the beat terms queued.
 
+The scanner checks were seen to fail on copies of the scanner with a sweep at
+half speed and with a step that moves on after its first due context (both
+found by the lateness check), and with the order bit of banks 0 and 3 or the
+sign of the sweep compare inverted (idle closes out of order).
+
 ``make -C tb/unit/packer compare`` runs the same bench with a second packer
 beside the one under test, taken from commit ``REFERENCE`` (8c17812 by
 default, the last one before the beat terms were queued) with its modules
@@ -642,7 +698,10 @@ reset, together with the stall, both registered slot-need pairs and
 ``p1_valid``. It compares the P1 state read (``p1_memory``, ``p1_state``,
 ``p1_full``) whenever P1 holds an op, and the beat terms in P1 and P2,
 ``p1_needs`` and ``p2_follow_limit`` whenever P1 holds a beat. It fails on
-any difference.
+any difference. The comparison needs a reference with the same flush
+scanner, because the scanner decides when each cell closes. Against 8c17812,
+whose scanner sweeps one context a cycle, it fails from the first idle close
+on (cycle 95).
 
 .. table:: Lock-step comparison with the packer of 8c17812
 
