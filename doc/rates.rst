@@ -252,8 +252,8 @@ of read and serialiser the last byte leaves after 14.55 us.
 
 The bound rests on these conditions:
 
-* the destination is not held from the frame's arrival until its last cell
-  is sent,
+* the destination is not held, and LINK_CTRL does not force the link to
+  train, from the frame's arrival until its last cell is sent,
 * the traffic is inside the envelope, or admission drops the excess,
 * ``cfg_tier2_share`` is at least 16, so that tier 1 keeps 17.58 M cells/s,
 * the defaults below (or values derived the same way) are set,

@@ -1133,8 +1133,10 @@ A destination counts as held from the first flow-control word that sets its
 XOFF bit until 1 us after the word that clears it. Every destination counts
 as held while the link is down: from an fc_clk stop or a wrong frequency until
 30 us after the clock returns, for 5 us after a corrupted word, and from the
-start of a core, tx, fc or board reset until 30 us after it ends. A frame is
-exempt when this hold overlaps the 15 us after its last byte.
+start of a core, tx, fc or board reset until 30 us after it ends, and while
+the fabric receiver sees training slots, as when LINK_CTRL forces the link to
+train. A frame is exempt when this hold overlaps the 15 us after its last
+byte.
 
 Far-end losses
 ~~~~~~~~~~~~~~

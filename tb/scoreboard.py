@@ -335,6 +335,18 @@ class Run:
             everyone.append((time, relock + RELINK))
         everyone += [(start, end + RELINK) for domain, start, end in self.windows
                      if not domain.startswith("rx")]
+
+        # Forced training (LINK_CTRL) sends no cell either
+        training = None
+        for time, train in self.fabric["modes"]:
+            if train and training is None:
+                training = time
+            elif not train and training is not None:
+                everyone.append((training, time))
+                training = None
+        if training is not None:
+            everyone.append((training, float("inf")))
+
         for dest in range(32):
             held[dest] += everyone
         return held
