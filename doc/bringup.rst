@@ -142,8 +142,9 @@ Configuring and enabling the ports
 
 There is no port enable bit. A port runs as soon as its RXC runs, and its good
 frames are forwarded once their VLAN is mapped. An untagged frame takes the
-VLAN in PORT_VID of its port, and a tagged frame the VID of its tag. Its class
-comes from its PCP through PCP_CLASS, with PCP 0 for an untagged frame.
+VLAN in PORT_VID of its port, and a tagged frame the VID of its tag, except
+that a priority tag (VID 0) also takes PORT_VID. Its class comes from its PCP
+through PCP_CLASS, with PCP 0 for an untagged frame.
 
 In the example below, untagged frames on port ``n`` belong to VLAN 100 + ``n``,
 VLANs 100 to 107 go to destinations 0 to 7, and tagged VLAN 200 goes to

@@ -279,12 +279,16 @@ Context
 ~~~~~~~
 
 A tagged frame uses its VID, and an untagged one uses ``cfg_port_vid`` of
-its port. The entry of the active map copy at that VLAN is
-``{valid, reserved[1:0], dest[4:0]}``, and an entry without ``valid`` drops
-the frame as unmapped. The class is ``cfg_pcp_class[2p+1:2p]`` for PCP ``p``,
-with PCP 0 for an untagged frame, so the context is ``dest * 4 + class``. For
-example, with ``cfg_pcp_class = 0xE4E4``, a frame tagged with VID 100 and
-PCP 6 whose entry is ``0x85`` goes to context 22 (destination 5, class 2).
+its port. A priority tag (VID 0) names no VLAN, so such a frame also uses
+``cfg_port_vid`` of its port, but keeps the PCP of its tag. The entry of the
+active map copy at that VLAN is ``{valid, reserved[1:0], dest[4:0]}``, and an
+entry without ``valid`` drops the frame as unmapped. The class is
+``cfg_pcp_class[2p+1:2p]`` for PCP ``p``, with PCP 0 for an untagged frame,
+so the context is ``dest * 4 + class``. For example, with
+``cfg_pcp_class = 0xE4E4``, a frame tagged with VID 100 and PCP 6 whose entry
+is ``0x85`` goes to context 22 (destination 5, class 2). The same frame tagged
+with VID 0 on a port whose ``cfg_port_vid`` is 100 goes to context 22 as
+well, whatever entry 0 holds.
 
 The map entry is registered in the fabric before anything depends on it,
 because the EBR has no output register here and its clock-to-output delay
@@ -609,7 +613,8 @@ from the classifier.
    =================  ====  =====  ============================================
    Signal             Dir   Bits   Meaning
    =================  ====  =====  ============================================
-   cfg_port_vid       in    8x12   VLAN of untagged frames, per port
+   cfg_port_vid       in    8x12   VLAN of untagged and VID 0 frames, per
+                                   port
    cfg_pcp_class      in    16     class of PCP ``p`` in bits 2p+1:2p
    cfg_reserve        in    12     rule a
    cfg_dt_alpha       in    4      rule b, in eighths

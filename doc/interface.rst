@@ -270,8 +270,9 @@ must reload the map after the reset.
    =======  ==============  =====  ======  ======  ====================================================
    Offset   Register        Bits   Reset   Access  Effect
    =======  ==============  =====  ======  ======  ====================================================
-   0x000+n  PORT_VID[n]     11:0   0x001   rw      cfg_port_vid[n], the VLAN of untagged frames on port
-                                                   n (n = 0 to 7)
+   0x000+n  PORT_VID[n]     11:0   0x001   rw      cfg_port_vid[n], the VLAN of untagged and
+                                                   priority-tagged (VID 0) frames on port n (n = 0 to
+                                                   7)
    0x008    PCP_CLASS       15:0   0x05AF  rw      cfg_pcp_class, class of PCP p in bits 2p+1:2p. The
                                                    reset value maps PCP 7 and 6 to class 0, 5 and 4 to
                                                    1, 3 and 2 to 2, 1 and 0 to 3.
@@ -338,6 +339,14 @@ exactly by the release 1.0 rules. The hold and threshold are chosen in
    6:5   reserved  Written as zero
    4:0   dest      Destination card
    ====  ========  =============================================
+
+A good frame is looked up at the VID of its tag. An untagged frame, and a
+frame whose tag carries VID 0 (a priority tag, which names no VLAN), is
+looked up at PORT_VID of its port instead. The class is the PCP_CLASS entry
+of the tag's PCP, or of PCP 0 for an untagged frame, and the context is
+``dest * 4 + class``. For example, a frame tagged with VID 0 and PCP 5 on a
+port whose PORT_VID is 105 takes entry 105 and the class of PCP 5, whatever
+entry 0 holds.
 
 The map has 4,096 entries, one per VLAN, in two copies. Lookups read the
 active copy only. The host reads and writes the shadow copy only. A SWAP makes

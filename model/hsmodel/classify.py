@@ -18,8 +18,8 @@ class Classifier:
             return status, None
 
         # Untagged frames take the port VLAN and priority 0. A priority tag
-        # (VID 0) is looked up as VLAN 0 like any other tag.
-        if not tagged:
+        # (VID 0) names no VLAN, so it takes the port VLAN with its own PCP.
+        if not tagged or vid == 0:
             vid = self.port_vid[port]
         dest = self.vlan_map.get(vid)
         if dest is None:

@@ -213,7 +213,7 @@ module hs_classifier
 
   always_ff @(posedge core_clk) begin
     in2_port   <= in1_port;
-    in2_vid    <= in1.is_tagged ? in1.vid : cfg_port_vid[in1_port];
+    in2_vid    <= in1.is_tagged && in1.vid != 12'd0 ? in1.vid : cfg_port_vid[in1_port];
     in2_class  <= cfg_pcp_class[{in1.pcp, 1'b0} +: 2];
     in2_length <= in1.length;
     in2_resv   <= cells_reserved(in1.length);

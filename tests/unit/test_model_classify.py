@@ -91,6 +91,19 @@ class Classification(unittest.TestCase):
                 self.assertEqual(self.classifier.classify(port, build_frame(100, vid=200, pcp=7)),
                                  ("good", 31 * 4 + 0))
 
+    # A priority tag (VID 0) names no VLAN, so the frame takes its port's VLAN
+    # and the class of its PCP, even while map entry 0 is valid
+    def test_priority_tag_uses_port_vid(self):
+        classifier = Classifier({0: 31, 105: 5, 100: 7}, [105, 100, 300, 105, 105, 105, 105, 105],
+                                list(RESET_PCP_CLASS))
+        self.assertEqual(classifier.classify(0, build_frame(100, vid=0, pcp=5)),
+                         ("good", 5 * 4 + RESET_PCP_CLASS[5]))
+        self.assertEqual(classifier.classify(1, build_frame(100, vid=0, pcp=7)),
+                         ("good", 7 * 4 + RESET_PCP_CLASS[7]))
+        self.assertEqual(classifier.classify(2, build_frame(100, vid=0, pcp=5)), ("unmapped", None))
+        self.assertEqual(classifier.classify(2, build_frame(100, vid=100, pcp=5)),
+                         ("good", 7 * 4 + RESET_PCP_CLASS[5]))
+
     def test_unmapped(self):
         self.assertEqual(self.classifier.classify(2, build_frame(100)), ("unmapped", None))
         self.assertEqual(self.classifier.classify(3, build_frame(100)), ("unmapped", None))

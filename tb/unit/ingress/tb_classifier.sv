@@ -81,6 +81,11 @@ module tb_classifier;
     return (length + 57) / 58 + 1;
   endfunction
 
+  // A priority tag (VID 0) takes the port VLAN like an untagged frame
+  function automatic int vlan_of(logic [53:0] d, int p);
+    return d[39] && d[38:27] != 0 ? int'(d[38:27]) : int'(cfg_port_vid[p]);
+  endfunction
+
   function automatic logic [53:0] make_desc(int status, int length, bit tag, int vid, int pcp,
                                            int lost, int ts);
     return {3'(status), 11'(length), tag, 12'(vid), 3'(pcp), 8'(lost), 16'(ts)};
@@ -251,7 +256,7 @@ module tb_classifier;
     for (int q = 0; q < 8; q++)
       if (q != p && popped[q].size() != 0 && decided - pop_cycle[q] >= 10) begin
         logic [53:0] other = popped[q][0];
-        int vid = other[39] ? int'(other[38:27]) : int'(cfg_port_vid[q]);
+        int vid = vlan_of(other, q);
         if (map_copy[active][vid][7] && $signed(16'(other[15:0] - 16'(ts))) < 0)
           fail($sformatf("port %0d decided (stamp %0d) while port %0d waits with stamp %0d",
                          p, ts, q, other[15:0]));
@@ -268,7 +273,7 @@ module tb_classifier;
     end
     d = popped[p].pop_front();
     want_len = d[50:40];
-    vid = d[39] ? int'(d[38:27]) : int'(cfg_port_vid[p]);
+    vid = vlan_of(d, p);
     entry = map_copy[active][vid];
     want_ctx = entry[4:0] * 4 + cfg_pcp_class[2 * d[26:24] +: 2];
     if (!entry[7]) begin
