@@ -297,18 +297,19 @@ unmapped one is skipped with its ``ev_unmapped`` pulse, in the fifth cycle
 after its descriptor was taken.
 
 A mapped frame waits in its port's slot until admission picks it. Admission
-always picks the slot with the oldest stamp and checks that frame's context
-against ``ctx_busy`` and against the frame it has just sent. A busy context
-sends the frame back to its slot, and the same slot is picked again, so
-younger frames wait behind it instead of going ahead. We do this because a
-younger frame admitted first would share the packer with the held one and
-delay it further. The order is kept in an 8 x 8 age matrix that is updated
-when a slot is loaded. Stamps are compared as wrapping 16-bit differences,
-and of two equal stamps the slot loaded first goes first. The packer must
-raise ``port_busy`` and ``ctx_busy`` by the third cycle after a frame is
-transferred, because the classifier's own guards cover no longer than that
-(see Busy contexts below). The packer relies on this check and does not test
-the flags again when it takes a frame (see :doc:`packer`).
+always picks the slot with the oldest stamp, whatever its context, and
+decides it by the rules under Admission below. An admitted frame moves to the
+output register and is offered to the packer once its context is free. No
+other frame is picked while it waits there, so younger frames wait behind it
+instead of going ahead. We do this because a younger frame admitted first
+would share the packer with the waiting one and delay it further. The order
+is kept in an 8 x 8 age matrix that is updated when a slot is loaded. Stamps
+are compared as wrapping 16-bit differences, and of two equal stamps the slot
+loaded first goes first. The packer must raise ``port_busy`` and ``ctx_busy``
+by the third cycle after a frame is transferred, because the classifier's own
+guards cover no longer than that (see Busy contexts below). The packer relies
+on the classifier and does not test the flags again when it takes a frame
+(see :doc:`packer`).
 
 The order holds among the frames in their slots at the pick. A frame is in
 its slot from the fifth cycle after its descriptor was taken, and the pick
@@ -323,140 +324,87 @@ other.
 Busy contexts
 ~~~~~~~~~~~~~
 
-The context check is split over two cycles. In A_FETCH the classifier looks
-up the packer's live ``ctx_busy[cand_ctx]``, ORs in the guard of the frame it
-has just sent, and registers the result. A_READ then acts on that flop and
-sends a blocked candidate back to its slot. The flags come from the packer's
-frame table, which the placer puts far from admission, and with the decision
-taken in A_FETCH the 128-way select sat at the packer's end of a long route
-into the state register. In run 09 that was the worst core path of seed 3,
-with 8.84 ns of routing. Now the select's inputs are the packer's flops and
-``cand_ctx``, and the path ends at one flop right after it.
+Admission decides a frame without looking at its context. The admitted frame
+waits in the output register (``frm_pending``), and ``frm_valid`` rises only
+in a cycle in which its context is known to be free. Two registered sources
+say so:
 
-A registered copy of all 128 flags, with the lookup behind it, was tried
-first. The placer put the copy flops beside the packer's flags, so the select
-stayed at the packer's end and the lookup was still the worst core path of
-seed 3 (9.97 ns, 2.02 ns of logic and 7.95 ns of routing). The copy also cost
-129 flops, which took the unit 16.2 % above its release 1.0 flop count. It
-has been removed.
+* ``ctx_free``, loaded every cycle with ``!ctx_busy[cand_ctx]``. The
+  candidate's context is held from its pick until its hand-over, so it is
+  also the context of the frame in the register.
+* ``release_valid`` and ``release_ctx`` from the packer, which announce that
+  the flag falls at the end of the cycle. A match with ``cand_ctx`` sets
+  ``frm_valid`` for the next cycle directly, and sets ``ctx_free`` as well.
 
-The sample is a cycle older than the decision, so we look at both edges of a
-flag again. Take a frame of context c that is transferred in cycle T, and
-whose last beat the packer issues in cycle I.
+The 128-way select of ``ctx_busy`` thus ends at the ``ctx_free`` flop, one
+register away from any decision, and the release needs only a 7-bit compare
+of packer flops. The flags come from the packer's frame table, which the
+placer puts far from admission. With a decision taken straight from the
+select, that route was the worst core path of seed 3 in run 09 (8.84 ns of
+routing).
 
-.. table:: Edges of ``ctx_busy[c]`` and what blocks a check sampled in F
+A sample is a cycle older than the flop that holds it, so we look at both
+edges of a flag. Take a frame of context c that is transferred in cycle T,
+and whose last beat the packer issues in cycle I.
 
-   ====================  ===============  ==============================
-   Edge                  ``ctx_busy[c]``  Samples F that are blocked
-   ====================  ===============  ==============================
-   rise, our packer      high from T+1    flag from T+1, guard T+1 to T+3
-   rise, latest allowed  high from T+4    guard T+1 to T+3, flag from T+4
-   fall, our packer      low from I+2     flag up to I+1
-   ====================  ===============  ==============================
+.. table:: Edges of ``ctx_busy[c]`` and the next frame of context c
 
-The guard still runs for three cycles (T+1 to T+3), because it is sampled in
-the same cycle as the flag and the two together cover every sample after T.
-No frame can be transferred between the sample and the decision, since
-``frm_valid`` stays low from the pick until A_APPLY. A flag that rises
-between them therefore belongs to a frame sent in F-3 or F-2, which the
-sampled guard has already blocked. Two guard cycles would leave a sample
-in T+3 open, and a guard read live in A_READ instead would need four.
+   ====================  ===============  =======================================
+   Edge                  ``ctx_busy[c]``  Next frame of context c
+   ====================  ===============  =======================================
+   rise, our packer      high from T+1    samples in T (the transfer) and T+1 to
+                                          T+3 (the guard) are not trusted, later
+                                          ones see the flag
+   rise, latest allowed  high from T+4    as above, the flag is seen from T+4
+   fall, our packer      low from I+2     ``release_valid`` in I+1, transfer in
+                                          I+2
+   fall without          low from F       sampled in F, ``ctx_free`` in F+1,
+   ``release_valid``                      transfer in F+2
+   ====================  ===============  =======================================
 
-A late fall only holds a candidate back. A candidate that waits on its
-context is now sampled every third cycle (A_SELECT, A_FETCH, A_READ) instead
-of every second, so it passes 0 to 2 cycles after the fall where it used to
-pass 0 or 1 cycles after it. A candidate whose context is free is decided in
-the same five cycles as before, and admission keeps its rate of one frame in
-six cycles (14.98 M frames/s in the bench). The cost shows only where frames
-of one context follow each other closely. In the classifier bench, 64-byte
-frames from all ports to one context, with a packer model that keeps the
-context busy for 5 to 8 cycles after the flag rises, were admitted at 6.30 to
-6.48 M frames/s over seeds 1 to 10. The release 1.1 classifier took 6.57 to
-6.84 M and the flag copy 6.15 to 6.30 M.
+Our packer issues the beats of a frame of n beats in T+1 to T+n, so
+``release_valid`` comes in T+n+1 and the next frame of the context is
+transferred in T+n+2, the first cycle in which the packer takes it
+(:doc:`packer`, Frames and beats). Admission picks and decides that frame in
+T+1 to T+5, which is in time for any frame of four beats or more. One context
+of 64-byte frames (four beats) therefore takes a frame every 6 cycles, and
+one of 65-byte frames (five beats) every 7, where eight ports of such frames
+at line rate need one every 7.6 cycles.
 
-The full-rate runs at reset values give the figures of release 1.1, apart
-from four more cells in ``full_64_128ctx``. In ``full_1522_one_context``
-every frame waits on its context, and its worst latency stays at 12.15 us,
-where the flag copy had taken it to 12.32 us.
+The guard is the one of the intake. It blocks samples of the sent frame's
+context for three cycles after the transfer, and a sample in the transfer
+cycle itself is not trusted either, so a flag that rises as late as T+4 is
+still seen. With the present admission no sample from those cycles is ever
+used, because the next pick starts after the transfer and the first sample
+that can raise ``frm_valid`` is taken in A_CHECK, in T+4. The guard keeps the
+hand-over rule independent of the length of admission. A copy of the
+classifier without it passes the classifier bench.
 
-.. table:: Full-rate runs with the registered check, release 1.1 in brackets
+A frame that waits in the register is not charged for that wait by rule c.
+No other frame is admitted while it waits, so nothing joins the queue ahead
+of it that its check did not count, and the queue only drains. The wait ends
+when the frame of its context in the packer has issued its last beat. Every
+beat still to issue belongs to a frame that the check counted, and its 16
+bytes are at least 16/60 of a cell, 1.37 cycles of tier-1 link time, while
+the packer issues a beat in every cycle in which it holds a frame. So the
+wait ends before the counted queue could have been sent, and the bound rests on the check as before. This
+holds while the packer does not stall and no destination with a frame in the
+packer is held. A held destination's frames are not counted and can lengthen
+the wait by their remaining beats, which we have not bounded. A frame that
+waits in its slot behind older frames is charged for that time as before.
 
-   =====================  ===============  =====  =============  ===============
-   Scenario               Cells            Drops  Worst latency  Rate
-   =====================  ===============  =====  =============  ===============
-   full_64_128ctx         32,810 (32,806)  0 (0)  13.56 us       16.23 M cells/s
-                                                  (13.56)        (16.23)
-   full_117_128ctx        40,413 (40,413)  0 (0)  13.56 us       18.40 M cells/s
-                                                  (13.56)        (18.40)
-   full_1522_one_context  42,200 (42,200)  0 (0)  12.15 us       17.10 M cells/s
-                                                  (12.15)        (17.10)
-   =====================  ===============  =====  =============  ===============
+Three simulation checks cover the hand-over. ``frm_valid`` while
+``ctx_busy`` of ``frm_ctx`` is set is an error, and so is ``frm_valid`` while
+the guard covers ``frm_ctx``. The third requires ``cand_ctx`` to stay equal
+to ``frm_ctx`` while a frame waits. A copy of the classifier that raises
+``frm_valid`` without the context test stops the classifier bench at the
+first check. The packer bench checks that ``release_valid`` comes only in the
+last cycle of its context's flag, once per frame, and a packer that clears
+the flag a cycle after ``release_valid`` fails it.
 
-All 53 CI scenarios pass. Fourteen of them give other figures than in the
-release 1.1 run, because a frame that waited on its context is now admitted
-up to two cycles later and meets the packer, the hold and the drain at a
-different time. We did not trace each case.
-
-.. table:: CI scenarios whose figures changed, release 1.1 in brackets
-
-   ======================  ===============================================
-   Scenario                Change
-   ======================  ===============================================
-   fc_clk_wrong            6 admission drops (5), 1,745 cells (1,768)
-   seq_burst_after_idle    11 admission drops (10), 984 cells (1,011)
-   reset_tx                1 admission drop (0), 3 reset losses (2),
-                           1,309 cells (1,312)
-   hold_light_middle       2,058 cells (2,057)
-   hold_light_zero         2,308 cells (2,310)
-   hold_shared_stamp       737 cells (739), worst latency 11.13 us (11.23)
-   seq_restart_loss_ecc    650 cells (652)
-   admission_edge,         the hold checker's own counts only (takes,
-   fc_clk_stop,            closes, races, compared, watched or held)
-   hold_light_max,
-   l6_preamble_tail_core,
-   l6_reopen_core,
-   l6_sfd_tail_core,
-   seq_restart_loss_tx
-   ======================  ===============================================
-
-The release 1.1 figures come from a run of the same RTL apart from this
-change.
-
-We placed and routed the whole design with this change on seed 3
-(``make pnr SEED=3``). The lookup is off the critical path. Its worst arrival
-at the ``cand_blocked`` flop is 8.61 ns in the net timing of the report,
-2.50 ns inside the period, where the copy's lookup took 9.97 ns. The seed
-itself has almost no margin left, though. ``core_clk`` reached 90.05 MHz
-with no hold violation, against 94.2 MHz in the release 1.1 run and 100.3 MHz
-with the copy, and the worst core path is now in the packer, from
-``beat_rd`` through the beat memory and the head byte count into
-``p1_limit`` (11.10 ns, 2.74 ns of logic and 8.37 ns of routing). That is
-the beat span path that limits seed 4 of the release 1.1 run, and this
-change does not touch it. Seeds 1, 2 and 4 were not run.
-
-.. code-block:: text
-
-   Info: Max frequency for clock '$glbnet$core_clk': 90.05 MHz (PASS at 90.00 MHz)
-   Info: 2.74 ns logic, 8.37 ns routing
-
-In ``make units`` the classifier takes 2,705 LUTs, 1,713 flops and 4 EBRs,
-against 2,722 LUTs and 1,712 flops in release 1.1. That is 0.7 % fewer LUTs
-and 8.1 % more flops than the release 1.0 table, within the growth limit.
-
-Two simulation checks compare the decision with the packer's live flags. A
-candidate that passes A_READ while the live ``ctx_busy`` flag of its context
-is set is an error, and so is a frame transferred while the live flag of its
-context is set. The classifier bench has a directed case for the one window
-that only the guard covers. A frame of context 0 is sent alone, and a second
-frame of context 0 on another port follows it 0 to 23 cycles later, while the
-packer model raises its flags on the third edge. At one of those delays the
-second frame reaches an empty set of slots in the cycle after the hand-over,
-and its check is sampled in T+3. A copy of the classifier that reads the
-guard live in A_READ, with three guard cycles, fails there. The bench stops
-at the first check (context 0 passed in A_READ while its flag is set), and
-run on past that error it reports each of the two checks once and the bench's
-own packer model fails the transfer. Without the directed case the same copy
-passed the bench with the default seed and seeds 1 to 20.
+In a synthesis of the classifier alone (``synth_ecp5 -nowidelut``) the unit
+takes 2,253 LUT4s and 1,686 flops, against 2,267 and 1,685 in release 1.2.
+The change has not been placed and routed.
 
 VLAN map
 ~~~~~~~~
@@ -546,13 +494,13 @@ passes again (212 <= 240). Without them, its failure starts a drain, and the
 frames after it for unheld destinations are dropped until sendable is down
 to 30.
 
-One frame is decided at a time, in five cycles: pick a slot, check its
-context, read the counts, apply the rules, and send or drop. A pick waits
-while an admitted frame is still offered to the packer, so with ``frm_ready``
-high an admitted frame takes six cycles and a dropped one five. That is
-15 M admitted frames per second, against 11.9 M for 64-byte frames on all
-ports. While the oldest frame's context is busy, admission picks it again
-every three cycles and decides no other frame.
+One frame is decided at a time, in five cycles: pick a slot, take its age,
+read the counts, apply the rules, and move it to the output register or drop
+it. A pick waits while an admitted frame is in the register, so with
+``frm_ready`` high and the context free an admitted frame takes six cycles
+and a dropped one five. That is 15 M admitted frames per second, against
+11.9 M for 64-byte frames on all ports. While the frame in the register
+waits for its context, admission decides no other frame.
 The counts live in registers with a single update path that applies one request
 a cycle, one cycle after it is taken, in this order: an admission, the read
 for the next check, a queued return, a queued free. Returns and frees wait in
@@ -799,22 +747,39 @@ starts a byte time later.
 The classifier bench drives its own ``now_ts`` and stamps each descriptor
 up to 40 ticks back. It checks admission decisions against a reference of
 the four rules and the drain, with the age charge and ``tier2_cells`` of
-100, 0 and 250 under three settings. With the default seed that is 470
-decisions and one drain in each setting. A decision that the tick at the
-outcome does not explain is accepted when the tick before it does. The bench
-also checks the order of every decision (4,314 with the default seed) at its
-pick, and fails a decision when another port then had a mapped frame with an
-older stamp in its slot. It covers the map swap and copy, refused writes, a
-runt storm and random traffic with XOFF changes and returns. It requires one
-descriptor a cycle while every port offers a runt in every cycle, and at
-least 12 M admitted frames per second with 64-byte frames on all ports,
-where it measures 15.0 M. Its packer model raises the busy flags up to three
-cycles after a transfer, the latest that the guards cover, and fails any
-frame sent for a port or context still in flight. With the default seed,
-1,510 of 5,824 context checks were blocked, 174 of them by a flag that fell
-between the sample and the decision. The bench then sends 64-byte frames
-from all ports to one context and reports the admitted rate, and ends with
-the directed late-rise case (Busy contexts above).
+100, 0 and 250 under three settings. With the default seed that is 458
+decisions and one drain in each setting. A dropped frame is
+judged with the tick of its skip and an admitted one with the tick of its
+first cycle in the output register, and a decision that this tick does not
+explain is accepted when the tick before it does. The bench also checks the
+order of every decision (4,944 with the default seed) at its pick, and fails
+a decision when another port then had a mapped frame with an older stamp in
+its slot. Tagged frames carry VIDs 0 to 63, so priority tags are among them.
+It covers the map swap and copy, refused writes, a runt storm and random
+traffic with XOFF changes and returns. It requires one descriptor a cycle
+while every port offers a runt in every cycle, and at least 12 M admitted
+frames per second with 64-byte frames on all ports, where it measures
+15.0 M.
+
+Its packer model raises the busy flags up to three cycles after a transfer,
+the latest that the guards cover, and clears them one to four cycles after
+the frame's beats. It announces a fall on ``release_valid`` for one port a
+cycle, and other falls come unannounced. It fails any frame sent for a port
+or context still in flight. With the default seed 810 frames waited in the
+register for their context, 2,656 cycles in all, and all of those waits
+ended on ``release_valid``. With 64-byte frames from all ports to one
+context, the bench admits 10.11 M frames/s with the default seed. It then runs the packer model with our packer's timing and
+requires a hand-over every 6 cycles for 64-byte frames and every 7 for
+65-byte frames into one context, which it measures. It ends with a directed
+late rise. A frame of context 0 is sent alone, and a second frame of context
+0 on another port follows it 0 to 23 cycles later, while the packer model
+raises its flags on the third edge.
+
+Copies of the classifier fail the bench where they should. One without
+``release_valid`` hands over every 7 and 8 cycles and fails both rate
+checks, one that raises ``frm_valid`` without the context test stops at the
+hand-over check, and one that maps VID 0 by map entry 0 fails with 16
+errors.
 
 The bench passes with its default seed and with seeds 1 to 10. Before the
 drain and the present order check it failed on copies of the classifier

@@ -110,12 +110,36 @@ it, a cell every 5.3 cycles on average. The classifier gives a context one
 frame at a time, and the beats of that frame arrive back to back, so while a
 frame streams a cell fills every 3.625 beats. The packer gives each context
 two slots and frees a slot three cycles after the beat that filled it
-(:doc:`packer`, slot hand-off), so a frame streams at one beat a cycle and a
-1,522-byte frame takes its 96 beats and six cycles of hand-over, 102 cycles.
-The eight frames of one round take ``8 x 102`` = 816 cycles (9.1 us) of the
-12.3 us the ports need to deliver them, 74 %. The turnaround allows up to
-four cycles, which would still give one cell per four cycles, 1.305 GB/s. Each port waits at most seven frames (8.2 us), in which it
-receives 1,025 bytes more, well inside its 8 KB FIFO.
+(:doc:`packer`, slot hand-off), so a frame streams at one beat a cycle. The
+classifier hands over the next frame of the context two cycles after the last
+beat (:doc:`ingress`, Busy contexts), so a frame of n beats takes n + 2
+cycles and a 1,522-byte frame 98. The eight frames of one round take
+``8 x 98`` = 784 cycles (8.7 us) of the 12.3 us the ports need to deliver
+them, 71 %. The turnaround allows up to four cycles, which would still give
+one cell per four cycles, 1.305 GB/s. Each port waits at most seven frames
+(7.6 us), in which it receives 953 bytes more, well inside its 8 KB FIFO.
+
+Short frames test the hand-over rather than the slots. At line rate eight
+ports deliver a frame every 7.6 cycles, and every frame of one context must
+then be handed over within that time.
+
+.. table:: Frames into one context at line rate on eight ports
+
+   ======  ===========  ==================  =====  ====================
+   L       Frames/s     Cycles per frame,   Beats  Cycles per frame,
+                        needed                     handed over
+   ======  ===========  ==================  =====  ====================
+   64      11.90 M      7.56                4      6
+   65      11.76 M      7.65                5      7
+   1,522   0.649 M      138.8               96     98
+   ======  ===========  ==================  =====  ====================
+
+Their merged cells need 13.5 M cells/s, 72 % of the link, so 64- and 65-byte
+frames into one context fit, with 21 % and 8 % of the hand-over time to
+spare. A run outside the committed scenarios sent tagged 64-byte frames of
+one VLAN and one PCP on all eight ports with the minimum gap for 60 us
+(720 frames), and then 65-byte frames (712). No frame was dropped, and the
+worst latencies were 1.49 and 1.61 us.
 
 With a six-cycle turnaround the same stream would give 58 bytes per six
 cycles, 870 MB/s, less than the 987 MB/s needed. That is why the turnaround
@@ -477,13 +501,14 @@ byte at the RGMII pins.
    ==============================================  ==========  ==============  ==============  ==============
 
 The burst is admitted first, because admission takes frames oldest first.
-Frames that share a context are admitted one after another, each after the
-previous one has issued its beats. A 1,522-byte frame takes 96 beats and the
-hand-over six cycles more, so the eighth frame is admitted ``7 x 102`` cycles
-(7.9 us) after the first, and we allow 8.0 us. Four such frames, half the
-burst with 112 units, are all admitted ``3 x 102`` cycles (3.4 us) after the
-first, and we allow 3.5 us. Seven frames take ``6 x 102`` cycles (6.8 us),
-and we allow 6.9 us. In general no frame waits longer than 154 ticks
+Frames that share a context are handed over one after another, each after
+the previous one has issued its beats, and each is admitted shortly before
+its hand-over. A 1,522-byte frame takes 96 beats and the hand-over two
+cycles more, so the eighth frame is handed over ``7 x 98`` cycles (7.6 us)
+after the first, and we allow 8.0 us. Four such frames, half the burst with
+112 units, are all handed over ``3 x 98`` cycles (3.3 us) after the first,
+and we allow 3.5 us. Seven frames take ``6 x 98`` cycles (6.5 us), and we
+allow 6.9 us. In general no frame waits longer than 154 ticks
 (13.7 us), because from there its age charge alone exceeds the limit and it
 is dropped.
 

@@ -97,8 +97,9 @@ Classifier to packer
 --------------------
 
 The classifier takes descriptors round robin over the ports, skipping a port
-whose previous frame is still in the packer and a frame whose context is busy.
-For each frame it either admits it to the packer or drops it.
+whose previous frame is still in the packer. For each frame it either admits
+it or drops it, and it offers an admitted frame to the packer only while the
+frame's context is free.
 
 .. table:: Admitted frame, classifier to packer
 
@@ -116,15 +117,18 @@ For each frame it either admits it to the packer or drops it.
 
 .. table:: Packer to classifier
 
-   ===========  ====  =======================================================
-   Signal       Bits  Meaning
-   ===========  ====  =======================================================
-   port_busy    8     the port has a frame in the packer
-   ctx_busy     128   the context has a frame in the packer
-   ret_valid    1     reservation surplus returned at the frame's last beat
-   ret_dest     5
-   ret_count    6     ``frm_resv`` less the cells the frame opened
-   ===========  ====  =======================================================
+   =============  ====  =====================================================
+   Signal         Bits  Meaning
+   =============  ====  =====================================================
+   port_busy      8     the port has a frame in the packer
+   ctx_busy       128   the context has a frame in the packer
+   release_valid  1     ``ctx_busy[release_ctx]`` falls at the end of this
+                        cycle
+   release_ctx    7
+   ret_valid      1     reservation surplus returned at the frame's last beat
+   ret_dest       5
+   ret_count      6     ``frm_resv`` less the cells the frame opened
+   =============  ====  =====================================================
 
 Admission counts in cells. For every destination it keeps ``units[d]``,
 the cells reserved for frames in flight plus the open cells of its contexts

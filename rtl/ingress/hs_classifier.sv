@@ -1,9 +1,9 @@
 // Classifier and admission for the eight receive ports.
 // Descriptors are taken round robin, one a cycle, and bad ones end at once.
 // A good frame gets its context from the VLAN map and waits in its port's
-// slot. Admission takes the oldest slot by time stamp once its context is
-// free, and sends it to the packer or drops it with a skip. Cell units per
-// destination are kept here.
+// slot. Admission takes the oldest slot by time stamp and either drops it
+// with a skip or moves it to the output register, which offers it to the
+// packer once its context is free. Cell units per destination are kept here.
 module hs_classifier
   import hs_pkg::*, hs_ingress_pkg::*;
 (
@@ -30,6 +30,8 @@ module hs_classifier
   // Packer and buffer
   input  logic [NUM_PORTS-1:0]            port_busy,
   input  logic [NUM_CONTEXTS-1:0]         ctx_busy,
+  input  logic                            release_valid,
+  input  logic [6:0]                      release_ctx,
   input  logic                            ret_valid,
   input  logic [4:0]                      ret_dest,
   input  logic [5:0]                      ret_count,
@@ -444,16 +446,24 @@ module hs_classifier
     end
   end
 
-  // The candidate's context is checked alone, to avoid a 128-way multiplexer
-  // for every slot. A busy context sends the candidate back to its slot.
-  // The check is sampled in A_FETCH and acted on in A_READ, so the route from
-  // the packer's flags ends at a flop right after the select. The guard is
-  // sampled in the same cycle, so three guard cycles still cover a late rise.
-  logic cand_blocked;
+  // Context of the candidate and of the frame in the output register, which
+  // are the same frame from the pick until the hand-over. The flag is looked
+  // up alone, to avoid a 128-way multiplexer for every slot, and registered
+  // before any decision, so the route from the packer's flags ends at a flop
+  // right after the select. A sample is trusted only when no frame was handed
+  // over in its cycle or in the three before it (the guard), because the
+  // packer may raise the flag of that frame as late as the third cycle.
+  // release_valid shows a fall one cycle ahead of the flag.
+  logic frame_sent;
+  logic frm_pending;
+  logic ctx_free;
+  logic release_hit;
+
+  assign release_hit = release_valid && release_ctx == cand_ctx;
 
   always_ff @(posedge core_clk)
-    if (admit_state == A_FETCH)
-      cand_blocked <= ctx_busy[cand_ctx] || (port_guard != '0 && guard_ctx == cand_ctx);
+    ctx_free <= (!ctx_busy[cand_ctx] && !(port_guard != '0 && guard_ctx == cand_ctx)
+                 || release_hit) && !frame_sent;
 
   // Unit counts
   logic [NUM_DESTS-1:0][11:0] units;
@@ -467,7 +477,7 @@ module hs_classifier
 
   // Rule (c) charges a frame for the ticks it has already waited since its
   // stamp, at 25/16 cells a tick, which is one cell per 56.9 ns (tier 1 at
-  // 17.58 M cells/s). A frame held back behind a busy context or a busy port
+  // 17.58 M cells/s). A frame held back behind older frames or a busy port
   // then joins a shorter queue and still meets its deadline.
   logic [TS_BITS-1:0] cand_age;
   logic [12:0]        age_cells;
@@ -507,7 +517,6 @@ module hs_classifier
                      + (cfg_dt_alpha[1] ? {2'b00, free_cells, 1'b0} : 15'd0)
                      + (cfg_dt_alpha[0] ? {3'b000, free_cells} : 15'd0);
 
-  logic frame_sent;
   logic admit_drop;
   assign frame_sent = frm_valid && frm_ready;
   assign admit_drop = admit_state == A_APPLY && !admit;
@@ -537,17 +546,17 @@ module hs_classifier
       admit_state <= A_SELECT;
       admit       <= 1'b0;
       draining    <= 1'b0;
+      frm_pending <= 1'b0;
       frm_valid   <= 1'b0;
     end else begin
       unique case (admit_state)
         A_SELECT:
-          if (admit_grant != '0 && !frm_valid)
+          if (admit_grant != '0 && !frm_pending)
             admit_state <= A_FETCH;
         A_FETCH:
           admit_state <= A_READ;
         A_READ:
-          if (cand_blocked) admit_state <= A_SELECT;
-          else              admit_state <= A_CHECK;
+          admit_state <= A_CHECK;
         A_CHECK: begin
           admit <= ({1'b0, snap_free} >= 13'(cand_resv) + (snap_held ? 13'(cfg_reserve) : 13'd0))
                 && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
@@ -563,14 +572,20 @@ module hs_classifier
           admit_state <= A_SELECT;
       endcase
 
-      if (admit_state == A_APPLY && admit)
-        frm_valid <= 1'b1;
-      else if (frm_ready)
-        frm_valid <= 1'b0;
+      // Hand-over once the context is known free
+      if (frame_sent) begin
+        frm_pending <= 1'b0;
+        frm_valid   <= 1'b0;
+      end else begin
+        if (admit_state == A_APPLY && admit)
+          frm_pending <= 1'b1;
+        if ((frm_pending || (admit_state == A_APPLY && admit)) && (ctx_free || release_hit))
+          frm_valid <= 1'b1;
+      end
     end
 
   always_ff @(posedge core_clk) begin
-    if (admit_state == A_SELECT) begin
+    if (admit_state == A_SELECT && !frm_pending) begin
       cand_port   <= admit_port;
       cand_ctx    <= pick_ctx;
       cand_length <= pick_length;
@@ -864,11 +879,15 @@ module hs_classifier
                cand_ctx, snap_ctx_held, fetch_ctx_held);
       if (held_sum != int'(sendable))
         $error("hs_classifier: sendable %0d, expected %0d", sendable, held_sum);
-      if (admit_state == A_READ && ctx_busy[cand_ctx] && !cand_blocked)
-        $error("hs_classifier: context %0d passed in A_READ while ctx_busy is set", cand_ctx);
-      if (frame_sent && ctx_busy[frm_ctx])
-        $error("hs_classifier: frame of port %0d handed over to context %0d while ctx_busy is set",
+      if (frm_valid && ctx_busy[frm_ctx])
+        $error("hs_classifier: frame of port %0d offered to context %0d while ctx_busy is set",
                frm_port, frm_ctx);
+      if (frm_valid && port_guard != '0 && guard_ctx == frm_ctx)
+        $error("hs_classifier: frame of port %0d offered to context %0d within the guard",
+               frm_port, frm_ctx);
+      if (frm_pending && frm_ctx != cand_ctx)
+        $error("hs_classifier: candidate context %0d moved while context %0d waits",
+               cand_ctx, frm_ctx);
     end
   /* verilator lint_on SYNCASYNCNET */
 `endif

@@ -20,6 +20,8 @@ module hs_packer
 
   output logic [NUM_PORTS-1:0]               port_busy,
   output logic [NUM_CONTEXTS-1:0]            ctx_busy,
+  output logic                               release_valid,
+  output logic [6:0]                         release_ctx,
   output logic                               ret_valid,
   output logic [4:0]                         ret_dest,
   output logic [5:0]                         ret_count,
@@ -110,8 +112,6 @@ module hs_packer
   logic       issue;
   logic [2:0] issue_port;
   logic       issue_last;
-  logic       release_valid;
-  logic [6:0] release_ctx;
 
   function automatic logic [2:0] lowest_set(logic [7:0] bits);
     lowest_set = 3'd0;

@@ -258,6 +258,8 @@ module hs_main
   logic [5:0]              frm_resv;
   logic [TS_BITS-1:0]      frm_ts;
   logic [NUM_CONTEXTS-1:0] ctx_busy;
+  logic                    release_valid;
+  logic [6:0]              release_ctx;
   logic                    ret_valid;
   logic [4:0]              ret_dest;
   logic [5:0]              ret_count;
@@ -318,6 +320,8 @@ module hs_main
     .frm_ts            (frm_ts),
     .port_busy         (port_busy),
     .ctx_busy          (ctx_busy),
+    .release_valid     (release_valid),
+    .release_ctx       (release_ctx),
     .ret_valid         (ret_valid),
     .ret_dest          (ret_dest),
     .ret_count         (ret_count),
@@ -378,6 +382,8 @@ module hs_main
     .frm_ts            (frm_ts),
     .port_busy         (port_busy),
     .ctx_busy          (ctx_busy),
+    .release_valid     (release_valid),
+    .release_ctx       (release_ctx),
     .ret_valid         (ret_valid),
     .ret_dest          (ret_dest),
     .ret_count         (ret_count),

@@ -36,6 +36,8 @@ module tb_classifier;
   logic [15:0]        frm_ts;
   logic [7:0]         port_busy = 0;
   logic [127:0]       ctx_busy = 0;
+  logic               release_valid = 0;
+  logic [6:0]         release_ctx = 0;
   logic               ret_valid = 0;
   logic [4:0]         ret_dest = 0;
   logic [5:0]         ret_count = 0;
@@ -189,8 +191,8 @@ module tb_classifier;
   endfunction
 
   // Drain state after a decision, from the age that explains it
-  task automatic track_drain(bit admit_seen, int dest, int resv, int ctx, int ts);
-    int age = int'(16'(now_ts - 16'(ts)));
+  task automatic track_drain(bit admit_seen, int dest, int resv, int ctx, int ts, logic [15:0] now);
+    int age = int'(16'(now - 16'(ts)));
     bit pass;
     if (xoff_eff[dest]) return;
     pass = c_passes(resv, age);
@@ -205,8 +207,9 @@ module tb_classifier;
   // and one that only the earlier age explains counts as a tick edge.
   int tick_edges = 0;
 
-  function automatic bit decision_matches(bit admit_seen, int dest, int resv, int ctx, int ts);
-    int age = int'(16'(now_ts - 16'(ts)));
+  function automatic bit decision_matches(bit admit_seen, int dest, int resv, int ctx, int ts,
+                                          logic [15:0] now);
+    int age = int'(16'(now - 16'(ts)));
     bit now_rule = expect_admit(dest, resv, ctx, age);
     bit last_rule = age > 0 ? expect_admit(dest, resv, ctx, age - 1) : now_rule;
     if (now_rule == admit_seen) return 1;
@@ -218,37 +221,38 @@ module tb_classifier;
   endfunction
 
   // Oldest first, judged at the pick. The pick is made five cycles before
-  // the bench sees its outcome (the skip, or the first cycle of frm_valid),
-  // and a frame is in its slot from the fifth cycle after its pop. A decision
-  // seen in cycle D is therefore out of order only when another port has a
-  // mapped frame waiting with an older stamp that was popped in cycle D - 10
-  // or earlier. A frame that reaches its slot after the pick waits for the
-  // next decision. An admitted frame is judged from its first cycle of
-  // frm_valid, not from its transfer, because the packer can hold it off for
-  // thousands of cycles.
+  // the bench sees its outcome (the skip, or the first cycle of the admitted
+  // frame in the output register), and a frame is in its slot from the fifth
+  // cycle after its pop. A decision seen in cycle D is therefore out of order
+  // only when another port has a mapped frame waiting with an older stamp
+  // that was popped in cycle D - 10 or earlier. A frame that reaches its slot
+  // after the pick waits for the next decision. An admitted frame is judged
+  // from its first cycle in the register, not from its transfer, because it
+  // waits there for its context and the packer can hold it off for thousands
+  // of cycles.
   longint     pop_cycle [8];
   longint     cycle = 0;
   longint     offer_cycle = 0;
+  logic [15:0] offer_ts = 0;
   bit         offered = 0;
   int         order_checks = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
-  // Context checks, and those blocked by a flag that had fallen between the
-  // sample in A_FETCH and the decision in A_READ
-  int  fetches = 0, fetch_blocks = 0, late_falls = 0;
-  bit  sampled_busy;
+  // Frames that waited in the register for their context, and those whose
+  // wait ended on release_valid rather than on the flag lookup
+  int  waited_frames = 0, wait_cycles = 0, release_ends = 0;
+  bit  waiting = 0;
 
   always @(posedge core_clk)
     if (!core_rst) begin
-      if (int'(dut.admit_state) == 1) begin  // A_FETCH
-        fetches++;
-        sampled_busy = ctx_busy[dut.cand_ctx];
-      end
-      if (int'(dut.admit_state) == 2 && dut.cand_blocked) begin  // A_READ
-        fetch_blocks++;
-        if (sampled_busy && !ctx_busy[dut.cand_ctx])
-          late_falls++;
+      if (dut.frm_pending && !frm_valid) begin
+        wait_cycles++;
+        if (!waiting) waited_frames++;
+        waiting = 1;
+        if (dut.release_hit && !dut.ctx_free) release_ends++;
+      end else begin
+        waiting = 0;
       end
     end
 
@@ -286,10 +290,10 @@ module tb_classifier;
                        p, ctx, length, resv, want_ctx, want_len, reserve_of(want_len)));
       if (check_decisions) begin
         decision_checks++;
-        if (!decision_matches(1, entry[4:0], resv, want_ctx, d[15:0]))
+        if (!decision_matches(1, entry[4:0], resv, want_ctx, d[15:0], offer_ts))
           fail($sformatf("port %0d admitted against the rules", p));
       end
-      track_drain(1, entry[4:0], resv, want_ctx, d[15:0]);
+      track_drain(1, entry[4:0], resv, want_ctx, d[15:0], offer_ts);
       units[entry[4:0]] += resv;
       admitted++;
     end else begin
@@ -297,10 +301,10 @@ module tb_classifier;
       check_order(p, d[15:0], cycle);
       if (check_decisions) begin
         decision_checks++;
-        if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0]))
+        if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0], now_ts))
           fail($sformatf("port %0d dropped against the rules", p));
       end
-      track_drain(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0]);
+      track_drain(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0], now_ts);
       dropped++;
     end
     if (!admit_seen && words != (want_len + 15) / 16)
@@ -319,13 +323,21 @@ module tb_classifier;
 
   // The packer may raise its busy flags as late as the third edge after a
   // transfer, which the classifier's guards cover, so the model raises them up
-  // to three cycles late and tracks the frames in flight itself.
+  // to three cycles late and tracks the frames in flight itself. A fall is
+  // shown on release_valid in the cycle before, for one port a cycle, and
+  // other falls come unannounced. In exact mode the model keeps a context
+  // busy as our packer does, from the cycle after the transfer until the
+  // cycle after its release, which follows the frame's last beat.
   int  raise_in [8];
   bit  raise_late = 0;
+  bit  exact = 0;
   bit  port_taken [8];
   bit  ctx_taken [128];
 
+  bit release_valid_next;
+
   always @(posedge core_clk) begin
+    release_valid_next = 0;
     for (int p = 0; p < 8; p++)
       if (skip_valid[p]) outcome(p, 0, 0, 0, 0, 0, skip_words[p]);
     for (int p = 0; p < 8; p++)
@@ -336,9 +348,10 @@ module tb_classifier;
           ctx_busy[busy_ctx[p]] <= 1;
         end
       end
-    if (frm_valid && !offered) begin
+    if (dut.frm_pending && !offered) begin
       offered = 1;
       offer_cycle = cycle;
+      offer_ts = now_ts;
     end
     if (frm_valid && frm_ready) begin
       automatic int p = frm_port;
@@ -348,20 +361,26 @@ module tb_classifier;
       if (port_taken[p] || ctx_taken[frm_ctx]) fail("frame for a port or context still in flight");
       port_taken[p] = 1;
       ctx_taken[frm_ctx] = 1;
-      busy_left[p] = (frm_len + 15) / 16 + $urandom_range(1, 4);
+      busy_left[p] = (frm_len + 15) / 16 + (exact ? 1 : $urandom_range(1, 4));
       busy_ctx[p]  = frm_ctx;
       busy_resv[p] = frm_resv;
       busy_len[p]  = frm_len;
       busy_dest[p] = frm_ctx / 4;
-      raise_in[p]  = raise_late ? 3 : $urandom_range(0, 3);
+      raise_in[p]  = raise_late ? 3 : exact ? 0 : $urandom_range(0, 3);
       if (raise_in[p] == 0) begin
         port_busy[p] <= 1;
         ctx_busy[frm_ctx] <= 1;
       end
     end
+    release_valid <= 0;
     for (int p = 0; p < 8; p++)
       if (port_busy[p] && busy_left[p] > 0) begin
         busy_left[p]--;
+        if (busy_left[p] == 1 && !release_valid_next) begin
+          release_valid_next = 1;
+          release_valid <= 1;
+          release_ctx   <= 7'(busy_ctx[p]);
+        end
         if (busy_left[p] == 0) begin
           automatic int base = (busy_len[p] + 57) / 58;
           automatic int opened = $urandom_range(base > 1 ? base - 1 : 1, base + 1);
@@ -692,16 +711,47 @@ module tb_classifier;
       repeat (60) queue_tagged(p, 64, 200);
     begin
       automatic int sent = 0;
-      automatic int falls = late_falls;
+      automatic int ends = release_ends;
       repeat (100) @(posedge core_clk);
       repeat (3000) begin
         @(posedge core_clk);
         if (frm_valid && frm_ready) sent++;
       end
-      $display("one context: %0d frames in 3000 cycles, %0.2f M frames/s at 90 MHz, %0d late falls",
-               sent, real'(sent) * 90.0 / 3000.0, late_falls - falls);
+      $display("one context: %0d frames in 3000 cycles, %0.2f M frames/s at 90 MHz, %0d waits ended by a release",
+               sent, real'(sent) * 90.0 / 3000.0, release_ends - ends);
     end
     wait_idle(100000);
+
+    // One context behind a packer model with our packer's timing. A frame of
+    // n beats must follow the one before it after n + 2 cycles, which is 6
+    // cycles for 64-byte frames and 7 for 65-byte ones, against the 7.6 that
+    // eight ports of 64-byte frames need at line rate.
+    exact = 1;
+    for (int length = 64; length <= 65; length++) begin
+      automatic longint last = 0;
+      automatic int gaps = 0, longest = 0, shortest = 1000;
+      for (int p = 0; p < 8; p++)
+        repeat (40) queue_tagged(p, length, 200);
+      repeat (200) @(posedge core_clk);
+      repeat (1500) begin
+        @(posedge core_clk);
+        if (frm_valid && frm_ready) begin
+          if (last != 0) begin
+            gaps++;
+            if (cycle - last > longest) longest = int'(cycle - last);
+            if (cycle - last < shortest) shortest = int'(cycle - last);
+          end
+          last = cycle;
+        end
+      end
+      $display("one context, %0d-byte frames: hand-overs %0d to %0d cycles apart over %0d gaps",
+               length, shortest, longest, gaps);
+      if (gaps < 100 || shortest != (length + 15) / 16 + 2 || longest != shortest)
+        fail($sformatf("one context of %0d-byte frames is not handed over every %0d cycles",
+                       length, (length + 15) / 16 + 2));
+      wait_idle(100000);
+    end
+    exact = 0;
 
     // Late rise. A second frame of context 0 reaches an otherwise empty set of
     // slots while the first is handed over and the packer model raises its
@@ -723,8 +773,8 @@ module tb_classifier;
           fail($sformatf("port %0d: %0d events of kind %0d for %0d descriptors",
                          p, count_events[p][k], k, count_bad[p][k]));
     if (lost_seen != lost_sent) fail($sformatf("lost %0d reported of %0d", lost_seen, lost_sent));
-    $display("context checks: %0d, blocked %0d, of them by a late fall %0d",
-             fetches, fetch_blocks, late_falls);
+    $display("frames that waited for their context: %0d, %0d cycles in all, %0d ended by a release",
+             waited_frames, wait_cycles, release_ends);
 
     $display("total: good %0d, bad %0d, admitted %0d, dropped %0d, unmapped %0d, order checks %0d",
              good_popped, bad_popped, admitted, dropped, unmapped, order_checks);

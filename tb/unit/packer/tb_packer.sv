@@ -19,6 +19,8 @@ module tb_packer;
   logic [15:0]        frm_ts;
   logic [7:0]         port_busy;
   logic [127:0]       ctx_busy;
+  logic               release_valid;
+  logic [6:0]         release_ctx;
   logic               ret_valid;
   logic [4:0]         ret_dest;
   logic [5:0]         ret_count;
@@ -48,7 +50,7 @@ module tb_packer;
   hs_packer dut (
     .core_clk (clk), .core_rst (rst),
     .frm_valid, .frm_ready, .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
-    .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count,
+    .port_busy, .ctx_busy, .release_valid, .release_ctx, .ret_valid, .ret_dest, .ret_count,
     .rd_en, .rd_data,
     .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
     .idle_close_req, .sendable_cells, .xoff_eff, .hold_epoch, .now_ts,
@@ -172,6 +174,24 @@ module tb_packer;
       end
     end
 `endif
+
+  // release_valid comes in the last cycle of its context's ctx_busy, which the
+  // classifier uses to hand over the next frame of the context a cycle early
+  logic       release_seen = 1'b0;
+  logic [6:0] release_seen_ctx = '0;
+  int         releases = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (release_valid && !ctx_busy[release_ctx])
+        fail($sformatf("release_valid for context %0d, which is not busy", release_ctx));
+      if (release_seen && ctx_busy[release_seen_ctx])
+        fail($sformatf("ctx_busy[%0d] still set after release_valid", release_seen_ctx));
+      release_seen     <= release_valid;
+      release_seen_ctx <= release_ctx;
+      if (release_valid)
+        releases++;
+    end
 
   // Time stamp: one tick every eight cycles
   always @(posedge clk) begin
@@ -842,7 +862,9 @@ module tb_packer;
     $display("reference: %0d cycles and %0d beats compared, %0d mismatches", compared_cycles,
              compared_beats, mismatches);
 `endif
-    $display("frames %0d, cells %0d, errors %0d", admitted, cells_seen, errors);
+    if (releases != admitted)
+      fail($sformatf("%0d releases for %0d frames", releases, admitted));
+    $display("frames %0d, cells %0d, releases %0d, errors %0d", admitted, cells_seen, releases, errors);
     if (errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");

@@ -11,6 +11,7 @@ module tb_packer_xcheck;
   logic               frm_ready;
   logic [7:0]         port_busy;
   logic [127:0]       ctx_busy;
+  logic               release_valid;
   logic               ret_valid;
   logic [4:0]         ret_dest;
   logic [5:0]         ret_count;
@@ -28,7 +29,7 @@ module tb_packer_xcheck;
     .core_clk (clk), .core_rst (rst),
     .frm_valid (1'b0), .frm_ready, .frm_port (3'd0), .frm_ctx (7'd0), .frm_len (11'd0),
     .frm_resv (6'd0), .frm_ts (16'd0),
-    .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count,
+    .port_busy, .ctx_busy, .release_valid, .release_ctx (), .ret_valid, .ret_dest, .ret_count,
     .rd_en, .rd_data ('0),
     .cw_valid, .cw_ready (1'b1), .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
     .idle_close_req (1'b1), .sendable_cells (12'd0), .xoff_eff (32'd0), .hold_epoch ('0),
@@ -47,7 +48,7 @@ module tb_packer_xcheck;
     for (int cycle = 0; cycle < 400; cycle++) begin
       @(posedge clk);
       #1;
-      if ($isunknown({frm_ready, port_busy, ctx_busy, ret_valid, rd_en, cw_valid, events})) begin
+      if ($isunknown({frm_ready, port_busy, ctx_busy, release_valid, ret_valid, rd_en, cw_valid, events})) begin
         unknown++;
         $display("unknown control output in cycle %0d after reset", cycle);
       end
