@@ -403,7 +403,7 @@ last cycle of its context's flag, once per frame, and a packer that clears
 the flag a cycle after ``release_valid`` fails it.
 
 In a synthesis of the classifier alone (``synth_ecp5 -nowidelut``) the unit
-takes 2,253 LUT4s and 1,686 flops, against 2,267 and 1,685 in release 1.2.
+takes 2,244 LUT4s and 1,686 flops, against 2,267 and 1,685 in release 1.2.
 The change has not been placed and routed.
 
 VLAN map
@@ -475,24 +475,27 @@ as a released backlog drains.
 
 A frame that fails rule c starts a drain (``draining``). While it lasts,
 rule c fails for every frame whose destination is not held, until the read
-step finds sendable - ``tier2_cells`` at most ``cfg_backlog_limit >> 3``.
-The frame that finds it there is checked against the full limit, and its
-result sets or clears ``draining`` again. Frames of held destinations leave
-the flag alone. Without the drain a deep queue made the packer close every
-tail unmerged, and the extra cells held the backlog at the limit for as long
-as short frames kept arriving. :doc:`rates` shows the case and bounds the
-time the drain takes.
+step finds the buffer's ``sendable_cells`` (its queued tier-1 cells) at most
+``cfg_backlog_limit >> 5``, 7 cells with the default limit. The frame that
+finds it there is checked against the full limit, and its result sets or
+clears ``draining`` again. Frames of held destinations leave the flag alone.
+Without the drain a deep queue makes the packer close every tail unmerged,
+and the extra cells hold the backlog at the limit for as long as short frames
+keep arriving. The end is judged on queued cells rather than on units,
+because the units also hold an open cell for every context and the
+reservations of frames in flight. :doc:`rates` gives the reason for the
+level and bounds the time the drain takes.
 
 A dropped frame's data is discarded with a skip. For example, with the
 defaults of :doc:`rates` and an empty buffer, a 1,500-byte frame reserves 27 units and is
 admitted. If destination 4 is held, holds 1,800 units and free is 248, its
 next frame fails rule a (27 > 248 - 512), while a fresh frame for an unheld
 destination with sendable at 200 still passes rule c (227 <= 240). If that
-frame has waited 10 ticks (0.9 us) behind a busy context, A is
+frame has waited 10 ticks (0.9 us) behind older frames, A is
 10 + 5 + 0 = 15 and it fails (242 > 240). With 30 tier-2 cells queued it
 passes again (212 <= 240). Without them, its failure starts a drain, and the
-frames after it for unheld destinations are dropped until sendable is down
-to 30.
+frames after it for unheld destinations are dropped until the buffer holds
+no more than 7 queued tier-1 cells.
 
 One frame is decided at a time, in five cycles: pick a slot, take its age,
 read the counts, apply the rules, and move it to the output register or drop
@@ -747,12 +750,13 @@ starts a byte time later.
 The classifier bench drives its own ``now_ts`` and stamps each descriptor
 up to 40 ticks back. It checks admission decisions against a reference of
 the four rules and the drain, with the age charge and ``tier2_cells`` of
-100, 0 and 250 under three settings. With the default seed that is 458
-decisions and one drain in each setting. A dropped frame is
+100, 0 and 250 under three settings, and a queued-cell count
+(``sendable_cells``) drawn anew after each decision, so that drains also end.
+With the default seed that is 473 decisions and 9 drains. A dropped frame is
 judged with the tick of its skip and an admitted one with the tick of its
 first cycle in the output register, and a decision that this tick does not
 explain is accepted when the tick before it does. The bench also checks the
-order of every decision (4,944 with the default seed) at its pick, and fails
+order of every decision (4,957 with the default seed) at its pick, and fails
 a decision when another port then had a mapped frame with an older stamp in
 its slot. Tagged frames carry VIDs 0 to 63, so priority tags are among them.
 It covers the map swap and copy, refused writes, a runt storm and random
@@ -765,10 +769,11 @@ Its packer model raises the busy flags up to three cycles after a transfer,
 the latest that the guards cover, and clears them one to four cycles after
 the frame's beats. It announces a fall on ``release_valid`` for one port a
 cycle, and other falls come unannounced. It fails any frame sent for a port
-or context still in flight. With the default seed 810 frames waited in the
-register for their context, 2,656 cycles in all, and all of those waits
+or context still in flight. With the default seed 786 frames waited in the
+register for their context, 2,190 cycles in all, and all of those waits
 ended on ``release_valid``. With 64-byte frames from all ports to one
-context, the bench admits 10.11 M frames/s with the default seed. It then runs the packer model with our packer's timing and
+context, the bench admits 9.78 to 10.14 M frames/s over the default seed and
+seeds 1 to 10. It then runs the packer model with our packer's timing and
 requires a hand-over every 6 cycles for 64-byte frames and every 7 for
 65-byte frames into one context, which it measures. It ends with a directed
 late rise. A frame of context 0 is sent alone, and a second frame of context
@@ -778,8 +783,8 @@ raises its flags on the third edge.
 Copies of the classifier fail the bench where they should. One without
 ``release_valid`` hands over every 7 and 8 cycles and fails both rate
 checks, one that raises ``frm_valid`` without the context test stops at the
-hand-over check, and one that maps VID 0 by map entry 0 fails with 16
-errors.
+hand-over check, one that ends the drain at an eighth of the limit fails two
+decisions, and one that maps VID 0 by map entry 0 fails with 16 errors.
 
 The bench passes with its default seed and with seeds 1 to 10. Before the
 drain and the present order check it failed on copies of the classifier

@@ -180,7 +180,7 @@ are outside. Each context sees a frame every 17.5 us, every frame costs three
 cells and the offer is 21.9 M cells/s. The queue then grows, the
 ``sendable_cells`` term of the close threshold grows with it and shortens the
 hold, and admission rule (c) below drops whole frames once the backlog limit
-is reached, each time followed by a drain down to 30 cells. The admitted
+is reached, each time followed by a drain down to 7 queued cells. The admitted
 frames still meet the bound. Mixed traffic fits when its cell rate stays below
 the link, where a frame counts as merged only if its context's next frame
 comes within the hold time.
@@ -198,9 +198,11 @@ comes within the hold time.
 In overload the drain costs some throughput. After each drain the queue is
 nearly empty, so the tails merge for a while and the link idles for about
 5 us before the backlog builds up again. This scenario is not among the
-committed ones. The release scenario ``full_117_128ctx`` picks its contexts
-at random, so about half of its tails merge, it stays under the link
-(18.40 M cells/s) and it drops nothing, with or without the drain.
+committed ones, and its figures are those of a drain that ended on
+``sendable - tier2_cells`` at 30 units. It has not been repeated with the
+drain ending on queued cells. The release scenario ``full_117_128ctx`` picks
+its contexts at random, so about half of its tails merge, it stays under the
+link (18.40 M cells/s) and it drops nothing, with or without the drain.
 
 While tier 2 holds a released backlog, tier 1 keeps 15/16 of the link
 (17.58 M cells/s with the default share). The bands then widen (for example
@@ -461,22 +463,35 @@ Drain
 ~~~~~
 
 A frame that fails rule (c) therefore starts a drain. During a drain, rule
-(c) fails for every frame of a destination that is not held, until
-``sendable - tier2_cells`` has fallen to ``cfg_backlog_limit / 8``
-(30 cells with the default). The next frame is checked against the full limit
-as usual, and the drain ends when it passes. Frames of held destinations are
-decided by rules (a) and (b) as before. The drain only drops more, so the
-latency bound rests on rule (c) exactly as above.
+(c) fails for every frame of a destination that is not held, until the
+buffer's ``sendable_cells``, its tier-1 cells queued for destinations that
+are not held, has fallen to ``cfg_backlog_limit / 32`` (7 cells with the
+default). The next frame is checked against the full limit as usual, and the
+drain ends when it passes. Frames of held destinations are decided by rules
+(a) and (b) as before. The drain only drops more, so the latency bound rests
+on rule (c) exactly as above.
+
+The end is judged on queued cells and not on ``sendable``, because
+``sendable`` also counts the open cell of every context and the reservations
+of frames in flight. With short frames over 128 contexts that is about 130
+units, so a drain judged on ``sendable`` could not end before every open
+tail had been closed at its deadline, and it would drop every frame of every
+destination for about a hold time.
 
 Dropping every short frame for a few microseconds loses fewer frames than
 holding the queue at the limit. An admitted 64-byte frame that cannot merge
 takes two cells of the link, where a merged one takes 1.14, so each frame
-admitted in the loop keeps the queue deep for the frames after it. Once the
-queue is down to 30 cells the hold is at least
-``cfg_budget - cfg_close_margin - 30 x 5/8`` = 110 ticks (9.8 us). The first
-frame into each context then queues only its full cell, at most
-11.9 M cells/s against the link's 18.75 M, so the queue is empty within
-about 5 us and the tails merge as in the envelope above.
+admitted in the loop keeps the queue deep for the frames after it. The end
+level is set so that tails merge again once the drain is over. Each queued
+cell shortens the hold by 5/8 tick, so at 7 cells the hold is at least
+``cfg_budget - cfg_close_margin - 7 x 5/8`` = 124.6 ticks (11.1 us). That is
+longer than the 122.4 ticks (10.9 us) after which the next frame of a context
+comes in the tightest case inside the envelope, 65-byte frames over 128
+contexts, so those tails merge. An end at 30 cells would leave a hold of 110
+ticks, the same tails would close unmerged, and their extra cells would fill
+the queue again. The first frame into each context after the drain queues
+only its full cell, at most 11.9 M cells/s against the link's 18.75 M, so the
+queue stays short and the tails merge as in the envelope above.
 
 Time to recover
 ~~~~~~~~~~~~~~~
@@ -514,13 +529,14 @@ is dropped.
 
 With the backlog at its limit, the first frame after the burst that does not
 fit fails rule (c) and starts the drain. During the drain no frame of a
-destination that is not held is admitted, so ``sendable`` only falls. Every
-unit in it belongs to a frame stamped before the drain started, and the last
-cell of that frame leaves the link by the frame's deadline, ``cfg_budget``
-(165 ticks, 14.67 us) after its stamp, which frees the unit. The drain is
-therefore over within 14.67 us. When the backlog is all queued cells it is
-over sooner, after ``(240 - 30) / 18.75 M`` = 11.2 us. After the drain the
-traffic merges again as shown above, so no later frame fails rule (c).
+destination that is not held is admitted, so every tier-1 cell queued for
+such a destination belongs to a frame stamped before the drain started. Each
+leaves the link by its frame's deadline, ``cfg_budget`` (165 ticks,
+14.67 us) after the stamp, so the queue is below the end level within
+14.67 us, and the first frame after that which passes rule (c) ends the
+drain. When the backlog is all queued cells at the start it is over sooner,
+after ``(240 - 7) / 18.75 M`` = 12.4 us. After the drain the traffic merges
+again as shown above, so no later frame fails rule (c).
 
 A frame whose last byte reaches the pins after the total has passed is
 decided after the drain and is not dropped. This holds while no destination

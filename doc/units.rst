@@ -168,7 +168,8 @@ half 0 first.
                            the transmit FIFO has room, so close the open cell
                            with the earliest deadline
    sendable_cells    12    tier-1 cells queued for destinations that are not
-                           held
+                           held, to the packer's flush scanner and to the
+                           classifier's drain
    tier2_cells       12    tier-2 cells queued for destinations that are not
                            held
    free_valid        1     a cell was sent and its buffer cell freed

@@ -38,6 +38,7 @@ module hs_classifier
   input  logic                            free_valid,
   input  logic [4:0]                      free_dest,
   input  logic [NUM_CONTEXTS-1:0]         ctx_held,
+  input  logic [11:0]                     sendable_cells,
   input  logic [11:0]                     tier2_cells,
   input  logic [NUM_DESTS-1:0]            xoff_eff,
 
@@ -522,9 +523,12 @@ module hs_classifier
   assign admit_drop = admit_state == A_APPLY && !admit;
 
   // A frame that fails rule (c) starts a drain, in which rule (c) also fails
-  // until the backlog is down to an eighth of the limit. Otherwise a deep
-  // queue makes the packer close tails unmerged, and their extra cells hold
-  // the queue at the limit for as long as short frames keep coming.
+  // until the buffer's queued tier-1 cells are down to a 32nd of the limit.
+  // Otherwise a deep queue makes the packer close tails unmerged, and their
+  // extra cells hold the queue at the limit for as long as short frames keep
+  // coming. The end is judged on queued cells alone, because the units also
+  // count an open cell for every context, and at 7 cells the hold is still
+  // long enough for 65-byte frames over 128 contexts to merge.
   logic        draining;
   logic        snap_drained;
   logic        snap_settling;
@@ -603,7 +607,7 @@ module hs_classifier
       snap_threshold <= 12'(scaled_free >> 3);
       snap_sendable  <= sendable;
       snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_cells);
-      snap_drained   <= 13'(sendable) <= 13'(cfg_backlog_limit >> 3) + 13'(tier2_cells);
+      snap_drained   <= sendable_cells <= cfg_backlog_limit >> 5;
       snap_settling  <= settling != '0;
     end
 

@@ -266,6 +266,7 @@ module hs_main
   logic                    free_valid;
   logic [4:0]              free_dest;
   logic [NUM_CONTEXTS-1:0] ctx_held;
+  logic [11:0]             sendable_cells;
   logic [11:0]             tier2_cells;
 
   logic [NUM_PORTS-1:0][11:0] cfg_port_vid;
@@ -328,6 +329,7 @@ module hs_main
     .free_valid        (free_valid),
     .free_dest         (free_dest),
     .ctx_held          (ctx_held),
+    .sendable_cells    (sendable_cells),
     .tier2_cells       (tier2_cells),
     .xoff_eff          (xoff_eff),
     .cfg_port_vid      (cfg_port_vid),
@@ -364,7 +366,6 @@ module hs_main
   logic [15:0]  cw_deadline;
   logic [7:0]   cw_tag;
   logic         idle_close_req;
-  logic [11:0]  sendable_cells;
   logic         ev_close_full;
   logic         ev_close_deadline;
   logic         ev_close_idle;

@@ -44,6 +44,7 @@ module tb_classifier;
   logic               free_valid = 0;
   logic [4:0]         free_dest = 0;
   logic [127:0]       ctx_held = 0;
+  logic [11:0]        sendable_cells = 0;
   logic [11:0]        tier2_cells = 0;
   logic [31:0]        xoff_eff = 0;
   logic [7:0][11:0]   cfg_port_vid;
@@ -147,6 +148,7 @@ module tb_classifier;
   // ---------------------------------------------------------------------
 
   bit check_decisions = 0;
+  bit random_queue = 0;
   int admitted = 0, unmapped = 0, dropped = 0, decision_checks = 0;
 
   // Rule (c) charges 25/16 cells for every tick a frame has waited since its
@@ -159,12 +161,9 @@ module tb_classifier;
   bit draining = 0;
   int drains = 0;
 
+  // A drain ends on the buffer's queued tier-1 cells, at a 32nd of the limit
   function automatic bit backlog_rule(int age);
-    int sendable = 0;
-    for (int d = 0; d < 32; d++)
-      if (!xoff_eff[d]) sendable += units[d];
-    return age >= 0
-        && (!draining || sendable <= int'(cfg_backlog_limit) / 8 + int'(tier2_cells));
+    return age >= 0 && (!draining || int'(sendable_cells) <= int'(cfg_backlog_limit) / 32);
   endfunction
 
   function automatic bit expect_admit(int dest, int resv, int ctx, int age);
@@ -309,6 +308,10 @@ module tb_classifier;
     end
     if (!admit_seen && words != (want_len + 15) / 16)
       fail($sformatf("port %0d skip of %0d words for %0d bytes", p, words, want_len));
+
+    // The rule runs give the next decision a new queue count
+    if (random_queue && entry[7])
+      sendable_cells <= 12'($urandom_range(0, int'(cfg_backlog_limit) / 16 + 2));
   endtask
 
   // Packer and buffer model
@@ -402,6 +405,12 @@ module tb_classifier;
       ret_dest  <= 5'(r / 64);
       ret_count <= 6'(r % 64);
       units[r / 64] -= r % 64;
+    end
+    if (!random_queue) begin
+      automatic int queued = 0;
+      for (int d = 0; d < 32; d++)
+        if (!xoff_eff[d]) queued += cells[d];
+      sendable_cells <= 12'(queued);
     end
     free_valid <= 0;
     if (frees_on && $urandom_range(0, 2) == 0) begin
@@ -553,6 +562,7 @@ module tb_classifier;
       tier2_cells       = run == 0 ? 100 : run == 1 ? 0 : 250;
       hold_returns = 1;
       frees_on = 0;
+      random_queue = 1;
       repeat (100) @(posedge core_clk);
       check_decisions = 1;
       for (int n = 0; n < 300; n++) begin
@@ -562,6 +572,7 @@ module tb_classifier;
       end
       wait_idle(200000);
       check_decisions = 0;
+      random_queue = 0;
       $display("rules %0d: drains %0d, admitted %0d, dropped %0d, unmapped %0d, checked %0d, tick edges %0d", run, drains,
                admitted, dropped, unmapped, decision_checks, tick_edges);
 

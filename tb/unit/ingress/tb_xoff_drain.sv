@@ -23,6 +23,7 @@ module tb_xoff_drain;
   logic free_valid = 0; logic [4:0] free_dest = 0;
   logic [127:0] ctx_held = 0;
   logic [11:0] tier2_cells;
+  logic [11:0] sendable_cells = 0;
   logic [31:0] xoff_eff = 0;
   logic [7:0][11:0] cfg_port_vid = 0;
   logic [11:0] limit = 12'd4095;
@@ -37,7 +38,7 @@ module tb_xoff_drain;
     .frm_valid, .frm_ready, .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
     .port_busy, .ctx_busy, .release_valid(1'b0), .release_ctx(7'd0),
     .ret_valid, .ret_dest, .ret_count, .free_valid, .free_dest,
-    .ctx_held, .tier2_cells, .xoff_eff,
+    .ctx_held, .sendable_cells, .tier2_cells, .xoff_eff,
     .cfg_port_vid, .cfg_pcp_class(16'hE4E4), .cfg_reserve(12'd512), .cfg_dt_alpha(4'd8),
     .cfg_backlog_limit(limit),
     .map_we, .map_addr, .map_wdata, .map_rdata, .map_swap, .map_busy, .map_active, .map_wr_err,
@@ -92,6 +93,8 @@ module tb_xoff_drain;
   ev_t rq[$]; ev_t fq[$];
   initial begin foreach (port_cnt[i]) port_cnt[i] = 0; foreach (ctx_cnt[i]) ctx_cnt[i] = 0; end
   int sent = 0;
+  // Cells waiting for their free stand for the buffer's queued cells
+  always @(posedge clk) sendable_cells <= 12'(fq.size());
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) if (port_cnt[p] > 0) port_cnt[p]--;
     for (int c = 0; c < 128; c++) if (ctx_cnt[c] > 0) ctx_cnt[c]--;
