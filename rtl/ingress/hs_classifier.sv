@@ -577,14 +577,13 @@ module hs_classifier
       endcase
 
       // Hand-over once the context is known free
+      if (admit_state == A_APPLY && admit)
+        frm_pending <= 1'b1;
+      if ((frm_pending || (admit_state == A_APPLY && admit)) && (ctx_free || release_hit))
+        frm_valid <= 1'b1;
       if (frame_sent) begin
         frm_pending <= 1'b0;
         frm_valid   <= 1'b0;
-      end else begin
-        if (admit_state == A_APPLY && admit)
-          frm_pending <= 1'b1;
-        if ((frm_pending || (admit_state == A_APPLY && admit)) && (ctx_free || release_hit))
-          frm_valid <= 1'b1;
       end
     end
 
