@@ -574,6 +574,11 @@ burst ended, the drain lasted 3.2 us, and the last dropped frame had ended
    Last dropped frame's end after the burst        100.8 us     8.7 us
    ==============================================  ===========  ===========
 
+The After column is that of a drain that ended on ``sendable - tier2_cells``
+at 30 units. With the present end on queued cells the scenario passes with
+176 drops and a worst latency of 13.51 us, because each drain runs until the
+queue is down to 7 cells. Its other figures were not measured again.
+
 The same scenario with seeds 41, 42 and 43 in place of its own gave 388 to
 400 drops without the drain and 113 to 121 with it. With the drain the last
 dropped frame ended 9.4 us after the second burst in each of them, and
@@ -589,9 +594,10 @@ with those of ports 0 to 3. The second burst ends 125.5 us after traffic
 starts, as in ``r4_long_then_short``, and the scenario sets
 ``no_admission_drops_after_us`` to ``125.5 + 18.5`` = 144.0 us.
 
-The run admitted all 2,408 frames with a worst latency of 13.47 us, so rule
+The run admitted all 2,408 frames with a worst latency of 13.50 us, so rule
 (c) never failed and no drain started. Seeds 41, 42 and 43 gave the same,
-with worst latencies of 13.44 to 13.48 us. A short frame that waits behind
+with worst latencies of 13.44 to 13.48 us, in runs of the classifier that
+handed over the next frame of a context six cycles after its last beat. A short frame that waits behind
 four long frames waits at most about 3.5 us and is charged about 60 cells by
 rule (c), where behind eight it was charged up to 180. These runs show that
 a half burst of this kind costs no frame, but they do not bound the recovery
@@ -608,28 +614,32 @@ k - 1) at which rule (c) fails.
 Rule (c) first fails right after the burst, when the short frames that
 waited behind it are decided. The first short frame of a port ended 84 byte
 times (0.67 us, 60 cycles) after the long frames and waited until the last
-of them was admitted, ``(k - 1) x 102`` cycles after the first. Its rule (c)
-sum is the backlog of the burst (near 100 units, as above), its own 3 units
-and its age charge of ``25/16 x ((k - 1) x 102 - 60) / 8`` cells. The short
-frames of the first round, one per port, come with about the same charge and
-add 3 units each.
+of them was handed over, ``(k - 1) x 98`` cycles after the first. Its rule
+(c) sum is the backlog of the burst (near 100 units, as above), its own 3
+units and its age charge of ``25/16 x ((k - 1) x 98 - 60) / 8`` cells. The
+short frames of the first round, one per port, come with about the same
+charge and add 3 units each.
 
 .. table:: Rule (c) sum of the first short frames after a burst of k frames
 
    ===  ===========  ===================  ==========================
    k    Age charge   First short frame    After the first eight
    ===  ===========  ===================  ==========================
-   6    88           191                  212
-   7    108          211                  232
-   8    128          231                  252
+   6    84           187                  208
+   7    103          206                  227
+   8    122          225                  246
    ===  ===========  ===================  ==========================
 
-The estimate passes the limit of 240 at eight frames and comes within 8
+The estimate passes the limit of 240 at eight frames and comes within 13
 units of it at seven. The backlog is only known to be near 100 units and a
-long frame can take more than 102 cycles when its context's hand-over waits,
-so the estimate is not sharper than about ten units, and we settled k by
-runs of the same pattern. Each figure below is the number of frames that
-admission dropped.
+long frame can take more than 98 cycles when the packer stalls, so the
+estimate is not sharper than about ten units, and we settled k by runs of the
+same pattern. Each figure below is the number of frames that admission
+dropped. The table comes from runs of the classifier that handed over the
+next frame of a context six cycles after its last beat, with the drain
+ending on ``sendable - tier2_cells`` at 30 units. With the present classifier
+seed 26 at seven frames drops 110 (``recovery_drain_burst`` below), and the
+other cells were not run again.
 
 .. table:: Admission drops against the burst size
 
@@ -657,18 +667,19 @@ a burst starts the drain.
    ==========================================  ================  ================
    Figure                                      First burst       Second burst
    ==========================================  ================  ================
-   Admission drops                             49                56
-   Dropped frames' ends after the burst        0.61 to 8.00 us   0.65 to 8.70 us
+   Admission drops                             53                57
+   Dropped frames' ends after the burst        0.61 to 8.67 us   0.65 to 8.71 us
    Recovery time allowed                       21.9 us           21.9 us
    ==========================================  ================  ================
 
-All 2,414 frames met the bound (worst latency 13.49 us), and the least free
-count was 1,952 cells. The first dropped frame of each burst is a port's first
+All 2,414 frames met the bound (worst latency 13.46 us), and the least free
+count was 1,946 cells. The first dropped frame of each burst is a port's first
 short frame, which waited behind the burst, so the drain started as soon as
-the burst had been admitted, as the seven-frame column assumes. Seeds 41, 42
-and 43 gave 104 to 114 drops, with the last dropped frame ending 7.33 to 8.72
-us after a burst. With ``--features`` the drops and times were those of seed
-26 and the worst latency 13.45 us. Copies of the scenario failed as they
+the burst had been admitted, as the seven-frame column assumes. The runs with
+seeds 41, 42 and 43 and with ``--features`` were made with the earlier
+hand-over and drain end, and gave 104 to 114 drops, with the last dropped
+frame ending 7.33 to 8.72 us after a burst, and for ``--features`` the drops
+and times of seed 26 with a worst latency of 13.45 us. Copies of the scenario failed as they
 should, one with a recovery time of 5 us (77 frames dropped after it, the
 first 5.31 us after the first burst) and one with six frames (no drop after
 either burst).
