@@ -118,6 +118,8 @@ cycles and a 1,522-byte frame 98. The eight frames of one round take
 them, 71 %. The turnaround allows up to four cycles, which would still give
 one cell per four cycles, 1.305 GB/s. Each port waits at most seven frames
 (7.6 us), in which it receives 953 bytes more, well inside its 8 KB FIFO.
+``full_1522_one_context`` delivers all 1,600 frames in 42,200 cells at
+17.10 M cells/s, with a worst latency of 11.99 us.
 
 Short frames test the hand-over rather than the slots. At line rate eight
 ports deliver a frame every 7.6 cycles, and every frame of one context must
