@@ -110,12 +110,38 @@ it, a cell every 5.3 cycles on average. The classifier gives a context one
 frame at a time, and the beats of that frame arrive back to back, so while a
 frame streams a cell fills every 3.625 beats. The packer gives each context
 two slots and frees a slot three cycles after the beat that filled it
-(:doc:`packer`, slot hand-off), so a frame streams at one beat a cycle and a
-1,522-byte frame takes its 96 beats and six cycles of hand-over, 102 cycles.
-The eight frames of one round take ``8 x 102`` = 816 cycles (9.1 us) of the
-12.3 us the ports need to deliver them, 74 %. The turnaround allows up to
-four cycles, which would still give one cell per four cycles, 1.305 GB/s. Each port waits at most seven frames (8.2 us), in which it
-receives 1,025 bytes more, well inside its 8 KB FIFO.
+(:doc:`packer`, slot hand-off), so a frame streams at one beat a cycle. The
+classifier hands over the next frame of the context two cycles after the last
+beat (:doc:`ingress`, Busy contexts), so a frame of n beats takes n + 2
+cycles and a 1,522-byte frame 98. The eight frames of one round take
+``8 x 98`` = 784 cycles (8.7 us) of the 12.3 us the ports need to deliver
+them, 71 %. The turnaround allows up to four cycles, which would still give
+one cell per four cycles, 1.305 GB/s. Each port waits at most seven frames
+(7.6 us), in which it receives 953 bytes more, well inside its 8 KB FIFO.
+``full_1522_one_context`` delivers all 1,600 frames in 42,200 cells at
+17.10 M cells/s, with a worst latency of 11.99 us.
+
+Short frames test the hand-over rather than the slots. At line rate eight
+ports deliver a frame every 7.6 cycles, and every frame of one context must
+then be handed over within that time.
+
+.. table:: Frames into one context at line rate on eight ports
+
+   ======  ===========  ==================  =====  ====================
+   L       Frames/s     Cycles per frame,   Beats  Cycles per frame,
+                        needed                     handed over
+   ======  ===========  ==================  =====  ====================
+   64      11.90 M      7.56                4      6
+   65      11.76 M      7.65                5      7
+   1,522   0.649 M      138.8               96     98
+   ======  ===========  ==================  =====  ====================
+
+Their merged cells need 13.5 M cells/s, 72 % of the link, so 64- and 65-byte
+frames into one context fit, with 21 % and 8 % of the hand-over time to
+spare. A run outside the committed scenarios sent tagged 64-byte frames of
+one VLAN and one PCP on all eight ports with the minimum gap for 60 us
+(720 frames), and then 65-byte frames (712). No frame was dropped, and the
+worst latencies were 1.49 and 1.61 us.
 
 With a six-cycle turnaround the same stream would give 58 bytes per six
 cycles, 870 MB/s, less than the 987 MB/s needed. That is why the turnaround
@@ -156,7 +182,7 @@ are outside. Each context sees a frame every 17.5 us, every frame costs three
 cells and the offer is 21.9 M cells/s. The queue then grows, the
 ``sendable_cells`` term of the close threshold grows with it and shortens the
 hold, and admission rule (c) below drops whole frames once the backlog limit
-is reached, each time followed by a drain down to 30 cells. The admitted
+is reached, each time followed by a drain down to 7 queued cells. The admitted
 frames still meet the bound. Mixed traffic fits when its cell rate stays below
 the link, where a frame counts as merged only if its context's next frame
 comes within the hold time.
@@ -174,9 +200,11 @@ comes within the hold time.
 In overload the drain costs some throughput. After each drain the queue is
 nearly empty, so the tails merge for a while and the link idles for about
 5 us before the backlog builds up again. This scenario is not among the
-committed ones. The release scenario ``full_117_128ctx`` picks its contexts
-at random, so about half of its tails merge, it stays under the link
-(18.40 M cells/s) and it drops nothing, with or without the drain.
+committed ones, and its figures are those of a drain that ended on
+``sendable - tier2_cells`` at 30 units. It has not been repeated with the
+drain ending on queued cells. The release scenario ``full_117_128ctx`` picks
+its contexts at random, so about half of its tails merge, it stays under the
+link (18.40 M cells/s) and it drops nothing, with or without the drain.
 
 While tier 2 holds a released backlog, tier 1 keeps 15/16 of the link
 (17.58 M cells/s with the default share). The bands then widen (for example
@@ -459,22 +487,35 @@ Drain
 ~~~~~
 
 A frame that fails rule (c) therefore starts a drain. During a drain, rule
-(c) fails for every frame of a destination that is not held, until
-``sendable - tier2_cells`` has fallen to ``cfg_backlog_limit / 8``
-(30 cells with the default). The next frame is checked against the full limit
-as usual, and the drain ends when it passes. Frames of held destinations are
-decided by rules (a) and (b) as before. The drain only drops more, so the
-latency bound rests on rule (c) exactly as above.
+(c) fails for every frame of a destination that is not held, until the
+buffer's ``sendable_cells``, its tier-1 cells queued for destinations that
+are not held, has fallen to ``cfg_backlog_limit / 32`` (7 cells with the
+default). The next frame is checked against the full limit as usual, and the
+drain ends when it passes. Frames of held destinations are decided by rules
+(a) and (b) as before. The drain only drops more, so the latency bound rests
+on rule (c) exactly as above.
+
+The end is judged on queued cells and not on ``sendable``, because
+``sendable`` also counts the open cell of every context and the reservations
+of frames in flight. With short frames over 128 contexts that is about 130
+units, so a drain judged on ``sendable`` could not end before every open
+tail had been closed at its deadline, and it would drop every frame of every
+destination for about a hold time.
 
 Dropping every short frame for a few microseconds loses fewer frames than
 holding the queue at the limit. An admitted 64-byte frame that cannot merge
 takes two cells of the link, where a merged one takes 1.14, so each frame
-admitted in the loop keeps the queue deep for the frames after it. Once the
-queue is down to 30 cells the hold is at least
-``cfg_budget - cfg_close_margin - 30 x 5/8`` = 110 ticks (9.8 us). The first
-frame into each context then queues only its full cell, at most
-11.9 M cells/s against the link's 18.75 M, so the queue is empty within
-about 5 us and the tails merge as in the envelope above.
+admitted in the loop keeps the queue deep for the frames after it. The end
+level is set so that tails merge again once the drain is over. Each queued
+cell shortens the hold by 5/8 tick, so at 7 cells the hold is at least
+``cfg_budget - cfg_close_margin - 7 x 5/8`` = 124.6 ticks (11.1 us). That is
+longer than the 122.4 ticks (10.9 us) after which the next frame of a context
+comes in the tightest case inside the envelope, 65-byte frames over 128
+contexts, so those tails merge. An end at 30 cells would leave a hold of 110
+ticks, the same tails would close unmerged, and their extra cells would fill
+the queue again. The first frame into each context after the drain queues
+only its full cell, at most 11.9 M cells/s against the link's 18.75 M, so the
+queue stays short and the tails merge as in the envelope above.
 
 Time to recover
 ~~~~~~~~~~~~~~~
@@ -499,25 +540,27 @@ byte at the RGMII pins.
    ==============================================  ==========  ==============  ==============  ==============
 
 The burst is admitted first, because admission takes frames oldest first.
-Frames that share a context are admitted one after another, each after the
-previous one has issued its beats. A 1,522-byte frame takes 96 beats and the
-hand-over six cycles more, so the eighth frame is admitted ``7 x 102`` cycles
-(7.9 us) after the first, and we allow 8.0 us. Four such frames, half the
-burst with 112 units, are all admitted ``3 x 102`` cycles (3.4 us) after the
-first, and we allow 3.5 us. Seven frames take ``6 x 102`` cycles (6.8 us),
-and we allow 6.9 us. In general no frame waits longer than 154 ticks
+Frames that share a context are handed over one after another, each after
+the previous one has issued its beats, and each is admitted shortly before
+its hand-over. A 1,522-byte frame takes 96 beats and the hand-over two
+cycles more, so the eighth frame is handed over ``7 x 98`` cycles (7.6 us)
+after the first, and we allow 8.0 us. Four such frames, half the burst with
+112 units, are all handed over ``3 x 98`` cycles (3.3 us) after the first,
+and we allow 3.5 us. Seven frames take ``6 x 98`` cycles (6.5 us), and we
+allow 6.9 us. In general no frame waits longer than 154 ticks
 (13.7 us), because from there its age charge alone exceeds the limit and it
 is dropped.
 
 With the backlog at its limit, the first frame after the burst that does not
 fit fails rule (c) and starts the drain. During the drain no frame of a
-destination that is not held is admitted, so ``sendable`` only falls. Every
-unit in it belongs to a frame stamped before the drain started, and the last
-cell of that frame leaves the link by the frame's deadline, ``cfg_budget``
-(165 ticks, 14.67 us) after its stamp, which frees the unit. The drain is
-therefore over within 14.67 us. When the backlog is all queued cells it is
-over sooner, after ``(240 - 30) / 18.75 M`` = 11.2 us. After the drain the
-traffic merges again as shown above, so no later frame fails rule (c).
+destination that is not held is admitted, so every tier-1 cell queued for
+such a destination belongs to a frame stamped before the drain started. Each
+leaves the link by its frame's deadline, ``cfg_budget`` (165 ticks,
+14.67 us) after the stamp, so the queue is below the end level within
+14.67 us, and the first frame after that which passes rule (c) ends the
+drain. When the backlog is all queued cells at the start it is over sooner,
+after ``(240 - 7) / 18.75 M`` = 12.4 us. After the drain the traffic merges
+again as shown above, so no later frame fails rule (c).
 
 A frame whose last byte reaches the pins after the total has passed is
 decided after the drain and is not dropped. This holds while no destination
@@ -555,6 +598,11 @@ burst ended, the drain lasted 3.2 us, and the last dropped frame had ended
    Last dropped frame's end after the burst        100.8 us     8.7 us
    ==============================================  ===========  ===========
 
+The After column is that of a drain that ended on ``sendable - tier2_cells``
+at 30 units. With the present end on queued cells the scenario passes with
+176 drops and a worst latency of 13.51 us, because each drain runs until the
+queue is down to 7 cells. Its other figures were not measured again.
+
 The same scenario with seeds 41, 42 and 43 in place of its own gave 388 to
 400 drops without the drain and 113 to 121 with it. With the drain the last
 dropped frame ended 9.4 us after the second burst in each of them, and
@@ -570,9 +618,10 @@ with those of ports 0 to 3. The second burst ends 125.5 us after traffic
 starts, as in ``r4_long_then_short``, and the scenario sets
 ``no_admission_drops_after_us`` to ``125.5 + 18.5`` = 144.0 us.
 
-The run admitted all 2,408 frames with a worst latency of 13.47 us, so rule
+The run admitted all 2,408 frames with a worst latency of 13.50 us, so rule
 (c) never failed and no drain started. Seeds 41, 42 and 43 gave the same,
-with worst latencies of 13.44 to 13.48 us. A short frame that waits behind
+with worst latencies of 13.44 to 13.48 us, in runs of the classifier that
+handed over the next frame of a context six cycles after its last beat. A short frame that waits behind
 four long frames waits at most about 3.5 us and is charged about 60 cells by
 rule (c), where behind eight it was charged up to 180. These runs show that
 a half burst of this kind costs no frame, but they do not bound the recovery
@@ -589,28 +638,32 @@ k - 1) at which rule (c) fails.
 Rule (c) first fails right after the burst, when the short frames that
 waited behind it are decided. The first short frame of a port ended 84 byte
 times (0.67 us, 60 cycles) after the long frames and waited until the last
-of them was admitted, ``(k - 1) x 102`` cycles after the first. Its rule (c)
-sum is the backlog of the burst (near 100 units, as above), its own 3 units
-and its age charge of ``25/16 x ((k - 1) x 102 - 60) / 8`` cells. The short
-frames of the first round, one per port, come with about the same charge and
-add 3 units each.
+of them was handed over, ``(k - 1) x 98`` cycles after the first. Its rule
+(c) sum is the backlog of the burst (near 100 units, as above), its own 3
+units and its age charge of ``25/16 x ((k - 1) x 98 - 60) / 8`` cells. The
+short frames of the first round, one per port, come with about the same
+charge and add 3 units each.
 
 .. table:: Rule (c) sum of the first short frames after a burst of k frames
 
    ===  ===========  ===================  ==========================
    k    Age charge   First short frame    After the first eight
    ===  ===========  ===================  ==========================
-   6    88           191                  212
-   7    108          211                  232
-   8    128          231                  252
+   6    84           187                  208
+   7    103          206                  227
+   8    122          225                  246
    ===  ===========  ===================  ==========================
 
-The estimate passes the limit of 240 at eight frames and comes within 8
+The estimate passes the limit of 240 at eight frames and comes within 13
 units of it at seven. The backlog is only known to be near 100 units and a
-long frame can take more than 102 cycles when its context's hand-over waits,
-so the estimate is not sharper than about ten units, and we settled k by
-runs of the same pattern. Each figure below is the number of frames that
-admission dropped.
+long frame can take more than 98 cycles when the packer stalls, so the
+estimate is not sharper than about ten units, and we settled k by runs of the
+same pattern. Each figure below is the number of frames that admission
+dropped. The table comes from runs of the classifier that handed over the
+next frame of a context six cycles after its last beat, with the drain
+ending on ``sendable - tier2_cells`` at 30 units. With the present classifier
+seed 26 at seven frames drops 110 (``recovery_drain_burst`` below), and the
+other cells were not run again.
 
 .. table:: Admission drops against the burst size
 
@@ -638,18 +691,19 @@ a burst starts the drain.
    ==========================================  ================  ================
    Figure                                      First burst       Second burst
    ==========================================  ================  ================
-   Admission drops                             49                56
-   Dropped frames' ends after the burst        0.61 to 8.00 us   0.65 to 8.70 us
+   Admission drops                             53                57
+   Dropped frames' ends after the burst        0.61 to 8.67 us   0.65 to 8.71 us
    Recovery time allowed                       21.9 us           21.9 us
    ==========================================  ================  ================
 
-All 2,414 frames met the bound (worst latency 13.49 us), and the least free
-count was 1,952 cells. The first dropped frame of each burst is a port's first
+All 2,414 frames met the bound (worst latency 13.46 us), and the least free
+count was 1,946 cells. The first dropped frame of each burst is a port's first
 short frame, which waited behind the burst, so the drain started as soon as
-the burst had been admitted, as the seven-frame column assumes. Seeds 41, 42
-and 43 gave 104 to 114 drops, with the last dropped frame ending 7.33 to 8.72
-us after a burst. With ``--features`` the drops and times were those of seed
-26 and the worst latency 13.45 us. Copies of the scenario failed as they
+the burst had been admitted, as the seven-frame column assumes. The runs with
+seeds 41, 42 and 43 and with ``--features`` were made with the earlier
+hand-over and drain end, and gave 104 to 114 drops, with the last dropped
+frame ending 7.33 to 8.72 us after a burst, and for ``--features`` the drops
+and times of seed 26 with a worst latency of 13.45 us. Copies of the scenario failed as they
 should, one with a recovery time of 5 us (77 frames dropped after it, the
 first 5.31 us after the first burst) and one with six frames (no drop after
 either burst).

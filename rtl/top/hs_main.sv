@@ -258,12 +258,15 @@ module hs_main
   logic [5:0]              frm_resv;
   logic [TS_BITS-1:0]      frm_ts;
   logic [NUM_CONTEXTS-1:0] ctx_busy;
+  logic                    release_valid;
+  logic [6:0]              release_ctx;
   logic                    ret_valid;
   logic [4:0]              ret_dest;
   logic [5:0]              ret_count;
   logic                    free_valid;
   logic [4:0]              free_dest;
   logic [NUM_CONTEXTS-1:0] ctx_held;
+  logic [11:0]             sendable_cells;
   logic [11:0]             tier2_cells;
 
   logic [NUM_PORTS-1:0][11:0] cfg_port_vid;
@@ -318,12 +321,15 @@ module hs_main
     .frm_ts            (frm_ts),
     .port_busy         (port_busy),
     .ctx_busy          (ctx_busy),
+    .release_valid     (release_valid),
+    .release_ctx       (release_ctx),
     .ret_valid         (ret_valid),
     .ret_dest          (ret_dest),
     .ret_count         (ret_count),
     .free_valid        (free_valid),
     .free_dest         (free_dest),
     .ctx_held          (ctx_held),
+    .sendable_cells    (sendable_cells),
     .tier2_cells       (tier2_cells),
     .xoff_eff          (xoff_eff),
     .cfg_port_vid      (cfg_port_vid),
@@ -360,7 +366,6 @@ module hs_main
   logic [15:0]  cw_deadline;
   logic [7:0]   cw_tag;
   logic         idle_close_req;
-  logic [11:0]  sendable_cells;
   logic         ev_close_full;
   logic         ev_close_deadline;
   logic         ev_close_idle;
@@ -378,6 +383,8 @@ module hs_main
     .frm_ts            (frm_ts),
     .port_busy         (port_busy),
     .ctx_busy          (ctx_busy),
+    .release_valid     (release_valid),
+    .release_ctx       (release_ctx),
     .ret_valid         (ret_valid),
     .ret_dest          (ret_dest),
     .ret_count         (ret_count),
