@@ -8,7 +8,7 @@
 // keeps cq_ready low until the handshake has completed. The cells that a tx
 // reset drops after their take are reported one at a time with their
 // destination once the handshake is over, from a count of the cells sent that
-// only configuration clears.
+// no reset clears.
 module hs_tx_cell_fifo
   import hs_link_pkg::CRC24_INIT, hs_link_pkg::crc24_word_xor;
 (
@@ -26,7 +26,6 @@ module hs_tx_cell_fifo
 
   input  logic         tx_clk,
   input  logic         tx_rst,
-  input  logic         tx_config_rst,
   input  logic         slot_decide,
   input  logic         slot_last,
   input  logic         slot_pop,
@@ -69,7 +68,9 @@ module hs_tx_cell_fifo
   logic         flush_ack_core, tx_down_core, tx_request_core;
   logic         tx_down;
   logic         flush_ack;
-  logic [2:0]   read_gray;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0]   read_gray = '0;
+  /* verilator lint_on PROCASSINIT */
 
   hs_sync #(.WIDTH(3)) sync_read_gray (
     .clk(core_clk), .rst(1'b0), .in(read_gray), .out(read_gray_core));
@@ -158,7 +159,9 @@ module hs_tx_cell_fifo
 
   logic [2:0] write_gray_tx, write_count_tx;
   logic       flush_req_tx;
-  logic [2:0] read_count;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] read_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   hs_sync #(.WIDTH(3)) sync_write_gray (
     .clk(tx_clk), .rst(1'b0), .in(write_gray), .out(write_gray_tx));
@@ -198,33 +201,39 @@ module hs_tx_cell_fifo
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      read_count <= '0;
-      read_gray  <= '0;
-      flush_ack  <= 1'b0;
-      tx_down    <= 1'b1;
+      flush_ack <= 1'b0;
+      tx_down   <= 1'b1;
     end else if (slot_last && flush_due) begin
-      read_count <= '0;
-      read_gray  <= '0;
-      flush_ack  <= 1'b1;
-      tx_down    <= 1'b0;
+      flush_ack <= 1'b1;
+      tx_down   <= 1'b0;
     end else if (flush_ack && !flush_req_tx) begin
       flush_ack <= 1'b0;
+    end
+
+  // The read count is zeroed only inside the handshake, like the write count.
+  // A tx reset can come while the core side is still open (at once for the
+  // board reset and PLL A), and a count that jumped to zero under it would
+  // look like free space.
+  always_ff @(posedge tx_clk)
+    if (slot_last && flush_due) begin
+      read_count <= '0;
+      read_gray  <= '0;
     end else if (slot_last && slot_pop) begin
       read_count <= head_count;
       read_gray  <= to_gray(head_count);
     end
 
   // Cells sent
-  // A tx reset zeroes read_count before the core side has seen its last
+  // The handshake zeroes read_count before the core side has seen its last
   // value, so the core side counts the drops from this count instead, which
-  // runs on through every tx reset.
-  logic [2:0] sent_count, sent_gray;
+  // runs on through every reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] sent_count = '0;
+  logic [2:0] sent_gray  = '0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge tx_clk or posedge tx_config_rst)
-    if (tx_config_rst) begin
-      sent_count <= '0;
-      sent_gray  <= '0;
-    end else if (slot_last && slot_pop) begin
+  always_ff @(posedge tx_clk)
+    if (slot_last && slot_pop) begin
       sent_count <= sent_count + 3'd1;
       sent_gray  <= to_gray(sent_count + 3'd1);
     end

@@ -3,8 +3,9 @@
 // Cells cross from core_clk through a four-cell FIFO that stores each cell's
 // CRC with it. A slot sequencer on tx_clk sends one slot every eight cycles
 // and decides at every boundary between training, a cell and idle from
-// link_up_tx and the force-train bit. A tx reset is held off until the end of
-// the current slot, so a cell on the wire is never cut. In lane test the
+// link_up_tx and the force-train bit. A soft tx reset is held off until the
+// end of the current slot, so a cell on the wire is never cut, while the board
+// reset and a loss of PLL A lock act at once. In lane test the
 // slots carry PRBS-31 on the data and frame lanes instead, and hs_fc_rx holds
 // link_up_tx low. The tx register block holds link control, status and the
 // link and lane counters.
@@ -28,6 +29,7 @@ module hs_tx_link
 
   input  logic         tx_clk,
   input  logic         tx_rst,
+  input  logic         tx_hard_rst,
   output logic [17:0]  lane_d0,
   output logic [17:0]  lane_d1,
   output logic [17:0]  lane_d2,
@@ -63,11 +65,10 @@ module hs_tx_link
 
   // ------------------------------------------------------- slot-aligned reset
 
-  // Configuration clears this flop, so tx_rst acts at once until the first
-  // release and only at slot boundaries after that.
-  /* verilator lint_off PROCASSINIT */
-  logic configured = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // tx_rst carries every tx reset and waits here for a slot boundary.
+  // tx_hard_rst (board reset or PLL A unlocked) applies the hold at once,
+  // because tx_clk stops with it and no boundary would come until the clock
+  // returns, by which time the slot decided before the stop would go out.
   logic reset_meta, reset_seen, reset_pending, reset_armed;
 
   // tx_hold is the reset of the tx logic and also a state of its own
@@ -79,10 +80,8 @@ module hs_tx_link
   logic slot_last;
   logic next_no_cell;
 
-  wire reset_power_up = tx_rst & ~configured;
-
-  always_ff @(posedge tx_clk or posedge reset_power_up)
-    if (reset_power_up) begin
+  always_ff @(posedge tx_clk or posedge tx_hard_rst)
+    if (tx_hard_rst) begin
       reset_meta    <= 1'b1;
       reset_seen    <= 1'b1;
       reset_pending <= 1'b0;
@@ -110,9 +109,6 @@ module hs_tx_link
   wire reset_waiting = reset_seen | reset_pending | reset_armed | tx_hold;
   wire reset_no_cell = reset_seen | reset_pending;
 
-  always_ff @(posedge tx_clk)
-    if (!reset_seen) configured <= 1'b1;
-
   // ---------------------------------------------------------- crossing FIFO
 
   logic         slot_pop, start_ok, start_bad;
@@ -134,7 +130,6 @@ module hs_tx_link
     .flush_dest     (flush_dest),
     .tx_clk         (tx_clk),
     .tx_rst         (tx_hold),
-    .tx_config_rst  (reset_power_up),
     .slot_decide    (slot_decide),
     .slot_last      (slot_last),
     .slot_pop       (slot_pop),

@@ -44,6 +44,7 @@ module hs_main
   logic       core_board_rst;
   logic       core_rst;
   logic       tx_rst;
+  logic       tx_hard_rst;
   logic       fc_rst;
   logic [NUM_PORTS-1:0] rx_rst;
   logic [NUM_PORTS-1:0] rx_soft_req;
@@ -56,6 +57,11 @@ module hs_main
 
   hs_reset_sync tx_reset (
     .clk (tx_clk), .async_rst (board_rst | ~tx_pll_lock | soft_rst_tx), .rst (tx_rst));
+
+  // The transmit link waits for a slot boundary on tx_rst, so the board
+  // reset and PLL A also reach it alone, to act at once with tx_clk stopped
+  hs_reset_sync tx_hard_reset (
+    .clk (tx_clk), .async_rst (board_rst | ~tx_pll_lock), .rst (tx_hard_rst));
 
   hs_reset_sync fc_reset (
     .clk (fc_clk), .async_rst (board_rst | soft_rst_fc), .rst (fc_rst));
@@ -494,6 +500,7 @@ module hs_main
     .flush_dest       (flush_dest),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
+    .tx_hard_rst      (tx_hard_rst),
     .lane_d0          (lane_d0),
     .lane_d1          (lane_d1),
     .lane_d2          (lane_d2),

@@ -11,9 +11,13 @@ module tb_link;
   logic fc_clk   = 1'b0;
   real  fc_half  = 3.3330;
   bit   fc_running = 1'b1;
+  bit   tx_running = 1'b1;
 
   always #5.5555 core_clk = ~core_clk;
-  always #3.3333 tx_clk   = ~tx_clk;
+  always begin
+    #3.3333;
+    if (tx_running) tx_clk = ~tx_clk;
+  end
   always begin
     #(fc_half);
     if (fc_running) fc_clk = ~fc_clk;
@@ -22,6 +26,10 @@ module tb_link;
   logic core_rst = 1'b1;
   logic tx_rst   = 1'b1;
   logic fc_rst   = 1'b1;
+
+  // Board reset or PLL A unlocked, raised just after time zero so that the
+  // asynchronous reset sees an edge
+  logic tx_hard_rst = 1'b0;
 
   // ---------------------------------------------------------------- the DUTs
 
@@ -46,7 +54,7 @@ module tb_link;
   hs_tx_link tx_link (
     .core_clk, .core_rst, .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
     .cq_dest, .flush_valid, .flush_dest,
-    .tx_clk, .tx_rst, .lane_d0, .lane_d1, .lane_d2, .lane_d3,
+    .tx_clk, .tx_rst, .tx_hard_rst, .lane_d0, .lane_d1, .lane_d2, .lane_d3,
     .link_up_tx, .fc_clk_good, .fc_word_lock, .fc_far_lock,
     .ev_fc_good_word(ev_good), .ev_fc_bad_word(ev_bad),
     .ev_fc_lock_loss(ev_loss), .ev_fc_clock_loss(ev_clock),
@@ -152,17 +160,19 @@ module tb_link;
 
   logic [63:0] slot_words [8];
   logic [3:0]  slot_nibbles [8];
-  bit          aligned = 1'b0, reset_window = 1'b1;
+  bit          aligned = 1'b0, reset_window = 1'b1, train_only = 1'b0;
   int          slot_phase = 0, train_seen = 0;
   int          cells_seen = 0, bad_cells_seen = 0, cells_dropped = 0;
   int          tx_dropped [32];
   int          flushed [32];
+  int          cut_sent [32];
   int          core_dropped = 0, flushes_seen = 0;
 
   initial
     for (int d = 0; d < 32; d++) begin
       tx_dropped[d] = 0;
       flushed[d]    = 0;
+      cut_sent[d]   = 0;
     end
 
   // Flush report
@@ -260,6 +270,8 @@ module tb_link;
       end else begin
         aligned    = 1'b1;
         slot_phase = 0;
+        if (train_only && kind != SLOT_TRAIN)
+          fail($sformatf("slot of type %0d after a hard reset, before relink", kind));
         case (kind)
           SLOT_CELL: begin
             cells_seen++;
@@ -289,6 +301,13 @@ module tb_link;
   always @(posedge tx_clk)
     if (tx_link.reset_armed && tx_link.slot_type == SLOT_CELL)
       fail("tx reset applied in a cell slot");
+
+  // A cell slot has ended and its last cycle is on the lane flops. A hard
+  // reset now cuts that cycle of a cell that already counts as sent, so the
+  // cell is lost without a flush report.
+  bit cell_on_lanes = 1'b0;
+  always @(posedge tx_clk)
+    cell_on_lanes <= tx_link.slot_last && tx_link.slot_pop;
 
   // ------------------------------------------------------ reference PRBS-31
 
@@ -533,9 +552,11 @@ module tb_link;
     $timeformat(-9, 0, "", 8);
 
     // Power-up
-    #100;
+    #1 tx_hard_rst = 1'b1;
+    #99;
     @(posedge fc_clk) #0.5 fc_rst <= 1'b0;
     @(posedge tx_clk) #0.5 tx_rst <= 1'b0;
+    tx_hard_rst <= 1'b0;
     release_core();
     reset_window = 1'b0;
     wait_link(5000, "power-up");
@@ -611,6 +632,45 @@ module tb_link;
     end
     tx_reset_link_only = 1'b0;
     $display("%0t ns  tx resets at all eight slot cycles done, %0d cells seen", $realtime, cells_seen);
+
+    // Board reset or PLL A loss under traffic. tx_clk stops with the reset,
+    // at once or a few cycles later, and from its return until relink the
+    // lanes may send training slots only. The receiver gives up its
+    // alignment, because the slot on the wire is cut.
+    for (int hard = 0; hard < 4; hard++) begin
+      realtime held;
+      wait_ns(200 + $urandom % 400);
+      mark_droppable();
+      drop_window = 1'b1;
+      reset_window = 1'b1;
+      train_only  = 1'b1;
+      aligned     = 1'b0;
+      if (cell_on_lanes) cut_sent[tx_link.fifo.dest_mem[tx_link.fifo.read_count[1:0] - 2'd1]]++;
+      tx_hard_rst = 1'b1;
+      tx_rst      = 1'b1;
+      repeat (hard) @(posedge tx_clk);
+      #(($urandom % 3000) / 1000.0) tx_running = 1'b0;
+      held = 200 + $urandom % 2800;
+      wait_ns(held);
+      tx_running = 1'b1;
+      repeat (3) @(posedge tx_clk);
+      #0.5 tx_hard_rst <= 1'b0;
+      tx_rst <= 1'b0;
+      stop_time = $realtime;
+      while (cq_ready && $realtime - stop_time < 1000) @(posedge core_clk);
+      drop_window = 1'b0;
+      cells_at_reset = cells_seen;
+      bad_at_reset   = bad_cells_seen;
+      reg_access(1'b0, 12'h010, 32'd0, data);
+      if (data != 0) fail($sformatf("cell slot counter %0d right after a hard reset", data));
+      reg_access(1'b0, 12'h001, 32'd0, data);
+      if (data[0]) fail("link in RUN right after a hard reset");
+      wait_ns(200);
+      reset_window = 1'b0;
+      wait_link(5000, $sformatf("hard reset %0d with tx_clk stopped for %0.0f ns", hard, held));
+      train_only = 1'b0;
+      wait_ns(1500);
+    end
 
     // XOFF changes under traffic
     repeat (20) begin
@@ -862,16 +922,18 @@ module tb_link;
 
     // Every cell that a tx reset dropped is reported once, with its destination
     begin
-      int tx_total;
-      tx_total = 0;
+      int tx_total, cut_total;
+      tx_total  = 0;
+      cut_total = 0;
       for (int d = 0; d < 32; d++) begin
-        tx_total += tx_dropped[d];
-        if (flushed[d] != tx_dropped[d])
-          fail($sformatf("destination %0d: %0d flush reports, %0d cells dropped by tx resets",
-                         d, flushed[d], tx_dropped[d]));
+        tx_total  += tx_dropped[d];
+        cut_total += cut_sent[d];
+        if (flushed[d] != tx_dropped[d] - cut_sent[d])
+          fail($sformatf("destination %0d: %0d flush reports, %0d cells dropped by tx resets, %0d of them cut on the lanes",
+                         d, flushed[d], tx_dropped[d], cut_sent[d]));
       end
-      $display("cells dropped by tx resets %0d, flush reports %0d, dropped by the core reset %0d",
-               tx_total, flushes_seen, core_dropped);
+      $display("cells dropped by tx resets %0d (%0d cut in their last cycle), flush reports %0d, dropped by the core reset %0d",
+               tx_total, cut_total, flushes_seen, core_dropped);
       if (tx_total == 0) fail("no tx reset dropped a cell, so the flush report went unchecked");
     end
     $display("cells sent %0d, seen %0d, dropped at resets %0d, worst XOFF latency %0.0f ns",
