@@ -4,11 +4,11 @@
 // every 64-bit window, and tracks the word phase through hunt, check and lock.
 // A monitor on tx_clk counts fc_clk cycles per 32-cycle window and holds the
 // fc_clk domain in reset while the clock is lost, so no lock or XOFF state
-// outlives a clock loss. Status and word events reach tx_clk through
-// synchronizers, and the XOFF vector reaches core_clk as a word snapshot
-// under a toggle handshake. In lane check two PRBS-31 checkers, one per lane,
-// seed from the received bits and then run free, and report their mismatches
-// to tx_clk once every 16 cycles.
+// outlives a clock loss. Status reaches tx_clk through synchronizers and the
+// word events as one toggle per kind, and the XOFF vector reaches core_clk as
+// a word snapshot under a toggle handshake. In lane check two PRBS-31
+// checkers, one per lane, seed from the received bits and then run free, and
+// report their mismatches to tx_clk once every 16 cycles.
 module hs_fc_rx
   import hs_link_pkg::FC_SYNC, hs_link_pkg::crc16_header_xor, hs_link_pkg::prbs_two;
 (
@@ -116,9 +116,13 @@ module hs_fc_rx
   logic [1:0]  run_count;
   logic        far_lock;
   logic [31:0] xoff_fc;
-  logic        event_toggle, event_good, event_bad, event_loss;
 
   wire boundary = (phase == 4'd0);
+
+  // Good words at the tracked phase and bad words at the locked phase
+  wire good_event = word_good && (lock_state == HUNT || boundary);
+  wire bad_event  = !word_good && lock_state == LOCKED && boundary;
+  wire loss_event = bad_event && run_count == 2'd2;
 
   always_ff @(posedge fc_clk or posedge fc_reset)
     if (fc_reset) begin
@@ -127,20 +131,8 @@ module hs_fc_rx
       run_count    <= '0;
       far_lock     <= 1'b0;
       xoff_fc      <= '1;
-      event_toggle <= 1'b0;
-      event_good   <= 1'b0;
-      event_bad    <= 1'b0;
-      event_loss   <= 1'b0;
     end else begin
       phase <= phase + 4'd1;
-
-      // Good words at the tracked phase and bad words at the locked phase
-      if (word_good ? (lock_state == HUNT || boundary) : (lock_state == LOCKED && boundary)) begin
-        event_toggle <= ~event_toggle;
-        event_good   <= word_good;
-        event_bad    <= ~word_good;
-        event_loss   <= 1'b0;
-      end
 
       if (word_good && (lock_state == HUNT || boundary))
         {far_lock, xoff_fc} <= fields_good;
@@ -169,7 +161,6 @@ module hs_fc_rx
               run_count <= 2'd0;
             end else if (run_count == 2'd2) begin
               lock_state <= HUNT;
-              event_loss <= 1'b1;
             end else begin
               run_count <= run_count + 2'd1;
             end
@@ -178,6 +169,46 @@ module hs_fc_rx
     end
 
   wire word_lock = (lock_state == LOCKED);
+
+  // Word events, one toggle per kind. The toggles take no reset, so an fc
+  // reset makes no edge and counts nothing, and they hold still while it is
+  // asserted.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] event_toggle = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge fc_clk)
+    if (!fc_reset) event_toggle <= event_toggle ^ {good_event, bad_event, loss_event};
+
+`ifndef SYNTHESIS
+  // A toggle crosses one event at a time only if the events of its kind are
+  // spaced. The lock machine gives at least 16 cycles between good words
+  // (from HUNT to the next boundary) and between bad words (one boundary
+  // each), and 97 between losses (a hunt, three more good words to lock and
+  // three bad ones). Events of different kinds can fall in the same cycle or
+  // in adjacent ones.
+  localparam logic [6:0] GOOD_SPACING = 7'd16;
+  localparam logic [6:0] BAD_SPACING  = 7'd16;
+  localparam logic [6:0] LOSS_SPACING = 7'd97;
+
+  wire [2:0] events = {good_event, bad_event, loss_event};
+
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0][6:0] event_age = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge fc_clk) begin
+    if (good_event && event_age[2] < GOOD_SPACING)
+      $error("hs_fc_rx: good words %0d fc_clk cycles apart", event_age[2]);
+    if (bad_event && event_age[1] < BAD_SPACING)
+      $error("hs_fc_rx: bad words %0d fc_clk cycles apart", event_age[1]);
+    if (loss_event && event_age[0] < LOSS_SPACING)
+      $error("hs_fc_rx: word lock losses %0d fc_clk cycles apart", event_age[0]);
+    for (int k = 0; k < 3; k++)
+      if (events[k]) event_age[k] <= 7'd1;
+      else if (event_age[k] != '1) event_age[k] <= event_age[k] + 7'd1;
+  end
+`endif
 
   // ---------------------------------------------------- fc_clk monitor (tx)
 
@@ -250,25 +281,21 @@ module hs_fc_rx
   // ---------------------------------------------------- status and events (tx)
 
   logic       word_lock_tx, far_lock_tx;
-  logic       toggle_tx, toggle_seen;
-  logic [2:0] event_tx;
+  logic [2:0] event_tx, event_seen;
 
   hs_sync #(.WIDTH(2)) sync_status (
     .clk(tx_clk), .rst(1'b0), .in({word_lock, far_lock}), .out({word_lock_tx, far_lock_tx}));
 
-  // The toggle takes one stage more than the flags, so the flags have settled
-  // when the toggle edge is seen.
-  hs_sync #(.STAGES(3)) sync_toggle (
-    .clk(tx_clk), .rst(1'b0), .in(event_toggle), .out(toggle_tx));
-
   hs_sync #(.WIDTH(3)) sync_event (
-    .clk(tx_clk), .rst(1'b0), .in({event_good, event_bad, event_loss}), .out(event_tx));
+    .clk(tx_clk), .rst(1'b0), .in(event_toggle), .out(event_tx));
 
-  wire event_new = (toggle_tx != toggle_seen) & fc_clk_good;
+  // A tx reset clears event_seen under a toggle that may be high, but it
+  // also holds fc_clk_good low for two windows, so that edge counts nothing.
+  wire [2:0] event_new = (event_tx ^ event_seen) & {3{fc_clk_good}};
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      toggle_seen     <= 1'b0;
+      event_seen      <= '0;
       fc_word_lock    <= 1'b0;
       fc_far_lock     <= 1'b0;
       link_up_tx      <= 1'b0;
@@ -276,13 +303,13 @@ module hs_fc_rx
       ev_fc_bad_word  <= 1'b0;
       ev_fc_lock_loss <= 1'b0;
     end else begin
-      toggle_seen     <= toggle_tx;
+      event_seen      <= event_tx;
       fc_word_lock    <= word_lock_tx;
       fc_far_lock     <= far_lock_tx;
       link_up_tx      <= fc_clk_good & word_lock_tx & far_lock_tx & ~lane_test & ~lane_test_end;
-      ev_fc_good_word <= event_new & event_tx[2];
-      ev_fc_bad_word  <= event_new & event_tx[1];
-      ev_fc_lock_loss <= event_new & event_tx[0];
+      ev_fc_good_word <= event_new[2];
+      ev_fc_bad_word  <= event_new[1];
+      ev_fc_lock_loss <= event_new[0];
     end
 
   // ------------------------------------------------------------ lane check
@@ -400,7 +427,8 @@ module hs_fc_rx
   hs_sync #(.WIDTH(2)) sync_lane_lock (
     .clk(tx_clk), .rst(1'b0), .in(checker_locked), .out(lane_lock_tx));
 
-  // As with the word events, the toggle takes one stage more than its flags
+  // The toggle takes one stage more than its flags, so the flags have settled
+  // when the toggle edge is seen
   hs_sync #(.STAGES(3)) sync_report_toggle (
     .clk(tx_clk), .rst(1'b0), .in(report_toggle), .out(report_toggle_tx));
 

@@ -24,4 +24,9 @@ else
   vvp -n "$out/tb_link.vvp" "$@" | tee "$out/tb_link.log"
 fi
 
+# Icarus prints the RTL's $error checks without stopping
+if grep -qE '^(ERROR: |%Error)' "$out/tb_link.log"; then
+  echo "an RTL check failed"
+  exit 1
+fi
 grep -qx PASS "$out/tb_link.log"

@@ -392,6 +392,7 @@ module tb_link;
   logic [31:0] gen_xoff = 32'h0000_0000;
   bit          gen_far_lock = 1'b0, far_lock_auto = 1'b1;
   int          gen_bad_words = 0, gen_cycle = 0;
+  int          gen_slip = 0;
   realtime     gen_word_end [$];
   realtime     bad_words_end;
   logic [31:0] gen_word_xoff [$];
@@ -400,30 +401,37 @@ module tb_link;
   always @(posedge tx_clk)
     if (far_lock_auto) gen_far_lock <= aligned && (train_seen >= 4 || gen_far_lock);
 
+  // gen_slip filler cycles go out ahead of the next word, so every later word
+  // starts that much later
   always @(posedge fc_clk) begin
     logic [47:0] head;
-    if (gen_cycle == 0) begin
-      head        = {FC_SYNC, gen_far_lock, 3'b000, gen_xoff};
-      fc_word_now = {head, crc16_header(head)};
-      if (gen_bad_words > 0) begin
-        fc_word_now[0] = ~fc_word_now[0];
-        gen_bad_words--;
-        if (gen_bad_words == 0) bad_words_end = $realtime + 32 * fc_half;
-      end
-      gen_word_end.push_back($realtime + 32 * fc_half);
-      gen_word_xoff.push_back(gen_xoff);
-      if (gen_word_end.size() > 64) begin
-        void'(gen_word_end.pop_front());
-        void'(gen_word_xoff.pop_front());
-      end
-    end
-    if (far_pattern) begin
-      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= far_pattern_bits();
+    if (gen_cycle == 0 && gen_slip > 0 && !far_pattern) begin
+      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= 4'b0000;
+      gen_slip--;
     end else begin
-      far_pattern_on = 1'b0;
-      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= fc_word_now[63 - 4*gen_cycle -: 4];
+      if (gen_cycle == 0) begin
+        head        = {FC_SYNC, gen_far_lock, 3'b000, gen_xoff};
+        fc_word_now = {head, crc16_header(head)};
+        if (gen_bad_words > 0) begin
+          fc_word_now[0] = ~fc_word_now[0];
+          gen_bad_words--;
+          if (gen_bad_words == 0) bad_words_end = $realtime + 32 * fc_half;
+        end
+        gen_word_end.push_back($realtime + 32 * fc_half);
+        gen_word_xoff.push_back(gen_xoff);
+        if (gen_word_end.size() > 64) begin
+          void'(gen_word_end.pop_front());
+          void'(gen_word_xoff.pop_front());
+        end
+      end
+      if (far_pattern) begin
+        {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= far_pattern_bits();
+      end else begin
+        far_pattern_on = 1'b0;
+        {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= fc_word_now[63 - 4*gen_cycle -: 4];
+      end
+      gen_cycle = (gen_cycle + 1) % 16;
     end
-    gen_cycle = (gen_cycle + 1) % 16;
   end
 
   // ----------------------------------------------------------- register port
@@ -534,6 +542,7 @@ module tb_link;
   logic [63:0] count, downs_before, clock_losses_before, slots_before, slots_after;
   logic [1:0][63:0] bits_before, errors_before, bits_after, errors_after;
   int          inject_lanes [3] = '{5, 16, 20};
+  int          slips [3] = '{1, 5, 1};
   bit          lock_lost_seen;
 
   task automatic read_lanes(output logic [1:0][63:0] bits, output logic [1:0][63:0] errors);
@@ -688,6 +697,29 @@ module tb_link;
     lock_losses++;
     wait_link(5000, "word lock loss");
     wait_ns(2000);
+
+    // Slips of the word phase. The hunt finds the new phase one to five
+    // cycles after the third bad word, and both events must still count.
+    foreach (slips[i]) begin
+      logic [63:0] bad_before, losses_before;
+      read_counter(12'h01C, bad_before);
+      read_counter(12'h01E, losses_before);
+      read_counter(12'h016, downs_before);
+      gen_slip = slips[i];
+      wait (gen_slip == 0);
+      lock_losses++;
+      wait_ns(500);
+      wait_link(5000, $sformatf("slip of %0d cycles", slips[i]));
+      wait_ns(500);
+      read_counter(12'h01C, count);
+      if (count - bad_before != 3) fail($sformatf("slip of %0d: FC_BAD_WORDS +%0d", slips[i], count - bad_before));
+      read_counter(12'h01E, count);
+      if (count - losses_before != 1)
+        fail($sformatf("slip of %0d: WORD_LOCK_LOSSES +%0d", slips[i], count - losses_before));
+      read_counter(12'h016, count);
+      if (count - downs_before != 1)
+        fail($sformatf("slip of %0d: LINK_DOWN_EVENTS +%0d", slips[i], count - downs_before));
+    end
 
     // Clock stops in mid-traffic at several phases of the monitor window
     for (int stop = 0; stop < 6; stop++) begin
