@@ -91,7 +91,7 @@ asynchronous levels and are synchronised like row 20.
    10   fc_clk to tx_clk, clock   Gray cycle counter sampled in       two flops in tx_clk       6.6 ns
         monitor                   32-cycle windows
    11   fc_clk to tx_clk, status  word lock and far lock as levels,   two flops in tx_clk       6.6 ns
-                                  word events as toggles
+                                  one toggle per kind of word event
    12   tx_clk to fc_clk, clock   the monitor asserts the fc reset    fc reset synchroniser     6.6 ns
         loss
    13   fc_clk to core_clk, XOFF  33-bit snapshot held under a        two flops on the toggle,  6.6 ns
@@ -128,7 +128,7 @@ nextpnr-ecp5 drives block RAM clock pins only from global networks 0 to 7, so
 ``core_clk`` is the one clock on the receive ports' EBRs.
 
 Levels cross through ``hs_sync``, a chain of two flops in the receiving clock
-(three for the event toggle of row 11). The host block, the QSPI pins, the
+(three for the lane report toggle of row 11). The host block, the QSPI pins, the
 register bridges and the port reset requests of row 19 use its asynchronous
 reset, and the link crossings use none. The event FIFO pointer of each receive
 port uses its asynchronous reset too, taken from the FIFO's read-side reset.
@@ -137,8 +137,9 @@ Reset structure
 ---------------
 
 Every domain has one reset synchroniser (``hs_reset_sync``, written out in
-``hs_main`` for the core domain as described below), and ``host_clk`` has a
-second one for the delay controller. Each asserts
+``hs_main`` for the core domain as described below). ``host_clk`` has a
+second one for the delay controller, and ``tx_clk`` a second one for the
+reset that the transmit link applies at once (``tx_hard_rst``). Each asserts
 asynchronously and releases on the third edge of its clock. Control
 flops take the synchronised reset asynchronously and data flops take none.
 
@@ -149,10 +150,10 @@ needs it in simulation. In the device the set input holds the chain as a
 level, but the RTL acts only on a rising edge of the reset or on a clock
 edge. At power-up the reset is already high, so it has no rising edge, and
 ``tx_clk`` only starts when PLL A locks, which is also when the reset input
-falls. Without the start value ``tx_rst`` would go from unknown to low
-without ever being high. ``hs_tx_link`` would then skip its power-up reset,
-and its slot counter, slot type and lanes would stay unknown in the
-four-state run, so the link would never train.
+falls. Without the start value ``tx_rst`` and ``tx_hard_rst`` would go from
+unknown to low without ever being high. ``hs_tx_link`` would then skip its
+power-up reset, and its slot counter, slot type and lanes would stay unknown
+in the four-state run, so the link would never train.
 
 The output is driven by an ``always_comb``, which runs once at time zero
 after every flop process has started, so the start value reaches the flops of
@@ -255,8 +256,10 @@ and 4 ``rx_clk`` edges after ``core_rst`` falls (about 154 ns).
    host_rst        board reset, PLL A not locked, SOFT_RESET bit 31
    core_rst        board reset, PLL B not locked, SOFT_RESET bit 0
    core_cfg_rst    board reset, PLL B not locked
-   tx_rst          board reset, PLL A not locked, SOFT_RESET bit 1, taken
-                   at a slot boundary
+   tx_rst          board reset, PLL A not locked, SOFT_RESET bit 1. The
+                   transmit link takes it at a slot boundary.
+   tx_hard_rst     board reset, PLL A not locked, for the transmit link,
+                   which applies it at once
    fc_rst          board reset, SOFT_RESET bit 2, ``fc_clk`` lost, tx_rst
    rx_rst[n]       board reset, SOFT_RESET bit 3+n carried out by the port's
                    core side between frames
@@ -371,9 +374,12 @@ Notes on these tables:
   slot and sends idle slots until the FIFO handshake ends, so no stale cell
   goes out (the failing case of the review, where the core side's pointer went
   to 0 while the read side was at 12).
-* A tx reset requested while ``tx_clk`` runs waits for the end of the current
-  slot, so no cell is cut on the wire. With PLL A unlocked there is no slot to
-  finish and the lanes stop.
+* A SOFT_RESET tx reset waits for the end of the current slot, so no cell is
+  cut on the wire. The board reset and a loss of PLL A lock stop ``tx_clk``,
+  so they reset the transmit link at once through ``tx_hard_rst``. The slot
+  on the wire is cut and the lanes stop, the cells in the transmit FIFO are
+  dropped, and the first slot after the clock returns is a training slot
+  (:doc:`link`).
 * An fc reset keeps the queued cells. The cells of held destinations wait in
   tier 2 after relink.
 * A port reset waits until the packer has read the port's current frame, so a
@@ -506,7 +512,7 @@ New signals between domains
    fc_clk
    checker lock, fc_clk to     levels                       two flops in ``tx_clk``       11
    tx_clk
-   checker window results,     a second toggle with its     three flops on the toggle,    11
+   checker window results,     a toggle with its            three flops on the toggle,    11
    fc_clk to tx_clk            flags (errors and lock of    two on the flags
                                each lane)
    LANE_TEST to                none, the register and       none                          none
@@ -515,15 +521,15 @@ New signals between domains
    ``tap_*`` to the delay      asynchronous cell inputs     none                          22
    cells
    cells sent, tx_clk to       3-bit Gray count of the      two flops in ``core_clk``     8
-   core_clk                    cells sent, cleared only at
-                               configuration
+   core_clk                    cells sent, started by the
+                               configuration, no reset
    ==========================  ===========================  ============================  ==========
 
-The checker reports once per 16 ``fc_clk`` cycles, like the word events, so
-the toggle has time to settle before the next report. The monitor runs in
-``core_clk`` only. The flush report is formed in ``core_clk`` from the count
-of cells sent, because a tx reset zeroes the FIFO's read count before the
-core side has seen its last value. The core side reads the count two cycles
+The checker reports once per 16 ``fc_clk`` cycles, so the toggle has time to
+settle before the next report. The monitor runs in ``core_clk`` only. The
+flush report is formed in ``core_clk`` from the count of cells sent, because
+the flush handshake zeroes the FIFO's read count before the core side has
+seen its last value. The core side reads the count two cycles
 after the handshake's acknowledge, when the last cell sent has crossed and no
 new one can start.
 

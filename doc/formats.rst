@@ -250,6 +250,12 @@ it finishes the current slot and returns to ``TRAIN`` at the next slot
 boundary. The host can hold the link in ``TRAIN`` through the link control
 register.
 
+A soft reset of the transmit side also waits for the end of the current
+slot. The board reset and a loss of the transmit PLL's lock stop the lanes at
+once instead, so the slot on the wire is cut and the receiver sees a slot
+with a bad CRC or no marker. The first slot after the clock returns is a
+training slot, and the cells that were waiting to be sent are dropped.
+
 Flow-control link
 -----------------
 

@@ -122,10 +122,34 @@ Status into tx_clk and core_clk
 
 Word lock and far lock cross into ``tx_clk`` as levels through two flops.
 ``link_up_tx`` is their AND with the monitor's clock-good flag, registered.
-Word events cross as one toggle with three flags (good word, bad word, lock
-lost). The toggle takes three flops and the flags two, so the flags have
-settled when the toggle edge is seen. A reset of the fc domain clears the
-flags together with the toggle, so the edge it may cause counts nothing.
+Each kind of word event (good word, bad word, lock lost) has a toggle of its
+own in ``fc_clk``, which crosses through two flops, and each edge counts one
+event while ``fc_clk_good`` is high. Events of different kinds can fall in the
+same cycle or in neighbouring ones. After a slip of the word phase by one
+cycle, for example, the third bad word loses the lock and the hunt takes the
+first good word at the new phase in the next cycle. Events of one kind are
+spaced by the lock machine:
+
+.. table:: Spacing of word events of one kind
+
+   ==========  ==============  ===================================================
+   Event       Fewest fc_clk   Cause
+               cycles apart
+   ==========  ==============  ===================================================
+   good word   16              from HUNT to the next boundary, or one boundary to
+                               the next
+   bad word    16              one boundary to the next
+   lock lost   97              a good word in HUNT (1), three more boundaries to
+                               LOCKED (48) and three bad boundaries (48)
+   ==========  ==============  ===================================================
+
+A toggle is seen once per edge if its level holds for two ``tx_clk`` cycles
+and the routed bound (about 20 ns), and 16 cycles are 107 ns. A simulation
+check in ``hs_fc_rx`` fails on any pair closer than the table allows. The
+toggles take no reset and stand still while the fc domain is in reset, so an
+fc reset makes no edge. A tx reset clears the value last seen of each toggle,
+but it also holds ``fc_clk_good`` low for at least two windows, so an edge
+that this shows is not counted.
 
 The XOFF vector and a locked flag (word lock and far lock) reach ``core_clk``
 as a 33-bit snapshot. The fc side loads a new snapshot whenever the previous
@@ -246,13 +270,23 @@ Each unit has a reset per clock domain (``core_rst``, ``tx_rst``, ``fc_rst``)
 from ``holt_seg_top``. A lost ``fc_clk`` acts as a fourth reset of the fc
 domain.
 
-The tx reset is special. After the first release a ``tx_rst`` seen in
-``tx_clk`` (two flops) waits for the end of the current slot, and no cell
-starts at that boundary. A reset first seen in the last cycle of a slot misses
-that slot's decision and waits for the end of the next slot. The reset is
-applied one cycle later, when the lane flops have sent the slot's last cycle,
-so a cell on the wire is always complete. Until the first release after
-configuration ``tx_rst`` acts at once, without a clock.
+The tx reset is special, because it comes in two kinds. ``tx_rst`` carries
+every source, and a SOFT_RESET tx reset reaches ``hs_tx_link`` through it
+alone. Seen in ``tx_clk`` (two flops), it waits for the end of the current
+slot, and no cell starts at that boundary. A reset first seen in the last
+cycle of a slot misses that slot's decision and waits for the end of the next
+slot. The reset is applied one cycle later, when the lane flops have sent the
+slot's last cycle, so a cell on the wire is always complete.
+
+The board reset and a loss of PLL A lock also arrive on ``tx_hard_rst``, a
+synchroniser of their own in ``hs_main``, which applies the reset at once and
+without a clock. These sources stop ``tx_clk`` (the board reset holds PLL A in
+reset), so a boundary would only come once the clock returned, and the slot
+decided before the stop would then still go out. Instead the slot on the wire
+is cut, the lanes hold their reset values while the clock is stopped, and the
+first slot after the release is a training slot. The cells in the transmit
+FIFO are dropped through the handshake below. The configuration start value of
+the synchroniser makes the power-up reset one of these.
 
 The crossing FIFO is emptied on both sides through a request and acknowledge
 handshake. The core side raises the request when it is reset and when it sees
@@ -263,7 +297,10 @@ core side zero its own count, and two cycles later it drops the request, so
 the zeroed count reaches ``tx_clk`` before the request falls. The port reopens
 when the acknowledge has fallen too. A core reset alone thus never lets a
 stale cell out, which was the failing case of finding R6 in
-:doc:`design_review` (write count 0, read count 12).
+:doc:`design_review` (write count 0, read count 12). The read count is zeroed
+only in this handshake and takes no tx reset, just as the write count takes
+no core reset. A hard reset comes while the core side is still open, and a
+read count that jumped to zero under it could show the core side free space.
 
 .. table:: Outcome of each reset
 
@@ -301,6 +338,12 @@ Notes on the table:
 * No register access is taken while a tx reset waits for its boundary or is
   applied. A request that is pending then is served after the release, with
   reset values.
+* A hard reset drops the cells of the FIFO and the cell cut on the wire, and
+  with the core domain still running (PLL A alone) they are reported in
+  FLUSHED. A cell whose slot ended in the cycle before the reset already
+  counts as sent, although the reset clears the lane flops before its last
+  cycle leaves them, so it is lost without a report. The same holds for the
+  cycles that the ODDRX2F cells hold when the clock stops.
 * Dropped cells are not counted by the link. The bench measured ``cq_ready``
   back 89 ns after a core reset and 241 ns after a tx reset, and the first
   register read served 96 ns after ``tx_rst`` fell. That reset was first
@@ -358,6 +401,8 @@ to this unit.
    Signal                Dir    Clock           Meaning
    ====================  =====  ==============  ======================================
    core_rst, tx_rst      in     own domain      both units
+   tx_hard_rst           in     tx_clk          ``hs_tx_link``, board reset or PLL A
+                                                unlocked, applied at once
    fc_rst                in     fc_clk          ``hs_fc_rx``
    fc_reset              out    fc_clk          the fc domain's own reset, for
                                                 RESET_STATUS
@@ -392,7 +437,7 @@ Clock crossings
                                 ``tx_rst`` itself, levels
    fc_clk to tx_clk             7-bit Gray edge count           two flops
    fc_clk to tx_clk             word lock, far lock, levels     two flops
-   fc_clk to tx_clk             word event toggle and flags     three and two flops
+   fc_clk to tx_clk             three word event toggles        two flops
    fc_clk to tx_clk             lane checker lock, levels       two flops
    fc_clk to tx_clk             lane window toggle and flags    three and two flops
    tx_clk to fc_clk             clock lost, asynchronous reset  two-flop release
@@ -470,6 +515,15 @@ receiver's tx reset held low so that the link is still up when the reset meets
 the slot decision, and the bench fails if a reset is applied in a cell slot.
 Cells that were queued when a reset hit may be dropped and nothing else. With
 ``+plant_fault`` the bench flips one lane bit and must fail, which it does.
+
+Four hard resets under traffic stop ``tx_clk`` for 0.2 to 3 us, at once or up
+to three cycles after the reset, and from the clock's return until relink
+only training slots may appear. Every cell that a hard reset drops must come
+back in the flush report, except one whose slot ended in the cycle before the
+reset. Three slips of the flow-control word phase (by one, five and one
+cycles) must each add 3 to FC_BAD_WORDS, 1 to WORD_LOCK_LOSSES and 1 to
+LINK_DOWN_EVENTS. ``run.sh`` also fails on any ``$error`` of the RTL, which
+Icarus prints without stopping.
 
 For the lane modes the bench sets LANE_TEST under traffic and compares every
 bit of the 17 lanes with a bit-serial PRBS-31 model started from the seeds,
@@ -615,7 +669,8 @@ so neither can lock.
 The checkers count in whole windows. Every 16 ``fc_clk`` cycles each checker
 reports whether the window started locked and how many mismatches it found
 (0 to 32), and the report crosses into ``tx_clk`` on a toggle of its own with
-its flags, as the word events do. The transmit block adds 32 to LANE_BITS[l]
+its flags. The flags hold until the next window ends, and the toggle takes
+one flop more than they do. The transmit block adds 32 to LANE_BITS[l]
 and the mismatches to LANE_ERRORS[l] for each window that started locked,
 including the one that loses the lock. Bits in SEED and VERIFY are not
 counted. Each lane checks 300 Mb/s, so LANE_BITS grows by 3 x 10^8 a second,
