@@ -11,9 +11,13 @@ module tb_link;
   logic fc_clk   = 1'b0;
   real  fc_half  = 3.3330;
   bit   fc_running = 1'b1;
+  bit   tx_running = 1'b1;
 
   always #5.5555 core_clk = ~core_clk;
-  always #3.3333 tx_clk   = ~tx_clk;
+  always begin
+    #3.3333;
+    if (tx_running) tx_clk = ~tx_clk;
+  end
   always begin
     #(fc_half);
     if (fc_running) fc_clk = ~fc_clk;
@@ -22,6 +26,10 @@ module tb_link;
   logic core_rst = 1'b1;
   logic tx_rst   = 1'b1;
   logic fc_rst   = 1'b1;
+
+  // Board reset or PLL A unlocked, raised just after time zero so that the
+  // asynchronous reset sees an edge
+  logic tx_hard_rst = 1'b0;
 
   // ---------------------------------------------------------------- the DUTs
 
@@ -46,7 +54,7 @@ module tb_link;
   hs_tx_link tx_link (
     .core_clk, .core_rst, .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad,
     .cq_dest, .flush_valid, .flush_dest,
-    .tx_clk, .tx_rst, .lane_d0, .lane_d1, .lane_d2, .lane_d3,
+    .tx_clk, .tx_rst, .tx_hard_rst, .lane_d0, .lane_d1, .lane_d2, .lane_d3,
     .link_up_tx, .fc_clk_good, .fc_word_lock, .fc_far_lock,
     .ev_fc_good_word(ev_good), .ev_fc_bad_word(ev_bad),
     .ev_fc_lock_loss(ev_loss), .ev_fc_clock_loss(ev_clock),
@@ -152,17 +160,19 @@ module tb_link;
 
   logic [63:0] slot_words [8];
   logic [3:0]  slot_nibbles [8];
-  bit          aligned = 1'b0, reset_window = 1'b1;
+  bit          aligned = 1'b0, reset_window = 1'b1, train_only = 1'b0;
   int          slot_phase = 0, train_seen = 0;
   int          cells_seen = 0, bad_cells_seen = 0, cells_dropped = 0;
   int          tx_dropped [32];
   int          flushed [32];
+  int          cut_sent [32];
   int          core_dropped = 0, flushes_seen = 0;
 
   initial
     for (int d = 0; d < 32; d++) begin
       tx_dropped[d] = 0;
       flushed[d]    = 0;
+      cut_sent[d]   = 0;
     end
 
   // Flush report
@@ -260,6 +270,8 @@ module tb_link;
       end else begin
         aligned    = 1'b1;
         slot_phase = 0;
+        if (train_only && kind != SLOT_TRAIN)
+          fail($sformatf("slot of type %0d after a hard reset, before relink", kind));
         case (kind)
           SLOT_CELL: begin
             cells_seen++;
@@ -289,6 +301,13 @@ module tb_link;
   always @(posedge tx_clk)
     if (tx_link.reset_armed && tx_link.slot_type == SLOT_CELL)
       fail("tx reset applied in a cell slot");
+
+  // A cell slot has ended and its last cycle is on the lane flops. A hard
+  // reset now cuts that cycle of a cell that already counts as sent, so the
+  // cell is lost without a flush report.
+  bit cell_on_lanes = 1'b0;
+  always @(posedge tx_clk)
+    cell_on_lanes <= tx_link.slot_last && tx_link.slot_pop;
 
   // ------------------------------------------------------ reference PRBS-31
 
@@ -373,6 +392,7 @@ module tb_link;
   logic [31:0] gen_xoff = 32'h0000_0000;
   bit          gen_far_lock = 1'b0, far_lock_auto = 1'b1;
   int          gen_bad_words = 0, gen_cycle = 0;
+  int          gen_slip = 0;
   realtime     gen_word_end [$];
   realtime     bad_words_end;
   logic [31:0] gen_word_xoff [$];
@@ -381,30 +401,37 @@ module tb_link;
   always @(posedge tx_clk)
     if (far_lock_auto) gen_far_lock <= aligned && (train_seen >= 4 || gen_far_lock);
 
+  // gen_slip filler cycles go out ahead of the next word, so every later word
+  // starts that much later
   always @(posedge fc_clk) begin
     logic [47:0] head;
-    if (gen_cycle == 0) begin
-      head        = {FC_SYNC, gen_far_lock, 3'b000, gen_xoff};
-      fc_word_now = {head, crc16_header(head)};
-      if (gen_bad_words > 0) begin
-        fc_word_now[0] = ~fc_word_now[0];
-        gen_bad_words--;
-        if (gen_bad_words == 0) bad_words_end = $realtime + 32 * fc_half;
-      end
-      gen_word_end.push_back($realtime + 32 * fc_half);
-      gen_word_xoff.push_back(gen_xoff);
-      if (gen_word_end.size() > 64) begin
-        void'(gen_word_end.pop_front());
-        void'(gen_word_xoff.pop_front());
-      end
-    end
-    if (far_pattern) begin
-      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= far_pattern_bits();
+    if (gen_cycle == 0 && gen_slip > 0 && !far_pattern) begin
+      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= 4'b0000;
+      gen_slip--;
     end else begin
-      far_pattern_on = 1'b0;
-      {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= fc_word_now[63 - 4*gen_cycle -: 4];
+      if (gen_cycle == 0) begin
+        head        = {FC_SYNC, gen_far_lock, 3'b000, gen_xoff};
+        fc_word_now = {head, crc16_header(head)};
+        if (gen_bad_words > 0) begin
+          fc_word_now[0] = ~fc_word_now[0];
+          gen_bad_words--;
+          if (gen_bad_words == 0) bad_words_end = $realtime + 32 * fc_half;
+        end
+        gen_word_end.push_back($realtime + 32 * fc_half);
+        gen_word_xoff.push_back(gen_xoff);
+        if (gen_word_end.size() > 64) begin
+          void'(gen_word_end.pop_front());
+          void'(gen_word_xoff.pop_front());
+        end
+      end
+      if (far_pattern) begin
+        {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= far_pattern_bits();
+      end else begin
+        far_pattern_on = 1'b0;
+        {fc_rise[0], fc_fall[0], fc_rise[1], fc_fall[1]} <= fc_word_now[63 - 4*gen_cycle -: 4];
+      end
+      gen_cycle = (gen_cycle + 1) % 16;
     end
-    gen_cycle = (gen_cycle + 1) % 16;
   end
 
   // ----------------------------------------------------------- register port
@@ -515,6 +542,7 @@ module tb_link;
   logic [63:0] count, downs_before, clock_losses_before, slots_before, slots_after;
   logic [1:0][63:0] bits_before, errors_before, bits_after, errors_after;
   int          inject_lanes [3] = '{5, 16, 20};
+  int          slips [3] = '{1, 5, 1};
   bit          lock_lost_seen;
 
   task automatic read_lanes(output logic [1:0][63:0] bits, output logic [1:0][63:0] errors);
@@ -533,9 +561,11 @@ module tb_link;
     $timeformat(-9, 0, "", 8);
 
     // Power-up
-    #100;
+    #1 tx_hard_rst = 1'b1;
+    #99;
     @(posedge fc_clk) #0.5 fc_rst <= 1'b0;
     @(posedge tx_clk) #0.5 tx_rst <= 1'b0;
+    tx_hard_rst <= 1'b0;
     release_core();
     reset_window = 1'b0;
     wait_link(5000, "power-up");
@@ -612,6 +642,45 @@ module tb_link;
     tx_reset_link_only = 1'b0;
     $display("%0t ns  tx resets at all eight slot cycles done, %0d cells seen", $realtime, cells_seen);
 
+    // Board reset or PLL A loss under traffic. tx_clk stops with the reset,
+    // at once or a few cycles later, and from its return until relink the
+    // lanes may send training slots only. The receiver gives up its
+    // alignment, because the slot on the wire is cut.
+    for (int hard = 0; hard < 4; hard++) begin
+      realtime held;
+      wait_ns(200 + $urandom % 400);
+      mark_droppable();
+      drop_window = 1'b1;
+      reset_window = 1'b1;
+      train_only  = 1'b1;
+      aligned     = 1'b0;
+      if (cell_on_lanes) cut_sent[tx_link.fifo.dest_mem[tx_link.fifo.read_count[1:0] - 2'd1]]++;
+      tx_hard_rst = 1'b1;
+      tx_rst      = 1'b1;
+      repeat (hard) @(posedge tx_clk);
+      #(($urandom % 3000) / 1000.0) tx_running = 1'b0;
+      held = 200 + $urandom % 2800;
+      wait_ns(held);
+      tx_running = 1'b1;
+      repeat (3) @(posedge tx_clk);
+      #0.5 tx_hard_rst <= 1'b0;
+      tx_rst <= 1'b0;
+      stop_time = $realtime;
+      while (cq_ready && $realtime - stop_time < 1000) @(posedge core_clk);
+      drop_window = 1'b0;
+      cells_at_reset = cells_seen;
+      bad_at_reset   = bad_cells_seen;
+      reg_access(1'b0, 12'h010, 32'd0, data);
+      if (data != 0) fail($sformatf("cell slot counter %0d right after a hard reset", data));
+      reg_access(1'b0, 12'h001, 32'd0, data);
+      if (data[0]) fail("link in RUN right after a hard reset");
+      wait_ns(200);
+      reset_window = 1'b0;
+      wait_link(5000, $sformatf("hard reset %0d with tx_clk stopped for %0.0f ns", hard, held));
+      train_only = 1'b0;
+      wait_ns(1500);
+    end
+
     // XOFF changes under traffic
     repeat (20) begin
       gen_xoff = $urandom;
@@ -628,6 +697,29 @@ module tb_link;
     lock_losses++;
     wait_link(5000, "word lock loss");
     wait_ns(2000);
+
+    // Slips of the word phase. The hunt finds the new phase one to five
+    // cycles after the third bad word, and both events must still count.
+    foreach (slips[i]) begin
+      logic [63:0] bad_before, losses_before;
+      read_counter(12'h01C, bad_before);
+      read_counter(12'h01E, losses_before);
+      read_counter(12'h016, downs_before);
+      gen_slip = slips[i];
+      wait (gen_slip == 0);
+      lock_losses++;
+      wait_ns(500);
+      wait_link(5000, $sformatf("slip of %0d cycles", slips[i]));
+      wait_ns(500);
+      read_counter(12'h01C, count);
+      if (count - bad_before != 3) fail($sformatf("slip of %0d: FC_BAD_WORDS +%0d", slips[i], count - bad_before));
+      read_counter(12'h01E, count);
+      if (count - losses_before != 1)
+        fail($sformatf("slip of %0d: WORD_LOCK_LOSSES +%0d", slips[i], count - losses_before));
+      read_counter(12'h016, count);
+      if (count - downs_before != 1)
+        fail($sformatf("slip of %0d: LINK_DOWN_EVENTS +%0d", slips[i], count - downs_before));
+    end
 
     // Clock stops in mid-traffic at several phases of the monitor window
     for (int stop = 0; stop < 6; stop++) begin
@@ -862,16 +954,18 @@ module tb_link;
 
     // Every cell that a tx reset dropped is reported once, with its destination
     begin
-      int tx_total;
-      tx_total = 0;
+      int tx_total, cut_total;
+      tx_total  = 0;
+      cut_total = 0;
       for (int d = 0; d < 32; d++) begin
-        tx_total += tx_dropped[d];
-        if (flushed[d] != tx_dropped[d])
-          fail($sformatf("destination %0d: %0d flush reports, %0d cells dropped by tx resets",
-                         d, flushed[d], tx_dropped[d]));
+        tx_total  += tx_dropped[d];
+        cut_total += cut_sent[d];
+        if (flushed[d] != tx_dropped[d] - cut_sent[d])
+          fail($sformatf("destination %0d: %0d flush reports, %0d cells dropped by tx resets, %0d of them cut on the lanes",
+                         d, flushed[d], tx_dropped[d], cut_sent[d]));
       end
-      $display("cells dropped by tx resets %0d, flush reports %0d, dropped by the core reset %0d",
-               tx_total, flushes_seen, core_dropped);
+      $display("cells dropped by tx resets %0d (%0d cut in their last cycle), flush reports %0d, dropped by the core reset %0d",
+               tx_total, cut_total, flushes_seen, core_dropped);
       if (tx_total == 0) fail("no tx reset dropped a cell, so the flush report went unchecked");
     end
     $display("cells sent %0d, seen %0d, dropped at resets %0d, worst XOFF latency %0.0f ns",
