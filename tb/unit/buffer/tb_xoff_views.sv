@@ -96,6 +96,7 @@ module tb_xoff_views;
     .desc_valid, .desc_ready, .desc, .skip_valid, .skip_words,
     .frm_valid, .frm_ready (1'b1), .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
     .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count, .free_valid, .free_dest,
+    .release_valid (1'b0), .release_ctx (7'd0), .sendable_cells,
     .ctx_held, .tier2_cells, .xoff_eff,
     .cfg_port_vid ('0), .cfg_pcp_class (16'hE4E4), .cfg_reserve (12'd512), .cfg_dt_alpha (4'd8),
     .cfg_backlog_limit (limit),
