@@ -95,7 +95,9 @@ for cell, (_, _, clock, source, bel) in zip(buffers, networks):
 # is placed or routed. Ports 0 to 2 are on PCLK pins and take the pin's own wire
 # into the centre mux. nextpnr found those routes itself in release 1.1, but
 # only because the DCCs it placed while promoting the clocks happened to leave
-# each of these ports a site that its pin reaches.
+# each of these ports a site that its pin reaches. The flow-control taps rest on
+# the same kind of route from PCLKT2_0, so fc_rx_clk is locked in the same way,
+# on the right-side DCC that nextpnr chose for it.
 #
 # Bank 4 has no clock pin, so RXC of ports 4 to 7 reaches its DCC through
 # fabric. Port 3 is on PCLKT1_1, but nextpnr's device database has no wire
@@ -114,6 +116,8 @@ RXC_CLOCKS = {
     6: ("X67/Y95/BDCC1", "X60/Y94/JD7"),
     7: ("X67/Y95/BDCC2", "X74/Y94/JD7"),
 }
+LOCKED_CLOCKS = {f"rgmii_rxc[{port}]": route for port, route in RXC_CLOCKS.items()}
+LOCKED_CLOCKS["fc_rx_clk"] = ("X123/Y46/RDCC0", None)
 
 
 def tile(wire):
@@ -151,6 +155,14 @@ def fastest_route(source, target, allowed):
     return pips[::-1]
 
 
+def pin_edge(source):
+    """Wires of the pad's own edge and of the centre mux, so a search cannot fall back to fabric."""
+    column, row = tile(source)
+    if row == 0:
+        return lambda wire: tile(wire)[1] == 0
+    return lambda wire: tile(wire)[0] == column or wire.startswith("X0/Y0/G_")
+
+
 def inside_box(source, target):
     (x0, y0), (x1, y1) = tile(source), tile(target)
     left, right = min(x0, x1) - 3, max(x0, x1) + 3
@@ -168,35 +180,34 @@ def entry_to_dcc(entry, dcc_input):
     raise RuntimeError(f"{entry} does not reach {dcc_input}")
 
 
-dccs = {port: ctx.nets[f"$glbnet$rgmii_rxc[{port}]$TRELLIS_IO_IN"].driver.cell for port in RXC_CLOCKS}
+dccs = {clock: ctx.nets[f"$glbnet${clock}$TRELLIS_IO_IN"].driver.cell for clock in LOCKED_CLOCKS}
 vacated = []
 for cell in dccs.values():
     vacated.append(str(cell.bel))
     ctx.unbindBel(cell.bel)
 
-for port, (bel, entry) in RXC_CLOCKS.items():
+for clock, (bel, entry) in LOCKED_CLOCKS.items():
     # A clock whose DCC nextpnr placed on this site moves to a site that ours
     # left free, so every clock keeps a DCC that nextpnr chose
     if not ctx.checkBelAvail(bel):
         other = ctx.getBoundBelCell(bel)
-        targets = {site for site, _ in RXC_CLOCKS.values()}
+        targets = {site for site, _ in LOCKED_CLOCKS.values()}
         spare = [site for site in vacated if ctx.checkBelAvail(site) and site not in targets]
         if not spare:
-            raise RuntimeError(f"{bel} for rgmii_rxc[{port}] is taken by {other.name}")
+            raise RuntimeError(f"{bel} for {clock} is taken by {other.name}")
         ctx.unbindBel(bel)
         ctx.bindBel(spare[0], other, STRENGTH_LOCKED)
         print(f"{other.name} moved from {bel} to {spare[0]}")
-    ctx.bindBel(bel, dccs[port], STRENGTH_LOCKED)
+    ctx.bindBel(bel, dccs[clock], STRENGTH_LOCKED)
 
-    net = ctx.nets[f"rgmii_rxc[{port}]$TRELLIS_IO_IN"]
+    net = ctx.nets[f"{clock}$TRELLIS_IO_IN"]
     pad = net.driver.cell.bel or net.driver.cell.attrs["BEL"]
     source = ctx.getBelPinWire(pad, net.driver.port)
     dcc_input = ctx.getBelPinWire(bel, "CLKI")
     if entry is None:
-        # Only the pad's own row, which on the top edge also holds the centre
-        # mux, so the route cannot fall back to fabric
-        row = tile(source)[1]
-        pips = fastest_route(source, dcc_input, lambda wire: tile(wire)[1] == row)
+        pips = fastest_route(source, dcc_input, pin_edge(source))
+        if not any("_JPCLK" in ctx.getPipDstWire(pip) for pip in pips):
+            raise RuntimeError(f"{clock} reaches {bel} only through fabric")
         path = "dedicated"
     else:
         pips = fastest_route(source, entry, inside_box(source, entry)) + entry_to_dcc(entry, dcc_input)
@@ -206,7 +217,7 @@ for port, (bel, entry) in RXC_CLOCKS.items():
     for pip in pips:
         ctx.bindPip(pip, net, STRENGTH_LOCKED)
     route_delay = sum(ctx.getPipDelay(pip).maxDelay() for pip in pips)
-    print(f"rgmii_rxc[{port}]: {bel} {path}, {len(pips)} pips, {route_delay / 1000:.3f} ns")
+    print(f"{clock}: {bel} {path}, {len(pips)} pips, {route_delay / 1000:.3f} ns")
     if entry is None:
         for pip in pips:
             print(f"    {pip}")
