@@ -141,6 +141,9 @@ full: seeds
 	$(PYTHON) flow/rgmii_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \
 	  $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) > $(RUN_DIR)/rgmii.txt || echo rgmii >> $(RUN_DIR)/signoff.failed
 	cat $(RUN_DIR)/rgmii.txt
+	$(PYTHON) flow/fc_budget.py rtl/top/holt_seg_top.sv flow/io_budget.txt \
+	  $(foreach s,$(SEEDS),$(RUN_DIR)/seed$(s)) > $(RUN_DIR)/fc.txt || echo fc >> $(RUN_DIR)/signoff.failed
+	cat $(RUN_DIR)/fc.txt
 	$(PYTHON) flow/placement_png.py $(RUN_DIR)/seed$(SEED)/routed.json $(RUN_DIR)/placement.png
 	ecppack --compress $(RUN_DIR)/seed$(SEED)/routed.config $(RUN_DIR)/$(TOP).bit
 	test ! -e $(RUN_DIR)/signoff.failed

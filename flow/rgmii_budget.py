@@ -39,58 +39,49 @@ def committed_taps(top_path):
 
 
 def pin_to_dcc(sdf_path):
+    """Delay in ns from each clock input's pad to its DCC, by clock name."""
     insertion = {}
-    pattern = r"INTERCONNECT rgmii_rxc\\\[(\d)\\\]\\\$tr_io/O \S+/CLKI \((\d+):(\d+):(\d+)\)"
-    for port, _, _, worst in re.findall(pattern, sdf_path.read_text()):
-        insertion[int(port)] = int(worst) / 1000.0
+    pattern = r"INTERCONNECT (\S+)\\\$tr_io/O \S+/CLKI \((\d+):(\d+):(\d+)\)"
+    for name, _, _, worst in re.findall(pattern, sdf_path.read_text()):
+        insertion[name.replace("\\", "")] = int(worst) / 1000.0
     return insertion
 
 
 # nextpnr's STRENGTH_LOCKED, as written in the ROUTING attribute
 LOCKED = 5
+NO_ROUTE = {"site": "none", "wires": [], "pips": 0, "locked": False}
 
 
-def rxc_routes(json_path):
-    """Each port's DCC site, pip count and whether every wire from pin to DCC is locked."""
+def clock_routes(json_path):
+    """DCC site, wires, pip count and lock of the route from pin to DCC, by clock name."""
     module = next(iter(json.loads(json_path.read_text())["modules"].values()))
     buffers = {}
     for cell in module["cells"].values():
         if cell["type"] == "DCCA":
             buffers[tuple(cell["connections"].get("CLKI", []))] = cell["attributes"].get("NEXTPNR_BEL", "unplaced")
     routes = {}
-    for port in range(8):
-        net = module["netnames"].get(f"rgmii_rxc[{port}]$TRELLIS_IO_IN")
-        if net is None or tuple(net["bits"]) not in buffers:
+    for name, net in module["netnames"].items():
+        if not name.endswith("$TRELLIS_IO_IN") or tuple(net["bits"]) not in buffers:
             continue
         fields = net["attributes"].get("ROUTING", "").split(";")
         strengths = [int(strength) for strength in fields[2::3]]
-        pips = sum(1 for pip in fields[1::3] if pip)
-        locked = bool(strengths) and min(strengths) >= LOCKED
-        routes[port] = (buffers[tuple(net["bits"])], pips, locked)
+        routes[name.removesuffix("$TRELLIS_IO_IN")] = {
+            "site": buffers[tuple(net["bits"])],
+            "wires": fields[0::3],
+            "pips": sum(1 for pip in fields[1::3] if pip),
+            "locked": bool(strengths) and min(strengths) >= LOCKED,
+        }
     return routes
 
 
 def on_global(log_path):
+    """Clock inputs that the global router gave a network, by clock name."""
     log = log_path.read_text(errors="replace")
-    ports = re.findall(r"routing clock net \$glbnet\$rgmii_rxc\[(\d)\]\S* using global", log)
-    return {int(port) for port in ports}
+    return set(re.findall(r"routing clock net \$glbnet\$(\S+)\$TRELLIS_IO_IN using global", log))
 
 
-def port_slack(budget, phy_delay, taps, insertion):
-    start = budget["id_window_start"] if phy_delay else budget["ea_window_start"]
-    end = budget["id_window_end"] if phy_delay else budget["ea_window_end"]
-    spread = budget["pvt_fraction"] * insertion + budget["board_skew"]
-    clock = insertion + budget["global_insertion"]
-    data = taps * budget["delay_step"]
-    setup = clock - budget["iddr_setup"] - (start + data) - spread
-    hold = (end + data) - clock - budget["iddr_hold"] - spread
-    centre = round((clock - (start + end) / 2 + (budget["iddr_hold"] - budget["iddr_setup"]) / 2)
-                   / budget["delay_step"])
-    return setup, hold, centre
-
-
-def seed_table(folder, budget, taps, phy_delay):
-    """Prints one seed's table and returns its failure count and delays, or None if it did not route."""
+def routed_seed(folder):
+    """Pin-to-DCC delays, routes and global clocks of a seed, or None after saying why it did not route."""
     status_file = folder / "status"
     if not status_file.exists():
         sys.exit(f"missing {status_file}")
@@ -112,9 +103,32 @@ def seed_table(folder, budget, taps, phy_delay):
     for needed in (sdf_path, json_path):
         if not needed.exists():
             sys.exit(f"missing {needed}")
-    insertion = pin_to_dcc(sdf_path)
-    routes = rxc_routes(json_path)
-    global_ports = on_global(log_path)
+    return pin_to_dcc(sdf_path), clock_routes(json_path), on_global(log_path)
+
+
+def port_slack(budget, phy_delay, taps, insertion):
+    start = budget["id_window_start"] if phy_delay else budget["ea_window_start"]
+    end = budget["id_window_end"] if phy_delay else budget["ea_window_end"]
+    spread = budget["pvt_fraction"] * insertion + budget["board_skew"]
+    clock = insertion + budget["global_insertion"]
+    data = taps * budget["delay_step"]
+    setup = clock - budget["iddr_setup"] - (start + data) - spread
+    hold = (end + data) - clock - budget["iddr_hold"] - spread
+    centre = round((clock - (start + end) / 2 + (budget["iddr_hold"] - budget["iddr_setup"]) / 2)
+                   / budget["delay_step"])
+    return setup, hold, centre
+
+
+def seed_table(folder, budget, taps, phy_delay):
+    """Prints one seed's table and returns its failure count and delays, or None if it did not route."""
+    seed = routed_seed(folder)
+    if seed is None:
+        return None
+    delays, clock_route, global_clocks = seed
+    clocks = {port: f"rgmii_rxc[{port}]" for port in range(8)}
+    insertion = {port: delays[clock] for port, clock in clocks.items() if clock in delays}
+    routes = {port: clock_route[clock] for port, clock in clocks.items() if clock in clock_route}
+    global_ports = {port for port, clock in clocks.items() if clock in global_clocks}
 
     failures = 0
     print(f"{folder.name}\n")
@@ -122,7 +136,7 @@ def seed_table(folder, budget, taps, phy_delay):
     print("|---|---|---|---|---|---|---|---|---|")
     for port in range(8):
         mode = "internal" if phy_delay[port] else "none"
-        site, pips, locked = routes.get(port, ("none", 0, False))
+        site, pips, locked = (routes.get(port, NO_ROUTE)[key] for key in ("site", "pips", "locked"))
         route = f"{pips} pips, {'locked' if locked else 'NOT LOCKED'}"
         if not locked:
             failures += 1
@@ -161,7 +175,7 @@ def main():
     print("|---|" + "---|" * (len(routed) + 1))
     for port in range(8):
         delays = [insertion.get(port) for _, insertion, _ in routed.values()]
-        sites = [routes.get(port, ("none",))[0] for _, _, routes in routed.values()]
+        sites = [routes.get(port, NO_ROUTE)["site"] for _, _, routes in routed.values()]
         same = None not in delays and len(set(delays)) <= 1 and len(set(sites)) <= 1
         if not same:
             moving.append(port)
