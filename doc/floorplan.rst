@@ -113,13 +113,13 @@ no global network as not met, naming the clock.
 Receive clock routes
 --------------------
 
-The RGMII data taps are set for one delay from each RXC pin to its DCC, so
-that delay must not change with the seed or with the netlist. The script binds
-the DCC of every receive clock to a fixed site and, before placement, locks
-the lowest-delay route from the pad to the DCC input. The placer cannot move a
-locked DCC and router1 leaves a net alone once all its pips are bound, so each
-route ends up in the routed design as it was locked. The sites and delays of all eight
-ports are listed in :doc:`pins`.
+The RGMII and flow-control data taps are set for one delay from each receive
+clock pin to its DCC, so that delay must not change with the seed or with the
+netlist. The script binds the DCC of every RXC and of ``fc_rx_clk`` to a fixed
+site and, before placement, locks the lowest-delay route from the pad to the
+DCC input. The placer cannot move a locked DCC and router1 leaves a net alone
+once all its pips are bound, so each route ends up in the routed design as it
+was locked. The sites and delays of all nine clocks are listed in :doc:`pins`.
 
 Ports 0 to 2 are on the clock pins PCLKT0_0, PCLKT0_1 and PCLKT1_0. Each pad
 reaches the centre mux of the top edge through its pin's dedicated wire, in
@@ -173,20 +173,35 @@ committed taps of port 3 were set for. The fastest entry from this pad would be
 X61/Y1 into TDCC1, TDCC2 or TDCC8 (0.574 ns), which would need new taps for
 port 3.
 
+``fc_rx_clk`` is on PCLKT2_0 of the right edge and is locked like ports 0
+to 2. Its pad reaches three DCCs of the right edge through the pin's
+dedicated wire (RDCC0, RDCC10 and RDCC13), all in five pips of 50 ps
+(0.250 ns). nextpnr itself placed the DCC on RDCC0, so the script binds it
+there. On a side edge the pads and the centre mux are not in one row, so the
+route search keeps to the pad's column and the global wires of the mux, and
+the script stops if the route it finds does not pass the pin's clock wire.
+The locked route is::
+
+   fc_rx_clk  X126/Y44/JPADDIC_PIO  X126/Y45/JPADDI  X126/Y45/JINCK
+              X0/Y0/G_JPCLKT20  X0/Y0/G_RDCC0CLKI  X0/Y0/G_CLKI_RDCC0
+
 If nextpnr has placed another clock's DCC on one of these sites, that clock
-moves to a site that the receive clocks left free, so every clock stays on a
+moves to a site that the locked clocks left free, so every clock stays on a
 site that nextpnr chose.
 
-The script prints each port's DCC, path and delay, and the pips of the
-dedicated routes, on standard output. ``flow/pnr.sh`` does not keep that
-output, so the locks are checked in the routed design instead.
+The script prints each clock's DCC, path and delay, and the pips of the
+dedicated routes, on standard output, which ``flow/pnr.sh`` keeps in
+``console.txt``. That shows what was locked before placement, so the locks
+are checked in the routed design as well.
 ``flow/rgmii_budget.py`` reads each port's DCC site and the strength of every
 wire and pip of its route from ``routed.json``, and its delay from the SDF, on
 every routed seed. It fails when a route is not locked, and when a delay or a
 DCC site differs between seeds. Run 10 predates the locks of ports 0 to 2, and
 on its seeds the script reports those three routes as not locked and fails.
 Run 11, the first release run with all eight routes locked, passes on all
-four seeds.
+four seeds. ``flow/fc_budget.py`` reads ``fc_rx_clk`` in the same way, fails
+in the same cases and also when its route does not pass the pin's clock wire,
+and judges the flow-control budget of :doc:`pins` with the routed delay.
 
 Placement pictures
 ------------------

@@ -101,6 +101,7 @@ The figures it uses are these, and every one marked assumed comes from a data
 sheet or a board estimate rather than from a report of ours:
 
 .. literalinclude:: ../flow/io_budget.txt
+   :end-before: # Flow-control receive
 
 For example, port 6 has 2.107 ns from pin to DCC on every seed. Its RXC edge
 reaches the IDDRX1F about 3.11 ns after the pin edge, and the data is stable
@@ -142,23 +143,49 @@ Flow-control receive
 --------------------
 
 The far end sends a 150 MHz clock centred in the eye of two data lanes at
-300 Mb/s each (3.33 ns unit interval). ``fc_rx_clk`` enters on PCLKT2_0, so
-its insertion is the dedicated pin-to-DCC path (0.25 ns on the trial run) and
-the global network (1.0 ns, assumed). DELAYG delays both data lanes by
-50 taps (1.25 ns) to match.
+300 Mb/s each (3.33 ns unit interval). ``fc_rx_clk`` enters on PCLKT2_0, and
+``flow/floorplan.py`` binds its DCC to X123/Y46/RDCC0 and locks the pin's
+dedicated wire into the centre mux, as for RXC of ports 0 to 2. The clock
+reaches the IDDRX1F after the pin-to-DCC delay of that route and the global
+network (1.0 ns, assumed). DELAYG delays both data lanes by 50 taps (1.25 ns,
+``FC_DELAY_TAPS`` in ``holt_seg_top``), which the host cannot change, so the
+taps match a pin-to-DCC delay of 0.25 ns. nextpnr gives the locked route
+0.250 ns (five pips of 50 ps). We take that figure as assumed until a release
+run records it from the routed SDF.
 
 .. table:: Flow-control capture
 
-   =========================================  ========  ========
+   =========================================  ========  ==========================
    Term                                       ns        Source
-   =========================================  ========  ========
+   =========================================  ========  ==========================
    half unit interval either side of centre   1.667
    far-end clock-to-data skew                 0.30      assumed
    tap error against the insertion            0.10      assumed
    IDDRX1F setup or hold                      0.30      assumed
    board skew                                 0.05      assumed
+   clock insertion less the data taps         0.00      pin-to-DCC 0.250 ns,
+                                                        assumed until the release
+                                                        run
    margin on each side                        0.92
-   =========================================  ========  ========
+   =========================================  ========  ==========================
+
+A clock that arrives later than the taps assume moves the capture edge
+towards the end of the eye, so the difference adds to the setup margin and
+comes off the hold margin. ``flow/fc_budget.py`` takes the pin-to-DCC
+delay from the routed SDF of every seed and the other figures from
+``flow/io_budget.txt``:
+
+.. literalinclude:: ../flow/io_budget.txt
+   :start-after: # Flow-control receive
+
+It prints one row per seed with the DCC site, the route and both margins. A
+seed fails when the route is not locked or does not pass the pin's clock wire,
+when the clock has no global network, when the SDF has no delay for it, or
+when a margin is below zero, and the script also fails when the delay or the
+DCC differs between seeds. ``make full`` keeps its report in ``fc.txt`` beside
+``rgmii.txt``. For example, a route across fabric as long as port 3's
+(0.946 ns) would leave 1.61 ns of setup and 0.22 ns of hold, and one as long
+as port 6's (2.107 ns) would leave -0.94 ns of hold, so the script would fail.
 
 Reference clock and host
 ------------------------

@@ -759,8 +759,9 @@ Lint, synthesis and implementation
                          seed and one other, every promoted clock on
                          a global network, crossing bounds on every
                          seed that met (``flow/cdc_check.py``), RGMII
-                         budget and fixed RXC routes on every routed
-                         seed, placement picture, bitstream
+                         and flow-control budgets and fixed receive
+                         clock routes on every routed seed, placement
+                         picture, bitstream
    ``make units``        per-unit LUTs, flops and EBR from a           release
                          hierarchical synthesis of the whole design,
                          and no unit more than a tenth above the

@@ -19,7 +19,7 @@ def committed_taps(top_path):
 
 
 def margins(budget, taps, pin_to_dcc):
-    """Setup and hold margin at the IDDRX1F, with the clock's lead over the data delay."""
+    """Clock delay to the IDDRX1F, and setup and hold margins that a late clock moves from hold to setup."""
     clock = pin_to_dcc + budget["global_insertion"]
     offset = clock - taps * budget["delay_step"]
     eye = (budget["fc_unit_interval"] / 2 - budget["fc_far_end_skew"] - budget["fc_tap_error"]
