@@ -599,6 +599,8 @@ releases apart.
                    numbers needed. It reads back what was written in release
                    1.1 and zero in release 1.0.
    ``0x00010200``  release 1.2.0 (major 1, minor 2, patch 0)
+   ``0x00010201``  release 1.2.1, the repairs of release 1.2 with the same
+                   FEATURES
    ==============  ============================================================
 
 A host that needs a capability should test its bit in FEATURES (``0x000A``)
@@ -608,7 +610,7 @@ adjust, lane test and latency monitor). BUILD_ID
 (``0x0009``) is 32 bits of the hash of the files that built the image
 (:doc:`interface`), and the run record of a release gives it, so a card in
 the field can be matched with the run that produced its image. For example,
-the host reads ``0x00010200``, ``0x3F9A61C2`` and ``0x0000001F`` at
+the host reads ``0x00010201``, ``0x3F9A61C2`` and ``0x0000001F`` at
 ``0x0008`` to ``0x000A``, each with status ``0xA0``, and looks up
 ``3f9a61c2`` among the run records.
 

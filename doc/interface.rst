@@ -502,7 +502,7 @@ bit 31 of SOFT_RESET.
                                                     reload is under way
    ========  ==========  =====  ==========  ======  ==================================================
 
-VERSION therefore reads ``0x00010200``. A FEATURES bit reads 1 only when the
+VERSION therefore reads ``0x00010201``. A FEATURES bit reads 1 only when the
 image has that capability, and bits 31:5 read zero, so release 1.2 reads
 ``0x0000001F``. Writes to all three are ignored. A
 release 1.0 or 1.1 image reads zero at all three, which is how a host tells
@@ -511,7 +511,7 @@ them apart (:doc:`bringup`). The committed tap of TAP[n] is the port's entry of
 for ports 4 to 7, so TAP[4] reads ``0x00000303`` after configuration.
 
 The release number has one committed source, ``flow/release.txt``, which
-holds ``1.2.0`` and which the flow, the documents and the testbench all read.
+holds ``1.2.1`` and which the flow, the documents and the testbench all read.
 ``flow/build_id.py`` writes the package ``hs_build_pkg`` with VERSION and
 BUILD_ID to ``build/gen/hs_build_pkg.sv``, and the package is not committed,
 because BUILD_ID changes with every source. Synthesis, lint, the testbench,
