@@ -41,9 +41,9 @@ already there.
                                                                  ``nextpnr.log`` and ``status``
    make bitstream  ``ecppack --compress`` of that seed           ``build/pnr/<key>/holt_seg_top.bit``
    make full       seeds 1 to 4, timing summary, crossing        ``build/pnr/<key>/``, with
-                   bounds, RGMII budget, placement picture and   ``summary.txt``, ``cdc.txt``,
-                   the bitstream of seed 1                       ``rgmii.txt``, ``placement.png`` and the
-                                                                 bitstream
+                   bounds, RGMII and flow-control budgets,       ``summary.txt``, ``cdc.txt``,
+                   placement picture and the bitstream of        ``rgmii.txt``, ``fc.txt``,
+                   seed 1                                        ``placement.png`` and the bitstream
    ==============  ============================================  ==========================================
 
 For a quick image, run both steps in one command::
