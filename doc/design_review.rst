@@ -120,15 +120,17 @@ models and the unit tests.
         last byte leaves up to 1.8 us after its
         deadline.
    D3   A frame held back by a busy context reaches     low       Admission takes the slot with the   r4_long_then_short,     tb-release   passing
-        admission after frames with later stamps and              oldest stamp and waits while its    recovery_drain_burst
-        adds cells with an earlier deadline after                 context is busy. Rule (c) charges
-        them. Rule (c) bounds each such frame but not             25/16 cell for every tick the
-        their sum. After a burst, short frames then               frame has waited, and a frame that
-        stayed unmerged with the queue at its limit,              fails it starts a drain down to an
-        and 16 % of them were dropped.                            eighth of the limit. The scenario
-                                                                  keeps the bound and fails on any
-                                                                  drop after the recovery time of
-                                                                  the rates page.
+        admission after frames with later stamps and              oldest stamp, and the admitted      recovery_drain_burst
+        adds cells with an earlier deadline after                 frame waits in the output
+        them. Rule (c) bounds each such frame but not             register while its context is
+        their sum. After a burst, short frames then               busy. Rule (c) charges 25/16 cell
+        stayed unmerged with the queue at its limit,              for every tick the frame has
+        and 16 % of them were dropped.                            waited, and a frame that fails it
+                                                                  starts a drain down to 7 queued
+                                                                  cells. The scenario keeps the
+                                                                  bound and fails on any drop after
+                                                                  the recovery time of the rates
+                                                                  page.
    U1   A destination has seen number 40,000. After a   medium    The restart flag is set on every    seq_restart_loss_ecc,   tb-ci,       passing
         core reset its first cell, then the only                  cell from a restart until the       seq_restart_loss_tx,    tb-release
         flagged one, is lost (fabric drop,                        number first wraps. A flagged cell  seq_wrap
@@ -279,3 +281,50 @@ exactly one error counted). Both tests are written and pass in CI, with
 ``lane_resets`` for the reset values and the first reads after a tx and an fc
 reset (:doc:`verification`). The late count's comparison point and the
 effect of a BUDGET write on the monitor are specified in :doc:`rates`.
+
+Release 1.2.1 review
+--------------------
+
+Runs and reading of the release 1.2 image against the specification found
+the cases below, and release 1.2.1 mends them, except where the state says
+otherwise. Each scenario failed on the release 1.2 RTL.
+
+.. table:: Release 1.2.1 review findings
+
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+   #    Failing case                                    Severity  Fix, or reason for none             Covered by              Run by       State
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======
+   W1   A port reset while a popped frame of the port   medium    The port offers no descriptor once  rx_reset_flush,         tb-ci,       passing
+        waits for a busy context. The port keeps                  a reset has started, takes the      tb_rx_port (ingress     benches
+        popping descriptors while it drains, so all               reads of frames already handed      bench)
+        seven waiting frames are forwarded with the               on, and flushes the rest.
+        reset bit held and FLUSHED stays 0.
+   W2   A board reset under traffic. The tx logic       medium    The board reset and a PLL A unlock  pin_reset_training,     tb-release,  passing
+        waits for a slot boundary, which needs the                reset the tx logic at once, and     tb_link (link bench)    benches
+        stopped tx_clk, so a cell decided before the              the transmit FIFO's cells are
+        reset goes out ahead of the first training                dropped. A tx soft reset still
+        slot.                                                     waits for a slot boundary.
+   W3   Eight ports send 64-byte frames into one        high      Admission no longer waits for the   full_64_one_context,    tb-release   passing
+        context. A blocked candidate is retried every             context. The admitted frame waits   full_65_one_context
+        three cycles, so the context takes a frame                in the output register and is
+        every 12 cycles against 7.6 needed, and 40 %              handed over in the first cycle the
+        of the frames are dropped.                                context is free.
+   W4   65-byte frames over 128 contexts in strict      high      The scanner sweeps four contexts a  full_65_128ctx_turns,   tb-release   failing
+        turn. An in-step round closes two cells per               cycle and the close margin falls    full_64_128ctx_turns,
+        frame, the queue shortens every hold, tails               from 36 to 24 ticks, and a drain    full_65_128ctx_phase
+        close unmerged and a drain drops every frame              ends on 7 queued cells. Not
+        for 10.5 us.                                              enough for every phase of the
+                                                                  ports (known issue).
+   W5   The far end slips its word phase by one         low       Each kind of word event crosses     fc_slip_1, fc_slip_2,   tb-ci,       passing
+        fc_clk cycle. The loss of word lock and the               into tx_clk on a toggle of its      fc_slip_15, tb_link     tb-release,
+        hunt's first good word cross one cycle apart              own.                                                        benches
+        on one toggle, and the third bad word and the
+        loss are not counted.
+   W6   A priority-tagged frame (VID 0) is mapped by    medium    A tagged frame with VID 0 takes     priority_tag_port_vid,  tb-ci,       passing
+        map entry 0 instead of its port's VLAN.                   PORT_VID, and the class of its      model unit test         model-test
+                                                                  PCP.
+   W7   The flow-control capture rests on the           medium    fc_rx_clk's DCC and pin route are   fc.txt of make full     full         passing
+        dedicated pin-to-DCC route of fc_rx_clk,                  locked before placement, and every
+        which no run locked or checked. A route                   seed's route, DCC and delay are
+        across fabric would leave no hold margin.                 checked against the budget.
+   ===  ==============================================  ========  ==================================  ======================  ===========  =======

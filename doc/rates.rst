@@ -177,7 +177,8 @@ these bands any spread works.
 
 Inside the envelope, line rate and the bound both hold. For example, 64- and
 65-byte frames merge over all 128 contexts, with 1.7 us (13 %) of hold time to
-spare (the next frame comes after 10.9 us). 117-byte frames over 128 contexts
+spare (the next frame comes after 10.9 us). Frames that take the contexts in
+strict turn are the exception given at the end of the next section. 117-byte frames over 128 contexts
 are outside. Each context sees a frame every 17.5 us, every frame costs three
 cells and the offer is 21.9 M cells/s. The queue then grows, the
 ``sendable_cells`` term of the close threshold grows with it and shortens the
@@ -291,8 +292,8 @@ The bound rests on these conditions:
   charge, or it leaves later than 15 us, which MIN_RESIDUAL and LATE_CELLS
   show.
 
-A frame that reaches admission later than a frame with a later stamp (held
-back by a busy context) adds cells with an earlier deadline after the other
+A frame that reaches admission later than a frame with a later stamp (one
+that reached its slot just after a pick) adds cells with an earlier deadline after the other
 was admitted. Each such frame passes rule (c) at its admission, and we
 have no closed bound for their sum. The full-rate runs measure it.
 
@@ -315,9 +316,16 @@ cells/s for one round of 10.9 us, and the queue can rise by up to
 ``(23.5 - 18.75) M/s x 10.9 us`` = 52 cells, which takes 32 ticks off every
 hold. That is more than the 18.6 ticks to spare, so the pattern holds only
 while the chains are far enough out of step to keep the peak under 29
-cells. No committed scenario sends it. ``full_65_128ctx`` and
-``full_64_128ctx`` pick each frame's context at random, so their tails do
-not fill in step.
+cells. ``full_65_128ctx_turns`` and ``full_64_128ctx_turns`` send this
+pattern and drop nothing at reset values, but with the largest hold and
+fill threshold 64 they drop 137 of 1,416 and 139 of 1,792 frames, and
+``full_65_128ctx_phase``, the same traffic with other phases of the port
+clocks, drops 137 of 1,416 at reset values, each in one drain (a known
+issue). The close threshold counts every queued cell,
+although most cells of such a round carry a later deadline than the tails
+that fall due meanwhile, so the earliest-deadline scheduler sends those tails
+first. ``full_65_128ctx`` and ``full_64_128ctx`` pick each frame's context at
+random, so their tails do not fill in step.
 
 Admission
 ---------

@@ -1347,6 +1347,8 @@ Scenarios
    full_65_128ctx_turns    65-byte frames at line rate, each next frame to start
                            on any port into the next of 128 contexts, for 120 us
    full_64_128ctx_turns    The same with 64-byte frames, for 150 us
+   full_65_128ctx_phase    full_65_128ctx_turns with other phases of the port
+                           clocks (seed 38)
    xoff_beyond_fill        Destination 0 held for 5 ms, the others at line rate
                            (R3)
    r4_long_then_short      Eight 1,522-byte frames into one context, then 64-byte

@@ -86,7 +86,8 @@ Tests
 file in ``tests/cases`` of the same name. A test that fails on the design
 stays in the set with a ``known_miss`` entry that gives the fault. It still
 runs, is reported as MISS, and fails the set once it passes, until the entry
-is removed.
+is removed. An entry that holds for one simulator or one release pass only is
+keyed by it (``icarus``, ``verilator``, ``reset values`` or ``features``).
 
 .. table:: CI tests (short, with stalls, errors, resets and drifting clocks)
 
@@ -364,7 +365,10 @@ because a QSPI frame takes several microseconds, so they are driven directly.
                           contexts (``"turns"``). Each open tail then waits as long as an
                           even spread allows for the next frame of its context. No
                           admission drop, and the bound on every frame.
-   full_64_128ctx_turns   The same with 64-byte frames for 150 us.
+   full_64_128ctx_turns   The same with 64-byte frames for 150 us. Both are known misses
+                          in the second release pass (W4).
+   full_65_128ctx_phase   full_65_128ctx_turns with other phases of the port clocks
+                          (seed 38). A known miss in both passes (W4).
    xoff_beyond_fill       Destination 0 held for 5 ms, past its fill time, while the
                           others run at line rate. No loss for the others (R3).
    r4_long_then_short     Eight 1,522-byte frames to one context, then 64-byte frames to

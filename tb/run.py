@@ -318,9 +318,10 @@ def main():
             return None
         reason = json.loads(available[name].read_text()).get("known_miss")
 
-        # A miss of one simulator only is keyed by its name
+        # A miss of one simulator or of one release pass only is keyed by it
         if isinstance(reason, dict):
-            reason = reason.get("icarus" if args.icarus else "verilator")
+            reason = (reason.get("icarus" if args.icarus else "verilator")
+                      or reason.get("features" if args.features else "reset values"))
         return reason
 
     failed = 0
