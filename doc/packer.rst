@@ -396,8 +396,10 @@ Context ``c`` is due when
 ``(deadline_c - now_ts)`` as a signed 16-bit value
 ``<= cfg_close_margin + ((sendable_cells x 5) >> 3)``
 
-and the scanner then raises a deadline close for ``c`` and pauses until SEL
-takes it. The second term is the link time of the sendable cells in ticks,
+and the scanner then raises a deadline close for ``c`` and pauses until the
+cycle after SEL takes it. The take cycle itself is waited out because
+``close_take`` comes through the pipeline stall, and an enable of every sweep
+register built from it put the scanner on the packer's slowest path. The second term is the link time of the sendable cells in ticks,
 since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick. When several
 contexts of one step are due, their closes are raised one at a time, lowest
 bank first, and the sweep moves on after the last of them.
@@ -407,8 +409,9 @@ subtractors, the due and eligibility compares and the order of the four
 deadlines are registered in the judge stage, and the raise and the step's
 idle choice are made from those flops. A cell that falls due just after its
 step is therefore raised at most 34 cycles (4.25 ticks) later, one sweep and
-two stages, plus one cycle for each other due context of its step. This is
-the scanner's row of the close margin (:doc:`rates`).
+two stages, plus two cycles for each other due context of its step once SEL
+takes their closes. This is the scanner's row of the close margin
+(:doc:`rates`).
 
 With the defaults the second term uses up the whole hold from about 225
 queued cells on, and a tail is then closed as soon as it is written. We keep

@@ -85,7 +85,11 @@ module hs_packer_scan (
   assign close_valid = deadline_valid || idle_valid;
   assign close_idle  = !deadline_valid;
   assign close_ctx   = deadline_valid ? deadline_ctx : idle_ctx;
-  assign hold        = deadline_valid && !close_take;
+
+  // The sweep waits out the take cycle as well. close_take comes through the
+  // pipeline stall, and with it the enable of every sweep register sat on the
+  // packer's slowest path, so the pause costs one cycle per deadline close.
+  assign hold = deadline_valid;
 
   // Sweep. The top two bits of the index count the sweeps of an idle round,
   // which keeps idle closes at one per 128 steps, the rate that the hold and

@@ -20,7 +20,14 @@ lanes with PRBS-31 at both ends, keeps the smallest latency residual of each
 class and the buffer's occupancy high-water mark, and counts the cells sent
 and flushed for each destination. With every new setting at its reset value
 it keeps the function of release 1.1.1 (known issue 12 gives the cell
-counts that moved).
+counts that moved). Release 1.2.1 repairs release 1.2 without new function:
+a receive-port reset flushes the frames waiting in the port FIFO, a board
+reset or a PLL A unlock sends no stale cell, eight ports of short frames
+into one context are admitted at line rate, the flush scanner sweeps four
+contexts a cycle so the close margin falls from 36 to 24 ticks, a drain ends
+on queued cells, every flow-control word event is counted, a priority-tagged
+frame takes its port's VLAN, and the flow-control clock route is locked and
+checked on every seed.
 
 The design is described in `doc/`, starting at `doc/index.rst`. The cell,
 link and flow-control formats are in `doc/formats.rst`, the units and their
@@ -54,14 +61,15 @@ make test
 ```
 
 runs what CI runs: the constraint checks, Verilator lint and an Icarus build
-of all RTL, the reference model's 237 unit tests, the 68 short scenarios of
+of all RTL, the reference model's 238 unit tests, the 71 short scenarios of
 the top-level testbench (short frames on all eight ports with errors, stalls, every
 single-domain reset and the first access after it, register fields, a VLAN
 map swap, ECC injection, flow-control clock stops and bad words, an absent
 PHY clock, drifting clocks, a port reopening inside a frame, also with a
 tail that looks like a preamble, the sequence number and hold of release
 1.1, and the identification, capture taps, lane test, monitor and cell
-counts of release 1.2, with each port's capture timed against its window),
+counts of release 1.2, with each port's capture timed against its window,
+and the port reset flush, word phase slip and priority tag of release 1.2.1),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
@@ -73,7 +81,7 @@ issue 15).
 | Command | What it does |
 |---|---|
 | `make release` | every release check below, from committed files (`make -k release` to run on past a failure) |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side, timing summary, clock-crossing bounds on every seed that met, RGMII budget and fixed RXC routes of every seed, placement picture, bitstream |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side, timing summary, clock-crossing bounds on every seed that met, RGMII and flow-control budgets with the fixed RXC and `fc_rx_clk` routes of every seed, placement picture, bitstream |
 | `make pnr SEED=n` | one seed |
 | `make ooc` | every unit alone, out of context, at about a third above its clock |
 | `make units` | LUTs, flops and EBR of every unit from a hierarchical synthesis of the whole design, with each unit's growth against release 1.1.1 (`flow/units_release_1.1.1.txt`) and release 1.0 (`flow/units_baseline.txt`); release 1.2 has no growth limit, so growth is reported, not failed |
