@@ -143,7 +143,7 @@ models and the unit tests.
         1.0 fabric model does), so card 12 could drop             as zero. Setting a bit restarts     values
         every cell from card 3.                                   that destination.
    U3   Hold 60 ticks, threshold 32. The sweep picks    low       The idle close carries the          hold_candidate_race,    tb-ci,       passing
-        context 9's old, lightly filled cell. Before              deadline and fill its sweep         hold_shared_stamp,      model
+        context 9's old, lightly filled cell. Before              deadline and fill its sweep         hold_shared_stamp_walk, model
         the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    assertion in
         that cell and opens a lightly filled one of               the cell still has that deadline    hs_packer, packer
         age 0, which the idle close then takes                    and at least that fill. Not         Murphi model

@@ -829,7 +829,10 @@ untagged frame), ``pcp``, ``error`` (``fcs``, ``runt``, ``oversize`` or
 ``count``, ``length`` (a range, or a list with ``"pick": true``), ``vids``,
 ``pcps``, ``rate`` (share of line rate) and ``errors`` (share of each kind).
 With ``"sequence": true`` the generator walks every VLAN and PCP pair in turn
-instead of drawing them.
+instead of drawing them. With ``"gap_walk": N`` the gap after the generator's
+i-th frame is i modulo N byte times longer than its rate gives, so a periodic
+stream meets the core's own periodic logic, such as the flush scanner's sweep,
+at every phase instead of one.
 For example, this sends 20 random frames on every port at half rate, with
 some FCS errors, to two VLANs::
 
@@ -1297,7 +1300,10 @@ Scenarios
                            0 (U5)
    hold_shared_stamp       Pairs of ports end frames together into one context,
                            threshold 48 and holds of 60 ticks, at least one
-                           same-stamp idle close that does nothing (U3)
+                           same-stamp idle close that does nothing (U3); a
+                           listed miss, see :doc:`verification`
+   hold_shared_stamp_walk  The same with the pair ends walked over the sweep by
+                           ``gap_walk`` 48 (U3)
    tap_committed_capture   Every port at its committed tap with the capture timing
                            models: TAP[n] reset values, PRESENT against the delay
                            cells, a host reset with TAP[4] as its first access, and

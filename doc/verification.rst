@@ -231,7 +231,11 @@ keyed by it (``icarus``, ``verilator``, ``reset values`` or ``features``).
                               of 60 ticks. At least one idle close must be judged on the
                               first frame's cell (fill 48) and reach P2 after the second
                               frame left a cell of fill 34 with the same deadline, and it
-                              must do nothing (U3).
+                              must do nothing (U3). A listed miss: its fixed period meets
+                              the sweep at one phase, where no such close is judged.
+   hold_shared_stamp_walk     The same with every gap one byte time longer than the last,
+                              modulo 48, so the pair ends fall at every phase of the sweep
+                              (U3).
    registers_upgrade          Reset values and read and write fields of FILL_THRESHOLD,
                               HOLD[0..3] and SEQ_ENABLE, distinct values written from the
                               last register to the first and read back, and the values kept
@@ -477,18 +481,25 @@ values with both features on.
    ===  ========================  ===============================================
 
 The same-stamp case of the idle close (:doc:`packer`) is reached at the top
-level by ``hold_shared_stamp``. Two ports on equal clocks end 100-byte frames
-together into one context, so both descriptors get the same stamp and the
-cells the same deadline. With threshold 48 the first frame leaves a cell of
-fill 48, eligible by its fill, and the second fills it and leaves one of fill
-34, light and younger than its hold of 60 ticks. The sweep must read the
+level by ``hold_shared_stamp_walk``. Two ports on equal clocks end 100-byte
+frames together into one context, so both descriptors get the same stamp and
+the cells the same deadline. With threshold 48 the first frame leaves a cell
+of fill 48, eligible by its fill, and the second fills it and leaves one of
+fill 34, light and younger than its hold of 60 ticks. The sweep must read the
 context in the few cycles between the two frames, which the pins cannot
 place, so the scenario gives it 200 pairs and requires the checker's
 ``shared`` count (a take that closed nothing while its context held a cell
-with the carried deadline and a smaller fill) to be at least 1. The run
-counted 13. On a copy of ``hs_packer_update`` without the fill comparison in
-P2, the packer's assertion stopped the run at the first such close (context 7
-closed with fill 34 before its hold of 60). The Murphi hold run with a shared
+with the carried deadline and a smaller fill) to be at least 1. Each port's
+gap grows by one byte time a frame, modulo 48 (``gap_walk``), so the pair
+ends move over more than the 32 cycles of a sweep. The run at commit 370d9cf
+counted 8. On a copy of ``hs_packer_update`` without the fill comparison in
+P2, the packer's assertion stopped the same scenario at 155.9 us, at the
+first such close (context 27 closed with fill 34 before its hold of 60).
+``hold_shared_stamp`` sends the same pairs at one fixed period, so they meet
+the sweep at one phase only. It reached the case (12 at commit 95887e2) until
+the sweep began to pause for the whole take cycle of a deadline close, and
+at commit 370d9cf it counts 0 and is a listed miss; on the copy without the
+fill comparison it fails only on that count. The Murphi hold run with a shared
 stamp (``packer-same-stamp`` in ``model/murphi``, part of ``make model``)
 still covers the case in every order of events, where the top level reaches
 only the orders that its traffic happens to give. The stale idle close of the

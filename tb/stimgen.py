@@ -105,6 +105,11 @@ ERROR_KINDS = {"fcs", "runt", "oversize", "rx_er"}
 # every port, in order of frame start
 GENERATOR_KEYS |= {"turns"}
 
+# A generator with "gap_walk": N lengthens the gap after its i-th frame by i
+# modulo N byte times, so a periodic stream meets the core's own periodic
+# logic (the flush scanner's sweep) at every phase instead of one
+GENERATOR_KEYS |= {"gap_walk"}
+
 # Frames that must reach a given destination and class, whatever the
 # reference model maps them to
 EVENT_KEYS["expected_routes"] = {"port", "vid", "pcp", "destination", "class"}
@@ -197,6 +202,9 @@ def check_keys(scenario):
             if "count" in item:
                 problems += unknown(where, item, GENERATOR_KEYS)
                 problems += unknown(where + "errors.", item.get("errors", {}), ERROR_KINDS)
+                walk = item.get("gap_walk", 1)
+                if not isinstance(walk, int) or isinstance(walk, bool) or walk < 1:
+                    problems.append(f"{where}gap_walk must be a whole number of at least 1")
             else:
                 problems += unknown(where, item, FRAME_KEYS)
                 if "length" not in item:
@@ -371,7 +379,7 @@ def expand_item(item, rng):
             elif vid is None and length > MAX_UNTAGGED:
                 length = MAX_UNTAGGED
             yield dict(length=length, vid=vid, pcp=pcp, error=error,
-                       gap=gap_for_rate(length, rate))
+                       gap=gap_for_rate(length, rate) + number % item.get("gap_walk", 1))
     else:
         for _ in range(item.get("repeat", 1)):
             yield dict(length=item["length"], vid=item.get("vid"), pcp=item.get("pcp", 0),
