@@ -344,6 +344,13 @@ Notes on the table:
   counts as sent, although the reset clears the lane flops before its last
   cycle leaves them, so it is lost without a report. The same holds for the
   cycles that the ODDRX2F cells hold when the clock stops.
+* A loss of PLL A lock while ``tx_clk`` still runs asserts the hard reset at
+  any point of a cycle. The count of cells sent has no reset, but its enable
+  comes from flops that the reset clears, so in that cycle the count can
+  take a value that is neither the old nor the next one. The flush report
+  formed from it is then wrong for that one reset; later reports take the
+  difference from the new value and are right. This follows from reading the
+  RTL and has not been simulated.
 * Dropped cells are not counted by the link. The bench measured ``cq_ready``
   back 89 ns after a core reset and 241 ns after a tx reset, and the first
   register read served 96 ns after ``tx_rst`` fell. That reset was first

@@ -61,19 +61,20 @@ make test
 ```
 
 runs what CI runs: the constraint checks, Verilator lint and an Icarus build
-of all RTL, the reference model's 238 unit tests, the 71 short scenarios of
-the top-level testbench (short frames on all eight ports with errors, stalls, every
-single-domain reset and the first access after it, register fields, a VLAN
-map swap, ECC injection, flow-control clock stops and bad words, an absent
-PHY clock, drifting clocks, a port reopening inside a frame, also with a
-tail that looks like a preamble, the sequence number and hold of release
-1.1, and the identification, capture taps, lane test, monitor and cell
-counts of release 1.2, with each port's capture timed against its window,
-and the port reset flush, word phase slip and priority tag of release 1.2.1),
+of all RTL, the reference model's 238 unit tests, the 72 short scenarios of
+the top-level testbench (short frames on all eight ports with errors,
+stalls, every single-domain reset and the first access after it, register
+fields, a VLAN map swap, ECC injection, flow-control clock stops and bad
+words, an absent PHY clock, drifting clocks, a port reopening inside a
+frame, also with a tail that looks like a preamble, the sequence number and
+hold of release 1.1, and the identification, capture taps, lane test,
+monitor and cell counts of release 1.2, with each port's capture timed
+against its window, and the port reset flush, word phase slip and priority
+tag of release 1.2.1; `hold_shared_stamp` is a listed miss, known issue 19),
 and synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit 603127a with an empty HOME it took 28 minutes (1,699 s, known
+of commit db55cf2 with an empty HOME it took 28 minutes (1,684 s, known
 issue 15).
 
 ## Full-size runs
@@ -99,48 +100,50 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-Release 1.2 (commit 2503b51, run 17 in `runs/`) is the current release. It
-adds identification (VERSION, BUILD_ID, FEATURES), capture adjust of every
-RGMII port (DELAYF with a tap controller in `host_clk`), the fabric lane
-test and lane check (PRBS-31 on all 17 transmit lanes, checkers on both
-flow-control lanes), the latency and occupancy monitor, and CELLS_SENT and
-FLUSHED for every destination. FEATURES reads 0x1F and BUILD_ID 0x997BEEFB.
-The table gives the state of main from run 17, the run of commit 2503b51
-from a clean clone with an empty `build/`. Later commits add an Icarus build
-of the RTL to `make lint` and change documents and run records only.
+Release 1.2.1 (RTL and flow of commit 370d9cf, run 19 in `runs/`) is the
+current release. It repairs release 1.2 without new function (see the
+introduction). VERSION reads 0x00010201, BUILD_ID 0xD16B8DF0 and FEATURES
+0x1F. The table gives the state of main from run 19, the run of commit
+370d9cf from a clean clone with an empty `build/`. Commit db55cf2 adds the
+scenario `hold_shared_stamp_walk` and the generator key `gap_walk` and lists
+`hold_shared_stamp` as a miss (known issue 19); later commits change
+documents and run records only, and none of them changes the RTL, the
+constraints or the flow, so BUILD_ID is the same.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 17 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 17: core_clk 95.6, 97.7, 97.9 and 95.8 MHz on seeds 1 (committed) to 4 against 90; tx_clk 201.3 to 212.5 against 150; no hold violation |
-| Every clock on a global network | met on every seed | run 17, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 19 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds, core_clk with less than a tenth to spare (known issue 1) | run 19: core_clk 94.8, 93.1, 94.6 and 93.5 MHz on seeds 1 (committed) to 4 against 90; tx_clk 181.1 to 209.3 against 150; fc_rx_clk 171.0 to 191.2 against 150; no hold violation. Run 18, of the RTL before the scanner's sweep enable was moved off the pipeline stall, failed on seeds 1 and 4 (81.1 and 74.5 MHz) |
+| Every clock on a global network | met on every seed | run 19, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs with the delay controls of capture adjust (row 22) |
-| Interface timing budgets, assumed figures marked | written, RGMII checked on every seed | `doc/pins.rst`; RGMII budget positive on all four seeds of run 17 (worst 0.50 ns, port 3) at the committed taps, every RXC route locked, with the same DCC and delay on every seed |
-| Bitstream packs | met | run 17, seed 1 |
-| Self-checking top-level testbench in CI | 68 of 68 pass | `make tb-ci`; `bash .ci/run` on the clone of run 17 |
-| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 21 of 21 pass in each pass | `make tb-release` in run 17: one context at 17.10 M cells/s, 64- and 65-byte frames over 64 and 128 contexts with no drop, a sequence number wrap, drains ending 8.70 us after their burst against 21.9 us, worst latency 13.62 us in both passes; every full-rate run reads MIN_RESIDUAL equal to the scoreboard's least judged residual, and the three window scans find the budget's windows (V1, V2) |
-| Release 1.1.1 behaviour at reset values | every earlier scenario passes; cell counts moved in some (known issue 12) | run 17 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on all four seeds of run 19 |
+| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 19: every RXC route locked with the same DCC and delay on every seed, no failing port; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
+| Bitstream packs | met | run 19, seed 1 |
+| Self-checking top-level testbench in CI | 71 of 72 pass, `hold_shared_stamp` a listed miss (known issue 19) | `make tb-ci` in `bash .ci/run` on a clean clone of db55cf2 with an empty HOME |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 28 of 29 at reset values and 26 of 29 with both features on; the misses are the strict-turn runs over 128 contexts (known issue 16) | `make tb-release` in run 19: one context of 1,522-byte frames at 17.10 M cells/s, 64- and 65-byte frames from all ports into one context with no drop (worst 1.73 and 1.74 us at reset values), 64- and 65-byte frames over 64 and 128 contexts with no drop, the sequence number wrap, drains ending at most 8.71 us after their burst against 21.9 us, five board resets with training first after each, worst latency 13.79 us |
+| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 19 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 17 |
-| Short four-state run shows no unknown control output | passes | `make fourstate`: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.4 % | `make coverage` in run 17: Verilator line points of the RTL (1,235 of 1,243) over the 68 CI runs and the 13 full-rate runs that ended before the release pass with coverage was stopped for time; lowest file `hs_rx_mac.sv` at 96.6 % |
-| Protocol models | pass | `make model` (run in the clone of efd88bb, whose model files are those of run 17): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and 1.8 M states, no error, each inside its own limit |
-| Reference model unit tests | 237 pass | `make model-test` |
-| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst` |
-| Design review table with a test or run per finding | 29 of 29 rows covered, all passing in run 17 | `doc/design_review.rst`; V1 to V5 by the tap, lane, monitor and cell count tests |
-| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Release 1.2 has no growth limit; run 17 reports each unit's growth against release 1.1.1 (`runs/17-release-1.2`) |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 19 |
+| Short four-state run shows no unknown control output | **fails** (known issue 20) | `make fourstate` in run 19: smoke_short and phy_absent_short fail under Icarus, because the scanner's sweep never starts from unknown flops |
+| 90 % line coverage of the RTL by the testbench | 99.4 % | `make coverage` in run 19: 1,261 of 1,268 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
+| Protocol models | pass | `make model` in run 19 (`make benches` passes there too): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
+| Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
+| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on db55cf2 |
+| Design review table with a test or run per finding | every row covered; W4 (strict turns over 128 contexts) failing, the others passing | `doc/design_review.rst` |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 19 reports each unit's growth against release 1.1.1 (`runs/19-release-1.2.1`) |
 
 ## Known issues
 
-1. **Core clock margin is less than a tenth.** Run 17 meets 90 MHz on every
-   seed (95.6, 97.7, 97.9 and 95.8 MHz), 6 to 8 % above the target. The worst
-   core paths are the placement stage's header select from `p3_base` into
-   `p4_header_b` (seeds 1, 3 and 4) and the buffer's read side into the
-   scheduler's `take_drop` (seed 2). Run 15 showed how far a seed can fall
-   when a path lies across the device: 81.0 MHz on the packer's state
-   read-modify-write and 89.3 MHz on the counter snapshot select (since
-   split), with the same RTL on other seeds at 96 MHz.
+1. **Core clock margin is less than a tenth.** Run 19 meets 90 MHz on every
+   seed (94.8, 93.1, 94.6 and 93.5 MHz), 3 to 5 % above the target, against
+   6 to 8 % in run 17. The worst core paths are the placement stage's header
+   select from `p3_base` into `p4_header_b` (seed 1, 3.60 ns logic and 6.95 ns
+   routing), the buffer's free list read into `ptr_fatal` (seed 2), the
+   classifier's intake grant into its lookup registers (seed 3, 8.56 ns of
+   routing) and the counter snapshot select (seed 4, 8.73 ns of routing), so
+   three of the four are mostly wire. Run 18 showed how far a seed can fall
+   when a path lies across the device: 81.1 and 74.5 MHz on the scanner's
+   sweep enable, since moved off the pipeline stall.
 2. **The buffer alone misses its out-of-context aim.** 105.5 MHz (seed 1) and
    113.4 MHz (seed 2) against 120 MHz with the monitor in (run 14), limited
    by routing-bound scheduler paths from `t2_context` into `take_drop` and
@@ -163,6 +166,9 @@ of the RTL to `make lint` and change documents and run records only.
 5. **The drain costs throughput in overload.** With 117-byte frames spread
    evenly over 128 contexts (a case not among the committed scenarios) the
    link carried 18.39 M cells/s with the drain against 18.72 M without it.
+   That was measured with the drain of release 1.2, which ended on the
+   classifier's sendable units; release 1.2.1 ends it on the queued cells,
+   and the case has not been run again.
 6. **Packer Murphi model is cut down.** The model uses a scaled cell and beat
    size and two frames. Three frames did not finish within five minutes with
    the verifier build of release 1.1 and have not been tried since.
@@ -197,9 +203,13 @@ of the RTL to `make lint` and change documents and run records only.
 12. **The cell stream at reset values is no longer that of release 1.1.1.**
     The classifier's registered `ctx_busy` lookup admits a frame that waited
     on a busy context up to two cycles later, so some scenarios close cells
-    differently from run 11 (at most 27 cells in a scenario in run 12). Every
-    scenario passes and the worst latencies are unchanged, but the plan asks
-    for the release 1.1.1 stream with every new setting at its reset value.
+    differently from run 11 (at most 27 cells in a scenario in run 12).
+    Release 1.2.1 moves it further: a frame of a busy context is handed over
+    in the cycle the context is released, and the scanner's four-context
+    sweep with a close margin of 24 ticks closes tails at other times. Every
+    scenario that passed before passes and the worst latencies stay within
+    the bound, but the plan asks for the release 1.1.1 stream with every new
+    setting at its reset value.
 13. **One clause of the monitor's rule is not shown by a test.** The
     testbench reaches cells that are left out only because they queue
     behind tier-2 cells of their context (22 in `monitor_xoff_relink`, after
@@ -214,8 +224,54 @@ of the RTL to `make lint` and change documents and run records only.
     written targets (`tap_written_resets`) and the committed taps
     (`tap_committed_capture`).
 15. **CI takes longer than its aim.** The capture timing models slow the
-    testbench 1.3 to 1.8 times, and the CI set grew to 68 scenarios and 27
-    planted faults. `bash .ci/run` took 1,699 s (28 minutes) on an idle
-    machine on a clean clone of 603127a with an empty HOME, against the aim
-    of 20 minutes: about 17 minutes for `make test` and 11 for the planted
-    faults.
+    testbench 1.3 to 1.8 times, and the CI set grew to 72 scenarios and 27
+    planted faults. `bash .ci/run` took 1,684 s (28 minutes) on a clean clone
+    of db55cf2 with an empty HOME, beside the coverage runs, against the aim
+    of 20 minutes.
+16. **Strict turns over 128 contexts still drop to admission.** When every
+    next frame on any port takes the next of the 128 contexts, the rounds of
+    contexts run in step, each frame closes two cells, and the queue rises by
+    up to 52 cells; rule (c) counts every queued cell, although the
+    scheduler sends the later-deadline cells of that burst after the due
+    tails, and a drain follows. Run 19: `full_65_128ctx_phase` (seed 38)
+    drops 138 of 1,416 frames at reset values and 137 with both features on;
+    `full_64_128ctx_turns` and `full_65_128ctx_turns` pass at reset values
+    (no drop, worst 13.63 and 13.69 us) but drop 139 of 1,792 and 138 of
+    1,416 with both features on. One attempt has been made (the scanner's
+    four-context sweep, close margin 24 ticks, and the drain ending on queued
+    cells); the next is a queue term in rule (c) that counts only the cells
+    due before the new frame's deadline. Finding W4 in
+    `doc/design_review.rst` stays failing.
+17. **Two edge cases of the transmit hard reset.** A cell whose slot ended
+    in the cycle before a board reset or PLL A unlock counts as sent but is
+    lost without a FLUSHED report, as are the cycles held in the ODDRX2F
+    cells. A PLL A unlock while `tx_clk` still runs can leave the unreset
+    count of cells sent between two values for one cycle and so put one
+    flush report off (`doc/link.rst`, found by reading, not simulated).
+18. **The hand-over wait is bounded only while the packer runs freely.** A
+    frame that waits in the classifier's output register for its busy
+    context is not charged for the wait. The argument that the wait ends
+    before the counted queue could be sent holds while the packer does not
+    stall and no destination with a frame in the packer is held; with a held
+    destination the wait can grow by that frame's remaining beats, which is
+    not bounded (`doc/ingress.rst`). No scenario has shown a late frame.
+19. **`hold_shared_stamp` no longer reaches its case.** Its pairs of frames
+    come at one fixed period and so meet the flush scanner's sweep at one
+    phase only; since the sweep pauses for the whole take cycle of a deadline
+    close, no idle close is judged between the two frames of a pair (shared
+    0, where the earlier sweep gave 12). It stays in CI as a listed miss.
+    `hold_shared_stamp_walk` walks the pair ends over the sweep and reaches
+    the case 8 times.
+20. **The four-state run fails.** The flush scanner's `due` and `eligible`
+    flops have no reset and feed `advance`, the enable that loads them, so
+    under Icarus they stay unknown from power-up and the sweep never starts:
+    in run 19 smoke_short and phy_absent_short leave frames unclosed and get
+    no idle close. Verilator and the device start them at a known value, so
+    no other run is affected. Resetting the two flops (run 20) makes all
+    three four-state runs pass and meets timing (core_clk 96.6, 87.9, 92.9
+    and 95.5 MHz, sign-off met on the committed seed and two others), but it
+    moves the sweep's phase by a cycle: `murphi_packer_slot_reuse` then sees
+    no beat wait for a slot, `hold_shared_stamp` reaches its case again, and
+    `full_64_128ctx_turns` drops 139 of 1,792 frames at reset values. The
+    reset goes in together with phase-independent versions of those two
+    scenarios and the rule (c) change of known issue 16.
