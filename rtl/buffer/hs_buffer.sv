@@ -47,6 +47,7 @@ module hs_buffer (
   output logic [1:0]    take_class,
   output logic          take_judged,
   output logic [15:0]   take_residual,
+  output logic [11:0]   take_bucket,
   output logic          take_late,
   output logic [11:0]   occupancy,
   output logic [1:0]    ev_ecc_corrected,
@@ -1008,6 +1009,7 @@ module hs_buffer (
       take_class    <= commit_context[1:0];
       take_judged   <= judged;
       take_residual <= residual;
+      take_bucket   <= commit_deadline[15:4];
       take_late     <= judged && $signed(residual) < 16'sd6;
     end
 

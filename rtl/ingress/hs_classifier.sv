@@ -523,12 +523,13 @@ module hs_classifier
   assign admit_drop = admit_state == A_APPLY && !admit;
 
   // A frame that fails rule (c) starts a drain, in which rule (c) also fails
-  // until the buffer's queued tier-1 cells are down to a 32nd of the limit.
-  // Otherwise a deep queue makes the packer close tails unmerged, and their
-  // extra cells hold the queue at the limit for as long as short frames keep
-  // coming. The end is judged on queued cells alone, because the units also
-  // count an open cell for every context, and at 7 cells the hold is still
-  // long enough for 65-byte frames over 128 contexts to merge.
+  // until the buffer's queued tier-1 cells are down to an eighth of the
+  // limit. Otherwise a deep queue makes the packer close tails unmerged, and
+  // their extra cells hold the queue at the limit for as long as short frames
+  // keep coming. The end is judged on queued cells alone, because the units
+  // also count an open cell for every context. The cells still queued at the
+  // end are older than any tail opened after it and leave first, so they no
+  // longer count against that tail's hold when it is judged.
   logic        draining;
   logic        snap_drained;
   logic        snap_settling;
@@ -606,7 +607,7 @@ module hs_classifier
       snap_threshold <= 12'(scaled_free >> 3);
       snap_sendable  <= sendable;
       snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_cells);
-      snap_drained   <= sendable_cells <= cfg_backlog_limit >> 5;
+      snap_drained   <= sendable_cells <= cfg_backlog_limit >> 3;
       snap_settling  <= settling != '0;
     end
 

@@ -41,6 +41,8 @@ module hs_packer
 
   input  logic                               idle_close_req,
   input  logic [11:0]                        sendable_cells,
+  input  logic                               take_valid,
+  input  logic [TS_BITS-5:0]                 take_bucket,
   input  logic [NUM_DESTS-1:0]               xoff_eff,
   input  logic [7*NUM_DESTS-1:0]             hold_epoch,
   input  logic [TS_BITS-1:0]                 now_ts,
@@ -673,6 +675,29 @@ module hs_packer
     ret_count <= p3_resv - cells_so_far;
   end
 
+  // Close thresholds by deadline, from the cells handed to the buffer and
+  // the takes it reports
+  logic [15:0][12:0] near_thr;
+  logic [16:0]       near_due;
+  logic [3:0]        near_base;
+  logic [12:0]       full_thr;
+
+  hs_packer_ahead u_ahead (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .now_ts           (now_ts),
+    .sendable_cells   (sendable_cells),
+    .cfg_close_margin (cfg_close_margin),
+    .enq_valid        (cw_valid && cw_ready && cw_half),
+    .enq_bucket       (cw_deadline[15:4]),
+    .take_valid       (take_valid),
+    .take_bucket      (take_bucket),
+    .near_thr         (near_thr),
+    .near_due         (near_due),
+    .near_base        (near_base),
+    .full_thr         (full_thr)
+  );
+
   // Flush scanner
   hs_packer_scan u_scan (
     .clk              (core_clk),
@@ -683,8 +708,10 @@ module hs_packer
     .copy_deadline    (p3_state.deadline),
     .copy_fill        (p3_state.fill),
     .now_ts           (now_ts),
-    .sendable_cells   (sendable_cells),
-    .cfg_close_margin (cfg_close_margin),
+    .near_thr         (near_thr),
+    .near_due         (near_due),
+    .near_base        (near_base),
+    .full_thr         (full_thr),
     .cfg_budget       (cfg_budget),
     .cfg_fill_threshold (cfg_fill_threshold),
     .cfg_hold         (cfg_hold),

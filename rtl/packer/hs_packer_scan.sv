@@ -6,6 +6,11 @@
 // several due contexts raises their deadline closes one at a time and waits in
 // the judge stage until the last is raised. The idle candidate is the earliest
 // eligible context of each step, and then of an idle round of four sweeps.
+//
+// A partial cell is due when its slack is at most the close threshold of its
+// deadline's bucket from hs_packer_ahead, or when a later bucket is due, so
+// cells fall due in the order of their deadlines. A cell 224 ticks or more
+// from its deadline takes the threshold over all sendable cells.
 module hs_packer_scan (
   input  logic         clk,
   input  logic         rst,
@@ -18,8 +23,10 @@ module hs_packer_scan (
   input  logic [5:0]   copy_fill,
 
   input  logic [15:0]  now_ts,
-  input  logic [11:0]  sendable_cells,
-  input  logic [8:0]   cfg_close_margin,
+  input  logic [15:0][12:0] near_thr,
+  input  logic [16:0]  near_due,
+  input  logic [3:0]   near_base,
+  input  logic [12:0]  full_thr,
   input  logic [8:0]   cfg_budget,
   input  logic [6:0]   cfg_fill_threshold,
   input  logic [35:0]  cfg_hold,
@@ -46,12 +53,6 @@ module hs_packer_scan (
       open_flag <= '0;
     else if (copy_we)
       open_flag[copy_ctx] <= copy_open;
-
-  // Threshold in ticks
-  logic [12:0] threshold;
-
-  always_ff @(posedge clk)
-    threshold <= {4'd0, cfg_close_margin} + 13'(({sendable_cells, 2'd0} + {2'd0, sendable_cells}) >> 3);
 
   // Hold limits per class
   // A light cell is old enough once its slack has fallen to budget - hold.
@@ -148,6 +149,9 @@ module hs_packer_scan (
     logic [15:0] test_deadline;
     logic [5:0]  test_fill;
     logic [15:0] test_slack;
+    logic [3:0]  read_bucket;
+    logic [12:0] test_thr;
+    logic        test_later_due;
     logic        test_free;
     logic        due;
     logic        eligible;
@@ -158,6 +162,7 @@ module hs_packer_scan (
     assign read_open     = open_flag[read_ctx];
     assign read_deadline = deadline_copy[sweep_index[4:0]];
     assign read_fill     = fill_copy[sweep_index[4:0]];
+    assign read_bucket   = read_deadline[7:4] - near_base;
 
     always_ff @(posedge clk) if (advance) begin
       test_open     <= read_open;
@@ -165,13 +170,27 @@ module hs_packer_scan (
       test_deadline <= read_deadline;
       test_fill     <= read_fill;
       test_slack    <= read_deadline - now_ts;
+      test_thr      <= near_thr[read_bucket];
+      test_later_due <= near_due[5'(read_bucket) + 5'd1];
       test_free     <= {1'b0, read_fill} >= fill_threshold || hold_off[read_ctx[1:0]];
-      due           <= test_valid && test_open && $signed(test_slack) <= $signed({3'd0, threshold});
-      eligible      <= test_valid && test_open && !test_held &&
-                       (test_free || $signed(test_slack) <= $signed({{6{test_limit[9]}}, test_limit}));
       deadline      <= test_deadline;
       fill          <= test_fill;
     end
+
+    // due and eligible feed advance, their own load enable, so they start
+    // from reset like the other control flops of the sweep
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        due      <= 1'b0;
+        eligible <= 1'b0;
+      end else if (advance) begin
+        due      <= test_valid && test_open &&
+                    ($signed(test_slack) < $signed(16'd224)
+                       ? $signed(test_slack) <= $signed({3'd0, test_thr}) || test_later_due
+                       : $signed(test_slack) <= $signed({3'd0, full_thr}));
+        eligible <= test_valid && test_open && !test_held &&
+                    (test_free || $signed(test_slack) <= $signed({{6{test_limit[9]}}, test_limit}));
+      end
 
     assign test_deadlines[b] = test_deadline;
     assign judge_due[b]      = due;

@@ -273,6 +273,8 @@ module hs_main
   logic [4:0]              free_dest;
   logic [NUM_CONTEXTS-1:0] ctx_held;
   logic [11:0]             sendable_cells;
+  logic                    take_valid;
+  logic [11:0]             take_bucket;
   logic [11:0]             tier2_cells;
 
   logic [NUM_PORTS-1:0][11:0] cfg_port_vid;
@@ -405,6 +407,8 @@ module hs_main
     .cw_tag            (cw_tag),
     .idle_close_req    (idle_close_req),
     .sendable_cells    (sendable_cells),
+    .take_valid        (take_valid),
+    .take_bucket       (take_bucket),
     .xoff_eff          (xoff_eff),
     .hold_epoch        (hold_epoch),
     .now_ts            (now_ts),
@@ -427,7 +431,6 @@ module hs_main
   logic [4:0]   cq_dest;
   logic         ev_enqueue;
   logic         ev_dequeue;
-  logic         take_valid;
   logic [4:0]   take_dest;
   logic [1:0]   take_class;
   logic         take_judged;
@@ -478,6 +481,7 @@ module hs_main
     .take_class         (take_class),
     .take_judged        (take_judged),
     .take_residual      (take_residual),
+    .take_bucket        (take_bucket),
     .take_late          (take_late),
     .occupancy          (occupancy),
     .ev_ecc_corrected   (ev_ecc_corrected),

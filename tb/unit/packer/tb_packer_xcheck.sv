@@ -33,6 +33,7 @@ module tb_packer_xcheck;
     .rd_en, .rd_data ('0),
     .cw_valid, .cw_ready (1'b1), .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
     .idle_close_req (1'b1), .sendable_cells (12'd0), .xoff_eff (32'd0), .hold_epoch ('0),
+    .take_valid (1'b0), .take_bucket (12'd0),
     .now_ts (16'd0),
     .cfg_budget (9'd0), .cfg_close_margin (9'd511),
     .cfg_fill_threshold (7'd64), .cfg_hold ({4{9'd3}}),
