@@ -32,6 +32,8 @@ Ports
    now_ts              in    16
    xoff_eff            in    32     destination ``d`` held when bit ``d`` is set
    sendable_cells      in    12
+   take_valid          in    1      a cell was taken from the buffer
+   take_bucket         in    12     ``deadline[15:4]`` of that cell
    idle_close_req      in    1      pulse
    cfg_budget          in    9      ticks from ``frm_ts`` to a frame's deadline
    cfg_close_margin    in    9      ticks, see the flush scanner below
@@ -391,18 +393,14 @@ cell deadline and the fill (6 bits). The copy is split into four banks of 32
 contexts by ``ctx[6:5]``, and each step of the sweep reads entry ``ctx[4:0]``
 of all four banks, so a sweep visits the 128 contexts in 32 steps. The four
 contexts of a step (for example 5, 37, 69 and 101) have the same class.
-Context ``c`` is due when
-
-``(deadline_c - now_ts)`` as a signed 16-bit value
-``<= cfg_close_margin + ((sendable_cells x 5) >> 3)``
-
-and the scanner then raises a deadline close for ``c`` and pauses until the
+Context ``c`` is due when its slack ``deadline_c - now_ts`` (a signed
+16-bit value) has fallen to the close threshold of its deadline, described
+below. The scanner then raises a deadline close for ``c`` and pauses until the
 cycle after SEL takes it. The take cycle itself is waited out because
 ``close_take`` comes through the pipeline stall, and an enable of every sweep
-register built from it put the scanner on the packer's slowest path. The second term is the link time of the sendable cells in ticks,
-since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick. When several
-contexts of one step are due, their closes are raised one at a time, lowest
-bank first, and the sweep moves on after the last of them.
+register built from it put the scanner on the packer's slowest path. When
+several contexts of one step are due, their closes are raised one at a time,
+lowest bank first, and the sweep moves on after the last of them.
 
 The step takes three stages. The bank outputs go straight into the slack
 subtractors, the due and eligibility compares and the order of the four
@@ -413,11 +411,64 @@ two stages, plus two cycles for each other due context of its step once SEL
 takes their closes. This is the scanner's row of the close margin
 (:doc:`rates`).
 
-With the defaults the second term uses up the whole hold from about 225
-queued cells on, and a tail is then closed as soon as it is written. We keep
-the term as it is, because at that depth every queued cell may have an
-earlier deadline than the tail. What stops short frames from staying
-unmerged behind such a queue is the drain in admission (:doc:`rates`).
+Close threshold
+~~~~~~~~~~~~~~~
+
+A partial cell must leave enough time for the cells that the scheduler sends
+ahead of it. The scheduler sends the earliest deadline first, so those are
+the queued cells with an earlier deadline, not the whole queue. The
+threshold of a cell whose deadline lies in bucket ``j`` (buckets of 16 ticks,
+``deadline[15:4]``, counted from the bucket of ``now_ts``) is
+
+``cfg_close_margin + (min(sendable_cells, ahead_j) x 5) >> 3``
+
+where ``ahead_j`` counts the cells in the buffer whose deadline is not later
+than bucket ``j``. The second term is the link time of those cells in ticks,
+since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick. With one threshold
+over all sendable cells, a round of in-step tails that queued many cells
+with late deadlines shortened the hold of every other tail, and the tails
+that then closed unmerged queued more cells (:doc:`rates`).
+
+``hs_packer_ahead`` keeps the counts. A cell is counted from the cycle the
+drain hands its second half to the buffer until the buffer reports its take
+(``take_valid``, ``take_bucket``). Each cell is binned by its deadline when
+it is queued, and 32 counters hold, for each bucket ``j``, the cells known to
+be later than ``j``. When ``now_ts`` enters a new bucket every counter moves
+down one place, so a cell whose deadline has passed counts as ahead of every
+tail. 33 buckets reach 528 ticks, beyond the largest ``cfg_budget`` of 511,
+so every cell is binned when it is queued. ``ahead_j`` is the count of all
+queued cells less the later count of ``j``, so only an error in the later
+counts could make it too small. A take lowers them only while its deadline
+lies in the window, and a cell that waited 2^16 ticks (5.8 ms, a destination
+held that long) can look as if it were in the window again. Its take then
+lowers a later count that it was never in, which only closes cells earlier,
+and the counts saturate at zero for the same reason. The bound by
+``sendable_cells`` leaves out the cells of held destinations and tier-2
+cells, as before.
+
+Thresholds are given for the 16 buckets from that of ``now_ts``. A cell 224
+ticks or more from its deadline takes the threshold over all sendable cells,
+as before. A queued cell reaches the judge stage's compare eight cycles
+after the drain hands it over, as it did through ``sendable_cells``, so the
+cells that the close margin allows for in the drain and the enqueue are the
+same. A take reaches it four cycles later than through ``sendable_cells``,
+which only closes cells earlier.
+
+With a threshold per bucket, a tail could fall due before one with an
+earlier deadline, if the bucket between them holds many cells. The earlier
+tail would then close after the later one and be sent ahead of it, which the
+close margin does not allow for. So a cell is also due when any later bucket
+is due at its first tick (``near_due``, worked out in the unit from the same
+thresholds and one tick ahead of ``now_ts``), and when the threshold over all
+sendable cells reaches 224 ticks. The cells then fall due in the order of
+their deadlines, as with a single threshold, up to the change of the counts
+within the two cycles between the unit and the judge stage. Such a close
+can only come early.
+
+With the defaults a queue of about 225 cells that are all due before a tail
+uses up its whole hold, and the tail is then closed as soon as it is
+written. What stops short frames from staying unmerged behind such a queue
+is the drain in admission (:doc:`rates`).
 
 Idle close
 ~~~~~~~~~~

@@ -177,13 +177,13 @@ these bands any spread works.
 
 Inside the envelope, line rate and the bound both hold. For example, 64- and
 65-byte frames merge over all 128 contexts, with 1.7 us (13 %) of hold time to
-spare (the next frame comes after 10.9 us). Frames that take the contexts in
-strict turn are the exception given at the end of the next section. 117-byte frames over 128 contexts
+spare (the next frame comes after 10.9 us), also when they take the contexts
+in strict turn (end of the next section). 117-byte frames over 128 contexts
 are outside. Each context sees a frame every 17.5 us, every frame costs three
 cells and the offer is 21.9 M cells/s. The queue then grows, the
 ``sendable_cells`` term of the close threshold grows with it and shortens the
 hold, and admission rule (c) below drops whole frames once the backlog limit
-is reached, each time followed by a drain down to 7 queued cells. The admitted
+is reached, each time followed by a drain down to 30 queued cells. The admitted
 frames still meet the bound. Mixed traffic fits when its cell rate stays below
 the link, where a frame counts as merged only if its context's next frame
 comes within the hold time.
@@ -237,10 +237,16 @@ the time by which the frame's last byte must reach the LVDS pins. Two things
 keep a cell within it. A full cell is queued at once, and admission keeps the
 queue short enough (rule (c)). A partial cell is closed when
 
-``deadline - now_ts <= cfg_close_margin + (sendable_cells x 5) / 8``
+``deadline - now_ts <= cfg_close_margin + (ahead x 5) / 8``
 
 which leaves the link time of the cells queued ahead (0.6 ticks each, 5/8 in
-the threshold) plus a fixed margin for everything else.
+the threshold) plus a fixed margin for everything else. The scheduler sends
+the earliest deadline first, so ``ahead`` counts only the sendable cells whose
+deadline is not later than the cell's, in buckets of 16 ticks, and cells fall
+due in the order of their deadlines (close threshold, :doc:`packer`). A cell
+with an earlier deadline that closes later would be sent ahead of the closed
+one, and the order keeps that to the cells of one sweep, which the margin
+below allows for.
 
 .. table:: Close margin
 
@@ -299,33 +305,34 @@ have no closed bound for their sum. The full-rate runs measure it.
 
 The tightest case inside the envelope is 65-byte frames over 128 contexts.
 The next frame of a context comes after 10.9 us (122.4 ticks) and the hold is
-141 ticks less 0.625 per queued cell, so merging holds while at most 29
-cells are queued. At 72 % load the queue is normally a few cells, and a
-frame that waits a few ticks in admission while the eight ports line up
-still finds its tail open. The spare matters because the loop is unstable.
-A tail closed unmerged adds a cell to the queue, the longer queue shortens
-every other hold, and more tails close unmerged until admission drops
+141 ticks less 0.625 per cell due before the tail, so merging holds while at
+most 29 such cells are queued. At 72 % load the queue is normally a few
+cells, and a frame that waits a few ticks in admission while the eight ports
+line up still finds its tail open. The spare matters because the loop is
+unstable. A tail closed unmerged adds a cell that is due early, the other
+holds get shorter, and more tails close unmerged until admission drops
 frames.
 
-The spare is smallest when every next frame on any port takes the next
+The queue rises most when every next frame on any port takes the next
 context in turn, so that the tails of all contexts fill in step. A 65-byte
 frame adds 9 bytes to its context's tail (fill 13, 22, and so on up to 58),
 and the frame that meets a tail of 58 closes two cells. Every seventh round
 (every eighth at 64 bytes) therefore sends two cells per frame, 23.5 M
 cells/s for one round of 10.9 us, and the queue can rise by up to
-``(23.5 - 18.75) M/s x 10.9 us`` = 52 cells, which takes 32 ticks off every
-hold. That is more than the 18.6 ticks to spare, so the pattern holds only
-while the chains are far enough out of step to keep the peak under 29
-cells. ``full_65_128ctx_turns`` and ``full_64_128ctx_turns`` send this
-pattern and drop nothing at reset values, but with the largest hold and
-fill threshold 64 they drop 137 of 1,416 and 139 of 1,792 frames, and
-``full_65_128ctx_phase``, the same traffic with other phases of the port
-clocks, drops 137 of 1,416 at reset values, each in one drain (a known
-issue). The close threshold counts every queued cell,
-although most cells of such a round carry a later deadline than the tails
-that fall due meanwhile, so the earliest-deadline scheduler sends those tails
-first. ``full_65_128ctx`` and ``full_64_128ctx`` pick each frame's context at
-random, so their tails do not fill in step.
+``(23.5 - 18.75) M/s x 10.9 us`` = 52 cells. The first cell of each such pair
+completes the old tail and is due about 43 ticks after it is queued. The
+second holds the rest of the new frame and carries its deadline, 165 ticks
+out. The scheduler sends the first cells at once, and the later ones are
+gone about 7 us after the round, long before they could be due ahead of any
+open tail. They therefore count against no hold, and the round costs the
+tails nothing. Counted against every tail, as with one threshold over all
+sendable cells, the 52 cells took 32 ticks off every hold, more than the
+18.6 ticks to spare, and the rounds ended in a drain that dropped about
+10 % of the frames. ``full_65_128ctx_turns``, ``full_64_128ctx_turns`` and
+``full_65_128ctx_phase`` send this pattern with different phases of the
+port clocks and the first context. ``full_65_128ctx`` and
+``full_64_128ctx`` pick each frame's context at random, so their tails do
+not fill in step.
 
 Admission
 ---------
@@ -497,7 +504,7 @@ Drain
 A frame that fails rule (c) therefore starts a drain. During a drain, rule
 (c) fails for every frame of a destination that is not held, until the
 buffer's ``sendable_cells``, its tier-1 cells queued for destinations that
-are not held, has fallen to ``cfg_backlog_limit / 32`` (7 cells with the
+are not held, has fallen to ``cfg_backlog_limit / 8`` (30 cells with the
 default). The next frame is checked against the full limit as usual, and the
 drain ends when it passes. Frames of held destinations are decided by rules
 (a) and (b) as before. The drain only drops more, so the latency bound rests
@@ -513,17 +520,22 @@ destination for about a hold time.
 Dropping every short frame for a few microseconds loses fewer frames than
 holding the queue at the limit. An admitted 64-byte frame that cannot merge
 takes two cells of the link, where a merged one takes 1.14, so each frame
-admitted in the loop keeps the queue deep for the frames after it. The end
-level is set so that tails merge again once the drain is over. Each queued
-cell shortens the hold by 5/8 tick, so at 7 cells the hold is at least
-``cfg_budget - cfg_close_margin - 7 x 5/8`` = 124.6 ticks (11.1 us). That is
-longer than the 122.4 ticks (10.9 us) after which the next frame of a context
-comes in the tightest case inside the envelope, 65-byte frames over 128
-contexts, so those tails merge. An end at 30 cells would leave a hold of 110
-ticks, the same tails would close unmerged, and their extra cells would fill
-the queue again. The first frame into each context after the drain queues
-only its full cell, at most 11.9 M cells/s against the link's 18.75 M, so the
-queue stays short and the tails merge as in the envelope above.
+admitted in the loop keeps the queue deep for the frames after it. After
+the drain the tails must merge again. The cells still queued at its end
+belong to frames stamped before it started, so they are due before any tail
+opened after it and leave within ``30 x 0.6`` = 18 ticks. A new tail is
+judged only after 122 ticks or more, when they have gone, so they take
+nothing off its hold (close threshold, :doc:`packer`). The first frame into
+each context after the drain queues only its full cell, at most 11.9 M
+cells/s against the link's 18.75 M, so the queue stays short and the tails
+merge as in the envelope above.
+
+The end level is also what keeps the link busy in overload. The frames
+admitted at the end of a drain reach the buffer about a microsecond later,
+and until then the link sends the cells still queued. A drain that ran down
+to 7 cells left the link idle for part of that time after every drain, and
+117-byte frames over 128 contexts in turn carried 18.0 M cells/s with it,
+against the rates of the overload table above with the end at 30 cells.
 
 Time to recover
 ~~~~~~~~~~~~~~~
@@ -730,14 +742,16 @@ bound rests on the same arithmetic as above whatever the hold.
 
 A hold ``h`` can act before the deadline close only while
 
-``h < cfg_budget - cfg_close_margin - ((sendable_cells x 5) >> 3)``
+``h < cfg_budget - cfg_close_margin - ((ahead x 5) >> 3)``
 
 because an idle close needs ``slack <= cfg_budget - h`` and the deadline close
-takes the cell once ``slack <= cfg_close_margin`` plus the queue term. With
+takes the cell once ``slack <= cfg_close_margin`` plus the queue term, where
+``ahead`` counts the sendable cells due before the cell (close threshold,
+:doc:`packer`). With
 the defaults (165 and 24) any hold of 141 ticks (12.5 us) or more acts as an
 infinite hold, and the largest value, 511, does so at any queue depth. A hold
-of 60 ticks (5.3 us) acts as an infinite hold once more than 129 cells are
-sendable.
+of 60 ticks (5.3 us) acts as an infinite hold once more than 129 sendable
+cells are due before the cell.
 
 Cells per frame of 64-byte frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -959,6 +973,13 @@ least ``255 x 106.7 ns`` = 27.2 us from first to last. A cell taken that long af
 wrap can therefore only make the monitor judge a late cell that it should
 have left out, and only when its destination was held a multiple of 128
 times in that time.
+
+A train that LINK_CTRL forces is not a hold for the monitor, because it sets
+no XOFF bit and moves no epoch. The cells that wait through it are judged
+when the link is back, so they can lower MIN_RESIDUAL below zero and count in
+LATE_CELLS, although the bound does not cover them (its conditions above).
+After a forced train the host writes CLEAR in COUNTER_CTRL once LINK_STATUS
+shows RUN again and those cells have gone.
 
 Comparison point
 ~~~~~~~~~~~~~~~~

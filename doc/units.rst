@@ -168,8 +168,12 @@ half 0 first.
                            the transmit FIFO has room, so close the open cell
                            with the earliest deadline
    sendable_cells    12    tier-1 cells queued for destinations that are not
-                           held, to the packer's flush scanner and to the
+                           held, to the packer's close thresholds and to the
                            classifier's drain
+   take_valid        1     pulse, a cell was taken for sending (below), also
+                           to the packer
+   take_bucket       12    with ``take_valid``, ``deadline[15:4]`` of the
+                           cell, to the packer's close thresholds
    tier2_cells       12    tier-2 cells queued for destinations that are not
                            held
    free_valid        1     a cell was sent and its buffer cell freed
@@ -371,7 +375,8 @@ Take interface
 
 The buffer reports every take to the core block of ``hs_host``, from the
 commit of the take, which is the cycle that gives the cell its sequence
-number. The core block keeps the monitor's results.
+number. The core block keeps the monitor's results. ``take_valid`` also goes
+to the packer with ``take_bucket``.
 
 .. table:: Takes, hs_buffer to hs_host (core_clk)
 

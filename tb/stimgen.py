@@ -102,8 +102,9 @@ GENERATOR_KEYS = {"count", "length", "pick", "vids", "pcps", "rate", "errors", "
 ERROR_KINDS = {"fcs", "runt", "oversize", "rx_er"}
 
 # A generator with "turns" takes its VLAN and PCP pairs from one walk shared by
-# every port, in order of frame start
-GENERATOR_KEYS |= {"turns"}
+# every port, in order of frame start. "contexts": K restarts the walk after
+# its first K pairs, for an even spread over fewer contexts than the pairs
+GENERATOR_KEYS |= {"turns", "contexts"}
 
 # A generator with "gap_walk": N lengthens the gap after its i-th frame by i
 # modulo N byte times, so a periodic stream meets the core's own periodic
@@ -441,6 +442,7 @@ def take_turns(scenario, frames):
     for number, (_, port, frame, item) in enumerate(sorted(turns, key=lambda turn: turn[:2])):
         vids = item.get("vids", [None])
         pcps = item.get("pcps", [0])
+        number %= item.get("contexts", len(vids) * len(pcps))
         vid = vids[(number // len(pcps)) % len(vids)]
         pcp = pcps[number % len(pcps)]
         data, rx_error_at = frame_bytes(port, frame["id"], len(frame["data"]) // 2, vid, pcp,
