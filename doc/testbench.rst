@@ -758,6 +758,13 @@ it does not implement, and names the file and the key, before anything runs.
                                   delivered frame
    hold_check                     Bounds on the hold checker's counts by name, a
                                   number for the least count or ``min`` and ``max``
+   link_rate                      ``min`` and ``max`` of the cells on the fabric link
+                                  in M cells/s, counted from ``from_us`` after ``go``
+                                  (default 0) to the last byte of the last frame at
+                                  the RGMII pins
+   admission_drops                ``max``, the most frames dropped at admission as the
+                                  ports' ADMISSION_DROPS add up, and ``max_share``,
+                                  the most as a share of the frames sent
    accesses                       Groups of register accesses, each with ``ops`` and
                                   either ``at_us`` or ``before`` (``configure`` or
                                   ``go``), see below
@@ -951,7 +958,12 @@ scoreboard on a consistent set of logs made with the model and on a copy with
 one cell byte changed, and passes only if the first passes and the second
 fails. It also checks ``expected_routes`` on the consistent logs, where the
 true route of port 0's VLAN 100 must pass, and a wrong destination and a VLAN
-that the port never sent must fail.
+that the port never sent must fail. The bounds of ``link_rate`` and
+``admission_drops`` are tried there too. On the consistent logs, which carry
+1.40 M cells/s from ``go`` and no drop, a bound that holds must pass. A rate
+bound of 1,000 M cells/s, a copy whose ADMISSION_DROPS of port 0 reads 1
+against a ``max`` of 0 or a ``max_share`` of 5 %, and an unknown key in
+either entry must fail.
 
 Repeatable runs
 ---------------
@@ -1076,6 +1088,10 @@ The scoreboard fails the run on any of the following.
    Hold checker                    ``hold.log`` ends with its summary and lists
                                    no finding, and every count lies within
                                    ``hold_check``
+   Link rate                       Cells on the fabric link within
+                                   ``link_rate``, over at least 10 us
+   Admission drops                 The sum of ADMISSION_DROPS within
+                                   ``admission_drops``
    Lane modes                      The lane checks above, where the scenario
                                    has ``lanes``
    Unknown values                  No X or Z on the fabric outputs,
@@ -1223,9 +1239,10 @@ Scenarios
    bench_models            Bench models against each other and ``hsmodel.link``
    bench_qspi              QSPI host model against the design's QSPI slave
    bench_scoreboard        Scoreboard against clean logs and logs with a planted
-                           error, slot write or sequence fault, and its
+                           error, slot write or sequence fault, its
                            ``expected_routes`` check with a true and two false
-                           routes
+                           routes, and its ``link_rate`` and ``admission_drops``
+                           bounds met and missed
    bench_lanes             Lane pattern and lane checker of the bench against
                            ``hsmodel.prbs``
    smoke                   Eight ports, 64 to 1,522 bytes, every error kind, drifting

@@ -1722,6 +1722,53 @@ class Run:
         if last - first > 10_000:
             self.result.figures["cell_rate"] = cells / (last - first) * 1000
 
+    def check_link_rate(self, sent):
+        """Cells on the fabric link from from_us after go to the last byte of the traffic."""
+        bound = self.scenario["link_rate"]
+        go = self.bench["go"]
+        if go is None or not sent:
+            self.result.fail("link_rate: no traffic to measure")
+            return
+        start = go + bound.get("from_us", 0) * 1000
+        end = max(frame["last_ns"] for frame in sent)
+        if end - start < 10_000:
+            self.result.fail(f"link_rate: the traffic ended {(end - go) / 1000:.2f} us after go, "
+                             f"less than 10 us after from_us")
+            return
+        cells = sum(1 for slot in self.fabric["cells"] if start <= slot.start_ns <= end)
+        rate = cells / (end - start) * 1000
+        self.result.figures["model"].append(
+            f"link rate {rate:.2f} M cells/s from {(start - go) / 1000:.0f} to "
+            f"{(end - go) / 1000:.1f} us")
+        if rate < bound.get("min", 0.0) or rate > bound.get("max", float("inf")):
+            self.result.fail(f"link_rate: {rate:.2f} M cells/s, bounds {bound}")
+
+    def check_admission_drops(self):
+        """The ports' ADMISSION_DROPS summed, against a count and a share of the frames sent."""
+        bound = self.scenario["admission_drops"]
+        drops = self.result.figures["drops"]
+        frames = self.result.figures["frames"]
+        if not frames:
+            self.result.fail("admission_drops: no frame was sent")
+            return
+        share = drops / frames
+        self.result.figures["model"].append(
+            f"admission drops {drops} of {frames} ({share * 100:.1f} %)")
+        if drops > bound.get("max", float("inf")) or share > bound.get("max_share", 1.0):
+            self.result.fail(f"admission_drops: {drops} of {frames} frames ({share * 100:.1f} %), "
+                             f"bounds {bound}")
+
+    def check_bounds(self, sent):
+        problems = stimgen.bound_problems(self.scenario)
+        for text in problems:
+            self.result.fail(f"scenario: {text}")
+        if problems:
+            return
+        if "link_rate" in self.scenario:
+            self.check_link_rate(sent)
+        if "admission_drops" in self.scenario:
+            self.check_admission_drops()
+
     def check(self):
         self.check_bench()
         self.windows = self.reset_windows()
@@ -1750,6 +1797,7 @@ class Run:
         self.check_model_entries()
         self.check_hold()
         self.measure_rate(sent)
+        self.check_bounds(sent)
         return self.result
 
 

@@ -234,6 +234,51 @@ def check_routes(clean, directory):
     return failures, texts
 
 
+# Bounds on the clean logs (1.40 M cells/s from go, no drop) and whether each
+# must pass. The third field makes port 0's ADMISSION_DROPS read 1.
+BOUNDS = dict(
+    rate_met=("link_rate", dict(min=0.5, from_us=0), False, True),
+    rate_missed=("link_rate", dict(min=1000, from_us=0), False, False),
+    rate_unknown_key=("link_rate", dict(min=0.5, least=1), False, False),
+    drops_met=("admission_drops", dict(max=0, max_share=0.0), False, True),
+    drops_missed=("admission_drops", dict(max=0), True, False),
+    share_missed=("admission_drops", dict(max_share=0.05), True, False),
+    drops_unknown_key=("admission_drops", dict(max=5, share=0.5), False, False))
+
+
+def add_drop(directory):
+    """ADMISSION_DROPS of port 0 reads 1."""
+    path = directory / "bench.log"
+    address = f"Q {regmap.port_counter(0, 'admission_drops'):04x} "
+    lines = [f"{address}00000001 a0" if line.startswith(address) else line
+             for line in path.read_text().splitlines()]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def check_bounds(clean, directory):
+    """link_rate and admission_drops on the clean logs: bounds met pass, the others fail."""
+    failures = []
+    texts = []
+    for name, (key, bound, drop, passes) in BOUNDS.items():
+        bounded = directory / f"bounds_{name}"
+        shutil.copytree(clean, bounded)
+        if drop:
+            add_drop(bounded)
+        (bounded / "scenario.json").write_text(json.dumps({**SCENARIO, key: bound}))
+        outcome = scoreboard.check(bounded)
+        caught = [text for text in outcome.failures
+                  if text.startswith(f"{key}:") or text.startswith("scenario:") and key in text]
+        if passes and outcome.failures:
+            failures += [f"bound {name}: {text}" for text in outcome.failures]
+        elif not passes and not caught:
+            failures.append(f"the bound {name} was not caught")
+        elif caught:
+            texts.append(f"{name} caught: {caught[0]}")
+        else:
+            texts.append(f"{name} met: {outcome.figures['model'][-1]}")
+    return failures, texts
+
+
 def run(directory):
     directory = Path(directory)
     clean = directory / "clean"
@@ -271,5 +316,8 @@ def run(directory):
     found, routes = check_routes(clean, directory)
     failures += found
     texts += routes
+    found, bounds = check_bounds(clean, directory)
+    failures += found
+    texts += bounds
     return failures, (f"clean: {first.summary()}; planted error caught: {caught}; "
                       f"planted slot write caught: {caught_slot}; " + "; ".join(texts))

@@ -116,6 +116,11 @@ EVENT_KEYS["expected_routes"] = {"port", "vid", "pcp", "destination", "class"}
 REQUIRED_EVENT_KEYS["expected_routes"] = {"port", "vid", "destination", "class"}
 TOP_KEYS |= {"expected_routes"}
 
+# Bounds on the fabric link's cell rate over the traffic and on the sum of
+# the ports' admission drops
+BOUND_KEYS = dict(link_rate={"min", "max", "from_us"}, admission_drops={"max", "max_share"})
+TOP_KEYS |= set(BOUND_KEYS)
+
 MODEL_KEYS = {"file", "constant", "checks"}
 
 # Register accesses: group keys, and per operation the keys it takes besides its own
@@ -146,6 +151,22 @@ def optional_object(scenario, name, known):
     if not isinstance(value, dict):
         return None, [f"{name} must be an object"]
     return value, unknown(name + ".", value, known)
+
+
+def bound_problems(scenario):
+    """The problems of the link_rate and admission_drops entries."""
+    problems = []
+    for name, known in BOUND_KEYS.items():
+        bound, found = optional_object(scenario, name, known)
+        problems += found
+        if bound is None:
+            continue
+        if not set(bound) & (known - {"from_us"}):
+            problems.append(f"{name} needs one of {', '.join(sorted(known - {'from_us'}))}")
+        for key, value in bound.items():
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or value < 0:
+                problems.append(f"{name}.{key} must be a number of at least 0")
+    return problems
 
 
 def parse_check(text):
@@ -235,6 +256,7 @@ def check_keys(scenario):
                      for name in sorted(IDENTIFICATION_KEYS - set(identification))]
 
     problems += optional_object(scenario, "cell_counts", CELL_COUNT_KEYS)[1]
+    problems += bound_problems(scenario)
     skews, found = optional_object(scenario, "board_skew_ns",
                                    {str(port) for port in range(NUM_PORTS)})
     problems += found
