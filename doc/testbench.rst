@@ -1372,6 +1372,12 @@ Scenarios
    full_64_128ctx_turns    The same with 64-byte frames, for 150 us
    full_65_128ctx_phase    full_65_128ctx_turns with other phases of the port
                            clocks (seed 38)
+   full_65_128ctx_phase_2  The same at seed 39, where port 7 starts the walk
+   full_65_128ctx_phase_3  The same at seed 58, where port 2 starts it
+   full_117_128ctx_turns   117-byte frames in the same turns, 12,000 frames. The
+                           overload is dropped at admission, at most 1,905
+                           frames, and the link carries at least 18.39 M cells/s
+                           from 20 us after ``go``
    xoff_beyond_fill        Destination 0 held for 5 ms, the others at line rate
                            (R3)
    r4_long_then_short      Eight 1,522-byte frames into one context, then 64-byte
