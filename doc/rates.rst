@@ -200,10 +200,25 @@ comes within the hold time.
 
 In overload the drain costs some throughput. After each drain the queue is
 nearly empty, so the tails merge for a while and the link idles for about
-5 us before the backlog builds up again. This scenario is not among the
-committed ones, and its figures are those of a drain that ended on
-``sendable - tier2_cells`` at 30 units. It has not been repeated with the
-drain ending on queued cells. The release scenario ``full_117_128ctx`` picks
+5 us before the backlog builds up again. The figures above are those of a
+drain that ended on ``sendable - tier2_cells`` at 30 units. The With drain
+column gives the bounds of the release scenario ``full_117_128ctx_turns``,
+which sends this traffic and counts the link rate from 20 us after the
+start. On the RTL of commit f1db7f1 it gave the figures below under
+Verilator. The latency bound held for every admitted frame, although the
+worst case is 0.5 us closer to it than in the table above.
+
+.. table:: full_117_128ctx_turns on the RTL of commit f1db7f1
+
+   ===========================  ================  ================
+   Figure                       Reset values      Both features on
+   ===========================  ================  ================
+   Admission drops              1,861 (15.5 %)    1,878 (15.7 %)
+   Link rate from 20 us         18.49 M cells/s   18.47 M cells/s
+   Worst latency                14.08 us          14.19 us
+   ===========================  ================  ================
+
+The release scenario ``full_117_128ctx`` picks
 its contexts at random, so about half of its tails merge, it stays under the
 link (18.40 M cells/s) and it drops nothing, with or without the drain.
 
@@ -320,11 +335,15 @@ cells. ``full_65_128ctx_turns`` and ``full_64_128ctx_turns`` send this
 pattern and drop nothing at reset values, but with the largest hold and
 fill threshold 64 they drop 137 of 1,416 and 139 of 1,792 frames, and
 ``full_65_128ctx_phase``, the same traffic with other phases of the port
-clocks, drops 137 of 1,416 at reset values, each in one drain (a known
-issue). The close threshold counts every queued cell,
+clocks, drops 137 of 1,416 at reset values, each in one drain. These
+figures are of a close threshold that counts every queued cell,
 although most cells of such a round carry a later deadline than the tails
 that fall due meanwhile, so the earliest-deadline scheduler sends those tails
-first. ``full_65_128ctx`` and ``full_64_128ctx`` pick each frame's context at
+first. On the RTL of commit f1db7f1, whose threshold counts the queued cells
+due before the tail, the three scenarios and ``full_65_128ctx_phase_2`` and
+``full_65_128ctx_phase_3`` (seeds 39 and 58, where ports 7 and 2 start the
+walk) dropped nothing in either release pass, with worst latencies of 13.58
+to 13.69 us. ``full_65_128ctx`` and ``full_64_128ctx`` pick each frame's context at
 random, so their tails do not fill in step.
 
 Admission

@@ -343,73 +343,80 @@ because a QSPI frame takes several microseconds, so they are driven directly.
 
 .. table:: Full-rate tests (Verilator, outside CI, needed for a release)
 
-   =====================  ===============================================================
-   Test                   What it shows
-   =====================  ===============================================================
-   full_1522_one_context  Eight ports of 1,522-byte frames into one context at line rate.
-                          No port FIFO overflow, no slot written while draining, the
-                          bound on all frames (R2, L3).
-   full_64_64ctx          64-byte frames at line rate over 64 contexts. Line rate, no
-                          admission drop, the bound (R1).
-   full_64_128ctx         As above over 128 contexts (R1).
-   full_65_64ctx          65-byte frames over 64 contexts (R1).
-   full_65_128ctx         65-byte frames over 128 contexts, the tightest case inside the
-                          envelope (R1, D2).
-   full_117_128ctx        117-byte frames over 128 contexts picked at random, outside the
-                          envelope in the rates page's sense. About half the tails merge,
-                          the offer stays under the link and nothing is dropped; the bound
-                          holds (R1, L1).
-   full_64_one_context    Eight ports of 64-byte frames of one VLAN and one PCP at line
-                          rate into one context for 60 us, so that the context must take
-                          a frame every 7.6 core cycles. No admission drop, every frame
-                          delivered in order, and the bound on every frame.
-   full_65_one_context    The same with 65-byte frames.
-   full_65_128ctx_turns   65-byte frames at line rate on eight ports for 120 us, in which
-                          each next frame to start on any port takes the next of the 128
-                          contexts (``"turns"``). Each open tail then waits as long as an
-                          even spread allows for the next frame of its context. No
-                          admission drop, and the bound on every frame.
-   full_64_128ctx_turns   The same with 64-byte frames for 150 us. Both are known misses
-                          in the second release pass (W4).
-   full_65_128ctx_phase   full_65_128ctx_turns with other phases of the port clocks
-                          (seed 38). A known miss in both passes (W4).
-   xoff_beyond_fill       Destination 0 held for 5 ms, past its fill time, while the
-                          others run at line rate. No loss for the others (R3).
-   r4_long_then_short     Eight 1,522-byte frames to one context, then 64-byte frames to
-                          other contexts, twice. The bound on all frames, and no admission
-                          drop after the recovery time of the rates page (R4 case A, D3).
-   recovery_half_burst    Four 1,522-byte frames to one context, half the burst of
-                          r4_long_then_short, then 64-byte frames to other contexts,
-                          twice. No admission drop after the recovery time of the
-                          rates page.
-   recovery_drain_burst   Seven 1,522-byte frames to one context, the smallest burst of
-                          this pattern that starts the drain, then 64-byte frames,
-                          twice. Each burst must start a drain, shown by a drop that only
-                          rule (c) can make, and no frame may be dropped once the
-                          recovery time of the rates page (21.9 us) has passed.
-   r4_backlog_release     A 213-cell backlog released at XON while fresh 64-byte frames
-                          of other destinations arrive. The bound on fresh frames, the
-                          backlog drains, rule (d) drops end (R4 case B, L2).
-   xon_release_1518       One destination held until it reaches its limit, then released
-                          while line-rate 1,518-byte frames run to the others. Tier 1
-                          keeps line rate and the bound while tier 2 drains (D1).
-   full_mixed             Random lengths and contexts inside the envelope at line rate on
-                          all ports for 10 ms (D3).
-   fc_clk_stop_1ms        fc_clk stopped for 1 ms. Stop time and relink measured (R7).
-   seq_wrap               Eight ports of 1,522-byte frames into one context of
-                          destination 5, the only numbered one, for 67,520 cells. The
-                          far end must see the number go from 65,535 flagged to 0 with
-                          the flag clear (``seq_wraps_at_least`` 1), and every cell
-                          carries the stamp of the model (U1).
-   phy_absent_short       phy_absent cut short, the scenario of the second four-state run.
-   smoke_features         smoke with SEQ_ENABLE all ones, FILL_THRESHOLD 64 and every HOLD
-                          at 511, the second scenario of the gate-level run.
-   smoke_short_features   smoke_short with the same settings, the third four-state run.
-   pin_reset_training     Five board resets under line-rate traffic. Training only from
-                          the return of the lanes until the far end locks again.
-   fc_slip_2              fc_slip_1 with slips of 2 and 15 cycles.
+   ======================  ===============================================================
+   Test                    What it shows
+   ======================  ===============================================================
+   full_1522_one_context   Eight ports of 1,522-byte frames into one context at line rate.
+                           No port FIFO overflow, no slot written while draining, the
+                           bound on all frames (R2, L3).
+   full_64_64ctx           64-byte frames at line rate over 64 contexts. Line rate, no
+                           admission drop, the bound (R1).
+   full_64_128ctx          As above over 128 contexts (R1).
+   full_65_64ctx           65-byte frames over 64 contexts (R1).
+   full_65_128ctx          65-byte frames over 128 contexts, the tightest case inside the
+                           envelope (R1, D2).
+   full_117_128ctx         117-byte frames over 128 contexts picked at random, outside the
+                           envelope in the rates page's sense. About half the tails merge,
+                           the offer stays under the link and nothing is dropped; the bound
+                           holds (R1, L1).
+   full_64_one_context     Eight ports of 64-byte frames of one VLAN and one PCP at line
+                           rate into one context for 60 us, so that the context must take
+                           a frame every 7.6 core cycles. No admission drop, every frame
+                           delivered in order, and the bound on every frame.
+   full_65_one_context     The same with 65-byte frames.
+   full_65_128ctx_turns    65-byte frames at line rate on eight ports for 120 us, in which
+                           each next frame to start on any port takes the next of the 128
+                           contexts (``"turns"``). Each open tail then waits as long as an
+                           even spread allows for the next frame of its context. No
+                           admission drop, and the bound on every frame.
+   full_64_128ctx_turns    The same with 64-byte frames for 150 us (W4).
+   full_65_128ctx_phase    full_65_128ctx_turns with other phases of the port clocks
+                           (seed 38, W4).
+   full_65_128ctx_phase_2  The same at seed 39, where port 7 starts the walk over the
+                           contexts (W4).
+   full_65_128ctx_phase_3  The same at seed 58, where port 2 starts it (W4).
+   full_117_128ctx_turns   117-byte frames in the same turns, 12,000 frames, so that no
+                           tail merges. The overload is dropped at admission, at most
+                           1,905 frames (15.9 %), the link carries at least 18.39 M
+                           cells/s from 20 us after the start, and the bound holds for
+                           every admitted frame (L1).
+   xoff_beyond_fill        Destination 0 held for 5 ms, past its fill time, while the
+                           others run at line rate. No loss for the others (R3).
+   r4_long_then_short      Eight 1,522-byte frames to one context, then 64-byte frames to
+                           other contexts, twice. The bound on all frames, and no admission
+                           drop after the recovery time of the rates page (R4 case A, D3).
+   recovery_half_burst     Four 1,522-byte frames to one context, half the burst of
+                           r4_long_then_short, then 64-byte frames to other contexts,
+                           twice. No admission drop after the recovery time of the
+                           rates page.
+   recovery_drain_burst    Seven 1,522-byte frames to one context, the smallest burst of
+                           this pattern that starts the drain, then 64-byte frames,
+                           twice. Each burst must start a drain, shown by a drop that only
+                           rule (c) can make, and no frame may be dropped once the
+                           recovery time of the rates page (21.9 us) has passed.
+   r4_backlog_release      A 213-cell backlog released at XON while fresh 64-byte frames
+                           of other destinations arrive. The bound on fresh frames, the
+                           backlog drains, rule (d) drops end (R4 case B, L2).
+   xon_release_1518        One destination held until it reaches its limit, then released
+                           while line-rate 1,518-byte frames run to the others. Tier 1
+                           keeps line rate and the bound while tier 2 drains (D1).
+   full_mixed              Random lengths and contexts inside the envelope at line rate on
+                           all ports for 10 ms (D3).
+   fc_clk_stop_1ms         fc_clk stopped for 1 ms. Stop time and relink measured (R7).
+   seq_wrap                Eight ports of 1,522-byte frames into one context of
+                           destination 5, the only numbered one, for 67,520 cells. The
+                           far end must see the number go from 65,535 flagged to 0 with
+                           the flag clear (``seq_wraps_at_least`` 1), and every cell
+                           carries the stamp of the model (U1).
+   phy_absent_short        phy_absent cut short, the scenario of the second four-state run.
+   smoke_features          smoke with SEQ_ENABLE all ones, FILL_THRESHOLD 64 and every HOLD
+                           at 511, the second scenario of the gate-level run.
+   smoke_short_features    smoke_short with the same settings, the third four-state run.
+   pin_reset_training      Five board resets under line-rate traffic. Training only from
+                           the return of the lanes until the far end locks again.
+   fc_slip_2               fc_slip_1 with slips of 2 and 15 cycles.
    fc_slip_15
-   =====================  ===============================================================
+   ======================  ===============================================================
 
 The CI set must stay under about eight minutes of simulation with eight jobs.
 The full-rate tests run long enough to reach steady state and report frames,
