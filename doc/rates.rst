@@ -188,22 +188,27 @@ frames still meet the bound. Mixed traffic fits when its cell rate stays below
 the link, where a frame counts as merged only if its context's next frame
 comes within the hold time.
 
-.. table:: 117-byte frames over 128 contexts in turn, 12,000 frames
+.. table:: 117-byte frames over 128 contexts in turn, 12,000 frames (``full_117_128ctx_turns``)
 
    ===========================  ================  ================
-   Figure                       Without drain     With drain
+   Figure                       Reset values      Both features on
    ===========================  ================  ================
-   Admission drops              1,670 (13.9 %)    1,905 (15.9 %)
-   Link rate                    18.72 M cells/s   18.39 M cells/s
-   Worst latency                13.40 us          13.55 us
+   Admission drops              1,861 (15.5 %)    1,878 (15.7 %)
+   Link rate from 20 us         18.49 M cells/s   18.47 M cells/s
+   Worst latency                14.08 us          14.19 us
    ===========================  ================  ================
 
-In overload the drain costs some throughput. After each drain the queue is
-nearly empty, so the tails merge for a while and the link idles for about
-5 us before the backlog builds up again. This scenario is not among the
-committed ones, and its figures are those of a drain that ended on
-``sendable - tier2_cells`` at 30 units. It has not been repeated with the
-drain ending on queued cells. The release scenario ``full_117_128ctx`` picks
+The figures are those of the RTL of commit f1db7f1 under Verilator. The link
+rate is counted from 20 us after the start to the end of the traffic. The
+drain costs some throughput in overload, because every frame is dropped
+while the queue runs down. Before admission had a drain, the same traffic
+lost 1,670 frames (13.9 %) at 18.72 M cells/s, and with the drain as first
+built, which ended at 30 units of ``sendable - tier2_cells``, it lost 1,905
+(15.9 %) at 18.39 M cells/s. The scenario takes the latter as its bounds.
+The worst latency is higher than with those releases, because the tails
+now stay open for as long as the cells due before them allow.
+
+The release scenario ``full_117_128ctx`` picks
 its contexts at random, so about half of its tails merge, it stays under the
 link (18.40 M cells/s) and it drops nothing, with or without the drain.
 
@@ -329,8 +334,9 @@ tails nothing. Counted against every tail, as with one threshold over all
 sendable cells, the 52 cells took 32 ticks off every hold, more than the
 18.6 ticks to spare, and the rounds ended in a drain that dropped about
 10 % of the frames. ``full_65_128ctx_turns``, ``full_64_128ctx_turns`` and
-``full_65_128ctx_phase`` send this pattern with different phases of the
-port clocks and the first context. ``full_65_128ctx`` and
+``full_65_128ctx_phase``, ``full_65_128ctx_phase_2`` and
+``full_65_128ctx_phase_3`` send this pattern with different phases of the
+port clocks and the first context, and none of them drops a frame. ``full_65_128ctx`` and
 ``full_64_128ctx`` pick each frame's context at random, so their tails do
 not fill in step.
 
