@@ -676,7 +676,8 @@ module hs_packer
   end
 
   // Close thresholds by deadline, from the cells handed to the buffer and
-  // the takes it reports
+  // the takes it reports. A cell counts from its first half, which the
+  // buffer accepts only with a free cell, so the second always follows.
   logic [15:0][12:0] near_thr;
   logic [16:0]       near_due;
   logic [3:0]        near_base;
@@ -688,7 +689,7 @@ module hs_packer
     .now_ts           (now_ts),
     .sendable_cells   (sendable_cells),
     .cfg_close_margin (cfg_close_margin),
-    .enq_valid        (cw_valid && cw_ready && cw_half),
+    .enq_valid        (cw_valid && cw_ready && !cw_half),
     .enq_bucket       (cw_deadline[15:4]),
     .take_valid       (take_valid),
     .take_bucket      (take_bucket),

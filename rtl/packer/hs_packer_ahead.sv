@@ -9,7 +9,7 @@
 //   near_thr[j] = cfg_close_margin + 5/8 x min(sendable_cells, ahead[j])
 //
 // where ahead[j] counts every queued cell whose deadline is not later than
-// bucket j. A cell is counted from the cycle the packer hands its second half
+// bucket j. A cell is counted from the cycle the packer hands its first half
 // to the buffer until the buffer reports its take.
 //
 // Only an upper bound of ahead[j] matters for the latency bound, so the unit
@@ -182,12 +182,13 @@ module hs_packer_ahead (
   endfunction
 
   logic [NEAR-1:0][12:0] s5_thr;
+  logic [NEAR-1:0][15:0] s5_last;
   logic [12:0]           s5_full;
-  logic [11:0]           s5_base;
+  logic [3:0]            s5_base;
 
   always_ff @(posedge clk) begin
     s5_full <= threshold(cfg_close_margin, s4_sendable);
-    s5_base <= s4_base;
+    s5_base <= s4_base[3:0];
   end
 
   // Stages 3 to 5 of each near bucket
@@ -202,20 +203,35 @@ module hs_packer_ahead (
       s3_ahead[j] <= {1'b0, total} - {1'b0, later[j]};
       s4_count[j] <= count;
       s5_thr[j]   <= threshold(cfg_close_margin, s4_count[j]);
+      s5_last[j]  <= {s4_base + 12'(j) - 12'd1, 4'hF};
     end
   end
 
-  // Stage 6: which buckets are due at their first tick. The slack is taken
-  // one tick ahead, for the two cycles until the scanner compares.
+  // Stage 6: slack of each bucket's first tick, taken one tick ahead for the
+  // cycles until the scanner compares (the last tick of the bucket before)
+  logic [NEAR-1:0][15:0] s6_slack;
+  logic [NEAR-1:0][12:0] s6_thr;
+  logic [12:0]           s6_full;
+  logic [3:0]            s6_base;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NEAR; j++)
+      s6_slack[j] <= s5_last[j] - now_ts;
+    s6_thr  <= s5_thr;
+    s6_full <= s5_full;
+    s6_base <= s5_base;
+  end
+
+  // Stage 7: buckets due at their first tick, and every bucket from j on
   logic [NEAR:0] start_due;
+  logic [NEAR:0] later_due;
 
   always_comb begin
-    start_due[NEAR] = s5_full >= FAR_SLACK;
-    for (int j = NEAR - 1; j >= 0; j--) begin
-      logic [15:0] slack;
-      slack = {s5_base + 12'(j), 4'd0} - now_ts - 16'd1;
-      start_due[j] = start_due[j+1] || $signed(slack) <= $signed({3'd0, s5_thr[j]});
-    end
+    start_due[NEAR] = s6_full >= FAR_SLACK;
+    for (int j = 0; j < NEAR; j++)
+      start_due[j] = $signed(s6_slack[j]) <= $signed({3'd0, s6_thr[j]});
+    for (int j = 0; j <= NEAR; j++)
+      later_due[j] = |(start_due >> j);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -224,12 +240,12 @@ module hs_packer_ahead (
       near_thr <= '0;
       full_thr <= '0;
     end else begin
-      near_due <= start_due;
-      near_thr <= s5_thr;
-      full_thr <= s5_full;
+      near_due <= later_due;
+      near_thr <= s6_thr;
+      full_thr <= s6_full;
     end
 
   always_ff @(posedge clk)
-    near_base <= s5_base[3:0];
+    near_base <= s6_base;
 
 endmodule
