@@ -178,7 +178,9 @@ module hs_packer_ahead (
 
   // Stage 5: thresholds in ticks
   function automatic logic [12:0] threshold(input logic [8:0] margin, input logic [11:0] cells);
-    return {4'd0, margin} + 13'(({cells, 2'd0} + {2'd0, cells}) >> 3);
+    logic [14:0] scaled;
+    scaled = {1'b0, cells, 2'd0} + {3'd0, cells};
+    return {4'd0, margin} + 13'(scaled >> 3);
   endfunction
 
   logic [NEAR-1:0][12:0] s5_thr;
