@@ -287,7 +287,9 @@ Release 1.2.1 review
 
 Runs and reading of the release 1.2 image against the specification found
 the cases below, and release 1.2.1 mends them, except where the state says
-otherwise. Each scenario failed on the release 1.2 RTL.
+otherwise. Each scenario failed on the release 1.2 RTL. Rows W8 and W9, and
+the fix of W4, come from runs of the first release 1.2.1 image (commit
+370d9cf), on which their scenarios failed.
 
 .. table:: Release 1.2.1 review findings
 
@@ -309,12 +311,13 @@ otherwise. Each scenario failed on the release 1.2 RTL.
         three cycles, so the context takes a frame                in the output register and is
         every 12 cycles against 7.6 needed, and 40 %              handed over in the first cycle the
         of the frames are dropped.                                context is free.
-   W4   65-byte frames over 128 contexts in strict      high      The scanner sweeps four contexts a  full_65_128ctx_turns,   tb-release   failing
-        turn. An in-step round closes two cells per               cycle and the close margin falls    full_64_128ctx_turns,
-        frame, the queue shortens every hold, tails               from 36 to 24 ticks, and a drain    full_65_128ctx_phase
-        close unmerged and a drain drops every frame              ends on 7 queued cells. Not
-        for 10.5 us.                                              enough for every phase of the
-                                                                  ports (known issue).
+   W4   65-byte frames over 128 contexts in strict      high      A partial cell's close threshold    full_65_128ctx_turns,   tb-release   passing
+        turn. An in-step round closes two cells per               counts only the queued cells due    full_64_128ctx_turns,
+        frame, the queue shortens every hold, tails               before it, in buckets of 16 ticks,  full_65_128ctx_phase,
+        close unmerged and a drain drops every frame              and cells fall due in deadline      full_65_128ctx_phase_2,
+        for 10.5 us.                                              order. The round's late cells       full_65_128ctx_phase_3,
+                                                                  leave before they are due ahead of  tb_packer_ahead
+                                                                  any tail.                           (packer bench)
    W5   The far end slips its word phase by one         low       Each kind of word event crosses     fc_slip_1, fc_slip_2,   tb-ci,       passing
         fc_clk cycle. The loss of word lock and the               into tx_clk on a toggle of its      fc_slip_15, tb_link     tb-release,
         hunt's first good word cross one cycle apart              own.                                                        benches
@@ -327,4 +330,14 @@ otherwise. Each scenario failed on the release 1.2 RTL.
         dedicated pin-to-DCC route of fc_rx_clk,                  locked before placement, and every
         which no run locked or checked. A route                   seed's route, DCC and delay are
         across fabric would leave no hold margin.                 checked against the budget.
+   W8   Four-state simulation from power-up. The        medium    Every control flop whose load       smoke_short,            fourstate    passing
+        flush scanner's due and eligible flops load               depends on its own value takes the  phy_absent_short,
+        only on the sweep's advance, which is formed              reset.                              smoke_short_features
+        from them, so they stay unknown and no close                                                  (Icarus)
+        is ever raised.
+   W9   117-byte frames over 128 contexts in turn,      medium    The drain ends at an eighth of the  full_117_128ctx_turns   tb-release   passing
+        overload. A drain that runs down to 7 queued              backlog limit in queued cells. The
+        cells leaves the link idle after it, and the              cells left at its end are due
+        link carries 18.0 M cells/s against the                   before any tail opened after it,
+        stated 18.39 M.                                           so they take nothing off its hold.
    ===  ==============================================  ========  ==================================  ======================  ===========  =======

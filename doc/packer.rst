@@ -430,7 +430,7 @@ with late deadlines shortened the hold of every other tail, and the tails
 that then closed unmerged queued more cells (:doc:`rates`).
 
 ``hs_packer_ahead`` keeps the counts. A cell is counted from the cycle the
-drain hands its second half to the buffer until the buffer reports its take
+drain hands its first half to the buffer until the buffer reports its take
 (``take_valid``, ``take_bucket``). Each cell is binned by its deadline when
 it is queued, and 32 counters hold, for each bucket ``j``, the cells known to
 be later than ``j``. When ``now_ts`` enters a new bucket every counter moves
@@ -448,11 +448,11 @@ cells, as before.
 
 Thresholds are given for the 16 buckets from that of ``now_ts``. A cell 224
 ticks or more from its deadline takes the threshold over all sendable cells,
-as before. A queued cell reaches the judge stage's compare eight cycles
-after the drain hands it over, as it did through ``sendable_cells``, so the
-cells that the close margin allows for in the drain and the enqueue are the
-same. A take reaches it four cycles later than through ``sendable_cells``,
-which only closes cells earlier.
+as before. A queued cell reaches the judge stage's compare nine cycles
+after the drain hands over its first half, as it did through
+``sendable_cells``, so the cells that the close margin allows for in the
+drain and the enqueue are the same. A take reaches it five cycles later than
+through ``sendable_cells``, which only closes cells earlier.
 
 With a threshold per bucket, a tail could fall due before one with an
 earlier deadline, if the bucket between them holds many cells. The earlier

@@ -152,12 +152,15 @@ Traffic envelope
 ----------------
 
 A partial cell stays open to merge with the next frame of its context until
-its deadline comes near. At an empty queue, and with the defaults below, it
-stays open for ``cfg_budget - cfg_close_margin`` = 141 ticks (12.5 us) after
-its first frame's time stamp. Frames of one length spread evenly over K
-contexts at line rate reach each context every ``K / F`` seconds, where F is
-the frame rate of all eight ports. They merge when ``K / F`` is under 12.5 us,
-so for ``K <= F x 12.5 us``.
+its deadline comes near. With the defaults below it stays open for
+``cfg_budget - cfg_close_margin`` = 141 ticks (12.5 us) after its first
+frame's time stamp, less 5/8 tick for each cell due before it that is queued
+when it is judged. Frames of one length spread evenly over K contexts at line
+rate reach each context every ``K / F`` seconds, where F is the frame rate of
+all eight ports, and they merge while that is within the hold. Such traffic
+keeps one or two cells due ahead of a tail, the cells of the tails that the
+frames just before it completed, so we allow two cells (1.25 ticks) and take
+``K <= F x 139.75 ticks`` = ``F x 12.42 us``.
 
 Frames that never merge overload the link only in the bands below. Outside
 these bands any spread works.
@@ -167,13 +170,22 @@ these bands any spread works.
    ===========  ============================  ==============
    Length       Cells/s if never merged       Largest K
    ===========  ============================  ==============
-   64 to 86     23.81 M to 18.87 M            128 to 118
-   117 to 139   21.90 M to 18.87 M            91 to 78
-   175 to 193   20.51 M to 18.78 M            64 to 58
-   233 to 246   19.76 M to 18.80 M            49 to 47
-   291 to 299   19.29 M to 18.81 M            40 to 39
+   64 to 86     23.81 M to 18.87 M            128 to 117
+   117 to 139   21.90 M to 18.87 M            90 to 78
+   175 to 193   20.51 M to 18.78 M            63 to 58
+   233 to 246   19.76 M to 18.80 M            49 to 46
+   291 to 299   19.29 M to 18.81 M            39 to 38
    349 to 353   18.97 M to 18.77 M            33
    ===========  ============================  ==============
+
+The allowance matters only at the edge. With tagged frames on all eight ports
+at line rate, each next frame taking the next context in turn, 8,000 frames
+of 175 bytes over 63 contexts lost none, and over 64 contexts (12.48 us
+between the frames of a context, 0.6 tick inside the hold at an empty queue)
+131 were dropped by admission. The same traffic lost none at the largest K
+of the table for 86, 139, 193, 233 and 349 bytes, and none at one context
+more than the table gives for 86, 117 and 291 bytes (118, 91 and 40
+contexts). These runs were made on the RTL of commit 80f989c.
 
 Inside the envelope, line rate and the bound both hold. For example, 64- and
 65-byte frames merge over all 128 contexts, with 1.7 us (13 %) of hold time to
