@@ -6,8 +6,8 @@ ROOT  := ../../..
 BUILD ?= $(ROOT)/build/packer
 RTL   := $(ROOT)/rtl/pkg/hs_pkg.sv $(sort $(wildcard $(ROOT)/rtl/packer/*.sv))
 
-.PHONY: all lint icarus xcheck sim compare synth timing clean
-all: lint icarus xcheck sim
+.PHONY: all lint icarus xcheck sim ahead ahead_icarus compare synth timing clean
+all: lint icarus xcheck sim ahead ahead_icarus
 
 $(BUILD):
 	mkdir -p $@
@@ -30,6 +30,23 @@ sim: | $(BUILD)
 	  -Mdir $(BUILD)/tb_obj -o tb_packer $(RTL) tb_packer.sv
 	$(BUILD)/tb_obj/tb_packer | tee $(BUILD)/tb_packer.txt
 	grep -q "^PASS" $(BUILD)/tb_packer.txt
+
+# Close thresholds of hs_packer_ahead against a count of the queued cells,
+# eight seeds. AHEAD_RTL takes a copy of the unit and AHEAD_ARGS plusargs
+# such as +seed_index=2 or +sendable_limit=3276.
+AHEAD_RTL  ?= $(ROOT)/rtl/packer/hs_packer_ahead.sv
+AHEAD_ARGS ?=
+ahead: | $(BUILD)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer_ahead \
+	  -Mdir $(BUILD)/ahead_obj -o tb_packer_ahead $(AHEAD_RTL) tb_packer_ahead.sv
+	$(BUILD)/ahead_obj/tb_packer_ahead $(AHEAD_ARGS) | tee $(BUILD)/tb_packer_ahead.txt
+	grep -q "^PASS" $(BUILD)/tb_packer_ahead.txt
+
+# One seed (72,000 cycles) under Icarus, about 40 s
+ahead_icarus: | $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_packer_ahead.vvp $(AHEAD_RTL) tb_packer_ahead.sv
+	vvp -n $(BUILD)/tb_packer_ahead.vvp +seed_index=2 $(AHEAD_ARGS) | tee $(BUILD)/tb_packer_ahead_icarus.txt
+	grep -q "^PASS" $(BUILD)/tb_packer_ahead_icarus.txt
 
 # The bench in lock step with the packer of commit REFERENCE, whose modules
 # are renamed *_reference. Every port is compared in every cycle.
@@ -59,4 +76,5 @@ timing: synth
 	grep "Max frequency" $(BUILD)/nextpnr.log | tail -1
 
 clean:
-	rm -rf $(BUILD)/tb_obj $(BUILD)/hs_packer.vvp $(BUILD)/tb_packer_xcheck.vvp
+	rm -rf $(BUILD)/tb_obj $(BUILD)/hs_packer.vvp $(BUILD)/tb_packer_xcheck.vvp \
+	  $(BUILD)/ahead_obj $(BUILD)/tb_packer_ahead.vvp
