@@ -730,3 +730,108 @@ In the release 1.1 run (run 10) the Murphi model of this pipeline with its
 hold runs, this bench with its hold cases, the top-level hold scenarios with
 the hold checker and the gate-level smoke run all passed. The smoke bench
 does not run on Icarus, because it uses queues that Icarus does not support.
+
+Close threshold bench
+~~~~~~~~~~~~~~~~~~~~~
+
+``hs_packer_ahead`` has a bench of its own (``tb/unit/packer/tb_packer_ahead.sv``,
+``make -C tb/unit/packer ahead``), written from the unit's definition rather
+than its arithmetic. It drives the unit alone and keeps every counted cell by
+its deadline bucket on a time line that does not wrap, so the reference needs
+neither the 33 slots nor the shifts. In every cycle it checks:
+
+- ``near_base`` holds the low four bits of the bucket of ``now_ts`` or of
+  the bucket before it, and steps by at most one.
+- ``near_thr[j]`` equals ``cfg_close_margin + ((min(sendable_cells, ahead) x 5) >> 3)``,
+  where ``ahead`` counts the cells whose bucket is at most ``near_base + j``
+  (cells already past their deadline included).
+- ``full_thr`` is the same sum over all of ``sendable_cells``.
+- ``near_due[j]`` is set when a bucket ``i >= j`` has a signed slack
+  ``start of bucket i - (now_ts + 1)`` of at most ``near_thr[i]``, or when
+  ``full_thr`` is at least 224.
+
+On commit f1db7f1 the unit answers an enqueue or a take after 7 cycles, a
+change of ``sendable_cells`` after 4, of ``cfg_close_margin`` after 2 and of
+``now_ts`` (in ``near_due``) after 1. The bench measures these lags with
+single steps before the first seed, fails if one lies outside 1 to 8 cycles,
+and compares each output with its inputs that many cycles back, so every
+compare is exact. Cycle numbers in its messages count from the start of the
+seed.
+
+The traffic comes in phases of 100 to 4,100 cycles: bursts with an enqueue
+every other cycle, steady and mixed traffic, idle stretches, and drains that
+take in deadline order or at random. Deadlines lie between ``now_ts - 20`` and
+``now_ts + 511``, a tenth of them on those two ends, and the queue holds at
+most 2,040 cells. ``sendable_cells`` is held at 0 or at its top, follows the
+count within 40 cells, stays below 64 or jumps at random. ``cfg_close_margin``
+moves between 0, 24, 100, 511 and random values. A cell that waits 2,048 ticks past its
+deadline is taken next, so no cell gets old enough to alias.
+
+.. table:: Seeds of the close threshold bench
+
+   ====  ===============  ================  ======  ==============  ==========================
+   Seed  Cycles per tick  ``now_ts`` start  Ticks   Least take gap  Special case
+   ====  ===============  ================  ======  ==============  ==========================
+   11    8                0x8000            70,000  40              reset in traffic
+   23    2                0xF400            20,000  1
+   37    16               0xFC00            4,000   12
+   41    2 to 16          0x8000            20,000  6
+   53    3                0x0000            70,000  30              three cells of 2^16 ticks
+   67    5                0xFFF0            10,000  1               reset in traffic
+   79    2 to 16          0xFF00            12,000  8
+   97    2                0x0000            66,000  20
+   ====  ===============  ================  ======  ==============  ==========================
+
+A seed that starts away from zero holds ``now_ts`` until the base has walked
+up from its reset value, and only then begins to check. A reset in traffic
+takes ``now_ts`` back to zero, as the core reset does, and enqueues a cell in
+the first cycle after it. Seed 53 keeps three cells for about 2^16 ticks. Two
+are taken while their buckets alias into the window again, one with no other
+cell queued and one with later cells queued, and for the next 36 buckets the
+bench only requires that ``near_thr`` is not below the reference. The third
+is taken after the window has passed it and must leave the counts exact.
+
+.. table:: Close threshold bench on ``hs_packer_ahead`` of commit f1db7f1
+
+   ==========================================  ==================================================
+   Run                                         Result
+   ==========================================  ==================================================
+   ``make ahead``, ``sendable_cells`` up to    fails: 374,088 errors in 1,345,641 cycles, all in
+   4,095                                       ``full_thr`` (361,487) and ``near_due`` (12,601),
+                                               first in seed 11 at cycle 4,132 (3,303 cells and
+                                               a margin of 24 give 40 where 2,088 is due)
+   ``AHEAD_ARGS=+sendable_limit=3276``         passes: 1,345,641 cycles and 25,567,179 checks,
+                                               ``near_thr`` above the reference in 743 cycles
+                                               after the aliased takes of seed 53
+   ``AHEAD_ARGS=+sendable_limit=3277``         fails, first in seed 11 at cycle 27,135
+                                               (``full_thr`` 0 where 2,048 is due)
+   ``make ahead_icarus`` (seed 37 under        fails with the same 19,991 errors as Verilator
+   Icarus)
+   all eight seeds under Icarus with           passes in 11 min 49 s, every line of the report
+   ``+sendable_limit=3276``                    the same as under Verilator (3.6 s)
+   ==========================================  ==================================================
+
+The sum ``(cells x 5)`` is formed in 14 bits, so ``full_thr`` wraps from
+3,277 sendable cells on. The buffer holds 2,048 cells, so the image does not
+reach it, but the port is 12 bits wide and the Scheduler section of
+:doc:`rates` gives 3,070 ticks as the largest threshold. Below 3,277 cells
+every check holds.
+
+With ``+sendable_limit=3276`` the bench failed on each of nine copies of the
+unit with one planted change:
+
+.. table:: Planted changes in ``hs_packer_ahead``
+
+   ========================================================  ============================================
+   Change                                                    First failure
+   ========================================================  ============================================
+   threshold at 4/8 instead of 5/8                           seed 11 cycle 4,132, ``full_thr``
+   counts not shifted when the base moves                    seed 11 cycle 4,250, ``near_thr[0]``
+   codes formed before a shift not corrected (``s1_shift``)  seed 11 cycle 4,379, ``near_thr[6]``
+   ``near_due`` not chained to the later buckets             seed 37 cycle 9,729 (14 errors in all)
+   far threshold at 225 instead of 224 ticks                 seed 11 cycle 341,379 (107 errors)
+   slack taken from ``now_ts`` instead of ``now_ts + 1``     lag measurement, no response to ``now_ts``
+   a cell 32 buckets out not counted as later                seed 11 cycle 4,192, ``near_thr[0]``
+   later counts not held at zero on a take                   seed 53 cycle 195,963, ``near_thr[0]`` below
+   base moved in every cycle                                 seed 11 cycle 4,116, ``near_base``
+   ========================================================  ============================================

@@ -1112,15 +1112,21 @@ bench, so it stays outside CI.
                                                           classifier. Drops around an XOFF and XON
                                                           of a destination with 840 tier-2 cells,
                                                           for both orders of the two views (L5).
-   bench-packer   ``tb_packer``, ``tb_packer_xcheck``     Lint and Icarus compile. Every cell
-                                                          against a packing-rule model, with
+   bench-packer   ``tb_packer``, ``tb_packer_xcheck``,    Lint and Icarus compile. Every cell
+                  ``tb_packer_ahead``                     against a packing-rule model, with
                                                           back-pressure, and no unknown control
                                                           output after reset under Icarus. Tail
                                                           ages at hold 0 and under a hold per
                                                           class, fills on either side of the
                                                           threshold, a stale idle close with and
                                                           without a hold (U3), and mixed traffic
-                                                          under holds.
+                                                          under holds. The close thresholds per
+                                                          deadline bucket against a count of the
+                                                          queued cells in every cycle, eight
+                                                          seeds under Verilator and one under
+                                                          Icarus. It fails on the unit of
+                                                          f1db7f1 above 3,276 sendable cells
+                                                          (known issue 21).
    bench-buffer   ``hs_buffer_tb``,                       Lint, Icarus compile and Yosys read.
                   ``tb_buffer_seq``                       Deadline order, pace, held destinations,
                                                           ECC injection, link down, a time stamp
