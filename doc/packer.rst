@@ -801,9 +801,9 @@ neither the 33 slots nor the shifts. In every cycle it checks:
   ``start of bucket i - (now_ts + 1)`` of at most ``near_thr[i]``, or when
   ``full_thr`` is at least 224.
 
-On commit f1db7f1 the unit answers an enqueue or a take after 7 cycles, a
-change of ``sendable_cells`` after 4, of ``cfg_close_margin`` after 2 and of
-``now_ts`` (in ``near_due``) after 1. The bench measures these lags with
+The unit answers an enqueue or a take after 8 cycles, a change of
+``sendable_cells`` after 5, of ``cfg_close_margin`` after 3 and of ``now_ts``
+(in ``near_due``) after 2. The bench measures these lags with
 single steps before the first seed, fails if one lies outside 1 to 8 cycles,
 and compares each output with its inputs that many cycles back, so every
 compare is exact. Cycle numbers in its messages count from the start of the
@@ -842,34 +842,31 @@ cell queued and one with later cells queued, and for the next 36 buckets the
 bench only requires that ``near_thr`` is not below the reference. The third
 is taken after the window has passed it and must leave the counts exact.
 
-.. table:: Close threshold bench on ``hs_packer_ahead`` of commit f1db7f1
+.. table:: Close threshold bench
 
    ==========================================  ==================================================
    Run                                         Result
    ==========================================  ==================================================
-   ``make ahead``, ``sendable_cells`` up to    fails: 374,088 errors in 1,345,641 cycles, all in
-   4,095                                       ``full_thr`` (361,487) and ``near_due`` (12,601),
-                                               first in seed 11 at cycle 4,132 (3,303 cells and
-                                               a margin of 24 give 40 where 2,088 is due)
-   ``AHEAD_ARGS=+sendable_limit=3276``         passes: 1,345,641 cycles and 25,567,179 checks,
-                                               ``near_thr`` above the reference in 743 cycles
+   ``make ahead``, ``sendable_cells`` up to    passes: 1,345,641 cycles and 25,567,179 checks,
+   4,095, unit of commit c357b0b               ``near_thr`` above the reference in 743 cycles
                                                after the aliased takes of seed 53
-   ``AHEAD_ARGS=+sendable_limit=3277``         fails, first in seed 11 at cycle 27,135
-                                               (``full_thr`` 0 where 2,048 is due)
-   ``make ahead_icarus`` (seed 37 under        fails with the same 19,991 errors as Verilator
-   Icarus)
-   all eight seeds under Icarus with           passes in 11 min 49 s, every line of the report
-   ``+sendable_limit=3276``                    the same as under Verilator (3.6 s)
+   ``make ahead``, unit of commit f1db7f1      fails: 374,088 errors, all in ``full_thr``
+                                               (361,487) and ``near_due`` (12,601), first in
+                                               seed 11 at cycle 4,132 (3,303 cells and a margin
+                                               of 24 give 40 where 2,088 is due)
+   ``make ahead_icarus`` (seed 37 under        fails on the unit of f1db7f1 with the same 19,991
+   Icarus)                                     errors as Verilator
+   all eight seeds under Icarus with           passes on the unit of f1db7f1 in 11 min 49 s,
+   ``+sendable_limit=3276``                    every line of the report the same as under
+                                               Verilator (3.6 s)
    ==========================================  ==================================================
 
-The sum ``(cells x 5)`` is formed in 14 bits, so ``full_thr`` wraps from
-3,277 sendable cells on. The buffer holds 2,048 cells, so the image does not
-reach it, but the port is 12 bits wide and the Scheduler section of
-:doc:`rates` gives 3,070 ticks as the largest threshold. Below 3,277 cells
-every check holds.
+The unit of f1db7f1 formed ``(cells x 5)`` in 14 bits, so ``full_thr``
+wrapped from 3,277 sendable cells on, which the 2,048-cell buffer never
+reaches. The sum is now 15 bits wide.
 
 With ``+sendable_limit=3276`` the bench failed on each of nine copies of the
-unit with one planted change:
+unit of f1db7f1 with one planted change:
 
 .. table:: Planted changes in ``hs_packer_ahead``
 

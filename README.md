@@ -275,12 +275,3 @@ constraints or the flow, so BUILD_ID is the same.
     `full_64_128ctx_turns` drops 139 of 1,792 frames at reset values. The
     reset goes in together with phase-independent versions of those two
     scenarios and the rule (c) change of known issue 16.
-21. **The close thresholds wrap above 3,276 sendable cells.** `hs_packer_ahead`
-    forms `sendable_cells x 5` in 14 bits, so from 3,277 cells on `full_thr`
-    wraps (3,303 cells with a margin of 24 give 40 ticks where 2,088 are due)
-    and `near_due` with it. The buffer holds 2,048 cells, so the image does
-    not reach it, but the port is 12 bits wide and Rates and latency
-    (Scheduler) gives 3,070 ticks as the largest threshold. `make -C
-    tb/unit/packer ahead` fails on it, and with
-    `AHEAD_ARGS=+sendable_limit=3276` every check passes. The single threshold
-    of the scanner before this unit used the same sum.
