@@ -36,12 +36,12 @@ module tb_hold_check;
   longint      since_step        [128];
   logic [15:0] since_deadline    [128];
 
-  // The copy write of the previous cycle and what it replaced
-  logic        last_we;
-  logic [6:0]  last_ctx;
-  logic        last_open;
-  logic [15:0] last_deadline;
-  logic [5:0]  last_fill;
+  // The copy write of this cycle and what it replaces
+  logic        write_we;
+  logic [6:0]  write_ctx;
+  logic        write_open;
+  logic [15:0] write_deadline;
+  logic [5:0]  write_fill;
 
   // The idle close in flight
   logic        take_pending;
@@ -121,7 +121,7 @@ module tb_hold_check;
       since_step[c]        = -1;
       since_deadline[c]    = '0;
     end
-    last_we        = 1'b0;
+    write_we       = 1'b0;
     take_pending   = 1'b0;
     raised         = 1'b0;
     expect_pending = 1'b0;
@@ -238,27 +238,35 @@ module tb_hold_check;
         end
       end
 
-      // Idle close carried out, reported one cycle after its copy write
+      // Idle close carried out, reported in the cycle of its copy write, which
+      // the packer registers after P3
       if (tb_top.dut.main.packer.ev_close_idle === 1'b1) begin
-        if (!last_we)
-          report("idle close without a copy write in the cycle before");
+        write_we = tb_top.dut.main.packer.u_scan.copy_we === 1'b1;
+        if (write_we) begin
+          write_ctx      = tb_top.dut.main.packer.u_scan.copy_ctx;
+          write_open     = open_copy[write_ctx];
+          write_deadline = deadline_copy[write_ctx];
+          write_fill     = fill_copy[write_ctx];
+        end
+        if (!write_we)
+          report("idle close without a copy write in the same cycle");
         else if (!take_pending)
-          report($sformatf("context %0d idle-closed with no idle close in flight", last_ctx));
+          report($sformatf("context %0d idle-closed with no idle close in flight", write_ctx));
         else begin
           closes++;
-          if (take_ctx != last_ctx)
+          if (take_ctx != write_ctx)
             report($sformatf("idle close of context %0d was taken for context %0d",
-                             last_ctx, take_ctx));
-          else if (take_held && holding(last_ctx[1:0], threshold, hold) &&
-                   last_deadline != take_deadline)
+                             write_ctx, take_ctx));
+          else if (take_held && holding(write_ctx[1:0], threshold, hold) &&
+                   write_deadline != take_deadline)
             report($sformatf("context %0d: idle close carried deadline %0d but closed the cell with deadline %0d (fill %0d)",
-                             last_ctx, take_deadline, last_deadline, last_fill));
-          else if (!last_open || eligible_deadline[last_ctx] != last_deadline ||
-                   eligible_step[last_ctx] < take_step - WINDOW)
+                             write_ctx, take_deadline, write_deadline, write_fill));
+          else if (!write_open || eligible_deadline[write_ctx] != write_deadline ||
+                   eligible_step[write_ctx] < take_step - WINDOW)
             report($sformatf("context %0d: idle close of a cell that was not eligible (fill %0d, threshold %0d, age %0d, hold %0d)",
-                             last_ctx, last_fill, threshold,
-                             int'(budget) - slack_of(last_deadline, now), hold_of(hold, last_ctx[1:0])));
-          if (is_light(last_fill, threshold) && hold_of(hold, last_ctx[1:0]) != 9'd0)
+                             write_ctx, write_fill, threshold,
+                             int'(budget) - slack_of(write_deadline, now), hold_of(hold, write_ctx[1:0])));
+          if (is_light(write_fill, threshold) && hold_of(hold, write_ctx[1:0]) != 9'd0)
             aged++;
           take_pending = 1'b0;
         end
@@ -351,16 +359,12 @@ module tb_hold_check;
         end
       end
 
-      // Copy write of P3
-      last_we = tb_top.dut.main.packer.u_scan.copy_we === 1'b1;
-      if (last_we) begin
-        last_ctx      = tb_top.dut.main.packer.u_scan.copy_ctx;
-        last_open     = open_copy[last_ctx];
-        last_deadline = deadline_copy[last_ctx];
-        last_fill     = fill_copy[last_ctx];
-        open_copy[last_ctx]     = tb_top.dut.main.packer.u_scan.copy_open;
-        deadline_copy[last_ctx] = tb_top.dut.main.packer.u_scan.copy_deadline;
-        fill_copy[last_ctx]     = tb_top.dut.main.packer.u_scan.copy_fill;
+      // Copy write
+      if (tb_top.dut.main.packer.u_scan.copy_we === 1'b1) begin
+        write_ctx               = tb_top.dut.main.packer.u_scan.copy_ctx;
+        open_copy[write_ctx]     = tb_top.dut.main.packer.u_scan.copy_open;
+        deadline_copy[write_ctx] = tb_top.dut.main.packer.u_scan.copy_deadline;
+        fill_copy[write_ctx]     = tb_top.dut.main.packer.u_scan.copy_fill;
       end
     end
 

@@ -700,14 +700,35 @@ module hs_packer
   );
 
   // Flush scanner
+  // The scanner's copy is written a cycle after P3, so that no logic of the
+  // P3 state is shared between the pipeline and the far side of the scanner
+  logic               copy_we;
+  logic [6:0]         copy_ctx;
+  logic               copy_open;
+  logic [TS_BITS-1:0] copy_deadline;
+  logic [5:0]         copy_fill;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      copy_we <= 1'b0;
+    else
+      copy_we <= p3_valid;
+
+  always_ff @(posedge core_clk) begin
+    copy_ctx      <= p3_ctx;
+    copy_open     <= p3_state.fill != 6'd0 && !p3_state.in_frame;
+    copy_deadline <= p3_state.deadline;
+    copy_fill     <= p3_state.fill;
+  end
+
   hs_packer_scan u_scan (
     .clk              (core_clk),
     .rst              (core_rst),
-    .copy_we          (p3_valid),
-    .copy_ctx         (p3_ctx),
-    .copy_open        (p3_state.fill != 6'd0 && !p3_state.in_frame),
-    .copy_deadline    (p3_state.deadline),
-    .copy_fill        (p3_state.fill),
+    .copy_we          (copy_we),
+    .copy_ctx         (copy_ctx),
+    .copy_open        (copy_open),
+    .copy_deadline    (copy_deadline),
+    .copy_fill        (copy_fill),
     .now_ts           (now_ts),
     .near_thr         (near_thr),
     .near_due         (near_due),

@@ -83,13 +83,28 @@ module hs_packer_scan (
   logic        hold;
   logic        advance;
 
-  assign close_valid = deadline_valid || idle_valid;
+  // A take is registered before it clears the request, and the request is
+  // masked in the cycle after it. close_take comes through the pipeline
+  // stall, and the request flops and the sweep behind them pulled the stall's
+  // logic across the device (P1 to P2 paths of 88.2 and 90.2 MHz core_clk).
+  // The sweep waits until the request has cleared, two cycles per deadline
+  // close.
+  logic taken_deadline;
+  logic taken_idle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      taken_deadline <= 1'b0;
+      taken_idle     <= 1'b0;
+    end else begin
+      taken_deadline <= close_take && deadline_valid;
+      taken_idle     <= close_take && !deadline_valid;
+    end
+
+  assign close_valid = (deadline_valid || idle_valid) && !taken_deadline && !taken_idle;
   assign close_idle  = !deadline_valid;
   assign close_ctx   = deadline_valid ? deadline_ctx : idle_ctx;
 
-  // The sweep waits out the take cycle as well. close_take comes through the
-  // pipeline stall, and with it the enable of every sweep register sat on the
-  // packer's slowest path, so the pause costs one cycle per deadline close.
   assign hold = deadline_valid;
 
   // Sweep. The top two bits of the index count the sweeps of an idle round,
@@ -306,9 +321,9 @@ module hs_packer_scan (
       best_valid      <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      if (close_take && deadline_valid)
+      if (taken_deadline)
         deadline_valid <= 1'b0;
-      if (close_take && !deadline_valid)
+      if (taken_idle)
         idle_valid <= 1'b0;
 
       if (!hold && pending != 4'd0)
