@@ -122,11 +122,12 @@ def read_fc(path):
 
 
 SLOT_COUNTS = ("closes", "half0_reads", "half1_reads", "writes", "reuses", "quick_reuses",
-               "reuse_cycles", "min_gap", "violations", "order_errors", "resets", "stalls")
+               "reuse_cycles", "min_gap", "violations", "order_errors", "resets", "stalls",
+               "waits")
 
 
 def read_slots(path):
-    log = dict(violations=[], order=[], resets=[], counts=None)
+    log = dict(violations=[], order=[], resets=[], waits=[], counts=None)
     for number, fields in lines(path):
         try:
             if fields[0] == "W":
@@ -138,6 +139,9 @@ def read_slots(path):
                                          slot=int(fields[3]), event=fields[4], state=fields[5]))
             elif fields[0] == "R":
                 log["resets"].append(_ns(fields[1]))
+            elif fields[0] == "S":
+                log["waits"].append(dict(ns=_ns(fields[1]), cycle=int(fields[2]),
+                                         cycles=int(fields[3])))
             elif fields[0] == "N":
                 if len(fields) != len(SLOT_COUNTS) + 1:
                     raise ValueError("summary")

@@ -1622,7 +1622,7 @@ class Run:
         if counts["order_errors"] > len(self.slots["order"]):
             self.result.fail(f"{counts['order_errors']} slot closes and reads out of order in all")
 
-    def check_slot_drain(self, _):
+    def check_slot_drain(self, least_waits):
         if self.slots is None:
             self.result.fail("slot_not_written_before_drain_read: needs the slot probe, which "
                              "the gate-level build leaves out")
@@ -1643,12 +1643,16 @@ class Run:
         if not counts["stalls"]:
             self.result.fail(f"{name}: no beat ever waited for a slot, so the drain never held "
                              f"a reuse back and a missing slot stall would pass unseen")
+        elif counts["waits"] < least_waits:
+            self.result.fail(f"{name}: {counts['waits']} beats waited for a slot, fewer than "
+                             f"the {least_waits} the scenario needs")
         if counts["violations"]:
             self.result.fail(f"{name}: {counts['violations']} writes into closed slots")
         return (f"{counts['closes']} closes, {counts['half0_reads']} + {counts['half1_reads']} "
                 f"half reads, {counts['quick_reuses']} of {counts['reuses']} reuses within "
                 f"{window} cycles of the drain (shortest {counts['min_gap']}), "
-                f"{counts['stalls']} slot-stall cycles, {counts['violations']} violations")
+                f"{counts['stalls']} slot-stall cycles in {counts['waits']} waits, "
+                f"{counts['violations']} violations")
 
     def check_model_entries(self):
         model = self.scenario.get("model")

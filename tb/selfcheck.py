@@ -94,7 +94,7 @@ def write_logs(directory):
     (directory / "fc.log").write_text("P 0.000 0\nX 0.000 00000000\nF 0.000 0\nF 5000000.000 1\nN 1000\n")
     count = len(cells)
     (directory / "slots.log").write_text(
-        f"R 0.000 0\nN {count} {count} {count} {4 * count} 0 0 4 -1 0 0 1 0\n")
+        f"R 0.000 0\nN {count} {count} {count} {4 * count} 0 0 4 -1 0 0 1 0 0\n")
     (directory / "hold.log").write_text("N 0 0 0 0 0 0 0 0 0 0 0\n")
 
     # Counters as the design would report them

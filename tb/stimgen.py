@@ -131,7 +131,7 @@ STATUS_CODES = dict(ok=0xA0, timeout=0xA1, in_reset=0xA2, refused=0xA3)
 # Model checks and the type of their argument, None for a bare name
 MODEL_CHECKS = dict(no_cell_to_unlocked_far_end=None, relink_fresh_words=None,
                     stop_within_us=float, xoff_skid_cells=int,
-                    slot_not_written_before_drain_read=None, cells_match_model=None)
+                    slot_not_written_before_drain_read=int, cells_match_model=None)
 
 
 def unknown(where, given, known):
@@ -269,9 +269,13 @@ def check_keys(scenario):
             problems.append("model.checks is empty")
         for text in checks:
             try:
-                parse_check(text)
+                name, argument = parse_check(text)
             except ScenarioError as error:
                 problems.append(f"model.checks: {error}")
+                continue
+            if name == "slot_not_written_before_drain_read" and argument < 1:
+                problems.append("model.checks: slot_not_written_before_drain_read needs at least "
+                                "one wait, or the stall is never seen")
     return problems
 
 

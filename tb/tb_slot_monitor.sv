@@ -63,6 +63,10 @@ module tb_slot_monitor #(
   longint     order_errors;
   longint     resets;
   longint     stalls;
+  longint     waits;
+  longint     wait_start;
+  realtime    wait_time;
+  logic       stalled;
   logic [8:0] row;
 
   initial begin
@@ -80,6 +84,8 @@ module tb_slot_monitor #(
     order_errors = 0;
     resets       = 0;
     stalls       = 0;
+    waits        = 0;
+    stalled      = 1'b0;
     cycle        = 0;
     delay_valid  = '0;
     for (int slot = 0; slot < 256; slot++) begin
@@ -118,11 +124,22 @@ module tb_slot_monitor #(
       for (int slot = 0; slot < 256; slot++)
         state[slot] = OPEN;
       delay_valid = '0;
+      stalled     = 1'b0;
     end else begin
       int slot;
       cycle++;
-      if (stall)
+
+      // A wait is one run of stall cycles, held by one beat
+      if (stall) begin
         stalls++;
+        if (!stalled) begin
+          waits++;
+          wait_start = cycle;
+          wait_time  = $realtime;
+        end
+      end else if (stalled && waits <= LOG_LIMIT)
+        $fwrite(log_file, "S %0.3f %0d %0d\n", wait_time, wait_start, cycle - wait_start);
+      stalled = stall;
 
       // Writes see the state left by the previous cycle
       for (int column = 0; column < 8; column++)
@@ -178,9 +195,9 @@ module tb_slot_monitor #(
   /* verilator lint_on BLKSEQ */
 
   final begin
-    $fwrite(log_file, "N %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", closes,
+    $fwrite(log_file, "N %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", closes,
             half0_reads, half1_reads, writes, reuses, quick_reuses, REUSE_CYCLES, min_gap,
-            violations, order_errors, resets, stalls);
+            violations, order_errors, resets, stalls, waits);
     $fclose(log_file);
   end
 
