@@ -413,8 +413,9 @@ The checks are ``no_cell_to_unlocked_far_end``, ``relink_fresh_words`` (no cell
 slot before four good words and a ``far_lock`` word received after the clock
 returned), ``stop_within_us T`` (no cell starts later than ``T`` after the
 event), ``xoff_skid_cells N`` (at most ``N`` cells of a destination start after
-the end of its first good XOFF word), ``slot_not_written_before_drain_read``
-(the packer's own RTL check) and ``cells_match_model``. Times are scaled from
+the end of its first good XOFF word), ``slot_not_written_before_drain_read N``
+(no write into a slot before the drain has read it, and at least ``N`` beats
+that waited for a slot) and ``cells_match_model``. Times are scaled from
 model slots to microseconds at 53.3 ns a slot. The model's timing is coarser
 than the RTL, so a scenario sets the order of events and the testbench
 checks the bound.

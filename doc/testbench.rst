@@ -230,10 +230,12 @@ cycles in which ``ev_drain_stall`` was high, as a figure and not as state.
 
 A reuse is the first write into a slot after its half 1 read. It is quick
 when it comes at most 4 cycles after that read (the earliest possible is
-2). The probe writes ``slots.log`` with up to 20 violation and 20 order-error
-lines and a summary: closes, half 0 and half 1 reads, column writes, reuses,
-quick reuses, the shortest reuse gap, violations, order errors, core resets
-and slot-stall cycles.
+2). A wait is one unbroken run of slot-stall cycles, in which one beat
+holds in P2. The probe writes ``slots.log`` with up to 20 violation, 20
+order-error and 20 wait lines (``S``, with the start time, start cycle and
+length of the wait) and a summary: closes, half 0 and half 1 reads, column
+writes, reuses, quick reuses, the shortest reuse gap, violations, order
+errors, core resets, slot-stall cycles and waits.
 
 Reset probe
 -----------
@@ -1200,7 +1202,8 @@ it anything to measure.
    slot_not_written_before_drain_read  The slot probe saw at least one close and one
                                        drain read, as many half 1 reads as closes
                                        (runs without resets), at least one quick
-                                       reuse, at least one slot-stall cycle and no
+                                       reuse, at least as many waits as the
+                                       check's argument (1 or more) and no
                                        violation
    ==================================  ==============================================
 
@@ -1299,9 +1302,9 @@ Scenarios
                            and a drop to 40 ticks under held light cells at hold
                            0 (U5)
    hold_shared_stamp       Pairs of ports end frames together into one context,
-                           threshold 48 and holds of 60 ticks, at least one
-                           same-stamp idle close that does nothing (U3); a
-                           listed miss, see :doc:`verification`
+                           threshold 48 and holds of 60 ticks, each pair at its
+                           own fixed period, at least one same-stamp idle close
+                           that does nothing (U3)
    hold_shared_stamp_walk  The same with the pair ends walked over the sweep by
                            ``gap_walk`` 48 (U3)
    tap_committed_capture   Every port at its committed tap with the capture timing
@@ -1458,23 +1461,51 @@ more than a megabyte, and the compiler had not finished one of them after
 Limits
 ------
 
-The slot check needs a slot-stall cycle because quick reuse alone does not
-load the drain. Long frames into one context reuse a slot 2 cycles after its
-half 1 read even with the drain idle, and then a packer without the slot stall
-behaves exactly like a correct one. ``murphi_packer_slot_reuse`` shows this.
-Its long frames share the beats with the short ones round robin, so the
-drain seldom falls behind, and the run has only 2 slot-stall cycles. The stall is reached from the pins when many
-open cells close together, as at the XON of ``r4_backlog_release`` (20
-slot-stall cycles). ``reset_core`` shows 1,571 slot-stall cycles, which we have
-not traced. The likely cause is ``cw_ready`` held low while the cell buffer
-rebuilds its free list after the reset.
+The slot check needs a wait because quick reuse alone does not load the
+drain. Long frames into one context reuse a slot 2 cycles after its half 1
+read even with the drain idle, and then a packer without the slot stall
+behaves exactly like a correct one. A beat waits only when the drain still
+holds the slot it needs. The drain starts a cell every second cycle and a
+context closes one at most every third beat, so this takes one of two things:
+another cell entering the drain queue in the cycle before the long context's
+close, followed by three beats of the long context in a row, or closes that
+bunch up until the drain falls behind. The first depends on the exact cycle,
+so a scenario that relies on it reaches the case at some phases of the
+traffic and not at others.
+
+``murphi_packer_slot_reuse`` therefore makes the closes bunch. Six ports leave
+a tail open in each of 96 contexts, and every 10 us CLOSE_MARGIN is raised to
+200 ticks, above the budget of 165, so every open tail falls due at once. SEL
+alternates the scanner's closes with the beats, the drain queue grows, and a
+beat of the long context that overflows into its other slot finds that slot
+still queued. A burst gives waits only while a long frame is in the packer,
+which is why port 1 runs half a frame time behind port 0 and the margin is
+raised 14 times. The scenario needs 4 waits. In run 21, on the RTL of commit
+f1db7f1, it counted 9 waits (35 slot-stall cycles) at seed 36, and 11 to 20
+waits with seeds 37 and 38 and with every port first sending one 64-byte frame
+followed by a gap of 19, 31, 43 or 55 byte times. Its earlier form held the
+long context's destination for 40 us and released it. There the only waits
+came from a single close that happened to land just ahead of the long
+context's, and the same run counted one wait at seeds 36, 38 and 43 and none
+at seeds 37 and 39 to 42.
+
+The stall is also reached when many open cells close together at the XON of
+``r4_backlog_release`` (20 slot-stall cycles). ``reset_core`` shows 1,571
+slot-stall cycles, which we have not traced. The likely cause is
+``cw_ready`` held low while the cell buffer rebuilds its free list after the
+reset.
 
 We checked the probe on a copy of the packer with the slot stall removed. In
 ``r4_backlog_release`` with the slot check added, the probe reports writes
 into slots 248 and 30 three cycles after their close, at the same times as the
 packer's own check, and the run fails. With the packer's own messages
-silenced, the probe alone still fails the run. In ``murphi_packer_slot_reuse``
-the same copy gives no violation.
+silenced, the probe alone still fails the run. In run 21 the same removal
+also fails ``murphi_packer_slot_reuse``. The packer's own check stops it at
+179,721.1 ns, on a write into slot 30 (context 15, the long context) five
+cycles after its close. With the packer's and the drain's own checks
+silenced, the probe alone fails the run with 93 column writes into closed
+slots and no wait, and context 15 arrives with three frames the scoreboard
+cannot match.
 
 The free count against the reservations (R5) is checked by the classifier's
 own simulation assertions, which fail any run. The bench only logs the lowest

@@ -231,11 +231,11 @@ keyed by it (``icarus``, ``verilator``, ``reset values`` or ``features``).
                               of 60 ticks. At least one idle close must be judged on the
                               first frame's cell (fill 48) and reach P2 after the second
                               frame left a cell of fill 34 with the same deadline, and it
-                              must do nothing (U3). A listed miss: its fixed period meets
-                              the sweep at one phase, where no such close is judged.
-   hold_shared_stamp_walk     The same with every gap one byte time longer than the last,
-                              modulo 48, so the pair ends fall at every phase of the sweep
-                              (U3).
+                              must do nothing (U3). Each pair has its own fixed period, so
+                              the pair ends drift over the sweep.
+   hold_shared_stamp_walk     The same pairs at one period, with every gap one byte time
+                              longer than the last, modulo 48, so the pair ends fall at
+                              every phase of the sweep (U3).
    registers_upgrade          Reset values and read and write fields of FILL_THRESHOLD,
                               HOLD[0..3] and SEQ_ENABLE, distinct values written from the
                               last register to the first and read back, and the values kept
@@ -292,7 +292,9 @@ keyed by it (``icarus``, ``verilator``, ``reset values`` or ``features``).
    murphi_link_stop_combined
    murphi_link_xoff_skid
    murphi_packer_bypass       Counterexample families of the packer model.
-   murphi_packer_slot_reuse
+   murphi_packer_slot_reuse   The slot reuse case bunches closes by raising CLOSE_MARGIN
+                              above the budget, and needs at least 4 beats that waited for
+                              a slot.
    priority_tag_port_vid      Port 2 has PORT_VID 105 and port 6 has 107, map entries 105 and
                               107 lead to destinations 5 and 7, and entry 0 is valid with
                               destination 31. Frames tagged with VID 0 and PCP 5 on port 2
@@ -481,25 +483,39 @@ values with both features on.
    ===  ========================  ===============================================
 
 The same-stamp case of the idle close (:doc:`packer`) is reached at the top
-level by ``hold_shared_stamp_walk``. Two ports on equal clocks end 100-byte
-frames together into one context, so both descriptors get the same stamp and
-the cells the same deadline. With threshold 48 the first frame leaves a cell
-of fill 48, eligible by its fill, and the second fills it and leaves one of
-fill 34, light and younger than its hold of 60 ticks. The sweep must read the
-context in the few cycles between the two frames, which the pins cannot
-place, so the scenario gives it 200 pairs and requires the checker's
-``shared`` count (a take that closed nothing while its context held a cell
-with the carried deadline and a smaller fill) to be at least 1. Each port's
-gap grows by one byte time a frame, modulo 48 (``gap_walk``), so the pair
-ends move over more than the 32 cycles of a sweep. The run at commit 370d9cf
-counted 8. On a copy of ``hs_packer_update`` without the fill comparison in
-P2, the packer's assertion stopped the same scenario at 155.9 us, at the
-first such close (context 27 closed with fill 34 before its hold of 60).
-``hold_shared_stamp`` sends the same pairs at one fixed period, so they meet
-the sweep at one phase only. It reached the case (12 at commit 95887e2) until
-the sweep began to pause for the whole take cycle of a deadline close, and
-at commit 370d9cf it counts 0 and is a listed miss; on the copy without the
-fill comparison it fails only on that count. The Murphi hold run with a shared
+level by ``hold_shared_stamp`` and ``hold_shared_stamp_walk``. Two ports on
+equal clocks end 100-byte frames together into one context, so both
+descriptors get the same stamp and the cells the same deadline. With
+threshold 48 the first frame leaves a cell of fill 48, eligible by its fill,
+and the second fills it and leaves one of fill 34, light and younger than its
+hold of 60 ticks. The sweep must read the context in the few cycles between
+the two frames, which the pins cannot place, so each scenario gives it 200
+pairs and requires the checker's ``shared`` count (a take that closed nothing
+while its context held a cell with the carried deadline and a smaller fill)
+to be at least 1.
+
+The pair ends must also move over the sweep. At 10 % of line rate a 100-byte
+frame comes every 1,200 byte times, which is 864 core cycles and exactly 27
+sweeps of 32 steps, so pairs at that period meet the sweep at one phase.
+Whether that phase works depends on the exact cycle of the traffic. In run 21
+pairs at that period counted 25 as committed, and 0, 23, 0, 29, 0 and 0 when
+every port first sent one 64-byte frame followed by a gap of 12, 19, 27, 35,
+43 and 51 byte times. The two
+scenarios therefore move the pair ends in two ways. ``hold_shared_stamp``
+gives each pair its own fixed period of 1,201, 1,199, 1,203 or 1,197 byte
+times, so the four pairs drift over the sweep by 0.7 or 2.2 cycles a frame.
+``hold_shared_stamp_walk`` keeps the period of 1,200 and lengthens each
+port's gap by one byte time a frame, modulo 48 (``gap_walk``), so the pair
+ends move over more than the 32 cycles of a sweep. In run 21, on the RTL of
+commit f1db7f1, ``hold_shared_stamp`` counted 7, and 4 to 8 with a first
+frame and gaps of 12 to 55 byte times as above. ``hold_shared_stamp_walk``
+counted 10, and 3 to 8 with the same first frames.
+
+On a copy of ``hs_packer_update`` without the fill comparison in P2, the
+packer's assertion stopped ``hold_shared_stamp_walk`` at 155.9 us at commit
+370d9cf, at the first such close (context 27 closed with fill 34 before its
+hold of 60). In run 21 the same copy stopped ``hold_shared_stamp`` at
+117.5 us (context 67, fill 34). The Murphi hold run with a shared
 stamp (``packer-same-stamp`` in ``model/murphi``, part of ``make model``)
 still covers the case in every order of events, where the top level reaches
 only the orders that its traffic happens to give. The stale idle close of the

@@ -70,8 +70,8 @@ frame, also with a tail that looks like a preamble, the sequence number and
 hold of release 1.1, and the identification, capture taps, lane test,
 monitor and cell counts of release 1.2, with each port's capture timed
 against its window, and the port reset flush, word phase slip and priority
-tag of release 1.2.1; `hold_shared_stamp` is a listed miss, known issue 19),
-and synthesis and packing of the whole design for the device.
+tag of release 1.2.1), and synthesis and packing of the whole design for
+the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
 of commit db55cf2 with an empty HOME it took 28 minutes (1,684 s, known
@@ -106,8 +106,8 @@ introduction). VERSION reads 0x00010201, BUILD_ID 0xD16B8DF0 and FEATURES
 0x1F. The table gives the state of main from run 19, the run of commit
 370d9cf from a clean clone with an empty `build/`. Commit db55cf2 adds the
 scenario `hold_shared_stamp_walk` and the generator key `gap_walk` and lists
-`hold_shared_stamp` as a miss (known issue 19); later commits change
-documents and run records only, and none of them changes the RTL, the
+`hold_shared_stamp` as a miss, which run 21 takes off again; later
+commits change documents and run records only, and none of them changes the RTL, the
 constraints or the flow, so BUILD_ID is the same.
 
 | Requirement | State | Evidence |
@@ -119,12 +119,12 @@ constraints or the flow, so BUILD_ID is the same.
 | Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on all four seeds of run 19 |
 | Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 19: every RXC route locked with the same DCC and delay on every seed, no failing port; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
 | Bitstream packs | met | run 19, seed 1 |
-| Self-checking top-level testbench in CI | 71 of 72 pass, `hold_shared_stamp` a listed miss (known issue 19) | `make tb-ci` in `bash .ci/run` on a clean clone of db55cf2 with an empty HOME |
+| Self-checking top-level testbench in CI | 71 of 72 pass, `hold_shared_stamp` a listed miss (no longer a miss from run 21) | `make tb-ci` in `bash .ci/run` on a clean clone of db55cf2 with an empty HOME |
 | Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 28 of 29 at reset values and 26 of 29 with both features on; the misses are the strict-turn runs over 128 contexts (known issue 16) | `make tb-release` in run 19: one context of 1,522-byte frames at 17.10 M cells/s, 64- and 65-byte frames from all ports into one context with no drop (worst 1.73 and 1.74 us at reset values), 64- and 65-byte frames over 64 and 128 contexts with no drop, the sequence number wrap, drains ending at most 8.71 us after their burst against 21.9 us, five board resets with training first after each, worst latency 13.79 us |
 | Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 19 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
 | Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 19 |
-| Short four-state run shows no unknown control output | **fails** (known issue 20) | `make fourstate` in run 19: smoke_short and phy_absent_short fail under Icarus, because the scanner's sweep never starts from unknown flops |
+| Short four-state run shows no unknown control output | **fails** (known issue 19) | `make fourstate` in run 19: smoke_short and phy_absent_short fail under Icarus, because the scanner's sweep never starts from unknown flops |
 | 90 % line coverage of the RTL by the testbench | 99.4 % | `make coverage` in run 19: 1,261 of 1,268 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
 | Protocol models | pass | `make model` in run 19 (`make benches` passes there too): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
@@ -255,14 +255,7 @@ constraints or the flow, so BUILD_ID is the same.
     stall and no destination with a frame in the packer is held; with a held
     destination the wait can grow by that frame's remaining beats, which is
     not bounded (`doc/ingress.rst`). No scenario has shown a late frame.
-19. **`hold_shared_stamp` no longer reaches its case.** Its pairs of frames
-    come at one fixed period and so meet the flush scanner's sweep at one
-    phase only; since the sweep pauses for the whole take cycle of a deadline
-    close, no idle close is judged between the two frames of a pair (shared
-    0, where the earlier sweep gave 12). It stays in CI as a listed miss.
-    `hold_shared_stamp_walk` walks the pair ends over the sweep and reaches
-    the case 8 times.
-20. **The four-state run fails.** The flush scanner's `due` and `eligible`
+19. **The four-state run fails.** The flush scanner's `due` and `eligible`
     flops have no reset and feed `advance`, the enable that loads them, so
     under Icarus they stay unknown from power-up and the sweep never starts:
     in run 19 smoke_short and phy_absent_short leave frames unclosed and get
@@ -272,6 +265,6 @@ constraints or the flow, so BUILD_ID is the same.
     and 95.5 MHz, sign-off met on the committed seed and two others), but it
     moves the sweep's phase by a cycle: `murphi_packer_slot_reuse` then sees
     no beat wait for a slot, `hold_shared_stamp` reaches its case again, and
-    `full_64_128ctx_turns` drops 139 of 1,792 frames at reset values. The
-    reset goes in together with phase-independent versions of those two
-    scenarios and the rule (c) change of known issue 16.
+    `full_64_128ctx_turns` drops 139 of 1,792 frames at reset values. Run
+    21 made both scenarios independent of the sweep's phase, and the reset
+    goes in together with them and the rule (c) change of known issue 16.
