@@ -1503,10 +1503,13 @@ alternates the scanner's closes with the beats, the drain queue grows, and a
 beat of the long context that overflows into its other slot finds that slot
 still queued. A burst gives waits only while a long frame is in the packer,
 which is why port 1 runs half a frame time behind port 0 and the margin is
-raised 14 times. The scenario needs 4 waits. In run 21, on the RTL of commit
-f1db7f1, it counted 9 waits (35 slot-stall cycles) at seed 36, and 11 to 20
-waits with seeds 37 and 38 and with every port first sending one 64-byte frame
-followed by a gap of 19, 31, 43 or 55 byte times. Its earlier form held the
+raised 28 times. The scenario needs 4 waits. On the RTL of commit 6242d97,
+whose scanner registers its copy write and its take, it counted 8 waits at
+seed 36 and 9, 6 and 11 with seeds 37 to 39. With 14 bursts the same RTL
+gave 5, 6, 3 and 6, too close to the bar. In run 21, with 14 bursts on the
+RTL of commit f1db7f1, it counted 9 waits (35 slot-stall cycles) at seed 36,
+and 11 to 20 waits with seeds 37 and 38 and with every port first sending one
+64-byte frame followed by a gap of 19, 31, 43 or 55 byte times. Its earlier form held the
 long context's destination for 40 us and released it. There the only waits
 came from a single close that happened to land just ahead of the long
 context's, and the same run counted one wait at seeds 36, 38 and 43 and none
