@@ -1147,9 +1147,8 @@ bench, so it stays outside CI.
                                                           deadline bucket against a count of the
                                                           queued cells in every cycle, eight
                                                           seeds under Verilator and one under
-                                                          Icarus. It fails on the unit of
-                                                          f1db7f1 above 3,276 sendable cells
-                                                          (known issue 21).
+                                                          Icarus, with ``sendable_cells`` up
+                                                          to 4,095.
    bench-buffer   ``hs_buffer_tb``,                       Lint, Icarus compile and Yosys read.
                   ``tb_buffer_seq``                       Deadline order, pace, held destinations,
                                                           ECC injection, link down, a time stamp

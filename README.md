@@ -24,10 +24,13 @@ counts that moved). Release 1.2.1 repairs release 1.2 without new function:
 a receive-port reset flushes the frames waiting in the port FIFO, a board
 reset or a PLL A unlock sends no stale cell, eight ports of short frames
 into one context are admitted at line rate, the flush scanner sweeps four
-contexts a cycle so the close margin falls from 36 to 24 ticks, a drain ends
-on queued cells, every flow-control word event is counted, a priority-tagged
-frame takes its port's VLAN, and the flow-control clock route is locked and
-checked on every seed.
+contexts a cycle so the close margin falls from 36 to 24 ticks, a partial
+cell's close threshold counts only the queued cells due before it, so short
+frames over 128 contexts in strict turn are admitted, a drain ends at 30
+queued cells, every flow-control word event is counted, a priority-tagged
+frame takes its port's VLAN, the four-state run starts from defined scanner
+flops, and the flow-control clock route is locked and checked on every
+seed.
 
 The design is described in `doc/`, starting at `doc/index.rst`. The cell,
 link and flow-control formats are in `doc/formats.rst`, the units and their
