@@ -387,28 +387,31 @@ and costs one cycle.
 Flush scanner
 -------------
 
-The scanner keeps its own copy of each open cell, written by P3 together with
-the state memory: the open flag (``fill != 0`` and ``in_frame`` clear), the
+The scanner keeps its own copy of each open cell, written a cycle after P3
+writes the state memory: the open flag (``fill != 0`` and ``in_frame`` clear), the
 cell deadline and the fill (6 bits). The copy is split into four banks of 32
 contexts by ``ctx[6:5]``, and each step of the sweep reads entry ``ctx[4:0]``
 of all four banks, so a sweep visits the 128 contexts in 32 steps. The four
 contexts of a step (for example 5, 37, 69 and 101) have the same class.
 Context ``c`` is due when its slack ``deadline_c - now_ts`` (a signed
 16-bit value) has fallen to the close threshold of its deadline, described
-below. The scanner then raises a deadline close for ``c`` and pauses until the
-cycle after SEL takes it. The take cycle itself is waited out because
-``close_take`` comes through the pipeline stall, and an enable of every sweep
-register built from it put the scanner on the packer's slowest path. When
-several contexts of one step are due, their closes are raised one at a time,
-lowest bank first, and the sweep moves on after the last of them.
+below. The scanner then raises a deadline close for ``c`` and pauses until it
+has cleared the request, two cycles after SEL takes it. ``close_take`` comes
+through the pipeline stall, so the scanner registers it before it clears the
+request and masks the request in the cycle between. Logic of the stall that
+fed the request flops, or of the P3 state that fed the copy, was placed
+beside the scanner at the edge of the device and lay on the packer's slowest
+paths (runs 18 and 23). When several contexts of one step are due, their
+closes are raised one at a time, lowest bank first, and the sweep moves on
+after the last of them.
 
 The step takes three stages. The bank outputs go straight into the slack
 subtractors, the due and eligibility compares and the order of the four
 deadlines are registered in the judge stage, and the raise and the step's
 idle choice are made from those flops. A cell that falls due just after its
 step is therefore raised at most 34 cycles (4.25 ticks) later, one sweep and
-two stages, plus two cycles for each other due context of its step once SEL
-takes their closes. This is the scanner's row of the close margin
+two stages, plus three cycles for each other due context of its step once
+SEL takes their closes. This is the scanner's row of the close margin
 (:doc:`rates`).
 
 Close threshold
@@ -722,11 +725,11 @@ passes with these phases:
    all eight ports
    ``cw_ready`` low for 400 cycles during   390 slot-stall cycles, cells match
    16 long frames into one context
-   contexts 5, 37, 69 and 101 opened in     each raised once, at 141 ticks (141 to
-   one tick, budget 165, margin 24          146 allowed)
+   contexts 5, 37, 69 and 101 opened in     each raised once, at 145, 145, 145 and
+   one tick, budget 165, margin 24          146 ticks (141 to 146 allowed)
    12 idle closes over two steps of four    in deadline order
    contexts and four other steps
-   every phase, scanner lateness            at most 29 sweep steps from due to
+   every phase, scanner lateness            at most 35 sweep steps from due to
                                             raised (40 allowed)
    =======================================  ======================================
 

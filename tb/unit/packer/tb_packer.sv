@@ -560,8 +560,9 @@ module tb_packer;
         end else
           scan_due_steps[c] = 0;
 
-      // A deadline close raised in the cycle before
-      if (dut.u_scan.deadline_valid && (!scan_waiting || scan_taken)) begin
+      // A deadline close raised in the cycle before. The request stays up,
+      // masked, in the cycle after its take.
+      if (dut.u_scan.deadline_valid && dut.u_scan.close_valid && (!scan_waiting || scan_taken)) begin
         int c;
         c = int'(dut.u_scan.close_ctx);
         if (scan_due_steps[c] > scan_worst)
@@ -572,8 +573,8 @@ module tb_packer;
         scan_raises[c]++;
       end
 
-      scan_waiting = dut.u_scan.deadline_valid;
-      scan_taken   = dut.u_scan.deadline_valid && dut.u_scan.close_take;
+      scan_waiting = dut.u_scan.deadline_valid && dut.u_scan.close_valid;
+      scan_taken   = scan_waiting && dut.u_scan.close_take;
 
       if (scan_order && cw_valid && cw_ready && cw_half)
         scan_idle_order.push_back(int'(cw_ctx));
