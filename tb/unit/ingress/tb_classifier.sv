@@ -161,9 +161,9 @@ module tb_classifier;
   bit draining = 0;
   int drains = 0;
 
-  // A drain ends on the buffer's queued tier-1 cells, at a 32nd of the limit
+  // A drain ends on the buffer's queued tier-1 cells, at an eighth of the limit
   function automatic bit backlog_rule(int age);
-    return age >= 0 && (!draining || int'(sendable_cells) <= int'(cfg_backlog_limit) / 32);
+    return age >= 0 && (!draining || int'(sendable_cells) <= int'(cfg_backlog_limit) / 8);
   endfunction
 
   function automatic bit expect_admit(int dest, int resv, int ctx, int age);
@@ -311,7 +311,7 @@ module tb_classifier;
 
     // The rule runs give the next decision a new queue count
     if (random_queue && entry[7])
-      sendable_cells <= 12'($urandom_range(0, int'(cfg_backlog_limit) / 16 + 2));
+      sendable_cells <= 12'($urandom_range(0, int'(cfg_backlog_limit) / 4 + 2));
   endtask
 
   // Packer and buffer model
