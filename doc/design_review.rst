@@ -13,9 +13,9 @@ the test or run that covers it, by its name in :doc:`verification`, and the
 make target of ``make release`` that runs it. The ``tb-ci`` and
 ``model-test`` targets run as part of ``make test``.
 
-The states are those of run 17 in ``runs/``, the release 1.2 run, from the CI
-set, both passes of the full-rate runs, the designer benches, the Murphi
-models and the unit tests.
+The states are those of run 24 in ``runs/``, the release 1.2.1 run, from the
+CI set, both passes of the full-rate runs, the four-state and gate-level
+runs, the designer benches, the Murphi models and the unit tests.
 
 .. table:: Review findings
 
@@ -126,7 +126,7 @@ models and the unit tests.
         their sum. After a burst, short frames then               busy. Rule (c) charges 25/16 cell
         stayed unmerged with the queue at its limit,              for every tick the frame has
         and 16 % of them were dropped.                            waited, and a frame that fails it
-                                                                  starts a drain down to 7 queued
+                                                                  starts a drain down to 30 queued
                                                                   cells. The scenario keeps the
                                                                   bound and fails on any drop after
                                                                   the recovery time of the rates

@@ -488,7 +488,7 @@ as a released backlog drains.
 A frame that fails rule c starts a drain (``draining``). While it lasts,
 rule c fails for every frame whose destination is not held, until the read
 step finds the buffer's ``sendable_cells`` (its queued tier-1 cells) at most
-``cfg_backlog_limit >> 5``, 7 cells with the default limit. The frame that
+``cfg_backlog_limit >> 3``, 30 cells with the default limit. The frame that
 finds it there is checked against the full limit, and its result sets or
 clears ``draining`` again. Frames of held destinations leave the flag alone.
 Without the drain a deep queue makes the packer close every tail unmerged,
@@ -507,7 +507,7 @@ frame has waited 10 ticks (0.9 us) behind older frames, A is
 10 + 5 + 0 = 15 and it fails (242 > 240). With 30 tier-2 cells queued it
 passes again (212 <= 240). Without them, its failure starts a drain, and the
 frames after it for unheld destinations are dropped until the buffer holds
-no more than 7 queued tier-1 cells.
+no more than 30 queued tier-1 cells.
 
 One frame is decided at a time, in five cycles: pick a slot, take its age,
 read the counts, apply the rules, and move it to the output register or drop

@@ -150,7 +150,7 @@ reaches the IDDRX1F after the pin-to-DCC delay of that route and the global
 network (1.0 ns, assumed). DELAYG delays both data lanes by 50 taps (1.25 ns,
 ``FC_DELAY_TAPS`` in ``holt_seg_top``), which the host cannot change, so the
 taps match a pin-to-DCC delay of 0.25 ns. nextpnr gives the locked route
-0.250 ns (five pips of 50 ps), and run 19 read 0.250 ns from the routed SDF
+0.250 ns (five pips of 50 ps), and run 24 read 0.250 ns from the routed SDF
 of all four seeds, with the DCC on X123/Y46/RDCC0 on each.
 
 .. table:: Flow-control capture
@@ -164,7 +164,7 @@ of all four seeds, with the DCC on X123/Y46/RDCC0 on each.
    IDDRX1F setup or hold                      0.30      assumed
    board skew                                 0.05      assumed
    clock insertion less the data taps         0.00      pin-to-DCC 0.250 ns,
-                                                        routed SDF of run 19
+                                                        routed SDF of run 24
    margin on each side                        0.92
    =========================================  ========  ==========================
 

@@ -77,8 +77,8 @@ tag of release 1.2.1), and synthesis and packing of the whole design for
 the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit db55cf2 with an empty HOME it took 28 minutes (1,684 s, known
-issue 15).
+of commit 6de201b with an empty HOME it took 17 minutes (1,003 s) beside
+the release runs of run 24.
 
 ## Full-size runs
 
@@ -103,50 +103,53 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-Release 1.2.1 (RTL and flow of commit 370d9cf, run 19 in `runs/`) is the
+Release 1.2.1 (RTL and flow of commit 6242d97, run 24 in `runs/`) is the
 current release. It repairs release 1.2 without new function (see the
-introduction). VERSION reads 0x00010201, BUILD_ID 0xD16B8DF0 and FEATURES
-0x1F. The table gives the state of main from run 19, the run of commit
-370d9cf from a clean clone with an empty `build/`. Commit db55cf2 adds the
-scenario `hold_shared_stamp_walk` and the generator key `gap_walk` and lists
-`hold_shared_stamp` as a miss, which run 21 takes off again; later
-commits change documents and run records only, and none of them changes the RTL, the
-constraints or the flow, so BUILD_ID is the same.
+introduction). VERSION reads 0x00010201, BUILD_ID 0x29B28CAE and FEATURES
+0x1F. The table gives the state of main from run 24: place and route of a
+clean clone of 6242d97 with an empty `build/`, and the simulation, model and
+size checks of clean clones of 6de201b and 3d6959a, which change tests and
+benches only. Later commits change benches, documents and run records, and
+none of them changes the RTL, the constraints or the flow, so BUILD_ID is
+the same.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 19 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds, core_clk with less than a tenth to spare (known issue 1) | run 19: core_clk 94.8, 93.1, 94.6 and 93.5 MHz on seeds 1 (committed) to 4 against 90; tx_clk 181.1 to 209.3 against 150; fc_rx_clk 171.0 to 191.2 against 150; no hold violation. Run 18, of the RTL before the scanner's sweep enable was moved off the pipeline stall, failed on seeds 1 and 4 (81.1 and 74.5 MHz) |
-| Every clock on a global network | met on every seed | run 19, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 24 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on the committed seed and two of three others; seed 2 misses core_clk by 0.3 MHz (known issue 1) | run 24: core_clk 94.9, 89.7, 97.0 and 97.9 MHz on seeds 1 (committed) to 4 against 90; tx_clk 191.3 to 214.3 against 150; fc_rx_clk 169.1 to 176.4 against 150; no hold violation. Runs 22 and 23, the first layouts of the close threshold by deadline, failed on every seed and on seed 2 |
+| Every clock on a global network | met on every seed | run 24, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on all four seeds of run 19 |
-| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 19: every RXC route locked with the same DCC and delay on every seed, no failing port; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
-| Bitstream packs | met | run 19, seed 1 |
-| Self-checking top-level testbench in CI | 71 of 72 pass, `hold_shared_stamp` a listed miss (no longer a miss from run 21) | `make tb-ci` in `bash .ci/run` on a clean clone of db55cf2 with an empty HOME |
-| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 28 of 29 at reset values and 26 of 29 with both features on; the misses are the strict-turn runs over 128 contexts (known issue 16) | `make tb-release` in run 19: one context of 1,522-byte frames at 17.10 M cells/s, 64- and 65-byte frames from all ports into one context with no drop (worst 1.73 and 1.74 us at reset values), 64- and 65-byte frames over 64 and 128 contexts with no drop, the sequence number wrap, drains ending at most 8.71 us after their burst against 21.9 us, five board resets with training first after each, worst latency 13.79 us |
-| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 19 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed that met timing | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1, 3 and 4 of run 24; least margin host_clk to core_clk, 9.4 ns against 11.1 ns |
+| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 24: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
+| Bitstream packs | met | run 24, seed 1 (1,452,280 bytes) |
+| Self-checking top-level testbench in CI | 72 of 72 pass | `make tb-ci` in `bash .ci/run` on a clean clone of 6de201b with an empty HOME |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 32 of 32 at reset values and 32 of 32 with both features on | `make tb-release` in run 24: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, 117-byte frames over 128 contexts in turn at 18.47 and 18.50 M cells/s with 15.3 and 15.4 % dropped (bounds 18.39 M and 15.9 %), one context of 1,522-byte frames at 17.10 M cells/s, 64- and 65-byte frames from all ports into one context with no drop (worst 1.73 and 1.63 us at reset values), drains ending at most 6.69 us after their burst against 21.9 us, five board resets with training first after each, worst latency 14.19 us |
+| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 24 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 19 |
-| Short four-state run shows no unknown control output | **fails** (known issue 19) | `make fourstate` in run 19: smoke_short and phy_absent_short fail under Icarus, because the scanner's sweep never starts from unknown flops |
-| 90 % line coverage of the RTL by the testbench | 99.4 % | `make coverage` in run 19: 1,261 of 1,268 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
-| Protocol models | pass | `make model` in run 19 (`make benches` passes there too): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 24 |
+| Short four-state run shows no unknown control output | passes | `make fourstate` in run 24: smoke_short, phy_absent_short and smoke_short_features under Icarus |
+| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 24: 1,302 of 1,309 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
+| Protocol models | pass | `make model` in run 24 (`make benches` passes there too): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on db55cf2 |
-| Design review table with a test or run per finding | every row covered; W4 (strict turns over 128 contexts) failing, the others passing | `doc/design_review.rst` |
-| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 19 reports each unit's growth against release 1.1.1 (`runs/19-release-1.2.1`) |
+| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 6de201b (27 planted, 0 not caught) |
+| Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 24 reports each unit's growth against release 1.1.1 (`runs/24-release-1.2.1-repairs`, known issue 17) |
 
 ## Known issues
 
-1. **Core clock margin is less than a tenth.** Run 19 meets 90 MHz on every
-   seed (94.8, 93.1, 94.6 and 93.5 MHz), 3 to 5 % above the target, against
-   6 to 8 % in run 17. The worst core paths are the placement stage's header
-   select from `p3_base` into `p4_header_b` (seed 1, 3.60 ns logic and 6.95 ns
-   routing), the buffer's free list read into `ptr_fatal` (seed 2), the
-   classifier's intake grant into its lookup registers (seed 3, 8.56 ns of
-   routing) and the counter snapshot select (seed 4, 8.73 ns of routing), so
-   three of the four are mostly wire. Run 18 showed how far a seed can fall
-   when a path lies across the device: 81.1 and 74.5 MHz on the scanner's
-   sweep enable, since moved off the pipeline stall.
+1. **Core clock margin is thin, and one seed misses.** Run 24 meets 90 MHz
+   on the committed seed and on seeds 3 and 4 (94.9, 97.0 and 97.9 MHz), and
+   seed 2 misses it by 0.33 MHz (89.7 MHz). The worst core paths are the
+   classifier's context-held lookup from `cand_ctx` into `snap_ctx_held`
+   (seed 1, 1.65 ns logic and 8.88 ns routing), the buffer's take accept
+   through `read_count_next` into the scheduler's `next_take` (seed 2, 1.48 ns
+   and 9.68 ns, across the device and back), the placement stage's header
+   select from `p3_base` into `p4_header_b` (seed 3, 3.65 and 6.65 ns) and the
+   packer's P1 beat into the stall (seed 4, 2.02 and 8.20 ns), so all four are
+   mostly wire. Runs 18 and 23 showed how far a seed can fall when logic shared
+   with the flush scanner is placed beside it at the edge of the device (81.1,
+   74.5, 90.2 and 88.2 MHz); the scanner's sweep enable, copy write and close
+   take have since been cut off the pipeline's paths.
 2. **The buffer alone misses its out-of-context aim.** 105.5 MHz (seed 1) and
    113.4 MHz (seed 2) against 120 MHz with the monitor in (run 14), limited
    by routing-bound scheduler paths from `t2_context` into `take_drop` and
@@ -166,12 +169,12 @@ constraints or the flow, so BUILD_ID is the same.
    every port (`doc/rates.rst`). The bench saw 12 units admitted in one
    window, 5 beyond the limit's margin. No top-level run makes such a change
    at the limit, and the design is not changed.
-5. **The drain costs throughput in overload.** With 117-byte frames spread
-   evenly over 128 contexts (a case not among the committed scenarios) the
-   link carried 18.39 M cells/s with the drain against 18.72 M without it.
-   That was measured with the drain of release 1.2, which ended on the
-   classifier's sendable units; release 1.2.1 ends it on the queued cells,
-   and the case has not been run again.
+5. **The drain costs throughput in overload.** With 117-byte frames over
+   128 contexts in turn (`full_117_128ctx_turns`) run 24 carried 18.47 M
+   cells/s and dropped 15.3 % at reset values (18.50 M and 15.4 % with both
+   features on). Before admission had a drain the same traffic carried
+   18.72 M cells/s and dropped 13.9 %. A drain drops every frame while the
+   queue runs down to 30 cells, which the recovery after a burst needs.
 6. **Packer Murphi model is cut down.** The model uses a scaled cell and beat
    size and two frames. Three frames did not finish within five minutes with
    the verifier build of release 1.1 and have not been tried since.
@@ -196,7 +199,7 @@ constraints or the flow, so BUILD_ID is the same.
    window scan, the PRESENT check and the lane test's stop and relink checks
    read the RTL hierarchy, so they run at RTL only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took 27 minutes in run 17 beside the other stages.
+    took 4.5 minutes in run 24 beside the other stages.
 11. **Lane test corner cases.** LANE_TEST set and cleared within one slot,
     before any pattern slot has gone out, lowers `link_up_tx` for a few
     cycles without restarting the clock monitor (found by reading, not
@@ -208,11 +211,13 @@ constraints or the flow, so BUILD_ID is the same.
     on a busy context up to two cycles later, so some scenarios close cells
     differently from run 11 (at most 27 cells in a scenario in run 12).
     Release 1.2.1 moves it further: a frame of a busy context is handed over
-    in the cycle the context is released, and the scanner's four-context
-    sweep with a close margin of 24 ticks closes tails at other times. Every
-    scenario that passed before passes and the worst latencies stay within
-    the bound, but the plan asks for the release 1.1.1 stream with every new
-    setting at its reset value.
+    in the cycle the context is released, the scanner sweeps four contexts a
+    cycle with a close margin of 24 ticks, a partial cell's close threshold
+    counts only the queued cells due before it, and the scanner's copy write
+    and take are registered, so tails close at other times. Every scenario
+    that passed before passes and the worst latencies stay within the bound,
+    but the plan asks for the release 1.1.1 stream with every new setting at
+    its reset value.
 13. **One clause of the monitor's rule is not shown by a test.** The
     testbench reaches cells that are left out only because they queue
     behind tier-2 cells of their context (22 in `monitor_xoff_relink`, after
@@ -226,48 +231,31 @@ constraints or the flow, so BUILD_ID is the same.
     the bench's link partner sends 64-byte frames. CI covers the taps with
     written targets (`tap_written_resets`) and the committed taps
     (`tap_committed_capture`).
-15. **CI takes longer than its aim.** The capture timing models slow the
-    testbench 1.3 to 1.8 times, and the CI set grew to 72 scenarios and 27
-    planted faults. `bash .ci/run` took 1,684 s (28 minutes) on a clean clone
-    of db55cf2 with an empty HOME, beside the coverage runs, against the aim
-    of 20 minutes.
-16. **Strict turns over 128 contexts still drop to admission.** When every
-    next frame on any port takes the next of the 128 contexts, the rounds of
-    contexts run in step, each frame closes two cells, and the queue rises by
-    up to 52 cells; rule (c) counts every queued cell, although the
-    scheduler sends the later-deadline cells of that burst after the due
-    tails, and a drain follows. Run 19: `full_65_128ctx_phase` (seed 38)
-    drops 138 of 1,416 frames at reset values and 137 with both features on;
-    `full_64_128ctx_turns` and `full_65_128ctx_turns` pass at reset values
-    (no drop, worst 13.63 and 13.69 us) but drop 139 of 1,792 and 138 of
-    1,416 with both features on. One attempt has been made (the scanner's
-    four-context sweep, close margin 24 ticks, and the drain ending on queued
-    cells); the next is a queue term in rule (c) that counts only the cells
-    due before the new frame's deadline. Finding W4 in
-    `doc/design_review.rst` stays failing.
-17. **Two edge cases of the transmit hard reset.** A cell whose slot ended
+15. **Two edge cases of the transmit hard reset.** A cell whose slot ended
     in the cycle before a board reset or PLL A unlock counts as sent but is
     lost without a FLUSHED report, as are the cycles held in the ODDRX2F
     cells. A PLL A unlock while `tx_clk` still runs can leave the unreset
     count of cells sent between two values for one cycle and so put one
     flush report off (`doc/link.rst`, found by reading, not simulated).
-18. **The hand-over wait is bounded only while the packer runs freely.** A
+16. **The hand-over wait is bounded only while the packer runs freely.** A
     frame that waits in the classifier's output register for its busy
     context is not charged for the wait. The argument that the wait ends
     before the counted queue could be sent holds while the packer does not
     stall and no destination with a frame in the packer is held; with a held
     destination the wait can grow by that frame's remaining beats, which is
     not bounded (`doc/ingress.rst`). No scenario has shown a late frame.
-19. **The four-state run fails.** The flush scanner's `due` and `eligible`
-    flops have no reset and feed `advance`, the enable that loads them, so
-    under Icarus they stay unknown from power-up and the sweep never starts:
-    in run 19 smoke_short and phy_absent_short leave frames unclosed and get
-    no idle close. Verilator and the device start them at a known value, so
-    no other run is affected. Resetting the two flops (run 20) makes all
-    three four-state runs pass and meets timing (core_clk 96.6, 87.9, 92.9
-    and 95.5 MHz, sign-off met on the committed seed and two others), but it
-    moves the sweep's phase by a cycle: `murphi_packer_slot_reuse` then sees
-    no beat wait for a slot, `hold_shared_stamp` reaches its case again, and
-    `full_64_128ctx_turns` drops 139 of 1,792 frames at reset values. Run
-    21 made both scenarios independent of the sweep's phase, and the reset
-    goes in together with them and the rule (c) change of known issue 16.
+17. **The close thresholds by deadline are large.** `hs_packer_ahead` and
+    the scanner's per-bank threshold selects took the packing engine from 9,085
+    to 14,788 LUTs and from 2,704 to 4,802 flops (run 24 against run 19), and
+    the whole design to 50,932 LUTs flat. Most of it is the 32 later counts of
+    12 bits with their shift and step, and the five pipeline stages of 16
+    thresholds. The estimates of the requirements are not targets, and the
+    device has room, but a narrower design (fewer near buckets, counts held in
+    LUT RAM) was not tried.
+18. **Two approximations in the close thresholds.** A tail falls due in the
+    order of its deadline only up to the change of the counts in the two cycles
+    between the thresholds and the scanner's judge stage, and a tail 224 ticks
+    or more from its deadline takes the threshold over all sendable cells with
+    four cycles more lag than the single threshold had. Both can only shift a
+    close by a few cycles, and the second matters only with more than 320
+    sendable cells (`doc/packer.rst`, found by reading, not shown by a run).
