@@ -516,7 +516,10 @@ port's gap by one byte time a frame, modulo 48 (``gap_walk``), so the pair
 ends move over more than the 32 cycles of a sweep. In run 21, on the RTL of
 commit f1db7f1, ``hold_shared_stamp`` counted 7, and 4 to 8 with a first
 frame and gaps of 12 to 55 byte times as above. ``hold_shared_stamp_walk``
-counted 10, and 3 to 8 with the same first frames.
+counted 10, and 3 to 8 with the same first frames. On the RTL of run 24,
+whose scanner registers its copy write and its take, they counted 4 and 9 as
+committed, and 6 to 8 and 3 to 5 with a first frame and gaps of 19, 31, 43
+and 55 byte times.
 
 On a copy of ``hs_packer_update`` without the fill comparison in P2, the
 packer's assertion stopped ``hold_shared_stamp_walk`` at 155.9 us at commit
