@@ -1716,13 +1716,17 @@ class Run:
             self.result.fail(f"cells_per_frame: {ratio:.3f} cells per delivered frame, "
                              f"bounds {bounds}")
 
+    def cells_between(self, start, end):
+        """Fabric cells whose slot starts from start to end, both in ns."""
+        return sum(1 for slot in self.fabric["cells"] if start <= slot.start_ns <= end)
+
     def measure_rate(self, sent):
         """Cells per second while the ports were sending, in millions."""
         ends = [frame["last_ns"] for frame in sent]
         if len(ends) < 2:
             return
         first, last = min(ends), max(ends)
-        cells = sum(1 for slot in self.fabric["cells"] if first <= slot.start_ns <= last)
+        cells = self.cells_between(first, last)
         if last - first > 10_000:
             self.result.figures["cell_rate"] = cells / (last - first) * 1000
 
@@ -1739,8 +1743,7 @@ class Run:
             self.result.fail(f"link_rate: the traffic ended {(end - go) / 1000:.2f} us after go, "
                              f"less than 10 us after from_us")
             return
-        cells = sum(1 for slot in self.fabric["cells"] if start <= slot.start_ns <= end)
-        rate = cells / (end - start) * 1000
+        rate = self.cells_between(start, end) / (end - start) * 1000
         self.result.figures["model"].append(
             f"link rate {rate:.2f} M cells/s from {(start - go) / 1000:.0f} to "
             f"{(end - go) / 1000:.1f} us")
