@@ -60,6 +60,14 @@ lists the rest and anything this unit adds to them.
                                     uncorrectable word
    ev_ptr_parity        out   1     pulse, a stored pointer failed parity
    ptr_fatal            out   1     level, cleared only by ``core_rst``
+   queue_valid          out   1     a cell was queued or taken, see below
+   queue_take           out   1     it was taken
+   queue_bucket         out   12    ``deadline[15:4]`` of that cell
+   queue_blocked        out   1     the cell is not among ``sendable_cells``
+   moved_change         out   12    tier-1 cells of a counted destination that
+                                    an operation turned tier 2
+   moved_visit          out   12    tier-1 cells removed from
+                                    ``sendable_cells`` by a cursor visit
    ===================  ====  ====  =============================================
 
 The two ECC event outputs are two bits wide because a read returns two words
@@ -638,6 +646,19 @@ its ``held`` bit no longer matches, so the totals follow ``xoff_eff`` within
 36 cycles (0.4 us). For example, when destination 3 is released with 32
 tier-2 cells queued, ``tier2_cells`` grows by 32 at the cursor's next visit
 to destination 3, and ``sendable_cells`` does not change.
+
+The packer's close thresholds count the sendable cells by deadline, so the
+buffer reports what changes ``sendable_cells`` in the cycle that the running
+sums take it, two cycles before the total shows it. Each enqueue and each
+take gives ``queue_valid`` with the cell's deadline bucket, and
+``queue_blocked`` when the cell is not counted: its destination is not
+counted or the cell is tier 2. A taken cell is tier 2 when its queue held
+tier-2 cells, since those are the first cells of the queue. Tier-1 cells
+that leave the total otherwise are reported as numbers, ``moved_change``
+when a sweep or an enqueue to a held destination turns them tier 2, and
+``moved_visit`` when the cursor removes a destination that is now held.
+Cells that rejoin the total when a destination is released are not reported
+(:doc:`packer`, close threshold).
 
 ``idle_close_req`` is a one-cycle pulse when the link is up, fewer than three
 cells are in flight and no queue of a destination that is not held holds a

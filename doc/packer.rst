@@ -32,8 +32,12 @@ Ports
    now_ts              in    16
    xoff_eff            in    32     destination ``d`` held when bit ``d`` is set
    sendable_cells      in    12
-   take_valid          in    1      a cell was taken from the buffer
-   take_bucket         in    12     ``deadline[15:4]`` of that cell
+   queue_valid         in    1      the buffer queued or took a cell
+   queue_take          in    1      it was a take
+   queue_bucket        in    12     ``deadline[15:4]`` of that cell
+   queue_blocked       in    1      the cell is not among ``sendable_cells``
+   moved_change        in    12     tier-1 cells that turned tier 2
+   moved_visit         in    12     tier-1 cells whose destination is now held
    idle_close_req      in    1      pulse
    cfg_budget          in    9      ticks from ``frm_ts`` to a frame's deadline
    cfg_close_margin    in    9      ticks, see the flush scanner below
@@ -419,43 +423,76 @@ Close threshold
 
 A partial cell must leave enough time for the cells that the scheduler sends
 ahead of it. The scheduler sends the earliest deadline first, so those are
-the queued cells with an earlier deadline, not the whole queue. The
+the sendable cells with an earlier deadline, not the whole queue. Cells of
+held destinations and tier-2 cells are never among them, because tier 2
+only takes the share that the close margin already allows for. The
 threshold of a cell whose deadline lies in bucket ``j`` (buckets of 16 ticks,
 ``deadline[15:4]``, counted from the bucket of ``now_ts``) is
 
-``cfg_close_margin + (min(sendable_cells, ahead_j) x 5) >> 3``
+``cfg_close_margin + (count_j x 5) >> 3``
 
-where ``ahead_j`` counts the cells in the buffer whose deadline is not later
-than bucket ``j``. The second term is the link time of those cells in ticks,
-since a cell slot of 53.3 ns is 0.6 of an 88.9 ns tick. With one threshold
-over all sendable cells, a round of in-step tails that queued many cells
-with late deadlines shortened the hold of every other tail, and the tails
-that then closed unmerged queued more cells (:doc:`rates`).
+where ``count_j`` bounds from above the sendable cells whose deadline is not
+later than bucket ``j``, together with the cells that the drain has handed
+to the buffer and the buffer has not yet queued. The second term is the link
+time of those cells in ticks, since a cell slot of 53.3 ns is 0.6 of an
+88.9 ns tick. With one threshold over all sendable cells, a round of in-step
+tails that queued many cells with late deadlines shortened the hold of every
+other tail, and the tails that then closed unmerged queued more cells
+(:doc:`rates`). Counting the cells of a held destination or of a released
+backlog had the same effect, since their deadlines are early or past.
 
-``hs_packer_ahead`` keeps the counts. A cell is counted from the cycle the
-drain hands its first half to the buffer until the buffer reports its take
-(``take_valid``, ``take_bucket``). Each cell is binned by its deadline when
-it is queued, and 32 counters hold, for each bucket ``j``, the cells known to
-be later than ``j``. When ``now_ts`` enters a new bucket every counter moves
-down one place, so a cell whose deadline has passed counts as ahead of every
-tail. 33 buckets reach 528 ticks, beyond the largest ``cfg_budget`` of 511,
-so every cell is binned when it is queued. ``ahead_j`` is the count of all
-queued cells less the later count of ``j``, so only an error in the later
-counts could make it too small. A take lowers them only while its deadline
-lies in the window, and a cell that waited 2^16 ticks (5.8 ms, a destination
-held that long) can look as if it were in the window again. Its take then
-lowers a later count that it was never in, which only closes cells earlier,
-and the counts saturate at zero for the same reason. The bound by
-``sendable_cells`` leaves out the cells of held destinations and tier-2
-cells, as before.
+``hs_packer_ahead`` keeps the counts as
+
+``count_j = min(S, S + F + B - later_j)``, at no less than zero,
+
+where ``S`` is ``sendable_cells``, ``F`` the cells handed over and not yet
+queued, ``later_j`` the cells known to be later than bucket ``j`` and ``B``
+the cells that left ``S`` in bulk, described below. A cell joins ``later``
+when the drain hands over its first half, binned by its deadline. 32
+counters hold, for each bucket ``j``, the cells later than ``j``, and when
+``now_ts`` enters a new bucket every counter moves down one place, so a
+sendable cell whose deadline has passed counts as ahead of every tail. 33
+buckets reach 528 ticks, beyond the largest ``cfg_budget`` of 511.
+
+The buffer reports each enqueue and take (``queue_valid``, ``queue_take``,
+``queue_bucket``) two cycles before ``sendable_cells`` shows it, with
+``queue_blocked`` set when the cell is not among the sendable cells: its
+destination is held or the cell is tier 2. A cell queued blocked leaves
+``later``, so it no longer counts at all, and a sendable cell leaves it when
+it is taken. A blocked take leaves ``later`` as it is. Every enqueue also
+ends the cell's part in ``F``. The unit registers ``sendable_cells`` once,
+so the counts and ``S`` always stand for the same events.
+
+Tier-1 cells also leave ``S`` in bulk, when their destination is held
+(``moved_visit``, from the cursor of the totals) or when the sweep or a held
+enqueue turns them tier 2 (``moved_change``). Their buckets are not known
+then, so they stay in ``later`` and would make ``count_j`` too small. ``B``
+adds them back. Every deadline lies at most 511 ticks after the cell was
+handed over, and ``base`` trails ``now_ts`` by at most one bucket, so such a
+cell falls behind ``base`` and out of every counter within 33 buckets of the
+move. ``B`` sums the moved cells of the current block of 32 buckets of
+``base`` and of the block before, which keeps each of them for 33 to 64
+buckets. A cell that rejoins ``S`` when its destination is released stays
+out of ``later`` if it was queued blocked, which only raises the count. A
+cell that waited 2^16 ticks (5.8 ms, a destination held that long) can look
+as if it were in the window again, and its take then lowers a counter that
+it was never in, which only closes cells earlier. The counters saturate at
+zero for the same reason.
+
+A destination that is held from before its traffic therefore costs the
+other tails nothing, and one held while it runs costs them its queued
+tier-1 cells for 33 to 64 buckets (47 to 91 us). ``count_j`` is never above ``S``, so the cells of held
+destinations and tier-2 cells are left out of the bound by
+``sendable_cells`` too.
 
 Thresholds are given for the 16 buckets from that of ``now_ts``. A cell 224
-ticks or more from its deadline takes the threshold over all sendable cells,
-as before. A queued cell reaches the judge stage's compare nine cycles
-after the drain hands over its first half, as it did through
-``sendable_cells``, so the cells that the close margin allows for in the
-drain and the enqueue are the same. A take reaches it five cycles later than
-through ``sendable_cells``, which only closes cells earlier.
+ticks or more from its deadline takes the threshold over all sendable cells.
+A handed-over cell reaches the judge stage's compare nine cycles after the
+drain hands over its first half, as it did through ``sendable_cells`` before
+the counts by deadline, so the cells that the close margin allows for in the
+drain and the enqueue are the same. A queue event reaches it nine cycles
+after the buffer reports it, which for an enqueue is fifteen cycles after
+the handover.
 
 With a threshold per bucket, a tail could fall due before one with an
 earlier deadline, if the bucket between them holds many cells. The earlier

@@ -26,6 +26,12 @@ module hs_buffer (
   output logic          idle_close_req,
   output logic [11:0]   sendable_cells,
   output logic [11:0]   tier2_cells,
+  output logic          queue_valid,
+  output logic          queue_take,
+  output logic [11:0]   queue_bucket,
+  output logic          queue_blocked,
+  output logic [11:0]   moved_change,
+  output logic [11:0]   moved_visit,
   output logic          free_valid,
   output logic [4:0]    free_dest,
   output logic [127:0]  ctx_held,
@@ -47,7 +53,6 @@ module hs_buffer (
   output logic [1:0]    take_class,
   output logic          take_judged,
   output logic [15:0]   take_residual,
-  output logic [11:0]   take_bucket,
   output logic          take_late,
   output logic [11:0]   occupancy,
   output logic [1:0]    ev_ecc_corrected,
@@ -1009,9 +1014,55 @@ module hs_buffer (
       take_class    <= commit_context[1:0];
       take_judged   <= judged;
       take_residual <= residual;
-      take_bucket   <= commit_deadline[15:4];
       take_late     <= judged && $signed(residual) < 16'sd6;
     end
+
+  // Queue events for the close thresholds
+  // Each enqueue and take, and each move of tier-1 cells out of the sendable
+  // total, is reported in the cycle that change_tier1 and visit_tier1 take
+  // it, two cycles before sendable_cells shows it. A cell is blocked when it
+  // is not among the sendable cells: its destination is not counted or it
+  // is tier 2. The taken cell is tier 2 when its queue had any tier-2 cells,
+  // because they are the first ones of the queue.
+  logic        count_enqueue;
+  logic        count_commit;
+  logic        count_held;
+  logic [11:0] count_bucket;
+  logic        delta_enqueue;
+  logic        delta_commit;
+  logic        delta_blocked;
+  logic [11:0] delta_bucket;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      count_enqueue <= 1'b0;
+      count_commit  <= 1'b0;
+      delta_enqueue <= 1'b0;
+      delta_commit  <= 1'b0;
+      queue_valid   <= 1'b0;
+      queue_take    <= 1'b0;
+      moved_change  <= '0;
+      moved_visit   <= '0;
+    end else begin
+      count_enqueue <= op_enqueue;
+      count_commit  <= op_commit;
+      delta_enqueue <= count_enqueue;
+      delta_commit  <= count_commit;
+      queue_valid   <= delta_enqueue || delta_commit;
+      queue_take    <= delta_commit;
+      moved_change  <= delta_valid && counted[delta_dest] && !delta_commit && delta_tier1[11]
+                       ? 12'(-delta_tier1) : 12'd0;
+      moved_visit   <= visit_valid && !visit_counted ? count_visit_read[23:12] : 12'd0;
+    end
+
+  always_ff @(posedge core_clk) begin
+    count_held    <= op_held;
+    count_bucket  <= op_commit ? read_deadline[15:4] : op_deadline[15:4];
+    delta_blocked <= count_enqueue ? count_held : count_old_tier2 != '0;
+    delta_bucket  <= count_bucket;
+    queue_blocked <= !counted[delta_dest] || delta_blocked;
+    queue_bucket  <= delta_bucket;
+  end
 
   // Occupancy, cells taken from the free list and not yet returned
   always_ff @(posedge core_clk or posedge core_rst)

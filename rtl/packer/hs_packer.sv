@@ -41,8 +41,12 @@ module hs_packer
 
   input  logic                               idle_close_req,
   input  logic [11:0]                        sendable_cells,
-  input  logic                               take_valid,
-  input  logic [TS_BITS-5:0]                 take_bucket,
+  input  logic                               queue_valid,
+  input  logic                               queue_take,
+  input  logic [TS_BITS-5:0]                 queue_bucket,
+  input  logic                               queue_blocked,
+  input  logic [11:0]                        moved_change,
+  input  logic [11:0]                        moved_visit,
   input  logic [NUM_DESTS-1:0]               xoff_eff,
   input  logic [7*NUM_DESTS-1:0]             hold_epoch,
   input  logic [TS_BITS-1:0]                 now_ts,
@@ -676,8 +680,8 @@ module hs_packer
   end
 
   // Close thresholds by deadline, from the cells handed to the buffer and
-  // the takes it reports. A cell counts from its first half, which the
-  // buffer accepts only with a free cell, so the second always follows.
+  // the queue events it reports. A cell counts from its first half, which
+  // the buffer accepts only with a free cell, so the second always follows.
   logic [15:0][12:0] near_thr;
   logic [16:0]       near_due;
   logic [3:0]        near_base;
@@ -691,8 +695,12 @@ module hs_packer
     .cfg_close_margin (cfg_close_margin),
     .enq_valid        (cw_valid && cw_ready && !cw_half),
     .enq_bucket       (cw_deadline[15:4]),
-    .take_valid       (take_valid),
-    .take_bucket      (take_bucket),
+    .queue_valid      (queue_valid),
+    .queue_take       (queue_take),
+    .queue_bucket     (queue_bucket),
+    .queue_blocked    (queue_blocked),
+    .moved_change     (moved_change),
+    .moved_visit      (moved_visit),
     .near_thr         (near_thr),
     .near_due         (near_due),
     .near_base        (near_base),

@@ -1,34 +1,40 @@
 // Close thresholds by deadline
 //
-// The scheduler sends the earliest deadline first, so the queued cells that
-// delay a partial cell are those with an earlier deadline. This unit counts
-// the cells in the buffer by deadline, in buckets of 16 ticks, and gives the
-// flush scanner a close threshold for each of the 16 buckets from the one
-// that holds now_ts:
+// The scheduler sends the earliest deadline first, so the cells that delay a
+// partial cell are the sendable cells with an earlier deadline. This unit
+// counts them by deadline, in buckets of 16 ticks, and gives the flush
+// scanner a close threshold for each of the 16 buckets from the one that
+// holds now_ts:
 //
-//   near_thr[j] = cfg_close_margin + 5/8 x min(sendable_cells, ahead[j])
+//   near_thr[j] = cfg_close_margin + 5/8 x count[j]
+//   count[j]    = min(S, S + F + B - later[j])
 //
-// where ahead[j] counts every queued cell whose deadline is not later than
-// bucket j. A cell is counted from the cycle the packer hands its first half
-// to the buffer until the buffer reports its take.
+// where S is sendable_cells, F the cells handed to the buffer and not yet
+// queued, and later[j] the cells known to be later than bucket j. Cells of
+// held destinations and tier-2 cells are not in S and are taken out of the
+// later counts when the buffer queues them. Only an upper bound of the
+// count matters for the latency bound, so later[j] may lose cells but must
+// never gain one.
 //
-// Only an upper bound of ahead[j] matters for the latency bound, so the unit
-// counts the cells that are known to be later (later[j]: a deadline in a
-// bucket after j) and subtracts them from all queued cells. A cell is binned
-// by its deadline when it is queued and its bucket index moves down one step
-// each time now_ts enters a new bucket. A bucket that falls behind now_ts is
-// dropped, so its cells count as ahead of everything. A take whose deadline
-// lies in the window takes its cell out of the later counts. A cell that has
-// waited 2^16 ticks can look as if it were in the window again, and its take
-// then lowers the later counts, which only closes cells earlier; the counts
-// saturate at zero for the same reason.
+// A cell is binned by its deadline when it is handed over, and its bucket
+// index moves down one step each time now_ts enters a new bucket. A bucket
+// that falls behind now_ts is dropped, so its sendable cells count as ahead
+// of everything. The buffer reports each enqueue and take, a cycle after
+// its per-destination counts take them, and a cell that was queued blocked
+// or taken as a sendable cell leaves the later counts there. Tier-1 cells
+// that leave S in bulk (their destination was held, or they turned tier 2)
+// cannot be binned again, so they stay in the later counts until their
+// deadline falls behind base, which takes at most 32 buckets. B adds them
+// back for 33 to 64 buckets. A cell whose deadline aliases into the window
+// after 2^16 ticks only lowers the later counts, which only closes cells
+// earlier, and the counts saturate at zero for the same reason.
 //
 // near_due[j] is high when some bucket i >= j, or a tail outside the window,
 // is due by its own threshold. A tail of bucket j is due when its slack is at
 // most near_thr[j] or near_due[j+1] is high, so a tail never falls due before
 // one with an earlier deadline and the order of closes stays that of the
 // deadlines, as with a single threshold. full_thr is the threshold over all
-// queued cells that tails outside the window use.
+// sendable cells that tails outside the window use.
 module hs_packer_ahead (
   input  logic             clk,
   input  logic             rst,
@@ -37,12 +43,18 @@ module hs_packer_ahead (
   input  logic [11:0]      sendable_cells,
   input  logic [8:0]       cfg_close_margin,
 
-  // a cell handed to the buffer and a cell taken from it, with the buckets
-  // of their deadlines (deadline[15:4])
+  // a cell handed to the buffer, with the bucket of its deadline
+  // (deadline[15:4])
   input  logic             enq_valid,
   input  logic [11:0]      enq_bucket,
-  input  logic             take_valid,
-  input  logic [11:0]      take_bucket,
+
+  // the buffer's queue events, two cycles ahead of sendable_cells
+  input  logic             queue_valid,
+  input  logic             queue_take,
+  input  logic [11:0]      queue_bucket,
+  input  logic             queue_blocked,
+  input  logic [11:0]      moved_change,
+  input  logic [11:0]      moved_visit,
 
   output logic [15:0][12:0] near_thr,
   output logic [16:0]      near_due,
@@ -51,8 +63,8 @@ module hs_packer_ahead (
 );
 
   // 33 buckets reach 528 ticks past the bucket of now_ts, beyond the largest
-  // cfg_budget of 511, so every cell is binned when it is queued. later[32]
-  // would count deadlines past the last bucket and is always zero.
+  // cfg_budget of 511, so every cell is binned when it is handed over.
+  // later[32] would count deadlines past the last bucket and is always zero.
   localparam int SLOTS = 33;
   localparam int NEAR  = 16;
   // The far tails start 224 ticks out: a slack below that lies in the near
@@ -74,24 +86,31 @@ module hs_packer_ahead (
       shift <= !shift && now_ts[15:4] != base;
     end
 
-  // Stage 0: events from the packer output and the buffer's take report
+  // Stage 0: handovers and queue events. A queued blocked cell and a taken
+  // sendable cell leave the later counts, and every queued cell leaves F.
   logic        e_valid;
   logic [11:0] e_bucket;
-  logic        t_valid;
-  logic [11:0] t_bucket;
+  logic        q_later;
+  logic        q_enqueue;
+  logic [11:0] q_bucket;
+  logic [12:0] q_moved;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      e_valid <= 1'b0;
-      t_valid <= 1'b0;
+      e_valid   <= 1'b0;
+      q_later   <= 1'b0;
+      q_enqueue <= 1'b0;
+      q_moved   <= '0;
     end else begin
-      e_valid <= enq_valid;
-      t_valid <= take_valid;
+      e_valid   <= enq_valid;
+      q_later   <= queue_valid && queue_take != queue_blocked;
+      q_enqueue <= queue_valid && !queue_take;
+      q_moved   <= {1'b0, moved_change} + {1'b0, moved_visit};
     end
 
   always_ff @(posedge clk) begin
     e_bucket <= enq_bucket;
-    t_bucket <= take_bucket;
+    q_bucket <= queue_bucket;
   end
 
   // Stage 1: bucket index against base, as thermometer codes. Bit j is set
@@ -102,79 +121,131 @@ module hs_packer_ahead (
   endfunction
 
   logic              s1_enq;
-  logic              s1_take;
+  logic              s1_queued;
   logic [SLOTS-2:0]  s1_enq_later;
-  logic [SLOTS-2:0]  s1_take_later;
+  logic [SLOTS-2:0]  s1_out_later;
+  logic [12:0]       s1_moved;
   logic              s1_shift;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      s1_enq        <= 1'b0;
-      s1_take       <= 1'b0;
-      s1_enq_later  <= '0;
-      s1_take_later <= '0;
-      s1_shift      <= 1'b0;
+      s1_enq       <= 1'b0;
+      s1_queued    <= 1'b0;
+      s1_enq_later <= '0;
+      s1_out_later <= '0;
+      s1_moved     <= '0;
+      s1_shift     <= 1'b0;
     end else begin
-      s1_enq        <= e_valid;
-      s1_take       <= t_valid;
-      s1_enq_later  <= thermometer(e_valid, e_bucket - base);
-      s1_take_later <= thermometer(t_valid, t_bucket - base);
-      s1_shift      <= shift;
+      s1_enq       <= e_valid;
+      s1_queued    <= q_enqueue;
+      s1_enq_later <= thermometer(e_valid, e_bucket - base);
+      s1_out_later <= thermometer(q_later, q_bucket - base);
+      s1_moved     <= q_moved;
+      s1_shift     <= shift;
     end
 
   // Stage 2: counts. The codes were formed against the base before the
   // shift of that cycle (s1_shift) and are applied together with the shift
-  // of this one; the two never come in one cycle.
-  logic [11:0]             total;
+  // of this one; the two never come in one cycle. The moved cells are kept
+  // for the block of 32 buckets of base that they came in and the next one.
+  logic [3:0]              in_flight;
   logic [SLOTS-2:0][11:0]  later;
+  logic [11:0]             moved_this;
+  logic [11:0]             moved_last;
+  logic                    turn;
 
   logic [SLOTS-2:0] enq_code;
-  logic [SLOTS-2:0] take_code;
+  logic [SLOTS-2:0] out_code;
 
-  assign enq_code  = s1_shift || shift ? s1_enq_later >> 1 : s1_enq_later;
-  assign take_code = s1_shift || shift ? s1_take_later >> 1 : s1_take_later;
+  assign enq_code = s1_shift || shift ? s1_enq_later >> 1 : s1_enq_later;
+  assign out_code = s1_shift || shift ? s1_out_later >> 1 : s1_out_later;
+  assign turn     = shift && base[4:0] == 5'd31;
+
+  // The moved sums saturate. A sum at its top is no less than any later
+  // count, so the count is S while it lasts.
+  function automatic logic [11:0] saturated(input logic [11:0] sum, input logic [12:0] add);
+    logic [13:0] wide;
+    wide = {2'b0, sum} + {1'b0, add};
+    return wide[13:12] != '0 ? '1 : wide[11:0];
+  endfunction
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      total <= '0;
-      later <= '0;
+      in_flight  <= '0;
+      later      <= '0;
+      moved_this <= '0;
+      moved_last <= '0;
     end else begin
-      if (s1_enq && !s1_take)
-        total <= total + 12'd1;
-      else if (s1_take && !s1_enq && total != '0)
-        total <= total - 12'd1;
+      if (s1_enq && !s1_queued)
+        in_flight <= in_flight + 4'd1;
+      else if (s1_queued && !s1_enq && in_flight != '0)
+        in_flight <= in_flight - 4'd1;
+
+      if (turn) begin
+        moved_this <= saturated('0, s1_moved);
+        moved_last <= moved_this;
+      end else begin
+        moved_this <= saturated(moved_this, s1_moved);
+      end
 
       for (int j = 0; j < SLOTS - 1; j++) begin
         logic [11:0] source;
         source = shift ? (j == SLOTS - 2 ? 12'd0 : later[j+1]) : later[j];
-        if (enq_code[j] && !take_code[j])
+        if (enq_code[j] && !out_code[j])
           later[j] <= source + 12'd1;
-        else if (take_code[j] && !enq_code[j] && source != '0)
+        else if (out_code[j] && !enq_code[j] && source != '0)
           later[j] <= source - 12'd1;
         else
           later[j] <= source;
       end
     end
 
-  // Stage 3: cells not known to be later than each near bucket
-  logic [NEAR-1:0][12:0] s3_ahead;
+  // sendable_cells shows a queue event two cycles after it, so one register
+  // brings it level with the counts
+  logic [11:0] s2_sendable;
+
+  always_ff @(posedge clk)
+    s2_sendable <= sendable_cells;
+
+  // Stage 3: the cells that may be ahead of every bucket, S + F + B
+  logic [NEAR-1:0][11:0] s3_later;
+  logic [13:0]           s3_extra;
+  logic [13:0]           s3_all;
   logic [11:0]           s3_sendable;
   logic [11:0]           s3_base;
 
   always_ff @(posedge clk) begin
-    s3_sendable <= sendable_cells;
+    s3_extra    <= {10'd0, in_flight} + {2'd0, moved_this} + {2'd0, moved_last};
+    s3_all      <= {10'd0, in_flight} + {2'd0, moved_this} + {2'd0, moved_last} + {2'd0, s2_sendable};
+    s3_sendable <= s2_sendable;
     s3_base     <= base;
+    for (int j = 0; j < NEAR; j++)
+      s3_later[j] <= later[j];
   end
 
-  // Stage 4: bounded by the sendable cells, the count of the single threshold
+  // Stage 4: count of each bucket, min(S, S + F + B - later) at no less than
+  // zero. A later count below F + B leaves S, and otherwise the sum is below
+  // 2^13, so rest holds it with its sign and its top bits go unused.
   logic [NEAR-1:0][11:0] s4_count;
   logic [11:0]           s4_sendable;
   logic [11:0]           s4_base;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
     s4_sendable <= s3_sendable;
     s4_base     <= s3_base;
+    for (int j = 0; j < NEAR; j++) begin
+      logic [13:0] rest;
+      rest = s3_all - {2'd0, s3_later[j]};
+      if ({2'd0, s3_later[j]} < s3_extra)
+        s4_count[j] <= s3_sendable;
+      else if (rest[13])
+        s4_count[j] <= '0;
+      else
+        s4_count[j] <= rest[11:0];
+    end
   end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Stage 5: thresholds in ticks
   function automatic logic [12:0] threshold(input logic [8:0] margin, input logic [11:0] cells);
@@ -191,21 +262,9 @@ module hs_packer_ahead (
   always_ff @(posedge clk) begin
     s5_full <= threshold(cfg_close_margin, s4_sendable);
     s5_base <= s4_base[3:0];
-  end
-
-  // Stages 3 to 5 of each near bucket
-  for (genvar j = 0; j < NEAR; j++) begin : g_near
-    logic [12:0] ahead;
-    logic [11:0] count;
-
-    assign ahead = s3_ahead[j];
-    assign count = ahead[12] ? 12'd0 : ahead[11:0] < s3_sendable ? ahead[11:0] : s3_sendable;
-
-    always_ff @(posedge clk) begin
-      s3_ahead[j] <= {1'b0, total} - {1'b0, later[j]};
-      s4_count[j] <= count;
-      s5_thr[j]   <= threshold(cfg_close_margin, s4_count[j]);
-      s5_last[j]  <= {s4_base + 12'(j) - 12'd1, 4'hF};
+    for (int j = 0; j < NEAR; j++) begin
+      s5_thr[j]  <= threshold(cfg_close_margin, s4_count[j]);
+      s5_last[j] <= {s4_base + 12'(j) - 12'd1, 4'hF};
     end
   end
 

@@ -274,8 +274,13 @@ module hs_main
   logic [NUM_CONTEXTS-1:0] ctx_held;
   logic [11:0]             sendable_cells;
   logic                    take_valid;
-  logic [11:0]             take_bucket;
   logic [11:0]             tier2_cells;
+  logic                    queue_valid;
+  logic                    queue_take;
+  logic [11:0]             queue_bucket;
+  logic                    queue_blocked;
+  logic [11:0]             moved_change;
+  logic [11:0]             moved_visit;
 
   logic [NUM_PORTS-1:0][11:0] cfg_port_vid;
   logic [15:0]                cfg_pcp_class;
@@ -407,8 +412,12 @@ module hs_main
     .cw_tag            (cw_tag),
     .idle_close_req    (idle_close_req),
     .sendable_cells    (sendable_cells),
-    .take_valid        (take_valid),
-    .take_bucket       (take_bucket),
+    .queue_valid       (queue_valid),
+    .queue_take        (queue_take),
+    .queue_bucket      (queue_bucket),
+    .queue_blocked     (queue_blocked),
+    .moved_change      (moved_change),
+    .moved_visit       (moved_visit),
     .xoff_eff          (xoff_eff),
     .hold_epoch        (hold_epoch),
     .now_ts            (now_ts),
@@ -463,6 +472,12 @@ module hs_main
     .idle_close_req     (idle_close_req),
     .sendable_cells     (sendable_cells),
     .tier2_cells        (tier2_cells),
+    .queue_valid        (queue_valid),
+    .queue_take         (queue_take),
+    .queue_bucket       (queue_bucket),
+    .queue_blocked      (queue_blocked),
+    .moved_change       (moved_change),
+    .moved_visit        (moved_visit),
     .free_valid         (free_valid),
     .free_dest          (free_dest),
     .ctx_held           (ctx_held),
@@ -481,7 +496,6 @@ module hs_main
     .take_class         (take_class),
     .take_judged        (take_judged),
     .take_residual      (take_residual),
-    .take_bucket        (take_bucket),
     .take_late          (take_late),
     .occupancy          (occupancy),
     .ev_ecc_corrected   (ev_ecc_corrected),

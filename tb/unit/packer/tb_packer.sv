@@ -54,9 +54,10 @@ module tb_packer;
     .rd_en, .rd_data,
     .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
     .idle_close_req, .sendable_cells, .xoff_eff, .hold_epoch, .now_ts,
-    // No take is reported, so every cell handed over stays counted and the
-    // close thresholds rest on sendable_cells as before
-    .take_valid (1'b0), .take_bucket (12'd0),
+    // A moved count at its top makes every close threshold rest on
+    // sendable_cells, as this bench's model has it
+    .queue_valid (1'b0), .queue_take (1'b0), .queue_bucket (12'd0), .queue_blocked (1'b0),
+    .moved_change (12'hFFF), .moved_visit (12'd0),
     .cfg_budget, .cfg_close_margin, .cfg_fill_threshold, .cfg_hold,
     .ev_close_full, .ev_close_deadline, .ev_close_idle, .ev_drain_stall
   );
