@@ -841,7 +841,10 @@ With ``"sequence": true`` the generator walks every VLAN and PCP pair in turn
 instead of drawing them. With ``"gap_walk": N`` the gap after the generator's
 i-th frame is i modulo N byte times longer than its rate gives, so a periodic
 stream meets the core's own periodic logic, such as the flush scanner's sweep,
-at every phase instead of one.
+at every phase instead of one. With ``"start_us": T`` the generator's first
+preamble starts T us after ``go``, which leaves room for an XOFF or a burst of
+other frames ahead of it. A start before the end of the port's earlier frames
+fails the scenario.
 For example, this sends 20 random frames on every port at half rate, with
 some FCS errors, to two VLANs::
 

@@ -111,6 +111,12 @@ GENERATOR_KEYS |= {"turns", "contexts"}
 # logic (the flush scanner's sweep) at every phase instead of one
 GENERATOR_KEYS |= {"gap_walk"}
 
+# A generator with "start_us": T lengthens the gap before its first frame so
+# that its preamble starts T us after go, to leave room for timed events
+# ahead of the traffic
+GENERATOR_KEYS |= {"start_us"}
+BYTES_PER_US = 125
+
 # Frames that must reach a given destination and class, whatever the
 # reference model maps them to
 EVENT_KEYS["expected_routes"] = {"port", "vid", "pcp", "destination", "class"}
@@ -227,6 +233,9 @@ def check_keys(scenario):
                 walk = item.get("gap_walk", 1)
                 if not isinstance(walk, int) or isinstance(walk, bool) or walk < 1:
                     problems.append(f"{where}gap_walk must be a whole number of at least 1")
+                start = item.get("start_us", 0)
+                if isinstance(start, bool) or not isinstance(start, (int, float)) or start < 0:
+                    problems.append(f"{where}start_us must be a number of at least 0")
             else:
                 problems += unknown(where, item, FRAME_KEYS)
                 if "length" not in item:
@@ -424,8 +433,16 @@ def build_frames(scenario):
     for port in range(NUM_PORTS):
         rng = random.Random(seed * 100 + port)
         serial = 0
+        now = 0
         for item in port_items(scenario, port):
-            for spec in expand_item(item, rng):
+            for number, spec in enumerate(expand_item(item, rng)):
+                if number == 0 and "start_us" in item:
+                    start = round(item["start_us"] * BYTES_PER_US)
+                    if start - now < spec["gap"]:
+                        raise ScenarioError(f"port {port}: a generator cannot start at "
+                                            f"{item['start_us']} us, its frames before end later")
+                    spec["gap"] = start - now
+                now += spec["gap"] + 8 + spec["length"]
                 data, rx_error_at = frame_bytes(port, serial, spec["length"], spec["vid"],
                                                 spec["pcp"], spec["error"], seed)
                 frames.append(dict(port=port, id=serial, gap=spec["gap"], error=spec["error"],
