@@ -1360,65 +1360,73 @@ Scenarios
 
 .. table:: Release scenarios, run outside CI
 
-   ======================  ========================================================
-   Name                    Content
-   ======================  ========================================================
-   full_1522_one_context   Eight ports of 1,522-byte frames into one context (R2)
-   full_64_64ctx           64-byte frames over 64 contexts at line rate (R1)
-   full_64_128ctx          64-byte frames over 128 contexts at line rate (R1)
-   full_65_64ctx           65-byte frames over 64 contexts at line rate (R1)
-   full_65_128ctx          65-byte frames over 128 contexts at line rate (R1)
-   full_117_128ctx         117-byte frames over 128 contexts, outside the
-                           envelope (R1)
-   full_64_one_context     Eight ports of 64-byte frames into one context for
-                           60 us, no admission drop
-   full_65_one_context     The same with 65-byte frames
-   full_65_128ctx_turns    65-byte frames at line rate, each next frame to start
-                           on any port into the next of 128 contexts, for 120 us
-   full_64_128ctx_turns    The same with 64-byte frames, for 150 us
-   full_65_128ctx_phase    full_65_128ctx_turns with other phases of the port
-                           clocks (seed 38)
-   full_65_128ctx_phase_2  The same at seed 39, where port 7 starts the walk
-   full_65_128ctx_phase_3  The same at seed 58, where port 2 starts it
-   full_117_128ctx_turns   117-byte frames in the same turns, 12,000 frames. The
-                           overload is dropped at admission, at most 1,905
-                           frames, and the link carries at least 18.39 M cells/s
-                           from 20 us after ``go``
-   xoff_beyond_fill        Destination 0 held for 5 ms, the others at line rate
-                           (R3)
-   r4_long_then_short      Eight 1,522-byte frames into one context, then 64-byte
-                           frames elsewhere (R4 case A)
-   r4_backlog_release      A held backlog released at XON among fresh frames
-                           (R4 case B)
-   fc_clk_stop_1ms         fc_clk stopped for 1 ms (R7)
-   seq_wrap                One numbered destination at full rate past the wrap
-                           of its number, 67,520 cells (U1)
-   xon_release_1518        Destination 0 held to its limit, then released among
-                           1,518-byte frames at line rate (D1)
-   full_mixed              Random lengths and contexts at line rate for 10 ms (D3)
-   recovery_half_burst     Half the largest accepted burst, then in-envelope
-                           64-byte frames, no drop after the recovery time
-   tap_scan_inside         Port 0 with RXC 0.8 ns late, committed tap below the
-                           window: frames lost until the scan, which centres the tap
-                           at 82 in the run of 54 to 110 (V2)
-   tap_scan_cut_off        Port 3 with RXC 1.5 ns early, committed tap above the
-                           window of -10 to 45: frames lost until the scan, which
-                           places the tap 28 below the visible edge, at 17 (V2)
-   tap_survives_resets     Port 4 with RXC 1.5 ns late, scanned to tap 62, then core,
-                           port and host resets, one host reset while the controller
-                           steps, with no loss after each and PRESENT equal to the
-                           delay cells (V1)
-   phy_absent_short        phy_absent cut to two frames a port, for the four-state
-                           run
-   smoke_features          smoke with numbering for every destination and the
-                           largest hold, for the gate-level run
-   smoke_short_features    smoke_short with the same settings, for the four-state
-                           run
-   pin_reset_training      Five board resets of 0.2 to 3 us under line-rate
-                           traffic to eight numbered destinations, training only
-                           from the return of the lanes until the far end locks
-   fc_slip_2, fc_slip_15   fc_slip_1 with slips of 2 and 15 cycles
-   ======================  ========================================================
+   ==================================  ========================================================
+   Name                                Content
+   ==================================  ========================================================
+   full_1522_one_context               Eight ports of 1,522-byte frames into one context (R2)
+   full_64_64ctx                       64-byte frames over 64 contexts at line rate (R1)
+   full_64_128ctx                      64-byte frames over 128 contexts at line rate (R1)
+   full_65_64ctx                       65-byte frames over 64 contexts at line rate (R1)
+   full_65_128ctx                      65-byte frames over 128 contexts at line rate (R1)
+   full_117_128ctx                     117-byte frames over 128 contexts, outside the
+                                       envelope (R1)
+   full_64_one_context                 Eight ports of 64-byte frames into one context for
+                                       60 us, no admission drop
+   full_65_one_context                 The same with 65-byte frames
+   full_65_128ctx_turns                65-byte frames at line rate, each next frame to start
+                                       on any port into the next of 128 contexts, for 120 us
+   full_64_128ctx_turns                The same with 64-byte frames, for 150 us
+   full_65_128ctx_phase                full_65_128ctx_turns with other phases of the port
+                                       clocks (seed 38)
+   full_65_128ctx_phase_2              The same at seed 39, where port 7 starts the walk
+   full_65_128ctx_phase_3              The same at seed 58, where port 2 starts it
+   full_117_128ctx_turns               117-byte frames in the same turns, 12,000 frames. The
+                                       overload is dropped at admission, at most 1,905
+                                       frames, and the link carries at least 18.39 M cells/s
+                                       from 20 us after ``go``
+   full_65_128ctx_turns_held           full_65_128ctx_turns with destination 0 held by XOFF
+                                       from 3 us before the traffic until 20 us after it.
+                                       No frame of another destination may be dropped
+   full_65_128ctx_turns_held_2 to _4   The same with destination 17 at seed 33, 9 at seed 39
+                                       and 26 at seed 58
+   full_65_128ctx_turns_held_5 to _8   The same at seed 38 with destination 13 held, 13 with
+                                       the walk starting at VLAN 113, 0 at seed 58 and 1 at
+                                       seed 38
+   xoff_beyond_fill                    Destination 0 held for 5 ms, the others at line rate
+                                       (R3)
+   r4_long_then_short                  Eight 1,522-byte frames into one context, then 64-byte
+                                       frames elsewhere (R4 case A)
+   r4_backlog_release                  A held backlog released at XON among fresh frames
+                                       (R4 case B)
+   fc_clk_stop_1ms                     fc_clk stopped for 1 ms (R7)
+   seq_wrap                            One numbered destination at full rate past the wrap
+                                       of its number, 67,520 cells (U1)
+   xon_release_1518                    Destination 0 held to its limit, then released among
+                                       1,518-byte frames at line rate (D1)
+   full_mixed                          Random lengths and contexts at line rate for 10 ms (D3)
+   recovery_half_burst                 Half the largest accepted burst, then in-envelope
+                                       64-byte frames, no drop after the recovery time
+   tap_scan_inside                     Port 0 with RXC 0.8 ns late, committed tap below the
+                                       window: frames lost until the scan, which centres the tap
+                                       at 82 in the run of 54 to 110 (V2)
+   tap_scan_cut_off                    Port 3 with RXC 1.5 ns early, committed tap above the
+                                       window of -10 to 45: frames lost until the scan, which
+                                       places the tap 28 below the visible edge, at 17 (V2)
+   tap_survives_resets                 Port 4 with RXC 1.5 ns late, scanned to tap 62, then core,
+                                       port and host resets, one host reset while the controller
+                                       steps, with no loss after each and PRESENT equal to the
+                                       delay cells (V1)
+   phy_absent_short                    phy_absent cut to two frames a port, for the four-state
+                                       run
+   smoke_features                      smoke with numbering for every destination and the
+                                       largest hold, for the gate-level run
+   smoke_short_features                smoke_short with the same settings, for the four-state
+                                       run
+   pin_reset_training                  Five board resets of 0.2 to 3 us under line-rate
+                                       traffic to eight numbered destinations, training only
+                                       from the return of the lanes until the far end locks
+   fc_slip_2, fc_slip_15               fc_slip_1 with slips of 2 and 15 cycles
+   ==================================  ========================================================
 
 ``make tb-release`` runs every release scenario a second time with
 ``--features``, so the full-rate runs must also keep the latency bound with
