@@ -1392,6 +1392,13 @@ Scenarios
    full_65_128ctx_turns_held_5 to _8   The same at seed 38 with destination 13 held, 13 with
                                        the walk starting at VLAN 113, 0 at seed 58 and 1 at
                                        seed 38
+   full_65_128ctx_turns_backlog        24 tagged 1,518-byte frames for destination 0 queued
+                                       while it is held, XON 15 us after the last of them,
+                                       and the traffic of full_65_128ctx_turns from 3 us
+                                       after the XON. Frames of destination 0 may be dropped
+                                       while its tier-2 cells remain, no others
+   full_65_128ctx_turns_backlog_2, _3  The same with destination 17 at seed 33 and 9 at
+                                       seed 39
    xoff_beyond_fill                    Destination 0 held for 5 ms, the others at line rate
                                        (R3)
    r4_long_then_short                  Eight 1,522-byte frames into one context, then 64-byte
