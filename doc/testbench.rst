@@ -1392,6 +1392,10 @@ Scenarios
    full_65_128ctx_turns_held_5 to _8   The same at seed 38 with destination 13 held, 13 with
                                        the walk starting at VLAN 113, 0 at seed 58 and 1 at
                                        seed 38
+   full_65_128ctx_turns_held_late      full_65_128ctx_turns_held with destination 18 held from
+                                       40 us after the traffic starts until 20 us after it
+                                       ends, at seed 44. The XOFF comes just after the
+                                       destination's cells of the fourth round are queued
    full_65_128ctx_turns_backlog        24 tagged 1,518-byte frames for destination 0 queued
                                        while it is held, XON 15 us after the last of them,
                                        and the traffic of full_65_128ctx_turns from 3 us
