@@ -1396,6 +1396,12 @@ Scenarios
                                        40 us after the traffic starts until 20 us after it
                                        ends, at seed 44. The XOFF comes just after the
                                        destination's cells of the fourth round are queued
+   full_65_128ctx_turns_held_flap      full_65_128ctx_turns_held with destination 30 held for
+                                       2.125 us and released for 1.5 us, 34 times from the
+                                       start of the traffic, at seed 46. The period is a third
+                                       of the 10.88 us round, so every third XOFF meets the
+                                       destination's cells of the round in the queue. Its
+                                       frames may be dropped
    full_65_128ctx_turns_backlog        24 tagged 1,518-byte frames for destination 0 queued
                                        while it is held, XON 15 us after the last of them,
                                        and the traffic of full_65_128ctx_turns from 3 us
