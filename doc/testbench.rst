@@ -1402,6 +1402,8 @@ Scenarios
                                        of the 10.88 us round, so every third XOFF meets the
                                        destination's cells of the round in the queue. Its
                                        frames may be dropped
+   full_65_128ctx_turns_held_two       full_65_128ctx_turns_held with destinations 6 and 22
+                                       held, at seed 52
    full_65_128ctx_turns_backlog        24 tagged 1,518-byte frames for destination 0 queued
                                        while it is held, XON 15 us after the last of them,
                                        and the traffic of full_65_128ctx_turns from 3 us
