@@ -289,7 +289,12 @@ Runs and reading of the release 1.2 image against the specification found
 the cases below, and release 1.2.1 mends them, except where the state says
 otherwise. Each scenario failed on the release 1.2 RTL. Rows W8 and W9, and
 the fix of W4, come from runs of the first release 1.2.1 image (commit
-370d9cf), on which their scenarios failed.
+370d9cf), on which their scenarios failed. Row W10 comes from runs of the
+image of run 24 (commit 6242d97), on which ``full_65_128ctx_turns_held``,
+``_held_8`` and the three backlog cases failed at reset values, and the
+eight held cases, ``_held_two`` and the three backlog cases failed with both
+features on. ``_held_late`` and ``_held_flap`` passed on that image and are
+kept as regression cases.
 
 .. table:: Release 1.2.1 review findings
 
@@ -340,4 +345,12 @@ the fix of W4, come from runs of the first release 1.2.1 image (commit
         cells leaves the link idle after it, and the              cells left at its end are due
         link carries 18.0 M cells/s against the                   before any tail opened after it,
         stated 18.39 M.                                           so they take nothing off its hold.
+   W10  65-byte frames over 128 contexts in strict      high      The buffer reports every enqueue    full_65_128ctx_turns_   tb-release,  passing
+        turn while one destination is held, or after              and take with whether the cell is   held to _held_8,        benches
+        a released backlog. The held destination's                sendable, and the cells that leave  _held_two, _held_late,
+        cells and the backlog's tier-2 cells count as             the sendable count in bulk. Cells   _held_flap,
+        due before every tail, tails close unmerged               queued blocked leave the counts,    full_65_128ctx_turns_
+        and a drain drops the frames of the other 31              and cells moved in bulk are added   backlog to _backlog_3,
+        destinations for 11 us.                                   back until their deadline passes.   tb_packer_ahead
+                                                                                                      (packer bench)
    ===  ==============================================  ========  ==================================  ======================  ===========  =======

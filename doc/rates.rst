@@ -352,6 +352,18 @@ port clocks and the first context, and none of them drops a frame. ``full_65_128
 ``full_64_128ctx`` pick each frame's context at random, so their tails do
 not fill in step.
 
+The cells of a held destination and the tier-2 cells of a released backlog
+are never sent ahead of a tier-1 tail, so they count against no hold
+either, although their deadlines are early or past. Counted against every
+tail, a destination held through the pattern or a backlog of 24 long frames
+released just before it made the round run away as above, and about 120
+frames of the other destinations were dropped. ``full_65_128ctx_turns_held``
+to ``_held_8`` hold one destination from before the traffic until after it,
+``_held_two`` two destinations, ``_held_late`` one from 40 us into it and
+``_held_flap`` one that is held and released 34 times through it.
+``full_65_128ctx_turns_backlog`` to ``_backlog_3`` release a backlog 3 us
+before it. None of them drops a frame of another destination.
+
 Admission
 ---------
 
