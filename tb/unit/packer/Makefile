@@ -6,7 +6,7 @@ ROOT  := ../../..
 BUILD ?= $(ROOT)/build/packer
 RTL   := $(ROOT)/rtl/pkg/hs_pkg.sv $(sort $(wildcard $(ROOT)/rtl/packer/*.sv))
 
-.PHONY: all lint icarus xcheck sim ahead ahead_icarus compare synth timing clean
+.PHONY: all lint icarus xcheck sim ahead ahead_icarus ahead_planted compare synth timing clean
 all: lint icarus xcheck sim ahead ahead_icarus
 
 $(BUILD):
@@ -31,9 +31,9 @@ sim: | $(BUILD)
 	$(BUILD)/tb_obj/tb_packer | tee $(BUILD)/tb_packer.txt
 	grep -q "^PASS" $(BUILD)/tb_packer.txt
 
-# Close thresholds of hs_packer_ahead against a count of the queued cells,
-# eight seeds. AHEAD_RTL takes a copy of the unit and AHEAD_ARGS plusargs
-# such as +seed_index=2 or +sendable_limit=3276.
+# Close thresholds of hs_packer_ahead under a model buffer with held
+# destinations and tier 2, eight seeds. AHEAD_RTL takes a copy of the unit
+# and AHEAD_ARGS plusargs such as +seed_index=2 or +bound_only.
 AHEAD_RTL  ?= $(ROOT)/rtl/packer/hs_packer_ahead.sv
 AHEAD_ARGS ?=
 ahead: | $(BUILD)
@@ -42,11 +42,15 @@ ahead: | $(BUILD)
 	$(BUILD)/ahead_obj/tb_packer_ahead $(AHEAD_ARGS) | tee $(BUILD)/tb_packer_ahead.txt
 	grep -q "^PASS" $(BUILD)/tb_packer_ahead.txt
 
-# One seed (72,000 cycles) under Icarus, about 40 s
+# One seed (88,249 cycles) under Icarus, about 85 s
 ahead_icarus: | $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb_packer_ahead.vvp $(AHEAD_RTL) tb_packer_ahead.sv
 	vvp -n $(BUILD)/tb_packer_ahead.vvp +seed_index=2 $(AHEAD_ARGS) | tee $(BUILD)/tb_packer_ahead_icarus.txt
 	grep -q "^PASS" $(BUILD)/tb_packer_ahead_icarus.txt
+
+# Every planted copy of ahead_planted.tsv must fail make ahead
+ahead_planted: | $(BUILD)
+	BUILD=$(abspath $(BUILD)) ./ahead_planted.sh | tee $(BUILD)/ahead_planted.txt
 
 # The bench in lock step with the packer of commit REFERENCE, whose modules
 # are renamed *_reference. Every port is compared in every cycle.
@@ -77,4 +81,4 @@ timing: synth
 
 clean:
 	rm -rf $(BUILD)/tb_obj $(BUILD)/hs_packer.vvp $(BUILD)/tb_packer_xcheck.vvp \
-	  $(BUILD)/ahead_obj $(BUILD)/tb_packer_ahead.vvp
+	  $(BUILD)/ahead_obj $(BUILD)/tb_packer_ahead.vvp $(BUILD)/planted

@@ -108,6 +108,7 @@ module tb_packer_ahead;
   int errors_bench = 0;
   int seed_first_cycle = 0;
   bit measuring = 1'b0;
+  bit bound_only = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
@@ -158,10 +159,10 @@ module tb_packer_ahead;
 
   // Model buffer. A cell is in flight from its handover to its enqueue, then
   // queued on its destination's list and its bucket's list.
-  bit     cell_flight [CELLS];
   int     cell_dest   [CELLS];
   longint cell_bucket [CELLS];
   bit     cell_tier2  [CELLS];
+  bit     cell_uncounted [CELLS];
   int     dest_next   [CELLS];
   int     dest_prev   [CELLS];
   int     bucket_next [CELLS];
@@ -176,6 +177,7 @@ module tb_packer_ahead;
   int     dest_head  [DESTS];
   int     dest_tier1 [DESTS];
   bit     dest_held  [DESTS];
+  bit     dest_keep  [DESTS];
   int     release_at [DESTS];
   longint held_since [DESTS];
   int     bucket_head [RING];
@@ -194,6 +196,7 @@ module tb_packer_ahead;
   // Reference of the definition, as of the lagged inputs
   int     ref_flight;
   int     ref_later [RING];
+  int     ref_lost  [RING];
   longint ref_cleared;
   int     ref_moved [BLOCKS];
   longint ref_block;
@@ -221,12 +224,15 @@ module tb_packer_ahead;
   int     cover_peak;
   int     cover_peak_moved;
   int     cover_peak_sum;
+  longint cover_saturated;
   int     cover_wraps;
   longint cover_enqueues;
   longint cover_enqueues_blocked;
   longint cover_takes;
   longint cover_takes_blocked;
   longint cover_random_takes;
+  longint cover_uncounted_takes;
+  longint cover_lost;
   longint cover_holds;
   longint cover_long_holds;
   longint cover_changes;
@@ -248,6 +254,7 @@ module tb_packer_ahead;
       bucket_head[i] = -1;
       bound_cells[i] = 0;
       ref_later[i] = 0;
+      ref_lost[i] = 0;
     end
     for (int i = 0; i < CELLS; i++)
       free_cells[i] = CELLS - 1 - i;
@@ -258,6 +265,7 @@ module tb_packer_ahead;
       dest_head[d] = -1;
       dest_tier1[d] = 0;
       dest_held[d] = 1'b0;
+      dest_keep[d] = 1'b0;
     end
     flight_read = 0;
     flight_count = 0;
@@ -357,8 +365,9 @@ module tb_packer_ahead;
     sendable_model += delta * dest_tier1[d];
   endfunction
 
-  function automatic void hold_dest(input int d, input int duration);
+  function automatic void hold_dest(input int d, input int duration, input bit keep);
     dest_held[d] = 1'b1;
+    dest_keep[d] = keep;
     release_at[d] = cycle + duration;
     held_since[d] = now_abs;
     visit_sum += dest_tier1[d];
@@ -398,7 +407,6 @@ module tb_packer_ahead;
     int due;
     id = free_cells[free_count - 1];
     free_count--;
-    cell_flight[id] = 1'b1;
     cell_dest[id] = d;
     cell_bucket[id] = bucket;
     cell_tier2[id] = 1'b0;
@@ -437,19 +445,21 @@ module tb_packer_ahead;
     flight_count--;
     d = cell_dest[id];
 
-    // An enqueue into a held queue may turn the whole queue tier 2
-    if (dest_held[d] && chance(10))
+    // An enqueue into a held queue may turn the whole queue tier 2.
+    // Otherwise its cell is queued blocked but tier 1, and it joins the
+    // sendable cells at the release without having a later count.
+    if (dest_held[d] && !dest_keep[d] && chance(10))
       demote(d);
     blocked = dest_held[d] || chance(tier2_percent);
-    cell_flight[id] = 1'b0;
-    cell_tier2[id] = blocked;
+    cell_tier2[id] = !dest_held[d] && blocked;
+    cell_uncounted[id] = dest_held[d];
     link(id);
+    if (!cell_tier2[id])
+      dest_tier1[d]++;
     if (blocked)
       bound_add(cell_bucket[id], -1);
-    else begin
-      dest_tier1[d]++;
+    else
       sendable_model++;
-    end
     queue_valid = 1'b1;
     queue_take = 1'b0;
     queue_bucket = cell_bucket[id][11:0];
@@ -468,6 +478,8 @@ module tb_packer_ahead;
     if (!blocked) begin
       sendable_model--;
       bound_add(cell_bucket[id], -1);
+      if (cell_uncounted[id])
+        cover_uncounted_takes++;
     end
     queue_valid = 1'b1;
     queue_take = 1'b1;
@@ -595,29 +607,28 @@ module tb_packer_ahead;
     case (hold_mode)
       HOLD_SOME:
         if (chance(1) && !dest_held[d])
-          hold_dest(d, 50 + below(5000));
+          hold_dest(d, 50 + below(5000), 1'b0);
       HOLD_FLAP: begin
         d = flap_dest[below(2)];
         if (chance(30) && !dest_held[d])
-          hold_dest(d, 2 + below(39));
+          hold_dest(d, 2 + below(39), 1'b0);
       end
       HOLD_LONG: begin
         if (chance(50))
           d = below(4);
         if (permille(2) && !dest_held[d])
-          hold_dest(d, (600 + below(2400)) * mean_period());
+          hold_dest(d, (600 + below(2400)) * mean_period(), 1'b1);
       end
       default: ;
     endcase
 
     // Tier-1 cells turned tier 2, with or without a hold
-    if (permille(demote_permille))
-      demote(below(DESTS));
-    if (permille(sweep_permille)) begin
-      d = below(DESTS);
-      if (dest_held[d])
-        demote(d);
-    end
+    d = below(DESTS);
+    if (permille(demote_permille) && !dest_held[d])
+      demote(d);
+    d = below(DESTS);
+    if (permille(sweep_permille) && dest_held[d] && !dest_keep[d])
+      demote(d);
   endfunction
 
   function automatic int counted();
@@ -744,17 +755,47 @@ module tb_packer_ahead;
     end
   endfunction
 
-  // Later counts of buckets at or before the base never count again
+  // Cells of buckets at or before the base, and buckets before it, never
+  // count again
   function automatic void reference_clear(input longint base);
     if (base + 1 - ref_cleared > RING) begin
-      for (int i = 0; i < RING; i++)
+      for (int i = 0; i < RING; i++) begin
         ref_later[i] = 0;
+        ref_lost[i] = 0;
+      end
       ref_cleared = base + 1;
     end
     while (ref_cleared <= base) begin
       ref_later[slot(ref_cleared)] = 0;
+      ref_lost[slot(ref_cleared - 1)] = 0;
       ref_cleared++;
     end
+  endfunction
+
+  // Later count of bucket j: cells whose bucket is after it, less the cells
+  // taken out, plus the removals that found the count at zero
+  int later_j [32];
+
+  function automatic void later_counts(input longint base);
+    int sum;
+    sum = 0;
+    for (longint bucket = base + WINDOW; bucket > base + 31; bucket--)
+      sum += ref_later[slot(bucket)];
+    for (int j = 31; j >= 0; j--) begin
+      later_j[j] = sum + ref_lost[slot(base + j)];
+      sum += ref_later[slot(base + j)];
+    end
+  endfunction
+
+  function automatic void remove_later(input longint base, input longint bucket);
+    later_counts(base);
+    for (int j = 0; j < 32; j++)
+      if (base + j < bucket && later_j[j] == 0) begin
+        ref_lost[slot(base + j)]++;
+        if (j < 16)
+          cover_lost++;
+      end
+    ref_later[slot(bucket)]--;
   endfunction
 
   function automatic void apply(input longint base);
@@ -762,10 +803,13 @@ module tb_packer_ahead;
     longint bucket;
 
     index = past(cycle - lag_enq);
+    bucket = history_enq_bucket[index];
     if (history_enq[index]) begin
       ref_flight++;
-      if (history_enq_bucket[index] > base)
-        ref_later[slot(history_enq_bucket[index])]++;
+      if (bucket > base + 32)
+        bench_fault($sformatf("a cell of bucket %03h is handed over with base %03h", bucket[11:0], base[11:0]));
+      else if (bucket > base)
+        ref_later[slot(bucket)]++;
     end
 
     index = past(cycle - lag_queue);
@@ -773,12 +817,8 @@ module tb_packer_ahead;
     if (history_queue[index]) begin
       if (!history_take[index])
         ref_flight--;
-      if (history_take[index] != history_blocked[index] && bucket > base) begin
-        if (ref_later[slot(bucket)] == 0)
-          bench_fault($sformatf("removes a later cell of bucket %03h that is not counted", bucket[11:0]));
-        else
-          ref_later[slot(bucket)]--;
-      end
+      if (history_take[index] != history_blocked[index] && bucket > base)
+        remove_later(base, bucket);
     end
 
     index = block_slot(base >>> 5);
@@ -799,8 +839,6 @@ module tb_packer_ahead;
     longint      now_then;
     longint      low;
     bit          base_known;
-    int          later;
-    int          later_j [16];
     int          count [16];
     int          expected_thr [16];
     int          expected_full;
@@ -857,13 +895,9 @@ module tb_packer_ahead;
     moved = moved_current + ref_moved[block_slot((base >>> 5) - 1)];
     if (moved > cover_peak_sum)
       cover_peak_sum = moved;
-    later = 0;
-    for (longint bucket = base + WINDOW; bucket > base + 15; bucket--)
-      later += ref_later[slot(bucket)];
-    for (int j = 15; j >= 0; j--) begin
-      later_j[j] = later;
-      later += ref_later[slot(base + j)];
-    end
+    if (moved_current >= 4095 || moved - moved_current >= 4095)
+      cover_saturated++;
+    later_counts(base);
     for (int j = 0; j < 16; j++) begin
       count[j] = bounded(sendable, sendable + ref_flight + moved - later_j[j]);
       expected_thr[j] = threshold(margin, count[j]);
@@ -877,7 +911,7 @@ module tb_packer_ahead;
 
     for (int j = 0; j < 16; j++) begin
       checks++;
-      if (near_thr[j] !== 13'(expected_thr[j])) begin
+      if (near_thr[j] !== 13'(expected_thr[j]) && !bound_only) begin
         errors_thr++;
         fail($sformatf("near_thr[%0d] %0d, expected %0d (base %03h, S %0d, F %0d, B %0d, D %0d, margin %0d)",
                        j, near_thr[j], expected_thr[j], 12'(base), sendable, ref_flight, moved,
@@ -885,7 +919,7 @@ module tb_packer_ahead;
       end
     end
     checks++;
-    if (full_thr !== 13'(expected_full)) begin
+    if (full_thr !== 13'(expected_full) && !bound_only) begin
       errors_full++;
       fail($sformatf("full_thr %0d, expected %0d", full_thr, expected_full));
     end
@@ -898,7 +932,7 @@ module tb_packer_ahead;
       expected_due[j] = expected_due[j+1] || int'(slack) <= expected_thr[j];
     end
     checks++;
-    if (near_due !== expected_due) begin
+    if (near_due !== expected_due && !bound_only) begin
       errors_due++;
       fail($sformatf("near_due %05h, expected %05h (base %03h, now_ts %04h)",
                      near_due, expected_due, 12'(base), 16'(now_then)));
@@ -925,7 +959,7 @@ module tb_packer_ahead;
       lower = bounded(sendable, history_ahead[index][offset]);
 
       checks++;
-      if (count[j] < lower || count[j] > sendable) begin
+      if ((count[j] < lower || count[j] > sendable) && !bound_only) begin
         errors_definition++;
         fail($sformatf("definition count[%0d] %0d outside %0d to %0d (base %03h, S %0d, F %0d, B %0d of which %0d in this block, D %0d)",
                        j, count[j], lower, sendable, 12'(base), sendable, ref_flight, moved,
@@ -938,7 +972,7 @@ module tb_packer_ahead;
                        j, near_thr[j], threshold(margin, lower), threshold(margin, sendable),
                        lower, sendable, 12'(base)));
       end
-      if (seed_special[seed_index] == SPECIAL_PLAIN) begin
+      if (seed_special[seed_index] == SPECIAL_PLAIN && !bound_only) begin
         checks++;
         if (near_thr[j] != threshold(margin, lower)) begin
           errors_plain++;
@@ -984,8 +1018,9 @@ module tb_packer_ahead;
     end
   endtask
 
-  function automatic void check_lag(input string name, input int lag);
-    if (lag < 1 || lag > LAG_LIMIT)
+  // The bound checks alone need only the lag of sendable_cells
+  function automatic void check_lag(input string name, input int lag, input bit bound_needs);
+    if ((lag < 1 || lag > LAG_LIMIT) && (bound_needs || !bound_only))
       fail($sformatf("no response of %s within 1 to %0d cycles (%0d)", name, LAG_LIMIT, lag));
   endfunction
 
@@ -1063,19 +1098,21 @@ module tb_packer_ahead;
              lag_enq, lag_queue, take_lag, blocked_lag, lag_change, lag_visit);
     $display("  sendable_cells %0d (near_thr) %0d (full_thr), cfg_close_margin %0d (near_thr) %0d (full_thr), now_ts %0d (near_due)",
              lag_sendable_near, lag_sendable_full, lag_margin_near, lag_margin_full, lag_now);
-    check_lag("a handover", lag_enq);
-    check_lag("an enqueue", lag_queue);
-    check_lag("a take", take_lag);
-    check_lag("a blocked enqueue", blocked_lag);
-    check_lag("moved_change", lag_change);
-    check_lag("moved_visit", lag_visit);
-    check_lag("sendable_cells in near_thr", lag_sendable_near);
-    check_lag("sendable_cells in full_thr", lag_sendable_full);
-    check_lag("cfg_close_margin in near_thr", lag_margin_near);
-    check_lag("cfg_close_margin in full_thr", lag_margin_full);
-    check_lag("now_ts in near_due", lag_now);
-    if (take_lag != lag_queue || blocked_lag != lag_queue)
+    check_lag("a handover", lag_enq, 1'b0);
+    check_lag("an enqueue", lag_queue, 1'b0);
+    check_lag("a take", take_lag, 1'b0);
+    check_lag("a blocked enqueue", blocked_lag, 1'b0);
+    check_lag("moved_change", lag_change, 1'b0);
+    check_lag("moved_visit", lag_visit, 1'b0);
+    check_lag("sendable_cells in near_thr", lag_sendable_near, 1'b1);
+    check_lag("sendable_cells in full_thr", lag_sendable_full, 1'b0);
+    check_lag("cfg_close_margin in near_thr", lag_margin_near, 1'b1);
+    check_lag("cfg_close_margin in full_thr", lag_margin_full, 1'b0);
+    check_lag("now_ts in near_due", lag_now, 1'b0);
+    if ((take_lag != lag_queue || blocked_lag != lag_queue) && !bound_only)
       fail("enqueues and takes reach near_thr after different lags");
+    if (lag_sendable_near + 2 != lag_queue && !bound_only)
+      fail("sendable_cells and the queue events of the same moment reach near_thr in different cycles");
   endtask
 
   task automatic cycle_once();
@@ -1127,12 +1164,15 @@ module tb_packer_ahead;
     cover_peak = 0;
     cover_peak_moved = 0;
     cover_peak_sum = 0;
+    cover_saturated = 0;
     cover_wraps = 0;
     cover_enqueues = 0;
     cover_enqueues_blocked = 0;
     cover_takes = 0;
     cover_takes_blocked = 0;
     cover_random_takes = 0;
+    cover_uncounted_takes = 0;
+    cover_lost = 0;
     cover_holds = 0;
     cover_long_holds = 0;
     cover_changes = 0;
@@ -1197,12 +1237,16 @@ module tb_packer_ahead;
     $display("seed %0d: %0d cycles, %0d ticks of %0s cycles from now_ts %04h, %0d wraps, %0d errors",
              seed_value[seed_index], cycle - seed_first_cycle, seed_ticks[seed_index], period_text,
              16'(seed_start[seed_index]), cover_wraps, seed_errors);
-    $display("  %0d handovers, %0d enqueues blocked, %0d takes (%0d blocked, %0d in random order), peak %0d cells",
+    $display("  %0d enqueues (%0d blocked), %0d takes (%0d blocked, %0d in random order), peak %0d cells",
              cover_enqueues, cover_enqueues_blocked, cover_takes, cover_takes_blocked,
              cover_random_takes, cover_peak);
-    $display("  %0d holds (%0d longer than 1,024 ticks released with tier-1 cells), %0d demotions, %0d cells moved (at most %0d in a cycle, %0d over two blocks), %0d rejoined",
+    $display("  %0d takes of sendable cells that were queued blocked, %0d removals lost in a later count at zero",
+             cover_uncounted_takes, cover_lost);
+    $display("  %0d holds (%0d longer than 1,024 ticks released with tier-1 cells), %0d demotions, %0d cells moved (at most %0d in a cycle), %0d rejoined",
              cover_holds, cover_long_holds, cover_changes, cover_moved_cells, cover_peak_moved,
-             cover_peak_sum, cover_rejoined);
+             cover_rejoined);
+    $display("  moved cells of two blocks up to %0d, a block's sum at 4,095 or more in %0d cycles",
+             cover_peak_sum, cover_saturated);
     $display("  count limited by sendable_cells %0d times and below it %0d times, moved cells needed %0d times (previous block %0d), bound met exactly with moved cells %0d times",
              cover_sendable_bound, cover_count_bound, cover_moved_needed, cover_previous_needed,
              cover_tight_blocked);
@@ -1225,10 +1269,18 @@ module tb_packer_ahead;
     last = SEEDS - 1;
     if ($value$plusargs("seed_index=%d", first))
       last = first;
+    if ($test$plusargs("bound_only")) begin
+      bound_only = 1'b1;
+      $display("bound checks only");
+    end
 
     measuring = 1'b1;
     measure_lags();
     measuring = 1'b0;
+    if (errors != 0) begin
+      $display("FAIL: %0d errors in the lag measurement, no seed run", errors);
+      $finish;
+    end
     for (seed_index = first; seed_index <= last; seed_index++)
       run_seed();
 
