@@ -51,18 +51,21 @@ module tb_packer_ahead;
 
   // Seeds
   // A period of 0 draws 2 to 16 cycles for every tick. A plain seed never
-  // holds a destination and never makes a cell tier 2.
+  // holds a destination and never makes a cell tier 2. The special cases
+  // are bits.
   localparam int SEEDS = 8;
   localparam int SPECIAL_NONE  = 0;
   localparam int SPECIAL_RESET = 1;
   localparam int SPECIAL_PLAIN = 2;
+  localparam int SPECIAL_OLD   = 4;
 
   int seed_value   [SEEDS] = '{11, 23, 37, 41, 53, 67, 79, 97};
   int seed_period  [SEEDS] = '{8, 2, 16, 0, 3, 5, 0, 2};
   int seed_start   [SEEDS] = '{16'h8000, 16'hF400, 16'hFC00, 16'h8000, 16'h0000, 16'hFFF0, 16'hFF00, 16'h0000};
-  int seed_ticks   [SEEDS] = '{70000, 20000, 5000, 20000, 40000, 10000, 12000, 66000};
+  int seed_ticks   [SEEDS] = '{70000, 20000, 5000, 20000, 70000, 10000, 12000, 66000};
   int seed_special [SEEDS] = '{SPECIAL_RESET, SPECIAL_NONE, SPECIAL_NONE, SPECIAL_NONE,
-                               SPECIAL_PLAIN, SPECIAL_RESET, SPECIAL_NONE, SPECIAL_NONE};
+                               SPECIAL_PLAIN | SPECIAL_OLD, SPECIAL_RESET, SPECIAL_NONE, SPECIAL_NONE};
+
 
   // Random numbers (xorshift), the same under every simulator
   logic [63:0] prng;
@@ -119,6 +122,10 @@ module tb_packer_ahead;
       $display("ERROR seed %0d cycle %0d: %s", seed_value[seed_index], cycle - seed_first_cycle, message);
   endfunction
 
+  function automatic bit special(input int which);
+    return (seed_special[seed_index] & which) != 0;
+  endfunction
+
   function automatic void bench_fault(input string message);
     errors_bench++;
     fail({"bench: ", message});
@@ -163,6 +170,7 @@ module tb_packer_ahead;
   longint cell_bucket [CELLS];
   bit     cell_tier2  [CELLS];
   bit     cell_uncounted [CELLS];
+  bit     cell_old    [CELLS];
   int     dest_next   [CELLS];
   int     dest_prev   [CELLS];
   int     bucket_next [CELLS];
@@ -233,6 +241,8 @@ module tb_packer_ahead;
   longint cover_random_takes;
   longint cover_uncounted_takes;
   longint cover_lost;
+  longint cover_aliased;
+  longint cover_conservative;
   longint cover_holds;
   longint cover_long_holds;
   longint cover_changes;
@@ -316,6 +326,8 @@ module tb_packer_ahead;
     if (dest_head[d] >= 0)
       dest_prev[dest_head[d]] = id;
     dest_head[d] = id;
+    if (cell_old[id])
+      return;
     bucket_prev[id] = -1;
     bucket_next[id] = bucket_head[s];
     if (bucket_head[s] >= 0)
@@ -340,6 +352,10 @@ module tb_packer_ahead;
       dest_head[d] = dest_next[id];
     if (dest_next[id] >= 0)
       dest_prev[dest_next[id]] = dest_prev[id];
+    free_cells[free_count] = id;
+    free_count++;
+    if (cell_old[id])
+      return;
     if (bucket_prev[id] >= 0)
       bucket_next[bucket_prev[id]] = bucket_next[id];
     else
@@ -350,8 +366,6 @@ module tb_packer_ahead;
     queued_cells[queued_pos[id]] = last;
     queued_pos[last] = queued_pos[id];
     queued_count--;
-    free_cells[free_count] = id;
-    free_count++;
     if (queued_count > 0)
       while (bucket_head[slot(queued_low)] < 0)
         queued_low++;
@@ -402,7 +416,7 @@ module tb_packer_ahead;
   longint enq_abs;
   longint queue_abs;
 
-  function automatic void handover(input longint bucket, input int d);
+  function automatic void handover(input longint bucket, input int d, input bit old);
     int id;
     int due;
     id = free_cells[free_count - 1];
@@ -410,6 +424,7 @@ module tb_packer_ahead;
     cell_dest[id] = d;
     cell_bucket[id] = bucket;
     cell_tier2[id] = 1'b0;
+    cell_old[id] = old;
     due = cycle + 4 + below(5);
     if (flight_count > 0 && due <= flight_last_due)
       due = flight_last_due + 1;
@@ -587,7 +602,7 @@ module tb_packer_ahead;
       default: tier2_percent = 30;
     endcase
     sweep_permille = below(2) == 0 || hold_mode == HOLD_LONG ? 0 : 5;
-    if (seed_special[seed_index] == SPECIAL_PLAIN) begin
+    if (special(SPECIAL_PLAIN)) begin
       hold_mode = HOLD_QUIET;
       demote_permille = 0;
       tier2_percent = 0;
@@ -635,6 +650,46 @@ module tb_packer_ahead;
     return queued_count + flight_count;
   endfunction
 
+  // Old cells of SPECIAL_OLD, kept off the bucket lists and taken after about
+  // 2^16 ticks. OLD_EMPTY and OLD_LATER are taken while their buckets alias
+  // into the window again, the first with no other cell queued and the second
+  // with later cells queued. OLD_CLEAR is taken after the window has passed it.
+  localparam int OLD_EMPTY = 0;
+  localparam int OLD_LATER = 1;
+  localparam int OLD_CLEAR = 2;
+
+  int     old_cell   [3];
+  longint old_bucket [3];
+  bit     old_live   [3];
+  int     old_placed;
+  int     relaxed_from;
+  longint relaxed_until;
+
+  function automatic bit old_waiting();
+    return old_live[OLD_EMPTY] || old_live[OLD_LATER] || old_live[OLD_CLEAR];
+  endfunction
+
+  function automatic void take_old(input int which);
+    take(old_cell[which]);
+    old_live[which] = 1'b0;
+    if (which != OLD_CLEAR) begin
+      relaxed_from = cycle;
+      relaxed_until = (now_abs >>> 4) + 36;
+      phase_left = 300;
+    end
+    if (which == OLD_EMPTY) begin
+      enq_percent = 0;
+      take_percent = 0;
+    end
+  endfunction
+
+  function automatic bit queued_later(input longint bucket);
+    for (longint later = bucket + 2; later <= bucket + 34; later++)
+      if (bucket_head[slot(later)] >= 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void drive();
     longint now_bucket;
     bit     overdue;
@@ -669,10 +724,31 @@ module tb_packer_ahead;
 
       destinations();
 
+      // Traffic that the old cells need around their takes
+      if (old_live[OLD_EMPTY] && now_bucket >= old_bucket[OLD_EMPTY] + 4096 - 80) begin
+        phase_left = 2;
+        enq_percent = 0;
+        take_percent = 100;
+        edf_percent = 100;
+      end else if (old_live[OLD_LATER] && now_bucket >= old_bucket[OLD_LATER] + 4096 - 24) begin
+        phase_left = 2;
+        enq_percent = 100;
+        take_percent = 10;
+        budget = 511;
+      end
+
       // Queue event: the enqueue that is due, else a take
       overdue = queued_count > 0 && queued_low < now_bucket - OVERDUE;
       if (flight_count > 0 && flight_due[flight_read] <= cycle)
         enqueue_due();
+      else if (old_live[OLD_EMPTY] && now_bucket >= old_bucket[OLD_EMPTY] + 4096 - 16
+               && (counted() == 0 || now_bucket >= old_bucket[OLD_EMPTY] + 4096 - 2))
+        take_old(OLD_EMPTY);
+      else if (old_live[OLD_LATER] && now_bucket >= old_bucket[OLD_LATER] + 4096 - 16
+               && (queued_later(now_bucket) || now_bucket >= old_bucket[OLD_LATER] + 4096 - 2))
+        take_old(OLD_LATER);
+      else if (old_live[OLD_CLEAR] && now_bucket >= old_bucket[OLD_CLEAR] + 4096 + 40)
+        take_old(OLD_CLEAR);
       else if (queued_count > 0 && (overdue || chance(take_percent))) begin
         if (overdue)
           id = earliest(1'b0);
@@ -686,14 +762,20 @@ module tb_packer_ahead;
       end
 
       // Handover, never in two cycles in a row
-      if (enqueue_now || !last_enq && counted() < CELL_LIMIT && chance(enq_percent)) begin
+      if (special(SPECIAL_OLD) && old_placed < 3 && !last_enq) begin
+        old_bucket[old_placed] = now_bucket + (old_placed == OLD_LATER ? 31 : 2);
+        old_cell[old_placed] = free_cells[free_count - 1];
+        old_live[old_placed] = 1'b1;
+        handover(old_bucket[old_placed], 0, 1'b1);
+        old_placed++;
+      end else if (enqueue_now || !last_enq && counted() < CELL_LIMIT && chance(enq_percent)) begin
         case (below(20))
           0:       offset = -20;
           1:       offset = 511;
           default: offset = -20 + below(budget + 21);
         endcase
         d = chance(60) ? below(4) : below(DESTS);
-        handover((now_abs + offset) >>> 4, d);
+        handover((now_abs + offset) >>> 4, d, 1'b0);
       end
       enqueue_now = 1'b0;
       cfg_close_margin = 9'(margin_value);
@@ -800,10 +882,12 @@ module tb_packer_ahead;
 
   function automatic void apply(input longint base);
     int     index;
+    int     offset;
     longint bucket;
 
     index = past(cycle - lag_enq);
     bucket = history_enq_bucket[index];
+    offset = int'(12'(bucket[11:0] - base[11:0]));
     if (history_enq[index]) begin
       ref_flight++;
       if (bucket > base + 32)
@@ -813,12 +897,18 @@ module tb_packer_ahead;
     end
 
     index = past(cycle - lag_queue);
+    // The unit sees 12 bits of a bucket, so a cell 2^16 ticks old is taken
+    // out of the bucket it aliases to
     bucket = history_queue_bucket[index];
+    offset = int'(12'(bucket[11:0] - base[11:0]));
     if (history_queue[index]) begin
       if (!history_take[index])
         ref_flight--;
-      if (history_take[index] != history_blocked[index] && bucket > base)
-        remove_later(base, bucket);
+      if (history_take[index] != history_blocked[index] && offset >= 1 && offset <= 32) begin
+        remove_later(base, base + offset);
+        if (base + offset != bucket)
+          cover_aliased++;
+      end
     end
 
     index = block_slot(base >>> 5);
@@ -852,6 +942,8 @@ module tb_packer_ahead;
     int          offset;
     int          lower;
     shortint     slack;
+    bit          relaxed;
+    bit          conservative;
 
     if (!checking && cycle >= check_from && !rst)
       checking = 1'b1;
@@ -944,6 +1036,9 @@ module tb_packer_ahead;
 
     // Bound. The model buffer is taken at the end of the cycle whose
     // sendable_cells the outputs show, two cycles before that input.
+    // An aliased take may leave the counts above every cell counted for a while
+    relaxed = relaxed_until >= 0 && cycle >= relaxed_from && base <= relaxed_until;
+    conservative = 1'b0;
     moment = cycle - lag_sendable_near - 2;
     index = past(moment);
     low = history_low[index];
@@ -972,9 +1067,11 @@ module tb_packer_ahead;
                        j, near_thr[j], threshold(margin, lower), threshold(margin, sendable),
                        lower, sendable, 12'(base)));
       end
-      if (seed_special[seed_index] == SPECIAL_PLAIN && !bound_only) begin
+      if (special(SPECIAL_PLAIN) && !bound_only) begin
         checks++;
-        if (near_thr[j] != threshold(margin, lower)) begin
+        if (relaxed && near_thr[j] > threshold(margin, lower))
+          conservative = 1'b1;
+        else if (near_thr[j] != threshold(margin, lower)) begin
           errors_plain++;
           fail($sformatf("near_thr[%0d] %0d, %0d with every cell counted (%0d cells, base %03h)",
                          j, near_thr[j], threshold(margin, lower), lower, 12'(base)));
@@ -989,6 +1086,8 @@ module tb_packer_ahead;
       if (moved > 0 && count[j] == lower && lower < sendable)
         cover_tight_blocked++;
     end
+    if (conservative)
+      cover_conservative++;
   endfunction
 
   // Lag measurement
@@ -1173,6 +1272,8 @@ module tb_packer_ahead;
     cover_random_takes = 0;
     cover_uncounted_takes = 0;
     cover_lost = 0;
+    cover_aliased = 0;
+    cover_conservative = 0;
     cover_holds = 0;
     cover_long_holds = 0;
     cover_changes = 0;
@@ -1182,10 +1283,13 @@ module tb_packer_ahead;
     seed_errors = 0;
 
     now_abs = EPOCH + seed_start[seed_index];
-    reset_done = seed_special[seed_index] != SPECIAL_RESET;
+    reset_done = !special(SPECIAL_RESET);
     tick_left = tick_period();
     last_enq = 1'b0;
     enqueue_now = 1'b0;
+    old_placed = 0;
+    old_live = '{1'b0, 1'b0, 1'b0};
+    relaxed_until = -1;
     margin_value = 24;
     cfg_close_margin = 9'(margin_value);
     next_phase();
@@ -1225,7 +1329,7 @@ module tb_packer_ahead;
     phase_left = 1 << 30;
     for (int d = 0; d < DESTS; d++)
       release_at[d] = cycle;
-    while (counted() > 0 || held_count() > 0)
+    while (counted() > 0 || held_count() > 0 || old_waiting())
       cycle_once();
     repeat (2 * LAG_LIMIT) cycle_once();
     if (ref_flight != 0)
@@ -1242,6 +1346,9 @@ module tb_packer_ahead;
              cover_random_takes, cover_peak);
     $display("  %0d takes of sendable cells that were queued blocked, %0d removals lost in a later count at zero",
              cover_uncounted_takes, cover_lost);
+    if (special(SPECIAL_OLD))
+      $display("  %0d takes of aliased buckets, near_thr above every cell counted after them in %0d cycles",
+               cover_aliased, cover_conservative);
     $display("  %0d holds (%0d longer than 1,024 ticks released with tier-1 cells), %0d demotions, %0d cells moved (at most %0d in a cycle), %0d rejoined",
              cover_holds, cover_long_holds, cover_changes, cover_moved_cells, cover_peak_moved,
              cover_rejoined);
@@ -1255,8 +1362,10 @@ module tb_packer_ahead;
     if (cover_sendable_bound == 0 || cover_count_bound == 0 || cover_due_partial == 0
         || cover_trailing == 0)
       fail("a threshold case was never reached");
-    if (seed_special[seed_index] != SPECIAL_PLAIN && (cover_moved_needed == 0 || cover_takes_blocked == 0))
+    if (!special(SPECIAL_PLAIN) && (cover_moved_needed == 0 || cover_takes_blocked == 0))
       fail("moved cells were never needed for the bound");
+    if (special(SPECIAL_OLD) && cover_aliased != 2)
+      fail($sformatf("%0d takes of aliased buckets instead of 2", cover_aliased));
     if (seed_start[seed_index] + seed_ticks[seed_index] > 65536 && cover_wraps == 0)
       fail("now_ts never wrapped");
   endtask
