@@ -827,99 +827,129 @@ Close threshold bench
 
 ``hs_packer_ahead`` has a bench of its own (``tb/unit/packer/tb_packer_ahead.sv``,
 ``make -C tb/unit/packer ahead``), written from the unit's definition rather
-than its arithmetic. It drives the unit alone and keeps every counted cell by
-its deadline bucket on a time line that does not wrap, so the reference needs
-neither the 33 slots nor the shifts. In every cycle it checks:
+than its arithmetic. It drives the unit alone from a model buffer and keeps
+every cell on a time line that does not wrap, so the reference needs neither
+the 33 slots nor the shifts.
+
+The model buffer has 32 destinations. A handed-over cell is queued 4 to 8
+cycles later, in order, and the one queue event of a cycle is that enqueue
+when it is due and a take otherwise. An enqueue is blocked when its
+destination is held, and the cell then stays tier 1 and rejoins
+``sendable_cells`` at the release, or when the bench makes it tier 2. Takes
+come in deadline order (of all cells, or the first sendable one among the
+next 64), at random, and in deadline order whenever a cell is 128 buckets past its
+deadline, each blocked or not by the cell's state at the take. One
+destination a cycle is held, with its tier-1 cells in ``moved_visit``, or
+released without an event. Tier-1 cells of a destination that is not held
+turn tier 2 in bulk (``moved_change``), and those of a held one without an
+event. Holds flap every 2 to 40 cycles, last 50 to 5,000 cycles, or last 600
+to 3,000 ticks with the tier-1 cells kept. ``sendable_cells`` is the model's
+count two cycles late. The traffic comes in phases of 100 to 4,100 cycles:
+bursts with a handover every other cycle, steady and mixed traffic, idle
+stretches, and drains. Deadlines lie between ``now_ts - 20`` and
+``now_ts + 511``, a tenth of them on those two ends, and at most 2,040 cells
+are queued or in flight. ``cfg_close_margin`` moves between 0, 24, 100, 511
+and random values.
+
+In every cycle the bench checks:
 
 - ``near_base`` holds the low four bits of the bucket of ``now_ts`` or of
   the bucket before it, and steps by at most one.
-- ``near_thr[j]`` equals ``cfg_close_margin + ((min(sendable_cells, ahead) x 5) >> 3)``,
-  where ``ahead`` counts the cells whose bucket is at most ``near_base + j``
-  (cells already past their deadline included).
-- ``full_thr`` is the same sum over all of ``sendable_cells``.
-- ``near_due[j]`` is set when a bucket ``i >= j`` has a signed slack
-  ``start of bucket i - (now_ts + 1)`` of at most ``near_thr[i]``, or when
-  ``full_thr`` is at least 224.
+- ``near_thr[j]``, ``full_thr`` and ``near_due`` equal the definition.
+  ``F`` counts the handovers less the enqueues. ``D_j`` counts the handed-over
+  cells of buckets after ``near_base + j`` less the cells queued blocked or
+  taken as sendable, plus the removals that found the count at zero, which
+  the reference keeps per bucket. A moved cell counts in ``B`` for the block
+  of ``near_base`` in the first cycle that shows it and the block after. A
+  queue event compares 12 bits of its bucket with the base, as the unit does.
+- the bound. In cycle ``c`` the outputs show ``sendable_cells`` of cycle
+  ``c - 6``, which is the model at the end of cycle ``c - 8``, and the queue
+  events up to cycle ``c - 8``. The bench takes the sendable tier-1 cells and
+  the cells in flight at the end of that cycle (after its holds, releases,
+  demotions, queue event and handover), and requires ``near_thr[j]`` to lie
+  between the thresholds of ``S`` and of
+  ``min(S, cells of both kinds with a bucket at most near_base + j)``. The
+  reference count must meet the same bound, which checks the definition
+  itself.
+- in seed 53, which never holds a destination nor makes a cell tier 2,
+  ``near_thr[j]`` equals the threshold of that lower end, the count with
+  every cell counted.
 
-The unit answers an enqueue or a take after 8 cycles, a change of
-``sendable_cells`` after 5, of ``cfg_close_margin`` after 3 and of ``now_ts``
-(in ``near_due``) after 2. The bench measures these lags with
-single steps before the first seed, fails if one lies outside 1 to 8 cycles,
-and compares each output with its inputs that many cycles back, so every
-compare is exact. Cycle numbers in its messages count from the start of the
-seed.
-
-The traffic comes in phases of 100 to 4,100 cycles: bursts with an enqueue
-every other cycle, steady and mixed traffic, idle stretches, and drains that
-take in deadline order or at random. Deadlines lie between ``now_ts - 20`` and
-``now_ts + 511``, a tenth of them on those two ends, and the queue holds at
-most 2,040 cells. ``sendable_cells`` is held at 0 or at its top, follows the
-count within 40 cells, stays below 64 or jumps at random. ``cfg_close_margin``
-moves between 0, 24, 100, 511 and random values. A cell that waits 2,048 ticks past its
-deadline is taken next, so no cell gets old enough to alias.
+The unit answers a handover, a queue event or a moved cell after 8 cycles, a
+change of ``sendable_cells`` after 6, of ``cfg_close_margin`` after 3 and of
+``now_ts`` (in ``near_due``) after 2. The bench measures these lags with
+single steps before the first seed and compares each output with its inputs
+that many cycles back. It fails without running the seeds if a lag lies
+outside 1 to 8 cycles, if an enqueue, a blocked enqueue and a take differ, or
+if ``sendable_cells`` does not arrive two cycles ahead of the queue events of
+the same moment. Cycle numbers in its messages count from the start of the
+seed. ``+bound_only`` turns off every check but the bound, ``near_base`` and
+the lag of ``sendable_cells``.
 
 .. table:: Seeds of the close threshold bench
 
-   ====  ===============  ================  ======  ==============  ==========================
-   Seed  Cycles per tick  ``now_ts`` start  Ticks   Least take gap  Special case
-   ====  ===============  ================  ======  ==============  ==========================
-   11    8                0x8000            70,000  40              reset in traffic
-   23    2                0xF400            20,000  1
-   37    16               0xFC00            4,000   12
-   41    2 to 16          0x8000            20,000  6
-   53    3                0x0000            70,000  30              three cells of 2^16 ticks
-   67    5                0xFFF0            10,000  1               reset in traffic
-   79    2 to 16          0xFF00            12,000  8
-   97    2                0x0000            66,000  20
-   ====  ===============  ================  ======  ==============  ==========================
+   ====  ===============  ================  ======  ==================================================
+   Seed  Cycles per tick  ``now_ts`` start  Ticks   Special case
+   ====  ===============  ================  ======  ==================================================
+   11    8                0x8000            70,000  reset in traffic
+   23    2                0xF400            20,000
+   37    16               0xFC00            5,000
+   41    2 to 16          0x8000            20,000
+   53    3                0x0000            70,000  no holds and no tier 2, three cells of 2^16 ticks
+   67    5                0xFFF0            10,000  reset in traffic
+   79    2 to 16          0xFF00            12,000
+   97    2                0x0000            66,000
+   ====  ===============  ================  ======  ==================================================
 
 A seed that starts away from zero holds ``now_ts`` until the base has walked
 up from its reset value, and only then begins to check. A reset in traffic
-takes ``now_ts`` back to zero, as the core reset does, and enqueues a cell in
-the first cycle after it. Seed 53 keeps three cells for about 2^16 ticks. Two
-are taken while their buckets alias into the window again, one with no other
-cell queued and one with later cells queued, and for the next 36 buckets the
-bench only requires that ``near_thr`` is not below the reference. The third
-is taken after the window has passed it and must leave the counts exact.
+comes in the second half of the seed while a destination is held. It takes
+``now_ts`` back to zero and empties the model, as the core reset does, and a
+cell is handed over in the first cycle after it. Seed 53 keeps three sendable
+cells for about 2^16 ticks. Two are taken while their buckets alias into the
+window again, one with no other cell queued and one with later cells queued,
+and for the next 36 buckets ``near_thr`` may lie above the count with every
+cell counted. The third is taken after the window has passed it.
 
-.. table:: Close threshold bench
+.. table:: Close threshold bench, unit of commit 1a8b35d
 
-   ==========================================  ==================================================
-   Run                                         Result
-   ==========================================  ==================================================
-   ``make ahead``, ``sendable_cells`` up to    passes: 1,345,641 cycles and 25,567,179 checks,
-   4,095, unit of commit c357b0b               ``near_thr`` above the reference in 743 cycles
-                                               after the aliased takes of seed 53
-   ``make ahead``, unit of commit f1db7f1      fails: 374,088 errors, all in ``full_thr``
-                                               (361,487) and ``near_due`` (12,601), first in
-                                               seed 11 at cycle 4,132 (3,303 cells and a margin
-                                               of 24 give 40 where 2,088 is due)
-   ``make ahead_icarus`` (seed 37 under        fails on the unit of f1db7f1 with the same 19,991
-   Icarus)                                     errors as Verilator
-   all eight seeds under Icarus with           passes on the unit of f1db7f1 in 11 min 49 s,
-   ``+sendable_limit=3276``                    every line of the report the same as under
-                                               Verilator (3.6 s)
-   ==========================================  ==================================================
+   ===========================  =====================================================
+   Run                          Result
+   ===========================  =====================================================
+   ``make ahead``               passes: 1,364,701 cycles checked (1,405,293 run) and
+                                72,960,023 checks in 2.8 s
+   ``make ahead_icarus``        passes, the lines of seed 37 the same as under
+   (seed 37 under Icarus)       Verilator, 80,166 cycles checked in 84 s
+   ===========================  =====================================================
 
-The unit of f1db7f1 formed ``(cells x 5)`` in 14 bits, so ``full_thr``
-wrapped from 3,277 sendable cells on, which the 2,048-cell buffer never
-reaches. The sum is now 15 bits wide.
+Over the eight seeds there were 17,790 holds, 269 of them longer than 1,024
+ticks and released with tier-1 cells, and 11,231 takes of sendable cells
+that had been queued blocked. In 8,277,824 bucket compares the bound would
+have failed without ``B``, in 680,977 of them without the block before, and
+1,377 removals found a later count at zero. A block's moved sum reached
+4,095, where the unit saturates it, in seeds 11, 37 and 79 (up to 17,861
+moved cells over two blocks). Neither the exact checks nor the bound failed,
+and no bound compare failed on the reference count either.
 
-With ``+sendable_limit=3276`` the bench failed on each of nine copies of the
-unit of f1db7f1 with one planted change:
+``make -C tb/unit/packer ahead_planted`` builds a copy of the unit for each
+row of ``ahead_planted.tsv`` (a sed script on the unit) and requires the bench
+to fail on it. It runs each copy a second time with ``+bound_only``. The
+three changes that only raise the counts pass the bound, as they should.
 
-.. table:: Planted changes in ``hs_packer_ahead``
+.. table:: Planted changes in ``hs_packer_ahead`` of commit 1a8b35d
 
-   ========================================================  ============================================
-   Change                                                    First failure
-   ========================================================  ============================================
-   threshold at 4/8 instead of 5/8                           seed 11 cycle 4,132, ``full_thr``
-   counts not shifted when the base moves                    seed 11 cycle 4,250, ``near_thr[0]``
-   codes formed before a shift not corrected (``s1_shift``)  seed 11 cycle 4,379, ``near_thr[6]``
-   ``near_due`` not chained to the later buckets             seed 37 cycle 9,729 (14 errors in all)
-   far threshold at 225 instead of 224 ticks                 seed 11 cycle 341,379 (107 errors)
-   slack taken from ``now_ts`` instead of ``now_ts + 1``     lag measurement, no response to ``now_ts``
-   a cell 32 buckets out not counted as later                seed 11 cycle 4,192, ``near_thr[0]``
-   later counts not held at zero on a take                   seed 53 cycle 195,963, ``near_thr[0]`` below
-   base moved in every cycle                                 seed 11 cycle 4,116, ``near_base``
-   ========================================================  ============================================
+   ================================================  ==================================================  ===============================
+   Change                                            First failure                                       Bound checks alone
+   ================================================  ==================================================  ===============================
+   later counts not lowered by a blocked enqueue     seed 11 cycle 4,141, ``near_thr[0]``                seed 11 cycle 4,141
+   moved cells kept for one block instead of two     seed 11 cycle 8,219, ``near_thr[0]``                seed 11 cycle 8,219
+   cells in flight left out                          lag measurement, no response to a handover          seed 11 cycle 4,139
+   moved sums wrap instead of saturating             seed 11 cycle 372,278 (2,132 errors)                seed 11 cycle 372,278
+   ``moved_visit`` left out                          lag measurement, no response                        seed 11 cycle 4,980
+   ``sendable_cells`` not registered                 lag measurement, ``sendable_cells`` after 5 cycles  seed 11 cycle 4,138
+   a cell 32 buckets out not counted as later        seed 11 cycle 4,420, ``near_thr[13]``               passes
+   block turn at bucket 30 instead of 31             seed 11 cycle 43,496, ``near_thr[0]``               passes
+   a blocked take lowers the later counts            seed 11 cycle 4,168, ``near_thr[0]``                passes
+   a take ends a cell's flight as an enqueue does    seed 11 cycle 4,190, ``near_thr[10]``               seed 11 cycle 4,190
+   later counts not held at zero on a removal        seed 11 cycle 10,895, ``near_thr[6]``               seed 11 cycle 10,895
+   ================================================  ==================================================  ===============================

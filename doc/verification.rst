@@ -1147,11 +1147,12 @@ bench, so it stays outside CI.
                                                           threshold, a stale idle close with and
                                                           without a hold (U3), and mixed traffic
                                                           under holds. The close thresholds per
-                                                          deadline bucket against a count of the
-                                                          queued cells in every cycle, eight
-                                                          seeds under Verilator and one under
-                                                          Icarus, with ``sendable_cells`` up
-                                                          to 4,095.
+                                                          deadline bucket in every cycle, under a
+                                                          model buffer with held destinations
+                                                          and tier 2, against their definition
+                                                          and the bound by the sendable cells,
+                                                          eight seeds under Verilator and one
+                                                          under Icarus.
    bench-buffer   ``hs_buffer_tb``,                       Lint, Icarus compile and Yosys read.
                   ``tb_buffer_seq``                       Deadline order, pace, held destinations,
                                                           ECC injection, link down, a time stamp
