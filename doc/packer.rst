@@ -920,6 +920,8 @@ cell counted. The third is taken after the window has passed it.
                                 72,960,023 checks in 2.8 s
    ``make ahead_icarus``        passes, the lines of seed 37 the same as under
    (seed 37 under Icarus)       Verilator, 80,166 cycles checked in 84 s
+   all eight seeds under        passes in 22 min 49 s, every line of the report the
+   Icarus                       same as under Verilator
    ===========================  =====================================================
 
 Over the eight seeds there were 17,790 holds, 269 of them longer than 1,024
