@@ -13,7 +13,7 @@ the test or run that covers it, by its name in :doc:`verification`, and the
 make target of ``make release`` that runs it. The ``tb-ci`` and
 ``model-test`` targets run as part of ``make test``.
 
-The states are those of run 24 in ``runs/``, the release 1.2.1 run, from the
+The states are those of run 25 in ``runs/``, the release 1.2.1 run, from the
 CI set, both passes of the full-rate runs, the four-state and gate-level
 runs, the designer benches, the Murphi models and the unit tests.
 

@@ -205,12 +205,12 @@ comes within the hold time.
    ===========================  ================  ================
    Figure                       Reset values      Both features on
    ===========================  ================  ================
-   Admission drops              1,841 (15.3 %)    1,852 (15.4 %)
-   Link rate from 20 us         18.47 M cells/s   18.50 M cells/s
-   Worst latency                14.10 us          14.19 us
+   Admission drops              1,846 (15.4 %)    1,878 (15.7 %)
+   Link rate from 20 us         18.47 M cells/s   18.47 M cells/s
+   Worst latency                14.14 us          14.19 us
    ===========================  ================  ================
 
-The figures are those of run 24 under Verilator. The link
+The figures are those of run 25 under Verilator. The link
 rate is counted from 20 us after the start to the end of the traffic. The
 drain costs some throughput in overload, because every frame is dropped
 while the queue runs down. Before admission had a drain, the same traffic
@@ -290,7 +290,7 @@ The default ``cfg_close_margin`` is 24, the total rounded up. The scanner
 sweeps four contexts a cycle to keep its row small (:doc:`packer`), because
 every tick of margin is taken off the hold of every open cell. With this
 default ``full_65_128ctx`` and ``full_64_128ctx`` delivered all 24,000 frames
-each in run 24, with worst latencies of 13.70 and 13.72 us and least
+each in run 25, with worst latencies of 13.70 and 13.72 us and least
 residuals of 15 ticks or more.
 
 A full cell that joins the queue waits behind at most the tier-1 units that
@@ -650,8 +650,8 @@ burst ended, the drain lasted 3.2 us, and the last dropped frame had ended
 
 The After column is that of a drain that ended on ``sendable - tier2_cells``
 at 30 units. With the present drain, which ends at 30 queued cells, and the
-close threshold by deadline, run 24 passes the scenario with 61 drops and a
-worst latency of 13.66 us. Its other figures were not measured again.
+close threshold by deadline, run 25 passes the scenario with 62 drops and a
+worst latency of 13.65 us. Its other figures were not measured again.
 
 The same scenario with seeds 41, 42 and 43 in place of its own gave 388 to
 400 drops without the drain and 113 to 121 with it. With the drain the last
@@ -712,7 +712,7 @@ same pattern. Each figure below is the number of frames that admission
 dropped. The table comes from runs of the classifier that handed over the
 next frame of a context six cycles after its last beat, with the drain
 ending on ``sendable - tier2_cells`` at 30 units. With the present classifier
-and drain, seed 26 at seven frames drops 51 in run 24
+and drain, seed 26 at seven frames drops 51 in run 25
 (``recovery_drain_burst`` below), and the other cells were not run again.
 
 .. table:: Admission drops against the burst size
@@ -746,7 +746,7 @@ a burst starts the drain.
    Recovery time allowed                       21.9 us           21.9 us
    ==========================================  ================  ================
 
-These are the figures of run 24. Every admitted frame met the bound (worst
+These are the figures of run 25. Every admitted frame met the bound (worst
 latency 13.64 us), and the least free count was 1,941 cells. The first dropped frame of each burst is a port's first
 short frame, which waited behind the burst, so the drain started as soon as
 the burst had been admitted, as the seven-frame column assumes. The runs with

@@ -519,7 +519,8 @@ frame and gaps of 12 to 55 byte times as above. ``hold_shared_stamp_walk``
 counted 10, and 3 to 8 with the same first frames. On the RTL of run 24,
 whose scanner registers its copy write and its take, they counted 4 and 9 as
 committed, and 6 to 8 and 3 to 5 with a first frame and gaps of 19, 31, 43
-and 55 byte times.
+and 55 byte times. On the RTL of run 25 they counted 4 and 9 again as
+committed, and the other starts were not run again.
 
 On a copy of ``hs_packer_update`` without the fill comparison in P2, the
 packer's assertion stopped ``hold_shared_stamp_walk`` at 155.9 us at commit

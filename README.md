@@ -25,8 +25,9 @@ a receive-port reset flushes the frames waiting in the port FIFO, a board
 reset or a PLL A unlock sends no stale cell, eight ports of short frames
 into one context are admitted at line rate, the flush scanner sweeps four
 contexts a cycle so the close margin falls from 36 to 24 ticks, a partial
-cell's close threshold counts only the queued cells due before it, so short
-frames over 128 contexts in strict turn are admitted, a drain ends at 30
+cell's close threshold counts only the sendable cells due before it, so short
+frames over 128 contexts in strict turn are admitted, also while a
+destination is held or a released backlog drains, a drain ends at 30
 queued cells, every flow-control word event is counted, a priority-tagged
 frame takes its port's VLAN, the four-state run starts from defined scanner
 flops, and the flow-control clock route is locked and checked on every
@@ -78,7 +79,7 @@ the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
 of commit fc5a109 with an empty HOME it took 14 minutes (814 s), and
-17 minutes (1,003 s) on 6de201b beside the release runs of run 24.
+24 minutes (1,410 s) on 14d2d72 beside the release runs of run 25.
 
 ## Full-size runs
 
@@ -103,58 +104,63 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-Release 1.2.1 (RTL and flow of commit 6242d97, run 24 in `runs/`) is the
+Release 1.2.1 (RTL and flow of commit 1a8b35d, run 25 in `runs/`) is the
 current release. It repairs release 1.2 without new function (see the
-introduction). VERSION reads 0x00010201, BUILD_ID 0x29B28CAE and FEATURES
-0x1F. The table gives the state of main from run 24: place and route of a
-clean clone of 6242d97 with an empty `build/`, and the simulation, model and
-size checks of clean clones of 6de201b and 3d6959a, which change tests and
-benches only. Later commits change benches, documents and run records, and
-none of them changes the RTL, the constraints or the flow, so BUILD_ID is
-the same.
+introduction). VERSION reads 0x00010201, BUILD_ID 0xD082FA9C and FEATURES
+0x1F. The table gives the state of main from run 25: place and route, the
+four-state and gate-level runs, the unit sizes and the models on a clean
+clone of 1a8b35d with an empty `build/`, and the simulation checks on a
+clean clone of 14d2d72, which adds scenarios, the close threshold bench and
+documents and changes no RTL, constraint or flow file. Later commits change
+documents and run records only, so BUILD_ID is the same. No ECO or layout
+patch was used, and none is kept in the tree.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 24 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on the committed seed and two of three others; seed 2 misses core_clk by 0.3 MHz (known issue 1) | run 24: core_clk 94.9, 89.7, 97.0 and 97.9 MHz on seeds 1 (committed) to 4 against 90; tx_clk 191.3 to 214.3 against 150; fc_rx_clk 169.1 to 176.4 against 150; no hold violation. Runs 22 and 23, the first layouts of the close threshold by deadline, failed on every seed and on seed 2 |
-| Every clock on a global network | met on every seed | run 24, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 25 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 25: core_clk 93.9, 92.5, 93.1 and 93.4 MHz on seeds 1 (committed) to 4 against 90 (known issue 1); tx_clk 198.8 to 213.2 against 150; fc_rx_clk 162.8 to 185.5 against 150; host_clk 141.0 to 156.2 against 50; no hold violation |
+| Every clock on a global network | met on every seed | run 25, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed that met timing | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1, 3 and 4 of run 24; least margin host_clk to core_clk, 9.4 ns against 11.1 ns |
-| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 24: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
-| Bitstream packs | met | run 24, seed 1 (1,452,280 bytes) |
-| Self-checking top-level testbench in CI | 72 of 72 pass | `make tb-ci` in `bash .ci/run` on clean clones of 6de201b and fc5a109 with an empty HOME |
-| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 32 of 32 at reset values and 32 of 32 with both features on | `make tb-release` in run 24: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, 117-byte frames over 128 contexts in turn at 18.47 and 18.50 M cells/s with 15.3 and 15.4 % dropped (bounds 18.39 M and 15.9 %), one context of 1,522-byte frames at 17.10 M cells/s, 64- and 65-byte frames from all ports into one context with no drop (worst 1.73 and 1.63 us at reset values), drains ending at most 6.69 us after their burst against 21.9 us, five board resets with training first after each, worst latency 14.19 us |
-| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 24 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1 to 4 of run 25; least margin host_clk to core_clk, 8.94 ns against 11.1 ns |
+| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 25: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
+| Bitstream packs | met | run 25, seed 1 (1,463,808 bytes) |
+| Self-checking top-level testbench in CI | 72 of 72 pass | `make tb-ci` in `bash .ci/run` on a clean clone of 14d2d72 with an empty HOME |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 46 of 46 at reset values and 46 of 46 with both features on | `make tb-release` in run 25: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of another destination while one or two destinations are held, one is held from 40 us in or 34 times, or a released backlog drains (fourteen scenarios); 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; drains ending at most 6.69 us after their burst against 21.9 us; five board resets with training first after each; worst latency 14.19 us |
+| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 25 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 24 |
-| Short four-state run shows no unknown control output | passes | `make fourstate` in run 24: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 24: 1,302 of 1,309 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
-| Protocol models | pass | `make model` in run 24 (`make benches` passes there too): link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 25 |
+| Short four-state run shows no unknown control output | passes | `make fourstate` in run 25: smoke_short, phy_absent_short and smoke_short_features under Icarus |
+| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 25: 1,316 of 1,323 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
+| Protocol models | pass | `make model` in run 25: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
+| Designer benches | pass | `make benches` in run 25, among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle); each of its 11 planted changes fails it (`make -C tb/unit/packer ahead_planted`) |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 6de201b (27 planted, 0 not caught) |
+| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 14d2d72 (27 planted, 0 not caught) |
 | Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
-| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 24 reports each unit's growth against release 1.1.1 (`runs/24-release-1.2.1-repairs`, known issue 17) |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 25 reports each unit's growth against run 24 (`runs/25-held-destinations`, known issue 17) |
 
 ## Known issues
 
-1. **Core clock margin is thin, and one seed misses.** Run 24 meets 90 MHz
-   on the committed seed and on seeds 3 and 4 (94.9, 97.0 and 97.9 MHz), and
-   seed 2 misses it by 0.33 MHz (89.7 MHz). The worst core paths are the
-   classifier's context-held lookup from `cand_ctx` into `snap_ctx_held`
-   (seed 1, 1.65 ns logic and 8.88 ns routing), the buffer's take accept
-   through `read_count_next` into the scheduler's `next_take` (seed 2, 1.48 ns
-   and 9.68 ns, across the device and back), the placement stage's header
-   select from `p3_base` into `p4_header_b` (seed 3, 3.65 and 6.65 ns) and the
-   packer's P1 beat into the stall (seed 4, 2.02 and 8.20 ns), so all four are
-   mostly wire. Runs 18 and 23 showed how far a seed can fall when logic shared
-   with the flush scanner is placed beside it at the edge of the device (81.1,
-   74.5, 90.2 and 88.2 MHz); the scanner's sweep enable, copy write and close
-   take have since been cut off the pipeline's paths.
-2. **The buffer alone misses its out-of-context aim.** 105.5 MHz (seed 1) and
-   113.4 MHz (seed 2) against 120 MHz with the monitor in (run 14), limited
-   by routing-bound scheduler paths from `t2_context` into `take_drop` and
-   the tree into `next_single` (`doc/buffer.rst`); 110.3 MHz before the
-   monitor (run 12). `make ooc` was not run again on the RTL of run 17.
+1. **Core clock margin is thin.** Run 25 meets 90 MHz on all four seeds
+   with 92.5 to 93.9 MHz, a margin of 2.8 to 4.3 %. The worst core paths are
+   the close threshold unit's `base` into a handover's thermometer code
+   (seed 1, 2.53 ns logic and 8.13 ns routing, out to the edge of the
+   device), the buffer's queue lookup from `lookup_context` into `op_tier2`
+   (seed 2, 2.02 and 8.80 ns) and the free-list RAM into `ptr_fatal` (seeds
+   3 and 4, 5.16 and 5.58 ns), so most of them are wire. Run 24 met 94.9,
+   97.0 and 97.9 MHz on three seeds and missed by 0.33 MHz on seed 2, and
+   runs 18 and 23 showed how far a seed can fall when logic shared with the
+   flush scanner is placed beside it at the edge of the device (81.1, 74.5,
+   90.2 and 88.2 MHz).
+2. **The buffer alone misses its out-of-context aim.** 101.3, 103.8 and
+   98.1 MHz on seeds 1 to 3 against 120 MHz on the RTL of run 25, against
+   107.5, 103.9 and 111.1 MHz for the buffer of run 24, limited by the queue
+   operation's writes into the head LUT RAMs and by the totals cursor, all
+   mostly wire (`runs/25-held-destinations`). A trial that moved the queue
+   events' bucket select a stage later did no better across seeds. Run 14
+   gave 105.5 and 113.4 MHz, limited by scheduler paths from `t2_context`
+   into `take_drop` and the tree into `next_single` (`doc/buffer.rst`). The
+   packer alone reaches 109.9 MHz against the same aim, limited by the
+   placement stage.
 3. **The buffer is larger than estimated.** 6,153 and 6,851 LUTs for the
    buffer and the scheduler against 4,500 and 3,500 (run 17), mostly the 127
    tree multiplexers of 23 bits in the scheduler. The estimates are not
@@ -170,8 +176,8 @@ the same.
    window, 5 beyond the limit's margin. No top-level run makes such a change
    at the limit, and the design is not changed.
 5. **The drain costs throughput in overload.** With 117-byte frames over
-   128 contexts in turn (`full_117_128ctx_turns`) run 24 carried 18.47 M
-   cells/s and dropped 15.3 % at reset values (18.50 M and 15.4 % with both
+   128 contexts in turn (`full_117_128ctx_turns`) run 25 carried 18.47 M
+   cells/s and dropped 15.4 % at reset values (18.47 M and 15.7 % with both
    features on). Before admission had a drain the same traffic carried
    18.72 M cells/s and dropped 13.9 %. A drain drops every frame while the
    queue runs down to 30 cells, which the recovery after a burst needs.
@@ -199,7 +205,8 @@ the same.
    window scan, the PRESENT check and the lane test's stop and relink checks
    read the RTL hierarchy, so they run at RTL only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took 4.5 minutes in run 24 beside the other stages.
+    took 9 minutes in run 25 beside the other stages. The close threshold
+    bench's planted changes (`ahead_planted`) run only by hand.
 11. **Lane test corner cases.** LANE_TEST set and cleared within one slot,
     before any pattern slot has gone out, lowers `link_up_tx` for a few
     cycles without restarting the clock monitor (found by reading, not
@@ -213,7 +220,7 @@ the same.
     Release 1.2.1 moves it further: a frame of a busy context is handed over
     in the cycle the context is released, the scanner sweeps four contexts a
     cycle with a close margin of 24 ticks, a partial cell's close threshold
-    counts only the queued cells due before it, and the scanner's copy write
+    counts only the sendable cells due before it, and the scanner's copy write
     and take are registered, so tails close at other times. Every scenario
     that passed before passes and the worst latencies stay within the bound,
     but the plan asks for the release 1.1.1 stream with every new setting at
@@ -245,17 +252,27 @@ the same.
     destination the wait can grow by that frame's remaining beats, which is
     not bounded (`doc/ingress.rst`). No scenario has shown a late frame.
 17. **The close thresholds by deadline are large.** `hs_packer_ahead` and
-    the scanner's per-bank threshold selects took the packing engine from 9,085
-    to 14,788 LUTs and from 2,704 to 4,802 flops (run 24 against run 19), and
-    the whole design to 50,932 LUTs flat. Most of it is the 32 later counts of
-    12 bits with their shift and step, and the five pipeline stages of 16
-    thresholds. The estimates of the requirements are not targets, and the
-    device has room, but a narrower design (fewer near buckets, counts held in
-    LUT RAM) was not tried.
-18. **Two approximations in the close thresholds.** A tail falls due in the
-    order of its deadline only up to the change of the counts in the two cycles
-    between the thresholds and the scanner's judge stage, and a tail 224 ticks
-    or more from its deadline takes the threshold over all sendable cells with
-    four cycles more lag than the single threshold had. Both can only shift a
-    close by a few cycles, and the second matters only with more than 320
-    sendable cells (`doc/packer.rst`, found by reading, not shown by a run).
+    the scanner's per-bank threshold selects took the packing engine from
+    9,085 to 14,856 LUTs and from 2,704 to 4,869 flops (run 25 against run
+    19), and the whole design to 51,213 LUTs flat. Most of it is the 32 later
+    counts of 12 bits with their shift and step, and the five pipeline stages
+    of 16 thresholds. Leaving out the blocked cells added 68 LUTs and 67 flops
+    to the packer and 69 LUTs and 54 flops to the buffer (run 25 against run
+    24). The estimates of the requirements are not targets, and the device
+    has room, but a narrower design (fewer near buckets, counts held in LUT
+    RAM) was not tried.
+18. **Three approximations in the close thresholds.** A tail falls due in
+    the order of its deadline only up to the change of the counts in the two
+    cycles between the thresholds and the scanner's judge stage, and a tail
+    224 ticks or more from its deadline takes the threshold over all
+    sendable cells with five cycles more lag than the single threshold had.
+    Both can only shift a close by a few cycles, and the second matters only
+    with more than 320 sendable cells (`doc/packer.rst`, found by reading, not
+    shown by a run). Tier-1 cells that leave the sendable count in bulk, when
+    their destination is held or they turn tier 2, still count as due before
+    every tail for 33 to 64 buckets (47 to 91 us), because their deadlines
+    are not known then. With short frames a destination seldom has more than
+    two such cells (`full_65_128ctx_turns_held_late` moved one or two, and
+    `_held_flap` at most three at once), but a destination held with a long
+    queue of tier-1 cells shortens every hold by 0.625 ticks a cell for that
+    time. No run holds such a destination while short frames run in step.
