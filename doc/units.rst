@@ -170,10 +170,20 @@ half 0 first.
    sendable_cells    12    tier-1 cells queued for destinations that are not
                            held, to the packer's close thresholds and to the
                            classifier's drain
-   take_valid        1     pulse, a cell was taken for sending (below), also
-                           to the packer
-   take_bucket       12    with ``take_valid``, ``deadline[15:4]`` of the
-                           cell, to the packer's close thresholds
+   take_valid        1     pulse, a cell was taken for sending (below)
+   queue_valid       1     pulse, a cell was queued or taken, to the packer's
+                           close thresholds two cycles before
+                           ``sendable_cells`` shows it
+   queue_take        1     with ``queue_valid``, the cell was taken
+   queue_bucket      12    with ``queue_valid``, ``deadline[15:4]`` of the
+                           cell
+   queue_blocked     1     with ``queue_valid``, the cell is not among
+                           ``sendable_cells`` (its destination is held or it
+                           is tier 2)
+   moved_change      12    tier-1 cells that an operation turned tier 2, to
+                           the packer
+   moved_visit       12    tier-1 cells that left ``sendable_cells`` because
+                           their destination is held, to the packer
    tier2_cells       12    tier-2 cells queued for destinations that are not
                            held
    free_valid        1     a cell was sent and its buffer cell freed
@@ -375,8 +385,9 @@ Take interface
 
 The buffer reports every take to the core block of ``hs_host``, from the
 commit of the take, which is the cycle that gives the cell its sequence
-number. The core block keeps the monitor's results. ``take_valid`` also goes
-to the packer with ``take_bucket``.
+number. The core block keeps the monitor's results. The packer learns of
+takes through ``queue_valid`` instead, which comes in step with
+``sendable_cells``.
 
 .. table:: Takes, hs_buffer to hs_host (core_clk)
 
