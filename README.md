@@ -78,7 +78,7 @@ tag of release 1.2.1), and synthesis and packing of the whole design for
 the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit fc5a109 with an empty HOME it took 14 minutes (814 s), and
+of commit e20a0f3 with an empty HOME it took 16 minutes (936 s), and
 24 minutes (1,410 s) on 14d2d72 beside the release runs of run 25.
 
 ## Full-size runs
@@ -124,7 +124,7 @@ patch was used, and none is kept in the tree.
 | Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1 to 4 of run 25; least margin host_clk to core_clk, 8.94 ns against 11.1 ns |
 | Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 25: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
 | Bitstream packs | met | run 25, seed 1 (1,463,808 bytes) |
-| Self-checking top-level testbench in CI | 72 of 72 pass | `make tb-ci` in `bash .ci/run` on a clean clone of 14d2d72 with an empty HOME |
+| Self-checking top-level testbench in CI | 72 of 72 pass | `make tb-ci` in `bash .ci/run` on clean clones of 14d2d72 and e20a0f3 with an empty HOME |
 | Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 46 of 46 at reset values and 46 of 46 with both features on | `make tb-release` in run 25: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of another destination while one or two destinations are held, one is held from 40 us in or 34 times, or a released backlog drains (fourteen scenarios); 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; drains ending at most 6.69 us after their burst against 21.9 us; five board resets with training first after each; worst latency 14.19 us |
 | Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 25 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
