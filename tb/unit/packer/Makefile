@@ -51,6 +51,7 @@ ahead_icarus: | $(BUILD)
 # Every planted copy of ahead_planted.tsv must fail make ahead
 ahead_planted: | $(BUILD)
 	BUILD=$(abspath $(BUILD)) ./ahead_planted.sh | tee $(BUILD)/ahead_planted.txt
+	grep -q "^PASS" $(BUILD)/ahead_planted.txt
 
 # The bench in lock step with the packer of commit REFERENCE, whose modules
 # are renamed *_reference. Every port is compared in every cycle.

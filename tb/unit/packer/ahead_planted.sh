@@ -45,4 +45,7 @@ while IFS=$'\t' read -r name what _; do
   echo "  bound only: $(grep -m1 "^ERROR" "$build/$name.bound.txt" || echo none)"
   echo "    $(grep -m1 "^FAIL\|^PASS" "$build/$name.bound.txt" || echo no result line)"
 done < ahead_planted.tsv
+if [ $missed = 0 ]; then
+  echo "PASS: every planted copy fails the bench"
+fi
 exit $missed
