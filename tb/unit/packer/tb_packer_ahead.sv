@@ -451,6 +451,13 @@ module tb_packer_ahead;
     moved_visit = '0;
   endfunction
 
+  function automatic void queue_event(input bit take, input longint bucket, input bit blocked);
+    queue_valid = 1'b1;
+    queue_take = take;
+    queue_bucket = 12'(bucket);
+    queue_blocked = blocked;
+  endfunction
+
   function automatic void enqueue_due();
     int  id;
     int  d;
@@ -475,11 +482,8 @@ module tb_packer_ahead;
       bound_add(cell_bucket[id], -1);
     else
       sendable_model++;
-    queue_valid = 1'b1;
-    queue_take = 1'b0;
-    queue_bucket = cell_bucket[id][11:0];
+    queue_event(1'b0, cell_bucket[id], blocked);
     queue_abs = cell_bucket[id];
-    queue_blocked = blocked;
     cover_enqueues++;
     if (blocked)
       cover_enqueues_blocked++;
@@ -496,11 +500,8 @@ module tb_packer_ahead;
       if (cell_uncounted[id])
         cover_uncounted_takes++;
     end
-    queue_valid = 1'b1;
-    queue_take = 1'b1;
-    queue_bucket = cell_bucket[id][11:0];
+    queue_event(1'b1, cell_bucket[id], blocked);
     queue_abs = cell_bucket[id];
-    queue_blocked = blocked;
     unlink(id);
     cover_takes++;
     if (blocked)
@@ -1122,13 +1123,6 @@ module tb_packer_ahead;
     if ((lag < 1 || lag > LAG_LIMIT) && (bound_needs || !bound_only))
       fail($sformatf("no response of %s within 1 to %0d cycles (%0d)", name, LAG_LIMIT, lag));
   endfunction
-
-  task automatic queue_event(input bit take, input int bucket, input bit blocked);
-    queue_valid = 1'b1;
-    queue_take = take;
-    queue_bucket = 12'(bucket);
-    queue_blocked = blocked;
-  endtask
 
   // With sendable_cells at 200 and 50 queued cells of bucket 10, near_thr[0]
   // counts 150 cells, and every step below moves it by at least one tick.
