@@ -45,6 +45,8 @@ Structure
                         judges every idle close
    tb_monitor_probe     Probe on the admissions, cell writes, releases, takes,
                         ``xoff_eff`` and ``now_ts``, for the monitor checks
+   tb_range_check       Checks the range of the close threshold distances and
+                        the use of the classifier's guard context
    tb_tap_host          The host model's capture tap accesses: the window scan
                         and the check of PRESENT against the delay cell models
    ===================  =========================================================
@@ -587,6 +589,47 @@ judge every run at reset values. The checker writes its first 20 findings to
 The ``hold_check`` key of a scenario bounds these counts, so that a scenario
 fails when it never reached the case it was written for.
 
+Range checker
+-------------
+
+``tb_range_check`` checks, in every cycle of every RTL run, two internal
+values whose ranges the design's logic takes for granted, so that no output
+shows a change outside them. It samples on the falling edge of ``core_clk``.
+
+* Close threshold distances. ``hs_packer_ahead`` bins each handover, and each
+  queue event that leaves its later counts, by the distance of the cell's
+  deadline bucket from its base, modulo 4,096 buckets. Its thermometer code
+  counts a distance of up to 32 as ahead of base and any larger one as behind
+  it. The checker requires every distance to be at most 32, or at least 2,048
+  (behind base by at most half the range), and records the farthest of each
+  kind. A deadline is a frame's stamp plus ``cfg_budget``, at most 511 ticks,
+  and base trails the bucket of ``now_ts`` only in the first tick of a
+  bucket, so 32 is the farthest a handover can lie.
+* Guard context. The classifier reads ``guard_ctx`` only while ``port_guard``
+  is nonzero. The checker requires ``port_guard`` to be zero until a frame has
+  been sent to the packer after the classifier's reset, and ``guard_ctx`` to
+  hold the context of the last frame sent whenever ``port_guard`` is nonzero.
+
+Each finding is written to ``range.log`` with its time and core cycle, the
+first 20 of them, and also to the simulation log, so that a scenario that the
+scoreboard does not judge fails on it too. The log ends with a summary line.
+
+.. table:: Range checker counts
+
+   ===============  ==========================================================
+   Count            Events
+   ===============  ==========================================================
+   ahead            Handovers and queue events at most 32 buckets past base
+   farthest_ahead   The largest of their distances, -1 if there was none
+   behind           Queue events behind base
+   farthest_behind  The farthest of them behind base, in buckets, -1 if none
+   guards           Frames sent to the packer, each of which starts a guard
+   errors           Findings, including those past the first 20
+   ===============  ==========================================================
+
+The ``range_check`` key of a scenario bounds these counts as ``hold_check``
+does. The gate-level build leaves the checker out, like the other probes.
+
 Monitor checks
 --------------
 
@@ -1093,6 +1136,9 @@ The scoreboard fails the run on any of the following.
    Hold checker                    ``hold.log`` ends with its summary and lists
                                    no finding, and every count lies within
                                    ``hold_check``
+   Range checker                   ``range.log`` ends with its summary and lists
+                                   no finding, and every count lies within
+                                   ``range_check``
    Link rate                       Cells on the fabric link within
                                    ``link_rate``, over at least 10 us
    Admission drops                 The sum of ADMISSION_DROPS within
@@ -1356,6 +1402,10 @@ Scenarios
    fc_slip_1               A one-cycle slip of the flow-control word phase,
                            LINK_DOWN_EVENTS +1, FC_BAD_WORDS +3 and
                            WORD_LOCK_LOSSES +1
+   budget_max              BUDGET at 511 ticks, its largest, at a quarter of line
+                           rate, so that handovers reach the last bucket of the
+                           close thresholds' window: the range checker must see
+                           one 32 buckets past base
    ======================  ==========================================================
 
 .. table:: Release scenarios, run outside CI

@@ -1073,6 +1073,120 @@ the next count is 17 bits wide, and it is dropped on the 17-bit read. In row 7
 truncated again into the 16-bit ``close_deadline``, so the carried value
 never changes.
 
+Rows 28 and 29 were not drawn. They are one-line faults reported against
+1c2f956 that passed every CI check, and each was entered as it was reported.
+``flow/mutants.py`` gained two operators for them, ``delete_statement`` and
+``minus_to_plus``, which stay out of the drawing lists so that every seed
+still draws the rows it drew before. No output can show either fault, for the
+reasons below, so both are marked equivalent. The range checker
+(:doc:`testbench`) now checks in every RTL run the ranges that the reasons
+rest on, and ``budget_max`` takes the close thresholds to the top of their
+window.
+
+.. table:: Reported planted faults
+
+   ===  ===================  =========================================  ==========
+   Row  File                 Change                                     Check
+   ===  ===================  =========================================  ==========
+   28   ``hs_classifier``    reset of ``guard_ctx`` removed             equivalent
+   29   ``hs_packer_ahead``  upper bound of the thermometer code 34     equivalent
+                             buckets instead of 32
+   ===  ===================  =========================================  ==========
+
+Row 28. The classifier reads ``guard_ctx`` in two places, the free test of
+the candidate's context and a simulation check, and both read it only under
+``port_guard != '0``. ``port_guard`` is reset to zero, and the one statement
+that sets a bit of it also loads ``guard_ctx`` with the context of the frame
+being sent. From a reset on, ``port_guard`` is therefore nonzero only after
+``guard_ctx`` was loaded, and the reset value is never read. Without its
+reset, ``guard_ctx`` keeps its old value, or starts at a random one in
+Verilator. Under Icarus it starts unknown, but ``port_guard`` is zero until
+it is loaded, so ``port_guard != '0 && guard_ctx == cand_ctx`` is false and
+the unknown does not reach ``ctx_free``.
+
+Row 29. The change moves the upper bound of ``rel`` in the thermometer code
+of ``hs_packer_ahead`` from 32 to 34, so the code differs only at a distance
+of 33 or 34 buckets from base, modulo 4,096. An event 33 or 34 buckets ahead
+of base cannot occur, and one 4,063 or 4,062 buckets behind it, which reads
+the same, would need a cell about 65,000 ticks (5.8 ms) past its deadline.
+
+* A handover's deadline is its frame's stamp plus ``cfg_budget``. The stamp
+  is ``now_ts`` when the frame's descriptor became visible, so it is never
+  later than ``now_ts``, and ``cfg_budget`` is at most 511 ticks. Base trails
+  the bucket of ``now_ts`` by one only in the two core cycles after
+  ``now_ts`` enters a new bucket. Both lie in the bucket's first tick, when a
+  deadline lies at most 31 buckets past that bucket. Otherwise it lies at
+  most 32 past it, so a handover lies at most 32 buckets past base.
+* A blocked enqueue carries the deadline of a cell handed over a few cycles
+  before, and base has only moved on since, so it lies at most 32 buckets
+  past base or behind it.
+* A take that leaves the later counts is the take of a tier-1 cell. A cell
+  still queued at two epoch boundaries is tier 2 (:doc:`buffer`), so a
+  tier-1 cell was queued less than 16,384 ticks (1,024 buckets) and a sweep
+  visit before it is taken.
+* A cell 65,000 ticks past its deadline at its handover, or at its take
+  given the point above, would need a frame to wait about 48,000 ticks or
+  more between its stamp and the handover of its cells. The ingress bounds
+  that wait only while the packer runs freely (known issue 16 of the README),
+  so this part rests on the runs: no handover or queue event in any CI or
+  release run lay more than 34 buckets behind base, and the range checker
+  fails any run in which one lies more than 2,048 behind.
+
+What was run:
+
+* Each fault planted in a copy of 1c2f956, with the 72 CI scenarios as they
+  stood: all 72 passed, and every log but ``sim.log`` was byte for byte the
+  same as the unchanged design's, except for the reads of BUILD_ID in
+  ``ident_registers``, which hashes the RTL.
+* A probe on the unchanged design over the same 72 scenarios found no
+  scenario with BUDGET above 165 ticks. The farthest handover or queue event
+  lay 11 buckets past base, so the top of the window was reached only by the
+  unit bench of ``hs_packer_ahead``, which CI does not run. ``budget_max``
+  now runs BUDGET at 511 ticks in CI, and the range checker must see a
+  distance of 32 there.
+* The unchanged design with the range checker passed the 73 CI scenarios,
+  the 46 release scenarios at reset values and again with both features on,
+  and ``make fourstate``, with no finding. The farthest event ahead of base
+  lay 32 buckets ahead in ``budget_max`` and at most 11 in every other run.
+  The farthest behind lay 34 buckets behind in the CI runs and 5 in the
+  release runs. ``make gate`` passed, without the checker.
+* With the range checker and ``budget_max``, each copy passed all 73 CI
+  scenarios, again with every log but ``sim.log`` the same as the unchanged
+  design's apart from the BUILD_ID reads.
+* Row 28 also passed ``make fourstate`` under Icarus, where ``guard_ctx``
+  starts unknown, with every log but ``sim.log`` the same as the unchanged
+  design's.
+* Row 29 also passed the unit bench (``make -C tb/unit/packer ahead``,
+  eight seeds, 1,364,701 cycles, 72,960,023 checks). Its handovers, too, lie
+  at most 511 ticks past ``now_ts``.
+
+The range checker was seen to fail on three copies of the RTL, each run
+with ``budget_max`` and ``smoke``:
+
+.. table:: Planted range checker faults
+
+   =====================================  =========================================
+   Fault                                  Seen
+   =====================================  =========================================
+   every deadline 32 ticks later          handovers and queue events 33 and 34
+   (``hs_packer``)                        buckets past base in ``budget_max``;
+                                          ``smoke`` also missed the latency bound
+                                          for 9 frames
+   ``port_guard`` reset to ``8'h01``      port_guard 01 with no frame sent since
+   (``hs_classifier``)                    the reset, in both; no other check
+                                          failed
+   ``guard_ctx`` loaded with ``frm_ctx    guard_ctx one above the context of the
+   + 1`` (``hs_classifier``)              last frame sent, in both; no other check
+                                          failed
+   =====================================  =========================================
+
+The last copy was also run over all 73 CI scenarios. The 68 that run the
+design failed, each on the range checker alone, and the five that do not
+(the bench self-checks and ``first_cycle_bridge``) passed. No scoreboard
+check and no simulation check of the RTL failed, so no CI scenario offers a
+frame to a context in the cycles that the guard covers, and the guard's
+effect is not seen at the ports (known issues in the README).
+
 Gate-level smoke test
 ---------------------
 
@@ -1096,6 +1210,7 @@ These checks do not run at gate level and are not counted as passed there:
   hierarchy,
 * the hold checker and the cell tap, for the same reason, so the numbers are
   checked from the received cells alone (:doc:`testbench`),
+* the range checker, for the same reason,
 * the RTL's simulation-only checks in ``hs_classifier``, ``hs_packer``,
   ``hs_packer_drain`` and ``hs_rx_port``,
 * unknown values, because Verilator is two-state.

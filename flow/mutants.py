@@ -8,7 +8,8 @@
 A row names a file, the text of one line, an operator from the fixed list
 below and the check that must fail. Rows are only ever added; a row whose line
 is gone or whose mutant does not build is reported as such and stays until it
-is removed by hand with that reason."""
+is removed by hand with that reason. Rows taken from a fault report are added
+by hand with an operator of REPORTED, which draw never uses."""
 import argparse
 import concurrent.futures
 import pathlib
@@ -58,6 +59,18 @@ def plus_to_minus(line):
     return line.replace(" + ", " - ", 1)
 
 
+def minus_to_plus(line):
+    if "=" not in line or " - " not in line:
+        return None
+    return line.replace(" - ", " + ", 1)
+
+
+def delete_statement(line):
+    if not line.rstrip().endswith(";") or line.lstrip().startswith(("//", "localparam", "parameter")):
+        return None
+    return line[:len(line) - len(line.lstrip())] + ";"
+
+
 def constant_plus_one(line):
     match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", line)
     if not match or line.lstrip().startswith(("//", "localparam", "parameter")):
@@ -105,7 +118,10 @@ FILES = {
     "rtl": ["rtl/ingress", "rtl/packer", "rtl/link"],
     "constraints": ["constraints/holt_seg.lpf"],
 }
-OPERATOR_BY_NAME = {op.__name__: op for ops in OPERATORS.values() for op in ops}
+# Operators of rows taken from fault reports rather than drawn. They stay out of
+# the lists above, so that a seed draws the same rows as before.
+REPORTED = [minus_to_plus, delete_statement]
+OPERATOR_BY_NAME = {op.__name__: op for ops in [*OPERATORS.values(), REPORTED] for op in ops}
 
 
 def source_files(kind, only=None):

@@ -182,8 +182,8 @@ def main():
         print(f"     {failure}")
     if len(failures) > 20:
         print(f"     ... {len(failures) - 20} more")
-    print(f"     not run at gate level: the slot and reset probes, and the simulation-only "
-          f"checks of {', '.join(simulation_only_checks())}")
+    print(f"     not run at gate level: the slot and reset probes, the hold and range checkers, "
+          f"and the simulation-only checks of {', '.join(simulation_only_checks())}")
     return 1 if failures else 0
 
 

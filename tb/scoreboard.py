@@ -1666,41 +1666,45 @@ class Run:
             name, argument = stimgen.parse_check(text)
             self.result.figures["model"].append(f"{name}: {checks[name](argument)}")
 
+    def checker_counts(self, key, log_name, names):
+        """Findings and counts of a checker's log, bounded by the scenario's key: a number is
+        the least count the scenario needs, {"max": n} a most. None at gate level."""
+        wanted = self.scenario.get(key, {})
+        label = key.replace("_", " ")
+        if self.slots is None:
+            self.result.figures["model"].append(f"{label}: not run at gate level")
+            if wanted:
+                self.result.fail(f"{key}: needs the checker, which the gate-level build leaves out")
+            return None
+        counts = None
+        for number, fields in logs.lines(self.directory / log_name):
+            if fields[0] == "E" and len(fields) > 3:
+                self.result.fail(f"{label} at {float(fields[1]) / 1000:.1f} ns: "
+                                 f"{' '.join(fields[3:])}")
+            elif fields[0] == "N" and len(fields) == len(names) + 1:
+                counts = dict(zip(names, map(int, fields[1:])))
+            else:
+                raise logs.LogError(f"{log_name}:{number}: cannot read {fields[0]}")
+        if counts is None:
+            raise logs.LogError(f"{log_name} has no summary line, so the run did not end cleanly")
+        if counts["errors"] > 20:
+            self.result.fail(f"{label}: {counts['errors']} findings in all")
+        for name, bound in wanted.items():
+            least, most = (bound.get("min", 0), bound.get("max")) if isinstance(bound, dict) \
+                else (bound, None)
+            if name not in counts or name == "errors":
+                self.result.fail(f"{key}: unknown count {name!r}")
+            elif counts[name] < least or (most is not None and counts[name] > most):
+                self.result.fail(f"{key}: {name} is {counts[name]}, outside {bound}")
+        self.result.figures["model"].append(
+            f"{label}: " + ", ".join(f"{name} {counts[name]}" for name in names))
+        return counts
+
     def check_hold(self):
         """Findings of the hold checker, its counts against the scenario, and cells per frame."""
-        names = ("takes", "closes", "aged", "dropped", "races", "compared", "watched", "held",
-                 "settings", "errors", "shared")
-        wanted = self.scenario.get("hold_check", {})
-        if self.slots is None:
-            self.result.figures["model"].append("hold check: not run at gate level")
-            if wanted:
-                self.result.fail("hold_check: needs the hold checker, which the gate-level build "
-                                 "leaves out")
-        else:
-            counts = None
-            for number, fields in logs.lines(self.directory / "hold.log"):
-                if fields[0] == "E" and len(fields) > 3:
-                    self.result.fail(f"hold check at {float(fields[1]) / 1000:.1f} ns: "
-                                     f"{' '.join(fields[3:])}")
-                elif fields[0] == "N" and len(fields) == len(names) + 1:
-                    counts = dict(zip(names, map(int, fields[1:])))
-                else:
-                    raise logs.LogError(f"hold.log:{number}: cannot read {fields[0]}")
-            if counts is None:
-                raise logs.LogError("hold.log has no summary line, so the run did not end cleanly")
-            if counts["errors"] > 20:
-                self.result.fail(f"hold check: {counts['errors']} findings in all")
-            # A number is the least count the scenario needs, {"max": n} a most
-            for name, bound in wanted.items():
-                least, most = (bound.get("min", 0), bound.get("max")) if isinstance(bound, dict) \
-                    else (bound, None)
-                if name not in counts or name == "errors":
-                    self.result.fail(f"hold_check: unknown count {name!r}")
-                elif counts[name] < least or (most is not None and counts[name] > most):
-                    self.result.fail(f"hold_check: {name} is {counts[name]}, outside {bound}")
-            self.result.figures["model"].append(
-                "hold check: " + ", ".join(f"{name} {counts[name]}" for name in names))
-
+        self.checker_counts("hold_check", "hold.log",
+                            ("takes", "closes", "aged", "dropped", "races", "compared", "watched",
+                             "held", "settings", "errors", "shared"))
         bounds = self.scenario.get("cells_per_frame")
         if bounds is None:
             return
@@ -1715,6 +1719,12 @@ class Run:
         if ratio < bounds.get("min", 0.0) or ratio > bounds.get("max", float("inf")):
             self.result.fail(f"cells_per_frame: {ratio:.3f} cells per delivered frame, "
                              f"bounds {bounds}")
+
+    def check_range(self):
+        """Findings of the range checker (tb/tb_range_check.sv) and its counts."""
+        self.checker_counts("range_check", "range.log",
+                            ("ahead", "farthest_ahead", "behind", "farthest_behind", "guards",
+                             "errors"))
 
     def cells_between(self, start, end):
         """Fabric cells whose slot starts from start to end, both in ns."""
@@ -1803,6 +1813,7 @@ class Run:
         self.check_wraps()
         self.check_model_entries()
         self.check_hold()
+        self.check_range()
         self.measure_rate(sent)
         self.check_bounds(sent)
         return self.result

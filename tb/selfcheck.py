@@ -96,6 +96,7 @@ def write_logs(directory):
     (directory / "slots.log").write_text(
         f"R 0.000 0\nN {count} {count} {count} {4 * count} 0 0 4 -1 0 0 1 0 0\n")
     (directory / "hold.log").write_text("N 0 0 0 0 0 0 0 0 0 0 0\n")
+    (directory / "range.log").write_text("N 0 -1 0 -1 0 0\n")
 
     # Counters as the design would report them
     bench = ["P 1000000.000 1", "M 2000000.000 1", "M 9000000.000 2", "G 9000000.000"]

@@ -67,6 +67,9 @@ TOP_KEYS |= {"probes", "repeat"}
 # Bounds that the scoreboard puts on cells per frame and on the hold checker's counts
 TOP_KEYS |= {"cells_per_frame", "hold_check"}
 
+# Bounds on the counts of the range checker (tb/tb_range_check.sv)
+TOP_KEYS |= {"range_check"}
+
 # Wraps of a destination's sequence number that the far end must see
 TOP_KEYS |= {"seq_wraps_at_least"}
 BENCHES += ("bridge",)

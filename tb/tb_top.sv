@@ -126,6 +126,7 @@ module tb_top;
   tb_reset_probe resets ();
   tb_hold_check hold_check ();
   tb_monitor_probe monitor_probe ();
+  tb_range_check range_check ();
 `endif
 
   // Cell tap on the buffer's output toward the transmit link, with the core

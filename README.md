@@ -65,7 +65,7 @@ make test
 ```
 
 runs what CI runs: the constraint checks, Verilator lint and an Icarus build
-of all RTL, the reference model's 238 unit tests, the 72 short scenarios of
+of all RTL, the reference model's 238 unit tests, the 73 short scenarios of
 the top-level testbench (short frames on all eight ports with errors,
 stalls, every single-domain reset and the first access after it, register
 fields, a VLAN map swap, ECC injection, flow-control clock stops and bad
@@ -73,9 +73,10 @@ words, an absent PHY clock, drifting clocks, a port reopening inside a
 frame, also with a tail that looks like a preamble, the sequence number and
 hold of release 1.1, and the identification, capture taps, lane test,
 monitor and cell counts of release 1.2, with each port's capture timed
-against its window, and the port reset flush, word phase slip and priority
-tag of release 1.2.1), and synthesis and packing of the whole design for
-the device.
+against its window, the port reset flush, word phase slip and priority
+tag of release 1.2.1, and BUDGET at its largest), with a range checker on
+the close threshold distances and the classifier's guard in every run, and
+synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
 of commit e20a0f3 with an empty HOME it took 16 minutes (936 s), and
@@ -112,7 +113,8 @@ four-state and gate-level runs, the unit sizes and the models on a clean
 clone of 1a8b35d with an empty `build/`, and the simulation checks on a
 clean clone of 14d2d72, which adds scenarios, the close threshold bench and
 documents and changes no RTL, constraint or flow file. Later commits change
-documents and run records only, so BUILD_ID is the same. No ECO or layout
+tests, benches, the planted-fault script, documents and run records only, so
+BUILD_ID is the same. No ECO or layout
 patch was used, and none is kept in the tree.
 
 | Requirement | State | Evidence |
@@ -134,7 +136,7 @@ patch was used, and none is kept in the tree.
 | Protocol models | pass | `make model` in run 25: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
 | Designer benches | pass | `make benches` in run 25, among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle); each of its 11 planted changes fails it (`make -C tb/unit/packer ahead_planted`) |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 8 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 14d2d72 (27 planted, 0 not caught) |
+| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 14d2d72 (27 planted, 0 not caught) |
 | Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
 | No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 25 reports each unit's growth against run 24 (`runs/25-held-destinations`, known issue 17) |
 
@@ -276,3 +278,11 @@ patch was used, and none is kept in the tree.
     `_held_flap` at most three at once), but a destination held with a long
     queue of tier-1 cells shortens every hold by 0.625 ticks a cell for that
     time. No run holds such a destination while short frames run in step.
+19. **The classifier's guard is not seen at the ports.** After a frame is
+    sent to the packer, the classifier keeps its context from the next
+    candidate for three cycles, until the packer's busy flag can show it. A
+    copy that guards the wrong context (`guard_ctx` loaded with the context
+    plus one) failed each of the 68 CI scenarios that run the design on the
+    range checker's compare alone. No scoreboard check and no simulation
+    check of the RTL failed, and no scenario was written to show what the
+    guard prevents (`doc/verification.rst`).
