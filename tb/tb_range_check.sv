@@ -3,13 +3,14 @@
 // Close threshold window. hs_packer_ahead bins every handover, and every
 // queue event that leaves its later counts, by the distance of the cell's
 // deadline bucket from its base, modulo 4096 buckets. Its comments state
-// that a handover lies at most 32 buckets past base (a deadline is a frame's
-// stamp plus BUDGET, at most 511 ticks, and base trails the bucket of now_ts
-// by one only in the first tick of a bucket), and that a cell taken late has
-// fallen behind base. Its thermometer code takes distances up to 32 as
-// ahead and larger ones as behind, so a distance from 33 to 2047 would be
-// taken for a cell behind base. We check that every such event lies at most
-// 32 buckets ahead or less than 2048 behind, and record the farthest of each.
+// that every cell is binned when it is handed over, which holds when a
+// handover lies at most 32 buckets past base: a deadline is a frame's stamp
+// plus BUDGET, at most 511 ticks, and base trails the bucket of now_ts by one
+// only in the first tick of a bucket. A cell taken late has fallen behind
+// base. The thermometer code takes distances up to 32 as ahead and larger
+// ones as behind, so a distance from 33 to 2047 would be taken for a cell
+// behind base. We check that every such event lies at most 32 buckets ahead
+// or at most 2048 behind, and record the farthest of each.
 //
 // Guard context. The classifier reads guard_ctx only while port_guard is
 // nonzero, so its reset value is never used. We check that port_guard is

@@ -79,7 +79,7 @@ the close threshold distances and the classifier's guard in every run, and
 synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit e20a0f3 with an empty HOME it took 16 minutes (936 s), and
+of commit 1251a66 with an empty HOME it took 16 minutes (927 s), and
 24 minutes (1,410 s) on 14d2d72 beside the release runs of run 25.
 
 ## Full-size runs
@@ -126,7 +126,7 @@ patch was used, and none is kept in the tree.
 | Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1 to 4 of run 25; least margin host_clk to core_clk, 8.94 ns against 11.1 ns |
 | Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 25: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
 | Bitstream packs | met | run 25, seed 1 (1,463,808 bytes) |
-| Self-checking top-level testbench in CI | 72 of 72 pass | `make tb-ci` in `bash .ci/run` on clean clones of 14d2d72 and e20a0f3 with an empty HOME |
+| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` on a clean clone of 1251a66 with an empty HOME |
 | Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 46 of 46 at reset values and 46 of 46 with both features on | `make tb-release` in run 25: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of another destination while one or two destinations are held, one is held from 40 us in or 34 times, or a released backlog drains (fourteen scenarios); 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; drains ending at most 6.69 us after their burst against 21.9 us; five board resets with training first after each; worst latency 14.19 us |
 | Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 25 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
@@ -136,7 +136,7 @@ patch was used, and none is kept in the tree.
 | Protocol models | pass | `make model` in run 25: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
 | Designer benches | pass | `make benches` in run 25, among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle); each of its 11 planted changes fails it (`make -C tb/unit/packer ahead_planted`) |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 14d2d72 (27 planted, 0 not caught) |
+| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 1251a66 (29 planted, 0 not caught) |
 | Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
 | No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 25 reports each unit's growth against run 24 (`runs/25-held-destinations`, known issue 17) |
 
