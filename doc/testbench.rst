@@ -621,7 +621,7 @@ scoreboard does not judge fails on it too. The log ends with a summary line.
    ===============  ==========================================================
    ahead            Handovers and queue events at most 32 buckets past base
    farthest_ahead   The largest of their distances, -1 if there was none
-   behind           Queue events behind base
+   behind           Handovers and queue events behind base
    farthest_behind  The farthest of them behind base, in buckets, -1 if none
    guards           Frames sent to the packer, each of which starts a guard
    errors           Findings, including those past the first 20

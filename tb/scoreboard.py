@@ -1668,14 +1668,14 @@ class Run:
 
     def checker_counts(self, key, log_name, names):
         """Findings and counts of a checker's log, bounded by the scenario's key: a number is
-        the least count the scenario needs, {"max": n} a most. None at gate level."""
+        the least count the scenario needs, {"max": n} a most."""
         wanted = self.scenario.get(key, {})
         label = key.replace("_", " ")
         if self.slots is None:
             self.result.figures["model"].append(f"{label}: not run at gate level")
             if wanted:
                 self.result.fail(f"{key}: needs the checker, which the gate-level build leaves out")
-            return None
+            return
         counts = None
         for number, fields in logs.lines(self.directory / log_name):
             if fields[0] == "E" and len(fields) > 3:
@@ -1698,7 +1698,6 @@ class Run:
                 self.result.fail(f"{key}: {name} is {counts[name]}, outside {bound}")
         self.result.figures["model"].append(
             f"{label}: " + ", ".join(f"{name} {counts[name]}" for name in names))
-        return counts
 
     def check_hold(self):
         """Findings of the hold checker, its counts against the scenario, and cells per frame."""
