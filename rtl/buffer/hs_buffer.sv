@@ -25,7 +25,9 @@ module hs_buffer (
 
   output logic          idle_close_req,
   output logic [11:0]   sendable_cells,
-  output logic [11:0]   tier2_cells,
+  output logic          tier2_change_valid,
+  output logic [4:0]    tier2_change_dest,
+  output logic [11:0]   tier2_change,
   output logic          queue_valid,
   output logic          queue_take,
   output logic [11:0]   queue_bucket,
@@ -750,16 +752,17 @@ module hs_buffer (
   // Per-destination counts
   // Every queue update is turned into the change of its destination's
   // tier-1 and tier-2 cell counts, one pipeline stage for the operands and
-  // one for the differences, and then added to the one destination it
-  // touched. The counts sit in LUT RAM, one copy for the update and one for
-  // the visits below, and are cleared while the free list fills.
-  (* ram_style = "distributed" *) logic [23:0] count_update_ram [32];
-  (* ram_style = "distributed" *) logic [23:0] count_visit_ram [32];
+  // one for the differences. The tier-1 counts sit in LUT RAM, one copy for
+  // the update and one for the visits below, and are cleared while the free
+  // list fills. The tier-2 changes go to the classifier, which keeps its own
+  // count for each destination.
+  (* ram_style = "distributed" *) logic [11:0] count_update_ram [32];
+  (* ram_style = "distributed" *) logic [11:0] count_visit_ram [32];
   logic        count_write;
   logic [4:0]  count_write_dest;
-  logic [23:0] count_write_data;
-  logic [23:0] count_update_read;
-  logic [23:0] count_visit_read;
+  logic [11:0] count_write_data;
+  logic [11:0] count_update_read;
+  logic [11:0] count_visit_read;
   logic              count_valid;
   logic [4:0]        count_dest;
   logic [11:0]       count_old_total;
@@ -773,11 +776,13 @@ module hs_buffer (
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      count_valid <= 1'b0;
-      delta_valid <= 1'b0;
+      count_valid        <= 1'b0;
+      delta_valid        <= 1'b0;
+      tier2_change_valid <= 1'b0;
     end else begin
-      count_valid <= op_active;
-      delta_valid <= count_valid;
+      count_valid        <= op_active;
+      delta_valid        <= count_valid;
+      tier2_change_valid <= delta_valid && delta_tier2 != '0;
     end
 
   always_ff @(posedge core_clk) begin
@@ -790,14 +795,17 @@ module hs_buffer (
     delta_dest  <= count_dest;
     delta_tier1 <= (count_new_total - count_new_tier2) - (count_old_total - count_old_tier2);
     delta_tier2 <= count_new_tier2 - count_old_tier2;
+
+    tier2_change_dest <= delta_dest;
+    tier2_change      <= delta_tier2;
   end
 
-  // Totals over destinations not held
-  // Each total is the sum of two running sums. One takes the changes of the
+  // Sendable total
+  // The total is the sum of two running sums. One takes the changes of the
   // destinations that count, the other the whole counts of destinations
   // whose held bit has flipped, found by a cursor that visits one
   // destination a cycle. A visit takes effect on counted at once and reads
-  // the counts one cycle later, so a change either reaches the first sum or
+  // the count one cycle later, so a change either reaches the first sum or
   // is inside the count that the second one adds or removes.
   logic [31:0] counted;
   logic [4:0]  total_cursor;
@@ -805,20 +813,15 @@ module hs_buffer (
   logic        visit_counted;
   logic [4:0]  visit_dest;
   logic [11:0] visit_tier1;
-  logic [11:0] visit_tier2;
   logic [11:0] change_tier1;
-  logic [11:0] change_tier2;
   logic [11:0] changes_tier1;
-  logic [11:0] changes_tier2;
   logic [11:0] visits_tier1;
-  logic [11:0] visits_tier2;
 
   assign count_update_read = count_update_ram[delta_dest];
   assign count_visit_read  = count_visit_ram[visit_dest];
   assign count_write       = init_busy || delta_valid;
   assign count_write_dest  = init_busy ? init_count[4:0] : delta_dest;
-  assign count_write_data  = init_busy ? 24'd0
-                           : {count_update_read[23:12] + delta_tier1, count_update_read[11:0] + delta_tier2};
+  assign count_write_data  = init_busy ? 12'd0 : count_update_read + delta_tier1;
 
   always_ff @(posedge core_clk)
     if (count_write) begin
@@ -832,18 +835,12 @@ module hs_buffer (
       total_cursor   <= '0;
       visit_valid    <= 1'b0;
       visit_tier1    <= '0;
-      visit_tier2    <= '0;
       change_tier1   <= '0;
-      change_tier2   <= '0;
       changes_tier1  <= '0;
-      changes_tier2  <= '0;
       visits_tier1   <= '0;
-      visits_tier2   <= '0;
       sendable_cells <= '0;
-      tier2_cells    <= '0;
     end else begin
       change_tier1 <= delta_valid && counted[delta_dest] ? delta_tier1 : 12'd0;
-      change_tier2 <= delta_valid && counted[delta_dest] ? delta_tier2 : 12'd0;
 
       total_cursor <= total_cursor + 5'd1;
       visit_valid  <= !init_busy && counted[total_cursor] == held[total_cursor];
@@ -851,16 +848,11 @@ module hs_buffer (
         counted[total_cursor] <= !held[total_cursor];
 
       visit_tier1 <= !visit_valid ? 12'd0
-                   : visit_counted ? count_visit_read[23:12] : 12'(-count_visit_read[23:12]);
-      visit_tier2 <= !visit_valid ? 12'd0
-                   : visit_counted ? count_visit_read[11:0] : 12'(-count_visit_read[11:0]);
+                   : visit_counted ? count_visit_read : 12'(-count_visit_read);
 
       changes_tier1  <= changes_tier1 + change_tier1;
-      changes_tier2  <= changes_tier2 + change_tier2;
       visits_tier1   <= visits_tier1 + visit_tier1;
-      visits_tier2   <= visits_tier2 + visit_tier2;
       sendable_cells <= changes_tier1 + visits_tier1;
-      tier2_cells    <= changes_tier2 + visits_tier2;
     end
 
   always_ff @(posedge core_clk) begin
@@ -1052,7 +1044,7 @@ module hs_buffer (
       queue_take    <= delta_commit;
       moved_change  <= delta_valid && counted[delta_dest] && !delta_commit && delta_tier1[11]
                        ? 12'(-delta_tier1) : 12'd0;
-      moved_visit   <= visit_valid && !visit_counted ? count_visit_read[23:12] : 12'd0;
+      moved_visit   <= visit_valid && !visit_counted ? count_visit_read : 12'd0;
     end
 
   always_ff @(posedge core_clk) begin

@@ -39,7 +39,9 @@ module hs_classifier
   input  logic [4:0]                      free_dest,
   input  logic [NUM_CONTEXTS-1:0]         ctx_held,
   input  logic [11:0]                     sendable_cells,
-  input  logic [11:0]                     tier2_cells,
+  input  logic                            tier2_change_valid,
+  input  logic [4:0]                      tier2_change_dest,
+  input  logic [11:0]                     tier2_change,
   input  logic [NUM_DESTS-1:0]            xoff_eff,
 
   // Configuration
@@ -470,6 +472,8 @@ module hs_classifier
   logic [NUM_DESTS-1:0][11:0] units;
   logic [11:0]                free_cells;
   logic [11:0]                sendable;
+  logic [NUM_DESTS-1:0][11:0] tier2;
+  logic [11:0]                tier2_sum;
   logic [NUM_DESTS-1:0]       held_view;
   logic [NUM_DESTS-1:0]       xoff_seen;
   logic [4:0]                 scan_dest;
@@ -532,14 +536,6 @@ module hs_classifier
   // longer count against that tail's hold when it is judged.
   logic        draining;
   logic        snap_drained;
-  logic        snap_settling;
-
-  // Rule (c) reads sendable from the classifier's scan and tier2_cells from
-  // the buffer's own sweep, which follow an XOFF change at different times.
-  // For 64 cycles after a change has reached both, a rule (c) failure neither
-  // starts nor ends a drain, because the backlog it saw may be off by the
-  // destination's tier-2 cells.
-  logic [5:0]  settling;
   logic        backlog_pass;
   logic        backlog_rule;
 
@@ -567,7 +563,7 @@ module hs_classifier
                 && ({1'b0, snap_threshold} >= 13'(snap_units) + 13'(cand_resv))
                 && (snap_held || backlog_rule)
                 && (snap_held || !snap_ctx_held);
-          if (!snap_held && !snap_settling)
+          if (!snap_held)
             draining <= !backlog_rule;
           admit_state <= A_APPLY;
         end
@@ -606,9 +602,8 @@ module hs_classifier
       snap_free      <= free_cells;
       snap_threshold <= 12'(scaled_free >> 3);
       snap_sendable  <= sendable;
-      snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_cells);
+      snap_limit     <= 13'(cfg_backlog_limit) + 13'(tier2_sum);
       snap_drained   <= sendable_cells <= cfg_backlog_limit >> 3;
-      snap_settling  <= settling != '0;
     end
 
     if (admit_state == A_APPLY && admit) begin
@@ -807,7 +802,6 @@ module hs_classifier
       sendable   <= '0;
       held_view  <= '0;
       xoff_seen  <= '0;
-      settling   <= '0;
       scan_dest  <= '0;
       ret_wptr   <= '0;
       ret_rptr   <= '0;
@@ -827,10 +821,6 @@ module hs_classifier
         sendable <= sendable + (sendable_subtract ? ~sendable_operand : sendable_operand)
                   + 12'(sendable_subtract);
       xoff_seen <= xoff_eff;
-      if (xoff_eff != xoff_seen || held_view != xoff_seen)
-        settling <= '1;
-      else if (settling != '0)
-        settling <= settling - 6'd1;
       if (request == R_SCAN)
         scan_dest <= scan_dest + 5'd1;
 
@@ -838,6 +828,55 @@ module hs_classifier
       if (take_ret)   ret_rptr  <= ret_rptr + 5'd1;
       if (free_valid) free_wptr <= free_wptr + 5'd1;
       if (take_free)  free_rptr <= free_rptr + 5'd1;
+    end
+
+  // Tier-2 cells of each destination
+  // The buffer reports every change of a destination's tier-2 count. The
+  // copies are summed over the destinations that held_view shows free, so
+  // that rule (c) takes sendable and tier2_sum from one view of XOFF. A
+  // change that meets the scan's flip of its destination is counted by the
+  // flag the flip leaves.
+  logic                 change_valid;
+  logic [NUM_DESTS-1:0] change_select;
+  logic [11:0]          change_cells;
+  logic [11:0]          change_read;
+  logic [11:0]          flip_read;
+  logic                 change_free;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) change_valid <= 1'b0;
+    else          change_valid <= tier2_change_valid;
+
+  always_ff @(posedge core_clk) begin
+    change_select <= NUM_DESTS'(1) << tier2_change_dest;
+    change_cells  <= tier2_change;
+  end
+
+  always_comb begin
+    change_read = '0;
+    flip_read   = '0;
+    for (int d = 0; d < NUM_DESTS; d++) begin
+      change_read |= change_select[d] ? tier2[d] : '0;
+      flip_read   |= applied_select[d] ? tier2[d] : '0;
+    end
+
+    if (scan_flip && (change_select & applied_select) != '0)
+      change_free = !xoff_read;
+    else
+      change_free = (change_select & held_view) == '0;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      tier2     <= '0;
+      tier2_sum <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DESTS; d++)
+        if (change_valid && change_select[d])
+          tier2[d] <= change_read + change_cells;
+      tier2_sum <= tier2_sum
+                 + (change_valid && change_free ? change_cells : 12'd0)
+                 + (scan_flip ? (xoff_read ? 12'(-flip_read) : flip_read) : 12'd0);
     end
 
 `ifndef SYNTHESIS
@@ -850,14 +889,18 @@ module hs_classifier
 
   int unit_sum;
   int held_sum;
+  int tier2_free_sum;
 
   always_comb begin
-    unit_sum = 0;
-    held_sum = 0;
+    unit_sum       = 0;
+    held_sum       = 0;
+    tier2_free_sum = 0;
     for (int d = 0; d < NUM_DESTS; d++) begin
       unit_sum += int'(units[d]);
-      if (!held_view[d])
-        held_sum += int'(units[d]);
+      if (!held_view[d]) begin
+        held_sum       += int'(units[d]);
+        tier2_free_sum += int'(tier2[d]);
+      end
     end
   end
 
@@ -883,6 +926,8 @@ module hs_classifier
                cand_ctx, snap_ctx_held, fetch_ctx_held);
       if (held_sum != int'(sendable))
         $error("hs_classifier: sendable %0d, expected %0d", sendable, held_sum);
+      if (tier2_free_sum % 4096 != int'(tier2_sum))
+        $error("hs_classifier: tier2_sum %0d, expected %0d", tier2_sum, tier2_free_sum);
       if (frm_valid && ctx_busy[frm_ctx])
         $error("hs_classifier: frame of port %0d offered to context %0d while ctx_busy is set",
                frm_port, frm_ctx);

@@ -274,7 +274,9 @@ module hs_main
   logic [NUM_CONTEXTS-1:0] ctx_held;
   logic [11:0]             sendable_cells;
   logic                    take_valid;
-  logic [11:0]             tier2_cells;
+  logic                    tier2_change_valid;
+  logic [4:0]              tier2_change_dest;
+  logic [11:0]             tier2_change;
   logic                    queue_valid;
   logic                    queue_take;
   logic [11:0]             queue_bucket;
@@ -343,7 +345,9 @@ module hs_main
     .free_dest         (free_dest),
     .ctx_held          (ctx_held),
     .sendable_cells    (sendable_cells),
-    .tier2_cells       (tier2_cells),
+    .tier2_change_valid (tier2_change_valid),
+    .tier2_change_dest (tier2_change_dest),
+    .tier2_change      (tier2_change),
     .xoff_eff          (xoff_eff),
     .cfg_port_vid      (cfg_port_vid),
     .cfg_pcp_class     (cfg_pcp_class),
@@ -471,7 +475,9 @@ module hs_main
     .cq_dest            (cq_dest),
     .idle_close_req     (idle_close_req),
     .sendable_cells     (sendable_cells),
-    .tier2_cells        (tier2_cells),
+    .tier2_change_valid (tier2_change_valid),
+    .tier2_change_dest  (tier2_change_dest),
+    .tier2_change       (tier2_change),
     .queue_valid        (queue_valid),
     .queue_take         (queue_take),
     .queue_bucket       (queue_bucket),
