@@ -775,8 +775,7 @@ module hs_classifier
   logic        xoff_read;
   logic        scan_flip;
   logic        sendable_change;
-  logic        sendable_subtract;
-  logic [11:0] sendable_operand;
+  logic [11:0] flip_units;
 
   always_comb begin
     units_read = '0;
@@ -789,10 +788,8 @@ module hs_classifier
         xoff_read  |= xoff_seen[d];
       end
 
-    scan_flip         = applied == R_SCAN && held_read != xoff_read;
-    sendable_change   = (applied == R_UPDATE && !held_read) || scan_flip;
-    sendable_subtract = applied == R_SCAN && xoff_read;
-    sendable_operand  = applied == R_SCAN ? units_read : 12'(applied_delta);
+    scan_flip       = applied == R_SCAN && held_read != xoff_read;
+    sendable_change = applied == R_UPDATE && !held_read;
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -817,9 +814,7 @@ module hs_classifier
       for (int d = 0; d < NUM_DESTS; d++)
         if (scan_flip && applied_select[d])
           held_view[d] <= xoff_read;
-      if (sendable_change)
-        sendable <= sendable + (sendable_subtract ? ~sendable_operand : sendable_operand)
-                  + 12'(sendable_subtract);
+      sendable <= sendable + (sendable_change ? 12'(applied_delta) : 12'd0) + flip_units;
       xoff_seen <= xoff_eff;
       if (request == R_SCAN)
         scan_dest <= scan_dest + 5'd1;
@@ -835,13 +830,21 @@ module hs_classifier
   // copies are summed over the destinations that held_view shows free, so
   // that rule (c) takes sendable and tier2_sum from one view of XOFF. A
   // change that meets the scan's flip of its destination is counted by the
-  // flag the flip leaves.
+  // flag the flip leaves. The flips reach both sums through the same two
+  // registers, which keeps the 32-way reads out of the adders, and both sums
+  // take a flip in the same cycle.
   logic                 change_valid;
   logic [NUM_DESTS-1:0] change_select;
   logic [11:0]          change_cells;
   logic [11:0]          change_read;
   logic [11:0]          flip_read;
   logic                 change_free;
+  logic [11:0]          change_term;
+  logic                 flip_valid;
+  logic                 flip_subtract;
+  logic [11:0]          flip_units_read;
+  logic [11:0]          flip_tier2_read;
+  logic [11:0]          tier2_terms;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) change_valid <= 1'b0;
@@ -868,16 +871,31 @@ module hs_classifier
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      tier2     <= '0;
-      tier2_sum <= '0;
+      tier2       <= '0;
+      tier2_sum   <= '0;
+      change_term <= '0;
+      flip_valid  <= 1'b0;
+      flip_units  <= '0;
+      tier2_terms <= '0;
     end else begin
       for (int d = 0; d < NUM_DESTS; d++)
         if (change_valid && change_select[d])
           tier2[d] <= change_read + change_cells;
-      tier2_sum <= tier2_sum
-                 + (change_valid && change_free ? change_cells : 12'd0)
-                 + (scan_flip ? (xoff_read ? 12'(-flip_read) : flip_read) : 12'd0);
+      change_term <= change_valid && change_free ? change_cells : 12'd0;
+      flip_valid  <= scan_flip;
+
+      flip_units  <= !flip_valid ? 12'd0 : flip_subtract ? 12'(-flip_units_read) : flip_units_read;
+      tier2_terms <= change_term
+                   + (!flip_valid ? 12'd0 : flip_subtract ? 12'(-flip_tier2_read) : flip_tier2_read);
+
+      tier2_sum <= tier2_sum + tier2_terms;
     end
+
+  always_ff @(posedge core_clk) begin
+    flip_subtract   <= xoff_read;
+    flip_units_read <= units_read;
+    flip_tier2_read <= flip_read;
+  end
 
 `ifndef SYNTHESIS
   // The copied and registered lookups against direct ones
@@ -890,6 +908,15 @@ module hs_classifier
   int unit_sum;
   int held_sum;
   int tier2_free_sum;
+
+  // Flips and changes still on their way to the sums
+  logic [11:0] flip_pending_units;
+  logic [11:0] tier2_pending;
+
+  assign flip_pending_units = flip_units
+                            + (!flip_valid ? 12'd0 : flip_subtract ? 12'(-flip_units_read) : flip_units_read);
+  assign tier2_pending      = tier2_terms + change_term
+                            + (!flip_valid ? 12'd0 : flip_subtract ? 12'(-flip_tier2_read) : flip_tier2_read);
 
   always_comb begin
     unit_sum       = 0;
@@ -924,10 +951,12 @@ module hs_classifier
       if (admit_state == A_CHECK && snap_ctx_held != fetch_ctx_held)
         $error("hs_classifier: ctx_held[%0d] copied as %0d, read as %0d in A_FETCH",
                cand_ctx, snap_ctx_held, fetch_ctx_held);
-      if (held_sum != int'(sendable))
-        $error("hs_classifier: sendable %0d, expected %0d", sendable, held_sum);
-      if (tier2_free_sum % 4096 != int'(tier2_sum))
-        $error("hs_classifier: tier2_sum %0d, expected %0d", tier2_sum, tier2_free_sum);
+      if (12'(held_sum - int'(flip_pending_units)) != sendable)
+        $error("hs_classifier: sendable %0d, expected %0d less %0d in flight",
+               sendable, held_sum, flip_pending_units);
+      if (12'(tier2_free_sum - int'(tier2_pending)) != tier2_sum)
+        $error("hs_classifier: tier2_sum %0d, expected %0d less %0d in flight",
+               tier2_sum, tier2_free_sum, tier2_pending);
       if (frm_valid && ctx_busy[frm_ctx])
         $error("hs_classifier: frame of port %0d offered to context %0d while ctx_busy is set",
                frm_port, frm_ctx);
