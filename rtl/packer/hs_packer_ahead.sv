@@ -7,14 +7,12 @@
 // holds now_ts:
 //
 //   near_thr[j] = cfg_close_margin + 5/8 x count[j]
-//   count[j]    = min(S, S + F + B - later[j])
+//   count[j]    = min(S, S + F - later[j])
 //
 // where S is sendable_cells, F the cells handed to the buffer and not yet
-// queued, and later[j] the cells known to be later than bucket j. Cells of
-// held destinations and tier-2 cells are not in S and are taken out of the
-// later counts when the buffer queues them. Only an upper bound of the
-// count matters for the latency bound, so later[j] may lose cells but must
-// never gain one.
+// queued, and later[j] the cells known to be later than bucket j. Only an
+// upper bound of the count matters for the latency bound, so later[j] may
+// lose cells but must never gain one.
 //
 // A cell is binned by its deadline when it is handed over, and its bucket
 // index moves down one step each time now_ts enters a new bucket. A bucket
@@ -23,11 +21,12 @@
 // its per-destination counts take them, and a cell that was queued blocked
 // or taken as a sendable cell leaves the later counts there. Tier-1 cells
 // that leave S in bulk (their destination was held, or they turned tier 2)
-// cannot be binned again, so they stay in the later counts until their
-// deadline falls behind base, which takes at most 32 buckets. B adds them
-// back for 33 to 64 buckets. A cell whose deadline aliases into the window
-// after 2^16 ticks only lowers the later counts, which only closes cells
-// earlier, and the counts saturate at zero for the same reason.
+// come without their deadlines, so their number is taken off every later
+// count, stopping at zero. A count then loses at least the moved cells that
+// it held, and the cells it loses beyond them only close tails earlier.
+// Cells that rejoin S at a release are not binned again and count as ahead
+// of everything until they are sent. A cell whose deadline aliases into the
+// window after 2^16 ticks only lowers the later counts as well.
 //
 // near_due[j] is high when some bucket i >= j, or a tail outside the window,
 // is due by its own threshold. A tail of bucket j is due when its slack is at
@@ -124,7 +123,9 @@ module hs_packer_ahead (
   logic              s1_queued;
   logic [SLOTS-2:0]  s1_enq_later;
   logic [SLOTS-2:0]  s1_out_later;
-  logic [12:0]       s1_moved;
+  logic [13:0]       s1_step_none;
+  logic [13:0]       s1_step_up;
+  logic [13:0]       s1_step_down;
   logic              s1_shift;
 
   always_ff @(posedge clk or posedge rst)
@@ -133,72 +134,60 @@ module hs_packer_ahead (
       s1_queued    <= 1'b0;
       s1_enq_later <= '0;
       s1_out_later <= '0;
-      s1_moved     <= '0;
+      s1_step_none <= '0;
+      s1_step_up   <= '0;
+      s1_step_down <= '0;
       s1_shift     <= 1'b0;
     end else begin
       s1_enq       <= e_valid;
       s1_queued    <= q_enqueue;
       s1_enq_later <= thermometer(e_valid, e_bucket - base);
       s1_out_later <= thermometer(q_later, q_bucket - base);
-      s1_moved     <= q_moved;
+      s1_step_none <= 14'd0 - {1'b0, q_moved};
+      s1_step_up   <= 14'd1 - {1'b0, q_moved};
+      s1_step_down <= 14'h3FFF - {1'b0, q_moved};
       s1_shift     <= shift;
     end
 
   // Stage 2: counts. The codes were formed against the base before the
   // shift of that cycle (s1_shift) and are applied together with the shift
-  // of this one; the two never come in one cycle. The moved cells are kept
-  // for the block of 32 buckets of base that they came in and the next one.
+  // of this one; the two never come in one cycle. Tier-1 cells that leave
+  // the sendable count in bulk are taken off every later count, which stops
+  // at zero. A count can only lose cells that way, because the moved cells
+  // later than a bucket are no more than the moved cells and no more than
+  // that bucket's count.
   logic [3:0]              in_flight;
   logic [SLOTS-2:0][11:0]  later;
-  logic [11:0]             moved_this;
-  logic [11:0]             moved_last;
-  logic                    turn;
 
   logic [SLOTS-2:0] enq_code;
   logic [SLOTS-2:0] out_code;
 
   assign enq_code = s1_shift || shift ? s1_enq_later >> 1 : s1_enq_later;
   assign out_code = s1_shift || shift ? s1_out_later >> 1 : s1_out_later;
-  assign turn     = shift && base[4:0] == 5'd31;
 
-  // The moved sums saturate. A sum at its top is no less than any later
-  // count, so the count is S while it lasts.
-  function automatic logic [11:0] saturated(input logic [11:0] sum, input logic [12:0] add);
-    logic [13:0] wide;
-    wide = {2'b0, sum} + {1'b0, add};
-    return wide[13:12] != '0 ? '1 : wide[11:0];
-  endfunction
-
+  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      in_flight  <= '0;
-      later      <= '0;
-      moved_this <= '0;
-      moved_last <= '0;
+      in_flight <= '0;
+      later     <= '0;
     end else begin
       if (s1_enq && !s1_queued)
         in_flight <= in_flight + 4'd1;
       else if (s1_queued && !s1_enq && in_flight != '0)
         in_flight <= in_flight - 4'd1;
 
-      if (turn) begin
-        moved_this <= saturated('0, s1_moved);
-        moved_last <= moved_this;
-      end else begin
-        moved_this <= saturated(moved_this, s1_moved);
-      end
-
       for (int j = 0; j < SLOTS - 1; j++) begin
         logic [11:0] source;
+        logic [13:0] step;
+        logic [13:0] sum;
         source = shift ? (j == SLOTS - 2 ? 12'd0 : later[j+1]) : later[j];
-        if (enq_code[j] && !out_code[j])
-          later[j] <= source + 12'd1;
-        else if (out_code[j] && !enq_code[j] && source != '0)
-          later[j] <= source - 12'd1;
-        else
-          later[j] <= source;
+        step   = enq_code[j] == out_code[j] ? s1_step_none
+               : enq_code[j] ? s1_step_up : s1_step_down;
+        sum    = {2'd0, source} + step;
+        later[j] <= sum[13] ? 12'd0 : sum[11:0];
       end
     end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // sendable_cells shows a queue event two cycles after it, so one register
   // brings it level with the counts
@@ -207,7 +196,7 @@ module hs_packer_ahead (
   always_ff @(posedge clk)
     s2_sendable <= sendable_cells;
 
-  // Stage 3: the cells that may be ahead of every bucket, S + F + B
+  // Stage 3: the cells that may be ahead of every bucket, S + F
   logic [NEAR-1:0][11:0] s3_later;
   logic [13:0]           s3_extra;
   logic [13:0]           s3_all;
@@ -215,16 +204,16 @@ module hs_packer_ahead (
   logic [11:0]           s3_base;
 
   always_ff @(posedge clk) begin
-    s3_extra    <= {10'd0, in_flight} + {2'd0, moved_this} + {2'd0, moved_last};
-    s3_all      <= {10'd0, in_flight} + {2'd0, moved_this} + {2'd0, moved_last} + {2'd0, s2_sendable};
+    s3_extra    <= {10'd0, in_flight};
+    s3_all      <= {10'd0, in_flight} + {2'd0, s2_sendable};
     s3_sendable <= s2_sendable;
     s3_base     <= base;
     for (int j = 0; j < NEAR; j++)
       s3_later[j] <= later[j];
   end
 
-  // Stage 4: count of each bucket, min(S, S + F + B - later) at no less than
-  // zero. A later count below F + B leaves S, and otherwise the sum is below
+  // Stage 4: count of each bucket, min(S, S + F - later) at no less than
+  // zero. A later count below F leaves S, and otherwise the sum is below
   // 2^13, so rest holds it with its sign and its top bits go unused.
   logic [NEAR-1:0][11:0] s4_count;
   logic [11:0]           s4_sendable;
