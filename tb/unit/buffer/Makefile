@@ -35,7 +35,7 @@ seq:
 	$(BUILD)/seq/obj/Vtb_buffer_seq | tee $(BUILD)/seq/sim.log
 	grep -q '^PASS' $(BUILD)/seq/sim.log
 
-# Rule (c) between the buffer's and the classifier's view of an XOFF change
+# Rule (c) against the buffer's tier-2 cells while a destination changes XOFF
 VIEWS_RTL := $(ROOT)/rtl/pkg/hs_pkg.sv $(addprefix $(ROOT)/rtl/ingress/, hs_ingress_pkg.sv \
                hs_vlan_map_bank.sv hs_classifier.sv)
 
@@ -44,7 +44,7 @@ views:
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_xoff_views -Mdir $(BUILD)/views/obj $(VIEWS_RTL) $(RTL) \
 	  $(ROOT)/tb/unit/buffer/tb_xoff_views.sv
-	for delay in 1600 1750; do $(BUILD)/views/obj/Vtb_xoff_views +free_delay=$$delay +max_window=64; \
+	for delay in 1600 1750; do $(BUILD)/views/obj/Vtb_xoff_views +free_delay=$$delay; \
 	  done | tee $(BUILD)/views/sim.log
 	test $$(grep -c '^PASS' $(BUILD)/views/sim.log) -eq 2
 

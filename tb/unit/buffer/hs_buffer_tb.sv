@@ -23,7 +23,9 @@ module hs_buffer_tb;
 
   logic          idle_close_req;
   logic [11:0]   sendable_cells;
-  logic [11:0]   tier2_cells;
+  logic          tier2_change_valid;
+  logic [4:0]    tier2_change_dest;
+  logic [11:0]   tier2_change;
   logic          free_valid;
   logic [4:0]    free_dest;
   logic [127:0]  ctx_held;
@@ -56,7 +58,8 @@ module hs_buffer_tb;
     .core_clk (clk), .core_rst (rst),
     .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag,
     .cq_valid, .cq_ready, .cq_data, .cq_last, .cq_bad, .cq_dest,
-    .idle_close_req, .sendable_cells, .tier2_cells, .free_valid, .free_dest, .ctx_held,
+    .idle_close_req, .sendable_cells, .tier2_change_valid, .tier2_change_dest, .tier2_change,
+    .free_valid, .free_dest, .ctx_held,
     .xoff_eff, .hold_epoch, .link_up, .now_ts,
     .cfg_ecc_inject, .cfg_tier2_share, .cfg_seq_enable, .ecc_inject_done,
     .ev_enqueue, .ev_dequeue, .take_valid, .take_dest, .take_class, .take_judged,
@@ -356,6 +359,46 @@ module hs_buffer_tb;
       fail($sformatf("%s: occupancy %0d, expected %0d", where, occupancy, held_cells));
   endtask
 
+  // Tier-2 counts from the change stream
+  int tier2_count [32];
+  int tier2_changes = 0;
+
+  always @(negedge clk)
+    if (rst) begin
+      for (int d = 0; d < 32; d++)
+        tier2_count[d] = 0;
+    end else if (tier2_change_valid) begin
+      if (tier2_change == '0)
+        fail($sformatf("tier-2 change of 0 for destination %0d", tier2_change_dest));
+      tier2_count[tier2_change_dest] += int'($signed(tier2_change));
+      tier2_changes++;
+    end
+
+  // Each destination's count against its four queues, and the total over
+  // destinations not held, with no queue operation under way
+  task automatic check_tier2(input string where, input int free_total);
+    int total;
+    total = 0;
+    for (int d = 0; d < 32; d++) begin
+      int direct;
+      direct = 0;
+      for (int c = 4*d; c < 4*d + 4; c++)
+        if (dut.nonempty[c]) begin
+          logic [47:0] entry;
+          entry = dut.queue_ram[c];
+          direct += int'(entry[23:12]);
+        end
+      if (tier2_count[d] != direct)
+        fail($sformatf("%s: destination %0d has %0d tier-2 cells by the changes, %0d in its queues",
+                       where, d, tier2_count[d], direct));
+      if (!xoff_eff[d])
+        total += tier2_count[d];
+    end
+    if (total != free_total)
+      fail($sformatf("%s: %0d tier-2 cells of destinations not held, expected %0d", where, total,
+                     free_total));
+  endtask
+
   // Cell out
   logic [511:0]      out_words;
   logic [4:0]        out_dest;
@@ -551,9 +594,9 @@ module hs_buffer_tb;
       rst = 1'b0;
       repeat (300) begin
         @(negedge clk);
-        if ($isunknown({cw_ready, cq_valid, idle_close_req, sendable_cells, free_valid, ctx_held,
-                        ecc_inject_done, ev_enqueue, ev_dequeue, ev_ecc_corrected,
-                        ev_ecc_uncorrected, ev_ptr_parity, ptr_fatal}))
+        if ($isunknown({cw_ready, cq_valid, idle_close_req, sendable_cells, tier2_change_valid,
+                        free_valid, ctx_held, ecc_inject_done, ev_enqueue, ev_dequeue,
+                        ev_ecc_corrected, ev_ecc_uncorrected, ev_ptr_parity, ptr_fatal}))
           fail("unknown control output after reset");
       end
       $display("four-state check: %0d errors", errors);
@@ -636,13 +679,15 @@ module hs_buffer_tb;
     if (ctx_held[16] || ctx_held[17])
       fail("fresh queues marked held");
     run_cycles(40);
-    if (sendable_cells != 12'd45 || tier2_cells != 12'd0)
-      fail($sformatf("held: sendable_cells %0d, tier2_cells %0d", sendable_cells, tier2_cells));
+    if (sendable_cells != 12'd45)
+      fail($sformatf("held: sendable_cells %0d", sendable_cells));
+    check_tier2("phase 2, held", 0);
     check_occupancy("phase 2, held");
     xoff_eff[3] = 1'b0;
     run_cycles(40);
-    if (sendable_cells != 12'd45 || tier2_cells != 12'd32)
-      fail($sformatf("released: sendable_cells %0d, tier2_cells %0d", sendable_cells, tier2_cells));
+    if (sendable_cells != 12'd45)
+      fail($sformatf("released: sendable_cells %0d", sendable_cells));
+    check_tier2("phase 2, released", 32);
     tier1_run = 0;
     tier2_seen = 1'b0;
     longest_tier1_run = 0;
@@ -758,16 +803,18 @@ module hs_buffer_tb;
             direct_tier1 += int'(entry[35:24]) - int'(entry[23:12]);
             direct_tier2 += int'(entry[23:12]);
           end
-        $display("phase 5b: totals %0d and %0d, direct sums %0d and %0d",
-                 sendable_cells, tier2_cells, direct_tier1, direct_tier2);
-        if (int'(sendable_cells) != direct_tier1 || int'(tier2_cells) != direct_tier2)
-          fail("sendable_cells or tier2_cells differ from the queues");
+        $display("phase 5b: sendable_cells %0d, direct sum %0d, %0d tier-2 cells not held, %0d changes",
+                 sendable_cells, direct_tier1, direct_tier2, tier2_changes);
+        if (int'(sendable_cells) != direct_tier1)
+          fail("sendable_cells differs from the queues");
+        check_tier2("phase 5b", direct_tier2);
       end
       xoff_eff = '0;
       drain(20000);
       run_cycles(20);
-      if (ctx_held != '0 || sendable_cells != '0 || tier2_cells != '0)
+      if (ctx_held != '0 || sendable_cells != '0)
         fail("counts left after the random drain");
+      check_tier2("phase 5b, drained", 0);
       $display("phase 5b: %0d cells, %0d bad takes", total, empty_takes);
     end
 

@@ -1,4 +1,4 @@
-// Both XOFF views of rule (c), the buffer's tier2_cells and the classifier's sendable
+// Rule (c) against the buffer's tier-2 cells while a destination changes XOFF
 `timescale 1ns / 1ps
 
 module tb_xoff_views;
@@ -6,10 +6,7 @@ module tb_xoff_views;
   import hs_ingress_pkg::*;
 
   // Destination 31 keeps its tier-2 cells in the buffer while the bench
-  // toggles its XOFF bit. Rule (c) is loosened by those cells while the buffer
-  // has counted the change and the classifier has not (XON), or the reverse
-  // (XOFF). The bench measures each window, the decisions read in it and the
-  // frames that passed rule (c) only because of it.
+  // toggles its XOFF bit
   localparam int HELD_DEST  = 31;
   localparam int HELD_CELLS = 840;
   localparam int LIMIT      = 240;
@@ -41,7 +38,9 @@ module tb_xoff_views;
   logic          cq_bad;
   logic          idle_close_req;
   logic [11:0]   sendable_cells;
-  logic [11:0]   tier2_cells;
+  logic          tier2_change_valid;
+  logic [4:0]    tier2_change_dest;
+  logic [11:0]   tier2_change;
   logic          buffer_free_valid;
   logic [4:0]    buffer_free_dest;
   logic [127:0]  ctx_held;
@@ -49,12 +48,14 @@ module tb_xoff_views;
   logic          ev_enqueue, ev_dequeue, ev_ptr_parity, ptr_fatal;
   logic [1:0]    ev_ecc_corrected, ev_ecc_uncorrected;
 
-  // The link never takes a word, so the tier-2 cells stay queued
+  // The link takes only the words that the bench lets through
+  logic link_ready = 1'b0;
+
   hs_buffer buffer (
     .core_clk (clk), .core_rst (rst),
     .cw_valid, .cw_ready, .cw_ctx, .cw_half, .cw_data, .cw_deadline, .cw_tag (8'd0),
-    .cq_valid, .cq_ready (1'b0), .cq_data, .cq_last, .cq_bad, .cq_dest (),
-    .idle_close_req, .sendable_cells, .tier2_cells,
+    .cq_valid, .cq_ready (link_ready), .cq_data, .cq_last, .cq_bad, .cq_dest (),
+    .idle_close_req, .sendable_cells, .tier2_change_valid, .tier2_change_dest, .tier2_change,
     .free_valid (buffer_free_valid), .free_dest (buffer_free_dest), .ctx_held,
     .xoff_eff, .hold_epoch (224'd0), .link_up (1'b1), .now_ts,
     .cfg_ecc_inject (2'd0), .cfg_tier2_share (8'd16), .cfg_seq_enable (32'd0), .ecc_inject_done,
@@ -97,7 +98,7 @@ module tb_xoff_views;
     .frm_valid, .frm_ready (1'b1), .frm_port, .frm_ctx, .frm_len, .frm_resv, .frm_ts,
     .port_busy, .ctx_busy, .ret_valid, .ret_dest, .ret_count, .free_valid, .free_dest,
     .release_valid (1'b0), .release_ctx (7'd0), .sendable_cells,
-    .ctx_held, .tier2_cells, .xoff_eff,
+    .ctx_held, .tier2_change_valid, .tier2_change_dest, .tier2_change, .xoff_eff,
     .cfg_port_vid ('0), .cfg_pcp_class (16'hE4E4), .cfg_reserve (12'd512), .cfg_dt_alpha (4'd8),
     .cfg_backlog_limit (limit),
     .map_we, .map_addr, .map_wdata, .map_rdata, .map_swap, .map_busy, .map_active, .map_wr_err,
@@ -194,129 +195,103 @@ module tb_xoff_views;
     end
   end
 
-  // Views of the change in progress
-  logic toggled_on = 1'b0;
-  logic released;
-  logic buffer_counts;
-  logic classifier_counts;
-  logic loose;
+  // Rule (c) at every decision
+  // The backlog is taken from the snapshots in A_CHECK (state 3) and
+  // compared with the classifier's units in A_READ (state 2), less the
+  // tier-2 cells in the buffer's queues, over the destinations free in
+  // held_view. The sums take a flip of held_view two cycles after it shows,
+  // so the free destinations are those of two cycles before A_READ.
+  function automatic int buffer_tier2(int dest);
+    int cells = 0;
+    for (int queue_index = 4 * dest; queue_index < 4 * dest + 4; queue_index++)
+      if (buffer.nonempty[queue_index])
+        cells += int'(buffer.queue_ram[queue_index].tier2_count);
+    return cells;
+  endfunction
 
-  assign released          = !xoff_eff[HELD_DEST];
-  assign buffer_counts     = tier2_cells >= 12'(HELD_CELLS / 2);
-  assign classifier_counts = !classifier.held_view[HELD_DEST];
-  assign loose = toggled_on && ((released && buffer_counts && !classifier_counts) ||
-                                (!released && !buffer_counts && classifier_counts));
+  // A queue update reaches the classifier's copy of its count four cycles
+  // after it is written: the buffer reports it three cycles after its
+  // operation and the copy takes it in the cycle after the report. Every
+  // edge records the cycle just ended and then checks against the records.
+  localparam int LAG = 4;
+  localparam int FLIP_DELAY = 2;
 
-  // Decisions read while loose, and frames that passed rule (c) only by it
-  int loose_cycles [2];
-  int windows [2];
-  int widest [2];
-  int decisions [2];
-  int helped [2];
-  int helped_units [2];
-  int most_helped_units [2];
-  int most_decisions [2];
-  int window_units;
-  int window_decisions;
-  int run_length;
-  int read_loose = 0;
-  int read_error = 0;
-  int failures = 0;
+  int          queued_tier2 [LAG + 1][32];
+  logic [31:0] free_seen [FLIP_DELAY + 1];
+  int          free_tier2 [FLIP_DELAY + 1];
 
-  initial
-    for (int kind = 0; kind < 2; kind++) begin
-      loose_cycles[kind] = 0;
-      windows[kind] = 0;
-      widest[kind] = 0;
-      decisions[kind] = 0;
-      helped[kind] = 0;
-      helped_units[kind] = 0;
-      most_helped_units[kind] = 0;
-      most_decisions[kind] = 0;
-    end
+  int   expected_backlog;
+  int   read_limit;
+  logic read_free;
+  int   decisions [2];
+  int   in_flight_reads = 0;
+  int   flip_reads = 0;
+  int   mismatches = 0;
+  int   admitted = 0;
+  int   dropped = 0;
+  int   flips = 0;
+  logic held_seen = 1'b0;
 
-  always @(posedge clk) begin
-    int kind;
-    kind = released ? 0 : 1;
-
-    if (loose) begin
-      loose_cycles[kind]++;
-      run_length++;
-    end else if (run_length > 0) begin
-      windows[kind]++;
-      if (run_length > widest[kind])
-        widest[kind] = run_length;
-      if (window_units > most_helped_units[kind])
-        most_helped_units[kind] = window_units;
-      if (window_decisions > most_decisions[kind])
-        most_decisions[kind] = window_decisions;
-      run_length = 0;
-      window_units = 0;
-      window_decisions = 0;
-    end
-
-    // The snap is taken at the end of A_READ (2), and the rule applied in A_CHECK (3)
-    if (classifier.admit_state == 3'd2) begin
-      read_loose = loose ? 1 : 0;
-      read_error = int'(tier2_cells);
-    end
-    if (classifier.admit_state == 3'd3 && read_loose != 0 && !classifier.snap_held) begin
-      decisions[kind]++;
-      window_decisions++;
-      if (classifier.backlog_pass &&
-          14'(classifier.snap_limit) < 14'(classifier.snap_sendable) + classifier.snap_extra
-                                       + 14'(read_error)) begin
-        helped[kind]++;
-        helped_units[kind] += int'(classifier.cand_resv);
-        window_units += int'(classifier.cand_resv);
-      end
-    end
+  initial begin
+    decisions[0] = 0;
+    decisions[1] = 0;
   end
 
-  // Lags of the two views after each change
-  int buffer_lag [2][2];
-  int classifier_lag [2][2];
-
-  initial
-    for (int kind = 0; kind < 2; kind++) begin
-      buffer_lag[kind][0] = 1 << 30;
-      buffer_lag[kind][1] = 0;
-      classifier_lag[kind][0] = 1 << 30;
-      classifier_lag[kind][1] = 0;
+  always @(posedge clk) begin
+    // Records
+    for (int dest = 0; dest < 32; dest++) begin
+      for (int age = LAG; age > 0; age--)
+        queued_tier2[age][dest] = queued_tier2[age - 1][dest];
+      queued_tier2[0][dest] = buffer_tier2(dest);
     end
 
-  task automatic note_lag(inout int range [2], input int lag);
-    if (lag < range[0]) range[0] = lag;
-    if (lag > range[1]) range[1] = lag;
-  endtask
+    for (int age = FLIP_DELAY; age > 0; age--) begin
+      free_seen[age]  = free_seen[age - 1];
+      free_tier2[age] = free_tier2[age - 1];
+    end
+    free_seen[0]  = ~classifier.held_view;
+    free_tier2[0] = 0;
+    for (int dest = 0; dest < 32; dest++)
+      if (free_seen[0][dest])
+        free_tier2[0] += queued_tier2[LAG][dest];
 
-  task automatic change(input logic held, input int limit_cycles);
-    int start;
-    int kind;
-    int buffer_at;
-    int classifier_at;
-    kind = held ? 1 : 0;
-    @(negedge clk);
-    xoff_eff[HELD_DEST] = held;
-    toggled_on = 1'b1;
-    start = cycle;
-    buffer_at = -1;
-    classifier_at = -1;
-    while ((buffer_at < 0 || classifier_at < 0) && cycle - start < limit_cycles) begin
-      @(posedge clk);
-      #1;
-      if (buffer_at < 0 && buffer_counts == !held) buffer_at = cycle - start;
-      if (classifier_at < 0 && classifier_counts == !held) classifier_at = cycle - start;
+    // Backlog expected in A_READ
+    if (!rst && classifier.admit_state == 3'd2) begin
+      expected_backlog = -free_tier2[FLIP_DELAY];
+      for (int dest = 0; dest < 32; dest++)
+        if (free_seen[FLIP_DELAY][dest])
+          expected_backlog += int'(classifier.units[dest]);
+      for (int dest = 0; dest < 32; dest++)
+        if (queued_tier2[LAG][dest] != queued_tier2[0][dest]) begin
+          in_flight_reads++;
+          break;
+        end
+      if (free_seen[FLIP_DELAY] != free_seen[0])
+        flip_reads++;
+      read_limit = int'(limit);
+      read_free  = free_seen[0][HELD_DEST];
     end
-    if (buffer_at < 0 || classifier_at < 0) begin
-      $display("ERROR %s: a view did not follow within %0d cycles", held ? "XOFF" : "XON",
-               limit_cycles);
-      failures++;
-    end else begin
-      note_lag(buffer_lag[kind], buffer_at);
-      note_lag(classifier_lag[kind], classifier_at);
+
+    // Backlog judged in A_CHECK
+    if (!rst && classifier.admit_state == 3'd3) begin
+      int judged;
+      judged = int'(classifier.snap_sendable) - (int'(classifier.snap_limit) - read_limit);
+      decisions[read_free]++;
+      if (judged != expected_backlog) begin
+        mismatches++;
+        if (mismatches <= 10)
+          $display("ERROR cycle %0d: backlog judged %0d, %0d in the buffer, destination %0d %s",
+                   cycle, judged, expected_backlog, HELD_DEST, read_free ? "free" : "held");
+      end
     end
-  endtask
+
+    if (!rst) begin
+      if (frm_valid) admitted++;
+      dropped += $countones(ev_adm_drop);
+      held_seen <= classifier.held_view[HELD_DEST];
+      if (classifier.held_view[HELD_DEST] != held_seen) flips++;
+    end
+  end
 
   // Cell write, both halves
   task automatic write_cell;
@@ -336,17 +311,25 @@ module tb_xoff_views;
     cw_valid = 1'b0;
   endtask
 
+  // The link takes a number of cells, four words each
+  task automatic take_cells(input int count);
+    int words = 0;
+    @(negedge clk);
+    link_ready = 1'b1;
+    while (words < 4 * count) begin
+      if (cq_valid) words++;
+      @(negedge clk);
+    end
+    link_ready = 1'b0;
+  endtask
+
   int changes = 200;
-  int max_window = -1;
+  int failures = 0;
 
   initial begin
     void'($value$plusargs("changes=%d", changes));
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("free_delay=%d", free_delay));
-    void'($value$plusargs("max_window=%d", max_window));
-    run_length = 0;
-    window_units = 0;
-    window_decisions = 0;
 
     repeat (10) @(posedge clk);
     rst <= 1'b0;
@@ -375,8 +358,8 @@ module tb_xoff_views;
     for (int number = 0; number < HELD_CELLS; number++)
       write_cell();
     repeat (50) @(posedge clk);
-    $display("setup: units[%0d] = %0d, buffer holds %0d tier-2 cells while held (tier2_cells %0d)",
-             HELD_DEST, classifier.units[HELD_DEST], HELD_CELLS, tier2_cells);
+    $display("setup: units[%0d] = %0d, %0d tier-2 cells in the buffer, tier2_sum %0d", HELD_DEST,
+             classifier.units[HELD_DEST], buffer_tier2(HELD_DEST), classifier.tier2_sum);
 
     limit <= 12'(LIMIT);
     traffic <= 1'b1;
@@ -384,33 +367,40 @@ module tb_xoff_views;
     $display("steady: sendable %0d, frames every %0d cycles a port, last unit freed after %0d cycles",
              classifier.sendable, period, free_delay);
 
-    // XON and XOFF in turn at random phases
-    for (int number = 0; number < changes; number++) begin
-      repeat ($urandom_range(600, 1400)) @(posedge clk);
-      change(number % 2 != 0, 2000);
-    end
-    repeat (200) @(posedge clk);
-
-    for (int kind = 0; kind < 2; kind++)
-      $display("%s: buffer lag %0d to %0d cycles, classifier lag %0d to %0d, %0d loose windows, widest %0d cycles, %0d loose cycles, %0d decisions read loose (at most %0d in one window), %0d passed rule (c) only by it (%0d units, at most %0d in one window)",
-               kind == 0 ? "XON " : "XOFF", buffer_lag[kind][0], buffer_lag[kind][1],
-               classifier_lag[kind][0], classifier_lag[kind][1], windows[kind], widest[kind],
-               loose_cycles[kind], decisions[kind], most_decisions[kind], helped[kind], helped_units[kind],
-               most_helped_units[kind]);
-
-    // The case must be reached in both directions, and stay within the bound given
-    for (int kind = 0; kind < 2; kind++) begin
-      if (windows[kind] == 0) begin
-        $display("ERROR %s: no loose window, so the reverse order was never reached",
-                 kind == 0 ? "XON" : "XOFF");
+    // XON and XOFF in turn at random phases. Two cells of the destination
+    // leave after each XON and two are queued after each XOFF, so that its
+    // tier-2 count also changes in both states.
+    begin
+      automatic int flips_before = flips;
+      for (int number = 0; number < changes; number++) begin
+        repeat ($urandom_range(600, 1400)) @(posedge clk);
+        @(negedge clk);
+        xoff_eff[HELD_DEST] = number % 2 != 0;
+        repeat ($urandom_range(20, 300)) @(posedge clk);
+        if (xoff_eff[HELD_DEST]) begin
+          write_cell();
+          write_cell();
+        end else begin
+          take_cells(2);
+        end
+      end
+      repeat (200) @(posedge clk);
+      $display("%0d tier-2 cells of destination %0d in the buffer at the end", buffer_tier2(HELD_DEST),
+               HELD_DEST);
+      $display("%0d decisions checked (%0d with destination %0d free, %0d held, %0d with a queue update and %0d with a flip on its way), %0d XOFF changes, %0d flips of held_view, %0d frames admitted, %0d dropped, %0d mismatches",
+               decisions[0] + decisions[1], decisions[1], HELD_DEST, decisions[0], in_flight_reads,
+               flip_reads, changes, flips - flips_before, admitted, dropped, mismatches);
+      if (flips - flips_before != changes) begin
+        $display("ERROR held_view did not follow every XOFF change");
         failures++;
       end
-      if (max_window >= 0 && widest[kind] > max_window) begin
-        $display("ERROR %s: a loose window of %0d cycles, more than %0d",
-                 kind == 0 ? "XON" : "XOFF", widest[kind], max_window);
-        failures++;
-      end
     end
+
+    if (decisions[0] == 0 || decisions[1] == 0) begin
+      $display("ERROR no decision with destination %0d %s", HELD_DEST, decisions[0] == 0 ? "held" : "free");
+      failures++;
+    end
+    failures += mismatches;
     if (failures == 0)
       $display("PASS tb_xoff_views");
     else

@@ -50,13 +50,13 @@ sim-classifier: | $(BUILD)
 	$(BUILD)/cls_obj/tb_classifier $(SIM_ARGS) | tee $(BUILD)/tb_classifier.txt
 	grep -q "^PASS" $(BUILD)/tb_classifier.txt
 
-# XOFF and XON of a destination with tier-2 cells, with the buffer's and the
-# classifier's views of the change in both orders
+# XOFF and XON of a destination with tier-2 cells, in traffic below the
+# limit and above it
 sim-xoff: | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_xoff_drain -Mdir $(BUILD)/xoff_obj -o tb_xoff_drain \
 	  $(PKG) $(CLS_RTL) tb_xoff_drain.sv
-	for mode in 0 1 2 3; do $(BUILD)/xoff_obj/tb_xoff_drain +mode=$$mode; done | tee $(BUILD)/tb_xoff_drain.txt
-	test $$(grep -c "^PASS" $(BUILD)/tb_xoff_drain.txt) -eq 4
+	$(BUILD)/xoff_obj/tb_xoff_drain | tee $(BUILD)/tb_xoff_drain.txt
+	grep -q "^PASS" $(BUILD)/tb_xoff_drain.txt
 
 icarus: | $(BUILD)
 	iverilog -g2012 -o $(BUILD)/hs_rx_port.vvp -s hs_rx_port $(PKG) $(RX_RTL)

@@ -45,7 +45,9 @@ module tb_classifier;
   logic [4:0]         free_dest = 0;
   logic [127:0]       ctx_held = 0;
   logic [11:0]        sendable_cells = 0;
-  logic [11:0]        tier2_cells = 0;
+  logic               tier2_change_valid = 0;
+  logic [4:0]         tier2_change_dest = 0;
+  logic [11:0]        tier2_change = 0;
   logic [31:0]        xoff_eff = 0;
   logic [7:0][11:0]   cfg_port_vid;
   logic [15:0]        cfg_pcp_class = 16'b11_10_01_00_11_10_01_00;
@@ -93,6 +95,63 @@ module tb_classifier;
                                            int lost, int ts);
     return {3'(status), 11'(length), tag, 12'(vid), 3'(pcp), 8'(lost), 16'(ts)};
   endfunction
+
+  // ---------------------------------------------------------------------
+  // Tier-2 changes and the classifier's view of XOFF
+  // ---------------------------------------------------------------------
+
+  // Changes are sent one a cycle from a queue. tier2_cells has every queued
+  // change applied, and tier2_copy those that the classifier has taken in,
+  // which it does two cycles after the bench drives them.
+  typedef struct { int dest; int cells; } change_t;
+  typedef struct { logic [31:0] held; logic [31:0] counted; int tier2; } view_t;
+  typedef struct { logic [31:0] held; int tier2; } record_t;
+
+  change_t change_queue [$];
+  change_t change_sent [2];
+  bit      change_was_sent [2] = '{0, 0};
+  int      tier2_cells [32];
+  int      tier2_copy [32];
+  int      changes_sent = 0;
+
+  task automatic queue_change(int dest, int cells);
+    change_queue.push_back('{dest, cells});
+    tier2_cells[dest] += cells;
+  endtask
+
+  // A decision reads held_view in A_READ, three edges before the bench sees
+  // its outcome. The sums that it reads take a flip of held_view two cycles
+  // after it shows, units and tier-2 copy together, so the destinations
+  // they count are those of two cycles earlier. Each edge records the cycle
+  // just ended.
+  localparam int RECORDS = 64;
+  record_t records [RECORDS];
+
+  function automatic view_t judged_view();
+    record_t read = records[(cycle - 3) % RECORDS];
+    record_t summed = records[(cycle - 5) % RECORDS];
+    return '{read.held, summed.held, summed.tier2};
+  endfunction
+
+  always @(posedge core_clk) begin
+    automatic int sum = 0;
+    for (int d = 0; d < 32; d++)
+      if (!dut.held_view[d]) sum += tier2_copy[d];
+    records[cycle % RECORDS] = '{dut.held_view, sum};
+
+    if (change_was_sent[1]) tier2_copy[change_sent[1].dest] += change_sent[1].cells;
+    change_sent[1] = change_sent[0];
+    change_was_sent[1] = change_was_sent[0];
+
+    change_was_sent[0] = change_queue.size() != 0;
+    tier2_change_valid <= change_was_sent[0];
+    if (change_was_sent[0]) begin
+      change_sent[0] = change_queue.pop_front();
+      tier2_change_dest <= 5'(change_sent[0].dest);
+      tier2_change      <= 12'(change_sent[0].cells);
+      changes_sent++;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Ports
@@ -166,37 +225,39 @@ module tb_classifier;
     return age >= 0 && (!draining || int'(sendable_cells) <= int'(cfg_backlog_limit) / 8);
   endfunction
 
-  function automatic bit expect_admit(int dest, int resv, int ctx, int age);
-    int total = 0, sendable = 0, free;
-    bit held = xoff_eff[dest];
-    for (int d = 0; d < 32; d++) begin
+  // Units of the destinations that the sums count, less their tier-2 cells
+  function automatic int backlog(view_t view);
+    int sum = -view.tier2;
+    for (int d = 0; d < 32; d++)
+      if (!view.counted[d]) sum += units[d];
+    return sum;
+  endfunction
+
+  function automatic bit c_passes(int resv, int age, view_t view);
+    return backlog(view) + resv + age_cells(age) <= int'(cfg_backlog_limit) && backlog_rule(age);
+  endfunction
+
+  function automatic bit expect_admit(int dest, int resv, int ctx, int age, view_t view);
+    int total = 0, free;
+    bit held = view.held[dest];
+    for (int d = 0; d < 32; d++)
       total += units[d];
-      if (!xoff_eff[d]) sendable += units[d];
-    end
     free = 2048 - total;
     return (resv <= free - (held ? int'(cfg_reserve) : 0))
         && (units[dest] + resv <= (free * int'(cfg_dt_alpha)) / 8)
-        && (held || (sendable - int'(tier2_cells) + resv + age_cells(age) <= int'(cfg_backlog_limit)
-                     && backlog_rule(age)))
+        && (held || c_passes(resv, age, view))
         && (held || !ctx_held[ctx]);
   endfunction
 
-  function automatic bit c_passes(int resv, int age);
-    int sendable = 0;
-    for (int d = 0; d < 32; d++)
-      if (!xoff_eff[d]) sendable += units[d];
-    return sendable - int'(tier2_cells) + resv + age_cells(age) <= int'(cfg_backlog_limit)
-        && backlog_rule(age);
-  endfunction
-
   // Drain state after a decision, from the age that explains it
-  task automatic track_drain(bit admit_seen, int dest, int resv, int ctx, int ts, logic [15:0] now);
+  task automatic track_drain(bit admit_seen, int dest, int resv, int ctx, int ts, logic [15:0] now,
+                             view_t view);
     int age = int'(16'(now - 16'(ts)));
     bit pass;
-    if (xoff_eff[dest]) return;
-    pass = c_passes(resv, age);
-    if (expect_admit(dest, resv, ctx, age) != admit_seen && age > 0)
-      pass = c_passes(resv, age - 1);
+    if (view.held[dest]) return;
+    pass = c_passes(resv, age, view);
+    if (expect_admit(dest, resv, ctx, age, view) != admit_seen && age > 0)
+      pass = c_passes(resv, age - 1, view);
     if (!pass && !draining) drains++;
     draining = !pass;
   endtask
@@ -207,10 +268,10 @@ module tb_classifier;
   int tick_edges = 0;
 
   function automatic bit decision_matches(bit admit_seen, int dest, int resv, int ctx, int ts,
-                                          logic [15:0] now);
+                                          logic [15:0] now, view_t view);
     int age = int'(16'(now - 16'(ts)));
-    bit now_rule = expect_admit(dest, resv, ctx, age);
-    bit last_rule = age > 0 ? expect_admit(dest, resv, ctx, age - 1) : now_rule;
+    bit now_rule = expect_admit(dest, resv, ctx, age, view);
+    bit last_rule = age > 0 ? expect_admit(dest, resv, ctx, age - 1, view) : now_rule;
     if (now_rule == admit_seen) return 1;
     if (last_rule == admit_seen) begin
       tick_edges++;
@@ -233,6 +294,7 @@ module tb_classifier;
   longint     cycle = 0;
   longint     offer_cycle = 0;
   logic [15:0] offer_ts = 0;
+  view_t      offer_view;
   bit         offered = 0;
   int         order_checks = 0;
 
@@ -289,10 +351,10 @@ module tb_classifier;
                        p, ctx, length, resv, want_ctx, want_len, reserve_of(want_len)));
       if (check_decisions) begin
         decision_checks++;
-        if (!decision_matches(1, entry[4:0], resv, want_ctx, d[15:0], offer_ts))
-          fail($sformatf("port %0d admitted against the rules", p));
+        if (!decision_matches(1, entry[4:0], resv, want_ctx, d[15:0], offer_ts, offer_view))
+          fail($sformatf("port %0d admitted against the rules (backlog %0d)", p, backlog(offer_view)));
       end
-      track_drain(1, entry[4:0], resv, want_ctx, d[15:0], offer_ts);
+      track_drain(1, entry[4:0], resv, want_ctx, d[15:0], offer_ts, offer_view);
       units[entry[4:0]] += resv;
       admitted++;
     end else begin
@@ -300,18 +362,72 @@ module tb_classifier;
       check_order(p, d[15:0], cycle);
       if (check_decisions) begin
         decision_checks++;
-        if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0], now_ts))
-          fail($sformatf("port %0d dropped against the rules", p));
+        if (!decision_matches(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0], now_ts,
+                              judged_view()))
+          fail($sformatf("port %0d dropped against the rules (backlog %0d)", p, backlog(judged_view())));
       end
-      track_drain(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0], now_ts);
+      track_drain(0, entry[4:0], reserve_of(want_len), want_ctx, d[15:0], now_ts, judged_view());
       dropped++;
     end
     if (!admit_seen && words != (want_len + 15) / 16)
       fail($sformatf("port %0d skip of %0d words for %0d bytes", p, words, want_len));
 
-    // The rule runs give the next decision a new queue count
-    if (random_queue && entry[7])
+    // The rule runs give the next decision a new queue count, and move the
+    // tier-2 cells so that rule (c) decides close to its limit
+    if (random_queue && entry[7]) begin
       sendable_cells <= 12'($urandom_range(0, int'(cfg_backlog_limit) / 4 + 2));
+      steer_tier2();
+    end
+  endtask
+
+  // Tier-2 cells of one free destination set so that the backlog lies up to
+  // 120 cells below the limit. A change stays within what one queue
+  // operation can report, and the total within the classifier's 12 bits.
+  task automatic steer_tier2();
+    int sendable = 0, counted = 0, total = 0, dest, change;
+    for (int d = 0; d < 32; d++) begin
+      total += tier2_cells[d];
+      if (!xoff_eff[d]) begin
+        sendable += units[d];
+        counted  += tier2_cells[d];
+      end
+    end
+    dest = $urandom_range(0, 31);
+    if (xoff_eff[dest] || dest == burst_dest) return;
+    change = sendable - int'(cfg_backlog_limit) + $urandom_range(0, 120) - counted;
+    if (total + change > 3500) change = 3500 - total;
+    if (change > 2000) change = 2000;
+    if (change < -2000) change = -2000;
+    if (tier2_cells[dest] + change < 0) change = -tier2_cells[dest];
+    if (change != 0) queue_change(dest, change);
+  endtask
+
+  // XOFF changes, each met by changes of the destination's tier-2 count in
+  // every cycle until the scan has followed, so that one of them lands in
+  // the cycle of the flip. Steering leaves the destination alone meanwhile,
+  // because the burst takes back each step it adds.
+  int xoff_changes = 0;
+  int burst_dest = -1;
+
+  task automatic toggle_xoff(int dest);
+    int cells = $urandom_range(1, 200);
+    int total = 0;
+    foreach (tier2_cells[d]) total += tier2_cells[d];
+    if (total + cells > 3500) cells = 1;
+    @(posedge core_clk);
+    xoff_eff[dest] <= !xoff_eff[dest];
+    xoff_changes++;
+    burst_dest = dest;
+    @(posedge core_clk);
+    for (int k = 0; (dut.held_view[dest] != xoff_eff[dest] || k < 4) && k < 1000; k++) begin
+      queue_change(dest, k % 2 == 0 ? cells : -cells);
+      @(posedge core_clk);
+    end
+    burst_dest = -1;
+  endtask
+
+  task automatic set_tier2(int dest, int cells);
+    if (cells != tier2_cells[dest]) queue_change(dest, cells - tier2_cells[dest]);
   endtask
 
   // Packer and buffer model
@@ -355,6 +471,7 @@ module tb_classifier;
       offered = 1;
       offer_cycle = cycle;
       offer_ts = now_ts;
+      offer_view = judged_view();
     end
     if (frm_valid && frm_ready) begin
       automatic int p = frm_port;
@@ -511,6 +628,8 @@ module tb_classifier;
     foreach (map_copy[c, a]) map_copy[c][a] = 0;
     foreach (units[d]) units[d] = 0;
     foreach (cells[d]) cells[d] = 0;
+    foreach (tier2_cells[d]) tier2_cells[d] = 0;
+    foreach (tier2_copy[d]) tier2_copy[d] = 0;
     #100 core_rst = 0;
     repeat (10) @(posedge core_clk);
 
@@ -550,16 +669,21 @@ module tb_classifier;
     wait_copy();
 
     // Mixed traffic, all rules checked against the reference, under three
-    // settings so that each rule decides some frames
+    // settings so that each rule decides some frames. Destinations 2, 9, 17
+    // and 25 hold tier-2 cells and change XOFF during the runs.
     xoff_eff[2] = 1;
     xoff_eff[9] = 1;
     ctx_held[13] = 1;
     stamp_spread = 40;
     for (int run = 0; run < 3; run++) begin
+      automatic bit running = 1;
       cfg_backlog_limit = run == 0 ? 150 : run == 1 ? 2000 : 400;
       cfg_reserve       = run == 0 ? 200 : run == 1 ? 1900 : 0;
       cfg_dt_alpha      = run == 0 ? 3 : run == 1 ? 15 : 1;
-      tier2_cells       = run == 0 ? 100 : run == 1 ? 0 : 250;
+      set_tier2(2, 400);
+      set_tier2(9, 150);
+      set_tier2(17, run == 1 ? 0 : 60);
+      set_tier2(25, run == 2 ? 190 : 40);
       hold_returns = 1;
       frees_on = 0;
       random_queue = 1;
@@ -570,11 +694,22 @@ module tb_classifier;
         automatic int pick = $urandom_range(0, 9);
         queue_frame(p, pick < 7 ? 0 : pick - 6);
       end
-      wait_idle(200000);
+      fork
+        begin
+          wait_idle(200000);
+          running = 0;
+        end
+        while (running) begin
+          automatic int pick = $urandom_range(0, 3);
+          repeat ($urandom_range(40, 240)) @(posedge core_clk);
+          if (running) toggle_xoff(pick == 0 ? 2 : pick == 1 ? 9 : pick == 2 ? 17 : 25);
+        end
+      join
       check_decisions = 0;
       random_queue = 0;
-      $display("rules %0d: drains %0d, admitted %0d, dropped %0d, unmapped %0d, checked %0d, tick edges %0d", run, drains,
-               admitted, dropped, unmapped, decision_checks, tick_edges);
+      $display("rules %0d: drains %0d, admitted %0d, dropped %0d, unmapped %0d, checked %0d, tick edges %0d, %0d XOFF changes, %0d tier-2 changes",
+               run, drains, admitted, dropped, unmapped, decision_checks, tick_edges, xoff_changes,
+               changes_sent);
 
       // The packer model kept no returns, so all reserved units go back
       // through ret
@@ -594,12 +729,12 @@ module tb_classifier;
     end
     if (dropped == 0 || admitted == 0) fail("rule runs did not both admit and drop");
     frees_on = 1;
+    foreach (tier2_cells[d]) set_tier2(d, 0);
 
     // Random traffic with returns, frees and changing XOFF
     cfg_backlog_limit = 240;
     cfg_reserve = 512;
     cfg_dt_alpha = 8;
-    tier2_cells = 0;
     stamp_spread = 0;
     ctx_held = 0;
     fork
