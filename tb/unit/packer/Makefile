@@ -48,7 +48,8 @@ ahead_icarus: | $(BUILD)
 	vvp -n $(BUILD)/tb_packer_ahead.vvp +seed_index=2 $(AHEAD_ARGS) | tee $(BUILD)/tb_packer_ahead_icarus.txt
 	grep -q "^PASS" $(BUILD)/tb_packer_ahead_icarus.txt
 
-# Every planted copy of ahead_planted.tsv must fail make ahead
+# Every planted copy of ahead_planted.tsv must fail make ahead. JOBS copies
+# (4 unless set) are built and run at a time.
 ahead_planted: | $(BUILD)
 	BUILD=$(abspath $(BUILD)) ./ahead_planted.sh | tee $(BUILD)/ahead_planted.txt
 	grep -q "^PASS" $(BUILD)/ahead_planted.txt

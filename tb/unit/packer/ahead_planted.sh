@@ -17,10 +17,15 @@ while IFS=$'\t' read -r name _ script; do
   fi
 done < ahead_planted.tsv
 
-# Build and run every copy, all bench checks and then the bound checks alone
+# Build and run every copy, all bench checks and then the bound checks alone,
+# JOBS copies at a time on one core each
+parallel=${JOBS:-4}
 while IFS=$'\t' read -r name _ _; do
+  if [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; then
+    wait -n || true
+  fi
   (
-    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer_ahead \
+    if ! verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer_ahead \
         -Mdir "$build/$name.obj" -o tb "$build/$name.sv" tb_packer_ahead.sv > "$build/$name.build.txt" 2>&1; then
       echo "does not build" | tee "$build/$name.txt" > "$build/$name.bound.txt"
       exit 0

@@ -13,7 +13,6 @@ module tb_packer_ahead;
   localparam int     CELL_LIMIT = 2040;
   localparam int     DESTS      = 32;
   localparam int     SPAN       = 20;
-  localparam int     BLOCKS     = 8;
   localparam int     OVERDUE    = 128;
   localparam int     MAX_ERRORS = 10;
   localparam longint EPOCH      = 64'd1 << 20;
@@ -201,13 +200,16 @@ module tb_packer_ahead;
   int     bound_cells [RING];
   int     bound_total;
 
-  // Reference of the definition, as of the lagged inputs
+  // Reference of the definition, as of the lagged inputs. The later count of
+  // a bucket is the cells after it, plus the removals that found it at zero,
+  // less the moved cells taken off it. A second set of counts ignores the
+  // moves, to show where the bound needs them.
   int     ref_flight;
   int     ref_later [RING];
   int     ref_lost  [RING];
+  int     ref_moved [RING];
+  int     ref_unmoved_lost [RING];
   longint ref_cleared;
-  int     ref_moved [BLOCKS];
-  longint ref_block;
 
   // Time
   longint now_abs;
@@ -224,15 +226,15 @@ module tb_packer_ahead;
   longint cover_sendable_bound;
   longint cover_count_bound;
   longint cover_moved_needed;
-  longint cover_previous_needed;
-  longint cover_tight_blocked;
+  longint cover_tight_moved;
+  longint cover_moves;
+  longint cover_moves_short;
+  longint cover_moves_partial;
   longint cover_due_partial;
   longint cover_due_full;
   longint cover_trailing;
   int     cover_peak;
   int     cover_peak_moved;
-  int     cover_peak_sum;
-  longint cover_saturated;
   int     cover_wraps;
   longint cover_enqueues;
   longint cover_enqueues_blocked;
@@ -244,6 +246,8 @@ module tb_packer_ahead;
   longint cover_aliased;
   longint cover_conservative;
   longint cover_holds;
+  longint cover_loaded_holds;
+  longint cover_flaps;
   longint cover_long_holds;
   longint cover_changes;
   longint cover_moved_cells;
@@ -265,6 +269,8 @@ module tb_packer_ahead;
       bound_cells[i] = 0;
       ref_later[i] = 0;
       ref_lost[i] = 0;
+      ref_moved[i] = 0;
+      ref_unmoved_lost[i] = 0;
     end
     for (int i = 0; i < CELLS; i++)
       free_cells[i] = CELLS - 1 - i;
@@ -292,9 +298,6 @@ module tb_packer_ahead;
     end
     ref_flight = 0;
     ref_cleared = 0;
-    ref_block = 0;
-    for (int i = 0; i < BLOCKS; i++)
-      ref_moved[i] = 0;
     checking = 1'b0;
     base_seen = 1'b0;
   endfunction
@@ -388,6 +391,8 @@ module tb_packer_ahead;
     cover_moved_cells += dest_tier1[d];
     move_tier1(d, -1);
     cover_holds++;
+    if (dest_tier1[d] > 0)
+      cover_loaded_holds++;
   endfunction
 
   function automatic void release_dest(input int d);
@@ -626,8 +631,10 @@ module tb_packer_ahead;
           hold_dest(d, 50 + below(5000), 1'b0);
       HOLD_FLAP: begin
         d = flap_dest[below(2)];
-        if (chance(30) && !dest_held[d])
+        if (chance(30) && !dest_held[d]) begin
           hold_dest(d, 2 + below(39), 1'b0);
+          cover_flaps++;
+        end
       end
       HOLD_LONG: begin
         if (chance(50))
@@ -819,25 +826,6 @@ module tb_packer_ahead;
   endfunction
 
   // Reference
-  function automatic int block_slot(input longint block);
-    return int'(block % BLOCKS);
-  endfunction
-
-  // Moves count in the block of the base of the first outputs that show them
-  function automatic void reference_block(input longint base);
-    longint block;
-    block = base >>> 5;
-    if (block > ref_block) begin
-      if (block - ref_block >= BLOCKS)
-        for (int i = 0; i < BLOCKS; i++)
-          ref_moved[i] = 0;
-      else
-        for (longint next = ref_block + 1; next <= block; next++)
-          ref_moved[block_slot(next)] = 0;
-      ref_block = block;
-    end
-  endfunction
-
   // Cells of buckets at or before the base, and buckets before it, never
   // count again
   function automatic void reference_clear(input longint base);
@@ -845,40 +833,82 @@ module tb_packer_ahead;
       for (int i = 0; i < RING; i++) begin
         ref_later[i] = 0;
         ref_lost[i] = 0;
+        ref_moved[i] = 0;
+        ref_unmoved_lost[i] = 0;
       end
       ref_cleared = base + 1;
     end
     while (ref_cleared <= base) begin
       ref_later[slot(ref_cleared)] = 0;
       ref_lost[slot(ref_cleared - 1)] = 0;
+      ref_moved[slot(ref_cleared - 1)] = 0;
+      ref_unmoved_lost[slot(ref_cleared - 1)] = 0;
       ref_cleared++;
     end
   endfunction
 
-  // Later count of bucket j: cells whose bucket is after it, less the cells
-  // taken out, plus the removals that found the count at zero
+  // Later counts of the 32 buckets from the base, with and without moves
   int later_j [32];
+  int unmoved_j [32];
 
   function automatic void later_counts(input longint base);
     int sum;
+    int s;
     sum = 0;
     for (longint bucket = base + WINDOW; bucket > base + 31; bucket--)
       sum += ref_later[slot(bucket)];
     for (int j = 31; j >= 0; j--) begin
-      later_j[j] = sum + ref_lost[slot(base + j)];
-      sum += ref_later[slot(base + j)];
+      s = slot(base + j);
+      later_j[j] = sum + ref_lost[s] - ref_moved[s];
+      unmoved_j[j] = sum + ref_unmoved_lost[s];
+      sum += ref_later[s];
     end
   endfunction
 
   function automatic void remove_later(input longint base, input longint bucket);
     later_counts(base);
     for (int j = 0; j < 32; j++)
-      if (base + j < bucket && later_j[j] == 0) begin
-        ref_lost[slot(base + j)]++;
-        if (j < 16)
-          cover_lost++;
+      if (base + j < bucket) begin
+        if (later_j[j] == 0) begin
+          ref_lost[slot(base + j)]++;
+          if (j < 16)
+            cover_lost++;
+        end
+        if (unmoved_j[j] == 0)
+          ref_unmoved_lost[slot(base + j)]++;
       end
     ref_later[slot(bucket)]--;
+  endfunction
+
+  // Moved cells come off every later count, which stops at zero. They are
+  // applied after the handover and the queue event that reach the counts in
+  // the same cycle, which gives the same counts as the unit's one clamp of
+  // the summed step.
+  function automatic void move_later(input longint base, input int moved);
+    int s;
+    int taken;
+    bit short;
+    bit partial;
+    if (moved == 0)
+      return;
+    later_counts(base);
+    short = 1'b0;
+    partial = 1'b0;
+    for (int j = 0; j < 32; j++) begin
+      s = slot(base + j);
+      taken = later_j[j] < moved ? later_j[j] : moved;
+      ref_moved[s] += taken;
+      if (taken < moved) begin
+        short = 1'b1;
+        if (taken > 0)
+          partial = 1'b1;
+      end
+    end
+    cover_moves++;
+    if (short)
+      cover_moves_short++;
+    if (partial)
+      cover_moves_partial++;
   endfunction
 
   function automatic void apply(input longint base);
@@ -912,8 +942,7 @@ module tb_packer_ahead;
       end
     end
 
-    index = block_slot(base >>> 5);
-    ref_moved[index] += history_change[past(cycle - lag_change)] + history_visit[past(cycle - lag_visit)];
+    move_later(base, history_change[past(cycle - lag_change)] + history_visit[past(cycle - lag_visit)]);
   endfunction
 
   function automatic int threshold(input int margin, input int cells);
@@ -936,8 +965,6 @@ module tb_packer_ahead;
     logic [16:0] expected_due;
     int          sendable;
     int          margin;
-    int          moved;
-    int          moved_current;
     int          moment;
     int          index;
     int          offset;
@@ -961,7 +988,6 @@ module tb_packer_ahead;
       base_known = 1'b0;
     end
 
-    reference_block(base);
     apply(base);
     reference_clear(base);
     if (!checking)
@@ -984,15 +1010,9 @@ module tb_packer_ahead;
     // Counts of the definition
     sendable = history_sendable[past(cycle - lag_sendable_near)];
     margin = history_margin[past(cycle - lag_margin_near)];
-    moved_current = ref_moved[block_slot(base >>> 5)];
-    moved = moved_current + ref_moved[block_slot((base >>> 5) - 1)];
-    if (moved > cover_peak_sum)
-      cover_peak_sum = moved;
-    if (moved_current >= 4095 || moved - moved_current >= 4095)
-      cover_saturated++;
     later_counts(base);
     for (int j = 0; j < 16; j++) begin
-      count[j] = bounded(sendable, sendable + ref_flight + moved - later_j[j]);
+      count[j] = bounded(sendable, sendable + ref_flight - later_j[j]);
       expected_thr[j] = threshold(margin, count[j]);
       if (count[j] == sendable && sendable > 0)
         cover_sendable_bound++;
@@ -1006,9 +1026,9 @@ module tb_packer_ahead;
       checks++;
       if (near_thr[j] !== 13'(expected_thr[j]) && !bound_only) begin
         errors_thr++;
-        fail($sformatf("near_thr[%0d] %0d, expected %0d (base %03h, S %0d, F %0d, B %0d, D %0d, margin %0d)",
-                       j, near_thr[j], expected_thr[j], 12'(base), sendable, ref_flight, moved,
-                       later_j[j], margin));
+        fail($sformatf("near_thr[%0d] %0d, expected %0d (base %03h, S %0d, F %0d, D %0d after %0d moved, margin %0d)",
+                       j, near_thr[j], expected_thr[j], 12'(base), sendable, ref_flight,
+                       later_j[j], ref_moved[slot(base + j)], margin));
       end
     end
     checks++;
@@ -1057,9 +1077,9 @@ module tb_packer_ahead;
       checks++;
       if ((count[j] < lower || count[j] > sendable) && !bound_only) begin
         errors_definition++;
-        fail($sformatf("definition count[%0d] %0d outside %0d to %0d (base %03h, S %0d, F %0d, B %0d of which %0d in this block, D %0d)",
-                       j, count[j], lower, sendable, 12'(base), sendable, ref_flight, moved,
-                       moved_current, later_j[j]));
+        fail($sformatf("definition count[%0d] %0d outside %0d to %0d (base %03h, S %0d, F %0d, D %0d after %0d moved, %0d without moves)",
+                       j, count[j], lower, sendable, 12'(base), sendable, ref_flight,
+                       later_j[j], ref_moved[slot(base + j)], unmoved_j[j]));
       end
       checks++;
       if (near_thr[j] < threshold(margin, lower) || near_thr[j] > threshold(margin, sendable)) begin
@@ -1079,13 +1099,10 @@ module tb_packer_ahead;
         end
       end
 
-      if (bounded(sendable, sendable + ref_flight - later_j[j]) < lower) begin
+      if (bounded(sendable, sendable + ref_flight - unmoved_j[j]) < lower)
         cover_moved_needed++;
-        if (bounded(sendable, sendable + ref_flight + moved_current - later_j[j]) < lower)
-          cover_previous_needed++;
-      end
-      if (moved > 0 && count[j] == lower && lower < sendable)
-        cover_tight_blocked++;
+      if (ref_moved[slot(base + j)] > 0 && count[j] == lower && lower < sendable)
+        cover_tight_moved++;
     end
     if (conservative)
       cover_conservative++;
@@ -1204,6 +1221,8 @@ module tb_packer_ahead;
     check_lag("now_ts in near_due", lag_now, 1'b0);
     if ((take_lag != lag_queue || blocked_lag != lag_queue) && !bound_only)
       fail("enqueues and takes reach near_thr after different lags");
+    if ((lag_change != lag_queue || lag_visit != lag_queue) && !bound_only)
+      fail("moves and queue events reach near_thr after different lags");
     if (lag_sendable_near + 2 != lag_queue && !bound_only)
       fail("sendable_cells and the queue events of the same moment reach near_thr in different cycles");
   endtask
@@ -1249,15 +1268,15 @@ module tb_packer_ahead;
     cover_sendable_bound = 0;
     cover_count_bound = 0;
     cover_moved_needed = 0;
-    cover_previous_needed = 0;
-    cover_tight_blocked = 0;
+    cover_tight_moved = 0;
+    cover_moves = 0;
+    cover_moves_short = 0;
+    cover_moves_partial = 0;
     cover_due_partial = 0;
     cover_due_full = 0;
     cover_trailing = 0;
     cover_peak = 0;
     cover_peak_moved = 0;
-    cover_peak_sum = 0;
-    cover_saturated = 0;
     cover_wraps = 0;
     cover_enqueues = 0;
     cover_enqueues_blocked = 0;
@@ -1269,6 +1288,8 @@ module tb_packer_ahead;
     cover_aliased = 0;
     cover_conservative = 0;
     cover_holds = 0;
+    cover_loaded_holds = 0;
+    cover_flaps = 0;
     cover_long_holds = 0;
     cover_changes = 0;
     cover_moved_cells = 0;
@@ -1343,14 +1364,13 @@ module tb_packer_ahead;
     if (special(SPECIAL_OLD))
       $display("  %0d takes of aliased buckets, near_thr above every cell counted after them in %0d cycles",
                cover_aliased, cover_conservative);
-    $display("  %0d holds (%0d longer than 1,024 ticks released with tier-1 cells), %0d demotions, %0d cells moved (at most %0d in a cycle), %0d rejoined",
-             cover_holds, cover_long_holds, cover_changes, cover_moved_cells, cover_peak_moved,
-             cover_rejoined);
-    $display("  moved cells of two blocks up to %0d, a block's sum at 4,095 or more in %0d cycles",
-             cover_peak_sum, cover_saturated);
-    $display("  count limited by sendable_cells %0d times and below it %0d times, moved cells needed %0d times (previous block %0d), bound met exactly with moved cells %0d times",
-             cover_sendable_bound, cover_count_bound, cover_moved_needed, cover_previous_needed,
-             cover_tight_blocked);
+    $display("  %0d holds (%0d with tier-1 cells queued, %0d flapping, %0d longer than 1,024 ticks released with tier-1 cells), %0d demotions, %0d cells moved (at most %0d in a cycle), %0d rejoined",
+             cover_holds, cover_loaded_holds, cover_flaps, cover_long_holds, cover_changes,
+             cover_moved_cells, cover_peak_moved, cover_rejoined);
+    $display("  %0d moves, %0d found a later count below the moved cells and %0d one between zero and them",
+             cover_moves, cover_moves_short, cover_moves_partial);
+    $display("  count limited by sendable_cells %0d times and below it %0d times, moves needed for the bound %0d times, bound met exactly after a move %0d times",
+             cover_sendable_bound, cover_count_bound, cover_moved_needed, cover_tight_moved);
     $display("  near_due partly set in %0d cycles, all set in %0d, near_base one bucket behind in %0d",
              cover_due_partial, cover_due_full, cover_trailing);
     if (cover_sendable_bound == 0 || cover_count_bound == 0 || cover_due_partial == 0
@@ -1358,6 +1378,8 @@ module tb_packer_ahead;
       fail("a threshold case was never reached");
     if (!special(SPECIAL_PLAIN) && (cover_moved_needed == 0 || cover_takes_blocked == 0))
       fail("moved cells were never needed for the bound");
+    if (!special(SPECIAL_PLAIN) && cover_moves_partial == 0)
+      fail("no move found a later count between zero and the moved cells");
     if (special(SPECIAL_OLD) && cover_aliased != 2)
       fail($sformatf("%0d takes of aliased buckets instead of 2", cover_aliased));
     if (seed_start[seed_index] + seed_ticks[seed_index] > 65536 && cover_wraps == 0)
