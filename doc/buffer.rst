@@ -631,21 +631,28 @@ window never sees.
 Status outputs
 --------------
 
-``sendable_cells`` counts the tier-1 cells and ``tier2_cells`` the tier-2
-cells queued for destinations that are not held. The tier-2 cells of a queue
-are its ``tier2_count``, so an expired head without tier-2 cells is served in
-tier 2 but still counted in ``sendable_cells``. Every destination keeps both
-counts in registers, and every queue operation changes its destination's
-counts two cycles later by the difference it made to ``count`` and
-``tier2_count``.
+``sendable_cells`` counts the tier-1 cells queued for destinations that are
+not held. The tier-2 cells of a queue are its ``tier2_count``, so an expired
+head without tier-2 cells is served in tier 2 but still counted in
+``sendable_cells``. Every destination keeps its tier-1 count in LUT RAM, and
+every queue operation changes its destination's count two cycles later by
+the difference it made to ``count - tier2_count``.
 
-The totals are running sums rather than adder trees. A change of a
-destination that counts reaches them five cycles after its queue operation.
-A cursor visits one destination a cycle and adds or removes its counts when
-its ``held`` bit no longer matches, so the totals follow ``xoff_eff`` within
-36 cycles (0.4 us). For example, when destination 3 is released with 32
-tier-2 cells queued, ``tier2_cells`` grows by 32 at the cursor's next visit
-to destination 3, and ``sendable_cells`` does not change.
+The total is a running sum rather than an adder tree. A change of a
+destination that counts reaches it five cycles after its queue operation.
+A cursor visits one destination a cycle and adds or removes its count when
+its ``held`` bit no longer matches, so the total follows ``xoff_eff`` within
+36 cycles (0.4 us).
+
+The tier-2 cells are not totalled here. Each queue operation that changes
+its destination's tier-2 count gives ``tier2_change_valid`` three cycles
+later, with the destination and the change, and the classifier keeps its own
+count per destination and sums them over the destinations that it sees free
+(:doc:`ingress`). Rule (c) of :doc:`rates` then takes both of its sums from
+one view of XOFF. For example, when destination 3 is held and a sweep turns
+its 32 queued cells tier 2, ``tier2_change`` reports +32 for destination 3,
+and at the release the classifier adds those 32 to its sum in the cycle it
+adds the destination's units.
 
 The packer's close thresholds count the sendable cells by deadline, so the
 buffer reports what changes ``sendable_cells`` in the cycle that the running
@@ -768,7 +775,7 @@ choice made every cycle needs.
 
 With this unit the top-level testbench passes its CI set (22 scenarios) and
 the release scenarios ``xoff_beyond_fill`` and ``xon_release_1518``. The
-last two fail with rule (c) of :doc:`rates` taken without ``tier2_cells``,
+last two fail with rule (c) of :doc:`rates` taken without the tier-2 cells,
 because frames of other destinations are dropped at the release.
 
 The next-cell slots were added later to make the release scenario

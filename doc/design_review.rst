@@ -13,7 +13,7 @@ the test or run that covers it, by its name in :doc:`verification`, and the
 make target of ``make release`` that runs it. The ``tb-ci`` and
 ``model-test`` targets run as part of ``make test``.
 
-The states are those of run 25 in ``runs/``, the release 1.2.1 run, from the
+The states are those of run 26 in ``runs/``, the release 1.2.1 run, from the
 CI set, both passes of the full-rate runs, the four-state and gate-level
 runs, the designer benches, the Murphi models and the unit tests.
 
@@ -83,14 +83,14 @@ runs, the designer benches, the Murphi models and the unit tests.
         packer waiting for the rest of the frame, with            reset only between frames
         its context locked and its port slot held, and            (port_idle).
         stalled the other ports.
-   L5   XOFF or XON of a destination holding 840        medium    For 64 cycles after a change has    tb_xoff_drain           benches      passing
-        tier-2 cells. Rule (c) takes sendable and                 reached both views, a rule (c)      (classifier bench,
-        tier2_cells from two sweeps that follow the               failure neither starts nor ends a   both orders of the
-        change 4 to 66 cycles apart, so the next                  drain. The reverse order loosens    two views),
-        decision sees the backlog off by 840 and                  rule (c) by the tier-2 cells for    tb_xoff_views (buffer
-        starts a drain: 90 frames of the other                    up to 62 cycles, measured and       bench, reverse order)
-        destinations dropped where the change alone               bounded in the rates page, not
-        costs 5 or 6.                                             fixed.
+   L5   XOFF or XON of a destination holding 840        medium    Rule (c) takes both sums from the   tb_xoff_drain           benches,     passing
+        tier-2 cells. Rule (c) takes sendable and                 classifier's own view of XOFF. The  (classifier bench),     tb-release
+        tier2_cells from two sweeps that follow the               buffer reports every change of a    tb_xoff_views (buffer
+        change 4 to 66 cycles apart, so the next                  destination's tier-2 count, and     bench),
+        decision sees the backlog off by 840 and                  the classifier sums its copies      full_64_xoff_backlog\_
+        starts a drain: 90 frames of the other                    over the destinations it shows      flap to _3
+        destinations dropped where the change alone               free, so a flip moves units and
+        costs 5 or 6.                                             tier-2 cells in the same cycle.
    L6   A core or port reset released while a           low       Stated in the clock and reset       l6_reopen_core,         tb-ci        passing
         1,518-byte frame is on the wire. The port                 page: the tail is counted once as   l6_reopen_port,
         reopens after about 154 ns, the MAC sees                  a code error and not delivered.     l6_sfd_tail_core,
@@ -143,8 +143,8 @@ runs, the designer benches, the Murphi models and the unit tests.
         1.0 fabric model does), so card 12 could drop             as zero. Setting a bit restarts     values
         every cell from card 3.                                   that destination.
    U3   Hold 60 ticks, threshold 32. The sweep picks    low       The idle close carries the          hold_candidate_race,    tb-ci,       passing
-        context 9's old, lightly filled cell. Before              deadline and fill its sweep         hold_shared_stamp_walk, model
-        the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    assertion in
+        context 9's old, lightly filled cell. Before              deadline and fill its sweep         hold_shared_stamp\_     model
+        the idle close is made, a 64-byte frame fills             judged, and P2 closes only while    walk, assertion in
         that cell and opens a lightly filled one of               the cell still has that deadline    hs_packer, packer
         age 0, which the idle close then takes                    and at least that fill. Not         Murphi model
         against its hold.                                         applied at hold 0, as in release
@@ -295,6 +295,13 @@ image of run 24 (commit 6242d97), on which ``full_65_128ctx_turns_held``,
 eight held cases, ``_held_two`` and the three backlog cases failed with both
 features on. ``_held_late`` and ``_held_flap`` passed on that image and are
 kept as regression cases.
+Rows W11 and W12 come from runs of the image of run 25 (commit 1a8b35d).
+There ``full_65_128ctx_turns_held_peaks``, ``_5`` and ``_6`` dropped all 16
+frames of the destinations never held at reset values, ``_held_peaks_2`` to
+``_4`` passed at reset values, and all six dropped 16 or 17 of them with both
+features on. ``full_64_xoff_backlog_flap`` to ``_3`` dropped 70 to 84 frames
+and ``full_65_128ctx_turns_flap_8`` one or two frames of destinations never
+held, in both passes.
 
 .. table:: Release 1.2.1 review findings
 
@@ -319,8 +326,8 @@ kept as regression cases.
    W4   65-byte frames over 128 contexts in strict      high      A partial cell's close threshold    full_65_128ctx_turns,   tb-release   passing
         turn. An in-step round closes two cells per               counts only the queued cells due    full_64_128ctx_turns,
         frame, the queue shortens every hold, tails               before it, in buckets of 16 ticks,  full_65_128ctx_phase,
-        close unmerged and a drain drops every frame              and cells fall due in deadline      full_65_128ctx_phase_2,
-        for 10.5 us.                                              order. The round's late cells       full_65_128ctx_phase_3,
+        close unmerged and a drain drops every frame              and cells fall due in deadline      full_65_128ctx_phase\_
+        for 10.5 us.                                              order. The round's late cells       2 and _3,
                                                                   leave before they are due ahead of  tb_packer_ahead
                                                                   any tail.                           (packer bench)
    W5   The far end slips its word phase by one         low       Each kind of word event crosses     fc_slip_1, fc_slip_2,   tb-ci,       passing
@@ -345,12 +352,28 @@ kept as regression cases.
         cells leaves the link idle after it, and the              cells left at its end are due
         link carries 18.0 M cells/s against the                   before any tail opened after it,
         stated 18.39 M.                                           so they take nothing off its hold.
-   W10  65-byte frames over 128 contexts in strict      high      The buffer reports every enqueue    full_65_128ctx_turns_   tb-release,  passing
+   W10  65-byte frames over 128 contexts in strict      high      The buffer reports every enqueue    full_65_128ctx_turns\_  tb-release,  passing
         turn while one destination is held, or after              and take with whether the cell is   held to _held_8,        benches
         a released backlog. The held destination's                sendable, and the cells that leave  _held_two, _held_late,
         cells and the backlog's tier-2 cells count as             the sendable count in bulk. Cells   _held_flap,
-        due before every tail, tails close unmerged               queued blocked leave the counts,    full_65_128ctx_turns_
-        and a drain drops the frames of the other 31              and cells moved in bulk are added   backlog to _backlog_3,
-        destinations for 11 us.                                   back until their deadline passes.   tb_packer_ahead
+        due before every tail, tails close unmerged               queued blocked leave the counts,    full_65_128ctx_turns\_
+        and a drain drops the frames of the other 31              and cells moved in bulk leave them  backlog to _backlog_3,
+        destinations for 11 us.                                   as in row W11.                      tb_packer_ahead
                                                                                                       (packer bench)
+   W11  65-byte frames over 128 contexts in strict      high      Tier-1 cells that leave the         full_65_128ctx_turns\_  tb-release,  passing
+        turn while 28 destinations are held for 0.5 us            sendable count in bulk are taken    held_peaks to _6,       benches
+        at the peaks of the queue, four times. Their              off every later count, stopping at  tb_packer_ahead
+        queued tier-1 cells count as due before every             zero. They still count against a    (packer bench)
+        tail for 33 to 64 buckets and twice after the             tail open at the hold, up to the
+        release, and a drain drops all frames of the              number moved, and a cell that
+        four destinations never held.                             rejoins at a release counts
+                                                                  against every tail until it is
+                                                                  sent (README known issues).
+   W12  XOFF of a destination with about 630 tier-2     high      As L5, one view of XOFF for both    full_64_xoff_backlog\_  tb-release   passing
+        cells cleared and set every microsecond while             sums of rule (c).                   flap to _3,
+        eight other destinations take 64-byte frames                                                  full_65_128ctx_turns\_
+        at line rate. Rule (c) counts the tier-2 cells                                                flap_8
+        in sendable but not in tier2_cells during each
+        change, and 57 to 86 of 720 frames are
+        dropped.
    ===  ==============================================  ========  ==================================  ======================  ===========  =======

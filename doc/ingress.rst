@@ -468,7 +468,7 @@ these hold:
    ====  =============================================================  =========
    a     R <= free - ``cfg_reserve``, or R <= free when d is not held   always
    b     units[d] + R <= (free x ``cfg_dt_alpha``) >> 3                 always
-   c     sendable - ``tier2_cells`` + R + A <= ``cfg_backlog_limit``,   d not held
+   c     sendable - ``tier2_sum`` + R + A <= ``cfg_backlog_limit``,     d not held
          and no drain is in progress
    d     ``ctx_held[c]`` is low                                         d not held
    ====  =============================================================  =========
@@ -479,11 +479,15 @@ ticks on. Tier 1 is served at no less than one cell per 56.9 ns, which is
 25/16 cells a tick, so a frame that has already used part of its budget is
 only admitted to a queue that is shorter by what tier 1 sends meanwhile.
 The age is taken from ``now_ts``, an input driven by the time base in
-``hs_main``, in the cycle of the context check. ``tier2_cells`` comes from
-``hs_buffer`` and counts the cells of unheld destinations that were queued
+``hs_main``, in the cycle of the context check. ``tier2_sum`` counts the
+tier-2 cells of the destinations that are not held, mostly cells queued
 while their destination was held. Those cells only take the tier-2 share,
 so they are left out of sendable to avoid dropping fresh frames for as long
-as a released backlog drains.
+as a released backlog drains. The buffer reports every change of a
+destination's tier-2 count (``tier2_change_valid``, ``tier2_change_dest``,
+``tier2_change``), the classifier keeps a copy of each count, and
+``tier2_sum`` adds up the copies of the destinations that its own held state
+shows free, the same state that sendable follows.
 
 A frame that fails rule c starts a drain (``draining``). While it lasts,
 rule c fails for every frame whose destination is not held, until the read
@@ -521,7 +525,12 @@ a cycle, one cycle after it is taken, in this order: an admission, the read
 for the next check, a queued return, a queued free. Returns and frees wait in
 two 16-entry queues, which only makes the counts look fuller for a few
 cycles. The held state of each destination follows ``xoff_eff`` one
-destination a cycle in otherwise idle cycles, so sendable always matches it.
+destination a cycle in otherwise idle cycles, so sendable and ``tier2_sum``
+always match it. When a destination's state flips, its units and its tier-2
+copy pass through the same two registers and reach both sums in the same
+cycle. A tier-2 change is counted by the state its destination has in the
+cycle it arrives, so a change that meets a flip of its destination is
+counted by the state the flip leaves.
 A change of XOFF reaches admission within 32 idle cycles, which under load
 takes longer (49 to 66 cycles at 12 M frames/s in a classifier bench).
 
@@ -535,7 +544,8 @@ and the 128-way select starts at one.
 
 Simulation assertions check that total never exceeds 2,048, that no unit
 count goes negative, that the sum of the units plus free is 2,048, that
-sendable matches the held state, that neither queue overflows, and that the
+sendable and ``tier2_sum`` match the held state, allowing for the flips and
+changes still in their registers, that neither queue overflows, and that the
 copied ``ctx_held`` flag matches a direct lookup. The checks of the
 context decision are given under Busy contexts.
 
@@ -690,14 +700,17 @@ should keep them:
   are picked with the one-hot grant. With an increment and a decrement on
   carry chains, the intake loop from a claim flag through the grant to the
   pointer took 9.9 ns, and the slot pick through an encoded index 8.9 ns.
-* The unit counts are addressed through a one-hot copy of the destination,
-  and sendable changes through one adder that adds or subtracts. A 32-way
-  index followed by a separate negation took 8.5 ns into sendable.
+* The unit counts are addressed through a one-hot copy of the destination.
+  A 32-way index followed by a separate negation took 8.5 ns into sendable.
+* A flip's units and tier-2 copy are registered after the 32-way read and
+  again after the negation, before they reach the sums. With the read, the
+  negation and a three-input add in one cycle the path into ``tier2_sum``
+  took 9.4 ns (106.6 MHz alone).
 
 The worst paths left run through the unit counts and the age order. On
 seed 1 the worst runs from ``applied_select`` through the count read into the
-``sendable`` adder (7.42 ns), and on seed 2 from an age matrix flop through
-the slot pick into ``cand_ts`` (7.25 ns).
+``sendable`` adder (7.80 ns, 128.1 MHz), and on seed 2 from an age matrix
+flop through the slot pick into ``cand_ts`` (7.68 ns, 130.3 MHz).
 
 Yosys duplicates a RAM that has a read-write port and a second read port, so
 each map copy is written as one write port and one read port. That is why
@@ -765,10 +778,12 @@ starts a byte time later.
 
 The classifier bench drives its own ``now_ts`` and stamps each descriptor
 up to 40 ticks back. It checks admission decisions against a reference of
-the four rules and the drain, with the age charge and ``tier2_cells`` of
-100, 0 and 250 under three settings, and a queued-cell count
+the four rules and the drain, with the age charge, tier-2 counts of their own
+for destinations 2, 9, 17 and 25 driven through the change inputs, whose XOFF
+toggles so that changes land on the scan's flips, and a queued-cell count
 (``sendable_cells``) drawn anew after each decision, so that drains also end.
-With the default seed that is 473 decisions and 9 drains. A dropped frame is
+With the default seed that is 957 decisions, 48 XOFF changes and 1,172
+tier-2 changes. A dropped frame is
 judged with the tick of its skip and an admitted one with the tick of its
 first cycle in the output register, and a decision that this tick does not
 explain is accepted when the tick before it does. The bench also checks the
@@ -804,7 +819,7 @@ decisions, and one that maps VID 0 by map entry 0 fails with 16 errors.
 
 The bench passes with its default seed and with seeds 1 to 10. Before the
 drain and the present order check it failed on copies of the classifier
-without the age charge (34 errors), without ``tier2_cells`` (209) and with
+without the age charge (34 errors), without the tier-2 cells (209) and with
 slots picked by port instead of age (5,046). With the present check the copy
 that picks by port fails 5,547 order checks with the default seed. The
 benches are not the project's unit tests, and no gate-level or four-state

@@ -443,11 +443,11 @@ backlog had the same effect, since their deadlines are early or past.
 
 ``hs_packer_ahead`` keeps the counts as
 
-``count_j = min(S, S + F + B - later_j)``, at no less than zero,
+``count_j = min(S, S + F - later_j)``, at no less than zero,
 
 where ``S`` is ``sendable_cells``, ``F`` the cells handed over and not yet
-queued, ``later_j`` the cells known to be later than bucket ``j`` and ``B``
-the cells that left ``S`` in bulk, described below. A cell joins ``later``
+queued and ``later_j`` the cells known to be later than bucket ``j``. A cell
+joins ``later``
 when the drain hands over its first half, binned by its deadline. 32
 counters hold, for each bucket ``j``, the cells later than ``j``, and when
 ``now_ts`` enters a new bucket every counter moves down one place, so a
@@ -466,24 +466,33 @@ so the counts and ``S`` always stand for the same events.
 Tier-1 cells also leave ``S`` in bulk, when their destination is held
 (``moved_visit``, from the cursor of the totals) or when the sweep or a held
 enqueue turns them tier 2 (``moved_change``). Their buckets are not known
-then, so they stay in ``later`` and would make ``count_j`` too small. ``B``
-adds them back. Every deadline lies at most 511 ticks after the cell was
-handed over, and ``base`` trails ``now_ts`` by at most one bucket, so such a
-cell falls behind ``base`` and out of every counter within 33 buckets of the
-move. ``B`` sums the moved cells of the current block of 32 buckets of
-``base`` and of the block before, which keeps each of them for 33 to 64
-buckets. A cell that rejoins ``S`` when its destination is released stays
-out of ``later`` if it was queued blocked, which only raises the count. A
-cell that waited 2^16 ticks (5.8 ms, a destination held that long) can look
-as if it were in the window again, and its take then lowers a counter that
-it was never in, which only closes cells earlier. The counters saturate at
-zero for the same reason.
+then, so their number is taken off every later counter, which stops at zero,
+in the cycle that the queue events of the same moment reach the counters.
+Each counter held at most that many of the moved cells and never more than
+its own value, so it loses at least the moved cells it held. Whatever it
+loses beyond them only raises the count of its bucket, and so only closes
+tails earlier, until the bucket falls behind ``base``.
 
-A destination that is held from before its traffic therefore costs the
-other tails nothing, and one held while it runs costs them its queued
-tier-1 cells for 33 to 64 buckets (47 to 91 us). ``count_j`` is never above ``S``, so the cells of held
-destinations and tier-2 cells are left out of the bound by
-``sendable_cells`` too.
+For example, with 40 cells later than bucket 3 and 12 later than bucket 9,
+a destination held with 5 tier-1 cells in buckets 4 and 6 takes both
+counters down by 5, to 35 and 7. The count of bucket 3 is then exact, and
+that of bucket 9 is 5 too large, although none of the held cells is later
+than bucket 9. At a constant ``cfg_budget`` a tail whose first frame
+arrived after the hold has a deadline no earlier than any cell then queued or
+in flight, so its bucket's counter held no cell at the hold and its count is
+exact. The error falls on the tails already open with deadlines
+after the held cells, at most by the cells moved, and it ends when they
+close. A cell that rejoins ``S`` when its destination is released is not
+binned again and counts as ahead of every tail until it is sent, as does a
+cell that was queued blocked. A cell that waited 2^16 ticks (5.8 ms, a
+destination held that long) can look as if it were in the window again, and
+its take then lowers a counter that it was never in, which only closes cells
+earlier. The counters saturate at zero for the same reason.
+
+So a held destination's cells count against no tail whose frame arrived
+after the hold, and against an older tail only up to the number moved. ``count_j``
+is never above ``S``, so the cells of held destinations and tier-2 cells are
+left out of the bound by ``sendable_cells`` too.
 
 Thresholds are given for the 16 buckets from that of ``now_ts``. A cell 224
 ticks or more from its deadline takes the threshold over all sendable cells.
@@ -859,9 +868,11 @@ In every cycle the bench checks:
   ``F`` counts the handovers less the enqueues. ``D_j`` counts the handed-over
   cells of buckets after ``near_base + j`` less the cells queued blocked or
   taken as sendable, plus the removals that found the count at zero, which
-  the reference keeps per bucket. A moved cell counts in ``B`` for the block
-  of ``near_base`` in the first cycle that shows it and the block after. A
-  queue event compares 12 bits of its bucket with the base, as the unit does.
+  the reference keeps per bucket, less the moved cells taken off each
+  count, which stops at zero. The reference applies a move after the
+  handover and queue event of the same cycle, which gives the unit's single
+  clamp of the summed step. A queue event compares 12 bits of its bucket
+  with the base, as the unit does.
 - the bound. In cycle ``c`` the outputs show ``sendable_cells`` of cycle
   ``c - 6``, which is the model at the end of cycle ``c - 8``, and the queue
   events up to cycle ``c - 8``. The bench takes the sendable tier-1 cells and
@@ -883,8 +894,9 @@ that many cycles back. It fails without running the seeds if a lag lies
 outside 1 to 8 cycles, if an enqueue, a blocked enqueue and a take differ, or
 if ``sendable_cells`` does not arrive two cycles ahead of the queue events of
 the same moment. Cycle numbers in its messages count from the start of the
-seed. ``+bound_only`` turns off every check but the bound, ``near_base`` and
-the lag of ``sendable_cells``.
+seed, and also if a moved cell reaches the thresholds at another lag than a
+queue event. ``+bound_only`` turns off every check but the bound,
+``near_base`` and the lag of ``sendable_cells``.
 
 .. table:: Seeds of the close threshold bench
 
@@ -911,47 +923,54 @@ window again, one with no other cell queued and one with later cells queued,
 and for the next 36 buckets ``near_thr`` may lie above the count with every
 cell counted. The third is taken after the window has passed it.
 
-.. table:: Close threshold bench, unit of commit 1a8b35d
+The unit of commit 3ad36af~1, which added the moved cells back for 33 to 64
+buckets, fails this bench at seed 11, cycle 6,555 (``near_thr[15]`` 69
+against 67).
+
+.. table:: Close threshold bench, unit of commit 3ad36af
 
    ===========================  =====================================================
    Run                          Result
    ===========================  =====================================================
-   ``make ahead``               passes: 1,364,701 cycles checked (1,405,293 run) and
-                                72,960,023 checks in 2.8 s
+   ``make ahead``               passes: 1,364,701 cycles checked and 72,960,023
+                                checks, lag 8 cycles from a handover and from a
+                                queue event
    ``make ahead_icarus``        passes, the lines of seed 37 the same as under
-   (seed 37 under Icarus)       Verilator, 80,166 cycles checked in 84 s
-   all eight seeds under        passes in 22 min 49 s, every line of the report the
-   Icarus                       same as under Verilator
+   (seed 37 under Icarus)       Verilator, 80,166 cycles checked in 97 s
+   all eight seeds under        passes in about 23 minutes, every line of the report
+   Icarus                       the same as under Verilator
    ===========================  =====================================================
 
-Over the eight seeds there were 17,790 holds, 269 of them longer than 1,024
-ticks and released with tier-1 cells, and 11,231 takes of sendable cells
-that had been queued blocked. In 8,277,824 bucket compares the bound would
-have failed without ``B``, in 680,977 of them without the block before, and
-1,377 removals found a later count at zero. A block's moved sum reached
-4,095, where the unit saturates it, in seeds 11, 37 and 79 (up to 17,861
-moved cells over two blocks). Neither the exact checks nor the bound failed,
+Over the eight seeds there were 17,790 holds, 11,849 of them with tier-1
+cells queued and 15,747 flapping, and 269 longer than 1,024 ticks. 229,975
+cells were moved in 15,108 moves of at most 364 cells, and 186,180 rejoined
+at a release. 14,794 moves found a later count below the cells moved and
+8,582 one between zero and it, so the clamp was used. In 8,277,824 bucket
+compares the bound would have failed without the moves, and 54,990 removals
+found a later count at zero. Neither the exact checks nor the bound failed,
 and no bound compare failed on the reference count either.
 
 ``make -C tb/unit/packer ahead_planted`` builds a copy of the unit for each
 row of ``ahead_planted.tsv`` (a sed script on the unit) and requires the bench
 to fail on it. It runs each copy a second time with ``+bound_only``. The
-three changes that only raise the counts pass the bound, as they should.
+two changes that only raise the counts pass the bound, as they should.
 
-.. table:: Planted changes in ``hs_packer_ahead`` of commit 1a8b35d
+.. table:: Planted changes in ``hs_packer_ahead`` of commit 3ad36af
 
    ================================================  ==================================================  ===============================
    Change                                            First failure                                       Bound checks alone
    ================================================  ==================================================  ===============================
    later counts not lowered by a blocked enqueue     seed 11 cycle 4,141, ``near_thr[0]``                seed 11 cycle 4,141
-   moved cells kept for one block instead of two     seed 11 cycle 8,219, ``near_thr[0]``                seed 11 cycle 8,219
    cells in flight left out                          lag measurement, no response to a handover          seed 11 cycle 4,139
-   moved sums wrap instead of saturating             seed 11 cycle 372,278 (2,132 errors)                seed 11 cycle 372,278
    ``moved_visit`` left out                          lag measurement, no response                        seed 11 cycle 4,980
-   ``sendable_cells`` not registered                 lag measurement, ``sendable_cells`` after 5 cycles  seed 11 cycle 4,138
+   ``sendable_cells`` not registered                 lag measurement, ``sendable_cells`` misaligned      seed 11 cycle 4,138
    a cell 32 buckets out not counted as later        seed 11 cycle 4,420, ``near_thr[13]``               passes
-   block turn at bucket 30 instead of 31             seed 11 cycle 43,496, ``near_thr[0]``               passes
    a blocked take lowers the later counts            seed 11 cycle 4,168, ``near_thr[0]``                passes
    a take ends a cell's flight as an enqueue does    seed 11 cycle 4,190, ``near_thr[10]``               seed 11 cycle 4,190
-   later counts not held at zero on a removal        seed 11 cycle 10,895, ``near_thr[6]``               seed 11 cycle 10,895
+   moved cells ignored                               lag measurement, no response to ``moved_change``    seed 11 cycle 4,574
+   ``moved_change`` left out                         lag measurement                                     seed 11 cycle 4,574
+   no clamp at zero                                  seed 11 cycle 6,555, ``near_thr[15]``               seed 11 cycle 7,195
+   a step below zero leaves the count as it was      seed 11 cycle 6,555                                 seed 11 cycle 7,529
+   moved cells taken off slot 0 only                 seed 11 cycle 4,574, ``near_thr[15]``               seed 11 cycle 4,574
+   up and down steps swapped                         lag measurement, no response to a handover          seed 11 cycle 10,710
    ================================================  ==================================================  ===============================

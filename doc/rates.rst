@@ -215,7 +215,7 @@ rate is counted from 20 us after the start to the end of the traffic. The
 drain costs some throughput in overload, because every frame is dropped
 while the queue runs down. Before admission had a drain, the same traffic
 lost 1,670 frames (13.9 %) at 18.72 M cells/s, and with the drain as first
-built, which ended at 30 units of ``sendable - tier2_cells``, it lost 1,905
+built, which ended at 30 units of the rule (c) backlog, it lost 1,905
 (15.9 %) at 18.39 M cells/s. The scenario takes the latter as its bounds.
 The worst latency is higher than with those releases, because the tails
 now stay open for as long as the cells due before them allow.
@@ -376,9 +376,9 @@ these hold:
 
 (a) ``R <= free - (held ? cfg_reserve : 0)``
 (b) ``units[d] + R <= (free x cfg_dt_alpha) / 8``
-(c) if not held, ``sendable - tier2_cells + R + A <= cfg_backlog_limit``,
+(c) if not held, ``sendable - tier2_sum + R + A <= cfg_backlog_limit``,
     where ``sendable`` is the sum of ``units`` over destinations that are not
-    held, ``tier2_cells`` is the buffer's count of their tier-2 cells and A is
+    held, ``tier2_sum`` is the buffer's count of their tier-2 cells and A is
     the age charge of :doc:`ingress`, and no drain is in progress (below)
 (d) if not held and ``ctx_held`` is set for the frame's context (it still
     holds cells queued while its destination was held), drop
@@ -461,55 +461,32 @@ a full tier 1.
 XOFF changes
 ~~~~~~~~~~~~
 
-Rule (c) takes ``sendable`` from the classifier, which follows XOFF with its
-own scan of the destinations, and ``tier2_cells`` from the buffer, which
-follows it with its cursor (:doc:`buffer`). After a change of a destination
-with tier-2 cells the two views therefore move in different cycles. When the
-classifier moves first at an XON, or the buffer first at an XOFF, the
-backlog looks too large by the destination's tier-2 cells. A failure then
-must not start a drain, so for 64 cycles after both views have moved a rule
-(c) failure neither starts nor ends one (review row L5).
+Rule (c) takes both of its sums from one view of XOFF, the held state that
+the classifier's own scan keeps (:doc:`ingress`). ``sendable`` adds up the
+units and ``tier2_sum`` the tier-2 cells of the destinations that this state
+shows free. The buffer reports every change of a destination's tier-2 count,
+and the classifier keeps a copy per destination, so when the scan flips a
+destination its units and its tier-2 cells enter or leave both sums in the
+same cycle. A destination released with 630 tier-2 cells therefore adds its
+units and its 630 cells together, and the backlog of the others is judged
+as it was.
 
-In the reverse order, the buffer first at an XON or the classifier first at
-an XOFF, the backlog looks too small by the same cells, and rule (c) admits
-frames that it would drop. The inflated ``tier2_cells`` also lets frames
-through a drain in progress. We measured this with ``tb_xoff_views`` in
-``tb/unit/buffer`` (``make views``), which connects the real buffer and
-classifier. Destination 31 holds 840 units and 840 tier-2 cells, 64-byte
-frames reach the other 31 destinations at 12 M frames/s, and XON and XOFF of
-destination 31 take turns at random phases, 100 of each. Each frame's last
-unit is freed 1,600 cycles after it was sent, which keeps the backlog near
-218 units, or 1,750 cycles, which puts it at the limit.
+The scan follows a change of ``xoff_eff`` within 2 to 75 cycles
+(``tb_xoff_views``), and the scheduler two cycles after ``xoff_eff``. In
+between, rule (c) counts the destination's tier-1 backlog by the scan's
+state, which is the ordinary lag of admission behind XOFF. Its tier-2 cells
+never enter the rule on their own.
 
-.. table:: tb_xoff_views, windows in the reverse order
-
-   ============================================  ===============  ===============
-   Figure                                        XON              XOFF
-   ============================================  ===============  ===============
-   Buffer's view moves after                     6 to 37 cycles   6 to 37 cycles
-   Classifier's view moves after                 2 to 75 cycles   2 to 64 cycles
-   Windows in the reverse order, two runs        61 and 52        70 and 51
-   Longest window                                62 cycles        41 cycles
-   Most decisions in one window                  8                6
-   Frames passed only by the window, at the      4 (12 units,     0
-   limit                                         all in one)
-   ============================================  ===============  ===============
-
-So the rule is loosened by the destination's tier-2 cells for up to 62
-cycles (0.69 us). A window of that length holds at most 11 admissions,
-because an admission takes six cycles. The excess over
-``cfg_backlog_limit`` is therefore at most the smaller of the tier-2 cells
-and what those frames reserve. With 64-byte frames that is 33 units. With
-1,522-byte frames only the frames already waiting at the eight ports can be
-decided in the window, up to 224 units. The limit keeps 7 cells of margin
-(254 against 247, Defaults above), and every cell beyond it delays the
-frames queued behind it by up to 56.9 ns. A change of XOFF of a destination
-with many tier-2 cells while the backlog sits at the limit can therefore
-push those frames past the latency bound, by up to 1.5 us with 64-byte
-frames and up to 12.3 us with long frames waiting at every port. The bench
-saw 12 units in one window, 5 beyond the margin. No top-level scenario makes
-such a change at the limit, so the effect on latency has not been seen in a
-run.
+``full_64_xoff_backlog_flap`` and its two variants show it at full rate. One
+destination holds about 630 tier-2 cells, eight ports send 64-byte frames to
+eight other destinations at line rate, and the held destination's XOFF is
+cleared and set every microsecond, 40 times. No frame is dropped.
+``full_65_128ctx_turns_flap_8`` holds eight destinations for 2.125 us and
+releases them for 1.5 us during strict turns over 128 contexts, and only
+frames of the held ones are dropped. ``tb_xoff_views`` in ``tb/unit/buffer``
+(``make views``) connects the real buffer and classifier and checks at every
+decision that the backlog judged equals the units less the tier-2 cells of
+the destinations that the classifier shows free.
 
 Recovery after a burst
 ----------------------
@@ -648,8 +625,8 @@ burst ended, the drain lasted 3.2 us, and the last dropped frame had ended
    Last dropped frame's end after the burst        100.8 us     8.7 us
    ==============================================  ===========  ===========
 
-The After column is that of a drain that ended on ``sendable - tier2_cells``
-at 30 units. With the present drain, which ends at 30 queued cells, and the
+The After column is that of a drain that ended on the rule (c) backlog at
+30 units. With the present drain, which ends at 30 queued cells, and the
 close threshold by deadline, run 25 passes the scenario with 62 drops and a
 worst latency of 13.65 us. Its other figures were not measured again.
 
@@ -711,7 +688,7 @@ estimate is not sharper than about ten units, and we settled k by runs of the
 same pattern. Each figure below is the number of frames that admission
 dropped. The table comes from runs of the classifier that handed over the
 next frame of a context six cycles after its last beat, with the drain
-ending on ``sendable - tier2_cells`` at 30 units. With the present classifier
+ending on the rule (c) backlog at 30 units. With the present classifier
 and drain, seed 26 at seven frames drops 51 in run 25
 (``recovery_drain_burst`` below), and the other cells were not run again.
 

@@ -1461,6 +1461,31 @@ Scenarios
                                        while its tier-2 cells remain, no others
    full_65_128ctx_turns_backlog_2, _3  The same with destination 17 at seed 33 and 9 at
                                        seed 39
+   full_65_128ctx_turns_held_peaks     full_65_128ctx_turns for 240 us (2,824 frames, seed
+                                       38). From 69 and from 138 us into the traffic, where
+                                       the queue peaks, every destination but 22, 25, 26 and
+                                       28 is held for 0.5 us four times 1.5 us apart, while
+                                       the held ones have cells queued. Only frames of the
+                                       held destinations may be dropped
+   full_65_128ctx_turns_held_peaks_2   The same with 3, 9, 17 and 30 never held at seed 39
+   to _6                               and the walk from VLAN 113, 0, 11, 20 and 31 at seed
+                                       58 from VLAN 107, 5, 14, 22 and 27 at seed 44 from
+                                       VLAN 124, and 22, 25, 26 and 28 at seed 42 from VLAN
+                                       124 and from VLAN 100
+   full_65_128ctx_turns_held_peaks\_   The same with 3, 9, 17 and 30 never held at seed 42
+   idle                                from VLAN 113. A known miss at reset values (the hold
+                                       checker, README known issues)
+   full_65_128ctx_turns_flap_8         full_65_128ctx_turns_held_flap with destinations 0 to
+                                       7 held, at seed 38. Only their frames may be dropped
+   full_64_xoff_backlog_flap           Destination 0 held from go, 24 tagged 1,518-byte
+                                       frames for it from 3 us (about 630 tier-2 cells), and
+                                       65 us after the last ends, 64-byte frames with PCP 7
+                                       at line rate for 60 us, each port to one destination
+                                       of its own. From 10 us into them XOFF of destination
+                                       0 is cleared for 1 us and set for 1 us, 20 times, and
+                                       then cleared. No frame may be dropped
+   full_64_xoff_backlog_flap_2, _3     The same with destination 17 held at seed 46 and 9
+                                       at seed 52, and other destinations for the ports
    xoff_beyond_fill                    Destination 0 held for 5 ms, the others at line rate
                                        (R3)
    r4_long_then_short                  Eight 1,522-byte frames into one context, then 64-byte

@@ -161,36 +161,38 @@ half 0 first.
 
 .. table:: Buffer to packer and classifier
 
-   ================  ====  ==================================================
-   Signal            Bits  Meaning
-   ================  ====  ==================================================
-   idle_close_req    1     pulse: the scheduler has nothing it may send and
-                           the transmit FIFO has room, so close the open cell
-                           with the earliest deadline
-   sendable_cells    12    tier-1 cells queued for destinations that are not
-                           held, to the packer's close thresholds and to the
-                           classifier's drain
-   take_valid        1     pulse, a cell was taken for sending (below)
-   queue_valid       1     pulse, a cell was queued or taken, to the packer's
-                           close thresholds two cycles before
-                           ``sendable_cells`` shows it
-   queue_take        1     with ``queue_valid``, the cell was taken
-   queue_bucket      12    with ``queue_valid``, ``deadline[15:4]`` of the
-                           cell
-   queue_blocked     1     with ``queue_valid``, the cell is not among
-                           ``sendable_cells`` (its destination is held or it
-                           is tier 2)
-   moved_change      12    tier-1 cells that an operation turned tier 2, to
-                           the packer
-   moved_visit       12    tier-1 cells that left ``sendable_cells`` because
-                           their destination is held, to the packer
-   tier2_cells       12    tier-2 cells queued for destinations that are not
-                           held
-   free_valid        1     a cell was sent and its buffer cell freed
-   free_dest         5
-   ctx_held          128   the context's queue holds cells queued while its
-                           destination was held
-   ================  ====  ==================================================
+   ==================  ====  ==================================================
+   Signal              Bits  Meaning
+   ==================  ====  ==================================================
+   idle_close_req      1     pulse: the scheduler has nothing it may send and
+                             the transmit FIFO has room, so close the open cell
+                             with the earliest deadline
+   sendable_cells      12    tier-1 cells queued for destinations that are not
+                             held, to the packer's close thresholds and to the
+                             classifier's drain
+   take_valid          1     pulse, a cell was taken for sending (below)
+   queue_valid         1     pulse, a cell was queued or taken, to the packer's
+                             close thresholds two cycles before
+                             ``sendable_cells`` shows it
+   queue_take          1     with ``queue_valid``, the cell was taken
+   queue_bucket        12    with ``queue_valid``, ``deadline[15:4]`` of the
+                             cell
+   queue_blocked       1     with ``queue_valid``, the cell is not among
+                             ``sendable_cells`` (its destination is held or it
+                             is tier 2)
+   moved_change        12    tier-1 cells that an operation turned tier 2, to
+                             the packer
+   moved_visit         12    tier-1 cells that left ``sendable_cells`` because
+                             their destination is held, to the packer
+   tier2_change_valid  1     an operation changed its destination's tier-2
+                             cell count, to the classifier
+   tier2_change_dest   5
+   tier2_change        12    the change, two's complement
+   free_valid          1     a cell was sent and its buffer cell freed
+   free_dest           5
+   ctx_held            128   the context's queue holds cells queued while its
+                             destination was held
+   ==================  ====  ==================================================
 
 Buffer to transmit link
 -----------------------

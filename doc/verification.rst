@@ -1251,9 +1251,9 @@ bench, so it stays outside CI.
                   ``tb_xoff_drain``                       Frame intake, overflow and port resets of
                                                           the receive port. Map copy, admission
                                                           rules, drains and a runt storm in the
-                                                          classifier. Drops around an XOFF and XON
+                                                          classifier. No drop at 40 XOFF changes
                                                           of a destination with 840 tier-2 cells,
-                                                          for both orders of the two views (L5).
+                                                          and a drain on a real overload (L5).
    bench-packer   ``tb_packer``, ``tb_packer_xcheck``,    Lint and Icarus compile. Every cell
                   ``tb_packer_ahead``                     against a packing-rule model, with
                                                           back-pressure, and no unknown control
@@ -1291,18 +1291,30 @@ bench, so it stays outside CI.
                                                           lock and resets at every slot phase.
    =============  ======================================  ==========================================
 
-To show that a failed check fails the target, the L5 guard was removed from a
-copy of ``hs_classifier`` (``settling`` never set) and the ingress benches
-were built with it. ``tb_xoff_drain`` then dropped 90 frames after the change
-in two of its four modes, one XOFF and one XON, and the make step failed.
+To show that a failed check fails the target, copies of ``hs_classifier``
+were built into the ingress and buffer benches, with the classifier's own
+sum checks taken out so that the benches' checks decide. With a tier-2
+change counted by the held state before its destination's flip,
+``tb_xoff_drain`` dropped 816 frames at the XOFF changes and started no
+drain in either overload, ``tb_classifier`` failed 124 decisions and
+``tb_xoff_views`` found 25,493 mismatches. With the flip reaching
+``sendable`` one cycle before ``tier2_sum``, ``tb_xoff_drain`` dropped 180
+frames and ``tb_xoff_views`` found 5 and 2 mismatches, where
+``tb_classifier`` passed. A buffer that reports only the positive changes
+fails the buffer bench's per-destination compare, and one whose
+``tier2_change_valid`` takes no reset fails its four-state run.
 
 ``tb_xoff_views`` in ``tb/unit/buffer`` (``make views``, run by bench-buffer)
-connects the real buffer and classifier and measures the reverse order of the
-two XOFF views of rule (c), the case that loosens the rule (:doc:`rates`). It
-fails when either order of the views is never reached or when a window in the
-reverse order is longer than 64 cycles. Run with a limit of 40 cycles it
-failed on windows of 62 cycles (XON) and 41 cycles (XOFF), and with a single
-change it failed because neither order was reached.
+connects the real buffer and classifier under 64-byte frames to 31
+destinations, with 200 XOFF changes of destination 31, which holds 840
+tier-2 cells. At every admission decision it requires the backlog that rule
+(c) judges to equal the units less the tier-2 cells in the buffer's queues,
+over the destinations free in the classifier's held state. That state is
+taken two cycles before the read step, because a flip reaches both sums two
+cycles after it, and the queues four cycles before, the time a queue update
+takes to reach the classifier's copy. Each run checks 32,002 decisions with
+no mismatch, and a delay one cycle off either way fails with 23 to 90
+mismatches.
 
 State at release 1.0
 --------------------

@@ -26,9 +26,11 @@ reset or a PLL A unlock sends no stale cell, eight ports of short frames
 into one context are admitted at line rate, the flush scanner sweeps four
 contexts a cycle so the close margin falls from 36 to 24 ticks, a partial
 cell's close threshold counts only the sendable cells due before it, so short
-frames over 128 contexts in strict turn are admitted, also while a
-destination is held or a released backlog drains, a drain ends at 30
-queued cells, every flow-control word event is counted, a priority-tagged
+frames over 128 contexts in strict turn are admitted, also while
+destinations are held or a released backlog drains, rule (c) of admission
+takes both of its sums from one view of XOFF, so a destination's XOFF
+changes cost the others no frame, a drain ends at 30 queued cells, every
+flow-control word event is counted, a priority-tagged
 frame takes its port's VLAN, the four-state run starts from defined scanner
 flops, and the flow-control clock route is locked and checked on every
 seed.
@@ -105,78 +107,84 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-Release 1.2.1 (RTL and flow of commit 1a8b35d, run 25 in `runs/`) is the
+Release 1.2.1 (RTL and flow of commit 3ad36af, run 26 in `runs/`) is the
 current release. It repairs release 1.2 without new function (see the
-introduction). VERSION reads 0x00010201, BUILD_ID 0xD082FA9C and FEATURES
-0x1F. The table gives the state of main from run 25: place and route, the
+introduction). VERSION reads 0x00010201, BUILD_ID 0x55AB59E2 and FEATURES
+0x1F. The table gives the state of main from run 26: place and route, the
 four-state and gate-level runs, the unit sizes and the models on a clean
-clone of 1a8b35d with an empty `build/`, and the simulation checks on a
-clean clone of 14d2d72, which adds scenarios, the close threshold bench and
-documents and changes no RTL, constraint or flow file. Later commits change
-tests, benches, the planted-fault script, documents and run records only, so
-BUILD_ID is the same. No ECO or layout
-patch was used, and none is kept in the tree.
+clone of 00e2cc9 with an empty `build/`, and the full-rate runs and coverage
+on a second clean clone of it. 00e2cc9 adds the release scenarios to
+3ad36af. Later commits change benches, documents and run records only, so
+BUILD_ID is the same. No ECO or layout patch was used, and none is kept in
+the tree.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 25 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds | run 25: core_clk 93.9, 92.5, 93.1 and 93.4 MHz on seeds 1 (committed) to 4 against 90 (known issue 1); tx_clk 198.8 to 213.2 against 150; fc_rx_clk 162.8 to 185.5 against 150; host_clk 141.0 to 156.2 against 50; no hold violation |
-| Every clock on a global network | met on every seed | run 25, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 26 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | **not met**: the committed seed misses core_clk, the three others meet every clock | run 26: core_clk 85.1 (seed 1, committed), 93.4, 92.3 and 97.2 MHz on seeds 2 to 4 against 90 (known issue 1); tx_clk 169.4 to 193.8 against 150; fc_rx_clk 156.9 to 178.3 against 150; host_clk 130.9 to 136.8 against 50; no hold violation |
+| Every clock on a global network | met on every seed | run 26, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1 to 4 of run 25; least margin host_clk to core_clk, 8.94 ns against 11.1 ns |
-| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 25: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
-| Bitstream packs | met | run 25, seed 1 (1,463,808 bytes) |
-| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` on a clean clone of 1251a66 with an empty HOME |
-| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 46 of 46 at reset values and 46 of 46 with both features on | `make tb-release` in run 25: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of another destination while one or two destinations are held, one is held from 40 us in or 34 times, or a released backlog drains (fourteen scenarios); 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; drains ending at most 6.69 us after their burst against 21.9 us; five board resets with training first after each; worst latency 14.19 us |
-| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 25 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on the seeds that met timing | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 2 to 4 of run 26; least margin host_clk to rgmii_rxc[4], 5.67 ns against 8.0 ns. Seed 1 was not checked, since it missed core_clk |
+| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 26: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
+| Bitstream packs | met | run 26, seed 1 (1,462,243 bytes) |
+| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` (CI_FIGURE) |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 56 of 57 at reset values with one listed miss, and 57 of 57 with both features on | `make tb-release` in run 26: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of a destination never held while one, two or eight destinations are held, one is held from 40 us in or 34 times, 28 are held at the queue's peaks, or a released backlog drains (twenty-one scenarios); 64-byte frames to eight destinations with no drop through 40 XOFF changes of a destination holding about 630 tier-2 cells; 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; five board resets with training first after each; worst latency 14.19 us. `full_65_128ctx_turns_held_peaks_idle` fails on the hold checker at reset values (known issue 4) |
+| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 26 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 25 |
-| Short four-state run shows no unknown control output | passes | `make fourstate` in run 25: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 25: 1,316 of 1,323 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
-| Protocol models | pass | `make model` in run 25: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
-| Designer benches | pass | `make benches` in run 25, among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle); each of its 11 planted changes fails it (`make -C tb/unit/packer ahead_planted`) |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 26 |
+| Short four-state run shows no unknown control output | passes | `make fourstate` in run 26: smoke_short, phy_absent_short and smoke_short_features under Icarus |
+| 90 % line coverage of the RTL by the testbench | COVERAGE_STATE | COVERAGE_EVIDENCE |
+| Protocol models | MODEL_STATE | MODEL_EVIDENCE |
+| Designer benches | BENCH_STATE | BENCH_EVIDENCE |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 1251a66 (29 planted, 0 not caught) |
+| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` (MUTANT_FIGURE) |
 | Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
-| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 25 reports each unit's growth against run 24 (`runs/25-held-destinations`, known issue 17) |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 26 reports each unit's growth against run 25 (`runs/26-one-view-and-bulk-moves`, known issue 17) |
 
 ## Known issues
 
-1. **Core clock margin is thin.** Run 25 meets 90 MHz on all four seeds
-   with 92.5 to 93.9 MHz, a margin of 2.8 to 4.3 %. The worst core paths are
-   the close threshold unit's `base` into a handover's thermometer code
-   (seed 1, 2.53 ns logic and 8.13 ns routing, out to the edge of the
-   device), the buffer's queue lookup from `lookup_context` into `op_tier2`
-   (seed 2, 2.02 and 8.80 ns) and the free-list RAM into `ptr_fatal` (seeds
-   3 and 4, 5.16 and 5.58 ns), so most of them are wire. Run 24 met 94.9,
-   97.0 and 97.9 MHz on three seeds and missed by 0.33 MHz on seed 2, and
-   runs 18 and 23 showed how far a seed can fall when logic shared with the
-   flush scanner is placed beside it at the edge of the device (81.1, 74.5,
-   90.2 and 88.2 MHz).
-2. **The buffer alone misses its out-of-context aim.** 101.3, 103.8 and
-   98.1 MHz on seeds 1 to 3 against 120 MHz on the RTL of run 25, against
-   107.5, 103.9 and 111.1 MHz for the buffer of run 24, limited by the queue
-   operation's writes into the head LUT RAMs and by the totals cursor, all
-   mostly wire (`runs/25-held-destinations`). A trial that moved the queue
-   events' bucket select a stage later did no better across seeds. Run 14
-   gave 105.5 and 113.4 MHz, limited by scheduler paths from `t2_context`
-   into `take_drop` and the tree into `next_single` (`doc/buffer.rst`). The
-   packer alone reaches 109.9 MHz against the same aim, limited by the
-   placement stage.
+1. **The committed seed misses the core clock.** Run 26 reaches 85.1 MHz
+   on seed 1, the committed seed, against 90, and 93.4, 92.3 and 97.2 MHz
+   on seeds 2 to 4, where run 25 met 93.9, 92.5, 93.1 and 93.4 MHz on the
+   same seeds. Seed 1's worst path runs from the packer's `p1_beat` through
+   the P2 next-state logic into `p2_state` (2.02 ns logic and 9.73 ns
+   routing), and passes through none of the logic that run 26 changed. The
+   other seeds' worst paths are packer (`issue_last` into `beat_mem`, 2.02
+   and 8.69 ns, and `p3_base` into `p4_header_b`, 3.20 and 7.09 ns) and
+   buffer paths (the transmit FIFO's synchronised read pointer into
+   `take_drop`, 2.02 and 8.81 ns), mostly wire as well. No attempt was made
+   to restore seed 1 in this release. Runs 18 and 23 showed the same spread
+   when logic is placed at the edge of the device (81.1, 74.5, 90.2 and
+   88.2 MHz), and run 24 missed by 0.33 MHz on seed 2. With the committed
+   seed failing, the sign-off of the requirements is not met by run 26.
+2. **The buffer and the packer alone miss their out-of-context aim.** On
+   the RTL of run 26 the buffer reaches 103.4, 110.8 and 105.9 MHz on seeds
+   1 to 3 against 120 MHz, up from 101.3, 103.8 and 98.1 MHz in run 25 now
+   that it no longer sums tier-2 cells, limited by the queue operation's
+   writes into the head LUT RAMs and by the totals cursor, all mostly wire.
+   Run 14 gave 105.5 and 113.4 MHz, limited by scheduler paths from
+   `t2_context` into `take_drop` and the tree into `next_single`
+   (`doc/buffer.rst`). The packer reaches 111.4 and 108.4 MHz on seeds 1 and
+   2 (109.9 MHz on seed 1 in run 25), limited by the scanner's
+   `sweep_index` and the placement stage. The classifier meets its aim at
+   128.1 and 130.3 MHz (`runs/26-one-view-and-bulk-moves`).
 3. **The buffer is larger than estimated.** 6,153 and 6,851 LUTs for the
    buffer and the scheduler against 4,500 and 3,500 (run 17), mostly the 127
    tree multiplexers of 23 bits in the scheduler. The estimates are not
    targets. The buffer's figure moves by about 400 LUTs between syntheses
    whose buffer RTL is the same.
-4. **Admission in the reverse order of the two XOFF views.** When the buffer
-   sees an XON first, or the classifier an XOFF first, rule (c) is loosened
-   by the destination's tier-2 cells for up to 62 cycles (`tb_xoff_views`).
-   A change of XOFF for a destination with many tier-2 cells while the
-   backlog sits at its limit could then push frames past the 15 us bound, by
-   up to 1.5 us with 64-byte frames and 12.3 us with long frames waiting at
-   every port (`doc/rates.rst`). The bench saw 12 units admitted in one
-   window, 5 beyond the limit's margin. No top-level run makes such a change
-   at the limit, and the design is not changed.
+4. **The hold checker counts sweep steps that the scanner does not take.**
+   `full_65_128ctx_turns_held_peaks_idle` fails at reset values, as a listed
+   miss, on the hold checker: at the end of its traffic an idle request got
+   no idle close within 64 steps while context 1 had been eligible for 778.
+   A trace of the scanner showed a run of deadline closes, one every three
+   cycles, while the queue emptied. The scanner holds its sweep from a
+   deadline close's raise to the cycle after its take, and the checker
+   counts the take cycle and the one after it as steps, so its count ran
+   ahead of the sweep. The request came before the scanner's round had
+   ended and found no candidate, which the packer page allows. The checker
+   is not changed in this release, and the same scenario passes with both
+   features on.
 5. **The drain costs throughput in overload.** With 117-byte frames over
    128 contexts in turn (`full_117_128ctx_turns`) run 25 carried 18.47 M
    cells/s and dropped 15.4 % at reset values (18.47 M and 15.7 % with both
@@ -207,7 +215,7 @@ patch was used, and none is kept in the tree.
    window scan, the PRESENT check and the lane test's stop and relink checks
    read the RTL hierarchy, so they run at RTL only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took 9 minutes in run 25 beside the other stages. The close threshold
+    took BENCH_MINUTES in run 26 beside the other stages. The close threshold
     bench's planted changes (`ahead_planted`) run only by hand.
 11. **Lane test corner cases.** LANE_TEST set and cleared within one slot,
     before any pattern slot has gone out, lowers `link_up_tx` for a few
@@ -256,13 +264,15 @@ patch was used, and none is kept in the tree.
 17. **The close thresholds by deadline are large.** `hs_packer_ahead` and
     the scanner's per-bank threshold selects took the packing engine from
     9,085 to 14,856 LUTs and from 2,704 to 4,869 flops (run 25 against run
-    19), and the whole design to 51,213 LUTs flat. Most of it is the 32 later
-    counts of 12 bits with their shift and step, and the five pipeline stages
-    of 16 thresholds. Leaving out the blocked cells added 68 LUTs and 67 flops
-    to the packer and 69 LUTs and 54 flops to the buffer (run 25 against run
-    24). The estimates of the requirements are not targets, and the device
-    has room, but a narrower design (fewer near buckets, counts held in LUT
-    RAM) was not tried.
+    19). Most of it is the 32 later counts of 12 bits with their shift and
+    step, and the five pipeline stages of 16 thresholds. Taking bulk moves
+    off every count in place of the moved sums left the packer at 14,903
+    LUTs and 4,862 flops in run 26. The classifier's tier-2 copies took it
+    from about 2,750 to 3,374 LUTs and from about 1,710 to 2,210 flops, and
+    the buffer fell to 6,432 LUTs and 5,625 flops. The whole design is 51,587
+    LUTs flat (run 26). The estimates of the requirements are not targets,
+    and the device has room, but a narrower design (fewer near buckets,
+    counts held in LUT RAM) was not tried.
 18. **Three approximations in the close thresholds.** A tail falls due in
     the order of its deadline only up to the change of the counts in the two
     cycles between the thresholds and the scanner's judge stage, and a tail
@@ -271,13 +281,17 @@ patch was used, and none is kept in the tree.
     Both can only shift a close by a few cycles, and the second matters only
     with more than 320 sendable cells (`doc/packer.rst`, found by reading, not
     shown by a run). Tier-1 cells that leave the sendable count in bulk, when
-    their destination is held or they turn tier 2, still count as due before
-    every tail for 33 to 64 buckets (47 to 91 us), because their deadlines
-    are not known then. With short frames a destination seldom has more than
-    two such cells (`full_65_128ctx_turns_held_late` moved one or two, and
-    `_held_flap` at most three at once), but a destination held with a long
-    queue of tier-1 cells shortens every hold by 0.625 ticks a cell for that
-    time. No run holds such a destination while short frames run in step.
+    their destination is held or they turn tier 2, come without their
+    deadlines. Their number is taken off every later count, so they still
+    count against a tail that was open at the hold and is due after them, by
+    up to the number moved, until that tail closes, and a cell that rejoins
+    the sendable count at a release counts against every tail until it is
+    sent. The count so stays an upper bound, but it is not the count of the
+    sendable cells due before the tail that the rates page defines. An exact
+    count needs each destination's cells per deadline bucket, which the
+    unit does not keep. `full_65_128ctx_turns_held_peaks` to `_6`, with 28
+    destinations held at the queue's peaks, drop no frame of another
+    destination in run 26.
 19. **The classifier's guard is not seen at the ports.** After a frame is
     sent to the packer, the classifier keeps its context from the next
     candidate for three cycles, until the packer's busy flag can show it. A
