@@ -81,8 +81,8 @@ the close threshold distances and the classifier's guard in every run, and
 synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit 1251a66 with an empty HOME it took 16 minutes (927 s), and
-24 minutes (1,410 s) on 14d2d72 beside the release runs of run 25.
+of commit 749932f with an empty HOME it took 19 minutes (1,114 s) beside the
+coverage runs of run 26.
 
 ## Full-size runs
 
@@ -127,17 +127,17 @@ the tree.
 | Clock crossings listed, synchronised and bounded in the routed delays | met on the seeds that met timing | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 2 to 4 of run 26; least margin host_clk to rgmii_rxc[4], 5.67 ns against 8.0 ns. Seed 1 was not checked, since it missed core_clk |
 | Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 26: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
 | Bitstream packs | met | run 26, seed 1 (1,462,243 bytes) |
-| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` (CI_FIGURE) |
+| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` on a clean clone of 749932f with an empty HOME |
 | Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 56 of 57 at reset values with one listed miss, and 57 of 57 with both features on | `make tb-release` in run 26: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of a destination never held while one, two or eight destinations are held, one is held from 40 us in or 34 times, 28 are held at the queue's peaks, or a released backlog drains (twenty-one scenarios); 64-byte frames to eight destinations with no drop through 40 XOFF changes of a destination holding about 630 tier-2 cells; 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; five board resets with training first after each; worst latency 14.19 us. `full_65_128ctx_turns_held_peaks_idle` fails on the hold checker at reset values (known issue 4) |
 | Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 26 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
 | Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 26 |
 | Short four-state run shows no unknown control output | passes | `make fourstate` in run 26: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | COVERAGE_STATE | COVERAGE_EVIDENCE |
-| Protocol models | MODEL_STATE | MODEL_EVIDENCE |
-| Designer benches | BENCH_STATE | BENCH_EVIDENCE |
+| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 26: 1,321 of 1,328 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
+| Protocol models | pass | `make model` in run 26: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
+| Designer benches | pass | `make benches` on a clean clone of 749932f (same RTL as run 26), among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle) and `tb_xoff_views`, which checks the backlog of rule (c) against the buffer's queues at every decision; each of the close threshold bench's 13 planted changes fails it (`make -C tb/unit/packer ahead_planted`) |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` (MUTANT_FIGURE) |
+| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 749932f (29 planted, 0 not caught) |
 | Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
 | No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 26 reports each unit's growth against run 25 (`runs/26-one-view-and-bulk-moves`, known issue 17) |
 
@@ -186,7 +186,7 @@ the tree.
    is not changed in this release, and the same scenario passes with both
    features on.
 5. **The drain costs throughput in overload.** With 117-byte frames over
-   128 contexts in turn (`full_117_128ctx_turns`) run 25 carried 18.47 M
+   128 contexts in turn (`full_117_128ctx_turns`) run 26 carried 18.47 M
    cells/s and dropped 15.4 % at reset values (18.47 M and 15.7 % with both
    features on). Before admission had a drain the same traffic carried
    18.72 M cells/s and dropped 13.9 %. A drain drops every frame while the
@@ -215,7 +215,7 @@ the tree.
    window scan, the PRESENT check and the lane test's stop and relink checks
    read the RTL hierarchy, so they run at RTL only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took BENCH_MINUTES in run 26 beside the other stages. The close threshold
+    took 8 minutes on 749932f beside the other stages. The close threshold
     bench's planted changes (`ahead_planted`) run only by hand.
 11. **Lane test corner cases.** LANE_TEST set and cleared within one slot,
     before any pattern slot has gone out, lowers `link_up_tx` for a few

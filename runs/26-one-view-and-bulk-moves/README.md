@@ -87,13 +87,13 @@ through two registers before both sums, which gave 128.1 MHz.
 
 | Check | Result |
 |---|---|
-| `bash .ci/run` | CI_RESULT |
+| `bash .ci/run` | passed in 1,114 s on a clean clone of 749932f (this commit's RTL, with the benches and documents) with an empty HOME, beside coverage: 73 of 73 CI scenarios, 238 model unit tests, 19 planted faults caught and 10 equivalent |
 | `make tb-release` | 56 of 57 at reset values with `full_65_128ctx_turns_held_peaks_idle` as a listed miss, and 57 of 57 with both features on; worst latency 14.14 and 14.19 us |
 | `make fourstate` | smoke_short, phy_absent_short and smoke_short_features pass under Icarus |
 | `make gate` | smoke and smoke_features pass on the synthesized netlist |
-| `make model` | MODEL_RESULT |
-| `make benches` | BENCH_RESULT |
-| `make coverage` | COVERAGE_RESULT |
+| `make model` | no error: link 356,249 states (13 s), packer 1,510,173 (25 s), liveness with one frame 64,059 (14 s) and with two frames 1,510,173 (276 s), hold 921,819 (21 s), same stamp 1,811,817 (45 s) |
+| `make benches` | passes in 493 s on a clean clone of 749932f; the close threshold bench checks 1,364,701 cycles (72,960,023 checks), `tb_xoff_views` 32,002 decisions per run with no mismatch, and `ahead_planted` (run by hand) fails each of its 13 planted changes |
+| `make coverage` | 99.5 % (1,321 of 1,328 line points, 73 CI and 57 release scenarios), lowest file `hs_rx_mac.sv` at 96.6 %, `hs_packer_ahead.sv` and `hs_buffer.sv` at 100 %, `hs_classifier.sv` at 99.3 % |
 
 | Scenario | Reset values | Both features on | Run 25 RTL (1a8b35d) |
 |---|---|---|---|
