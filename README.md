@@ -147,15 +147,19 @@ the tree.
    on seed 1, the committed seed, against 90, and 93.4, 92.3 and 97.2 MHz
    on seeds 2 to 4, where run 25 met 93.9, 92.5, 93.1 and 93.4 MHz on the
    same seeds. Seed 1's worst path runs from the packer's `p1_beat` through
-   the P2 next-state logic into `p2_state` (2.02 ns logic and 9.73 ns
-   routing), and passes through none of the logic that run 26 changed. The
+   the 128-way select of `state_written` into `p2_state` (2.02 ns logic and
+   9.73 ns routing), and passes through none of the logic that run 26
+   changed. The
    other seeds' worst paths are packer (`issue_last` into `beat_mem`, 2.02
    and 8.69 ns, and `p3_base` into `p4_header_b`, 3.20 and 7.09 ns) and
    buffer paths (the transmit FIFO's synchronised read pointer into
-   `take_drop`, 2.02 and 8.81 ns), mostly wire as well. No attempt was made
-   to restore seed 1 in this release. Runs 18 and 23 showed the same spread
-   when logic is placed at the edge of the device (81.1, 74.5, 90.2 and
-   88.2 MHz), and run 24 missed by 0.33 MHz on seed 2. With the committed
+   `take_drop`, 2.02 and 8.81 ns), mostly wire as well. One attempt to
+   restore seed 1 registered the `state_written` lookup as the op enters P1
+   (run 27, not kept). The select then followed the beat queue's read, and
+   the seeds reached 80.1, 90.3, 89.8 and 88.7 MHz. Runs 18 and 23 showed
+   the same spread when logic is placed at the edge of the device (81.1,
+   74.5, 90.2 and 88.2 MHz), and run 24 missed by 0.33 MHz on seed 2. With
+   the committed
    seed failing, the sign-off of the requirements is not met by run 26.
 2. **The buffer and the packer alone miss their out-of-context aim.** On
    the RTL of run 26 the buffer reaches 103.4, 110.8 and 105.9 MHz on seeds

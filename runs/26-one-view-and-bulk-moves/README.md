@@ -55,7 +55,7 @@ Info:         TRELLIS_COMB:   58648/  83640    70%
 
 | Seed | Worst core path | Logic / routing |
 |---|---|---|
-| 1 | packer, `p1_beat` through the P2 next-state logic into `p2_state` | 2.02 / 9.73 ns |
+| 1 | packer, `p1_beat` through the 128-way select of `state_written` into `p2_state` | 2.02 / 9.73 ns |
 | 2 | packer, `issue_last` into a write of `beat_mem` | 2.02 / 8.69 ns |
 | 3 | transmit FIFO's read pointer synchroniser into the scheduler's `take_drop` | 2.02 / 8.81 ns |
 | 4 | packer placement stage, `p3_base` into `p4_header_b` | 3.20 / 7.09 ns |
@@ -126,8 +126,8 @@ total and the tier-2 half of its count RAMs.
 
 ## Not run or not met
 
-Sign-off is not met: the committed seed misses core_clk by 4.9 MHz, and no
-attempt to restore it was made in this run. The crossing bounds were checked
+Sign-off is not met: the committed seed misses core_clk by 4.9 MHz. Run 27
+records the one attempt to restore it, which was not kept. The crossing bounds were checked
 on seeds 2 to 4 only. `make ooc` was run for the packer, the buffer and the
 classifier only. The window scans, the PRESENT check and the lane stop checks
 need the RTL hierarchy, so they have no gate-level run. Nothing has run on
