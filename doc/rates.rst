@@ -258,9 +258,10 @@ queue short enough (rule (c)). A partial cell is closed when
 
 which leaves the link time of the cells queued ahead (0.6 ticks each, 5/8 in
 the threshold) plus a fixed margin for everything else. The scheduler sends
-the earliest deadline first, so ``ahead`` counts only the sendable cells whose
-deadline is not later than the cell's, in buckets of 16 ticks, and cells fall
-due in the order of their deadlines (close threshold, :doc:`packer`). A cell
+the earliest deadline first, so ``ahead`` is an upper bound of the sendable
+cells whose deadline is not later than the cell's, in buckets of 16 ticks
+(close threshold, :doc:`packer`), and cells fall due in the order of their
+deadlines. A cell
 with an earlier deadline that closes later would be sent ahead of the closed
 one, and the order keeps that to the cells of one sweep, which the margin
 below allows for.
@@ -353,8 +354,12 @@ port clocks and the first context, and none of them drops a frame. ``full_65_128
 not fill in step.
 
 The cells of a held destination and the tier-2 cells of a released backlog
-are never sent ahead of a tier-1 tail, so they count against no hold
-either, although their deadlines are early or past. Counted against every
+are never sent ahead of a tier-1 tail. Cells queued while their destination
+is held, or as tier 2, count against no hold while they stay so, although
+their deadlines are early or past. Tier-1 cells held or turned tier 2 after
+they were queued still count against the tails open at that time until those
+close, and cells that rejoin at a release count against every tail until
+they are sent. Counted against every
 tail, a destination held through the pattern or a backlog of 24 long frames
 released just before it made the round run away as above, and about 120
 frames of the other destinations were dropped. ``full_65_128ctx_turns_held``
@@ -753,8 +758,8 @@ A hold ``h`` can act before the deadline close only while
 
 because an idle close needs ``slack <= cfg_budget - h`` and the deadline close
 takes the cell once ``slack <= cfg_close_margin`` plus the queue term, where
-``ahead`` counts the sendable cells due before the cell (close threshold,
-:doc:`packer`). With
+``ahead`` is the close threshold's count (an upper bound of the sendable
+cells due before the cell, :doc:`packer`). With
 the defaults (165 and 24) any hold of 141 ticks (12.5 us) or more acts as an
 infinite hold, and the largest value, 511, does so at any queue depth. A hold
 of 60 ticks (5.3 us) acts as an infinite hold once more than 129 sendable

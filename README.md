@@ -25,7 +25,8 @@ a receive-port reset flushes the frames waiting in the port FIFO, a board
 reset or a PLL A unlock sends no stale cell, eight ports of short frames
 into one context are admitted at line rate, the flush scanner sweeps four
 contexts a cycle so the close margin falls from 36 to 24 ticks, a partial
-cell's close threshold counts only the sendable cells due before it, so short
+cell's close threshold counts, as an upper bound, the sendable cells due
+before it, so short
 frames over 128 contexts in strict turn are admitted, also while
 destinations are held or a released backlog drains, rule (c) of admission
 takes both of its sums from one view of XOFF, so a destination's XOFF
@@ -234,7 +235,8 @@ the tree.
     Release 1.2.1 moves it further: a frame of a busy context is handed over
     in the cycle the context is released, the scanner sweeps four contexts a
     cycle with a close margin of 24 ticks, a partial cell's close threshold
-    counts only the sendable cells due before it, and the scanner's copy write
+    counts an upper bound of the sendable cells due before it (known issue
+    18), and the scanner's copy write
     and take are registered, so tails close at other times. Every scenario
     that passed before passes and the worst latencies stay within the bound,
     but the plan asks for the release 1.1.1 stream with every new setting at
@@ -290,8 +292,8 @@ the tree.
     count against a tail that was open at the hold and is due after them, by
     up to the number moved, until that tail closes, and a cell that rejoins
     the sendable count at a release counts against every tail until it is
-    sent. The count so stays an upper bound, but it is not the count of the
-    sendable cells due before the tail that the rates page defines. An exact
+    sent. The count so stays an upper bound of the sendable cells due before
+    the tail, as the rates page states, and not the exact count. An exact
     count needs each destination's cells per deadline bucket, which the
     unit does not keep. `full_65_128ctx_turns_held_peaks` to `_6`, with 28
     destinations held at the queue's peaks, drop no frame of another
