@@ -89,6 +89,10 @@ module hs_packer
   logic stall;
   logic advance;
 
+  // The state memory is cleared after reset, one context a cycle
+  logic       state_clear;
+  logic [6:0] state_clear_ctx;
+
   assign advance = !stall;
 
   // Frame table
@@ -274,7 +278,7 @@ module hs_packer
       data_wr      <= data_wr + 4'(arrive_valid[2]);
       data_rd      <= data_rd + 4'(data_pop);
       beats_out    <= beats_out + 5'(issue) - 5'(data_pop);
-      queue_open   <= beats_out + 5'(issue) - 5'(data_pop) < 5'(QUEUE_DEPTH - 1);
+      queue_open   <= beats_out + 5'(issue) - 5'(data_pop) < 5'(QUEUE_DEPTH - 1) && !state_clear;
       arrive_valid <= {arrive_valid[1:0], issue};
     end
 
@@ -321,10 +325,12 @@ module hs_packer
   logic               p1_same;
   logic [1:0]         p1_full;
 
-  // LUT RAM, because an EBR output would sit inside the P2 update loop
+  // LUT RAM, because an EBR output would sit inside the P2 update loop.
+  // Every entry is cleared before the first op enters P1, so P1 takes the
+  // memory output as it is and no select of per-context flags lies between
+  // P1 and P2.
   (* ram_style = "distributed" *)
   ctx_state_t         state_mem [NUM_CONTEXTS];
-  logic [NUM_CONTEXTS-1:0] state_written;
   logic [2*NUM_CONTEXTS-1:0] slot_full;
   logic               drain_clear_valid;
   logic [7:0]         drain_clear_slot_id;
@@ -371,10 +377,8 @@ module hs_packer
   always_comb begin
     if (p3_valid && p3_ctx == p1_beat.ctx)
       p1_state = p3_state;
-    else if (state_written[p1_beat.ctx])
-      p1_state = p1_memory;
     else
-      p1_state = '0;
+      p1_state = p1_memory;
 
     p1_same = p2_valid && p2_ctx == p1_beat.ctx;
     p1_full = full_copy(p1_beat.ctx);
@@ -464,10 +468,9 @@ module hs_packer
   endfunction
 
   // Compare each source of the P1 state before the bypass select, so the
-  // compare does not wait for the state_written lookup
+  // compare does not wait for the select
   assign p1_needs  = p3_valid && p3_ctx == p1_beat.ctx ? slot_needs(p3_state.fill, p3_state.slot, p1_limit)
-                   : state_written[p1_beat.ctx]        ? slot_needs(p1_memory.fill, p1_memory.slot, p1_limit)
-                   : 2'b01;
+                   : slot_needs(p1_memory.fill, p1_memory.slot, p1_limit);
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -640,14 +643,22 @@ module hs_packer
   assign data_pop = p3_beat;
 
   always_ff @(posedge core_clk)
-    if (p3_valid)
+    if (state_clear)
+      state_mem[state_clear_ctx] <= '0;
+    else if (p3_valid)
       state_mem[p3_ctx] <= p3_state;
 
+  // The clear takes 128 cycles after reset. The issue arbiter keeps the
+  // beat queue shut meanwhile, and the scanner raises no close before P3
+  // has opened a cell, so P3 writes nothing during the clear.
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst)
-      state_written <= '0;
-    else if (p3_valid)
-      state_written[p3_ctx] <= 1'b1;
+    if (core_rst) begin
+      state_clear     <= 1'b1;
+      state_clear_ctx <= '0;
+    end else if (state_clear) begin
+      state_clear     <= state_clear_ctx != 7'(NUM_CONTEXTS - 1);
+      state_clear_ctx <= state_clear_ctx + 7'd1;
+    end
 
   // Cells opened per frame and the reservation surplus
   logic [5:0] frame_cells [NUM_PORTS];
@@ -828,6 +839,11 @@ module hs_packer
         (p2_same ? waits_for_slot(p3_state.fill, p3_state.slot, p2_limit, p2_full)
                  : waits_for_slot(p2_state.fill, p2_state.slot, p2_limit, p2_full))))
       $error("slot stall %b differs from the fill compare", stall);
+
+  // No op enters P1 before the state memory is cleared
+  always @(posedge core_clk or posedge core_rst)
+    if (!core_rst && state_clear && (select_beat || select_close))
+      $error("op entered P1 while the state memory was cleared, at context %0d", state_clear_ctx);
 
   // No idle close of a light cell younger than its hold
   // The check judges the cell with the settings in force when P2 closes it,
