@@ -14,7 +14,10 @@ Everything runs on ``core_clk`` and is reset by ``core_rst``. While
 ``core_rst`` is asserted ``frm_ready``, ``rd_en``, ``cw_valid`` and every event
 output stay low. A reset drops the open cells, the queued cells and the frames
 in progress. It returns no reservation, so it must be applied together with
-the classifier and the buffer.
+the classifier and the buffer. After a reset the packer clears its state
+memory, one context a cycle for 128 cycles (1.4 us), and keeps the beat queue
+shut until the clear ends. Frames admitted meanwhile wait with their data in
+the port FIFOs.
 
 Ports
 -----
@@ -139,8 +142,12 @@ stages in order, one stage a cycle, and never overtake each other.
    =====  ===========  =======================================  ==========================================
 
 The state memory and the scanner copy are LUT RAM with a combinational read
-and a write at the end of the cycle. The data queue is popped by a beat in P3,
-which is always at least one cycle after its word arrived.
+and a write at the end of the cycle. LUT RAM has no reset, so the state
+memory is written with zeros, one entry a cycle, in the 128 cycles after
+reset, and no op enters P1 before then. P1 therefore takes the memory output
+as it is, and the only select between the memory and the P2 register is the
+bypass from P3. The data queue is popped by a beat in P3, which is always at
+least one cycle after its word arrived.
 
 Context state
 -------------
@@ -659,7 +666,9 @@ Simulation builds (``SYNTHESIS`` undefined) report these hazards with
 * the drain reads a row of a column in the cycle in which P5 writes it.
 
 A fourth check compares the registered slot stall with the fill compare it
-replaces, in every cycle out of reset.
+replaces, in every cycle out of reset. Another fires when an op enters P1
+while the state memory is still being cleared; it fired on a copy whose
+clear never ends and whose beat queue is not shut during it.
 
 Release 1.1 adds a fifth, for the hold: an idle close that closes a lightly
 filled cell whose age is below ``cfg_hold[k]``, judged by the threshold, hold
@@ -747,6 +756,20 @@ Most of the 238 new flops are the per-bank copies of the test stage (slack,
 deadline, fill and flags) and the new judge stage, and most of the new carry
 pairs are the four slack, due and age compares and the six deadline orders
 of a step.
+
+On the full device, P2 takes the P1 state read under the stall in the same
+cycle, so that read must not hang on flops that the placer can put far from
+P1 and P2. The state memory is LUT RAM, and its 32 data bits tie it to P2
+and P3. It has no flags for entries not yet written, since it is cleared
+after reset (Pipeline). The 256 slot flags are flops behind a 128-way
+select and have few nets to the rest of the packer, so the placer puts them
+near an edge of the device (their median lies between columns 5 and 33
+and rows 49 and 90 on the four seeds of run 29).
+Their select ends in ``p2_full``, so only the stall, one LUT level after
+``p2_full``, crosses that distance, and no worst path of run 29 runs through
+them. Holding the loop's flops and LUTs in a fixed region took the P3
+registers with them, away from the placement stage, and moved the long wire
+onto the P3 to P4 path (run 28).
 
 Verification status
 -------------------
