@@ -13,7 +13,7 @@ the test or run that covers it, by its name in :doc:`verification`, and the
 make target of ``make release`` that runs it. The ``tb-ci`` and
 ``model-test`` targets run as part of ``make test``.
 
-The states are those of run 26 in ``runs/``, the release 1.2.1 run, from the
+The states are those of run 29 in ``runs/``, the release 1.2.1 run, from the
 CI set, both passes of the full-rate runs, the four-state and gate-level
 runs, the designer benches, the Murphi models and the unit tests.
 
@@ -302,6 +302,8 @@ frames of the destinations never held at reset values, ``_held_peaks_2`` to
 features on. ``full_64_xoff_backlog_flap`` to ``_3`` dropped 70 to 84 frames
 and ``full_65_128ctx_turns_flap_8`` one or two frames of destinations never
 held, in both passes.
+Row W13 comes from the place and route of run 26 (RTL of commit 3ad36af),
+whose committed seed missed core_clk.
 
 .. table:: Release 1.2.1 review findings
 
@@ -324,8 +326,8 @@ held, in both passes.
         every 12 cycles against 7.6 needed, and 40 %              handed over in the first cycle the
         of the frames are dropped.                                context is free.
    W4   65-byte frames over 128 contexts in strict      high      A partial cell's close threshold    full_65_128ctx_turns,   tb-release   passing
-        turn. An in-step round closes two cells per               counts only the queued cells due    full_64_128ctx_turns,
-        frame, the queue shortens every hold, tails               before it, in buckets of 16 ticks,  full_65_128ctx_phase,
+        turn. An in-step round closes two cells per               counts an upper bound of the cells  full_64_128ctx_turns,
+        frame, the queue shortens every hold, tails               due before it, in 16-tick buckets,  full_65_128ctx_phase,
         close unmerged and a drain drops every frame              and cells fall due in deadline      full_65_128ctx_phase\_
         for 10.5 us.                                              order. The round's late cells       2 and _3,
                                                                   leave before they are due ahead of  tb_packer_ahead
@@ -376,4 +378,10 @@ held, in both passes.
         in sendable but not in tier2_cells during each
         change, and 57 to 86 of 720 frames are
         dropped.
+   W13  The committed seed of the image of run 26       high      The state memory is cleared after   make full (committed    full, tb-ci  passing
+        misses core_clk at 85.1 MHz. P1 replaced the              reset, one context a cycle, with    seed), reset_core,
+        state entries not yet written by zero, looked             the beat queue shut, and P1 takes   reset_pin, seq_resets
+        up in 128 flags that the placer put at the                the memory output as it is. A
+        edge of the device, and the lookup crossed the            simulation check fires if an op
+        device twice between P1 and P2.                           enters P1 during the clear.
    ===  ==============================================  ========  ==================================  ======================  ===========  =======

@@ -1387,3 +1387,18 @@ over the CI runs and 13 of the full-rate runs, and core_clk met on all four
 seeds at 95.6 MHz or more. Run 16, the first attempt from commit efd88bb, met
 timing on all four seeds as well but could not build the four-state run,
 which led to the Icarus build in ``make lint``. Nothing has run on hardware.
+
+State at release 1.2.1
+----------------------
+
+Run 29 (commit 69febda) made the release checks from clean clones. The CI
+set, on a clean clone of b5a3f6e with the same RTL, passed 73 of 73 with 19 planted faults caught and 10 equivalent. The
+release passes gave 56 of 57 at reset values, with
+``full_65_128ctx_turns_held_peaks_idle`` failing on the hold checker as a
+listed miss, and 57 of 57 with both features on, with a worst latency of
+14.19 us. The gate-level and four-state runs passed, the designer benches
+passed, the models found no error and coverage was 99.5 %. core_clk met on
+all four seeds at 93.4 MHz or more, with hold and the crossing bounds on
+every seed. Runs 26 to 28 of the same release are kept in ``runs/``: run 26
+missed core_clk on the committed seed, and runs 27 and 28 were attempts at
+it that were not kept. Nothing has run on hardware.

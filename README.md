@@ -26,15 +26,15 @@ reset or a PLL A unlock sends no stale cell, eight ports of short frames
 into one context are admitted at line rate, the flush scanner sweeps four
 contexts a cycle so the close margin falls from 36 to 24 ticks, a partial
 cell's close threshold counts, as an upper bound, the sendable cells due
-before it, so short
-frames over 128 contexts in strict turn are admitted, also while
+before it, so short frames over 128 contexts in strict turn are admitted, also while
 destinations are held or a released backlog drains, rule (c) of admission
 takes both of its sums from one view of XOFF, so a destination's XOFF
 changes cost the others no frame, a drain ends at 30 queued cells, every
 flow-control word event is counted, a priority-tagged
 frame takes its port's VLAN, the four-state run starts from defined scanner
-flops, and the flow-control clock route is locked and checked on every
-seed.
+flops, the packer clears its state memory after reset so that its P1 read
+hangs on no flags placed apart, and the flow-control clock route is locked
+and checked on every seed.
 
 The design is described in `doc/`, starting at `doc/index.rst`. The cell,
 link and flow-control formats are in `doc/formats.rst`, the units and their
@@ -82,8 +82,8 @@ the close threshold distances and the classifier's guard in every run, and
 synthesis and packing of the whole design for the device.
 `bash .ci/run` installs what is missing, runs `make test` and then checks
 that each planted fault in `tests/mutants.tsv` is caught. On a clean clone
-of commit 749932f with an empty HOME it took 19 minutes (1,114 s) beside the
-coverage runs of run 26.
+of commit b5a3f6e with an empty HOME it took 26 minutes (1,540 s) beside the
+full-rate runs and coverage of run 29.
 
 ## Full-size runs
 
@@ -108,60 +108,65 @@ keyed by the content of its inputs. Each seed of place and route stops after
 
 ## Status
 
-Release 1.2.1 (RTL and flow of commit 3ad36af, run 26 in `runs/`) is the
+Release 1.2.1 (RTL and flow of commit 69febda, run 29 in `runs/`) is the
 current release. It repairs release 1.2 without new function (see the
-introduction). VERSION reads 0x00010201, BUILD_ID 0x55AB59E2 and FEATURES
-0x1F. The table gives the state of main from run 26: place and route, the
-four-state and gate-level runs, the unit sizes and the models on a clean
-clone of 00e2cc9 with an empty `build/`, and the full-rate runs and coverage
-on a second clean clone of it. 00e2cc9 adds the release scenarios to
-3ad36af. Later commits change benches, documents and run records only, so
-BUILD_ID is the same. No ECO or layout patch was used, and none is kept in
-the tree.
+introduction). VERSION reads 0x00010201, BUILD_ID 0xBD3607C8 and FEATURES
+0x1F. The table gives the state of main from run 29: place and route, the
+four-state and gate-level runs, the unit sizes, the models, the designer
+benches and the out-of-context runs on a clean clone of 69febda with an
+empty `build/`, and the full-rate runs and coverage on a second clean clone
+of it. Later commits change documents and run records only, so BUILD_ID is
+the same. No ECO or layout patch was used, and none is kept in the tree.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 26 |
-| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | **not met**: the committed seed misses core_clk, the three others meet every clock | run 26: core_clk 85.1 (seed 1, committed), 93.4, 92.3 and 97.2 MHz on seeds 2 to 4 against 90 (known issue 1); tx_clk 169.4 to 193.8 against 150; fc_rx_clk 156.9 to 178.3 against 150; host_clk 130.9 to 136.8 against 50; no hold violation |
-| Every clock on a global network | met on every seed | run 26, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
+| Whole function at full size: 8 ports, 128 contexts, 4,096 VLANs, 2,048 cells in 16 banks, 18 lanes, sequence number and hold, and the bring-up features of release 1.2 | built | `rtl/`, synthesised, placed and routed in run 29 |
+| Every clock met on the routed device with real pins, hold too, on the committed seed and one of three others | met on all four seeds; some figures fell against run 26 (known issue 1) | run 29: core_clk 93.4 (seed 1, committed), 97.0, 99.3 and 96.7 MHz against 90; tx_clk 190.9 to 216.7 against 150; fc_rx_clk 160.0 to 180.4 against 150; host_clk 128.7 to 137.4 against 50; receive clocks 158.2 to 211.8 against 125; no hold violation |
+| Every clock on a global network | met on every seed | run 29, `flow/timing_summary.py` fails a seed whose promoted clock got no global |
 | Every port with its pin and I/O standard, the same pins and clocks as release 1.0 | met | `constraints/holt_seg.lpf` unchanged since release 1.0, checked in CI against the bank plan and the published pin table |
-| Clock crossings listed, synchronised and bounded in the routed delays | met on the seeds that met timing | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 2 to 4 of run 26; least margin host_clk to rgmii_rxc[4], 5.67 ns against 8.0 ns. Seed 1 was not checked, since it missed core_clk |
-| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 26: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
-| Bitstream packs | met | run 26, seed 1 (1,462,243 bytes) |
-| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` on a clean clone of 749932f with an empty HOME |
-| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 56 of 57 at reset values with one listed miss, and 57 of 57 with both features on | `make tb-release` in run 26: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of a destination never held while one, two or eight destinations are held, one is held from 40 us in or 34 times, 28 are held at the queue's peaks, or a released backlog drains (twenty-one scenarios); 64-byte frames to eight destinations with no drop through 40 XOFF changes of a destination holding about 630 tier-2 cells; 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; five board resets with training first after each; worst latency 14.19 us. `full_65_128ctx_turns_held_peaks_idle` fails on the hold checker at reset values (known issue 4) |
-| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 26 |
+| Clock crossings listed, synchronised and bounded in the routed delays | met on every seed, the committed one among them | `flow/cdc_bounds.txt`, 44 pairs, all within bound on seeds 1 to 4 of run 29; least margin host_clk to core_clk on seed 4, 8.93 ns against 11.1 ns |
+| Interface timing budgets, assumed figures marked | written; RGMII and flow-control capture checked on every seed | `doc/pins.rst`; run 29: every RXC route locked with the same DCC and delay on every seed, worst RGMII slack 0.50 ns; `fc_rx_clk` on X123/Y46/RDCC0 over its dedicated route, 0.250 ns from pin to DCC on every seed, 0.92 ns setup and hold margin (`fc.txt`) |
+| Bitstream packs | met | run 29, seed 1 (1,467,625 bytes) |
+| Self-checking top-level testbench in CI | 73 of 73 pass, with the range checker in every run | `make tb-ci` in `bash .ci/run` on a clean clone of b5a3f6e (RTL of 69febda) with an empty HOME |
+| Full-rate runs show the stated rates and the 15 us bound, at reset values and with both features on | 56 of 57 at reset values with one listed miss, and 57 of 57 with both features on | `make tb-release` in run 29: 64- and 65-byte frames over 128 contexts in strict turn with no drop in five phases of the ports, and with no drop of a destination never held while one, two or eight destinations are held, one is held from 40 us in or 34 times, 28 are held at the queue's peaks, or a released backlog drains (twenty-one scenarios); 64-byte frames to eight destinations with no drop through 40 XOFF changes of a destination holding about 630 tier-2 cells; 117-byte frames over 128 contexts in turn at 18.47 M cells/s with 15.4 and 15.7 % dropped (bounds 18.39 M and 15.9 %); one context of 1,522-byte frames; 64- and 65-byte frames from all ports into one context with no drop; five board resets with training first after each; worst latency 14.19 us. `full_65_128ctx_turns_held_peaks_idle` fails on the hold checker at reset values (known issue 4) |
+| Release 1.1.1 behaviour at reset values | every earlier scenario passes; the cell stream moved (known issue 12) | run 29 |
 | Access in the first cycle after each reset, per domain, also with both features on | passes | `first_cycle`, `first_cycle_bridge`, `first_cycle_rx3`, `seq_first_cycle`, `seq_resets`, `ident_registers`, `tap_committed_capture`, `lane_resets`, `monitor_first_access` |
-| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 26 |
-| Short four-state run shows no unknown control output | passes | `make fourstate` in run 26: smoke_short, phy_absent_short and smoke_short_features under Icarus |
-| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 26: 1,321 of 1,328 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
-| Protocol models | pass | `make model` in run 26: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
-| Designer benches | pass | `make benches` on a clean clone of 749932f (same RTL as run 26), among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle) and `tb_xoff_views`, which checks the backlog of rule (c) against the buffer's queues at every decision; each of the close threshold bench's 13 planted changes fails it (`make -C tb/unit/packer ahead_planted`) |
+| Smoke test on the synthesized netlist | passes, at reset values and with both features on | `make gate` in run 29 |
+| Short four-state run shows no unknown control output | passes | `make fourstate` in run 29: smoke_short, phy_absent_short and smoke_short_features under Icarus |
+| 90 % line coverage of the RTL by the testbench | 99.5 % | `make coverage` in run 29: 1,322 of 1,329 Verilator line points over the CI and release sets; lowest file `hs_rx_mac.sv` at 96.6 % |
+| Protocol models | pass | `make model` in run 29: link 356,249 states, packer pipeline 1.5 M states (safety, and with liveness), hold 0.9 M and same stamp 1.8 M states, no error, each inside its own limit |
+| Designer benches | pass | `make benches` in run 29, among them the close threshold bench (1,364,701 cycles, 72,960,023 checks, the bound by the sendable cells checked every cycle) and `tb_xoff_views`, which checks the backlog of rule (c) against the buffer's queues at every decision; each of the close threshold bench's 13 planted changes fails it (`make -C tb/unit/packer ahead_planted`, run 26; the unit has not changed since) |
 | Reference model unit tests | 238 pass | `make model-test` in `bash .ci/run` |
-| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on 749932f (29 planted, 0 not caught) |
+| Planted faults caught by CI | 19 of 19, 10 more listed as equivalent | `tests/mutants.tsv`, `doc/verification.rst`, `bash .ci/run` on b5a3f6e (29 planted, 0 not caught) |
 | Design review table with a test or run per finding | every row covered and passing | `doc/design_review.rst` |
-| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; run 26 reports each unit's growth against run 25 (`runs/26-one-view-and-bulk-moves`, known issue 17) |
+| No unit grown by more than a tenth (the field upgrade) | met by release 1.1.1 | run 11. Releases 1.2 and 1.2.1 have no growth limit; runs 26 and 29 report each unit's size and growth (`runs/`, known issue 17) |
 
 ## Known issues
 
-1. **The committed seed misses the core clock.** Run 26 reaches 85.1 MHz
-   on seed 1, the committed seed, against 90, and 93.4, 92.3 and 97.2 MHz
-   on seeds 2 to 4, where run 25 met 93.9, 92.5, 93.1 and 93.4 MHz on the
-   same seeds. Seed 1's worst path runs from the packer's `p1_beat` through
-   the 128-way select of `state_written` into `p2_state` (2.02 ns logic and
-   9.73 ns routing), and passes through none of the logic that run 26
-   changed. The
-   other seeds' worst paths are packer (`issue_last` into `beat_mem`, 2.02
-   and 8.69 ns, and `p3_base` into `p4_header_b`, 3.20 and 7.09 ns) and
-   buffer paths (the transmit FIFO's synchronised read pointer into
-   `take_drop`, 2.02 and 8.81 ns), mostly wire as well. One attempt to
-   restore seed 1 registered the `state_written` lookup as the op enters P1
-   (run 27, not kept). The select then followed the beat queue's read, and
-   the seeds reached 80.1, 90.3, 89.8 and 88.7 MHz. Runs 18 and 23 showed
-   the same spread when logic is placed at the edge of the device (81.1,
-   74.5, 90.2 and 88.2 MHz), and run 24 missed by 0.33 MHz on seed 2. With
-   the committed
-   seed failing, the sign-off of the requirements is not met by run 26.
+1. **The core clock's margin rests on routing, and some clock figures
+   fell.** Run 29 (commit 69febda) meets every clock on all four seeds:
+   core_clk 93.4 (seed 1, committed), 97.0, 99.3 and 96.7 MHz against 90.
+   The packer's P1 state read hangs on no flags that the placer can put
+   apart from P1 and P2 (`doc/packer.rst`, Pipeline), where run 26 missed
+   at 85.1 MHz on the committed seed. The worst paths of run 29 are buffer paths
+   from the transmit side to the scheduler (seeds 1 and 2, 1.84 ns logic
+   and 8.87 ns routing, 1.48 and 8.83 ns), the drain into the buffer's
+   allocation (seed 3, 2.20 and 7.87 ns) and P3 into the held-copy update
+   (seed 4, 2.02 and 8.33 ns), each about four fifths wire, so the 3.8 % margin
+   of the committed seed rests on placement. The 256 slot flags are still
+   placed near an edge, behind the registered select into `p2_full`, and
+   lie on no worst path. Against run 26 these figures fell and were not
+   restored: core_clk on seed 4 (96.7 against 97.2 MHz), fc_rx_clk on seed
+   2 (160.0 against 178.3), host_clk on seeds 2 to 4 (128.7, 129.2 and 129.7
+   against 136.8, 133.3 and 136.2) and the slowest receive clock on seeds 2
+   to 4 (173.4, 158.2 and 166.1 against 174.8, 164.6 and 171.5). Each stays
+   far above its target, and the logic of those clocks did not change,
+   apart from the BUILD_ID constant. Two
+   other attempts were not kept: registering the written flag as the op
+   enters P1 (run 27: 80.1, 90.3, 89.8 and 88.7 MHz, the select then
+   followed the beat queue's read), and holding the loop's flops and LUTs
+   in a fixed region (run 28: 88.5, 86.6, 85.3 and 87.3 MHz, the P3
+   registers went with them and the long wire moved onto P3 to P4).
 2. **The buffer and the packer alone miss their out-of-context aim.** On
    the RTL of run 26 the buffer reaches 103.4, 110.8 and 105.9 MHz on seeds
    1 to 3 against 120 MHz, up from 101.3, 103.8 and 98.1 MHz in run 25 now
@@ -169,10 +174,11 @@ the tree.
    writes into the head LUT RAMs and by the totals cursor, all mostly wire.
    Run 14 gave 105.5 and 113.4 MHz, limited by scheduler paths from
    `t2_context` into `take_drop` and the tree into `next_single`
-   (`doc/buffer.rst`). The packer reaches 111.4 and 108.4 MHz on seeds 1 and
-   2 (109.9 MHz on seed 1 in run 25), limited by the scanner's
-   `sweep_index` and the placement stage. The classifier meets its aim at
-   128.1 and 130.3 MHz (`runs/26-one-view-and-bulk-moves`).
+   (`doc/buffer.rst`); run 29 gives the same three figures. The packer
+   reaches 116.2 and 112.1 MHz on seeds 1 and 2 in run 29 (111.4 and 108.4
+   MHz in run 26), limited by the scanner's `sweep_index` into a bank's
+   `test_later_due`. The classifier meets its aim at 128.1 and 130.3 MHz
+   (`runs/26-one-view-and-bulk-moves`).
 3. **The buffer is larger than estimated.** 6,153 and 6,851 LUTs for the
    buffer and the scheduler against 4,500 and 3,500 (run 17), mostly the 127
    tree multiplexers of 23 bits in the scheduler. The estimates are not
@@ -191,7 +197,7 @@ the tree.
    is not changed in this release, and the same scenario passes with both
    features on.
 5. **The drain costs throughput in overload.** With 117-byte frames over
-   128 contexts in turn (`full_117_128ctx_turns`) run 26 carried 18.47 M
+   128 contexts in turn (`full_117_128ctx_turns`) run 29 carried 18.47 M
    cells/s and dropped 15.4 % at reset values (18.47 M and 15.7 % with both
    features on). Before admission had a drain the same traffic carried
    18.72 M cells/s and dropped 13.9 %. A drain drops every frame while the
@@ -220,7 +226,7 @@ the tree.
    window scan, the PRESENT check and the lane test's stop and relink checks
    read the RTL hierarchy, so they run at RTL only.
 10. **Designer benches run in the release set, not in CI.** `make benches`
-    took 8 minutes on 749932f beside the other stages. The close threshold
+    took 14 minutes in run 29 beside the other stages. The close threshold
     bench's planted changes (`ahead_planted`) run only by hand.
 11. **Lane test corner cases.** LANE_TEST set and cleared within one slot,
     before any pattern slot has gone out, lowers `link_up_tx` for a few
@@ -273,10 +279,11 @@ the tree.
     19). Most of it is the 32 later counts of 12 bits with their shift and
     step, and the five pipeline stages of 16 thresholds. Taking bulk moves
     off every count in place of the moved sums left the packer at 14,903
-    LUTs and 4,862 flops in run 26. The classifier's tier-2 copies took it
-    from about 2,750 to 3,374 LUTs and from about 1,710 to 2,210 flops, and
-    the buffer fell to 6,432 LUTs and 5,625 flops. The whole design is 51,587
-    LUTs flat (run 26). The estimates of the requirements are not targets,
+    LUTs and 4,862 flops in run 26, and the state memory's clear in place of
+    the written flags at 14,740 LUTs and 4,742 flops in run 29. The
+    classifier's tier-2 copies took it from about 2,750 to 3,374 LUTs and
+    from about 1,710 to 2,210 flops, and the buffer fell to 6,432 LUTs and
+    5,625 flops. The whole design is 51,530 LUTs flat (run 29). The estimates of the requirements are not targets,
     and the device has room, but a narrower design (fewer near buckets,
     counts held in LUT RAM) was not tried.
 18. **Three approximations in the close thresholds.** A tail falls due in
@@ -297,7 +304,7 @@ the tree.
     count needs each destination's cells per deadline bucket, which the
     unit does not keep. `full_65_128ctx_turns_held_peaks` to `_6`, with 28
     destinations held at the queue's peaks, drop no frame of another
-    destination in run 26.
+    destination in runs 26 and 29.
 19. **The classifier's guard is not seen at the ports.** After a frame is
     sent to the packer, the classifier keeps its context from the next
     candidate for three cycles, until the packer's busy flag can show it. A
