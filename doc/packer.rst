@@ -142,11 +142,10 @@ stages in order, one stage a cycle, and never overtake each other.
    =====  ===========  =======================================  ==========================================
 
 The state memory and the scanner copy are LUT RAM with a combinational read
-and a write at the end of the cycle. LUT RAM has no reset, so the state
-memory is written with zeros, one entry a cycle, in the 128 cycles after
-reset, and no op enters P1 before then. P1 therefore takes the memory output
-as it is, and the only select between the memory and the P2 register is the
-bypass from P3. The data queue is popped by a beat in P3, which is always at
+and a write at the end of the cycle. LUT RAM has no reset, and the clear
+after reset (above) ends before any op enters P1, so P1 takes the memory
+output as it is, and the only select between the memory and the P2 register
+is the bypass from P3. The data queue is popped by a beat in P3, which is always at
 least one cycle after its word arrived.
 
 Context state
@@ -764,10 +763,9 @@ and P3. It has no flags for entries not yet written, since it is cleared
 after reset (Pipeline). The 256 slot flags are flops behind a 128-way
 select and have few nets to the rest of the packer, so the placer puts them
 near an edge of the device (their median lies between columns 5 and 33
-and rows 49 and 90 on the four seeds of run 29).
-Their select ends in ``p2_full``, so only the stall, one LUT level after
-``p2_full``, crosses that distance, and no worst path of run 29 runs through
-them. Holding the loop's flops and LUTs in a fixed region took the P3
+and rows 49 and 90 on the four seeds of run 29). Their select ends in
+``p2_full``, so only the stall, one LUT level after ``p2_full``, crosses
+that distance, and no worst path of run 29 runs through them. Holding the loop's flops and LUTs in a fixed region took the P3
 registers with them, away from the placement stage, and moved the long wire
 onto the P3 to P4 path (run 28).
 

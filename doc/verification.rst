@@ -1392,8 +1392,8 @@ State at release 1.2.1
 ----------------------
 
 Run 29 (commit 69febda) made the release checks from clean clones. The CI
-set, on a clean clone of b5a3f6e with the same RTL, passed 73 of 73 with 19 planted faults caught and 10 equivalent. The
-release passes gave 56 of 57 at reset values, with
+set, on a clean clone of b5a3f6e with the same RTL, passed 73 of 73 with 19
+planted faults caught and 10 equivalent. The release passes gave 56 of 57 at reset values, with
 ``full_65_128ctx_turns_held_peaks_idle`` failing on the hold checker as a
 listed miss, and 57 of 57 with both features on, with a worst latency of
 14.19 us. The gate-level and four-state runs passed, the designer benches
